@@ -1,0 +1,728 @@
+module spc_lock
+  import spc_pkg::*;
+#(
+  parameter int N_OPEN = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [2:0]   data_drives,
+
+  // header check, c1
+  input  logic         check_valid,
+  input  logic         check_host,
+  input  logic [31:0]  check_stripe,
+  input  logic [2:0]   check_drive,
+  input  logic [1:0]   check_row0,
+  input  logic [1:0]   check_nsym,
+  input  logic         check_full,
+  input  logic         check_format_error,
+  input  logic         check_commit,
+  output logic         decision_wait,
+  output logic         decision_drop,
+  output logic         decision_new,
+  output logic [3:0]   decision_slot,
+  output logic         decision_full,
+  output logic         decision_owned,
+  output logic         decision_complete,
+  output logic [3:0]   decision_ways_used,
+
+  // last beat of a host burst with hi_close, c1
+  input  logic         close_valid,
+  input  logic [3:0]   close_slot,
+  input  logic         last_error_valid,
+  input  logic [31:0]  last_error_stripe,
+
+  // tag check result, c3
+  input  logic         tag_result_valid,
+  input  logic [3:0]   tag_result_slot,
+  input  logic         tag_result_new,
+  input  logic         tag_result_error,
+  input  logic [3:0]   tag_result_source,
+  input  logic [1:0]   tag_result_way,
+  input  logic         tag_result_way_valid,
+  input  logic [19:0]  tag_result_map,
+  input  logic [31:0]  tag_result_stripe,
+
+  // all expected input written, c5
+  input  logic         complete_valid,
+  input  logic [3:0]   complete_slot,
+
+  // last egress burst taken
+  input  logic         done_valid,
+  input  logic [3:0]   done_slot,
+  input  logic [8*SLOTS-1:0] sent_map,
+
+  // control port commands
+  input  logic         abort_toggle,
+  input  logic [3:0]   abort_entry,
+  input  logic [1:0]   abort_way,
+  input  logic [7:0]   abort_set,
+  input  logic         abort_invalidate,
+  input  logic         error_clear_toggle,
+  input  logic         inject_entry_toggle,
+  input  logic [3:0]   inject_entry,
+  input  logic [5:0]   inject_bit,
+  output logic         abort_done_toggle,
+
+  // error log
+  output logic         error_valid,
+  output logic [3:0]   error_entry,
+  output logic         error_entry_valid,
+  output logic [1:0]   error_way,
+  output logic         error_way_valid,
+  output logic [7:0]   error_set,
+  output logic [3:0]   error_source,
+  output logic [31:0]  error_stripe,
+  output logic [7:0]   error_sent,
+  output logic [15:0]  error_count,
+
+  // tag state writes
+  output logic         tag_flush_valid,
+  output logic         tag_done_valid,
+  output logic         tag_invalidate_valid,
+  output logic [7:0]   tag_flush_set,
+  output logic [1:0]   tag_flush_way,
+  output logic [7:0]   tag_done_set,
+  output logic [1:0]   tag_done_way,
+  output logic [7:0]   tag_invalidate_set,
+  output logic [1:0]   tag_invalidate_way,
+
+  // entry status for the parity engine, egress and control port
+  output logic [SLOTS-1:0]   slot_open,
+  output logic [SLOTS-1:0]   slot_flush,
+  output logic [SLOTS-1:0]   slot_error,
+  output logic [SLOTS-1:0]   slot_full,
+  output logic [4*SLOTS-1:0] slot_rows,
+  output logic [4*SLOTS-1:0] slot_qrows,
+  output logic [32*SLOTS-1:0] slot_stripe,
+  output logic [4*SLOTS-1:0] entry_state,
+  output logic [4:0]   entries_used,
+  output logic         table_empty
+);
+
+  localparam int FIELD_BITS = 77;
+
+  // entry registers
+  logic [2:0]  state_q [N_OPEN];
+  logic        closed_q [N_OPEN];
+  logic        full_q [N_OPEN];
+  logic [31:0] stripe_q [N_OPEN];
+  logic [3:0]  rows_q [N_OPEN];
+  logic [4:0]  diags_q [N_OPEN];
+  logic [1:0]  way_q [N_OPEN];
+  logic        way_valid_q [N_OPEN];
+  logic [19:0] expect_data_q [N_OPEN];
+  logic [3:0]  expect_p_q [N_OPEN];
+  logic [3:0]  expect_q_q [N_OPEN];
+  logic        parity_q [N_OPEN];
+  logic        abort_pending_q [N_OPEN];
+  logic        parity_error_q [N_OPEN];
+
+  logic [2:0]  state_d [N_OPEN];
+  logic        closed_d [N_OPEN];
+  logic        full_d [N_OPEN];
+  logic [31:0] stripe_d [N_OPEN];
+  logic [3:0]  rows_d [N_OPEN];
+  logic [4:0]  diags_d [N_OPEN];
+  logic [1:0]  way_d [N_OPEN];
+  logic        way_valid_d [N_OPEN];
+  logic [19:0] expect_data_d [N_OPEN];
+  logic [3:0]  expect_p_d [N_OPEN];
+  logic [3:0]  expect_q_d [N_OPEN];
+  logic        written [N_OPEN];
+
+  logic [FIELD_BITS-1:0] fields_q [N_OPEN];
+  logic [FIELD_BITS-1:0] fields_d [N_OPEN];
+
+  logic [N_OPEN-1:0] valid;
+  logic [N_OPEN-1:0] open_like;
+  logic [N_OPEN-1:0] stripe_hit;
+  logic [N_OPEN-1:0] set_hit;
+  logic [N_OPEN-1:0] open_hit;
+  logic [N_OPEN-1:0] overlap;
+  logic [N_OPEN-1:0] holds;
+  logic [3:0]        qrows [N_OPEN];
+
+  logic [3:0]  burst_rows;
+  logic [4:0]  burst_diags;
+  logic        burst_whole;
+  logic [19:0] burst_symbols;
+  logic [3:0]  ways_used;
+  logic [3:0]  ways_open;
+  logic        any_stripe_hit;
+  logic        any_open_hit;
+  logic        any_overlap;
+  logic        any_free;
+  logic        all_open;
+  logic [3:0]  open_slot;
+  logic [3:0]  free_slot;
+  logic        any_holds;
+  logic [3:0]  holds_slot;
+  logic        expected;
+
+  logic        commit_new;
+  logic        commit_join;
+  logic        commit_match;
+  logic        commit_overflow;
+  logic        commit_format;
+  logic        commit_stray;
+
+  // header footprint
+  assign burst_rows = row_mask(check_row0, check_nsym);
+  assign burst_diags = diag_mask(burst_rows, check_drive);
+  assign burst_whole = burst_diags[4] | check_full;
+  assign burst_symbols = symbol_mask(burst_rows, check_drive);
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      valid[e] = state_q[e] != ENTRY_FREE;
+      open_like[e] = (state_q[e] == ENTRY_OPEN) | ((state_q[e] == ENTRY_ERROR) & ~closed_q[e]);
+      stripe_hit[e] = valid[e] & (stripe_q[e] == check_stripe);
+      set_hit[e] = valid[e] & (stripe_q[e][7:0] == check_stripe[7:0]);
+      open_hit[e] = stripe_hit[e] & open_like[e];
+      qrows[e] = diags_q[e][3:0] | {4{diags_q[e][4]}};
+      overlap[e] = stripe_hit[e] & ~open_like[e] & (((rows_q[e] & burst_rows) != 4'd0) | ((diags_q[e] & burst_diags) != 5'd0) | diags_q[e][4] | burst_whole);
+      if (check_drive == DRIVE_Q) begin
+        holds[e] = stripe_hit[e] & qrows[e][check_row0];
+      end else begin
+        holds[e] = stripe_hit[e] & rows_q[e][check_row0];
+      end
+    end
+  end
+
+  // ways held in the header's set, and ways held by unclosed updates
+  always_comb begin
+    ways_used = 4'd0;
+    ways_open = 4'd0;
+    for (int e = 0; e < N_OPEN; e++) begin
+      if (set_hit[e] & way_valid_q[e]) begin
+        ways_used[way_q[e]] = 1'b1;
+      end
+      if (set_hit[e] & way_valid_q[e] & open_like[e]) begin
+        ways_open[way_q[e]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    any_stripe_hit = |stripe_hit;
+    any_open_hit = |open_hit;
+    any_overlap = |overlap;
+    any_holds = |holds;
+    any_free = ~&valid;
+    all_open = &open_like;
+    open_slot = 4'd0;
+    holds_slot = 4'd0;
+    free_slot = 4'd0;
+    for (int e = N_OPEN - 1; e >= 0; e--) begin
+      if (open_hit[e]) begin
+        open_slot = 4'(e);
+      end
+      if (holds[e]) begin
+        holds_slot = 4'(e);
+      end
+      if (!valid[e]) begin
+        free_slot = 4'(e);
+      end
+    end
+  end
+
+  // deltas must all be expected by the one closed update that holds them
+  always_comb begin
+    expected = 1'b1;
+    if (check_drive == DRIVE_P) begin
+      expected = (expect_p_q[holds_slot] & burst_rows) == burst_rows;
+    end else if (check_drive == DRIVE_Q) begin
+      expected = (expect_q_q[holds_slot] & burst_rows) == burst_rows;
+    end else begin
+      expected = (expect_data_q[holds_slot] & burst_symbols) == burst_symbols;
+    end
+  end
+
+  // grant, wait or drop
+  always_comb begin
+    decision_wait = 1'b0;
+    decision_drop = 1'b0;
+    decision_new = 1'b0;
+    decision_slot = 4'd0;
+    decision_full = 1'b0;
+    decision_owned = 1'b0;
+    decision_complete = 1'b0;
+    commit_new = 1'b0;
+    commit_join = 1'b0;
+    commit_match = 1'b0;
+    commit_overflow = 1'b0;
+    commit_format = 1'b0;
+    commit_stray = 1'b0;
+    if (check_format_error) begin
+      decision_drop = 1'b1;
+      commit_format = 1'b1;
+    end else if (check_host) begin
+      if (any_open_hit) begin
+        decision_slot = open_slot;
+        decision_full = full_q[open_slot];
+        if (state_q[open_slot] == ENTRY_ERROR) begin
+          decision_drop = 1'b1;
+          decision_owned = 1'b1;
+        end else if (any_overlap) begin
+          decision_wait = 1'b1;
+        end else begin
+          commit_join = 1'b1;
+          decision_owned = 1'b1;
+        end
+      end else if (any_overlap) begin
+        decision_wait = 1'b1;
+      end else if (!any_free) begin
+        decision_wait = ~all_open;
+        decision_drop = all_open;
+        commit_overflow = all_open;
+      end else if (!any_stripe_hit & (ways_used == 4'hf)) begin
+        decision_wait = ways_open != 4'hf;
+        decision_drop = ways_open == 4'hf;
+        commit_overflow = ways_open == 4'hf;
+      end else begin
+        decision_new = 1'b1;
+        decision_slot = free_slot;
+        decision_full = check_full;
+        decision_owned = 1'b1;
+        commit_new = 1'b1;
+      end
+    end else begin
+      decision_slot = holds_slot;
+      if (!any_holds) begin
+        decision_drop = 1'b1;
+        commit_stray = 1'b1;
+      end else if (state_q[holds_slot] == ENTRY_ERROR) begin
+        decision_drop = 1'b1;
+      end else if ((state_q[holds_slot] != ENTRY_CLOSED) | full_q[holds_slot] | ~expected) begin
+        decision_drop = 1'b1;
+        commit_stray = 1'b1;
+      end else begin
+        commit_match = 1'b1;
+        decision_complete = (expect_data_q[holds_slot] & ~(check_drive <= 3'd4 ? burst_symbols : 20'd0)) == 20'd0;
+        decision_complete = decision_complete & ((expect_p_q[holds_slot] & ~(check_drive == DRIVE_P ? burst_rows : 4'd0)) == 4'd0);
+        decision_complete = decision_complete & ((expect_q_q[holds_slot] & ~(check_drive == DRIVE_Q ? burst_rows : 4'd0)) == 4'd0);
+      end
+    end
+    decision_ways_used = ways_used;
+  end
+
+  logic        do_commit;
+  logic        abort_seen_q;
+  logic        inject_seen_q;
+  logic        clear_seen_q;
+  logic        abort_request;
+  logic        inject_request;
+  logic        clear_request;
+  logic [N_OPEN-1:0] abort_free;
+  logic [N_OPEN-1:0] done_free;
+  logic [N_OPEN-1:0] incomplete;
+  logic [1:0]  abort_way_q [N_OPEN];
+  logic [7:0]  abort_set_q [N_OPEN];
+  logic        abort_invalidate_q [N_OPEN];
+
+  assign do_commit = check_valid & check_commit;
+  assign abort_request = abort_toggle != abort_seen_q;
+  assign inject_request = inject_entry_toggle != inject_seen_q;
+  assign clear_request = error_clear_toggle != clear_seen_q;
+
+  // next state of every entry; later events win
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      state_d[e] = state_q[e];
+      closed_d[e] = closed_q[e];
+      full_d[e] = full_q[e];
+      stripe_d[e] = stripe_q[e];
+      rows_d[e] = rows_q[e];
+      diags_d[e] = diags_q[e];
+      way_d[e] = way_q[e];
+      way_valid_d[e] = way_valid_q[e];
+      expect_data_d[e] = expect_data_q[e];
+      expect_p_d[e] = expect_p_q[e];
+      expect_q_d[e] = expect_q_q[e];
+      written[e] = 1'b0;
+      incomplete[e] = 1'b0;
+      abort_free[e] = 1'b0;
+      done_free[e] = 1'b0;
+
+      if (do_commit & commit_new & (decision_slot == 4'(e))) begin
+        state_d[e] = ENTRY_OPEN;
+        closed_d[e] = 1'b0;
+        full_d[e] = check_full;
+        stripe_d[e] = check_stripe;
+        rows_d[e] = check_full ? 4'hf : burst_rows;
+        diags_d[e] = check_full ? 5'h1f : burst_diags;
+        way_valid_d[e] = 1'b0;
+        expect_data_d[e] = 20'd0;
+        expect_p_d[e] = 4'd0;
+        expect_q_d[e] = 4'd0;
+        written[e] = 1'b1;
+      end
+      if (do_commit & commit_join & (decision_slot == 4'(e))) begin
+        rows_d[e] = rows_q[e] | burst_rows;
+        diags_d[e] = diags_q[e] | burst_diags;
+        written[e] = 1'b1;
+      end
+      if (do_commit & commit_match & (decision_slot == 4'(e))) begin
+        if (check_drive == DRIVE_P) begin
+          expect_p_d[e] = expect_p_q[e] & ~burst_rows;
+        end else if (check_drive == DRIVE_Q) begin
+          expect_q_d[e] = expect_q_q[e] & ~burst_rows;
+        end else begin
+          expect_data_d[e] = expect_data_q[e] & ~burst_symbols;
+        end
+        written[e] = 1'b1;
+      end
+
+      if (tag_result_valid & (tag_result_slot == 4'(e))) begin
+        if (tag_result_error) begin
+          state_d[e] = ENTRY_ERROR;
+        end else begin
+          expect_data_d[e] = tag_result_map;
+          if (tag_result_new) begin
+            way_d[e] = tag_result_way;
+            way_valid_d[e] = tag_result_way_valid;
+          end
+        end
+        written[e] = 1'b1;
+      end
+
+      // the running dirty map becomes the expected old-data set at close
+      if (close_valid & (close_slot == 4'(e))) begin
+        closed_d[e] = 1'b1;
+        if (state_q[e] == ENTRY_OPEN) begin
+          state_d[e] = ENTRY_CLOSED;
+          if (full_q[e]) begin
+            incomplete[e] = expect_data_q[e] != full_mask(data_drives);
+            expect_data_d[e] = 20'd0;
+          end else begin
+            expect_p_d[e] = rows_q[e];
+            expect_q_d[e] = qrows[e];
+          end
+        end
+        if (incomplete[e] | (tag_result_valid & tag_result_error & (tag_result_slot == 4'(e)))) begin
+          state_d[e] = ENTRY_ERROR;
+        end
+        written[e] = 1'b1;
+      end
+
+      if (complete_valid & (complete_slot == 4'(e)) & (state_q[e] == ENTRY_CLOSED)) begin
+        state_d[e] = ENTRY_FLUSH;
+        written[e] = 1'b1;
+      end
+
+      if (done_valid & (done_slot == 4'(e)) & (state_q[e] == ENTRY_FLUSH)) begin
+        state_d[e] = ENTRY_FREE;
+        done_free[e] = 1'b1;
+        written[e] = 1'b1;
+      end
+
+      if (parity_error_q[e] & valid[e]) begin
+        state_d[e] = ENTRY_ERROR;
+        written[e] = 1'b1;
+      end
+
+      // an aborted entry keeps dropping its update's host beats until hi_close
+      if (abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & closed_q[e]) begin
+        state_d[e] = ENTRY_FREE;
+        abort_free[e] = 1'b1;
+        written[e] = 1'b1;
+      end
+
+      if (state_d[e] == ENTRY_FREE) begin
+        way_valid_d[e] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      fields_q[e] = {state_q[e], closed_q[e], full_q[e], stripe_q[e], rows_q[e], diags_q[e], way_q[e], way_valid_q[e], expect_data_q[e], expect_p_q[e], expect_q_q[e]};
+      fields_d[e] = {state_d[e], closed_d[e], full_d[e], stripe_d[e], rows_d[e], diags_d[e], way_d[e], way_valid_d[e], expect_data_d[e], expect_p_d[e], expect_q_d[e]};
+    end
+  end
+
+  // entry registers; injection flips a stored bit after the parity is formed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        state_q[e] <= ENTRY_FREE;
+        closed_q[e] <= 1'b0;
+        full_q[e] <= 1'b0;
+        stripe_q[e] <= 32'd0;
+        rows_q[e] <= 4'd0;
+        diags_q[e] <= 5'd0;
+        way_q[e] <= 2'd0;
+        way_valid_q[e] <= 1'b0;
+        expect_data_q[e] <= 20'd0;
+        expect_p_q[e] <= 4'd0;
+        expect_q_q[e] <= 4'd0;
+        parity_q[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        state_q[e] <= state_d[e];
+        closed_q[e] <= closed_d[e];
+        full_q[e] <= full_d[e];
+        stripe_q[e] <= stripe_d[e];
+        rows_q[e] <= rows_d[e];
+        diags_q[e] <= diags_d[e];
+        way_q[e] <= way_d[e];
+        way_valid_q[e] <= way_valid_d[e];
+        expect_data_q[e] <= expect_data_d[e];
+        expect_p_q[e] <= expect_p_d[e];
+        expect_q_q[e] <= expect_q_d[e];
+        if (written[e]) begin
+          parity_q[e] <= ^fields_d[e];
+        end
+        if (inject_request & (inject_entry == 4'(e))) begin
+          if (inject_bit == 6'd32) begin
+            parity_q[e] <= ~(written[e] ? ^fields_d[e] : parity_q[e]);
+          end else begin
+            stripe_q[e][inject_bit[4:0]] <= ~stripe_d[e][inject_bit[4:0]];
+          end
+        end
+      end
+    end
+  end
+
+  // parity check tree, registered
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        parity_error_q[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        parity_error_q[e] <= valid[e] & (state_q[e] != ENTRY_ERROR) & ((^fields_q[e]) != parity_q[e]);
+      end
+    end
+  end
+
+  // abort requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_seen_q <= 1'b0;
+      inject_seen_q <= 1'b0;
+      clear_seen_q <= 1'b0;
+      abort_done_toggle <= 1'b0;
+      for (int e = 0; e < N_OPEN; e++) begin
+        abort_pending_q[e] <= 1'b0;
+        abort_way_q[e] <= 2'd0;
+        abort_set_q[e] <= 8'd0;
+        abort_invalidate_q[e] <= 1'b0;
+      end
+    end else begin
+      abort_seen_q <= abort_toggle;
+      inject_seen_q <= inject_entry_toggle;
+      clear_seen_q <= error_clear_toggle;
+      if (|abort_free) begin
+        abort_done_toggle <= ~abort_done_toggle;
+      end
+      for (int e = 0; e < N_OPEN; e++) begin
+        if (abort_free[e]) begin
+          abort_pending_q[e] <= 1'b0;
+        end
+        // an abort of an entry that is not in error is ignored
+        if (abort_request & (abort_entry == 4'(e)) & (state_q[e] == ENTRY_ERROR)) begin
+          abort_pending_q[e] <= 1'b1;
+          abort_way_q[e] <= abort_way;
+          abort_set_q[e] <= abort_set;
+          abort_invalidate_q[e] <= abort_invalidate;
+        end
+      end
+    end
+  end
+
+  // tag state writes: flush at close, done when the stripe's last entry frees, invalidate on abort
+  logic [N_OPEN-1:0] last_of_stripe;
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      last_of_stripe[e] = 1'b1;
+      for (int o = 0; o < N_OPEN; o++) begin
+        if ((o != e) & valid[o] & (stripe_q[o] == stripe_q[e])) begin
+          last_of_stripe[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_flush_valid <= 1'b0;
+      tag_done_valid <= 1'b0;
+      tag_invalidate_valid <= 1'b0;
+      tag_flush_set <= 8'd0;
+      tag_flush_way <= 2'd0;
+      tag_done_set <= 8'd0;
+      tag_done_way <= 2'd0;
+      tag_invalidate_set <= 8'd0;
+      tag_invalidate_way <= 2'd0;
+    end else begin
+      tag_flush_valid <= close_valid & (state_q[close_slot] == ENTRY_OPEN) & way_valid_q[close_slot];
+      tag_flush_set <= stripe_q[close_slot][7:0];
+      tag_flush_way <= way_q[close_slot];
+      tag_done_valid <= done_valid & done_free[done_slot] & last_of_stripe[done_slot] & way_valid_q[done_slot];
+      tag_done_set <= stripe_q[done_slot][7:0];
+      tag_done_way <= way_q[done_slot];
+      tag_invalidate_valid <= 1'b0;
+      for (int e = 0; e < N_OPEN; e++) begin
+        if (abort_free[e] & abort_invalidate_q[e]) begin
+          tag_invalidate_valid <= 1'b1;
+          tag_invalidate_set <= abort_set_q[e];
+          tag_invalidate_way <= abort_way_q[e];
+        end
+      end
+    end
+  end
+
+  // error log: the first error is held until cleared, every error is counted
+  logic        log_valid;
+  logic [3:0]  log_source;
+  logic [3:0]  log_entry;
+  logic        log_entry_valid;
+  logic [1:0]  log_way;
+  logic        log_way_valid;
+  logic [7:0]  log_set;
+  logic [31:0] log_stripe;
+  logic [2:0]  error_events;
+  logic        any_parity_error;
+  logic [3:0]  parity_slot;
+  logic        any_incomplete;
+
+  always_comb begin
+    any_parity_error = 1'b0;
+    parity_slot = 4'd0;
+    any_incomplete = |incomplete;
+    for (int e = N_OPEN - 1; e >= 0; e--) begin
+      if (parity_error_q[e] & valid[e]) begin
+        any_parity_error = 1'b1;
+        parity_slot = 4'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    log_valid = 1'b0;
+    log_source = 4'd0;
+    log_entry = 4'd0;
+    log_entry_valid = 1'b0;
+    log_way = 2'd0;
+    log_way_valid = 1'b0;
+    log_set = 8'd0;
+    log_stripe = 32'd0;
+    error_events = 3'd0;
+    if (do_commit & (commit_overflow | commit_format | commit_stray)) begin
+      error_events = error_events + 3'd1;
+      log_valid = 1'b1;
+      log_source = commit_overflow ? ERR_OVERFLOW : commit_format ? ERR_FORMAT : ERR_STRAY_DELTA;
+      log_entry = decision_slot;
+      log_entry_valid = commit_stray & any_holds;
+      log_set = check_stripe[7:0];
+      log_stripe = check_stripe;
+    end
+    if (last_error_valid) begin
+      error_events = error_events + 3'd1;
+      log_valid = 1'b1;
+      log_source = ERR_FORMAT;
+      log_entry_valid = 1'b0;
+      log_set = last_error_stripe[7:0];
+      log_stripe = last_error_stripe;
+    end
+    if (any_incomplete) begin
+      error_events = error_events + 3'd1;
+      log_valid = 1'b1;
+      log_source = ERR_INCOMPLETE;
+      log_entry = close_slot;
+      log_entry_valid = 1'b1;
+      log_way = way_q[close_slot];
+      log_way_valid = way_valid_q[close_slot];
+      log_set = stripe_q[close_slot][7:0];
+      log_stripe = stripe_q[close_slot];
+    end
+    if (any_parity_error) begin
+      error_events = error_events + 3'd1;
+      log_valid = 1'b1;
+      log_source = ERR_ENTRY_PARITY;
+      log_entry = parity_slot;
+      log_entry_valid = 1'b1;
+      log_way = way_q[parity_slot];
+      log_way_valid = way_valid_q[parity_slot];
+      log_set = stripe_q[parity_slot][7:0];
+      log_stripe = stripe_q[parity_slot];
+    end
+    if (tag_result_valid & tag_result_error) begin
+      error_events = error_events + 3'd1;
+      log_valid = 1'b1;
+      log_source = tag_result_source;
+      log_entry = tag_result_slot;
+      log_entry_valid = 1'b1;
+      log_way = tag_result_way;
+      log_way_valid = tag_result_way_valid;
+      log_set = tag_result_stripe[7:0];
+      log_stripe = tag_result_stripe;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error_entry <= 4'd0;
+      error_entry_valid <= 1'b0;
+      error_way <= 2'd0;
+      error_way_valid <= 1'b0;
+      error_set <= 8'd0;
+      error_source <= 4'd0;
+      error_stripe <= 32'd0;
+      error_sent <= 8'd0;
+      error_count <= 16'd0;
+    end else begin
+      if (clear_request) begin
+        error_valid <= 1'b0;
+      end else if (log_valid & ~error_valid) begin
+        error_valid <= 1'b1;
+        error_entry <= log_entry;
+        error_entry_valid <= log_entry_valid;
+        error_way <= log_way;
+        error_way_valid <= log_way_valid;
+        error_set <= log_set;
+        error_source <= log_source;
+        error_stripe <= log_stripe;
+        error_sent <= log_entry_valid ? sent_map[8*log_entry +: 8] : 8'd0;
+      end
+      if (error_count > 16'hffff - 16'(error_events)) begin
+        error_count <= 16'hffff;
+      end else begin
+        error_count <= error_count + 16'(error_events);
+      end
+    end
+  end
+
+  // status views
+  always_comb begin
+    slot_open = '0;
+    slot_flush = '0;
+    slot_error = '0;
+    slot_full = '0;
+    slot_rows = '0;
+    slot_qrows = '0;
+    slot_stripe = '0;
+    entry_state = '0;
+    entries_used = 5'd0;
+    for (int e = 0; e < N_OPEN; e++) begin
+      slot_open[e] = (state_q[e] == ENTRY_OPEN) | (state_q[e] == ENTRY_CLOSED);
+      slot_flush[e] = state_q[e] == ENTRY_FLUSH;
+      slot_error[e] = state_q[e] == ENTRY_ERROR;
+      slot_full[e] = full_q[e];
+      slot_rows[4*e +: 4] = rows_q[e];
+      slot_qrows[4*e +: 4] = qrows[e];
+      slot_stripe[32*e +: 32] = stripe_q[e];
+      entry_state[4*e +: 4] = {1'b0, state_q[e]};
+      entries_used = entries_used + {4'd0, valid[e]};
+    end
+  end
+
+  assign table_empty = ~|valid;
+
+endmodule

@@ -1,0 +1,580 @@
+module spc_parity_ctrl
+  import spc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [2:0]   data_drives,
+  input  logic         mbist_active,
+
+  // beat from the arbiter, c2
+  input  logic         c2_valid,
+  input  logic         c2_new,
+  input  logic [3:0]   c2_slot,
+  input  logic         c2_host,
+  input  logic         c2_full,
+  input  logic         c2_p,
+  input  logic         c2_q,
+  input  logic [1:0]   c2_row,
+  input  logic [2:0]   c2_diag,
+  input  logic [1:0]   c2_word,
+  input  logic         c2_complete,
+
+  // lock entries by slot
+  input  logic [SLOTS-1:0]   slot_open,
+  input  logic [SLOTS-1:0]   slot_flush,
+  input  logic [SLOTS-1:0]   slot_error,
+  input  logic [SLOTS-1:0]   slot_full,
+  input  logic [4*SLOTS-1:0] slot_rows,
+  input  logic [4*SLOTS-1:0] slot_qrows,
+
+  // egress bookkeeping
+  input  logic [4*SLOTS-1:0] sent_p,
+  input  logic [4*SLOTS-1:0] sent_q,
+  input  logic         fifo_room,
+  input  logic         start_end,
+  output logic         start_valid,
+  output logic [3:0]   start_slot,
+  output logic         start_q,
+  output logic [1:0]   start_row,
+
+  // scratch ports, shared by the four slices
+  output logic         p_read,
+  output logic [7:0]   p_read_addr,
+  output logic         q_read,
+  output logic [8:0]   q_read_addr,
+  output logic         p_write,
+  output logic [7:0]   p_write_addr,
+  output logic         q_write,
+  output logic [8:0]   q_write_addr,
+
+  // slice datapath controls
+  output logic         c4_pipe_p,
+  output logic         c4_pipe_q,
+  output logic         c4_p_zero,
+  output logic         c4_q_zero,
+  output logic         c4_s_pipe_write,
+  output logic         c4_s_pipe_index,
+  output logic [1:0]   c4_pipe_word,
+  output logic         c4_egress,
+  output logic [1:0]   c4_egress_kind,
+  output logic         c4_egress_zero,
+  output logic         c4_s_load,
+  output logic         c4_s_index,
+  output logic [1:0]   c4_egress_word,
+  output logic [3:0]   c4_egress_slot,
+  output logic [1:0]   c4_egress_row,
+  output logic         c4_egress_end,
+  output logic         s_clear,
+  output logic         s_clear_index,
+
+  // update complete, c5
+  output logic         complete_valid,
+  output logic [3:0]   complete_slot,
+
+  output logic [1:0]   egress_inflight,
+  output logic         busy,
+  output logic         slice_enable
+);
+
+  localparam logic [1:0] KIND_PASS = 2'd0;
+  localparam logic [1:0] KIND_P = 2'd1;
+  localparam logic [1:0] KIND_Q = 2'd2;
+  localparam logic [1:0] KIND_S = 2'd3;
+
+  logic [255:0] fresh_p_q;
+  logic [319:0] fresh_q_q;
+  logic [255:0] fresh_p_d;
+  logic [319:0] fresh_q_d;
+  logic [2:0]   row_count_q [SLOTS][4];
+
+  logic        new_event;
+  logic [7:0]  pipe_p_index;
+  logic [8:0]  pipe_q_index;
+  logic        p_fresh_now;
+  logic        q_fresh_now;
+  logic        pipe_p_read;
+  logic        pipe_q_read;
+  logic        p_free;
+  logic        q_free;
+  logic        boundary;
+
+  // pipeline stages c3 to c5
+  logic        v3_q;
+  logic        v4_q;
+  logic        v5_q;
+  logic [3:0]  slot3_q;
+  logic [3:0]  slot4_q;
+  logic [3:0]  slot5_q;
+  logic        p3_q;
+  logic        p4_q;
+  logic        p5_q;
+  logic        q3_q;
+  logic        q4_q;
+  logic        q5_q;
+  logic        p_zero3_q;
+  logic        p_zero4_q;
+  logic        q_zero3_q;
+  logic        q_zero4_q;
+  logic [1:0]  row3_q;
+  logic [1:0]  row4_q;
+  logic [1:0]  row5_q;
+  logic [2:0]  diag3_q;
+  logic [2:0]  diag4_q;
+  logic [2:0]  diag5_q;
+  logic [1:0]  word3_q;
+  logic [1:0]  word4_q;
+  logic [1:0]  word5_q;
+  logic        complete3_q;
+  logic        complete4_q;
+  logic        complete5_q;
+
+  // egress word pipeline c2 to c4
+  logic        e3_q;
+  logic        e4_q;
+  logic [1:0]  e3_kind_q;
+  logic [1:0]  e4_kind_q;
+  logic [3:0]  e3_slot_q;
+  logic [3:0]  e4_slot_q;
+  logic [1:0]  e3_row_q;
+  logic [1:0]  e4_row_q;
+  logic [1:0]  e3_word_q;
+  logic [1:0]  e4_word_q;
+  logic        e3_zero_q;
+  logic        e4_zero_q;
+  logic        e3_index_q;
+  logic        c4_index_q;
+  logic        e3_end_q;
+  logic        e4_end_q;
+  logic        e3_release_q;
+  logic        c4_release_q;
+
+  // S registers
+  logic [1:0]  s_valid_q;
+  logic [3:0]  s_slot_q [2];
+  logic [SLOTS-1:0] has_s;
+  logic        s_index_of [SLOTS];
+
+  assign new_event = c2_valid & c2_new;
+  assign pipe_p_index = {c2_slot, c2_row, c2_word};
+  assign pipe_q_index = 9'(c2_slot) * 9'd20 + 9'(c2_diag) * 9'd4 + 9'(c2_word);
+  assign p_fresh_now = new_event | fresh_p_q[pipe_p_index];
+  assign q_fresh_now = new_event | fresh_q_q[pipe_q_index];
+  assign pipe_p_read = c2_valid & c2_p & ~p_fresh_now;
+  assign pipe_q_read = c2_valid & c2_q & ~q_fresh_now;
+  assign p_free = ~pipe_p_read;
+  assign q_free = ~pipe_q_read;
+  assign boundary = ~c2_valid | (c2_word == 2'd0);
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      has_s[s] = 1'b0;
+      s_index_of[s] = 1'b0;
+      for (int i = 1; i >= 0; i--) begin
+        if (s_valid_q[i] & (s_slot_q[i] == 4'(s))) begin
+          has_s[s] = 1'b1;
+          s_index_of[s] = 1'(i);
+        end
+      end
+    end
+  end
+
+  // flush work: rows final and unsent, of slots with no beat in flight
+  logic [SLOTS-1:0] quiet;
+  logic [3:0]  p_pending [SLOTS];
+  logic [3:0]  q_pending [SLOTS];
+  logic        p_any;
+  logic [3:0]  p_pick_slot;
+  logic [1:0]  p_pick_row;
+  logic        q_any;
+  logic [3:0]  q_pick_slot;
+  logic [1:0]  q_pick_row;
+  logic        load_any;
+  logic [3:0]  load_pick_slot;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      quiet[s] = ~((c2_valid & (c2_slot == 4'(s))) | (v3_q & (slot3_q == 4'(s))) | (v4_q & (slot4_q == 4'(s))) | (v5_q & (slot5_q == 4'(s))));
+      for (int r = 0; r < 4; r++) begin
+        p_pending[s][r] = ~sent_p[4*s+r] & ~slot_error[s] & quiet[s] & ((slot_flush[s] & slot_rows[4*s+r]) | (slot_open[s] & slot_full[s] & (row_count_q[s][r] == data_drives)));
+        q_pending[s][r] = ~sent_q[4*s+r] & slot_flush[s] & slot_qrows[4*s+r] & quiet[s];
+      end
+    end
+    p_any = 1'b0;
+    p_pick_slot = 4'd0;
+    p_pick_row = 2'd0;
+    q_any = 1'b0;
+    q_pick_slot = 4'd0;
+    q_pick_row = 2'd0;
+    load_any = 1'b0;
+    load_pick_slot = 4'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      for (int r = 3; r >= 0; r--) begin
+        if (p_pending[s][r]) begin
+          p_any = 1'b1;
+          p_pick_slot = 4'(s);
+          p_pick_row = 2'(r);
+        end
+        if (q_pending[s][r] & has_s[s]) begin
+          q_any = 1'b1;
+          q_pick_slot = 4'(s);
+          q_pick_row = 2'(r);
+        end
+      end
+      if ((q_pending[s] != 4'd0) & ~has_s[s]) begin
+        load_any = 1'b1;
+        load_pick_slot = 4'(s);
+      end
+    end
+  end
+
+  // a full stripe's S is followed in a register from its first diagonal-4 write
+  logic        s_free_any;
+  logic        s_free_index;
+  logic        alloc_pipe;
+  logic        alloc_load;
+
+  always_comb begin
+    s_free_any = ~&s_valid_q;
+    s_free_index = s_valid_q[0];
+  end
+
+  assign alloc_pipe = c2_valid & c2_host & c2_full & (c2_diag == 3'd4) & (c2_word == 2'd0) & q_fresh_now & ~has_s[c2_slot] & s_free_any & ~slot_error[c2_slot];
+
+  // egress assembler: one burst at a time
+  logic        asm_busy_q;
+  logic [1:0]  asm_kind_q;
+  logic [3:0]  asm_slot_q;
+  logic [2:0]  asm_row_q;
+  logic [1:0]  asm_word_q;
+  logic        asm_index_q;
+  logic        asm_end_q;
+  logic        asm_release_q;
+
+  logic        pass_candidate;
+  logic        start;
+  logic [1:0]  start_kind;
+  logic [3:0]  start_slot_w;
+  logic [2:0]  start_row_w;
+  logic        issue;
+  logic [1:0]  kind_now;
+  logic [3:0]  slot_now;
+  logic [2:0]  row_now;
+  logic [1:0]  word_now;
+  logic        index_now;
+  logic        end_now;
+  logic        release_now;
+  logic        zero_now;
+  logic [7:0]  flush_p_index;
+  logic [8:0]  flush_q_index;
+
+  assign pass_candidate = c2_valid & c2_host & c2_full & (c2_word == 2'd0) & ~slot_error[c2_slot] & ~new_event & (row_count_q[c2_slot][c2_row] == data_drives - 3'd1) & ~sent_p[{c2_slot, c2_row}];
+
+  // free read cycles go first to P rows, then Q rows, then S loads; a P row leaves from the pipeline last
+  always_comb begin
+    start = 1'b0;
+    start_kind = KIND_PASS;
+    start_slot_w = 4'd0;
+    start_row_w = 3'd0;
+    if (~asm_busy_q & boundary & fifo_room) begin
+      if (p_free & p_any) begin
+        start = 1'b1;
+        start_kind = KIND_P;
+        start_slot_w = p_pick_slot;
+        start_row_w = {1'b0, p_pick_row};
+      end else if (q_free & q_any) begin
+        start = 1'b1;
+        start_kind = KIND_Q;
+        start_slot_w = q_pick_slot;
+        start_row_w = {1'b0, q_pick_row};
+      end else if (q_free & load_any & s_free_any & ~alloc_pipe) begin
+        start = 1'b1;
+        start_kind = KIND_S;
+        start_slot_w = load_pick_slot;
+        start_row_w = 3'd4;
+      end else if (pass_candidate) begin
+        start = 1'b1;
+        start_kind = KIND_PASS;
+        start_slot_w = c2_slot;
+        start_row_w = {1'b0, c2_row};
+      end
+    end
+  end
+
+  assign alloc_load = start & (start_kind == KIND_S);
+  assign start_valid = start & (start_kind != KIND_S);
+  assign start_slot = start_slot_w;
+  assign start_q = start_kind == KIND_Q;
+  assign start_row = start_row_w[1:0];
+
+  always_comb begin
+    kind_now = start ? start_kind : asm_kind_q;
+    slot_now = start ? start_slot_w : asm_slot_q;
+    row_now = start ? start_row_w : asm_row_q;
+    word_now = start ? 2'd0 : asm_word_q;
+    index_now = start ? (start_kind == KIND_Q ? s_index_of[start_slot_w] : s_free_index) : asm_index_q;
+    end_now = start ? start_end : asm_end_q;
+    release_now = start ? (start_kind == KIND_Q) & ((slot_qrows[4*start_slot_w +: 4] & ~sent_q[4*start_slot_w +: 4] & ~(4'd1 << start_row_w[1:0])) == 4'd0) : asm_release_q;
+    issue = 1'b0;
+    if (start | asm_busy_q) begin
+      case (kind_now)
+        KIND_PASS: issue = c2_valid & c2_host & (c2_slot == slot_now) & (c2_row == row_now[1:0]) & (c2_word == word_now);
+        KIND_P: issue = p_free;
+        default: issue = q_free;
+      endcase
+    end
+    flush_p_index = {slot_now, row_now[1:0], word_now};
+    flush_q_index = 9'(slot_now) * 9'd20 + 9'(row_now) * 9'd4 + 9'(word_now);
+    zero_now = kind_now == KIND_P ? fresh_p_q[flush_p_index] : fresh_q_q[flush_q_index];
+  end
+
+  // port A: the update's read first, then a flush read
+  always_comb begin
+    p_read = pipe_p_read;
+    p_read_addr = pipe_p_index;
+    q_read = pipe_q_read;
+    q_read_addr = {c2_slot, c2_diag, c2_word};
+    if (issue & (kind_now == KIND_P) & ~zero_now) begin
+      p_read = 1'b1;
+      p_read_addr = flush_p_index;
+    end
+    if (issue & ((kind_now == KIND_Q) | (kind_now == KIND_S)) & ~zero_now) begin
+      q_read = 1'b1;
+      q_read_addr = {slot_now, row_now, word_now};
+    end
+  end
+
+  // fresh bits: a word is fresh until its slot's first write, so its read is skipped
+  always_comb begin
+    fresh_p_d = fresh_p_q;
+    fresh_q_d = fresh_q_q;
+    if (new_event) begin
+      fresh_p_d[16*c2_slot +: 16] = 16'hffff;
+      fresh_q_d[20*c2_slot +: 20] = 20'hfffff;
+    end
+    if (c2_valid & c2_p) begin
+      fresh_p_d[pipe_p_index] = 1'b0;
+    end
+    if (c2_valid & c2_q) begin
+      fresh_q_d[pipe_q_index] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_p_q <= '1;
+      fresh_q_q <= '1;
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int r = 0; r < 4; r++) begin
+          row_count_q[s][r] <= 3'd0;
+        end
+      end
+    end else begin
+      fresh_p_q <= fresh_p_d;
+      fresh_q_q <= fresh_q_d;
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int r = 0; r < 4; r++) begin
+          if (new_event & (c2_slot == 4'(s))) begin
+            row_count_q[s][r] <= 3'd0;
+          end else if (c2_valid & c2_host & c2_full & (c2_word == 2'd3) & (c2_slot == 4'(s)) & (c2_row == 2'(r))) begin
+            row_count_q[s][r] <= row_count_q[s][r] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // assembler state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      asm_busy_q <= 1'b0;
+      asm_kind_q <= KIND_PASS;
+      asm_slot_q <= 4'd0;
+      asm_row_q <= 3'd0;
+      asm_word_q <= 2'd0;
+      asm_index_q <= 1'b0;
+      asm_end_q <= 1'b0;
+      asm_release_q <= 1'b0;
+    end else begin
+      if (start) begin
+        asm_kind_q <= start_kind;
+        asm_slot_q <= start_slot_w;
+        asm_row_q <= start_row_w;
+        asm_index_q <= index_now;
+        asm_end_q <= end_now;
+        asm_release_q <= release_now;
+      end
+      if (issue) begin
+        asm_busy_q <= word_now != 2'd3;
+        asm_word_q <= word_now + 2'd1;
+      end else if (start) begin
+        asm_busy_q <= 1'b1;
+        asm_word_q <= 2'd0;
+      end
+    end
+  end
+
+  // S registers: allocate, release after the slot's last Q read, or when the slot ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_valid_q <= 2'b00;
+      s_slot_q[0] <= 4'd0;
+      s_slot_q[1] <= 4'd0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (s_valid_q[i] & (slot_error[s_slot_q[i]] | ~(slot_open[s_slot_q[i]] | slot_flush[s_slot_q[i]]))) begin
+          s_valid_q[i] <= 1'b0;
+        end
+        if (c4_egress & c4_release_q & (c4_index_q == 1'(i)) & (c4_egress_word == 2'd3)) begin
+          s_valid_q[i] <= 1'b0;
+        end
+      end
+      if (alloc_pipe) begin
+        s_valid_q[s_free_index] <= 1'b1;
+        s_slot_q[s_free_index] <= c2_slot;
+      end else if (alloc_load) begin
+        s_valid_q[s_free_index] <= 1'b1;
+        s_slot_q[s_free_index] <= start_slot_w;
+      end
+    end
+  end
+
+  assign s_clear = alloc_pipe | alloc_load;
+  assign s_clear_index = s_free_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e3_q <= 1'b0;
+      e4_q <= 1'b0;
+      e3_kind_q <= KIND_PASS;
+      e4_kind_q <= KIND_PASS;
+      e3_slot_q <= 4'd0;
+      e4_slot_q <= 4'd0;
+      e3_row_q <= 2'd0;
+      e4_row_q <= 2'd0;
+      e3_word_q <= 2'd0;
+      e4_word_q <= 2'd0;
+      e3_zero_q <= 1'b0;
+      e4_zero_q <= 1'b0;
+      e3_index_q <= 1'b0;
+      c4_index_q <= 1'b0;
+      e3_end_q <= 1'b0;
+      e4_end_q <= 1'b0;
+      e3_release_q <= 1'b0;
+      c4_release_q <= 1'b0;
+    end else begin
+      e3_q <= issue;
+      e3_kind_q <= kind_now;
+      e3_slot_q <= slot_now;
+      e3_row_q <= row_now[1:0];
+      e3_word_q <= word_now;
+      e3_zero_q <= zero_now & (kind_now != KIND_PASS);
+      e3_index_q <= index_now;
+      e3_end_q <= end_now;
+      e3_release_q <= release_now;
+      e4_q <= e3_q;
+      e4_kind_q <= e3_kind_q;
+      e4_slot_q <= e3_slot_q;
+      e4_row_q <= e3_row_q;
+      e4_word_q <= e3_word_q;
+      e4_zero_q <= e3_zero_q;
+      c4_index_q <= e3_index_q;
+      e4_end_q <= e3_end_q;
+      c4_release_q <= e3_release_q;
+    end
+  end
+
+  assign c4_egress = e4_q & (e4_kind_q != KIND_S);
+  assign c4_egress_kind = e4_kind_q;
+  assign c4_egress_zero = e4_zero_q;
+  assign c4_s_load = e4_q & (e4_kind_q == KIND_S);
+  assign c4_s_index = c4_index_q;
+  assign c4_egress_word = e4_word_q;
+  assign c4_egress_slot = e4_slot_q;
+  assign c4_egress_row = e4_row_q;
+  assign c4_egress_end = e4_end_q;
+
+  // update pipeline c3 to c5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v3_q <= 1'b0;
+      v4_q <= 1'b0;
+      v5_q <= 1'b0;
+      slot3_q <= 4'd0;
+      slot4_q <= 4'd0;
+      slot5_q <= 4'd0;
+      p3_q <= 1'b0;
+      p4_q <= 1'b0;
+      p5_q <= 1'b0;
+      q3_q <= 1'b0;
+      q4_q <= 1'b0;
+      q5_q <= 1'b0;
+      p_zero3_q <= 1'b0;
+      p_zero4_q <= 1'b0;
+      q_zero3_q <= 1'b0;
+      q_zero4_q <= 1'b0;
+      row3_q <= 2'd0;
+      row4_q <= 2'd0;
+      row5_q <= 2'd0;
+      diag3_q <= 3'd0;
+      diag4_q <= 3'd0;
+      diag5_q <= 3'd0;
+      word3_q <= 2'd0;
+      word4_q <= 2'd0;
+      word5_q <= 2'd0;
+      complete3_q <= 1'b0;
+      complete4_q <= 1'b0;
+      complete5_q <= 1'b0;
+    end else begin
+      v3_q <= c2_valid;
+      v4_q <= v3_q;
+      v5_q <= v4_q;
+      slot3_q <= c2_slot;
+      slot4_q <= slot3_q;
+      slot5_q <= slot4_q;
+      p3_q <= c2_valid & c2_p;
+      p4_q <= p3_q;
+      p5_q <= p4_q;
+      q3_q <= c2_valid & c2_q;
+      q4_q <= q3_q;
+      q5_q <= q4_q;
+      p_zero3_q <= p_fresh_now;
+      p_zero4_q <= p_zero3_q;
+      q_zero3_q <= q_fresh_now;
+      q_zero4_q <= q_zero3_q;
+      row3_q <= c2_row;
+      row4_q <= row3_q;
+      row5_q <= row4_q;
+      diag3_q <= c2_diag;
+      diag4_q <= diag3_q;
+      diag5_q <= diag4_q;
+      word3_q <= c2_word;
+      word4_q <= word3_q;
+      word5_q <= word4_q;
+      complete3_q <= c2_valid & c2_complete;
+      complete4_q <= complete3_q;
+      complete5_q <= complete4_q;
+    end
+  end
+
+  assign c4_pipe_p = p4_q;
+  assign c4_pipe_q = q4_q;
+  assign c4_p_zero = p_zero4_q;
+  assign c4_q_zero = q_zero4_q;
+  assign c4_pipe_word = word4_q;
+  assign c4_s_pipe_write = q4_q & (diag4_q == 3'd4) & has_s[slot4_q];
+  assign c4_s_pipe_index = s_index_of[slot4_q];
+
+  // port B writes at c5
+  assign p_write = p5_q;
+  assign p_write_addr = {slot5_q, row5_q, word5_q};
+  assign q_write = q5_q;
+  assign q_write_addr = {slot5_q, diag5_q, word5_q};
+
+  assign complete_valid = v5_q & complete5_q;
+  assign complete_slot = slot5_q;
+
+  assign egress_inflight = 2'(e3_q & (e3_kind_q != KIND_S)) + 2'(e4_q & (e4_kind_q != KIND_S));
+  assign busy = c2_valid | v3_q | v4_q | v5_q | asm_busy_q | e3_q | e4_q;
+  assign slice_enable = c2_valid | v3_q | v4_q | issue | e3_q | e4_q | s_clear | mbist_active;
+
+endmodule

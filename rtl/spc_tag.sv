@@ -1,0 +1,498 @@
+module spc_tag
+  import spc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         macro_clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         init_start,
+  output logic         init_busy,
+
+  // header read, c1
+  input  logic         read_request,
+  input  logic [7:0]   read_set,
+  input  logic         read_commit,
+  input  logic [3:0]   read_slot,
+  input  logic         read_new,
+  input  logic [31:0]  read_stripe,
+  input  logic [19:0]  read_symbols,
+  input  logic [3:0]   read_ways_used,
+  output logic         tag_busy,
+
+  // check result, c3
+  output logic         result_valid,
+  output logic [3:0]   result_slot,
+  output logic         result_new,
+  output logic         result_error,
+  output logic [3:0]   result_source,
+  output logic [1:0]   result_way,
+  output logic         result_way_valid,
+  output logic [19:0]  result_map,
+  output logic [31:0]  result_stripe,
+  input  logic [SLOTS-1:0] slot_error,
+
+  // state writes from the lock table
+  input  logic         flush_valid,
+  input  logic [7:0]   flush_set,
+  input  logic [1:0]   flush_way,
+  input  logic         done_valid,
+  input  logic [7:0]   done_set,
+  input  logic [1:0]   done_way,
+  input  logic         invalidate_valid,
+  input  logic [7:0]   invalidate_set,
+  input  logic [1:0]   invalidate_way,
+
+  // control port
+  input  logic         lookup_toggle,
+  input  logic [31:0]  lookup_stripe,
+  output logic         lookup_done_toggle,
+  output logic         lookup_hit,
+  output logic [1:0]   lookup_way,
+  output logic [2:0]   lookup_state,
+  output logic [3:0]   lookup_slot,
+  output logic [19:0]  lookup_dirty,
+  input  logic         inject_tag_toggle,
+
+  // self-test
+  input  logic         bist_en,
+  input  logic         bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_fill,
+  input  logic         bist_flip0,
+  output logic [255:0] tag_capture
+);
+
+  localparam int AGE_LSB = 53;
+
+  // port control
+  logic        men;
+  logic        wen;
+  logic [7:0]  addr;
+  logic [63:0] din [4];
+  logic [63:0] bm [4];
+  logic [3:0]  way_men;
+  logic [63:0] dout [4];
+  logic [63:0] word_q [4];
+
+  // pending state writes
+  logic        flush_pending_q;
+  logic [7:0]  flush_set_q;
+  logic [1:0]  flush_way_q;
+  logic        done_pending_q;
+  logic [7:0]  done_set_q;
+  logic [1:0]  done_way_q;
+  logic        invalidate_pending_q;
+  logic [7:0]  invalidate_set_q;
+  logic [1:0]  invalidate_way_q;
+
+  // pipeline stages
+  logic        c2_valid_q;
+  logic        c2_new_q;
+  logic [3:0]  c2_slot_q;
+  logic [31:0] c2_stripe_q;
+  logic [19:0] c2_symbols_q;
+  logic [3:0]  c2_ways_used_q;
+  logic        c3_valid_q;
+  logic        c3_new_q;
+  logic [3:0]  c3_slot_q;
+  logic [31:0] c3_stripe_q;
+  logic [19:0] c3_symbols_q;
+  logic [3:0]  c3_ways_used_q;
+  logic        c4_write_q;
+  logic [7:0]  c4_set_q;
+  logic [63:0] c4_word_q;
+  logic [1:0]  c4_way_q;
+  logic [7:0]  c4_ages_q;
+
+  logic        lookup_seen_q;
+  logic        lookup_pending_q;
+  logic        lookup_c2_q;
+  logic        lookup_c3_q;
+  logic        inject_seen_q;
+  logic        inject_pending_q;
+  logic        init_active_q;
+  logic [7:0]  init_count_q;
+
+  logic        do_event;
+  logic        do_read;
+  logic        do_lookup;
+  logic        lookup_request;
+
+  assign lookup_request = lookup_toggle != lookup_seen_q;
+  assign do_event = ~init_active_q & ~c4_write_q & (flush_pending_q | done_pending_q | invalidate_pending_q);
+  assign do_lookup = ~init_active_q & ~c4_write_q & ~do_event & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+  assign tag_busy = init_active_q | c4_write_q | flush_pending_q | done_pending_q | invalidate_pending_q | do_lookup;
+  assign do_read = ~tag_busy & read_request;
+  assign init_busy = init_active_q;
+
+  // one access a cycle: initialization, the burst's write-back, state writes, header read, lookup
+  always_comb begin
+    men = 1'b0;
+    wen = 1'b0;
+    addr = 8'd0;
+    way_men = 4'd0;
+    for (int w = 0; w < 4; w++) begin
+      din[w] = 64'd0;
+      bm[w] = 64'd0;
+    end
+    if (init_active_q) begin
+      men = 1'b1;
+      wen = 1'b1;
+      addr = init_count_q;
+      way_men = 4'hf;
+      for (int w = 0; w < 4; w++) begin
+        bm[w] = {64{1'b1}};
+      end
+    end else if (c4_write_q) begin
+      men = 1'b1;
+      wen = 1'b1;
+      addr = c4_set_q;
+      way_men = 4'hf;
+      for (int w = 0; w < 4; w++) begin
+        if (c4_way_q == 2'(w)) begin
+          din[w] = c4_word_q;
+          bm[w] = {64{1'b1}};
+        end else begin
+          din[w][AGE_LSB +: 2] = c4_ages_q[2*w +: 2];
+          bm[w][AGE_LSB +: 2] = 2'b11;
+        end
+      end
+    end else if (do_event) begin
+      men = 1'b1;
+      wen = 1'b1;
+      if (invalidate_pending_q) begin
+        addr = invalidate_set_q;
+        way_men[invalidate_way_q] = 1'b1;
+        for (int w = 0; w < 4; w++) begin
+          bm[w] = {64{1'b1}};
+        end
+      end else if (flush_pending_q) begin
+        addr = flush_set_q;
+        way_men[flush_way_q] = 1'b1;
+        for (int w = 0; w < 4; w++) begin
+          din[w][27:25] = TAG_FLUSH;
+          bm[w][27:25] = 3'b111;
+        end
+      end else begin
+        addr = done_set_q;
+        way_men[done_way_q] = 1'b1;
+        for (int w = 0; w < 4; w++) begin
+          din[w][27:25] = TAG_DONE;
+          bm[w][27:25] = 3'b111;
+        end
+      end
+    end else if (do_read) begin
+      men = 1'b1;
+      addr = read_set;
+      way_men = 4'hf;
+    end else if (do_lookup) begin
+      men = 1'b1;
+      addr = lookup_stripe[7:0];
+      way_men = 4'hf;
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    spc_tag_ram u_tag_ram (
+      .clk(macro_clk),
+      .scan_en(scan_en),
+      .men(men & way_men[w]),
+      .wen(wen),
+      .ren(~wen),
+      .addr(addr),
+      .din(din[w]),
+      .bm(bm[w]),
+      .dout(dout[w]),
+      .bist_en(bist_en),
+      .bist_men(bist_men),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr),
+      .bist_fill(bist_fill),
+      .bist_flip0(bist_flip0)
+    );
+
+    // capture with no logic in front
+    always_ff @(posedge clk) begin
+      word_q[w] <= dout[w];
+    end
+
+    assign tag_capture[64*w +: 64] = word_q[w];
+  end
+
+  // state writes wait for a free port cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_pending_q <= 1'b0;
+      flush_set_q <= 8'd0;
+      flush_way_q <= 2'd0;
+      done_pending_q <= 1'b0;
+      done_set_q <= 8'd0;
+      done_way_q <= 2'd0;
+      invalidate_pending_q <= 1'b0;
+      invalidate_set_q <= 8'd0;
+      invalidate_way_q <= 2'd0;
+    end else begin
+      if (do_event & invalidate_pending_q) begin
+        invalidate_pending_q <= 1'b0;
+      end else if (do_event & flush_pending_q) begin
+        flush_pending_q <= 1'b0;
+      end else if (do_event) begin
+        done_pending_q <= 1'b0;
+      end
+      if (invalidate_valid) begin
+        invalidate_pending_q <= 1'b1;
+        invalidate_set_q <= invalidate_set;
+        invalidate_way_q <= invalidate_way;
+      end
+      if (flush_valid) begin
+        flush_pending_q <= 1'b1;
+        flush_set_q <= flush_set;
+        flush_way_q <= flush_way;
+      end
+      if (done_valid) begin
+        done_pending_q <= 1'b1;
+        done_set_q <= done_set;
+        done_way_q <= done_way;
+      end
+    end
+  end
+
+  // header pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c2_valid_q <= 1'b0;
+      c2_new_q <= 1'b0;
+      c2_slot_q <= 4'd0;
+      c2_stripe_q <= 32'd0;
+      c2_symbols_q <= 20'd0;
+      c2_ways_used_q <= 4'd0;
+      c3_valid_q <= 1'b0;
+      c3_new_q <= 1'b0;
+      c3_slot_q <= 4'd0;
+      c3_stripe_q <= 32'd0;
+      c3_symbols_q <= 20'd0;
+      c3_ways_used_q <= 4'd0;
+    end else begin
+      c2_valid_q <= do_read & read_commit;
+      c2_new_q <= read_new;
+      c2_slot_q <= read_slot;
+      c2_stripe_q <= read_stripe;
+      c2_symbols_q <= read_symbols;
+      c2_ways_used_q <= read_ways_used;
+      c3_valid_q <= c2_valid_q;
+      c3_new_q <= c2_new_q;
+      c3_slot_q <= c2_slot_q;
+      c3_stripe_q <= c2_stripe_q;
+      c3_symbols_q <= c2_symbols_q;
+      c3_ways_used_q <= c2_ways_used_q;
+    end
+  end
+
+  // c3 compare, parity, dirty check and victim choice
+  logic [3:0]  parity_error;
+  logic [3:0]  hit;
+  logic [3:0]  way_valid;
+  logic [2:0]  way_state [4];
+  logic [3:0]  way_slot [4];
+  logic [19:0] way_dirty [4];
+  logic [1:0]  way_age [4];
+  logic [1:0]  hit_way;
+  logic [1:0]  bad_way;
+  logic [1:0]  victim_way;
+  logic        victim_found;
+  logic [1:0]  chosen_way;
+  logic        check_error;
+  logic [3:0]  check_source;
+  logic        chosen_valid;
+  logic [19:0] new_map;
+  logic [63:0] new_word;
+  logic [7:0]  new_ages;
+  logic [23:0] compare_tag;
+  logic [1:0]  oldest_age;
+
+  assign compare_tag = lookup_c3_q ? lookup_stripe[31:8] : c3_stripe_q[31:8];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      parity_error[w] = ^word_q[w][52:0];
+      way_valid[w] = word_q[w][24];
+      way_state[w] = word_q[w][27:25];
+      way_slot[w] = word_q[w][31:28];
+      way_dirty[w] = word_q[w][51:32];
+      way_age[w] = word_q[w][AGE_LSB +: 2];
+      hit[w] = way_valid[w] & (word_q[w][23:0] == compare_tag);
+    end
+    hit_way = 2'd0;
+    bad_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (hit[w]) begin
+        hit_way = 2'(w);
+      end
+      if (parity_error[w]) begin
+        bad_way = 2'(w);
+      end
+    end
+  end
+
+  // victim: an invalid way first, else the oldest way no lock entry holds
+  always_comb begin
+    victim_found = 1'b0;
+    victim_way = 2'd0;
+    oldest_age = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (!c3_ways_used_q[w] & (way_age[w] >= oldest_age)) begin
+        victim_found = 1'b1;
+        victim_way = 2'(w);
+        oldest_age = way_age[w];
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (!c3_ways_used_q[w] & !way_valid[w]) begin
+        victim_way = 2'(w);
+      end
+    end
+  end
+
+  always_comb begin
+    check_error = 1'b0;
+    check_source = 4'd0;
+    chosen_way = hit_way;
+    chosen_valid = |hit;
+    if (c3_new_q & ~|hit) begin
+      chosen_way = victim_way;
+      chosen_valid = victim_found;
+    end
+    new_map = c3_new_q ? c3_symbols_q : way_dirty[hit_way] | c3_symbols_q;
+    if (|parity_error) begin
+      check_error = 1'b1;
+      check_source = ERR_TAG_PARITY;
+      chosen_way = bad_way;
+      chosen_valid = 1'b1;
+    end else if (c3_new_q) begin
+      if (|hit & ((way_state[hit_way] == TAG_OPEN) | (way_state[hit_way] == TAG_ERROR) | ((way_state[hit_way] == TAG_FLUSH) & slot_error[way_slot[hit_way]]))) begin
+        check_error = 1'b1;
+        check_source = ERR_SLOT_MISMATCH;
+      end else if (~|hit & ~victim_found) begin
+        check_error = 1'b1;
+        check_source = ERR_SLOT_MISMATCH;
+      end
+    end else begin
+      if (~|hit | (way_state[hit_way] != TAG_OPEN) | (way_slot[hit_way] != c3_slot_q)) begin
+        check_error = 1'b1;
+        check_source = ERR_SLOT_MISMATCH;
+      end else if ((way_dirty[hit_way] & c3_symbols_q) != 20'd0) begin
+        check_error = 1'b1;
+        check_source = ERR_OVERWRITE;
+      end
+    end
+  end
+
+  // ages: the written way becomes the newest
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      new_ages[2*w +: 2] = way_age[w];
+      if (2'(w) == chosen_way) begin
+        new_ages[2*w +: 2] = 2'd0;
+      end else if ((way_age[w] <= way_age[chosen_way]) & (way_age[w] != 2'd3)) begin
+        new_ages[2*w +: 2] = way_age[w] + 2'd1;
+      end
+    end
+    new_word = 64'd0;
+    new_word[23:0] = c3_stripe_q[31:8];
+    new_word[24] = 1'b1;
+    new_word[27:25] = TAG_OPEN;
+    new_word[31:28] = c3_slot_q;
+    new_word[51:32] = new_map;
+    new_word[52] = ^new_word[51:0];
+  end
+
+  assign result_valid = c3_valid_q;
+  assign result_slot = c3_slot_q;
+  assign result_new = c3_new_q;
+  assign result_error = check_error;
+  assign result_source = check_source;
+  assign result_way = chosen_way;
+  assign result_way_valid = chosen_valid;
+  assign result_map = new_map;
+  assign result_stripe = c3_stripe_q;
+
+  // write-back at c4; an injection flips the parity of the next one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c4_write_q <= 1'b0;
+      c4_set_q <= 8'd0;
+      c4_word_q <= 64'd0;
+      c4_way_q <= 2'd0;
+      c4_ages_q <= 8'd0;
+      inject_seen_q <= 1'b0;
+      inject_pending_q <= 1'b0;
+    end else begin
+      c4_write_q <= c3_valid_q & ~check_error;
+      c4_set_q <= c3_stripe_q[7:0];
+      c4_word_q <= new_word;
+      c4_word_q[AGE_LSB +: 2] <= 2'd0;
+      c4_word_q[52] <= new_word[52] ^ inject_pending_q;
+      c4_way_q <= chosen_way;
+      c4_ages_q <= new_ages;
+      inject_seen_q <= inject_tag_toggle;
+      if (inject_tag_toggle != inject_seen_q) begin
+        inject_pending_q <= 1'b1;
+      end else if (c3_valid_q & ~check_error) begin
+        inject_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  // firmware lookup
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_seen_q <= 1'b0;
+      lookup_pending_q <= 1'b0;
+      lookup_c2_q <= 1'b0;
+      lookup_c3_q <= 1'b0;
+      lookup_done_toggle <= 1'b0;
+      lookup_hit <= 1'b0;
+      lookup_way <= 2'd0;
+      lookup_state <= 3'd0;
+      lookup_slot <= 4'd0;
+      lookup_dirty <= 20'd0;
+    end else begin
+      lookup_seen_q <= lookup_toggle;
+      if (lookup_request) begin
+        lookup_pending_q <= 1'b1;
+      end else if (lookup_c3_q) begin
+        lookup_pending_q <= 1'b0;
+      end
+      lookup_c2_q <= do_lookup;
+      lookup_c3_q <= lookup_c2_q;
+      if (lookup_c3_q) begin
+        lookup_done_toggle <= ~lookup_done_toggle;
+        lookup_hit <= |hit;
+        lookup_way <= hit_way;
+        lookup_state <= way_state[hit_way];
+        lookup_slot <= way_slot[hit_way];
+        lookup_dirty <= way_dirty[hit_way];
+      end
+    end
+  end
+
+  // every set of every way written invalid after reset and after self-test
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active_q <= 1'b1;
+      init_count_q <= 8'd0;
+    end else if (init_start) begin
+      init_active_q <= 1'b1;
+      init_count_q <= 8'd0;
+    end else if (init_active_q) begin
+      init_count_q <= init_count_q + 8'd1;
+      if (init_count_q == 8'hff) begin
+        init_active_q <= 1'b0;
+      end
+    end
+  end
+
+endmodule
