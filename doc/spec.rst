@@ -1,0 +1,395 @@
+Specification of the stripe parity cache
+========================================
+
+The stripe parity cache (``spc_top``, level ``spc``) computes RAID-6 parity
+for a storage array controller in IHP SG13G2. Host writes of stripe data
+enter on a 128-bit stream, the block accumulates EVENODD row and diagonal
+parity in twelve SRAM macros, and finished parity rows leave on a 128-bit
+egress stream. It runs at 120 MHz (core_clk) at the slow corner and
+sustains one host beat per cycle on full-stripe writes. What is seen at
+the ports and registers is given in the interface document; this document
+gives the design behind it.
+
+Code and update model
+---------------------
+
+The code is EVENODD with p = 5: up to five data drives, the row parity P
+and the diagonal parity Q, four 64-byte symbol rows per strip. The
+definitions of P_r, the diagonal accumulators D_0 to D_4, the adjuster
+S = D_4 and Q_i = D_i XOR S are in the interface document. The Python
+model in ``model/evenodd.py`` computes them directly and in the block's
+accumulator form, and decodes any two lost drives.
+
+The scratch memory holds, for each open update (one slot), a P
+accumulator of four rows and a D accumulator of five diagonals, each row
+four 128-bit words. Every beat is a read-modify-write XOR:
+
+============================  =========================  ====================
+Beat                          P accumulator              D accumulator
+============================  =========================  ====================
+host data a(r,d)              row r                      diagonal (r+d) mod 5
+old data a(r,d)               row r                      diagonal (r+d) mod 5
+old P row r                   row r                      none
+old Q row i                   none                       diagonal i
+============================  =========================  ====================
+
+For a full-stripe update only host data enters, so the accumulators hold
+P_r and D_k of the new stripe. For a partial update the accumulators hold
+the new data, the old data and the old parity of the footprint, so they
+end at the new P_r and at D_i values whose XOR with D_4 is the new Q_i.
+At flush each P row is sent as it stands, and each Q row is sent as
+D_i XOR D_4. A word that no beat has written reads as zero (fresh bits,
+below), which makes absent drives zero without any beat.
+
+Lock table
+----------
+
+``spc_lock`` holds ``N_OPEN`` entries in flip-flops (16 in this design).
+An entry is one update of one stripe. Its index is its slot in the
+scratch memory, which is sized for 16 slots whatever ``N_OPEN`` is.
+
+===============  ======  ===================================================
+Field            Bits    Content
+===============  ======  ===================================================
+state            3       FREE, OPEN, CLOSED, FLUSH, ERROR
+closed           1       ``hi_close`` accepted (kept through ERROR)
+full             1       full-stripe update
+stripe           32      stripe number
+rows             4       footprint rows
+diags            5       footprint diagonals; bit 4 is the whole-stripe flag
+way, way_valid   3       tag way of the stripe
+expect_data      20      while OPEN: symbols written; once CLOSED: old data
+                         still expected
+expect_p         4       old P rows still expected
+expect_q         4       old Q rows still expected
+parity           1       even parity over the 77 bits above
+===============  ======  ===================================================
+
+Every cycle one header (the first beat of a burst, host or drive-read) is
+checked against all entries in the cycle after it reaches the head of its
+ingress buffer. The check compares the 32-bit stripe with every entry,
+tests row and diagonal overlap against the stripe's closed entries, and
+picks the lowest free entry, all in one cycle. The outcomes are:
+
+==============================  ============================================
+Host header                     Outcome
+==============================  ============================================
+malformed                       dropped, FORMAT error
+stripe has an OPEN entry        joins it; footprint grows
+stripe's unclosed entry is in   dropped; the entry stays in ERROR
+ERROR
+overlaps a CLOSED, FLUSH or     waits in ``spc_hi_ingress``
+ERROR entry of the stripe
+no free entry                   waits, or OVERFLOW if all entries are
+                                unclosed
+fifth stripe of a set           waits, or OVERFLOW if all four ways are held
+                                by unclosed updates
+otherwise                       new entry, OPEN
+==============================  ============================================
+
+A drive-read header is matched by its footprint: old data and old P by
+row, old Q by Q row. Entries of one stripe have disjoint footprints, so at
+most one entry holds a given row or Q row. A match to a CLOSED entry whose
+expect bits cover every symbol of the burst clears those bits. A match to
+an ERROR entry drops the burst silently. Anything else is a STRAY_DELTA
+error, and the burst is dropped with no entry changed. When a delta burst
+clears the last expect bit it carries a completion mark to the end of the
+pipeline, where its last write moves the entry to FLUSH. A full-stripe
+update's ``hi_close`` beat carries the same mark. ``hi_close`` moves an
+OPEN entry to CLOSED in the cycle it passes the arbiter. For a full-stripe
+update the running dirty map must then equal every symbol of the present
+drives, or the entry goes to ERROR (INCOMPLETE).
+
+The set count uses the entries' way fields. The ways held in a set are the
+OR of the ways of the entries whose stripe has that set. A stripe with no
+entry may take a new way only if fewer than four are held. The same mask
+tells the tag which ways are pinned.
+
+Each entry's parity is recomputed from the next-state fields whenever an
+event writes the entry, and the check tree compares it with the stored
+fields every cycle. The mismatch flag is registered, and the entry goes
+to ERROR in the following cycle. An injected flip (INJECT.ENTRY) is
+applied after the parity is formed, so it is always detected. The one-bit
+cluster per entry follows "Parity-based soft error detection with
+software-based retry vs. triplication-based soft error correction",
+sections 4.2 and 5: a parity flag with retry by firmware costs one bit
+and one check tree per entry against three copies and voters.
+
+An abort (ABORT register) marks an entry in ERROR. The entry frees only
+once its ``closed`` bit is set, so the rest of a failed update is dropped
+rather than opening a new update that would never end. An abort of an
+entry that is not in ERROR is ignored.
+
+Stripe cache
+------------
+
+``spc_tag`` keeps four ways of 256 sets, way w in its own
+RM_IHPSG13_1P_256x64_c2_bm_bist macro, set = stripe[7:0].
+
+=========  =======  ======================================================
+Bits       Field    Content
+=========  =======  ======================================================
+[23:0]     tag      stripe[31:8]
+[24]       valid
+[27:25]    state    OPEN 3'b011, FLUSH 3'b101, DONE 3'b110, ERROR 3'b000
+[31:28]    slot     entry of the stripe's newest update
+[51:32]    dirty    one bit per data symbol, bit d x 4 + r
+[52]       parity   even parity over bits [52:0]
+[54:53]    age      replacement age, outside the parity
+[63:55]             zero
+=========  =======  ======================================================
+
+Every state code has even weight, so a state-only write with a bit mask
+keeps the word's parity. The close of an update writes FLUSH, and the free
+of the stripe's last entry writes DONE, each as a masked write of bits
+[27:25] with no read. An abort with INVALIDATE writes the whole word to
+zero, which has even parity. The age bits are outside the parity because a
+wrong age only changes the choice of victim.
+
+A host header that is granted reads all four ways in the same cycle as the
+lock check (c1). The words are captured at c2 and checked at c3:
+
+* any way with a parity error: TAG_PARITY;
+* a join whose stripe does not hit, or hits a way that is not OPEN or
+  names another slot: SLOT_MISMATCH;
+* a new update whose stripe hits a way in OPEN or ERROR, or in FLUSH with
+  its slot's entry in ERROR: SLOT_MISMATCH;
+* a join whose burst writes a symbol already in the dirty map: OVERWRITE.
+
+Any of these puts the granted entry into ERROR and the tag is not
+written. Otherwise c4 writes the way: OPEN, the granted slot, the new
+dirty map, age zero, with the other ways' ages advanced by masked writes.
+A new update takes the hit way if the stripe hits, else the lowest invalid
+way not pinned, else the oldest way not pinned.
+
+The tag macro is single-ported. The host header's read at c1 and its
+write at c4 come first, then pending state writes, then firmware lookups.
+A host header is not checked in a cycle where the port is taken. Host
+headers are at least four cycles apart (a burst is at least one symbol),
+so a header's read never meets the previous header's write, and the
+dirty map needs no forwarding. After reset and after every self-test the
+unit writes all 256 sets of all four ways to zero (256 cycles) while the
+ingress ports are held not ready.
+
+Parity engine
+-------------
+
+Pipeline
+~~~~~~~~
+
+A host beat takes six cycles from acceptance to its scratch write:
+
+=====  =====================================================================
+Cycle  Action
+=====  =====================================================================
+c0     beat accepted into the ingress skid buffer
+c1     arbiter picks the beat; a header is checked by the lock table and
+       granted; the tag read is issued
+c2     scratch read on port A of the P and Q macros, skipped for a fresh
+       word; fresh bits cleared; tag words captured
+c3     scratch words captured in the slices; tag compare, parity and dirty
+       check, a failing burst's entry goes to ERROR
+c4     XOR of the beat with the old words (zero if fresh) into the DIN
+       registers; tag write-back
+c5     scratch write on port B
+=====  =====================================================================
+
+Symbols enter the pipeline whole, because the arbiter switches between
+the host and drive-read streams only at symbol boundaries. Two beats on
+the same scratch word therefore come at least four cycles apart, and the
+earlier beat's write at the end of its c5 lands one cycle before the later
+beat's read at the end of its c2. A same-word beat one to three cycles
+behind cannot occur, so the pipeline has no forwarding path and the
+macros' same-cycle read and write of one address is never used. The
+architecture's single-cycle forward covers a case that this order of
+beats rules out.
+
+Fresh bits
+~~~~~~~~~~
+
+``spc_parity_ctrl`` holds one fresh bit per scratch word: 16 slots x 4 rows
+x 4 words for P (256 bits) and 16 x 5 diagonals x 4 words for Q (320
+bits). A new entry sets all of its slot's bits at its first beat. The
+first beat on a word reads no scratch, takes zero as the old value and
+clears the bit. Flush reads of a fresh word also read zero. A first write
+frees the read port for that cycle.
+
+S registers
+~~~~~~~~~~~
+
+Two S registers, each four 128-bit words spread over the slices, hold the
+adjuster of a slot. A full-stripe update takes a free register at its
+first beat on diagonal 4, which clears it, and every later write of that
+slot's D_4 is copied into it at c4. The register then equals D_4 when the
+update completes. A slot that reaches FLUSH without a register (a partial
+update, or a full stripe that found both registers busy) takes a free one
+at flush and loads D_4 by four flush reads before its Q rows. A register
+is freed when its slot's last Q word has been computed, and when its
+entry goes to ERROR or frees.
+
+Egress assembler
+~~~~~~~~~~~~~~~~
+
+Flush reads use port A cycles that the update pipeline leaves free: fresh
+first writes, drive-read beats that do not use one of the two macros, and
+bubbles. The assembler in ``spc_parity_ctrl`` builds one four-beat egress
+burst at a time. When it is idle, at a symbol boundary and with room for
+four words in the egress queue, it starts, in this order:
+
+#. a P row that is final and unsent, if the P read port is free;
+#. a Q row of a slot in FLUSH that has its S register, if the Q read port
+   is free;
+#. an S load of a slot in FLUSH without a register, if the Q port is free
+   and a register is free;
+#. a P row of a full-stripe update passed straight from the pipeline: the
+   row's last data symbol is at c2 and its four XOR results go to egress
+   at c4 as they are written.
+
+A P row of a full-stripe update is final when ``DATA_DRIVES`` symbols of
+the row have passed c2 and no beat of its slot is between c2 and c5. Rows
+of a partial update, and all Q rows, are final when the entry is in
+FLUSH. Slots in ERROR start no burst. A burst once started always
+finishes its four words. Q flush reads come before the pass of a P row
+from the pipeline, so with fewer than five drives the Q rows of the
+previous stripe take the egress cycles and the P rows that could not pass
+are read later in the P port's free cycles.
+
+Port A budget per full stripe of 80 beats at ``DATA_DRIVES`` = 5: P 64
+update reads and 16 first writes, Q 60 update reads, 20 first writes and
+16 flush reads of the previous stripe's Q rows. Egress carries 32 beats
+per 80 cycles.
+
+Egress queue
+~~~~~~~~~~~~
+
+``spc_flush`` keeps an eight-entry queue. The data sits in the slices, 32
+bits each, and the tags (stripe, drive, row, last, end, slot) in
+``spc_flush``. The egress outputs come from the queue head. The unit keeps
+a sent map per slot (four P rows, four Q rows), which the error log
+reports. A burst carries ``eg_end`` when the entry is in FLUSH and no other
+row of its footprint is unsent. When that burst's last beat is taken, the
+entry frees.
+
+Memories
+--------
+
+===============================  =====  ===============  ===================
+Macro                            Count  Use              Address
+===============================  =====  ===============  ===================
+RM_IHPSG13_1P_256x64_c2_bm_bist  4      tag way w        stripe[7:0]
+RM_IHPSG13_2P_256x32_c2_bm_bist  4      P, bits 32k+31   {slot, row, word}
+                                        to 32k
+RM_IHPSG13_2P_512x32_c2_bm_bist  4      D_0 to D_4, bits {slot, diagonal,
+                                        32k+31 to 32k    word}
+===============================  =====  ===============  ===================
+
+Port A of a two-port macro reads and port B writes. The wrappers
+(``spc_tag_ram``, ``spc_p_ram``, ``spc_q_ram``) tie A_DLY and B_DLY high,
+clock the functional and BIST ports from the ungated core_clk, hold every
+MEN low while ``scan_en`` is high, and contain no flip-flops. Every read
+port is captured by a flip-flop with no logic in front of it, in the slice
+or in ``spc_tag``.
+
+Control
+-------
+
+``spc_csr`` is the AXI4-Lite slave on ctl_clk. ctl_clk is core_clk divided
+by two with aligned rising edges, so the paths between the two clocks are
+ordinary timed paths. A ctl_clk register is seen by core_clk for two
+cycles, so every command to the core is a toggle: the core compares it
+with a copy of its last value and acts once on a change. Data held with a
+command (abort entry, lookup stripe, injection bit) is written before the
+toggle and stays stable. Core status is read by ctl_clk directly. The
+error log, entry states and counters are core_clk registers.
+
+Test
+----
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+``spc_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
+r1 w0; up r0) with a solid background on every port of all 12 macros
+through their BIST ports. Phase A covers the tag port and port A of the
+eight scratch macros, phase B port B of the scratch macros. The address
+runs 0 to 511, and the 256-word macros take part below 256. MEN and
+BIST_MEN are low for one cycle on each side of every BIST_EN change. The
+read data is compared two cycles after the read, at the capture
+flip-flops. Each port records a fail flag and its first failing address.
+
+``spc_tap`` and ``spc_mbist`` meet through a level request and a level
+acknowledge. The request passes a two-flop synchronizer into core_clk and
+the acknowledge a two-flop synchronizer into tck. The fail-injection bit
+and the 202-bit status are held data, stable while the request or the
+acknowledge that qualifies them is high. The core starts a test only on a
+rising request that it has seen low since its own reset, after its
+synchronizer has filled. A reset of one side alone therefore never reads
+as a request or as an answer. A test starts only when, eight cycles after
+the request, the lock table is empty, the pipeline and egress are empty
+and the tag initialization is over. Otherwise it is refused. The
+self-test is followed by the tag initialization.
+
+Scan
+~~~~
+
+Full scan, with chains per clock domain: core_clk, ctl_clk and tck, eight
+chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The scan ports stand in
+the RTL, and ``scan_out`` is tied low until the chains are stitched after
+synthesis. Each unit's registers sit behind one ``spc_icg``
+(sg13g2_slgcp_1) whose test enable is ``scan_en``. The reset synchronizers
+pass ``rst_n`` straight through in ``test_mode``. The macros are disabled
+while ``scan_en`` is high.
+
+Clock gates
+~~~~~~~~~~~
+
+=====================  ===============  ====================================
+Unit                   Clock            Enable
+=====================  ===============  ====================================
+``spc_parity_slice``   core_clk (x4)    a beat or flush word in c2 to c4, an
+                                        S register clear, or self-test
+every other unit       its clock        always; the gate carries the scan
+                                        enable and the tree branch
+=====================  ===============  ====================================
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each of core_clk and ctl_clk. Its minimum length of 8
+core cycles covers both synchronizers and the four ctl_clk edges the
+control port needs. ``trst_n`` resets the TAP alone. The request
+synchronizer and the armed flag of ``spc_mbist`` need two core cycles
+after the release before a request counts.
+
+Budgets
+-------
+
+==============================  ===========================================
+Item                            Budget
+==============================  ===========================================
+core_clk period                 8.333 ns; setup uncertainty 0.25 ns, hold
+                                0.05 ns; 5% derate early and late
+host ports                      3.3 ns input and output delay
+drive-read and egress ports     3.8 ns
+AXI4-Lite                       8.3 ns of the 16.666 ns ctl_clk period
+tck crossings                   8.0 ns maximum delay, no hold check
+macro read access               5.2 ns (256x64), 6.6 ns (512x32) at the
+                                slow corner
+macro clock lead                at least 1.0 ns before the register
+                                leaves at the slow corner
+==============================  ===========================================
+
+The read path of the 512x32 macro leaves 8.333 - 6.6 - 0.25 (uncertainty)
+- 5% derate = about 1.1 ns for the wire and the capture flip-flop's setup
+without clock lead. The lead of at least 1.0 ns, which the macro input
+hold of 1.02 to 1.14 ns at the slow corner needs anyway, adds to it. The
+constraints and their derivation are in the constraints document, the
+floorplan and grid in the floorplan document.
+
+Size
+----
+
+About 30,000 cells before scan and about 6,500 flip-flops. The lock table
+grows with ``N_OPEN``, and the count per unit from the first synthesis is
+in the README.
