@@ -535,15 +535,13 @@ module spc_lock
   end
 
   // tag state writes: flush at close, done when the stripe's last entry frees, invalidate on abort
-  logic [N_OPEN-1:0] last_of_stripe;
+  logic        done_last_of_stripe;
 
   always_comb begin
-    for (int e = 0; e < N_OPEN; e++) begin
-      last_of_stripe[e] = 1'b1;
-      for (int o = 0; o < N_OPEN; o++) begin
-        if ((o != e) & valid[o] & (stripe_q[o] == stripe_q[e])) begin
-          last_of_stripe[e] = 1'b0;
-        end
+    done_last_of_stripe = 1'b1;
+    for (int o = 0; o < N_OPEN; o++) begin
+      if ((4'(o) != done_slot) & valid[o] & (stripe_q[o] == stripe_q[done_slot])) begin
+        done_last_of_stripe = 1'b0;
       end
     end
   end
@@ -563,7 +561,7 @@ module spc_lock
       tag_flush_valid <= close_valid & (state_q[close_slot] == ENTRY_OPEN) & way_valid_q[close_slot];
       tag_flush_set <= stripe_q[close_slot][7:0];
       tag_flush_way <= way_q[close_slot];
-      tag_done_valid <= done_valid & done_free[done_slot] & last_of_stripe[done_slot] & way_valid_q[done_slot];
+      tag_done_valid <= done_valid & done_free[done_slot] & done_last_of_stripe & way_valid_q[done_slot];
       tag_done_set <= stripe_q[done_slot][7:0];
       tag_done_way <= way_q[done_slot];
       tag_invalidate_valid <= 1'b0;

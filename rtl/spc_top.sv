@@ -1,7 +1,7 @@
 module spc_top
   import spc_pkg::*;
 #(
-  parameter int N_OPEN = 16
+  parameter int N_OPEN = 8
 ) (
   input  logic         core_clk,
   input  logic         ctl_clk,
