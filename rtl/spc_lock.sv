@@ -309,6 +309,18 @@ module spc_lock
 
   logic        do_commit;
   logic        abort_seen_q;
+
+  // a committed header updates its entry in the next cycle, off the grant path
+  logic        pending_new_q;
+  logic        pending_join_q;
+  logic        pending_match_q;
+  logic [3:0]  pending_slot_q;
+  logic [31:0] pending_stripe_q;
+  logic        pending_full_q;
+  logic [2:0]  pending_drive_q;
+  logic [3:0]  pending_rows_q;
+  logic [4:0]  pending_diags_q;
+  logic [19:0] pending_symbols_q;
   logic        inject_seen_q;
   logic        clear_seen_q;
   logic        abort_request;
@@ -345,31 +357,31 @@ module spc_lock
       abort_free[e] = 1'b0;
       done_free[e] = 1'b0;
 
-      if (do_commit & commit_new & (decision_slot == 4'(e))) begin
+      if (pending_new_q & (pending_slot_q == 4'(e))) begin
         state_d[e] = ENTRY_OPEN;
         closed_d[e] = 1'b0;
-        full_d[e] = check_full;
-        stripe_d[e] = check_stripe;
-        rows_d[e] = check_full ? 4'hf : burst_rows;
-        diags_d[e] = check_full ? 5'h1f : burst_diags;
+        full_d[e] = pending_full_q;
+        stripe_d[e] = pending_stripe_q;
+        rows_d[e] = pending_full_q ? 4'hf : pending_rows_q;
+        diags_d[e] = pending_full_q ? 5'h1f : pending_diags_q;
         way_valid_d[e] = 1'b0;
         expect_data_d[e] = 20'd0;
         expect_p_d[e] = 4'd0;
         expect_q_d[e] = 4'd0;
         written[e] = 1'b1;
       end
-      if (do_commit & commit_join & (decision_slot == 4'(e))) begin
-        rows_d[e] = rows_q[e] | burst_rows;
-        diags_d[e] = diags_q[e] | burst_diags;
+      if (pending_join_q & (pending_slot_q == 4'(e))) begin
+        rows_d[e] = rows_q[e] | pending_rows_q;
+        diags_d[e] = diags_q[e] | pending_diags_q;
         written[e] = 1'b1;
       end
-      if (do_commit & commit_match & (decision_slot == 4'(e))) begin
-        if (check_drive == DRIVE_P) begin
-          expect_p_d[e] = expect_p_q[e] & ~burst_rows;
-        end else if (check_drive == DRIVE_Q) begin
-          expect_q_d[e] = expect_q_q[e] & ~burst_rows;
+      if (pending_match_q & (pending_slot_q == 4'(e))) begin
+        if (pending_drive_q == DRIVE_P) begin
+          expect_p_d[e] = expect_p_q[e] & ~pending_rows_q;
+        end else if (pending_drive_q == DRIVE_Q) begin
+          expect_q_d[e] = expect_q_q[e] & ~pending_rows_q;
         end else begin
-          expect_data_d[e] = expect_data_q[e] & ~burst_symbols;
+          expect_data_d[e] = expect_data_q[e] & ~pending_symbols_q;
         end
         written[e] = 1'b1;
       end
@@ -483,6 +495,32 @@ module spc_lock
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_new_q <= 1'b0;
+      pending_join_q <= 1'b0;
+      pending_match_q <= 1'b0;
+      pending_slot_q <= 4'd0;
+      pending_stripe_q <= 32'd0;
+      pending_full_q <= 1'b0;
+      pending_drive_q <= 3'd0;
+      pending_rows_q <= 4'd0;
+      pending_diags_q <= 5'd0;
+      pending_symbols_q <= 20'd0;
+    end else begin
+      pending_new_q <= do_commit & commit_new;
+      pending_join_q <= do_commit & commit_join;
+      pending_match_q <= do_commit & commit_match;
+      pending_slot_q <= decision_slot;
+      pending_stripe_q <= check_stripe;
+      pending_full_q <= check_full;
+      pending_drive_q <= check_drive;
+      pending_rows_q <= burst_rows;
+      pending_diags_q <= burst_diags;
+      pending_symbols_q <= burst_symbols;
     end
   end
 
@@ -663,6 +701,41 @@ module spc_lock
     end
   end
 
+  // the log is written one cycle after the event, off the grant path
+  logic        log_valid_q;
+  logic [3:0]  log_source_q;
+  logic [3:0]  log_entry_q;
+  logic        log_entry_valid_q;
+  logic [1:0]  log_way_q;
+  logic        log_way_valid_q;
+  logic [7:0]  log_set_q;
+  logic [31:0] log_stripe_q;
+  logic [2:0]  error_events_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_valid_q <= 1'b0;
+      log_source_q <= 4'd0;
+      log_entry_q <= 4'd0;
+      log_entry_valid_q <= 1'b0;
+      log_way_q <= 2'd0;
+      log_way_valid_q <= 1'b0;
+      log_set_q <= 8'd0;
+      log_stripe_q <= 32'd0;
+      error_events_q <= 3'd0;
+    end else begin
+      log_valid_q <= log_valid;
+      log_source_q <= log_source;
+      log_entry_q <= log_entry;
+      log_entry_valid_q <= log_entry_valid;
+      log_way_q <= log_way;
+      log_way_valid_q <= log_way_valid;
+      log_set_q <= log_set;
+      log_stripe_q <= log_stripe;
+      error_events_q <= error_events;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
@@ -678,21 +751,21 @@ module spc_lock
     end else begin
       if (clear_request) begin
         error_valid <= 1'b0;
-      end else if (log_valid & ~error_valid) begin
+      end else if (log_valid_q & ~error_valid) begin
         error_valid <= 1'b1;
-        error_entry <= log_entry;
-        error_entry_valid <= log_entry_valid;
-        error_way <= log_way;
-        error_way_valid <= log_way_valid;
-        error_set <= log_set;
-        error_source <= log_source;
-        error_stripe <= log_stripe;
-        error_sent <= log_entry_valid ? sent_map[8*log_entry +: 8] : 8'd0;
+        error_entry <= log_entry_q;
+        error_entry_valid <= log_entry_valid_q;
+        error_way <= log_way_q;
+        error_way_valid <= log_way_valid_q;
+        error_set <= log_set_q;
+        error_source <= log_source_q;
+        error_stripe <= log_stripe_q;
+        error_sent <= log_entry_valid_q ? sent_map[8*log_entry_q +: 8] : 8'd0;
       end
-      if (error_count > 16'hffff - 16'(error_events)) begin
+      if (error_count > 16'hffff - 16'(error_events_q)) begin
         error_count <= 16'hffff;
       end else begin
-        error_count <= error_count + 16'(error_events);
+        error_count <= error_count + 16'(error_events_q);
       end
     end
   end
