@@ -131,6 +131,27 @@ module spc_lock
   logic [3:0]  expect_q_d [N_OPEN];
   logic        written [N_OPEN];
 
+  // a committed header updates its entry in the next cycle, off the grant path
+  logic        pending_new_q;
+  logic        pending_join_q;
+  logic        pending_match_q;
+  logic [3:0]  pending_slot_q;
+  logic [31:0] pending_stripe_q;
+  logic        pending_full_q;
+  logic [2:0]  pending_drive_q;
+  logic [3:0]  pending_rows_q;
+  logic [4:0]  pending_diags_q;
+  logic [19:0] pending_symbols_q;
+  logic        pending_close_q;
+  logic [3:0]  pending_close_slot_q;
+  logic        commit_error_q;
+  logic [3:0]  commit_error_source_q;
+  logic [3:0]  commit_error_entry_q;
+  logic        commit_error_entry_valid_q;
+  logic [31:0] commit_error_stripe_q;
+  logic        last_error_q;
+  logic [31:0] last_error_stripe_q;
+
   logic [FIELD_BITS-1:0] fields_q [N_OPEN];
   logic [FIELD_BITS-1:0] fields_d [N_OPEN];
 
@@ -258,7 +279,10 @@ module spc_lock
       decision_drop = 1'b1;
       commit_format = 1'b1;
     end else if (check_host) begin
-      if (any_open_hit) begin
+      // a close takes effect one cycle late, so a header of that entry waits a cycle
+      if (any_open_hit & pending_close_q & (pending_close_slot_q == open_slot)) begin
+        decision_wait = 1'b1;
+      end else if (any_open_hit) begin
         decision_slot = open_slot;
         decision_full = full_q[open_slot];
         if (state_q[open_slot] == ENTRY_ERROR) begin
@@ -289,7 +313,9 @@ module spc_lock
       end
     end else begin
       decision_slot = holds_slot;
-      if (!any_holds) begin
+      if (any_holds & pending_close_q & (pending_close_slot_q == holds_slot)) begin
+        decision_wait = 1'b1;
+      end else if (!any_holds) begin
         decision_drop = 1'b1;
         commit_stray = 1'b1;
       end else if (state_q[holds_slot] == ENTRY_ERROR) begin
@@ -310,17 +336,6 @@ module spc_lock
   logic        do_commit;
   logic        abort_seen_q;
 
-  // a committed header updates its entry in the next cycle, off the grant path
-  logic        pending_new_q;
-  logic        pending_join_q;
-  logic        pending_match_q;
-  logic [3:0]  pending_slot_q;
-  logic [31:0] pending_stripe_q;
-  logic        pending_full_q;
-  logic [2:0]  pending_drive_q;
-  logic [3:0]  pending_rows_q;
-  logic [4:0]  pending_diags_q;
-  logic [19:0] pending_symbols_q;
   logic        inject_seen_q;
   logic        clear_seen_q;
   logic        abort_request;
@@ -400,7 +415,7 @@ module spc_lock
       end
 
       // the running dirty map becomes the expected old-data set at close
-      if (close_valid & (close_slot == 4'(e))) begin
+      if (pending_close_q & (pending_close_slot_q == 4'(e))) begin
         closed_d[e] = 1'b1;
         if (state_q[e] == ENTRY_OPEN) begin
           state_d[e] = ENTRY_CLOSED;
@@ -510,6 +525,15 @@ module spc_lock
       pending_rows_q <= 4'd0;
       pending_diags_q <= 5'd0;
       pending_symbols_q <= 20'd0;
+      pending_close_q <= 1'b0;
+      pending_close_slot_q <= 4'd0;
+      commit_error_q <= 1'b0;
+      commit_error_source_q <= 4'd0;
+      commit_error_entry_q <= 4'd0;
+      commit_error_entry_valid_q <= 1'b0;
+      commit_error_stripe_q <= 32'd0;
+      last_error_q <= 1'b0;
+      last_error_stripe_q <= 32'd0;
     end else begin
       pending_new_q <= do_commit & commit_new;
       pending_join_q <= do_commit & commit_join;
@@ -521,8 +545,19 @@ module spc_lock
       pending_rows_q <= burst_rows;
       pending_diags_q <= burst_diags;
       pending_symbols_q <= burst_symbols;
+      pending_close_q <= close_valid;
+      pending_close_slot_q <= close_slot;
+      commit_error_q <= do_commit & (commit_overflow | commit_format | commit_stray);
+      commit_error_source_q <= commit_overflow ? ERR_OVERFLOW : commit_format ? ERR_FORMAT : ERR_STRAY_DELTA;
+      commit_error_entry_q <= decision_slot;
+      commit_error_entry_valid_q <= commit_stray & any_holds;
+      commit_error_stripe_q <= check_stripe;
+      last_error_q <= last_error_valid;
+      last_error_stripe_q <= last_error_stripe;
     end
   end
+
+
 
   // parity check tree, registered
   always_ff @(posedge clk or negedge rst_n) begin
@@ -596,9 +631,9 @@ module spc_lock
       tag_invalidate_set <= 8'd0;
       tag_invalidate_way <= 2'd0;
     end else begin
-      tag_flush_valid <= close_valid & (state_q[close_slot] == ENTRY_OPEN) & way_valid_q[close_slot];
-      tag_flush_set <= stripe_q[close_slot][7:0];
-      tag_flush_way <= way_q[close_slot];
+      tag_flush_valid <= pending_close_q & (state_q[pending_close_slot_q] == ENTRY_OPEN) & way_valid_q[pending_close_slot_q];
+      tag_flush_set <= stripe_q[pending_close_slot_q][7:0];
+      tag_flush_way <= way_q[pending_close_slot_q];
       tag_done_valid <= done_valid & done_free[done_slot] & done_last_of_stripe & way_valid_q[done_slot];
       tag_done_set <= stripe_q[done_slot][7:0];
       tag_done_way <= way_q[done_slot];
@@ -649,33 +684,33 @@ module spc_lock
     log_set = 8'd0;
     log_stripe = 32'd0;
     error_events = 3'd0;
-    if (do_commit & (commit_overflow | commit_format | commit_stray)) begin
+    if (commit_error_q) begin
       error_events = error_events + 3'd1;
       log_valid = 1'b1;
-      log_source = commit_overflow ? ERR_OVERFLOW : commit_format ? ERR_FORMAT : ERR_STRAY_DELTA;
-      log_entry = decision_slot;
-      log_entry_valid = commit_stray & any_holds;
-      log_set = check_stripe[7:0];
-      log_stripe = check_stripe;
+      log_source = commit_error_source_q;
+      log_entry = commit_error_entry_q;
+      log_entry_valid = commit_error_entry_valid_q;
+      log_set = commit_error_stripe_q[7:0];
+      log_stripe = commit_error_stripe_q;
     end
-    if (last_error_valid) begin
+    if (last_error_q) begin
       error_events = error_events + 3'd1;
       log_valid = 1'b1;
       log_source = ERR_FORMAT;
       log_entry_valid = 1'b0;
-      log_set = last_error_stripe[7:0];
-      log_stripe = last_error_stripe;
+      log_set = last_error_stripe_q[7:0];
+      log_stripe = last_error_stripe_q;
     end
     if (any_incomplete) begin
       error_events = error_events + 3'd1;
       log_valid = 1'b1;
       log_source = ERR_INCOMPLETE;
-      log_entry = close_slot;
+      log_entry = pending_close_slot_q;
       log_entry_valid = 1'b1;
-      log_way = way_q[close_slot];
-      log_way_valid = way_valid_q[close_slot];
-      log_set = stripe_q[close_slot][7:0];
-      log_stripe = stripe_q[close_slot];
+      log_way = way_q[pending_close_slot_q];
+      log_way_valid = way_valid_q[pending_close_slot_q];
+      log_set = stripe_q[pending_close_slot_q][7:0];
+      log_stripe = stripe_q[pending_close_slot_q];
     end
     if (any_parity_error) begin
       error_events = error_events + 3'd1;
