@@ -16,6 +16,8 @@ module spc_beat_arb
   output logic         check_valid,
   output logic         check_host,
   output logic [31:0]  check_stripe,
+  output logic [31:0]  host_stripe,
+  output logic [31:0]  drive_stripe,
   output logic [2:0]   check_drive,
   output logic [1:0]   check_row0,
   output logic [1:0]   check_nsym,
@@ -96,6 +98,8 @@ module spc_beat_arb
   assign check_valid = enable & (check_is_host | drive_header);
   assign check_host = check_is_host;
   assign check_stripe = check_is_host ? host_beat.stripe : drive_beat.stripe;
+  assign host_stripe = host_beat.stripe;
+  assign drive_stripe = drive_beat.stripe;
   assign check_drive = check_is_host ? host_beat.drive : drive_beat.drive;
   assign check_row0 = check_is_host ? host_beat.row0 : drive_beat.row0;
   assign check_nsym = check_is_host ? host_beat.nsym : drive_beat.nsym;

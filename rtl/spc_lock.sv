@@ -11,6 +11,8 @@ module spc_lock
   input  logic         check_valid,
   input  logic         check_host,
   input  logic [31:0]  check_stripe,
+  input  logic [31:0]  host_stripe,
+  input  logic [31:0]  drive_stripe,
   input  logic [2:0]   check_drive,
   input  logic [1:0]   check_row0,
   input  logic [1:0]   check_nsym,
@@ -198,8 +200,9 @@ module spc_lock
     for (int e = 0; e < N_OPEN; e++) begin
       valid[e] = state_q[e] != ENTRY_FREE;
       open_like[e] = (state_q[e] == ENTRY_OPEN) | ((state_q[e] == ENTRY_ERROR) & ~closed_q[e]);
-      stripe_hit[e] = valid[e] & (stripe_q[e] == check_stripe);
-      set_hit[e] = valid[e] & (stripe_q[e][7:0] == check_stripe[7:0]);
+      // both heads are compared, so the check does not wait for the stream choice
+      stripe_hit[e] = valid[e] & (check_host ? (stripe_q[e] == host_stripe) : (stripe_q[e] == drive_stripe));
+      set_hit[e] = valid[e] & (stripe_q[e][7:0] == host_stripe[7:0]);
       open_hit[e] = stripe_hit[e] & open_like[e];
       qrows[e] = diags_q[e][3:0] | {4{diags_q[e][4]}};
       overlap[e] = stripe_hit[e] & ~open_like[e] & (((rows_q[e] & burst_rows) != 4'd0) | ((diags_q[e] & burst_diags) != 5'd0) | diags_q[e][4] | burst_whole);

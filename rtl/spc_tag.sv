@@ -121,10 +121,14 @@ module spc_tag
   logic        lookup_request;
 
   assign lookup_request = lookup_toggle != lookup_seen_q;
+  // a host header is checked at least four cycles after the previous one, so its read never meets
+  // that burst's write-back; a lookup waits for a cycle with no host header
   assign do_event = ~init_active_q & ~c4_write_q & (flush_pending_q | done_pending_q | invalidate_pending_q);
-  assign do_lookup = ~init_active_q & ~c4_write_q & ~do_event & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
-  assign tag_busy = init_active_q | c4_write_q | flush_pending_q | done_pending_q | invalidate_pending_q | do_lookup;
+  assign do_lookup = ~init_active_q & ~c4_write_q & ~do_event & ~read_request & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+  assign tag_busy = init_active_q | flush_pending_q | done_pending_q | invalidate_pending_q;
   assign do_read = ~tag_busy & read_request;
+
+  read_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(read_request & c4_write_q));
   assign init_busy = init_active_q;
 
   // one access a cycle: initialization, the burst's write-back, state writes, header read, lookup

@@ -235,6 +235,8 @@ module spc_top
   logic         check_valid;
   logic         check_host;
   logic [31:0]  check_stripe;
+  logic [31:0]  host_stripe;
+  logic [31:0]  drive_stripe;
   logic [2:0]   check_drive;
   logic [1:0]   check_row0;
   logic [1:0]   check_nsym;
@@ -319,6 +321,8 @@ module spc_top
     .check_valid(check_valid),
     .check_host(check_host),
     .check_stripe(check_stripe),
+    .host_stripe(host_stripe),
+    .drive_stripe(drive_stripe),
     .check_drive(check_drive),
     .check_row0(check_row0),
     .check_nsym(check_nsym),
@@ -379,6 +383,8 @@ module spc_top
     .check_valid(check_valid),
     .check_host(check_host),
     .check_stripe(check_stripe),
+    .host_stripe(host_stripe),
+    .drive_stripe(drive_stripe),
     .check_drive(check_drive),
     .check_row0(check_row0),
     .check_nsym(check_nsym),
