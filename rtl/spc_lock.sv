@@ -263,9 +263,29 @@ module spc_lock
     end
   end
 
+  // the wait flag alone decides whether the header leaves its buffer, so it is formed from the
+  // per-entry flags in parallel rather than through the encoded slot
+  logic [N_OPEN-1:0] close_hit;
+  logic [N_OPEN-1:0] error_state;
+  logic        host_wait;
+  logic        drive_wait;
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      close_hit[e] = pending_close_q & (pending_close_slot_q == 4'(e));
+      error_state[e] = state_q[e] == ENTRY_ERROR;
+    end
+    if (any_open_hit) begin
+      host_wait = (|(open_hit & close_hit)) | (~|(open_hit & error_state) & any_overlap);
+    end else begin
+      host_wait = any_overlap | (~any_free & ~all_open) | (any_free & ~any_stripe_hit & (ways_used == 4'hf) & (ways_open != 4'hf));
+    end
+    drive_wait = |(holds & close_hit);
+    decision_wait = ~check_format_error & (check_host ? host_wait : drive_wait);
+  end
+
   // grant, wait or drop
   always_comb begin
-    decision_wait = 1'b0;
     decision_drop = 1'b0;
     decision_new = 1'b0;
     decision_slot = 4'd0;
@@ -284,27 +304,23 @@ module spc_lock
     end else if (check_host) begin
       // a close takes effect one cycle late, so a header of that entry waits a cycle
       if (any_open_hit & pending_close_q & (pending_close_slot_q == open_slot)) begin
-        decision_wait = 1'b1;
+        decision_slot = open_slot;
       end else if (any_open_hit) begin
         decision_slot = open_slot;
         decision_full = full_q[open_slot];
         if (state_q[open_slot] == ENTRY_ERROR) begin
           decision_drop = 1'b1;
           decision_owned = 1'b1;
-        end else if (any_overlap) begin
-          decision_wait = 1'b1;
-        end else begin
+        end else if (!any_overlap) begin
           commit_join = 1'b1;
           decision_owned = 1'b1;
         end
       end else if (any_overlap) begin
-        decision_wait = 1'b1;
+        decision_slot = open_slot;
       end else if (!any_free) begin
-        decision_wait = ~all_open;
         decision_drop = all_open;
         commit_overflow = all_open;
       end else if (!any_stripe_hit & (ways_used == 4'hf)) begin
-        decision_wait = ways_open != 4'hf;
         decision_drop = ways_open == 4'hf;
         commit_overflow = ways_open == 4'hf;
       end else begin
@@ -317,7 +333,7 @@ module spc_lock
     end else begin
       decision_slot = holds_slot;
       if (any_holds & pending_close_q & (pending_close_slot_q == holds_slot)) begin
-        decision_wait = 1'b1;
+        decision_complete = 1'b0;
       end else if (!any_holds) begin
         decision_drop = 1'b1;
         commit_stray = 1'b1;
