@@ -35,15 +35,15 @@ module spc_lock
   input  logic [31:0]  last_error_stripe,
 
   // tag check result, c3
-  input  logic         tag_result_valid,
-  input  logic [3:0]   tag_result_slot,
-  input  logic         tag_result_new,
-  input  logic         tag_result_error,
-  input  logic [3:0]   tag_result_source,
-  input  logic [1:0]   tag_result_way,
-  input  logic         tag_result_way_valid,
-  input  logic [19:0]  tag_result_map,
-  input  logic [31:0]  tag_result_stripe,
+  input  logic         tag_in_valid,
+  input  logic [3:0]   tag_in_slot,
+  input  logic         tag_in_new,
+  input  logic         tag_in_error,
+  input  logic [3:0]   tag_in_source,
+  input  logic [1:0]   tag_in_way,
+  input  logic         tag_in_way_valid,
+  input  logic [19:0]  tag_in_map,
+  input  logic [31:0]  tag_in_stripe,
 
   // all expected input written, c5
   input  logic         complete_valid,
@@ -153,6 +153,17 @@ module spc_lock
   logic [31:0] commit_error_stripe_q;
   logic        last_error_q;
   logic [31:0] last_error_stripe_q;
+
+  // tag check results act one cycle after c3
+  logic tag_result_valid;
+  logic [3:0] tag_result_slot;
+  logic tag_result_new;
+  logic tag_result_error;
+  logic [3:0] tag_result_source;
+  logic [1:0] tag_result_way;
+  logic tag_result_way_valid;
+  logic [19:0] tag_result_map;
+  logic [31:0] tag_result_stripe;
 
   logic [FIELD_BITS-1:0] fields_q [N_OPEN];
   logic [FIELD_BITS-1:0] fields_d [N_OPEN];
@@ -577,6 +588,30 @@ module spc_lock
   end
 
 
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_result_valid <= '0;
+      tag_result_slot <= '0;
+      tag_result_new <= '0;
+      tag_result_error <= '0;
+      tag_result_source <= '0;
+      tag_result_way <= '0;
+      tag_result_way_valid <= '0;
+      tag_result_map <= '0;
+      tag_result_stripe <= '0;
+    end else begin
+      tag_result_valid <= tag_in_valid;
+      tag_result_slot <= tag_in_slot;
+      tag_result_new <= tag_in_new;
+      tag_result_error <= tag_in_error;
+      tag_result_source <= tag_in_source;
+      tag_result_way <= tag_in_way;
+      tag_result_way_valid <= tag_in_way_valid;
+      tag_result_map <= tag_in_map;
+      tag_result_stripe <= tag_in_stripe;
+    end
+  end
 
   // parity check tree, registered
   always_ff @(posedge clk or negedge rst_n) begin
