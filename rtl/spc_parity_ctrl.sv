@@ -82,9 +82,9 @@ module spc_parity_ctrl
   localparam logic [1:0] KIND_S = 2'd3;
 
   logic [255:0] fresh_p_q;
-  logic [319:0] fresh_q_q;
+  logic [511:0] fresh_q_q;
   logic [255:0] fresh_p_d;
-  logic [319:0] fresh_q_d;
+  logic [511:0] fresh_q_d;
   logic [2:0]   row_count_q [SLOTS][4];
 
   logic        new_event;
@@ -156,7 +156,7 @@ module spc_parity_ctrl
 
   assign new_event = c2_valid & c2_new;
   assign pipe_p_index = {c2_slot, c2_row, c2_word};
-  assign pipe_q_index = 9'(c2_slot) * 9'd20 + 9'(c2_diag) * 9'd4 + 9'(c2_word);
+  assign pipe_q_index = {c2_slot, c2_diag, c2_word};
   assign p_fresh_now = new_event | fresh_p_q[pipe_p_index];
   assign q_fresh_now = new_event | fresh_q_q[pipe_q_index];
   assign pipe_p_read = c2_valid & c2_p & ~p_fresh_now;
@@ -190,6 +190,14 @@ module spc_parity_ctrl
   logic [1:0]  q_pick_row;
   logic        load_any;
   logic [3:0]  load_pick_slot;
+  logic        p_any_q;
+  logic [3:0]  p_pick_slot_q;
+  logic [1:0]  p_pick_row_q;
+  logic        q_any_q;
+  logic [3:0]  q_pick_slot_q;
+  logic [1:0]  q_pick_row_q;
+  logic        load_any_q;
+  logic [3:0]  load_pick_slot_q;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -266,6 +274,20 @@ module spc_parity_ctrl
   logic        zero_now;
   logic [7:0]  flush_p_index;
   logic [8:0]  flush_q_index;
+  logic [3:0]  start_zero;
+  logic [3:0]  asm_zero_q;
+
+  // fresh words of the next burst, looked up from the registered picks
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      case (start_kind)
+        KIND_P: start_zero[w] = fresh_p_q[{p_pick_slot_q, p_pick_row_q, 2'(w)}];
+        KIND_Q: start_zero[w] = fresh_q_q[{q_pick_slot_q, 1'b0, q_pick_row_q, 2'(w)}];
+        KIND_S: start_zero[w] = fresh_q_q[{load_pick_slot_q, 3'd4, 2'(w)}];
+        default: start_zero[w] = 1'b0;
+      endcase
+    end
+  end
 
   assign pass_candidate = c2_valid & c2_host & c2_full & (c2_word == 2'd0) & ~slot_error[c2_slot] & ~new_event & (row_count_q[c2_slot][c2_row] == data_drives - 3'd1) & ~sent_p[{c2_slot, c2_row}];
 
@@ -276,20 +298,20 @@ module spc_parity_ctrl
     start_slot_w = 4'd0;
     start_row_w = 3'd0;
     if (~asm_busy_q & boundary & fifo_room) begin
-      if (p_free & p_any) begin
+      if (p_free & p_any_q) begin
         start = 1'b1;
         start_kind = KIND_P;
-        start_slot_w = p_pick_slot;
-        start_row_w = {1'b0, p_pick_row};
-      end else if (q_free & q_any) begin
+        start_slot_w = p_pick_slot_q;
+        start_row_w = {1'b0, p_pick_row_q};
+      end else if (q_free & q_any_q) begin
         start = 1'b1;
         start_kind = KIND_Q;
-        start_slot_w = q_pick_slot;
-        start_row_w = {1'b0, q_pick_row};
-      end else if (q_free & load_any & s_free_any & ~alloc_pipe) begin
+        start_slot_w = q_pick_slot_q;
+        start_row_w = {1'b0, q_pick_row_q};
+      end else if (q_free & load_any_q & s_free_any & ~alloc_pipe) begin
         start = 1'b1;
         start_kind = KIND_S;
-        start_slot_w = load_pick_slot;
+        start_slot_w = load_pick_slot_q;
         start_row_w = 3'd4;
       end else if (pass_candidate) begin
         start = 1'b1;
@@ -323,8 +345,8 @@ module spc_parity_ctrl
       endcase
     end
     flush_p_index = {slot_now, row_now[1:0], word_now};
-    flush_q_index = 9'(slot_now) * 9'd20 + 9'(row_now) * 9'd4 + 9'(word_now);
-    zero_now = kind_now == KIND_P ? fresh_p_q[flush_p_index] : fresh_q_q[flush_q_index];
+    flush_q_index = {slot_now, row_now, word_now};
+    zero_now = start ? start_zero[0] : asm_zero_q[word_now];
   end
 
   // port A: the update's read first, then a flush read
@@ -349,7 +371,7 @@ module spc_parity_ctrl
     fresh_q_d = fresh_q_q;
     if (new_event) begin
       fresh_p_d[16*c2_slot +: 16] = 16'hffff;
-      fresh_q_d[20*c2_slot +: 20] = 20'hfffff;
+      fresh_q_d[32*c2_slot +: 32] = 32'hffffffff;
     end
     if (c2_valid & c2_p) begin
       fresh_p_d[pipe_p_index] = 1'b0;
@@ -383,6 +405,30 @@ module spc_parity_ctrl
     end
   end
 
+  // flush work is picked from the previous cycle's state; a burst keeps the assembler busy for at
+  // least four cycles, so a pick never names the row that the last start has just taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_any_q <= 1'b0;
+      p_pick_slot_q <= 4'd0;
+      p_pick_row_q <= 2'd0;
+      q_any_q <= 1'b0;
+      q_pick_slot_q <= 4'd0;
+      q_pick_row_q <= 2'd0;
+      load_any_q <= 1'b0;
+      load_pick_slot_q <= 4'd0;
+    end else begin
+      p_any_q <= p_any & ~start;
+      p_pick_slot_q <= p_pick_slot;
+      p_pick_row_q <= p_pick_row;
+      q_any_q <= q_any & ~start;
+      q_pick_slot_q <= q_pick_slot;
+      q_pick_row_q <= q_pick_row;
+      load_any_q <= load_any & ~start;
+      load_pick_slot_q <= load_pick_slot;
+    end
+  end
+
   // assembler state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -394,8 +440,10 @@ module spc_parity_ctrl
       asm_index_q <= 1'b0;
       asm_end_q <= 1'b0;
       asm_release_q <= 1'b0;
+      asm_zero_q <= 4'd0;
     end else begin
       if (start) begin
+        asm_zero_q <= start_zero;
         asm_kind_q <= start_kind;
         asm_slot_q <= start_slot_w;
         asm_row_q <= start_row_w;
