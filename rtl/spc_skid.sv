@@ -12,8 +12,11 @@ module spc_skid #(
   input  logic             out_pop
 );
 
-  logic [WIDTH-1:0] head_q;
-  logic [WIDTH-1:0] tail_q;
+  // two entries addressed by pointers, so a pop moves no data: the grant that pops
+  // the head fans out to the pointers and the count only
+  logic [WIDTH-1:0] entry_q [2];
+  logic             write_ptr_q;
+  logic             read_ptr_q;
   logic [1:0]       count_q;
   logic [1:0]       count_next;
   logic             ready_q;
@@ -24,7 +27,7 @@ module spc_skid #(
   assign push = in_valid & in_ready;
   assign pop = out_pop & out_valid;
   assign out_valid = count_q != 2'd0;
-  assign out_data = head_q;
+  assign out_data = entry_q[read_ptr_q];
 
   always_comb begin
     count_next = count_q;
@@ -41,20 +44,23 @@ module spc_skid #(
     if (!rst_n) begin
       count_q <= 2'd0;
       ready_q <= 1'b0;
+      write_ptr_q <= 1'b0;
+      read_ptr_q <= 1'b0;
     end else begin
       count_q <= count_next;
       ready_q <= count_next != 2'd2;
+      if (push) begin
+        write_ptr_q <= ~write_ptr_q;
+      end
+      if (pop) begin
+        read_ptr_q <= ~read_ptr_q;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head_q <= push & (count_q == 2'd1) ? in_data : tail_q;
-    end else if (push & (count_q == 2'd0)) begin
-      head_q <= in_data;
-    end
-    if (push & (count_q != 2'd0) & ~(pop & (count_q == 2'd1))) begin
-      tail_q <= in_data;
+    if (push) begin
+      entry_q[write_ptr_q] <= in_data;
     end
   end
 

@@ -125,7 +125,27 @@ module spc_tag
   // that burst's write-back; a lookup waits for a cycle with no host header
   assign do_event = ~init_active_q & ~c4_write_q & (flush_pending_q | done_pending_q | invalidate_pending_q);
   assign do_lookup = ~init_active_q & ~c4_write_q & ~do_event & ~read_request & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
-  assign tag_busy = init_active_q | flush_pending_q | done_pending_q | invalidate_pending_q;
+  // the busy flag is the OR of the next values of the pending flags, kept in a register of its own
+  logic tag_busy_next;
+  logic tag_busy_q;
+
+  always_comb begin
+    tag_busy_next = invalidate_valid | flush_valid | done_valid | init_start;
+    tag_busy_next = tag_busy_next | (invalidate_pending_q & ~do_event);
+    tag_busy_next = tag_busy_next | (flush_pending_q & ~(do_event & ~invalidate_pending_q));
+    tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q));
+    tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_busy_q <= 1'b1;
+    end else begin
+      tag_busy_q <= tag_busy_next;
+    end
+  end
+
+  assign tag_busy = tag_busy_q;
   assign do_read = ~tag_busy & read_request;
 
   read_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(read_request & c4_write_q));
