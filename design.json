@@ -55,9 +55,9 @@
   "bench": {
     "top": "spc_tb",
     "files": [
+      "tb/spc_tb_if.sv",
       "tb/spc_tb_pkg.sv",
-      "tb/spc_tb_axi.sv",
-      "tb/spc_tb_jtag.sv",
+      "tb/spc_tb_env.sv",
       "tb/spc_tb.sv"
     ],
     "inc": [],

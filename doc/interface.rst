@@ -185,9 +185,10 @@ Outcome at the ports
 * A host burst of a stripe with an unclosed update joins it.
 * A host burst of a stripe without one opens a new update, unless it
   overlaps a closed update of the same stripe that has not finished (still
-  waiting for deltas, still flushing, or in error). Then it waits:
-  ``hi_ready`` stays low until that update has finished. Drive-read beats
-  keep flowing meanwhile.
+  waiting for deltas, still flushing, or in error). Then it waits in the
+  two-beat ingress buffer: at most its first two beats are accepted, and
+  ``hi_ready`` then stays low until that update has finished. Drive-read
+  beats keep flowing meanwhile.
 * If no lock entry is free, the burst waits while some entry is held by a
   closed update, and is an overflow error if all are held by unclosed
   updates. Likewise, a fifth stripe of one set waits while some stripe of
@@ -226,8 +227,9 @@ Source  Name                Cause and outcome
                             ``last`` only logs)
 ======  ==================  ==================================================
 
-An update in ERROR holds its egress. A burst already started on egress
-finishes its four beats, and no other burst of that update starts. The
+An update in ERROR holds its egress. The burst on the egress port and at
+most one burst already in the egress queue finish their four beats, and no
+other burst of that update starts. The rows-sent map counts both. The
 update's further host beats, up to and including its ``hi_close``, and its
 deltas are accepted and dropped. The log gives the lock entry, the tag way,
 the stripe as read, the source and the rows already sent.
@@ -238,7 +240,10 @@ with the entry, the set and way from the log, and INVALIDATE set when the
 log gives a way. The abort takes effect once the update is closed (its
 ``hi_close`` beat accepted): the entry is freed, the way is invalidated and
 IRQ_STATUS.ABORT_DONE is set. Until then the entry keeps dropping the
-update's host beats, so beats still in flight never open a new update.
+update's host beats, so beats still in flight never open a new update. An
+entry whose own parity failed (source 2) cannot be trusted to match those
+beats, so its abort takes effect at once: firmware writes that ABORT only
+after the update's ``hi_close`` has been accepted.
 Firmware then reissues the update. If the log shows rows already sent, the
 reissue is a full-stripe update.
 
@@ -337,10 +342,11 @@ Resets
 ------
 
 ``rst_n`` resets everything but the TAP. It must stay low for at least 8
-core_clk cycles with both clocks running. While the block is in reset and
-during the tag initialization that follows it, ``hi_ready`` and
-``dr_ready`` are low, ``eg_valid`` is low, and the AXI4-Lite port accepts
-no transfer. The tag initialization takes 256 core cycles after the
+core_clk cycles with both clocks running. While the block is in reset
+``hi_ready``, ``dr_ready`` and ``eg_valid`` are low and the AXI4-Lite port
+accepts no transfer. During the tag initialization that follows,
+``hi_ready`` and ``dr_ready`` stay low and the AXI4-Lite port works, with
+STATUS.INIT_BUSY set. The tag initialization takes 256 core cycles after the
 release. STATUS.INIT_BUSY is high during it, and the first host beat is
 accepted in the cycle after it ends. A reset discards all updates in
 progress, the stripe cache and the error log.
@@ -360,7 +366,8 @@ Code      Name        Bits  Data register
 4'b0001   IDCODE      32    0x1005_C001 (selected after reset)
 4'b1111   BYPASS      1     bypass; also every unlisted code
 4'b1000   MBIST_CTRL  4     [0] START, [1] FAIL_INJECT (read back on capture)
-4'b1001   MBIST_STAT  204   [0] DONE, [1] BUSY, [2] PASS, [3] REFUSED,
+4'b1001   MBIST_STAT  204   [0] DONE, [1] BUSY (START 1, DONE 0),
+                            [2] PASS, [3] REFUSED,
                             [23:4] fail flag per macro port,
                             [203:24] first failing address per port,
                             9 bits each, port n at 24 + 9n

@@ -225,7 +225,14 @@ update completes. A slot that reaches FLUSH without a register (a partial
 update, or a full stripe that found both registers busy) takes a free one
 at flush and loads D_4 by four flush reads before its Q rows. A register
 is freed when its slot's last Q word has been computed, and when its
-entry goes to ERROR or frees.
+entry goes to ERROR or frees. A slot in FLUSH that finds both registers
+held by full stripes that have not completed takes one of them, and that
+stripe loads its S from D_4 at its own flush. Without this, two unclosed
+full stripes holding both registers would stop every other flush, and the
+host, whose next burst waits on one of those flushes, would never close
+them. Flush work is picked from the previous cycle's state; a burst keeps
+the assembler busy for at least four cycles, so a pick is never stale for
+the row just started.
 
 Egress assembler
 ~~~~~~~~~~~~~~~~

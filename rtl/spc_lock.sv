@@ -93,6 +93,7 @@ module spc_lock
   output logic [SLOTS-1:0]   slot_open,
   output logic [SLOTS-1:0]   slot_flush,
   output logic [SLOTS-1:0]   slot_error,
+  output logic [SLOTS-1:0]   slot_closed,
   output logic [SLOTS-1:0]   slot_full,
   output logic [4*SLOTS-1:0] slot_rows,
   output logic [4*SLOTS-1:0] slot_qrows,
@@ -119,6 +120,7 @@ module spc_lock
   logic        parity_q [N_OPEN];
   logic        abort_pending_q [N_OPEN];
   logic        parity_error_q [N_OPEN];
+  logic        parity_failed_q [N_OPEN];
 
   logic [2:0]  state_d [N_OPEN];
   logic        closed_d [N_OPEN];
@@ -479,8 +481,9 @@ module spc_lock
         written[e] = 1'b1;
       end
 
-      // an aborted entry keeps dropping its update's host beats until hi_close
-      if (abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & closed_q[e]) begin
+      // an aborted entry keeps dropping its update's host beats until hi_close; an entry whose own
+      // parity failed cannot be trusted to match those beats, so its abort acts at once
+      if (abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & (closed_q[e] | parity_failed_q[e])) begin
         state_d[e] = ENTRY_FREE;
         abort_free[e] = 1'b1;
         written[e] = 1'b1;
@@ -618,10 +621,16 @@ module spc_lock
     if (!rst_n) begin
       for (int e = 0; e < N_OPEN; e++) begin
         parity_error_q[e] <= 1'b0;
+        parity_failed_q[e] <= 1'b0;
       end
     end else begin
       for (int e = 0; e < N_OPEN; e++) begin
         parity_error_q[e] <= valid[e] & (state_q[e] != ENTRY_ERROR) & ((^fields_q[e]) != parity_q[e]);
+        if (parity_error_q[e] & valid[e]) begin
+          parity_failed_q[e] <= 1'b1;
+        end else if (state_d[e] == ENTRY_FREE) begin
+          parity_failed_q[e] <= 1'b0;
+        end
       end
     end
   end
@@ -864,6 +873,7 @@ module spc_lock
     slot_open = '0;
     slot_flush = '0;
     slot_error = '0;
+    slot_closed = '0;
     slot_full = '0;
     slot_rows = '0;
     slot_qrows = '0;
@@ -874,6 +884,7 @@ module spc_lock
       slot_open[e] = (state_q[e] == ENTRY_OPEN) | (state_q[e] == ENTRY_CLOSED);
       slot_flush[e] = state_q[e] == ENTRY_FLUSH;
       slot_error[e] = state_q[e] == ENTRY_ERROR;
+      slot_closed[e] = (state_q[e] == ENTRY_CLOSED) | (state_q[e] == ENTRY_FLUSH);
       slot_full[e] = full_q[e];
       slot_rows[4*e +: 4] = rows_q[e];
       slot_qrows[4*e +: 4] = qrows[e];

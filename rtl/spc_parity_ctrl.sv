@@ -246,7 +246,23 @@ module spc_parity_ctrl
     s_free_index = s_valid_q[0];
   end
 
-  assign alloc_pipe = c2_valid & c2_host & c2_full & (c2_diag == 3'd4) & (c2_word == 2'd0) & q_fresh_now & ~has_s[c2_slot] & s_free_any & ~slot_error[c2_slot];
+  assign alloc_pipe = c2_valid & c2_host & c2_full & (c2_diag == 3'd4) & (c2_word == 2'd0) & q_fresh_now & ~has_s[c2_slot] & s_free_any & ~slot_error[c2_slot] & ~load_any_q;
+
+  // a slot in FLUSH that finds both registers held by unfinished full stripes takes one of them;
+  // that stripe then loads its S from D_4 at its own flush, so no flush waits on an open update
+  logic       steal;
+  logic       steal_index;
+
+  always_comb begin
+    steal = 1'b0;
+    steal_index = 1'b0;
+    for (int i = 1; i >= 0; i--) begin
+      if (load_any_q & ~s_free_any & s_valid_q[i] & ~slot_flush[s_slot_q[i]]) begin
+        steal = 1'b1;
+        steal_index = 1'(i);
+      end
+    end
+  end
 
   // egress assembler: one burst at a time
   logic        asm_busy_q;
@@ -298,12 +314,12 @@ module spc_parity_ctrl
     start_slot_w = 4'd0;
     start_row_w = 3'd0;
     if (~asm_busy_q & boundary & fifo_room) begin
-      if (p_free & p_any_q) begin
+      if (p_free & p_any_q & ~slot_error[p_pick_slot_q]) begin
         start = 1'b1;
         start_kind = KIND_P;
         start_slot_w = p_pick_slot_q;
         start_row_w = {1'b0, p_pick_row_q};
-      end else if (q_free & q_any_q) begin
+      end else if (q_free & q_any_q & ~slot_error[q_pick_slot_q]) begin
         start = 1'b1;
         start_kind = KIND_Q;
         start_slot_w = q_pick_slot_q;
@@ -475,6 +491,9 @@ module spc_parity_ctrl
         if (c4_egress & c4_release_q & (c4_index_q == 1'(i)) & (c4_egress_word == 2'd3)) begin
           s_valid_q[i] <= 1'b0;
         end
+      end
+      if (steal) begin
+        s_valid_q[steal_index] <= 1'b0;
       end
       if (alloc_pipe) begin
         s_valid_q[s_free_index] <= 1'b1;

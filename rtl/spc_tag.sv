@@ -30,6 +30,7 @@ module spc_tag
   output logic [19:0]  result_map,
   output logic [31:0]  result_stripe,
   input  logic [SLOTS-1:0] slot_error,
+  input  logic [SLOTS-1:0] slot_closed,
 
   // state writes from the lock table
   input  logic         flush_valid,
@@ -396,7 +397,8 @@ module spc_tag
       chosen_way = bad_way;
       chosen_valid = 1'b1;
     end else if (c3_new_q) begin
-      if (|hit & ((way_state[hit_way] == TAG_OPEN) | (way_state[hit_way] == TAG_ERROR) | ((way_state[hit_way] == TAG_FLUSH) & slot_error[way_slot[hit_way]]))) begin
+      // an OPEN word whose entry has closed only waits for its state write
+      if (|hit & (((way_state[hit_way] == TAG_OPEN) & ~slot_closed[way_slot[hit_way]]) | (way_state[hit_way] == TAG_ERROR) | ((way_state[hit_way] != TAG_DONE) & slot_error[way_slot[hit_way]]))) begin
         check_error = 1'b1;
         check_source = ERR_SLOT_MISMATCH;
       end else if (~|hit & ~victim_found) begin

@@ -303,6 +303,7 @@ module spc_top
   logic [SLOTS-1:0]    slot_open;
   logic [SLOTS-1:0]    slot_flush;
   logic [SLOTS-1:0]    slot_error;
+  logic [SLOTS-1:0]    slot_closed;
   logic [SLOTS-1:0]    slot_full;
   logic [4*SLOTS-1:0]  slot_rows;
   logic [4*SLOTS-1:0]  slot_qrows;
@@ -449,6 +450,7 @@ module spc_top
     .slot_open(slot_open),
     .slot_flush(slot_flush),
     .slot_error(slot_error),
+    .slot_closed(slot_closed),
     .slot_full(slot_full),
     .slot_rows(slot_rows),
     .slot_qrows(slot_qrows),
@@ -484,6 +486,7 @@ module spc_top
     .result_map(tag_result_map),
     .result_stripe(tag_result_stripe),
     .slot_error(slot_error),
+    .slot_closed(slot_closed),
     .flush_valid(tag_flush_valid),
     .flush_set(tag_flush_set),
     .flush_way(tag_flush_way),

@@ -38,6 +38,16 @@ puts "cells added by port buffering and repair: [expr {[llength [$block getInsts
 
 set start [clock seconds]
 detailed_placement
+puts "detailed placement [expr {[clock seconds] - $start}] s"
+
+# setup repair at placement, worst path first; the remaining misses are reported, not hidden
+estimate_parasitics -placement
+puts "worst slack before repair [format %.3f [worst_slack -max]]"
+set start [clock seconds]
+repair_timing -setup -repair_tns 0 -skip_pin_swap
+puts "repair_timing [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir place_check.rpt]
 puts "detailed placement [expr {[clock seconds] - $start}] s"
 

@@ -1,0 +1,517 @@
+Verification of the stripe parity cache
+=======================================
+
+The top-level testbench ``spc_tb`` checks ``spc_top`` through its ports
+only. It was written from the interface specification (Interface of the
+stripe parity cache) and checks every egress row twice: against its own
+EVENODD reference, computed in SystemVerilog from the data that the bench
+sent, and against the vectors that ``model/gen_cases.py`` writes to
+``tests/cases``. The design is instantiated once as ``dut`` with its default
+parameters. The bench uses no hierarchical reference into the design, no DPI
+and no file output.
+
+Structure
+---------
+
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+tb/spc_tb_if.sv       interface ``spc_tb_if``, every port of ``spc_top``
+tb/spc_tb_pkg.sv      package ``spc_tb_pkg``: EVENODD reference
+                      (``stripe_image.encode``), vector records, update
+                      records, burst planning, the drive contents and the
+                      egress scoreboard (class ``bench_model``)
+tb/spc_tb_env.sv      package ``spc_tb_env_pkg``: class ``spc_env`` with the
+                      host driver, drive-read driver, egress monitor, AXI4-Lite
+                      master, JTAG master, reset sequences and the runs
+tb/spc_tb.sv          module ``spc_tb``: clocks, ``dut``, vector loading,
+                      watchdog and the final verdict
+====================  ========================================================
+
+The files must be compiled in the order of the table, because each package
+is used by the files after it. The bench code sits in classes because
+Verilator copies a module task into every place that calls it, and the
+resulting C++ took more than 30 minutes to compile. As class methods the
+bench compiles in about 35 s with four threads.
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` has the period given by ``+period_ns`` (default 8.333 ns).
+``ctl_clk`` toggles on every rising edge of ``core_clk``, so it is
+``core_clk`` divided by two with rising edges aligned. ``tck`` has a period
+of 100 ns and starts 3.7 ns after time zero.
+
+Every driver changes its inputs at the falling edge of its clock (the AXI4-Lite
+master at the falling edge of ``core_clk`` that follows a rising edge of
+``ctl_clk``; the JTAG master 1 ns after the falling edge of ``tck``). The
+outputs of the design are read 10 ps later. A handshake seen there takes
+place at the next rising edge. Verilator lets a process that wakes on a
+rising edge see the flip-flop values of that same edge, so no bench process
+reads or drives design signals on a rising edge.
+
+Components
+~~~~~~~~~~
+
+=====================  =======================================================
+Component              Behaviour
+=====================  =======================================================
+host driver            bursts of 1 to 4 symbols (``hi_nsym`` 0 to 3) in
+                       drive-major, row-major, adjuster-first, adjuster-last
+                       or shuffled order; ``hi_full`` on the first beat of a
+                       full update, ``hi_close`` on the last beat of its last
+                       burst; zero or random gaps before and inside bursts;
+                       random values on the tag inputs where the
+                       specification says they are ignored
+drive-read driver      serves the deltas of each partial update after its
+                       ``hi_close`` beat was accepted, reading the drive
+                       contents at that moment; bursts of consecutive rows,
+                       in data-first, parity-first or random order, deltas
+                       of different updates interleaved; can hold the deltas
+                       of one update; random gaps
+drive contents         one image per stripe; egress rows are written when
+                       their burst completes, data symbols when the update's
+                       ``eg_end`` burst is taken
+egress monitor         ``eg_ready`` always high, random, held low for a
+                       number of cycles, or limited to a number of beats;
+                       checks four beats per burst in word order, ``eg_last``
+                       on the fourth only, ``eg_end`` only with ``eg_last``,
+                       tags constant over a burst, a beat held stable while
+                       ``eg_valid`` waits for ``eg_ready``
+scoreboard             matches every egress burst to the update that expects
+                       that row; checks the data, that its input was complete,
+                       that every expected row arrives exactly once and that
+                       the update's last burst carries ``eg_end``; an update
+                       expected to fail must send no row, or only the burst
+                       in progress at its error
+AXI4-Lite master       address and data together, address first or data
+                       first with a gap of 0 to 3 cycles; ``bready`` and
+                       ``rready`` delayed up to 15 cycles; checks OKAY
+                       responses, that ``bvalid`` follows both handshakes and
+                       that a response stays stable until taken
+JTAG master            IR and DR scans, Pause-DR, TAP reset by five cycles
+                       of ``tms`` high
+reset checks           ``hi_ready``, ``dr_ready`` and ``eg_valid`` low while
+                       ``rst_n`` is low and for 256 cycles after its release;
+                       no AXI4-Lite handshake in that time
+counters               at the end of every run ``CNT_UPDATES``,
+                       ``CNT_BEATS_IN`` and ``CNT_BEATS_OUT`` must equal the
+                       bench's own counts, and ``STATUS`` must show IDLE
+=====================  =======================================================
+
+Running
+-------
+
+``signoff`` builds the bench from ``design.json`` and runs it once for every
+entry below, from the project root, with ``+period_ns=8.333`` added last.
+The bench reads ``tests/cases/*.hex`` relative to the project root.
+
+==========================  ==================================================
+Plusargs                    Run
+==========================  ==================================================
+``+test=workload``          back-to-back full stripes, figure
+``+test=partial``           partial updates from ``partial.hex``
+``+test=lock``              lock conflicts, the adjuster lock, limits
+``+test=errors``            error injection, aborts and reissues
+``+test=sregs``             adjuster (S register) sequences
+``+test=axi``               registers and AXI4-Lite handshakes
+``+test=mbist``             memory test through the TAP
+``+test=resets``            resets of each domain
+``+test=random +seed=1``    seeded random traffic
+``+test=random +seed=2``    seeded random traffic
+==========================  ==================================================
+
+A direct build, with the package of the design first:
+
+.. code-block:: sh
+
+   K=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -Wno-fatal --top-module spc_tb -DFUNCTIONAL \
+     -Mdir build/bench/obj -j 4 \
+     tb/spc_tb_if.sv tb/spc_tb_pkg.sv tb/spc_tb_env.sv tb/spc_tb.sv \
+     rtl/spc_pkg.sv $(ls rtl/*.sv | grep -v spc_pkg.sv) \
+     $K/RM_IHPSG13_1P_256x64_c2_bm_bist.v $K/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+     $K/RM_IHPSG13_2P_512x32_c2_bm_bist.v $K/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $K/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v build/bench/sg13g2_slgcp_1.v
+   build/bench/obj/Vspc_tb +test=lock +period_ns=8.333
+
+``build/bench/sg13g2_slgcp_1.v`` is a behavioural clock gate (GCLK = CLK AND
+a latch of GATE OR SCE that is open while CLK is low), kept outside the
+repository, because the kit's model uses primitives.
+
+A run prints ``CASE name PASS`` for every named case and ends with
+``BENCH PASS``. The first failure prints ``BENCH FAIL case: reason (seed,
+cycle)`` and ends the run. A watchdog ends a run that is still going after
+2 ms of simulated time. ``+keep_going`` is for diagnosis only: the run then
+prints every failure as ``CASE name FAIL reason``, resets the design after a
+failed case and goes on.
+
+Runs and cases
+--------------
+
+The cycle counts below are core cycles. Findings DR-1 to DR-10 are those of
+the design review.
+
+workload
+~~~~~~~~
+
+``eg_ready`` stays high and the host stream has no gap. ``CONFIG`` is
+written only while ``STATUS.IDLE`` is high.
+
+=====================================  =======================================  ======
+Case                                   Check                                    Review
+=====================================  =======================================  ======
+workload_dd5                           64 full stripes of ``full_dd5.hex`` at   DR-1
+                                       DATA_DRIVES 5, 32 in drive-major order
+                                       (``hi_nsym`` 0 to 3) then 32 in
+                                       row-major order; prints
+                                       ``FIGURE sustained_beats_per_kcycle``
+dr1_workload_orders                    prints the figure of each order          DR-1
+workload_dd4, workload_dd3,            16 drive-major and 16 row-major full
+workload_dd2                           stripes at DATA_DRIVES 4, 3 and 2
+rev5_5_workload_every_data_drives      prints the figure of every DATA_DRIVES
+=====================================  =======================================  ======
+
+The figure is floor(1000 x host beats accepted / cycles from the first to the
+last accepted host beat, both counted). It is judged by sign-off, not by the
+bench. Each record is used under several stripe numbers, which differ in
+``stripe[31:24]`` only, so that no stripe repeats while an earlier update of
+it may still be open.
+
+partial
+~~~~~~~
+
+Each case loads the old image of the record into the drive contents first.
+
+=======================================  =====================================  ======
+Case                                     Check                                  Review
+=======================================  =====================================  ======
+partial_data_first_deltas                32 records, drive-major bursts, data
+                                         deltas before parity deltas
+partial_parity_first_deltas              shuffled bursts, parity deltas first
+partial_random_deltas                    row-major bursts, random delta
+                                         order, drive-read gaps, ``eg_ready``
+                                         70%
+partial_with_diagonal4                   the 16 records that touch diagonal 4
+partial_without_diagonal4                the 16 that do not
+partial_interleaved_stripes              4 updates of different stripes
+                                         interleaved, host gaps
+partial_interleaved_stripes_shuffled     6 at a time, shuffled bursts
+rev5_4_deltas_read_after_close           a full update and four partial
+                                         updates of one stripe back to back;
+                                         each reads its deltas at its
+                                         ``hi_close`` and must see the parity
+                                         sent on egress before; the stripe
+                                         must then be a valid EVENODD stripe
+=======================================  =====================================  ======
+
+lock
+~~~~
+
+=======================================  =====================================  ======
+Case                                     Check                                  Review
+=======================================  =====================================  ======
+dr3_deltas_pass_waiting_host             U1 = stripe 7 (d0,r0) closed with its  DR-3
+                                         deltas held, U2 = stripe 7 (d1,r0)
+                                         right behind it and again after 40
+                                         cycles: U2 is not accepted before U1
+                                         finishes, U1's deltas are accepted
+                                         while U2 waits, both parities correct
+lock_disjoint_updates_one_stripe         (d0,r0) and (d2,r1) of one stripe:
+                                         the second opens and closes while the
+                                         first waits for deltas
+lock_diagonal4_locks_stripe              a first update on diagonal 4, a
+                                         second on diagonal 4, and a full
+                                         update, each makes the other wait
+dr4_eight_unclosed_complete              8 full stripes interleaved one symbol  DR-4
+                                         per burst; ``ENTRIES_USED`` reads 8
+dr4_overflow_past_entries                unclosed updates are opened one by     DR-4
+                                         one until OVERFLOW is logged; it must
+                                         come between the 9th and the 17th,
+                                         which gives N_OPEN; the block then
+                                         completes all open updates and the
+                                         dropped stripe again
+dr4_full_table_waits_for_closed          every entry held, at least one by a    DR-4
+                                         closed update: the next stripe waits
+                                         without an error
+dr4_set_four_unclosed_fifth_overflows    4 unclosed stripes of one set          DR-4
+                                         complete, a fifth is an OVERFLOW with
+                                         its SET logged
+dr4_set_fifth_waits_for_closed           4 stripes of one set held by closed    DR-4
+                                         updates: a fifth waits
+dr10_disjoint_updates_under_set_pressure two disjoint updates of stripe A with  DR-10
+                                         deltas held, stripe B in ERROR
+                                         (overwrite), six more stripes of the
+                                         set written in turn; A and B still
+                                         hit at LOOKUP; A's updates complete
+dr10_error_way_survives_until_abort      B still hits before the abort, misses  DR-10
+                                         after it, and its reissue completes
+=======================================  =====================================  ======
+
+errors
+~~~~~~
+
+=======================================  =====================================  ======
+Case                                     Check                                  Review
+=======================================  =====================================  ======
+dr5_tag_parity_abort_reissue             INJECT.TAG, then three bursts and the  DR-5
+                                         deltas of record 5 in flight:
+                                         TAG_PARITY logged, no egress; abort
+                                         after the last delta, reissue correct
+dr7_entry_stripe_bit_flip                INJECT.ENTRY on stripe bit 3 of an     DR-7
+                                         open entry: ENTRY_PARITY with the
+                                         stripe as read, then SLOT_MISMATCH for
+                                         the real stripe on its next burst; no
+                                         egress; both entries aborted; reissue
+errors_overwrite                         a symbol written twice: OVERWRITE,
+                                         ERR_COUNT up by one, abort, reissue
+errors_stray_delta_no_update             STRAY_DELTA for a stripe without an
+                                         update
+errors_stray_delta_open_update           STRAY_DELTA for an unclosed update,
+                                         which then completes
+errors_stray_delta_duplicate             a delta sent twice
+errors_stray_delta_unwritten_symbol      a delta of a symbol not written
+errors_stray_delta_full_update           a delta to a full update in flush
+errors_incomplete_full_stripe            a full update without drive 4:
+                                         INCOMPLETE, no egress, abort, reissue
+errors_format_host_drive                 host drive 3 at DATA_DRIVES 3, drives
+                                         5 to 7: FORMAT, nothing opens
+errors_format_rows_past_three            host and drive-read bursts past row 3
+errors_format_drive_read_drive7          drive-read drive 7
+errors_format_misplaced_last             an early ``hi_last`` and a missing
+                                         one: FORMAT twice, parity correct
+rev5_1_abort_before_close                ABORT written before the update's
+                                         ``hi_close``: no ABORT_DONE and the
+                                         entry held for 300 cycles; after the
+                                         close beat ABORT_DONE, nothing opened,
+                                         reissue correct
+rev5_2_error_during_egress_burst         ``eg_ready`` stopped after the first
+                                         beat of a full update, INJECT.ENTRY on
+                                         its parity bit: that burst finishes
+                                         four beats, no other starts, the log's
+                                         rows-sent map equals the rows seen;
+                                         reissue as a full stripe
+dr2_legal_delta_order                    stripe 9 writes (0,0) then (3,3), the  DR-2
+                                         deltas in three orders
+dr2_early_delta_flagged                  old data of (3,3) before the second    DR-2
+                                         burst: STRAY_DELTA, update completes
+dr2_early_delta_of_waiting_update        U2's old data while U2 waits on U1:    DR-2
+                                         STRAY_DELTA, both complete
+=======================================  =====================================  ======
+
+sregs
+~~~~~
+
+=======================================  =====================================  ======
+Case                                     Check                                  Review
+=======================================  =====================================  ======
+dr1_interleaved_by_drive                 full stripes A and B interleaved       DR-1
+                                         drive by drive, three times
+dr1_back_to_back_egress_low_100_cycles   A then B with ``eg_ready`` low for     DR-1
+                                         100 cycles from the start, and low
+                                         until 100 cycles after B closes
+dr1_adjuster_last_then_first             A with its diagonal-4 symbols last,    DR-1
+                                         B with them first, with and without
+                                         egress stalled
+dr1_three_stripes_egress_low             three full stripes with egress         DR-1
+                                         stalled 200 cycles
+dr1_partial_off_diagonal4                a partial update off diagonal 4 after  DR-1
+                                         and next to full stripes
+dr1_every_order_back_to_back             two full stripes in each burst order   DR-1
+=======================================  =====================================  ======
+
+axi
+~~~
+
+=======================================  =====================================
+Case                                     Check
+=======================================  =====================================
+axi_reset_values                         every register and nine unlisted
+                                         offsets after reset; ``irq`` low
+axi_read_write                           CONFIG 2 to 5, IRQ_ENABLE, writes to
+                                         read-only registers ignored
+axi_config_range                         CONFIG values 0 to 7, upper bits
+axi_write_strobes                        every strobe pattern but 4'b1111 is
+                                         ignored
+axi_unlisted_offsets                     writes to unlisted offsets change
+                                         nothing and read back 0
+axi_handshake_orders_and_backpressure    three orders, gaps 0 to 3, ``bready``
+                                         and ``rready`` delays
+axi_error_log_w1c_and_irq                log keeps the first error, ERR_COUNT
+                                         counts both, RW1C, ``irq`` with each
+                                         enable, ABORT_DONE
+axi_lookup_present_absent_open           LOOKUP of a finished stripe (HIT,
+                                         DONE state, map), an absent one and an
+                                         open one (OPEN state, map so far)
+axi_status_entry_states                  ENTRIES_USED, IDLE, OPEN, CLOSED and
+                                         FREE entry states
+axi_counters                             counters and ERR_COUNT
+=======================================  =====================================
+
+mbist
+~~~~~
+
+=======================================  =====================================  ======
+Case                                     Check                                  Review
+=======================================  =====================================  ======
+mbist_idcode                             IDCODE after TAP reset and by IR
+mbist_bypass                             BYPASS and every unlisted code
+mbist_ctrl_capture                       MBIST_CTRL captures the last value
+mbist_pass                               a run passes on all 20 ports;
+                                         ``hi_ready`` and ``dr_ready`` low
+                                         while STATUS.MBIST_BUSY is set;
+                                         START = 0 clears DONE
+dr9_traffic_after_mbist                  a stripe written before the test       DR-9
+                                         misses at LOOKUP; traffic correct
+mbist_fail_inject                        every port fails at address 3
+rev5_3_mbist_refused_update_open         request with an update open: REFUSED,
+                                         the update then completes
+rev5_3_mbist_refused_egress_held         request while egress holds a beat
+mbist_refused_during_tag_init            request during the tag
+                                         initialization after a reset
+=======================================  =====================================  ======
+
+resets
+~~~~~~
+
+Each release of ``rst_n`` is followed by a host burst presented from the
+next cycle and an AXI4-Lite read issued in the first ``ctl_clk`` cycle. The
+first host beat must be accepted 257 to 280 cycles after the release, the
+read must not complete within 256 cycles, and the update must complete.
+
+=======================================  =====================================  ======
+Case                                     Check                                  Review
+=======================================  =====================================  ======
+reset_minimum_both_power_on              ``rst_n`` 8 cycles and ``trst_n`` 2
+                                         ``tck`` cycles at power-on; IDCODE in
+                                         the first ``tck`` cycles after
+dr6_rev5_6_rst_alone_after_mbist         ``rst_n`` alone after a passed test,   DR-6
+                                         with START still 1 and with START 0:
+                                         no test starts, MBIST_STAT shows
+                                         neither DONE nor BUSY
+dr6_rev5_6_trst_alone_during_traffic     ``trst_n`` alone during traffic,       DR-6
+                                         before and after a test: no test
+                                         starts, parity correct
+dr9_rst_mid_traffic                      ``rst_n`` at a random cycle of mixed   DR-9
+                                         traffic, three times: registers,
+                                         entries and counters at reset
+                                         values, every stripe misses at
+                                         LOOKUP, new traffic correct
+reset_rst_minimum_during_axi             ``rst_n`` at a random cycle of a
+                                         write or a read
+reset_trst_minimum_during_jtag_scan      ``trst_n`` at a random cycle of an
+                                         MBIST_CTRL scan of START = 1: no test
+reset_both_minimum_during_transfers      both resets together during an
+                                         AXI4-Lite write and an IDCODE scan
+reset_rst_during_jtag_scan               the scan completes with the IDCODE
+reset_trst_during_axi                    the write completes
+reset_rst_during_mbist                   ``rst_n`` ends a running test without
+                                         DONE; START = 0 then 1 runs it again
+=======================================  =====================================  ======
+
+random
+~~~~~~
+
+Six epochs, each at a random DATA_DRIVES written while idle, with 60 updates
+over 18 stripes (three sets of five and three single stripes). Updates are
+full (40%) or partial with 1 to 6 symbols. Bursts of up to eight open
+updates are interleaved within the host contract. Host gaps, drive-read gaps,
+the ``eg_ready`` rate and stalls of 20 to 150 cycles are drawn per epoch.
+Each epoch (case ``random_epochN_data_drivesD``) ends with every stripe a
+valid EVENODD stripe, the counters equal and no error logged.
+
+Choices where the specification is silent
+-----------------------------------------
+
+==========================================  ==================================
+Point                                       Bench choice
+==========================================  ==================================
+cycles of the figure                        first and last accepted beat both
+                                            counted, so one beat per cycle
+                                            gives 1000
+rows of a full update before ``hi_close``   allowed once every symbol that
+                                            feeds the row has been accepted
+a burst of an unclosed update that          expected to wait like an opening
+overlaps a closed update of its stripe      burst; parity must be correct
+``hi_full`` on later bursts                 driven 0
+egress beat while ``eg_ready`` is low       must stay valid and unchanged
+overflow burst                              accepted and dropped, not held
+N_OPEN                                      found from where OVERFLOW starts
+ERR_INFO after clearing                     only VALID checked to be 0
+rows-sent map of the log                    includes the burst in progress at
+                                            the error, read after it ended
+ERR_STRIPE of an entry parity error         the stripe with the flipped bit
+abort of an entry whose stripe bit          completes once the update's
+flipped                                     ``hi_close`` beat was accepted
+log without a way                           ABORT with INVALIDATE 0
+misplaced ``last``                          counted once per burst
+LOOKUP_RESULT.DONE before any lookup        not checked
+LOOKUP map of a DONE way                    the last update's map
+tag state of a way in ERROR                 only HIT checked
+write-only registers                        read 0
+CONFIG bits above [2:0]                     ignored
+AXI4-Lite address bits [1:0]                not tested
+MBIST_STAT after ``rst_n``                  DONE 0 and BUSY 0
+first host beat after ``rst_n``             257 to 280 cycles after release
+first AXI4-Lite transfer after ``rst_n``    not within 254 cycles
+TAP IR capture value                        not checked
+a tag word with bad parity                  no other stripe of its set is
+                                            used until the abort
+==========================================  ==================================
+
+Results
+-------
+
+Run on the RTL present in ``rtl/`` when this bench was finished, with the
+build command above. Times are wall time of each run on this machine;
+the build took 35 s.
+
+======================  ======  ==============================================
+Run                     Time    Result
+======================  ======  ==============================================
+test=workload           0.3 s   pass, ``sustained_beats_per_kcycle`` 1000 at
+                                DATA_DRIVES 5, 4, 3 and 2, in drive-major and
+                                row-major order
+test=partial            0.3 s   pass
+test=lock               0.1 s   fail, dr3_deltas_pass_waiting_host
+test=errors             0.1 s   fail, dr7_entry_stripe_bit_flip
+test=sregs              0.1 s   pass
+test=axi                0.1 s   pass
+test=mbist              0.6 s   pass, STATUS.MBIST_BUSY read set until about
+                                10,490 cycles after START
+test=resets             0.1 s   fail, reset_minimum_both_power_on
+test=random,seed=1      0.7 s   fail, random_epoch0_data_drives5
+test=random,seed=2      0.9 s   fail, random_epoch1_data_drives4
+======================  ======  ==============================================
+
+With ``+keep_going`` the failing runs also fail these cases:
+lock_disjoint_updates_one_stripe, lock_diagonal4_locks_stripe,
+dr4_full_table_waits_for_closed, dr4_set_fifth_waits_for_closed,
+dr10_disjoint_updates_under_set_pressure, dr10_error_way_survives_until_abort,
+rev5_2_error_during_egress_burst, dr2_early_delta_of_waiting_update,
+dr6_rev5_6_rst_alone_after_mbist, dr9_rst_mid_traffic,
+reset_rst_minimum_during_axi, reset_both_minimum_during_transfers,
+reset_rst_during_jtag_scan and reset_rst_during_mbist.
+
+To see the data checks fail once, the bench reference was changed for one
+run to flip bit 0 of Q row 2 word 1. The runs workload, partial, sregs and
+random (seed 2) then failed on the first Q row 2. The change was removed.
+
+Limits of the bench
+-------------------
+
+* The expected parity of a partial update is the delta rule applied to the
+  drive contents that the bench served; the vector files are compared only
+  for updates made from a record.
+* ``tdo`` is read at the rising edge of ``tck`` only; its change at the
+  falling edge is not checked.
+* ``scan_en``, ``test_mode`` and ``scan_in`` stay 0 and ``scan_out`` is not
+  read.
+* ``irq`` is read at chosen moments, not every cycle.
+* ERR_COUNT saturation is not reached.
+* A LOOKUP result is taken when DONE reads 1; a DONE left from an earlier
+  lookup would not be told apart.
+* The random runs contain neither errors nor resets.
+* The bench was run with Verilator only. Verilator 5.046 dropped a null-handle
+  test inside a compound condition of a class method, so the drivers keep an
+  explicit busy flag.

@@ -1,0 +1,2981 @@
+`timescale 1ns / 1ps
+
+package spc_tb_env_pkg;
+  import spc_tb_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00c;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_ERR_INFO = 12'h014;
+  localparam logic [11:0] REG_ERR_STRIPE = 12'h018;
+  localparam logic [11:0] REG_ERR_COUNT = 12'h01c;
+  localparam logic [11:0] REG_ABORT = 12'h020;
+  localparam logic [11:0] REG_LOOKUP = 12'h024;
+  localparam logic [11:0] REG_LOOKUP_RESULT = 12'h028;
+  localparam logic [11:0] REG_INJECT = 12'h02c;
+  localparam logic [11:0] REG_ENTRY_STATE0 = 12'h030;
+  localparam logic [11:0] REG_ENTRY_STATE1 = 12'h034;
+  localparam logic [11:0] REG_CNT_UPDATES = 12'h040;
+  localparam logic [11:0] REG_CNT_BEATS_IN = 12'h044;
+  localparam logic [11:0] REG_CNT_BEATS_OUT = 12'h048;
+
+  localparam logic [31:0] ID_VALUE = 32'h5350_0100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1005_c001;
+
+  localparam int SOURCE_TAG_PARITY = 1;
+  localparam int SOURCE_ENTRY_PARITY = 2;
+  localparam int SOURCE_SLOT_MISMATCH = 3;
+  localparam int SOURCE_OVERWRITE = 4;
+  localparam int SOURCE_INCOMPLETE = 5;
+  localparam int SOURCE_STRAY_DELTA = 6;
+  localparam int SOURCE_OVERFLOW = 7;
+  localparam int SOURCE_FORMAT = 8;
+
+  localparam int ENTRY_FREE = 0;
+  localparam int ENTRY_OPEN = 1;
+  localparam int ENTRY_CLOSED = 2;
+  localparam int ENTRY_FLUSH = 3;
+
+  localparam logic [2:0] TAG_OPEN = 3'b011;
+  localparam logic [2:0] TAG_DONE = 3'b110;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
+
+  localparam int INIT_CYCLES = 256;
+  localparam int RESET_CYCLES = 8;
+  localparam int MBIST_PORTS = 20;
+
+  localparam int AXI_TIMEOUT = 4000;
+
+  class spc_env;
+    virtual spc_tb_if vif;
+    longint cycle;
+    string axi_error_text;
+    longint axi_quiet_violations;
+    bit stopped;
+    bit jtag_stop;
+    longint jtag_steps;
+
+    function new(virtual spc_tb_if bus, int seed_value, string name);
+      vif = bus;
+      seed = seed_value;
+      test_name = name;
+      cycle = 0;
+      axi_error_text = "";
+      axi_quiet_violations = 0;
+      jtag_stop = 0;
+      jtag_steps = 0;
+      stopped = 0;
+      bench_started = 0;
+      keep_going = 0;
+      failures = 0;
+      case_failures = 0;
+      case_name = "start";
+      ready_high_count = 0;
+      host_first_after_reset = -1;
+      release_cycle = 0;
+      for (int index = 0; index < 16; index++) begin
+        group_first[index] = -1;
+        group_last[index] = -1;
+        group_beats[index] = 0;
+      end
+      rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) * 64'h77 + 64'(test_name.getc(0)));
+      model = new(rng);
+      traffic_defaults();
+    endfunction
+
+    function bit axi_quiet();
+      return !vif.rst_n;
+    endfunction
+
+    // drive point: half a core cycle after the ctl_clk rising edge
+    task axi_step();
+      @(posedge vif.ctl_clk);
+      @(negedge vif.core_clk);
+    endtask
+
+    // outputs are read 10 ps after the inputs change
+    task axi_settle();
+      #0.01;
+    endtask
+
+    task axi_idle();
+      vif.s_axi_awvalid = 0;
+      vif.s_axi_wvalid = 0;
+      vif.s_axi_bready = 0;
+      vif.s_axi_arvalid = 0;
+      vif.s_axi_rready = 0;
+    endtask
+
+    // status: 0 done, 1 timeout, 2 reset, 3 protocol error
+    task axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                         input int order, input int gap, input int bready_delay, output int status);
+      bit aw_done;
+      bit w_done;
+      bit aw_fire;
+      bit w_fire;
+      bit b_seen;
+      int cycles;
+      status = 0;
+      aw_done = 0;
+      w_done = 0;
+      b_seen = 0;
+      cycles = 0;
+      axi_step();
+      if (!vif.rst_n) begin
+        axi_idle();
+        status = 2;
+        return;
+      end
+      vif.s_axi_awaddr = address;
+      vif.s_axi_wdata = data;
+      vif.s_axi_wstrb = strobes;
+      forever begin
+        if (!vif.rst_n) begin
+          axi_idle();
+          status = 2;
+          return;
+        end
+        if (!aw_done) vif.s_axi_awvalid = (order != 2) || (cycles >= gap);
+        if (!w_done) vif.s_axi_wvalid = (order != 1) || (cycles >= gap);
+        vif.s_axi_bready = (cycles >= bready_delay);
+        axi_settle();
+        aw_fire = vif.s_axi_awvalid && vif.s_axi_awready;
+        w_fire = vif.s_axi_wvalid && vif.s_axi_wready;
+        if (axi_quiet() && (aw_fire || w_fire)) axi_quiet_violations++;
+        if (vif.s_axi_bvalid && !(aw_done && w_done)) begin
+          axi_error_text = $sformatf("s_axi_bvalid before the address and data handshakes, address 0x%03x", address);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (b_seen && !vif.s_axi_bvalid) begin
+          axi_error_text = $sformatf("s_axi_bvalid dropped before s_axi_bready, address 0x%03x", address);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (vif.s_axi_bvalid && vif.s_axi_bready) begin
+          if (vif.s_axi_bresp != 2'b00) begin
+            axi_error_text = $sformatf("s_axi_bresp %0d for address 0x%03x", vif.s_axi_bresp, address);
+            status = 3;
+          end
+          axi_step();
+          axi_idle();
+          return;
+        end
+        b_seen = vif.s_axi_bvalid;
+        axi_step();
+        if (aw_fire) begin
+          aw_done = 1;
+          vif.s_axi_awvalid = 0;
+          vif.s_axi_awaddr = rng.next();
+        end
+        if (w_fire) begin
+          w_done = 1;
+          vif.s_axi_wvalid = 0;
+          vif.s_axi_wdata = rng.next();
+          vif.s_axi_wstrb = rng.next();
+        end
+        cycles++;
+        if (cycles > AXI_TIMEOUT) begin
+          axi_error_text = $sformatf("write to 0x%03x not completed in %0d ctl_clk cycles", address, AXI_TIMEOUT);
+          axi_idle();
+          status = 1;
+          return;
+        end
+      end
+    endtask
+
+    task axi_read(input logic [11:0] address, input int rready_delay, output logic [31:0] data, output int status);
+      bit ar_done;
+      bit r_seen;
+      logic [31:0] r_held;
+      int cycles;
+      status = 0;
+      ar_done = 0;
+      r_seen = 0;
+      cycles = 0;
+      data = '0;
+      r_held = '0;
+      axi_step();
+      if (!vif.rst_n) begin
+        axi_idle();
+        status = 2;
+        return;
+      end
+      vif.s_axi_araddr = address;
+      forever begin
+        if (!vif.rst_n) begin
+          axi_idle();
+          status = 2;
+          return;
+        end
+        if (!ar_done) vif.s_axi_arvalid = 1;
+        vif.s_axi_rready = ar_done && (cycles >= rready_delay);
+        axi_settle();
+        if (vif.s_axi_rvalid && !ar_done && !(vif.s_axi_arvalid && vif.s_axi_arready)) begin
+          axi_error_text = $sformatf("s_axi_rvalid before the address handshake, address 0x%03x", address);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (r_seen && (!vif.s_axi_rvalid || vif.s_axi_rdata != r_held)) begin
+          axi_error_text = $sformatf("read data of 0x%03x changed or dropped before s_axi_rready", address);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (vif.s_axi_rvalid && vif.s_axi_rready) begin
+          data = vif.s_axi_rdata;
+          if (vif.s_axi_rresp != 2'b00) begin
+            axi_error_text = $sformatf("s_axi_rresp %0d for address 0x%03x", vif.s_axi_rresp, address);
+            status = 3;
+          end
+          axi_step();
+          axi_idle();
+          return;
+        end
+        r_seen = vif.s_axi_rvalid && ar_done;
+        r_held = vif.s_axi_rdata;
+        if (axi_quiet() && vif.s_axi_arvalid && vif.s_axi_arready) axi_quiet_violations++;
+        if (vif.s_axi_arvalid && vif.s_axi_arready) begin
+          axi_step();
+          ar_done = 1;
+          vif.s_axi_arvalid = 0;
+          vif.s_axi_araddr = rng.next();
+        end else begin
+          axi_step();
+        end
+        cycles++;
+        if (cycles > AXI_TIMEOUT) begin
+          axi_error_text = $sformatf("read of 0x%03x not completed in %0d ctl_clk cycles", address, AXI_TIMEOUT);
+          axi_idle();
+          status = 1;
+          return;
+        end
+      end
+    endtask
+
+    // tms and tdi change 1 ns after the falling edge, tdo is read at the rising edge
+    task jtag_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+      @(negedge vif.tck);
+      #1;
+      vif.tms = tms_value;
+      vif.tdi = tdi_value;
+      @(posedge vif.tck);
+      tdo_value = vif.tdo;
+      jtag_steps++;
+    endtask
+
+    task jtag_idle(input int count);
+      bit unused;
+      for (int index = 0; index < count; index++) jtag_step(0, 0, unused);
+    endtask
+
+    // five cycles with tms high reach Test-Logic-Reset from any state
+    task jtag_reset();
+      bit unused;
+      jtag_stop = 0;
+      for (int index = 0; index < 5; index++) jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    task jtag_ir_scan(input logic [3:0] code, output logic [3:0] captured);
+      bit unused;
+      bit value;
+      captured = '0;
+      jtag_step(1, 0, unused);
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+      jtag_step(0, 0, unused);
+      for (int index = 0; index < 4; index++) begin
+        if (jtag_stop) return;
+        jtag_step(index == 3, code[index], value);
+        captured[index] = value;
+      end
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    task jtag_dr_shift(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+      bit unused;
+      bit value;
+      data_out = '0;
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+      jtag_step(0, 0, unused);
+      for (int index = 0; index < length; index++) begin
+        if (jtag_stop) return;
+        jtag_step(index == length - 1, data_in[index], value);
+        data_out[index] = value;
+      end
+    endtask
+
+    task jtag_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+      bit unused;
+      jtag_dr_shift(length, data_in, data_out);
+      if (jtag_stop) return;
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    // shift, then wait in Pause-DR until dr_resume
+    task jtag_dr_pause(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+      bit unused;
+      jtag_dr_shift(length, data_in, data_out);
+      if (jtag_stop) return;
+      jtag_step(0, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    task jtag_resume();
+      bit unused;
+      jtag_step(1, 0, unused);
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    // run state
+    string test_name;
+    int seed;
+    random_source rng;
+    string case_name;
+    bit keep_going;
+    int failures;
+    int case_failures;
+    bit bench_started;
+    longint release_cycle;
+
+    // failures are reported from the clocked process, which keeps the code at each call small
+    string failure_reasons [$];
+    longint failure_cycles [$];
+
+    function void fail(string reason);
+      failure_reasons.push_back(reason);
+      failure_cycles.push_back(cycle);
+    endfunction
+
+    function void report_failures();
+      string reason;
+      longint at;
+      while (failure_reasons.size() > 0) begin
+        reason = failure_reasons.pop_front();
+        at = failure_cycles.pop_front();
+        failures++;
+        case_failures++;
+        if (stopped) return;
+        if (!keep_going) begin
+          $display("BENCH FAIL %s: %s (seed %0d, cycle %0d)", case_name, reason, seed, at);
+          stopped = 1;
+          $finish;
+          return;
+        end
+        if (case_failures <= 4) $display("CASE %s FAIL %s (cycle %0d)", case_name, reason, at);
+      end
+    endfunction
+
+    function void info(string text);
+      if (stopped) return;
+      $display("INFO %s", text);
+    endfunction
+
+    task case_begin(string name);
+      case_name = name;
+      case_failures = 0;
+    endtask
+
+    task case_end();
+      @(negedge vif.core_clk);
+      #0.05;
+      if (stopped) return;
+      if (case_failures == 0) $display("CASE %s PASS", case_name);
+      else $display("CASE %s FAIL", case_name);
+      // diagnosis only: start the next case from a reset
+      if (case_failures != 0 && keep_going) recover();
+      case_name = "between cases";
+    endtask
+
+    task recover();
+      core_reset(RESET_CYCLES);
+      traffic_defaults();
+      cycles(INIT_CYCLES + 20);
+      csr_write(REG_IRQ_STATUS, 32'h3);
+    endtask
+
+    task cycles(int count);
+      repeat (count) @(negedge vif.core_clk);
+    endtask
+
+    bench_model model;
+
+    function void drain_model_errors();
+      while (model.errors.size() > 0) fail(model.errors.pop_front());
+    endfunction
+
+    function stripe_image drive_image(bit [31:0] stripe);
+      return model.drive_image(stripe);
+    endfunction
+
+    function void load_drive_image(bit [31:0] stripe, stripe_image image);
+      model.load_drive_image(stripe, image);
+    endfunction
+
+    function bit [19:0] symbol_mask(int row, int drive);
+      return evenodd::symbol_mask(row, drive);
+    endfunction
+
+    function update_state full_update(string name, bit [31:0] stripe, int data_drives);
+      return model.full_update(name, stripe, data_drives);
+    endfunction
+
+    function update_state partial_update(string name, bit [31:0] stripe, bit [19:0] mask);
+      return model.partial_update(name, stripe, mask);
+    endfunction
+
+    function update_state record_update(string name, vector_record record, bit [31:0] stripe, bit full);
+      return model.record_update(name, record, stripe, full);
+    endfunction
+
+    function void copy_data(update_state target, update_state source);
+      model.copy_data(target, source);
+    endfunction
+
+    function void retire(update_state update);
+      model.retire(update);
+    endfunction
+
+    function host_list plan_bursts(update_state update, int plan);
+      return model.plan_bursts(update, plan);
+    endfunction
+
+    function host_burst new_host_burst(update_state update, int drive, int row, int nsym);
+      return model.new_host_burst(update, drive, row, nsym);
+    endfunction
+
+    function host_list interleave(host_list lists [$]);
+      return model.interleave(lists);
+    endfunction
+
+    function void push_drive(bit [31:0] stripe, int drive, int row, int nsym, update_state owner);
+      model.drive_queue.push_back(model.drive_read(stripe, drive, row, nsym, owner));
+    endfunction
+
+    function string describe(update_state update);
+      return model.describe(update);
+    endfunction
+
+    function void check_consistent(bit [31:0] stripe, int data_drives, string what);
+      if (!model.consistent(stripe, data_drives))
+        fail($sformatf("%s: drive contents of stripe 0x%08x are not a valid EVENODD stripe after its updates", what, stripe));
+    endfunction
+
+    record_list full_records [2:5];
+    record_list partial_records;
+    record_list same_set_records;
+
+    longint host_beats_accepted;
+    longint egress_beats_taken;
+
+    // host driver
+    host_burst host_queue [$];
+    host_burst host_current;
+    // explicit flag: Verilator 5.046 dropped a null test of host_current in a compound condition
+    bit host_busy;
+    int host_beat;
+    bit host_presenting;
+    bit host_fire;
+    bit host_pause;
+    int host_gap;
+    int host_gap_percent;
+    bit host_garbage;
+    int host_wait;
+    int host_wait_limit;
+    longint host_first_after_reset;
+    // throughput per measurement group
+    longint group_first [16];
+    longint group_last [16];
+    longint group_beats [16];
+    int host_group;
+
+    function void host_idle_values();
+      vif.hi_valid = 0;
+      vif.hi_data = host_garbage ? rng.word() : '0;
+      vif.hi_stripe = host_garbage ? rng.next() : '0;
+      vif.hi_drive = host_garbage ? rng.next() : '0;
+      vif.hi_row = host_garbage ? rng.next() : '0;
+      vif.hi_nsym = host_garbage ? rng.next() : '0;
+      vif.hi_full = host_garbage ? rng.chance(50) : 0;
+      vif.hi_close = 0;
+      vif.hi_last = 0;
+    endfunction
+
+    function void host_present();
+      host_burst burst;
+      int beats;
+      burst = host_current;
+      beats = burst.beat_count();
+      vif.hi_valid = 1;
+      vif.hi_data = burst.beats[host_beat];
+      if (host_beat == 0 || !host_garbage) begin
+        vif.hi_stripe = burst.stripe;
+        vif.hi_drive = burst.drive[2:0];
+        vif.hi_row = burst.row[1:0];
+        vif.hi_nsym = burst.nsym[1:0];
+        vif.hi_full = (host_beat == 0) ? burst.full : 1'b0;
+      end else begin
+        vif.hi_stripe = rng.next();
+        vif.hi_drive = rng.next();
+        vif.hi_row = rng.next();
+        vif.hi_nsym = rng.next();
+        vif.hi_full = rng.chance(50);
+      end
+      vif.hi_close = burst.close && (host_beat == beats - 1);
+      vif.hi_last = burst.last_flags[host_beat];
+    endfunction
+
+    function void host_accept();
+      host_burst burst;
+      update_state owner;
+      burst = host_current;
+      owner = burst.owner;
+      host_beats_accepted++;
+      if (host_first_after_reset < 0) host_first_after_reset = cycle;
+      if (host_group >= 0) begin
+        if (group_first[host_group] < 0) group_first[host_group] = cycle;
+        group_last[host_group] = cycle;
+        group_beats[host_group]++;
+      end
+      if (owner != null) begin
+        owner.opened = 1;
+        if (owner.first_accept_cycle < 0) owner.first_accept_cycle = cycle;
+      end
+      host_presenting = 0;
+      if (host_beat % 4 == 3 && owner != null)
+        owner.accepted[evenodd::symbol_bit(burst.row + host_beat / 4, burst.drive)] = 1'b1;
+      if (host_beat == burst.beat_count() - 1) begin
+        if (owner != null && burst.close) model.on_close(owner);
+        host_current = null;
+        host_busy = 0;
+      end else begin
+        host_beat++;
+      end
+    endfunction
+
+    function void host_step();
+      if (host_fire) host_accept();
+      host_fire = 0;
+      if (!host_busy && !host_pause && host_queue.size() > 0) begin
+        host_current = host_queue.pop_front();
+        host_busy = 1;
+        host_group = host_current.group;
+        host_beat = 0;
+        host_presenting = 0;
+        host_gap = host_current.gap_before;
+      end
+      if (!host_busy) begin
+        host_idle_values();
+        return;
+      end
+      if (!host_presenting) begin
+        if (host_gap > 0) begin
+          host_gap--;
+          host_idle_values();
+          return;
+        end
+        if (host_gap_percent > 0 && rng.chance(host_gap_percent)) begin
+          host_idle_values();
+          return;
+        end
+        host_present();
+        host_presenting = 1;
+        host_wait = 0;
+      end else begin
+        host_wait++;
+        if (host_wait == host_wait_limit) begin
+          info(model.pending_report());
+          fail($sformatf("host beat %0d of a burst of stripe 0x%08x drive %0d row %0d not accepted in %0d cycles",
+                         host_beat, host_current.stripe, host_current.drive, host_current.row, host_wait_limit));
+        end
+      end
+    endfunction
+
+    function bit host_idle();
+      return !host_busy && host_queue.size() == 0;
+    endfunction
+
+    // drive-read driver
+    drive_burst drive_current;
+    bit drive_busy;
+    int drive_beat;
+    bit drive_presenting;
+    bit drive_fire;
+    bit drive_shuffle;
+    int drive_gap;
+    int drive_gap_percent;
+    int drive_wait;
+
+    function void drive_idle_values();
+      vif.dr_valid = 0;
+      vif.dr_data = host_garbage ? rng.word() : '0;
+      vif.dr_stripe = host_garbage ? rng.next() : '0;
+      vif.dr_drive = host_garbage ? rng.next() : '0;
+      vif.dr_row = host_garbage ? rng.next() : '0;
+      vif.dr_nsym = host_garbage ? rng.next() : '0;
+      vif.dr_last = 0;
+    endfunction
+
+    function void drive_present();
+      drive_burst burst;
+      burst = drive_current;
+      vif.dr_valid = 1;
+      vif.dr_data = burst.beats[drive_beat];
+      if (drive_beat == 0 || !host_garbage) begin
+        vif.dr_stripe = burst.stripe;
+        vif.dr_drive = burst.drive[2:0];
+        vif.dr_row = burst.row[1:0];
+        vif.dr_nsym = burst.nsym[1:0];
+      end else begin
+        vif.dr_stripe = rng.next();
+        vif.dr_drive = rng.next();
+        vif.dr_row = rng.next();
+        vif.dr_nsym = rng.next();
+      end
+      vif.dr_last = burst.last_flags[drive_beat];
+    endfunction
+
+    function void drive_accept();
+      drive_burst burst;
+      update_state owner;
+      burst = drive_current;
+      owner = burst.owner;
+      drive_presenting = 0;
+      if (drive_beat == burst.beat_count() - 1) begin
+        if (owner != null) begin
+          owner.deltas_pending--;
+          if (owner.deltas_pending == 0) begin
+            owner.input_done = 1;
+            owner.input_done_cycle = cycle;
+          end
+        end
+        drive_current = null;
+        drive_busy = 0;
+      end else begin
+        drive_beat++;
+      end
+    endfunction
+
+    function int drive_pick();
+      int eligible [$];
+      foreach (model.drive_queue[index])
+        if (model.drive_queue[index].owner == null || !model.drive_queue[index].owner.hold_deltas) begin
+          eligible.push_back(index);
+          if (!drive_shuffle) break;
+        end
+      if (eligible.size() == 0) return -1;
+      if (!drive_shuffle) return eligible[0];
+      return eligible[rng.below(eligible.size())];
+    endfunction
+
+    function void drive_step();
+      int pick;
+      if (drive_fire) drive_accept();
+      drive_fire = 0;
+      if (!drive_busy && model.drive_queue.size() > 0) begin
+        pick = drive_pick();
+        if (pick >= 0) begin
+          drive_current = model.drive_queue[pick];
+          drive_busy = 1;
+          model.drive_queue.delete(pick);
+          drive_beat = 0;
+          drive_presenting = 0;
+          drive_gap = drive_current.gap_before;
+        end
+      end
+      if (!drive_busy) begin
+        drive_idle_values();
+        return;
+      end
+      if (!drive_presenting) begin
+        if (drive_gap > 0) begin
+          drive_gap--;
+          drive_idle_values();
+          return;
+        end
+        if (drive_gap_percent > 0 && rng.chance(drive_gap_percent)) begin
+          drive_idle_values();
+          return;
+        end
+        drive_present();
+        drive_presenting = 1;
+        drive_wait = 0;
+      end else begin
+        drive_wait++;
+        if (drive_wait == host_wait_limit)
+          fail($sformatf("drive-read beat %0d of stripe 0x%08x drive %0d row %0d not accepted in %0d cycles",
+                         drive_beat, drive_current.stripe, drive_current.drive, drive_current.row, host_wait_limit));
+      end
+    endfunction
+
+    function bit drive_idle();
+      return !drive_busy && model.drive_queue.size() == 0;
+    endfunction
+
+    // egress monitor
+    int egress_beat;
+    logic [31:0] egress_tag_stripe;
+    logic [2:0] egress_tag_drive;
+    logic [1:0] egress_tag_row;
+    word_t egress_words [4];
+    bit egress_stalled;
+    logic [127:0] egress_held_data;
+    logic [39:0] egress_held_tags;
+    bit egress_block;
+    int egress_hold;
+    int egress_ready_percent;
+    int egress_take_limit;
+
+    function void egress_drive();
+      if (egress_block || egress_hold > 0 || egress_take_limit == 0) begin
+        if (egress_hold > 0) egress_hold--;
+        vif.eg_ready = 0;
+      end else begin
+        vif.eg_ready = (egress_ready_percent >= 100) ? 1'b1 : rng.chance(egress_ready_percent);
+      end
+    endfunction
+
+    function void egress_sample();
+      logic [39:0] tags;
+      tags = {vif.eg_stripe, 1'b0, vif.eg_drive, vif.eg_row, vif.eg_last, vif.eg_end};
+      if (!vif.rst_n) begin
+        egress_stalled = 0;
+        return;
+      end
+      if (egress_stalled && (!vif.eg_valid || vif.eg_data != egress_held_data || tags != egress_held_tags))
+        fail("egress beat changed or was withdrawn before eg_ready");
+      if (vif.eg_valid && vif.eg_ready) begin
+        egress_beats_taken++;
+        if (egress_take_limit > 0) egress_take_limit--;
+        if (vif.eg_drive != DRIVE_P && vif.eg_drive != DRIVE_Q)
+          fail($sformatf("egress drive %0d (stripe 0x%08x row %0d beat %0d)", vif.eg_drive, vif.eg_stripe, vif.eg_row, egress_beat));
+        if (egress_beat == 0) begin
+          egress_tag_stripe = vif.eg_stripe;
+          egress_tag_drive = vif.eg_drive;
+          egress_tag_row = vif.eg_row;
+        end else if (vif.eg_stripe != egress_tag_stripe || vif.eg_drive != egress_tag_drive || vif.eg_row != egress_tag_row) begin
+          fail($sformatf("egress tags changed within a burst at beat %0d", egress_beat));
+        end
+        if (vif.eg_last != (egress_beat == 3)) fail($sformatf("eg_last %0d on egress beat %0d", vif.eg_last, egress_beat));
+        if (vif.eg_end && !vif.eg_last) fail("eg_end without eg_last");
+        egress_words[egress_beat] = vif.eg_data;
+        if (egress_beat == 3) begin
+          egress_beat = 0;
+          model.egress_burst(egress_tag_stripe, int'(egress_tag_drive), int'(egress_tag_row), egress_words, vif.eg_end);
+        end else begin
+          egress_beat++;
+        end
+      end
+      egress_stalled = vif.eg_valid && !vif.eg_ready;
+      egress_held_data = vif.eg_data;
+      egress_held_tags = tags;
+    endfunction
+
+    // ports behind a reset stay closed during the reset and the tag initialization
+    longint ready_high_count;
+
+    function void reset_checks();
+      bit closed;
+      closed = !vif.rst_n || (cycle - release_cycle < INIT_CYCLES);
+      if (closed) begin
+        if (vif.hi_ready) fail("hi_ready high during reset or tag initialization");
+        if (vif.dr_ready) fail("dr_ready high during reset or tag initialization");
+        if (vif.eg_valid) fail("eg_valid high during reset or tag initialization");
+      end
+      if (vif.hi_ready || vif.dr_ready) ready_high_count++;
+    endfunction
+
+    task negedge_step();
+      if (bench_started) begin
+        host_step();
+        drive_step();
+        egress_drive();
+        #0.01;
+        host_fire = vif.hi_valid && vif.hi_ready && vif.rst_n;
+        drive_fire = vif.dr_valid && vif.dr_ready && vif.rst_n;
+        egress_sample();
+        reset_checks();
+        model.cycle = cycle;
+        drain_model_errors();
+        report_failures();
+      end
+    endtask
+
+    function void push_bursts(host_list bursts);
+      foreach (bursts[index]) host_queue.push_back(bursts[index]);
+    endfunction
+
+    function void push_group(host_list bursts, int group);
+      foreach (bursts[index]) begin
+        bursts[index].group = group;
+        host_queue.push_back(bursts[index]);
+      end
+    endfunction
+
+    task wait_host_idle(int limit);
+      int count;
+      count = 0;
+      while (!host_idle() || host_presenting) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("host queue not drained in %0d cycles (%0d bursts left)", limit, host_queue.size()));
+          return;
+        end
+      end
+      cycles(2);
+    endtask
+
+    task wait_drive_idle(int limit);
+      int count;
+      count = 0;
+      while (!drive_idle()) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("drive-read queue not drained in %0d cycles (%0d bursts left)", limit, model.drive_queue.size()));
+          return;
+        end
+      end
+      cycles(2);
+    endtask
+
+    task wait_finished(update_state update, int limit);
+      int count;
+      count = 0;
+      while (!update.finished) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("update not finished in %0d cycles: %s", limit, describe(update)));
+          return;
+        end
+      end
+    endtask
+
+    task wait_opened(update_state update, int limit);
+      int count;
+      count = 0;
+      while (!update.opened) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("first burst not accepted in %0d cycles: %s", limit, describe(update)));
+          return;
+        end
+      end
+    endtask
+
+    task wait_closed(update_state update, int limit);
+      int count;
+      count = 0;
+      while (!update.closed) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("hi_close beat not accepted in %0d cycles: %s", limit, describe(update)));
+          return;
+        end
+      end
+    endtask
+
+    task wait_inputs(update_state update, int limit);
+      int count;
+      count = 0;
+      while (!(update.closed && update.deltas_pending == 0)) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("deltas not accepted in %0d cycles: %s", limit, describe(update)));
+          return;
+        end
+      end
+    endtask
+
+    task wait_quiet(int limit);
+      int count;
+      count = 0;
+      while (!host_idle() || host_presenting || !drive_idle() || model.active.size() > 0) begin
+        @(negedge vif.core_clk);
+        count++;
+        if (count > limit) begin
+          info(model.pending_report());
+          fail($sformatf("traffic not finished in %0d cycles: %0d host bursts, %0d drive-read bursts, %0d updates pending",
+                         limit, host_queue.size(), model.drive_queue.size(), model.active.size()));
+          return;
+        end
+      end
+      cycles(4);
+    endtask
+
+    function void flush_traffic();
+      host_queue.delete();
+      host_current = null;
+      host_busy = 0;
+      host_presenting = 0;
+      host_fire = 0;
+      model.drive_queue.delete();
+      drive_current = null;
+      drive_busy = 0;
+      drive_presenting = 0;
+      drive_fire = 0;
+      model.active.delete();
+      egress_beat = 0;
+      egress_stalled = 0;
+      model.updates_finished = 0;
+      host_beats_accepted = 0;
+      egress_beats_taken = 0;
+      host_first_after_reset = -1;
+      vif.hi_valid = 0;
+      vif.dr_valid = 0;
+    endfunction
+
+    // control port
+    int axi_delay_max;
+
+    task csr_write_strobes(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+      int status;
+      axi_write(address, data, strobes, rng.below(3), rng.range(0, 2), rng.range(0, axi_delay_max), status);
+      if (status != 0) fail(axi_error_text);
+    endtask
+
+    task csr_write(logic [11:0] address, logic [31:0] data);
+      csr_write_strobes(address, data, 4'hf);
+    endtask
+
+    task csr_read(logic [11:0] address, output logic [31:0] data);
+      int status;
+      axi_read(address, rng.range(0, axi_delay_max), data, status);
+      if (status != 0) fail(axi_error_text);
+    endtask
+
+    task csr_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+      logic [31:0] value;
+      csr_read(address, value);
+      if ((value & mask) != (expected & mask))
+        fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, address, value, expected, mask));
+    endtask
+
+    task wait_idle_status(int limit);
+      logic [31:0] status;
+      int count;
+      count = 0;
+      forever begin
+        csr_read(REG_STATUS, status);
+        if (status[2] && status[8:4] == 0 && !status[0] && !status[1]) return;
+        count++;
+        if (count > limit) begin
+          fail($sformatf("STATUS 0x%08x: block not idle", status));
+          return;
+        end
+        cycles(8);
+      end
+    endtask
+
+    task set_data_drives(int data_drives);
+      wait_quiet(20000);
+      wait_idle_status(200);
+      csr_write(REG_CONFIG, data_drives);
+      csr_expect(REG_CONFIG, 32'h7, data_drives, "CONFIG after write");
+    endtask
+
+    task entry_states(output logic [3:0] states [16]);
+      logic [31:0] low;
+      logic [31:0] high;
+      csr_read(REG_ENTRY_STATE0, low);
+      csr_read(REG_ENTRY_STATE1, high);
+      for (int entry = 0; entry < 8; entry++) begin
+        states[entry] = low[entry * 4 +: 4];
+        states[entry + 8] = high[entry * 4 +: 4];
+      end
+    endtask
+
+    task find_entry(int state, output int entry);
+      logic [3:0] states [16];
+      int found;
+      entry_states(states);
+      entry = -1;
+      found = 0;
+      for (int index = 0; index < 16; index++)
+        if (states[index] == state) begin
+          entry = index;
+          found++;
+        end
+      if (found != 1) fail($sformatf("%0d lock entries in state %0d, expected exactly one", found, state));
+    endtask
+
+    task wait_error(int limit, output logic [31:0] error_info);
+      logic [31:0] status;
+      int count;
+      count = 0;
+      error_info = '0;
+      forever begin
+        csr_read(REG_IRQ_STATUS, status);
+        if (status[0]) break;
+        count++;
+        if (count > limit) begin
+          fail("no error logged");
+          return;
+        end
+        cycles(4);
+      end
+      csr_read(REG_ERR_INFO, error_info);
+      if (!error_info[31]) fail($sformatf("IRQ_STATUS.ERROR set but ERR_INFO 0x%08x is not valid", error_info));
+    endtask
+
+    task expect_error(int source, logic [31:0] stripe, output logic [31:0] error_info);
+      logic [31:0] logged_stripe;
+      wait_error(400, error_info);
+      csr_read(REG_ERR_STRIPE, logged_stripe);
+      if (error_info[11:8] != source)
+        fail($sformatf("error source %0d logged (ERR_INFO 0x%08x, ERR_STRIPE 0x%08x), expected source %0d for stripe 0x%08x",
+                       error_info[11:8], error_info, logged_stripe, source, stripe));
+      if (logged_stripe != stripe)
+        fail($sformatf("ERR_STRIPE 0x%08x, expected 0x%08x (source %0d)", logged_stripe, stripe, source));
+    endtask
+
+    task expect_no_error(string what);
+      logic [31:0] status;
+      logic [31:0] error_info;
+      csr_read(REG_IRQ_STATUS, status);
+      if (status[0]) begin
+        csr_read(REG_ERR_INFO, error_info);
+        fail($sformatf("%s: unexpected error, ERR_INFO 0x%08x", what, error_info));
+      end
+    endtask
+
+    task clear_error();
+      csr_write(REG_IRQ_STATUS, 32'h1);
+      csr_expect(REG_ERR_INFO, 32'h8000_0000, 32'h0, "ERR_INFO after clearing the log");
+      csr_expect(REG_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS.ERROR after clearing");
+    endtask
+
+    task read_count(output logic [31:0] count);
+      csr_read(REG_ERR_COUNT, count);
+    endtask
+
+    function logic [31:0] abort_command(logic [31:0] error_info);
+      logic [31:0] command;
+      command = '0;
+      command[3:0] = error_info[3:0];
+      command[5:4] = error_info[5:4];
+      command[15:8] = error_info[27:20];
+      command[16] = error_info[7];
+      return command;
+    endfunction
+
+    task abort_wait(int limit, string what);
+      logic [31:0] status;
+      int count;
+      count = 0;
+      forever begin
+        csr_read(REG_IRQ_STATUS, status);
+        if (status[1]) return;
+        count++;
+        if (count > limit) begin
+          fail($sformatf("%s: ABORT_DONE not set", what));
+          return;
+        end
+        cycles(4);
+      end
+    endtask
+
+    task abort_from_log(logic [31:0] error_info, int limit);
+      csr_write(REG_ABORT, abort_command(error_info));
+      abort_wait(limit, $sformatf("ABORT 0x%08x", abort_command(error_info)));
+      csr_write(REG_IRQ_STATUS, 32'h3);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after clearing ERROR and ABORT_DONE");
+    endtask
+
+    task lookup(logic [31:0] stripe, output logic [31:0] result);
+      int count;
+      csr_write(REG_LOOKUP, stripe);
+      count = 0;
+      forever begin
+        csr_read(REG_LOOKUP_RESULT, result);
+        if (result[31]) return;
+        count++;
+        if (count > 40) begin
+          fail($sformatf("LOOKUP of 0x%08x: DONE not set", stripe));
+          return;
+        end
+      end
+    endtask
+
+    task expect_lookup(logic [31:0] stripe, bit hit, string what);
+      logic [31:0] result;
+      lookup(stripe, result);
+      if (result[30] != hit)
+        fail($sformatf("%s: LOOKUP of 0x%08x gives HIT %0d (result 0x%08x), expected %0d", what, stripe, result[30], result, hit));
+    endtask
+
+    task check_counters(string what);
+      logic [31:0] value;
+      csr_read(REG_CNT_UPDATES, value);
+      if (value != model.updates_finished[31:0]) fail($sformatf("%s: CNT_UPDATES %0d, bench saw %0d", what, value, model.updates_finished));
+      csr_read(REG_CNT_BEATS_IN, value);
+      if (value != host_beats_accepted[31:0]) fail($sformatf("%s: CNT_BEATS_IN %0d, bench saw %0d", what, value, host_beats_accepted));
+      csr_read(REG_CNT_BEATS_OUT, value);
+      if (value != egress_beats_taken[31:0]) fail($sformatf("%s: CNT_BEATS_OUT %0d, bench saw %0d", what, value, egress_beats_taken));
+    endtask
+
+    // jtag
+    logic [3:0] jtag_ir;
+
+    task jtag_select(logic [3:0] code);
+      logic [3:0] captured;
+      jtag_ir_scan(code, captured);
+      jtag_ir = code;
+    endtask
+
+    task jtag_idcode(string what);
+      logic [255:0] data_out;
+      jtag_select(IR_IDCODE);
+      jtag_dr(32, 256'h0, data_out);
+      if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("%s: IDCODE 0x%08x", what, data_out[31:0]));
+    endtask
+
+    task mbist_control(logic [3:0] value, output logic [3:0] captured);
+      logic [255:0] data_out;
+      if (jtag_ir != IR_MBIST_CTRL) jtag_select(IR_MBIST_CTRL);
+      jtag_dr(4, {252'h0, value}, data_out);
+      captured = data_out[3:0];
+    endtask
+
+    task mbist_status(output logic [203:0] status);
+      logic [255:0] data_out;
+      if (jtag_ir != IR_MBIST_STAT) jtag_select(IR_MBIST_STAT);
+      jtag_dr(204, 256'h0, data_out);
+      status = data_out[203:0];
+    endtask
+
+    task mbist_wait_done(int limit_cycles, output logic [203:0] status, output longint took);
+      longint start;
+      start = cycle;
+      forever begin
+        mbist_status(status);
+        if (status[0]) break;
+        if (cycle - start > limit_cycles) begin
+          fail($sformatf("MBIST DONE not set in %0d core cycles (MBIST_STAT[3:0] %b)", limit_cycles, status[3:0]));
+          return;
+        end
+        cycles(400);
+      end
+      took = cycle - start;
+    endtask
+
+    task mbist_expect_quiet(int length, string what);
+      logic [31:0] status;
+      for (int index = 0; index < length; index++) begin
+        csr_read(REG_STATUS, status);
+        if (status[1]) begin
+          fail($sformatf("%s: STATUS.MBIST_BUSY set, a test started", what));
+          return;
+        end
+        cycles(40);
+      end
+    endtask
+
+    // resets
+    task core_reset(int length);
+      @(negedge vif.core_clk);
+      #1;
+      vif.rst_n = 0;
+      flush_traffic();
+      repeat (length) @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      #1;
+      vif.rst_n = 1;
+      release_cycle = cycle;
+      host_first_after_reset = -1;
+    endtask
+
+    task tap_reset(int tck_cycles);
+      @(negedge vif.tck);
+      #10;
+      vif.trst_n = 0;
+      jtag_stop = 1;
+      #(100.0 * tck_cycles);
+      vif.trst_n = 1;
+      jtag_ir = IR_IDCODE;
+    endtask
+
+    task wait_init();
+      cycles(INIT_CYCLES + 8);
+      wait_idle_status(100);
+    endtask
+
+    task power_on();
+      vif.rst_n = 0;
+      vif.trst_n = 0;
+      vif.scan_en = 0;
+      vif.test_mode = 0;
+      vif.scan_in = '0;
+      release_cycle = 0;
+      bench_started = 1;
+      flush_traffic();
+      #250;
+      vif.trst_n = 1;
+      jtag_ir = IR_IDCODE;
+      repeat (RESET_CYCLES + 4) @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      #1;
+      vif.rst_n = 1;
+      release_cycle = cycle;
+      wait_init();
+      jtag_reset();
+    endtask
+
+    task run_and_check(host_list bursts, int limit);
+      push_bursts(bursts);
+      wait_quiet(limit);
+    endtask
+
+    // default traffic settings
+    function void traffic_defaults();
+      host_gap_percent = 0;
+      host_garbage = 1;
+      host_wait_limit = 40000;
+      drive_shuffle = 1;
+      drive_gap_percent = 0;
+      egress_block = 0;
+      egress_hold = 0;
+      egress_ready_percent = 100;
+      egress_take_limit = -1;
+      host_pause = 0;
+      host_group = -1;
+      axi_delay_max = 2;
+    endfunction
+
+    function bit [31:0] fresh_stripe(int tag, int set);
+      return {8'h70 + tag[7:0], rng.next() & 24'hffff, 8'h00} | set[7:0];
+    endfunction
+
+    task final_checks(bit errors_expected);
+      logic [31:0] value;
+      case_begin("final_state");
+      wait_quiet(40000);
+      wait_idle_status(200);
+      check_counters("end of run");
+      if (!errors_expected) begin
+        csr_expect(REG_ERR_COUNT, 32'hffff, 32'h0, "ERR_COUNT at the end of the run");
+        csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS at the end of the run");
+      end
+      if (axi_quiet_violations != 0) fail($sformatf("%0d AXI handshakes during reset or tag initialization", axi_quiet_violations));
+      case_end();
+    endtask
+
+    // workload: back-to-back full stripes, egress always ready
+    function int figure(int first_group, int last_group);
+      longint beats;
+      longint span;
+      beats = 0;
+      for (int group = first_group; group <= last_group; group++) beats += group_beats[group];
+      span = group_last[last_group] - group_first[first_group] + 1;
+      if (span <= 0 || group_first[first_group] < 0) return 0;
+      return int'((1000 * beats) / span);
+    endfunction
+
+    task workload_part(int data_drives, int variants);
+      update_state update;
+      vector_record record;
+      int group;
+      for (int variant = 0; variant < 2 * variants; variant++)
+        foreach (full_records[data_drives][index]) begin
+          record = full_records[data_drives][index];
+          group = 2 * (5 - data_drives) + (variant < variants ? 0 : 1);
+          update = record_update($sformatf("workload dd%0d variant %0d record %0d", data_drives, variant, index), record,
+                                 record.stripe ^ (32'(variant) << 24), 1);
+          push_group(plan_bursts(update, variant < variants ? PLAN_DRIVE_MAJOR : PLAN_ROW_MAJOR), group);
+        end
+      wait_quiet(60000);
+    endtask
+
+    task test_workload();
+      int value;
+      power_on();
+      host_gap_percent = 0;
+      egress_ready_percent = 100;
+
+      case_begin("workload_dd5");
+      workload_part(5, 2);
+      value = figure(0, 1);
+      $display("FIGURE sustained_beats_per_kcycle %0d", value);
+      info($sformatf("sustained_beats_per_kcycle data_drives 5: %0d (%0d beats in %0d cycles)", value,
+                     group_beats[0] + group_beats[1], group_last[1] - group_first[0] + 1));
+      case_end();
+
+      case_begin("dr1_workload_orders");
+      info($sformatf("sustained_beats_per_kcycle data_drives 5 drive-major: %0d", figure(0, 0)));
+      info($sformatf("sustained_beats_per_kcycle data_drives 5 row-major: %0d", figure(1, 1)));
+      case_end();
+
+      for (int data_drives = 4; data_drives >= 2; data_drives--) begin
+        case_begin($sformatf("workload_dd%0d", data_drives));
+        set_data_drives(data_drives);
+        workload_part(data_drives, 1);
+        info($sformatf("sustained_beats_per_kcycle data_drives %0d: %0d (drive-major %0d, row-major %0d)", data_drives,
+                       figure(2 * (5 - data_drives), 2 * (5 - data_drives) + 1), figure(2 * (5 - data_drives), 2 * (5 - data_drives)),
+                       figure(2 * (5 - data_drives) + 1, 2 * (5 - data_drives) + 1)));
+        case_end();
+      end
+
+      case_begin("rev5_5_workload_every_data_drives");
+      for (int data_drives = 5; data_drives >= 2; data_drives--)
+        info($sformatf("summary sustained_beats_per_kcycle data_drives %0d: %0d", data_drives,
+                       figure(2 * (5 - data_drives), 2 * (5 - data_drives) + 1)));
+      set_data_drives(5);
+      case_end();
+      final_checks(0);
+    endtask
+
+    // partial updates from partial.hex
+    task partial_pass(string name, int first, int step, int together, int plan, int delta_order);
+      update_state update;
+      update_list batch;
+      host_list lists [$];
+      vector_record record;
+      case_begin(name);
+      for (int index = first; index < partial_records.size(); index += step * together) begin
+        batch.delete();
+        lists.delete();
+        for (int member = 0; member < together; member++) begin
+          if (index + member * step >= partial_records.size()) break;
+          record = partial_records[index + member * step];
+          load_drive_image(record.stripe, record.old_image);
+          update = record_update($sformatf("%s record %0d", name, record.index), record, record.stripe, 0);
+          update.delta_order = delta_order;
+          batch.push_back(update);
+          lists.push_back(plan_bursts(update, plan));
+        end
+        push_bursts(interleave(lists));
+        wait_quiet(20000);
+        foreach (batch[member]) check_consistent(batch[member].stripe, 5, name);
+      end
+      case_end();
+    endtask
+
+    task test_partial();
+      update_state full;
+      update_state first;
+      update_state second;
+      update_state third;
+      update_state fourth;
+      bit [31:0] stripe;
+      power_on();
+
+      partial_pass("partial_data_first_deltas", 0, 1, 1, PLAN_DRIVE_MAJOR, DELTAS_DATA_FIRST);
+      partial_pass("partial_parity_first_deltas", 0, 1, 1, PLAN_SHUFFLED, DELTAS_PARITY_FIRST);
+      drive_gap_percent = 25;
+      egress_ready_percent = 70;
+      partial_pass("partial_random_deltas", 0, 1, 1, PLAN_ROW_MAJOR, DELTAS_RANDOM);
+      partial_pass("partial_with_diagonal4", 0, 2, 1, PLAN_DRIVE_MAJOR, DELTAS_RANDOM);
+      partial_pass("partial_without_diagonal4", 1, 2, 1, PLAN_DRIVE_MAJOR, DELTAS_RANDOM);
+      host_gap_percent = 15;
+      partial_pass("partial_interleaved_stripes", 0, 1, 4, PLAN_DRIVE_MAJOR, DELTAS_RANDOM);
+      partial_pass("partial_interleaved_stripes_shuffled", 0, 1, 6, PLAN_SHUFFLED, DELTAS_RANDOM);
+      traffic_defaults();
+
+      // full, then partial updates that overlap it and each other, pushed back to back
+      case_begin("rev5_4_deltas_read_after_close");
+      for (int round = 0; round < 3; round++) begin
+        stripe = fresh_stripe(4, 16 + round);
+        egress_ready_percent = (round == 0) ? 100 : 40;
+        full = full_update("rev5_4 full", stripe, 5);
+        first = partial_update("rev5_4 first", stripe, symbol_mask(0, 0) | symbol_mask(1, 0));
+        second = partial_update("rev5_4 second", stripe, symbol_mask(1, 2) | symbol_mask(3, 3));
+        third = partial_update("rev5_4 third", stripe, symbol_mask(2, 0));
+        fourth = partial_update("rev5_4 fourth", stripe, symbol_mask(0, 4) | symbol_mask(2, 2) | symbol_mask(3, 2));
+        push_bursts(plan_bursts(full, PLAN_DRIVE_MAJOR));
+        push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+        push_bursts(plan_bursts(second, PLAN_DRIVE_MAJOR));
+        push_bursts(plan_bursts(third, PLAN_DRIVE_MAJOR));
+        push_bursts(plan_bursts(fourth, PLAN_SHUFFLED));
+        wait_quiet(20000);
+        check_consistent(stripe, 5, "rev5_4");
+      end
+      traffic_defaults();
+      case_end();
+      final_checks(0);
+    endtask
+
+    // lock conflicts
+    task hold_then_release(update_state first, update_state second, bit second_waits, string what, int gap = 0);
+      host_list bursts;
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      bursts = plan_bursts(second, PLAN_DRIVE_MAJOR);
+      bursts[0].gap_before = gap;
+      push_bursts(bursts);
+      wait_closed(first, 3000);
+      cycles(300);
+      // the ingress buffer may take the waiting burst's first two beats before hi_ready falls
+      if (second_waits && second.closed)
+        fail($sformatf("%s: second update closed while the first (closed at cycle %0d) waits for deltas", what,
+                       first.close_cycle));
+      if (!second_waits && !second.closed) fail($sformatf("%s: disjoint second update did not open and close", what));
+      if (first.finished) fail($sformatf("%s: first update finished without deltas", what));
+      first.hold_deltas = 0;
+      wait_finished(first, 4000);
+      wait_finished(second, 4000);
+      if (second_waits && second.close_cycle <= first.finish_cycle)
+        fail($sformatf("%s: second update closed at cycle %0d before the first finished at cycle %0d", what,
+                       second.close_cycle, first.finish_cycle));
+      if (second_waits && first.input_done_cycle >= second.close_cycle)
+        fail($sformatf("%s: deltas did not pass the waiting host burst", what));
+      wait_quiet(4000);
+    endtask
+
+    task open_first_burst(update_state update, ref host_list rest);
+      host_list bursts;
+      bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+      host_queue.push_back(bursts[0]);
+      rest.delete();
+      for (int index = 1; index < bursts.size(); index++) rest.push_back(bursts[index]);
+    endtask
+
+    task test_lock();
+      update_state first;
+      update_state second;
+      update_state base;
+      update_state updates [$];
+      update_state held [$];
+      update_state waiting;
+      host_list rests [$];
+      host_list rest;
+      bit [31:0] stripe;
+      bit [31:0] stripes [$];
+      logic [31:0] error_info;
+      logic [31:0] value;
+      logic [31:0] result;
+      int open_entries;
+      longint taken;
+      int closed_count;
+      int unclosed_count;
+      vector_record record;
+      power_on();
+
+      case_begin("dr3_deltas_pass_waiting_host");
+      stripe = 32'h0000_0007;
+      base = full_update("stripe 7 full", stripe, 5);
+      push_bursts(plan_bursts(base, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      first = partial_update("dr3 U1 (d0,r0)", stripe, symbol_mask(0, 0));
+      second = partial_update("dr3 U2 (d1,r0)", stripe, symbol_mask(0, 1));
+      hold_then_release(first, second, 1, "dr3 back to back");
+      first = partial_update("dr3 U1 (d0,r0)", stripe, symbol_mask(0, 0));
+      second = partial_update("dr3 U2 (d1,r0)", stripe, symbol_mask(0, 1));
+      hold_then_release(first, second, 1, "dr3 with a 40-cycle gap", 40);
+      check_consistent(stripe, 5, "dr3");
+      case_end();
+
+      case_begin("lock_disjoint_updates_one_stripe");
+      first = partial_update("disjoint U1 (d0,r0)", stripe, symbol_mask(0, 0));
+      second = partial_update("disjoint U2 (d2,r1)", stripe, symbol_mask(1, 2));
+      hold_then_release(first, second, 0, "disjoint");
+      check_consistent(stripe, 5, "disjoint");
+      case_end();
+
+      case_begin("lock_diagonal4_locks_stripe");
+      first = partial_update("adjuster U1 (d4,r0)", stripe, symbol_mask(0, 4));
+      second = partial_update("adjuster U2 (d0,r1)", stripe, symbol_mask(1, 0));
+      hold_then_release(first, second, 1, "first on diagonal 4");
+      first = partial_update("adjuster U1 (d0,r1)", stripe, symbol_mask(1, 0));
+      second = partial_update("adjuster U2 (d1,r3)", stripe, symbol_mask(3, 1));
+      hold_then_release(first, second, 1, "second on diagonal 4");
+      first = partial_update("full U1", stripe, symbol_mask(2, 3));
+      second = full_update("full U2", stripe, 5);
+      hold_then_release(first, second, 1, "second full");
+      check_consistent(stripe, 5, "diagonal 4");
+      case_end();
+
+      case_begin("dr4_eight_unclosed_complete");
+      rests.delete();
+      updates.delete();
+      for (int index = 0; index < 8; index++) begin
+        record = full_records[5][index];
+        first = record_update($sformatf("dr4 eight %0d", index), record, record.stripe ^ 32'h4400_0000, 1);
+        updates.push_back(first);
+        rests.push_back(plan_bursts(first, PLAN_SINGLE));
+      end
+      taken = host_beats_accepted;
+      push_bursts(interleave(rests));
+      // count from this case's start
+      while (host_beats_accepted - taken < 8 * 4 * 3) cycles(1);
+      csr_read(REG_STATUS, value);
+      if (value[8:4] != 8) fail($sformatf("ENTRIES_USED %0d with eight unclosed updates", value[8:4]));
+      wait_quiet(20000);
+      case_end();
+
+      // the ninth unclosed update overflows when N_OPEN is 8; find N_OPEN from where it overflows
+      case_begin("dr4_overflow_past_entries");
+      updates.delete();
+      rests.delete();
+      open_entries = 0;
+      for (int index = 1; index <= 17; index++) begin
+        stripe = 32'h4100_0000 | (32'(index) << 8) | (32'h40 + index);
+        first = full_update($sformatf("dr4 unclosed %0d", index), stripe, 5);
+        open_first_burst(first, rest);
+        wait_host_idle(20000);
+        cycles(30);
+        csr_read(REG_IRQ_STATUS, value);
+        if (value[0]) begin
+          expect_error(SOURCE_OVERFLOW, stripe, error_info);
+          if (index <= 8) fail($sformatf("overflow at unclosed update %0d, within the host contract", index));
+          csr_read(REG_STATUS, value);
+          open_entries = index - 1;
+          if (value[8:4] != open_entries)
+            fail($sformatf("ENTRIES_USED %0d when update %0d overflowed", value[8:4], index));
+          info($sformatf("N_OPEN seen at the ports: %0d", open_entries));
+          clear_error();
+          retire(first);
+          break;
+        end
+        updates.push_back(first);
+        rests.push_back(rest);
+      end
+      if (open_entries == 0) fail("no overflow with 17 unclosed updates");
+      expect_lookup(stripe, 0, "overflowed stripe");
+      push_bursts(interleave(rests));
+      wait_quiet(40000);
+      first = full_update("dr4 overflowed stripe again", stripe, 5);
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("after overflow");
+      case_end();
+
+      // every entry held, one of them by a closed update: the next stripe waits
+      case_begin("dr4_full_table_waits_for_closed");
+      if (open_entries < 8) open_entries = 8;
+      closed_count = (open_entries - 8 > 1) ? open_entries - 8 : 1;
+      unclosed_count = open_entries - closed_count;
+      held.delete();
+      updates.delete();
+      rests.delete();
+      for (int index = 0; index < closed_count; index++) begin
+        first = partial_update($sformatf("held closed %0d", index), 32'h4200_0000 | (32'(index) << 8) | (32'h60 + index),
+                               symbol_mask(index % 4, 1));
+        first.hold_deltas = 1;
+        push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+        held.push_back(first);
+      end
+      for (int index = 0; index < unclosed_count; index++) begin
+        first = full_update($sformatf("held unclosed %0d", index), 32'h4300_0000 | (32'(index) << 8) | (32'h80 + index), 5);
+        open_first_burst(first, rest);
+        updates.push_back(first);
+        rests.push_back(rest);
+      end
+      wait_host_idle(20000);
+      waiting = full_update("waits for an entry", 32'h4300_ff00 | 32'ha0, 5);
+      push_bursts(plan_bursts(waiting, PLAN_DRIVE_MAJOR));
+      cycles(300);
+      if (waiting.opened) fail("burst accepted with every lock entry held");
+      expect_no_error("full lock table with a closed entry");
+      held[0].hold_deltas = 0;
+      wait_finished(held[0], 4000);
+      wait_finished(waiting, 4000);
+      foreach (held[index]) held[index].hold_deltas = 0;
+      push_bursts(interleave(rests));
+      wait_quiet(40000);
+      expect_no_error("full lock table");
+      case_end();
+
+      // one set: four unclosed stripes complete, a fifth overflows
+      case_begin("dr4_set_four_unclosed_fifth_overflows");
+      updates.delete();
+      rests.delete();
+      for (int index = 0; index < 4; index++) begin
+        first = record_update($sformatf("set unclosed %0d", index), same_set_records[index], same_set_records[index].stripe, 1);
+        open_first_burst(first, rest);
+        updates.push_back(first);
+        rests.push_back(rest);
+      end
+      wait_host_idle(4000);
+      first = record_update("set fifth", same_set_records[4], same_set_records[4].stripe, 1);
+      open_first_burst(first, rest);
+      wait_host_idle(4000);
+      expect_error(SOURCE_OVERFLOW, same_set_records[4].stripe, error_info);
+      if (error_info[27:20] != same_set_records[4].stripe[7:0]) fail($sformatf("ERR_INFO.SET 0x%02x", error_info[27:20]));
+      clear_error();
+      retire(first);
+      push_bursts(interleave(rests));
+      wait_quiet(20000);
+      first = record_update("set fifth again", same_set_records[4], same_set_records[4].stripe, 1);
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("set limit");
+      case_end();
+
+      // one set: four stripes held by closed updates, the fifth waits
+      case_begin("dr4_set_fifth_waits_for_closed");
+      held.delete();
+      for (int index = 0; index < 4; index++) begin
+        first = partial_update($sformatf("set closed %0d", index), same_set_records[index].stripe, symbol_mask(index, 0));
+        first.hold_deltas = 1;
+        push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+        held.push_back(first);
+      end
+      waiting = partial_update("set fifth waits", same_set_records[4].stripe, symbol_mask(2, 2));
+      push_bursts(plan_bursts(waiting, PLAN_DRIVE_MAJOR));
+      cycles(400);
+      if (waiting.opened) fail("fifth stripe of a set accepted while four stripes of the set are held");
+      expect_no_error("fifth stripe of a set with closed updates");
+      held[2].hold_deltas = 0;
+      wait_finished(held[2], 4000);
+      wait_finished(waiting, 4000);
+      foreach (held[index]) held[index].hold_deltas = 0;
+      wait_quiet(10000);
+      case_end();
+
+      // two disjoint updates of A and an ERROR way of B stay pinned while the set turns over
+      case_begin("dr10_disjoint_updates_under_set_pressure");
+      first = record_update("dr10 A full", same_set_records[0], same_set_records[0].stripe, 1);
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      stripe = same_set_records[0].stripe;
+      first = partial_update("dr10 A U1 (d0,r0)", stripe, symbol_mask(0, 0));
+      second = partial_update("dr10 A U2 (d2,r1)", stripe, symbol_mask(1, 2));
+      first.hold_deltas = 1;
+      second.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      push_bursts(plan_bursts(second, PLAN_DRIVE_MAJOR));
+      wait_closed(second, 4000);
+      // B: an overwrite puts its update in ERROR
+      base = partial_update("dr10 B overwrite", same_set_records[1].stripe, symbol_mask(1, 0));
+      base.expect_error = 1;
+      base.forbid_egress = 1;
+      rest.delete();
+      rest.push_back(new_host_burst(base, 0, 1, 0));
+      rest.push_back(new_host_burst(base, 0, 1, 0));
+      rest[1].close = 1;
+      push_bursts(rest);
+      expect_error(SOURCE_OVERWRITE, same_set_records[1].stripe, error_info);
+      wait_inputs(base, 4000);
+      for (int index = 2; index < 8; index++) begin
+        waiting = record_update($sformatf("dr10 pressure %0d", index), same_set_records[index], same_set_records[index].stripe, 1);
+        push_bursts(plan_bursts(waiting, PLAN_DRIVE_MAJOR));
+        wait_finished(waiting, 6000);
+      end
+      expect_lookup(stripe, 1, "stripe A with two closed updates after set pressure");
+      expect_lookup(same_set_records[1].stripe, 1, "stripe B in ERROR after set pressure");
+      first.hold_deltas = 0;
+      second.hold_deltas = 0;
+      wait_finished(first, 4000);
+      wait_finished(second, 4000);
+      check_consistent(stripe, 5, "dr10 A");
+      case_end();
+
+      case_begin("dr10_error_way_survives_until_abort");
+      lookup(same_set_records[1].stripe, result);
+      if (!result[30]) fail("ERROR way of B evicted");
+      info($sformatf("LOOKUP of the stripe in ERROR before abort: 0x%08x", result));
+      abort_from_log(error_info, 200);
+      retire(base);
+      expect_lookup(same_set_records[1].stripe, 0, "stripe B after abort with INVALIDATE");
+      first = partial_update("dr10 B reissue", same_set_records[1].stripe, symbol_mask(1, 0));
+      copy_data(first, base);
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      check_consistent(same_set_records[1].stripe, 5, "dr10 B");
+      expect_no_error("dr10");
+      case_end();
+      final_checks(1);
+    endtask
+    // errors and recovery
+    task test_errors();
+      update_state update;
+      update_state retry;
+      update_state first;
+      update_state second;
+      host_list bursts;
+      host_list rest;
+      drive_burst duplicate;
+      vector_record record;
+      bit [31:0] stripe;
+      logic [31:0] error_info;
+      logic [31:0] second_info;
+      logic [31:0] value;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      int entry;
+      int sent;
+      longint taken;
+      power_on();
+
+      // tag parity on burst 1 of 3, bursts 2 and 3 and the deltas in flight
+      case_begin("dr5_tag_parity_abort_reissue");
+      record = partial_records[5];
+      load_drive_image(record.stripe, record.old_image);
+      update = record_update("dr5 first attempt", record, record.stripe, 0);
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      bursts = plan_bursts(update, PLAN_SINGLE);
+      if (bursts.size() != 3) fail("partial.hex record 5 does not give three bursts");
+      csr_write(REG_INJECT, 32'h1);
+      push_bursts(bursts);
+      expect_error(SOURCE_TAG_PARITY, record.stripe, error_info);
+      wait_inputs(update, 4000);
+      cycles(40);
+      abort_from_log(error_info, 200);
+      retire(update);
+      wait_idle_status(100);
+      retry = record_update("dr5 reissue", record, record.stripe, 0);
+      push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("dr5 reissue");
+      case_end();
+
+      // a stripe bit of an open entry flips: the real stripe is flagged, no wrong parity leaves
+      case_begin("dr7_entry_stripe_bit_flip");
+      stripe = fresh_stripe(7, 8'h37);
+      update = partial_update("dr7 first attempt", stripe, symbol_mask(0, 0) | symbol_mask(1, 0) | symbol_mask(3, 2));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      rest.delete();
+      rest.push_back(new_host_burst(update, 0, 0, 1));
+      host_queue.push_back(rest[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      find_entry(ENTRY_OPEN, entry);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd3 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h8, error_info);
+      if (error_info[3:0] != entry || !error_info[6]) fail($sformatf("ERR_INFO 0x%08x does not name entry %0d", error_info, entry));
+      clear_error();
+      rest.delete();
+      rest.push_back(new_host_burst(update, 2, 3, 0));
+      rest[0].close = 1;
+      push_bursts(rest);
+      wait_host_idle(2000);
+      expect_error(SOURCE_SLOT_MISMATCH, stripe, second_info);
+      csr_write(REG_IRQ_STATUS, 32'h1);
+      abort_from_log(second_info, 200);
+      abort_from_log(error_info, 200);
+      retire(update);
+      wait_idle_status(100);
+      expect_lookup(stripe ^ 32'h8, 0, "stripe named by the flipped entry");
+      retry = partial_update("dr7 reissue", stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("dr7 reissue");
+      case_end();
+
+      case_begin("errors_overwrite");
+      stripe = fresh_stripe(8, 8'h38);
+      update = partial_update("overwrite", stripe, symbol_mask(0, 1) | symbol_mask(1, 1));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      rest.delete();
+      rest.push_back(new_host_burst(update, 1, 0, 1));
+      rest.push_back(new_host_burst(update, 1, 1, 0));
+      rest[1].close = 1;
+      read_count(count_before);
+      push_bursts(rest);
+      expect_error(SOURCE_OVERWRITE, stripe, error_info);
+      wait_inputs(update, 4000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one overwrite", count_before, count_after));
+      abort_from_log(error_info, 200);
+      retire(update);
+      retry = partial_update("overwrite reissue", stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      case_end();
+
+      drive_shuffle = 0;
+      case_begin("errors_stray_delta_no_update");
+      stripe = fresh_stripe(9, 8'h39);
+      read_count(count_before);
+      push_drive(stripe, 0, 0, 0, null);
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      read_count(count_after);
+      if (count_after != count_before + 1) fail("ERR_COUNT not incremented by one stray delta");
+      wait_idle_status(50);
+      case_end();
+
+      case_begin("errors_stray_delta_open_update");
+      update = partial_update("stray open", stripe, symbol_mask(0, 0) | symbol_mask(2, 3));
+      bursts = plan_bursts(update, PLAN_DRIVE_MAJOR);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      push_drive(stripe, 0, 0, 0, null);
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      host_queue.push_back(bursts[1]);
+      wait_quiet(4000);
+      expect_no_error("stray open");
+      case_end();
+
+      case_begin("errors_stray_delta_duplicate");
+      update = partial_update("stray duplicate", stripe, symbol_mask(1, 1) | symbol_mask(1, 2));
+      update.hold_deltas = 1;
+      update.delta_order = DELTAS_DATA_FIRST;
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_closed(update, 2000);
+      cycles(2);
+      duplicate = new();
+      duplicate.owner = null;
+      duplicate.stripe = model.drive_queue[0].stripe;
+      duplicate.drive = model.drive_queue[0].drive;
+      duplicate.row = model.drive_queue[0].row;
+      duplicate.nsym = model.drive_queue[0].nsym;
+      duplicate.beats = model.drive_queue[0].beats;
+      duplicate.last_flags = model.drive_queue[0].last_flags;
+      model.drive_queue.insert(1, duplicate);
+      update.hold_deltas = 0;
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      wait_quiet(4000);
+      case_end();
+
+      case_begin("errors_stray_delta_unwritten_symbol");
+      update = partial_update("stray unwritten", stripe, symbol_mask(3, 0));
+      update.hold_deltas = 1;
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_closed(update, 2000);
+      cycles(2);
+      push_drive(stripe, 1, 3, 0, null);
+      model.drive_queue.insert(0, model.drive_queue.pop_back());
+      update.hold_deltas = 0;
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      wait_quiet(4000);
+      case_end();
+
+      case_begin("errors_stray_delta_full_update");
+      update = full_update("stray full", stripe, 5);
+      egress_block = 1;
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_closed(update, 2000);
+      cycles(30);
+      push_drive(stripe, 0, 0, 0, null);
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      egress_block = 0;
+      wait_quiet(4000);
+      case_end();
+
+      case_begin("errors_incomplete_full_stripe");
+      stripe = fresh_stripe(10, 8'h3a);
+      update = full_update("incomplete", stripe, 5);
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+      rest.delete();
+      for (int index = 0; index < 4; index++) rest.push_back(bursts[index]);
+      rest[3].close = 1;
+      push_bursts(rest);
+      expect_error(SOURCE_INCOMPLETE, stripe, error_info);
+      cycles(40);
+      abort_from_log(error_info, 200);
+      retire(update);
+      retry = full_update("incomplete reissue", stripe, 5);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      case_end();
+
+      // dropped bursts: no update opens
+      case_begin("errors_format_host_drive");
+      stripe = fresh_stripe(11, 8'h3b);
+      set_data_drives(3);
+      update = partial_update("format drive 3 of 3", stripe, symbol_mask(0, 3));
+      retire(update);
+      rest.delete();
+      rest.push_back(new_host_burst(update, 3, 0, 0));
+      push_bursts(rest);
+      expect_error(SOURCE_FORMAT, stripe, error_info);
+      clear_error();
+      wait_idle_status(50);
+      set_data_drives(5);
+      for (int drive = 5; drive < 8; drive++) begin
+        rest.delete();
+        rest.push_back(new_host_burst(update, 0, 0, 0));
+        rest[0].drive = drive;
+        push_bursts(rest);
+        expect_error(SOURCE_FORMAT, stripe, error_info);
+        clear_error();
+        wait_idle_status(50);
+      end
+      expect_lookup(stripe, 0, "stripe of dropped bursts");
+      case_end();
+
+      case_begin("errors_format_rows_past_three");
+      update = partial_update("format rows", stripe, symbol_mask(2, 1) | symbol_mask(3, 1));
+      retire(update);
+      rest.delete();
+      rest.push_back(new_host_burst(update, 1, 2, 1));
+      rest[0].nsym = 2;
+      rest[0].default_last();
+      push_bursts(rest);
+      expect_error(SOURCE_FORMAT, stripe, error_info);
+      clear_error();
+      wait_idle_status(50);
+      push_drive(stripe, 6, 3, 1, null);
+      expect_error(SOURCE_FORMAT, stripe, error_info);
+      clear_error();
+      wait_idle_status(50);
+      case_end();
+
+      case_begin("errors_format_drive_read_drive7");
+      push_drive(stripe, 7, 0, 0, null);
+      expect_error(SOURCE_FORMAT, stripe, error_info);
+      clear_error();
+      wait_idle_status(50);
+      case_end();
+
+      // a misplaced last only logs; the beat count ends the burst
+      case_begin("errors_format_misplaced_last");
+      update = full_update("misplaced last", stripe, 5);
+      bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+      bursts[1].last_flags = 16'h0002 | 16'h8000;
+      bursts[3].last_flags = 16'h0000;
+      read_count(count_before);
+      push_bursts(bursts);
+      wait_quiet(4000);
+      expect_error(SOURCE_FORMAT, stripe, error_info);
+      read_count(count_after);
+      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for two misplaced last beats", count_before, count_after));
+      clear_error();
+      case_end();
+
+      // abort before hi_close: the abort waits for the close, the rest is dropped
+      case_begin("rev5_1_abort_before_close");
+      stripe = fresh_stripe(12, 8'h3c);
+      update = partial_update("abort before close", stripe, symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(2, 3));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      bursts = plan_bursts(update, PLAN_SINGLE);
+      csr_write(REG_INJECT, 32'h1);
+      host_queue.push_back(bursts[0]);
+      host_queue.push_back(bursts[1]);
+      expect_error(SOURCE_TAG_PARITY, stripe, error_info);
+      wait_host_idle(2000);
+      csr_write(REG_ABORT, abort_command(error_info));
+      cycles(300);
+      csr_read(REG_IRQ_STATUS, value);
+      if (value[1]) fail("ABORT_DONE set before the update's hi_close beat");
+      csr_read(REG_STATUS, value);
+      if (value[8:4] == 0) fail("lock entry freed before the update's hi_close beat");
+      host_queue.push_back(bursts[2]);
+      wait_host_idle(2000);
+      abort_wait(200, "abort before close");
+      csr_write(REG_IRQ_STATUS, 32'h3);
+      retire(update);
+      cycles(100);
+      wait_idle_status(50);
+      retry = partial_update("abort before close reissue", stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("abort before close");
+      case_end();
+
+      // error while an egress burst of the update is in progress
+      case_begin("rev5_2_error_during_egress_burst");
+      stripe = fresh_stripe(13, 8'h3d);
+      update = full_update("error in egress", stripe, 5);
+      taken = egress_beats_taken;
+      egress_take_limit = 1;
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_closed(update, 2000);
+      while (egress_beats_taken == taken) cycles(1);
+      cycles(10);
+      find_entry(ENTRY_FLUSH, entry);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe, error_info);
+      update.expect_error = 1;
+      // the burst on the port and at most one burst already in the egress queue finish
+      update.max_rows = 2;
+      egress_take_limit = -1;
+      cycles(300);
+      if (egress_beat != 0) fail("egress burst in progress did not finish its four beats");
+      sent = $countones({update.p_sent, update.q_sent});
+      if (sent < 1 || sent > 2) fail($sformatf("%0d egress rows of the update, expected the one in progress and at most one queued", sent));
+      csr_read(REG_ERR_INFO, error_info);
+      if (error_info[15:12] != update.p_sent || error_info[19:16] != update.q_sent)
+        fail($sformatf("ERR_INFO rows sent P %b Q %b, egress carried P %b Q %b", error_info[15:12], error_info[19:16],
+                       update.p_sent, update.q_sent));
+      abort_from_log(error_info, 200);
+      retire(update);
+      retry = full_update("error in egress reissue", stripe, 5);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_ROW_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("error in egress");
+      case_end();
+
+      // deltas only after hi_close
+      case_begin("dr2_legal_delta_order");
+      stripe = 32'h0000_0009;
+      for (int order = 0; order < 3; order++) begin
+        update = partial_update($sformatf("dr2 legal order %0d", order), stripe, symbol_mask(0, 0) | symbol_mask(3, 3));
+        update.delta_order = order;
+        push_bursts(plan_bursts(update, PLAN_SINGLE));
+        wait_quiet(4000);
+      end
+      check_consistent(stripe, 5, "dr2");
+      expect_no_error("dr2 legal order");
+      case_end();
+
+      case_begin("dr2_early_delta_flagged");
+      update = partial_update("dr2 early delta", stripe, symbol_mask(0, 0) | symbol_mask(3, 3));
+      bursts = plan_bursts(update, PLAN_SINGLE);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      push_drive(stripe, 3, 3, 0, null);
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      host_queue.push_back(bursts[1]);
+      wait_quiet(4000);
+      check_consistent(stripe, 5, "dr2 early");
+      case_end();
+
+      case_begin("dr2_early_delta_of_waiting_update");
+      first = partial_update("dr2 U1 (d0,r0)", stripe, symbol_mask(0, 0));
+      second = partial_update("dr2 U2 (d1,r0)", stripe, symbol_mask(0, 1));
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      push_bursts(plan_bursts(second, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      cycles(50);
+      push_drive(stripe, 1, 0, 0, null);
+      expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+      clear_error();
+      if (second.closed) fail("U2 closed while U1 waits for deltas");
+      first.hold_deltas = 0;
+      wait_quiet(6000);
+      check_consistent(stripe, 5, "dr2 waiting");
+      case_end();
+      drive_shuffle = 1;
+      final_checks(1);
+    endtask
+
+    // two S registers
+    task test_sregs();
+      update_state first;
+      update_state second;
+      update_state third;
+      update_state partial;
+      host_list lists [$];
+      vector_record record;
+      int variant;
+      power_on();
+      variant = 1;
+
+      case_begin("dr1_interleaved_by_drive");
+      for (int round = 0; round < 3; round++) begin
+        first = record_update("dr1 A", full_records[5][2 * round], full_records[5][2 * round].stripe ^ 32'h5100_0000, 1);
+        second = record_update("dr1 B", full_records[5][2 * round + 1], full_records[5][2 * round + 1].stripe ^ 32'h5100_0000, 1);
+        lists.delete();
+        lists.push_back(plan_bursts(first, round == 0 ? PLAN_WHOLE_DRIVES : PLAN_DRIVE_MAJOR));
+        lists.push_back(plan_bursts(second, round == 0 ? PLAN_WHOLE_DRIVES : PLAN_DRIVE_MAJOR));
+        push_bursts(interleave(lists));
+        wait_quiet(6000);
+      end
+      case_end();
+
+      case_begin("dr1_back_to_back_egress_low_100_cycles");
+      first = record_update("dr1 A", full_records[5][6], full_records[5][6].stripe ^ 32'h5200_0000, 1);
+      second = record_update("dr1 B", full_records[5][7], full_records[5][7].stripe ^ 32'h5200_0000, 1);
+      egress_hold = 100;
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      push_bursts(plan_bursts(second, PLAN_DRIVE_MAJOR));
+      wait_quiet(6000);
+      first = record_update("dr1 A", full_records[5][8], full_records[5][8].stripe ^ 32'h5200_0000, 1);
+      second = record_update("dr1 B", full_records[5][9], full_records[5][9].stripe ^ 32'h5200_0000, 1);
+      egress_block = 1;
+      push_bursts(plan_bursts(first, PLAN_ROW_MAJOR));
+      push_bursts(plan_bursts(second, PLAN_ROW_MAJOR));
+      wait_closed(second, 4000);
+      cycles(100);
+      egress_block = 0;
+      wait_quiet(6000);
+      case_end();
+
+      case_begin("dr1_adjuster_last_then_first");
+      for (int round = 0; round < 2; round++) begin
+        first = record_update("dr1 A adjuster last", full_records[5][10 + 2 * round], full_records[5][10 + 2 * round].stripe ^ 32'h5300_0000, 1);
+        second = record_update("dr1 B adjuster first", full_records[5][11 + 2 * round], full_records[5][11 + 2 * round].stripe ^ 32'h5300_0000, 1);
+        egress_block = (round == 1);
+        push_bursts(plan_bursts(first, PLAN_ADJUSTER_LAST));
+        push_bursts(plan_bursts(second, PLAN_ADJUSTER_FIRST));
+        wait_closed(second, 4000);
+        cycles(100);
+        egress_block = 0;
+        wait_quiet(6000);
+      end
+      case_end();
+
+      case_begin("dr1_three_stripes_egress_low");
+      first = full_update("dr1 three A", fresh_stripe(1, 8'h11), 5);
+      second = full_update("dr1 three B", fresh_stripe(1, 8'h12), 5);
+      third = full_update("dr1 three C", fresh_stripe(1, 8'h13), 5);
+      egress_block = 1;
+      push_bursts(plan_bursts(first, PLAN_ADJUSTER_LAST));
+      push_bursts(plan_bursts(second, PLAN_DRIVE_MAJOR));
+      push_bursts(plan_bursts(third, PLAN_ADJUSTER_FIRST));
+      wait_closed(third, 4000);
+      cycles(200);
+      egress_block = 0;
+      wait_quiet(6000);
+      case_end();
+
+      // S must read as zero for an update that never touches diagonal 4
+      case_begin("dr1_partial_off_diagonal4");
+      for (int round = 0; round < 2; round++) begin
+        first = full_update("dr1 full before partial", fresh_stripe(2, 8'h21 + round), 5);
+        push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+        wait_quiet(4000);
+        second = full_update("dr1 full alongside", fresh_stripe(2, 8'h31 + round), 5);
+        partial = partial_update("dr1 partial off diagonal 4", first.stripe,
+                                 symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(0, 2) | symbol_mask(3, 0));
+        egress_block = (round == 1);
+        push_bursts(plan_bursts(second, PLAN_ADJUSTER_LAST));
+        push_bursts(plan_bursts(partial, PLAN_DRIVE_MAJOR));
+        wait_inputs(partial, 4000);
+        cycles(50);
+        egress_block = 0;
+        wait_quiet(6000);
+        check_consistent(first.stripe, 5, "partial off diagonal 4");
+      end
+      case_end();
+
+      case_begin("dr1_every_order_back_to_back");
+      for (int plan = 0; plan <= PLAN_WHOLE_DRIVES; plan++)
+        for (int copy = 0; copy < 2; copy++) begin
+          record = full_records[5][(2 * plan + copy) % 16];
+          first = record_update($sformatf("dr1 plan %0d", plan), record, record.stripe ^ 32'h5400_0000 ^ (32'(plan * 2 + copy) << 16), 1);
+          push_bursts(plan_bursts(first, plan));
+        end
+      wait_quiet(10000);
+      case_end();
+      final_checks(0);
+    endtask
+    // control port
+    task test_axi();
+      logic [11:0] addresses [$];
+      logic [31:0] expected [$];
+      logic [31:0] value;
+      logic [31:0] error_info;
+      logic [31:0] result;
+      logic [3:0] states [16];
+      update_state update;
+      update_state updates [$];
+      host_list bursts;
+      host_list rests [$];
+      host_list rest;
+      bit [31:0] stripe;
+      int status;
+      int count;
+      power_on();
+
+      case_begin("axi_reset_values");
+      addresses = '{REG_ID, REG_CONFIG, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_ERR_INFO, REG_ERR_STRIPE,
+                    REG_ERR_COUNT, REG_ABORT, REG_LOOKUP, REG_LOOKUP_RESULT, REG_INJECT, REG_ENTRY_STATE0,
+                    REG_ENTRY_STATE1, REG_CNT_UPDATES, REG_CNT_BEATS_IN, REG_CNT_BEATS_OUT,
+                    12'h038, 12'h03c, 12'h04c, 12'h050, 12'h0fc, 12'h100, 12'h400, 12'h7fc, 12'hffc};
+      expected = '{ID_VALUE, 32'h5, 32'h4, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                   32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      // LOOKUP_RESULT.DONE before the first lookup is not specified
+      foreach (addresses[index])
+        csr_expect(addresses[index], addresses[index] == REG_LOOKUP_RESULT ? 32'h7fff_ffff : 32'hffff_ffff, expected[index], "reset value");
+      if (vif.irq) fail("irq high after reset");
+      case_end();
+
+      case_begin("axi_read_write");
+      for (int data_drives = 2; data_drives <= 5; data_drives++) begin
+        csr_write(REG_CONFIG, data_drives);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, data_drives, "CONFIG");
+      end
+      csr_write(REG_IRQ_ENABLE, 32'hffff_ffff);
+      csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h3, "IRQ_ENABLE all ones");
+      csr_write(REG_IRQ_ENABLE, 32'h1);
+      csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h1, "IRQ_ENABLE");
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "IRQ_ENABLE");
+      addresses = '{REG_ID, REG_STATUS, REG_ERR_INFO, REG_ERR_STRIPE, REG_ERR_COUNT, REG_LOOKUP_RESULT, REG_ENTRY_STATE0,
+                    REG_ENTRY_STATE1, REG_CNT_UPDATES, REG_CNT_BEATS_IN, REG_CNT_BEATS_OUT};
+      expected = '{ID_VALUE, 32'h4, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      foreach (addresses[index]) csr_write(addresses[index], 32'hffff_ffff);
+      foreach (addresses[index])
+        csr_expect(addresses[index], addresses[index] == REG_LOOKUP_RESULT ? 32'h7fff_ffff : 32'hffff_ffff, expected[index],
+                   "read-only register after a write");
+      case_end();
+
+      case_begin("axi_config_range");
+      for (int value = 0; value < 8; value++) begin
+        csr_write(REG_CONFIG, 32'h3);
+        csr_write(REG_CONFIG, value);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, (value >= 2 && value <= 5) ? value : 3, $sformatf("CONFIG after writing %0d", value));
+      end
+      csr_write(REG_CONFIG, 32'hffff_fff4);
+      csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h4, "CONFIG after writing 0xfffffff4");
+      csr_write(REG_CONFIG, 32'h5);
+      case_end();
+
+      case_begin("axi_write_strobes");
+      for (int strobes = 0; strobes < 15; strobes++) begin
+        csr_write_strobes(REG_CONFIG, 32'h3, strobes);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h5, $sformatf("CONFIG after a write with strobes %b", strobes[3:0]));
+        csr_write_strobes(REG_IRQ_ENABLE, 32'h3, strobes);
+        csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0, $sformatf("IRQ_ENABLE after a write with strobes %b", strobes[3:0]));
+      end
+      csr_write_strobes(REG_CONFIG, 32'h3, 4'hf);
+      csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h3, "CONFIG after a write with all strobes");
+      csr_write(REG_CONFIG, 32'h5);
+      case_end();
+
+      case_begin("axi_unlisted_offsets");
+      addresses = '{12'h038, 12'h03c, 12'h04c, 12'h050, 12'h0fc, 12'h100, 12'h400, 12'h7fc, 12'hffc};
+      foreach (addresses[index]) csr_write(addresses[index], 32'hffff_ffff);
+      foreach (addresses[index]) csr_expect(addresses[index], 32'hffff_ffff, 32'h0, "unlisted offset");
+      csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h5, "CONFIG after writes to unlisted offsets");
+      csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "IRQ_ENABLE after writes to unlisted offsets");
+      csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h0, "ERR_COUNT after writes to unlisted offsets");
+      case_end();
+
+      case_begin("axi_handshake_orders_and_backpressure");
+      count = 0;
+      for (int order = 0; order < 3; order++)
+        for (int gap = 0; gap < 4; gap++)
+          for (int delay = 0; delay < 12; delay += 5) begin
+            axi_write(REG_IRQ_ENABLE, count & 3, 4'hf, order, gap, delay, status);
+            if (status != 0) fail(axi_error_text);
+            axi_read(REG_IRQ_ENABLE, delay + gap, value, status);
+            if (status != 0) fail(axi_error_text);
+            if (value != (count & 3)) fail($sformatf("IRQ_ENABLE 0x%08x after order %0d gap %0d, expected %0d", value, order, gap, count & 3));
+            count++;
+          end
+      for (int delay = 0; delay < 16; delay++) begin
+        axi_read(REG_ID, delay, value, status);
+        if (status != 0 || value != ID_VALUE) fail($sformatf("ID read with rready delay %0d: 0x%08x", delay, value));
+      end
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      case_end();
+
+      case_begin("axi_error_log_w1c_and_irq");
+      stripe = fresh_stripe(20, 8'h51);
+      push_drive(stripe, 0, 0, 0, null);
+      wait_error(200, error_info);
+      cycles(12);
+      if (vif.irq) fail("irq high with IRQ_ENABLE 0");
+      csr_write(REG_IRQ_ENABLE, 32'h2);
+      cycles(12);
+      if (vif.irq) fail("irq high with only ABORT_DONE enabled");
+      csr_write(REG_IRQ_ENABLE, 32'h1);
+      cycles(12);
+      if (!vif.irq) fail("irq low with ERROR set and enabled");
+      push_drive(stripe ^ 32'h100, 1, 0, 0, null);
+      wait_drive_idle(200);
+      cycles(20);
+      csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h2, "ERR_COUNT after two errors");
+      csr_expect(REG_ERR_STRIPE, 32'hffff_ffff, stripe, "ERR_STRIPE keeps the first error");
+      csr_write(REG_IRQ_STATUS, 32'h0);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after writing 0");
+      csr_write(REG_IRQ_STATUS, 32'h2);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after writing 2");
+      csr_write_strobes(REG_IRQ_STATUS, 32'h1, 4'h1);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after writing 1 with one strobe");
+      csr_write(REG_IRQ_STATUS, 32'h1);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after writing 1");
+      csr_expect(REG_ERR_INFO, 32'h8000_0000, 32'h0, "ERR_INFO.VALID after clearing");
+      csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h2, "ERR_COUNT after clearing the log");
+      cycles(12);
+      if (vif.irq) fail("irq high after clearing");
+      push_drive(stripe ^ 32'h200, 2, 1, 0, null);
+      expect_error(SOURCE_STRAY_DELTA, stripe ^ 32'h200, error_info);
+      if (error_info[15:12] != 0 || error_info[19:16] != 0) fail("rows sent logged for a stray delta");
+      clear_error();
+      // ABORT_DONE
+      update = partial_update("axi abort", stripe, symbol_mask(2, 2));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      rest.delete();
+      rest.push_back(new_host_burst(update, 2, 2, 0));
+      rest.push_back(new_host_burst(update, 2, 2, 0));
+      rest[1].close = 1;
+      push_bursts(rest);
+      expect_error(SOURCE_OVERWRITE, stripe, error_info);
+      csr_write(REG_IRQ_STATUS, 32'h1);
+      csr_write(REG_IRQ_ENABLE, 32'h2);
+      csr_write(REG_ABORT, abort_command(error_info));
+      abort_wait(100, "axi abort");
+      retire(update);
+      cycles(12);
+      if (!vif.irq) fail("irq low with ABORT_DONE set and enabled");
+      csr_write(REG_IRQ_ENABLE, 32'h1);
+      cycles(12);
+      if (vif.irq) fail("irq high with ABORT_DONE set and not enabled");
+      csr_write(REG_IRQ_STATUS, 32'h2);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after clearing ABORT_DONE");
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      wait_idle_status(50);
+      case_end();
+
+      case_begin("axi_lookup_present_absent_open");
+      stripe = fresh_stripe(21, 8'h52);
+      update = full_update("lookup full", stripe, 5);
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      lookup(stripe, result);
+      if (!result[30] || result[27:25] != TAG_DONE || result[19:0] != 20'hfffff)
+        fail($sformatf("LOOKUP of a finished full stripe: 0x%08x", result));
+      lookup(stripe ^ 32'h0100_0000, result);
+      if (result[30]) fail($sformatf("LOOKUP of an absent stripe: 0x%08x", result));
+      lookup(32'hffff_ff52, result);
+      if (result[30]) fail($sformatf("LOOKUP of an absent stripe: 0x%08x", result));
+      update = partial_update("lookup open", stripe, symbol_mask(0, 1) | symbol_mask(1, 1) | symbol_mask(3, 4));
+      update.hold_deltas = 1;
+      bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      cycles(10);
+      lookup(stripe, result);
+      if (!result[30] || result[27:25] != TAG_OPEN || result[19:0] != 20'h00030)
+        fail($sformatf("LOOKUP of an open partial update with symbols (0,1) (1,1): 0x%08x", result));
+      host_queue.push_back(bursts[1]);
+      wait_closed(update, 2000);
+      cycles(10);
+      lookup(stripe, result);
+      if (!result[30]) fail($sformatf("LOOKUP of a closed update: 0x%08x", result));
+      update.hold_deltas = 0;
+      wait_quiet(4000);
+      lookup(stripe, result);
+      if (!result[30] || result[27:25] != TAG_DONE || result[19:0] != update.mask)
+        fail($sformatf("LOOKUP after a partial update with map 0x%05x: 0x%08x", update.mask, result));
+      case_end();
+
+      case_begin("axi_status_entry_states");
+      updates.delete();
+      rests.delete();
+      for (int index = 0; index < 3; index++) begin
+        update = partial_update($sformatf("entries %0d", index), fresh_stripe(22, 8'h60 + index), symbol_mask(index, 0) | symbol_mask(index, 3));
+        update.hold_deltas = 1;
+        bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+        host_queue.push_back(bursts[0]);
+        rest.delete();
+        rest.push_back(bursts[1]);
+        rests.push_back(rest);
+        updates.push_back(update);
+      end
+      wait_host_idle(2000);
+      cycles(10);
+      csr_read(REG_STATUS, value);
+      if (value[8:4] != 3 || value[2]) fail($sformatf("STATUS 0x%08x with three open updates", value));
+      entry_states(states);
+      count = 0;
+      foreach (states[index]) if (states[index] == ENTRY_OPEN) count++;
+      if (count != 3) fail($sformatf("%0d entries OPEN, expected 3", count));
+      foreach (rests[index]) push_bursts(rests[index]);
+      wait_host_idle(2000);
+      cycles(10);
+      entry_states(states);
+      count = 0;
+      foreach (states[index]) if (states[index] == ENTRY_CLOSED) count++;
+      if (count != 3) fail($sformatf("%0d entries CLOSED, expected 3", count));
+      foreach (updates[index]) updates[index].hold_deltas = 0;
+      wait_quiet(4000);
+      entry_states(states);
+      foreach (states[index]) if (states[index] != ENTRY_FREE) fail($sformatf("entry %0d in state %0d when idle", index, states[index]));
+      wait_idle_status(50);
+      case_end();
+
+      case_begin("axi_counters");
+      check_counters("axi run");
+      csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h4, "ERR_COUNT after four errors");
+      case_end();
+      final_checks(1);
+    endtask
+
+    // memory test through the TAP
+    task mbist_run(logic [3:0] control, bit fail_inject, string what);
+      logic [203:0] status;
+      logic [3:0] captured;
+      logic [31:0] value;
+      longint took;
+      longint start;
+      longint busy_cycles;
+      longint snapshot;
+      bit started;
+      mbist_control(control, captured);
+      start = cycle;
+      started = 0;
+      snapshot = 0;
+      busy_cycles = 0;
+      // between two reads of STATUS.MBIST_BUSY = 1 the test ran, so hi_ready and dr_ready must have stayed low
+      while (cycle - start < 40000) begin
+        csr_read(REG_STATUS, value);
+        if (value[1]) begin
+          if (started && ready_high_count != snapshot)
+            fail($sformatf("%s: hi_ready or dr_ready high while STATUS.MBIST_BUSY is set", what));
+          if (!started) begin
+            mbist_status(status);
+            if (!status[1] || status[0]) fail($sformatf("%s: MBIST_STAT BUSY %0d DONE %0d during the test", what, status[1], status[0]));
+          end
+          started = 1;
+          busy_cycles = cycle - start;
+          snapshot = ready_high_count;
+        end else if (started) begin
+          break;
+        end
+        cycles(200);
+      end
+      if (!started) fail($sformatf("%s: STATUS.MBIST_BUSY never set", what));
+      mbist_wait_done(40000, status, took);
+      info($sformatf("%s: STATUS.MBIST_BUSY read as set until %0d core cycles after START, DONE seen after %0d", what,
+                     busy_cycles, cycle - start));
+      if (status[3]) fail($sformatf("%s: test refused", what));
+      if (status[1]) fail($sformatf("%s: BUSY with DONE", what));
+      if (!fail_inject) begin
+        if (!status[2] || status[23:4] != 0) fail($sformatf("%s: PASS %0d, fail flags 0x%05x", what, status[2], status[23:4]));
+      end else begin
+        if (status[2]) fail($sformatf("%s: PASS with FAIL_INJECT", what));
+        if (status[23:4] != 20'hfffff) fail($sformatf("%s: fail flags 0x%05x with FAIL_INJECT", what, status[23:4]));
+        for (int port = 0; port < MBIST_PORTS; port++)
+          if (status[24 + 9 * port +: 9] != 9'd3)
+            fail($sformatf("%s: port %0d first failing address %0d", what, port, status[24 + 9 * port +: 9]));
+      end
+      mbist_control(4'b0000, captured);
+      if (captured[1:0] != control[1:0]) fail($sformatf("%s: MBIST_CTRL captured %b, written %b", what, captured, control));
+      mbist_status(status);
+      if (status[0] || status[1]) fail($sformatf("%s: DONE %0d BUSY %0d after START = 0", what, status[0], status[1]));
+      wait_idle_status(100);
+    endtask
+
+    task traffic_check(string what, int count);
+      update_state update;
+      update_state partial;
+      bit [31:0] stripe;
+      for (int index = 0; index < count; index++) begin
+        stripe = fresh_stripe(30 + index, 8'h90 + index);
+        update = full_update($sformatf("%s full %0d", what, index), stripe, 5);
+        push_bursts(plan_bursts(update, rng.below(5)));
+        partial = partial_update($sformatf("%s partial %0d", what, index), stripe, symbol_mask(index % 4, 2) | symbol_mask(3, 4));
+        push_bursts(plan_bursts(partial, PLAN_DRIVE_MAJOR));
+      end
+      wait_quiet(10000);
+    endtask
+
+    task mbist_refused(string what);
+      logic [203:0] status;
+      logic [3:0] captured;
+      longint took;
+      mbist_control(4'b0001, captured);
+      mbist_wait_done(20000, status, took);
+      if (!status[3]) fail($sformatf("%s: test not refused (MBIST_STAT[3:0] %b)", what, status[3:0]));
+      mbist_control(4'b0000, captured);
+      mbist_status(status);
+      if (status[0] || status[1]) fail($sformatf("%s: DONE %0d BUSY %0d after START = 0", what, status[0], status[1]));
+    endtask
+
+    task test_mbist();
+      logic [255:0] data_out;
+      logic [3:0] captured;
+      logic [31:0] value;
+      update_state update;
+      host_list bursts;
+      host_list rest;
+      bit [31:0] earlier_stripe;
+      power_on();
+
+      case_begin("mbist_idcode");
+      jtag_dr(32, 256'h0, data_out);
+      if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after reset 0x%08x", data_out[31:0]));
+      jtag_idcode("IDCODE instruction");
+      case_end();
+
+      case_begin("mbist_bypass");
+      for (int code = 0; code < 16; code++) begin
+        if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STAT) continue;
+        jtag_select(code[3:0]);
+        jtag_dr(17, 256'h1_a5c3, data_out);
+        if (data_out[0] != 1'b0 || data_out[16:1] != 16'ha5c3)
+          fail($sformatf("instruction %b: bypass scan gives 0x%05x", code[3:0], data_out[16:0]));
+      end
+      case_end();
+
+      case_begin("mbist_ctrl_capture");
+      mbist_control(4'b0010, captured);
+      mbist_control(4'b0000, captured);
+      if (captured[1:0] != 2'b10) fail($sformatf("MBIST_CTRL captured %b after writing FAIL_INJECT", captured));
+      case_end();
+
+      earlier_stripe = fresh_stripe(40, 8'ha1);
+      update = full_update("before mbist", earlier_stripe, 5);
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_lookup(earlier_stripe, 1, "stripe written before MBIST");
+
+      case_begin("mbist_pass");
+      mbist_run(4'b0001, 0, "passing run");
+      case_end();
+
+      case_begin("dr9_traffic_after_mbist");
+      expect_lookup(earlier_stripe, 0, "stripe written before MBIST, after MBIST");
+      traffic_check("after mbist", 3);
+      case_end();
+
+      case_begin("mbist_fail_inject");
+      mbist_run(4'b0011, 1, "FAIL_INJECT run");
+      traffic_check("after failing mbist", 2);
+      case_end();
+
+      case_begin("rev5_3_mbist_refused_update_open");
+      update = full_update("open during mbist request", fresh_stripe(41, 8'ha2), 5);
+      bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      mbist_refused("update open");
+      for (int index = 1; index < bursts.size(); index++) host_queue.push_back(bursts[index]);
+      wait_quiet(4000);
+      case_end();
+
+      case_begin("rev5_3_mbist_refused_egress_held");
+      update = full_update("egress held during mbist request", fresh_stripe(42, 8'ha3), 5);
+      egress_block = 1;
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      wait_closed(update, 2000);
+      cycles(100);
+      mbist_refused("egress holds a beat");
+      egress_block = 0;
+      wait_quiet(4000);
+      traffic_check("after refused mbist", 1);
+      case_end();
+
+      // request while the tag initialization after a reset runs
+      case_begin("mbist_refused_during_tag_init");
+      jtag_select(IR_MBIST_CTRL);
+      fork
+        jtag_dr_pause(4, 256'h1, data_out);
+        core_reset(RESET_CYCLES);
+      join
+      cycles(10);
+      jtag_resume();
+      if (cycle - release_cycle > INIT_CYCLES - 40) fail("request not made during the tag initialization");
+      mbist_refused("tag initialization");
+      wait_idle_status(100);
+      traffic_check("after refused mbist in init", 1);
+      case_end();
+      final_checks(0);
+    endtask
+
+    // resets
+    task reset_first_accesses(string what);
+      update_state update;
+      logic [31:0] value;
+      longint delay;
+      update = full_update($sformatf("%s first update", what), fresh_stripe(50, rng.below(256)), 5);
+      push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+      csr_read(REG_STATUS, value);
+      // the control port works during the tag initialization and reports it
+      if ((cycle - release_cycle < INIT_CYCLES) != value[0])
+        fail($sformatf("%s: STATUS 0x%08x read %0d cycles after the release", what, value, cycle - release_cycle));
+      wait_opened(update, 2000);
+      delay = host_first_after_reset - release_cycle;
+      if (delay < INIT_CYCLES + 1 || delay > INIT_CYCLES + 24)
+        fail($sformatf("%s: first host beat accepted %0d cycles after the release", what, delay));
+      info($sformatf("%s: first host beat accepted %0d core cycles after the rst_n release", what, delay));
+      wait_finished(update, 4000);
+    endtask
+
+    task after_reset_state(string what);
+      logic [3:0] states [16];
+      csr_expect(REG_STATUS, 32'hffff_ffff, 32'h4, $sformatf("%s: STATUS", what));
+      csr_expect(REG_IRQ_STATUS, 32'hffff_ffff, 32'h0, $sformatf("%s: IRQ_STATUS", what));
+      csr_expect(REG_ERR_INFO, 32'hffff_ffff, 32'h0, $sformatf("%s: ERR_INFO", what));
+      csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h0, $sformatf("%s: ERR_COUNT", what));
+      csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h5, $sformatf("%s: CONFIG", what));
+      entry_states(states);
+      foreach (states[index]) if (states[index] != ENTRY_FREE) fail($sformatf("%s: entry %0d in state %0d", what, index, states[index]));
+      check_counters(what);
+    endtask
+
+    task test_resets();
+      logic [255:0] data_out;
+      logic [203:0] status;
+      logic [3:0] captured;
+      logic [31:0] value;
+      update_state update;
+      update_state partial;
+      bit [31:0] stripes [$];
+      bit [31:0] stripe;
+      int status_code;
+      int offset;
+      longint start;
+      longint took;
+
+      // power-on with both resets at their minimum length
+      case_begin("reset_minimum_both_power_on");
+      vif.rst_n = 0;
+      vif.trst_n = 0;
+      vif.scan_en = 0;
+      vif.test_mode = 0;
+      vif.scan_in = '0;
+      release_cycle = 0;
+      bench_started = 1;
+      flush_traffic();
+      fork
+        begin
+          #203.7;
+          vif.trst_n = 1;
+        end
+        begin
+          repeat (RESET_CYCLES) @(posedge vif.core_clk);
+          @(negedge vif.core_clk);
+          #1;
+          vif.rst_n = 1;
+          release_cycle = cycle;
+          host_first_after_reset = -1;
+        end
+      join
+      jtag_ir = IR_IDCODE;
+      fork
+        reset_first_accesses("power-on");
+        begin
+          jtag_idle(1);
+          jtag_dr(32, 256'h0, data_out);
+          if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x right after trst_n", data_out[31:0]));
+        end
+      join
+      after_reset_state("power-on");
+      jtag_reset();
+      case_end();
+
+      case_begin("dr6_rev5_6_rst_alone_after_mbist");
+      mbist_control(4'b0001, captured);
+      mbist_wait_done(40000, status, took);
+      if (!status[2]) fail("MBIST did not pass");
+      core_reset(RESET_CYCLES);
+      reset_first_accesses("rst_n alone with START held");
+      mbist_expect_quiet(40, "rst_n alone with START held");
+      mbist_status(status);
+      // BUSY follows START until DONE; the core does not answer a request held across its reset
+      if (status[0] || !status[1]) fail($sformatf("MBIST_STAT DONE %0d BUSY %0d after rst_n alone", status[0], status[1]));
+      mbist_control(4'b0000, captured);
+      if (captured[0] != 1'b1) fail("MBIST_CTRL lost START across rst_n");
+      core_reset(RESET_CYCLES);
+      reset_first_accesses("rst_n alone after START = 0");
+      mbist_expect_quiet(30, "rst_n alone after START = 0");
+      traffic_check("after rst_n alone", 2);
+      case_end();
+
+      case_begin("dr6_rev5_6_trst_alone_during_traffic");
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          mbist_control(4'b0001, captured);
+          mbist_wait_done(40000, status, took);
+        end
+        host_gap_percent = 10;
+        egress_ready_percent = 70;
+        for (int index = 0; index < 6; index++) begin
+          update = full_update($sformatf("trst traffic %0d", index), fresh_stripe(60 + round, index), 5);
+          push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+        end
+        cycles(150 + rng.below(200));
+        tap_reset(2);
+        jtag_reset();
+        mbist_expect_quiet(20, "trst_n alone during traffic");
+        wait_quiet(20000);
+        traffic_defaults();
+        jtag_dr(32, 256'h0, data_out);
+        if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after trst_n", data_out[31:0]));
+        mbist_status(status);
+        if (status[1]) fail("MBIST busy after trst_n alone");
+      end
+      case_end();
+
+      // reset in mid-traffic: the block starts again from a clean state
+      case_begin("dr9_rst_mid_traffic");
+      for (int round = 0; round < 3; round++) begin
+        stripes.delete();
+        egress_ready_percent = 60;
+        drive_gap_percent = 20;
+        stripe = fresh_stripe(70 + round, 8'hc0);
+        update = full_update("finished before reset", stripe, 5);
+        push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+        wait_quiet(4000);
+        stripes.push_back(stripe);
+        for (int index = 0; index < 6; index++) begin
+          stripe = fresh_stripe(70 + round, 8'hc1 + index);
+          stripes.push_back(stripe);
+          if (index % 2 == 0) begin
+            update = full_update("in flight full", stripe, 5);
+          end else begin
+            update = partial_update("in flight partial", stripe, symbol_mask(index % 4, 1) | symbol_mask(1, 3));
+            update.hold_deltas = (index == 3);
+          end
+          push_bursts(plan_bursts(update, PLAN_SHUFFLED));
+        end
+        cycles(60 + rng.below(500));
+        core_reset(RESET_CYCLES);
+        traffic_defaults();
+        reset_first_accesses("reset mid-traffic");
+        after_reset_state("reset mid-traffic");
+        foreach (stripes[index]) expect_lookup(stripes[index], 0, "stripe cache after rst_n");
+        foreach (stripes[index]) begin
+          update = full_update("after reset full", stripes[index], 5);
+          push_bursts(plan_bursts(update, PLAN_ROW_MAJOR));
+          partial = partial_update("after reset partial", stripes[index], symbol_mask(index % 4, index % 5));
+          push_bursts(plan_bursts(partial, PLAN_DRIVE_MAJOR));
+        end
+        wait_quiet(10000);
+        foreach (stripes[index]) check_consistent(stripes[index], 5, "after reset");
+      end
+      case_end();
+
+      case_begin("reset_rst_minimum_during_axi");
+      for (int round = 0; round < 4; round++) begin
+        offset = rng.below(10);
+        fork
+          begin
+            if (round % 2 == 0) axi_write(REG_CONFIG, 32'h3, 4'hf, rng.below(3), rng.below(3), 8, status_code);
+            else axi_read(REG_ID, 8, value, status_code);
+          end
+          begin
+            repeat (offset) @(posedge vif.ctl_clk);
+            core_reset(RESET_CYCLES);
+          end
+        join
+        reset_first_accesses("rst_n during an AXI transfer");
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h5, "CONFIG after rst_n during a write");
+        csr_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after rst_n during a transfer");
+      end
+      case_end();
+
+      case_begin("reset_trst_minimum_during_jtag_scan");
+      for (int round = 0; round < 4; round++) begin
+        jtag_select(IR_MBIST_CTRL);
+        start = jtag_steps;
+        offset = 1 + rng.below(6);
+        fork
+          jtag_dr(4, 256'h1, data_out);
+          begin
+            while (jtag_steps < start + offset) @(posedge vif.tck);
+            tap_reset(2);
+          end
+        join
+        jtag_reset();
+        mbist_expect_quiet(10, "trst_n during an MBIST_CTRL scan");
+        jtag_dr(32, 256'h0, data_out);
+        if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after trst_n in a scan", data_out[31:0]));
+      end
+      case_end();
+
+      case_begin("reset_both_minimum_during_transfers");
+      for (int round = 0; round < 3; round++) begin
+        fork
+          axi_write(REG_CONFIG, 32'h4, 4'hf, rng.below(3), rng.below(3), 12, status_code);
+          begin
+            jtag_select(IR_IDCODE);
+            jtag_dr(32, 256'h0, data_out);
+          end
+          begin
+            #(500.0 + rng.below(2500));
+            fork
+              core_reset(RESET_CYCLES);
+              tap_reset(2);
+            join
+          end
+        join
+        jtag_reset();
+        fork
+          reset_first_accesses("both resets");
+          begin
+            jtag_dr(32, 256'h0, data_out);
+            if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after both resets", data_out[31:0]));
+          end
+        join
+        after_reset_state("both resets");
+        mbist_expect_quiet(10, "both resets");
+      end
+      case_end();
+
+      case_begin("reset_rst_during_jtag_scan");
+      fork
+        begin
+          jtag_select(IR_IDCODE);
+          jtag_dr(32, 256'h0, data_out);
+          if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x with rst_n during the scan", data_out[31:0]));
+        end
+        begin
+          #(1500.0 + rng.below(1000));
+          core_reset(RESET_CYCLES);
+          reset_first_accesses("rst_n during a JTAG scan");
+        end
+      join
+      case_end();
+
+      case_begin("reset_trst_during_axi");
+      fork
+        begin
+          axi_write(REG_CONFIG, 32'h4, 4'hf, 1, 2, 14, status_code);
+          if (status_code != 0) fail(axi_error_text);
+        end
+        begin
+          repeat (2) @(posedge vif.ctl_clk);
+          tap_reset(2);
+        end
+      join
+      jtag_reset();
+      csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h4, "CONFIG written while trst_n was low");
+      csr_write(REG_CONFIG, 32'h5);
+      case_end();
+
+      case_begin("reset_rst_during_mbist");
+      mbist_control(4'b0001, captured);
+      cycles(2000);
+      csr_read(REG_STATUS, value);
+      if (!value[1]) fail("MBIST not running before the reset");
+      core_reset(RESET_CYCLES);
+      reset_first_accesses("rst_n during MBIST");
+      mbist_status(status);
+      if (status[0] || !status[1]) fail($sformatf("DONE %0d BUSY %0d after rst_n ended the test", status[0], status[1]));
+      mbist_expect_quiet(20, "rst_n during MBIST");
+      mbist_control(4'b0000, captured);
+      mbist_run(4'b0001, 0, "rerun after rst_n");
+      traffic_check("after mbist rerun", 2);
+      case_end();
+      final_checks(0);
+    endtask
+
+    // seeded random mixes
+    task test_random();
+      update_state open_updates [$];
+      host_list open_lists [$];
+      int open_next [$];
+      bit [31:0] pool [$];
+      bit [31:0] stripes [bit [31:0]];
+      bit [31:0] stripe;
+      bit [19:0] mask;
+      update_state update;
+      host_list bursts;
+      int data_drives;
+      int generated;
+      int target;
+      int max_open;
+      int pick;
+      int in_set;
+      int symbols;
+      bit busy;
+      bit [7:0] set_value;
+      power_on();
+      for (int epoch = 0; epoch < 6; epoch++) begin
+        data_drives = (epoch == 0) ? 5 : rng.range(2, 5);
+        case_begin($sformatf("random_epoch%0d_data_drives%0d", epoch, data_drives));
+        set_data_drives(data_drives);
+        host_gap_percent = rng.chance(30) ? 0 : rng.range(1, 30);
+        drive_gap_percent = rng.range(0, 40);
+        egress_ready_percent = rng.chance(30) ? 100 : rng.range(40, 95);
+        host_garbage = 1;
+        pool.delete();
+        stripes.delete();
+        for (int set = 0; set < 3; set++) begin
+          set_value = rng.next();
+          for (int index = 0; index < 5; index++)
+            pool.push_back({8'(epoch + 8'h80), 16'(rng.next()), set_value});
+        end
+        for (int index = 0; index < 3; index++) pool.push_back({8'(epoch + 8'h90), 16'(rng.next()), 8'(rng.next())});
+        target = 60;
+        generated = 0;
+        max_open = rng.range(1, 8);
+        open_updates.delete();
+        open_lists.delete();
+        open_next.delete();
+        while (generated < target || open_updates.size() > 0) begin
+          if (generated < target && open_updates.size() < max_open && (open_updates.size() == 0 || rng.chance(35))) begin
+            stripe = pool[rng.below(pool.size())];
+            busy = 0;
+            in_set = 0;
+            foreach (open_updates[index]) begin
+              if (open_updates[index].stripe == stripe) busy = 1;
+              if (open_updates[index].stripe[7:0] == stripe[7:0]) in_set++;
+            end
+            if (!busy && in_set < 4) begin
+              if (rng.chance(40)) begin
+                update = full_update($sformatf("random %0d", generated), stripe, data_drives);
+              end else begin
+                mask = '0;
+                symbols = rng.range(1, 6);
+                for (int index = 0; index < symbols; index++) mask[rng.below(data_drives * 4)] = 1'b1;
+                update = partial_update($sformatf("random %0d", generated), stripe, mask);
+                update.delta_order = rng.below(3);
+              end
+              bursts = plan_bursts(update, rng.below(6));
+              foreach (bursts[index]) if (rng.chance(10)) bursts[index].gap_before = rng.range(1, 20);
+              open_updates.push_back(update);
+              open_lists.push_back(bursts);
+              open_next.push_back(0);
+              stripes[stripe] = stripe;
+              generated++;
+              continue;
+            end
+          end
+          if (open_updates.size() == 0) continue;
+          pick = rng.below(open_updates.size());
+          host_queue.push_back(open_lists[pick][open_next[pick]]);
+          open_next[pick]++;
+          if (open_next[pick] == open_lists[pick].size()) begin
+            open_updates.delete(pick);
+            open_lists.delete(pick);
+            open_next.delete(pick);
+          end
+        end
+        fork
+          begin
+            while (!host_idle()) begin
+              cycles(1);
+              if (rng.chance(1)) egress_hold = rng.range(20, 150);
+            end
+          end
+        join
+        wait_quiet(100000);
+        foreach (stripes[stripe_key]) check_consistent(stripe_key, data_drives, "random");
+        check_counters("random epoch");
+        expect_no_error("random epoch");
+        case_end();
+      end
+      traffic_defaults();
+      set_data_drives(5);
+      final_checks(0);
+    endtask
+
+    task run();
+      case (test_name)
+        "workload": test_workload();
+        "partial": test_partial();
+        "lock": test_lock();
+        "errors": test_errors();
+        "sregs": test_sregs();
+        "axi": test_axi();
+        "mbist": test_mbist();
+        "resets": test_resets();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      cycles(2);
+      report_failures();
+    endtask
+  endclass
+
+endpackage
