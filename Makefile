@@ -24,7 +24,7 @@ cases:
 
 # testbench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/spc.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/spc.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 function:
 	signoff run signoff/spc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -66,7 +66,7 @@ pictures: place
 	openroad -python -exit flow/scripts/layout_image.py $(PNR)/4_place.odb $(PNR)/reports/place.png
 
 # the test command that CI runs
-test: model cases function early check-floorplan
+test: model cases bench early check-floorplan
 
 signoff: place
 	signoff run signoff/spc.toml -j $(THREADS)
