@@ -2,54 +2,68 @@ Design review table
 ===================
 
 Each finding of the design review of the architecture plan (DR-1 to
-DR-13) is listed with the testbench case or the run that covers it and its
-state. Case names are those printed by ``tb/spc_tb.sv`` as ``CASE <name>``;
-runs are ``signoff`` runs or the project's own flow stages. The state names
-the run that closed the finding, or says what is still missing.
+DR-13) is listed with the testbench case or the run that covers it and
+its state. Case names are those the testbench prints as ``CASE <name>``.
+Bench states come from ``signoff run signoff/spc.toml --only
+lock,design,bench`` on the commit that last changed this file.
 
-=====  ==========================================  ==================================  ========================================
-Item   Finding                                     Case or run                         State
-=====  ==========================================  ==================================  ========================================
-DR-1   one S register shared by all slots gives    dr1_interleaved_by_drive,           see the bench record in runs/bench.rst
-       wrong Q rows                                dr1_back_to_back_egress_low_100_
-                                                   cycles, dr1_adjuster_last_then_
-                                                   first, dr1_partial_off_diagonal4,
-                                                   dr1_workload_orders
-DR-2   deltas routed by footprint reject legal     dr2_legal_delta_order,              see runs/bench.rst
-       deltas and reach the wrong entry            dr2_early_delta_flagged,
-                                                   dr2_early_delta_of_waiting_update
-DR-3   a waiting host header blocks the            dr3_deltas_pass_waiting_host        see runs/bench.rst
-       drive-read stream
-DR-4   more unclosed updates than entries, or      dr4_eight_unclosed_complete,        see runs/bench.rst
-       more than four in a set, deadlock           dr4_overflow_past_entries,
-                                                   dr4_set_four_unclosed_fifth_
-                                                   overflows, dr4_full_table_waits_
-                                                   for_closed, dr4_set_fifth_waits_
-                                                   for_closed
-DR-5   abort with beats and deltas in flight       dr5_tag_parity_abort_reissue,       see runs/bench.rst
-       corrupts the reissue                        rev5_1_abort_before_close
-DR-6   a reset of one domain fakes a self-test     dr6_rev5_6_rst_alone_after_mbist,   see runs/bench.rst
-       start; self-test under traffic destroys     dr6_rev5_6_trst_alone_during_
-       the arrays                                  traffic, rev5_3_mbist_refused_
-                                                   update_open
-DR-7   a lock-entry parity error acted on          dr7_entry_stripe_bit_flip           see runs/bench.rst
-       through the corrupt stripe field
-DR-8   tck crossings under clock groups lose       ``make early``: signoff --early     closed for the synthesized netlist:
-       their bound                                 on the placed database              sdc, constrained and exceptions pass in
-                                                                                       func, shift and mbist (early check on
-                                                                                       1_2_yosys.v, see runs/early.txt)
-DR-9   tag content random after power-up and       dr9_rst_mid_traffic,                see runs/bench.rst; the gate-level runs
-       self-test; stale ways pinned after reset    dr9_traffic_after_mbist             from random memory starts are not run
-                                                                                       yet
-DR-10  a way unpinned while its stripe still       dr10_disjoint_updates_under_set_    see runs/bench.rst
-       holds an entry                              pressure, dr10_error_way_survives_
-                                                   until_abort
-DR-11  the centre column cannot hold the central   placement density picture           open: placement picture in
-       logic and is the only north-south route     (runs/place.png); global-route      runs/place.png; global route not run
-                                                   congestion picture
-DR-12  a macro clock lead of 0.5 to 0.8 ns does    macro-pin hold and lead per corner  open: needs the clock tree
-       not cover macro input hold                  after the clock tree
-DR-13  the plan's core size gives 57.6%            utilization from                    see runs/place.rst
-                                                   flow/scripts/utilization.py on the
-                                                   placed design
-=====  ==========================================  ==================================  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
+
+   * - Item
+     - Finding
+     - Case or run
+     - State
+   * - DR-1
+     - One S register shared by all slots gives wrong Q rows.
+     - dr1_interleaved_by_drive, dr1_back_to_back_egress_low_100_cycles, dr1_adjuster_last_then_first, dr1_three_stripes_egress_low, dr1_partial_off_diagonal4, dr1_workload_orders (run test=sregs)
+     - closed: run test=sregs passes (signoff --only bench, commit of this file)
+   * - DR-2
+     - Deltas routed by footprint reject legal deltas and reach the wrong entry.
+     - dr2_legal_delta_order, dr2_early_delta_flagged (run test=errors); dr2_early_delta_of_waiting_update
+     - closed: run test=errors passes
+   * - DR-3
+     - A waiting host header blocks the drive-read stream.
+     - dr3_deltas_pass_waiting_host (run test=lock)
+     - case passes; the lock run fails later at dr4_full_table_waits_for_closed (signoff/pending)
+   * - DR-4
+     - More unclosed updates than entries, or more than four in a set, deadlock.
+     - dr4_eight_unclosed_complete, dr4_overflow_past_entries, dr4_full_table_waits_for_closed, dr4_set_four_unclosed_fifth_overflows, dr4_set_fifth_waits_for_closed (run test=lock)
+     - open: dr4_full_table_waits_for_closed fails (pending row); the cases after it in the lock run are not reached
+   * - DR-5
+     - Abort with beats and deltas in flight corrupts the reissue.
+     - dr5_tag_parity_abort_reissue, rev5_1_abort_before_close (run test=errors)
+     - closed: run test=errors passes
+   * - DR-6
+     - A reset of one domain fakes a self-test start; self-test under traffic destroys the arrays.
+     - dr6_rev5_6_rst_alone_after_mbist, dr6_rev5_6_trst_alone_during_traffic (run test=resets); rev5_3_mbist_refused_update_open (run test=mbist)
+     - closed: runs test=resets and test=mbist pass
+   * - DR-7
+     - A lock-entry parity error is acted on through the corrupt stripe field.
+     - dr7_entry_stripe_bit_flip (run test=errors)
+     - closed: run test=errors passes
+   * - DR-8
+     - tck crossings under clock groups lose their bound.
+     - signoff --early on the placed database (make early)
+     - closed for the placed database: sdc, constrained and exceptions pass in func, shift and mbist (runs/early.txt)
+   * - DR-9
+     - Tag content random after power-up and self-test; stale ways pinned after reset.
+     - dr9_rst_mid_traffic (run test=resets), dr9_traffic_after_mbist (run test=mbist)
+     - bench cases pass; gate-level runs from random memory starts not run
+   * - DR-10
+     - A way unpinned while its stripe still holds an entry.
+     - dr10_disjoint_updates_under_set_pressure, dr10_error_way_survives_until_abort (run test=lock)
+     - open: in the lock run after the failing case, not reached
+   * - DR-11
+     - The centre column cannot hold the central logic and is the only north-south route.
+     - placement density picture (runs/place.png); global-route congestion picture
+     - open: placement picture committed; global route not run
+   * - DR-12
+     - A macro clock lead of 0.5 to 0.8 ns does not cover macro input hold.
+     - macro-pin hold and lead per corner after the clock tree
+     - open: no clock tree yet
+   * - DR-13
+     - The plan's core size gives 57.6%, over the 56% top.
+     - flow/scripts/utilization.py on the placed design (make check-floorplan)
+     - closed at placement: 51.67% on a 2,540 x 1,693 um core sized for 55.8% after scan, tree and repair (runs/place.rst)

@@ -280,15 +280,14 @@ entry frees.
 Memories
 --------
 
-===============================  =====  ===============  ===================
-Macro                            Count  Use              Address
-===============================  =====  ===============  ===================
-RM_IHPSG13_1P_256x64_c2_bm_bist  4      tag way w        stripe[7:0]
-RM_IHPSG13_2P_256x32_c2_bm_bist  4      P, bits 32k+31   {slot, row, word}
-                                        to 32k
-RM_IHPSG13_2P_512x32_c2_bm_bist  4      D_0 to D_4, bits {slot, diagonal,
-                                        32k+31 to 32k    word}
-===============================  =====  ===============  ===================
+=================================  =====  =====================  ==========================
+Macro                              Count  Use                    Address
+=================================  =====  =====================  ==========================
+RM_IHPSG13_1P_256x64_c2_bm_bist    4      tag way w              stripe[7:0]
+RM_IHPSG13_2P_256x32_c2_bm_bist    4      P, bits 32k+31:32k     {slot, row, word}
+RM_IHPSG13_2P_512x32_c2_bm_bist    4      D_0 to D_4, bits       {slot, diagonal, word}
+                                          32k+31:32k
+=================================  =====  =====================  ==========================
 
 Port A of a two-port macro reads and port B writes. The wrappers
 (``spc_tag_ram``, ``spc_p_ram``, ``spc_q_ram``) tie A_DLY and B_DLY high,

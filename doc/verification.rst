@@ -183,142 +183,142 @@ partial
 
 Each case loads the old image of the record into the drive contents first.
 
-=======================================  =====================================  ======
-Case                                     Check                                  Review
-=======================================  =====================================  ======
-partial_data_first_deltas                32 records, drive-major bursts, data
-                                         deltas before parity deltas
-partial_parity_first_deltas              shuffled bursts, parity deltas first
-partial_random_deltas                    row-major bursts, random delta
-                                         order, drive-read gaps, ``eg_ready``
-                                         70%
-partial_with_diagonal4                   the 16 records that touch diagonal 4
-partial_without_diagonal4                the 16 that do not
-partial_interleaved_stripes              4 updates of different stripes
-                                         interleaved, host gaps
-partial_interleaved_stripes_shuffled     6 at a time, shuffled bursts
-rev5_4_deltas_read_after_close           a full update and four partial
-                                         updates of one stripe back to back;
-                                         each reads its deltas at its
-                                         ``hi_close`` and must see the parity
-                                         sent on egress before; the stripe
-                                         must then be a valid EVENODD stripe
-=======================================  =====================================  ======
+==========================================  ========================================  ======
+Case                                        Check                                     Review
+==========================================  ========================================  ======
+partial_data_first_deltas                   32 records, drive-major bursts, data
+                                            deltas before parity deltas
+partial_parity_first_deltas                 shuffled bursts, parity deltas first
+partial_random_deltas                       row-major bursts, random delta
+                                            order, drive-read gaps, ``eg_ready``
+                                            70%
+partial_with_diagonal4                      the 16 records that touch diagonal 4
+partial_without_diagonal4                   the 16 that do not
+partial_interleaved_stripes                 4 updates of different stripes
+                                            interleaved, host gaps
+partial_interleaved_stripes_shuffled        6 at a time, shuffled bursts
+rev5_4_deltas_read_after_close              a full update and four partial
+                                            updates of one stripe back to back;
+                                            each reads its deltas at its
+                                            ``hi_close`` and must see the parity
+                                            sent on egress before; the stripe
+                                            must then be a valid EVENODD stripe
+==========================================  ========================================  ======
 
 lock
 ~~~~
 
-=======================================  =====================================  ======
-Case                                     Check                                  Review
-=======================================  =====================================  ======
-dr3_deltas_pass_waiting_host             U1 = stripe 7 (d0,r0) closed with its  DR-3
-                                         deltas held, U2 = stripe 7 (d1,r0)
-                                         right behind it and again after 40
-                                         cycles: U2 is not accepted before U1
-                                         finishes, U1's deltas are accepted
-                                         while U2 waits, both parities correct
-lock_disjoint_updates_one_stripe         (d0,r0) and (d2,r1) of one stripe:
-                                         the second opens and closes while the
-                                         first waits for deltas
-lock_diagonal4_locks_stripe              a first update on diagonal 4, a
-                                         second on diagonal 4, and a full
-                                         update, each makes the other wait
-dr4_eight_unclosed_complete              8 full stripes interleaved one symbol  DR-4
-                                         per burst; ``ENTRIES_USED`` reads 8
-dr4_overflow_past_entries                unclosed updates are opened one by     DR-4
-                                         one until OVERFLOW is logged; it must
-                                         come between the 9th and the 17th,
-                                         which gives N_OPEN; the block then
-                                         completes all open updates and the
-                                         dropped stripe again
-dr4_full_table_waits_for_closed          every entry held, at least one by a    DR-4
-                                         closed update: the next stripe waits
-                                         without an error
-dr4_set_four_unclosed_fifth_overflows    4 unclosed stripes of one set          DR-4
-                                         complete, a fifth is an OVERFLOW with
-                                         its SET logged
-dr4_set_fifth_waits_for_closed           4 stripes of one set held by closed    DR-4
-                                         updates: a fifth waits
-dr10_disjoint_updates_under_set_pressure two disjoint updates of stripe A with  DR-10
-                                         deltas held, stripe B in ERROR
-                                         (overwrite), six more stripes of the
-                                         set written in turn; A and B still
-                                         hit at LOOKUP; A's updates complete
-dr10_error_way_survives_until_abort      B still hits before the abort, misses  DR-10
-                                         after it, and its reissue completes
-=======================================  =====================================  ======
+==========================================  ========================================  ======
+Case                                        Check                                     Review
+==========================================  ========================================  ======
+dr3_deltas_pass_waiting_host                U1 = stripe 7 (d0,r0) closed with its     DR-3
+                                            deltas held, U2 = stripe 7 (d1,r0)
+                                            right behind it and again after 40
+                                            cycles: U2 is not accepted before U1
+                                            finishes, U1's deltas are accepted
+                                            while U2 waits, both parities correct
+lock_disjoint_updates_one_stripe            (d0,r0) and (d2,r1) of one stripe:
+                                            the second opens and closes while the
+                                            first waits for deltas
+lock_diagonal4_locks_stripe                 a first update on diagonal 4, a
+                                            second on diagonal 4, and a full
+                                            update, each makes the other wait
+dr4_eight_unclosed_complete                 8 full stripes interleaved one symbol     DR-4
+                                            per burst; ``ENTRIES_USED`` reads 8
+dr4_overflow_past_entries                   unclosed updates are opened one by        DR-4
+                                            one until OVERFLOW is logged; it must
+                                            come between the 9th and the 17th,
+                                            which gives N_OPEN; the block then
+                                            completes all open updates and the
+                                            dropped stripe again
+dr4_full_table_waits_for_closed             every entry held, at least one by a       DR-4
+                                            closed update: the next stripe waits
+                                            without an error
+dr4_set_four_unclosed_fifth_overflows       4 unclosed stripes of one set             DR-4
+                                            complete, a fifth is an OVERFLOW with
+                                            its SET logged
+dr4_set_fifth_waits_for_closed              4 stripes of one set held by closed       DR-4
+                                            updates: a fifth waits
+dr10_disjoint_updates_under_set_pressure    two disjoint updates of stripe A with     DR-10
+                                            deltas held, stripe B in ERROR
+                                            (overwrite), six more stripes of the
+                                            set written in turn; A and B still
+                                            hit at LOOKUP; A's updates complete
+dr10_error_way_survives_until_abort         B still hits before the abort, misses     DR-10
+                                            after it, and its reissue completes
+==========================================  ========================================  ======
 
 errors
 ~~~~~~
 
-=======================================  =====================================  ======
-Case                                     Check                                  Review
-=======================================  =====================================  ======
-dr5_tag_parity_abort_reissue             INJECT.TAG, then three bursts and the  DR-5
-                                         deltas of record 5 in flight:
-                                         TAG_PARITY logged, no egress; abort
-                                         after the last delta, reissue correct
-dr7_entry_stripe_bit_flip                INJECT.ENTRY on stripe bit 3 of an     DR-7
-                                         open entry: ENTRY_PARITY with the
-                                         stripe as read, then SLOT_MISMATCH for
-                                         the real stripe on its next burst; no
-                                         egress; both entries aborted; reissue
-errors_overwrite                         a symbol written twice: OVERWRITE,
-                                         ERR_COUNT up by one, abort, reissue
-errors_stray_delta_no_update             STRAY_DELTA for a stripe without an
-                                         update
-errors_stray_delta_open_update           STRAY_DELTA for an unclosed update,
-                                         which then completes
-errors_stray_delta_duplicate             a delta sent twice
-errors_stray_delta_unwritten_symbol      a delta of a symbol not written
-errors_stray_delta_full_update           a delta to a full update in flush
-errors_incomplete_full_stripe            a full update without drive 4:
-                                         INCOMPLETE, no egress, abort, reissue
-errors_format_host_drive                 host drive 3 at DATA_DRIVES 3, drives
-                                         5 to 7: FORMAT, nothing opens
-errors_format_rows_past_three            host and drive-read bursts past row 3
-errors_format_drive_read_drive7          drive-read drive 7
-errors_format_misplaced_last             an early ``hi_last`` and a missing
-                                         one: FORMAT twice, parity correct
-rev5_1_abort_before_close                ABORT written before the update's
-                                         ``hi_close``: no ABORT_DONE and the
-                                         entry held for 300 cycles; after the
-                                         close beat ABORT_DONE, nothing opened,
-                                         reissue correct
-rev5_2_error_during_egress_burst         ``eg_ready`` stopped after the first
-                                         beat of a full update, INJECT.ENTRY on
-                                         its parity bit: that burst finishes
-                                         four beats, no other starts, the log's
-                                         rows-sent map equals the rows seen;
-                                         reissue as a full stripe
-dr2_legal_delta_order                    stripe 9 writes (0,0) then (3,3), the  DR-2
-                                         deltas in three orders
-dr2_early_delta_flagged                  old data of (3,3) before the second    DR-2
-                                         burst: STRAY_DELTA, update completes
-dr2_early_delta_of_waiting_update        U2's old data while U2 waits on U1:    DR-2
-                                         STRAY_DELTA, both complete
-=======================================  =====================================  ======
+==========================================  ========================================  ======
+Case                                        Check                                     Review
+==========================================  ========================================  ======
+dr5_tag_parity_abort_reissue                INJECT.TAG, then three bursts and the     DR-5
+                                            deltas of record 5 in flight:
+                                            TAG_PARITY logged, no egress; abort
+                                            after the last delta, reissue correct
+dr7_entry_stripe_bit_flip                   INJECT.ENTRY on stripe bit 3 of an        DR-7
+                                            open entry: ENTRY_PARITY with the
+                                            stripe as read, then SLOT_MISMATCH for
+                                            the real stripe on its next burst; no
+                                            egress; both entries aborted; reissue
+errors_overwrite                            a symbol written twice: OVERWRITE,
+                                            ERR_COUNT up by one, abort, reissue
+errors_stray_delta_no_update                STRAY_DELTA for a stripe without an
+                                            update
+errors_stray_delta_open_update              STRAY_DELTA for an unclosed update,
+                                            which then completes
+errors_stray_delta_duplicate                a delta sent twice
+errors_stray_delta_unwritten_symbol         a delta of a symbol not written
+errors_stray_delta_full_update              a delta to a full update in flush
+errors_incomplete_full_stripe               a full update without drive 4:
+                                            INCOMPLETE, no egress, abort, reissue
+errors_format_host_drive                    host drive 3 at DATA_DRIVES 3, drives
+                                            5 to 7: FORMAT, nothing opens
+errors_format_rows_past_three               host and drive-read bursts past row 3
+errors_format_drive_read_drive7             drive-read drive 7
+errors_format_misplaced_last                an early ``hi_last`` and a missing
+                                            one: FORMAT twice, parity correct
+rev5_1_abort_before_close                   ABORT written before the update's
+                                            ``hi_close``: no ABORT_DONE and the
+                                            entry held for 300 cycles; after the
+                                            close beat ABORT_DONE, nothing opened,
+                                            reissue correct
+rev5_2_error_during_egress_burst            ``eg_ready`` stopped after the first
+                                            beat of a full update, INJECT.ENTRY on
+                                            its parity bit: that burst finishes
+                                            four beats, no other starts, the log's
+                                            rows-sent map equals the rows seen;
+                                            reissue as a full stripe
+dr2_legal_delta_order                       stripe 9 writes (0,0) then (3,3), the     DR-2
+                                            deltas in three orders
+dr2_early_delta_flagged                     old data of (3,3) before the second       DR-2
+                                            burst: STRAY_DELTA, update completes
+dr2_early_delta_of_waiting_update           U2's old data while U2 waits on U1:       DR-2
+                                            STRAY_DELTA, both complete
+==========================================  ========================================  ======
 
 sregs
 ~~~~~
 
-=======================================  =====================================  ======
-Case                                     Check                                  Review
-=======================================  =====================================  ======
-dr1_interleaved_by_drive                 full stripes A and B interleaved       DR-1
-                                         drive by drive, three times
-dr1_back_to_back_egress_low_100_cycles   A then B with ``eg_ready`` low for     DR-1
-                                         100 cycles from the start, and low
-                                         until 100 cycles after B closes
-dr1_adjuster_last_then_first             A with its diagonal-4 symbols last,    DR-1
-                                         B with them first, with and without
-                                         egress stalled
-dr1_three_stripes_egress_low             three full stripes with egress         DR-1
-                                         stalled 200 cycles
-dr1_partial_off_diagonal4                a partial update off diagonal 4 after  DR-1
-                                         and next to full stripes
-dr1_every_order_back_to_back             two full stripes in each burst order   DR-1
-=======================================  =====================================  ======
+==========================================  ========================================  ======
+Case                                        Check                                     Review
+==========================================  ========================================  ======
+dr1_interleaved_by_drive                    full stripes A and B interleaved          DR-1
+                                            drive by drive, three times
+dr1_back_to_back_egress_low_100_cycles      A then B with ``eg_ready`` low for        DR-1
+                                            100 cycles from the start, and low
+                                            until 100 cycles after B closes
+dr1_adjuster_last_then_first                A with its diagonal-4 symbols last,       DR-1
+                                            B with them first, with and without
+                                            egress stalled
+dr1_three_stripes_egress_low                three full stripes with egress            DR-1
+                                            stalled 200 cycles
+dr1_partial_off_diagonal4                   a partial update off diagonal 4 after     DR-1
+                                            and next to full stripes
+dr1_every_order_back_to_back                two full stripes in each burst order      DR-1
+==========================================  ========================================  ======
 
 axi
 ~~~
@@ -351,25 +351,25 @@ axi_counters                             counters and ERR_COUNT
 mbist
 ~~~~~
 
-=======================================  =====================================  ======
-Case                                     Check                                  Review
-=======================================  =====================================  ======
-mbist_idcode                             IDCODE after TAP reset and by IR
-mbist_bypass                             BYPASS and every unlisted code
-mbist_ctrl_capture                       MBIST_CTRL captures the last value
-mbist_pass                               a run passes on all 20 ports;
-                                         ``hi_ready`` and ``dr_ready`` low
-                                         while STATUS.MBIST_BUSY is set;
-                                         START = 0 clears DONE
-dr9_traffic_after_mbist                  a stripe written before the test       DR-9
-                                         misses at LOOKUP; traffic correct
-mbist_fail_inject                        every port fails at address 3
-rev5_3_mbist_refused_update_open         request with an update open: REFUSED,
-                                         the update then completes
-rev5_3_mbist_refused_egress_held         request while egress holds a beat
-mbist_refused_during_tag_init            request during the tag
-                                         initialization after a reset
-=======================================  =====================================  ======
+==========================================  ========================================  ======
+Case                                        Check                                     Review
+==========================================  ========================================  ======
+mbist_idcode                                IDCODE after TAP reset and by IR
+mbist_bypass                                BYPASS and every unlisted code
+mbist_ctrl_capture                          MBIST_CTRL captures the last value
+mbist_pass                                  a run passes on all 20 ports;
+                                            ``hi_ready`` and ``dr_ready`` low
+                                            while STATUS.MBIST_BUSY is set;
+                                            START = 0 clears DONE
+dr9_traffic_after_mbist                     a stripe written before the test          DR-9
+                                            misses at LOOKUP; traffic correct
+mbist_fail_inject                           every port fails at address 3
+rev5_3_mbist_refused_update_open            request with an update open: REFUSED,
+                                            the update then completes
+rev5_3_mbist_refused_egress_held            request while egress holds a beat
+mbist_refused_during_tag_init               request during the tag
+                                            initialization after a reset
+==========================================  ========================================  ======
 
 resets
 ~~~~~~
@@ -379,35 +379,35 @@ next cycle and an AXI4-Lite read issued in the first ``ctl_clk`` cycle. The
 first host beat must be accepted 257 to 280 cycles after the release, the
 read must not complete within 256 cycles, and the update must complete.
 
-=======================================  =====================================  ======
-Case                                     Check                                  Review
-=======================================  =====================================  ======
-reset_minimum_both_power_on              ``rst_n`` 8 cycles and ``trst_n`` 2
-                                         ``tck`` cycles at power-on; IDCODE in
-                                         the first ``tck`` cycles after
-dr6_rev5_6_rst_alone_after_mbist         ``rst_n`` alone after a passed test,   DR-6
-                                         with START still 1 and with START 0:
-                                         no test starts, MBIST_STAT shows
-                                         neither DONE nor BUSY
-dr6_rev5_6_trst_alone_during_traffic     ``trst_n`` alone during traffic,       DR-6
-                                         before and after a test: no test
-                                         starts, parity correct
-dr9_rst_mid_traffic                      ``rst_n`` at a random cycle of mixed   DR-9
-                                         traffic, three times: registers,
-                                         entries and counters at reset
-                                         values, every stripe misses at
-                                         LOOKUP, new traffic correct
-reset_rst_minimum_during_axi             ``rst_n`` at a random cycle of a
-                                         write or a read
-reset_trst_minimum_during_jtag_scan      ``trst_n`` at a random cycle of an
-                                         MBIST_CTRL scan of START = 1: no test
-reset_both_minimum_during_transfers      both resets together during an
-                                         AXI4-Lite write and an IDCODE scan
-reset_rst_during_jtag_scan               the scan completes with the IDCODE
-reset_trst_during_axi                    the write completes
-reset_rst_during_mbist                   ``rst_n`` ends a running test without
-                                         DONE; START = 0 then 1 runs it again
-=======================================  =====================================  ======
+==========================================  ========================================  ======
+Case                                        Check                                     Review
+==========================================  ========================================  ======
+reset_minimum_both_power_on                 ``rst_n`` 8 cycles and ``trst_n`` 2
+                                            ``tck`` cycles at power-on; IDCODE in
+                                            the first ``tck`` cycles after
+dr6_rev5_6_rst_alone_after_mbist            ``rst_n`` alone after a passed test,      DR-6
+                                            with START still 1 and with START 0:
+                                            no test starts, MBIST_STAT shows
+                                            neither DONE nor BUSY
+dr6_rev5_6_trst_alone_during_traffic        ``trst_n`` alone during traffic,          DR-6
+                                            before and after a test: no test
+                                            starts, parity correct
+dr9_rst_mid_traffic                         ``rst_n`` at a random cycle of mixed      DR-9
+                                            traffic, three times: registers,
+                                            entries and counters at reset
+                                            values, every stripe misses at
+                                            LOOKUP, new traffic correct
+reset_rst_minimum_during_axi                ``rst_n`` at a random cycle of a
+                                            write or a read
+reset_trst_minimum_during_jtag_scan         ``trst_n`` at a random cycle of an
+                                            MBIST_CTRL scan of START = 1: no test
+reset_both_minimum_during_transfers         both resets together during an
+                                            AXI4-Lite write and an IDCODE scan
+reset_rst_during_jtag_scan                  the scan completes with the IDCODE
+reset_trst_during_axi                       the write completes
+reset_rst_during_mbist                      ``rst_n`` ends a running test without
+                                            DONE; START = 0 then 1 runs it again
+==========================================  ========================================  ======
 
 random
 ~~~~~~

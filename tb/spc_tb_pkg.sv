@@ -187,6 +187,7 @@ package spc_tb_pkg;
     vector_record record;
     bit [19:0] accepted;
     bit opened;
+    int beats_accepted;
     bit closed;
     bit input_done;
     bit finished;

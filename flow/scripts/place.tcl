@@ -4,7 +4,7 @@ require_file $sdc_file "SDC"
 load_stage 3_pdn.odb
 set block [ord::get_db_block]
 
-# the SDC sources its helpers by paths from the project root
+# the SDC sources flow/spc_clocks.tcl by a path from the project root
 cd $flow_root
 read_sdc $sdc_file
 set_layer_parasitics
