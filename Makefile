@@ -27,7 +27,7 @@ bench:
 	signoff run signoff/spc.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/spc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/spc.toml -j $(THREADS) --only coverage,mutants --out build/signoff/function
 
 # synthesis (ORFS)
 synth:
@@ -66,7 +66,7 @@ pictures: place
 	openroad -python -exit flow/scripts/layout_image.py $(PNR)/4_place.odb $(PNR)/reports/place.png
 
 # the test command that CI runs
-test: model cases bench early check-floorplan
+test: model cases bench function early check-floorplan
 
 signoff: place
 	signoff run signoff/spc.toml -j $(THREADS)

@@ -453,7 +453,7 @@ CONFIG bits above [2:0]                     ignored
 AXI4-Lite address bits [1:0]                not tested
 MBIST_STAT after ``rst_n``                  DONE 0 and BUSY 0
 first host beat after ``rst_n``             257 to 280 cycles after release
-first AXI4-Lite transfer after ``rst_n``    not within 254 cycles
+first AXI4-Lite transfer after ``rst_n``    allowed once ``rst_n`` is high
 TAP IR capture value                        not checked
 a tag word with bad parity                  no other stripe of its set is
                                             used until the abort
@@ -462,36 +462,26 @@ a tag word with bad parity                  no other stripe of its set is
 Results
 -------
 
-Run on the RTL present in ``rtl/`` when this bench was finished, with the
-build command above. Times are wall time of each run on this machine;
-the build took 35 s.
+``signoff run signoff/spc.toml --only lock,design,bench`` passes all ten
+runs on commit 4071707 (figure
+``bench_sustained_beats_per_kcycle`` = 1000). Each run takes under 2 s of
+wall time on this machine; the bench builds in about 40 s.
 
-======================  ======  ==============================================
-Run                     Time    Result
-======================  ======  ==============================================
-test=workload           0.3 s   pass, ``sustained_beats_per_kcycle`` 1000 at
-                                DATA_DRIVES 5, 4, 3 and 2, in drive-major and
-                                row-major order
-test=partial            0.3 s   pass
-test=lock               0.1 s   fail, dr3_deltas_pass_waiting_host
-test=errors             0.1 s   fail, dr7_entry_stripe_bit_flip
-test=sregs              0.1 s   pass
-test=axi                0.1 s   pass
-test=mbist              0.6 s   pass, STATUS.MBIST_BUSY read set until about
-                                10,490 cycles after START
-test=resets             0.1 s   fail, reset_minimum_both_power_on
-test=random,seed=1      0.7 s   fail, random_epoch0_data_drives5
-test=random,seed=2      0.9 s   fail, random_epoch1_data_drives4
-======================  ======  ==============================================
+The first runs of the bench found these faults in the RTL, each fixed at
+its cause:
 
-With ``+keep_going`` the failing runs also fail these cases:
-lock_disjoint_updates_one_stripe, lock_diagonal4_locks_stripe,
-dr4_full_table_waits_for_closed, dr4_set_fifth_waits_for_closed,
-dr10_disjoint_updates_under_set_pressure, dr10_error_way_survives_until_abort,
-rev5_2_error_during_egress_burst, dr2_early_delta_of_waiting_update,
-dr6_rev5_6_rst_alone_after_mbist, dr9_rst_mid_traffic,
-reset_rst_minimum_during_axi, reset_both_minimum_during_transfers,
-reset_rst_during_jtag_scan and reset_rst_during_mbist.
+* two unclosed full stripes holding both S registers stopped every other
+  flush (random runs hung);
+* an update opened right after another update of the same stripe closed
+  failed the tag check against the stale OPEN state;
+* a flush burst could start for a slot that had just gone to ERROR;
+* an entry with a corrupt stripe field could never be aborted.
+
+Four expectations of the bench changed with the interface: the ingress
+buffer takes up to two beats of a waiting burst, the control port works
+during the tag initialization, MBIST_STAT.BUSY stays set while START is 1
+and no DONE has come, and a burst already queued on egress finishes after
+an error.
 
 To see the data checks fail once, the bench reference was changed for one
 run to flip bit 0 of Q row 2 word 1. The runs workload, partial, sregs and

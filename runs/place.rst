@@ -48,16 +48,20 @@ misses.
 Result
 ------
 
-=====================================  ==========  ==========
-Figure                                 place_1     place_5
-=====================================  ==========  ==========
-worst setup slack, func, ns            -25.373     -2.768
-total negative slack, ns               -32,771     -4,047
-utilization (cells and macros), %      51.62       51.67
-=====================================  ==========  ==========
+=====================================  ==========  ==========  ==========
+Figure                                 place_1     place_5     place_6
+=====================================  ==========  ==========  ==========
+worst setup slack, func, ns            -25.373     -2.768      -1.421
+total negative slack, ns               -32,771     -4,047      -1,977
+utilization (cells and macros), %      51.62       51.67       51.77
+=====================================  ==========  ==========  ==========
 
-The target is -0.42 ns (5% of the period). It is missed by 2.35 ns. The
-worst paths of place_5 (``place_worst_paths.txt``) are of three kinds:
+place_6 is ``make test`` in a clean clone at commit 1b36b35 (8 threads).
+The target is -0.42 ns (5% of the period). It is missed by 1.0 ns. The
+worst paths of place_6 (``place_worst_paths.txt``) start at the c2 beat
+fields (P macro read enable and address) and at the drive-read skid's read
+pointer (the arbiter's c2 registers). The worst paths of place_5 were of
+three kinds:
 
 * c2 beat fields through the fresh-bit lookup to the P and Q macros' read
   enable and address (-2.77 ns);
