@@ -5,10 +5,10 @@ channels of a storage array controller. It takes host writes of stripe data
 on a 128-bit stream, accumulates EVENODD (p = 5) row parity P and diagonal
 parity Q in twelve SRAM macros, folds in old data and old parity for
 partial-stripe updates, and sends finished parity rows on a 128-bit egress
-stream. It runs at 120 MHz at the slow corner (1.08 V, 125 C), sustains one
-128-bit beat per cycle on full-stripe writes, and is controlled over
-AXI4-Lite, with memory self-test driven from JTAG. One level (`spc`), flat,
-top module `spc_top`.
+stream. It is built for 120 MHz at the slow corner (1.08 V, 125 C) and
+sustains one 128-bit beat per cycle on full-stripe writes in simulation.
+It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
+One level (`spc`), flat, top module `spc_top`. It is not signed off.
 
 ![placed design: macros grey, cell density in colour](runs/place.png)
 
