@@ -10,10 +10,10 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 RTL := $(wildcard rtl/*.sv)
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
-.PHONY: all test model cases bench function synth count floorplan pdn place early check-floorplan \
-        pictures signoff clean
+.PHONY: all test model cases bench function synth count floorplan pdn place spares cts grt route final gds \
+        early check-floorplan pictures signoff clean
 
-all: place
+all: gds
 
 # model and vectors
 model:
@@ -54,6 +54,34 @@ place: pdn
 	$(STAGE) place $(PNR)/4_place.odb $(PNR)/3_pdn.odb flow/scripts/place.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) flow/scripts/place.tcl
 
+CORNER_SCRIPTS := $(FLOW_SCRIPTS) flow/spc_flow.sdc flow/scripts/clock.tcl
+
+spares: place
+	$(STAGE) spares $(PNR)/4_1_spares.odb $(PNR)/4_place.odb flow/scripts/spares.tcl $(FLOW_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/spares.tcl
+
+cts: spares
+	$(STAGE) cts $(PNR)/5_2_balanced.odb $(PNR)/4_1_spares.odb flow/scripts/cts.tcl $(CORNER_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/cts.tcl
+	$(STAGE) cts_repair $(PNR)/5_cts.odb $(PNR)/5_2_balanced.odb flow/scripts/cts_repair.tcl $(CORNER_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/cts_repair.tcl
+
+grt: cts
+	$(STAGE) grt $(PNR)/6_grt.odb $(PNR)/5_cts.odb flow/scripts/grt.tcl $(CORNER_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/grt.tcl
+
+route: grt
+	$(STAGE) route $(PNR)/7_route.odb $(PNR)/6_grt.odb flow/scripts/route.tcl $(FLOW_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/route.tcl
+
+final: route
+	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_route.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
+	  $(OPENROAD) flow/scripts/final.tcl
+
+gds: final
+	$(STAGE) gds $(PNR)/8_final.gds $(PNR)/8_final.odb flow/scripts/gds.sh -- \
+	  flow/scripts/gds.sh $(PNR)
+
 # constraints and floorplan targets on the placed design
 early: place
 	signoff run signoff/spc.toml -j $(THREADS) --early $(PNR)/4_place.odb --out build/signoff/early
@@ -68,8 +96,8 @@ pictures: place
 # the test command that CI runs
 test: model cases bench function early check-floorplan
 
-signoff: place
-	signoff run signoff/spc.toml -j $(THREADS)
+signoff: gds
+	signoff run signoff/spc.toml -j $(THREADS) --record runs/signoff.csv --out build/signoff/full
 
 clean:
 	rm -rf build/synth build/pnr build/signoff build/stamps

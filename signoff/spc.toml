@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
 synth = "build/synth/results/ihp-sg13g2/spc_top/base/1_2_yosys.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "build/pnr/8_final.odb"
+gds = "build/pnr/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +55,11 @@ reason = "test_mode selects rst_n directly in scan; held inactive while shifting
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TAP reset, released while tms holds Test-Logic-Reset"
+
+# activity of the workload run; the supply enters only at the five taps per rail of the floorplan
+# (VDD north at W/6, W/2, 5W/6 and south at W/3, 2W/3; VSS the mirror image), W = 2,551.68 um
+[power]
+workload = "test=workload"
+mode = "func"
+sources.VDD = [["TopMetal1", 425.28, 1687.72], ["TopMetal1", 1275.84, 1687.72], ["TopMetal1", 2126.40, 1687.72], ["TopMetal1", 850.56, 33.28], ["TopMetal1", 1701.12, 33.28]]
+sources.VSS = [["TopMetal1", 425.28, 13.28], ["TopMetal1", 1275.84, 13.28], ["TopMetal1", 2126.40, 13.28], ["TopMetal1", 850.56, 1667.72], ["TopMetal1", 1701.12, 1667.72]]

@@ -38,6 +38,31 @@ proc read_libraries {} {
   }
 }
 
+# slow and fast corners in one session, for hold repair after the clock tree
+set fast_cell_lib [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+proc read_libraries_corners {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters {
+    read_lef [file join $::sram_dir lef $master.lef]
+  }
+  define_corners slow fast
+  read_liberty -corner slow $::cell_lib
+  read_liberty -corner fast $::fast_cell_lib
+  foreach master $::macro_masters {
+    read_liberty -corner slow [file join $::sram_dir lib ${master}_slow_1p08V_125C.lib]
+    read_liberty -corner fast [file join $::sram_dir lib ${master}_fast_1p32V_m55C.lib]
+  }
+}
+
+proc load_stage_corners {default_in} {
+  set in [env_or IN_ODB [file join $::build_dir $default_in]]
+  require_file $in "input database"
+  read_libraries_corners
+  read_db $in
+  puts "loaded $in"
+}
+
 proc require_file {path what} {
   if {![file exists $path]} {
     puts "ERROR: $what not found: $path"
@@ -98,6 +123,8 @@ set bus_edge 2.0
 set strap_gap 3.0
 set jumper_overlap 6.0
 set bus_zone [expr {$bus_edge + 2 * $bus_width + $bus_spacing + $strap_gap + $jumper_overlap}]
+set fixed_core_width 2540.16
+set fixed_core_height 1693.44
 set die_margin_y 3.78
 set die_margin_x 5.76
 

@@ -57,6 +57,14 @@ set site_width 0.48
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width [expr {ceil(1.5 * $height / $site_width) * $site_width}]
 
+# the outline was recomputed from the first placed run and is now held, so that the tap points of
+# the grid and the sign-off supply sources stay where they are; the computed size is still reported
+set computed_width $width
+set computed_height $height
+if {[env_or SPC_OUTLINE fixed] eq "fixed"} {
+  set width $fixed_core_width
+  set height $fixed_core_height
+}
 set die_w [expr {$width + 2 * $die_margin_x}]
 set die_h [expr {$height + 2 * $die_margin_y}]
 initialize_floorplan -site CoreSite \
@@ -87,6 +95,7 @@ foreach line [list \
   [format "planned cell area %.0f um2" $planned_cell_area] \
   [format "core height for %.0f%% utilization %.2f um" [expr {100 * $target_utilization}] $height_area] \
   [format "core height floor of the macro stack %.2f um (height) and %.2f um (width / 1.5)" $height_stack [expr {$width_stack / 1.5}]] \
+  [format "core computed %.2f x %.2f um" $computed_width $computed_height] \
   [format "core %.2f x %.2f um, %.3f mm2" $width $height [expr {$width * $height / 1e6}]] \
   [format "die %.2f x %.2f um, ratio %.4f" $die_w $die_h [expr {$die_w / $die_h}]] \
   [format "planned utilization %.1f%%" [expr {100 * ($planned_cell_area + $macro_area) / ($width * $height)}]] \

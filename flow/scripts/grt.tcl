@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set flow_sdc [file join $flow_root flow spc_flow.sdc]
+load_stage_corners 5_cts.odb
+set block [ord::get_db_block]
+cd $flow_root
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_signal_layers
+
+# capacity held back per layer: Metal2 carries the pin access of the cells, Metal3 the local crossings
+set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.65]
+set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.5]
+set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
+set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
+
+set start [clock seconds]
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file [file join $report_dir grt_congestion.rpt]
+puts "global route [expr {[clock seconds] - $start}] s"
+
+# antenna repair on the global routes, with a margin on the ratio
+set start [clock seconds]
+repair_antennas -iterations 5 -ratio_margin 20
+puts "antenna repair [expr {[clock seconds] - $start}] s"
+
+# decap in all free row space before detailed routing; gaps narrower than sg13g2_decap_4 stay for plain fill
+filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set out [open [file join $report_dir grt_timing_summary.txt] w]
+puts $out [format "setup wns %.3f ns tns %.1f ns (slow, global route parasitics)" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+puts $out [format "hold wns %.3f ns tns %.1f ns (fast, global route parasitics)" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+close $out
+puts [exec cat [file join $report_dir grt_timing_summary.txt]]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 > [file join $report_dir grt_timing.rpt]
+save_stage 6_grt.odb

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_grt.odb
+set_signal_layers
+set start [clock seconds]
+detailed_route -output_drc [file join $report_dir route_drc.rpt] \
+  -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
+  -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
+puts "detailed route [expr {[clock seconds] - $start}] s"
+
+# antenna check on the routed wires; one more repair and route round when any remain
+set violations [check_antennas -report_file [file join $report_dir route_antenna.rpt]]
+puts "antenna violations after routing: $violations"
+if {$violations > 0} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  detailed_route -output_drc [file join $report_dir route_drc_2.rpt] \
+    -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
+    -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
+  set violations [check_antennas -report_file [file join $report_dir route_antenna_2.rpt]]
+  puts "antenna violations after the second round: $violations"
+}
+save_stage 7_route.odb
