@@ -8,9 +8,9 @@ PNR := build/pnr
 STAGE := python3 flow/scripts/run_stage.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 RTL := $(wildcard rtl/*.sv)
-FLOW_SCRIPTS := flow/scripts/common.tcl flow/spc_func.sdc flow/spc_clocks.tcl
+FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
-.PHONY: all test model cases bench function synth count floorplan pdn place spares cts grt route final gds \
+.PHONY: all test model cases bench function synth count floorplan pdn place spares cts grt route final gds congestion measure measure-test scan scan-final \
         early check-floorplan pictures signoff clean
 
 all: gds
@@ -81,6 +81,40 @@ final: route
 gds: final
 	$(STAGE) gds $(PNR)/8_final.gds $(PNR)/8_final.odb flow/scripts/gds.sh -- \
 	  flow/scripts/gds.sh $(PNR)
+
+# scan chains on the placed design: structure, a shift simulation through every chain, and the
+# same two checks seen to fail on a broken chain
+SCAN_SIM := build/scan
+scan: place
+	openroad -python -exit flow/scripts/scan_check.py $(PNR)/4_place.odb
+	mkdir -p $(SCAN_SIM)
+	SCAN_DB=$(PNR)/4_place.odb SCAN_NETLIST=$(SCAN_SIM)/4_place.v openroad -exit -no_init tests/scan/netlist.tcl
+	SCAN_SIM_DIR=$(SCAN_SIM)/sim THREADS=$(THREADS) tests/scan/run.sh $(SCAN_SIM)/4_place.v $(PNR)/reports/scan_chains.txt
+	SCAN_BROKEN_DIR=$(SCAN_SIM)/broken tests/scan/broken.sh $(PNR)/4_place.odb $(PNR)/reports/scan_chains.txt
+
+# the shift simulation on the final netlist
+scan-final: final
+	mkdir -p $(SCAN_SIM)
+	SCAN_DB=$(PNR)/8_final.odb SCAN_NETLIST=$(SCAN_SIM)/8_final.v openroad -exit -no_init tests/scan/netlist.tcl
+	SCAN_SIM_DIR=$(SCAN_SIM)/final THREADS=$(THREADS) tests/scan/run.sh $(SCAN_SIM)/8_final.v $(PNR)/reports/scan_chains.txt
+
+# congestion picture of the global route (DR-11); the heat map needs the GUI build, drawn off screen
+congestion: grt
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/scripts/congestion_image.tcl
+
+# own measurements on the final layout; clock and current read the sign-off run's parasitics and currents
+SIGNOFF_OUT := build/signoff/full
+measure: final
+	openroad -python -exit flow/scripts/utilization.py $(PNR)/8_final.odb
+	openroad -python -exit flow/scripts/measure_spares.py $(PNR)/8_final.odb
+	openroad -python -exit flow/scripts/measure_decap.py $(PNR)/8_final.odb
+	python3 flow/scripts/measure_clock.py $(PNR)/8_final.odb flow/spc_func.sdc \
+	  $(foreach corner,slow typ fast,$(if $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef),--spef $(corner)=$(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef))))
+	openroad -python -exit flow/scripts/measure_current.py $(SIGNOFF_OUT)/ir $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PNR)/8_final.odb
+
+# the measurement scripts on good and bad inputs
+measure-test:
+	bash tests/measure/run.sh
 
 # constraints and floorplan targets on the placed design
 early: place

@@ -63,3 +63,9 @@ workload = "test=workload"
 mode = "func"
 sources.VDD = [["TopMetal1", 425.28, 1687.72], ["TopMetal1", 1275.84, 1687.72], ["TopMetal1", 2126.40, 1687.72], ["TopMetal1", 850.56, 33.28], ["TopMetal1", 1701.12, 33.28]]
 sources.VSS = [["TopMetal1", 425.28, 13.28], ["TopMetal1", 1275.84, 13.28], ["TopMetal1", 2126.40, 13.28], ["TopMetal1", 850.56, 1667.72], ["TopMetal1", 1701.12, 1667.72]]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops in the floorplan stage and the chains are stitched after global placement (flow/scripts/scan.tcl); scan_en low selects the functional data input"

@@ -114,7 +114,7 @@ set west_band_top 740.0
 set west_band_right 800.0
 set back_gap 40.0
 set tag_back_gap 10.0
-set qp_gap 40.0
+set qp_gap 100.0
 set min_channel 200.0
 set pin_halo 40.0
 set bus_width 15.0

@@ -11,6 +11,10 @@ set buffers_before [llength [get_cells -filter "ref_name =~ sg13g2_buf_*"]]
 remove_buffers
 set buffers_removed [expr {$buffers_before - [llength [get_cells -filter "ref_name =~ sg13g2_buf_*"]]}]
 
+# scan: every flop becomes its scan twin here, before the grid (chains are stitched after global placement)
+source [file join [file dirname [info script]] scan.tcl]
+scan_replace_flops
+
 # synthesized area
 set block [ord::get_db_block]
 set cell_area 0.0

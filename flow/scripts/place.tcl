@@ -17,6 +17,10 @@ set start [clock seconds]
 global_placement -density $place_density -skip_io
 puts "global placement [expr {[clock seconds] - $start}] s"
 
+# scan chains by placement, per clock, before the repair buffers
+source [file join [file dirname [info script]] scan.tcl]
+scan_stitch_chains
+
 # the detailed placer treats a partial blockage as a hard one (DPL-0036 on 1,683 cells in the first
 # trial), so the density caps are removed once global placement has used them
 set caps 0
@@ -32,8 +36,12 @@ puts "density caps removed after global placement: $caps"
 # of the synthesis netlist, whose buffers the floorplan stage removed
 set cells_before [llength [$block getInsts]]
 estimate_parasitics -placement
+# the scan enable reaches every scan flop: port buffering and repair skip a net under case analysis,
+# so it is freed for them
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 puts "cells added by port buffering and repair: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 set start [clock seconds]

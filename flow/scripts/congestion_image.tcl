@@ -1,0 +1,24 @@
+# global-route congestion picture: openroad -gui with QT_QPA_PLATFORM=offscreen; IN_ODB and OUT_PNG from the environment
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_grt.odb
+set_signal_layers
+set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.65]
+set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.5]
+set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
+set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
+# the heat map reads the router's own grid, so the routes are made again in this session
+global_route -congestion_iterations 50 -allow_congestion
+
+set out [env_or OUT_PNG [file join $report_dir grt_congestion.png]]
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+set height [dbu [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1000.0}] $out
+puts "wrote $out"

@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(pwd)
+build=${MEASURE_BUILD:-build/measure}
+placed=${MEASURE_PLACED:-build/pnr/4_place.odb}
+tree=${MEASURE_TREE:-build/pnr/5_cts.odb}
+ir_folder=${MEASURE_IR:-build/signoff/spc/ir}
+ir_database=${MEASURE_IR_DB:-build/pnr/6_final.odb}
+gcd=$build/gcd/results/ihp-sg13g2/gcd/base
+tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+fixtures=tests/measure
+python_db="openroad -python -exit"
+misses=0
+cases=0
+mkdir -p "$build/logs"
+
+# expect NAME CODE TEXT COMMAND...: exit code and a text of the final line
+expect() {
+  local name=$1 code=$2 text=$3
+  shift 3
+  cases=$((cases + 1))
+  "$@" > "$build/logs/$name.log" 2>&1
+  local result=$?
+  local verdict
+  verdict=$(grep -E '^(PASS|FAIL)' "$build/logs/$name.log" | tail -1)
+  if [[ $result -eq $code && $verdict == *"$text"* ]]; then
+    echo "ok   $name: exit $result, $verdict"
+  else
+    echo "MISS $name: exit $result (expected $code), '$verdict' (expected '$text')"
+    misses=$((misses + 1))
+  fi
+}
+
+# make NAME COMMAND...: a bad input; a failure to make it is a miss
+make_input() {
+  local name=$1
+  shift
+  if ! "$@" > "$build/logs/make_$name.log" 2>&1; then
+    echo "MISS $name: input not made, see $build/logs/make_$name.log"
+    misses=$((misses + 1))
+    return 1
+  fi
+}
+
+# stock gcd design from the flow, as a small routed database
+if [[ ! -f $gcd/6_final.odb ]]; then
+  make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$FLOW_HOME/designs/ihp-sg13g2/gcd/config.mk" \
+    WORK_HOME="$root/$build/gcd" NUM_CORES=4 > "$build/logs/gcd.log" 2>&1 || echo "MISS gcd: build failed"
+fi
+
+# spare cells
+make_input spares_good env IN_ODB="$placed" OUT_ODB="$build/spares_good.odb" PITCH_X_UM=180 PITCH_Y_UM=170 \
+  openroad -exit -no_init -threads 4 $fixtures/make_spares.tcl
+make_input spares_hole $python_db $fixtures/damage.py remove-group "$build/spares_good.odb" "$build/spares_hole.odb"
+make_input spares_untied $python_db $fixtures/damage.py untie "$build/spares_good.odb" "$build/spares_untied.odb"
+expect spares_good 0 PASS $python_db flow/scripts/measure_spares.py "$build/spares_good.odb"
+expect spares_none 1 "FAIL: no spare groups" $python_db flow/scripts/measure_spares.py "$placed"
+expect spares_hole 1 "from the nearest group" $python_db flow/scripts/measure_spares.py "$build/spares_hole.odb"
+expect spares_untied 1 "spare inputs not tied" $python_db flow/scripts/measure_spares.py "$build/spares_untied.odb"
+expect spares_missing 2 "FAIL: database not found" $python_db flow/scripts/measure_spares.py "$build/none.odb"
+
+# decap
+make_input decap_row $python_db $fixtures/damage.py remove-decap-row "$gcd/6_final.odb" "$build/decap_row.odb"
+expect decap_good 0 PASS $python_db flow/scripts/measure_decap.py "$gcd/6_final.odb"
+expect decap_row 1 "without decap" $python_db flow/scripts/measure_decap.py "$build/decap_row.odb"
+expect decap_placed 1 "without decap" $python_db flow/scripts/measure_decap.py "$placed"
+expect decap_bound 1 "bound 100.00 um2" $python_db flow/scripts/measure_decap.py "$gcd/6_final.odb" --bound-um2 100
+expect decap_missing 2 "FAIL: database not found" $python_db flow/scripts/measure_decap.py "$build/none.odb"
+
+# clock insertion, skew, macro lead and crossing
+expect clock_gcd 0 PASS python3 flow/scripts/measure_clock.py "$gcd/4_cts.odb" "$gcd/4_cts.sdc" \
+  --clocks core_clock --lead-clock none --crossing none
+make_input clock_late $python_db $fixtures/damage.py late-macro-clock "$tree" "$build/clock_late.odb"
+make_input clock_ctl_late $python_db $fixtures/damage.py delay-root "$tree" "$build/clock_ctl_late.odb" ctl_clk=6
+expect clock_tree_lead 0 PASS python3 flow/scripts/measure_clock.py "$tree" flow/spc_func.sdc --corners slow --crossing none
+expect clock_late 1 "macro lead" python3 flow/scripts/measure_clock.py "$build/clock_late.odb" flow/spc_func.sdc \
+  --corners slow --crossing none
+expect clock_tree_crossing 0 PASS python3 flow/scripts/measure_clock.py "$tree" flow/spc_func.sdc --corners slow --lead-clock none
+expect clock_ctl_late 1 "insertion" python3 flow/scripts/measure_clock.py "$build/clock_ctl_late.odb" flow/spc_func.sdc \
+  --corners slow --lead-clock none
+expect clock_no_clock 2 "not in the SDC" python3 flow/scripts/measure_clock.py "$gcd/4_cts.odb" "$gcd/4_cts.sdc" \
+  --corners slow --lead-clock none --crossing none
+
+# current density
+expect current_fixture 0 PASS $python_db flow/scripts/measure_current.py $fixtures/current_good "$tech_lef" "$placed"
+expect current_over 1 "segments over 56%" $python_db flow/scripts/measure_current.py $fixtures/current_over "$tech_lef" "$placed"
+expect current_column 2 "no column 'Current'" $python_db flow/scripts/measure_current.py $fixtures/current_no_column "$tech_lef" "$placed"
+expect current_signoff 0 PASS $python_db flow/scripts/measure_current.py "$ir_folder" "$tech_lef" "$ir_database"
+
+# utilization
+expect utilization_missing 1 "" $python_db flow/scripts/utilization.py "$build/none.odb"
+
+echo "measure tests: $cases cases, $misses misses"
+[[ $misses -eq 0 ]]
