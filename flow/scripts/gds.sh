@@ -19,6 +19,8 @@ done
 $python "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/sg13g2.lyt" \
   --output "$pnr/klayout.lyt" --lef-files $lefs --reference-dir "$pnr" --map-files "$platform/sg13g2.map"
 rm -f "$pnr/8_final.gds"
+# the SRAM LEFs name bit-cell kit cells that have no GDS of their own (the platform allows them empty)
+export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 klayout -zz -rd design_name=spc_top -rd in_def="$pnr/8_final.def" -rd in_files="$gds" -rd seal_file="" \
   -rd out_file="$pnr/8_final.gds" -rd tech_file="$pnr/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
