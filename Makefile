@@ -10,7 +10,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 RTL := $(wildcard rtl/*.sv)
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
-.PHONY: all test model cases bench function synth count floorplan pdn place spares cts grt route final gds congestion measure measure-test scan scan-final \
+.PHONY: all test model cases bench function synth count floorplan pdn place spares cts grt route final gds congestion measure measure-test scan scan-final views views-test xprop \
         early check-floorplan pictures signoff clean
 
 all: gds
@@ -98,6 +98,24 @@ scan-final: final
 	SCAN_DB=$(PNR)/8_final.odb SCAN_NETLIST=$(SCAN_SIM)/8_final.v openroad -exit -no_init tests/scan/netlist.tcl
 	SCAN_SIM_DIR=$(SCAN_SIM)/final THREADS=$(THREADS) tests/scan/run.sh $(SCAN_SIM)/8_final.v $(PNR)/reports/scan_chains.txt
 
+# hand-off views of the final database (LEF, netlists, SPEF and timing model per corner, SDC, GDS), then their check
+VIEWS := build/views
+VIEWS_SCRIPTS := flow/scripts/common.tcl flow/scripts/views.tcl flow/scripts/views.sh flow/spc_func.sdc flow/spc_clocks.tcl
+
+views: final gds
+	$(STAGE) views $(VIEWS)/spc_top.gds $(PNR)/8_final.odb $(PNR)/8_final.gds $(VIEWS_SCRIPTS) -- \
+	  env IN_ODB=$(PNR)/8_final.odb IN_GDS=$(PNR)/8_final.gds OUT_DIR=$(VIEWS) THREADS=$(THREADS) flow/scripts/views.sh
+	python3 flow/scripts/views_check.py $(VIEWS) --odb $(PNR)/8_final.odb
+
+# the views check on the written views and on broken copies of them
+views-test: views
+	VIEWS_ODB=$(PNR)/8_final.odb tests/views/run.sh $(VIEWS)
+
+# four-state reset check under Icarus, then the same check on copies with one reset removed
+xprop:
+	tests/xprop/run.sh
+	tests/xprop/bad.sh
+
 # congestion picture of the global route (DR-11); the heat map needs the GUI build, drawn off screen
 congestion: grt
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/scripts/congestion_image.tcl
@@ -134,4 +152,4 @@ signoff: gds
 	signoff run signoff/spc.toml -j $(THREADS) --record runs/signoff.csv --out build/signoff/full
 
 clean:
-	rm -rf build/synth build/pnr build/signoff build/stamps
+	rm -rf build/synth build/pnr build/signoff build/stamps build/views build/views_test build/scan build/xprop build/xprop_bad
