@@ -10,6 +10,46 @@ read_sdc $sdc_file
 set_layer_parasitics
 set_signal_layers
 
+# fences: each slice's cells in the channel that its macros' pins face, the tag unit's cells in the two tag
+# channels. The macros block Metal2 to Metal4, so a cell placed behind a macro (south band, west band)
+# needs a vertical route across it; on the first trials global routing overflowed 6,000 to 17,000 gcell
+# edges that way, most of them across P3 and the tag ways
+set geometry [floorplan_geometry]
+set cx [dict get $geometry core_x]
+set cy [dict get $geometry core_y]
+set channel_x0 [expr {$cx + [dict get $geometry q_x] - 50.0}]
+set channel_x1 [expr {$cx + [dict get $geometry width]}]
+proc fence {name boxes pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "fence $name: $count cells"
+}
+lassign [dict get $geometry channel_a] a_lo a_hi
+lassign [dict get $geometry channel_b] b_lo b_hi
+fence channel_a [list [list $channel_x0 [expr {$cy + $a_lo}] $channel_x1 [expr {$cy + $a_hi}]]] {^g_slice\\?\[[01]\\?\]}
+fence channel_b [list [list $channel_x0 [expr {$cy + $b_lo}] $channel_x1 [expr {$cy + $b_hi}]]] {^g_slice\\?\[[23]\\?\]}
+lassign [dict get $geometry tag_channel_1] t1_lo t1_hi
+lassign [dict get $geometry tag_channel_2] t2_lo t2_hi
+set tag_x1 [expr {$cx + $west_band_right}]
+fence tag_channels [list [list $cx [expr {$cy + $t1_lo}] $tag_x1 [expr {$cy + $t1_hi}]] \
+  [list $cx [expr {$cy + $t2_lo}] $tag_x1 [expr {$cy + $t2_hi}]]] {^u_tag/}
+
 # placement density: central logic at 65%, the caps of the macro stage hold the channels lower;
 # timing-driven and routability-driven modes are off for this trial
 set place_density [env_or PLACE_DENSITY 0.65]
