@@ -50,6 +50,31 @@ set tag_x1 [expr {$cx + $west_band_right}]
 fence tag_channels [list [list $cx [expr {$cy + $t1_lo}] $tag_x1 [expr {$cy + $t1_hi}]] \
   [list $cx [expr {$cy + $t2_lo}] $tag_x1 [expr {$cy + $t2_hi}]]] {^u_tag/}
 
+# the channel density caps of the macro stage would leave a fenced group less room than it needs
+# (the first fenced trial stopped at a region overflow of 1.2 to 1.5): caps inside a fence are removed
+set fenced {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fenced [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set caps_in_fences 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] <= 0} {
+    continue
+  }
+  set b [$blockage getBBox]
+  foreach f $fenced {
+    lassign $f x0 y0 x1 y1
+    if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0} {
+      odb::dbBlockage_destroy $blockage
+      incr caps_in_fences
+      break
+    }
+  }
+}
+puts "density caps inside fences removed: $caps_in_fences"
+
 # placement density: central logic at 65%, the caps of the macro stage hold the channels lower;
 # timing-driven and routability-driven modes are off for this trial
 set place_density [env_or PLACE_DENSITY 0.65]
