@@ -10,70 +10,82 @@ read_sdc $sdc_file
 set_layer_parasitics
 set_signal_layers
 
-# fences: each slice's cells in the channel that its macros' pins face, the tag unit's cells in the two tag
-# channels. The macros block Metal2 to Metal4, so a cell placed behind a macro (south band, west band)
-# needs a vertical route across it; on the first trials global routing overflowed 6,000 to 17,000 gcell
-# edges that way, most of them across P3 and the tag ways
+# channel groups: each slice's cells belong in the channel that its macros' pins face, the tag unit's cells
+# in the two tag channels. The macros block Metal2 to Metal4, so a cell placed behind a macro (south band,
+# west band) needs a vertical route across it; on the first trials global routing overflowed 6,000 to
+# 17,000 gcell edges that way, most of them across P3 and the tag ways. Fences (dbRegion) stopped the
+# global placer here (negative region density, GPL-0302, then GPL-0307), so the cells are placed freely
+# and those outside their channel are moved to its nearest point after global placement; legalization
+# and repair follow as before
 set geometry [floorplan_geometry]
 set cx [dict get $geometry core_x]
 set cy [dict get $geometry core_y]
 set channel_x0 [expr {$cx + [dict get $geometry q_x] - 50.0}]
-set channel_x1 [expr {$cx + [dict get $geometry width]}]
-proc fence {name boxes pattern} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  puts "fence $name: $count cells"
-}
+set channel_x1 [expr {$cx + [dict get $geometry width] - 2.0}]
+set tag_x1 [expr {$cx + $west_band_right}]
 lassign [dict get $geometry channel_a] a_lo a_hi
 lassign [dict get $geometry channel_b] b_lo b_hi
-fence channel_a [list [list $channel_x0 [expr {$cy + $a_lo}] $channel_x1 [expr {$cy + $a_hi}]]] {^g_slice\\?\[[01]\\?\]}
-fence channel_b [list [list $channel_x0 [expr {$cy + $b_lo}] $channel_x1 [expr {$cy + $b_hi}]]] {^g_slice\\?\[[23]\\?\]}
 lassign [dict get $geometry tag_channel_1] t1_lo t1_hi
 lassign [dict get $geometry tag_channel_2] t2_lo t2_hi
-set tag_x1 [expr {$cx + $west_band_right}]
-fence tag_channels [list [list $cx [expr {$cy + $t1_lo}] $tag_x1 [expr {$cy + $t1_hi}]] \
-  [list $cx [expr {$cy + $t2_lo}] $tag_x1 [expr {$cy + $t2_hi}]]] {^u_tag/}
+# boxes inside the pin halos
+set inset [expr {$pin_halo + 2.0}]
+set channel_groups [list \
+  {^g_slice\\?\[[01]\\?\]} [list [list $channel_x0 [expr {$cy + $a_lo + $inset}] $channel_x1 [expr {$cy + $a_hi - $inset}]]] \
+  {^g_slice\\?\[[23]\\?\]} [list [list $channel_x0 [expr {$cy + $b_lo + $inset}] $channel_x1 [expr {$cy + $b_hi - $inset}]]] \
+  {^u_tag/} [list [list [expr {$cx + 2.0}] [expr {$cy + $t1_lo + $inset}] $tag_x1 [expr {$cy + $t1_hi - $inset}]] \
+                  [list [expr {$cx + 2.0}] [expr {$cy + $t2_lo + $inset}] $tag_x1 [expr {$cy + $t2_hi - $inset}]]]]
 
-# the channel density caps of the macro stage would leave a fenced group less room than it needs
-# (the first fenced trial stopped at a region overflow of 1.2 to 1.5): caps inside a fence are removed
-set fenced {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend fenced [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set caps_in_fences 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] <= 0} {
-    continue
-  }
-  set b [$blockage getBBox]
-  foreach f $fenced {
-    lassign $f x0 y0 x1 y1
-    if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0} {
-      odb::dbBlockage_destroy $blockage
-      incr caps_in_fences
-      break
+proc move_into_channels {groups} {
+  set block [ord::get_db_block]
+  foreach {pattern boxes} $groups {
+    set moved 0
+    set total 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} {
+        continue
+      }
+      incr total
+      lassign [$inst getLocation] x y
+      set x [dbu $x]
+      set y [dbu $y]
+      set best ""
+      set best_distance 1e12
+      set inside 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+        set px [expr {min(max($x, $x0), $x1)}]
+        set py [expr {min(max($y, $y0), $y1)}]
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $px $py]
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      $inst setLocation [um [lindex $best 0]] [um [lindex $best 1]]
+      incr moved
     }
+    puts "channel group $pattern: $moved of $total cells moved into the channel"
   }
 }
-puts "density caps inside fences removed: $caps_in_fences"
+
+# the channel density caps of the macro stage pushed slice and tag cells out of their channels; only the
+# centre column's cap stays for global placement
+set column_x0 [um [expr {$cx + [dict get $geometry column_x0]}]]
+set channel_caps 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && abs([[$blockage getBBox] xMin] - $column_x0) > [um 1.0]} {
+    odb::dbBlockage_destroy $blockage
+    incr channel_caps
+  }
+}
+puts "channel density caps removed before global placement: $channel_caps"
 
 # placement density: central logic at 65%, the caps of the macro stage hold the channels lower;
 # timing-driven and routability-driven modes are off for this trial
@@ -81,6 +93,7 @@ set place_density [env_or PLACE_DENSITY 0.65]
 set start [clock seconds]
 global_placement -density $place_density -skip_io
 puts "global placement [expr {[clock seconds] - $start}] s"
+move_into_channels $channel_groups
 
 # scan chains by placement, per clock, before the repair buffers
 source [file join [file dirname [info script]] scan.tcl]
