@@ -35,10 +35,12 @@ set channel_groups [list \
   {^u_tag/} [list [list [expr {$cx + 2.0}] [expr {$cy + $t1_lo + $inset}] $tag_x1 [expr {$cy + $t1_hi - $inset}]] \
                   [list [expr {$cx + 2.0}] [expr {$cy + $t2_lo + $inset}] $tag_x1 [expr {$cy + $t2_hi - $inset}]]]]
 
+# a cell outside its channel goes to the nearest channel box at its own x; the moved cells of one box are
+# spread over the box's height in the order of their old y, so that legalization finds room for them
 proc move_into_channels {groups} {
   set block [ord::get_db_block]
   foreach {pattern boxes} $groups {
-    set moved 0
+    set moved [dict create]
     set total 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} {
@@ -48,9 +50,10 @@ proc move_into_channels {groups} {
       lassign [$inst getLocation] x y
       set x [dbu $x]
       set y [dbu $y]
-      set best ""
+      set best -1
       set best_distance 1e12
       set inside 0
+      set index 0
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -62,16 +65,30 @@ proc move_into_channels {groups} {
         set distance [expr {hypot($px - $x, $py - $y)}]
         if {$distance < $best_distance} {
           set best_distance $distance
-          set best [list $px $py]
+          set best $index
         }
+        incr index
       }
-      if {$inside} {
-        continue
+      if {!$inside} {
+        dict lappend moved $best [list $y $x $inst]
       }
-      $inst setLocation [um [lindex $best 0]] [um [lindex $best 1]]
-      incr moved
     }
-    puts "channel group $pattern: $moved of $total cells moved into the channel"
+    set count 0
+    dict for {index cells} $moved {
+      lassign [lindex $boxes $index] x0 y0 x1 y1
+      set cells [lsort -real -index 0 $cells]
+      set n [llength $cells]
+      set rank 0
+      foreach cell $cells {
+        lassign $cell y x inst
+        set px [expr {min(max($x, $x0), $x1)}]
+        set py [expr {$y0 + ($rank + 0.5) / $n * ($y1 - $y0 - 4.0)}]
+        $inst setLocation [um $px] [um $py]
+        incr rank
+        incr count
+      }
+    }
+    puts "channel group $pattern: $count of $total cells moved into the channel"
   }
 }
 
