@@ -140,7 +140,7 @@ set_case_analysis 0 [get_ports scan_en]
 puts "cells added by port buffering and repair: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 set start [clock seconds]
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 puts "detailed placement [expr {[clock seconds] - $start}] s"
 
 # setup repair at placement, worst path first; the remaining misses are reported, not hidden
@@ -150,7 +150,7 @@ set start [clock seconds]
 repair_timing -setup -repair_tns 0 -skip_pin_swap
 puts "repair_timing [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose -report_file_name [file join $report_dir place_check.rpt]
 puts "detailed placement [expr {[clock seconds] - $start}] s"
 
