@@ -184,7 +184,8 @@ Cycle  Action
 =====  =====================================================================
 c0     beat accepted into the ingress skid buffer
 c1     arbiter picks the beat; a header is checked by the lock table and
-       granted; the tag read is issued
+       granted; the tag read is issued; the beat's fresh bits are looked up
+       and registered with its c2 fields
 c2     scratch read on port A of the P and Q macros, skipped for a fresh
        word; fresh bits cleared; tag words captured
 c3     scratch words captured in the slices; tag compare, parity and dirty

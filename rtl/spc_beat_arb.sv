@@ -35,18 +35,31 @@ module spc_beat_arb
   output logic         close_valid,
   output logic [3:0]   close_slot,
   output logic         last_error_valid,
-  output logic [31:0]  last_error_stripe,
+  output logic         last_error_host,
 
   // tag read, c1
   input  logic         tag_busy,
-  output logic         read_request,
+  output logic         prio_host,
   output logic [7:0]   read_set,
-  output logic         read_commit,
+  output logic         read_valid_c2,
   output logic [3:0]   read_slot,
   output logic         read_new,
   output logic [31:0]  read_stripe,
   output logic [19:0]  read_symbols,
   output logic [3:0]   read_ways_used,
+
+  // beat chosen at c1, for lookups registered with the c2 fields
+  output logic         c1_take_host,
+  output logic         c1_new,
+  output logic [3:0]   c1_host_slot,
+  output logic [3:0]   c1_drive_slot,
+  output logic         c1_valid,
+  output logic         c1_p,
+  output logic         c1_q,
+  output logic [3:0]   c1_slot,
+  output logic [1:0]   c1_row,
+  output logic [2:0]   c1_diag,
+  output logic [1:0]   c1_word,
 
   // beat into the parity pipeline, c2
   output logic         c2_valid,
@@ -126,11 +139,20 @@ module spc_beat_arb
 
   assign host_pop = take_host;
   assign drive_pop = take_drive;
-  assign check_commit = (take_host & host_beat.first) | (take_drive & drive_beat.first);
+  // a checked header is committed when the arbitration would take it once granted; the lock table
+  // adds the wait flag itself, so the commit does not come back through the stream choice
+  always_comb begin
+    if (check_is_host) begin
+      check_commit = in_symbol_q ? symbol_host_q : (prio_host_q | ~(drive_valid & ~drive_beat.first));
+    end else begin
+      check_commit = drive_header & (in_symbol_q ? ~symbol_host_q : ~(host_valid & ~host_beat.first & prio_host_q));
+    end
+  end
 
-  assign read_request = enable & check_is_host;
+  commit_matches_take: assert property (@(posedge clk) disable iff (!rst_n) (check_valid & check_commit & ~decision_wait) == ((take_host & host_beat.first) | (take_drive & drive_beat.first)));
+
+  assign prio_host = prio_host_q;
   assign read_set = host_beat.stripe[7:0];
-  assign read_commit = take_host & ~decision_wait & ~decision_drop;
   assign read_slot = decision_slot;
   assign read_new = decision_new;
   assign read_stripe = host_beat.stripe;
@@ -152,11 +174,23 @@ module spc_beat_arb
     end
   end
 
+  assign c1_take_host = take_host;
+  assign c1_new = take_host & host_beat.first & decision_new;
+  assign c1_host_slot = host_beat.first ? decision_slot : host_slot_q;
+  assign c1_drive_slot = drive_beat.first ? decision_slot : drive_slot_q;
+  assign c1_valid = (take_host | take_drive) & ~drop;
+  assign c1_p = take_host | (chosen.drive != DRIVE_Q);
+  assign c1_q = take_host | (chosen.drive != DRIVE_P);
+  assign c1_slot = slot;
+  assign c1_row = chosen.row;
+  assign c1_diag = chosen.diag;
+  assign c1_word = chosen.word;
+
   // hi_close also ends an update whose entry is in error
   assign close_valid = take_host & host_beat.close & owned;
   assign close_slot = slot;
   assign last_error_valid = (take_host | take_drive) & chosen.last_error;
-  assign last_error_stripe = chosen.stripe;
+  assign last_error_host = take_host;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,6 +228,15 @@ module spc_beat_arb
     end
   end
 
+  // a granted host header has had its tag read issued, so the tag pipeline takes it from here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_c2 <= 1'b0;
+    end else begin
+      read_valid_c2 <= take_host & host_beat.first & ~decision_drop;
+    end
+  end
+
   // c2 register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,25 +252,31 @@ module spc_beat_arb
       c2_word <= 2'd0;
       c2_complete <= 1'b0;
     end else begin
-      c2_valid <= (take_host | take_drive) & ~drop;
-      c2_new <= take_host & host_beat.first & decision_new;
-      c2_slot <= slot;
+      c2_valid <= c1_valid;
+      c2_new <= c1_new;
+      c2_slot <= c1_slot;
       c2_host <= take_host;
       c2_full <= full;
-      c2_p <= take_host | (chosen.drive != DRIVE_Q);
-      c2_q <= take_host | (chosen.drive != DRIVE_P);
-      c2_row <= chosen.row;
-      c2_diag <= chosen.diag;
-      c2_word <= chosen.word;
+      c2_p <= c1_p;
+      c2_q <= c1_q;
+      c2_row <= c1_row;
+      c2_diag <= c1_diag;
+      c2_word <= c1_word;
       c2_complete <= take_host ? chosen.close & full : chosen.last & (drive_beat.first ? decision_complete : drive_complete_q);
     end
   end
 
+  // both stream heads are captured every cycle and the choice is made behind the registers, so the
+  // grant does not fan out to the data bits
+  logic [127:0] host_data_q;
+  logic [127:0] drive_data_q;
+
   always_ff @(posedge clk) begin
-    if (take_host | take_drive) begin
-      c2_data <= chosen.data;
-    end
+    host_data_q <= host_beat.data;
+    drive_data_q <= drive_beat.data;
   end
+
+  assign c2_data = c2_host ? host_data_q : drive_data_q;
 
   assign busy = in_symbol_q | c2_valid;
 

@@ -3,7 +3,7 @@ module spc_dr_ingress
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         accept_en,
+  input  logic         accept_next,
   input  logic [2:0]   data_drives,
   input  logic         dr_valid,
   output logic         dr_ready,
@@ -79,7 +79,7 @@ module spc_dr_ingress
       row0_q <= 2'd0;
       nsym_q <= 2'd0;
       format_error_q <= 1'b0;
-    end else if (push & ~in_burst_q) begin
+    end else if (dr_ready & ~in_burst_q) begin
       stripe_q <= dr_stripe;
       drive_q <= dr_drive;
       row0_q <= dr_row;
@@ -89,11 +89,14 @@ module spc_dr_ingress
   end
 
   spc_skid #(
-    .WIDTH($bits(beat_t))
+    .WIDTH($bits(beat_t)),
+    .HEAD_WIDTH($bits(beat_t) - 128),
+    // first, last, close, full and the two error flags
+    .FLAG_WIDTH(6)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .accept_en(accept_en),
+    .accept_next(accept_next),
     .in_valid(dr_valid),
     .in_ready(dr_ready),
     .in_data(incoming),

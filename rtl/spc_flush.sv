@@ -12,11 +12,7 @@ module spc_flush
   input  logic [3:0]   start_slot,
   input  logic         start_q,
   input  logic [1:0]   start_row,
-  output logic         start_end,
 
-  input  logic [SLOTS-1:0]    slot_flush,
-  input  logic [4*SLOTS-1:0]  slot_rows,
-  input  logic [4*SLOTS-1:0]  slot_qrows,
   input  logic [32*SLOTS-1:0] slot_stripe,
 
   // words entering the egress queue, c4
@@ -26,11 +22,13 @@ module spc_flush
   input  logic [1:0]   c4_egress_row,
   input  logic [1:0]   c4_egress_word,
   input  logic         c4_egress_end,
-  input  logic [1:0]   egress_inflight,
+  input  logic         egress_c3,
   output logic         fifo_room,
   output logic         fifo_write,
-  output logic [2:0]   fifo_write_ptr,
+  output logic [2:0]   fifo_write_ptr_next,
   output logic [2:0]   fifo_read_ptr,
+  output logic         head_write_now,
+  output logic         head_write_next,
   output logic         fifo_empty,
 
   output logic         eg_valid,
@@ -58,31 +56,30 @@ module spc_flush
   logic        last_q [DEPTH];
   logic        end_q [DEPTH];
   logic [3:0]  slot_q [DEPTH];
+  logic [31:0] head_stripe_q;
+  logic        head_q_row_q;
+  logic [1:0]  head_row_q;
+  logic        head_last_q;
+  logic        head_end_q;
+  logic [3:0]  head_slot_q;
+  logic [31:0] new_stripe;
+  logic        new_q_row;
+  logic        new_last;
+  logic        new_end;
+  logic [2:0]  next_ptr;
   logic [3:0]  count_q;
   logic [2:0]  write_ptr_q;
   logic [2:0]  read_ptr_q;
   logic        take;
-  logic [3:0]  remaining_p;
-  logic [3:0]  remaining_q;
 
   assign take = eg_valid & eg_ready;
   assign fifo_write = c4_egress;
-  assign fifo_write_ptr = write_ptr_q;
+  assign fifo_write_ptr_next = c4_egress ? write_ptr_q + 3'd1 : write_ptr_q;
   assign fifo_read_ptr = read_ptr_q;
+  // a word written to an empty queue, or behind a head that leaves, becomes the next head
+  assign head_write_now = c4_egress & (count_q == 4'd0);
+  assign head_write_next = c4_egress & (count_q == 4'd1);
   assign fifo_empty = count_q == 4'd0;
-  assign fifo_room = (4'(DEPTH) - count_q - {2'b00, egress_inflight}) >= 4'd4;
-
-  // the update's last burst is the one that leaves no row unsent
-  always_comb begin
-    remaining_p = slot_rows[4*start_slot +: 4] & ~sent_p[4*start_slot +: 4];
-    remaining_q = slot_qrows[4*start_slot +: 4] & ~sent_q[4*start_slot +: 4];
-    if (start_q) begin
-      remaining_q[start_row] = 1'b0;
-    end else begin
-      remaining_p[start_row] = 1'b0;
-    end
-    start_end = slot_flush[start_slot] & (remaining_p == 4'd0) & (remaining_q == 4'd0);
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,14 +106,78 @@ module spc_flush
   end
 
   // egress queue tags; data sits in the slices
+  assign new_stripe = slot_stripe[32*c4_egress_slot +: 32];
+  assign new_q_row = c4_egress_kind == 2'd2;
+  assign new_last = c4_egress_word == 2'd3;
+  assign new_end = c4_egress_end & (c4_egress_word == 2'd3);
+
   always_ff @(posedge clk) begin
     if (c4_egress) begin
-      stripe_q[write_ptr_q] <= slot_stripe[32*c4_egress_slot +: 32];
-      q_row_q[write_ptr_q] <= c4_egress_kind == 2'd2;
+      stripe_q[write_ptr_q] <= new_stripe;
+      q_row_q[write_ptr_q] <= new_q_row;
       row_q[write_ptr_q] <= c4_egress_row;
-      last_q[write_ptr_q] <= c4_egress_word == 2'd3;
-      end_q[write_ptr_q] <= c4_egress_end & (c4_egress_word == 2'd3);
+      last_q[write_ptr_q] <= new_last;
+      end_q[write_ptr_q] <= new_end;
       slot_q[write_ptr_q] <= c4_egress_slot;
+    end
+  end
+
+  // head registers drive the egress port
+  assign next_ptr = read_ptr_q + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      if (head_write_next) begin
+        head_stripe_q <= new_stripe;
+        head_q_row_q <= new_q_row;
+        head_row_q <= c4_egress_row;
+        head_slot_q <= c4_egress_slot;
+      end else begin
+        head_stripe_q <= stripe_q[next_ptr];
+        head_q_row_q <= q_row_q[next_ptr];
+        head_row_q <= row_q[next_ptr];
+        head_slot_q <= slot_q[next_ptr];
+      end
+    end else if (head_write_now) begin
+      head_stripe_q <= new_stripe;
+      head_q_row_q <= new_q_row;
+      head_row_q <= c4_egress_row;
+      head_slot_q <= c4_egress_slot;
+    end
+  end
+
+  // framing flags of the head: reset, so that eg_last and eg_end are known from reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_last_q <= 1'b0;
+      head_end_q <= 1'b0;
+    end else if (take) begin
+      if (head_write_next) begin
+        head_last_q <= new_last;
+        head_end_q <= new_end;
+      end else begin
+        head_last_q <= last_q[next_ptr];
+        head_end_q <= end_q[next_ptr];
+      end
+    end else if (head_write_now) begin
+      head_last_q <= new_last;
+      head_end_q <= new_end;
+    end
+  end
+
+  // room for a burst of four, counting the words between c2 and c4: the queue and the c4 word
+  // are taken from a register, the c3 word is subtracted behind it
+  logic [3:0] count_next;
+  logic [3:0] room_q;
+
+  assign count_next = count_q + 4'(c4_egress) - 4'(take);
+  assign fifo_room = (room_q - {3'b000, egress_c3}) >= 4'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_q <= 4'(DEPTH);
+    end else begin
+      room_q <= 4'(DEPTH) - count_next - {3'b000, egress_c3};
     end
   end
 
@@ -125,31 +186,51 @@ module spc_flush
       count_q <= 4'd0;
       write_ptr_q <= 3'd0;
       read_ptr_q <= 3'd0;
-      beats_out <= 32'd0;
-      updates_done <= 32'd0;
     end else begin
-      count_q <= count_q + 4'(c4_egress) - 4'(take);
+      count_q <= count_next;
       if (c4_egress) begin
         write_ptr_q <= write_ptr_q + 3'd1;
       end
       if (take) begin
         read_ptr_q <= read_ptr_q + 3'd1;
+      end
+    end
+  end
+
+  // the entry is freed and the counters move one cycle after the take, so eg_ready reaches
+  // only the queue pointers and heads
+  logic       taken_q;
+  logic       done_q;
+  logic [3:0] done_slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+      done_q <= 1'b0;
+      done_slot_q <= 4'd0;
+      beats_out <= 32'd0;
+      updates_done <= 32'd0;
+    end else begin
+      taken_q <= take;
+      done_q <= take & head_last_q & head_end_q;
+      done_slot_q <= head_slot_q;
+      if (taken_q) begin
         beats_out <= beats_out + 32'd1;
       end
-      if (take & last_q[read_ptr_q] & end_q[read_ptr_q]) begin
+      if (done_q) begin
         updates_done <= updates_done + 32'd1;
       end
     end
   end
 
   assign eg_valid = count_q != 4'd0;
-  assign eg_stripe = stripe_q[read_ptr_q];
-  assign eg_drive = q_row_q[read_ptr_q] ? DRIVE_Q : DRIVE_P;
-  assign eg_row = row_q[read_ptr_q];
-  assign eg_last = last_q[read_ptr_q];
-  assign eg_end = end_q[read_ptr_q];
+  assign eg_stripe = head_stripe_q;
+  assign eg_drive = head_q_row_q ? DRIVE_Q : DRIVE_P;
+  assign eg_row = head_row_q;
+  assign eg_last = head_last_q;
+  assign eg_end = head_end_q;
 
-  assign done_valid = take & last_q[read_ptr_q] & end_q[read_ptr_q];
-  assign done_slot = slot_q[read_ptr_q];
+  assign done_valid = done_q;
+  assign done_slot = done_slot_q;
 
 endmodule

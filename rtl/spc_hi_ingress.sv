@@ -3,7 +3,7 @@ module spc_hi_ingress
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         accept_en,
+  input  logic         accept_next,
   input  logic [2:0]   data_drives,
   input  logic         hi_valid,
   output logic         hi_ready,
@@ -84,7 +84,7 @@ module spc_hi_ingress
       nsym_q <= 2'd0;
       full_q <= 1'b0;
       format_error_q <= 1'b0;
-    end else if (push & ~in_burst_q) begin
+    end else if (hi_ready & ~in_burst_q) begin
       stripe_q <= hi_stripe;
       drive_q <= hi_drive;
       row0_q <= hi_row;
@@ -95,11 +95,14 @@ module spc_hi_ingress
   end
 
   spc_skid #(
-    .WIDTH($bits(beat_t))
+    .WIDTH($bits(beat_t)),
+    .HEAD_WIDTH($bits(beat_t) - 128),
+    // first, last, close, full and the two error flags
+    .FLAG_WIDTH(6)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .accept_en(accept_en),
+    .accept_next(accept_next),
     .in_valid(hi_valid),
     .in_ready(hi_ready),
     .in_data(incoming),

@@ -12,7 +12,14 @@ module spc_lock
   input  logic         check_host,
   input  logic [31:0]  check_stripe,
   input  logic [31:0]  host_stripe,
+  input  logic [2:0]   host_drive,
+  input  logic [1:0]   host_row0,
+  input  logic [1:0]   host_nsym,
+  input  logic         host_full,
   input  logic [31:0]  drive_stripe,
+  input  logic [2:0]   drive_drive,
+  input  logic [1:0]   drive_row0,
+  input  logic [1:0]   drive_nsym,
   input  logic [2:0]   check_drive,
   input  logic [1:0]   check_row0,
   input  logic [1:0]   check_nsym,
@@ -32,7 +39,7 @@ module spc_lock
   input  logic         close_valid,
   input  logic [3:0]   close_slot,
   input  logic         last_error_valid,
-  input  logic [31:0]  last_error_stripe,
+  input  logic         last_error_host,
 
   // tag check result, c3
   input  logic         tag_in_valid,
@@ -93,6 +100,7 @@ module spc_lock
   output logic [SLOTS-1:0]   slot_open,
   output logic [SLOTS-1:0]   slot_flush,
   output logic [SLOTS-1:0]   slot_error,
+  output logic [SLOTS-1:0]   slot_error_next,
   output logic [SLOTS-1:0]   slot_closed,
   output logic [SLOTS-1:0]   slot_full,
   output logic [4*SLOTS-1:0] slot_rows,
@@ -154,7 +162,10 @@ module spc_lock
   logic        commit_error_entry_valid_q;
   logic [31:0] commit_error_stripe_q;
   logic        last_error_q;
-  logic [31:0] last_error_stripe_q;
+  logic        last_error_host_q;
+  logic [31:0] last_host_stripe_q;
+  logic [31:0] last_drive_stripe_q;
+  logic [31:0] last_error_stripe;
 
   // tag check results act one cycle after c3
   logic tag_result_valid;
@@ -172,7 +183,8 @@ module spc_lock
 
   logic [N_OPEN-1:0] valid;
   logic [N_OPEN-1:0] open_like;
-  logic [N_OPEN-1:0] stripe_hit;
+  logic [N_OPEN-1:0] host_hit;
+  logic [N_OPEN-1:0] drive_hit;
   logic [N_OPEN-1:0] set_hit;
   logic [N_OPEN-1:0] open_hit;
   logic [N_OPEN-1:0] overlap;
@@ -183,6 +195,11 @@ module spc_lock
   logic [4:0]  burst_diags;
   logic        burst_whole;
   logic [19:0] burst_symbols;
+  logic [3:0]  host_rows;
+  logic [4:0]  host_diags;
+  logic        host_whole;
+  logic [3:0]  drive_rows;
+  logic [19:0] drive_symbols;
   logic [3:0]  ways_used;
   logic [3:0]  ways_open;
   logic        any_stripe_hit;
@@ -194,7 +211,6 @@ module spc_lock
   logic [3:0]  free_slot;
   logic        any_holds;
   logic [3:0]  holds_slot;
-  logic        expected;
 
   logic        commit_new;
   logic        commit_join;
@@ -209,20 +225,28 @@ module spc_lock
   assign burst_whole = burst_diags[4] | check_full;
   assign burst_symbols = symbol_mask(burst_rows, check_drive);
 
+  // both heads are checked in parallel from their own fields, and the stream choice only selects
+  // the result: the host side decides grants and waits, the drive-read side decides deltas
+  assign host_rows = row_mask(host_row0, host_nsym);
+  assign host_diags = diag_mask(host_rows, host_drive);
+  assign host_whole = host_diags[4] | host_full;
+  assign drive_rows = row_mask(drive_row0, drive_nsym);
+  assign drive_symbols = symbol_mask(drive_rows, drive_drive);
+
   always_comb begin
     for (int e = 0; e < N_OPEN; e++) begin
       valid[e] = state_q[e] != ENTRY_FREE;
       open_like[e] = (state_q[e] == ENTRY_OPEN) | ((state_q[e] == ENTRY_ERROR) & ~closed_q[e]);
-      // both heads are compared, so the check does not wait for the stream choice
-      stripe_hit[e] = valid[e] & (check_host ? (stripe_q[e] == host_stripe) : (stripe_q[e] == drive_stripe));
+      host_hit[e] = valid[e] & (stripe_q[e] == host_stripe);
+      drive_hit[e] = valid[e] & (stripe_q[e] == drive_stripe);
       set_hit[e] = valid[e] & (stripe_q[e][7:0] == host_stripe[7:0]);
-      open_hit[e] = stripe_hit[e] & open_like[e];
+      open_hit[e] = host_hit[e] & open_like[e];
       qrows[e] = diags_q[e][3:0] | {4{diags_q[e][4]}};
-      overlap[e] = stripe_hit[e] & ~open_like[e] & (((rows_q[e] & burst_rows) != 4'd0) | ((diags_q[e] & burst_diags) != 5'd0) | diags_q[e][4] | burst_whole);
-      if (check_drive == DRIVE_Q) begin
-        holds[e] = stripe_hit[e] & qrows[e][check_row0];
+      overlap[e] = host_hit[e] & ~open_like[e] & (((rows_q[e] & host_rows) != 4'd0) | ((diags_q[e] & host_diags) != 5'd0) | diags_q[e][4] | host_whole);
+      if (drive_drive == DRIVE_Q) begin
+        holds[e] = drive_hit[e] & qrows[e][drive_row0];
       end else begin
-        holds[e] = stripe_hit[e] & rows_q[e][check_row0];
+        holds[e] = drive_hit[e] & rows_q[e][drive_row0];
       end
     end
   end
@@ -242,7 +266,7 @@ module spc_lock
   end
 
   always_comb begin
-    any_stripe_hit = |stripe_hit;
+    any_stripe_hit = |host_hit;
     any_open_hit = |open_hit;
     any_overlap = |overlap;
     any_holds = |holds;
@@ -264,15 +288,44 @@ module spc_lock
     end
   end
 
-  // deltas must all be expected by the one closed update that holds them
+  // the first entry of each kind as a one-hot vector, so entry fields are selected without the
+  // encoded slot
+  logic [N_OPEN-1:0] open_pick;
+  logic [N_OPEN-1:0] holds_pick;
+
   always_comb begin
-    expected = 1'b1;
-    if (check_drive == DRIVE_P) begin
-      expected = (expect_p_q[holds_slot] & burst_rows) == burst_rows;
-    end else if (check_drive == DRIVE_Q) begin
-      expected = (expect_q_q[holds_slot] & burst_rows) == burst_rows;
-    end else begin
-      expected = (expect_data_q[holds_slot] & burst_symbols) == burst_symbols;
+    for (int e = 0; e < N_OPEN; e++) begin
+      open_pick[e] = open_hit[e];
+      holds_pick[e] = holds[e];
+      for (int o = 0; o < e; o++) begin
+        if (open_hit[o]) begin
+          open_pick[e] = 1'b0;
+        end
+        if (holds[o]) begin
+          holds_pick[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // deltas must all be expected by the one closed update that holds them
+  logic [N_OPEN-1:0] entry_expected;
+  logic [N_OPEN-1:0] entry_complete;
+  logic [N_OPEN-1:0] entry_refuses;
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      if (drive_drive == DRIVE_P) begin
+        entry_expected[e] = (expect_p_q[e] & drive_rows) == drive_rows;
+      end else if (drive_drive == DRIVE_Q) begin
+        entry_expected[e] = (expect_q_q[e] & drive_rows) == drive_rows;
+      end else begin
+        entry_expected[e] = (expect_data_q[e] & drive_symbols) == drive_symbols;
+      end
+      entry_complete[e] = (expect_data_q[e] & ~(drive_drive <= 3'd4 ? drive_symbols : 20'd0)) == 20'd0;
+      entry_complete[e] = entry_complete[e] & ((expect_p_q[e] & ~(drive_drive == DRIVE_P ? drive_rows : 4'd0)) == 4'd0);
+      entry_complete[e] = entry_complete[e] & ((expect_q_q[e] & ~(drive_drive == DRIVE_Q ? drive_rows : 4'd0)) == 4'd0);
+      entry_refuses[e] = (state_q[e] != ENTRY_CLOSED) | full_q[e] | ~entry_expected[e];
     end
   end
 
@@ -280,6 +333,7 @@ module spc_lock
   // per-entry flags in parallel rather than through the encoded slot
   logic [N_OPEN-1:0] close_hit;
   logic [N_OPEN-1:0] error_state;
+  logic [N_OPEN-1:0] full_vector;
   logic        host_wait;
   logic        drive_wait;
 
@@ -287,6 +341,7 @@ module spc_lock
     for (int e = 0; e < N_OPEN; e++) begin
       close_hit[e] = pending_close_q & (pending_close_slot_q == 4'(e));
       error_state[e] = state_q[e] == ENTRY_ERROR;
+      full_vector[e] = full_q[e];
     end
     if (any_open_hit) begin
       host_wait = (|(open_hit & close_hit)) | (~|(open_hit & error_state) & any_overlap);
@@ -298,6 +353,24 @@ module spc_lock
   end
 
   // grant, wait or drop
+  logic open_closing;
+  logic open_full;
+  logic open_error;
+  logic holds_closing;
+  logic holds_error;
+  logic holds_refuses;
+  logic holds_complete;
+
+  always_comb begin
+    open_closing = |(open_pick & close_hit);
+    open_full = |(open_pick & full_vector);
+    open_error = |(open_pick & error_state);
+    holds_closing = |(holds_pick & close_hit);
+    holds_error = |(holds_pick & error_state);
+    holds_refuses = |(holds_pick & entry_refuses);
+    holds_complete = |(holds_pick & entry_complete);
+  end
+
   always_comb begin
     decision_drop = 1'b0;
     decision_new = 1'b0;
@@ -316,12 +389,12 @@ module spc_lock
       commit_format = 1'b1;
     end else if (check_host) begin
       // a close takes effect one cycle late, so a header of that entry waits a cycle
-      if (any_open_hit & pending_close_q & (pending_close_slot_q == open_slot)) begin
+      if (open_closing) begin
         decision_slot = open_slot;
       end else if (any_open_hit) begin
         decision_slot = open_slot;
-        decision_full = full_q[open_slot];
-        if (state_q[open_slot] == ENTRY_ERROR) begin
+        decision_full = open_full;
+        if (open_error) begin
           decision_drop = 1'b1;
           decision_owned = 1'b1;
         end else if (!any_overlap) begin
@@ -345,21 +418,19 @@ module spc_lock
       end
     end else begin
       decision_slot = holds_slot;
-      if (any_holds & pending_close_q & (pending_close_slot_q == holds_slot)) begin
+      if (holds_closing) begin
         decision_complete = 1'b0;
       end else if (!any_holds) begin
         decision_drop = 1'b1;
         commit_stray = 1'b1;
-      end else if (state_q[holds_slot] == ENTRY_ERROR) begin
+      end else if (holds_error) begin
         decision_drop = 1'b1;
-      end else if ((state_q[holds_slot] != ENTRY_CLOSED) | full_q[holds_slot] | ~expected) begin
+      end else if (holds_refuses) begin
         decision_drop = 1'b1;
         commit_stray = 1'b1;
       end else begin
         commit_match = 1'b1;
-        decision_complete = (expect_data_q[holds_slot] & ~(check_drive <= 3'd4 ? burst_symbols : 20'd0)) == 20'd0;
-        decision_complete = decision_complete & ((expect_p_q[holds_slot] & ~(check_drive == DRIVE_P ? burst_rows : 4'd0)) == 4'd0);
-        decision_complete = decision_complete & ((expect_q_q[holds_slot] & ~(check_drive == DRIVE_Q ? burst_rows : 4'd0)) == 4'd0);
+        decision_complete = holds_complete;
       end
     end
     decision_ways_used = ways_used;
@@ -380,7 +451,7 @@ module spc_lock
   logic [7:0]  abort_set_q [N_OPEN];
   logic        abort_invalidate_q [N_OPEN];
 
-  assign do_commit = check_valid & check_commit;
+  assign do_commit = check_valid & check_commit & ~decision_wait;
   assign abort_request = abort_toggle != abort_seen_q;
   assign inject_request = inject_entry_toggle != inject_seen_q;
   assign clear_request = error_clear_toggle != clear_seen_q;
@@ -538,8 +609,12 @@ module spc_lock
         if (inject_request & (inject_entry == 4'(e))) begin
           if (inject_bit == 6'd32) begin
             parity_q[e] <= ~(written[e] ? ^fields_d[e] : parity_q[e]);
-          end else begin
-            stripe_q[e][inject_bit[4:0]] <= ~stripe_d[e][inject_bit[4:0]];
+          end
+          // bit by bit, so the next stripe value is not multiplexed by the bit number
+          for (int b = 0; b < 32; b++) begin
+            if ((inject_bit != 6'd32) & (inject_bit[4:0] == 5'(b))) begin
+              stripe_q[e][b] <= ~stripe_d[e][b];
+            end
           end
         end
       end
@@ -566,7 +641,9 @@ module spc_lock
       commit_error_entry_valid_q <= 1'b0;
       commit_error_stripe_q <= 32'd0;
       last_error_q <= 1'b0;
-      last_error_stripe_q <= 32'd0;
+      last_error_host_q <= 1'b0;
+      last_host_stripe_q <= 32'd0;
+      last_drive_stripe_q <= 32'd0;
     end else begin
       pending_new_q <= do_commit & commit_new;
       pending_join_q <= do_commit & commit_join;
@@ -586,7 +663,10 @@ module spc_lock
       commit_error_entry_valid_q <= commit_stray & any_holds;
       commit_error_stripe_q <= check_stripe;
       last_error_q <= last_error_valid;
-      last_error_stripe_q <= last_error_stripe;
+      // both heads are kept and the stream choice picks one behind the registers
+      last_error_host_q <= last_error_host;
+      last_host_stripe_q <= host_stripe;
+      last_drive_stripe_q <= drive_stripe;
     end
   end
 
@@ -711,6 +791,8 @@ module spc_lock
     end
   end
 
+  assign last_error_stripe = last_error_host_q ? last_host_stripe_q : last_drive_stripe_q;
+
   // error log: the first error is held until cleared, every error is counted
   logic        log_valid;
   logic [3:0]  log_source;
@@ -761,8 +843,8 @@ module spc_lock
       log_valid = 1'b1;
       log_source = ERR_FORMAT;
       log_entry_valid = 1'b0;
-      log_set = last_error_stripe_q[7:0];
-      log_stripe = last_error_stripe_q;
+      log_set = last_error_stripe[7:0];
+      log_stripe = last_error_stripe;
     end
     if (any_incomplete) begin
       error_events = error_events + 3'd1;
@@ -873,6 +955,7 @@ module spc_lock
     slot_open = '0;
     slot_flush = '0;
     slot_error = '0;
+    slot_error_next = '0;
     slot_closed = '0;
     slot_full = '0;
     slot_rows = '0;
@@ -884,6 +967,7 @@ module spc_lock
       slot_open[e] = (state_q[e] == ENTRY_OPEN) | (state_q[e] == ENTRY_CLOSED);
       slot_flush[e] = state_q[e] == ENTRY_FLUSH;
       slot_error[e] = state_q[e] == ENTRY_ERROR;
+      slot_error_next[e] = state_d[e] == ENTRY_ERROR;
       slot_closed[e] = (state_q[e] == ENTRY_CLOSED) | (state_q[e] == ENTRY_FLUSH);
       slot_full[e] = full_q[e];
       slot_rows[4*e +: 4] = rows_q[e];

@@ -8,6 +8,7 @@ module spc_mbist (
   output logic [201:0] tap_stat,
 
   output logic         quiesce,
+  output logic         quiesce_next,
   input  logic         core_idle,
   output logic         active,
   output logic         init_start,
@@ -72,7 +73,6 @@ module spc_mbist (
   logic                   en_tag_next;
   logic                   en_a_next;
   logic                   en_b_next;
-  logic                   quiesce_next;
   logic                   active_next;
   logic                   ack_next;
   logic                   march_next;
@@ -87,6 +87,12 @@ module spc_mbist (
   logic                   read_b_check;
   logic                   expect_check;
   logic [8:0]             address_check;
+  logic                   read_a_result;
+  logic                   read_b_result;
+  logic                   expect_result;
+  logic [8:0]             address_result;
+  logic [PORTS-1:0]       all_ones;
+  logic [PORTS-1:0]       all_zeros;
   logic [PORTS-1:0]       port_check;
   logic [PORTS-1:0]       port_error;
 
@@ -307,32 +313,73 @@ module spc_mbist (
     end
   end
 
+  // each captured word is reduced where it arrives and compared one cycle later, so the expected
+  // value does not fan out to every captured bit
   // port 0..3 tag way, 4+2k p port a, 5+2k p port b, 12+2k q port a, 13+2k q port b
-  always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      port_check[way] = read_a_check && !address_check[8];
-      port_error[way] = tag_cap[64*way +: 64] != {64{expect_check}};
-    end
-    for (int index = 0; index < 4; index++) begin
-      port_check[4 + 2*index] = read_a_check && !address_check[8];
-      port_error[4 + 2*index] = p_a_cap[32*index +: 32] != {32{expect_check}};
-      port_check[5 + 2*index] = read_b_check && !address_check[8];
-      port_error[5 + 2*index] = p_b_cap[32*index +: 32] != {32{expect_check}};
-      port_check[12 + 2*index] = read_a_check;
-      port_error[12 + 2*index] = q_a_cap[32*index +: 32] != {32{expect_check}};
-      port_check[13 + 2*index] = read_b_check;
-      port_error[13 + 2*index] = q_b_cap[32*index +: 32] != {32{expect_check}};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_a_result <= 1'b0;
+      read_b_result <= 1'b0;
+      expect_result <= 1'b0;
+      address_result <= 9'd0;
+      all_ones <= '0;
+      all_zeros <= '0;
+    end else begin
+      read_a_result <= read_a_check;
+      read_b_result <= read_b_check;
+      expect_result <= expect_check;
+      address_result <= address_check;
+      for (int way = 0; way < 4; way++) begin
+        all_ones[way] <= &tag_cap[64*way +: 64];
+        all_zeros[way] <= ~|tag_cap[64*way +: 64];
+      end
+      for (int index = 0; index < 4; index++) begin
+        all_ones[4 + 2*index] <= &p_a_cap[32*index +: 32];
+        all_zeros[4 + 2*index] <= ~|p_a_cap[32*index +: 32];
+        all_ones[5 + 2*index] <= &p_b_cap[32*index +: 32];
+        all_zeros[5 + 2*index] <= ~|p_b_cap[32*index +: 32];
+        all_ones[12 + 2*index] <= &q_a_cap[32*index +: 32];
+        all_zeros[12 + 2*index] <= ~|q_a_cap[32*index +: 32];
+        all_ones[13 + 2*index] <= &q_b_cap[32*index +: 32];
+        all_zeros[13 + 2*index] <= ~|q_b_cap[32*index +: 32];
+      end
     end
   end
 
-  // status, held while tap_ack is high
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_error[port] = expect_result ? ~all_ones[port] : ~all_zeros[port];
+    end
+    for (int way = 0; way < 4; way++) begin
+      port_check[way] = read_a_result && !address_result[8];
+    end
+    for (int index = 0; index < 4; index++) begin
+      port_check[4 + 2*index] = read_a_result && !address_result[8];
+      port_check[5 + 2*index] = read_b_result && !address_result[8];
+      port_check[12 + 2*index] = read_a_result;
+      port_check[13 + 2*index] = read_b_result;
+    end
+  end
+
+  // status, held while tap_ack is high; it is cleared in the cycle after the start, which sees no
+  // result, so the start does not fan out to every status bit
+  logic start_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= 1'b0;
       refused <= 1'b0;
       fail <= '0;
       first_address <= '0;
-    end else if (start) begin
+    end else if (start_q) begin
       pass <= 1'b0;
       refused <= 1'b0;
       fail <= '0;
@@ -347,7 +394,7 @@ module spc_mbist (
       for (int port = 0; port < PORTS; port++) begin
         if (port_check[port] && port_error[port] && !fail[port]) begin
           fail[port] <= 1'b1;
-          first_address[port] <= address_check;
+          first_address[port] <= address_result;
         end
       end
     end

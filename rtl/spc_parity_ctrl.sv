@@ -1,10 +1,31 @@
 module spc_parity_ctrl
   import spc_pkg::*;
-(
+#(
+  parameter int N_OPEN = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [2:0]   data_drives,
   input  logic         mbist_active,
+
+  // beat chosen by the arbiter and both stream heads, c1
+  input  logic         c1_take_host,
+  input  logic         c1_new,
+  input  logic [3:0]   c1_host_slot,
+  input  logic [3:0]   c1_drive_slot,
+  input  logic [1:0]   c1_host_row,
+  input  logic [1:0]   c1_host_word,
+  input  logic [2:0]   c1_host_diag,
+  input  logic [1:0]   c1_drive_row,
+  input  logic [1:0]   c1_drive_word,
+  input  logic [2:0]   c1_drive_diag,
+  input  logic         c1_valid,
+  input  logic         c1_p,
+  input  logic         c1_q,
+  input  logic [3:0]   c1_slot,
+  input  logic [1:0]   c1_row,
+  input  logic [2:0]   c1_diag,
+  input  logic [1:0]   c1_word,
 
   // beat from the arbiter, c2
   input  logic         c2_valid,
@@ -23,6 +44,7 @@ module spc_parity_ctrl
   input  logic [SLOTS-1:0]   slot_open,
   input  logic [SLOTS-1:0]   slot_flush,
   input  logic [SLOTS-1:0]   slot_error,
+  input  logic [SLOTS-1:0]   slot_error_next,
   input  logic [SLOTS-1:0]   slot_full,
   input  logic [4*SLOTS-1:0] slot_rows,
   input  logic [4*SLOTS-1:0] slot_qrows,
@@ -31,7 +53,6 @@ module spc_parity_ctrl
   input  logic [4*SLOTS-1:0] sent_p,
   input  logic [4*SLOTS-1:0] sent_q,
   input  logic         fifo_room,
-  input  logic         start_end,
   output logic         start_valid,
   output logic [3:0]   start_slot,
   output logic         start_q,
@@ -50,16 +71,11 @@ module spc_parity_ctrl
   // slice datapath controls
   output logic         c4_pipe_p,
   output logic         c4_pipe_q,
-  output logic         c4_p_zero,
-  output logic         c4_q_zero,
   output logic         c4_s_pipe_write,
   output logic         c4_s_pipe_index,
-  output logic [1:0]   c4_pipe_word,
   output logic         c4_egress,
   output logic [1:0]   c4_egress_kind,
-  output logic         c4_egress_zero,
   output logic         c4_s_load,
-  output logic         c4_s_index,
   output logic [1:0]   c4_egress_word,
   output logic [3:0]   c4_egress_slot,
   output logic [1:0]   c4_egress_row,
@@ -67,11 +83,20 @@ module spc_parity_ctrl
   output logic         s_clear,
   output logic         s_clear_index,
 
+  // slice selects at c3, registered in each slice
+  output logic         c3_p_zero,
+  output logic         c3_q_zero,
+  output logic [1:0]   c3_pipe_word,
+  output logic [1:0]   c3_egress_kind,
+  output logic         c3_egress_zero,
+  output logic         c3_s_index,
+  output logic [1:0]   c3_egress_word,
+
   // update complete, c5
   output logic         complete_valid,
   output logic [3:0]   complete_slot,
 
-  output logic [1:0]   egress_inflight,
+  output logic         egress_c3,
   output logic         busy,
   output logic         slice_enable
 );
@@ -112,9 +137,7 @@ module spc_parity_ctrl
   logic        q4_q;
   logic        q5_q;
   logic        p_zero3_q;
-  logic        p_zero4_q;
   logic        q_zero3_q;
-  logic        q_zero4_q;
   logic [1:0]  row3_q;
   logic [1:0]  row4_q;
   logic [1:0]  row5_q;
@@ -140,7 +163,6 @@ module spc_parity_ctrl
   logic [1:0]  e3_word_q;
   logic [1:0]  e4_word_q;
   logic        e3_zero_q;
-  logic        e4_zero_q;
   logic        e3_index_q;
   logic        c4_index_q;
   logic        e3_end_q;
@@ -157,8 +179,46 @@ module spc_parity_ctrl
   assign new_event = c2_valid & c2_new;
   assign pipe_p_index = {c2_slot, c2_row, c2_word};
   assign pipe_q_index = {c2_slot, c2_diag, c2_word};
-  assign p_fresh_now = new_event | fresh_p_q[pipe_p_index];
-  assign q_fresh_now = new_event | fresh_q_q[pipe_q_index];
+
+  // fresh bits of the c2 beat, looked up at c1: each stream head selects its word in every slot,
+  // and the slot, which the lock check gives last, picks one
+  logic [N_OPEN-1:0] host_p_fresh;
+  logic [N_OPEN-1:0] host_q_fresh;
+  logic [N_OPEN-1:0] drive_p_fresh;
+  logic [N_OPEN-1:0] drive_q_fresh;
+  logic        c2_p_fresh_q;
+  logic        c2_q_fresh_q;
+
+  // the c2 beat's own update of the bits is applied beside the lookup: a new slot reads fresh, the
+  // word that the c2 beat writes reads not fresh
+  logic [N_OPEN-1:0] slot_set;
+  logic [N_OPEN-1:0] c2_p_at;
+  logic [N_OPEN-1:0] c2_q_at;
+
+  always_comb begin
+    for (int s = 0; s < N_OPEN; s++) begin
+      slot_set[s] = new_event & (c2_slot == 4'(s));
+      c2_p_at[s] = c2_valid & c2_p & (c2_slot == 4'(s));
+      c2_q_at[s] = c2_valid & c2_q & (c2_slot == 4'(s));
+      host_p_fresh[s] = ~(c2_p_at[s] & (c2_row == c1_host_row) & (c2_word == c1_host_word)) & (slot_set[s] | fresh_p_q[{4'(s), c1_host_row, c1_host_word}]);
+      host_q_fresh[s] = ~(c2_q_at[s] & (c2_diag == c1_host_diag) & (c2_word == c1_host_word)) & (slot_set[s] | fresh_q_q[{4'(s), c1_host_diag, c1_host_word}]);
+      drive_p_fresh[s] = ~(c2_p_at[s] & (c2_row == c1_drive_row) & (c2_word == c1_drive_word)) & (slot_set[s] | fresh_p_q[{4'(s), c1_drive_row, c1_drive_word}]);
+      drive_q_fresh[s] = ~(c2_q_at[s] & (c2_diag == c1_drive_diag) & (c2_word == c1_drive_word)) & (slot_set[s] | fresh_q_q[{4'(s), c1_drive_diag, c1_drive_word}]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c2_p_fresh_q <= 1'b0;
+      c2_q_fresh_q <= 1'b0;
+    end else begin
+      c2_p_fresh_q <= c1_new | (c1_take_host ? host_p_fresh[c1_host_slot] : drive_p_fresh[c1_drive_slot]);
+      c2_q_fresh_q <= c1_new | (c1_take_host ? host_q_fresh[c1_host_slot] : drive_q_fresh[c1_drive_slot]);
+    end
+  end
+
+  assign p_fresh_now = c2_p_fresh_q;
+  assign q_fresh_now = c2_q_fresh_q;
   assign pipe_p_read = c2_valid & c2_p & ~p_fresh_now;
   assign pipe_q_read = c2_valid & c2_q & ~q_fresh_now;
   assign p_free = ~pipe_p_read;
@@ -198,6 +258,11 @@ module spc_parity_ctrl
   logic [1:0]  q_pick_row_q;
   logic        load_any_q;
   logic [3:0]  load_pick_slot_q;
+  // the picked slot's error flag, registered from the next entry states along with the pick
+  logic        p_pick_error_q;
+  logic        q_pick_error_q;
+
+  pick_error_is_current: assert property (@(posedge clk) disable iff (!rst_n) (p_pick_error_q == slot_error[p_pick_slot_q]) && (q_pick_error_q == slot_error[q_pick_slot_q]));
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -288,8 +353,6 @@ module spc_parity_ctrl
   logic        end_now;
   logic        release_now;
   logic        zero_now;
-  logic [7:0]  flush_p_index;
-  logic [8:0]  flush_q_index;
   logic [3:0]  start_zero;
   logic [3:0]  asm_zero_q;
 
@@ -314,12 +377,12 @@ module spc_parity_ctrl
     start_slot_w = 4'd0;
     start_row_w = 3'd0;
     if (~asm_busy_q & boundary & fifo_room) begin
-      if (p_free & p_any_q & ~slot_error[p_pick_slot_q]) begin
+      if (p_free & p_any_q & ~p_pick_error_q) begin
         start = 1'b1;
         start_kind = KIND_P;
         start_slot_w = p_pick_slot_q;
         start_row_w = {1'b0, p_pick_row_q};
-      end else if (q_free & q_any_q & ~slot_error[q_pick_slot_q]) begin
+      end else if (q_free & q_any_q & ~q_pick_error_q) begin
         start = 1'b1;
         start_kind = KIND_Q;
         start_slot_w = q_pick_slot_q;
@@ -344,6 +407,27 @@ module spc_parity_ctrl
   assign start_q = start_kind == KIND_Q;
   assign start_row = start_row_w[1:0];
 
+  // the update's last burst is the one that leaves no row unsent; it is known for each candidate
+  // from registered picks or the c2 fields, ahead of the choice between them
+  logic        end_p_pick;
+  logic        end_q_pick;
+  logic        end_pass;
+  logic        release_q_pick;
+  logic        start_end;
+
+  always_comb begin
+    end_p_pick = slot_flush[p_pick_slot_q] & ((slot_rows[4*p_pick_slot_q +: 4] & ~sent_p[4*p_pick_slot_q +: 4] & ~(4'd1 << p_pick_row_q)) == 4'd0) & ((slot_qrows[4*p_pick_slot_q +: 4] & ~sent_q[4*p_pick_slot_q +: 4]) == 4'd0);
+    end_q_pick = slot_flush[q_pick_slot_q] & ((slot_rows[4*q_pick_slot_q +: 4] & ~sent_p[4*q_pick_slot_q +: 4]) == 4'd0) & ((slot_qrows[4*q_pick_slot_q +: 4] & ~sent_q[4*q_pick_slot_q +: 4] & ~(4'd1 << q_pick_row_q)) == 4'd0);
+    end_pass = slot_flush[c2_slot] & ((slot_rows[4*c2_slot +: 4] & ~sent_p[4*c2_slot +: 4] & ~(4'd1 << c2_row)) == 4'd0) & ((slot_qrows[4*c2_slot +: 4] & ~sent_q[4*c2_slot +: 4]) == 4'd0);
+    release_q_pick = (slot_qrows[4*q_pick_slot_q +: 4] & ~sent_q[4*q_pick_slot_q +: 4] & ~(4'd1 << q_pick_row_q)) == 4'd0;
+    case (start_kind)
+      KIND_P: start_end = end_p_pick;
+      KIND_Q: start_end = end_q_pick;
+      KIND_PASS: start_end = end_pass;
+      default: start_end = 1'b0;
+    endcase
+  end
+
   always_comb begin
     kind_now = start ? start_kind : asm_kind_q;
     slot_now = start ? start_slot_w : asm_slot_q;
@@ -351,7 +435,7 @@ module spc_parity_ctrl
     word_now = start ? 2'd0 : asm_word_q;
     index_now = start ? (start_kind == KIND_Q ? s_index_of[start_slot_w] : s_free_index) : asm_index_q;
     end_now = start ? start_end : asm_end_q;
-    release_now = start ? (start_kind == KIND_Q) & ((slot_qrows[4*start_slot_w +: 4] & ~sent_q[4*start_slot_w +: 4] & ~(4'd1 << start_row_w[1:0])) == 4'd0) : asm_release_q;
+    release_now = start ? (start_kind == KIND_Q) & release_q_pick : asm_release_q;
     issue = 1'b0;
     if (start | asm_busy_q) begin
       case (kind_now)
@@ -360,34 +444,89 @@ module spc_parity_ctrl
         default: issue = q_free;
       endcase
     end
-    flush_p_index = {slot_now, row_now[1:0], word_now};
-    flush_q_index = {slot_now, row_now, word_now};
     zero_now = start ? start_zero[0] : asm_zero_q[word_now];
   end
 
-  // port A: the update's read first, then a flush read
+  // port A: the update's read first, then a flush read. The flush request is formed as if the port
+  // were free, away from the assembler's issue logic, so that the macro pins sit a few gates behind
+  // the flops. A flush word that is still fresh is read as well and replaced by zero at c4.
+  logic        start_p_ready;
+  logic        start_q_ready;
+  logic        start_s_ready;
+  logic        flush_p_want;
+  logic        flush_q_want;
+  logic [7:0]  flush_p_addr;
+  logic [8:0]  flush_q_addr;
+
+  // the c2 fields for the port have registers of their own, so they drive nothing else
+  logic        port_valid_q;
+  logic        port_p_q;
+  logic        port_q_q;
+  logic [3:0]  port_slot_q;
+  logic [1:0]  port_row_q;
+  logic [2:0]  port_diag_q;
+  logic [1:0]  port_word_q;
+  logic        port_p_read;
+  logic        port_q_read;
+  logic        port_boundary;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      port_p_q <= 1'b0;
+      port_q_q <= 1'b0;
+      port_slot_q <= 4'd0;
+      port_row_q <= 2'd0;
+      port_diag_q <= 3'd0;
+      port_word_q <= 2'd0;
+    end else begin
+      port_valid_q <= c1_valid;
+      port_p_q <= c1_p;
+      port_q_q <= c1_q;
+      port_slot_q <= c1_slot;
+      port_row_q <= c1_row;
+      port_diag_q <= c1_diag;
+      port_word_q <= c1_word;
+    end
+  end
+
+  port_fields_match: assert property (@(posedge clk) disable iff (!rst_n) {port_valid_q, port_p_q, port_q_q, port_slot_q, port_row_q, port_diag_q, port_word_q} == {c2_valid, c2_p, c2_q, c2_slot, c2_row, c2_diag, c2_word});
+
+  assign port_p_read = port_valid_q & port_p_q & ~c2_p_fresh_q;
+  assign port_q_read = port_valid_q & port_q_q & ~c2_q_fresh_q;
+  assign port_boundary = ~port_valid_q | (port_word_q == 2'd0);
+
   always_comb begin
-    p_read = pipe_p_read;
-    p_read_addr = pipe_p_index;
-    q_read = pipe_q_read;
-    q_read_addr = {c2_slot, c2_diag, c2_word};
-    if (issue & (kind_now == KIND_P) & ~zero_now) begin
-      p_read = 1'b1;
-      p_read_addr = flush_p_index;
+    start_p_ready = port_boundary & fifo_room & p_any_q & ~p_pick_error_q;
+    start_q_ready = port_boundary & fifo_room & ~(~port_p_read & start_p_ready) & q_any_q & ~q_pick_error_q;
+    start_s_ready = port_boundary & fifo_room & ~(~port_p_read & start_p_ready) & ~(q_any_q & ~q_pick_error_q) & load_any_q & s_free_any & ~alloc_pipe;
+    if (asm_busy_q) begin
+      flush_p_want = asm_kind_q == KIND_P;
+      flush_q_want = (asm_kind_q == KIND_Q) | (asm_kind_q == KIND_S);
+      flush_p_addr = {asm_slot_q, asm_row_q[1:0], asm_word_q};
+      flush_q_addr = {asm_slot_q, asm_row_q, asm_word_q};
+    end else begin
+      flush_p_want = start_p_ready;
+      flush_q_want = start_q_ready | start_s_ready;
+      flush_p_addr = {p_pick_slot_q, p_pick_row_q, 2'd0};
+      flush_q_addr = start_q_ready ? {q_pick_slot_q, 1'b0, q_pick_row_q, 2'd0} : {load_pick_slot_q, 3'd4, 2'd0};
     end
-    if (issue & ((kind_now == KIND_Q) | (kind_now == KIND_S)) & ~zero_now) begin
-      q_read = 1'b1;
-      q_read_addr = {slot_now, row_now, word_now};
-    end
+    p_read = port_p_read | flush_p_want;
+    p_read_addr = port_p_read ? {port_slot_q, port_row_q, port_word_q} : flush_p_addr;
+    q_read = port_q_read | flush_q_want;
+    q_read_addr = port_q_read ? {port_slot_q, port_diag_q, port_word_q} : flush_q_addr;
   end
 
   // fresh bits: a word is fresh until its slot's first write, so its read is skipped
   always_comb begin
     fresh_p_d = fresh_p_q;
     fresh_q_d = fresh_q_q;
-    if (new_event) begin
-      fresh_p_d[16*c2_slot +: 16] = 16'hffff;
-      fresh_q_d[32*c2_slot +: 32] = 32'hffffffff;
+    // constant offsets only, because Yosys writes a variable slice of a constant as an oversized part-select that Verilator misreads
+    for (int s = 0; s < SLOTS; s++) begin
+      if (new_event & (c2_slot == 4'(s))) begin
+        fresh_p_d[16*s +: 16] = 16'hffff;
+        fresh_q_d[32*s +: 32] = 32'hffffffff;
+      end
     end
     if (c2_valid & c2_p) begin
       fresh_p_d[pipe_p_index] = 1'b0;
@@ -433,6 +572,8 @@ module spc_parity_ctrl
       q_pick_row_q <= 2'd0;
       load_any_q <= 1'b0;
       load_pick_slot_q <= 4'd0;
+      p_pick_error_q <= 1'b0;
+      q_pick_error_q <= 1'b0;
     end else begin
       p_any_q <= p_any & ~start;
       p_pick_slot_q <= p_pick_slot;
@@ -442,6 +583,8 @@ module spc_parity_ctrl
       q_pick_row_q <= q_pick_row;
       load_any_q <= load_any & ~start;
       load_pick_slot_q <= load_pick_slot;
+      p_pick_error_q <= slot_error_next[p_pick_slot];
+      q_pick_error_q <= slot_error_next[q_pick_slot];
     end
   end
 
@@ -505,8 +648,22 @@ module spc_parity_ctrl
     end
   end
 
-  assign s_clear = alloc_pipe | alloc_load;
-  assign s_clear_index = s_free_index;
+  // the clear reaches the slices one cycle after the allocation, still ahead of the first write
+  logic s_clear_q;
+  logic s_clear_index_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_clear_q <= 1'b0;
+      s_clear_index_q <= 1'b0;
+    end else begin
+      s_clear_q <= alloc_pipe | alloc_load;
+      s_clear_index_q <= s_free_index;
+    end
+  end
+
+  assign s_clear = s_clear_q;
+  assign s_clear_index = s_clear_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -521,7 +678,6 @@ module spc_parity_ctrl
       e3_word_q <= 2'd0;
       e4_word_q <= 2'd0;
       e3_zero_q <= 1'b0;
-      e4_zero_q <= 1'b0;
       e3_index_q <= 1'b0;
       c4_index_q <= 1'b0;
       e3_end_q <= 1'b0;
@@ -543,7 +699,6 @@ module spc_parity_ctrl
       e4_slot_q <= e3_slot_q;
       e4_row_q <= e3_row_q;
       e4_word_q <= e3_word_q;
-      e4_zero_q <= e3_zero_q;
       c4_index_q <= e3_index_q;
       e4_end_q <= e3_end_q;
       c4_release_q <= e3_release_q;
@@ -552,9 +707,7 @@ module spc_parity_ctrl
 
   assign c4_egress = e4_q & (e4_kind_q != KIND_S);
   assign c4_egress_kind = e4_kind_q;
-  assign c4_egress_zero = e4_zero_q;
   assign c4_s_load = e4_q & (e4_kind_q == KIND_S);
-  assign c4_s_index = c4_index_q;
   assign c4_egress_word = e4_word_q;
   assign c4_egress_slot = e4_slot_q;
   assign c4_egress_row = e4_row_q;
@@ -576,9 +729,7 @@ module spc_parity_ctrl
       q4_q <= 1'b0;
       q5_q <= 1'b0;
       p_zero3_q <= 1'b0;
-      p_zero4_q <= 1'b0;
       q_zero3_q <= 1'b0;
-      q_zero4_q <= 1'b0;
       row3_q <= 2'd0;
       row4_q <= 2'd0;
       row5_q <= 2'd0;
@@ -605,9 +756,7 @@ module spc_parity_ctrl
       q4_q <= q3_q;
       q5_q <= q4_q;
       p_zero3_q <= p_fresh_now;
-      p_zero4_q <= p_zero3_q;
       q_zero3_q <= q_fresh_now;
-      q_zero4_q <= q_zero3_q;
       row3_q <= c2_row;
       row4_q <= row3_q;
       row5_q <= row4_q;
@@ -625,9 +774,13 @@ module spc_parity_ctrl
 
   assign c4_pipe_p = p4_q;
   assign c4_pipe_q = q4_q;
-  assign c4_p_zero = p_zero4_q;
-  assign c4_q_zero = q_zero4_q;
-  assign c4_pipe_word = word4_q;
+  assign c3_p_zero = p_zero3_q;
+  assign c3_q_zero = q_zero3_q;
+  assign c3_pipe_word = word3_q;
+  assign c3_egress_kind = e3_kind_q;
+  assign c3_egress_zero = e3_zero_q;
+  assign c3_s_index = e3_index_q;
+  assign c3_egress_word = e3_word_q;
   assign c4_s_pipe_write = q4_q & (diag4_q == 3'd4) & has_s[slot4_q];
   assign c4_s_pipe_index = s_index_of[slot4_q];
 
@@ -640,8 +793,9 @@ module spc_parity_ctrl
   assign complete_valid = v5_q & complete5_q;
   assign complete_slot = slot5_q;
 
-  assign egress_inflight = 2'(e3_q & (e3_kind_q != KIND_S)) + 2'(e4_q & (e4_kind_q != KIND_S));
+  assign egress_c3 = e3_q & (e3_kind_q != KIND_S);
   assign busy = c2_valid | v3_q | v4_q | v5_q | asm_busy_q | e3_q | e4_q;
-  assign slice_enable = c2_valid | v3_q | v4_q | issue | e3_q | e4_q | s_clear | mbist_active;
+  // a flush read issued at c2 is captured at c3, which e3_q covers
+  assign slice_enable = c2_valid | v3_q | v4_q | e3_q | e4_q | s_clear | mbist_active;
 
 endmodule

@@ -17,23 +17,29 @@ module spc_parity_slice (
   // c4 controls
   input  logic         c4_pipe_p,
   input  logic         c4_pipe_q,
-  input  logic         c4_p_zero,
-  input  logic         c4_q_zero,
   input  logic         c4_s_pipe_write,
   input  logic         c4_s_pipe_index,
-  input  logic [1:0]   c4_pipe_word,
-  input  logic [1:0]   c4_egress_kind,
-  input  logic         c4_egress_zero,
   input  logic         c4_s_load,
-  input  logic         c4_s_index,
-  input  logic [1:0]   c4_egress_word,
   input  logic         s_clear,
   input  logic         s_clear_index,
 
+  // selects one cycle ahead, registered here
+  input  logic         c3_p_zero,
+  input  logic         c3_q_zero,
+  input  logic [1:0]   c3_pipe_word,
+  input  logic [1:0]   c3_egress_kind,
+  input  logic         c3_egress_zero,
+  input  logic         c3_s_index,
+  input  logic [1:0]   c3_egress_word,
+
   // egress queue
   input  logic         fifo_write,
-  input  logic [2:0]   fifo_write_ptr,
+  input  logic [2:0]   fifo_write_ptr_next,
   input  logic [2:0]   fifo_read_ptr,
+  input  logic         egress_valid,
+  input  logic         egress_ready,
+  input  logic         head_write_now,
+  input  logic         head_write_next,
   output logic [31:0]  egress_data,
 
   // self-test
@@ -64,10 +70,19 @@ module spc_parity_slice (
   logic [31:0] q_new;
   logic [31:0] s_q [2][4];
   logic [31:0] fifo_q [8];
+  logic [31:0] head_q;
   logic [31:0] egress_word;
   logic [31:0] p_old;
   logic [31:0] q_old;
   logic [31:0] q_flush;
+  logic        c4_p_zero;
+  logic        c4_q_zero;
+  logic [1:0]  c4_pipe_word;
+  logic [1:0]  c4_egress_kind;
+  logic        c4_egress_zero;
+  logic        c4_s_index;
+  logic [1:0]  c4_egress_word;
+  logic [2:0]  fifo_write_ptr;
 
   // P rows hold 256 words, so they take part in the self-test below address 256 only
   spc_p_ram u_p_ram (
@@ -135,6 +150,20 @@ module spc_parity_slice (
     data4_q <= data3_q;
   end
 
+  // each slice keeps its own copy of the c4 selects and of the queue's write pointer, so they do not
+  // cross the die. The slice clock runs in every cycle before a c4 action or a queue write, so a
+  // copy is never stale when it is used.
+  always_ff @(posedge clk) begin
+    c4_p_zero <= c3_p_zero;
+    c4_q_zero <= c3_q_zero;
+    c4_pipe_word <= c3_pipe_word;
+    c4_egress_kind <= c3_egress_kind;
+    c4_egress_zero <= c3_egress_zero;
+    c4_s_index <= c3_s_index;
+    c4_egress_word <= c3_egress_word;
+    fifo_write_ptr <= fifo_write_ptr_next;
+  end
+
   // read-modify-write: a fresh word reads as zero
   assign p_old = c4_p_zero ? 32'd0 : p_a_capture;
   assign q_old = c4_q_zero ? 32'd0 : q_a_capture;
@@ -184,6 +213,20 @@ module spc_parity_slice (
     end
   end
 
-  assign egress_data = fifo_q[fifo_read_ptr];
+  // the queue head is kept in a register of its own, so the port sees no read multiplexer; the
+  // take is formed here from the port, and only picks between two prepared values
+  logic        head_take;
+  logic [31:0] head_after_take;
+  logic [31:0] head_kept;
+
+  assign head_take = egress_valid & egress_ready;
+  assign head_after_take = head_write_next ? egress_word : fifo_q[fifo_read_ptr + 3'd1];
+  assign head_kept = head_write_now ? egress_word : head_q;
+
+  always_ff @(posedge clk) begin
+    head_q <= head_take ? head_after_take : head_kept;
+  end
+
+  assign egress_data = head_q;
 
 endmodule

@@ -1,9 +1,11 @@
 module spc_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int HEAD_WIDTH = 4,
+  parameter int FLAG_WIDTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             accept_en,
+  input  logic             accept_next,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -13,53 +15,64 @@ module spc_skid #(
 );
 
   // two entries addressed by pointers, so a pop moves no data: the grant that pops
-  // the head fans out to the pointers and the count only
+  // the head fans out to the pointers and the count only. The low HEAD_WIDTH bits, which the
+  // header check reads, have a read pointer of their own, kept inverted, and the lowest
+  // FLAG_WIDTH bits a third one, so that each pointer drives few multiplexers.
   logic [WIDTH-1:0] entry_q [2];
   logic             write_ptr_q;
   logic             read_ptr_q;
+  logic             head_ptr_n_q;
+  logic             flag_ptr_q;
   logic [1:0]       count_q;
   logic [1:0]       count_next;
   logic             ready_q;
   logic             push;
   logic             pop;
 
-  assign in_ready = ready_q & accept_en;
+  assign in_ready = ready_q;
   assign push = in_valid & in_ready;
   assign pop = out_pop & out_valid;
   assign out_valid = count_q != 2'd0;
-  assign out_data = entry_q[read_ptr_q];
+  assign out_data[WIDTH-1:HEAD_WIDTH] = entry_q[read_ptr_q][WIDTH-1:HEAD_WIDTH];
+  assign out_data[HEAD_WIDTH-1:FLAG_WIDTH] = entry_q[~head_ptr_n_q][HEAD_WIDTH-1:FLAG_WIDTH];
+  assign out_data[FLAG_WIDTH-1:0] = entry_q[flag_ptr_q][FLAG_WIDTH-1:0];
 
-  always_comb begin
-    count_next = count_q;
-    if (push & ~pop) begin
-      count_next = count_q + 2'd1;
-    end
-    if (pop & ~push) begin
-      count_next = count_q - 2'd1;
-    end
-  end
+  // the pop comes last in the cycle, so it only picks between two prepared counts
+  logic [1:0] count_kept;
+  logic [1:0] count_popped;
 
-  // ready comes from a register, so it is low for one cycle after the second entry fills
+  assign count_kept = count_q + 2'(push);
+  assign count_popped = count_q + 2'(push) - 2'd1;
+  assign count_next = pop ? count_popped : count_kept;
+
+  // ready comes from a register, so it is low for one cycle after the second entry fills; it
+  // takes the next state of the accept enable, so that it equals a ready formed in the cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= 2'd0;
       ready_q <= 1'b0;
       write_ptr_q <= 1'b0;
       read_ptr_q <= 1'b0;
+      head_ptr_n_q <= 1'b1;
+      flag_ptr_q <= 1'b0;
     end else begin
       count_q <= count_next;
-      ready_q <= count_next != 2'd2;
+      ready_q <= accept_next & (pop ? (count_popped != 2'd2) : (count_kept != 2'd2));
       if (push) begin
         write_ptr_q <= ~write_ptr_q;
       end
       if (pop) begin
         read_ptr_q <= ~read_ptr_q;
+        head_ptr_n_q <= ~head_ptr_n_q;
+        flag_ptr_q <= ~flag_ptr_q;
       end
     end
   end
 
+  // the free entry is written whenever the port is ready, so in_valid drives the pointers and
+  // the count only; a cycle without a transfer leaves a value in an entry that is not read
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_ready) begin
       entry_q[write_ptr_q] <= in_data;
     end
   end

@@ -7,11 +7,17 @@ module spc_tag
   input  logic         scan_en,
   input  logic         init_start,
   output logic         init_busy,
+  output logic         init_busy_next,
 
   // header read, c1
-  input  logic         read_request,
+  input  logic         quiesce_next,
+  input  logic         host_valid,
+  input  logic         host_first,
+  input  logic         drive_valid,
+  input  logic         drive_first,
+  input  logic         prio_host,
   input  logic [7:0]   read_set,
-  input  logic         read_commit,
+  input  logic         read_valid_c2,
   input  logic [3:0]   read_slot,
   input  logic         read_new,
   input  logic [31:0]  read_stripe,
@@ -68,12 +74,13 @@ module spc_tag
   localparam int AGE_LSB = 53;
 
   // port control
-  logic        men;
   logic        wen;
   logic [7:0]  addr;
   logic [63:0] din [4];
   logic [63:0] bm [4];
-  logic [3:0]  way_men;
+  logic [3:0]  way_enable;
+  logic [3:0]  way_write_q;
+  logic        lookup_ready_q;
   logic [63:0] dout [4];
   logic [63:0] word_q [4];
 
@@ -89,7 +96,6 @@ module spc_tag
   logic [1:0]  invalidate_way_q;
 
   // pipeline stages
-  logic        c2_valid_q;
   logic        c2_new_q;
   logic [3:0]  c2_slot_q;
   logic [31:0] c2_stripe_q;
@@ -99,6 +105,7 @@ module spc_tag
   logic        c3_new_q;
   logic [3:0]  c3_slot_q;
   logic [31:0] c3_stripe_q;
+  logic [23:0] c3_compare_tag_q;
   logic [19:0] c3_symbols_q;
   logic [3:0]  c3_ways_used_q;
   logic        c4_write_q;
@@ -119,13 +126,18 @@ module spc_tag
   logic        do_event;
   logic        do_read;
   logic        do_lookup;
+  logic        lookup_ready;
+  logic        header_ready;
+  logic        write_access;
   logic        lookup_request;
+  logic        read_request;
 
   assign lookup_request = lookup_toggle != lookup_seen_q;
   // a host header is checked at least four cycles after the previous one, so its read never meets
   // that burst's write-back; a lookup waits for a cycle with no host header
   assign do_event = ~init_active_q & ~c4_write_q & (flush_pending_q | done_pending_q | invalidate_pending_q);
-  assign do_lookup = ~init_active_q & ~c4_write_q & ~do_event & ~read_request & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+  assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+  assign do_lookup = lookup_ready & ~read_request;
   // the busy flag is the OR of the next values of the pending flags, kept in a register of its own
   logic tag_busy_next;
   logic tag_busy_q;
@@ -147,34 +159,52 @@ module spc_tag
   end
 
   assign tag_busy = tag_busy_q;
-  assign do_read = ~tag_busy & read_request;
+  // the arbiter's choice of a host header for the check, formed here next to the macros; a port
+  // free of other work and a block not quiescing for self-test come from one register
+  logic read_allowed_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_allowed_q <= 1'b0;
+    end else begin
+      read_allowed_q <= ~tag_busy_next & ~quiesce_next;
+    end
+  end
+
+  assign header_ready = read_allowed_q & host_valid & host_first;
+  assign read_request = header_ready & (prio_host | ~(drive_valid & drive_first));
+  assign do_read = read_request;
 
   read_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(read_request & c4_write_q));
   assign init_busy = init_active_q;
+  assign init_busy_next = init_start | (init_active_q & (init_count_q != 8'hff));
 
-  // one access a cycle: initialization, the burst's write-back, state writes, header read, lookup
+  // one access a cycle: initialization, the burst's write-back, state writes, header read, lookup.
+  // The busy register is set exactly while initialization or a state write is pending, so a write
+  // is due whenever it or the write-back flag is set. A register of its own holds that choice for
+  // the macro pins, and the read enters last.
+  logic [7:0]  write_addr;
+  logic [3:0]  write_way_men;
+
+  busy_means_write_pending: assert property (@(posedge clk) disable iff (!rst_n) tag_busy_q == (init_active_q | invalidate_pending_q | flush_pending_q | done_pending_q));
+  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (tag_busy_q | c4_write_q));
+
   always_comb begin
-    men = 1'b0;
-    wen = 1'b0;
-    addr = 8'd0;
-    way_men = 4'd0;
+    write_addr = 8'd0;
+    write_way_men = 4'd0;
     for (int w = 0; w < 4; w++) begin
       din[w] = 64'd0;
       bm[w] = 64'd0;
     end
     if (init_active_q) begin
-      men = 1'b1;
-      wen = 1'b1;
-      addr = init_count_q;
-      way_men = 4'hf;
+      write_addr = init_count_q;
+      write_way_men = 4'hf;
       for (int w = 0; w < 4; w++) begin
         bm[w] = {64{1'b1}};
       end
     end else if (c4_write_q) begin
-      men = 1'b1;
-      wen = 1'b1;
-      addr = c4_set_q;
-      way_men = 4'hf;
+      write_addr = c4_set_q;
+      write_way_men = 4'hf;
       for (int w = 0; w < 4; w++) begin
         if (c4_way_q == 2'(w)) begin
           din[w] = c4_word_q;
@@ -184,46 +214,41 @@ module spc_tag
           bm[w][AGE_LSB +: 2] = 2'b11;
         end
       end
-    end else if (do_event) begin
-      men = 1'b1;
-      wen = 1'b1;
-      if (invalidate_pending_q) begin
-        addr = invalidate_set_q;
-        way_men[invalidate_way_q] = 1'b1;
-        for (int w = 0; w < 4; w++) begin
-          bm[w] = {64{1'b1}};
-        end
-      end else if (flush_pending_q) begin
-        addr = flush_set_q;
-        way_men[flush_way_q] = 1'b1;
-        for (int w = 0; w < 4; w++) begin
-          din[w][27:25] = TAG_FLUSH;
-          bm[w][27:25] = 3'b111;
-        end
-      end else begin
-        addr = done_set_q;
-        way_men[done_way_q] = 1'b1;
-        for (int w = 0; w < 4; w++) begin
-          din[w][27:25] = TAG_DONE;
-          bm[w][27:25] = 3'b111;
-        end
+    end else if (invalidate_pending_q) begin
+      write_addr = invalidate_set_q;
+      write_way_men[invalidate_way_q] = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        bm[w] = {64{1'b1}};
       end
-    end else if (do_read) begin
-      men = 1'b1;
-      addr = read_set;
-      way_men = 4'hf;
-    end else if (do_lookup) begin
-      men = 1'b1;
-      addr = lookup_stripe[7:0];
-      way_men = 4'hf;
+    end else if (flush_pending_q) begin
+      write_addr = flush_set_q;
+      write_way_men[flush_way_q] = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        din[w][27:25] = TAG_FLUSH;
+        bm[w][27:25] = 3'b111;
+      end
+    end else if (done_pending_q) begin
+      write_addr = done_set_q;
+      write_way_men[done_way_q] = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        din[w][27:25] = TAG_DONE;
+        bm[w][27:25] = 3'b111;
+      end
     end
   end
+
+  // a lookup yields to a read, so either one enables the port. A host header enables the port
+  // even when the drive-read header has the check this cycle: that read is not used, and the
+  // enable does not wait for the other stream, which enters on the far side of the block.
+  assign way_enable = way_write_q | {4{header_ready | lookup_ready_q}};
+  assign wen = write_access;
+  assign addr = write_access ? write_addr : (do_read ? read_set : lookup_stripe[7:0]);
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     spc_tag_ram u_tag_ram (
       .clk(macro_clk),
       .scan_en(scan_en),
-      .men(men & way_men[w]),
+      .men(way_enable[w]),
       .wen(wen),
       .ren(~wen),
       .addr(addr),
@@ -288,7 +313,6 @@ module spc_tag
   // header pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c2_valid_q <= 1'b0;
       c2_new_q <= 1'b0;
       c2_slot_q <= 4'd0;
       c2_stripe_q <= 32'd0;
@@ -298,19 +322,21 @@ module spc_tag
       c3_new_q <= 1'b0;
       c3_slot_q <= 4'd0;
       c3_stripe_q <= 32'd0;
+      c3_compare_tag_q <= 24'd0;
       c3_symbols_q <= 20'd0;
       c3_ways_used_q <= 4'd0;
     end else begin
-      c2_valid_q <= do_read & read_commit;
       c2_new_q <= read_new;
       c2_slot_q <= read_slot;
       c2_stripe_q <= read_stripe;
       c2_symbols_q <= read_symbols;
       c2_ways_used_q <= read_ways_used;
-      c3_valid_q <= c2_valid_q;
+      c3_valid_q <= read_valid_c2;
       c3_new_q <= c2_new_q;
       c3_slot_q <= c2_slot_q;
       c3_stripe_q <= c2_stripe_q;
+      // the tag to compare is chosen a cycle early, so the lookup flag does not fan out at c3
+      c3_compare_tag_q <= lookup_c2_q ? lookup_stripe[31:8] : c2_stripe_q[31:8];
       c3_symbols_q <= c2_symbols_q;
       c3_ways_used_q <= c2_ways_used_q;
     end
@@ -337,8 +363,9 @@ module spc_tag
   logic [7:0]  new_ages;
   logic [23:0] compare_tag;
   logic [1:0]  oldest_age;
+  logic        map_parity;
 
-  assign compare_tag = lookup_c3_q ? lookup_stripe[31:8] : c3_stripe_q[31:8];
+  assign compare_tag = c3_compare_tag_q;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -432,7 +459,17 @@ module spc_tag
     new_word[27:25] = TAG_OPEN;
     new_word[31:28] = c3_slot_q;
     new_word[51:32] = new_map;
-    new_word[52] = ^new_word[51:0];
+    new_word[52] = ^new_word[31:0] ^ map_parity;
+  end
+
+  // parity of the new dirty map for each way in parallel, picked by the hit
+  logic [3:0] way_map_parity;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_map_parity[w] = ^(way_dirty[w] | c3_symbols_q);
+    end
+    map_parity = c3_new_q ? ^c3_symbols_q : way_map_parity[hit_way];
   end
 
   assign result_valid = c3_valid_q;
@@ -444,6 +481,56 @@ module spc_tag
   assign result_way_valid = chosen_valid;
   assign result_map = new_map;
   assign result_stripe = c3_stripe_q;
+
+  // the port's write choice, its way enables and the lookup's turn for the next cycle, each in a
+  // register of its own for the macro enables, see the port multiplexer
+  logic       write_next;
+  logic       lookup_pending_next;
+  logic       invalidate_next;
+  logic       flush_next;
+  logic       done_next;
+  logic [1:0] invalidate_way_next;
+  logic [1:0] flush_way_next;
+  logic [1:0] done_way_next;
+  logic [3:0] write_way_men_next;
+
+  assign write_next = tag_busy_next | (c3_valid_q & ~check_error);
+  assign lookup_pending_next = lookup_request | (lookup_pending_q & ~lookup_c3_q);
+
+  always_comb begin
+    invalidate_next = invalidate_valid | (invalidate_pending_q & ~do_event);
+    flush_next = flush_valid | (flush_pending_q & ~(do_event & ~invalidate_pending_q));
+    done_next = done_valid | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q));
+    invalidate_way_next = invalidate_valid ? invalidate_way : invalidate_way_q;
+    flush_way_next = flush_valid ? flush_way : flush_way_q;
+    done_way_next = done_valid ? done_way : done_way_q;
+    write_way_men_next = 4'd0;
+    if (init_busy_next | (c3_valid_q & ~check_error)) begin
+      write_way_men_next = 4'hf;
+    end else if (invalidate_next) begin
+      write_way_men_next[invalidate_way_next] = 1'b1;
+    end else if (flush_next) begin
+      write_way_men_next[flush_way_next] = 1'b1;
+    end else if (done_next) begin
+      write_way_men_next[done_way_next] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_access <= 1'b1;
+      way_write_q <= 4'hf;
+      lookup_ready_q <= 1'b0;
+    end else begin
+      write_access <= write_next;
+      way_write_q <= {4{write_next}} & write_way_men_next;
+      lookup_ready_q <= ~write_next & lookup_pending_next & ~do_lookup & ~lookup_c2_q;
+    end
+  end
+
+  way_writes_are_current: assert property (@(posedge clk) disable iff (!rst_n) way_write_q == ({4{write_access}} & write_way_men));
+  lookup_ready_is_current: assert property (@(posedge clk) disable iff (!rst_n) lookup_ready_q == lookup_ready);
+  header_never_meets_write: assert property (@(posedge clk) disable iff (!rst_n) !(header_ready & write_access));
 
   // write-back at c4; an injection flips the parity of the next one
   always_ff @(posedge clk or negedge rst_n) begin

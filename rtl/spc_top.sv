@@ -99,6 +99,7 @@ module spc_top
   logic clk_tap;
   logic [3:0] clk_slice;
   logic slice_enable;
+  logic slice_clock_enable;
 
   spc_icg u_icg_hi (.clk(core_clk), .enable(1'b1), .test_enable(scan_en), .gated_clk(clk_hi));
   spc_icg u_icg_dr (.clk(core_clk), .enable(1'b1), .test_enable(scan_en), .gated_clk(clk_dr));
@@ -112,7 +113,7 @@ module spc_top
   spc_icg u_icg_tap (.clk(tck), .enable(1'b1), .test_enable(scan_en), .gated_clk(clk_tap));
 
   for (genvar k = 0; k < 4; k++) begin : g_slice_icg
-    spc_icg u_icg_slice (.clk(core_clk), .enable(slice_enable), .test_enable(scan_en), .gated_clk(clk_slice[k]));
+    spc_icg u_icg_slice (.clk(core_clk), .enable(slice_clock_enable), .test_enable(scan_en), .gated_clk(clk_slice[k]));
   end
 
   // control port signals
@@ -160,9 +161,11 @@ module spc_top
   logic         mbist_ack;
   logic [201:0] mbist_stat;
   logic         quiesce;
+  logic         quiesce_next;
   logic         mbist_active;
   logic         init_start;
   logic         init_busy;
+  logic         init_busy_next;
   logic         core_idle;
   logic         bist_en_tag;
   logic         bist_en_a;
@@ -183,6 +186,7 @@ module spc_top
 
   // ingress
   logic         accept_enable;
+  logic         accept_next;
   logic         host_valid;
   beat_t        host_beat;
   logic         host_pop;
@@ -191,11 +195,13 @@ module spc_top
   logic         drive_pop;
 
   assign accept_enable = ~quiesce & ~init_busy;
+  // the ports take the next state, so their ready leaves a register
+  assign accept_next = ~quiesce_next & ~init_busy_next;
 
   spc_hi_ingress u_hi_ingress (
     .clk(clk_hi),
     .rst_n(rst_core_n),
-    .accept_en(accept_enable),
+    .accept_next(accept_next),
     .data_drives(data_drives),
     .hi_valid(hi_valid),
     .hi_ready(hi_ready),
@@ -216,7 +222,7 @@ module spc_top
   spc_dr_ingress u_dr_ingress (
     .clk(clk_dr),
     .rst_n(rst_core_n),
-    .accept_en(accept_enable),
+    .accept_next(accept_next),
     .data_drives(data_drives),
     .dr_valid(dr_valid),
     .dr_ready(dr_ready),
@@ -254,13 +260,13 @@ module spc_top
   logic         close_valid;
   logic [3:0]   close_slot;
   logic         last_error_valid;
-  logic [31:0]  last_error_stripe;
+  logic         last_error_host;
 
   // tag read and result
   logic         tag_busy;
-  logic         read_request;
+  logic         prio_host;
   logic [7:0]   read_set;
-  logic         read_commit;
+  logic         read_valid_c2;
   logic [3:0]   read_slot;
   logic         read_new;
   logic [31:0]  read_stripe;
@@ -287,6 +293,17 @@ module spc_top
 
   // parity pipeline
   logic         arb_busy;
+  logic         c1_take_host;
+  logic         c1_new;
+  logic [3:0]   c1_host_slot;
+  logic [3:0]   c1_drive_slot;
+  logic         c1_valid;
+  logic         c1_p;
+  logic         c1_q;
+  logic [3:0]   c1_slot;
+  logic [1:0]   c1_row;
+  logic [2:0]   c1_diag;
+  logic [1:0]   c1_word;
   logic         c2_valid;
   logic         c2_new;
   logic [3:0]   c2_slot;
@@ -303,6 +320,7 @@ module spc_top
   logic [SLOTS-1:0]    slot_open;
   logic [SLOTS-1:0]    slot_flush;
   logic [SLOTS-1:0]    slot_error;
+  logic [SLOTS-1:0]    slot_error_next;
   logic [SLOTS-1:0]    slot_closed;
   logic [SLOTS-1:0]    slot_full;
   logic [4*SLOTS-1:0]  slot_rows;
@@ -341,16 +359,27 @@ module spc_top
     .close_valid(close_valid),
     .close_slot(close_slot),
     .last_error_valid(last_error_valid),
-    .last_error_stripe(last_error_stripe),
+    .last_error_host(last_error_host),
     .tag_busy(tag_busy),
-    .read_request(read_request),
+    .prio_host(prio_host),
     .read_set(read_set),
-    .read_commit(read_commit),
+    .read_valid_c2(read_valid_c2),
     .read_slot(read_slot),
     .read_new(read_new),
     .read_stripe(read_stripe),
     .read_symbols(read_symbols),
     .read_ways_used(read_ways_used),
+    .c1_take_host(c1_take_host),
+    .c1_new(c1_new),
+    .c1_host_slot(c1_host_slot),
+    .c1_drive_slot(c1_drive_slot),
+    .c1_valid(c1_valid),
+    .c1_p(c1_p),
+    .c1_q(c1_q),
+    .c1_slot(c1_slot),
+    .c1_row(c1_row),
+    .c1_diag(c1_diag),
+    .c1_word(c1_word),
     .c2_valid(c2_valid),
     .c2_new(c2_new),
     .c2_slot(c2_slot),
@@ -385,7 +414,14 @@ module spc_top
     .check_host(check_host),
     .check_stripe(check_stripe),
     .host_stripe(host_stripe),
+    .host_drive(host_beat.drive),
+    .host_row0(host_beat.row0),
+    .host_nsym(host_beat.nsym),
+    .host_full(host_beat.full),
     .drive_stripe(drive_stripe),
+    .drive_drive(drive_beat.drive),
+    .drive_row0(drive_beat.row0),
+    .drive_nsym(drive_beat.nsym),
     .check_drive(check_drive),
     .check_row0(check_row0),
     .check_nsym(check_nsym),
@@ -403,7 +439,7 @@ module spc_top
     .close_valid(close_valid),
     .close_slot(close_slot),
     .last_error_valid(last_error_valid),
-    .last_error_stripe(last_error_stripe),
+    .last_error_host(last_error_host),
     .tag_in_valid(tag_result_valid),
     .tag_in_slot(tag_result_slot),
     .tag_in_new(tag_result_new),
@@ -450,6 +486,7 @@ module spc_top
     .slot_open(slot_open),
     .slot_flush(slot_flush),
     .slot_error(slot_error),
+    .slot_error_next(slot_error_next),
     .slot_closed(slot_closed),
     .slot_full(slot_full),
     .slot_rows(slot_rows),
@@ -467,9 +504,15 @@ module spc_top
     .scan_en(scan_en),
     .init_start(init_start),
     .init_busy(init_busy),
-    .read_request(read_request),
+    .init_busy_next(init_busy_next),
+    .quiesce_next(quiesce_next),
+    .host_valid(host_valid),
+    .host_first(host_beat.first),
+    .drive_valid(drive_valid),
+    .drive_first(drive_beat.first),
+    .prio_host(prio_host),
     .read_set(read_set),
-    .read_commit(read_commit),
+    .read_valid_c2(read_valid_c2),
     .read_slot(read_slot),
     .read_new(read_new),
     .read_stripe(read_stripe),
@@ -520,11 +563,11 @@ module spc_top
   logic [3:0]   start_slot;
   logic         start_q;
   logic [1:0]   start_row;
-  logic         start_end;
   logic         fifo_room;
   logic         fifo_write;
-  logic [2:0]   fifo_write_ptr;
   logic [2:0]   fifo_read_ptr;
+  logic         head_write_now;
+  logic         head_write_next;
   logic         fifo_empty;
   logic         p_read;
   logic [7:0]   p_read_addr;
@@ -536,30 +579,52 @@ module spc_top
   logic [8:0]   q_write_addr;
   logic         c4_pipe_p;
   logic         c4_pipe_q;
-  logic         c4_p_zero;
-  logic         c4_q_zero;
   logic         c4_s_pipe_write;
   logic         c4_s_pipe_index;
-  logic [1:0]   c4_pipe_word;
   logic         c4_egress;
   logic [1:0]   c4_egress_kind;
-  logic         c4_egress_zero;
   logic         c4_s_load;
-  logic         c4_s_index;
+  logic         c3_p_zero;
+  logic         c3_q_zero;
+  logic [1:0]   c3_pipe_word;
+  logic [1:0]   c3_egress_kind;
+  logic         c3_egress_zero;
+  logic         c3_s_index;
+  logic [1:0]   c3_egress_word;
+  logic [2:0]   fifo_write_ptr_next;
   logic [1:0]   c4_egress_word;
   logic [3:0]   c4_egress_slot;
   logic [1:0]   c4_egress_row;
   logic         c4_egress_end;
   logic         s_clear;
   logic         s_clear_index;
-  logic [1:0]   egress_inflight;
+  logic         egress_c3;
   logic         ctrl_busy;
 
-  spc_parity_ctrl u_parity_ctrl (
+  spc_parity_ctrl #(
+    .N_OPEN(N_OPEN)
+  ) u_parity_ctrl (
     .clk(clk_ctrl),
     .rst_n(rst_core_n),
     .data_drives(data_drives),
     .mbist_active(mbist_active),
+    .c1_take_host(c1_take_host),
+    .c1_new(c1_new),
+    .c1_host_slot(c1_host_slot),
+    .c1_drive_slot(c1_drive_slot),
+    .c1_valid(c1_valid),
+    .c1_p(c1_p),
+    .c1_q(c1_q),
+    .c1_slot(c1_slot),
+    .c1_row(c1_row),
+    .c1_diag(c1_diag),
+    .c1_word(c1_word),
+    .c1_host_row(host_beat.row),
+    .c1_host_word(host_beat.word),
+    .c1_host_diag(host_beat.diag),
+    .c1_drive_row(drive_beat.row),
+    .c1_drive_word(drive_beat.word),
+    .c1_drive_diag(drive_beat.diag),
     .c2_valid(c2_valid),
     .c2_new(c2_new),
     .c2_slot(c2_slot),
@@ -574,13 +639,13 @@ module spc_top
     .slot_open(slot_open),
     .slot_flush(slot_flush),
     .slot_error(slot_error),
+    .slot_error_next(slot_error_next),
     .slot_full(slot_full),
     .slot_rows(slot_rows),
     .slot_qrows(slot_qrows),
     .sent_p(sent_p),
     .sent_q(sent_q),
     .fifo_room(fifo_room),
-    .start_end(start_end),
     .start_valid(start_valid),
     .start_slot(start_slot),
     .start_q(start_q),
@@ -595,25 +660,27 @@ module spc_top
     .q_write_addr(q_write_addr),
     .c4_pipe_p(c4_pipe_p),
     .c4_pipe_q(c4_pipe_q),
-    .c4_p_zero(c4_p_zero),
-    .c4_q_zero(c4_q_zero),
     .c4_s_pipe_write(c4_s_pipe_write),
     .c4_s_pipe_index(c4_s_pipe_index),
-    .c4_pipe_word(c4_pipe_word),
     .c4_egress(c4_egress),
     .c4_egress_kind(c4_egress_kind),
-    .c4_egress_zero(c4_egress_zero),
     .c4_s_load(c4_s_load),
-    .c4_s_index(c4_s_index),
     .c4_egress_word(c4_egress_word),
     .c4_egress_slot(c4_egress_slot),
     .c4_egress_row(c4_egress_row),
     .c4_egress_end(c4_egress_end),
     .s_clear(s_clear),
     .s_clear_index(s_clear_index),
+    .c3_p_zero(c3_p_zero),
+    .c3_q_zero(c3_q_zero),
+    .c3_pipe_word(c3_pipe_word),
+    .c3_egress_kind(c3_egress_kind),
+    .c3_egress_zero(c3_egress_zero),
+    .c3_s_index(c3_s_index),
+    .c3_egress_word(c3_egress_word),
     .complete_valid(complete_valid),
     .complete_slot(complete_slot),
-    .egress_inflight(egress_inflight),
+    .egress_c3(egress_c3),
     .busy(ctrl_busy),
     .slice_enable(slice_enable)
   );
@@ -634,21 +701,25 @@ module spc_top
       .q_write_addr(q_write_addr),
       .c4_pipe_p(c4_pipe_p),
       .c4_pipe_q(c4_pipe_q),
-      .c4_p_zero(c4_p_zero),
-      .c4_q_zero(c4_q_zero),
       .c4_s_pipe_write(c4_s_pipe_write),
       .c4_s_pipe_index(c4_s_pipe_index),
-      .c4_pipe_word(c4_pipe_word),
-      .c4_egress_kind(c4_egress_kind),
-      .c4_egress_zero(c4_egress_zero),
       .c4_s_load(c4_s_load),
-      .c4_s_index(c4_s_index),
-      .c4_egress_word(c4_egress_word),
       .s_clear(s_clear),
       .s_clear_index(s_clear_index),
+      .c3_p_zero(c3_p_zero),
+      .c3_q_zero(c3_q_zero),
+      .c3_pipe_word(c3_pipe_word),
+      .c3_egress_kind(c3_egress_kind),
+      .c3_egress_zero(c3_egress_zero),
+      .c3_s_index(c3_s_index),
+      .c3_egress_word(c3_egress_word),
       .fifo_write(fifo_write),
-      .fifo_write_ptr(fifo_write_ptr),
+      .fifo_write_ptr_next(fifo_write_ptr_next),
       .fifo_read_ptr(fifo_read_ptr),
+      .egress_valid(eg_valid),
+      .egress_ready(eg_ready),
+      .head_write_now(head_write_now),
+      .head_write_next(head_write_next),
       .egress_data(eg_data[32*k +: 32]),
       .bist_en_a(bist_en_a),
       .bist_en_b(bist_en_b),
@@ -675,10 +746,6 @@ module spc_top
     .start_slot(start_slot),
     .start_q(start_q),
     .start_row(start_row),
-    .start_end(start_end),
-    .slot_flush(slot_flush),
-    .slot_rows(slot_rows),
-    .slot_qrows(slot_qrows),
     .slot_stripe(slot_stripe),
     .c4_egress(c4_egress),
     .c4_egress_kind(c4_egress_kind),
@@ -686,11 +753,13 @@ module spc_top
     .c4_egress_row(c4_egress_row),
     .c4_egress_word(c4_egress_word),
     .c4_egress_end(c4_egress_end),
-    .egress_inflight(egress_inflight),
+    .egress_c3(egress_c3),
     .fifo_room(fifo_room),
     .fifo_write(fifo_write),
-    .fifo_write_ptr(fifo_write_ptr),
+    .fifo_write_ptr_next(fifo_write_ptr_next),
     .fifo_read_ptr(fifo_read_ptr),
+    .head_write_now(head_write_now),
+    .head_write_next(head_write_next),
     .fifo_empty(fifo_empty),
     .eg_valid(eg_valid),
     .eg_ready(eg_ready),
@@ -709,6 +778,9 @@ module spc_top
   );
 
   assign idle = table_empty & ~arb_busy & ~ctrl_busy & fifo_empty;
+
+  // the queue heads in the slices change when egress takes a word
+  assign slice_clock_enable = slice_enable | ~fifo_empty;
   assign core_idle = idle & ~init_busy;
 
   spc_mbist u_mbist (
@@ -719,6 +791,7 @@ module spc_top
     .tap_ack(mbist_ack),
     .tap_stat(mbist_stat),
     .quiesce(quiesce),
+    .quiesce_next(quiesce_next),
     .core_idle(core_idle),
     .active(mbist_active),
     .init_start(init_start),
