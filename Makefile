@@ -146,7 +146,7 @@ pictures: place
 	openroad -python -exit flow/scripts/layout_image.py $(PNR)/4_place.odb $(PNR)/reports/place.png
 
 # the test command that CI runs
-test: model cases bench function early check-floorplan
+test: model cases bench function xprop early check-floorplan scan
 
 signoff: gds
 	signoff run signoff/spc.toml -j $(THREADS) --record runs/signoff.csv --out build/signoff/full

@@ -505,3 +505,148 @@ Limits of the bench
 * The bench was run with Verilator only. Verilator 5.046 dropped a null-handle
   test inside a compound condition of a class method, so the drivers keep an
   explicit busy flag.
+
+Four-state reset check
+----------------------
+
+``tests/xprop/run.sh`` simulates ``spc_top`` in Icarus Verilog, a four-state
+simulator, through one reset and checks that no control output is unknown
+after it. No register and no macro word is initialised: each starts at X,
+the simulator's default. Every input is known from time zero.
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+tests/xprop/xprop_tb.sv    module ``xprop_tb``: clocks, resets, inputs, checks
+                           and the verdict
+tests/xprop/run.sh         builds with ``iverilog -g2012`` from the ``files``
+                           and ``macros`` lists of ``design.json`` and the
+                           kit's models, runs ``vvp`` and sets the exit status
+tests/xprop/bad.sh         runs the check on copies of the RTL, each with one
+                           reset removed; every copy must fail
+=========================  ===================================================
+
+Stimulus
+~~~~~~~~
+
+=============  ================================================================
+Item           Value
+=============  ================================================================
+core_clk       8.333 ns period (low 4.166 ns, high 4.167 ns)
+ctl_clk        16.666 ns, ``core_clk`` divided by two, rising edges aligned
+tck            100 ns, first rising edge at 53.7 ns
+rst_n          low from time zero for 8 ``core_clk`` cycles (66.664 ns), the
+               minimum given in Interface of the stripe parity cache, Resets
+trst_n         low from time zero for two ``tck`` cycles (200 ns), the minimum
+               given in the same section
+inputs         valids low; data, tags, addresses and strobes zero;
+               ``scan_en``, ``test_mode``, ``scan_in`` and ``tdi`` zero;
+               ``tms`` high; ``eg_ready``, ``s_axi_bready`` and
+               ``s_axi_rready`` high
+=============  ================================================================
+
+The tag initialization takes 256 core cycles after the release. The bench
+waits 300 ``core_clk`` cycles after the ``rst_n`` release and then samples
+the outputs at the falling edge of ``core_clk`` in each of the next 100
+cycles.
+
+Checks
+~~~~~~
+
+The check in reset samples once, a quarter ``core_clk`` cycle before the
+``rst_n`` release. The other checks use the 100 samples after the tag
+initialization.
+
+==============  =====================================  ========================
+Check           Outputs                                Required
+==============  =====================================  ========================
+in reset        ``hi_ready``, ``dr_ready``,            0
+                ``eg_valid``, ``s_axi_awready``,
+                ``s_axi_wready``, ``s_axi_arready``
+control         ``hi_ready``, ``dr_ready``,            0 or 1 in every sample
+                ``eg_valid``, ``eg_last``,
+                ``eg_end``, ``s_axi_awready``,
+                ``s_axi_wready``, ``s_axi_bvalid``,
+                ``s_axi_arready``, ``s_axi_rvalid``,
+                ``irq``
+tdo             ``tdo``                                0, 1 or Z in every sample
+egress data     ``eg_data``, ``eg_stripe``,            known while ``eg_valid``
+                ``eg_drive``, ``eg_row``               is high
+read data       ``s_axi_rdata``, ``s_axi_rresp``       known while
+                                                       ``s_axi_rvalid`` is high
+write response  ``s_axi_bresp``                        known while
+                                                       ``s_axi_bvalid`` is high
+==============  =====================================  ========================
+
+The check in reset follows Interface of the stripe parity cache, Resets:
+in reset ``hi_ready``, ``dr_ready`` and ``eg_valid`` are low and the
+AXI4-Lite port accepts no transfer. With ``tms`` high the TAP stays in
+Test-Logic-Reset, so ``tdo`` is never shifting. IEEE 1149.1 allows high
+impedance there, so Z is counted and accepted and only X fails; the design
+drives 0 there. A data output that is unknown while
+its valid is low is printed as ``XPROP NOTE`` and does not fail.
+
+Each failing output prints ``XPROP FAIL name = value in n of 100 samples,
+first at t ns`` (or ``in reset at t ns``). Without a failure the run prints
+``XPROP PASS``. ``run.sh`` exits with 0 only when the log holds ``XPROP
+PASS``, no ``XPROP FAIL`` and ``vvp`` ended normally. A missing tool or file,
+a compile error, a time-out (``XPROP_SECONDS``, 240 s for each of compile and
+simulation) or a log without an ``XPROP`` verdict exits with 1.
+
+Build
+~~~~~
+
+``-DFUNCTIONAL`` selects the macro models without timing checks. The kit's
+cell library (``sg13g2_stdcell.v``, for ``sg13g2_slgcp_1``) and the macro
+models are read with ``-l``, so only the modules in use are elaborated.
+Icarus does not support concurrent assertions (``assert property``);
+``-gsupported-assertions`` leaves them out, and ``run.sh`` prints the file and
+line of each. Icarus also prints ``sorry: ifnone with an edge-sensitive path``
+for specify blocks of the cell library and ``sorry: constant selects in
+always_* processes`` for some ``always_comb`` blocks of the RTL; the first
+concerns timing paths only, the second makes a process sensitive to a whole
+vector.
+
+Removed resets
+~~~~~~~~~~~~~~
+
+``tests/xprop/bad.sh`` copies ``rtl/`` into ``build/xprop_bad``, removes one
+reset assignment per copy and runs ``run.sh`` on the copy. The script fails
+unless every copy fails with ``XPROP FAIL`` on the named output.
+
+============  ===================  ========================  ==================
+Copy          File                 Reset assignment removed  Output that fails
+============  ===================  ========================  ==================
+bvalid        rtl/spc_csr.sv       ``s_axi_bvalid <= 1'b0``  ``s_axi_bvalid``
+skid_ready    rtl/spc_skid.sv      ``ready_q <= 1'b0``       ``hi_ready``, in
+                                                             reset
+skid_count    rtl/spc_skid.sv      ``count_q <= 2'd0``       ``hi_ready``
+============  ===================  ========================  ==================
+
+``ready_q`` drives ``hi_ready`` and takes its next state from reset
+registers only, so without its reset it is unknown in reset and known from
+the first clock edge after the release. The check in reset finds it; the
+100 samples after the tag initialization do not.
+
+Results
+~~~~~~~
+
+============  =================================================================
+RTL           Result
+============  =================================================================
+6d277c1       ``run.sh``: compile error. Icarus 13 reports ``This assignment
+              requires an explicit cast`` at rtl/spc_tap.sv lines 55 to 70,
+              where a conditional operator of two ``tap_state_t`` values is
+              assigned to ``state_next``. On a copy with casts: XPROP FAIL,
+              ``eg_last`` and ``eg_end`` unknown in 100 of 100 samples; the
+              queue entries that drove them have no reset.
+dcb75f8       The casts are in rtl/spc_tap.sv and the egress framing flags
+              ``head_last_q`` and ``head_end_q`` of rtl/spc_flush.sv have a
+              reset. ``run.sh``: XPROP PASS, 12 control outputs are 0 or 1 in
+              100 of 100 samples, 6 are 0 in reset; compile 0.2 s,
+              simulation 0.5 s. ``bad.sh``: each of the 3 copies fails on its
+              named output.
+============  =================================================================
+
+``eg_data``, ``eg_stripe``, ``eg_drive`` and ``eg_row`` are unknown while
+``eg_valid`` is low (printed as notes); they are qualified by ``eg_valid``.

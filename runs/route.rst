@@ -1,0 +1,65 @@
+Clock tree and routing runs
+===========================
+
+Each record gives the tool's own lines, the diagnosis, the fix that followed and the figures before and after.
+Figures are from the slow corner (setup) and the fast corner (hold) with placement or global-route parasitics,
+as each record says.
+
+tree_1: the tree builder alone (commit fe9802a sources, trial placement without scan)
+--------------------------------------------------------------------------------------
+
+Tool lines::
+
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 12 sinks.
+    core_clk registers  7567  leaf arrival min 2.142 mean 2.734 max 3.353 ns  skew 1.211 ns
+    macro clock pins latest arrival 2.402 ns, lead on the core_clk register mean 0.332 ns
+
+Diagnosis: the tree builder balances each clock gate's tree on its own; the leaf means of the twelve
+``core_clk`` gates were 2.29 to 3.80 ns apart (slice 0 latest, flush earliest). The macro branch built by the
+script ran 2.1 mm from the south-edge port with 10 buffer stages.
+
+Fix: delay cells in front of the early clock gates until every gate's leaf mean is within 0.1 ns of the
+latest (51 cells), then delay cells at the root of the register trees until the macro lead is in its band.
+
+After (tree_2, same placement): ``core_clk`` skew 1.069 ns, macro lead 1.248 ns, ``ctl_clk`` mean 3.497 ns
+against ``core_clk`` 3.536 ns.
+
+grt_1: global route of the trial (commit fe9802a sources, no scan)
+------------------------------------------------------------------
+
+Tool lines::
+
+    Metal2          270802        142003           52.44%             1 /  4 / 1985
+    Metal4          658895        208373           31.62%             1 /  7 / 2863
+    Total          2185660        983428           44.99%            12 / 13 / 6173
+    [INFO GRT-0303] Global routing runtime = 00:42:01
+
+Diagnosis from ``build/pnr/reports/grt_congestion.rpt``: 5,126 of the 6,173 overflowing edges lie in gcells
+of capacity 0, 4,097 of them vertical, most over the P macros (P1 886, P2 866, P3 909 edges) and Q3. The macros
+block Metal2 to Metal4, so a vertical route across a macro has no track; the nets were the east-edge ports
+(``dr_stripe``, ``eg_stripe``), slice data and the slice clock trees.
+
+Fix: the gap between the Q and P columns grew from 40 to 100 um, as a corridor for north-south routes in the
+east half (commit 6d277c1).
+
+grt_2: global route with scan and the corridor (commit 6d277c1)
+---------------------------------------------------------------
+
+Tool lines (three congestion passes, to judge the cause)::
+
+    Metal4          659871        194669           29.50%             1 /  6 / 13691
+    Total          2186215        841110           38.47%            14 / 11 / 17564
+
+Diagnosis: 5,556 overflowing edges across P3, about 2,000 across each of the tag ways T1 to T3. The global
+placer had put 5,205 of the 7,634 cells of slices 2 and 3 outside channel B (most in the south band behind
+P3) and 423 of the tag unit's 2,384 cells behind the tag ways: their nets reach pins on the far side of a
+macro.
+
+Fixes tried:
+
+- placement fences (``dbRegion``, exclusive) for the channels: the global placer computed a negative target
+  density for each region (``GPL-0302 ... Automatically adjusting to uniform density -0.4700``) and stopped
+  (``GPL-0307 RePlAce divergence detected``); left out;
+- the channel density caps dropped before global placement, and the cells of each slice and of the tag unit
+  that lie outside their channel moved into it after global placement, spread over the channel's height in
+  the order of their old y (commits 36a759d to the legalization range change).
