@@ -110,7 +110,9 @@ set place_density [env_or PLACE_DENSITY 0.65]
 set start [clock seconds]
 global_placement -density $place_density -skip_io
 puts "global placement [expr {[clock seconds] - $start}] s"
-move_into_channels $channel_groups
+# the move of the cells into their channels (move_into_channels) raised the global-route overflow from
+# 17,564 to 204,053 edges after three passes: the moved cells' nets to the control logic crossed the
+# macro rows instead; it stays defined for study and is not run
 
 # scan chains by placement, per clock, before the repair buffers
 source [file join [file dirname [info script]] scan.tcl]
