@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
 set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
 
 set start [clock seconds]
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations [env_or GRT_ITERATIONS 50] -allow_congestion -verbose \
   -congestion_report_file [file join $report_dir grt_congestion.rpt]
 puts "global route [expr {[clock seconds] - $start}] s"
 
