@@ -22,8 +22,10 @@ global_route -congestion_iterations [env_or GRT_ITERATIONS 50] -allow_congestion
 puts "global route [expr {[clock seconds] - $start}] s"
 
 # antenna repair on the global routes, with a margin on the ratio
+# with overflow left, each repair round reroutes over a thousand nets through the congested gcells
+# (over 20 minutes a round on the trial), so the rounds here are capped; the route stage repairs the rest
 set start [clock seconds]
-repair_antennas -iterations 5 -ratio_margin 20
+repair_antennas -iterations [env_or GRT_ANTENNA_ITERATIONS 5] -ratio_margin 20
 puts "antenna repair [expr {[clock seconds] - $start}] s"
 
 # decap in all free row space before detailed routing; gaps narrower than sg13g2_decap_4 stay for plain fill
