@@ -23,10 +23,15 @@ puts "global route [expr {[clock seconds] - $start}] s"
 
 # antenna repair on the global routes, with a margin on the ratio
 # with overflow left, each repair round reroutes over a thousand nets through the congested gcells
-# (over 20 minutes a round on the trial), so the rounds here are capped; the route stage repairs the rest
-set start [clock seconds]
-repair_antennas -iterations [env_or GRT_ANTENNA_ITERATIONS 5] -ratio_margin 20
-puts "antenna repair [expr {[clock seconds] - $start}] s"
+# (over 20 minutes for the first round on the trial and on commit 848b171), so the rounds here are capped; the route stage repairs the rest
+set antenna_rounds [env_or GRT_ANTENNA_ITERATIONS 5]
+if {$antenna_rounds > 0} {
+  set start [clock seconds]
+  repair_antennas -iterations $antenna_rounds -ratio_margin 20
+  puts "antenna repair [expr {[clock seconds] - $start}] s"
+} else {
+  puts "antenna repair left to the route stage (GRT_ANTENNA_ITERATIONS 0)"
+}
 
 # decap in all free row space before detailed routing; gaps narrower than sg13g2_decap_4 stay for plain fill
 filler_placement {sg13g2_decap_8 sg13g2_decap_4}
