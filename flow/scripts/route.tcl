@@ -7,16 +7,26 @@ detailed_route -output_drc [file join $report_dir route_drc.rpt] \
   -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
   -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
 puts "detailed route [expr {[clock seconds] - $start}] s"
+# the routed database is kept before the antenna round, so a failure there loses no routing
+save_stage 7_route.odb
 
-# antenna check on the routed wires; one more repair and route round when any remain
+# antenna check on the routed wires; one repair and route round when any remain
 set violations [check_antennas -report_file [file join $report_dir route_antenna.rpt]]
 puts "antenna violations after routing: $violations"
-if {$violations > 0} {
-  repair_antennas -iterations 5 -ratio_margin 10
-  detailed_route -output_drc [file join $report_dir route_drc_2.rpt] \
-    -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
-    -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
-  set violations [check_antennas -report_file [file join $report_dir route_antenna_2.rpt]]
-  puts "antenna violations after the second round: $violations"
+if {$violations > 0 && [env_or ROUTE_ANTENNA_ROUND 1]} {
+  # repair_antennas needs the router's global routes in this session
+  if {[catch {
+    global_route -start_incremental
+    repair_antennas -iterations 3 -ratio_margin 10
+    global_route -end_incremental
+    detailed_route -output_drc [file join $report_dir route_drc_2.rpt] \
+      -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
+      -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
+  } message]} {
+    puts "WARNING: antenna round failed, routed database kept as it was: $message"
+  } else {
+    set violations [check_antennas -report_file [file join $report_dir route_antenna_2.rpt]]
+    puts "antenna violations after the second round: $violations"
+    save_stage 7_route.odb
+  }
 }
-save_stage 7_route.odb
