@@ -33,8 +33,9 @@ if {$antenna_rounds > 0} {
   puts "antenna repair left to the route stage (GRT_ANTENNA_ITERATIONS 0)"
 }
 
-# decap in all free row space before detailed routing; gaps narrower than sg13g2_decap_4 stay for plain fill
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+# decap in all free row space before detailed routing; gaps that decap cannot fill exactly take plain fill
+# cells now (the placer can only fill a gap whole, DPL-0002 on a 10-site gap)
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
