@@ -8,7 +8,7 @@ set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.5]
 set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
 set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
 # the heat map reads the router's own grid, so the routes are made again in this session
-global_route -congestion_iterations 50 -allow_congestion
+global_route -congestion_iterations [env_or GRT_ITERATIONS 15] -allow_congestion
 
 set out [env_or OUT_PNG [file join $report_dir grt_congestion.png]]
 gui::clear_highlights -1

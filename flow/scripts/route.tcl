@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_grt.odb
+# layers from set_routing_layers (the router's own layer options are gone, DRT-0509)
 set_signal_layers
 set start [clock seconds]
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-  -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
   -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
 puts "detailed route [expr {[clock seconds] - $start}] s"
 # the routed database is kept before the antenna round, so a failure there loses no routing
@@ -20,7 +20,6 @@ if {$violations > 0 && [env_or ROUTE_ANTENNA_ROUND 1]} {
     repair_antennas -iterations 3 -ratio_margin 10
     global_route -end_incremental
     detailed_route -output_drc [file join $report_dir route_drc_2.rpt] \
-      -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
       -droute_end_iter [env_or DRT_ITERATIONS 64] -verbose 1
   } message]} {
     puts "WARNING: antenna round failed, routed database kept as it was: $message"
