@@ -57,12 +57,16 @@ lock,design,bench`` on the commit that last changed this file.
      - open: in the lock run after the failing case, not reached
    * - DR-11
      - The centre column cannot hold the central logic and is the only north-south route.
-     - placement density picture (runs/place.png); global-route congestion picture
-     - open: placement picture committed; global route not run
+     - placement density picture (runs/place.png); global-route congestion report and picture (runs/route.rst)
+     - open: global route of commit 848b171 leaves 2,577 overflowing gcell edges after 15 passes, 91% of
+       them vertical across the tag way T3 and the P3 macro; a 100 um corridor between the Q and P columns
+       took the east-edge routes (runs/route.rst, grt_1 to grt_3)
    * - DR-12
      - A macro clock lead of 0.5 to 0.8 ns does not cover macro input hold.
      - macro-pin hold and lead per corner after the clock tree
-     - open: no clock tree yet
+     - partly closed: the macro branch leads the core_clk register mean by 1.303 ns at the slow corner with
+       placement parasitics (commit 848b171, build/pnr/reports/cts_arrivals.txt); fast-corner hold after
+       repair +0.043 ns; the lead on the routed design at every corner is in runs/route.rst
    * - DR-13
      - The plan's core size gives 57.6%, over the 56% top.
      - flow/scripts/utilization.py on the placed design (make check-floorplan)

@@ -89,8 +89,9 @@ AXI4-Lite master       address and data together, address first or data
                        ``rready`` delayed up to 15 cycles; checks OKAY
                        responses, that ``bvalid`` follows both handshakes and
                        that a response stays stable until taken
-JTAG master            IR and DR scans, Pause-DR, TAP reset by five cycles
-                       of ``tms`` high
+JTAG master            IR and DR scans, DR scans without a shift, shifts
+                       split by Pause-DR and Exit2-DR, waits in Pause-DR,
+                       TAP reset by five cycles of ``tms`` high
 reset checks           ``hi_ready``, ``dr_ready`` and ``eg_valid`` low while
                        ``rst_n`` is low and for 256 cycles after its release;
                        no AXI4-Lite handshake in that time
@@ -239,6 +240,17 @@ dr4_set_four_unclosed_fifth_overflows       4 unclosed stripes of one set       
                                             its SET logged
 dr4_set_fifth_waits_for_closed              4 stripes of one set held by closed       DR-4
                                             updates: a fifth waits
+lock_set_fifth_overflows_every_entry        for each entry 0 to 7: the entries
+                                            below it held by unclosed updates of
+                                            other sets, the first of four
+                                            unclosed stripes of set 0xd5 opens
+                                            in it, the holders finish, three
+                                            more stripes of the set open; a
+                                            fifth is an OVERFLOW with SET 0xd5;
+                                            all complete, then the fifth; rounds
+                                            repeat until that first stripe has
+                                            held each of the four ways (at most
+                                            8 rounds per entry)
 dr10_disjoint_updates_under_set_pressure    two disjoint updates of stripe A with     DR-10
                                             deltas held, stripe B in ERROR
                                             (overwrite), six more stripes of the
@@ -297,6 +309,32 @@ dr2_early_delta_flagged                     old data of (3,3) before the second 
                                             burst: STRAY_DELTA, update completes
 dr2_early_delta_of_waiting_update           U2's old data while U2 waits on U1:       DR-2
                                             STRAY_DELTA, both complete
+errors_log_fields_every_entry               8 rounds, the entries used before held
+                                            by unclosed updates; an unclosed
+                                            update (LOOKUP gives its entry and
+                                            way) takes a stray delta: ERR_INFO
+                                            names that entry if ENTRY_VALID is
+                                            set; its ``hi_close`` burst writes
+                                            the symbol again: OVERWRITE, ENTRY,
+                                            WAY and both VALID bits as LOOKUP
+                                            gave, ENTRY_STATE ERROR after the
+                                            close, ERR_COUNT up by two; the
+                                            abort frees the entry and LOOKUP
+                                            misses; an INCOMPLETE full update in
+                                            the same entry, with the same
+                                            checks and SET; twice, ABORT written
+                                            before the ``hi_close`` of an update
+                                            in ERROR: no ABORT_DONE and the
+                                            entry in ERROR after 100 cycles, the
+                                            close 0 or 1 cycle later, then
+                                            ABORT_DONE, entry FREE and LOOKUP
+                                            misses; one more entry held. With
+                                            all 8 held, INJECT.ENTRY on the
+                                            parity bit of one: ENTRY, WAY and
+                                            ERROR state of that entry, the other
+                                            7 stay OPEN and complete, the abort
+                                            frees it and LOOKUP misses; ERR_COUNT
+                                            up by one for the flip
 ==========================================  ========================================  ======
 
 sregs
@@ -357,6 +395,13 @@ Case                                        Check                               
 mbist_idcode                                IDCODE after TAP reset and by IR
 mbist_bypass                                BYPASS and every unlisted code
 mbist_ctrl_capture                          MBIST_CTRL captures the last value
+jtag_dr_exit_and_pause_paths                Capture-DR, Exit1-DR, Update-DR
+                                            without a shift, then IDCODE; an
+                                            IDCODE shift split by Pause-DR and
+                                            Exit2-DR; MBIST_CTRL keeps
+                                            FAIL_INJECT through an update
+                                            without a shift and takes it through
+                                            a split shift
 mbist_pass                                  a run passes on all 20 ports;
                                             ``hi_ready`` and ``dr_ready`` low
                                             while STATUS.MBIST_BUSY is set;
@@ -407,6 +452,11 @@ reset_rst_during_jtag_scan                  the scan completes with the IDCODE
 reset_trst_during_axi                       the write completes
 reset_rst_during_mbist                      ``rst_n`` ends a running test without
                                             DONE; START = 0 then 1 runs it again
+reset_test_mode_direct                      ``test_mode`` 1 and ``scan_en`` 0: two
+                                            ``rst_n`` pulses, each with the
+                                            first accesses above, register reset
+                                            values, ID and traffic; then a reset
+                                            with ``test_mode`` 0
 ==========================================  ========================================  ======
 
 random
@@ -495,10 +545,21 @@ Limits of the bench
   for updates made from a record.
 * ``tdo`` is read at the rising edge of ``tck`` only; its change at the
   falling edge is not checked.
-* ``scan_en``, ``test_mode`` and ``scan_in`` stay 0 and ``scan_out`` is not
-  read.
+* ``scan_en`` and ``scan_in`` stay 0 and ``scan_out`` is not read.
+  ``test_mode`` is 1 only in reset_test_mode_direct.
 * ``irq`` is read at chosen moments, not every cycle.
 * ERR_COUNT saturation is not reached.
+* On the RTL of commit dcb75f8 one INJECT.ENTRY parity flip raised ERR_COUNT
+  by 2 (66 to 68 in run ``test=errors``, at core cycle 13067), where the
+  interface specification counts one error: the registered parity flag stayed
+  high for the cycle before the entry read ERROR. rtl/spc_lock.sv now raises the
+  flag for one cycle, and errors_log_fields_every_entry checks ERR_COUNT up by one.
+* ERR_COUNT is not checked where host bursts of an update follow the burst
+  that put it in ERROR (dr5_tag_parity_abort_reissue). On the RTL of commit
+  dcb75f8 the deltas of the symbols of such dropped bursts are logged and
+  counted as STRAY_DELTA: in a trial of errors_log_fields_every_entry with a
+  third burst after the overwrite, ERR_COUNT rose from 28 to 31 with the three
+  delta bursts of that burst's symbol, P row and Q row.
 * A LOOKUP result is taken when DONE reads 1; a DONE left from an earlier
   lookup would not be told apart.
 * The random runs contain neither errors nor resets.

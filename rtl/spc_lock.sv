@@ -705,7 +705,8 @@ module spc_lock
       end
     end else begin
       for (int e = 0; e < N_OPEN; e++) begin
-        parity_error_q[e] <= valid[e] & (state_q[e] != ENTRY_ERROR) & ((^fields_q[e]) != parity_q[e]);
+        // one cycle per error: the state reads ERROR only one cycle after the registered flag
+        parity_error_q[e] <= valid[e] & (state_q[e] != ENTRY_ERROR) & ~parity_error_q[e] & ((^fields_q[e]) != parity_q[e]);
         if (parity_error_q[e] & valid[e]) begin
           parity_failed_q[e] <= 1'b1;
         end else if (state_d[e] == ENTRY_FREE) begin

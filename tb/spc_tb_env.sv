@@ -38,6 +38,7 @@ package spc_tb_env_pkg;
   localparam int ENTRY_OPEN = 1;
   localparam int ENTRY_CLOSED = 2;
   localparam int ENTRY_FLUSH = 3;
+  localparam int ENTRY_ERROR = 4;
 
   localparam logic [2:0] TAG_OPEN = 3'b011;
   localparam logic [2:0] TAG_DONE = 3'b110;
@@ -337,6 +338,38 @@ package spc_tb_env_pkg;
     task jtag_resume();
       bit unused;
       jtag_step(1, 0, unused);
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    // Capture-DR, Exit1-DR, Update-DR: no bit shifted
+    task jtag_dr_no_shift();
+      bit unused;
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+      jtag_step(1, 0, unused);
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+    endtask
+
+    // the shift leaves through Exit1-DR after bit split - 1, waits in Pause-DR and returns through Exit2-DR
+    task jtag_dr_split(input int length, input int split, input logic [255:0] data_in, output logic [255:0] data_out);
+      bit unused;
+      bit value;
+      data_out = '0;
+      jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+      jtag_step(0, 0, unused);
+      for (int index = 0; index < length; index++) begin
+        jtag_step(index == split - 1 || index == length - 1, data_in[index], value);
+        data_out[index] = value;
+        if (index == split - 1) begin
+          jtag_step(0, 0, unused);
+          jtag_step(0, 0, unused);
+          jtag_step(1, 0, unused);
+          jtag_step(0, 0, unused);
+        end
+      end
       jtag_step(1, 0, unused);
       jtag_step(0, 0, unused);
     endtask
@@ -1124,6 +1157,35 @@ package spc_tb_env_pkg;
         fail($sformatf("%s: LOOKUP of 0x%08x gives HIT %0d (result 0x%08x), expected %0d", what, stripe, result[30], result, hit));
     endtask
 
+    // the lock entry and tag way of an open update, from LOOKUP_RESULT
+    task open_entry_of(logic [31:0] stripe, output int entry, output int way, input string what);
+      logic [31:0] result;
+      logic [3:0] states [16];
+      lookup(stripe, result);
+      entry = result[24:21];
+      way = result[29:28];
+      if (!result[30] || result[27:25] != TAG_OPEN)
+        fail($sformatf("%s: LOOKUP of 0x%08x gives 0x%08x, expected HIT with state OPEN", what, stripe, result));
+      entry_states(states);
+      if (states[entry] != ENTRY_OPEN)
+        fail($sformatf("%s: LOOKUP names entry %0d, which ENTRY_STATE shows in state %0d", what, entry, states[entry]));
+    endtask
+
+    task expect_log_entry(logic [31:0] error_info, int entry, int way, string what);
+      if (!error_info[6] || error_info[3:0] != entry)
+        fail($sformatf("%s: ERR_INFO 0x%08x gives ENTRY_VALID %0d ENTRY %0d, expected entry %0d", what, error_info,
+                       error_info[6], error_info[3:0], entry));
+      if (!error_info[7] || error_info[5:4] != way)
+        fail($sformatf("%s: ERR_INFO 0x%08x gives WAY_VALID %0d WAY %0d, expected way %0d", what, error_info,
+                       error_info[7], error_info[5:4], way));
+    endtask
+
+    task expect_entry_state(int entry, int state, string what);
+      logic [3:0] states [16];
+      entry_states(states);
+      if (states[entry] != state) fail($sformatf("%s: entry %0d in state %0d, expected %0d", what, entry, states[entry], state));
+    endtask
+
     task check_counters(string what);
       logic [31:0] value;
       csr_read(REG_CNT_UPDATES, value);
@@ -1449,6 +1511,55 @@ package spc_tb_env_pkg;
       for (int index = 1; index < bursts.size(); index++) rest.push_back(bursts[index]);
     endtask
 
+    // holders unclosed updates of other sets, then four unclosed stripes of set 0xd5 and a fifth that must overflow
+    task set_overflow_round(int holders, output int entry, output int way);
+      update_state first;
+      update_state waiting;
+      update_state updates [$];
+      host_list rests [$];
+      host_list set_rests [$];
+      host_list rest;
+      logic [31:0] result;
+      logic [31:0] error_info;
+      entry = -1;
+      way = 0;
+      for (int index = 0; index < holders; index++) begin
+        first = partial_update($sformatf("holder %0d of %0d", index, holders), fresh_stripe(21, 8'hd8 + index),
+                               symbol_mask(0, 0) | symbol_mask(0, 1));
+        open_first_burst(first, rest);
+        updates.push_back(first);
+        rests.push_back(rest);
+      end
+      for (int index = 0; index < 4; index++) begin
+        first = partial_update($sformatf("set d5 stripe %0d after %0d holders", index, holders), fresh_stripe(22 + index, 8'hd5),
+                               symbol_mask(1, 2) | symbol_mask(1, 3));
+        open_first_burst(first, rest);
+        wait_host_idle(4000);
+        set_rests.push_back(rest);
+        // the other entries are freed once the first stripe of the set has opened
+        if (index == 0) begin
+          lookup(first.stripe, result);
+          entry = result[24:21];
+          way = result[29:28];
+          push_bursts(interleave(rests));
+          foreach (updates[position]) wait_finished(updates[position], 6000);
+        end
+      end
+      waiting = full_update($sformatf("set d5 fifth after %0d holders", holders), fresh_stripe(26, 8'hd5), 5);
+      open_first_burst(waiting, rest);
+      wait_host_idle(4000);
+      expect_error(SOURCE_OVERFLOW, waiting.stripe, error_info);
+      if (error_info[27:20] != 8'hd5) fail($sformatf("ERR_INFO.SET 0x%02x for the fifth stripe of set 0xd5", error_info[27:20]));
+      clear_error();
+      retire(waiting);
+      push_bursts(interleave(set_rests));
+      wait_quiet(20000);
+      first = full_update($sformatf("set d5 fifth again after %0d holders", holders), waiting.stripe, 5);
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("set d5");
+    endtask
+
     task test_lock();
       update_state first;
       update_state second;
@@ -1468,6 +1579,9 @@ package spc_tb_env_pkg;
       int closed_count;
       int unclosed_count;
       vector_record record;
+      bit [3:0] ways_seen;
+      int entry;
+      int way;
       power_on();
 
       case_begin("dr3_deltas_pass_waiting_host");
@@ -1643,6 +1757,22 @@ package spc_tb_env_pkg;
       wait_quiet(10000);
       case_end();
 
+      // one set: four unclosed stripes, the first opened while the entries below it were held; a fifth overflows.
+      // Rounds repeat until the first stripe has held every way of the set from that entry.
+      case_begin("lock_set_fifth_overflows_every_entry");
+      base = full_update("set d5 finished", fresh_stripe(20, 8'hd5), 5);
+      push_bursts(plan_bursts(base, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      for (int holders = 0; holders < 8; holders++) begin
+        ways_seen = '0;
+        for (int round = 0; round < 8 && ways_seen != 4'hf; round++) begin
+          set_overflow_round(holders, entry, way);
+          if (entry == holders) ways_seen[way] = 1'b1;
+        end
+        info($sformatf("set d5: first stripe in entry %0d held ways %b", holders, ways_seen));
+      end
+      case_end();
+
       // two disjoint updates of A and an ERROR way of B stay pinned while the set turns over
       case_begin("dr10_disjoint_updates_under_set_pressure");
       first = record_update("dr10 A full", same_set_records[0], same_set_records[0].stripe, 1);
@@ -1714,8 +1844,13 @@ package spc_tb_env_pkg;
       logic [31:0] count_before;
       logic [31:0] count_after;
       int entry;
+      int way;
+      int holder_entry;
+      int holder_way;
       int sent;
       longint taken;
+      update_state fillers [$];
+      host_list filler_rests [$];
       power_on();
 
       // tag parity on burst 1 of 3, bursts 2 and 3 and the deltas in flight
@@ -2067,6 +2202,134 @@ package spc_tb_env_pkg;
       first.hold_deltas = 0;
       wait_quiet(6000);
       check_consistent(stripe, 5, "dr2 waiting");
+      case_end();
+
+      // an error in each lock entry in turn, the entries before it held by unclosed updates
+      case_begin("errors_log_fields_every_entry");
+      fillers.delete();
+      filler_rests.delete();
+      for (int round = 0; round < 8; round++) begin
+        stripe = fresh_stripe(14, 8'h50 + round);
+        // the second burst writes the symbol again and closes
+        update = partial_update($sformatf("entry round %0d overwrite", round), stripe, symbol_mask(0, 0));
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        rest.delete();
+        rest.push_back(new_host_burst(update, 0, 0, 0));
+        rest.push_back(new_host_burst(update, 0, 0, 0));
+        rest[1].close = 1;
+        host_queue.push_back(rest[0]);
+        wait_host_idle(2000);
+        cycles(20);
+        open_entry_of(stripe, entry, way, $sformatf("round %0d unclosed update", round));
+        info($sformatf("round %0d: unclosed update in entry %0d, way %0d", round, entry, way));
+        read_count(count_before);
+        push_drive(stripe, 0, 0, 0, null);
+        expect_error(SOURCE_STRAY_DELTA, stripe, error_info);
+        if (error_info[6] && error_info[3:0] != entry)
+          fail($sformatf("round %0d: stray delta of the update in entry %0d logs ENTRY %0d", round, entry, error_info[3:0]));
+        clear_error();
+        host_queue.push_back(rest[1]);
+        expect_error(SOURCE_OVERWRITE, stripe, error_info);
+        expect_log_entry(error_info, entry, way, $sformatf("round %0d overwrite", round));
+        wait_inputs(update, 4000);
+        cycles(40);
+        expect_entry_state(entry, ENTRY_ERROR, $sformatf("round %0d overwrite after hi_close", round));
+        read_count(count_after);
+        if (count_after != count_before + 2)
+          fail($sformatf("round %0d: ERR_COUNT %0d -> %0d for a stray delta and an overwrite", round, count_before, count_after));
+        abort_from_log(error_info, 200);
+        retire(update);
+        expect_entry_state(entry, ENTRY_FREE, $sformatf("round %0d overwrite after abort", round));
+        expect_lookup(stripe, 0, $sformatf("round %0d overwrite after abort with INVALIDATE", round));
+
+        stripe = fresh_stripe(15, 8'h58 + round);
+        update = full_update($sformatf("entry round %0d incomplete", round), stripe, 5);
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+        rest.delete();
+        for (int index = 0; index < 3; index++) rest.push_back(bursts[index]);
+        push_bursts(rest);
+        wait_host_idle(2000);
+        cycles(20);
+        open_entry_of(stripe, entry, way, $sformatf("round %0d full update", round));
+        bursts[3].close = 1;
+        host_queue.push_back(bursts[3]);
+        expect_error(SOURCE_INCOMPLETE, stripe, error_info);
+        expect_log_entry(error_info, entry, way, $sformatf("round %0d incomplete", round));
+        if (error_info[27:20] != stripe[7:0]) fail($sformatf("round %0d incomplete: ERR_INFO.SET 0x%02x", round, error_info[27:20]));
+        cycles(40);
+        expect_entry_state(entry, ENTRY_ERROR, $sformatf("round %0d incomplete", round));
+        abort_from_log(error_info, 200);
+        retire(update);
+        expect_entry_state(entry, ENTRY_FREE, $sformatf("round %0d incomplete after abort", round));
+        expect_lookup(stripe, 0, $sformatf("round %0d incomplete after abort with INVALIDATE", round));
+
+        // an abort written before hi_close waits for the close, twice with different waits
+        for (int pass = 0; pass < 2; pass++) begin
+          stripe = fresh_stripe(17 + pass, 8'h68 + round);
+          update = partial_update($sformatf("entry round %0d abort before close %0d", round, pass), stripe, symbol_mask(2, 0));
+          update.expect_error = 1;
+          update.forbid_egress = 1;
+          update.send_deltas = 0;
+          rest.delete();
+          for (int index = 0; index < 3; index++) rest.push_back(new_host_burst(update, 0, 2, 0));
+          rest[2].close = 1;
+          host_queue.push_back(rest[0]);
+          wait_host_idle(2000);
+          cycles(20);
+          open_entry_of(stripe, entry, way, $sformatf("round %0d abort before close", round));
+          host_queue.push_back(rest[1]);
+          expect_error(SOURCE_OVERWRITE, stripe, error_info);
+          expect_log_entry(error_info, entry, way, $sformatf("round %0d abort before close", round));
+          csr_write(REG_ABORT, abort_command(error_info));
+          cycles(100);
+          csr_read(REG_IRQ_STATUS, value);
+          if (value[1]) fail($sformatf("round %0d: ABORT_DONE set before the update's hi_close beat", round));
+          expect_entry_state(entry, ENTRY_ERROR, $sformatf("round %0d abort before close", round));
+          // control port steps are two core cycles, so the second pass moves the close by one core cycle
+          cycles(pass);
+          host_queue.push_back(rest[2]);
+          wait_host_idle(2000);
+          abort_wait(200, $sformatf("round %0d abort before close", round));
+          csr_write(REG_IRQ_STATUS, 32'h3);
+          retire(update);
+          expect_entry_state(entry, ENTRY_FREE, $sformatf("round %0d abort before close, after the close", round));
+          expect_lookup(stripe, 0, $sformatf("round %0d abort before close with INVALIDATE", round));
+        end
+
+        // hold one more entry for the next round
+        first = full_update($sformatf("entry round %0d holder", round), fresh_stripe(16, 8'h60 + round), 5);
+        open_first_burst(first, rest);
+        wait_host_idle(2000);
+        fillers.push_back(first);
+        filler_rests.push_back(rest);
+      end
+
+      // with every entry held, a parity flip in one entry puts only that update in ERROR
+      open_entry_of(fillers[3].stripe, entry, way, "holder 3");
+      fillers[3].expect_error = 1;
+      fillers[3].forbid_egress = 1;
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, fillers[3].stripe, error_info);
+      expect_log_entry(error_info, entry, way, "parity flip with every entry held");
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
+      expect_entry_state(entry, ENTRY_ERROR, "entry with the parity flip");
+      foreach (fillers[index])
+        if (index != 3)
+          open_entry_of(fillers[index].stripe, holder_entry, holder_way, $sformatf("holder %0d after the parity flip", index));
+      push_bursts(interleave(filler_rests));
+      wait_closed(fillers[3], 4000);
+      abort_from_log(error_info, 200);
+      retire(fillers[3]);
+      expect_entry_state(entry, ENTRY_FREE, "entry with the parity flip after abort");
+      wait_quiet(20000);
+      expect_lookup(fillers[3].stripe, 0, "holder with the parity flip after abort with INVALIDATE");
+      expect_no_error("errors in every entry");
       case_end();
       drive_shuffle = 1;
       final_checks(1);
@@ -2523,6 +2786,25 @@ package spc_tb_env_pkg;
       if (captured[1:0] != 2'b10) fail($sformatf("MBIST_CTRL captured %b after writing FAIL_INJECT", captured));
       case_end();
 
+      // IEEE 1149.1 paths: Capture-DR straight to Exit1-DR, and a shift split by Pause-DR and Exit2-DR
+      case_begin("jtag_dr_exit_and_pause_paths");
+      jtag_select(IR_IDCODE);
+      jtag_dr_no_shift();
+      jtag_dr(32, 256'h0, data_out);
+      if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after a DR scan without shift", data_out[31:0]));
+      jtag_dr_split(32, 13, 256'h0, data_out);
+      if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x from a scan through Pause-DR", data_out[31:0]));
+      mbist_control(4'b0010, captured);
+      jtag_dr_no_shift();
+      mbist_control(4'b0000, captured);
+      if (captured[1:0] != 2'b10) fail($sformatf("MBIST_CTRL captured %b after an update without shift of FAIL_INJECT", captured));
+      jtag_dr_split(4, 2, 256'h2, data_out);
+      if (data_out[1:0] != 2'b00) fail($sformatf("MBIST_CTRL captured %b through Pause-DR, written 00", data_out[1:0]));
+      mbist_control(4'b0000, captured);
+      if (captured[1:0] != 2'b10) fail($sformatf("MBIST_CTRL captured %b after FAIL_INJECT written through Pause-DR", captured));
+      jtag_idcode("IDCODE after the MBIST_CTRL scans");
+      case_end();
+
       earlier_stripe = fresh_stripe(40, 8'ha1);
       update = full_update("before mbist", earlier_stripe, 5);
       push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
@@ -2857,6 +3139,28 @@ package spc_tb_env_pkg;
       mbist_control(4'b0000, captured);
       mbist_run(4'b0001, 0, "rerun after rst_n");
       traffic_check("after mbist rerun", 2);
+      case_end();
+
+      // test_mode high with scan_en low: the reset synchronizers pass rst_n straight through
+      case_begin("reset_test_mode_direct");
+      wait_quiet(4000);
+      wait_idle_status(100);
+      @(negedge vif.core_clk);
+      vif.test_mode = 1;
+      for (int round = 0; round < 2; round++) begin
+        core_reset(RESET_CYCLES);
+        reset_first_accesses("rst_n in test_mode");
+        after_reset_state("rst_n in test_mode");
+        csr_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID in test_mode");
+        traffic_check("in test_mode", 2);
+        expect_no_error("traffic in test_mode");
+      end
+      wait_idle_status(100);
+      @(negedge vif.core_clk);
+      vif.test_mode = 0;
+      core_reset(RESET_CYCLES);
+      reset_first_accesses("rst_n after test_mode");
+      after_reset_state("rst_n after test_mode");
       case_end();
       final_checks(0);
     endtask
