@@ -63,3 +63,37 @@ Fixes tried:
 - the channel density caps dropped before global placement, and the cells of each slice and of the tag unit
   that lie outside their channel moved into it after global placement, spread over the channel's height in
   the order of their old y (commits 36a759d to the legalization range change).
+
+grt_7: global route of the frozen RTL (commit bf694b3 flow, RTL dcb75f8)
+-------------------------------------------------------------------------
+
+Placement without the channel move and without the channel density caps: worst setup slack -0.327 ns at
+placement (runs/place_worst_paths.txt).
+
+Tool lines (15 congestion passes, 282 s)::
+
+    Metal2          271171        125870           46.42%             0 /  2 / 849
+    Metal4          659871        187917           28.48%             1 /  3 / 1628
+    Total          2186215        871501           39.86%             9 /  5 / 2577
+
+With 30 passes (1,039 s) the overflow fell to 1,247 edges; that database was lost when the decap step
+stopped (``DPL-0002 Could not fill gap of 10 sites``: decap cells alone cannot fill a 10-site gap), so the
+stage now places plain fill cells after the decap cells and the run went on with 15 passes.
+
+Diagnosis: 1,461 overflowing edges lie over the tag way T3 and 901 over P3, all vertical. The lock unit
+in the west band below T3 talks to the tag unit's registers in the tag channel above T3
+(``u_tag/c*_stripe_q``, ``tag_result_stripe``), and the slice 3 logic in the south band below P3 talks to
+P3's pins on its north edge (``p_a_capture``, ``p_din_q``). The only north-south ways are the centre column
+(x 790 to 1,057 um) and the Q to P corridor.
+
+Timing with global-route parasitics: setup -4.197 ns (``u_tag/word_q[1][9]`` to ``u_tag/way_write_q[1]``,
+the tag nets that cross T3), hold -1.467 ns at the fast corner, and the ``rst_n`` bound of 8.0 ns missed by
+0.718 ns at the set pins of ``u_parity_ctrl/fresh_p_q``.
+
+Open for the floorplan: the tag column and the south band under slice 3 need a north-south way of their own
+(or the tag pairs turned so that their pins face the lock unit), and the timing repair needs a round at
+global route.
+
+The congestion picture is runs/grt_congestion.png (``make congestion``: routing-congestion heat map of the
+router's grid, macros dark red; the committed copy was cropped to the die with ImageMagick before the
+script drew the die alone).

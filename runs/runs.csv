@@ -5,3 +5,10 @@ place_3,e758fae,placement + repair_timing,-4.07,-6134.6,not run,not run,not run,
 place_4,79d29e2,placement + repair_timing,-5.66,-7953.0,not run,not run,not run,,,flush picks registered; 440 rebuffer cells on side paths; -10.43 without them
 place_5,7dc986e,placement + repair_timing,-2.768,-4047.5,not run,not run,not run,,51.67,skid by pointers; tag busy registered; same figure from make place at 1b36b35
 place_6,1b36b35,placement + repair_timing,-1.421,-1976.8,not run,not run,not run,,51.77,make test in a clean clone (.ci/run THREADS=8)
+grt_1,fe9802a,global route,-3.035,-1430.6,-0.043,6173,not run,,,trial without scan; 50 passes in 42 min; 83% of the overflow over the macros (runs/route.rst)
+grt_2,6d277c1,global route (3 passes),-4.368,-3946.6,0.050,17564,not run,,,scan and 100 um Q-P corridor; slice 3 and tag logic behind the macros
+grt_2b,36a759d,placement,,,,,,,,placement fences: global placer diverged (GPL-0302 negative density, GPL-0307)
+grt_2c,86ef3b5,global route (3 passes),-4.424,-5000.7,,204053,not run,,,cells moved into their channels after global placement; left out
+place_7,848b171,placement + repair_timing,-0.327,-3.2,not run,not run,not run,1002639,53.1,RTL dcb75f8 with scan chains; make gds in a clean worktree
+cts_7,848b171,clock tree + repair,-0.690,-13.4,0.043,not run,not run,,,macro lead 1.303 ns; ctl_clk within 45 ps; core_clk skew 1.323 ns; flow SDC
+grt_7,bf694b3,global route (15 passes),-4.197,-1320.5,-1.467,2577,not run,,,global-route parasitics; 91% of the overflow across T3 and P3

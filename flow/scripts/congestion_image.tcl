@@ -19,6 +19,7 @@ gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-set height [dbu [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 1000.0}] $out
+# the die only, 1,400 pixels wide (the off-screen view is taller than the die)
+set die [[ord::get_db_block] getDieArea]
+save_image -area [list [dbu [$die xMin]] [dbu [$die yMin]] [dbu [$die xMax]] [dbu [$die yMax]]] -width 1400 $out
 puts "wrote $out"

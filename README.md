@@ -10,41 +10,46 @@ sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`. It is not signed off.
 
-![placed design: macros grey, cell density in colour](runs/place.png)
+![placed design of commit 848b171: macros grey, cell density in colour](runs/place.png)
+
+RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
+commit message. The layout figures below come from the RTL of commit dcb75f8
+(the flow of commits 848b171 to b538d82); 47a7c44 changes one line of
+rtl/spc_lock.sv after it (one ERR_COUNT step per entry parity error, found by
+a bench check), so the layout is one fix behind the frozen RTL.
 
 ## Targets and measured figures
 
-Placement figures are estimates from placement parasitics at the slow
-corner with ideal clocks, before scan stitching, clock tree and routing.
 Each row names the run and the commit whose sources made the figure.
+Placement and tree figures use placement parasitics at the slow corner (setup) and the fast
+corner (hold); global-route figures use global-route parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sustained beats per 1000 cycles, full stripes | at least 1000 | 1000 (DATA_DRIVES 5; 1000 also at 4, 3 and 2) | `make bench`, run `test=workload`, 4071707 |
-| testbench runs | all pass | 10 of 10 | `make bench`, 4071707 |
-| logic cells before scan, buffers and ties aside | about 30,000 | 51,250 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 1b36b35 |
-| cell ceiling of the synthesized netlist | 1.5 x 60,000 | 51,250 | as above |
-| utilization at placement | at most 56% | 51.77% | `make check-floorplan`, 1b36b35 |
-| outline | 3:2 | die 2,551.68 x 1,701.00 um, core 2,540.16 x 1,693.44 um (4.30 mm2) | runs/place.rst, 1b36b35 |
-| worst setup slack, func, slow corner, placement | at least -0.42 ns | -1.421 ns (missed) | `make place`, 1b36b35 |
-| total negative slack, func, slow corner, placement | | -1,976.8 ns | `make place`, 1b36b35 |
-| constraints: sdc, constrained, exceptions in func, shift, mbist | no failure | pass in all three modes | `make early`, runs/early.txt, 1b36b35 |
-| coverage of lines and branches | 90% | 99.3% of lines, 97.4% of branches | `make function`, 4071707 |
-| mutants caught | 26 of 30, 14 of 20 | not judged: the check's own run fails before any mutant (signoff/pending) | `make function`, 4071707 |
-| setup and hold, all modes and corners, routed | no violation | not run | |
-| IR drop at 1.25 x peak power | 2% per rail | not run | |
-| current density | 70% of the LEF DC limit | not run | |
-| antenna, DRC, LVS, fill density | clean | not run | |
-| spare cells, decap | 2% of cell area, all free row space | not built | |
+| sustained beats per 1000 cycles, full stripes | at least 1000 | 1000 | `make bench`, run `test=workload`, 47a7c44 |
+| testbench runs | all pass | 10 of 10 | `make bench`, 47a7c44 |
+| logic cells before scan, buffers and ties aside | about 30,000 | 49,356 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 848b171 |
+| utilization (cells and macros over the core) | at most 56% | 53.1% of the netlist before the tree; 57.0% planned | build/pnr/reports/floorplan.txt, 848b171 |
+| outline | 3:2 | die 2,551.68 x 1,701.00 um, core 2,540.16 x 1,693.44 um (4.30 mm2) | `make floorplan`, 848b171 |
+| worst setup slack, func, slow corner, placement | at least -0.42 ns | -0.327 ns (TNS -3.2 ns), with scan chains | `make place`, 848b171 |
+| macro clock lead at the slow corner | at least 1.0 ns | 1.303 ns (placement parasitics, after the tree) | `make cts`, build/pnr/reports/cts_arrivals.txt, 848b171 |
+| ctl_clk insertion against core_clk | within 150 ps | leaf means 3.653 and 3.698 ns (45 ps) | as above |
+| core_clk skew | | 1.323 ns (leaf arrivals 2.940 to 4.263 ns) | as above |
+| setup and hold after the tree, flow constraints | no violation | setup -0.690 ns (TNS -13.4 ns), hold +0.043 ns | `make cts`, 848b171 |
+| global route overflow | none | 2,577 gcell edges after 15 passes (DR-11 open) | `make grt`, runs/route.rst |
+| scan chains | per clock, balanced | 6 x 1,328 core_clk, 154 ctl_clk, 436 tck; shift simulation passes | `make scan`, 848b171 |
+| constraints: sdc, constrained, exceptions in func, shift, mbist | no failure | pass in all three modes | `make early`, 848b171 |
+| four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 47a7c44 |
+| coverage of lines and branches | 90% | 99.4% of lines, 98.1% of branches | `make function`, 47a7c44 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | `make function`, 47a7c44 |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | not run whole: the routed layout was not ready in time (see Open) | |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
-within 8 to 16 nearest to 30,000. Nothing was added or removed to reach a count. The count per
-unit is in runs/cell_count.txt; the largest units at 1b36b35 are the four
-parity slices (15,213 cells together), the lock table (12,447) and the
-parity control (8,222).
-
-The design is not signed off.
+within 8 to 16 nearest to 30,000. Nothing was added or removed to reach a
+count. The count per unit is in runs/cell_count.txt; the largest units are
+the four parity slices (13,754 cells together), the lock table (12,336) and
+the parity control (8,764).
 
 ## Closed and open
 
@@ -52,32 +57,43 @@ Closed:
 
 - specification (doc/spec.rst), interface (doc/interface.rst), review
   tables (doc/review.rst, doc/design_review.rst);
-- reference model with 124 tests, including the recovery of every pair of
-  lost drives, and the vectors it writes (model/, tests/cases/);
-- full-size RTL of every unit (rtl/), `N_OPEN` = 8;
-- self-checking testbench, ten runs, all passing (tb/, doc/verification.rst);
-- constraints by mode (flow/spc_func.sdc, flow/spc_shift.sdc,
-  flow/spc_mbist.sdc, doc/constraints.rst);
-- ORFS synthesis and the project's floorplan, macro, pin, grid and
-  placement stages (flow/scripts/, doc/floorplan.rst).
+- reference model with 124 tests and the vectors it writes (model/, tests/cases/);
+- full-size RTL of every unit (rtl/), `N_OPEN` = 8, frozen at dcb75f8;
+- self-checking testbench, ten runs, all passing; four-state reset check;
+- constraints by mode (flow/spc_func.sdc, flow/spc_shift.sdc, flow/spc_mbist.sdc);
+- placement timing at 8.333 ns within 5% of the period, with scan;
+- scan insertion and chains with a shift simulation (doc/scan.rst);
+- clock trees with the macro branch, clock-gate balance and ctl_clk match (doc/flow.rst);
+- spare cells, decap and fill, hand-off views (doc/integration.rst), own
+  measurement scripts (doc/measurements.rst).
 
 Open:
 
-- setup slack at placement is -1.421 ns against -0.42 ns; the path
-  families and the fixes planned for them are in runs/place.rst;
-- mutants: the check's own baseline run fails (signoff/pending);
-- the global-route congestion picture (DR-11) and the macro clock lead
-  (DR-12) need global routing and the clock tree;
-- the size is 51,250 logic cells against the estimate of about 30,000;
-- scan stitching, clock trees, spare cells, decap, routing, fill, GDS and
-  the whole sign-off run are not built yet; the Makefile has no targets
-  for them and no hand-off views;
+- global routing overflows: 2,577 gcell edges after 15 passes on the frozen
+  RTL, 91% of them vertical across the tag way T3 and the P3 macro, where the
+  lock unit and the slice 3 logic sit behind those macros from the pins they
+  use (design review DR-11; runs/route.rst, runs/grt_congestion.png). The
+  floorplan needs a north-south way through the tag column and under slice 3;
+- timing with global-route parasitics: setup -4.197 ns on those crossing nets,
+  hold -1.467 ns at the fast corner (no repair round at global route yet), and
+  the `rst_n` bound of 8.0 ns missed by 0.718 ns;
+- detailed routing, antenna repair after it, fill, GDS and the whole sign-off
+  run: the flow stages exist and ran on a trial database (fill and stream-out),
+  but the routed layout of the frozen RTL was not finished in this pass, so
+  runs/signoff.csv is not recorded;
+- core_clk skew is 1.323 ns after the clock-gate balance; the tree builder
+  leaves up to 0.75 ns inside one gate's tree;
+- the layout is one RTL fix behind the freeze (47a7c44);
+- own measurements (spares, decap, clock, current density) and the hand-off
+  views are written and tested on trial databases, not yet on a final one;
+- mutants left: a synchronizer stage reset that no specified sequence shows,
+  a redundant `c2_valid` term, an unused tag read (doc/verification.rst);
+- design finding for the specification: deltas of symbols whose host bursts
+  were dropped after their update went to ERROR are counted as STRAY_DELTA
+  (doc/verification.rst, Limits of the bench);
 - the spec's single-cycle scratch forward is not built, because whole
   symbols keep same-word beats four cycles apart (doc/spec.rst, Pipeline);
-- the grid has no Metal5 straps in the channels, only over the macros
-  (doc/floorplan.rst);
-- gate-level simulation, equivalence and the four-state reset check are
-  not run.
+- the grid has no Metal5 straps in the channels, only over the macros.
 
 ## Layout of the repository
 
@@ -87,9 +103,10 @@ Open:
 | tb/ | self-checking top-level testbench |
 | model/ | EVENODD reference model, its tests and the vector generator |
 | tests/cases/ | vectors written by model/gen_cases.py |
+| tests/scan/, tests/xprop/, tests/measure/, tests/views/ | own checks and their bad-input cases |
 | flow/ | constraints by mode, ORFS synthesis settings, own stage scripts |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, constraints, floorplan, model, verification, review tables |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, constraints, floorplan, flow, scan, integration, measurements, verification, review tables |
 | runs/ | run records, report excerpts and pictures |
 
 ## Make targets
@@ -100,27 +117,30 @@ Open:
 | `make cases` | checks that tests/cases/ equals what model/gen_cases.py writes |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | coverage and mutants through `signoff` |
-| `make synth` | ORFS synthesis into build/synth |
-| `make count` | logic cells per unit |
-| `make floorplan`, `make pdn`, `make place` | own stages, one database each under build/pnr |
-| `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the placed design against the floorplan targets |
-| `make test` | all of the above that CI runs |
-| `make signoff` | the whole sign-off run |
+| `make xprop` | four-state reset check (Icarus) and its runs on copies with one reset removed |
+| `make synth`, `make count` | ORFS synthesis; logic cells per unit |
+| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst) |
+| `make scan`, `make scan-final` | chain check and shift simulation on the placed and on the final netlist |
+| `make early`, `make check-floorplan` | `signoff run --early` and the floorplan targets on the placed database |
+| `make congestion` | global-route congestion picture |
+| `make measure`, `make measure-test` | own measurements on the final layout; the scripts on good and bad inputs |
+| `make views`, `make views-test` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their check |
+| `make signoff` | the whole sign-off run, recorded in runs/signoff.csv |
+| `make all` | every stage to the GDS: one command rebuilds every result from committed files |
+| `make test` | what CI runs |
 
 Each stage reruns only when the content of its inputs changes
 (flow/scripts/run_stage.py keeps a hash per stage in build/stamps).
 `build/` may be a link to a folder elsewhere; it is not committed.
 
+## Tools
+
+OpenROAD, ORFS (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and
+the IHP SG13G2 kit (`$PDK_ROOT`). The project's sign-off is the installed
+`signoff` command; only SIGNOFF PASS is signed off.
+
 ## Test command
 
     make test
 
-CI runs `.ci/run`, which installs pytest and calls `make test` (about 13 minutes on 8 threads).
-
-## Tools
-
-The project needs, on the PATH: `signoff` (the sign-off command; only its
-SIGNOFF PASS verdict is sign-off), Yosys with read_slang, OpenROAD,
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Python 3.11 with
-pytest, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
+CI runs `.ci/run`, which installs pytest and calls `make test` (16 minutes on 8 threads in a clean clone).
