@@ -97,3 +97,18 @@ global route.
 The congestion picture is runs/grt_congestion.png (``make congestion``: routing-congestion heat map of the
 router's grid, macros dark red; the committed copy was cropped to the die with ImageMagick before the
 script drew the die alone).
+
+route_7: detailed route of grt_7 (stopped)
+------------------------------------------
+
+Tool lines::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 90% with 15997 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 37334 violations.
+
+Diagnosis: the router starts from guides that cross T3 and P3 where Metal2 to Metal4 have no track, and
+from the 2,577 overflowing gcell edges; the first pass left 37,334 violations, and one repair pass takes
+about 20 minutes at 8 threads. The run was stopped in its second pass: the floorplan fix of grt_7 comes
+first. No routed database, fill, GDS or whole sign-off run exists for this pass.

@@ -53,6 +53,7 @@ def main():
     if not rows:
         cannot_run("no placement rows in the database")
     row_bottoms = [row[0] for row in rows]
+    row_height = max(row[1] - row[0] for row in rows)
     occupied = [[] for _ in rows]
     decap = [[] for _ in rows]
     fill = [[] for _ in rows]
@@ -65,7 +66,8 @@ def main():
             continue
         box = inst.getBBox()
         name = inst.getMaster().getName()
-        first = max(0, bisect.bisect_right(row_bottoms, box.yMin()) - 1)
+        # rows cut around macros share a y: start below every segment that can overlap the cell
+        first = bisect.bisect_left(row_bottoms, box.yMin() - row_height)
         for index in range(first, len(rows)):
             y0, y1, x0, x1 = rows[index]
             if y0 >= box.yMax():
