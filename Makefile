@@ -149,7 +149,7 @@ pictures: place
 test: model cases bench function xprop early check-floorplan scan
 
 signoff: gds
-	signoff run signoff/spc.toml -j $(THREADS) --record runs/signoff.csv --out build/signoff/full
+	signoff run signoff/spc.toml -j $(THREADS) --record --out build/signoff/full
 
 clean:
 	rm -rf build/synth build/pnr build/signoff build/stamps build/views build/views_test build/scan build/xprop build/xprop_bad

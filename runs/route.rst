@@ -112,3 +112,17 @@ Diagnosis: the router starts from guides that cross T3 and P3 where Metal2 to Me
 from the 2,577 overflowing gcell edges; the first pass left 37,334 violations, and one repair pass takes
 about 20 minutes at 8 threads. The run was stopped in its second pass: the floorplan fix of grt_7 comes
 first. No routed database, fill, GDS or whole sign-off run exists for this pass.
+
+route_7b: detailed route of grt_7 with two passes (commit b538d82, DRT_ITERATIONS=1)
+-------------------------------------------------------------------------------------
+
+Tool lines::
+
+    Completing 100% with 21613 violations.
+    Completing 100% with 8928 violations.
+    detailed route 2029 s
+    antenna violations after routing: 277
+
+The final stage filled and streamed this database (build/pnr/8_final.gds). The whole sign-off run on it
+(runs/signoff_partial.txt) passed 17 checks and failed 9 before it was stopped; signoff/pending gives the
+reason of each.

@@ -10,7 +10,7 @@ sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`. It is not signed off.
 
-![placed design of commit 848b171: macros grey, cell density in colour](runs/place.png)
+![final layout of commit b538d82 (not clean): macros grey, cell density in colour](runs/final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
 commit message. The layout figures below come from the RTL of commit dcb75f8
@@ -36,13 +36,19 @@ corner (hold); global-route figures use global-route parasitics.
 | ctl_clk insertion against core_clk | within 150 ps | leaf means 3.653 and 3.698 ns (45 ps) | as above |
 | core_clk skew | | 1.323 ns (leaf arrivals 2.940 to 4.263 ns) | as above |
 | setup and hold after the tree, flow constraints | no violation | setup -0.690 ns (TNS -13.4 ns), hold +0.043 ns | `make cts`, 848b171 |
+| spare cells | about 2% of cell area, 150 um | 186 groups, 2.33% of cell area, farthest row point 103 um, no input untied | `measure_spares.py` on 6_grt.odb, bf694b3 |
+| decap in free row space | all | 92.1% of the free row space; the rest in gaps narrower than sg13g2_decap_4 | `measure_decap.py` on 6_grt.odb, bf694b3 |
+| macro lead and ctl_clk match, own script | 1.0 ns; 150 ps | lead 1.012 ns; ctl_clk 430.7 ps early at the crossing registers (missed); this script reads the core_clk mean 1.27 ns lower than the tree stage on the same database, not traced | `measure_clock.py --corners slow` on 5_cts.odb, bf694b3 |
 | global route overflow | none | 2,577 gcell edges after 15 passes (DR-11 open) | `make grt`, runs/route.rst |
 | scan chains | per clock, balanced | 6 x 1,328 core_clk, 154 ctl_clk, 436 tck; shift simulation passes | `make scan`, 848b171 |
 | constraints: sdc, constrained, exceptions in func, shift, mbist | no failure | pass in all three modes | `make early`, 848b171 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 47a7c44 |
 | coverage of lines and branches | 90% | 99.4% of lines, 98.1% of branches | `make function`, 47a7c44 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | `make function`, 47a7c44 |
-| sign-off, all groups, all modes and corners | SIGNOFF PASS | not run whole: the routed layout was not ready in time (see Open) | |
+| IR drop at the workload power, typical corner | 1.6% | VDD 0.60%, VSS 0.98% (power and ir pass) | whole sign-off run, runs/signoff_partial.txt, d7bc461 checkout with the b538d82 layout |
+| current density at the workload | 56% of the LEF DC limit | 128.5% worst (VSS Metal1, 0.25 um), 64 segments over 56% (missed) | `measure_current.py` on that run's ir/ |
+| detailed route | no violation | 8,928 router violations after two passes; 277 antenna nets | `make route` (DRT_ITERATIONS=1), b538d82 |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | run whole on the dirty layout and stopped before drc and routing ended: 17 checks pass, 9 fail (runs/signoff_partial.txt, signoff/pending) | d7bc461 checkout with the b538d82 layout |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
@@ -77,10 +83,18 @@ Open:
 - timing with global-route parasitics: setup -4.197 ns on those crossing nets,
   hold -1.467 ns at the fast corner (no repair round at global route yet), and
   the `rst_n` bound of 8.0 ns missed by 0.718 ns;
-- detailed routing, antenna repair after it, fill, GDS and the whole sign-off
-  run: the flow stages exist and ran on a trial database (fill and stream-out),
-  but the routed layout of the frozen RTL was not finished in this pass, so
-  runs/signoff.csv is not recorded;
+- detailed routing of that global route left 8,928 violations after two
+  passes and 277 antenna nets; the filled GDS of it exists (build/pnr/8_final.gds)
+  but is not clean. The whole sign-off run on it was stopped before drc
+  and routing finished, so runs/signoff.csv is not recorded; the failing
+  checks are on signoff/pending with their reasons: structure (constant and
+  unread AXI bits, no [[allow]] entries yet), electrical (tie cells on
+  RESET_B, slew up to 35.9 ns), slack (setup -8.47 ns, hold -1.53 ns, rst_n
+  recovery -2.09 ns), crossings and shift timing of scan ports 6 and 7,
+  antenna, clocks (port skew 1.62 ns, clock slew 957 ps), gatesim and rtl
+  (layout one fix behind the frozen RTL), lvs (787 shorts from the router
+  violations);
+- current density: 64 segments over 56% of the LEF DC limit, worst 128.5%;
 - core_clk skew is 1.323 ns after the clock-gate balance; the tree builder
   leaves up to 0.75 ns inside one gate's tree;
 - the layout is one RTL fix behind the freeze (47a7c44);
