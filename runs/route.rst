@@ -113,7 +113,7 @@ from the 2,577 overflowing gcell edges; the first pass left 37,334 violations, a
 about 20 minutes at 8 threads. The run was stopped in its second pass: the floorplan fix of grt_7 comes
 first. No routed database, fill, GDS or whole sign-off run exists for this pass.
 
-route_7b: detailed route of grt_7 with two passes (commit b538d82, DRT_ITERATIONS=1)
+route_7b: detailed route of grt_7 with two passes (commit c910991, DRT_ITERATIONS=1)
 -------------------------------------------------------------------------------------
 
 Tool lines::

@@ -12,4 +12,4 @@ grt_2c,86ef3b5,global route (3 passes),-4.424,-5000.7,,204053,not run,,,cells mo
 place_7,848b171,placement + repair_timing,-0.327,-3.2,not run,not run,not run,1002639,53.1,RTL dcb75f8 with scan chains; make gds in a clean worktree
 cts_7,848b171,clock tree + repair,-0.690,-13.4,0.043,not run,not run,,,macro lead 1.303 ns; ctl_clk within 45 ps; core_clk skew 1.323 ns; flow SDC
 grt_7,bf694b3,global route (15 passes),-4.197,-1320.5,-1.467,2577,not run,,,global-route parasitics; 91% of the overflow across T3 and P3
-route_7b,b538d82,detailed route (2 passes),-8.468,-4102,-1.531,2577,8928,,,sign-off timing on extracted parasitics; 277 antenna nets; 787 LVS shorts
+route_7b,c910991,detailed route (2 passes),-8.468,-4102,-1.531,2577,8928,,,sign-off timing on extracted parasitics; 277 antenna nets; 787 LVS shorts

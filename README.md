@@ -10,11 +10,11 @@ sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`. It is not signed off.
 
-![final layout of commit b538d82 (not clean): macros grey, cell density in colour](runs/final.png)
+![final layout of commit c910991 (not clean): macros grey, cell density in colour](runs/final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
 commit message. The layout figures below come from the RTL of commit dcb75f8
-(the flow of commits 848b171 to b538d82); 47a7c44 changes one line of
+(the flow of commits 848b171 to c910991); 47a7c44 changes one line of
 rtl/spc_lock.sv after it (one ERR_COUNT step per entry parity error, found by
 a bench check), so the layout is one fix behind the frozen RTL.
 
@@ -45,10 +45,10 @@ corner (hold); global-route figures use global-route parasitics.
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 47a7c44 |
 | coverage of lines and branches | 90% | 99.4% of lines, 98.1% of branches | `make function`, 47a7c44 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | `make function`, 47a7c44 |
-| IR drop at the workload power, typical corner | 1.6% | VDD 0.60%, VSS 0.98% (power and ir pass) | whole sign-off run, runs/signoff_partial.txt, d7bc461 checkout with the b538d82 layout |
+| IR drop at the workload power, typical corner | 1.6% | VDD 0.60%, VSS 0.98% (power and ir pass) | whole sign-off run, runs/signoff_partial.txt, d7bc461 checkout with the c910991 layout |
 | current density at the workload | 56% of the LEF DC limit | 128.5% worst (VSS Metal1, 0.25 um), 64 segments over 56% (missed) | `measure_current.py` on that run's ir/ |
-| detailed route | no violation | 8,928 router violations after two passes; 277 antenna nets | `make route` (DRT_ITERATIONS=1), b538d82 |
-| sign-off, all groups, all modes and corners | SIGNOFF PASS | run whole on the dirty layout and stopped before drc and routing ended: 17 checks pass, 9 fail (runs/signoff_partial.txt, signoff/pending) | d7bc461 checkout with the b538d82 layout |
+| detailed route | no violation | 8,928 router violations after two passes; 277 antenna nets | `make route` (DRT_ITERATIONS=1), c910991 |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | run whole on the dirty layout and stopped before drc and routing ended: 17 checks pass, 9 fail (runs/signoff_partial.txt, signoff/pending) | d7bc461 checkout with the c910991 layout |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
