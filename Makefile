@@ -51,7 +51,7 @@ pdn: floorplan
 	  $(OPENROAD) flow/scripts/pdn.tcl
 
 place: pdn
-	$(STAGE) place $(PNR)/4_place.odb $(PNR)/3_pdn.odb flow/scripts/place.tcl $(FLOW_SCRIPTS) -- \
+	$(STAGE) place $(PNR)/4_place.odb $(PNR)/3_pdn.odb flow/scripts/place.tcl flow/scripts/ties.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) flow/scripts/place.tcl
 
 CORNER_SCRIPTS := $(FLOW_SCRIPTS) flow/spc_flow.sdc flow/scripts/clock.tcl

@@ -56,12 +56,16 @@ set_input_delay -min 0.0 {*}$jtag_clock [get_ports {tms tdi}]
 set_output_delay -max [expr {$jtag_period / 4}] {*}$jtag_clock [get_ports tdo]
 set_output_delay -min 0.0 {*}$jtag_clock [get_ports tdo]
 
-# scan ports: a fifth of the core_clk period outside
-set scan_budget [expr {[get_property [get_clocks core_clk] period] / 5}]
-set_input_delay -max $scan_budget {*}$core_clock [get_ports scan_in*]
-set_input_delay -min 0.0 {*}$core_clock [get_ports scan_in*]
-set_output_delay -max $scan_budget {*}$core_clock [get_ports scan_out*]
-set_output_delay -min 0.0 {*}$core_clock [get_ports scan_out*]
+# scan ports: each chain's ports against the clock of its flops, a fifth of that clock's period outside.
+# flow/scripts/scan.tcl stitches chains 0 to 5 on core_clk, chain 6 on ctl_clk and chain 7 on tck
+foreach {index clock_name} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 ctl_clk 7 tck} {
+  set scan_clock [at_mean_arrival $clock_name]
+  set scan_budget [expr {[get_property [get_clocks $clock_name] period] / 5}]
+  set_input_delay -max $scan_budget {*}$scan_clock [get_ports "scan_in\[$index\]"]
+  set_input_delay -min 0.0 {*}$scan_clock [get_ports "scan_in\[$index\]"]
+  set_output_delay -max $scan_budget {*}$scan_clock [get_ports "scan_out\[$index\]"]
+  set_output_delay -min 0.0 {*}$scan_clock [get_ports "scan_out\[$index\]"]
+}
 
 # asynchronous resets
 # rst_n asserts asynchronously and is released through a two-flop synchronizer in each of core_clk and ctl_clk, so bound its delay and drop the hold and removal checks

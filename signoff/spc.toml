@@ -64,6 +64,21 @@ mode = "func"
 sources.VDD = [["TopMetal1", 425.28, 1687.72], ["TopMetal1", 1275.84, 1687.72], ["TopMetal1", 2126.40, 1687.72], ["TopMetal1", 850.56, 33.28], ["TopMetal1", 1701.12, 33.28]]
 sources.VSS = [["TopMetal1", 425.28, 13.28], ["TopMetal1", 1275.84, 13.28], ["TopMetal1", 2126.40, 13.28], ["TopMetal1", 850.56, 1667.72], ["TopMetal1", 1701.12, 1667.72]]
 
+[[allow]]
+what = "constant_output"
+names = ["eg_drive[2]"]
+reason = "egress carries only parity rows, drive code 5 (P) or 6 (Q): bit 2 is always 1 (doc/interface.rst, flush egress)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (doc/interface.rst, control)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words on word addresses: the two low address bits select no register (doc/interface.rst, control)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

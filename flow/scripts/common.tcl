@@ -114,6 +114,9 @@ set west_band_top 740.0
 set west_band_right 800.0
 set back_gap 40.0
 set tag_back_gap 10.0
+# a north-south corridor west of the tag ways, taken from the centre column: global route of commit
+# c910991 overflowed 1,461 gcell edges across tag way 3, on nets from tag channel 2 to the lock below it
+set west_corridor 48.0
 set qp_gap 100.0
 set min_channel 200.0
 set pin_halo 40.0
@@ -159,10 +162,12 @@ proc floorplan_geometry {} {
   set p_x [expr {$width - $p_w}]
   dict set geometry q_x $q_x
   dict set geometry p_x $p_x
-  dict set geometry column_x0 $::west_band_right
+  dict set geometry column_x0 [expr {$::west_corridor + $::west_band_right}]
   dict set geometry column_x1 $q_x
 
-  # slices from south to north: 3 (MX), channel B, 2 (R0), back gap, 1 (MX), channel A, 0 (R0)
+  # slices from south to north: 3 (R0), channel B, 2 (R0), back gap, 1 (MX), channel A, 0 (R0).
+  # Slice 3 faces the south band, where the placer put its logic (3,288 of its cells behind P3 and Q3 on
+  # commit c910991, with MX, and 901 gcell edges of overflow across P3); channel B serves slice 2
   set s3 $::south_band
   set b_lo [expr {$s3 + $slice_h}]
   set b_hi [expr {$b_lo + $channel}]
@@ -175,7 +180,7 @@ proc floorplan_geometry {} {
   dict set geometry channel_a [list $a_lo $a_hi]
   dict set geometry back [list [expr {$s2 + $slice_h}] $s1]
   dict set geometry slice_y [list $s0 $s1 $s2 $s3]
-  dict set geometry slice_orient [list R0 MX R0 MX]
+  dict set geometry slice_orient [list R0 MX R0 R0]
 
   # tag pairs from the north edge down to the west band: way 0 R0, channel, way 1 MX, gap, way 2 R0, channel, way 3 MX
   set tag_channel [expr {($height - $::west_band_top - 4 * $tag_h - $::tag_back_gap) / 2.0}]
@@ -186,7 +191,7 @@ proc floorplan_geometry {} {
   dict set geometry tag_channel $tag_channel
   dict set geometry tag_y [list $t0 $t1 $t2 $t3]
   dict set geometry tag_orient [list R0 MX R0 MX]
-  dict set geometry tag_x 0.0
+  dict set geometry tag_x $::west_corridor
   dict set geometry tag_channel_1 [list [expr {$t1 + $tag_h}] $t0]
   dict set geometry tag_channel_2 [list [expr {$t3 + $tag_h}] $t2]
   return $geometry

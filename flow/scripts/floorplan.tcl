@@ -50,11 +50,11 @@ set area_core [expr {($planned_cell_area + $macro_area) / $target_utilization}]
 set height_area [expr {sqrt($area_core / 1.5)}]
 
 # the macro stack sets a floor: four slice rows, two channels, the back gap and the south band high,
-# and the west band, a centre column of at least 200 um and one slice row wide
+# and the west corridor, the west band, a centre column of at least 200 um and one slice row wide
 lassign [master_size $p_master] p_w p_h
 lassign [master_size $q_master] q_w q_h
 set height_stack [expr {$south_band + 4 * max($p_h, $q_h) + $back_gap + 2 * $min_channel}]
-set width_stack [expr {$west_band_right + 200.0 + $q_w + $qp_gap + $p_w}]
+set width_stack [expr {$west_corridor + $west_band_right + 200.0 + $q_w + $qp_gap + $p_w}]
 set height [expr {max($height_area, $height_stack, $width_stack / 1.5)}]
 set row_height 3.78
 set site_width 0.48

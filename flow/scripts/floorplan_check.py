@@ -9,7 +9,7 @@ from utilization import measure  # noqa: E402
 
 MAX_UTILIZATION_PCT = 56.0
 PIN_HALO_UM = 40.0
-TAG_WEST_MAX_X_UM = 800.0
+TAG_WEST_MAX_X_UM = 850.0             # tag ways east of a 48 um corridor along the west edge
 TAG_MIN_Y_UM = 735.0
 SLICE_MIN_X_UM = 1000.0
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
@@ -21,7 +21,8 @@ MASTERS = {
     "p": "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "q": "RM_IHPSG13_2P_512x32_c2_bm_bist",
 }
-ORIENTATION = {0: "R0", 1: "MX", 2: "R0", 3: "MX"}
+ORIENTATION = {"tag": {0: "R0", 1: "MX", 2: "R0", 3: "MX"}, "p": {0: "R0", 1: "MX", 2: "R0", 3: "R0"},
+               "q": {0: "R0", 1: "MX", 2: "R0", 3: "R0"}}
 SIDES = [
     ("west", ("hi_",)),
     ("east", ("dr_", "eg_")),
@@ -98,8 +99,8 @@ def main():
     for kind in MASTERS:
         for index, inst in sorted(macros[kind].items()):
             orient = inst.getOrient()
-            check.result(f"orientation {kind}{index}", orient == ORIENTATION[index],
-                         f"{orient}, planned {ORIENTATION[index]}")
+            check.result(f"orientation {kind}{index}", orient == ORIENTATION[kind][index],
+                         f"{orient}, planned {ORIENTATION[kind][index]}")
 
     def box_of(kind, index):
         return macros[kind][index].getBBox()
@@ -125,13 +126,15 @@ def main():
     check.result("tag order", tag_order == sorted(tag_order, reverse=True), "way 0 north to way 3 south")
 
     # channels between facing pin edges
+    # channel B lies between the pin edge of slice 2 and the back of slice 3, which faces the south band
     channels = {}
     for name, kind, upper, lower in (("A", "q", 0, 1), ("B", "q", 2, 3), ("tag 1", "tag", 0, 1), ("tag 2", "tag", 2, 3)):
-        low = pin_edge(kind, lower)
+        low = pin_edge(kind, lower) if name != "B" else box_of(kind, lower).yMax()
         high = pin_edge(kind, upper)
         channels[name] = (low, high)
         check.result(f"channel {name}", um(high - low) >= 2 * PIN_HALO_UM,
-                     f"y {core_y(low):.2f}..{core_y(high):.2f} um, {um(high - low):.2f} um between pin edges")
+                     f"y {core_y(low):.2f}..{core_y(high):.2f} um, {um(high - low):.2f} um between its edges")
+    channels["south"] = (box_of("q", 3).yMin() - 280 * units, pin_edge("q", 3))
     back = box_of("q", 1).yMin() - box_of("q", 2).yMax()
     check.result("slices 1 and 2 back to back", back >= 0, f"{um(back):.2f} um apart")
 
@@ -194,7 +197,10 @@ def main():
         bit = bit_of(name)
         centre_y = (box.yMin() + box.yMax()) / 2
         if name.startswith(("hi_data", "dr_data", "eg_data")) and bit is not None:
-            low, high = channels["A"] if bit < 64 else channels["B"]
+            if name.startswith("hi_data"):
+                low, high = channels["A"] if bit < 64 else channels["B"]
+            else:
+                low, high = channels["A"] if bit < 64 else channels["B"] if bit < 96 else channels["south"]
             if not low <= centre_y <= high:
                 place_misses.append(f"{name} at y {core_y(centre_y):.2f}")
         if name in CENTRE_PORTS:

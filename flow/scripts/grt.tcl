@@ -21,6 +21,39 @@ global_route -congestion_iterations [env_or GRT_ITERATIONS 50] -allow_congestion
   -congestion_report_file [file join $report_dir grt_congestion.rpt]
 puts "global route [expr {[clock seconds] - $start}] s"
 
+# repair on global-route parasitics, as in the stock flow's global route step: slew, capacitance and fanout
+# first, then setup at the slow corner and hold at the fast one; each round legalizes the cells it added
+# or resized and routes their nets again. The route of commit c910991 had no such round: 446 capacitance
+# and 5,841 slew misses and hold down to -1.53 ns at sign-off
+proc grt_timing_line {label} {
+  set line [format "%-24s setup wns %.3f tns %.1f (slow)  hold wns %.3f tns %.1f (fast)" $label \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+  puts $line
+  return $line
+}
+proc grt_legalize {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $::report_dir grt_congestion_$label.rpt]
+  estimate_parasitics -global_routing
+}
+set repair_summary {}
+estimate_parasitics -global_routing
+lappend repair_summary [grt_timing_line "global route"]
+if {[env_or GRT_REPAIR 1]} {
+  set start [clock seconds]
+  repair_design
+  grt_legalize design
+  lappend repair_summary [grt_timing_line "after design repair"]
+  repair_timing -setup -repair_tns 0 -skip_pin_swap -max_passes 4
+  lappend repair_summary [grt_timing_line "after setup repair"]
+  repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.05] -max_buffer_percent 20
+  grt_legalize timing
+  lappend repair_summary [grt_timing_line "after hold repair"]
+  puts "repair at global route [expr {[clock seconds] - $start}] s"
+}
+
 # antenna repair on the global routes, with a margin on the ratio
 # with overflow left, each repair round reroutes over a thousand nets through the congested gcells
 # (over 20 minutes for the first round on the trial and on commit 848b171), so the rounds here are capped; the route stage repairs the rest
@@ -41,6 +74,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 set out [open [file join $report_dir grt_timing_summary.txt] w]
+puts $out [join $repair_summary "\n"]
 puts $out [format "setup wns %.3f ns tns %.1f ns (slow, global route parasitics)" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 puts $out [format "hold wns %.3f ns tns %.1f ns (fast, global route parasitics)" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 close $out

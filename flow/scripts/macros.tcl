@@ -173,8 +173,9 @@ foreach channel {channel_a channel_b} {
 set tag_w [dict get $geometry tag_w]
 foreach channel {tag_channel_1 tag_channel_2} {
   lassign [dict get $geometry $channel] lo hi
-  cap 0.0 [expr {$lo + $halo}] [expr {$tag_w - $mouth}] [expr {$hi - $halo}] 60.0
-  cap [expr {$tag_w - $mouth}] [expr {$lo + $halo}] $tag_w [expr {$hi - $halo}] 40.0
+  set tag_x [dict get $geometry tag_x]
+  cap $tag_x [expr {$lo + $halo}] [expr {$tag_x + $tag_w - $mouth}] [expr {$hi - $halo}] 60.0
+  cap [expr {$tag_x + $tag_w - $mouth}] [expr {$lo + $halo}] [expr {$tag_x + $tag_w}] [expr {$hi - $halo}] 40.0
 }
 cap [dict get $geometry column_x0] $south_band [dict get $geometry column_x1] [dict get $geometry height] 55.0
 

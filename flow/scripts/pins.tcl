@@ -128,8 +128,11 @@ foreach name [lsort -dictionary [ports hi_]] {
 spread $hi_rest west {*}$tag_2 Metal3
 
 # east: drive-read and egress data at the channel ends, headers and handshakes in the free edge between P1 and P2
+# (slice k holds bits 32k to 32k+31; slice 3 faces the south band, so its bits enter there)
 spread [interleave [by_bit [ports dr_data\[ 0 63]] [by_bit [ports eg_data\[ 0 63]]] east {*}$channel_a Metal3
-spread [interleave [by_bit [ports dr_data\[ 64 127]] [by_bit [ports eg_data\[ 64 127]]] east {*}$channel_b Metal3
+spread [interleave [by_bit [ports dr_data\[ 64 95]] [by_bit [ports eg_data\[ 64 95]]] east {*}$channel_b Metal3
+spread [interleave [by_bit [ports dr_data\[ 96 127]] [by_bit [ports eg_data\[ 96 127]]] east \
+  [expr {$core_y + $bus_zone + 2.0}] [expr {$core_y + $south_band - $pin_halo}] Metal3
 set east_rest {}
 foreach name [lsort -dictionary [concat [ports dr_] [ports eg_]]] {
   if {![dict exists $placed $name]} {
@@ -141,17 +144,19 @@ set p1_bottom [dbu [[[dict get $p_rams 1] getBBox] yMin]]
 set p2_top [dbu [[[dict get $p_rams 2] getBBox] yMax]]
 spread $east_rest east [expr {$p2_top + 5.0}] [expr {$p1_bottom - 5.0}] Metal3
 
-# south: clocks and reset at the centre column, control port west of it, test port east of it
+# south: clocks and reset at the centre column, control port and test port west of it (slice 3 stands on
+# the south edge east of the column), 12 um apart at the test port
 set column_lo [expr {$core_x + [dict get $geometry column_x0]}]
 set column_hi [expr {$core_x + [dict get $geometry column_x1]}]
 set column_mid [expr {($column_lo + $column_hi) / 2}]
 spread [list core_clk rst_n ctl_clk] south [expr {$column_mid - 30.0}] [expr {$column_mid + 30.0}] Metal2
-spread [concat [lsort -dictionary [ports s_axi_]] [ports irq]] south [expr {$core_x + 20.0}] [expr {$column_lo - 20.0}] Metal2
 set test_ports {}
 foreach prefix {tck tms tdi tdo trst_n test_mode scan_en scan_in scan_out} {
   set test_ports [concat $test_ports [by_bit [ports $prefix]]]
 }
-spread $test_ports south [expr {$column_hi + 20.0}] [expr {$column_hi + 20.0 + 20.0 * [llength $test_ports]}] Metal2
+set test_lo [expr {$column_lo - 20.0 - 12.0 * [llength $test_ports]}]
+spread [concat [lsort -dictionary [ports s_axi_]] [ports irq]] south [expr {$core_x + 20.0}] [expr {$test_lo - 20.0}] Metal2
+spread $test_ports south $test_lo [expr {$column_lo - 20.0}] Metal2
 
 # every signal port has a place
 set missing {}

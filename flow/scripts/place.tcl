@@ -118,6 +118,10 @@ puts "global placement [expr {[clock seconds] - $start}] s"
 source [file join [file dirname [info script]] scan.tcl]
 scan_stitch_chains
 
+# tie cells by placement (flow/scripts/ties.tcl)
+source [file join [file dirname [info script]] ties.tcl]
+ties_split
+
 # the detailed placer treats a partial blockage as a hard one (DPL-0036 on 1,683 cells in the first
 # trial), so the density caps are removed once global placement has used them
 set caps 0
