@@ -126,3 +126,41 @@ Tool lines::
 The final stage filled and streamed this database (build/pnr/8_final.gds). The whole sign-off run on it
 (runs/signoff_partial.txt) passed 17 checks and failed 9 before it was stopped; signoff/pending gives the
 reason of each.
+
+grt_8: probe global route of the slices on the south edge (uncommitted variant of 5b68bb5)
+-------------------------------------------------------------------------------------------
+
+Variant: slice 3 (MX) on the core's south edge, no south band under the slices, channels of 386.9 um, a
+48 um corridor west of the tag ways and a Q-P gap of 52 um; tie cells by ``repair_tie_fanout``.
+Probe: ``flow/scripts/grt_probe.tcl`` on the placed database (no tree), 15 passes, 4 threads.
+
+Tool lines::
+
+    Metal2          270049        145535           53.89%             1 /  3 / 2824
+    Metal4          655868        173108           26.39%             1 /  7 / 5407
+    Total          2183320        813565           37.26%            16 / 12 / 8830
+
+Diagnosis (``flow/scripts/region_cells.tcl`` on the same database): every slice sat in its channel, but the
+parity control unit (9,714 cells) filled the west band, and the lock unit spread over it into the centre
+column (3,371 cells), tag channel 2 (2,119) and channel A (1,501). Its own nets then crossed tag way 3
+(about 3,600 overflowing edges there) and tag way 2; the 52 um Q-P gap overflowed between P1 and P2 on the
+east headers. Left out.
+
+grt_9: probe global route of slice 3 turned to R0 (5b68bb5 with one tie cell a load pin)
+---------------------------------------------------------------------------------------
+
+Variant: the south band of 280 um kept; slice 3 R0, its pins facing the south band; ``dr_data`` and
+``eg_data`` bits 96 to 127 at the east end of the south band; the 48 um corridor west of the tag ways taken
+from the centre column (Q-P gap 100 um). Same probe.
+
+Tool lines::
+
+    Metal2          271253        131682           48.55%             0 /  2 / 39
+    Metal4          660085        157776           23.90%             0 /  1 / 10
+    Total          2187201        800386           36.59%             2 /  3 / 54
+
+Diagnosis: 5,055 slice-3 cells sit behind P3 and Q3 in the south band, now in front of their pins; the lock
+unit stays in the west band (11,693 cells) and channel B (2,278). The 54 edges left are on nets from tag
+channel 2 to the lock (``u_tag/c2_stripe_q``, ``tag_result_stripe``). Taken into the flow (5b68bb5), with
+tie cells split by placement (``flow/scripts/ties.tcl``): one tie cell a load pin added 6,861 cells and
+the placed utilization was 56.32%, over the 56% limit.
