@@ -167,10 +167,10 @@ Every output drives 10 fF.
      - 0.0, half the ``tck`` period
      - 0.0, a quarter of the ``tck`` period
    * - Scan
-     - ``scan_in*``, ``scan_out*``
-     - ``core_clk``
-     - 0.0, a fifth of the ``core_clk`` period
-     - 0.0, a fifth of the ``core_clk`` period
+     - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain k: ``core_clk`` for k = 0 to 5, ``ctl_clk`` for 6, ``tck`` for 7
+     - 0.0, a fifth of that clock's period
+     - 0.0, a fifth of that clock's period
    * - Resets
      - ``rst_n``, ``trst_n``
      - none
@@ -194,9 +194,12 @@ at most 0 ns and a maximum of at least 0 ns.
   next rising edge. Half a period is left for the path, and half of that is
   given to the outside: 25 ns of 50 ns in ``func`` and ``mbist``, 12.5 ns in
   ``shift``.
-- The scan ports get a fifth of the ``core_clk`` period outside the block: 10 ns
-  of the 50 ns shift cycle, and 1.667 ns in ``func`` and ``mbist``, where they
-  stand only for the functional paths through the scan flops.
+- The scan ports of chain k get a fifth of the period of that chain's clock
+  outside the block: 10 ns of the 50 ns shift cycle; in ``func`` and ``mbist``,
+  where they stand only for the paths through the scan flops, 1.667 ns for the
+  ``core_clk`` chains, 3.333 ns for the ``ctl_clk`` chain and 20 ns for the
+  ``tck`` chain. ``flow/scripts/scan.tcl`` stitches chains 0 to 5 on
+  ``core_clk``, chain 6 on ``ctl_clk`` and chain 7 on ``tck``.
 
 Every minimum delay is 0 ns, so each port keeps a hold check against data that
 changes right at the clock edge.
@@ -261,10 +264,11 @@ them, so none is a blanket exception. ``ctl_clk`` is named so that any later
 path between it and ``tck`` is bounded too.
 
 The crossing exceptions stay in ``shift``. Chains never mix clocks, so scan
-paths between registers never cross between ``tck`` and ``core_clk``. The scan
-port paths of a chain on ``tck`` are, however, timed against ``core_clk`` and so
-fall under the bound without a hold check. Once the chains are stitched, the
-scan ports of such a chain must be timed against ``tck`` in ``flow/spc_shift.sdc``.
+paths between registers never cross between ``tck`` and ``core_clk``, and each
+chain's ports are timed against the chain's own clock, so no scan port path
+crosses either. (Until commit 5b68bb5 every scan port was timed against
+``core_clk``; sign-off then found ``scan_out[7]``, from the ``tck`` chain, as an
+unlisted crossing, and ``scan_in[7]`` missed setup in ``shift`` by 9.1 ns.)
 
 Macro read and hold margins
 ---------------------------

@@ -22,6 +22,7 @@ Target          Script                          Database written                
 ``pdn``         ``pdn.tcl``                     ``3_pdn.odb``                   Metal1 rails, TopMetal1 straps, Metal5
                                                                                 straps over the macros, tap buses and taps
 ``place``       ``place.tcl``                   ``4_place.odb``                 global placement, scan chains by placement,
+                                                                                tie cells by placement (``ties.tcl``),
                                                                                 port buffers, electrical repair, detailed
                                                                                 placement, setup repair
 ``spares``      ``spares.tcl``                  ``4_1_spares.odb``              spare cell groups on a grid
@@ -30,7 +31,9 @@ Target          Script                          Database written                
                 ``cts_repair.tcl``              ``5_cts.odb``                   SDC read again after the tree, setup repair
                                                                                 at the slow corner, hold repair at the fast
                                                                                 corner
-``grt``         ``grt.tcl``                     ``6_grt.odb``                   global route, antenna repair, decap
+``grt``         ``grt.tcl``                     ``6_grt.odb``                   global route; electrical, setup and hold
+                                                                                repair on its parasitics; antenna repair,
+                                                                                decap
 ``route``       ``route.tcl``                   ``7_route.odb``                 detailed route, antenna check and repair
 ``final``       ``final.tcl``                   ``8_final.odb``, DEF, Verilog   plain fill, metal fill without TopMetal2
 ``gds``         ``gds.sh``                      ``8_final.gds``                 KLayout stream-out with the cell and SRAM
@@ -83,12 +86,28 @@ A grid point over a macro or a keep-out area is dropped; one near a row edge mov
 The spares are ``dont_touch`` for every later repair.
 Names follow ``spare_GROUP_KIND_INDEX`` (``doc/measurements.rst``).
 
+Tie cells
+---------
+
+Synthesis leaves one tie cell for each constant, and every flop without a reset has its ``RESET_B`` on a tie-high
+cell.
+``flow/scripts/ties.tcl`` splits each tie net after global placement: the loads in one 50 um square share a new tie
+cell of the same kind, at most 8 of them (the kit's fanout limit), placed at their centre.
+On the layout of commit c910991, 25 tie-high cells drove these pins across the die, with slews up to 35.9 ns at
+sign-off.
+``repair_tie_fanout`` (one tie cell a load pin) added 6,861 cells and took the placed utilization to 56.32%, over the
+56% limit; the split adds 1,435 (37 tie nets, 7,067 loads, commit 5b68bb5).
+
 Routing
 -------
 
 Signals use Metal2 to Metal5 (Metal1 for pin access), the grid Metal1 rails, Metal5 and TopMetal1; nothing is drawn on
 TopMetal2.
 Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5.
+After global routing, ``grt.tcl`` repairs slew, capacitance and fanout (``repair_design``), then setup at the slow
+corner and hold at the fast corner (margin 0.05 ns) on global-route parasitics; each round is legalized and its nets
+routed again incrementally.
+``build/pnr/reports/grt_timing_summary.txt`` records the slack after each round.
 Antenna repair runs on the global routes and again after detailed routing where violations remain.
 Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) fill the free row space before detailed routing; plain fill cells
 take the gaps that are narrower than ``sg13g2_decap_4`` after it.
