@@ -11,9 +11,10 @@ RTL := $(wildcard rtl/*.sv)
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
 .PHONY: all test model cases bench function synth count floorplan pdn place spares cts grt route final gds congestion measure measure-test scan scan-final views views-test xprop \
-        early check-floorplan pictures signoff clean
+        early check-floorplan pictures final-picture signoff clean
 
-all: gds
+# every result from committed files: layout, sign-off run, own measurements, final scan simulation, views, pictures
+all: gds signoff measure scan-final views congestion pictures final-picture
 
 # model and vectors
 model:
@@ -144,6 +145,9 @@ check-floorplan: place
 
 pictures: place
 	openroad -python -exit flow/scripts/layout_image.py $(PNR)/4_place.odb $(PNR)/reports/place.png
+
+final-picture: final
+	openroad -python -exit flow/scripts/layout_image.py $(PNR)/8_final.odb $(PNR)/reports/final.png
 
 # the test command that CI runs
 test: model cases bench function xprop early check-floorplan scan

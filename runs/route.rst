@@ -164,3 +164,22 @@ unit stays in the west band (11,693 cells) and channel B (2,278). The 54 edges l
 channel 2 to the lock (``u_tag/c2_stripe_q``, ``tag_result_stripe``). Taken into the flow (5b68bb5), with
 tie cells split by placement (``flow/scripts/ties.tcl``): one tie cell a load pin added 6,861 cells and
 the placed utilization was 56.32%, over the 56% limit.
+
+grt_10: global route stage of 5b68bb5 (50 passes, repair round)
+----------------------------------------------------------------
+
+Tool lines::
+
+    Total          2187201        861511           39.39%            16 / 12 / 427
+    [INFO GRT-0303] Global routing runtime = 00:30:09
+    global route             setup wns -4.995 tns -748.8 (slow)  hold wns -0.874 tns -458.6 (fast)
+    after design repair      setup wns -4.137 tns -575.4 (slow)  hold wns -1.412 tns -478.9 (fast)
+
+Diagnosis: 311 of the 427 overflowing edges are horizontal at the mouth of channel B and along the west edge
+of Q2 and Q3 (x 1,050 to 1,150 um, y 400 to 850 um), 69 vertical in the west corridor where it meets the west
+band; 50 passes did not bring the overflow down to the probe's 54. ``repair_design`` on global-route
+parasitics took about 12 minutes. On the same flow with one tie cell a load pin (the grt_9 placement),
+setup repair took setup from -2.733 to -1.416 ns, and hold repair on global-route parasitics had not ended its
+first iteration (481 endpoints) after 12 minutes; both runs were stopped there.
+Fix: 15 passes by default, the global route saved as ``6_1_groute.odb`` before the repair round, and hold
+repair at global route off by default (``GRT_HOLD_REPAIR``); hold stays repaired after the tree only.

@@ -16,10 +16,13 @@ set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.5]
 set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
 set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
 
+# 15 passes: on commit 5b68bb5, 50 passes took 30 min and left 427 overflowing edges, while a probe of the
+# placed design without the tree left 54 after 15 (runs/route.rst, grt_9 and grt_10)
 set start [clock seconds]
-global_route -congestion_iterations [env_or GRT_ITERATIONS 50] -allow_congestion -verbose \
+global_route -congestion_iterations [env_or GRT_ITERATIONS 15] -allow_congestion -verbose \
   -congestion_report_file [file join $report_dir grt_congestion.rpt]
 puts "global route [expr {[clock seconds] - $start}] s"
+save_stage 6_1_groute.odb
 
 # repair on global-route parasitics, as in the stock flow's global route step: slew, capacitance and fanout
 # first, then setup at the slow corner and hold at the fast one; each round legalizes the cells it added
@@ -48,9 +51,14 @@ if {[env_or GRT_REPAIR 1]} {
   lappend repair_summary [grt_timing_line "after design repair"]
   repair_timing -setup -repair_tns 0 -skip_pin_swap -max_passes 4
   lappend repair_summary [grt_timing_line "after setup repair"]
-  repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.05] -max_buffer_percent 20
+  # hold repair on global-route parasitics did not finish its first iteration in 12 minutes (481 endpoints,
+  # commit 5b68bb5 with one tie a load pin) and is left out by default; hold is repaired after the tree
+  if {[env_or GRT_HOLD_REPAIR 0]} {
+    repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.05] -max_buffer_percent 20
+    lappend repair_summary [grt_timing_line "after hold repair"]
+  }
   grt_legalize timing
-  lappend repair_summary [grt_timing_line "after hold repair"]
+  lappend repair_summary [grt_timing_line "after legalization"]
   puts "repair at global route [expr {[clock seconds] - $start}] s"
 }
 
