@@ -64,8 +64,9 @@ if {[env_or GRT_REPAIR 1]} {
 
 # antenna repair on the global routes, with a margin on the ratio
 # with overflow left, each repair round reroutes over a thousand nets through the congested gcells
-# (over 20 minutes for the first round on the trial and on commit 848b171), so the rounds here are capped; the route stage repairs the rest
-set antenna_rounds [env_or GRT_ANTENNA_ITERATIONS 5]
+# (over 20 minutes for the first round on the trial and on commit 848b171; on commit d772bb7 the first
+# round inserted 224 diodes and had not ended its reroute after 16 minutes), so it is off by default
+set antenna_rounds [env_or GRT_ANTENNA_ITERATIONS 0]
 if {$antenna_rounds > 0} {
   set start [clock seconds]
   repair_antennas -iterations $antenna_rounds -ratio_margin 20

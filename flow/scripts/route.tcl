@@ -13,7 +13,9 @@ save_stage 7_route.odb
 # antenna check on the routed wires; one repair and route round when any remain
 set violations [check_antennas -report_file [file join $report_dir route_antenna.rpt]]
 puts "antenna violations after routing: $violations"
-if {$violations > 0 && [env_or ROUTE_ANTENNA_ROUND 1]} {
+# the repair round reroutes through the same incremental global route as at the grt stage, which took over
+# 16 minutes a round with overflow left (commit d772bb7): off by default, the violations stay reported
+if {$violations > 0 && [env_or ROUTE_ANTENNA_ROUND 0]} {
   # repair_antennas needs the router's global routes in this session
   if {[catch {
     global_route -start_incremental
