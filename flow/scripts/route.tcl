@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 6_grt.odb
 # layers from set_routing_layers (the router's own layer options are gone, DRT-0509)
 set_signal_layers
-# 24 passes at most: the router's later passes change little where it is stuck on a few spots, and the
-# run must end in time for the sign-off run
+# three passes by default (end iteration 2): on commit fe1799c, with 787 gcell edges of global-route
+# overflow left, the first pass took 13 minutes at 8 threads and ended with 15,895 violations, and the
+# second was as slow; DRT_ITERATIONS sets more
 set start [clock seconds]
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-  -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+  -droute_end_iter [env_or DRT_ITERATIONS 2] -verbose 1
 puts "detailed route [expr {[clock seconds] - $start}] s"
 # the routed database is kept before the antenna round, so a failure there loses no routing
 save_stage 7_route.odb
@@ -24,7 +25,7 @@ if {$violations > 0 && [env_or ROUTE_ANTENNA_ROUND 0]} {
     repair_antennas -iterations 3 -ratio_margin 10
     global_route -end_incremental
     detailed_route -output_drc [file join $report_dir route_drc_2.rpt] \
-      -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+      -droute_end_iter [env_or DRT_ITERATIONS 2] -verbose 1
   } message]} {
     puts "WARNING: antenna round failed, routed database kept as it was: $message"
   } else {
