@@ -13,3 +13,9 @@ place_7,848b171,placement + repair_timing,-0.327,-3.2,not run,not run,not run,10
 cts_7,848b171,clock tree + repair,-0.690,-13.4,0.043,not run,not run,,,macro lead 1.303 ns; ctl_clk within 45 ps; core_clk skew 1.323 ns; flow SDC
 grt_7,bf694b3,global route (15 passes),-4.197,-1320.5,-1.467,2577,not run,,,global-route parasitics; 91% of the overflow across T3 and P3
 route_7b,c910991,detailed route (2 passes),-8.468,-4102,-1.531,2577,8928,,,sign-off timing on extracted parasitics; 277 antenna nets; 787 LVS shorts
+grt_8,5b68bb5 variant,global route probe (15 passes),,,,8830,not run,,,slices on the south edge; lock spilled over tag way 3; left out
+grt_9,5b68bb5 variant,global route probe (15 passes),,,,54,not run,,,slice 3 R0 and west corridor; one tie a load pin (placed utilization 56.32%)
+place_10,5b68bb5,placement + repair_timing,-0.818,-22.8,not run,not run,not run,1020907,55.36,ties split by placement (1435 tie cells)
+cts_10,5b68bb5,clock tree + repair,-0.820,-20.4,0.050,not run,not run,,,flow SDC; placement parasitics
+grt_10,5b68bb5,global route (50 passes) + design repair,-4.137,-575.4,-1.412,427,not run,,,30 min for 50 passes; stopped in the repair round
+grt_11,d772bb7,global route (15 passes) + design and setup repair,-1.297,-43.0,-0.464,787,not run,,,global-route parasitics; no hold repair at global route
