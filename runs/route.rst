@@ -183,3 +183,20 @@ setup repair took setup from -2.733 to -1.416 ns, and hold repair on global-rout
 first iteration (481 endpoints) after 12 minutes; both runs were stopped there.
 Fix: 15 passes by default, the global route saved as ``6_1_groute.odb`` before the repair round, and hold
 repair at global route off by default (``GRT_HOLD_REPAIR``); hold stays repaired after the tree only.
+
+route_12: detailed route of grt_11 (commit 0e1a441, three passes)
+-----------------------------------------------------------------
+
+Tool lines::
+
+    Completing 100% with 15895 violations.
+    Completing 100% with 6238 violations.
+    Completing 100% with 5602 violations.
+    detailed route 2682 s
+    antenna violations after routing: 277
+
+Diagnosis: each pass took 10 to 13 minutes at 8 threads; with the 787 overflowing gcell edges of grt_11 the
+count falls slowly (a run of 24 passes was stopped in its second pass for time). The final stage filled and
+streamed this database, and the whole sign-off run ran on it (runs/signoff_summary.txt): router violations
+and shorts are listed by the routing check. Open: the overflow at the mouth of channel B and in the west
+corridor (grt_10), so that detailed routing converges.

@@ -19,3 +19,4 @@ place_10,5b68bb5,placement + repair_timing,-0.818,-22.8,not run,not run,not run,
 cts_10,5b68bb5,clock tree + repair,-0.820,-20.4,0.050,not run,not run,,,flow SDC; placement parasitics
 grt_10,5b68bb5,global route (50 passes) + design repair,-4.137,-575.4,-1.412,427,not run,,,30 min for 50 passes; stopped in the repair round
 grt_11,d772bb7,global route (15 passes) + design and setup repair,-1.297,-43.0,-0.464,787,not run,,,global-route parasitics; no hold repair at global route
+route_12,0e1a441,detailed route (3 passes) + fill + GDS,-4.051,-945.4,-0.227,787,5602,1156040,58.50,sign-off timing on extracted parasitics (func slow setup; hold fast); 277 antenna nets
