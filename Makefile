@@ -85,15 +85,13 @@ route: grt
 	$(STAGE) route $(PNR)/7_route.odb $(PNR)/6_grt.odb flow/scripts/route.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/route.tcl
 
-# repair on extracted parasitics of the routed database, then an incremental route of the touched nets.
-# Not yet between route and final: on the layout of 0e1a441 its reroute did not end a pass in 30 minutes
-# at 4 threads (doc/eco.rst); it runs on its own and writes 7_1_eco.odb
+# repair on extracted parasitics of the routed database, then a new detailed route (doc/eco.rst)
 eco: route
-	$(STAGE) eco $(PNR)/7_1_eco.odb $(PNR)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_wires.tcl $(CORNER_SCRIPTS) -- \
+	$(STAGE) eco $(PNR)/7_1_eco.odb $(PNR)/7_route.odb flow/scripts/eco.tcl $(CORNER_SCRIPTS) -- \
 	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco.tcl
 
-final: route
-	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_route.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
+final: eco
+	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_1_eco.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) $(TREE_THREADS) flow/scripts/final.tcl
 
 gds: final

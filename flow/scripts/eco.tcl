@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] eco_wires.tcl]
 
 set flow_sdc [file join $flow_root flow spc_flow.sdc]
 set rcx_rules [file join $platform_dir IHP_rcx_patterns.rules]
@@ -119,10 +118,11 @@ lappend summary [eco_line "after design repair"]
 # buffer removal merges nets that the incremental global route may not hold yet (GRT-0013 on a net that
 # design repair had just added), so it is left out
 set start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -repair_tns [env_or ECO_TNS_PERCENT 100] -skip_pin_swap \
-  -skip_buffer_removal -max_passes [env_or ECO_SETUP_PASSES 4]
+repair_timing -setup -setup_margin $setup_margin -repair_tns [env_or ECO_TNS_PERCENT 100] \
+  -skip_buffer_removal -max_passes [env_or ECO_SETUP_PASSES 10]
 puts "setup repair [expr {[clock seconds] - $start}] s"
 lappend summary [eco_line "after setup repair"]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 > [file join $report_dir eco_setup_left.rpt]
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 puts "hold repair [expr {[clock seconds] - $start}] s"
@@ -165,14 +165,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets whose pins changed, or whose cells were resized or moved, lose their wires and are routed again
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
+# nets whose pins changed, or whose cells were resized or moved, get new global routes
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -192,67 +185,73 @@ foreach net [$block getNets] {
     }
   }
 }
-set extended [nets_with_extensions]
-foreach net [concat $touched $extended] {
-  destroy_wire $net
-}
-puts "nets routed again: [llength $touched] changed, [llength $extended] with extension points"
+puts "nets changed by the eco: [llength $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
-# the router stops on a pin without an access point (DRT-1231) or a wire that it reads as diagonal (DRT-1010)
-# on nets that kept their wires: those nets lose their wires too and the route runs once more. The messages
-# name the nets and pins only in the log, which is captured for that
-set drc_report [file join $report_dir eco_drc.rpt]
-set start [clock seconds]
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  puts "detailed route stopped: $message"
-  set again {}
-  foreach line [split $route_log "\n"] {
-    if {[regexp {DRT-1010.* on net (\S+)} $line -> name]} {
-      lappend again [$block findNet $name]
-    } elseif {[string match "*DRT-1231*" $line]} {
-      foreach word [regexp -all -inline {[^\s,:'"()]+} $line] {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          lappend again [$iterm getNet]
-        }
-      }
+# every signal wire is removed and the whole design is routed again from its guides. A router in a new
+# session keeps the wires that it reads as fixed: on the routed database of route_27, with the wires of the
+# 4,342 changed nets removed, its first pass left 902,498 violations, most of them shorts of new wires
+# with kept ones, and the second pass did not bring them down (runs/route.rst, eco_28)
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "signal wires removed: $removed"
+
+# decap and fill before the route, as in the global route stage
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+save_stage 7_1_eco_unrouted.odb
+
+proc router_violations {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
     }
   }
-  set again [lsearch -all -inline -not -exact [lsort -unique $again] NULL]
-  if {[llength $again] == 0} {
-    puts "ERROR: detailed route failed and its log names no net to route again"
-    exit 1
-  }
-  foreach net $again {
-    destroy_wire $net
-  }
-  puts "nets routed once more: [llength $again]"
-  detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+  close $file
+  return $count
 }
-puts "detailed route [expr {[clock seconds] - $start}] s"
-set violations 0
-set file [open $drc_report]
-foreach line [split [read $file] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $file
-puts "router violations after the eco: $violations"
 
-# decap back into the free row space after the route: placed before it, on the routed database of route_12,
-# the first router pass had 238,835 violations at 30% of the die
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set drc_report [file join $report_dir eco_drc.rpt]
+foreach old_report [glob -nocomplain [file join $report_dir eco_drc.rpt-*]] {
+  file delete $old_report
+}
+set start [clock seconds]
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+puts "detailed route [expr {[clock seconds] - $start}] s"
+set violations [router_violations $drc_report]
+puts "router violations after the eco route: $violations"
+
+# one antenna round, as in the route stage, in this session so that the router changes only the nets
+# that the diodes touch
+set antenna [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
+puts "antenna violations after the eco route: $antenna"
+if {$antenna > 0} {
+  global_route -start_incremental
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 10
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_route -end_incremental
+  set drc_report [file join $report_dir eco_drc_2.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+  set violations [router_violations $drc_report]
+  set antenna [check_antennas -report_file [file join $report_dir eco_antenna_2.rpt]]
+  puts "after the antenna round: router violations $violations, antenna violations $antenna"
+}
 global_connect
 check_placement -verbose
 
 extract_corners after
 lappend summary [eco_line "after"]
 lappend summary "router violations $violations"
+lappend summary "antenna violations $antenna"
 lappend summary "stage [expr {[clock seconds] - $stage_start}] s"
 set out [open [file join $report_dir eco_summary.txt] w]
 puts $out [join $summary "\n"]
