@@ -103,7 +103,7 @@ gds: final
 ECO_CHANGE ?= tests/eco/status_busy.tcl
 ECO_METAL := $(PNR)/eco_metal
 eco-metal: gds
-	$(STAGE) eco_metal $(ECO_METAL)/8_final.odb $(PNR)/8_final.odb $(ECO_CHANGE) flow/scripts/eco_metal.tcl flow/scripts/eco_wires.tcl $(FLOW_SCRIPTS) -- \
+	$(STAGE) eco_metal $(ECO_METAL)/8_final.odb $(PNR)/8_final.odb $(ECO_CHANGE) flow/scripts/eco_metal.tcl $(FLOW_SCRIPTS) -- \
 	  env ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_METAL) $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco_metal.tcl
 	$(STAGE) eco_metal_gds $(ECO_METAL)/8_final.gds $(ECO_METAL)/8_final.odb flow/scripts/gds.sh -- \
 	  flow/scripts/gds.sh $(ECO_METAL)

@@ -11,7 +11,7 @@ ECO stage
 ---------
 
 ``flow/scripts/eco.tcl`` reads ``build/pnr/7_route.odb`` and writes ``build/pnr/7_1_eco.odb`` (``make eco``).
-The final stage reads ``build/pnr/7_route.odb``, not ``7_1_eco.odb``: the stage is not yet between route and final.
+The final stage reads ``7_1_eco.odb``, so the stage is part of every build.
 It loads the slow and the fast corner together and reads ``flow/spc_flow.sdc``, as the clock tree, repair and
 routing stages do.
 
@@ -31,24 +31,26 @@ The stage runs these steps.
 4. Hold endpoints that ``repair_timing -hold`` leaves get a ``sg13g2_dlygate4sd3_1`` in front of the endpoint pin
    (``insert_buffer``), where their setup slack is at least 1.0 ns.
 5. Every cell that is neither new nor resized is locked, and ``detailed_placement`` legalizes the others.
-6. The wires of every net whose pins changed, or whose cells were resized or moved, are removed.
-   The wires of every net that carries a wire extension point are removed too (below).
-   The incremental global route is closed and ``detailed_route`` routes those nets.
-7. When the router stops with DRT-1231 (a pin without an access point) or DRT-1010 (a wire read as diagonal), the
-   nets that its log names lose their wires and the route runs once more.
-8. Decap and fill cells take the free row space again, the supplies are connected, and the parasitics are
-   extracted once more for the report.
+6. The incremental global route is closed, which routes the nets whose pins changed or whose cells were resized or
+   moved.
+7. Every signal wire is removed, decap and fill cells take the free row space, and ``detailed_route`` routes the
+   whole design again from its guides.
+8. When antenna violations remain, one antenna round follows in the same session, as in the route stage: fill
+   and decap out, ``repair_antennas``, fill and decap back, an incremental global and detailed route.
+9. The parasitics are extracted once more for the report.
 
 The stage stops with an error when the input database, the constraints, the extraction rules or a named SPEF file
 is missing.
 
-Two faults of the tools are worked around.
+The whole design is routed again because the router of a new session keeps the wires that it reads from the
+database as fixed.
+On the routed database of run ``route_27``, with the wires of the 4,342 changed nets removed and every other wire
+kept, the first router pass left 902,498 violations (most of them shorts of new wires with kept ones), and the
+second pass had not brought them down at 30% of the die (``runs/route.rst``, ``eco_28``).
+The same router on the same database without any change kept its wires and left 15 violations after its first
+pass.
 Buffer removal is left out of setup repair, because it merges nets that the incremental global route does not yet
 hold (GRT-0013 on a net that design repair had just added).
-The router reads some wires that carry an extension point back as a diagonal segment and stops with DRT-1010.
-On the routed database of run ``route_12`` this stopped the route after 20% of its first pass, on 56 nets (most of
-them on ports or macro pins), all of them among the 2,625 nets whose wires carry extension points.
-Those nets are therefore routed again in every ECO.
 
 =====================  =======  ==============================================================================
 Margin                 Default  Variable and reason
@@ -60,7 +62,7 @@ setup                  0.05 ns  ``ECO_SETUP_MARGIN``, as for slew
 hold                   0.05 ns  ``HOLD_MARGIN``, the margin of the clock tree and global route stages
 =====================  =======  ==============================================================================
 
-``ECO_TNS_PERCENT`` (100) sets the share of failing setup endpoints that are worked on, ``ECO_SETUP_PASSES`` (4) the
+``ECO_TNS_PERCENT`` (100) sets the share of failing setup endpoints that are worked on, ``ECO_SETUP_PASSES`` (10) the
 passes of setup repair, and ``DRT_ITERATIONS`` (24) the last router pass, as in the route stage.
 The thread count is the one given to OpenROAD (``-threads``).
 
@@ -71,9 +73,13 @@ Report (``build/pnr/reports``)          Content
                                         step, router violations, run time
 ``eco_checks_before.rpt``,              slew, capacitance and fanout violators before and after
 ``eco_checks_after.rpt``
+``eco_setup_left.rpt``                  ten worst setup paths at the slow corner after setup repair
 ``eco_timing.rpt``                      ten worst setup paths at the slow corner and hold paths at the fast
                                         corner after the stage
-``eco_drc.rpt``                         router violations after the stage
+``eco_drc.rpt``, ``eco_drc.rpt-N.rpt``  router violations after the route and after each of its passes
+``eco_antenna.rpt``,                    antenna violations after the route and after the antenna round
+``eco_antenna_2.rpt``
+``eco_drc_2.rpt``                       router violations after the antenna round
 ======================================  ========================================================================
 
 The extracted SPEF files of each corner, before and after, are kept in ``build/pnr`` (``eco_before_slow.spef`` and
@@ -161,10 +167,10 @@ The script runs these steps.
    A change that moves no pin stops the script.
 2. Fill that the database carries is removed.
    Fill belongs to the streamed GDS (``flow/scripts/fill.py`` in ``flow/scripts/gds.sh``).
-3. The wires of every net that the change touched, the spares' tie nets included, are removed, as are the wires of
-   the nets that carry extension points (see the ECO stage).
-   The database is written as ``8_final_unrouted.odb`` at this point, so that a failed route loses no change.
-4. The incremental global route and ``detailed_route`` route those nets.
+3. The database is written as ``8_final_unrouted.odb``, so that a failed route loses no change.
+   The incremental global route routes the nets that the change touched, the spares' tie nets included.
+4. Every signal wire is removed and ``detailed_route`` routes the whole design again from its guides, for the
+   reason given under the ECO stage.
 5. The placement of every cell (master, place, orientation and status) is compared with its state before the
    change, and any difference stops the script.
 

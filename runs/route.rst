@@ -601,3 +601,39 @@ extracted layout of route_27 has slew up to 4.741 ns in u_lock: the global-route
 Not run: the detailed route and extraction of this trial. The cause of the east header detours (pins in the keep-out
 between P1 and P2, port buffers north of P1 and south of P2) stays the thing to fix before a repair round can follow
 the last global route.
+
+eco_28: the ECO stage on route_27, routing only the changed nets (failed)
+-------------------------------------------------------------------------
+
+``make eco`` of commit b7a963f on the routed database of route_27, in its build folder, at 14 threads. The stage
+removed the wires of the changed nets and of the nets with extension points, kept every other wire, and routed in a
+new session.
+
+Tool lines::
+
+    before                 setup wns -3.052 tns -1444.3 (slow)  hold wns -0.038 tns -0.1 (fast)  slew 244  cap 159  fanout 37
+    after design repair    setup wns -2.470 tns -1555.8 (slow)  hold wns -0.089 tns -0.2 (fast)  slew 72  cap 61  fanout 8
+    after setup repair     setup wns -1.011 tns -58.6 (slow)  hold wns -0.089 tns -0.2 (fast)  slew 65  cap 57  fanout 8
+    after hold repair      setup wns -1.011 tns -58.6 (slow)  hold wns 0.051 tns 0.0 (fast)  slew 65  cap 57  fanout 8
+    nets routed again: 1697 changed, 2645 with extension points
+    [INFO DRT-0199]   Number of violations = 902498.
+    Completing 30% with 896538 violations.
+
+The extraction of the stage agrees with sign-off on setup (-3.052 ns against -3.045 ns); hold reads -0.038 ns
+against -0.123 ns. The first router pass left 902,498 violations (Short 610,588, Min Area 239,343, Metal Spacing
+49,393, most on Metal3 and Metal5); the second pass had 896,538 at 30% of the die, and the run was stopped there.
+
+Diagnosis, from three probes on copies of the databases:
+
+- ``detailed_route`` in a new session on route_27's routed database without any change left 15 violations after
+  its first pass: the router keeps the wires it reads.
+- With the wires of the 4,342 changed nets removed, the first pass left 902,366 to 902,498 violations whether the
+  guides of the 9,713 kept nets that the incremental global route had changed were put back as they were or not:
+  the guides are not the cause.
+- The report names shorts between new wires and kept ones (for example ``hi_data[117]`` against the kept wire of
+  ``net381`` on Metal3 at x 4.2 um). The router keeps every wire that it read from the database (first probe), so the new
+  wires cannot get past them.
+
+Fix (commit 9940b0b): after the repairs and the incremental global route, every signal wire is removed and the
+whole design is routed again from its guides, with decap placed before the route as in the global route stage, and
+one antenna round in the same session. The final stage reads the ECO stage's database.

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] eco_wires.tcl]
 
 set change_file [env_or ECO_CHANGE ""]
 if {$change_file eq ""} {
@@ -184,21 +183,21 @@ foreach fill $fills {
   odb::dbFill_destroy $fill
 }
 
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets of the change routed again: [join [dict keys $touched] {, }]"
-set extended [nets_with_extensions]
-foreach net $extended {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "nets with extension points routed again: [llength $extended]"
+puts "nets of the change: [join [dict keys $touched] {, }]"
 # the changed database before the route, so that a failed route loses no change
 write_db [file join $eco_dir 8_final_unrouted.odb]
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $eco_dir eco_metal_congestion.rpt]
+
+# every signal wire is removed and routed again from its guides: a router in a new session keeps the wires
+# that it reads as fixed, and new wires cannot get past them (doc/eco.rst, ECO stage)
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "signal wires removed: $removed"
 set drc_report [file join $eco_dir eco_metal_drc.rpt]
 set start [clock seconds]
 detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
