@@ -16,7 +16,7 @@ ROUTE_THREADS := 14
 RTL := $(wildcard rtl/*.sv)
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
-.PHONY: all test refmodel model cases bench function synth count floorplan pdn place spares cts grt route eco final gds eco-metal eco-test congestion measure measure-test scan scan-final views views-test xprop \
+.PHONY: all test refmodel model cases bench function synth count floorplan pdn place spares cts grt route eco final gds eco-metal eco-test congestion measure measure-test scan scan-final views views-test xprop randmem randmem-test \
         early check-floorplan pictures final-picture signoff clean
 
 # every result from committed files: layout, sign-off run, own measurements, final scan simulation, views, pictures
@@ -147,6 +147,15 @@ xprop:
 	tests/xprop/run.sh
 	tests/xprop/bad.sh
 
+# testbench runs on the synthesized netlist from random SRAM content at time 0 (DR-9), at most 4 threads;
+# then the same check on a late tag fill and on a netlist without one tag macro, each of which it must fail
+RANDMEM_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+randmem: synth
+	RANDMEM_DIR=build/randmem/run THREADS=$(RANDMEM_THREADS) tests/randmem/run.sh $(NETLIST)
+
+randmem-test: synth
+	RANDMEM_BAD_DIR=build/randmem/bad THREADS=$(RANDMEM_THREADS) tests/randmem/bad.sh $(NETLIST)
+
 # congestion picture of the global route (DR-11); the heat map needs the GUI build, drawn off screen
 congestion: grt
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/scripts/congestion_image.tcl
@@ -189,4 +198,4 @@ signoff: gds
 	signoff run signoff/spc.toml -j $(THREADS) --record --out build/signoff/full
 
 clean:
-	rm -rf build/synth build/pnr build/signoff build/stamps build/views build/views_test build/scan build/xprop build/xprop_bad build/eco_test build/murphi
+	rm -rf build/synth build/pnr build/signoff build/stamps build/views build/views_test build/scan build/xprop build/xprop_bad build/eco_test build/murphi build/randmem
