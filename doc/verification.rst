@@ -711,3 +711,109 @@ dcb75f8       The casts are in rtl/spc_tap.sv and the egress framing flags
 
 ``eg_data``, ``eg_stripe``, ``eg_drive`` and ``eg_row`` are unknown while
 ``eg_valid`` is low (printed as notes); they are qualified by ``eg_valid``.
+
+Random SRAM content on the synthesized netlist
+----------------------------------------------
+
+Design review finding DR-9 is covered by gate-level runs from a random
+memory start. ``make randmem`` runs the testbench on the synthesized netlist
+(``build/synth/results/ihp-sg13g2/spc_top/base/1_2_yosys.v``, from ``make
+synth``) with every word of the 12 SRAM model arrays set to a random value at
+time 0, before reset. ``make randmem-test`` runs the same check on two bad
+inputs, each of which it must fail. Neither target is part of ``make test``.
+Outputs go to ``build/randmem``.
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+tb/spc_tb_randmem.sv       modules bound into the kit's core models
+                           ``SRAM_1P_behavioral_bm_bist`` (tag ways) and
+                           ``SRAM_2P_behavioral_bm_bist`` (P and Q scratch);
+                           each writes its instance's array (``memory``,
+                           ``mem_arr``) by hierarchical reference at time 0
+                           and prints one ``RANDMEM fill`` line
+tests/randmem/run.sh       builds the netlist with the bench, runs each test
+                           and seed, and judges every run
+tests/randmem/bad.sh       the two bad inputs
+=========================  ===================================================
+
+tb/spc_tb_randmem.sv is not in the bench of ``design.json``, so the bench that
+sign-off runs still has no hierarchical reference into the design.
+
+Build and runs
+~~~~~~~~~~~~~~
+
+``run.sh`` builds with Verilator (``--binary --timing``, ``-DFUNCTIONAL``,
+``--x-initial unique``, 4 build jobs). The standard cells are modelled from
+the typical Liberty by Yosys ``read_liberty``, without delays. The clock
+gate ``sg13g2_slgcp_1`` is the model of the scan check
+(tests/scan/sg13g2_slgcp_1.v). The macro models are read from the kit with
+``-DFUNCTIONAL``. The bench files are those of ``design.json``, in its order,
+followed by tb/spc_tb_randmem.sv.
+
+Each run is started with ``+verilator+rand+reset+2 +verilator+seed+N
++randmem_seed=N +test=T +period_ns=8.333``, so the flip-flops also start from
+random values of the same seed. The fill values come from a splitmix64
+sequence seeded by N and by a hash of the instance path, so each array gets
+its own values and a run repeats exactly. Tests ``resets``, ``mbist`` and
+``workload`` each run with seeds 1, 2 and 3 (9 runs, at most 4 at a time).
+
+A run passes when it exits with 0, its last ``BENCH`` line is ``BENCH PASS``,
+it prints no ``BENCH FAIL``, ``%Error`` or ``%Fatal``, and exactly 12 arrays
+report one fill each at time 0 with the run's seed: 4 of 256x64, 4 of 256x32
+and 4 of 512x32. A missing tool, netlist, model or bench file, a failed build,
+a time-out (900 s for the build, 300 s for each run) or an unparsed fill line
+fails the target.
+
+Bad inputs
+~~~~~~~~~~
+
+=========  =======================================  ==========================
+Input      Change                                   Expected result
+=========  =======================================  ==========================
+late       the four tag arrays are filled again     every run ends in
+           with random words when ``hi_ready``      ``BENCH FAIL``
+           first rises after the ``rst_n``
+           release, after the tag initialization
+           (``+randmem_late_tag``); tests
+           ``resets`` and ``workload``, seeds 1
+           and 2
+missing    a copy of the netlist without the        the run reports 11 arrays
+           macro instance of tag way 3; test        filled and fails
+           ``resets``, seed 1
+=========  =======================================  ==========================
+
+Results
+~~~~~~~
+
+Runs on commit 87d28a7, 4 threads.
+
+==================  ==========================================================
+Target              Result
+==================  ==========================================================
+make randmem        ``RANDMEM PASS: 9 of 9 runs``. Build 130 s. Each run
+                    fills 12 of 12 arrays. Test ``resets`` 87,428 core
+                    cycles (4.0 to 4.5 s per run), ``mbist`` 60,602 (3.4 to
+                    3.6 s), ``workload`` 10,428 (0.8 to 1.1 s) with
+                    ``FIGURE sustained_beats_per_kcycle 1000`` for each seed.
+                    Whole target 2 min 19 s.
+make randmem-test   ``RANDMEM BAD TEST PASS: 2 of 2 bad inputs fail``. Whole
+                    target 4 min 55 s (two builds of 144 s).
+                    late: 4 of 4 runs fail. ``resets`` (seeds 1 and 2) at
+                    reset_minimum_both_power_on, the first update after
+                    power-on not finished in 4000 cycles. ``workload``
+                    (seeds 1 and 2) at workload_dd5, a host beat not
+                    accepted in 40,000 cycles.
+                    missing: 11 arrays filled (three of 256x64), the run
+                    fails. The bench also fails there, at
+                    dr6_rev5_6_rst_alone_after_mbist (MBIST did not pass).
+==================  ==========================================================
+
+Before the fill, every word of the 12 arrays was already nonzero in all 9
+runs of ``make randmem`` (the fill lines count them). ``--x-initial unique``
+with ``+verilator+rand+reset+2`` gives the model arrays random values of
+Verilator's own. The fill puts the content under the run's seed and makes
+the filled arrays countable.
+
+Not run with the fill: the final netlist, the other seven runs of the bench,
+and a start with unknown (X) array content.

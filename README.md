@@ -148,7 +148,7 @@ its wires, or the ECO stage between route and final, is the next step.
 | tb/ | self-checking top-level testbench |
 | model/ | EVENODD reference model, its tests and the vector generator; model/murphi: Murphi models of the update protocol and the beat pipeline |
 | tests/cases/ | vectors written by model/gen_cases.py |
-| tests/scan/, tests/xprop/, tests/measure/, tests/views/, tests/eco/ | own checks and their bad-input cases |
+| tests/scan/, tests/xprop/, tests/randmem/, tests/measure/, tests/views/, tests/eco/ | own checks and their bad-input cases |
 | flow/ | constraints by mode, ORFS synthesis settings, own stage scripts |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, constraints, floorplan, flow, scan, integration, measurements, verification, review tables |
@@ -164,6 +164,8 @@ its wires, or the ECO stage between route and final, is the next step.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | coverage and mutants through `signoff` |
 | `make xprop` | four-state reset check (Icarus) and its runs on copies with one reset removed |
+| `make randmem` | testbench runs resets, mbist and workload on the synthesized netlist with random SRAM content at time 0, seeds 1 to 3 (DR-9) |
+| `make randmem-test` | the random-content check on a tag fill after the initialization and on a netlist without one tag macro; both must fail |
 | `make synth`, `make count` | ORFS synthesis; logic cells per unit |
 | `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst) |
 | `make eco` | timing ECO on the routed database (extracted parasitics, repair, incremental route); not yet between route and final (doc/eco.rst) |
