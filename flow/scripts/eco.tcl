@@ -67,11 +67,97 @@ proc eco_line {label} {
   return $line
 }
 
-# the repair estimates the nets that it changes from their incremental global routes; every other net
-# keeps its extracted parasitics, which are read over the estimates
+# margins over the sign-off limits; they cover the difference between this extraction and the sign-off one
+set slew_margin [env_or ECO_SLEW_MARGIN 10]
+set cap_margin [env_or ECO_CAP_MARGIN 10]
+set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
+set hold_margin [env_or HOLD_MARGIN 0.05]
+puts "margins: slew $slew_margin %, capacitance $cap_margin %, setup $setup_margin ns, hold $hold_margin ns"
+
+# one repair round: slew, capacitance and fanout, setup at the slow corner, hold at the fast corner, then
+# legalization of the new and resized cells only. The nets that a repair changes are estimated from their
+# placement; every other net keeps its extracted parasitics. With global-route estimates instead, design
+# repair left 900 um two-pin nets unbuffered (3.97 ns slew at g_slice[0].u_slice/_3694_/Y in eco_29)
+proc eco_repair {label} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  set start [clock seconds]
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  puts "$label design repair [expr {[clock seconds] - $start}] s"
+  lappend ::summary [eco_line "$label design repair"]
+
+  # buffer removal merges nets that the incremental global route may not hold yet (GRT-0013 on a net that
+  # design repair had just added), so it is left out
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns [env_or ECO_TNS_PERCENT 100] \
+    -skip_buffer_removal -max_passes [env_or ECO_SETUP_PASSES 10]
+  puts "$label setup repair [expr {[clock seconds] - $start}] s"
+  lappend ::summary [eco_line "$label setup repair"]
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > [file join $::report_dir "eco_setup_left_[string map {{ } _} $label].rpt"]
+
+  set start [clock seconds]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  puts "$label hold repair [expr {[clock seconds] - $start}] s"
+
+  # endpoints that hold repair left (RSZ-0064) get a delay cell in front of the endpoint pin, where the
+  # endpoint's setup slack can take it
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set name [get_full_name [$path pin]]
+    set setup_path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner slow] 0]
+    set setup_slack [expr {$setup_path eq "" ? 1e9 : [$setup_path slack] * 1e9}]
+    if {$setup_slack < 1.0} {
+      puts [format "hold endpoint %s left: hold slack %.3f ns, setup slack %.3f ns" $name \
+        [expr {[$path slack] * 1e9}] $setup_slack]
+      continue
+    }
+    set suffix "[string map {{ } _} $label]_$mended"
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$suffix -net_name eco_hold_net_$suffix
+    incr mended
+  }
+  puts "$label delay cells at hold endpoints: $mended"
+  lappend ::summary [eco_line "$label hold repair"]
+
+  # only new and resized cells move: every other placed cell is locked through legalization
+  set changed 0
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "$label new or resized cells: $changed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc router_violations {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# round 1 on the routed database
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 if {$spef_slow ne ""} {
   read_spef -corner slow $spef_slow
   read_spef -corner fast $spef_fast
@@ -81,111 +167,7 @@ if {$spef_slow ne ""} {
 }
 set summary [list [eco_line "before"]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir eco_checks_before.rpt]
-
-# cells and connections before repair, to find what moved and which nets changed
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
-
-# repair: slew, capacitance and fanout, then setup at the slow corner, then
-# hold at the fast corner. The margins cover the difference between this extraction and the sign-off one
-set slew_margin [env_or ECO_SLEW_MARGIN 10]
-set cap_margin [env_or ECO_CAP_MARGIN 10]
-set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
-set hold_margin [env_or HOLD_MARGIN 0.05]
-puts "margins: slew $slew_margin %, capacitance $cap_margin %, setup $setup_margin ns, hold $hold_margin ns"
-set start [clock seconds]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-puts "design repair [expr {[clock seconds] - $start}] s"
-lappend summary [eco_line "after design repair"]
-# buffer removal merges nets that the incremental global route may not hold yet (GRT-0013 on a net that
-# design repair had just added), so it is left out
-set start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -repair_tns [env_or ECO_TNS_PERCENT 100] \
-  -skip_buffer_removal -max_passes [env_or ECO_SETUP_PASSES 10]
-puts "setup repair [expr {[clock seconds] - $start}] s"
-lappend summary [eco_line "after setup repair"]
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 > [file join $report_dir eco_setup_left.rpt]
-set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-puts "hold repair [expr {[clock seconds] - $start}] s"
-
-# endpoints that hold repair left (RSZ-0064) get a delay cell in front of the endpoint pin, where the
-# endpoint's setup slack can take it
-set delay_cell sg13g2_dlygate4sd3_1
-set mended 0
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  set name [get_full_name [$path pin]]
-  set setup_path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner slow] 0]
-  set setup_slack [expr {$setup_path eq "" ? 1e9 : [$setup_path slack] * 1e9}]
-  if {$setup_slack < 1.0} {
-    puts [format "hold endpoint %s left: hold slack %.3f ns, setup slack %.3f ns" $name \
-      [expr {[$path slack] * 1e9}] $setup_slack]
-    continue
-  }
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  incr mended
-}
-puts "delay cells at hold endpoints: $mended"
-lappend summary [eco_line "after hold repair"]
-
-# only new and resized cells move: every other placed cell is locked through legalization
-set new_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "new or resized cells: [llength $new_cells]"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed, or whose cells were resized or moved, get new global routes
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    lappend touched $net
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set before [dict get $masters [$inst getName]]
-    if {$before ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      lappend touched $net
-      break
-    }
-  }
-}
-puts "nets changed by the eco: [llength $touched]"
+eco_repair "round 1"
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
 # every signal wire is removed and the whole design is routed again from its guides. A router in a new
@@ -207,39 +189,45 @@ global_connect
 check_placement -verbose
 save_stage 7_1_eco_unrouted.odb
 
-proc router_violations {report} {
-  set count 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-
 set drc_report [file join $report_dir eco_drc.rpt]
-foreach old_report [glob -nocomplain [file join $report_dir eco_drc.rpt-*]] {
+foreach old_report [glob -nocomplain [file join $report_dir eco_drc*.rpt*]] {
   file delete $old_report
 }
 set start [clock seconds]
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
-puts "detailed route [expr {[clock seconds] - $start}] s"
+puts "round 1 detailed route [expr {[clock seconds] - $start}] s"
 set violations [router_violations $drc_report]
-puts "router violations after the eco route: $violations"
+lappend summary "round 1 router violations $violations"
+
+# round 2 on the new wires, in this session, whose router then changes only the nets that the repair touches
+if {[env_or ECO_ROUNDS 2] >= 2} {
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -placement
+  extract_corners round2
+  lappend summary [eco_line "round 2 before"]
+  eco_repair "round 2"
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir eco_congestion_2.rpt]
+  set drc_report [file join $report_dir eco_drc_round2.rpt]
+  set start [clock seconds]
+  detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+  puts "round 2 detailed route [expr {[clock seconds] - $start}] s"
+  set violations [router_violations $drc_report]
+  lappend summary "round 2 router violations $violations"
+}
 
 # one antenna round, as in the route stage, in this session so that the router changes only the nets
 # that the diodes touch
 set antenna [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
-puts "antenna violations after the eco route: $antenna"
+puts "antenna violations after the eco routes: $antenna"
 if {$antenna > 0} {
   global_route -start_incremental
   remove_fillers
   repair_antennas -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_route -end_incremental
-  set drc_report [file join $report_dir eco_drc_2.rpt]
+  set drc_report [file join $report_dir eco_drc_antenna.rpt]
   detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
   set violations [router_violations $drc_report]
   set antenna [check_antennas -report_file [file join $report_dir eco_antenna_2.rpt]]
