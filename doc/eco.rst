@@ -26,8 +26,8 @@ The stage runs these steps.
    ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` name SPEF files to read instead, and must be given together.
 3. Slew, capacitance and fanout are repaired (``repair_design``), then setup at the slow corner, then hold at the
    fast corner.
-   Nets that a repair changes are estimated from their incremental global routes, and every other net keeps its
-   extracted parasitics.
+   Nets that a repair changes are estimated from their placement, and every other net keeps its extracted
+   parasitics.
 4. Hold endpoints that ``repair_timing -hold`` leaves get a ``sg13g2_dlygate4sd3_1`` in front of the endpoint pin
    (``insert_buffer``), where their setup slack is at least 1.0 ns.
 5. Every cell that is neither new nor resized is locked, and ``detailed_placement`` legalizes the others.
@@ -35,20 +35,24 @@ The stage runs these steps.
    moved.
 7. Every signal wire is removed, decap and fill cells take the free row space, and ``detailed_route`` routes the
    whole design again from its guides.
-8. When antenna violations remain, one antenna round follows in the same session, as in the route stage: fill
+8. A second round repeats steps 1 to 6 on the extracted wires of that route, in the same session, and
+   ``detailed_route`` then routes only the nets that the second round changed (``ECO_ROUNDS``, 2).
+9. When antenna violations remain, one antenna round follows in the same session, as in the route stage: fill
    and decap out, ``repair_antennas``, fill and decap back, an incremental global and detailed route.
-9. The parasitics are extracted once more for the report.
+10. The parasitics are extracted once more for the report.
 
 The stage stops with an error when the input database, the constraints, the extraction rules or a named SPEF file
 is missing.
 
-The whole design is routed again because the router of a new session keeps the wires that it reads from the
-database as fixed.
+The whole design is routed again after the first round because the router of a new session keeps the wires that
+it reads from the database as fixed.
 On the routed database of run ``route_27``, with the wires of the 4,342 changed nets removed and every other wire
 kept, the first router pass left 902,498 violations (most of them shorts of new wires with kept ones), and the
 second pass had not brought them down at 30% of the die (``runs/route.rst``, ``eco_28``).
 The same router on the same database without any change kept its wires and left 15 violations after its first
 pass.
+With global-route estimates for the changed nets, design repair left long two-pin nets unbuffered (3.97 ns of slew
+on a 914 um net in run ``eco_29``), so the repairs estimate them from placement.
 Buffer removal is left out of setup repair, because it merges nets that the incremental global route does not yet
 hold (GRT-0013 on a net that design repair had just added).
 
@@ -73,13 +77,15 @@ Report (``build/pnr/reports``)          Content
                                         step, router violations, run time
 ``eco_checks_before.rpt``,              slew, capacitance and fanout violators before and after
 ``eco_checks_after.rpt``
-``eco_setup_left.rpt``                  ten worst setup paths at the slow corner after setup repair
+``eco_setup_left_round_N.rpt``          ten worst setup paths at the slow corner after the setup repair of
+                                        round N
 ``eco_timing.rpt``                      ten worst setup paths at the slow corner and hold paths at the fast
                                         corner after the stage
 ``eco_drc.rpt``, ``eco_drc.rpt-N.rpt``  router violations after the route and after each of its passes
-``eco_antenna.rpt``,                    antenna violations after the route and after the antenna round
+``eco_drc_round2.rpt``                  router violations after the route of round 2
+``eco_antenna.rpt``,                    antenna violations after the routes and after the antenna round
 ``eco_antenna_2.rpt``
-``eco_drc_2.rpt``                       router violations after the antenna round
+``eco_drc_antenna.rpt``                 router violations after the antenna round
 ======================================  ========================================================================
 
 The extracted SPEF files of each corner, before and after, are kept in ``build/pnr`` (``eco_before_slow.spef`` and

@@ -5,7 +5,7 @@ The flow is ORFS synthesis followed by the project's own OpenROAD stages.
 Each stage reads the database of the stage before it and writes its own under ``build/pnr``.
 ``flow/scripts/run_stage.py`` runs a stage only when the content of its inputs or its command line has changed.
 ``make gds`` runs every stage from synthesis to the filled GDS, and ``make signoff`` runs the sign-off on the result.
-The ECO stage and the metal-only ECO are not part of this chain (see Engineering changes).
+The ECO stage is part of this chain, and the metal-only ECO is not (see Engineering changes).
 
 Run records are kept in ``runs/route.rst`` (*Clock tree and routing runs*) and ``runs/runs.csv``, and a figure
 below names its record or the commit whose message gives it.
@@ -43,6 +43,11 @@ Target          Script                          Database written                
                                                                                 on a double-spacing rule; decap
 ``route``       ``route.tcl``                   ``7_route.odb``                 detailed route of up to 24 passes, antenna
                                                                                 check, one antenna repair and route round
+``eco``         ``eco.tcl``                     ``7_1_eco.odb``                 two rounds of electrical, setup and hold
+                                                                                repair on extracted parasitics, a route
+                                                                                of the whole design after the first, an
+                                                                                incremental route after the second, one
+                                                                                antenna round
 ``final``       ``final.tcl``                   ``8_final.odb``, DEF, Verilog   plain fill cells in the gaps left by decap
 ``gds``         ``gds.sh``, ``fill.py``         ``8_stream.gds``,               KLayout stream-out with the cell and SRAM
                                                 ``8_final.gds``                 layouts, then Activ, GatPoly and metal fill
@@ -316,14 +321,15 @@ Engineering changes
 -------------------
 
 Two ECO flows run on the layout and are described in *Engineering changes*.
-Neither is part of ``make gds``, ``make signoff`` or ``make all``.
 
-``make eco`` runs ``flow/scripts/eco.tcl`` on ``7_route.odb`` and writes ``7_1_eco.odb``: extraction, electrical,
-setup and hold repair on the extracted parasitics, and an incremental route of the nets it changed.
-The final stage reads ``7_route.odb``, not ``7_1_eco.odb``.
-The stage was taken out of the chain between route and final because its incremental route did not end a pass in
-30 minutes at 4 threads on the layout of commit 0e1a441 (commit ba9a587, and *Engineering changes*, section ECO stage,
-Trial run).
+``make eco`` runs ``flow/scripts/eco.tcl`` on ``7_route.odb`` and writes ``7_1_eco.odb``, which the final stage
+reads.
+It repairs slew, capacitance, fanout, setup and hold on extracted parasitics in two rounds.
+After the first round every signal wire is removed and the whole design is routed again, because a router in a new
+session keeps the wires it reads as fixed (``runs/route.rst``, eco_28 and eco_29).
+The second round repairs on the extracted wires of that route and routes the changed nets incrementally in the same
+session.
+The metal-only ECO is not part of ``make gds``, ``make signoff`` or ``make all``.
 
 ``make eco-metal`` applies a gate-level change on spare cells to a copy of the final database in
 ``build/pnr/eco_metal``, streams it through ``gds.sh`` with the same fill, and compares the base layers of the two GDS

@@ -637,3 +637,41 @@ Diagnosis, from three probes on copies of the databases:
 Fix (commit 9940b0b): after the repairs and the incremental global route, every signal wire is removed and the
 whole design is routed again from its guides, with decap placed before the route as in the global route stage, and
 one antenna round in the same session. The final stage reads the ECO stage's database.
+
+eco_29: the ECO stage with a route of the whole design (one repair round)
+------------------------------------------------------------------------
+
+``make eco`` of commit 9940b0b (with 10 setup passes and pin swapping) on the routed database of route_27, at 14
+threads, beside another build's global route and detailed route.
+
+Tool lines::
+
+    before                 setup wns -3.052 tns -1444.3 (slow)  hold wns -0.038 tns -0.1 (fast)  slew 244  cap 159  fanout 37
+    after design repair    setup wns -2.470 tns -1555.8 (slow)  hold wns -0.089 tns -0.2 (fast)  slew 72  cap 61  fanout 8
+    after setup repair     setup wns -0.499 tns -9.0 (slow)  hold wns -0.089 tns -0.2 (fast)  slew 63  cap 57  fanout 8
+    after hold repair      setup wns -0.499 tns -9.0 (slow)  hold wns 0.051 tns 0.0 (fast)  slew 63  cap 57  fanout 8
+    signal wires removed: 64796
+    detailed route 1513 s
+    antenna violations after the eco route: 106
+    [INFO GRT-0015] Inserted 221 diodes.
+    after the antenna round: router violations 0, antenna violations 12
+    after                  setup wns -2.142 tns -777.7 (slow)  hold wns 0.012 tns 0.0 (fast)  slew 163  cap 130  fanout 25
+    stage 3038 s
+
+Router violations after each pass of the whole route: 36,013, 6,500, 5,556, then 0 after the ninth pass; after the
+antenna round's diodes: 0. The route of the whole design converges as the route stage does.
+
+The repair does not hold through the new route: setup goes from -0.499 ns (estimate after repair) to -2.142 ns
+(extracted after the route). Two causes are seen in the reports:
+
+- design repair left long two-pin nets unbuffered. ``g_slice[0].u_slice/_3694_`` (sg13g2_nand3_1 at x 897.6 um)
+  drives ``_3698_`` (x 1,809.1 um) over 914 um of wire, with 3.97 ns of slew after the stage and 3.52 ns before it.
+  In a separate session on the stage's output, ``repair_design`` with global-route estimates stopped on RSZ-0074
+  (a global route that reaches 1 of 2 pins); with placement estimates it buffered 400 nets (167 buffers) and took
+  the slew at ``_3694_/Y`` from 3.97 ns to 0.97 ns;
+- the nets that the repair changed are judged on estimates, while the route of the whole design gives every
+  net new wires; the worst path after the stage (u_lock/slot_stripe[110] to u_parity_ctrl/c2_p_fresh_q) read
+  -2.457 ns in the sign-off run of route_27.
+
+Fixes (commit 3ce1580): repairs on placement estimates for the changed nets; a second repair round on the
+extracted wires of the new route, in the same session, with an incremental route, before the antenna round.
