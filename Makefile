@@ -160,7 +160,7 @@ randmem-test: synth
 congestion: grt
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/scripts/congestion_image.tcl
 
-# own measurements on the final layout; clock and current read the sign-off run's parasitics and currents
+# own measurements on the final layout; clock, current and macro activity read the sign-off run's outputs
 SIGNOFF_OUT := build/signoff/full
 measure: final gds
 	openroad -python -exit flow/scripts/utilization.py $(PNR)/8_final.odb
@@ -169,6 +169,7 @@ measure: final gds
 	python3 flow/scripts/measure_clock.py $(PNR)/8_final.odb flow/spc_func.sdc \
 	  $(foreach corner,slow typ fast,$(if $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef),--spef $(corner)=$(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef))))
 	openroad -python -exit flow/scripts/measure_current.py $(SIGNOFF_OUT)/ir $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PNR)/8_final.odb
+	python3 flow/scripts/macro_activity.py $(SIGNOFF_OUT)
 	$(PYTHON_KLAYOUT) flow/scripts/check_tm2_br.py $(PNR)/8_final.gds
 
 # the measurement scripts on good and bad inputs

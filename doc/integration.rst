@@ -463,6 +463,69 @@ On the 0e1a441 layout, with Metal5 straps of 2 um, it found four segments over 5
 beside P_3.
 These figures are estimates for the same reason as the drop.
 
+Macro activity and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of the IR and current density figures is that of the bench run ``test=workload`` on the final netlist of
+the layout of commit bc1d510, from the whole sign-off run recorded in ``runs/signoff.csv``.
+``flow/scripts/macro_activity.py`` reads that run's activity and power table (*Own measurements*, section Macro
+activity and power), and ``runs/macro_activity.txt`` holds its output.
+The activity is averaged over the whole run: 86,907 ns, 10,427 ``core_clk`` cycles at 8.334 ns, 9,728 host beats
+and 5,120 egress beats (the bench's count in the run's log), on stripes of 5, 4, 3 and 2 data drives, with a reset
+at the end.
+Rates are per 1000 ``core_clk`` cycles.
+P is the row parity scratch (``u_p_ram``) and D the diagonal scratch (``u_q_ram``), each macro k holding beat bits
+32k+31 to 32k.
+An access is a cycle with ``A_MEN`` or ``B_MEN`` high; the toggles are those of that pin.
+Power is at the typical corner (``typ_1p20V_25C``).
+
+======================================  ==========  =================  ================  ==========  ===========
+Instance                                Use         Port A             Port B            ``MEN``     Power,
+                                                                                         toggles,    estimate
+                                                                                         A / B
+======================================  ==========  =================  ================  ==========  ===========
+``g_slice[0].u_slice/u_p_ram/u_macro``  P, k = 0    760.6 reads        932.9 writes      48.1 / 0.8  5.493 mW
+``g_slice[1].u_slice/u_p_ram/u_macro``  P, k = 1    760.6 reads        932.9 writes      48.1 / 0.8  5.477 mW
+``g_slice[2].u_slice/u_p_ram/u_macro``  P, k = 2    760.6 reads        932.9 writes      48.1 / 0.8  5.473 mW
+``g_slice[3].u_slice/u_p_ram/u_macro``  P, k = 3    760.6 reads        932.9 writes      48.1 / 0.8  5.472 mW
+``g_slice[0].u_slice/u_q_ram/u_macro``  D, k = 0    871.5 reads        932.9 writes      31.8 / 0.8  7.899 mW
+``g_slice[1].u_slice/u_q_ram/u_macro``  D, k = 1    871.5 reads        932.9 writes      31.8 / 0.8  7.882 mW
+``g_slice[2].u_slice/u_q_ram/u_macro``  D, k = 2    871.5 reads        932.9 writes      31.8 / 0.8  7.899 mW
+``g_slice[3].u_slice/u_q_ram/u_macro``  D, k = 3    871.5 reads        932.9 writes      31.8 / 0.8  7.898 mW
+``u_tag/g_way[0].u_tag_ram/u_macro``    tag way 0   390.4 accesses     none              422.6       2.354 mW
+``u_tag/g_way[1].u_tag_ram/u_macro``    tag way 1   390.4 accesses     none              418.4       2.444 mW
+``u_tag/g_way[2].u_tag_ram/u_macro``    tag way 2   382.0 accesses     none              415.7       2.274 mW
+``u_tag/g_way[3].u_tag_ram/u_macro``    tag way 3   382.0 accesses     none              415.7       2.278 mW
+======================================  ==========  =================  ================  ==========  ===========
+
+The 12 macros take 62.843 mW of the block's 172.337 mW (36.46%): 21.916 mW in the P scratch, 31.577 mW in the D
+scratch and 9.349 mW in the tag ways.
+The activity of the tag ports does not give the split between reads and writes.
+
+Against the architecture plan, section 5 (Budgets):
+
+- Each scratch macro takes one write per host beat: 932.9 writes per 1000 cycles, the host beat rate of the run.
+- P reads are 760.6 per 1000 cycles, 65.2 per 80 host beats, against 64 per 80 in a full stripe plus the flush reads
+  of P words that egress could not take.
+- D reads are 871.5 per 1000 cycles, 74.7 per 80 host beats, against 76 per 80 in the drive-major and row-major
+  orders of a full stripe.
+- A scratch macro takes 1,693.5 (P) and 1,804.4 (D) accesses per 1000 cycles, below the two accesses a cycle on which
+  the plan's estimate of about 80 mW for the 8 scratch macros rests; they take 53.493 mW.
+- A tag way takes 382.0 to 390.4 accesses per 1000 cycles, within the bound of 2 in 4 cycles (500 per 1000).
+  The tag port also carries the initialization after reset and the state writes, besides the read and write of
+  each burst.
+  The 4 tag ways take 9.349 mW, against about 10 mW in the plan.
+
+The macro power figures are estimates.
+The power check computes them from the kit's typical SRAM Liberty alone, so no slow or fast figure exists.
+It weights each state of a macro's clock-pin internal power by the product of the duties of the state's pins, as
+if they were independent, while ``A_MEN`` and ``A_REN`` of a scratch macro are driven from one signal.
+The same Liberty clock-pin energies, applied to the counted accesses, give 67.681 to 70.240 mW for the clock pins
+of the 12 macros alone, 4.8 to 7.4 mW above the power check's 62.843 mW; the range comes from the unknown split
+of the tag accesses.
+The IR drop and current density figures above rest on the power check's 172.3 mW.
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
 Layers and pins
 ---------------
 

@@ -3,6 +3,7 @@ Own measurements
 
 The project's own scripts measure the targets that the ``signoff`` command does not judge: utilization, spare cells,
 decap, clock insertion and the macro clock lead, supply current density, and the TopMetal2 space rule TM2.bR.
+One more script reports the activity and power of the 12 SRAM macros in the power workload, without a limit.
 The fill script of the GDS stage reports the global density of each filled layer.
 Except for ``utilization.py``, each script takes its inputs on one command line and ends with a line ``PASS`` or
 ``FAIL: reason``.
@@ -14,7 +15,7 @@ without segments or a GDS without TopMetal2 fails.
 
 The scripts are run from the project root.
 The database scripts run in the OpenROAD Python interpreter, ``measure_clock.py`` in plain Python, which starts one
-OpenROAD session per corner, and the GDS scripts in a Python with the ``klayout`` module (``PYTHON_EXE``, else
+OpenROAD session per corner, ``macro_activity.py`` in plain Python, and the GDS scripts in a Python with the ``klayout`` module (``PYTHON_EXE``, else
 ``python3``).
 ``make measure`` runs every script but ``fill.py`` on the final layout, and ``make gds`` runs ``fill.py``.
 
@@ -33,6 +34,9 @@ Script                         Target                      Limit and its source
                                                            (architecture plan, Clocks)
 ``measure_current.py``         supply current density      56% of the LEF DC limit at the workload's power, which is
                                                            70% at 1.25 times that power (requirements, Targets)
+``macro_activity.py``          macro activity and power    no limit; the enables, accesses and power of each SRAM
+                                                           macro in the workload that gives the IR and current
+                                                           density figures (requirements, Targets)
 ``check_tm2_br.py``            TopMetal2 wide-line space   5 um between TopMetal2 lines where one is wider than 5 um
                                                            and they run side by side for more than 50 um (the kit's
                                                            TM2.bR, requirements)
@@ -65,6 +69,8 @@ worst current density                     79.154% of the LEF DC limit,     61.95
                                           VDD Metal1 0.26 um at x
                                           1,931.7 um y 83.8 um; 5 over
                                           56%, 1 over 70% (FAIL)
+SRAM macro power (estimate, typical)      62.843 mW of 172.337 mW          not measured
+                                          (36.46%), 12 macros (PASS)
 TM2.bR violations                         0 (PASS)                         0, on the GDS filled by ``fill.py``
 global density after fill                 Activ 39.95%, Metal2 to Metal5   Activ 39.94%, Metal2 to Metal5 37.17% to
                                           37.05% to 50.02%, TopMetal2      49.24%, TopMetal2 45.42%
@@ -73,6 +79,8 @@ global density after fill                 Activ 39.95%, Metal2 to Metal5   Activ
 
 The figures of the final layout come from ``make measure`` after ``make signoff``, whose parasitics and currents the
 clock and current scripts read, and the fill figures from ``build/pnr/reports/fill.txt`` of ``make gds``.
+``macro_activity.py`` was added after that run of ``make measure`` and was run alone on the folder of the same
+whole sign-off run (``runs/macro_activity.txt``).
 
 Utilization
 -----------
@@ -254,6 +262,92 @@ The ratio of current to limit is computed for every segment.
 bound.
 The check fails when any segment is over ``--limit-pct`` (56 by default).
 
+Macro activity and power
+------------------------
+
+::
+
+    python3 flow/scripts/macro_activity.py SIGNOFF_FOLDER [--macros 12]
+
+``SIGNOFF_FOLDER`` is the output folder of a whole ``signoff`` run (``build/signoff/full``).
+The script reads four of its files:
+
+=============================  ==================================================================================
+File                           Content
+=============================  ==================================================================================
+``activity/activity.tcl``      toggle density (transitions per second) and duty (fraction of time high) of every
+                               pin of the final netlist, counted in the zero-delay simulation of the power
+                               workload (``[power] workload`` of ``signoff/spc.toml``, the bench run
+                               ``test=workload``), one ``set "::so::activity(PIN)" {DENSITY DUTY}`` line per pin
+``power/instances.tsv``        internal, switching, leakage and total power of each instance, in W, at the
+                               power corner
+``power/macro*.lib``           the SRAM Liberty files that the power check read, which give the macro cells and
+                               their pin names
+``report.json``                the power check's total (``power_mw``), its status and its run, mode and corner
+=============================  ==================================================================================
+
+The macros are the instances of the power table whose cell is one of the Liberty cells.
+For each port of a macro (``A``, and ``B`` on the two-port cells), the port's pins ``X_CLK``, ``X_MEN``, ``X_REN``
+and ``X_WEN`` are taken from the Liberty, and their activity from ``activity.tcl``.
+The BIST pins are not reported; in the workload ``X_BIST_EN`` stays at 0.
+
+=============================  ==================================================================================
+Figure                         Definition
+=============================  ==================================================================================
+clock                          half the toggle density of ``X_CLK``, in MHz
+duty                           duty of ``X_MEN``, ``X_REN`` and ``X_WEN``, in percent
+toggles                        toggle density of the pin over the clock frequency, per 1000 cycles
+accesses                       1000 times the duty of ``X_MEN``: cycles with the chip enable high at the rising
+                               clock edge, per 1000 cycles
+reads, writes                  the accesses of a port whose ``X_WEN`` (reads) or ``X_REN`` (writes) never
+                               toggles and is low; ``-`` where the port both reads and writes
+power                          internal, switching, leakage and total power of the instance from the power table,
+                               in mW
+clock pin at accesses          reads times the clock-pin energy of the Liberty state ``X_MEN & !X_WEN & X_REN``
+                               plus writes times that of ``X_MEN & X_WEN & !X_REN``, at the clock frequency; a
+                               range from all reads to all writes where the port does both
+=============================  ==================================================================================
+
+The accesses count exactly because the simulation has no cell delays, so each enable changes only at a clock edge.
+They count an access wherever ``X_MEN`` is high, and the wrappers drive a read or a write enable in every such cycle:
+``spc_p_ram`` and ``spc_q_ram`` drive ``A_REN`` and ``B_WEN`` from the same signals as ``A_MEN`` and ``B_MEN``, and
+``spc_tag_ram`` drives ``A_REN`` as the inverse of ``A_WEN``.
+The duties of ``A_MEN`` and ``A_WEN`` of a tag macro do not give the split between reads and writes, since their
+joint state is not counted.
+
+The script prints the clock-pin energies that it uses, one table of the ports and one of the macros, the power of
+each macro cell and of all macros, the block power (the sum of the power table) and the share of the macros in it.
+It ends with ``PASS: 12 macros, activity and power of each found`` and exit code 0.
+It stops with exit code 2 when a file is missing, when a line of ``activity.tcl`` before its closing ``foreach``
+block or a line of the power table is not read, when a macro has no activity for one of its pins or its clock pin
+does not toggle, when the Liberty has no such pin or state, when the power table holds other than ``--macros``
+macros, and when the power table does not sum to the power check's ``power_mw`` within 0.1%.
+
+The power of the macros is an estimate.
+The power check reads only the typical Liberty (``typ_1p20V_25C``), so no slow or fast figure exists.
+It also weights each state of the clock pin's internal power by the product of the duties of the state's pins,
+as if they were independent, while ``A_MEN`` and ``A_REN`` of a scratch macro are driven from one signal.
+The column clock pin at accesses applies the same Liberty energies to the counted accesses.
+For all 12 macros it gives 67.681 to 70.240 mW for the clock pins alone, 4.8 to 7.4 mW more than the power check's
+62.843 mW for the whole macros.
+
+On the whole sign-off run of the layout of commit bc1d510 (``runs/macro_activity.txt``) the script gives:
+
+===================================  ==========  ===================  ==========  =====================
+Cell                                 Macros      Accesses per 1000    Power       Clock pin at
+                                                 cycles, each macro   (4 macros)  accesses (4 macros)
+===================================  ==========  ===================  ==========  =====================
+``RM_IHPSG13_2P_256x32_c2_bm_bist``  P scratch   760.6 reads,         21.916 mW   24.471 mW
+                                                 932.9 writes
+``RM_IHPSG13_2P_512x32_c2_bm_bist``  D scratch   871.5 reads,         31.577 mW   34.009 mW
+                                                 932.9 writes
+``RM_IHPSG13_1P_256x64_c2_bm_bist``  tag ways    390.4 (ways 0, 1),   9.349 mW    9.201 to 11.759 mW
+                                                 382.0 (ways 2, 3)
+all 12                                                                62.843 mW   67.681 to 70.240 mW
+===================================  ==========  ===================  ==========  =====================
+
+The macros take 36.46% of the block's 172.337 mW.
+
 TopMetal2 space beside wide lines
 ---------------------------------
 
@@ -359,10 +453,34 @@ bad databases            ``tests/measure/damage.py``: spare groups removed near 
 CSV files                hand-typed fixtures under ``tests/measure/current_*`` on the grid of the placed database:
                          three segments below the limit, one Metal1 segment at 91% of its limit, a file without
                          the ``Current`` column
+sign-off folder          ``build/signoff/full`` (``MEASURE_SIGNOFF``)
+bad sign-off folders     ``signoff_copy`` in ``run.sh``: links to the sign-off folder's files, with
+                         ``activity.tcl`` removed, without the line of
+                         ``u_tag/g_way[3].u_tag_ram/u_macro`` pin ``A_MEN``, or with its first line cut short,
+                         or with the power table without the row of that macro
 =======================  ======================================================================================
 
 The ``gcd`` clock case runs with ``--clocks core_clock --lead-clock none --crossing none``, because that design has
 one clock and no macros.
+
+The macro activity cases expect:
+
+=====================  ===============================================  =========  =======================================
+Case                   Input                                            Exit code  Text in the output
+=====================  ===============================================  =========  =======================================
+``macro_signoff``      the sign-off folder                              0          ``PASS: 12 macros``
+``macro_no_activity``  no ``activity/activity.tcl``                     2          ``activity not found``
+``macro_no_enable``    no activity line for ``A_MEN`` of tag way 3      2          ``no activity for
+                                                                                   u_tag/g_way[3].u_tag_ram/u_macro/A_MEN``
+``macro_cut_line``     first line of ``activity.tcl`` without its       2          ``activity.tcl:1: line not read``
+                       closing brace
+``macro_eleven``       power table without the row of tag way 3         2          ``11 macros``
+=====================  ===============================================  =========  =======================================
+
+These five cases were run alone, with the ``expect``, ``make_input`` and ``signoff_copy`` functions of ``run.sh``
+and ``MEASURE_SIGNOFF`` set to the folder of the whole sign-off run of the layout of commit bc1d510: each gave its
+expected exit code and text.
+The rest of ``run.sh`` was not run with them.
 
 ``tests/measure/tm2_bad.py`` writes small GDS files into ``build/measure/tm2`` and runs ``check_tm2_br.py`` on each.
 A case passes when both the exit code and a text of the output match.

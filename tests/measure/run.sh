@@ -7,6 +7,7 @@ placed=${MEASURE_PLACED:-build/pnr/4_place.odb}
 tree=${MEASURE_TREE:-build/pnr/5_cts.odb}
 ir_folder=${MEASURE_IR:-build/signoff/spc/ir}
 ir_database=${MEASURE_IR_DB:-build/pnr/6_final.odb}
+signoff=${MEASURE_SIGNOFF:-build/signoff/full}
 gcd=$build/gcd/results/ihp-sg13g2/gcd/base
 tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 fixtures=tests/measure
@@ -41,6 +42,28 @@ make_input() {
     misses=$((misses + 1))
     return 1
   fi
+}
+
+# signoff_copy NAME KIND: the sign-off run's power and activity files, linked, with one of them bad
+signoff_copy() {
+  local copy=$build/$1 origin
+  origin=$(realpath "$signoff") || return 1
+  rm -rf "$copy"
+  mkdir -p "$copy/power" "$copy/activity" || return 1
+  ln -s "$origin/report.json" "$copy/report.json"
+  for file in "$origin"/power/instances.tsv "$origin"/power/macro*.lib "$origin/activity/activity.tcl"; do
+    ln -s "$file" "$copy/${file#$origin/}" || return 1
+  done
+  case $2 in
+    no-activity) rm "$copy/activity/activity.tcl" ;;
+    no-enable) rm "$copy/activity/activity.tcl"
+      grep -v -F 'u_tag.g_way\[3\].u_tag_ram.u_macro.A_MEN)' "$origin/activity/activity.tcl" > "$copy/activity/activity.tcl" ;;
+    cut-line) rm "$copy/activity/activity.tcl"
+      sed '1s/}$//' "$origin/activity/activity.tcl" > "$copy/activity/activity.tcl" ;;
+    eleven-macros) rm "$copy/power/instances.tsv"
+      grep -v -F 'u_tag/g_way[3].u_tag_ram/u_macro' "$origin/power/instances.tsv" > "$copy/power/instances.tsv" ;;
+    *) return 1 ;;
+  esac
 }
 
 # stock gcd design from the flow, as a small routed database
@@ -87,6 +110,18 @@ expect current_fixture 0 PASS $python_db flow/scripts/measure_current.py $fixtur
 expect current_over 1 "segments over 56%" $python_db flow/scripts/measure_current.py $fixtures/current_over "$tech_lef" "$placed"
 expect current_column 2 "no column 'Current'" $python_db flow/scripts/measure_current.py $fixtures/current_no_column "$tech_lef" "$placed"
 expect current_signoff 0 PASS $python_db flow/scripts/measure_current.py "$ir_folder" "$tech_lef" "$ir_database"
+
+# macro activity and power
+make_input macro_no_activity signoff_copy macro_no_activity no-activity
+make_input macro_no_enable signoff_copy macro_no_enable no-enable
+make_input macro_cut_line signoff_copy macro_cut_line cut-line
+make_input macro_eleven signoff_copy macro_eleven eleven-macros
+expect macro_signoff 0 "PASS: 12 macros" python3 flow/scripts/macro_activity.py "$signoff"
+expect macro_no_activity 2 "activity not found" python3 flow/scripts/macro_activity.py "$build/macro_no_activity"
+expect macro_no_enable 2 "no activity for u_tag/g_way[3].u_tag_ram/u_macro/A_MEN" \
+  python3 flow/scripts/macro_activity.py "$build/macro_no_enable"
+expect macro_cut_line 2 "activity.tcl:1: line not read" python3 flow/scripts/macro_activity.py "$build/macro_cut_line"
+expect macro_eleven 2 "11 macros" python3 flow/scripts/macro_activity.py "$build/macro_eleven"
 
 # utilization
 expect utilization_missing 1 "" $python_db flow/scripts/utilization.py "$build/none.odb"
