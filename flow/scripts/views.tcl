@@ -162,21 +162,48 @@ if {$step eq "physical"} {
                      [expr {double($south_top - [$die yMin]) / $unit + $clearance}] \
                      [expr {double([$die dx]) / $unit}] \
                      [expr {double($north_bottom - [$die yMin]) / $unit - $clearance}]]
+
+  # the block's own layers are closed over the whole die: -bloat_occupied_layers ends them at
+  # the bounding box of the block's shapes, the top of the north macros, short of the die edge
+  set die_rect [format "%.3f %.3f %.3f %.3f" 0.0 0.0 [expr {double([$die dx]) / $unit}] \
+                  [expr {double([$die dy]) / $unit}]]
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer TopMetal2] getRoutingLevel]
+  set block_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $top_level} {
+      lappend block_layers [$layer getName]
+    }
+  }
+  set lines {}
+  foreach layer $block_layers {
+    lappend lines "    LAYER $layer ;" "      RECT $die_rect ;"
+  }
+  lappend lines "    LAYER TopMetal2 ;" "      RECT $obstruction ;"
+  set lines [join $lines "\n"]
+
   set channel [open $lef_file]
   set lef [read $channel]
   close $channel
   set macro_end [string first "\nEND $design_name" $lef]
   set obs_start [string last "\n  OBS\n" $lef $macro_end]
-  set lines "    LAYER TopMetal2 ;\n      RECT $obstruction ;"
   if {$obs_start < 0} {
     set lef [string replace $lef $macro_end $macro_end "\n  OBS\n$lines\n  END\n"]
   } else {
     set obs_end [string first "\n  END\n" $lef $obs_start]
-    set lef [string replace $lef $obs_end $obs_end "\n$lines\n"]
+    # no obstruction of another layer is dropped
+    foreach {all layer} [regexp -all -inline {LAYER\s+(\S+)} [string range $lef $obs_start $obs_end]] {
+      if {$layer ni $block_layers} {
+        puts "ERROR: write_abstract_lef wrote an obstruction on $layer, which views.tcl does not replace"
+        exit 1
+      }
+    }
+    set lef [string replace $lef $obs_start $obs_end "\n  OBS\n$lines\n"]
   }
   set channel [open $lef_file w]
   puts -nonewline $channel $lef
   close $channel
+  puts "obstructions on [join $block_layers {, }]: $die_rect um, the die"
   puts "TopMetal2 obstruction $obstruction um: tap buses end at y [expr {double($south_top) / $unit}] and\
     start at y [expr {double($north_bottom) / $unit}] um, $clearance um clear (TM2.bR)"
 

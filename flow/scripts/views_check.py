@@ -29,6 +29,8 @@ ARC_TOLERANCE_NS = 0.005
 # load on every output in the flat run and in the model's table: the 10 fF of the block's constraints
 OUTPUT_LOAD_PF = 0.010
 FLAT_TIMEOUT_S = 3600
+# the block's routing and grid layers, closed over the whole die for the chip's router
+BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 GROUPS = [("host ingress", r"hi_"), ("drive-read", r"dr_"), ("flush egress", r"eg_"),
           ("AXI4-Lite", r"(s_axi_|irq$)"), ("JTAG", r"(tms|tdi|tdo|trst_n)$"), ("scan", r"scan_(in|out)\["),
           ("reset", r"rst_n$"), ("test control", r"(scan_en|test_mode)$")]
@@ -88,7 +90,11 @@ def lef_macro(path):
                 layer = words[1]
             elif words[:1] == ["RECT"] and layer:
                 numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+                if len(numbers) < 4:
+                    raise ValueError(f"{path.name}: unparsed obstruction line {line.strip()}")
                 obstructions.setdefault(layer, []).append(tuple(numbers[-4:]))
+            elif words:
+                raise ValueError(f"{path.name}: unparsed obstruction line {line.strip()}")
     return (float(size.group(1)), float(size.group(2))), pins, pin_layers, obstructions
 
 
@@ -153,6 +159,7 @@ def database_figures(odb):
               "set die [$block getDieArea]\n"
               "set unit [$block getDbUnitsPerMicron]\n"
               "puts \"DIE [expr {double([$die dx]) / $unit}] [expr {double([$die dy]) / $unit}]\"\n"
+              "puts \"DIE_DBU [$die dx] [$die dy] $unit\"\n"
               "set layer [[[ord::get_db] getTech] findLayer TopMetal1]\n"
               "foreach net {VDD VSS} {\n"
               "  foreach swire [[$block findNet $net] getSWires] {\n"
@@ -176,12 +183,17 @@ def database_figures(odb):
     if result.returncode != 0 or not found:
         raise ValueError(f"die size of {odb} not read (openroad exit {result.returncode})")
     width, height = float(found.group(1)), float(found.group(2))
+    found = re.search(r"^DIE_DBU (\d+) (\d+) (\d+)$", result.stdout, re.M)
+    if not found:
+        raise ValueError(f"die size of {odb} in database units not read")
+    die_dbu = tuple(int(value) for value in found.groups())
     buses = [(float(low), float(high)) for low, high in re.findall(r"^BUS \S+ ([-\d.]+) ([-\d.]+)$", result.stdout, re.M)]
     south = [high for low, high in buses if (low + high) / 2 < height / 2]
     north = [low for low, high in buses if (low + high) / 2 >= height / 2]
     if not south or not north:
         raise ValueError(f"{odb} has no TopMetal1 tap bus on the south or north edge")
-    return {"width": width, "height": height, "south_top": max(south), "north_bottom": min(north)}
+    return {"width": width, "height": height, "south_top": max(south), "north_bottom": min(north),
+            "width_dbu": die_dbu[0], "height_dbu": die_dbu[1], "unit": die_dbu[2]}
 
 
 def topmetal2_clearance():
@@ -217,6 +229,49 @@ def topmetal2_problems(pin_layers, obstructions, figures, clearance):
                          for x0, y0, x1, y1 in rects):
         problems.append(f"LEF TopMetal2 obstruction does not cover the interior, x 0 to {width:.3f} um, "
                         f"y {low:.3f} to {high:.3f} um")
+    return problems
+
+
+def uncovered(rects, width, height):
+    """Rectangles of the die (0 0 width height) that no rectangle of the list covers, in the same units."""
+    rects = [(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)) for x0, y0, x1, y1 in rects]
+    xs = sorted({0, width} | {min(max(x, 0), width) for x0, _, x1, _ in rects for x in (x0, x1)})
+    gaps = []
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((y0, y1) for x0, y0, x1, y1 in rects if x0 <= left and x1 >= right)
+        bottom = 0
+        for y0, y1 in spans:
+            if y0 > bottom:
+                gaps.append((left, bottom, right, min(y0, height)))
+            bottom = max(bottom, y1)
+            if bottom >= height:
+                break
+        if bottom < height:
+            gaps.append((left, bottom, right, height))
+    merged = []
+    for gap in sorted(gaps, key=lambda gap: (gap[1], gap[3], gap[0])):
+        if merged and merged[-1][1] == gap[1] and merged[-1][3] == gap[3] and merged[-1][2] == gap[0]:
+            merged[-1] = (merged[-1][0], gap[1], gap[2], gap[3])
+        else:
+            merged.append(gap)
+    return [gap for gap in merged if gap[2] > gap[0] and gap[3] > gap[1]]
+
+
+def obstruction_problems(obstructions, figures):
+    """Every layer of the block must be closed over the whole die, in database units, so a gap of one unit counts."""
+    problems = []
+    unit = figures["unit"]
+    width, height = figures["width_dbu"], figures["height_dbu"]
+    for layer in BLOCK_LAYERS:
+        rects = [tuple(round(value * unit) for value in rect) for rect in obstructions.get(layer, [])]
+        gaps = uncovered(rects, width, height)
+        if not gaps:
+            continue
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in gaps) / unit ** 2
+        listed = ", ".join(f"x {x0 / unit:.3f} to {x1 / unit:.3f}, y {y0 / unit:.3f} to {y1 / unit:.3f} um"
+                           for x0, y0, x1, y1 in gaps[:5])
+        more = f", {len(gaps) - 5} more" if len(gaps) > 5 else ""
+        problems.append(f"LEF obstructions on {layer} leave {area:.3f} um2 of the die uncovered: {listed}{more}")
     return problems
 
 
@@ -450,6 +505,7 @@ def check(views, odb, with_gds, timing, cache, jobs):
     die_width, die_height = figures["width"], figures["height"]
     if abs(width - die_width) > SIZE_TOLERANCE_UM or abs(height - die_height) > SIZE_TOLERANCE_UM:
         problems.append(f"LEF SIZE {width} x {height} um, database die {die_width} x {die_height} um")
+    problems += obstruction_problems(obstructions, figures)
     problems += topmetal2_problems(pin_layers, obstructions, figures, topmetal2_clearance())
     for port in sorted(set(ports) - set(lef_pins)):
         problems.append(f"LEF lacks pin {port} of the netlist")

@@ -96,6 +96,15 @@ awk 'layer && $1 == "RECT" { $3 = "0"; $0 = "      " $0 } { layer = ($1 == "LAYE
   "$views/spc_top.lef" > "$work/obstruction_on_strip/spc_top.lef"
 expect obstruction_on_strip 1 "into the south strip" "$work/obstruction_on_strip"
 
+# the Metal3 obstruction cut back 3 um from the east edge of the die
+copy metal3_cut_back
+rm "$work/metal3_cut_back/spc_top.lef"
+awk 'layer && $1 == "RECT" { $4 = sprintf("%.3f", $4 - 3); $0 = "      " $0 } { layer = ($1 == "LAYER" && $2 == "Metal3") } { print }' \
+  "$views/spc_top.lef" > "$work/metal3_cut_back/spc_top.lef"
+gap=$(awk '$1 == "SIZE" { printf "%.3f um2 of the die uncovered: x %.3f to %.3f, y 0.000 to %.3f um", 3 * $4, $2 - 3, $2, $4; exit }' \
+  "$views/spc_top.lef")
+expect metal3_cut_back 1 "LEF obstructions on Metal3 leave $gap" "$work/metal3_cut_back"
+
 # one setup arc of the slow model 0.1 ns later than written
 copy arc_edited
 rm "$work/arc_edited/spc_top_slow.lib"
