@@ -33,6 +33,9 @@ route_16        the routed database ``7_route.odb`` of the flow of commit f11bc6
 views trial     ``views.sh``, ``views.tcl``, ``views_check.py`` and ``tests/views/run.sh`` of the commit that holds
                 these notes, run on a copy of the route_16 database (``IN_GDS=none``, ``--no-gds``, ``THREADS=4``
                 for the views and 3 for the check)
+views aa04333   ``views.sh`` of commit aa04333 (``THREADS=2``) on the ``8_final.odb`` and ``8_final.gds`` of final
+                50f2d78, written to a folder of its own, then ``views_check.py --no-timing`` and
+                ``tests/views/run.sh`` (``VIEWS_CHECK_JOBS=2``) on those views
 0e1a441         the layout of commit 0e1a441 (die 2,551.68 x 1,701.00 um), its whole sign-off run
                 (``runs/signoff_verdict.txt``), its own measurements (``runs/measure.txt``) and views written by an
                 earlier ``views.tcl`` without the measured output tables
@@ -539,11 +542,14 @@ TopMetal2      floating fill over the interior only; no wire and no pin. The str
                are free for the chip's straps
 =============  ====================================================================
 
-The LEF is written with ``write_abstract_lef -bloat_occupied_layers``.
-Each layer that the block uses, Metal1 to TopMetal1, is one obstruction over the block, so the chip reaches the block
-only at its pins; TopMetal2 has the obstruction of the interior described above.
-On the final layout the obstructions of Metal1 to TopMetal1 span 0 to 2,608.32 um in x and 0 to 1,734.94 um in y,
-so a band of 3.86 um along the north edge is not obstructed on those layers.
+The LEF is written with ``write_abstract_lef -bloat_occupied_layers``, which ends the obstructions at the bounding box
+of the block's shapes.
+``views.tcl`` replaces them by one obstruction over the whole die on each layer that the block uses, Metal1 to
+TopMetal1, from the database's die area, so the chip reaches the block only at its pins.
+TopMetal2 has the obstruction of the interior described above.
+On the final layout (run views aa04333) each of those six obstructions is ``RECT 0.000 0.000 2608.320 1738.800``.
+The LEF of run final 50f2d78 was written before this change: its obstructions of Metal1 to TopMetal1 end at the top
+of the north macros, y 1,734.94 um, and leave a band of 3.86 um along the north edge open.
 
 Pins of the LEF of the final layout (``VDD`` and ``VSS`` five pins each on TopMetal1, as under Supply):
 
@@ -640,6 +646,9 @@ temperature does not match its file's corner, and when a SPEF lacks the ``*D_NET
 On TopMetal2 it fails when a LEF pin has a TopMetal2 shape, when the LEF has no TopMetal2 obstruction, when one reaches
 into a strip or its 5 um clearance, and when none covers the interior; the die and the bus edges come from the
 database, the clearance from the kit's rule table.
+On each of Metal1 to TopMetal1 it fails when the LEF's obstructions together leave any part of the die uncovered, at
+an edge or inside, down to one database unit, and names the layer, the uncovered area and its rectangles.
+It also fails on a line of the LEF's obstructions that it cannot parse.
 Then it compares the models with the flat netlist as above and fails on an arc beyond the tolerance, an arc without
 a counterpart, a timing group that it does not compare, and a flat run that stops on a driver without parasitics.
 A port that reaches no cell pin has no net to extract, and the check lists it as a note.
@@ -653,7 +662,9 @@ are unchanged.
 ``tests/views/run.sh`` runs the check on the written views and on broken copies, and fails unless each case gives its
 expected exit code and message.
 Final layout (50f2d78), ``make views-test THREADS=4``, 108 s with the flat tables kept, all 12 cases as expected
-(the views trial gave the same 12 results):
+(the views trial gave the same 12 results).
+Run views aa04333 added ``metal3_cut_back`` and gave all 13 cases as expected in 712 s, with the three flat runs
+made anew, two at a time:
 
 ========================  ============================================================  ========  ==========
 Case                      Copy                                                          Expected  Result
@@ -666,6 +677,7 @@ Case                      Copy                                                  
 ``spef_net_missing``      ``spc_top_fast.spef`` without the net of ``core_clk``         fail      fails
 ``topmetal2_pin``         a TopMetal2 shape in a port of ``VDD``                        fail      fails
 ``obstruction_on_strip``  the TopMetal2 obstruction taken down to y 0                   fail      fails
+``metal3_cut_back``       the Metal3 obstruction 3 um short of the east edge            fail      fails
 ``arc_edited``            the slow setup arc of ``hi_valid`` (rise) 0.1 ns later        fail      fails
 ``output_arc_early``      the slow rising output table of ``eg_valid`` 0.1 ns earlier   fail      fails
 ``arc_type_unknown``      the first setup arc of ``spc_top_typ.lib`` (``dr_last``)      fail      fails
@@ -683,6 +695,10 @@ measurements of the final layout (``runs/signoff_verdict.txt``, ``runs/measure.t
 The final layout has 283 antenna nets left (route_26), and its detailed route has no repair after it; these views
 hand over that layout as it is.
 The removal of fill and decap cells from the netlist was run only on the flow's ``gcd`` design.
+``make views`` was not run again in ``build/views`` after the change to the obstructions; the views there are those of
+run final 50f2d78, whose LEF leaves the north band open.
+Run views aa04333 wrote the same views from the same database, and only the six obstructions of its LEF differ
+(its SPEF files differ in the ``*DATE`` line only).
 No chip-level run has read the LEF or the timing models; the only instance of a model that was timed is the test
 instance of ``eg_valid`` named under Timing models, on the views trial.
 The clock tree path arcs of the models are not compared with a flat run.
