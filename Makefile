@@ -87,7 +87,7 @@ route: grt
 
 # repair on extracted parasitics of the routed database, then a new detailed route (doc/eco.rst)
 eco: route
-	$(STAGE) eco $(PNR)/7_1_eco.odb $(PNR)/7_route.odb flow/scripts/eco.tcl $(CORNER_SCRIPTS) -- \
+	$(STAGE) eco $(PNR)/7_1_eco.odb $(PNR)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(CORNER_SCRIPTS) -- \
 	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco.tcl
 
 final: eco

@@ -675,3 +675,55 @@ The repair does not hold through the new route: setup goes from -0.499 ns (estim
 
 Fixes (commit 3ce1580): repairs on placement estimates for the changed nets; a second repair round on the
 extracted wires of the new route, in the same session, with an incremental route, before the antenna round.
+
+eco_30: the ECO stage with two repair rounds
+--------------------------------------------
+
+``make eco`` of commit 3ce1580 on the routed database of route_27, at 14 threads. A clean clone of commit 9940b0b,
+built with ``make all`` in a build folder of its own, wrote a ``7_route.odb`` equal byte for byte to route_27's
+(md5 ac98566f82281e3132eb9193f8e4b0a7), so this stage's input is what a clean checkout builds.
+
+Tool lines (``build/pnr/reports/eco_summary.txt``)::
+
+    before                 setup wns -3.052 tns -1444.3 (slow)  hold wns -0.038 tns -0.1 (fast)  slew 244  cap 159  fanout 37
+    round 1 design repair  setup wns -3.364 tns -2750.7 (slow)  hold wns -0.087 tns -0.2 (fast)  slew 49  cap 50  fanout 8
+    round 1 setup repair   setup wns -0.468 tns -9.1 (slow)  hold wns -0.087 tns -0.2 (fast)  slew 39  cap 45  fanout 8
+    round 1 hold repair    setup wns -0.468 tns -9.1 (slow)  hold wns 0.051 tns 0.0 (fast)  slew 39  cap 45  fanout 8
+    round 1 router violations 0
+    round 2 before         setup wns -3.395 tns -975.6 (slow)  hold wns -0.028 tns -0.0 (fast)  slew 147  cap 120  fanout 8
+    round 2 design repair  setup wns -3.395 tns -919.8 (slow)  hold wns -0.028 tns -0.0 (fast)  slew 79  cap 90  fanout 8
+    round 2 setup repair   setup wns -0.727 tns -45.0 (slow)  hold wns -0.030 tns -0.0 (fast)  slew 64  cap 87  fanout 8
+    round 2 hold repair    setup wns -0.727 tns -45.0 (slow)  hold wns 0.050 tns 0.0 (fast)  slew 64  cap 87  fanout 8
+    round 2 router violations 0
+    after                  setup wns -2.320 tns -485.0 (slow)  hold wns -0.003 tns -0.0 (fast)  slew 71  cap 79  fanout 22
+    antenna violations 15
+    stage 3950 s
+
+=======================  ===============================================  =============================================
+Step                     Round 1                                          Round 2
+=======================  ===============================================  =============================================
+design repair            208 buffers in 408 nets, 73 cells resized        68 buffers in 365 nets, 32 cells resized
+setup repair             146 buffers, 706 cells resized                   215 buffers, 688 cells resized
+hold repair              28 buffers                                       7 buffers
+new or resized cells     1,004                                            905
+route                    whole design (64,570 wires removed), 1,659 s;    incremental in the session, 1,027 s;
+                         37,100, 6,682, 5,905, 110, 19, 1, 0              25,263, 4,019, 3,307, 173, 12, 12, 0
+=======================  ===============================================  =============================================
+
+The antenna round inserted 221 diodes; its route went 7,512, 566, 443, 6, 0, and 15 antenna nets are left.
+
+With placement estimates for the changed nets, design repair leaves 49 slew pins in round 1 against 72 with
+global-route estimates (eco_28). The stage ends at -2.320 ns (TNS -485.0 ns) against -2.142 ns (TNS -777.7 ns) with
+one round (eco_29): the total is lower, the worst path is not.
+
+Both rounds lose most of their gain in the route that follows: -0.468 ns estimated after round 1 reads -3.395 ns
+on the extracted wires of the new route, and -0.727 ns after round 2 reads -2.320 ns after its incremental route.
+The worst paths after the stage are u_lock/last_error_host_q to u_lock/log_stripe_q[21] (-2.320 ns, through
+u_lock/_17333_, a sg13g2_a221oi_1 with 3.42 ns of slew that both design repairs left) and
+u_hi_ingress/u_skid/head_ptr_n_q[3] to u_beat_arb (-2.254 ns on drive_slot_q[0], 20 endpoints of u_beat_arb and
+u_dr_ingress). These are paths between units that sit far apart; the repair estimates their new nets from
+placement, which the routed wires exceed. Slew is left at the SRAM input pins (limit 0.6 ns): the A_BM bits 25 to
+27 of the tag macros and BIST address pins of slice 3.
+
+Not done here: a change at the cause, which is the RTL of those two path groups (register the skid buffer's head
+state and the error-log source selection where they are used) and their placement.

@@ -55,3 +55,4 @@ route_27,feda796,detailed route (7 passes) + antenna round (4 passes) + final + 
 grt_28,9b09d84,trial: second repair round after the second global route (copy of grt.tcl),-0.273,-3.0,-0.032,not run,not run,,,global-route parasitics; incremental routes end with congestion (GRT-0115); stopped before detailed route
 eco_28,b7a963f,trial: ECO stage routing only the changed nets in a new session,-1.011,-58.6,0.051,not run,902498 after pass 1,,,ECO estimate after setup repair (4 passes); stopped in the second router pass
 eco_29,9940b0b,ECO stage: one repair round + route of the whole design (9 passes) + antenna round,-2.142,-777.7,0.012,not run,0,,,stage extraction after the route; estimate after repair -0.499; 12 antenna nets; 163 slew 130 cap 25 fanout
+eco_30,3ce1580,ECO stage: two repair rounds + route of the whole design + incremental route + antenna round,-2.320,-485.0,-0.003,not run,0,,,stage extraction; estimates -0.468 (round 1) and -0.727 (round 2); 15 antenna nets; 71 slew 79 cap 22 fanout

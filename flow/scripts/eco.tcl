@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set flow_sdc [file join $flow_root flow spc_flow.sdc]
-set rcx_rules [file join $platform_dir IHP_rcx_patterns.rules]
-require_file $rcx_rules "extraction rules"
 require_file $flow_sdc "flow constraints"
 set spef_slow [env_or ECO_SPEF_SLOW ""]
 set spef_fast [env_or ECO_SPEF_FAST ""]
@@ -26,19 +24,20 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_signal_layers
 
-# one openrcx extraction, scaled per corner as for the hand-off views: wire resistance, coupling and ground
-# capacitance against the nominal rules
-set corner_scales {slow {1.17 1.10 1.15} fast {0.83 0.90 0.85}}
-define_process_corner -ext_model_index 0 X
+# extraction in a separate session (eco_extract.tcl) from a copy of the database: extract_parasitics drops the
+# router's patches from the wires it reads, and the layout of eco_30, extracted in this session, went to
+# sign-off with 19,554 minimum-area violations on Metal2 to Metal4 (runs/route.rst, eco_30)
 proc extract_corners {label} {
   set start [clock seconds]
-  extract_parasitics -ext_model_file $::rcx_rules
-  foreach {corner scales} $::corner_scales {
-    lassign $scales resistance coupling ground
-    adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground
-    set spef [file join $::build_dir eco_${label}_$corner.spef]
-    write_spef $spef
-    read_spef -corner $corner $spef
+  set copy [file join $::build_dir eco_${label}.odb]
+  set prefix [file join $::build_dir eco_$label]
+  write_db $copy
+  exec env EXTRACT_ODB=$copy EXTRACT_PREFIX=$prefix openroad -exit -no_init -threads [env_or ECO_EXTRACT_THREADS 4] \
+    [file join $::flow_root flow scripts eco_extract.tcl] >@ stdout 2>@ stderr
+  file delete $copy
+  foreach corner {slow fast} {
+    require_file ${prefix}_$corner.spef "parasitics of $label"
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
   puts "extraction $label [expr {[clock seconds] - $start}] s"
 }
