@@ -56,3 +56,4 @@ grt_28,9b09d84,trial: second repair round after the second global route (copy of
 eco_28,b7a963f,trial: ECO stage routing only the changed nets in a new session,-1.011,-58.6,0.051,not run,902498 after pass 1,,,ECO estimate after setup repair (4 passes); stopped in the second router pass
 eco_29,9940b0b,ECO stage: one repair round + route of the whole design (9 passes) + antenna round,-2.142,-777.7,0.012,not run,0,,,stage extraction after the route; estimate after repair -0.499; 12 antenna nets; 163 slew 130 cap 25 fanout
 eco_30,3ce1580,ECO stage: two repair rounds + route of the whole design + incremental route + antenna round,-2.320,-485.0,-0.003,not run,0,,,stage extraction; estimates -0.468 (round 1) and -0.727 (round 2); 15 antenna nets; 71 slew 79 cap 22 fanout
+eco_30_signoff,1d09557,whole sign-off run on the layout of eco_30,-1.631,-107.3,-0.020,not run,19558 router (minimum area),,57.13,SIGNOFF FAIL: routing and drc on minimum area (patches dropped by extraction); 15 antenna nets
