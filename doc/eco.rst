@@ -91,8 +91,31 @@ Report (``build/pnr/reports``)          Content
 The extracted SPEF files of each corner, before and after, are kept in ``build/pnr`` (``eco_before_slow.spef`` and
 the others).
 
-Trial run
-~~~~~~~~~
+Runs on the routed database of route_27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The records are in ``runs/route.rst``.
+Setup is at the slow corner, hold at the fast corner; the stage's figures come from its own extraction and the
+sign-off figures from the whole sign-off run on the final layout.
+
+========  =======  ===================================  =================  ================  =====================
+Run       Commit   Stage form                           Stage setup, hold  Sign-off setup,   Router violations,
+                                                        (ns)               hold (ns)         antenna nets
+========  =======  ===================================  =================  ================  =====================
+route_27  feda796  no ECO stage                         not run            -3.045, -0.123    0, 21
+eco_28    b7a963f  one round, changed nets routed       stopped in route   not run           902,498 after the
+                                                                                             first pass
+eco_29    9940b0b  one round, whole design routed       -2.142, +0.012     not run           0, 12
+eco_30    3ce1580  two rounds, extraction in session    -2.320, -0.003     -1.631, -0.020    0, 15; 19,554
+                                                                                             minimum-area at
+                                                                                             sign-off
+eco_31    e03fe60  two rounds, extraction apart         -1.626, -0.081     -1.596, -0.134    0, 12
+========  =======  ===================================  =================  ================  =====================
+
+The sign-off figures of route_27 come from a partial run (parasitics, slack, clocks, electrical, antenna).
+
+Earlier trial runs
+~~~~~~~~~~~~~~~~~~
 
 The stage was run twice on a copy of the routed database of run ``route_12`` (commit 0e1a441, ``runs/route.rst``),
 at 4 threads with the default margins.
@@ -193,32 +216,29 @@ instead of idle.
 The net ``idle`` leaves the top-level idle logic and has loads in ``u_csr`` only in the ``STATUS`` read data, so one
 spare inverter between the net and those loads makes the change.
 
-The example change was run on a copy of the final database of run ``route_12`` (commit 0e1a441, ``runs/route.rst``),
-whose route holds 5,602 router violations after three passes, at 4 threads.
+The example change was run by ``make eco-metal`` on the final database of run ``eco_30`` (layout of commit 3ce1580,
+``runs/route.rst``), at 14 threads, partly beside a whole sign-off run and another ECO stage, and stopped for about
+50 minutes in between to leave them the machine.
 
 ==========================================  ==================================================================
 Item                                        Result
 ==========================================  ==================================================================
-spare taken                                 ``spare_80_inv_1``, 44.0 um from the load ``u_csr/_1470_`` (pin B)
-nets of the change                          ``idle``, ``eco_idle_n`` (new), ``spare_80_low`` (the group's tie
-                                            net)
-fill shapes removed from the database       253,344
-nets with extension points routed again     2,625
-first router pass                           16 min 10 s, 9,085 violations, no DRT-1010
-router                                      stopped after 30 minutes, in its second pass
+spare taken                                 ``spare_80_inv_1``, 61.4 um from the change
+connections                                 ``spare_80_inv_1/A`` on ``idle``, ``spare_80_inv_1/Y`` and
+                                            ``u_csr/_1454_/A`` on ``eco_idle_n`` (new)
+nets of the change                          ``idle``, ``eco_idle_n``, ``spare_80_low`` (the group's tie net)
+signal wires removed                        67,192
+router violations after each pass           38,208, 8,224, 7,213, 248, 1, 0
+detailed route                              5,574 s (wall time, with the pause)
+placement                                   unchanged, 181,206 cells compared
+stream and fill of the changed database     every global density within the kit's limits
+base-layer check against the final GDS      191 cells compared, 0 differences, PASS
 ==========================================  ==================================================================
 
-The route did not end within the 30 minutes allowed to the trial, so no routed database and no netlist were
-written, and the change was neither simulated nor timed.
-Its first pass left more violations (9,085) than the input held (5,602).
-The database after the change and before the route (``8_final_unrouted.odb``) was written to DEF and streamed by
-``flow/scripts/gds.sh`` (4 min 23 s), and the base-layer check compared it with the GDS streamed by the same script
-from the DEF of the final database of run ``route_12`` (4 min 55 s).
-The check passed (188 cells compared, no difference, 14.5 s).
-That result covers the change and the removal of wires; the router's own shapes are not in it.
-Both streams drew the same Activ and GatPoly fill (26,709 pairs).
-On the reference DEF, which carries the database's metal fill, ``flow/scripts/fill.py`` reported Metal2 (32.23%) and
-Metal3 (32.60%) under their 35% minimum density.
+The changed netlist was neither simulated nor timed.
+An earlier trial on the final database of run ``route_12`` (commit 0e1a441), with only the changed nets and the
+nets with extension points routed again, did not end its route within 30 minutes: its first pass left 9,085
+violations against the 5,602 that the input held.
 
 Base-layer check
 ----------------
