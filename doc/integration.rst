@@ -472,7 +472,9 @@ Macro activity and power
 The power of the IR and current density figures is that of the bench run ``test=workload`` on the final netlist of
 the layout of commit bc1d510, from the whole sign-off run recorded in ``runs/signoff.csv``.
 ``flow/scripts/macro_activity.py`` reads that run's activity and power table (*Own measurements*, section Macro
-activity and power), and ``runs/macro_activity.txt`` holds its output.
+activity and power).
+``runs/macro_activity.txt`` holds the output of the same script on the whole sign-off run of the layout of commit
+e03fe60: the activity of every macro is the same, and the 12 macros take 62.821 mW of the block's 173.490 mW (36.21%).
 The activity is averaged over the whole run: 86,907 ns, 10,427 ``core_clk`` cycles at 8.334 ns, 9,728 host beats
 and 5,120 egress beats (the bench's count in the run's log), on stripes of 5, 4, 3 and 2 data drives, with a reset
 at the end.

@@ -58,3 +58,4 @@ eco_29,9940b0b,ECO stage: one repair round + route of the whole design (9 passes
 eco_30,3ce1580,ECO stage: two repair rounds + route of the whole design + incremental route + antenna round,-2.320,-485.0,-0.003,not run,0,,,stage extraction; estimates -0.468 (round 1) and -0.727 (round 2); 15 antenna nets; 71 slew 79 cap 22 fanout
 eco_30_signoff,1d09557,whole sign-off run on the layout of eco_30,-1.631,-107.3,-0.020,not run,19558 router (minimum area),,57.13,SIGNOFF FAIL: routing and drc on minimum area (patches dropped by extraction); 15 antenna nets
 eco_31,e03fe60,ECO stage: extraction in a separate session; two repair rounds + route of the whole design + incremental route + antenna round,-1.626,-184.6,-0.081,not run,0,,,stage extraction; 12 antenna nets; 39 slew 37 cap 25 fanout
+eco_31_signoff,e03fe60,whole sign-off run on the layout of eco_31 (clean clone),-1.596,-146.4,-0.134,not run,0,1204379,57.05,SIGNOFF OPEN: routing drc lvs pass; antenna slack clocks electrical open
