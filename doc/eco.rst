@@ -30,6 +30,12 @@ The stage runs these steps.
    or a slew over 1.5 ns.
    Any other driver gets a buffer of that size at its own location, which takes every load of the net.
    Macro outputs and clock nets are left as they are.
+   The same is done for the driver of every pin over its slew or capacitance limit at either corner, on any path.
+   A macro pin over its limit gets a ``sg13g2_buf_4`` just outside the macro's pin edge instead, one for the
+   violating pins of each net on each macro; for a macro output it takes every load of the net, and only when the
+   read path has at least 1.0 ns of setup slack.
+   A net with more than eight loads that are not antenna diodes gets one ``sg13g2_buf_4`` for each eight loads, at
+   their centre.
 4. Slew, capacitance and fanout are repaired (``repair_design``), then setup at the slow corner, then hold at the
    fast corner.
    Nets that a repair changes are estimated from their placement, and every other net keeps its extracted
@@ -47,9 +53,10 @@ The stage runs these steps.
     When the worst hold slack at the fast corner is under 0.1 ns (``ECO_FINAL_HOLD``), a hold round repairs hold
     on those wires with a margin of 0.1 ns (``ECO_FINAL_HOLD_MARGIN``), legalizes the new cells, and routes their
     nets incrementally.
-11. When antenna violations remain, one antenna round follows in the same session, as in the route stage: fill
-    and decap out, ``repair_antennas``, fill and decap back, an incremental global and detailed route.
-    Its diodes add load to the nets that they touch, which slows those nets, so it follows the hold round.
+11. While antenna violations remain, up to three antenna rounds (``ECO_ANTENNA_ROUNDS``) follow in the same session,
+    as in the route stage: fill and decap out, ``repair_antennas``, fill and decap back, an incremental global and
+    detailed route.
+    Their diodes add load to the nets that they touch, which slows those nets, so they follow the hold round.
 12. The parasitics are extracted once more for the report.
 
 The stage stops with an error when the input database, the constraints, the extraction rules or a named SPEF file
@@ -70,6 +77,12 @@ On route_27, ``u_lock/_17333_`` (a ``sg13g2_a221oi_1``) drove 0.164 pF over a 34
 load, and both repair rounds of run ``eco_31`` left it, which set the worst path of that run (-1.626 ns).
 Step 3 reads such drivers on the extracted wires, before the repairs; on route_27 it found 345 of them on the
 paths within the setup margin.
+Nets to macro pins are the other case that placement estimates miss.
+The router reaches a macro pin at the macro's pin edge, so a driver placed on the far side of the macro drives a
+wire around it: on route_29, ``load_slew6154`` (``sg13g2_buf_4``) sat 242 um north of ``B_ADDR[4]`` of slice 3's
+Q macro, on the far side, and drove 1,745 um of wire (0.40 pF) at 1.76 ns of slew against the macro's 0.595 ns.
+A stronger driver does not help such a net, because the wire's resistance sets the slew, and a buffer at the pin
+edge does.
 Buffer removal is left out of setup repair, because it merges nets that the incremental global route does not yet
 hold (GRT-0013 on a net that design repair had just added).
 
@@ -100,11 +113,10 @@ Report (``build/pnr/reports``)          Content
                                         corner after the stage
 ``eco_drc.rpt``, ``eco_drc.rpt-N.rpt``  router violations after the route and after each of its passes
 ``eco_drc_round2.rpt``                  router violations after the route of round 2
-``eco_antenna.rpt``,                    antenna violations after the routes and after the antenna round
-``eco_antenna_2.rpt``
-``eco_drc_antenna.rpt``                 router violations after the antenna round
-``eco_drc_hold.rpt``,                   router violations and antenna violations after the hold round
-``eco_antenna_3.rpt``
+``eco_antenna.rpt``,                    antenna violations after the routes and after antenna round N
+``eco_antenna_N.rpt``
+``eco_drc_antenna_N.rpt``               router violations after antenna round N
+``eco_drc_hold.rpt``                    router violations after the hold round
 ``eco_congestion*.rpt``                 global-route overflow after each incremental global route
 ======================================  ========================================================================
 

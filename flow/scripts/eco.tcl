@@ -73,12 +73,56 @@ set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
 set hold_margin [env_or HOLD_MARGIN 0.05]
 puts "margins: slew $slew_margin %, capacitance $cap_margin %, setup $setup_margin ns, hold $hold_margin ns"
 
+# a stronger drive for one net: a buffer driver is sized up, any other driver gets a buffer beside it that
+# takes every load. Macro outputs keep their direct capture flop, and the clock network is left to the tree
+proc strengthen_driver {name label index} {
+  set pin [get_pins $name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match RM_IHPSG13_* $master]} {
+    return ""
+  }
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    return ""
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    return ""
+  }
+  set strong [expr {[llength $loads] > 4 || [get_property $pin slew_max] > 1.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+    if {$size < [string range $strong 11 end]} {
+      replace_cell $cell $strong
+      return resized
+    }
+    return ""
+  }
+  set location [[sta::sta_to_db_inst $cell] getLocation]
+  set suffix "[string map {{ } _} $label]_$index"
+  insert_buffer -buffer_cell $strong -load_pins $loads \
+    -location [list [dbu [lindex $location 0]] [dbu [lindex $location 1]]] \
+    -buffer_name eco_drive_$suffix -net_name eco_drive_net_$suffix
+  return buffered
+}
+
+proc strengthen_drivers {label kind drivers} {
+  set counts [dict create resized 0 buffered 0]
+  set index 0
+  foreach name [dict keys $drivers] {
+    set done [strengthen_driver $name "$label $kind" $index]
+    if {$done ne ""} {
+      dict incr counts $done
+      incr index
+    }
+  }
+  puts "$label $kind drivers: [dict size $drivers], buffers sized up [dict get $counts resized], buffers added [dict get $counts buffered]"
+}
+
 # drivers whose output slew at the slow corner is over ECO_DRIVER_SLEW on a path within the setup margin,
 # read on extracted wires. Design repair estimates a net from its placement and so misses a net that the
 # router has taken on a detour: on route_27, u_lock/_17333_ (a sg13g2_a221oi_1) drove 0.164 pF over a
-# 340 um span at 3.0 ns slew and both repair rounds of eco_31 left it. A buffer driver is sized up; any
-# other driver gets a buffer beside it that takes every load. Macro outputs keep their direct capture flop,
-# and the clock network, whose pins the paths also list, is left to the tree
+# 340 um span at 3.0 ns slew and both repair rounds of eco_31 left it
 proc strengthen_slow_drivers {label} {
   set limit [env_or ECO_DRIVER_SLEW 0.6]
   set drivers [dict create]
@@ -94,39 +138,147 @@ proc strengthen_slow_drivers {label} {
       }
     }
   }
-  set resized 0
-  set buffered 0
-  foreach name [dict keys $drivers] {
-    set pin [get_pins $name]
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match RM_IHPSG13_* $master]} {
+  strengthen_drivers $label "slow" $drivers
+}
+
+# the pins of the violator reports, first word of each (VIOLATED) line
+proc violating_pins {check} {
+  set report [file join $::report_dir eco_violators.tmp]
+  report_check_types $check -violators > $report
+  set pins [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  close $file
+  file delete $report
+  return [dict keys $pins]
+}
+
+# drivers of every pin over its slew or capacitance limit on extracted wires, on any path: the driver
+# step above reads the setup-critical paths only, and design repair, which estimates from placement, left
+# 39 slew and 35 capacitance pins at sign-off on the layout of b47d92b (eco_33). A macro pin over its limit
+# gets a buffer in front of its edge instead, since the router reaches the pin edge around the macro: on
+# route_29, load_slew6154 (sg13g2_buf_4) sat 242 um north of B_ADDR[4] of slice 3's Q macro, on the far
+# side, and drove 1,745 um of wire (0.40 pF) to it at 1.76 ns slew against the macro's 0.595 ns
+proc strengthen_violating_drivers {label} {
+  set drivers [dict create]
+  set macro_pins [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    foreach name [violating_pins $check] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set on_macro [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+      if {[get_property $pin direction] eq "output" && !$on_macro} {
+        dict set drivers [get_full_name $pin] 1
+      } elseif {$on_macro} {
+        dict lappend macro_pins "[get_full_name $net] [get_full_name [get_cells -of_objects $pin]]" $name
+      } else {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] == 1} {
+          dict set drivers [get_full_name $driver] 1
+        }
+      }
+    }
+  }
+  strengthen_drivers $label "violating" $drivers
+
+  set added 0
+  set left 0
+  dict for {key names} $macro_pins {
+    set net [get_nets [lindex $key 0]]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    # a data output keeps its direct capture flop unless the read path has a nanosecond to spare
+    set pins [get_pins [lsort -unique $names]]
+    set loads $pins
+    if {[get_property [lindex $pins 0] direction] eq "output"} {
+      set path [lindex [find_timing_paths -through [lindex $pins 0] -path_delay max -corner slow] 0]
+      if {$path eq "" || [$path slack] * 1e9 < 1.0} {
+        incr left
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+    }
+    set box [[sta::sta_to_db_inst [get_cells [lindex $key 1]]] getBBox]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+      incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+
+    # just outside the pin edge; legalization moves it past the pin halo
+    set gap [um 2]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $gap}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
+    set suffix "[string map {{ } _} $label]_$added"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [dbu $x] [dbu $y]] -buffer_name eco_pin_$suffix -net_name eco_pin_net_$suffix
+    incr added
+  }
+  puts "$label buffers in front of macro pins: $added, macro outputs left for their read path: $left"
+}
+
+# nets with more than eight loads besides antenna diodes get one buffer for each eight loads, at their
+# centre: design repair left 16 and 17 loads on the byte-mask nets of the four tag macros (eco_33)
+proc split_wide_nets {label} {
+  set limit 8
+  set split 0
+  set added 0
+  foreach name [violating_pins -max_fanout] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
       continue
     }
     set net [get_nets -of_objects $pin]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       continue
     }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set strong [expr {[llength $loads] > 4 || [get_property $pin slew_max] > 1.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-    if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
-      if {$size < [string range $strong 11 end]} {
-        replace_cell $cell $strong
-        incr resized
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+          [get_full_name $load]]
       }
+    }
+    if {[llength $loads] <= $limit} {
       continue
     }
-    set location [[sta::sta_to_db_inst $cell] getLocation]
-    set suffix "[string map {{ } _} $label]_$buffered"
-    insert_buffer -buffer_cell $strong -load_pins $loads \
-      -location [list [dbu [lindex $location 0]] [dbu [lindex $location 1]]] \
-      -buffer_name eco_drive_$suffix -net_name eco_drive_net_$suffix
-    incr buffered
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set x 0
+      set y 0
+      set names {}
+      foreach load $group {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+        lappend names [lindex $load 2]
+      }
+      set count [llength $group]
+      set suffix "[string map {{ } _} $label]_$added"
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+        -location [list [dbu [expr {$x / $count}]] [dbu [expr {$y / $count}]]] \
+        -buffer_name eco_split_$suffix -net_name eco_split_net_$suffix
+      incr added
+    }
+    incr split
   }
-  puts "$label slow drivers over $limit ns: [dict size $drivers], buffers sized up $resized, buffers added $buffered"
+  puts "$label nets over $limit loads: $split, buffers added $added"
 }
 
 # one repair round: slew, capacitance and fanout, setup at the slow corner, hold at the fast corner, then
@@ -145,7 +297,9 @@ proc eco_repair {label {hold_only 0}} {
   }
 
   strengthen_slow_drivers $label
-  lappend ::summary [eco_line "$label slow drivers"]
+  strengthen_violating_drivers $label
+  split_wide_nets $label
+  lappend ::summary [eco_line "$label drivers"]
 
   set start [clock seconds]
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
@@ -310,21 +464,22 @@ if {[worst_slack -min -corner fast] < [env_or ECO_FINAL_HOLD 0.1]} {
   lappend summary "hold round router violations $violations"
 }
 
-# one antenna round, as in the route stage, in this session so that the router changes only the nets
-# that the diodes touch
+# antenna rounds as in the route stage, in this session so that the router changes only the nets that the
+# diodes touch; one round took eco_33 from 103 nets to 5, so up to ECO_ANTENNA_ROUNDS rounds run
 set antenna [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
 puts "antenna violations after the eco routes: $antenna"
-if {$antenna > 0} {
+for {set round 1} {$antenna > 0 && $round <= [env_or ECO_ANTENNA_ROUNDS 3]} {incr round} {
   global_route -start_incremental
   remove_fillers
   repair_antennas -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion_antenna.rpt]
-  set drc_report [file join $report_dir eco_drc_antenna.rpt]
+  global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion_antenna_$round.rpt]
+  set drc_report [file join $report_dir eco_drc_antenna_$round.rpt]
   detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
   set violations [router_violations $drc_report]
-  set antenna [check_antennas -report_file [file join $report_dir eco_antenna_2.rpt]]
-  puts "after the antenna round: router violations $violations, antenna violations $antenna"
+  set antenna [check_antennas -report_file [file join $report_dir eco_antenna_$round.rpt]]
+  puts "after antenna round $round: router violations $violations, antenna violations $antenna"
+  lappend summary "antenna round $round router violations $violations, antenna violations $antenna"
 }
 
 global_connect
