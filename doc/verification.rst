@@ -40,7 +40,9 @@ Clocks and sampling
 ``core_clk`` has the period given by ``+period_ns`` (default 8.333 ns).
 ``ctl_clk`` toggles on every rising edge of ``core_clk``, so it is
 ``core_clk`` divided by two with rising edges aligned. ``tck`` has a period
-of 100 ns and starts 3.7 ns after time zero.
+of 100 ns and starts 3.7 ns after time zero. The bench signal ``tck_stop`` of
+``spc_tb_if`` holds ``tck`` low from its next falling edge until it is
+cleared, as IEEE 1149.1 allows. The rising edges keep their 100 ns grid.
 
 Every driver changes its inputs at the falling edge of its clock (the AXI4-Lite
 master at the falling edge of ``core_clk`` that follows a rising edge of
@@ -91,7 +93,8 @@ AXI4-Lite master       address and data together, address first or data
                        that a response stays stable until taken
 JTAG master            IR and DR scans, DR scans without a shift, shifts
                        split by Pause-DR and Exit2-DR, waits in Pause-DR,
-                       TAP reset by five cycles of ``tms`` high
+                       TAP reset by five cycles of ``tms`` high, ``trst_n``
+                       with ``tck`` held low
 reset checks           ``hi_ready``, ``dr_ready`` and ``eg_valid`` low while
                        ``rst_n`` is low and for 256 cycles after its release;
                        no AXI4-Lite handshake in that time
@@ -437,6 +440,14 @@ dr6_rev5_6_rst_alone_after_mbist            ``rst_n`` alone after a passed test,
 dr6_rev5_6_trst_alone_during_traffic        ``trst_n`` alone during traffic,          DR-6
                                             before and after a test: no test
                                             starts, parity correct
+dr6_trst_alone_tck_stopped_after_mbist      a passed test with START held at 1        DR-6
+                                            (DONE high); ``tck`` held low, then
+                                            ``trst_n`` low for 400 ns; ``tck``
+                                            restarts 100 ns after the release:
+                                            IDCODE, all 204 bits of MBIST_STAT
+                                            0, no test starts, the next START
+                                            runs a test that passes, traffic
+                                            correct
 dr9_rst_mid_traffic                         ``rst_n`` at a random cycle of mixed      DR-9
                                             traffic, three times: registers,
                                             entries and counters at reset
@@ -507,6 +518,9 @@ first AXI4-Lite transfer after ``rst_n``    allowed once ``rst_n`` is high
 TAP IR capture value                        not checked
 a tag word with bad parity                  no other stripe of its set is
                                             used until the abort
+MBIST_STAT after ``trst_n`` alone           all 204 bits 0 until the next DONE
+``tck`` while ``trst_n`` is low             running, and held low in
+                                            dr6_trst_alone_tck_stopped_after_mbist
 ==========================================  ==================================
 
 Results

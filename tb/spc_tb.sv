@@ -86,11 +86,15 @@ module spc_tb;
     end
   end
 
-  // tck runs on its own, with an odd phase offset
+  // tck runs on its own, with an odd phase offset; tck_stop holds it low, as IEEE 1149.1 allows
   initial begin
     bus.tck = 0;
+    bus.tck_stop = 0;
     #3.7;
-    forever #50 bus.tck = ~bus.tck;
+    forever begin
+      #50;
+      if (bus.tck || !bus.tck_stop) bus.tck = ~bus.tck;
+    end
   end
 
   always @(posedge bus.core_clk) begin

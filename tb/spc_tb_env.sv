@@ -1277,6 +1277,20 @@ package spc_tb_env_pkg;
       jtag_ir = IR_IDCODE;
     endtask
 
+    // trst_n while tck is held low, as IEEE 1149.1 allows; tck restarts one period after the release
+    task tap_reset_tck_stopped(int tck_cycles);
+      @(negedge vif.tck);
+      vif.tck_stop = 1;
+      #100;
+      vif.trst_n = 0;
+      jtag_stop = 1;
+      #(100.0 * tck_cycles);
+      vif.trst_n = 1;
+      jtag_ir = IR_IDCODE;
+      #100;
+      vif.tck_stop = 0;
+    endtask
+
     task wait_init();
       cycles(INIT_CYCLES + 8);
       wait_idle_status(100);
@@ -3038,6 +3052,22 @@ package spc_tb_env_pkg;
         mbist_status(status);
         if (status[1]) fail("MBIST busy after trst_n alone");
       end
+      case_end();
+
+      // the acknowledge was high when tck stopped, and falls while the TAP is in reset
+      case_begin("dr6_trst_alone_tck_stopped_after_mbist");
+      mbist_control(4'b0001, captured);
+      mbist_wait_done(40000, status, took);
+      if (!status[2]) fail("MBIST did not pass");
+      tap_reset_tck_stopped(4);
+      jtag_reset();
+      jtag_idcode("IDCODE after trst_n with tck stopped");
+      mbist_status(status);
+      if (status != '0)
+        fail($sformatf("MBIST_STAT[23:0] 0x%06x after trst_n alone, expected all 204 bits 0", status[23:0]));
+      mbist_expect_quiet(20, "trst_n alone with tck stopped");
+      mbist_run(4'b0001, 0, "first test after trst_n with tck stopped");
+      traffic_check("after trst_n with tck stopped", 1);
       case_end();
 
       // reset in mid-traffic: the block starts again from a clean state

@@ -4,6 +4,8 @@ interface spc_tb_if;
   logic core_clk;
   logic ctl_clk;
   logic tck;
+  // bench only: holds tck low
+  logic tck_stop;
   logic rst_n;
   logic trst_n;
   logic tms;
