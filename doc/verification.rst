@@ -90,7 +90,9 @@ AXI4-Lite master       address and data together, address first or data
                        first with a gap of 0 to 3 cycles; ``bready`` and
                        ``rready`` delayed up to 15 cycles; checks OKAY
                        responses, that ``bvalid`` follows both handshakes and
-                       that a response stays stable until taken
+                       that a response stays stable until taken; two
+                       overlapped writes, the second's data offered before
+                       the first response, with two responses expected
 JTAG master            IR and DR scans, DR scans without a shift, shifts
                        split by Pause-DR and Exit2-DR, waits in Pause-DR,
                        TAP reset by five cycles of ``tms`` high, ``trst_n``
@@ -378,6 +380,16 @@ axi_unlisted_offsets                     writes to unlisted offsets change
                                          nothing and read back 0
 axi_handshake_orders_and_backpressure    three orders, gaps 0 to 3, ``bready``
                                          and ``rready`` delays
+axi_write_data_before_previous_response  two writes with the second's data
+                                         offered from the cycle after the
+                                         first data handshake, addresses 0 to
+                                         3 cycles later: CONFIG and
+                                         IRQ_ENABLE in both orders, and CONFIG
+                                         twice; two OKAY responses, no
+                                         response before its address and data,
+                                         each register reads its own write
+                                         and the later write to one register
+                                         wins
 axi_error_log_w1c_and_irq                log keeps the first error, ERR_COUNT
                                          counts both, RW1C, ``irq`` with each
                                          enable, ABORT_DONE
@@ -521,6 +533,8 @@ a tag word with bad parity                  no other stripe of its set is
 MBIST_STAT after ``trst_n`` alone           all 204 bits 0 until the next DONE
 ``tck`` while ``trst_n`` is low             running, and held low in
                                             dr6_trst_alone_tck_stopped_after_mbist
+AXI4-Lite writes outstanding                at most two; the second's data may
+                                            come before the first response
 ==========================================  ==================================
 
 Results

@@ -263,6 +263,81 @@ package spc_tb_env_pkg;
       end
     endtask
 
+    // two writes; the second's data is offered from the cycle after the first's data handshake,
+    // before the first response, which AXI4-Lite allows. status as for axi_write
+    task axi_write_overlapped(input logic [11:0] first_address, input logic [31:0] first_data,
+                              input logic [11:0] second_address, input logic [31:0] second_data,
+                              input int address_gap, output int status);
+      logic [11:0] addresses [$];
+      logic [31:0] data [$];
+      bit aw_fire;
+      bit w_fire;
+      int addresses_taken;
+      int data_taken;
+      int responses;
+      int cycles;
+      status = 0;
+      addresses = '{first_address, second_address};
+      data = '{first_data, second_data};
+      addresses_taken = 0;
+      data_taken = 0;
+      responses = 0;
+      cycles = 0;
+      axi_step();
+      forever begin
+        if (!vif.rst_n) begin
+          axi_idle();
+          status = 2;
+          return;
+        end
+        vif.s_axi_awvalid = (addresses.size() > 0) && (cycles >= address_gap);
+        if (addresses.size() > 0) vif.s_axi_awaddr = addresses[0];
+        vif.s_axi_wvalid = data.size() > 0;
+        if (data.size() > 0) begin
+          vif.s_axi_wdata = data[0];
+          vif.s_axi_wstrb = 4'hf;
+        end
+        vif.s_axi_bready = 1;
+        axi_settle();
+        aw_fire = vif.s_axi_awvalid && vif.s_axi_awready;
+        w_fire = vif.s_axi_wvalid && vif.s_axi_wready;
+        // a response needs a write whose address and data were both taken earlier
+        if (vif.s_axi_bvalid && (responses >= addresses_taken || responses >= data_taken)) begin
+          axi_error_text = $sformatf("s_axi_bvalid for response %0d with %0d addresses and %0d data taken",
+                                     responses + 1, addresses_taken, data_taken);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (vif.s_axi_bvalid && vif.s_axi_bresp != 2'b00) begin
+          axi_error_text = $sformatf("s_axi_bresp %0d in overlapped writes", vif.s_axi_bresp);
+          status = 3;
+        end
+        if (vif.s_axi_bvalid) responses++;
+        axi_step();
+        if (aw_fire) begin
+          addresses_taken++;
+          void'(addresses.pop_front());
+        end
+        if (w_fire) begin
+          data_taken++;
+          void'(data.pop_front());
+        end
+        if (responses == 2) begin
+          axi_idle();
+          return;
+        end
+        cycles++;
+        if (cycles > AXI_TIMEOUT) begin
+          axi_error_text = $sformatf("overlapped writes to 0x%03x and 0x%03x: %0d responses in %0d ctl_clk cycles",
+                                     first_address, second_address, responses, AXI_TIMEOUT);
+          axi_idle();
+          status = 1;
+          return;
+        end
+      end
+    endtask
+
     // tms and tdi change 1 ns after the falling edge, tdo is read at the rising edge
     task jtag_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
       @(negedge vif.tck);
@@ -2601,6 +2676,25 @@ package spc_tb_env_pkg;
         if (status != 0 || value != ID_VALUE) fail($sformatf("ID read with rready delay %0d: 0x%08x", delay, value));
       end
       csr_write(REG_IRQ_ENABLE, 32'h0);
+      case_end();
+
+      // a full write buffer must hold off the next write's data until the response
+      case_begin("axi_write_data_before_previous_response");
+      for (int gap = 0; gap < 4; gap++) begin
+        axi_write_overlapped(REG_CONFIG, 32'(2 + gap), REG_IRQ_ENABLE, 32'(gap & 3), gap, status);
+        if (status != 0) fail(axi_error_text);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'(2 + gap), $sformatf("CONFIG, first of two overlapped writes, gap %0d", gap));
+        csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'(gap & 3), $sformatf("IRQ_ENABLE, second of two overlapped writes, gap %0d", gap));
+        axi_write_overlapped(REG_IRQ_ENABLE, 32'((gap + 1) & 3), REG_CONFIG, 32'(5 - gap), gap, status);
+        if (status != 0) fail(axi_error_text);
+        csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'((gap + 1) & 3), $sformatf("IRQ_ENABLE, first of two overlapped writes, gap %0d", gap));
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'(5 - gap), $sformatf("CONFIG, second of two overlapped writes, gap %0d", gap));
+        axi_write_overlapped(REG_CONFIG, 32'h2, REG_CONFIG, 32'h4, gap, status);
+        if (status != 0) fail(axi_error_text);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h4, $sformatf("CONFIG after two overlapped writes to it, gap %0d", gap));
+      end
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      csr_write(REG_CONFIG, 32'h5);
       case_end();
 
       case_begin("axi_error_log_w1c_and_irq");
