@@ -256,6 +256,16 @@ lock_set_fifth_overflows_every_entry        for each entry 0 to 7: the entries
                                             repeat until that first stripe has
                                             held each of the four ways (at most
                                             8 rounds per entry)
+lock_first_ends_while_second_open           for each entry E: unclosed updates of
+                                            other sets hold the table; U1 (d0,r0)
+                                            of a stripe closes in entry E+1 with
+                                            its deltas held; U2 (d1,r1) of the
+                                            stripe opens in E; U1's deltas are
+                                            released and U1 finishes while U2 is
+                                            unclosed; LOOKUP gives HIT, OPEN,
+                                            SLOT E and U2's map; U2's second
+                                            burst (d2,r1) joins and closes; no
+                                            error, parity correct
 dr10_disjoint_updates_under_set_pressure    two disjoint updates of stripe A with     DR-10
                                             deltas held, stripe B in ERROR
                                             (overwrite), six more stripes of the
@@ -535,6 +545,8 @@ MBIST_STAT after ``trst_n`` alone           all 204 bits 0 until the next DONE
                                             dr6_trst_alone_tck_stopped_after_mbist
 AXI4-Lite writes outstanding                at most two; the second's data may
                                             come before the first response
+LOOKUP of a stripe whose older update       HIT, state OPEN, SLOT and DIRTY of
+ended while a newer one is unclosed         the newer update
 ==========================================  ==================================
 
 Results

@@ -1649,6 +1649,63 @@ package spc_tb_env_pkg;
       expect_no_error("set d5");
     endtask
 
+    // U1 (closed, deltas held) in entry free_first, U2 (unclosed) in entry target; U1 ends while U2 is open.
+    // Holders of other sets fill the table, so that each update finds one free entry.
+    task first_ends_while_second_open_round(int target, int entries);
+      update_state holders [$];
+      host_list rests [$];
+      host_list rest;
+      host_list second_bursts;
+      update_state first;
+      update_state second;
+      logic [31:0] result;
+      bit [31:0] stripe;
+      int free_first;
+      int entry;
+      int way;
+      free_first = (target + 1) % entries;
+      stripe = fresh_stripe(28, 8'h30 + target);
+      for (int index = 0; index < entries; index++) begin
+        first = partial_update($sformatf("holder %0d, U2 in entry %0d", index, target), fresh_stripe(29, 8'h40 + index),
+                               symbol_mask(2, 3) | symbol_mask(2, 4));
+        open_first_burst(first, rest);
+        wait_host_idle(4000);
+        holders.push_back(first);
+        rests.push_back(rest);
+      end
+      push_bursts(rests[free_first]);
+      wait_finished(holders[free_first], 4000);
+      first = partial_update($sformatf("U1 (d0,r0), U2 in entry %0d", target), stripe, symbol_mask(0, 0));
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_closed(first, 4000);
+      lookup(stripe, result);
+      if (!result[30] || result[24:21] != free_first)
+        fail($sformatf("LOOKUP 0x%08x of U1, the only free entry was %0d", result, free_first));
+      push_bursts(rests[target]);
+      wait_finished(holders[target], 4000);
+      second = partial_update($sformatf("U2 (d1,r1) (d2,r1) in entry %0d", target), stripe, symbol_mask(1, 1) | symbol_mask(1, 2));
+      second_bursts = plan_bursts(second, PLAN_WHOLE_DRIVES);
+      host_queue.push_back(second_bursts[0]);
+      wait_opened(second, 4000);
+      wait_host_idle(4000);
+      first.hold_deltas = 0;
+      wait_finished(first, 4000);
+      cycles(20);
+      // the stripe's newest update is still open, so its way stays OPEN
+      open_entry_of(stripe, entry, way, $sformatf("U2 in entry %0d after U1 ended", target));
+      lookup(stripe, result);
+      if (entry != target || result[19:0] != symbol_mask(1, 1))
+        fail($sformatf("LOOKUP 0x%08x after U1 ended, expected SLOT %0d and DIRTY 0x%05x", result, target, symbol_mask(1, 1)));
+      host_queue.push_back(second_bursts[1]);
+      wait_finished(second, 4000);
+      for (int index = 0; index < entries; index++)
+        if (index != free_first && index != target) push_bursts(rests[index]);
+      wait_quiet(10000);
+      expect_no_error($sformatf("U2 in entry %0d joined after U1 ended", target));
+      check_consistent(stripe, 5, $sformatf("U1 ends while U2 in entry %0d is open", target));
+    endtask
+
     task test_lock();
       update_state first;
       update_state second;
@@ -1860,6 +1917,10 @@ package spc_tb_env_pkg;
         end
         info($sformatf("set d5: first stripe in entry %0d held ways %b", holders, ways_seen));
       end
+      case_end();
+
+      case_begin("lock_first_ends_while_second_open");
+      for (int target = 0; target < open_entries; target++) first_ends_while_second_open_round(target, open_entries);
       case_end();
 
       // two disjoint updates of A and an ERROR way of B stay pinned while the set turns over
