@@ -172,15 +172,20 @@ workload_dd5                           64 full stripes of ``full_dd5.hex`` at   
                                        (``hi_nsym`` 0 to 3) then 32 in
                                        row-major order; prints
                                        ``FIGURE sustained_beats_per_kcycle``
-dr1_workload_orders                    prints the figure of each order          DR-1
-workload_dd4, workload_dd3,            16 drive-major and 16 row-major full
-workload_dd2                           stripes at DATA_DRIVES 4, 3 and 2
+dr1_workload_orders                    prints the figure of each order; fails   DR-1
+                                       if either is below 1000
+workload_dd4, workload_dd3,            32 drive-major and 32 row-major full
+workload_dd2                           stripes at DATA_DRIVES 4, 3 and 2;
+                                       fails if the figure of either order is
+                                       below 1000
 rev5_5_workload_every_data_drives      prints the figure of every DATA_DRIVES
 =====================================  =======================================  ======
 
 The figure is floor(1000 x host beats accepted / cycles from the first to the
-last accepted host beat, both counted). It is judged by sign-off, not by the
-bench. Each record is used under several stripe numbers, which differ in
+last accepted host beat, both counted). Sign-off judges the printed figure.
+The bench also fails when the figure of one order at one DATA_DRIVES is
+below 1000, the one beat per cycle on full-stripe writes that the
+specification states. Each record is used under several stripe numbers, which differ in
 ``stripe[31:24]`` only, so that no stripe repeats while an earlier update of
 it may still be open.
 

@@ -1457,6 +1457,15 @@ package spc_tb_env_pkg;
       wait_quiet(60000);
     endtask
 
+    // one host beat per cycle on full stripes, in drive-major and in row-major order
+    function void expect_full_rate(int data_drives);
+      int group;
+      group = 2 * (5 - data_drives);
+      if (figure(group, group) < 1000 || figure(group + 1, group + 1) < 1000)
+        fail($sformatf("sustained_beats_per_kcycle at DATA_DRIVES %0d: drive-major %0d, row-major %0d, expected 1000",
+                       data_drives, figure(group, group), figure(group + 1, group + 1)));
+    endfunction
+
     task test_workload();
       int value;
       power_on();
@@ -1474,15 +1483,17 @@ package spc_tb_env_pkg;
       case_begin("dr1_workload_orders");
       info($sformatf("sustained_beats_per_kcycle data_drives 5 drive-major: %0d", figure(0, 0)));
       info($sformatf("sustained_beats_per_kcycle data_drives 5 row-major: %0d", figure(1, 1)));
+      expect_full_rate(5);
       case_end();
 
       for (int data_drives = 4; data_drives >= 2; data_drives--) begin
         case_begin($sformatf("workload_dd%0d", data_drives));
         set_data_drives(data_drives);
-        workload_part(data_drives, 1);
+        workload_part(data_drives, 2);
         info($sformatf("sustained_beats_per_kcycle data_drives %0d: %0d (drive-major %0d, row-major %0d)", data_drives,
                        figure(2 * (5 - data_drives), 2 * (5 - data_drives) + 1), figure(2 * (5 - data_drives), 2 * (5 - data_drives)),
                        figure(2 * (5 - data_drives) + 1, 2 * (5 - data_drives) + 1)));
+        expect_full_rate(data_drives);
         case_end();
       end
 
