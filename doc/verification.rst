@@ -178,6 +178,13 @@ workload_dd4, workload_dd3,            32 drive-major and 32 row-major full
 workload_dd2                           stripes at DATA_DRIVES 4, 3 and 2;
                                        fails if the figure of either order is
                                        below 1000
+workload_dd2_entries_held              for H = 0 to 5: H partial updates of
+                                       other stripes closed with their deltas
+                                       held, then 32 drive-major and 32
+                                       row-major full stripes at DATA_DRIVES
+                                       2; ENTRY_STATE shows H entries CLOSED;
+                                       fails if the figure of the 64 stripes
+                                       is below 1000
 rev5_5_workload_every_data_drives      prints the figure of every DATA_DRIVES
 =====================================  =======================================  ======
 
@@ -185,7 +192,10 @@ The figure is floor(1000 x host beats accepted / cycles from the first to the
 last accepted host beat, both counted). Sign-off judges the printed figure.
 The bench also fails when the figure of one order at one DATA_DRIVES is
 below 1000, the one beat per cycle on full-stripe writes that the
-specification states. Each record is used under several stripe numbers, which differ in
+specification states. With the lowest free entry granted first (the
+specification's lock table), the held updates of workload_dd2_entries_held
+take entries 0 to H-1 and the stream runs through entries H to 7, so every
+entry carries the stream in one of the six rounds. Each record is used under several stripe numbers, which differ in
 ``stripe[31:24]`` only, so that no stripe repeats while an earlier update of
 it may still be open.
 
@@ -552,6 +562,8 @@ AXI4-Lite writes outstanding                at most two; the second's data may
                                             come before the first response
 LOOKUP of a stripe whose older update       HIT, state OPEN, SLOT and DIRTY of
 ended while a newer one is unclosed         the newer update
+figure with entries held by closed updates  1000 at DATA_DRIVES 2 with up to 5
+                                            of 8 entries held
 ==========================================  ==================================
 
 Results

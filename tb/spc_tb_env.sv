@@ -1466,6 +1466,42 @@ package spc_tb_env_pkg;
                        data_drives, figure(group, group), figure(group + 1, group + 1)));
     endfunction
 
+    task workload_entries_held(int held);
+      update_state update;
+      update_state holders [$];
+      vector_record record;
+      logic [3:0] states [16];
+      int closed;
+      int group;
+      group = 8 + held;
+      for (int index = 0; index < held; index++) begin
+        update = partial_update($sformatf("held %0d of %0d", index, held), fresh_stripe(90 + held, 8'h18 + index), symbol_mask(0, 0));
+        update.hold_deltas = 1;
+        push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+        wait_closed(update, 2000);
+        holders.push_back(update);
+      end
+      cycles(20);
+      entry_states(states);
+      closed = 0;
+      foreach (states[index]) if (states[index] == ENTRY_CLOSED) closed++;
+      if (closed != held) fail($sformatf("%0d entries CLOSED with %0d updates waiting for deltas", closed, held));
+      for (int variant = 0; variant < 4; variant++)
+        foreach (full_records[2][index]) begin
+          record = full_records[2][index];
+          update = record_update($sformatf("entries held %0d variant %0d record %0d", held, variant, index), record,
+                                 record.stripe ^ (32'(16 + 4 * held + variant) << 24), 1);
+          push_group(plan_bursts(update, variant < 2 ? PLAN_DRIVE_MAJOR : PLAN_ROW_MAJOR), group);
+        end
+      wait_host_idle(20000);
+      info($sformatf("sustained_beats_per_kcycle data_drives 2, %0d entries held: %0d", held, figure(group, group)));
+      if (figure(group, group) < 1000)
+        fail($sformatf("sustained_beats_per_kcycle %0d at DATA_DRIVES 2 with %0d entries held by closed updates, expected 1000",
+                       figure(group, group), held));
+      foreach (holders[index]) holders[index].hold_deltas = 0;
+      wait_quiet(20000);
+    endtask
+
     task test_workload();
       int value;
       power_on();
@@ -1496,6 +1532,11 @@ package spc_tb_env_pkg;
         expect_full_rate(data_drives);
         case_end();
       end
+
+      // closed updates waiting for deltas hold the lowest entries, so the stream runs through every entry
+      case_begin("workload_dd2_entries_held");
+      for (int held = 0; held <= 5; held++) workload_entries_held(held);
+      case_end();
 
       case_begin("rev5_5_workload_every_data_drives");
       for (int data_drives = 5; data_drives >= 2; data_drives--)
