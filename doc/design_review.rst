@@ -46,7 +46,7 @@ case that shows it.
      - A reset of one side of the TAP crossing alone reads as a request or an answer.
      - high
      - The request and acknowledge are levels; the core starts only on a rising request it has seen low since its reset, after its synchronizer has filled.
-     - dr6_rev5_6_rst_alone_after_mbist, dr6_rev5_6_trst_alone_during_traffic
+     - dr6_rev5_6_rst_alone_after_mbist, dr6_rev5_6_trst_alone_during_traffic, dr6_trst_alone_tck_stopped_after_mbist
 
 Case R2-6 suggested keeping the toggles and synchronizers out of reset.
 The design uses a level handshake instead, because unreset flip-flops

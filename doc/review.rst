@@ -37,7 +37,7 @@ lock,design,bench`` on the commit that last changed this file.
      - closed: run test=errors passes
    * - DR-6
      - A reset of one domain fakes a self-test start; self-test under traffic destroys the arrays.
-     - dr6_rev5_6_rst_alone_after_mbist, dr6_rev5_6_trst_alone_during_traffic (run test=resets); rev5_3_mbist_refused_update_open (run test=mbist)
+     - dr6_rev5_6_rst_alone_after_mbist, dr6_rev5_6_trst_alone_during_traffic, dr6_trst_alone_tck_stopped_after_mbist (run test=resets); rev5_3_mbist_refused_update_open (run test=mbist)
      - closed: runs test=resets and test=mbist pass
    * - DR-7
      - A lock-entry parity error is acted on through the corrupt stripe field.

@@ -594,6 +594,84 @@ To see the data checks fail once, the bench reference was changed for one
 run to flip bit 0 of Q row 2 word 1. The runs workload, partial, sregs and
 random (seed 2) then failed on the first Q row 2. The change was removed.
 
+With the cases for the mutant survivors below, ``signoff run signoff/spc.toml
+-j 4 --only lock,design,bench --out build/signoff/bench2`` passes: lock 2 of
+2, design 14 of 14, bench 15 of 15 items in 29 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000. Run ``test=workload`` takes
+28,140 core cycles (10,428 before), ``test=lock`` 31,928 (27,338) and
+``test=resets`` 122,256 (87,428).
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. A mutant is caught when a bench run fails or hangs. The runs
+below are ``signoff run signoff/spc.toml -j 4 --only coverage,mutants --out
+build/signoff/NAME``. Coverage passes in each (3 of 3 items).
+
+===============  ===================================  =========  ========  ==================
+Run (NAME)       Bench                                All        Control   Survivors
+===============  ===================================  =========  ========  ==================
+function_base    commit 2591af8                       27 of 30   16 of 20  11, 16, 21, 104,
+                                                                           107, 109, 111
+function1        commit c8abba7, cases for 11, 104,   28 of 30   19 of 20  16, 21, 109
+                 107 and 111
+function2        commit d820fcb, with                 28 of 30   20 of 20  16, 21
+                 workload_dd2_entries_held
+===============  ===================================  =========  ========  ==================
+
+The mutant numbers are those of these runs. Each added case checks an
+outcome given in Interface of the stripe parity cache, or the one beat per
+cycle that Specification of the stripe parity cache states, and each
+catches its mutant in function2:
+
+======  ====================================  ======================================
+Mutant  Change                                Case, run and failure
+======  ====================================  ======================================
+11      ``u_tap.u_ack_sync.sync_meta`` has    dr6_trst_alone_tck_stopped_after_mbist
+        no reset (rtl/spc_sync.sv line 13)    (``test=resets``): MBIST_STAT reads
+                                              PASS after ``trst_n`` alone
+104     ``~slot_error[c2_slot]`` inverted in  workload_dd2 (``test=workload``):
+        ``u_parity_ctrl.alloc_pipe``          drive-major 995, row-major 864
+        (rtl/spc_parity_ctrl.sv line 314)
+107     ``~w_full_next`` stuck at 1 in        axi_write_data_before_previous_response
+        ``u_csr.s_axi_wready``                (``test=axi``): one response in
+        (rtl/spc_csr.sv line 132)             4,000 ``ctl_clk`` cycles
+109     ``~has_s[s]`` stuck at 1 for slot 5   workload_dd2_entries_held
+        in ``u_parity_ctrl.load_any``         (``test=workload``): 906 with 3
+        (rtl/spc_parity_ctrl.sv line 296)     entries held
+111     ``4'(o) != done_slot`` stuck at 0     lock_first_ends_while_second_open
+        for entry 7 in                        (``test=lock``): LOOKUP gives DONE
+        ``u_lock.done_last_of_stripe``        and SLOT 7 while U2 in entry 7 is
+        (rtl/spc_lock.sv line 811)            unclosed
+======  ====================================  ======================================
+
+Mutants 104 and 109 change only which full stripes take or keep an S
+register, so the egress data stay correct. Their port effect is a lower
+host beat rate, so only the figure checks of the workload run catch them.
+
+Two survivors are equivalent at the ports and stay listed:
+
+======  ====================================  ======================================
+Mutant  Change                                Reason
+======  ====================================  ======================================
+16      ``c2_valid`` stuck at 1 in            ``c2_new`` is set only for a granted
+        ``c2_valid & c2_new``, the            host header that opens a new update,
+        ``new_event`` input of ``u_flush``    which is never dropped, so
+        (rtl/spc_top.sv line 743)             ``c2_valid`` is set in the same
+                                              cycle and the AND equals ``c2_new``
+21      ``lookup_c3_q`` stuck at 0 in         the stuck flag enables one more read
+        ``~lookup_c3_q`` of                   of the tag macros, at the LOOKUP set,
+        ``u_tag.lookup_pending_next``         in the cycle after a lookup result
+        (rtl/spc_tag.sv line 498)             is registered; no tag check, lookup
+                                              result or MBIST compare uses that
+                                              word
+======  ====================================  ======================================
+
+Sign-off's proof did not show either equivalent, and it did not set
+mutant 21 aside under its rule for unused RAM reads, so both are listed as
+survivors in every run.
+
 Limits of the bench
 -------------------
 
@@ -620,6 +698,11 @@ Limits of the bench
 * A LOOKUP result is taken when DONE reads 1; a DONE left from an earlier
   lookup would not be told apart.
 * The random runs contain neither errors nor resets.
+* The figure is checked in drive-major and row-major order only. In trial
+  runs outside the bench (64 full stripes of one order, ``eg_ready`` always
+  high), adjuster-first order gave 938 at DATA_DRIVES 2 and adjuster-last
+  order 999 at DATA_DRIVES 3; both orders gave 1000 at DATA_DRIVES 4 and 5.
+* Egress latency is not checked: the specification gives no bound for it.
 * The bench was run with Verilator only. Verilator 5.046 dropped a null-handle
   test inside a compound condition of a class method, so the drivers keep an
   explicit busy flag.

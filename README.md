@@ -69,7 +69,7 @@ and measurement figures extracted parasitics.
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
 | coverage of lines and branches | 90% | 99.37% of lines, 98.13% of branches | whole sign-off run |
-| mutants caught | 26 of 30, 14 of 20 | 90% of 30 and 85% of 20 | whole sign-off run |
+| mutants caught | 26 of 30, 14 of 20 | 90% of 30 and 85% of 20 in the whole sign-off run; 28 of 30 and 20 of 20 with the bench of d820fcb | whole sign-off run; `signoff run signoff/spc.toml -j 4 --only coverage,mutants` (build/signoff/function2) |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.3 to +1.0 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks, routing, drc, lvs and ir among them; antenna, slack and electrical open on signoff/pending | `signoff run signoff/spc.toml -j 10 --record`; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
@@ -146,8 +146,8 @@ Open (signoff/pending gives each sign-off item's reason):
   (core_clk skew 0.903 ns at slow);
 - current density: 4 segments over 56% of the LEF DC limit, worst 66.05% on
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
-- mutants left: a synchronizer stage reset that no specified sequence shows,
-  a redundant `c2_valid` term, an unused tag read (doc/verification.rst);
+- mutants left: a redundant `c2_valid` term and an unused tag read, both
+  equivalent at the ports (doc/verification.rst, Mutants);
 - sign-off of release 1.0: the release run fails on the three open sign-off
   items above.
 
