@@ -40,7 +40,9 @@ Clocks and sampling
 ``core_clk`` has the period given by ``+period_ns`` (default 8.333 ns).
 ``ctl_clk`` toggles on every rising edge of ``core_clk``, so it is
 ``core_clk`` divided by two with rising edges aligned. ``tck`` has a period
-of 100 ns and starts 3.7 ns after time zero.
+of 100 ns and starts 3.7 ns after time zero. The bench signal ``tck_stop`` of
+``spc_tb_if`` holds ``tck`` low from its next falling edge until it is
+cleared, as IEEE 1149.1 allows. The rising edges keep their 100 ns grid.
 
 Every driver changes its inputs at the falling edge of its clock (the AXI4-Lite
 master at the falling edge of ``core_clk`` that follows a rising edge of
@@ -88,10 +90,13 @@ AXI4-Lite master       address and data together, address first or data
                        first with a gap of 0 to 3 cycles; ``bready`` and
                        ``rready`` delayed up to 15 cycles; checks OKAY
                        responses, that ``bvalid`` follows both handshakes and
-                       that a response stays stable until taken
+                       that a response stays stable until taken; two
+                       overlapped writes, the second's data offered before
+                       the first response, with two responses expected
 JTAG master            IR and DR scans, DR scans without a shift, shifts
                        split by Pause-DR and Exit2-DR, waits in Pause-DR,
-                       TAP reset by five cycles of ``tms`` high
+                       TAP reset by five cycles of ``tms`` high, ``trst_n``
+                       with ``tck`` held low
 reset checks           ``hi_ready``, ``dr_ready`` and ``eg_valid`` low while
                        ``rst_n`` is low and for 256 cycles after its release;
                        no AXI4-Lite handshake in that time
@@ -167,15 +172,30 @@ workload_dd5                           64 full stripes of ``full_dd5.hex`` at   
                                        (``hi_nsym`` 0 to 3) then 32 in
                                        row-major order; prints
                                        ``FIGURE sustained_beats_per_kcycle``
-dr1_workload_orders                    prints the figure of each order          DR-1
-workload_dd4, workload_dd3,            16 drive-major and 16 row-major full
-workload_dd2                           stripes at DATA_DRIVES 4, 3 and 2
+dr1_workload_orders                    prints the figure of each order; fails   DR-1
+                                       if either is below 1000
+workload_dd4, workload_dd3,            32 drive-major and 32 row-major full
+workload_dd2                           stripes at DATA_DRIVES 4, 3 and 2;
+                                       fails if the figure of either order is
+                                       below 1000
+workload_dd2_entries_held              for H = 0 to 5: H partial updates of
+                                       other stripes closed with their deltas
+                                       held, then 32 drive-major and 32
+                                       row-major full stripes at DATA_DRIVES
+                                       2; ENTRY_STATE shows H entries CLOSED;
+                                       fails if the figure of the 64 stripes
+                                       is below 1000
 rev5_5_workload_every_data_drives      prints the figure of every DATA_DRIVES
 =====================================  =======================================  ======
 
 The figure is floor(1000 x host beats accepted / cycles from the first to the
-last accepted host beat, both counted). It is judged by sign-off, not by the
-bench. Each record is used under several stripe numbers, which differ in
+last accepted host beat, both counted). Sign-off judges the printed figure.
+The bench also fails when the figure of one order at one DATA_DRIVES is
+below 1000, the one beat per cycle on full-stripe writes that the
+specification states. With the lowest free entry granted first (the
+specification's lock table), the held updates of workload_dd2_entries_held
+take entries 0 to H-1 and the stream runs through entries H to 7, so every
+entry carries the stream in one of the six rounds. Each record is used under several stripe numbers, which differ in
 ``stripe[31:24]`` only, so that no stripe repeats while an earlier update of
 it may still be open.
 
@@ -251,6 +271,16 @@ lock_set_fifth_overflows_every_entry        for each entry 0 to 7: the entries
                                             repeat until that first stripe has
                                             held each of the four ways (at most
                                             8 rounds per entry)
+lock_first_ends_while_second_open           for each entry E: unclosed updates of
+                                            other sets hold the table; U1 (d0,r0)
+                                            of a stripe closes in entry E+1 with
+                                            its deltas held; U2 (d1,r1) of the
+                                            stripe opens in E; U1's deltas are
+                                            released and U1 finishes while U2 is
+                                            unclosed; LOOKUP gives HIT, OPEN,
+                                            SLOT E and U2's map; U2's second
+                                            burst (d2,r1) joins and closes; no
+                                            error, parity correct
 dr10_disjoint_updates_under_set_pressure    two disjoint updates of stripe A with     DR-10
                                             deltas held, stripe B in ERROR
                                             (overwrite), six more stripes of the
@@ -375,6 +405,16 @@ axi_unlisted_offsets                     writes to unlisted offsets change
                                          nothing and read back 0
 axi_handshake_orders_and_backpressure    three orders, gaps 0 to 3, ``bready``
                                          and ``rready`` delays
+axi_write_data_before_previous_response  two writes with the second's data
+                                         offered from the cycle after the
+                                         first data handshake, addresses 0 to
+                                         3 cycles later: CONFIG and
+                                         IRQ_ENABLE in both orders, and CONFIG
+                                         twice; two OKAY responses, no
+                                         response before its address and data,
+                                         each register reads its own write
+                                         and the later write to one register
+                                         wins
 axi_error_log_w1c_and_irq                log keeps the first error, ERR_COUNT
                                          counts both, RW1C, ``irq`` with each
                                          enable, ABORT_DONE
@@ -437,6 +477,14 @@ dr6_rev5_6_rst_alone_after_mbist            ``rst_n`` alone after a passed test,
 dr6_rev5_6_trst_alone_during_traffic        ``trst_n`` alone during traffic,          DR-6
                                             before and after a test: no test
                                             starts, parity correct
+dr6_trst_alone_tck_stopped_after_mbist      a passed test with START held at 1        DR-6
+                                            (DONE high); ``tck`` held low, then
+                                            ``trst_n`` low for 400 ns; ``tck``
+                                            restarts 100 ns after the release:
+                                            IDCODE, all 204 bits of MBIST_STAT
+                                            0, no test starts, the next START
+                                            runs a test that passes, traffic
+                                            correct
 dr9_rst_mid_traffic                         ``rst_n`` at a random cycle of mixed      DR-9
                                             traffic, three times: registers,
                                             entries and counters at reset
@@ -507,6 +555,15 @@ first AXI4-Lite transfer after ``rst_n``    allowed once ``rst_n`` is high
 TAP IR capture value                        not checked
 a tag word with bad parity                  no other stripe of its set is
                                             used until the abort
+MBIST_STAT after ``trst_n`` alone           all 204 bits 0 until the next DONE
+``tck`` while ``trst_n`` is low             running, and held low in
+                                            dr6_trst_alone_tck_stopped_after_mbist
+AXI4-Lite writes outstanding                at most two; the second's data may
+                                            come before the first response
+LOOKUP of a stripe whose older update       HIT, state OPEN, SLOT and DIRTY of
+ended while a newer one is unclosed         the newer update
+figure with entries held by closed updates  1000 at DATA_DRIVES 2 with up to 5
+                                            of 8 entries held
 ==========================================  ==================================
 
 Results
@@ -537,6 +594,84 @@ To see the data checks fail once, the bench reference was changed for one
 run to flip bit 0 of Q row 2 word 1. The runs workload, partial, sregs and
 random (seed 2) then failed on the first Q row 2. The change was removed.
 
+With the cases for the mutant survivors below, ``signoff run signoff/spc.toml
+-j 4 --only lock,design,bench --out build/signoff/bench2`` passes: lock 2 of
+2, design 14 of 14, bench 15 of 15 items in 29 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000. Run ``test=workload`` takes
+28,140 core cycles (10,428 before), ``test=lock`` 31,928 (27,338) and
+``test=resets`` 122,256 (87,428).
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. A mutant is caught when a bench run fails or hangs. The runs
+below are ``signoff run signoff/spc.toml -j 4 --only coverage,mutants --out
+build/signoff/NAME``. Coverage passes in each (3 of 3 items).
+
+===============  ===================================  =========  ========  ==================
+Run (NAME)       Bench                                All        Control   Survivors
+===============  ===================================  =========  ========  ==================
+function_base    commit 2591af8                       27 of 30   16 of 20  11, 16, 21, 104,
+                                                                           107, 109, 111
+function1        commit c8abba7, cases for 11, 104,   28 of 30   19 of 20  16, 21, 109
+                 107 and 111
+function2        commit d820fcb, with                 28 of 30   20 of 20  16, 21
+                 workload_dd2_entries_held
+===============  ===================================  =========  ========  ==================
+
+The mutant numbers are those of these runs. Each added case checks an
+outcome given in Interface of the stripe parity cache, or the one beat per
+cycle that Specification of the stripe parity cache states, and each
+catches its mutant in function2:
+
+======  ====================================  ======================================
+Mutant  Change                                Case, run and failure
+======  ====================================  ======================================
+11      ``u_tap.u_ack_sync.sync_meta`` has    dr6_trst_alone_tck_stopped_after_mbist
+        no reset (rtl/spc_sync.sv line 13)    (``test=resets``): MBIST_STAT reads
+                                              PASS after ``trst_n`` alone
+104     ``~slot_error[c2_slot]`` inverted in  workload_dd2 (``test=workload``):
+        ``u_parity_ctrl.alloc_pipe``          drive-major 995, row-major 864
+        (rtl/spc_parity_ctrl.sv line 314)
+107     ``~w_full_next`` stuck at 1 in        axi_write_data_before_previous_response
+        ``u_csr.s_axi_wready``                (``test=axi``): one response in
+        (rtl/spc_csr.sv line 132)             4,000 ``ctl_clk`` cycles
+109     ``~has_s[s]`` stuck at 1 for slot 5   workload_dd2_entries_held
+        in ``u_parity_ctrl.load_any``         (``test=workload``): 906 with 3
+        (rtl/spc_parity_ctrl.sv line 296)     entries held
+111     ``4'(o) != done_slot`` stuck at 0     lock_first_ends_while_second_open
+        for entry 7 in                        (``test=lock``): LOOKUP gives DONE
+        ``u_lock.done_last_of_stripe``        and SLOT 7 while U2 in entry 7 is
+        (rtl/spc_lock.sv line 811)            unclosed
+======  ====================================  ======================================
+
+Mutants 104 and 109 change only which full stripes take or keep an S
+register, so the egress data stay correct. Their port effect is a lower
+host beat rate, so only the figure checks of the workload run catch them.
+
+Two survivors are equivalent at the ports and stay listed:
+
+======  ====================================  ======================================
+Mutant  Change                                Reason
+======  ====================================  ======================================
+16      ``c2_valid`` stuck at 1 in            ``c2_new`` is set only for a granted
+        ``c2_valid & c2_new``, the            host header that opens a new update,
+        ``new_event`` input of ``u_flush``    which is never dropped, so
+        (rtl/spc_top.sv line 743)             ``c2_valid`` is set in the same
+                                              cycle and the AND equals ``c2_new``
+21      ``lookup_c3_q`` stuck at 0 in         the stuck flag enables one more read
+        ``~lookup_c3_q`` of                   of the tag macros, at the LOOKUP set,
+        ``u_tag.lookup_pending_next``         in the cycle after a lookup result
+        (rtl/spc_tag.sv line 498)             is registered; no tag check, lookup
+                                              result or MBIST compare uses that
+                                              word
+======  ====================================  ======================================
+
+Sign-off's proof did not show either equivalent, and it did not set
+mutant 21 aside under its rule for unused RAM reads, so both are listed as
+survivors in every run.
+
 Limits of the bench
 -------------------
 
@@ -563,6 +698,11 @@ Limits of the bench
 * A LOOKUP result is taken when DONE reads 1; a DONE left from an earlier
   lookup would not be told apart.
 * The random runs contain neither errors nor resets.
+* The figure is checked in drive-major and row-major order only. In trial
+  runs outside the bench (64 full stripes of one order, ``eg_ready`` always
+  high), adjuster-first order gave 938 at DATA_DRIVES 2 and adjuster-last
+  order 999 at DATA_DRIVES 3; both orders gave 1000 at DATA_DRIVES 4 and 5.
+* Egress latency is not checked: the specification gives no bound for it.
 * The bench was run with Verilator only. Verilator 5.046 dropped a null-handle
   test inside a compound condition of a class method, so the drivers keep an
   explicit busy flag.

@@ -263,6 +263,81 @@ package spc_tb_env_pkg;
       end
     endtask
 
+    // two writes; the second's data is offered from the cycle after the first's data handshake,
+    // before the first response, which AXI4-Lite allows. status as for axi_write
+    task axi_write_overlapped(input logic [11:0] first_address, input logic [31:0] first_data,
+                              input logic [11:0] second_address, input logic [31:0] second_data,
+                              input int address_gap, output int status);
+      logic [11:0] addresses [$];
+      logic [31:0] data [$];
+      bit aw_fire;
+      bit w_fire;
+      int addresses_taken;
+      int data_taken;
+      int responses;
+      int cycles;
+      status = 0;
+      addresses = '{first_address, second_address};
+      data = '{first_data, second_data};
+      addresses_taken = 0;
+      data_taken = 0;
+      responses = 0;
+      cycles = 0;
+      axi_step();
+      forever begin
+        if (!vif.rst_n) begin
+          axi_idle();
+          status = 2;
+          return;
+        end
+        vif.s_axi_awvalid = (addresses.size() > 0) && (cycles >= address_gap);
+        if (addresses.size() > 0) vif.s_axi_awaddr = addresses[0];
+        vif.s_axi_wvalid = data.size() > 0;
+        if (data.size() > 0) begin
+          vif.s_axi_wdata = data[0];
+          vif.s_axi_wstrb = 4'hf;
+        end
+        vif.s_axi_bready = 1;
+        axi_settle();
+        aw_fire = vif.s_axi_awvalid && vif.s_axi_awready;
+        w_fire = vif.s_axi_wvalid && vif.s_axi_wready;
+        // a response needs a write whose address and data were both taken earlier
+        if (vif.s_axi_bvalid && (responses >= addresses_taken || responses >= data_taken)) begin
+          axi_error_text = $sformatf("s_axi_bvalid for response %0d with %0d addresses and %0d data taken",
+                                     responses + 1, addresses_taken, data_taken);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (vif.s_axi_bvalid && vif.s_axi_bresp != 2'b00) begin
+          axi_error_text = $sformatf("s_axi_bresp %0d in overlapped writes", vif.s_axi_bresp);
+          status = 3;
+        end
+        if (vif.s_axi_bvalid) responses++;
+        axi_step();
+        if (aw_fire) begin
+          addresses_taken++;
+          void'(addresses.pop_front());
+        end
+        if (w_fire) begin
+          data_taken++;
+          void'(data.pop_front());
+        end
+        if (responses == 2) begin
+          axi_idle();
+          return;
+        end
+        cycles++;
+        if (cycles > AXI_TIMEOUT) begin
+          axi_error_text = $sformatf("overlapped writes to 0x%03x and 0x%03x: %0d responses in %0d ctl_clk cycles",
+                                     first_address, second_address, responses, AXI_TIMEOUT);
+          axi_idle();
+          status = 1;
+          return;
+        end
+      end
+    endtask
+
     // tms and tdi change 1 ns after the falling edge, tdo is read at the rising edge
     task jtag_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
       @(negedge vif.tck);
@@ -1277,6 +1352,20 @@ package spc_tb_env_pkg;
       jtag_ir = IR_IDCODE;
     endtask
 
+    // trst_n while tck is held low, as IEEE 1149.1 allows; tck restarts one period after the release
+    task tap_reset_tck_stopped(int tck_cycles);
+      @(negedge vif.tck);
+      vif.tck_stop = 1;
+      #100;
+      vif.trst_n = 0;
+      jtag_stop = 1;
+      #(100.0 * tck_cycles);
+      vif.trst_n = 1;
+      jtag_ir = IR_IDCODE;
+      #100;
+      vif.tck_stop = 0;
+    endtask
+
     task wait_init();
       cycles(INIT_CYCLES + 8);
       wait_idle_status(100);
@@ -1368,6 +1457,51 @@ package spc_tb_env_pkg;
       wait_quiet(60000);
     endtask
 
+    // one host beat per cycle on full stripes, in drive-major and in row-major order
+    function void expect_full_rate(int data_drives);
+      int group;
+      group = 2 * (5 - data_drives);
+      if (figure(group, group) < 1000 || figure(group + 1, group + 1) < 1000)
+        fail($sformatf("sustained_beats_per_kcycle at DATA_DRIVES %0d: drive-major %0d, row-major %0d, expected 1000",
+                       data_drives, figure(group, group), figure(group + 1, group + 1)));
+    endfunction
+
+    task workload_entries_held(int held);
+      update_state update;
+      update_state holders [$];
+      vector_record record;
+      logic [3:0] states [16];
+      int closed;
+      int group;
+      group = 8 + held;
+      for (int index = 0; index < held; index++) begin
+        update = partial_update($sformatf("held %0d of %0d", index, held), fresh_stripe(90 + held, 8'h18 + index), symbol_mask(0, 0));
+        update.hold_deltas = 1;
+        push_bursts(plan_bursts(update, PLAN_DRIVE_MAJOR));
+        wait_closed(update, 2000);
+        holders.push_back(update);
+      end
+      cycles(20);
+      entry_states(states);
+      closed = 0;
+      foreach (states[index]) if (states[index] == ENTRY_CLOSED) closed++;
+      if (closed != held) fail($sformatf("%0d entries CLOSED with %0d updates waiting for deltas", closed, held));
+      for (int variant = 0; variant < 4; variant++)
+        foreach (full_records[2][index]) begin
+          record = full_records[2][index];
+          update = record_update($sformatf("entries held %0d variant %0d record %0d", held, variant, index), record,
+                                 record.stripe ^ (32'(16 + 4 * held + variant) << 24), 1);
+          push_group(plan_bursts(update, variant < 2 ? PLAN_DRIVE_MAJOR : PLAN_ROW_MAJOR), group);
+        end
+      wait_host_idle(20000);
+      info($sformatf("sustained_beats_per_kcycle data_drives 2, %0d entries held: %0d", held, figure(group, group)));
+      if (figure(group, group) < 1000)
+        fail($sformatf("sustained_beats_per_kcycle %0d at DATA_DRIVES 2 with %0d entries held by closed updates, expected 1000",
+                       figure(group, group), held));
+      foreach (holders[index]) holders[index].hold_deltas = 0;
+      wait_quiet(20000);
+    endtask
+
     task test_workload();
       int value;
       power_on();
@@ -1385,17 +1519,24 @@ package spc_tb_env_pkg;
       case_begin("dr1_workload_orders");
       info($sformatf("sustained_beats_per_kcycle data_drives 5 drive-major: %0d", figure(0, 0)));
       info($sformatf("sustained_beats_per_kcycle data_drives 5 row-major: %0d", figure(1, 1)));
+      expect_full_rate(5);
       case_end();
 
       for (int data_drives = 4; data_drives >= 2; data_drives--) begin
         case_begin($sformatf("workload_dd%0d", data_drives));
         set_data_drives(data_drives);
-        workload_part(data_drives, 1);
+        workload_part(data_drives, 2);
         info($sformatf("sustained_beats_per_kcycle data_drives %0d: %0d (drive-major %0d, row-major %0d)", data_drives,
                        figure(2 * (5 - data_drives), 2 * (5 - data_drives) + 1), figure(2 * (5 - data_drives), 2 * (5 - data_drives)),
                        figure(2 * (5 - data_drives) + 1, 2 * (5 - data_drives) + 1)));
+        expect_full_rate(data_drives);
         case_end();
       end
+
+      // closed updates waiting for deltas hold the lowest entries, so the stream runs through every entry
+      case_begin("workload_dd2_entries_held");
+      for (int held = 0; held <= 5; held++) workload_entries_held(held);
+      case_end();
 
       case_begin("rev5_5_workload_every_data_drives");
       for (int data_drives = 5; data_drives >= 2; data_drives--)
@@ -1558,6 +1699,63 @@ package spc_tb_env_pkg;
       push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
       wait_quiet(4000);
       expect_no_error("set d5");
+    endtask
+
+    // U1 (closed, deltas held) in entry free_first, U2 (unclosed) in entry target; U1 ends while U2 is open.
+    // Holders of other sets fill the table, so that each update finds one free entry.
+    task first_ends_while_second_open_round(int target, int entries);
+      update_state holders [$];
+      host_list rests [$];
+      host_list rest;
+      host_list second_bursts;
+      update_state first;
+      update_state second;
+      logic [31:0] result;
+      bit [31:0] stripe;
+      int free_first;
+      int entry;
+      int way;
+      free_first = (target + 1) % entries;
+      stripe = fresh_stripe(28, 8'h30 + target);
+      for (int index = 0; index < entries; index++) begin
+        first = partial_update($sformatf("holder %0d, U2 in entry %0d", index, target), fresh_stripe(29, 8'h40 + index),
+                               symbol_mask(2, 3) | symbol_mask(2, 4));
+        open_first_burst(first, rest);
+        wait_host_idle(4000);
+        holders.push_back(first);
+        rests.push_back(rest);
+      end
+      push_bursts(rests[free_first]);
+      wait_finished(holders[free_first], 4000);
+      first = partial_update($sformatf("U1 (d0,r0), U2 in entry %0d", target), stripe, symbol_mask(0, 0));
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_DRIVE_MAJOR));
+      wait_closed(first, 4000);
+      lookup(stripe, result);
+      if (!result[30] || result[24:21] != free_first)
+        fail($sformatf("LOOKUP 0x%08x of U1, the only free entry was %0d", result, free_first));
+      push_bursts(rests[target]);
+      wait_finished(holders[target], 4000);
+      second = partial_update($sformatf("U2 (d1,r1) (d2,r1) in entry %0d", target), stripe, symbol_mask(1, 1) | symbol_mask(1, 2));
+      second_bursts = plan_bursts(second, PLAN_WHOLE_DRIVES);
+      host_queue.push_back(second_bursts[0]);
+      wait_opened(second, 4000);
+      wait_host_idle(4000);
+      first.hold_deltas = 0;
+      wait_finished(first, 4000);
+      cycles(20);
+      // the stripe's newest update is still open, so its way stays OPEN
+      open_entry_of(stripe, entry, way, $sformatf("U2 in entry %0d after U1 ended", target));
+      lookup(stripe, result);
+      if (entry != target || result[19:0] != symbol_mask(1, 1))
+        fail($sformatf("LOOKUP 0x%08x after U1 ended, expected SLOT %0d and DIRTY 0x%05x", result, target, symbol_mask(1, 1)));
+      host_queue.push_back(second_bursts[1]);
+      wait_finished(second, 4000);
+      for (int index = 0; index < entries; index++)
+        if (index != free_first && index != target) push_bursts(rests[index]);
+      wait_quiet(10000);
+      expect_no_error($sformatf("U2 in entry %0d joined after U1 ended", target));
+      check_consistent(stripe, 5, $sformatf("U1 ends while U2 in entry %0d is open", target));
     endtask
 
     task test_lock();
@@ -1771,6 +1969,10 @@ package spc_tb_env_pkg;
         end
         info($sformatf("set d5: first stripe in entry %0d held ways %b", holders, ways_seen));
       end
+      case_end();
+
+      case_begin("lock_first_ends_while_second_open");
+      for (int target = 0; target < open_entries; target++) first_ends_while_second_open_round(target, open_entries);
       case_end();
 
       // two disjoint updates of A and an ERROR way of B stay pinned while the set turns over
@@ -2589,6 +2791,25 @@ package spc_tb_env_pkg;
       csr_write(REG_IRQ_ENABLE, 32'h0);
       case_end();
 
+      // a full write buffer must hold off the next write's data until the response
+      case_begin("axi_write_data_before_previous_response");
+      for (int gap = 0; gap < 4; gap++) begin
+        axi_write_overlapped(REG_CONFIG, 32'(2 + gap), REG_IRQ_ENABLE, 32'(gap & 3), gap, status);
+        if (status != 0) fail(axi_error_text);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'(2 + gap), $sformatf("CONFIG, first of two overlapped writes, gap %0d", gap));
+        csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'(gap & 3), $sformatf("IRQ_ENABLE, second of two overlapped writes, gap %0d", gap));
+        axi_write_overlapped(REG_IRQ_ENABLE, 32'((gap + 1) & 3), REG_CONFIG, 32'(5 - gap), gap, status);
+        if (status != 0) fail(axi_error_text);
+        csr_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'((gap + 1) & 3), $sformatf("IRQ_ENABLE, first of two overlapped writes, gap %0d", gap));
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'(5 - gap), $sformatf("CONFIG, second of two overlapped writes, gap %0d", gap));
+        axi_write_overlapped(REG_CONFIG, 32'h2, REG_CONFIG, 32'h4, gap, status);
+        if (status != 0) fail(axi_error_text);
+        csr_expect(REG_CONFIG, 32'hffff_ffff, 32'h4, $sformatf("CONFIG after two overlapped writes to it, gap %0d", gap));
+      end
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      csr_write(REG_CONFIG, 32'h5);
+      case_end();
+
       case_begin("axi_error_log_w1c_and_irq");
       stripe = fresh_stripe(20, 8'h51);
       push_drive(stripe, 0, 0, 0, null);
@@ -3038,6 +3259,22 @@ package spc_tb_env_pkg;
         mbist_status(status);
         if (status[1]) fail("MBIST busy after trst_n alone");
       end
+      case_end();
+
+      // the acknowledge was high when tck stopped, and falls while the TAP is in reset
+      case_begin("dr6_trst_alone_tck_stopped_after_mbist");
+      mbist_control(4'b0001, captured);
+      mbist_wait_done(40000, status, took);
+      if (!status[2]) fail("MBIST did not pass");
+      tap_reset_tck_stopped(4);
+      jtag_reset();
+      jtag_idcode("IDCODE after trst_n with tck stopped");
+      mbist_status(status);
+      if (status != '0)
+        fail($sformatf("MBIST_STAT[23:0] 0x%06x after trst_n alone, expected all 204 bits 0", status[23:0]));
+      mbist_expect_quiet(20, "trst_n alone with tck stopped");
+      mbist_run(4'b0001, 0, "first test after trst_n with tck stopped");
+      traffic_check("after trst_n with tck stopped", 1);
       case_end();
 
       // reset in mid-traffic: the block starts again from a clean state
