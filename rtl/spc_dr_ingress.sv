@@ -90,7 +90,9 @@ module spc_dr_ingress
 
   spc_skid #(
     .WIDTH($bits(beat_t)),
-    .HEAD_WIDTH($bits(beat_t) - 128)
+    .HEAD_WIDTH($bits(beat_t) - 128),
+    // first, last, close, full and the two error flags
+    .FLAG_WIDTH(6)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,6 +1,7 @@
 module spc_skid #(
   parameter int WIDTH = 8,
-  parameter int HEAD_WIDTH = 4
+  parameter int HEAD_WIDTH = 4,
+  parameter int FLAG_WIDTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,31 +14,35 @@ module spc_skid #(
   input  logic             out_pop
 );
 
-  // two entries addressed by pointers, so a pop moves no data. The header bits that the lock
-  // check reads are kept in a head register as well, so that the check starts at a flop and not
-  // behind a read-pointer multiplexer. The pop only picks one of two prepared head values.
-  logic [WIDTH-1:0]      entry_q [2];
-  logic                  write_ptr_q;
-  logic                  read_ptr_q;
-  logic [HEAD_WIDTH-1:0] head_q;
-  logic [HEAD_WIDTH-1:0] head_popped;
-  logic [HEAD_WIDTH-1:0] head_kept;
-  logic [1:0]            count_q;
-  logic [1:0]            count_next;
-  logic                  ready_q;
-  logic                  push;
-  logic                  pop;
+  // two entries addressed by pointers, so a pop moves no data: the grant that pops
+  // the head fans out to the pointers and the count only. The low HEAD_WIDTH bits, which the
+  // header check reads, have read pointers of their own, kept inverted, one copy for each
+  // eight bits, and the lowest FLAG_WIDTH bits a third one, so that each pointer drives few
+  // multiplexers. With one copy for the header, its fanout tree took 1.5 ns of the lock check
+  // path after the clock tree (commit 47a7c44, skid head pointer to u_beat_arb/prio_host).
+  localparam int HEAD_BITS = HEAD_WIDTH - FLAG_WIDTH;
+  localparam int HEAD_COPIES = (HEAD_BITS + 7) / 8;
+
+  logic [WIDTH-1:0]       entry_q [2];
+  logic                   write_ptr_q;
+  logic                   read_ptr_q;
+  logic [HEAD_COPIES-1:0] head_ptr_n_q;
+  logic                   flag_ptr_q;
+  logic [1:0]       count_q;
+  logic [1:0]       count_next;
+  logic             ready_q;
+  logic             push;
+  logic             pop;
 
   assign in_ready = ready_q;
   assign push = in_valid & in_ready;
   assign pop = out_pop & out_valid;
   assign out_valid = count_q != 2'd0;
   assign out_data[WIDTH-1:HEAD_WIDTH] = entry_q[read_ptr_q][WIDTH-1:HEAD_WIDTH];
-  assign out_data[HEAD_WIDTH-1:0] = head_q;
-
-  // head after a pop: the other entry when both are full, else the beat coming in
-  assign head_popped = count_q == 2'd2 ? entry_q[~read_ptr_q][HEAD_WIDTH-1:0] : in_data[HEAD_WIDTH-1:0];
-  assign head_kept = count_q == 2'd0 ? in_data[HEAD_WIDTH-1:0] : head_q;
+  for (genvar b = FLAG_WIDTH; b < HEAD_WIDTH; b++) begin : g_head
+    assign out_data[b] = entry_q[~head_ptr_n_q[(b - FLAG_WIDTH) / 8]][b];
+  end
+  assign out_data[FLAG_WIDTH-1:0] = entry_q[flag_ptr_q][FLAG_WIDTH-1:0];
 
   // the pop comes last in the cycle, so it only picks between two prepared counts
   logic [1:0] count_kept;
@@ -55,6 +60,8 @@ module spc_skid #(
       ready_q <= 1'b0;
       write_ptr_q <= 1'b0;
       read_ptr_q <= 1'b0;
+      head_ptr_n_q <= '1;
+      flag_ptr_q <= 1'b0;
     end else begin
       count_q <= count_next;
       ready_q <= accept_next & (pop ? (count_popped != 2'd2) : (count_kept != 2'd2));
@@ -63,6 +70,8 @@ module spc_skid #(
       end
       if (pop) begin
         read_ptr_q <= ~read_ptr_q;
+        head_ptr_n_q <= ~head_ptr_n_q;
+        flag_ptr_q <= ~flag_ptr_q;
       end
     end
   end
@@ -73,10 +82,6 @@ module spc_skid #(
     if (in_ready) begin
       entry_q[write_ptr_q] <= in_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    head_q <= pop ? head_popped : head_kept;
   end
 
 endmodule
