@@ -161,6 +161,24 @@ Run       Commit   Stage form                           Stage setup, hold  Sign-
 ========  =======  ===================================  =================  ================  =====================
 eco_33    b47d92b  slow drivers, hold round before the  -0.929, +0.066     -0.872, met       0, 5
                    antenna round
+eco_35    a467f1f  slow and violating drivers, macro    -1.066, +0.057     -1.017, met       0, 0
+                   pin buffers, nets split, antenna
+                   rounds (two needed)
+========  =======  ===================================  =================  ================  =====================
+
+Run on the routed database of route_30
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route_30 is the route of commit 2591af8, whose skid buffers hold the header bits in a head register
+(``runs/route.rst``, tree_30 and route_30), built in a clean clone.
+
+========  =======  ===================================  =================  ================  =====================
+Run       Commit   Stage form                           Stage setup, hold  Sign-off setup,   Router violations,
+                                                        (ns)               hold (ns)         antenna nets
+========  =======  ===================================  =================  ================  =====================
+eco_34    a467f1f  slow and violating drivers, macro    -1.220, +0.095     -1.211, met       0, 0
+                   pin buffers, nets split, three
+                   antenna rounds
 ========  =======  ===================================  =================  ================  =====================
 
 In every run each route takes back most of what the estimates of the repair before it promised (eco_33: -0.131 ns
@@ -168,8 +186,12 @@ estimated after round 2, -0.893 ns on the wires of its route).
 The path group left after eco_33 runs from the host skid head pointer through the lock check and the arbiter's
 grant; on its worst path in eco_32 two chains of five and six ``rebuffer`` cells of setup repair took 0.76 ns and
 0.87 ns, and the stage does not take such chains out as the tree stage does (``flow/scripts/buffer_chains.tcl``).
-The slew and capacitance violations left at sign-off are on nets off the setup-critical paths, which step 3 does
-not read.
+The slew and capacitance violations left at sign-off on the layout of eco_33 were on nets off the setup-critical
+paths, which step 3 then did not read; with the steps for every violator, eco_35 leaves 2 slew and 6 capacitance pins
+at sign-off (39 and 35 for eco_33), the capacitance ones on port buffers that step 3 sizes up only to
+``sg13g2_buf_8``, and its antenna rounds leave no antenna net.
+Its setup is 0.145 ns worse than that of eco_33 with the same total (32.7 ns), most of it from the diodes of the
+antenna rounds (-0.984 ns before them, -1.066 ns after, at the stage's extraction).
 
 Earlier trial runs
 ~~~~~~~~~~~~~~~~~~

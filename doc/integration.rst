@@ -23,6 +23,10 @@ Every figure below names one of these runs.
 ==============  ================================================================================================
 Run             Content
 ==============  ================================================================================================
+eco_35          the final layout: the stages up to the detailed route of commit b47d92b (route_29) and the ECO
+                stage of commit a467f1f (``runs/route.rst``), its whole sign-off run (``runs/signoff_verdict.txt``),
+                its own measurements (``runs/measure.txt``) and its views (``make views THREADS=4``,
+                ``runs/views.txt``)
 final 50f2d78   the layout of the run of commit 50f2d78 (flow and RTL of bc1d510, route_26): ``8_final.odb`` written
                 at 20:54 UTC and the filled ``8_final.gds`` (die 2,608.32 x 1,738.80 um, no router violation, 283
                 antenna nets); its views by ``make views THREADS=4`` and their tests by ``make views-test
@@ -120,46 +124,46 @@ edge of ``core_clk`` at its port, since the paths between them are single-cycle 
 The block's own trees are meant to match the two insertion delays within 150 ps at the crossing registers
 (*Own measurements*, section Clocks), so any skew that the chip adds between the two ports comes straight out of the
 setup or hold margin of those paths.
-On the final layout (b47d92b) the block misses that match by itself: ``ctl_clk`` arrives up to 529.2 ps later than
-``core_clk`` at a crossing pair at the slow corner, 287.5 ps at the typical corner and 207.0 ps earlier at the fast
-corner (``runs/measure.txt``); on the layout of e03fe60 it was 335.4, 256.5 and 284.1 ps, and on 50f2d78 595.1,
-344.0 and 193.8 ps.
+On the final layout (eco_35) the block misses that match by itself: ``ctl_clk`` arrives up to 538.2 ps later than
+``core_clk`` at a crossing pair at the slow corner, 296.0 ps at the typical corner and 194.3 ps earlier at the fast
+corner (``runs/measure.txt``); on the layout of b47d92b (eco_33) it was 529.2, 287.5 and 207.0 ps, on e03fe60 335.4,
+256.5 and 284.1 ps, and on 50f2d78 595.1, 344.0 and 193.8 ps.
 
 ``tck`` has no timed relation to the other two clocks.
 Every path between ``tck`` and ``core_clk`` or ``ctl_clk`` passes a two-flop synchronizer or carries held data, and is
 bounded by ``set_max_delay 8.0 -ignore_clock_latency`` without a hold check.
 The chip may run ``tck`` at any phase and at up to 10 MHz.
 
-Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout b47d92b,
+Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_35,
 ``runs/measure.txt``, ``measure_clock.py`` with the whole sign-off run's parasitics):
 
 =============  ===============  ===============  ===============
 Clock          slow, min/mean/  typ, min/mean/   fast, min/mean/
                max              max              max
 =============  ===============  ===============  ===============
-``core_clk``   2.798 / 3.249 /  1.733 / 2.042 /  1.155 / 1.375 /
-               3.701            2.365            1.616
-``ctl_clk``    3.239 / 3.384 /  1.943 / 2.057 /  1.233 / 1.307 /
-               3.424            2.083            1.325
-``tck``        1.236 / 1.278 /  0.792 / 0.817 /  0.537 / 0.551 /
-               1.297            0.828            0.562
+``core_clk``   2.799 / 3.253 /  1.736 / 2.045 /  1.158 / 1.376 /
+               3.689            2.356            1.609
+``ctl_clk``    3.239 / 3.395 /  1.942 / 2.065 /  1.230 / 1.312 /
+               3.434            2.090            1.328
+``tck``        1.240 / 1.281 /  0.795 / 0.819 /  0.539 / 0.552 /
+               1.297            0.830            0.563
 =============  ===============  ===============  ===============
 
-The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.661 to 2.217 ns at the slow corner, 1.032
-to 1.444 ns at typical and 0.690 to 1.010 ns at fast on the final layout.
+The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.656 to 2.217 ns at the slow corner, 1.030
+to 1.444 ns at typical and 0.689 to 1.010 ns at fast on the final layout.
 The models give them as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock port, the earliest and
 latest arrival at the clock's sinks, macros included.
-Final layout (b47d92b, ``make views``), rising edge, in ns:
+Final layout (eco_35, ``make views``, ``runs/views.txt``), rising edge, in ns:
 
 =============  ===============  ===============  ===============
 Clock          slow, min/max    typ, min/max     fast, min/max
 =============  ===============  ===============  ===============
-``core_clk``   1.274 / 3.333    0.808 / 2.094    0.548 / 1.371
-``ctl_clk``    3.075 / 3.278    1.832 / 1.964    1.154 / 1.223
-``tck``        1.004 / 1.062    0.645 / 0.679    0.430 / 0.451
+``core_clk``   1.268 / 3.319    0.805 / 2.084    0.547 / 1.365
+``ctl_clk``    3.074 / 3.288    1.831 / 1.971    1.153 / 1.227
+``tck``        1.007 / 1.063    0.647 / 0.681    0.431 / 0.453
 =============  ===============  ===============  ===============
 
-``tck`` also has a negative-unate clock tree path of 1.074 ns (slow), 0.692 ns (typ) and 0.458 ns (fast), from the
+``tck`` also has a negative-unate clock tree path of 1.076 ns (slow), 0.692 ns (typ) and 0.458 ns (fast), from the
 falling-edge flop that drives ``tdo``.
 ``views_check.py`` lists these arcs and does not compare them, since its flat run gives no insertion delay per port.
 
@@ -451,18 +455,18 @@ chip together.
 The specification's limit for the block is 1.6% at the workload's power, measured from the ten tap points.
 The drop of the chip's grid up to the taps adds to the block's, so the chip's share of the 2% is what the block's
 measured drop leaves.
-On the final layout (b47d92b) the whole sign-off run found a worst drop of 0.57% (6.79 mV) at 155.7 mW
-(``runs/signoff_verdict.txt``, power of run ``test=workload``); on the layout of 50f2d78 it was 0.62% at 172.3 mW,
-before the tree buffers were sized down.
-At 1.25 times that power the block takes about 0.71% of the 2%, which leaves the chip about 1.29%.
+On the final layout (eco_35) the whole sign-off run found a worst drop of 0.59% (7.02 mV) at 159.1 mW
+(``runs/signoff_verdict.txt``, power of run ``test=workload``); on the layout of b47d92b (eco_33) it was 0.57% at
+155.7 mW with a shorter workload run, and on 50f2d78 0.62% at 172.3 mW, before the tree buffers were sized down.
+At 1.25 times that power the block takes about 0.73% of the 2%, which leaves the chip about 1.27%.
 These drops are estimates: the 12 SRAM macros enter the analysis only as their abstract views, supply pins and
 Liberty power, without their own grid.
 
 The specification limits the supply current density to 70% of the LEF DC limit at 1.25 times the workload's power,
 which is 56% at the workload itself.
-On the final layout (b47d92b), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%, the
-worst at 66.05% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70% (``runs/measure.txt``);
-the block misses the limit at the workload itself.
+On the final layout (eco_35), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%, the
+worst at 68.90% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70% (``runs/measure.txt``);
+the block misses the limit at the workload itself (66.05% at the same segment on the layout of b47d92b).
 On the layout of 50f2d78 it found five over 56%, the worst at 79.15%, and on the 0e1a441 layout, with Metal5 straps
 of 2 um, four over 56%, the worst at 61.95% on a Via4 cut beside P_3.
 These figures are estimates for the same reason as the drop.
@@ -471,14 +475,14 @@ Macro activity and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power of the IR and current density figures is that of the bench run ``test=workload`` on the final netlist of
-the layout of commit b47d92b, from the whole sign-off run recorded in ``runs/signoff.csv``.
+the final layout (eco_35), from the whole sign-off run recorded in ``runs/signoff.csv``.
 ``flow/scripts/macro_activity.py`` reads that run's activity and power table (*Own measurements*, section Macro
 activity and power).
-``runs/macro_activity.txt`` holds the output of the same script on the whole sign-off run of the layout of commit
-b47d92b: the activity of every macro is the same, and the 12 macros take 62.820 mW of the block's 155.691 mW (40.35%);
-on the layout of e03fe60 they took 62.821 mW of 173.490 mW.
-The activity is averaged over the whole run: 86,907 ns, 10,427 ``core_clk`` cycles at 8.334 ns, 9,728 host beats
-and 5,120 egress beats (the bench's count in the run's log), on stripes of 5, 4, 3 and 2 data drives, with a reset
+``runs/macro_activity.txt`` holds the output of the same script on the whole sign-off run of the final layout: the
+12 macros take 64.009 mW of the block's 159.109 mW (40.23%); on the layout of b47d92b, with the shorter workload run
+of the bench before commit c8abba7, they took 62.820 mW of 155.691 mW.
+The activity is averaged over the whole run: 234,519 ns, 28,140 ``core_clk`` cycles at 8.334 ns, 26,684 host beats
+and 20,600 egress beats (the bench's count in the run's log), on stripes of 5, 4, 3 and 2 data drives, with a reset
 at the end.
 Rates are per 1000 ``core_clk`` cycles.
 P is the row parity scratch (``u_p_ram``) and D the diagonal scratch (``u_q_ram``), each macro k holding beat bits
@@ -491,46 +495,47 @@ Instance                                Use         Port A             Port B   
                                                                                          toggles,    estimate
                                                                                          A / B
 ======================================  ==========  =================  ================  ==========  ===========
-``g_slice[0].u_slice/u_p_ram/u_macro``  P, k = 0    760.6 reads        932.9 writes      48.1 / 0.8  5.493 mW
-``g_slice[1].u_slice/u_p_ram/u_macro``  P, k = 1    760.6 reads        932.9 writes      48.1 / 0.8  5.477 mW
-``g_slice[2].u_slice/u_p_ram/u_macro``  P, k = 2    760.6 reads        932.9 writes      48.1 / 0.8  5.473 mW
-``g_slice[3].u_slice/u_p_ram/u_macro``  P, k = 3    760.6 reads        932.9 writes      48.1 / 0.8  5.472 mW
-``g_slice[0].u_slice/u_q_ram/u_macro``  D, k = 0    871.5 reads        932.9 writes      31.8 / 0.8  7.899 mW
-``g_slice[1].u_slice/u_q_ram/u_macro``  D, k = 1    871.5 reads        932.9 writes      31.8 / 0.8  7.882 mW
-``g_slice[2].u_slice/u_q_ram/u_macro``  D, k = 2    871.5 reads        932.9 writes      31.8 / 0.8  7.899 mW
-``g_slice[3].u_slice/u_q_ram/u_macro``  D, k = 3    871.5 reads        932.9 writes      31.8 / 0.8  7.898 mW
-``u_tag/g_way[0].u_tag_ram/u_macro``    tag way 0   390.4 accesses     none              422.6       2.354 mW
-``u_tag/g_way[1].u_tag_ram/u_macro``    tag way 1   390.4 accesses     none              418.4       2.444 mW
-``u_tag/g_way[2].u_tag_ram/u_macro``    tag way 2   382.0 accesses     none              415.7       2.274 mW
-``u_tag/g_way[3].u_tag_ram/u_macro``    tag way 3   382.0 accesses     none              415.7       2.278 mW
+``g_slice[0].u_slice/u_p_ram/u_macro``  P, k = 0    774.1 reads        952.5 writes      54.3 / 2.6  5.702 mW
+``g_slice[1].u_slice/u_p_ram/u_macro``  P, k = 1    774.1 reads        952.5 writes      54.3 / 2.6  5.692 mW
+``g_slice[2].u_slice/u_p_ram/u_macro``  P, k = 2    774.1 reads        952.5 writes      54.3 / 2.6  5.689 mW
+``g_slice[3].u_slice/u_p_ram/u_macro``  P, k = 3    774.1 reads        952.5 writes      54.3 / 2.6  5.689 mW
+``g_slice[0].u_slice/u_q_ram/u_macro``  D, k = 0    863.7 reads        952.5 writes      46.3 / 2.7  8.020 mW
+``g_slice[1].u_slice/u_q_ram/u_macro``  D, k = 1    863.7 reads        952.5 writes      46.3 / 2.7  8.013 mW
+``g_slice[2].u_slice/u_q_ram/u_macro``  D, k = 2    863.7 reads        952.5 writes      46.3 / 2.7  8.021 mW
+``g_slice[3].u_slice/u_q_ram/u_macro``  D, k = 3    863.7 reads        952.5 writes      46.3 / 2.7  8.019 mW
+``u_tag/g_way[0].u_tag_ram/u_macro``    tag way 0   377.2 accesses     none              430.7       2.244 mW
+``u_tag/g_way[1].u_tag_ram/u_macro``    tag way 1   377.1 accesses     none              430.3       2.242 mW
+``u_tag/g_way[2].u_tag_ram/u_macro``    tag way 2   377.0 accesses     none              423.1       2.338 mW
+``u_tag/g_way[3].u_tag_ram/u_macro``    tag way 3   377.0 accesses     none              424.9       2.340 mW
 ======================================  ==========  =================  ================  ==========  ===========
 
-The 12 macros take 62.843 mW of the block's 172.337 mW (36.46%): 21.916 mW in the P scratch, 31.577 mW in the D
-scratch and 9.349 mW in the tag ways.
+The 12 macros take 64.009 mW of the block's 159.109 mW (40.23%): 22.772 mW in the P scratch, 32.073 mW in the D
+scratch and 9.164 mW in the tag ways (final layout eco_35, ``runs/macro_activity.txt``).
 The activity of the tag ports does not give the split between reads and writes.
 
 Against the architecture plan, section 5 (Budgets):
 
-- Each scratch macro takes one write per host beat: 932.9 writes per 1000 cycles, the host beat rate of the run.
-- P reads are 760.6 per 1000 cycles, 65.2 per 80 host beats, against 64 per 80 in a full stripe plus the flush reads
-  of P words that egress could not take.
-- D reads are 871.5 per 1000 cycles, 74.7 per 80 host beats, against 76 per 80 in the drive-major and row-major
+- Each scratch macro takes 952.5 writes per 1000 cycles; the run carries 948.3 host beats per 1000 cycles (26,684
+  in 28,140 cycles).
+- P reads are 774.1 per 1000 cycles, 65.0 per 80 writes, against 64 per 80 in a full stripe plus the flush
+  reads of P words that egress could not take.
+- D reads are 863.7 per 1000 cycles, 72.5 per 80 writes, against 76 per 80 in the drive-major and row-major
   orders of a full stripe.
-- A scratch macro takes 1,693.5 (P) and 1,804.4 (D) accesses per 1000 cycles, below the two accesses a cycle on which
-  the plan's estimate of about 80 mW for the 8 scratch macros rests; they take 53.493 mW.
-- A tag way takes 382.0 to 390.4 accesses per 1000 cycles, within the bound of 2 in 4 cycles (500 per 1000).
+- A scratch macro takes 1,726.7 (P) and 1,816.2 (D) accesses per 1000 cycles, below the two accesses a cycle on which
+  the plan's estimate of about 80 mW for the 8 scratch macros rests; they take 54.845 mW.
+- A tag way takes 377.0 to 377.2 accesses per 1000 cycles, within the bound of 2 in 4 cycles (500 per 1000).
   The tag port also carries the initialization after reset and the state writes, besides the read and write of
   each burst.
-  The 4 tag ways take 9.349 mW, against about 10 mW in the plan.
+  The 4 tag ways take 9.164 mW, against about 10 mW in the plan.
 
 The macro power figures are estimates.
 The power check computes them from the kit's typical SRAM Liberty alone, so no slow or fast figure exists.
 It weights each state of a macro's clock-pin internal power by the product of the duties of the state's pins, as
 if they were independent, while ``A_MEN`` and ``A_REN`` of a scratch macro are driven from one signal.
-The same Liberty clock-pin energies, applied to the counted accesses, give 67.681 to 70.240 mW for the clock pins
-of the 12 macros alone, 4.8 to 7.4 mW above the power check's 62.843 mW; the range comes from the unknown split
+The same Liberty clock-pin energies, applied to the counted accesses, give 68.211 to 70.709 mW for the clock pins
+of the 12 macros alone, 4.2 to 6.7 mW above the power check's 64.009 mW; the range comes from the unknown split
 of the tag accesses.
-The IR drop and current density figures above rest on the power check's 172.3 mW.
+The IR drop and current density figures above rest on the power check's 159.1 mW.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Layers and pins
@@ -579,7 +584,7 @@ Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and every scan clock at 
 ``scan_in[i]`` to ``scan_out[i]`` (*Scan*, section Chains):
 
 =====  ==========  ============================================================
-Chain  Clock       Flops (final layout b47d92b, ``runs/scan_final.txt``)
+Chain  Clock       Flops (final layout eco_35, ``runs/scan_final.txt``)
 =====  ==========  ============================================================
 0-5    core_clk    1,341 in chains 0 and 1 and 1,340 in 2 to 5, core flops west
                    to east
@@ -632,7 +637,7 @@ Spare cells and engineering changes
 
 The block holds spare groups of one scan flop, two NAND2, two NOR2, two inverters, one MUX2 and one BUF4, with their
 inputs tied, so that no row point lies more than 150 um from a group.
-On the final layout (b47d92b) there are 189 groups (1,890 cells, 2.315% of the cell area, farthest row point
+On the final layout (eco_35) there are 189 groups (1,890 cells, 2.311% of the cell area, farthest row point
 102.33 um; ``runs/measure.txt``).
 A logic change to the finished layout is made as a metal-only ECO through these spares with
 ``flow/scripts/eco_metal.tcl`` and ``make eco-metal``, which keeps every base layer unchanged

@@ -67,3 +67,10 @@ route_29,b47d92b,global route and detailed route of tree_29 + antenna round,-1.9
 eco_33,b47d92b,ECO stage on route_29: slow drivers; hold round before the antenna round,-0.929,-36.2,0.066,not run,0,,56.29,stage extraction; 5 antenna nets; 48 slew 36 cap 26 fanout
 eco_33_signoff,b47d92b,whole sign-off run on the layout of eco_33 (make signoff THREADS=10; recorded),-0.872,-32.86,0.087,10,0,1170217,56.29,SIGNOFF OPEN: 26 pass incl. clocks routing drc lvs ir; antenna (5) slack electrical open
 eco_33_release,b47d92b,release run on the layout of eco_33 (signoff run --release -j 4),-0.872,-32.86,0.087,10,0,1170217,56.29,SIGNOFF FAIL under the release bars: antenna slack electrical; 27 pass
+tree_30,2591af8,tree stage of the registered skid head (clean clone),-0.045,-0.1,0.101,not run,not run,1150901,55.86,placement parasitics; core_clk skew 1.056 ns; worst path skid head through the lock check to the drive-read pop
+route_30,2591af8,global route and detailed route of tree_30 + antenna round,-1.294,-55.9,-0.188,247,0,1156638,55.99,global-route parasitics after the second route; 247 zero-capacity gcells used once each by east pin nets (overflow table 0); 320 antenna nets before the antenna round and 18 after
+eco_34,a467f1f,ECO stage on route_30: slow and violating drivers; macro pin buffers; nets split; three antenna rounds,-1.220,-117.5,0.095,not run,0,1185797,56.64,stage extraction; 0 antenna nets; 2 slew 7 cap
+eco_34_signoff,a1b0e13,whole sign-off run on the layout of eco_34 (make -k all THREADS=10 in a clean clone; recorded in the clone only),-1.211,-116.7,0.081,0,0,1185797,56.64,SIGNOFF FAIL from the antenna pending row with nothing failing under it; slack and electrical (1 slew 7 cap) open; drc lvs ir pass
+eco_35,a467f1f,ECO stage on route_29: slow and violating drivers; macro pin buffers; nets split; antenna rounds,-1.066,-36.1,0.057,not run,0,1172451,56.34,stage extraction; 0 antenna nets after two rounds; 2 slew 7 cap
+eco_35_signoff,2c58e4b,whole sign-off run on the layout of eco_35 (make signoff THREADS=8; recorded),-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF OPEN: 27 pass incl. antenna clocks routing drc lvs ir; slack and electrical (2 slew 6 cap) open
+eco_35_release_1,2c58e4b,release run on the layout of eco_35 (signoff run --release -j 4) started beside the whole run,-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF FAIL: slack electrical and record (power compared with the eco_33 line that runs/signoff.csv held at its start); 27 pass
