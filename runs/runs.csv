@@ -74,3 +74,4 @@ eco_34_signoff,a1b0e13,whole sign-off run on the layout of eco_34 (make -k all T
 eco_35,a467f1f,ECO stage on route_29: slow and violating drivers; macro pin buffers; nets split; antenna rounds,-1.066,-36.1,0.057,not run,0,1172451,56.34,stage extraction; 0 antenna nets after two rounds; 2 slew 7 cap
 eco_35_signoff,2c58e4b,whole sign-off run on the layout of eco_35 (make signoff THREADS=8; recorded),-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF OPEN: 27 pass incl. antenna clocks routing drc lvs ir; slack and electrical (2 slew 6 cap) open
 eco_35_release_1,2c58e4b,release run on the layout of eco_35 (signoff run --release -j 4) started beside the whole run,-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF FAIL: slack electrical and record (power compared with the eco_33 line that runs/signoff.csv held at its start); 27 pass
+eco_35_release,2c58e4b,release run on the layout of eco_35 (signoff run --release -j 12) after the whole run,-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF FAIL under the release bars: slack and electrical; 28 pass (record included)

@@ -77,7 +77,7 @@ and measurement figures extracted parasitics.
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.3 to +2.3 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack and electrical open on signoff/pending | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`); runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
-| release bars | nothing open | see runs/runs.csv, eco_35_release: slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 12 --release` |
+| release bars | nothing open | SIGNOFF FAIL: 28 checks pass; slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 12 --release`; runs/runs.csv, eco_35_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
@@ -103,9 +103,10 @@ this commit) with its hand-off views (`make views`), integration notes
 of eco_33 (commit b47d92b), which had 5 antenna nets and 39 slew, 35
 capacitance and 8 fanout pins over their limits, at a setup 0.145 ns
 better. It is not signed off: the whole sign-off run gives SIGNOFF OPEN,
-and the release run (`signoff run signoff/spc.toml --release`) fails on
-slack and electrical, the items listed as open below with their best
-figures (runs/runs.csv, eco_35_release). The hand-off goes ahead from this
+and the release run (`signoff run signoff/spc.toml --release`) gives
+SIGNOFF FAIL on slack and electrical, with 28 checks passing, the items
+listed as open below with their best figures (runs/runs.csv,
+eco_35_release). The hand-off goes ahead from this
 layout as the best routed database.
 
 Closed:
@@ -229,4 +230,4 @@ command; only SIGNOFF PASS is signed off.
 
     make test
 
-CI runs `.ci/run`, which installs pytest and calls `make test` (10.2 minutes in a clean clone of commit b47d92b with an empty HOME).
+CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME).
