@@ -13,7 +13,7 @@ One level (`spc`), flat, top module `spc_top`. It is not signed off.
 ![final layout of eco_35: macros grey, cell density in colour](runs/final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
-commit message. The layout below is eco_35 (runs/route.rst): the stages up to
+commit message. The layout shown is eco_35 (runs/route.rst): the stages up to
 the detailed route of commit b47d92b (route_29) and the ECO stage of commit
 a467f1f. The main line has the RTL and every stage file of b47d92b again
 since commit 2c58e4b, and the ECO stage of a467f1f, so `make gds` at this
