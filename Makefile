@@ -164,17 +164,23 @@ randmem-final: views
 congestion: grt
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) flow/scripts/congestion_image.tcl
 
-# own measurements on the final layout; clock, current and macro activity read the sign-off run's outputs
+# own measurements on the final layout; clock, current and macro activity read the sign-off run's outputs.
+# every step runs, and the target fails at the end when one of them failed
 SIGNOFF_OUT := build/signoff/full
+MEASURE_FAILED := build/measure_failed.txt
 measure: final gds
-	openroad -python -exit flow/scripts/utilization.py $(PNR)/8_final.odb
-	openroad -python -exit flow/scripts/measure_spares.py $(PNR)/8_final.odb
-	openroad -python -exit flow/scripts/measure_decap.py $(PNR)/8_final.odb
+	@rm -f $(MEASURE_FAILED)
+	openroad -python -exit flow/scripts/utilization.py $(PNR)/8_final.odb --limit-pct 56 || echo utilization >> $(MEASURE_FAILED)
+	openroad -python -exit flow/scripts/measure_spares.py $(PNR)/8_final.odb || echo spares >> $(MEASURE_FAILED)
+	openroad -python -exit flow/scripts/measure_decap.py $(PNR)/8_final.odb || echo decap >> $(MEASURE_FAILED)
 	python3 flow/scripts/measure_clock.py $(PNR)/8_final.odb flow/spc_func.sdc \
-	  $(foreach corner,slow typ fast,$(if $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef),--spef $(corner)=$(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef))))
-	openroad -python -exit flow/scripts/measure_current.py $(SIGNOFF_OUT)/ir $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PNR)/8_final.odb
-	python3 flow/scripts/macro_activity.py $(SIGNOFF_OUT)
-	$(PYTHON_KLAYOUT) flow/scripts/check_tm2_br.py $(PNR)/8_final.gds
+	  $(foreach corner,slow typ fast,$(if $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef),--spef $(corner)=$(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(corner)*.spef)))) \
+	  || echo clock >> $(MEASURE_FAILED)
+	openroad -python -exit flow/scripts/measure_current.py $(SIGNOFF_OUT)/ir $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PNR)/8_final.odb \
+	  || echo current >> $(MEASURE_FAILED)
+	python3 flow/scripts/macro_activity.py $(SIGNOFF_OUT) || echo macro_activity >> $(MEASURE_FAILED)
+	$(PYTHON_KLAYOUT) flow/scripts/check_tm2_br.py $(PNR)/8_final.gds || echo tm2_br >> $(MEASURE_FAILED)
+	@if [ -f $(MEASURE_FAILED) ]; then echo "measure: failed steps: $$(tr '\n' ' ' < $(MEASURE_FAILED))"; exit 1; fi
 
 # the measurement scripts on good and bad inputs
 measure-test:

@@ -54,15 +54,28 @@ def measure(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: openroad -python -exit utilization.py DATABASE.odb")
-    figures = measure(sys.argv[1])
-    print(f"database {sys.argv[1]}")
+    arguments = sys.argv[1:]
+    limit = None
+    if len(arguments) == 3 and arguments[1] == "--limit-pct":
+        try:
+            limit = float(arguments[2])
+        except ValueError:
+            raise SystemExit(f"ERROR: not a number: {arguments[2]}")
+        arguments = arguments[:1]
+    if len(arguments) != 1:
+        raise SystemExit("usage: openroad -python -exit utilization.py DATABASE.odb [--limit-pct 56]")
+    figures = measure(arguments[0])
+    print(f"database {arguments[0]}")
     for key, value in figures.items():
         if isinstance(value, float):
             print(f"{key} {value:.2f}")
         else:
             print(f"{key} {value}")
+    if limit is not None:
+        if figures["utilization_pct"] > limit:
+            print(f"FAIL: utilization {figures['utilization_pct']:.2f}% of the core, limit {limit:g}%")
+            sys.exit(1)
+        print(f"PASS: utilization {figures['utilization_pct']:.2f}% of the core, limit {limit:g}%")
 
 
 if __name__ == "__main__":

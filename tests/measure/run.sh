@@ -125,6 +125,9 @@ expect macro_eleven 2 "11 macros" python3 flow/scripts/macro_activity.py "$build
 
 # utilization
 expect utilization_missing 1 "" $python_db flow/scripts/utilization.py "$build/none.odb"
+expect utilization_placed 0 "PASS: utilization" $python_db flow/scripts/utilization.py "$placed" --limit-pct 56
+expect utilization_over 1 "FAIL: utilization" $python_db flow/scripts/utilization.py "$placed" --limit-pct 50
+expect utilization_limit 1 "" $python_db flow/scripts/utilization.py "$placed" --limit-pct none
 
 echo "measure tests: $cases cases, $misses misses"
 [[ $misses -eq 0 ]]
