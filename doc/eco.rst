@@ -26,7 +26,8 @@ The stage runs these steps.
    ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` name SPEF files to read instead, and must be given together.
 3. Chains of four or more ``rebuffer`` cells in series, left by the setup repair of an earlier stage, are taken
    out, and their loads go back to the chain's input net, whose wire is removed.
-   This is done before the extraction, so that the net is estimated from its placement and routed again.
+   This is done once, before the first extraction, so that the net is estimated from its placement and routed
+   again.
    Drivers whose output slew at the slow corner is over 0.6 ns (``ECO_DRIVER_SLEW``) and whose setup slack is
    within the setup margin are made stronger, read on the extracted wires at every output pin of the design.
    A buffer that drives such a net is sized up to ``sg13g2_buf_4``, or to ``sg13g2_buf_8`` for more than four loads

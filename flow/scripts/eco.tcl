@@ -154,8 +154,9 @@ proc strengthen_slow_drivers {label} {
 # chains of four or more rebuffer cells in series, which an earlier setup repair left as pure delay: on route_29,
 # twelve of them within 40 um in u_beat_arb (1.6 ns) sat on the worst path of the sign-off run of eco_35. The
 # loads go back to the chain's input net, whose wire is removed, so that the extraction leaves it to the placement
-# estimate and the incremental global route routes it again. Run before the extraction of a round: remove_buffers
-# stopped the stage with GRT-0703 on the extracted database
+# estimate and the incremental global route routes it again. Run once, before the first extraction: remove_buffers
+# stopped the stage with GRT-0703 on the extracted database, and the same removal in round 2, once placement
+# parasitics had been estimated, with EST-0104 (inconsistent parasitics state)
 proc remove_chains {label} {
   set removed 0
   set chains 0
@@ -590,7 +591,6 @@ lappend summary "round 1 router violations $violations"
 if {[env_or ECO_ROUNDS 2] >= 2} {
   remove_fillers
   global_route -start_incremental
-  remove_chains "round 2"
   estimate_parasitics -placement
   extract_corners round2
   lappend summary [eco_line "round 2 before"]
