@@ -173,6 +173,10 @@ eco_33    b47d92b  slow drivers, hold round before the  -0.929, +0.066     -0.87
 eco_35    a467f1f  slow and violating drivers, macro    -1.066, +0.057     -1.017, met       0, 0
                    pin buffers, nets split, antenna
                    rounds (two needed)
+eco_36    6163375  chains out, slow drivers at every    stopped in round   not run           0 after round 1
+                   pin, long nets shortened, macro      2 (EST-0104);
+                   inputs near the limit                -0.743, -0.003
+                                                        after round 1
 ========  =======  ===================================  =================  ================  =====================
 
 Run on the routed database of route_30
