@@ -24,24 +24,16 @@ The stage runs these steps.
    1.10, 1.15 and fast 0.83, 0.90, 0.85 for wire resistance, coupling and ground capacitance) and read back per
    corner.
    ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` name SPEF files to read instead, and must be given together.
-3. Chains of four or more ``rebuffer`` cells in series, left by the setup repair of an earlier stage, are taken
-   out, and their loads go back to the chain's input net, whose wire is removed.
-   This is done once, before the first extraction, so that the net is estimated from its placement and routed
-   again.
-   Drivers whose output slew at the slow corner is over 0.6 ns (``ECO_DRIVER_SLEW``) and whose setup slack is
-   within the setup margin are made stronger, read on the extracted wires at every output pin of the design.
+3. Drivers whose output slew at the slow corner is over 0.6 ns (``ECO_DRIVER_SLEW``) on a path within the setup
+   margin are made stronger, read on the extracted wires.
    A buffer that drives such a net is sized up to ``sg13g2_buf_4``, or to ``sg13g2_buf_8`` for more than four loads
    or a slew over 1.5 ns.
    Any other driver gets a buffer of that size at its own location, which takes every load of the net.
    Macro outputs and clock nets are left as they are.
-   The same is done for the driver of every pin over its slew limit at either corner, on any path.
-   A net over its capacitance limit is shortened instead, since every cell of the library has the same 0.3 pF
-   limit: a buffer that drives an output port from more than 40 um away is moved next to the port, and any other
-   driver gets a ``sg13g2_buf_8`` halfway between it and the centre of its loads.
-   A macro pin over its slew or capacitance limit, or a macro input over 0.54 ns of slew (``ECO_MACRO_SLEW``, the
-   macros' 0.595 ns less 10%), gets a ``sg13g2_buf_4`` just outside the macro's pin edge, one for the listed pins
-   of each net on each macro; for a macro output it takes every load of the net, and only when the read path has
-   at least 1.0 ns of setup slack.
+   The same is done for the driver of every pin over its slew or capacitance limit at either corner, on any path.
+   A macro pin over its limit gets a ``sg13g2_buf_4`` just outside the macro's pin edge instead, one for the
+   violating pins of each net on each macro; for a macro output it takes every load of the net, and only when the
+   read path has at least 1.0 ns of setup slack.
    A net with more than eight loads that are not antenna diodes gets one ``sg13g2_buf_4`` for each eight loads, at
    their centre.
 4. Slew, capacitance and fanout are repaired (``repair_design``), then setup at the slow corner, then hold at the
@@ -57,15 +49,14 @@ The stage runs these steps.
    whole design again from its guides.
 9. A second round repeats steps 1 to 7 on the extracted wires of that route, in the same session, and
    ``detailed_route`` then routes only the nets that the second round changed (``ECO_ROUNDS``, 2).
-10. The parasitics are extracted again, and a final round makes local changes only on those wires: the driver,
-    net and macro pin changes of step 3, then hold repair with a margin of 0.1 ns (``ECO_FINAL_HOLD_MARGIN``) and
-    the delay cells of step 5.
-    The new and moved cells are legalized and their nets routed incrementally.
-    Setup and design repair are left out of this round, because their changes are estimated from placement.
+10. The parasitics are extracted again.
+    When the worst hold slack at the fast corner is under 0.1 ns (``ECO_FINAL_HOLD``), a hold round repairs hold
+    on those wires with a margin of 0.1 ns (``ECO_FINAL_HOLD_MARGIN``), legalizes the new cells, and routes their
+    nets incrementally.
 11. While antenna violations remain, up to three antenna rounds (``ECO_ANTENNA_ROUNDS``) follow in the same session,
     as in the route stage: fill and decap out, ``repair_antennas``, fill and decap back, an incremental global and
     detailed route.
-    Their diodes add load to the nets that they touch, which slows those nets, so they follow the final round.
+    Their diodes add load to the nets that they touch, which slows those nets, so they follow the hold round.
 12. The parasitics are extracted once more for the report.
 
 The stage stops with an error when the input database, the constraints, the extraction rules or a named SPEF file
@@ -125,7 +116,7 @@ Report (``build/pnr/reports``)          Content
 ``eco_antenna.rpt``,                    antenna violations after the routes and after antenna round N
 ``eco_antenna_N.rpt``
 ``eco_drc_antenna_N.rpt``               router violations after antenna round N
-``eco_drc_final.rpt``                   router violations after the final round
+``eco_drc_hold.rpt``                    router violations after the hold round
 ``eco_congestion*.rpt``                 global-route overflow after each incremental global route
 ======================================  ========================================================================
 
@@ -177,6 +168,10 @@ eco_36    6163375  chains out, slow drivers at every    stopped in round   not r
                    pin, long nets shortened, macro      2 (EST-0104);
                    inputs near the limit                -0.743, -0.003
                                                         after round 1
+eco_37    fc4600d  as eco_36, chains out in round 1     stopped in round   not run           0 after round 1
+                   only                                 2 (EST-0104);
+                                                        -0.744, -0.003
+                                                        after round 1
 ========  =======  ===================================  =================  ================  =====================
 
 Run on the routed database of route_30
@@ -205,6 +200,19 @@ at sign-off (39 and 35 for eco_33), the capacitance ones on port buffers that st
 ``sg13g2_buf_8``, and its antenna rounds leave no antenna net.
 Its setup is 0.145 ns worse than that of eco_33 with the same total (32.7 ns), most of it from the diodes of the
 antenna rounds (-0.984 ns before them, -1.066 ns after, at the stage's extraction).
+
+eco_36 and eco_37 ran a form of the stage that takes out chains of four or more ``rebuffer`` cells before the first
+extraction, reads slow drivers at every output pin instead of on the worst path of each endpoint, shortens nets over
+their capacitance limit (a port buffer moved next to its port, or a buffer halfway on any other net) and buffers
+macro inputs within 10% of their slew limit.
+On the sign-off parasitics of eco_35 the worst path had lost 1.53 ns in ``u_lock/_19057_`` (a ``sg13g2_nand4_1``
+that drove 98 fF at 1.76 ns of slew, never the worst path of its endpoint in any round, so step 3 did not read it)
+and 1.4 ns in a chain of twelve ``rebuffer`` cells within 40 um in ``u_beat_arb``.
+With that form, setup after the route of round 1 was -0.744 ns with 28.7 ns in all, against -1.317 ns and 94.7 ns
+in eco_35, but both runs stopped at the first resizer command of round 2 with EST-0104 (inconsistent parasitics
+state), the second one without the chain removal in round 2.
+The cause is not found, so the committed stage is that of eco_35 (commit a467f1f), and the form of eco_36 stays in
+the history (commits 0c2b1e4 and fc4600d).
 
 Earlier trial runs
 ~~~~~~~~~~~~~~~~~~

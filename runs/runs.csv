@@ -76,3 +76,4 @@ eco_35_signoff,2c58e4b,whole sign-off run on the layout of eco_35 (make signoff 
 eco_35_release_1,2c58e4b,release run on the layout of eco_35 (signoff run --release -j 4) started beside the whole run,-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF FAIL: slack electrical and record (power compared with the eco_33 line that runs/signoff.csv held at its start); 27 pass
 eco_35_release,2c58e4b,release run on the layout of eco_35 (signoff run --release -j 12) after the whole run,-1.017,-32.7,0.085,10,0,1172451,56.34,SIGNOFF FAIL under the release bars: slack and electrical; 28 pass (record included)
 eco_36,6163375,ECO stage in a clean clone of 2ba080b (chains out; slow drivers at every pin; long nets shortened; macro inputs near the slew limit); stopped in round 2 by EST-0104,-0.743,-28.7,-0.003,not run,not run,not measured,not measured,round 2 before figures on the extraction after the route of round 1 (eco_35: -1.317 and -94.7); 0 left by the round 1 route
+eco_37,fc4600d,ECO stage of eco_36 with the chain removal in round 1 only; same clean clone; stopped in round 2 by EST-0104,-0.744,-28.7,-0.003,not run,not run,not measured,not measured,round 2 before figures on the extraction after the route of round 1; the stage goes back to the form of eco_35
