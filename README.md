@@ -16,13 +16,16 @@ RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
 commit message. The layout shown is eco_35 (runs/route.rst): the stages up to
 the detailed route of commit b47d92b (route_29) and the ECO stage of commit
 a467f1f. The main line has the RTL and every stage file of b47d92b again
-since commit 2c58e4b, and the ECO stage of a467f1f, so `make gds` at this
-commit finds every stage up to date in that build folder. The stages up to
+since commit 2c58e4b, and the ECO stage of a467f1f (again since commit
+17579d3), so `make gds` at this commit finds every stage up to date in that
+build folder. The stages up to
 the placement with spare cells come from a clean clone of commit 9940b0b;
 the tree stage was run again with the files of b47d92b and equals byte for
 byte a second run; a clean clone of 2209d59 gave the same synthesized
 netlist and the same spare-cell, tree and global route databases, byte for
-byte (md5). The whole sign-off run, the own measurements, the shift
+byte (md5), and a clean clone of 2ba080b built by make from an empty build
+folder gave the placement, tree, global route and route databases of
+route_29 again, byte for byte (runs/route.rst, eco_36). The whole sign-off run, the own measurements, the shift
 simulation on the final netlist, the views and the random-content runs ran
 on this layout from the checkout.
 
@@ -149,12 +152,20 @@ Open (signoff/pending gives each sign-off item's reason):
   entries, the arbiter's grant and the pop of a skid buffer, in the one
   cycle that the requirements fix for the overlap check and grant. Four
   forms of the ECO stage and a registered skid head (eco_34, -1.211 ns)
-  leave it; the next change is a lock check on stripe matches prepared when
-  a beat enters the skid buffer;
+  leave it. On the worst path of eco_35, 1.53 ns go to one weak gate
+  driving 98 fF and 1.4 ns to a chain of twelve rebuffer cells; a fifth
+  form of the ECO stage that takes such chains out and reads slow drivers
+  at every pin reached -0.744 ns after its first route (eco_35: -1.317 ns
+  there), but stopped in its second round with EST-0104, whose cause is not
+  found (eco_36, eco_37; commits 0c2b1e4 and fc4600d). The next changes
+  are that ECO form once the cause is found, and a lock check on stripe
+  matches prepared when a beat enters the skid buffer;
 - electrical: slew on 2 tag macro inputs at slow (0.601 ns and 0.597 ns
   against 0.595 ns) and capacitance on 6 port buffers at slow (worst
   354.2 fF against 300 fF), which the ECO stage sizes up only to
-  sg13g2_buf_8;
+  sg13g2_buf_8, while every cell has the same 0.3 pF limit; the buffers sit
+  up to 220 um from their east-edge ports, below slice 2's P macro, and the
+  fifth ECO form above moves such a buffer next to its port (8 in eco_36);
 - utilization: 56.34% on the final layout, over the 56% of the
   requirements (52.95% placed, 55.59% after the tree); the ECO stage adds
   0.75% of the core;
@@ -166,8 +177,10 @@ Open (signoff/pending gives each sign-off item's reason):
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
 - `make signoff` from a clean checkout of this commit: the layout was built
-  from stages whose inputs match this commit's (above), and the clean clone
-  that ran every target was of the registered skid head;
+  from stages whose inputs match this commit's (above); a clean clone of
+  2ba080b rebuilt every stage up to the route byte for byte, and its ECO
+  stage was the form of eco_36, which stopped; the clean clone that ran
+  every target of `make all` was of the registered skid head;
 - sign-off of release 1.0: the release run fails on the two open sign-off
   items above.
 
@@ -230,4 +243,5 @@ command; only SIGNOFF PASS is signed off.
 
     make test
 
-CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME).
+CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 13.2
+minutes at commit 2c0e2f4 with a layout run beside it).
