@@ -243,5 +243,5 @@ command; only SIGNOFF PASS is signed off.
 
     make test
 
-CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 13.2
-minutes at commit 2c0e2f4 with a layout run beside it).
+CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 15.4
+minutes at commit 060f67a with two layout runs beside it).
