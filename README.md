@@ -176,11 +176,13 @@ Open (signoff/pending gives each sign-off item's reason):
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
-- `make signoff` from a clean checkout of this commit: the layout was built
-  from stages whose inputs match this commit's (above); a clean clone of
-  2ba080b rebuilt every stage up to the route byte for byte, and its ECO
-  stage was the form of eco_36, which stopped; the clean clone that ran
-  every target of `make all` was of the registered skid head;
+- `make signoff` from a clean checkout of this commit: a clean clone of
+  2ba080b, pulled to 17579d3, rebuilt by make every database of the
+  release layout from synthesis to the final stage byte for byte (md5 of
+  `7_1_eco.odb`, `8_final.odb` and `8_final.def`; runs/route.rst), but its
+  GDS, whole sign-off run and later targets had not finished; the clean
+  clone that ran every target of `make all` was of the registered skid
+  head;
 - sign-off of release 1.0: the release run fails on the two open sign-off
   items above.
 
