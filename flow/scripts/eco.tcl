@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 
 set flow_sdc [file join $flow_root flow spc_flow.sdc]
 require_file $flow_sdc "flow constraints"
@@ -72,6 +73,7 @@ set cap_margin [env_or ECO_CAP_MARGIN 10]
 set setup_margin [env_or ECO_SETUP_MARGIN 0.05]
 set hold_margin [env_or HOLD_MARGIN 0.05]
 puts "margins: slew $slew_margin %, capacitance $cap_margin %, setup $setup_margin ns, hold $hold_margin ns"
+set moved [dict create]
 
 # a stronger drive for one net: a buffer driver is sized up, any other driver gets a buffer beside it that
 # takes every load. Macro outputs keep their direct capture flop, and the clock network is left to the tree
@@ -119,26 +121,96 @@ proc strengthen_drivers {label kind drivers} {
   puts "$label $kind drivers: [dict size $drivers], buffers sized up [dict get $counts resized], buffers added [dict get $counts buffered]"
 }
 
-# drivers whose output slew at the slow corner is over ECO_DRIVER_SLEW on a path within the setup margin,
-# read on extracted wires. Design repair estimates a net from its placement and so misses a net that the
-# router has taken on a detour: on route_27, u_lock/_17333_ (a sg13g2_a221oi_1) drove 0.164 pF over a
-# 340 um span at 3.0 ns slew and both repair rounds of eco_31 left it
+# drivers whose output slew at the slow corner is over ECO_DRIVER_SLEW and whose slack is within the setup
+# margin, read on extracted wires. Design repair estimates a net from its placement and so misses a net that the
+# router has taken on a detour: on route_27, u_lock/_17333_ (a sg13g2_a221oi_1) drove 0.164 pF over a 340 um span
+# at 3.0 ns slew and both repair rounds of eco_31 left it. Every output pin is read, not only those of the worst
+# path to each endpoint: on the layout of eco_35, u_lock/_19057_ (a sg13g2_nand4_1) drove 98 fF at 1.76 ns slew
+# on the worst path of the sign-off run, behind the worst path of each endpoint in every round
 proc strengthen_slow_drivers {label} {
   set limit [env_or ECO_DRIVER_SLEW 0.6]
   set drivers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $::setup_margin \
-      -group_path_count 5000 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name $pin]
-      if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_* $master] || [regexp {_(fill|decap|antennanp|tiehi|tielo)} $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      if {[get_property $pin slew_max] > $limit} {
-        dict set drivers $name 1
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || [get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $::setup_margin} {
+        dict set drivers [get_full_name $pin] 1
       }
     }
   }
   strengthen_drivers $label "slow" $drivers
+}
+
+# chains of four or more rebuffer cells in series, which an earlier setup repair left as pure delay: on route_29,
+# twelve of them within 40 um in u_beat_arb (1.6 ns) sat on the worst path of the sign-off run of eco_35. The
+# loads go back to the chain's input net, whose wire is removed, so that the extraction leaves it to the placement
+# estimate and the incremental global route routes it again. Run once, before the first extraction: remove_buffers
+# stopped the stage with GRT-0703 on the extracted database, and the same removal in round 2, once placement
+# parasitics had been estimated, with EST-0104 (inconsistent parasitics state)
+proc remove_chains {label} {
+  set removed 0
+  set chains 0
+  foreach inst [$::block getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    if {$in_net eq "NULL" || [is_rebuffer [rebuffer_driver $in_net]]} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set out_net [[$current findITerm X] getNet]
+      set next ""
+      if {$out_net ne "NULL" && [llength [$out_net getBTerms]] == 0} {
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm isInputSignal] && [is_rebuffer [$iterm getInst]]} {
+            set next [$iterm getInst]
+            break
+          }
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $chain] < 4} {
+      continue
+    }
+    incr chains
+    foreach cell $chain {
+      set out_net [[$cell findITerm X] getNet]
+      if {[llength [$out_net getBTerms]] > 0} {
+        continue
+      }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $cell} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    if {[$in_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$in_net getWire]
+    }
+  }
+  puts "$label rebuffer chains: $chains, cells removed $removed"
 }
 
 # the pins of the violator reports, first word of each (VIOLATED) line
@@ -157,6 +229,60 @@ proc violating_pins {check} {
   return [dict keys $pins]
 }
 
+# a net over its capacitance limit is shortened, since every cell has the same 0.3 pF limit and a stronger driver
+# does not help: a buffer that drives an output port far from it is moved next to the port, and any other driver
+# gets a sg13g2_buf_8 halfway between it and its loads. On the layout of eco_35, output569 (eg_stripe[26]) sat
+# 220 um south of its port, below slice 2's P macro, and drove 354 fF
+proc shorten_long_nets {label drivers} {
+  set moved 0
+  set added 0
+  set die [$::block getDieArea]
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set location [$inst getLocation]
+    set ports [$db_net getBTerms]
+    if {[llength $ports] == 1 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set box [[lindex $ports 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) < [um 40]} {
+        continue
+      }
+      set inset [um 15]
+      set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+      set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+      $inst setLocation $x $y
+      dict set ::moved [$inst getName] 1
+      incr moved
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([lindex $location 0] + $x / [llength $loads]) / 2}]
+    set y [expr {([lindex $location 1] + $y / [llength $loads]) / 2}]
+    set suffix "[string map {{ } _} $label]_$added"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [dbu $x] [dbu $y]] -buffer_name eco_half_$suffix -net_name eco_half_net_$suffix
+    incr added
+  }
+  puts "$label nets over their capacitance limit: [dict size $drivers], port buffers moved $moved, buffers added halfway $added"
+}
+
 # drivers of every pin over its slew or capacitance limit on extracted wires, on any path: the driver
 # step above reads the setup-critical paths only, and design repair, which estimates from placement, left
 # 39 slew and 35 capacitance pins at sign-off on the layout of b47d92b (eco_33). A macro pin over its limit
@@ -165,6 +291,7 @@ proc violating_pins {check} {
 # side, and drove 1,745 um of wire (0.40 pF) to it at 1.76 ns slew against the macro's 0.595 ns
 proc strengthen_violating_drivers {label} {
   set drivers [dict create]
+  set long_nets [dict create]
   set macro_pins [dict create]
   foreach check {-max_slew -max_capacitance} {
     foreach name [violating_pins $check] {
@@ -174,19 +301,50 @@ proc strengthen_violating_drivers {label} {
       }
       set net [get_nets -of_objects $pin]
       set on_macro [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
-      if {[get_property $pin direction] eq "output" && !$on_macro} {
-        dict set drivers [get_full_name $pin] 1
-      } elseif {$on_macro} {
+      if {$on_macro} {
         dict lappend macro_pins "[get_full_name $net] [get_full_name [get_cells -of_objects $pin]]" $name
-      } else {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] == 1} {
-          dict set drivers [get_full_name $driver] 1
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          continue
         }
+      }
+      if {$check eq "-max_capacitance"} {
+        dict set long_nets [get_full_name $pin] 1
+      } else {
+        dict set drivers [get_full_name $pin] 1
       }
     }
   }
   strengthen_drivers $label "violating" $drivers
+  shorten_long_nets $label $long_nets
+
+  # macro inputs within the slew margin of their limit: the two tag A_DIN pins that the sign-off run of eco_35
+  # read at 0.601 and 0.597 ns against 0.595 ns were under the limit on this stage's own extraction
+  set macro_slew [env_or ECO_MACRO_SLEW 0.54]
+  set near 0
+  foreach inst [$::block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_property $pin slew_max] > $macro_slew} {
+        set key "[get_full_name [get_nets -of_objects $pin]] [get_full_name [get_cells -of_objects $pin]]"
+        if {![dict exists $macro_pins $key] || [lsearch -exact [dict get $macro_pins $key] [get_full_name $pin]] < 0} {
+          dict lappend macro_pins $key [get_full_name $pin]
+          incr near
+        }
+      }
+    }
+  }
+  puts "$label macro inputs over $macro_slew ns slew: $near"
 
   set added 0
   set left 0
@@ -281,16 +439,38 @@ proc split_wide_nets {label} {
   puts "$label nets over $limit loads: $split, buffers added $added"
 }
 
+# After estimate_parasitics, the estimator marks each net whose cells change, and every resizer command
+# stops with EST-0104 (inconsistent parasitics state) when it starts with nets marked. replace_cell marks
+# nets and is no resizer command of that kind, so a buffer sized up before the first insert_buffer of a
+# round stopped eco_36 and eco_37 in round 2 (a probe on the layout of eco_35: replace_cell and then
+# insert_buffer gave EST-0104; setLocation and then insert_buffer did not). Each resizer command ends the
+# marking when it returns, so one that changes nothing runs first: hold repair at a margin of -5 ns. A cell
+# sized up after it keeps its extracted wire, which the sizing does not change.
+# A resizer command also sets the estimator's source to the global route when routes are loaded, and the
+# repairs then build each net's tree from its route: after the route of round 1, the route of
+# u_hi_ingress/u_skid/_0411_ reached one of its two loads, and design repair stopped with RSZ-0074 (eco_38).
+# The source goes back to placement, as the repairs of eco_35 had it (probe on the layout of eco_35)
+proc end_parasitics_tracking {} {
+  repair_timing -hold -hold_margin -5 -max_buffer_percent 0
+  est::set_parasitics_src placement
+}
+
 # one repair round: slew, capacitance and fanout, setup at the slow corner, hold at the fast corner, then
 # legalization of the new and resized cells only. The nets that a repair changes are estimated from their
 # placement; every other net keeps its extracted parasitics. With global-route estimates instead, design
 # repair left 900 um two-pin nets unbuffered (3.97 ns slew at g_slice[0].u_slice/_3694_/Y in eco_29)
-proc eco_repair {label {hold_only 0}} {
+proc eco_repair {label {final 0}} {
+  end_parasitics_tracking
   set masters [dict create]
   foreach inst [$::block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  if {$hold_only} {
+  set ::moved [dict create]
+  if {$final} {
+    strengthen_slow_drivers $label
+    strengthen_violating_drivers $label
+    split_wide_nets $label
+    lappend ::summary [eco_line "$label drivers"]
     eco_hold $label
     eco_legalize $label $masters
     return
@@ -352,7 +532,7 @@ proc eco_legalize {label masters} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] || [dict exists $::moved $name]} {
       incr changed
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -381,6 +561,7 @@ proc router_violations {report} {
 # round 1 on the routed database
 remove_fillers
 global_route -start_incremental
+remove_chains "round 1"
 estimate_parasitics -placement
 if {$spef_slow ne ""} {
   read_spef -corner slow $spef_slow
@@ -392,7 +573,10 @@ if {$spef_slow ne ""} {
 set summary [list [eco_line "before"]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir eco_checks_before.rpt]
 eco_repair "round 1"
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir eco_congestion.rpt]
+# no -congestion_report_file on -end_incremental: the router writes that report under a name of
+# unreadable bytes in the working folder, which is the project root, and never under the given path
+# (seen in the clean-checkout build of 17579d3)
+global_route -end_incremental -allow_congestion
 
 # every signal wire is removed and the whole design is routed again from its guides. A router in a new
 # session keeps the wires that it reads as fixed: on the routed database of route_27, with the wires of the
@@ -432,7 +616,7 @@ if {[env_or ECO_ROUNDS 2] >= 2} {
   lappend summary [eco_line "round 2 before"]
   eco_repair "round 2"
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir eco_congestion_2.rpt]
+  global_route -end_incremental -allow_congestion
   set drc_report [file join $report_dir eco_drc_round2.rpt]
   set start [clock seconds]
   detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
@@ -441,28 +625,27 @@ if {[env_or ECO_ROUNDS 2] >= 2} {
   lappend summary "round 2 router violations $violations"
 }
 
-# hold on the wires of the routes: the incremental route of round 2 moves fast-corner hold by up to 0.19 ns
-# from the estimate of that round (eco_31: +0.054 ns estimated, -0.134 ns at sign-off), so a hold-only round
-# runs on their extraction, with delay cells and an incremental route of their nets, before the antenna round,
-# whose diodes only slow the nets they touch
-extract_corners hold
-lappend summary [eco_line "hold round before"]
-if {[worst_slack -min -corner fast] < [env_or ECO_FINAL_HOLD 0.1]} {
-  set hold_margin [env_or ECO_FINAL_HOLD_MARGIN 0.1]
-  remove_fillers
-  global_route -start_incremental
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir eco_hold_$corner.spef]
-  }
-  eco_repair "hold round" 1
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir eco_congestion_hold.rpt]
-  set drc_report [file join $report_dir eco_drc_hold.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
-  set violations [router_violations $drc_report]
-  lappend summary "hold round router violations $violations"
+# a final round on the wires of the routes, with local changes only: stronger drivers, shorter nets and hold.
+# The incremental route of round 2 moves fast-corner hold by up to 0.19 ns from the estimate of that round (eco_31:
+# +0.054 ns estimated, -0.134 ns at sign-off), and its detours leave slow drivers that setup repair, on placement
+# estimates, does not see (171 on the sign-off parasitics of eco_35, whose last round repaired hold only). The
+# antenna rounds follow, since their diodes only slow the nets they touch
+extract_corners final
+lappend summary [eco_line "final round before"]
+set hold_margin [env_or ECO_FINAL_HOLD_MARGIN 0.1]
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir eco_final_$corner.spef]
 }
+eco_repair "final round" 1
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_route -end_incremental -allow_congestion
+set drc_report [file join $report_dir eco_drc_final.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
+set violations [router_violations $drc_report]
+lappend summary "final round router violations $violations"
 
 # antenna rounds as in the route stage, in this session so that the router changes only the nets that the
 # diodes touch; one round took eco_33 from 103 nets to 5, so up to ECO_ANTENNA_ROUNDS rounds run
@@ -473,7 +656,7 @@ for {set round 1} {$antenna > 0 && $round <= [env_or ECO_ANTENNA_ROUNDS 3]} {inc
   remove_fillers
   repair_antennas -iterations 1 -ratio_margin 10
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion_antenna_$round.rpt]
+  global_route -end_incremental
   set drc_report [file join $report_dir eco_drc_antenna_$round.rpt]
   detailed_route -output_drc $drc_report -droute_end_iter [env_or DRT_ITERATIONS 24] -verbose 1
   set violations [router_violations $drc_report]
