@@ -24,16 +24,30 @@ The stage runs these steps.
    1.10, 1.15 and fast 0.83, 0.90, 0.85 for wire resistance, coupling and ground capacitance) and read back per
    corner.
    ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` name SPEF files to read instead, and must be given together.
-3. Drivers whose output slew at the slow corner is over 0.6 ns (``ECO_DRIVER_SLEW``) on a path within the setup
-   margin are made stronger, read on the extracted wires.
+3. Chains of four or more ``rebuffer`` cells in series, left by the setup repair of an earlier stage, are taken
+   out, and their loads go back to the chain's input net, whose wire is removed.
+   This is done once, before the first extraction, so that the net is estimated from its placement and routed
+   again.
+   Each round then starts with a hold repair at a margin of -5 ns, which changes nothing, and puts the estimator's
+   source back to placement (``est::set_parasitics_src``).
+   The estimator marks the nets of every cell that changes outside a resizer command, and the next resizer command
+   stops with EST-0104 when it finds nets marked; a resizer command ends the marking.
+   A resizer command also sets the source to the global route, and the repairs would then build each net's tree
+   from a route that can miss a load (RSZ-0074).
+   Drivers whose output slew at the slow corner is over 0.6 ns (``ECO_DRIVER_SLEW``) and whose setup slack is
+   within the setup margin are made stronger, read on the extracted wires at every output pin of the design.
    A buffer that drives such a net is sized up to ``sg13g2_buf_4``, or to ``sg13g2_buf_8`` for more than four loads
    or a slew over 1.5 ns.
    Any other driver gets a buffer of that size at its own location, which takes every load of the net.
    Macro outputs and clock nets are left as they are.
-   The same is done for the driver of every pin over its slew or capacitance limit at either corner, on any path.
-   A macro pin over its limit gets a ``sg13g2_buf_4`` just outside the macro's pin edge instead, one for the
-   violating pins of each net on each macro; for a macro output it takes every load of the net, and only when the
-   read path has at least 1.0 ns of setup slack.
+   The same is done for the driver of every pin over its slew limit at either corner, on any path.
+   A net over its capacitance limit is shortened instead, since every cell of the library has the same 0.3 pF
+   limit: a buffer that drives an output port from more than 40 um away is moved next to the port, and any other
+   driver gets a ``sg13g2_buf_8`` halfway between it and the centre of its loads.
+   A macro pin over its slew or capacitance limit, or a macro input over 0.54 ns of slew (``ECO_MACRO_SLEW``, the
+   macros' 0.595 ns less 10%), gets a ``sg13g2_buf_4`` just outside the macro's pin edge, one for the listed pins
+   of each net on each macro; for a macro output it takes every load of the net, and only when the read path has
+   at least 1.0 ns of setup slack.
    A net with more than eight loads that are not antenna diodes gets one ``sg13g2_buf_4`` for each eight loads, at
    their centre.
 4. Slew, capacitance and fanout are repaired (``repair_design``), then setup at the slow corner, then hold at the
@@ -45,18 +59,21 @@ The stage runs these steps.
 6. Every cell that is neither new nor resized is locked, and ``detailed_placement`` legalizes the others.
 7. The incremental global route is closed, which routes the nets whose pins changed or whose cells were resized or
    moved.
+   It writes no congestion report: with ``-congestion_report_file`` the router wrote the report under a name of
+   unreadable bytes in the project root and never under the given path.
 8. Every signal wire is removed, decap and fill cells take the free row space, and ``detailed_route`` routes the
    whole design again from its guides.
 9. A second round repeats steps 1 to 7 on the extracted wires of that route, in the same session, and
    ``detailed_route`` then routes only the nets that the second round changed (``ECO_ROUNDS``, 2).
-10. The parasitics are extracted again.
-    When the worst hold slack at the fast corner is under 0.1 ns (``ECO_FINAL_HOLD``), a hold round repairs hold
-    on those wires with a margin of 0.1 ns (``ECO_FINAL_HOLD_MARGIN``), legalizes the new cells, and routes their
-    nets incrementally.
+10. The parasitics are extracted again, and a final round makes local changes only on those wires: the driver,
+    net and macro pin changes of step 3, then hold repair with a margin of 0.1 ns (``ECO_FINAL_HOLD_MARGIN``) and
+    the delay cells of step 5.
+    The new and moved cells are legalized and their nets routed incrementally.
+    Setup and design repair are left out of this round, because their changes are estimated from placement.
 11. While antenna violations remain, up to three antenna rounds (``ECO_ANTENNA_ROUNDS``) follow in the same session,
     as in the route stage: fill and decap out, ``repair_antennas``, fill and decap back, an incremental global and
     detailed route.
-    Their diodes add load to the nets that they touch, which slows those nets, so they follow the hold round.
+    Their diodes add load to the nets that they touch, which slows those nets, so they follow the final round.
 12. The parasitics are extracted once more for the report.
 
 The stage stops with an error when the input database, the constraints, the extraction rules or a named SPEF file
@@ -116,8 +133,7 @@ Report (``build/pnr/reports``)          Content
 ``eco_antenna.rpt``,                    antenna violations after the routes and after antenna round N
 ``eco_antenna_N.rpt``
 ``eco_drc_antenna_N.rpt``               router violations after antenna round N
-``eco_drc_hold.rpt``                    router violations after the hold round
-``eco_congestion*.rpt``                 global-route overflow after each incremental global route
+``eco_drc_final.rpt``                   router violations after the final round
 ======================================  ========================================================================
 
 The extracted SPEF files of each corner, before and after, are kept in ``build/pnr`` (``eco_before_slow.spef`` and
@@ -172,6 +188,12 @@ eco_37    fc4600d  as eco_36, chains out in round 1     stopped in round   not r
                    only                                 2 (EST-0104);
                                                         -0.744, -0.003
                                                         after round 1
+eco_38    trial    as eco_37, a hold repair that        stopped in round   not run           0 after round 1
+                   changes nothing at the start of      2 (RSZ-0074);
+                   each round                           -0.702, +0.001
+                                                        after round 1
+eco_39    8c7020a  as eco_38, estimator's source back   -0.378, +0.090     -0.274, met       0, 0 (three
+                   to placement after that hold repair                                       antenna rounds)
 ========  =======  ===================================  =================  ================  =====================
 
 Run on the routed database of route_30
@@ -211,8 +233,19 @@ and 1.4 ns in a chain of twelve ``rebuffer`` cells within 40 um in ``u_beat_arb`
 With that form, setup after the route of round 1 was -0.744 ns with 28.7 ns in all, against -1.317 ns and 94.7 ns
 in eco_35, but both runs stopped at the first resizer command of round 2 with EST-0104 (inconsistent parasitics
 state), the second one without the chain removal in round 2.
-The cause is not found, so the committed stage is that of eco_35 (commit a467f1f), and the form of eco_36 stays in
-the history (commits 0c2b1e4 and fc4600d).
+The cause was found by probes on the layout of eco_35 (``runs/route.rst``, eco_38): ``replace_cell`` outside a
+resizer command leaves nets marked for the estimator, and the slow-driver step of round 2 sized up a buffer before
+its first ``insert_buffer``.
+eco_38 started each round with a hold repair that changes nothing, which ends the marking; round 2 then ran its
+driver steps and design repair stopped with RSZ-0074, because the hold repair had set the estimator's source to the
+global route and the global route of ``u_hi_ingress/u_skid/_0411_`` reaches one of its two loads.
+The stage now puts the source back to placement after that hold repair (step 3).
+With it, eco_39 ran every round: setup -0.378 ns with 3.2 ns in all after the stage on its own extraction, and
+-0.274 ns with 1.884 ns in all (20 endpoints) in the whole sign-off run, against -1.017 ns and 32.7 ns for eco_35;
+slew is met and one flop output is over its capacitance limit (307.5 fF against 300 fF).
+The stage adds more buffers than that of eco_35: utilization 56.61% against 56.34%.
+Each detailed route of the stage costs setup against the estimate of its round: -0.074 ns estimated in round 1 and
+-0.702 ns after its route, +0.012 ns estimated in round 2 and -0.364 ns after its route.
 
 Earlier trial runs
 ~~~~~~~~~~~~~~~~~~

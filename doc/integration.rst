@@ -23,10 +23,12 @@ Every figure below names one of these runs.
 ==============  ================================================================================================
 Run             Content
 ==============  ================================================================================================
-eco_35          the final layout: the stages up to the detailed route of commit b47d92b (route_29) and the ECO
-                stage of commit a467f1f (``runs/route.rst``), its whole sign-off run (``runs/signoff_verdict.txt``),
-                its own measurements (``runs/measure.txt``) and its views (``make views THREADS=4``,
+eco_39          the final layout: the stages up to the detailed route of commit b47d92b (route_29) and the ECO
+                stage of commit 8c7020a (``runs/route.rst``), its whole sign-off run (``runs/signoff_verdict.txt``),
+                its own measurements (``runs/measure.txt``) and its views (``make views THREADS=8``,
                 ``runs/views.txt``)
+eco_35          the layout of release 1.0 before eco_39: the ECO stage of commit a467f1f on route_29, and its whole
+                sign-off run and own measurements, whose figures ``runs/route.rst`` and ``runs/runs.csv`` keep
 final 50f2d78   the layout of the run of commit 50f2d78 (flow and RTL of bc1d510, route_26): ``8_final.odb`` written
                 at 20:54 UTC and the filled ``8_final.gds`` (die 2,608.32 x 1,738.80 um, no router violation, 283
                 antenna nets); its views by ``make views THREADS=4`` and their tests by ``make views-test
@@ -455,9 +457,10 @@ chip together.
 The specification's limit for the block is 1.6% at the workload's power, measured from the ten tap points.
 The drop of the chip's grid up to the taps adds to the block's, so the chip's share of the 2% is what the block's
 measured drop leaves.
-On the final layout (eco_35) the whole sign-off run found a worst drop of 0.59% (7.02 mV) at 159.1 mW
-(``runs/signoff_verdict.txt``, power of run ``test=workload``); on the layout of b47d92b (eco_33) it was 0.57% at
-155.7 mW with a shorter workload run, and on 50f2d78 0.62% at 172.3 mW, before the tree buffers were sized down.
+On the final layout (eco_39) the whole sign-off run found a worst drop of 0.58% (6.95 mV) at 159.3 mW
+(``runs/signoff_verdict.txt``, power of run ``test=workload``); on the layout of eco_35 it was 0.59% (7.02 mV) at
+159.1 mW, on that of b47d92b (eco_33) 0.57% at 155.7 mW with a shorter workload run, and on 50f2d78 0.62% at
+172.3 mW, before the tree buffers were sized down.
 At 1.25 times that power the block takes about 0.73% of the 2%, which leaves the chip about 1.27%.
 These drops are estimates: the 12 SRAM macros enter the analysis only as their abstract views, supply pins and
 Liberty power, without their own grid.

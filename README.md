@@ -10,33 +10,23 @@ sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`. It is not signed off.
 
-![final layout of eco_35: macros grey, cell density in colour](runs/final.png)
+![final layout of eco_39: macros grey, cell density in colour](runs/final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
-commit message. The layout shown is eco_35 (runs/route.rst): the stages up to
-the detailed route of commit b47d92b (route_29) and the ECO stage of commit
-a467f1f. The main line has the RTL and every stage file of b47d92b again
-since commit 2c58e4b, and the ECO stage of a467f1f (again since commit
-17579d3), so `make gds` at this commit finds every stage up to date in that
-build folder. The stages up to
-the placement with spare cells come from a clean clone of commit 9940b0b;
-the tree stage was run again with the files of b47d92b and equals byte for
-byte a second run; a clean clone of 2209d59 gave the same synthesized
-netlist and the same spare-cell, tree and global route databases, byte for
-byte (md5), and a clean clone of 2ba080b built by make from an empty build
-folder gave the placement, tree, global route and route databases of
-route_29 again, byte for byte (runs/route.rst, eco_36). The whole sign-off run, the own measurements, the shift
-simulation on the final netlist, the views and the random-content runs ran
-on this layout from the checkout.
-
-A clean clone of commit 2591af8, whose skid buffers held the header bits in
-a head register, was built from an empty build folder by `make route`, then
-by `make -k all THREADS=10` after pulling the commits up to a1b0e13, which
-change no input of a stage up to the route: every stage, the whole sign-off
-run, the own measurements, the shift simulation, the views and the
-random-content runs ran by make from that checkout (runs/route.rst, tree_30,
-route_30 and eco_34). Its setup was worse (-1.211 ns, 134 endpoints), so
-commit 2c58e4b takes the registered head out again.
+commit message. The layout shown is eco_39 (runs/route.rst): the stages up
+to the detailed route of commit b47d92b (route_29) and the ECO stage of
+commit 8c7020a. The main line has the RTL and every stage file of b47d92b
+again since commit 2c58e4b, so `make gds` at this commit builds that
+layout. A clean clone of 2ba080b built by make from an empty build folder
+gave the synthesized netlist and the placement, tree, global route and
+route databases of route_29 byte for byte (md5; runs/route.rst, eco_36),
+and the same clone, pulled to 3d9c0e1, rebuilt the ECO and final stages of
+eco_35 byte for byte and ran every target of `make all` and the release
+run (runs/route.rst). eco_39 ran its ECO stage, final stage, GDS, whole
+sign-off run, release run and the later targets by make in a second
+checkout whose route database equals the clean clone's (md5). The whole
+sign-off run, the own measurements, the shift simulation on the final
+netlist, the views and the random-content runs ran on this layout.
 
 ## Targets and measured figures
 
@@ -53,23 +43,23 @@ and measurement figures extracted parasitics.
 | gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_35 |
 | logic cells before scan, buffers and ties aside | about 30,000 | 50,302 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 5b68bb5 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
-| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.34% on the final layout (over) | tree_29; runs/measure.txt, eco_35 |
+| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.61% on the final layout (over; eco_35: 56.34%) | tree_29; runs/measure.txt, eco_39 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
 | global route overflow | none | 10 gcell edges after the second global route (14 for grt_27) | route_29, b47d92b |
-| detailed route | no violation | 0 in the route stage and after each route of the ECO stage | route_29, eco_35; sign-off `routing` |
-| antenna | no violation | 0 nets after the ECO stage's two antenna rounds (232 and 19 diodes) | eco_35; sign-off `antenna` passes |
-| setup, slow corner, func and mbist | at least 0 | -1.017 ns (85 of 19,201 endpoints, 32.7 ns in all), u_hi_ingress/u_skid/head_ptr_n_q[4] to u_beat_arb/c2_p (eco_33: -0.872 ns, 72 endpoints, 32.86 ns) | whole sign-off run |
-| hold, all modes and corners | at least 0 | met, worst +0.085 ns at fast | whole sign-off run |
-| slew, capacitance, fanout | Liberty limits | slow: 2 pins over slew (0.601 ns and 0.597 ns at two tag macro A_DIN pins, limit 0.595 ns), 6 over capacitance (port buffers, worst 354.2 fF against 300 fF); typical: 4 over capacitance; fanout met (eco_33: 39, 35 and 8) | whole sign-off run |
-| clock pin slew, typical | 150 ps | met (sign-off figure clock_slew_ps 59.2) | whole sign-off run |
-| port register skew | 0.5 ns | 0.415 ns | whole sign-off run |
+| detailed route | no violation | 0 in the route stage and after each route of the ECO stage | route_29, eco_39; sign-off `routing` |
+| antenna | no violation | 0 nets after the ECO stage's three antenna rounds (127, 8 and 1 nets before them) | eco_39; sign-off `antenna` passes |
+| setup, slow corner, func and mbist | at least 0 | -0.274 ns (20 of 19,201 endpoints, 1.884 ns in all), u_hi_ingress/u_skid/head_ptr_n_q[2] to head_ptr_n_q[5] (eco_35: -1.017 ns, 85 endpoints, 32.7 ns) | whole sign-off run |
+| hold, all modes and corners | at least 0 | met, worst +0.089 ns at fast | whole sign-off run |
+| slew, capacitance, fanout | Liberty limits | slew and fanout met; capacitance over on 1 pin at slow (u_parity_ctrl/c3_p_zero, 307.5 fF against 300 fF; eco_35: 2 slew and 6 capacitance pins) | whole sign-off run |
+| clock pin slew, typical | 150 ps | met (sign-off figure clock_slew_ps 58.4) | whole sign-off run |
+| port register skew | 0.5 ns | 0.425 ns | whole sign-off run |
 | macro clock lead, slow corner | at least 1.0 ns | 1.036 ns (typ 0.601, fast 0.366 ns) | runs/measure.txt |
 | ctl_clk insertion against core_clk at the crossing registers | within 150 ps | up to 538.2 ps at slow, 296.0 ps at typ, -194.3 ps at fast (missed) | runs/measure.txt |
 | core_clk skew | not set | 0.889 ns slow, 0.619 ns typ, 0.451 ns fast; mean insertion 3.253 ns slow | runs/measure.txt |
 | spare cells | about 2% of cell area, 150 um | 189 groups, 2.311% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
 | decap in free row space | all | 92.5% of the free row space; the rest (7.5%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
 | current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 68.90% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70% | runs/measure.txt |
-| IR drop at the workload power | 2% at 1.25 times | 0.59% (7.02 mV) at 159.1 mW on run `test=workload` | whole sign-off run |
+| IR drop at the workload power | 2% at 1.25 times | 0.58% (6.95 mV) at 159.3 mW on run `test=workload` | whole sign-off run |
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
