@@ -47,7 +47,8 @@ Target          Script                          Database written                
                                                                                 repair on extracted parasitics, a route
                                                                                 of the whole design after the first, an
                                                                                 incremental route after the second, a
-                                                                                hold round, up to three antenna rounds
+                                                                                final round of local changes, up to
+                                                                                three antenna rounds
 ``final``       ``final.tcl``                   ``8_final.odb``, DEF, Verilog   plain fill cells in the gaps left by decap
 ``gds``         ``gds.sh``, ``fill.py``         ``8_stream.gds``,               KLayout stream-out with the cell and SRAM
                                                 ``8_final.gds``                 layouts, then Activ, GatPoly and metal fill

@@ -126,33 +126,34 @@ edge of ``core_clk`` at its port, since the paths between them are single-cycle 
 The block's own trees are meant to match the two insertion delays within 150 ps at the crossing registers
 (*Own measurements*, section Clocks), so any skew that the chip adds between the two ports comes straight out of the
 setup or hold margin of those paths.
-On the final layout (eco_35) the block misses that match by itself: ``ctl_clk`` arrives up to 538.2 ps later than
-``core_clk`` at a crossing pair at the slow corner, 296.0 ps at the typical corner and 194.3 ps earlier at the fast
-corner (``runs/measure.txt``); on the layout of b47d92b (eco_33) it was 529.2, 287.5 and 207.0 ps, on e03fe60 335.4,
-256.5 and 284.1 ps, and on 50f2d78 595.1, 344.0 and 193.8 ps.
+On the final layout (eco_39) the block misses that match by itself: ``ctl_clk`` arrives up to 302.9 ps later than
+``core_clk`` at a crossing pair at the slow corner, and up to 172.7 ps earlier at the typical corner and 213.4 ps
+earlier at the fast corner (``runs/measure.txt``); on the layout of eco_35 it was 538.2 ps later, 296.0 ps later and
+194.3 ps earlier, on b47d92b (eco_33) 529.2, 287.5 and 207.0 ps, on e03fe60 335.4, 256.5 and 284.1 ps, and on
+50f2d78 595.1, 344.0 and 193.8 ps.
 
 ``tck`` has no timed relation to the other two clocks.
 Every path between ``tck`` and ``core_clk`` or ``ctl_clk`` passes a two-flop synchronizer or carries held data, and is
 bounded by ``set_max_delay 8.0 -ignore_clock_latency`` without a hold check.
 The chip may run ``tck`` at any phase and at up to 10 MHz.
 
-Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_35,
+Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_39,
 ``runs/measure.txt``, ``measure_clock.py`` with the whole sign-off run's parasitics):
 
 =============  ===============  ===============  ===============
 Clock          slow, min/mean/  typ, min/mean/   fast, min/mean/
                max              max              max
 =============  ===============  ===============  ===============
-``core_clk``   2.799 / 3.253 /  1.736 / 2.045 /  1.158 / 1.376 /
-               3.689            2.356            1.609
-``ctl_clk``    3.239 / 3.395 /  1.942 / 2.065 /  1.230 / 1.312 /
-               3.434            2.090            1.328
-``tck``        1.240 / 1.281 /  0.795 / 0.819 /  0.539 / 0.552 /
-               1.297            0.830            0.563
+``core_clk``   2.794 / 3.255 /  1.736 / 2.046 /  1.158 / 1.377 /
+               3.701            2.364            1.615
+``ctl_clk``    3.246 / 3.396 /  1.947 / 2.064 /  1.235 / 1.311 /
+               3.436            2.087            1.327
+``tck``        1.231 / 1.273 /  0.790 / 0.814 /  0.536 / 0.549 /
+               1.291            0.825            0.560
 =============  ===============  ===============  ===============
 
-The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.656 to 2.217 ns at the slow corner, 1.030
-to 1.444 ns at typical and 0.689 to 1.010 ns at fast on the final layout.
+The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.655 to 2.207 ns at the slow corner, 1.029
+to 1.437 ns at typical and 0.688 to 1.005 ns at fast on the final layout.
 The models give them as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock port, the earliest and
 latest arrival at the clock's sinks, macros included.
 Final layout (eco_35, ``make views``, ``runs/views.txt``), rising edge, in ns:
@@ -467,9 +468,10 @@ Liberty power, without their own grid.
 
 The specification limits the supply current density to 70% of the LEF DC limit at 1.25 times the workload's power,
 which is 56% at the workload itself.
-On the final layout (eco_35), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%, the
-worst at 68.90% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70% (``runs/measure.txt``);
-the block misses the limit at the workload itself (66.05% at the same segment on the layout of b47d92b).
+On the final layout (eco_39), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%, the
+worst at 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70% (``runs/measure.txt``);
+the block misses the limit at the workload itself (68.90% at the same segment on the layout of eco_35, 66.05% on that
+of b47d92b).
 On the layout of 50f2d78 it found five over 56%, the worst at 79.15%, and on the 0e1a441 layout, with Metal5 straps
 of 2 um, four over 56%, the worst at 61.95% on a Via4 cut beside P_3.
 These figures are estimates for the same reason as the drop.
@@ -478,12 +480,13 @@ Macro activity and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power of the IR and current density figures is that of the bench run ``test=workload`` on the final netlist of
-the final layout (eco_35), from the whole sign-off run recorded in ``runs/signoff.csv``.
+the final layout (eco_39), from the whole sign-off run recorded in ``runs/signoff.csv``.
 ``flow/scripts/macro_activity.py`` reads that run's activity and power table (*Own measurements*, section Macro
 activity and power).
 ``runs/macro_activity.txt`` holds the output of the same script on the whole sign-off run of the final layout: the
-12 macros take 64.009 mW of the block's 159.109 mW (40.23%); on the layout of b47d92b, with the shorter workload run
-of the bench before commit c8abba7, they took 62.820 mW of 155.691 mW.
+12 macros take 64.013 mW of the block's 159.270 mW (40.19%); on the layout of eco_35 they took 64.009 mW of
+159.109 mW, and on that of b47d92b, with the shorter workload run of the bench before commit c8abba7, 62.820 mW of
+155.691 mW.
 The activity is averaged over the whole run: 234,519 ns, 28,140 ``core_clk`` cycles at 8.334 ns, 26,684 host beats
 and 20,600 egress beats (the bench's count in the run's log), on stripes of 5, 4, 3 and 2 data drives, with a reset
 at the end.
@@ -504,16 +507,16 @@ Instance                                Use         Port A             Port B   
 ``g_slice[3].u_slice/u_p_ram/u_macro``  P, k = 3    774.1 reads        952.5 writes      54.3 / 2.6  5.689 mW
 ``g_slice[0].u_slice/u_q_ram/u_macro``  D, k = 0    863.7 reads        952.5 writes      46.3 / 2.7  8.020 mW
 ``g_slice[1].u_slice/u_q_ram/u_macro``  D, k = 1    863.7 reads        952.5 writes      46.3 / 2.7  8.013 mW
-``g_slice[2].u_slice/u_q_ram/u_macro``  D, k = 2    863.7 reads        952.5 writes      46.3 / 2.7  8.021 mW
-``g_slice[3].u_slice/u_q_ram/u_macro``  D, k = 3    863.7 reads        952.5 writes      46.3 / 2.7  8.019 mW
+``g_slice[2].u_slice/u_q_ram/u_macro``  D, k = 2    863.7 reads        952.5 writes      46.3 / 2.7  8.023 mW
+``g_slice[3].u_slice/u_q_ram/u_macro``  D, k = 3    863.7 reads        952.5 writes      46.3 / 2.7  8.021 mW
 ``u_tag/g_way[0].u_tag_ram/u_macro``    tag way 0   377.2 accesses     none              430.7       2.244 mW
 ``u_tag/g_way[1].u_tag_ram/u_macro``    tag way 1   377.1 accesses     none              430.3       2.242 mW
 ``u_tag/g_way[2].u_tag_ram/u_macro``    tag way 2   377.0 accesses     none              423.1       2.338 mW
 ``u_tag/g_way[3].u_tag_ram/u_macro``    tag way 3   377.0 accesses     none              424.9       2.340 mW
 ======================================  ==========  =================  ================  ==========  ===========
 
-The 12 macros take 64.009 mW of the block's 159.109 mW (40.23%): 22.772 mW in the P scratch, 32.073 mW in the D
-scratch and 9.164 mW in the tag ways (final layout eco_35, ``runs/macro_activity.txt``).
+The 12 macros take 64.013 mW of the block's 159.270 mW (40.19%): 22.772 mW in the P scratch, 32.076 mW in the D
+scratch and 9.164 mW in the tag ways (final layout eco_39, ``runs/macro_activity.txt``).
 The activity of the tag ports does not give the split between reads and writes.
 
 Against the architecture plan, section 5 (Budgets):
@@ -587,7 +590,7 @@ Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and every scan clock at 
 ``scan_in[i]`` to ``scan_out[i]`` (*Scan*, section Chains):
 
 =====  ==========  ============================================================
-Chain  Clock       Flops (final layout eco_35, ``runs/scan_final.txt``)
+Chain  Clock       Flops (final layout eco_39, ``runs/scan_final.txt``)
 =====  ==========  ============================================================
 0-5    core_clk    1,341 in chains 0 and 1 and 1,340 in 2 to 5, core flops west
                    to east
@@ -640,7 +643,7 @@ Spare cells and engineering changes
 
 The block holds spare groups of one scan flop, two NAND2, two NOR2, two inverters, one MUX2 and one BUF4, with their
 inputs tied, so that no row point lies more than 150 um from a group.
-On the final layout (eco_35) there are 189 groups (1,890 cells, 2.311% of the cell area, farthest row point
+On the final layout (eco_39) there are 189 groups (1,890 cells, 2.287% of the cell area, farthest row point
 102.33 um; ``runs/measure.txt``).
 A logic change to the finished layout is made as a metal-only ECO through these spares with
 ``flow/scripts/eco_metal.tcl`` and ``make eco-metal``, which keeps every base layer unchanged

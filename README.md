@@ -31,7 +31,7 @@ netlist, the views and the random-content runs ran on this layout.
 ## Targets and measured figures
 
 Each row names the run and the commit whose sources made the figure. Layout
-rows come from the layout above (runs/route.rst, eco_35) and its whole
+rows come from the layout above (runs/route.rst, eco_39) and its whole
 sign-off run (runs/signoff.csv, runs/signoff_verdict.txt). Tree figures use
 placement parasitics, global-route figures global-route parasitics, sign-off
 and measurement figures extracted parasitics.
@@ -53,12 +53,12 @@ and measurement figures extracted parasitics.
 | slew, capacitance, fanout | Liberty limits | slew and fanout met; capacitance over on 1 pin at slow (u_parity_ctrl/c3_p_zero, 307.5 fF against 300 fF; eco_35: 2 slew and 6 capacitance pins) | whole sign-off run |
 | clock pin slew, typical | 150 ps | met (sign-off figure clock_slew_ps 58.4) | whole sign-off run |
 | port register skew | 0.5 ns | 0.425 ns | whole sign-off run |
-| macro clock lead, slow corner | at least 1.0 ns | 1.036 ns (typ 0.601, fast 0.366 ns) | runs/measure.txt |
-| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | up to 538.2 ps at slow, 296.0 ps at typ, -194.3 ps at fast (missed) | runs/measure.txt |
-| core_clk skew | not set | 0.889 ns slow, 0.619 ns typ, 0.451 ns fast; mean insertion 3.253 ns slow | runs/measure.txt |
-| spare cells | about 2% of cell area, 150 um | 189 groups, 2.311% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
-| decap in free row space | all | 92.5% of the free row space; the rest (7.5%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
-| current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 68.90% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70% | runs/measure.txt |
+| macro clock lead, slow corner | at least 1.0 ns | 1.048 ns (typ 0.609, fast 0.373 ns) | runs/measure.txt |
+| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | up to 302.9 ps at slow, -172.7 ps at typ, -213.4 ps at fast (missed; eco_35: 538.2, 296.0, -194.3 ps) | runs/measure.txt |
+| core_clk skew | not set | 0.906 ns slow, 0.628 ns typ, 0.457 ns fast; mean insertion 3.255 ns slow | runs/measure.txt |
+| spare cells | about 2% of cell area, 150 um | 189 groups, 2.287% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
+| decap in free row space | all | 92.4% of the free row space; the rest (7.6%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
+| current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 69.00% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70% | runs/measure.txt |
 | IR drop at the workload power | 2% at 1.25 times | 0.58% (6.95 mV) at 159.3 mW on run `test=workload` | whole sign-off run |
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
@@ -69,7 +69,7 @@ and measurement figures extracted parasitics.
 | mutants caught | 26 of 30, 14 of 20 | 93.3% of 30 and 100% of 20; survivors 16 and 21, equivalent at the ports (doc/verification.rst, Mutants) | whole sign-off run |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.3 to +2.3 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
-| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack and electrical open on signoff/pending | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`); runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack and electrical open on signoff/pending | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`), eco_39; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
 | release bars | nothing open | SIGNOFF FAIL: 28 checks pass; slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 12 --release`; runs/runs.csv, eco_35_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
@@ -89,18 +89,17 @@ beats within three cycles, and the assertions `same_word_write_spacing` and
 
 ## Release 1.0
 
-Release 1.0 is the layout of eco_35 (the route of commit b47d92b and the
-ECO stage of commit a467f1f, built as described above, at the files of
+Release 1.0 is the layout of eco_39 (the route of commit b47d92b and the
+ECO stage of commit 8c7020a, built as described above, at the files of
 this commit) with its hand-off views (`make views`), integration notes
 (doc/integration.rst) and ECO scripts (doc/eco.rst). It replaces the layout
-of eco_33 (commit b47d92b), which had 5 antenna nets and 39 slew, 35
-capacitance and 8 fanout pins over their limits, at a setup 0.145 ns
-better. It is not signed off: the whole sign-off run gives SIGNOFF OPEN,
-and the release run (`signoff run signoff/spc.toml --release`) gives
-SIGNOFF FAIL on slack and electrical, with 28 checks passing, the items
-listed as open below with their best figures (runs/runs.csv,
-eco_35_release). The hand-off goes ahead from this
-layout as the best routed database.
+of eco_35 (ECO stage of commit a467f1f), whose setup was -1.017 ns with 85
+endpoints and which had 2 slew and 6 capacitance pins over their limits,
+at a utilization 0.27 points lower. It is not signed off: the whole sign-off run
+gives SIGNOFF OPEN, and the release run (`signoff run signoff/spc.toml
+--release`) gives RELEASEVERDICT, the items listed as open below with their
+best figures (runs/runs.csv, eco_39_release). The hand-off goes ahead from
+this layout as the best routed database.
 
 Closed:
 
@@ -131,48 +130,43 @@ Closed:
   (runs/macro_activity.txt); ECO scripts: the timing ECO stage between route
   and final, and the metal-only ECO with its base-layer check (doc/eco.rst);
 - a clean clone built by make from an empty build folder through every
-  target of `make all` (commit a1b0e13 with the registered skid head,
-  runs/route.rst, eco_34).
+  target of `make all` and the release run (commit 3d9c0e1, with the ECO
+  stage of eco_35; the congestion picture after commit 8c14f14;
+  runs/route.rst), and earlier at commit a1b0e13 with the registered skid
+  head (eco_34).
 
 Open (signoff/pending gives each sign-off item's reason):
 
-- setup: -1.017 ns at the slow corner in func and mbist (85 of 19,201
-  endpoints, 32.7 ns in all; best -0.872 ns on the layout of eco_33). Every
-  failing path runs around one loop: a skid head, the lock check of all
-  entries, the arbiter's grant and the pop of a skid buffer, in the one
-  cycle that the requirements fix for the overlap check and grant. Four
+- setup: -0.274 ns at the slow corner in func and mbist (20 of 19,201
+  endpoints, 1.884 ns in all; eco_35: -1.017 ns, 85 endpoints, 32.7 ns).
+  Every failing path runs around one loop: a skid head, the lock check of
+  all entries, the arbiter's grant and the pop of a skid buffer, in the
+  one cycle that the requirements fix for the overlap check and grant. Six
   forms of the ECO stage and a registered skid head (eco_34, -1.211 ns)
-  leave it. On the worst path of eco_35, 1.53 ns go to one weak gate
-  driving 98 fF and 1.4 ns to a chain of twelve rebuffer cells; a fifth
-  form of the ECO stage that takes such chains out and reads slow drivers
-  at every pin reached -0.744 ns after its first route (eco_35: -1.317 ns
-  there), but stopped in its second round with EST-0104, whose cause is not
-  found (eco_36, eco_37; commits 0c2b1e4 and fc4600d). The next changes
-  are that ECO form once the cause is found, and a lock check on stripe
-  matches prepared when a beat enters the skid buffer;
-- electrical: slew on 2 tag macro inputs at slow (0.601 ns and 0.597 ns
-  against 0.595 ns) and capacitance on 6 port buffers at slow (worst
-  354.2 fF against 300 fF), which the ECO stage sizes up only to
-  sg13g2_buf_8, while every cell has the same 0.3 pF limit; the buffers sit
-  up to 220 um from their east-edge ports, below slice 2's P macro, and the
-  fifth ECO form above moves such a buffer next to its port (8 in eco_36);
-- utilization: 56.34% on the final layout, over the 56% of the
+  leave it; the form of eco_39 takes rebuffer chains out, reads slow
+  drivers at every output pin and ran its second round once the causes of
+  EST-0104 and RSZ-0074 in that round were found (eco_36 to eco_38). Each
+  detailed route of the stage still costs 0.38 to 0.63 ns against the
+  estimate of its round. The next change is a lock check on stripe matches
+  prepared when a beat enters the skid buffer;
+- electrical: capacitance on 1 flop output at slow
+  (u_parity_ctrl/c3_p_zero, 307.5 fF against 300 fF), which the ECO
+  stage's own extraction read under its 10% margin; slew and fanout met;
+- utilization: 56.61% on the final layout, over the 56% of the
   requirements (52.95% placed, 55.59% after the tree); the ECO stage adds
-  0.75% of the core;
-- ctl_clk against core_clk at the crossing registers: up to 538.2 ps at
-  slow (own script, limit 150 ps); no skew target is built into the tree
-  (core_clk skew 0.889 ns at slow);
-- current density: 4 segments over 56% of the LEF DC limit, worst 68.90% on
+  1.0% of the core (eco_35: 0.75%, at setup -1.017 ns);
+- ctl_clk against core_clk at the crossing registers: up to 302.9 ps at
+  slow, -172.7 ps at typ and -213.4 ps at fast (own script, limit 150 ps);
+  no skew target is built into the tree (core_clk skew 0.906 ns at slow);
+- current density: 4 segments over 56% of the LEF DC limit, worst 69.00% on
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
-- `make signoff` from a clean checkout of this commit: a clean clone of
-  2ba080b, pulled to 17579d3, rebuilt by make every database of the
-  release layout from synthesis to the final stage byte for byte (md5 of
-  `7_1_eco.odb`, `8_final.odb` and `8_final.def`; runs/route.rst), but its
-  GDS, whole sign-off run and later targets had not finished; the clean
-  clone that ran every target of `make all` was of the registered skid
-  head;
+- `make signoff` from a clean checkout of this commit: the clean clone
+  (runs/route.rst) ran every target of `make all` and the release run at
+  commit 3d9c0e1, with the ECO stage of eco_35; the ECO stage of eco_39
+  and everything after it ran by make in a second checkout from the same
+  route database (md5), not yet in the clean clone;
 - sign-off of release 1.0: the release run fails on the two open sign-off
   items above.
 
@@ -204,7 +198,7 @@ Open (signoff/pending gives each sign-off item's reason):
 | `make randmem-final` | the same runs on the final netlist of the views |
 | `make randmem-test` | the random-content check on a tag fill after the initialization and on a netlist without one tag macro; both must fail |
 | `make synth`, `make count` | ORFS synthesis; logic cells per unit |
-| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst); `eco` repairs on extracted parasitics in two rounds, a hold round and up to three antenna rounds between route and final (doc/eco.rst) |
+| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst); `eco` repairs on extracted parasitics in two rounds, a final round of local changes and up to three antenna rounds between route and final (doc/eco.rst) |
 | `make eco-metal`, `make eco-test` | metal-only ECO of a small change on spare cells, and the base-layer check of the two GDS files on good and bad copies |
 | `make scan`, `make scan-final` | chain check and shift simulation on the placed and on the final netlist |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan targets on the placed database |
