@@ -156,17 +156,17 @@ The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.655 to
 to 1.437 ns at typical and 0.688 to 1.005 ns at fast on the final layout.
 The models give them as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock port, the earliest and
 latest arrival at the clock's sinks, macros included.
-Final layout (eco_35, ``make views``, ``runs/views.txt``), rising edge, in ns:
+Final layout (eco_39, ``make views``, ``runs/views.txt``), rising edge, in ns:
 
 =============  ===============  ===============  ===============
 Clock          slow, min/max    typ, min/max     fast, min/max
 =============  ===============  ===============  ===============
-``core_clk``   1.268 / 3.319    0.805 / 2.084    0.547 / 1.365
-``ctl_clk``    3.074 / 3.288    1.831 / 1.971    1.153 / 1.227
-``tck``        1.007 / 1.063    0.647 / 0.681    0.431 / 0.453
+``core_clk``   1.271 / 3.335    0.806 / 2.094    0.547 / 1.371
+``ctl_clk``    3.081 / 3.288    1.835 / 1.969    1.156 / 1.225
+``tck``        0.999 / 1.056    0.642 / 0.676    0.428 / 0.449
 =============  ===============  ===============  ===============
 
-``tck`` also has a negative-unate clock tree path of 1.076 ns (slow), 0.692 ns (typ) and 0.458 ns (fast), from the
+``tck`` also has a negative-unate clock tree path of 1.071 ns (slow), 0.690 ns (typ) and 0.457 ns (fast), from the
 falling-edge flop that drives ``tdo``.
 ``views_check.py`` lists these arcs and does not compare them, since its flat run gives no insertion delay per port.
 

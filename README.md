@@ -68,7 +68,7 @@ and measurement figures extracted parasitics.
 | coverage of lines and branches | 90% | 99.37% of lines, 98.13% of branches | whole sign-off run |
 | mutants caught | 26 of 30, 14 of 20 | 93.3% of 30 and 100% of 20; survivors 16 and 21, equivalent at the ports (doc/verification.rst, Mutants) | whole sign-off run |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
-| hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.3 to +2.3 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
+| hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack and electrical open on signoff/pending | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`), eco_39; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
 | release bars | nothing open | SIGNOFF FAIL: 28 checks pass; slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 12 --release`; runs/runs.csv, eco_35_release |
 
