@@ -40,7 +40,7 @@ and measurement figures extracted parasitics.
 |---|---|---|---|
 | sustained beats per 1000 cycles, full stripes | at least 1000 | 1000 | whole sign-off run, bench `test=workload` |
 | testbench runs | all pass | 15 of 15 items; gate-level runs on the synthesized and the final netlist pass (gatesim, 20 of 20) | whole sign-off run |
-| gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_35 |
+| gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_39 |
 | logic cells before scan, buffers and ties aside | about 30,000 | 50,302 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 5b68bb5 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
 | utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.61% on the final layout (over; eco_35: 56.34%) | tree_29; runs/measure.txt, eco_39 |
@@ -63,7 +63,7 @@ and measurement figures extracted parasitics.
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
-| scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt |
+| scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_39 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
 | coverage of lines and branches | 90% | 99.37% of lines, 98.13% of branches | whole sign-off run |
 | mutants caught | 26 of 30, 14 of 20 | 93.3% of 30 and 100% of 20; survivors 16 and 21, equivalent at the ports (doc/verification.rst, Mutants) | whole sign-off run |
