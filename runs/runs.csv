@@ -81,3 +81,4 @@ eco_35_clean,17579d3,ECO and final stages of eco_35 rebuilt by make in the clean
 eco_35_clean_all,3d9c0e1,make -k all THREADS=8 and the release run (signoff run --release -j 4) in the clean clone of eco_36 pulled to 3d9c0e1,-1.017,-32.7,0.085,not run,0,1172451,56.34,whole run SIGNOFF OPEN (27 pass) with runs/signoff.csv equal to the committed file; release run SIGNOFF FAIL (28 pass; slack and electrical); measure fails on utilization clock and current; scan-final views and randmem-final pass; congestion picture stopped after 2 h 17 min of CPU time (fixed in 8c14f14)
 eco_38,8c7020a less one line,ECO stage of eco_37 with a hold repair that changes nothing at the start of each round; stopped in round 2 by RSZ-0074,-0.702,-21.1,0.001,not run,not run,not measured,not measured,round 2 before figures on the extraction after the route of round 1; 0 left by the round 1 route
 eco_39,8c7020a,ECO stage of eco_38 with the estimator's source back to placement after the hold repair that starts each round; whole sign-off run (make signoff THREADS=8),-0.274,-1.884,0.089,not run,0,1184722,56.61,stage -0.378 and -3.2 on its own extraction; SIGNOFF OPEN (27 pass); 20 endpoints miss; 1 capacitance pin over (307.5 fF); slew and fanout met; three antenna rounds leave 0 nets
+eco_39_release,8c7020a,release run on the layout of eco_39 (signoff run --release -j 6) after the whole run,-0.274,-1.884,0.089,not run,0,1184722,56.61,SIGNOFF FAIL under the release bars: slack and electrical; 28 pass with record (a first release run that ended before the whole run had recorded failed record as well)

@@ -21,8 +21,8 @@ layout. A clean clone of 2ba080b built by make from an empty build folder
 gave the synthesized netlist and the placement, tree, global route and
 route databases of route_29 byte for byte (md5; runs/route.rst, eco_36),
 and the same clone, pulled to 3d9c0e1, rebuilt the ECO and final stages of
-eco_35 byte for byte and ran every target of `make all` and the release
-run (runs/route.rst). eco_39 ran its ECO stage, final stage, GDS, whole
+eco_35 byte for byte and ran every target of `make all` (the congestion
+picture after commit 8c14f14) and the release run (runs/route.rst). eco_39 ran its ECO stage, final stage, GDS, whole
 sign-off run, release run and the later targets by make in a second
 checkout whose route database equals the clean clone's (md5). The whole
 sign-off run, the own measurements, the shift simulation on the final
@@ -70,7 +70,7 @@ and measurement figures extracted parasitics.
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack and electrical open on signoff/pending | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`), eco_39; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
-| release bars | nothing open | SIGNOFF FAIL: 28 checks pass; slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 12 --release`; runs/runs.csv, eco_35_release |
+| release bars | nothing open | SIGNOFF FAIL: 28 checks pass, `record` among them; slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 6 --release`, eco_39; runs/runs.csv, eco_39_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
@@ -97,7 +97,8 @@ of eco_35 (ECO stage of commit a467f1f), whose setup was -1.017 ns with 85
 endpoints and which had 2 slew and 6 capacitance pins over their limits,
 at a utilization 0.27 points lower. It is not signed off: the whole sign-off run
 gives SIGNOFF OPEN, and the release run (`signoff run signoff/spc.toml
---release`) gives RELEASEVERDICT, the items listed as open below with their
+--release`) gives SIGNOFF FAIL on slack and electrical, with 28 checks
+passing, the items listed as open below with their
 best figures (runs/runs.csv, eco_39_release). The hand-off goes ahead from
 this layout as the best routed database.
 
@@ -230,4 +231,4 @@ command; only SIGNOFF PASS is signed off.
     make test
 
 CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 15.4
-minutes at commit 060f67a with two layout runs beside it).
+minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it).
