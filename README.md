@@ -168,6 +168,9 @@ Open (signoff/pending gives each sign-off item's reason):
   commit 3d9c0e1, with the ECO stage of eco_35; the ECO stage of eco_39
   and everything after it ran by make in a second checkout from the same
   route database (md5), not yet in the clean clone;
+- code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
+  of flow/scripts/buffer_chains.tcl; one shared procedure changes the
+  inputs of the tree and ECO stages, so it waits for the next layout run;
 - sign-off of release 1.0: the release run fails on the two open sign-off
   items above.
 
