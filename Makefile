@@ -16,7 +16,7 @@ ROUTE_THREADS := 14
 RTL := $(wildcard rtl/*.sv)
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
-.PHONY: all test refmodel model cases bench function synth count floorplan pdn place spares cts grt route eco final gds eco-metal eco-test congestion measure measure-test scan scan-final views views-test xprop randmem randmem-test randmem-final \
+.PHONY: all test refmodel model cases bench function synth count floorplan pdn place spares cts grt route eco eco-local final gds eco-metal eco-test congestion measure measure-test scan scan-final views views-test xprop randmem randmem-test randmem-final \
         early check-floorplan pictures final-picture signoff clean
 
 # every result from committed files: layout, sign-off run, own measurements, final scan simulation, views, pictures
@@ -90,8 +90,15 @@ eco: route
 	$(STAGE) eco $(PNR)/7_1_eco.odb $(PNR)/7_route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(CORNER_SCRIPTS) -- \
 	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco.tcl
 
-final: eco
-	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_1_eco.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
+# local changes on the paths left within the setup margin and on nets near their capacitance limit, read on the
+# ECO stage's last extraction, then the changed nets routed again (doc/eco.rst)
+eco-local: eco
+	$(STAGE) eco_local $(PNR)/7_2_eco_local.odb $(PNR)/7_1_eco.odb $(PNR)/eco_after_slow.spef $(PNR)/eco_after_fast.spef \
+	  flow/scripts/eco_local.tcl flow/scripts/eco_extract.tcl $(CORNER_SCRIPTS) -- \
+	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco_local.tcl
+
+final: eco-local
+	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_2_eco_local.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) $(TREE_THREADS) flow/scripts/final.tcl
 
 gds: final

@@ -11,7 +11,8 @@ ECO stage
 ---------
 
 ``flow/scripts/eco.tcl`` reads ``build/pnr/7_route.odb`` and writes ``build/pnr/7_1_eco.odb`` (``make eco``).
-The final stage reads ``7_1_eco.odb``, so the stage is part of every build.
+The local ECO stage reads ``7_1_eco.odb`` and the final stage reads its output, so both stages are part of every
+build.
 It loads the slow and the fast corner together and reads ``flow/spc_flow.sdc``, as the clock tree, repair and
 routing stages do.
 
@@ -138,6 +139,60 @@ Report (``build/pnr/reports``)          Content
 
 The extracted SPEF files of each corner, before and after, are kept in ``build/pnr`` (``eco_before_slow.spef`` and
 the others).
+
+Local ECO stage
+---------------
+
+``flow/scripts/eco_local.tcl`` reads ``build/pnr/7_1_eco.odb`` with the ECO stage's last extraction
+(``eco_after_slow.spef`` and ``eco_after_fast.spef``) and writes ``build/pnr/7_2_eco_local.odb`` (``make eco-local``),
+which the final stage reads.
+It makes local changes only, so that each route changes few wires and costs little of what the estimate promised.
+
+1. Fill and decap cells are removed, the global route is opened for incremental changes, and the ECO stage's SPEF
+   files are read.
+2. The driver of every pin over its capacitance limit at either corner gets its loads split in two halves along the
+   longer side of their box, each half driven by a ``sg13g2_buf_8`` at its centre.
+3. Every stage of the worst path to each endpoint within 0.1 ns of failing setup at the slow corner
+   (``LOCAL_SETUP_MARGIN``) is read on the extracted wires.
+   A driver with an output slew over 0.25 ns (``LOCAL_RESIZE_SLEW``) is sized up to the cell of twice the drive
+   where the library has one.
+   A driver over 0.35 ns (``LOCAL_BUFFER_SLEW``) that is not a buffer gets a ``sg13g2_buf_8`` at its own location
+   for all its loads.
+   A path load whose input slew is more than 0.2 ns (``LOCAL_WIRE_SLEW``) above its driver's sits at the end of a
+   resistive wire and gets a ``sg13g2_buf_8`` halfway between the two.
+   Clock nets and macro pins are left as they are.
+   Buffers are inserted before any cell is resized, and each pass starts with the hold repair that changes nothing
+   (step 3 of the ECO stage), for the reasons given there.
+   Up to three passes run (``LOCAL_PASSES``), each on the estimates of the one before.
+4. Every cell that is neither new nor resized is locked, ``detailed_placement`` legalizes the others, fill and decap
+   go back, the incremental global route is closed, and ``detailed_route`` routes the changed nets in the same
+   session.
+5. The parasitics are extracted in a session of their own and a second round repeats steps 2 to 4 on them
+   (``LOCAL_ROUNDS``, 2).
+6. While antenna violations remain, up to three antenna rounds follow, as in the ECO stage.
+7. The parasitics are extracted once more for the report.
+
+The ECO stage's driver step reads slews over 0.6 ns only, and left ``u_hi_ingress/u_skid/_1063_`` (a
+``sg13g2_mux2_2``, 0.526 ns into 163 fF) and ``u_lock/_18859_`` (a ``sg13g2_nor2_2``, 0.591 ns into 89 fF) on the
+worst path of eco_39; the pop of the host skid buffer reached ``u_hi_ingress/u_skid/rebuffer10614`` through
+0.29 ns of wire at 0.56 ns of slew.
+A router in a new session keeps the wires that it reads.
+Without any wire removed, a trial on the database of eco_39 (``runs/route.rst``, eco_local probe) routed the nets of
+14 new and 21 resized cells to no violation in five passes, and its setup after the route was 0.023 ns worse than
+its estimate.
+
+======================================  ========================================================================
+Report (``build/pnr/reports``)          Content
+======================================  ========================================================================
+``eco_local_summary.txt``               setup and hold slack and cell area after each pass and route, router
+                                        and antenna violations, run time
+``eco_local_drc_roundN.rpt``            router violations after the route of round N
+``eco_local_antenna.rpt``,              antenna violations after the rounds and after antenna round N
+``eco_local_antenna_N.rpt``
+``eco_local_checks.rpt``                slew and capacitance violators after the stage
+``eco_local_timing.rpt``                ten worst setup paths at the slow corner and hold paths at the fast
+                                        corner after the stage
+======================================  ========================================================================
 
 Runs on the routed database of route_27
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,6 +49,10 @@ Target          Script                          Database written                
                                                                                 incremental route after the second, a
                                                                                 final round of local changes, up to
                                                                                 three antenna rounds
+``eco_local``   ``eco_local.tcl``               ``7_2_eco_local.odb``           two rounds of local changes on the paths
+                                                                                within the setup margin and on nets over
+                                                                                their capacitance limit, each routed in
+                                                                                the same session; antenna rounds
 ``final``       ``final.tcl``                   ``8_final.odb``, DEF, Verilog   plain fill cells in the gaps left by decap
 ``gds``         ``gds.sh``, ``fill.py``         ``8_stream.gds``,               KLayout stream-out with the cell and SRAM
                                                 ``8_final.gds``                 layouts, then Activ, GatPoly and metal fill
@@ -70,7 +74,7 @@ Variable            Threads  Stages
 ==================  =======  ===============================================================================
 ``PLACE_THREADS``   4        ``floorplan``, ``macros``, ``pins``, ``pdn``, ``place``, ``spares``
 ``TREE_THREADS``    8        ``cts``, ``cts_repair``, ``grt``, ``final``
-``ROUTE_THREADS``   14       ``route``, ``eco``, ``eco_metal``
+``ROUTE_THREADS``   14       ``route``, ``eco``, ``eco_local``, ``eco_metal``
 ==================  =======  ===============================================================================
 
 ``THREADS`` (default 4) still sets the jobs of the ``signoff`` command, the Murphi models, the scan simulations, the
@@ -328,13 +332,16 @@ Engineering changes
 
 Two ECO flows run on the layout and are described in *Engineering changes*.
 
-``make eco`` runs ``flow/scripts/eco.tcl`` on ``7_route.odb`` and writes ``7_1_eco.odb``, which the final stage
-reads.
+``make eco`` runs ``flow/scripts/eco.tcl`` on ``7_route.odb`` and writes ``7_1_eco.odb``.
 It repairs slew, capacitance, fanout, setup and hold on extracted parasitics in two rounds.
 After the first round every signal wire is removed and the whole design is routed again, because a router in a new
 session keeps the wires it reads as fixed (``runs/route.rst``, eco_28 and eco_29).
 The second round repairs on the extracted wires of that route and routes the changed nets incrementally in the same
 session.
+``make eco-local`` then runs ``flow/scripts/eco_local.tcl`` on ``7_1_eco.odb`` and the ECO stage's last extraction,
+and writes ``7_2_eco_local.odb``, which the final stage reads.
+Its changes are local (stronger drivers and buffers on the paths within the setup margin, split nets over their
+capacitance limit), and each of its two rounds routes only the changed nets in the same session.
 The metal-only ECO is not part of ``make gds``, ``make signoff`` or ``make all``.
 
 ``make eco-metal`` applies a gate-level change on spare cells to a copy of the final database in
