@@ -152,9 +152,8 @@ It makes local changes only, so that each route changes few wires and costs litt
    files are read.
 2. The driver of every pin over its capacitance limit at either corner gets its loads split in two halves along the
    longer side of their box, each half driven by a ``sg13g2_buf_8`` at its centre.
-3. Setup repair at the slow corner runs with sizing and pin swaps only (``repair_timing -sequence sizeup,swap``) and a
-   margin of 0.1 ns (``LOCAL_SETUP_MARGIN``), so that every net keeps its extracted wire.
-   Then every stage of the worst path to each endpoint still within that margin is read on the extracted wires.
+3. Every stage of the worst path to each endpoint within 0.1 ns of failing setup at the slow corner
+   (``LOCAL_SETUP_MARGIN``) is read on the extracted wires.
    A driver with an output slew over 0.25 ns (``LOCAL_RESIZE_SLEW``) is sized up to the cell of twice the drive
    where the library has one.
    A driver over 0.35 ns (``LOCAL_BUFFER_SLEW``) that is not a buffer gets a ``sg13g2_buf_8`` at its own location
@@ -164,8 +163,7 @@ It makes local changes only, so that each route changes few wires and costs litt
    Clock nets and macro pins are left as they are.
    Buffers are inserted before any cell is resized, and each pass starts with the hold repair that changes nothing
    (step 3 of the ECO stage), for the reasons given there.
-   Up to three passes of both run (``LOCAL_PASSES``), each on the estimates of the one before, until the slew rules
-   find nothing to change.
+   Up to three passes run (``LOCAL_PASSES``), each on the estimates of the one before.
 4. Every cell that is neither new nor resized is locked, ``detailed_placement`` legalizes the others, fill and decap
    go back, the incremental global route is closed, and ``detailed_route`` routes the changed nets in the same
    session.

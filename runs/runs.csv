@@ -82,3 +82,8 @@ eco_35_clean_all,3d9c0e1,make -k all THREADS=8 and the release run (signoff run 
 eco_38,8c7020a less one line,ECO stage of eco_37 with a hold repair that changes nothing at the start of each round; stopped in round 2 by RSZ-0074,-0.702,-21.1,0.001,not run,not run,not measured,not measured,round 2 before figures on the extraction after the route of round 1; 0 left by the round 1 route
 eco_39,8c7020a,ECO stage of eco_38 with the estimator's source back to placement after the hold repair that starts each round; whole sign-off run (make signoff THREADS=8),-0.274,-1.884,0.089,not run,0,1184722,56.61,stage -0.378 and -3.2 on its own extraction; SIGNOFF OPEN (27 pass); 20 endpoints miss; 1 capacitance pin over (307.5 fF); slew and fanout met; three antenna rounds leave 0 nets
 eco_39_release,8c7020a,release run on the layout of eco_39 (signoff run --release -j 6) after the whole run,-0.274,-1.884,0.089,not run,0,1184722,56.61,SIGNOFF FAIL under the release bars: slack and electrical; 28 pass with record (a first release run that ended before the whole run had recorded failed record as well)
+eco_local_p1,1a9be77 with a probe script,local changes on the database of eco_39 and a route in a new session (probe),-0.159,-0.598,0.091,not run,0,1185126,56.62,estimate -0.136 after 14 buffers and 21 resized cells; the router of a new session routed the changed nets to 0 violations in 1814 s
+eco_local_1,trial before 04d640b,local ECO stage with nets over 85% of their capacitance limit split; stopped before the route,-0.200,not run,0.090,not run,not run,1199123,56.93,estimate after three passes; 559 nets split by 552 buffers
+eco_local_2,trial before 04d640b,local ECO stage with nets over 95% split and buffers with 1.0 ns of slack sized down; stopped before the route,-7.462,-45.1,0.090,not run,not run,1181155,56.53,worst_slack after the size-down step while report_checks in a probe gave -0.379 per group; cause not found; step taken out
+eco_local_3,04d640b,local ECO stage with one round (make eco-local),-0.134,-0.394,0.091,not run,0,1185491,56.63,stage extraction; estimate -0.038 before the route; 3 antenna nets left
+eco_local_4,04d640b,local ECO stage with two rounds; stopped in the route of round 2,-0.134,-0.394,0.091,not run,0,1185544,56.63,round 2 on the extraction of round 1 changed 3 cells (estimate -0.110); a probe beside it: sizing and pin swaps alone +0.060 estimated

@@ -228,12 +228,6 @@ proc change_round {round} {
   for {set pass 1} {$pass <= [env_or LOCAL_PASSES 3]} {incr pass} {
     repair_timing -hold -hold_margin -5 -max_buffer_percent 0
     est::set_parasitics_src placement
-
-    # sizing and pin swaps keep every wire: on the database of eco_39 they alone took the estimate from -0.378 to
-    # +0.060 ns with 39 cells sized up and 35 pin swaps (probe of eco_local_4), where the slew rules below, on
-    # their own, stopped at -0.038 ns after three passes (eco_local_3)
-    repair_timing -setup -setup_margin $::setup_margin -sequence "sizeup,swap" -max_passes 10
-    lappend ::summary [stage_line "round $round pass $pass sizing"]
     set changes [repair_path_stages "round $round pass $pass"]
     lappend ::summary [stage_line "round $round pass $pass"]
     if {$changes == 0} {
