@@ -177,9 +177,19 @@ The ECO stage's driver step reads slews over 0.6 ns only, and left ``u_hi_ingres
 worst path of eco_39; the pop of the host skid buffer reached ``u_hi_ingress/u_skid/rebuffer10614`` through
 0.29 ns of wire at 0.56 ns of slew.
 A router in a new session keeps the wires that it reads.
-Without any wire removed, a trial on the database of eco_39 (``runs/route.rst``, eco_local probe) routed the nets of
-14 new and 21 resized cells to no violation in five passes, and its setup after the route was 0.023 ns worse than
+Without any wire removed, a trial on the database of eco_39 (``runs/route.rst``, eco_local_p1) routed the nets of
+14 new and 21 resized cells to no violation in six passes, and its setup after the route was 0.023 ns worse than
 its estimate.
+
+On the database of eco_39 the stage (run eco_local_6, ``runs/route.rst``) took setup from -0.378 ns to -0.109 ns on
+its own extraction, with 0 router violations and one antenna round from 3 nets to 0, and added 838 um2 of cells.
+Its first round ended at -0.038 ns estimated and -0.134 ns after its route, its second at -0.110 ns and -0.109 ns.
+Two other forms were tried.
+Setup repair by sizing and pin swaps at the start of each pass estimated +0.048 ns and ended its first route at
+-0.465 ns (eco_local_5), because the repair estimates the nets of a resized cell from their placement and a swapped
+net no longer fits its extracted wire.
+Sizing alone, with the SPEF read again after it, gave -0.113 ns after the first route but -0.287 ns after the
+second (eco_local_7).
 
 ======================================  ========================================================================
 Report (``build/pnr/reports``)          Content

@@ -87,3 +87,7 @@ eco_local_1,trial before 04d640b,local ECO stage with nets over 85% of their cap
 eco_local_2,trial before 04d640b,local ECO stage with nets over 95% split and buffers with 1.0 ns of slack sized down; stopped before the route,-7.462,-45.1,0.090,not run,not run,1181155,56.53,worst_slack after the size-down step while report_checks in a probe gave -0.379 per group; cause not found; step taken out
 eco_local_3,04d640b,local ECO stage with one round (make eco-local),-0.134,-0.394,0.091,not run,0,1185491,56.63,stage extraction; estimate -0.038 before the route; 3 antenna nets left
 eco_local_4,04d640b,local ECO stage with two rounds; stopped in the route of round 2,-0.134,-0.394,0.091,not run,0,1185544,56.63,round 2 on the extraction of round 1 changed 3 cells (estimate -0.110); a probe beside it: sizing and pin swaps alone +0.060 estimated
+eco_local_5,b4581c3,local ECO stage with sizing and pin swaps before the slew rules in each pass; stopped in round 2,-0.465,-3.263,0.091,not run,0,1185201,56.62,round 2 before figures on the extraction after the route of round 1; estimate +0.048 before that route
+eco_local_6,04d640b,local ECO stage: two rounds of the slew rules and one antenna round (make eco-local),-0.109,-0.312,0.091,not run,0,1185560,56.63,stage extraction; 0 router violations; 3 antenna nets after the rounds and 0 after the antenna round
+eco_local_7,trial after b4581c3,local ECO stage with sizing alone and the SPEF read again at the start of each round,-0.287,-0.675,0.091,not run,0,1185790,56.63,stage extraction; -0.113 after the route of round 1 and -0.048 estimated in round 2
+eco_local_6_signoff,f31e5a3,whole sign-off run on the layout of eco_local_6 (make -k all THREADS=8 in the checkout of eco_39; recorded),-0.043,-0.076,0.090,not run,0,1185560,56.63,SIGNOFF FAIL: 27 pass; slack open (3 endpoints); electrical fails only on its stale pending row (nothing fails under it); drc lvs antenna routing clocks ir pass
