@@ -167,10 +167,11 @@ Open (signoff/pending gives each sign-off item's reason):
   and final stages are done and equal (md5); its sign-off run, measurements
   and views are not run there;
 - code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
-  of flow/scripts/buffer_chains.tcl, and the antenna rounds and extraction
-  call of flow/scripts/eco_local.tcl repeat those of eco.tcl; shared
-  procedures change the inputs of the tree and ECO stages, so they wait
-  for the next layout run;
+  of flow/scripts/buffer_chains.tcl; the router violation count, the
+  antenna rounds and the extraction call of flow/scripts/eco_local.tcl
+  repeat those of eco.tcl, and its session set-up lines those of
+  cts_repair.tcl and grt.tcl; shared procedures change the inputs of the
+  tree and ECO stages, so they wait for the next layout run;
 - release run of eco_local_6: not ended at this commit (above);
 - sign-off of release 1.0: slack open.
 
@@ -234,4 +235,4 @@ command; only SIGNOFF PASS is signed off.
     make test
 
 CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 15.4
-minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it).
+minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it; 12.0 minutes at commit 0122997 with a release run beside it).
