@@ -23,11 +23,12 @@ netlist and the placement, tree, global route and route databases of
 route_29 byte for byte (md5; runs/route.rst, eco_36); the same clone,
 pulled to 3d9c0e1, rebuilt the ECO and final stages of eco_35 byte for byte
 and ran every target of `make all` and the release run, and, pulled to
-1a9be77, rebuilt the ECO stage of eco_39 byte for byte (runs/route.rst).
-The local ECO stage of eco_local_6, the final stage, the GDS, the whole
-sign-off run, the own measurements, the shift simulation on the final
-netlist, the views and the random-content runs ran by make in a second
-checkout whose ECO database equals the clean clone's (md5).
+1a9be77 and f31e5a3, rebuilt the ECO stage of eco_39 and the local ECO
+and final stages of eco_local_6 byte for byte (7_1_eco.odb,
+7_2_eco_local.odb, 8_final.odb and 8_final.def; runs/route.rst). The
+whole sign-off run, the own measurements, the shift simulation on the
+final netlist, the views and the random-content runs of eco_local_6 ran
+by make in a second checkout whose databases equal the clean clone's.
 
 ## Targets and measured figures
 
