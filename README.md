@@ -72,7 +72,7 @@ and measurement figures extracted parasitics.
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack open on signoff/pending; electrical fails only on its pending row, under which nothing failed (the row is taken out at this commit) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`), eco_local_6; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
-| release bars | nothing open | SIGNOFF FAIL: 28 checks pass, `record` among them; slack and electrical fail, the open items of the whole sign-off run | `signoff run signoff/spc.toml -j 6 --release`, eco_39; runs/runs.csv, eco_39_release |
+| release bars | nothing open | eco_local_6: slack fails, 26 checks pass (electrical among them), drc, goals and record not ended at this commit; eco_39: SIGNOFF FAIL, 28 checks pass, slack and electrical fail | `signoff run signoff/spc.toml -j 6 --release`; runs/runs.csv, eco_local_6_release, eco_39_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
@@ -100,10 +100,12 @@ scripts (doc/eco.rst). It replaces the layout of eco_39, whose setup was
 limit, at a utilization 0.02 points lower. It is not signed off: the whole
 sign-off run gives SIGNOFF FAIL with slack open and electrical failing
 only on its stale pending row, which this commit takes out. The release
-run of eco_local_6 (`signoff run signoff/spc.toml --release`) was started
-after the whole run and had not ended at this commit; the last release run
-is that of eco_39 (SIGNOFF FAIL on slack and electrical, 28 checks passing;
-runs/runs.csv, eco_39_release). The hand-off goes ahead from this layout as
+run of eco_local_6 (`signoff run signoff/spc.toml -j 6 --release`, started
+after the whole run, with that row out) had passed 26 checks, electrical
+among them, and failed slack when this commit was made; its drc, goals and
+record checks had not ended, so it gives no verdict here. The last
+finished release run is that of eco_39 (SIGNOFF FAIL on slack and
+electrical, 28 checks passing; runs/runs.csv, eco_39_release). The hand-off goes ahead from this layout as
 the best routed database. doc/integration.rst gives the figures of eco_39
 where it names that run.
 
@@ -173,7 +175,7 @@ Open (signoff/pending gives each sign-off item's reason):
   repeat those of eco.tcl, and its session set-up lines those of
   cts_repair.tcl and grt.tcl; shared procedures change the inputs of the
   tree and ECO stages, so they wait for the next layout run;
-- release run of eco_local_6: not ended at this commit (above);
+- release run of eco_local_6: not ended at this commit (26 checks passed, slack failed, drc, goals and record running);
 - sign-off of release 1.0: slack open.
 
 ## Layout of the repository
