@@ -17,10 +17,12 @@ set_signal_layers
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
+set input_spefs [dict create]
 foreach corner {slow fast} {
   set spef [env_or IN_SPEF_[string toupper $corner] [file join $build_dir eco_after_$corner.spef]]
   require_file $spef "parasitics of the input database"
   read_spef -corner $corner $spef
+  dict set input_spefs $corner $spef
 }
 
 # cells without fill and decap, with the macros, as in the utilization measurement
@@ -44,10 +46,111 @@ proc stage_line {label} {
 }
 set summary [list [stage_line "before"]]
 
+# A rebuffer cell that drives one load over a short wire shields nothing and adds its own delay. The setup repair
+# of the ECO stage left four sg13g2_buf_1 rebuffer cells in series (u_lock/rebuffer12252, 12248, 12247, 12236:
+# 0.51 ns, 3 to 6 fF each) on the worst path of the sign-off run of eco_local_6. Every rebuffer cell on a path
+# within the setup margin at the slow corner whose one load lies within delay_buffer_distance of its output is
+# taken out, with the cells in series behind it, and the loads go back to the input net of the first, whose wire
+# is removed so that the router routes it again. A series is kept where the hold slack at its last load is under
+# 0.1 ns a cell plus 0.1 ns. The cells are taken out in the database, the nets estimated from their placement and
+# the SPEF read again: the estimator then holds no marked nets, and the next resizer command does not stop with
+# EST-0104 (doc/eco.rst); a merged net keeps the extracted parasitics of its old loads until the next extraction.
+# A probe on the database and extraction of eco_39 took 13 cells out (10 series) and gave -0.267 ns for -0.378 ns
+set delay_buffer_distance [env_or LOCAL_DELAY_BUFFER_DISTANCE 30.0]
+
+proc single_load {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else {continue}}]
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc remove_delay_buffers {label spefs} {
+  set pin_names {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      lappend pin_names [get_full_name $pin]
+    }
+  }
+  # path objects are not held across another search, so the candidates are read from the pin names
+  set units [$::block getDbUnitsPerMicron]
+  set loads [dict create]
+  foreach name [lsort -unique $pin_names] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match *rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set load [single_load $inst]
+    if {$load eq ""} {
+      continue
+    }
+    set out_box [[$inst findITerm X] getBBox]
+    set load_box [$load getBBox]
+    if {abs([$out_box xMin] - [$load_box xMin]) + abs([$out_box yMin] - [$load_box yMin]) <= $::delay_buffer_distance * $units} {
+      dict set loads [$inst getName] $load
+    }
+  }
+
+  set series_list {}
+  dict for {name load} $loads {
+    set in_net [[[$::block findInst $name] findITerm A] getNet]
+    set driver [lmap iterm [$in_net getITerms] {if {[$iterm isOutputSignal]} {[$iterm getInst] getName} else {continue}}]
+    if {[dict exists $loads $driver]} {
+      continue
+    }
+    set series [list $name]
+    while {[dict exists $loads [[[dict get $loads [lindex $series end]] getInst] getName]]} {
+      lappend series [[[dict get $loads [lindex $series end]] getInst] getName]
+    }
+    set last [dict get $loads [lindex $series end]]
+    set hold [get_property [get_pins "[[$last getInst] getName]/[[$last getMTerm] getName]"] slack_min]
+    if {$hold >= 0.1 * [llength $series] + 0.1} {
+      lappend series_list $series
+    } else {
+      puts "$label: kept for hold ([format %.3f $hold] ns): $series"
+    }
+  }
+
+  set removed 0
+  foreach series $series_list {
+    set in_net [[[$::block findInst [lindex $series 0]] findITerm A] getNet]
+    foreach name $series {
+      set inst [$::block findInst $name]
+      set out_net [[$inst findITerm X] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    if {[$in_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$in_net getWire]
+    }
+  }
+  puts "$label: rebuffer cells with one near load [dict size $loads], series taken out [llength $series_list], cells removed $removed"
+  estimate_parasitics -placement
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  lappend ::summary "$label: series taken out [llength $series_list], cells removed $removed"
+  lappend ::summary [stage_line $label]
+}
+
 set setup_margin [env_or LOCAL_SETUP_MARGIN 0.1]
 set resize_slew [env_or LOCAL_RESIZE_SLEW 0.25]
 set buffer_slew [env_or LOCAL_BUFFER_SLEW 0.35]
 set wire_slew [env_or LOCAL_WIRE_SLEW 0.2]
+remove_delay_buffers "delay buffers" $input_spefs
 
 # the drive of one gate doubled, where the library has it
 proc stronger_master {master} {
@@ -268,6 +371,8 @@ for {set round 2} {$round <= [env_or LOCAL_ROUNDS 2]} {incr round} {
   estimate_parasitics -placement
   extract_and_read round$round
   lappend summary [stage_line "round $round before"]
+  remove_delay_buffers "round $round delay buffers" [dict create slow [file join $build_dir eco_local_round${round}_slow.spef] \
+    fast [file join $build_dir eco_local_round${round}_fast.spef]]
   change_round $round
 }
 
