@@ -91,4 +91,4 @@ eco_local_5,b4581c3,local ECO stage with sizing and pin swaps before the slew ru
 eco_local_6,04d640b,local ECO stage: two rounds of the slew rules and one antenna round (make eco-local),-0.109,-0.312,0.091,not run,0,1185560,56.63,stage extraction; 0 router violations; 3 antenna nets after the rounds and 0 after the antenna round
 eco_local_7,trial after b4581c3,local ECO stage with sizing alone and the SPEF read again at the start of each round,-0.287,-0.675,0.091,not run,0,1185790,56.63,stage extraction; -0.113 after the route of round 1 and -0.048 estimated in round 2
 eco_local_6_signoff,f31e5a3,whole sign-off run on the layout of eco_local_6 (make -k all THREADS=8 in the checkout of eco_39; recorded),-0.043,-0.076,0.090,not run,0,1185560,56.63,SIGNOFF FAIL: 27 pass; slack open (3 endpoints); electrical fails only on its stale pending row (nothing fails under it); drc lvs antenna routing clocks ir pass
-eco_local_6_release,f31e5a3 with the electrical pending row out,release run on the layout of eco_local_6 (signoff run -j 6 --release) after the whole run; not ended,-0.043,-0.076,0.090,not run,0,1185560,56.63,26 checks passed (electrical among them) and slack failed when the commit was made; drc goals and record had not ended
+eco_local_6_release,2dc0e84,release run on the layout of eco_local_6 (signoff run -j 6 --release) after the whole run; ended in 43 min,-0.043,-0.076,0.090,not run,0,1185560,56.63,SIGNOFF FAIL: 29 checks pass (electrical drc goals and record among them); slack fails (3 endpoints); an earlier start at f31e5a3 had not ended at its stop
