@@ -150,8 +150,19 @@ It makes local changes only, so that each route changes few wires and costs litt
 
 1. Fill and decap cells are removed, the global route is opened for incremental changes, and the ECO stage's SPEF
    files are read.
-2. The driver of every pin over its capacitance limit at either corner gets its loads split in two halves along the
-   longer side of their box, each half driven by a ``sg13g2_buf_8`` at its centre.
+2. Every ``rebuffer`` cell (a buffer that an earlier setup repair made) on the worst path to an endpoint within
+   0.1 ns of failing setup at the slow corner, whose output drives one load within 30 um
+   (``LOCAL_DELAY_BUFFER_DISTANCE``), is taken out with the cells of that kind in series behind it.
+   The loads go back to the input net of the first cell, whose wire is removed so that the router routes it again.
+   A series stays where the hold slack at its last load is under 0.1 ns a cell plus 0.1 ns.
+   The cells are taken out in the database; the nets are then estimated from their placement and the SPEF files
+   read again, so that the estimator holds no marked nets and the next resizer command does not stop with EST-0104.
+   A merged net keeps the extracted parasitics of its old loads until the next extraction.
+   Such a cell drives 3 to 6 fF and shields nothing: the ECO stage's second setup repair left four
+   ``sg13g2_buf_1`` in series (``u_lock/rebuffer12252``, ``12248``, ``12247``, ``12236``; 0.51 ns) on the worst path
+   of the sign-off run of eco_local_6.
+   The driver of every pin over its capacitance limit at either corner then gets its loads split in two halves
+   along the longer side of their box, each half driven by a ``sg13g2_buf_8`` at its centre.
 3. Every stage of the worst path to each endpoint within 0.1 ns of failing setup at the slow corner
    (``LOCAL_SETUP_MARGIN``) is read on the extracted wires.
    A driver with an output slew over 0.25 ns (``LOCAL_RESIZE_SLEW``) is sized up to the cell of twice the drive
@@ -168,7 +179,7 @@ It makes local changes only, so that each route changes few wires and costs litt
    go back, the incremental global route is closed, and ``detailed_route`` routes the changed nets in the same
    session.
 5. The parasitics are extracted in a session of their own and a second round repeats steps 2 to 4 on them
-   (``LOCAL_ROUNDS``, 2).
+   (``LOCAL_ROUNDS``, 2); its step 2 reads that extraction.
 6. While antenna violations remain, up to three antenna rounds follow, as in the ECO stage.
 7. The parasitics are extracted once more for the report.
 
@@ -181,9 +192,15 @@ Without any wire removed, a trial on the database of eco_39 (``runs/route.rst``,
 14 new and 21 resized cells to no violation in six passes, and its setup after the route was 0.023 ns worse than
 its estimate.
 
-On the database of eco_39 the stage (run eco_local_6, ``runs/route.rst``) took setup from -0.378 ns to -0.109 ns on
-its own extraction, with 0 router violations and one antenna round from 3 nets to 0, and added 838 um2 of cells.
-Its first round ended at -0.038 ns estimated and -0.134 ns after its route, its second at -0.110 ns and -0.109 ns.
+On the database of eco_39 the stage of commit 2861e8b (run eco_local_8, ``runs/route.rst``) took 13 rebuffer cells
+out before its first round (-0.378 ns to -0.267 ns estimated) and 2 before its second, and ended at -0.021 ns at one
+endpoint on its own extraction, with 0 router violations, one antenna round from 4 nets to 0, and 789 um2 of cells
+added.
+Its first round ended at +0.044 ns estimated and -0.067 ns after its route, its second at -0.017 ns and -0.021 ns.
+The whole sign-off run of that layout gives setup +0.048 ns at the slow corner and SIGNOFF PASS
+(``runs/signoff_verdict.txt``).
+The same stage without the removal (commit 04d640b, run eco_local_6) ended at -0.109 ns on its own extraction and
+-0.043 ns in its sign-off run, with the four rebuffer cells in series still on the worst path.
 Two other forms were tried.
 Setup repair by sizing and pin swaps at the start of each pass estimated +0.048 ns and ended its first route at
 -0.465 ns (eco_local_5), because the repair estimates the nets of a resized cell from their placement and a swapped

@@ -50,9 +50,11 @@ Target          Script                          Database written                
                                                                                 final round of local changes, up to
                                                                                 three antenna rounds
 ``eco_local``   ``eco_local.tcl``               ``7_2_eco_local.odb``           two rounds of local changes on the paths
-                                                                                within the setup margin and on nets over
-                                                                                their capacitance limit, each routed in
-                                                                                the same session; antenna rounds
+                                                                                within the setup margin, rebuffer cells
+                                                                                of one near load taken out first, and on
+                                                                                nets over their capacitance limit, each
+                                                                                routed in the same session; antenna
+                                                                                rounds
 ``final``       ``final.tcl``                   ``8_final.odb``, DEF, Verilog   plain fill cells in the gaps left by decap
 ``gds``         ``gds.sh``, ``fill.py``         ``8_stream.gds``,               KLayout stream-out with the cell and SRAM
                                                 ``8_final.gds``                 layouts, then Activ, GatPoly and metal fill
@@ -340,8 +342,9 @@ The second round repairs on the extracted wires of that route and routes the cha
 session.
 ``make eco-local`` then runs ``flow/scripts/eco_local.tcl`` on ``7_1_eco.odb`` and the ECO stage's last extraction,
 and writes ``7_2_eco_local.odb``, which the final stage reads.
-Its changes are local (stronger drivers and buffers on the paths within the setup margin, split nets over their
-capacitance limit), and each of its two rounds routes only the changed nets in the same session.
+Its changes are local (rebuffer cells of one near load taken out, stronger drivers and buffers on the paths within
+the setup margin, split nets over their capacitance limit), and each of its two rounds routes only the changed nets in
+the same session.
 The metal-only ECO is not part of ``make gds``, ``make signoff`` or ``make all``.
 
 ``make eco-metal`` applies a gate-level change on spare cells to a copy of the final database in
@@ -352,20 +355,23 @@ files.
 Runs of this flow
 -----------------
 
-The flow of commit bc1d510 ran from synthesis to GDS (``make gds THREADS=4`` at commit 50f2d78, RTL 87b5035), and
-its whole sign-off run is recorded (runs/signoff.csv).
+The release layout eco_local_8 comes from the stages of commit b47d92b up to the detailed route (tree_29, route_29),
+the ECO stage of commit 8c7020a (eco_39) and the local ECO stage of commit 2861e8b; its whole sign-off run
+(``make -k all THREADS=8`` at commit c595f31) is recorded in ``runs/signoff.csv``.
+Each figure comes from ``runs/runs.csv`` and ``runs/route.rst``.
 
-=============================  =========  ======================================================================
-Stage                          Record     State
-=============================  =========  ======================================================================
-floorplan to place             run of     Placed utilization 52.95%, floorplan check passes (commit 1e5cb31
-                               f11bc69    floorplan, RTL 87b5035).
-cts, cts_repair                cts_16     Setup -0.298 ns (TNS -5.6 ns), hold +0.100 ns after two rounds.
-grt                            grt_26     Obstructions over the macros, repair round, second global route:
-                                          12 overflowing edges; setup -2.474 ns and hold -0.283 ns after the
-                                          second route, which has no repair after it.
-route                          route_26   0 violations after 6 passes; 283 antenna nets, the antenna round
-                                          stopped on DPL-0036 (fixed in commit 9b09d84, not yet run).
-final, gds with ``fill.py``    route_26   Every global density within the kit's limits; TM2.bR 0.
-eco                            none       Not run on this flow (*Engineering changes*, section ECO stage).
-=============================  =========  ======================================================================
+=============================  ===========  ====================================================================
+Stage                          Record       State
+=============================  ===========  ====================================================================
+floorplan to place             tree_29      Placed utilization 52.95%.
+cts, cts_repair                tree_29      Setup -0.142 ns, hold +0.100 ns on placement estimates; 55.59%
+                                            utilization after the tree.
+grt, route                     route_29     10 overflowing gcell edges after the second global route; 0 router
+                                            violations; 25 antenna nets after the antenna round.
+eco                            eco_39       Setup -0.378 ns on the stage's own extraction; 0 antenna nets after
+                                            three antenna rounds.
+eco_local                      eco_local_8  Setup -0.021 ns on the stage's own extraction; 0 router violations;
+                                            0 antenna nets after one antenna round.
+final, gds with ``fill.py``    eco_local_8  Sign-off: setup +0.048 ns at slow, hold +0.091 ns at fast, drc, lvs and
+                                            antenna pass, SIGNOFF PASS; TM2.bR 0; utilization 56.63%.
+=============================  ===========  ====================================================================

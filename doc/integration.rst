@@ -23,10 +23,13 @@ Every figure below names one of these runs.
 ==============  ================================================================================================
 Run             Content
 ==============  ================================================================================================
-eco_local_6     the final layout: the stages up to the detailed route of commit b47d92b (route_29), the ECO stage
-                of commit 8c7020a and the local ECO stage of commit 04d640b (``runs/route.rst``), its whole sign-off
+eco_local_8     the final layout: the stages up to the detailed route of commit b47d92b (route_29), the ECO stage
+                of commit 8c7020a and the local ECO stage of commit 2861e8b (``runs/route.rst``), its whole sign-off
                 run (``runs/signoff_verdict.txt``), its own measurements (``runs/measure.txt``) and its views
-                (``make views THREADS=6``, ``runs/views.txt``)
+                (``make views THREADS=8`` within ``make -k all`` at commit c595f31, ``runs/views.txt``)
+eco_local_6     the layout of release 1.0 before eco_local_8: route_29, the ECO stage of commit 8c7020a and the
+                local ECO stage of commit 04d640b, and its whole sign-off run and own measurements, whose figures
+                ``runs/route.rst`` and ``runs/runs.csv`` keep
 eco_39          the layout of release 1.0 before eco_local_6: route_29 and the ECO stage of commit 8c7020a, and its
                 whole sign-off run and own measurements, whose figures ``runs/route.rst`` and ``runs/runs.csv`` keep
 eco_35          the layout of release 1.0 before eco_39: the ECO stage of commit a467f1f on route_29, and its whole
@@ -128,9 +131,10 @@ edge of ``core_clk`` at its port, since the paths between them are single-cycle 
 The block's own trees are meant to match the two insertion delays within 150 ps at the crossing registers
 (*Own measurements*, section Clocks), so any skew that the chip adds between the two ports comes straight out of the
 setup or hold margin of those paths.
-On the final layout (eco_local_6) the block misses that match by itself: ``ctl_clk`` arrives up to 305.5 ps later
-than ``core_clk`` at a crossing pair at the slow corner, and up to 171.0 ps earlier at the typical corner and 212.2 ps
-earlier at the fast corner (``runs/measure.txt``); on the layout of eco_39 it was 302.9 ps later, 172.7 ps and
+On the final layout (eco_local_8) the block misses that match by itself: ``ctl_clk`` arrives up to 302.2 ps later
+than ``core_clk`` at a crossing pair at the slow corner, and up to 170.9 ps earlier at the typical corner and 212.1 ps
+earlier at the fast corner (``runs/measure.txt``); on the layout of eco_local_6 it was 305.5 ps later, 171.0 ps and
+212.2 ps earlier, on that of eco_39 302.9 ps later, 172.7 ps and
 213.4 ps earlier, on that of eco_35 538.2 ps later, 296.0 ps later and
 194.3 ps earlier, on b47d92b (eco_33) 529.2, 287.5 and 207.0 ps, on e03fe60 335.4, 256.5 and 284.1 ps, and on
 50f2d78 595.1, 344.0 and 193.8 ps.
@@ -140,14 +144,14 @@ Every path between ``tck`` and ``core_clk`` or ``ctl_clk`` passes a two-flop syn
 bounded by ``set_max_delay 8.0 -ignore_clock_latency`` without a hold check.
 The chip may run ``tck`` at any phase and at up to 10 MHz.
 
-Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_local_6,
+Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_local_8,
 ``runs/measure.txt``, ``measure_clock.py`` with the whole sign-off run's parasitics):
 
 =============  ===============  ===============  ===============
 Clock          slow, min/mean/  typ, min/mean/   fast, min/mean/
                max              max              max
 =============  ===============  ===============  ===============
-``core_clk``   2.790 / 3.249 /  1.733 / 2.042 /  1.157 / 1.375 /
+``core_clk``   2.790 / 3.249 /  1.733 / 2.043 /  1.157 / 1.375 /
                3.695            2.361            1.613
 ``ctl_clk``    3.243 / 3.392 /  1.946 / 2.062 /  1.234 / 1.310 /
                3.431            2.085            1.326
@@ -156,10 +160,10 @@ Clock          slow, min/mean/  typ, min/mean/   fast, min/mean/
 =============  ===============  ===============  ===============
 
 The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.654 to 2.204 ns at the slow corner, 1.028
-to 1.435 ns at typical and 0.688 to 1.003 ns at fast on the final layout.
+to 1.434 ns at typical and 0.688 to 1.003 ns at fast on the final layout.
 The models give them as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock port, the earliest and
 latest arrival at the clock's sinks, macros included.
-Final layout (eco_local_6, ``make views``, ``runs/views.txt``), rising edge, in ns:
+Final layout (eco_local_8, ``make views``, ``runs/views.txt``), rising edge, in ns:
 
 =============  ===============  ===============  ===============
 Clock          slow, min/max    typ, min/max     fast, min/max
@@ -461,8 +465,9 @@ chip together.
 The specification's limit for the block is 1.6% at the workload's power, measured from the ten tap points.
 The drop of the chip's grid up to the taps adds to the block's, so the chip's share of the 2% is what the block's
 measured drop leaves.
-On the final layout (eco_local_6) the whole sign-off run found a worst drop of 0.58% (6.95 mV) at 159.2 mW
-(``runs/signoff_verdict.txt``, power of run ``test=workload``), as on the layout of eco_39 (159.3 mW); on the layout
+On the final layout (eco_local_8) the whole sign-off run found a worst drop of 0.58% (6.94 mV) at 159.3 mW
+(``runs/signoff_verdict.txt``, power of run ``test=workload``), as on the layouts of eco_local_6 (6.95 mV at
+159.2 mW) and eco_39 (159.3 mW); on the layout
 of eco_35 it was 0.59% (7.02 mV) at
 159.1 mW, on that of b47d92b (eco_33) 0.57% at 155.7 mW with a shorter workload run, and on 50f2d78 0.62% at
 172.3 mW, before the tree buffers were sized down.
@@ -472,9 +477,9 @@ Liberty power, without their own grid.
 
 The specification limits the supply current density to 70% of the LEF DC limit at 1.25 times the workload's power,
 which is 56% at the workload itself.
-On the final layout (eco_local_6), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%,
+On the final layout (eco_local_8), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%,
 the worst at 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70%
-(``runs/measure.txt``), as on the layout of eco_39; the block misses the limit at the workload itself (68.90% at the
+(``runs/measure.txt``), as on the layouts of eco_local_6 and eco_39; the block misses the limit at the workload itself (68.90% at the
 same segment on the layout of eco_35, 66.05% on that of b47d92b).
 On the layout of 50f2d78 it found five over 56%, the worst at 79.15%, and on the 0e1a441 layout, with Metal5 straps
 of 2 um, four over 56%, the worst at 61.95% on a Via4 cut beside P_3.
@@ -484,11 +489,12 @@ Macro activity and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power of the IR and current density figures is that of the bench run ``test=workload`` on the final netlist of
-the final layout (eco_local_6), from the whole sign-off run recorded in ``runs/signoff.csv``.
+the final layout (eco_local_8), from the whole sign-off run recorded in ``runs/signoff.csv``.
 ``flow/scripts/macro_activity.py`` reads that run's activity and power table (*Own measurements*, section Macro
 activity and power).
 ``runs/macro_activity.txt`` holds the output of the same script on the whole sign-off run of the final layout: the
-12 macros take 64.013 mW of the block's 159.249 mW (40.20%); on the layout of eco_39 they took 64.013 mW of
+12 macros take 64.013 mW of the block's 159.260 mW (40.19%); on the layout of eco_local_6 they took 64.013 mW of
+159.249 mW, on that of eco_39 64.013 mW of
 159.270 mW, on that of eco_35 64.009 mW of
 159.109 mW, and on that of b47d92b, with the shorter workload run of the bench before commit c8abba7, 62.820 mW of
 155.691 mW.
@@ -520,8 +526,8 @@ Instance                                Use         Port A             Port B   
 ``u_tag/g_way[3].u_tag_ram/u_macro``    tag way 3   377.0 accesses     none              424.9       2.340 mW
 ======================================  ==========  =================  ================  ==========  ===========
 
-The 12 macros take 64.013 mW of the block's 159.249 mW (40.20%): 22.772 mW in the P scratch, 32.077 mW in the D
-scratch and 9.164 mW in the tag ways (final layout eco_local_6, ``runs/macro_activity.txt``).
+The 12 macros take 64.013 mW of the block's 159.260 mW (40.19%): 22.772 mW in the P scratch, 32.077 mW in the D
+scratch and 9.164 mW in the tag ways (final layout eco_local_8, ``runs/macro_activity.txt``).
 The activity of the tag ports does not give the split between reads and writes.
 
 Against the architecture plan, section 5 (Budgets):
@@ -595,7 +601,7 @@ Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and every scan clock at 
 ``scan_in[i]`` to ``scan_out[i]`` (*Scan*, section Chains):
 
 =====  ==========  ============================================================
-Chain  Clock       Flops (final layout eco_local_6, ``runs/scan_final.txt``)
+Chain  Clock       Flops (final layout eco_local_8, ``runs/scan_final.txt``)
 =====  ==========  ============================================================
 0-5    core_clk    1,341 in chains 0 and 1 and 1,340 in 2 to 5, core flops west
                    to east
@@ -648,7 +654,7 @@ Spare cells and engineering changes
 
 The block holds spare groups of one scan flop, two NAND2, two NOR2, two inverters, one MUX2 and one BUF4, with their
 inputs tied, so that no row point lies more than 150 um from a group.
-On the final layout (eco_local_6) there are 189 groups (1,890 cells, 2.285% of the cell area, farthest row point
+On the final layout (eco_local_8) there are 189 groups (1,890 cells, 2.285% of the cell area, farthest row point
 102.33 um; ``runs/measure.txt``).
 A logic change to the finished layout is made as a metal-only ECO through these spares with
 ``flow/scripts/eco_metal.tcl`` and ``make eco-metal``, which keeps every base layer unchanged

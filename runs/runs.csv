@@ -92,3 +92,6 @@ eco_local_6,04d640b,local ECO stage: two rounds of the slew rules and one antenn
 eco_local_7,trial after b4581c3,local ECO stage with sizing alone and the SPEF read again at the start of each round,-0.287,-0.675,0.091,not run,0,1185790,56.63,stage extraction; -0.113 after the route of round 1 and -0.048 estimated in round 2
 eco_local_6_signoff,f31e5a3,whole sign-off run on the layout of eco_local_6 (make -k all THREADS=8 in the checkout of eco_39; recorded),-0.043,-0.076,0.090,not run,0,1185560,56.63,SIGNOFF FAIL: 27 pass; slack open (3 endpoints); electrical fails only on its stale pending row (nothing fails under it); drc lvs antenna routing clocks ir pass
 eco_local_6_release,2dc0e84,release run on the layout of eco_local_6 (signoff run -j 6 --release) after the whole run; ended in 43 min,-0.043,-0.076,0.090,not run,0,1185560,56.63,SIGNOFF FAIL: 29 checks pass (electrical drc goals and record among them); slack fails (3 endpoints); an earlier start at f31e5a3 had not ended at its stop
+eco_local_8,2861e8b,local ECO stage with rebuffer cells of one load within 30 um taken out before each round (make eco-local),-0.021,-0.021,0.091,not run,0,1185511,56.63,stage extraction; 13 cells out before round 1 (-0.378 to -0.267 estimated) and 2 before round 2; 0 router violations; 4 antenna nets after the rounds and 0 after the antenna round; the clean clone gave the same databases (md5)
+eco_local_8_signoff,c595f31,whole sign-off run on the layout of eco_local_8 (make -k all THREADS=8; recorded),0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 29 checks pass; setup +0.048 ns at slow (func and mbist); hold +0.091 ns at fast; own measurements: utilization clock match and current density fail
+eco_local_8_release,c595f31,release run on the layout of eco_local_8 in the clean clone (signoff run -j 6 --release) after its make eco-local final gds; 36 min,0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 30 checks pass (record among them); the clean clone's local ECO and final databases and DEF equal those of the whole run by md5

@@ -8,32 +8,36 @@ partial-stripe updates, and sends finished parity rows on a 128-bit egress
 stream. It is built for 120 MHz at the slow corner (1.08 V, 125 C) and
 sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
-One level (`spc`), flat, top module `spc_top`. It is not signed off.
+One level (`spc`), flat, top module `spc_top`. Its whole sign-off run gives
+SIGNOFF PASS; three targets of the requirements that sign-off does not
+measure are missed (utilization, ctl_clk match, current density; see Open).
 
-![final layout of eco_local_6: macros grey, cell density in colour](runs/final.png)
+![final layout of eco_local_8: macros grey, cell density in colour](runs/final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
-commit message. The layout shown is eco_local_6 (runs/route.rst): the
+commit message. The layout shown is eco_local_8 (runs/route.rst): the
 stages up to the detailed route of commit b47d92b (route_29), the ECO stage
-of commit 8c7020a (eco_39) and the local ECO stage of commit 04d640b. The
+of commit 8c7020a (eco_39) and the local ECO stage of commit 2861e8b. The
 main line has the RTL and every stage file of b47d92b again since commit
 2c58e4b, so `make gds` at this commit builds that layout. A clean clone of
 2ba080b built by make from an empty build folder gave the synthesized
 netlist and the placement, tree, global route and route databases of
 route_29 byte for byte (md5; runs/route.rst, eco_36); the same clone,
 pulled to 3d9c0e1, rebuilt the ECO and final stages of eco_35 byte for byte
-and ran every target of `make all` and the release run, and, pulled to
-1a9be77 and f31e5a3, rebuilt the ECO stage of eco_39 and the local ECO
-and final stages of eco_local_6 byte for byte (7_1_eco.odb,
-7_2_eco_local.odb, 8_final.odb and 8_final.def; runs/route.rst). The
-whole sign-off run, the own measurements, the shift simulation on the
-final netlist, the views and the random-content runs of eco_local_6 ran
-by make in a second checkout whose databases equal the clean clone's.
+and ran every target of `make all` and the release run; pulled to 1a9be77
+it rebuilt the ECO stage of eco_39, and pulled to c595f31 the local ECO
+and final stages of eco_local_8, byte for byte (7_1_eco.odb,
+7_2_eco_local.odb, 8_final.odb and 8_final.def; runs/route.rst), and ran
+the release run of eco_local_8. The whole sign-off run, the own
+measurements, the shift simulation on the final netlist, the views and the
+random-content runs of eco_local_8 ran by `make -k all THREADS=8` at
+commit c595f31 in a second checkout whose databases equal the clean
+clone's.
 
 ## Targets and measured figures
 
 Each row names the run and the commit whose sources made the figure. Layout
-rows come from the layout above (runs/route.rst, eco_local_6) and its whole
+rows come from the layout above (runs/route.rst, eco_local_8) and its whole
 sign-off run (runs/signoff.csv, runs/signoff_verdict.txt). Tree figures use
 placement parasitics, global-route figures global-route parasitics, sign-off
 and measurement figures extracted parasitics.
@@ -42,37 +46,37 @@ and measurement figures extracted parasitics.
 |---|---|---|---|
 | sustained beats per 1000 cycles, full stripes | at least 1000 | 1000 | whole sign-off run, bench `test=workload` |
 | testbench runs | all pass | 15 of 15 items; gate-level runs on the synthesized and the final netlist pass (gatesim, 20 of 20) | whole sign-off run |
-| gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_local_6 |
+| gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_local_8 |
 | logic cells before scan, buffers and ties aside | about 30,000 | 50,302 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 5b68bb5 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
-| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.63% on the final layout (over; eco_39: 56.61%) | tree_29; runs/measure.txt, eco_local_6 |
+| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.63% on the final layout (over; eco_local_6: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_local_8 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
 | global route overflow | none | 10 gcell edges after the second global route (14 for grt_27) | route_29, b47d92b |
-| detailed route | no violation | 0 in the route stage and after each route of the ECO and local ECO stages | route_29, eco_39, eco_local_6; sign-off `routing` |
-| antenna | no violation | 0 nets after the local ECO stage's antenna round (3 nets before it; the ECO stage's three rounds: 127, 8 and 1) | eco_local_6; sign-off `antenna` passes |
-| setup, slow corner, func and mbist | at least 0 | -0.043 ns (3 of 19,201 endpoints, 0.076 ns in all), u_hi_ingress/u_skid/head_ptr_n_q[1] to u_parity_ctrl/c2_p_fresh_q (eco_39: -0.274 ns, 20 endpoints, 1.884 ns) | whole sign-off run |
-| hold, all modes and corners | at least 0 | met, worst +0.090 ns at fast | whole sign-off run |
-| slew, capacitance, fanout | Liberty limits | met (eco_39: 1 capacitance pin over, u_parity_ctrl/c3_p_zero at 307.5 fF, split by the local ECO stage) | whole sign-off run |
+| detailed route | no violation | 0 in the route stage and after each route of the ECO and local ECO stages | route_29, eco_39, eco_local_8; sign-off `routing` |
+| antenna | no violation | 0 nets after the local ECO stage's antenna round (4 nets before it; the ECO stage's three rounds: 127, 8 and 1) | eco_local_8; sign-off `antenna` passes |
+| setup, slow corner, func and mbist | at least 0 | +0.048 ns, u_beat_arb/c2_slot[1] to u_parity_ctrl/asm_word_q[1]; the skid head loop next at +0.058 ns (eco_local_6: -0.043 ns, 3 of 19,201 endpoints) | whole sign-off run |
+| hold, all modes and corners | at least 0 | met, worst +0.091 ns at fast | whole sign-off run |
+| slew, capacitance, fanout | Liberty limits | met | whole sign-off run |
 | clock pin slew, typical | 150 ps | met (sign-off figure clock_slew_ps 58.3) | whole sign-off run |
 | port register skew | 0.5 ns | 0.424 ns | whole sign-off run |
 | macro clock lead, slow corner | at least 1.0 ns | 1.045 ns (typ 0.608, fast 0.372 ns) | runs/measure.txt |
-| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | up to 305.5 ps at slow, -171.0 ps at typ, -212.2 ps at fast (missed; eco_39: 302.9, -172.7, -213.4 ps) | runs/measure.txt |
-| core_clk skew | not set | 0.905 ns slow, 0.627 ns typ, 0.456 ns fast; mean insertion 3.249 ns slow | runs/measure.txt |
+| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | up to 302.2 ps at slow, -170.9 ps at typ, -212.1 ps at fast (missed; eco_local_6: 305.5, -171.0, -212.2 ps) | runs/measure.txt |
+| core_clk skew | not set | 0.905 ns slow, 0.628 ns typ, 0.457 ns fast; mean insertion 3.249 ns slow | runs/measure.txt |
 | spare cells | about 2% of cell area, 150 um | 189 groups, 2.285% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
 | decap in free row space | all | 92.4% of the free row space; the rest (7.6%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
 | current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 69.00% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70% | runs/measure.txt |
-| IR drop at the workload power | 2% at 1.25 times | 0.58% (6.95 mV) at 159.2 mW on run `test=workload` | whole sign-off run |
+| IR drop at the workload power | 2% at 1.25 times | 0.58% (6.94 mV) at 159.3 mW on run `test=workload` | whole sign-off run |
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
-| scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_local_6 |
+| scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_local_8 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
 | coverage of lines and branches | 90% | 99.37% of lines, 98.13% of branches | whole sign-off run |
 | mutants caught | 26 of 30, 14 of 20 | 93.3% of 30 and 100% of 20; survivors 16 and 21, equivalent at the ports (doc/verification.rst, Mutants) | whole sign-off run |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
-| hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt |
-| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, antenna, clocks, routing, drc, lvs and ir among them; slack open on signoff/pending; electrical fails only on its pending row, under which nothing failed (the row is taken out at this commit) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`), eco_local_6; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
-| release bars | nothing open | eco_local_6: slack fails, 26 checks pass (electrical among them), drc, goals and record not ended at this commit; eco_39: SIGNOFF FAIL, 28 checks pass, slack and electrical fail | `signoff run signoff/spc.toml -j 6 --release`; runs/runs.csv, eco_local_6_release, eco_39_release |
+| hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_local_8 |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_6: SIGNOFF FAIL on slack, -0.043 ns) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_local_8, commit c595f31; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
+| release bars | nothing open | eco_local_8: SIGNOFF PASS, 30 checks pass, record among them, in the clean clone at commit c595f31 (eco_local_6: SIGNOFF FAIL, 29 checks pass, slack fails) | `signoff run signoff/spc.toml -j 6 --release`; runs/runs.csv, eco_local_8_release, eco_local_6_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
@@ -91,23 +95,24 @@ beats within three cycles, and the assertions `same_word_write_spacing` and
 
 ## Release 1.0
 
-Release 1.0 is the layout of eco_local_6 (the route of commit b47d92b, the
-ECO stage of commit 8c7020a and the local ECO stage of commit 04d640b,
+Release 1.0 is the layout of eco_local_8 (the route of commit b47d92b, the
+ECO stage of commit 8c7020a and the local ECO stage of commit 2861e8b,
 built as described above, at the files of this commit) with its hand-off
 views (`make views`), integration notes (doc/integration.rst) and ECO
-scripts (doc/eco.rst). It replaces the layout of eco_39, whose setup was
--0.274 ns with 20 endpoints and which had one capacitance pin over its
-limit, at a utilization 0.02 points lower. It is not signed off: the whole
-sign-off run gives SIGNOFF FAIL with slack open and electrical failing
-only on its stale pending row, which this commit takes out. The release
-run of eco_local_6 (`signoff run signoff/spc.toml -j 6 --release`, started
-after the whole run, with that row out) had passed 26 checks, electrical
-among them, and failed slack when this commit was made; its drc, goals and
-record checks had not ended, so it gives no verdict here. The last
-finished release run is that of eco_39 (SIGNOFF FAIL on slack and
-electrical, 28 checks passing; runs/runs.csv, eco_39_release). The hand-off goes ahead from this layout as
-the best routed database. doc/integration.rst gives the figures of eco_39
-where it names that run.
+scripts (doc/eco.rst). It replaces the layout of eco_local_6, whose setup
+was -0.043 ns at 3 endpoints: the local ECO stage now takes out rebuffer
+cells that drive one load nearby on paths within its setup margin, among
+them the four sg13g2_buf_1 in series that were on that worst path. The
+whole sign-off run gives SIGNOFF PASS with 29 checks passing.
+The release run (`signoff run signoff/spc.toml -j 6 --release`), in the
+clean clone at commit c595f31 after its local ECO, final and GDS stages,
+gives SIGNOFF PASS with 30 checks passing, record among them (runs/runs.csv,
+eco_local_8_release). Later commits change documents, runs/ and the reason
+texts of signoff/pending only.
+Three targets of the requirements that sign-off does not measure stay
+missed, with their reasons on signoff/pending: utilization, the ctl_clk
+match at the crossing registers and current density. doc/integration.rst
+gives the figures of earlier layouts where it names their runs.
 
 Closed:
 
@@ -126,7 +131,8 @@ Closed:
 - detailed routes without violations, the ECO stages' included; DRC with
   no waiver and LVS clean on the filled GDS;
 - antenna: no net over the ratio after the antenna rounds;
-- hold in every mode and corner; clock pin slew and port register skew;
+- setup and hold in every mode and corner at sign-off (+0.048 ns at slow,
+  +0.091 ns at fast); clock pin slew and port register skew;
 - slew, capacitance and fanout within their limits, after the local ECO
   stage split the one net over its capacitance limit;
 - power grid, IR drop, TM2.bR, fill, spare cells and decap;
@@ -139,45 +145,39 @@ Closed:
   base-layer check (doc/eco.rst);
 - the clean clone built by make from an empty build folder: every target
   of `make all` and the release run at commit 3d9c0e1 (ECO stage of
-  eco_35); at 1a9be77 and f31e5a3 the ECO, local ECO and final stages of
-  eco_local_6, whose databases and DEF equal by md5 those of the checkout
-  that ran the sign-off run (runs/route.rst).
+  eco_35); at 1a9be77 the ECO stage of eco_39 and at c595f31 the local ECO
+  and final stages of eco_local_8, whose databases and DEF equal by md5
+  those of the checkout that ran the whole sign-off run (runs/route.rst),
+  and the release run of eco_local_8.
 
 Open (signoff/pending gives each sign-off item's reason):
 
-- setup: -0.043 ns at the slow corner in func and mbist (3 of 19,201
-  endpoints, 0.076 ns in all; eco_39: -0.274 ns, 20 endpoints). Every
-  failing path runs around one loop: a skid head, the lock check of all
-  entries, the arbiter's grant and the pop of a skid buffer, in the one
-  cycle that the requirements fix for the overlap check and grant. The
-  worst path passes through four sg13g2_buf_1 rebuffer cells in series
-  (0.51 ns) that the ECO stage's second setup repair left; the next change
-  takes such chains on failing paths out in the local ECO stage. Setup
-  repair by sizing in that stage was tried and ended worse (eco_local_5,
-  eco_local_7);
+- setup before detailed routing: -0.142 ns after the tree (tree_29), not
+  met with a routing margin as review finding R3-3 asks; the ECO and local
+  ECO stages close setup after the route (doc/review.rst);
 - utilization: 56.63% on the final layout, over the 56% of the
   requirements (52.95% placed, 55.59% after the tree); sizing down
   buffers with slack saves less than half of the 28,000 um2 needed
   (eco_local_2);
-- ctl_clk against core_clk at the crossing registers: up to 305.5 ps at
-  slow, -171.0 ps at typ and -212.2 ps at fast (own script, limit 150 ps);
+- ctl_clk against core_clk at the crossing registers: up to 302.2 ps at
+  slow, -170.9 ps at typ and -212.1 ps at fast (own script, limit 150 ps);
   no skew target is built into the tree (core_clk skew 0.905 ns at slow);
 - current density: 4 segments over 56% of the LEF DC limit, worst 69.00% on
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
-- `make signoff` in the clean clone at this commit: its ECO, local ECO
-  and final stages are done and equal (md5); its sign-off run, measurements
-  and views are not run there;
+- `make all` in the clean clone at commit c595f31: its local ECO, final
+  and GDS stages and the release run ran there; its whole sign-off run,
+  measurements and views are not run there (they ran in the second
+  checkout, whose databases are equal);
 - code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
   of flow/scripts/buffer_chains.tcl; the router violation count, the
   antenna rounds and the extraction call of flow/scripts/eco_local.tcl
   repeat those of eco.tcl, and its session set-up lines those of
-  cts_repair.tcl and grt.tcl; shared procedures change the inputs of the
-  tree and ECO stages, so they wait for the next layout run;
-- release run of eco_local_6: not ended at this commit (26 checks passed, slack failed, drc, goals and record running);
-- sign-off of release 1.0: slack open.
-
+  cts_repair.tcl and grt.tcl; its rebuffer removal repeats the load
+  reconnection of eco.tcl and buffer_chains.tcl; shared procedures change
+  the inputs of the tree and ECO stages, so they wait for the next layout
+  run;
 ## Layout of the repository
 
 | Folder | Content |
@@ -206,7 +206,7 @@ Open (signoff/pending gives each sign-off item's reason):
 | `make randmem-final` | the same runs on the final netlist of the views |
 | `make randmem-test` | the random-content check on a tag fill after the initialization and on a netlist without one tag macro; both must fail |
 | `make synth`, `make count` | ORFS synthesis; logic cells per unit |
-| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `eco`, `eco-local`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst); `eco` repairs on extracted parasitics in two rounds, a final round of local changes and up to three antenna rounds; `eco-local` then makes local changes on the paths within the setup margin and on nets over their capacitance limit, in two rounds routed in the same session (doc/eco.rst) |
+| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `eco`, `eco-local`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst); `eco` repairs on extracted parasitics in two rounds, a final round of local changes and up to three antenna rounds; `eco-local` then takes out rebuffer cells that drive one load nearby on the paths within the setup margin and makes local changes on those paths and on nets over their capacitance limit, in two rounds routed in the same session (doc/eco.rst) |
 | `make eco-metal`, `make eco-test` | metal-only ECO of a small change on spare cells, and the base-layer check of the two GDS files on good and bad copies |
 | `make scan`, `make scan-final` | chain check and shift simulation on the placed and on the final netlist |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan targets on the placed database |
