@@ -5,7 +5,7 @@ The flow is ORFS synthesis followed by the project's own OpenROAD stages.
 Each stage reads the database of the stage before it and writes its own under ``build/pnr``.
 ``flow/scripts/run_stage.py`` runs a stage only when the content of its inputs or its command line has changed.
 ``make gds`` runs every stage from synthesis to the filled GDS, and ``make signoff`` runs the sign-off on the result.
-The ECO stage is part of this chain, and the metal-only ECO is not (see Engineering changes).
+The ECO and local ECO stages are part of this chain, and the metal-only ECO is not (see Engineering changes).
 
 Run records are kept in ``runs/route.rst`` (*Clock tree and routing runs*) and ``runs/runs.csv``, and a figure
 below names its record or the commit whose message gives it.

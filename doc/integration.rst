@@ -479,8 +479,8 @@ The specification limits the supply current density to 70% of the LEF DC limit a
 which is 56% at the workload itself.
 On the final layout (eco_local_8), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%,
 the worst at 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70%
-(``runs/measure.txt``), as on the layouts of eco_local_6 and eco_39; the block misses the limit at the workload itself (68.90% at the
-same segment on the layout of eco_35, 66.05% on that of b47d92b).
+(``runs/measure.txt``), as on the layouts of eco_local_6 and eco_39; the block misses the limit at the workload
+itself (68.90% at the same segment on the layout of eco_35, 66.05% on that of b47d92b).
 On the layout of 50f2d78 it found five over 56%, the worst at 79.15%, and on the 0e1a441 layout, with Metal5 straps
 of 2 um, four over 56%, the worst at 61.95% on a Via4 cut beside P_3.
 These figures are estimates for the same reason as the drop.

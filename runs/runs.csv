@@ -95,3 +95,4 @@ eco_local_6_release,2dc0e84,release run on the layout of eco_local_6 (signoff ru
 eco_local_8,2861e8b,local ECO stage with rebuffer cells of one load within 30 um taken out before each round (make eco-local),-0.021,-0.021,0.091,not run,0,1185511,56.63,stage extraction; 13 cells out before round 1 (-0.378 to -0.267 estimated) and 2 before round 2; 0 router violations; 4 antenna nets after the rounds and 0 after the antenna round; the clean clone gave the same databases (md5)
 eco_local_8_signoff,c595f31,whole sign-off run on the layout of eco_local_8 (make -k all THREADS=8; recorded),0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 29 checks pass; setup +0.048 ns at slow (func and mbist); hold +0.091 ns at fast; own measurements: utilization clock match and current density fail
 eco_local_8_release,c595f31,release run on the layout of eco_local_8 in the clean clone (signoff run -j 6 --release) after its make eco-local final gds; 36 min,0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 30 checks pass (record among them); the clean clone's local ECO and final databases and DEF equal those of the whole run by md5
+eco_local_8_clean_all,c595f31,make -k all THREADS=8 in the clean clone after its release run (whole sign-off run measurements shift simulation views random-content runs),0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 29 checks; runs/signoff.csv and the own measurements equal those of the second checkout; make all errors only at the measure target (utilization clock and current fail)

@@ -8,9 +8,10 @@ partial-stripe updates, and sends finished parity rows on a 128-bit egress
 stream. It is built for 120 MHz at the slow corner (1.08 V, 125 C) and
 sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
-One level (`spc`), flat, top module `spc_top`. Its whole sign-off run gives
-SIGNOFF PASS; three targets of the requirements that sign-off does not
-measure are missed (utilization, ctl_clk match, current density; see Open).
+One level (`spc`), flat, top module `spc_top`. Its whole sign-off run and
+its release run give SIGNOFF PASS; three targets of the requirements that
+sign-off does not measure are missed (utilization, ctl_clk match, current
+density; see Open).
 
 ![final layout of eco_local_8: macros grey, cell density in colour](runs/final.png)
 
@@ -27,12 +28,13 @@ pulled to 3d9c0e1, rebuilt the ECO and final stages of eco_35 byte for byte
 and ran every target of `make all` and the release run; pulled to 1a9be77
 it rebuilt the ECO stage of eco_39, and pulled to c595f31 the local ECO
 and final stages of eco_local_8, byte for byte (7_1_eco.odb,
-7_2_eco_local.odb, 8_final.odb and 8_final.def; runs/route.rst), and ran
-the release run of eco_local_8. The whole sign-off run, the own
-measurements, the shift simulation on the final netlist, the views and the
-random-content runs of eco_local_8 ran by `make -k all THREADS=8` at
-commit c595f31 in a second checkout whose databases equal the clean
-clone's.
+7_2_eco_local.odb, 8_final.odb and 8_final.def; runs/route.rst), ran the
+release run of eco_local_8 and then every target of `make -k all
+THREADS=8` (whole sign-off run SIGNOFF PASS with 29 checks and the same
+figures; the same own measurements; shift simulation, views check and
+random-content runs pass with the same results). The figures below come from the same
+targets of `make -k all THREADS=8` at commit c595f31 in a second
+checkout whose databases equal the clean clone's.
 
 ## Targets and measured figures
 
@@ -148,7 +150,7 @@ Closed:
   eco_35); at 1a9be77 the ECO stage of eco_39 and at c595f31 the local ECO
   and final stages of eco_local_8, whose databases and DEF equal by md5
   those of the checkout that ran the whole sign-off run (runs/route.rst),
-  and the release run of eco_local_8.
+  the release run of eco_local_8 and every target of `make -k all`.
 
 Open (signoff/pending gives each sign-off item's reason):
 
@@ -161,15 +163,15 @@ Open (signoff/pending gives each sign-off item's reason):
   (eco_local_2);
 - ctl_clk against core_clk at the crossing registers: up to 302.2 ps at
   slow, -170.9 ps at typ and -212.1 ps at fast (own script, limit 150 ps);
-  no skew target is built into the tree (core_clk skew 0.905 ns at slow);
+  the tree stage matches ctl_clk to the core_clk register mean at one
+  corner with one sg13g2_dlygate4sd1_1 and two sg13g2_buf_2 at the ctl_clk
+  root, and the delay cell scales with the corner unlike the core_clk
+  buffers; the core_clk crossing registers spread over the core_clk skew; no skew target is built into
+  the tree (core_clk skew 0.905 ns at slow);
 - current density: 4 segments over 56% of the LEF DC limit, worst 69.00% on
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
-- `make all` in the clean clone at commit c595f31: its local ECO, final
-  and GDS stages and the release run ran there; its whole sign-off run,
-  measurements and views are not run there (they ran in the second
-  checkout, whose databases are equal);
 - code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
   of flow/scripts/buffer_chains.tcl; the router violation count, the
   antenna rounds and the extraction call of flow/scripts/eco_local.tcl
@@ -177,7 +179,8 @@ Open (signoff/pending gives each sign-off item's reason):
   cts_repair.tcl and grt.tcl; its rebuffer removal repeats the load
   reconnection of eco.tcl and buffer_chains.tcl; shared procedures change
   the inputs of the tree and ECO stages, so they wait for the next layout
-  run;
+  run.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -238,4 +241,4 @@ command; only SIGNOFF PASS is signed off.
     make test
 
 CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 15.4
-minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it; 12.0 minutes at commit 0122997 with a release run beside it).
+minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it; 12.0 minutes at commit 0122997 with a release run beside it; 12.5 minutes at commit c595f31 with a sign-off run beside it).
