@@ -262,6 +262,34 @@ The ratio of current to limit is computed for every segment.
 bound.
 The check fails when any segment is over ``--limit-pct`` (56 by default).
 
+The CSV gives each segment's current without its sign.
+A node is unbalanced when its largest segment carries more than its other segments together by over 70 uA, which
+is more than any standard cell draws (63.5 uA on the workload run of eco_local_8).
+Such a node breaks Kirchhoff's current law unless a source or a macro supply pin sits on it.
+``unbalanced_nodes_NET_LAYER`` gives the count per net and layer, where it is not zero, and
+``over_limit_at_unbalanced_nodes`` the segments over ``--limit-pct`` with an unbalanced end.
+These lines are figures only: they change neither the ratios nor the verdict.
+
+Run on the ``ir`` folder of the whole sign-off run of eco_local_8, the script gives, with the CSV lines read
+beside it:
+
+- 1,500 VDD and 1,406 VSS Metal1 nodes are unbalanced; Metal2, Metal3, Metal5 and every cut layer have none;
+  Metal4 (142 and 127 nodes) carries the macro supply pins and TopMetal1 (9 and 9) the sources.
+- All 4 segments over 56% have an unbalanced end. They are short solver segments between a rail node and a node
+  on a cell's 0.20 um supply pin: the worst, 0.138 mA, ends at x 1,955.365 um y 61.220 um on the pin of
+  spare_146_mux2_0, a spare cell whose own current is 0.2 nA, and that node's other segment carries 0.1 uA.
+- Along the VDD rail at y 52.92 um between x 1,925 um and 1,934 um, where only decap cells sit, the solver's
+  segment currents step between 0.6 uA and 189 uA, while the cell pin voltages of the same run fall by 24 uV every
+  3.36 um, which is 23 uA in the 0.44 um rail.
+- The pin voltages are not consistent with one rail either: on the VDD rail at y 748.44 um, which is one shape
+  from x 873.6 um to 2,602.56 um, they step by 1.28 mV between x 1,136.4 um and 1,138.6 um and are flat on both
+  sides.
+- The largest Via1 segment, whose Metal2 node balances, carries 80.6 uA (VDD, x 1,758.3 um y 90.7 um), which is
+  18.3% of a 0.44 um Metal1 rail's limit.
+
+The solver's Metal1 results are therefore not a measurement of the rail currents, and the script has no other
+source for them; the Metal1 segments stay judged as the CSV gives them, and the item stays open (signoff/pending).
+
 Macro activity and power
 ------------------------
 

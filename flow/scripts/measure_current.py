@@ -16,6 +16,10 @@ COLUMNS = {
     "y1": "Node1 Y location",
     "current": "Current",
 }
+# A node whose largest edge carries more than its other edges together, by more than any standard cell draws
+# (63.5 uA on the workload run of eco_local_8), breaks Kirchhoff's current law unless a macro pin or a source
+# sits on it. The count per layer is printed: the solver's Metal1 edges break it at some 1,500 nodes a net.
+UNBALANCE_A = 70e-6
 WORKLOAD_LIMIT_PCT = 56.0
 SCALED_LIMIT_PCT = 70.0
 BUCKET_UM = 20.0
@@ -157,7 +161,9 @@ def main():
         return between[0]
 
     tally = {}
-    worst = [-1.0, ""]
+    worst = [-1.0, "", None]
+    unbalanced_nodes = set()
+    over_places = []
 
     def judge(net_name, layer, what, milliamperes, limit, x0, y0, x1, y1):
         ratio = 100.0 * milliamperes / limit
@@ -165,12 +171,14 @@ def main():
         counts[0] += 1
         if ratio > arguments.limit_pct:
             counts[1] += 1
+            over_places.append((layer, x0, y0, x1, y1))
         if ratio > SCALED_LIMIT_PCT:
             counts[2] += 1
         if ratio > worst[0]:
             worst[0] = ratio
             worst[1] = (f"{net_name} {layer} {what} ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) "
                         f"{milliamperes:.4f} mA of {limit:.4f} mA")
+            worst[2] = (layer, x0, y0, x1, y1)
 
     no_shape = 0
     first_no_shape = None
@@ -183,6 +191,7 @@ def main():
             cannot_run(f"net {net_name} of {path} not in the database")
         shapes = net_shapes(block, net, units)
         tally.setdefault(net_name, [0, 0, 0])
+        node_edges = {}
         with open(path, newline="") as handle:
             reader = csv.reader(handle)
             header = next(reader, None)
@@ -203,6 +212,10 @@ def main():
                 except (IndexError, ValueError):
                     cannot_run(f"{path}:{number}: line not read: {','.join(row)}")
                 milliamperes = amperes * 1000.0
+                for node in ((layer0, x0, y0), (layer1, x1, y1)):
+                    edges = node_edges.setdefault(node, [0.0, 0.0])
+                    edges[0] = max(edges[0], amperes)
+                    edges[1] += amperes
                 if layer0 == layer1:
                     layer = layer0
                     if layer not in by_name or by_name[layer]["density"] is None:
@@ -242,6 +255,16 @@ def main():
                         via_segments.append((net_name, layer, entry[5], entry[4], milliamperes, x0, y0, x1, y1))
                     continue
                 judge(net_name, layer, what, milliamperes, limit, x0, y0, x1, y1)
+        unbalanced = {}
+        for (layer, _, _), (largest, total) in node_edges.items():
+            if largest - (total - largest) > UNBALANCE_A:
+                unbalanced[layer] = unbalanced.get(layer, 0) + 1
+        for layer in order:
+            if unbalanced.get(layer):
+                print(f"unbalanced_nodes_{net_name}_{layer} {unbalanced[layer]} nodes")
+        unbalanced_nodes.update(node for node, (largest, total) in node_edges.items()
+                                if largest - (total - largest) > UNBALANCE_A)
+        node_edges = None
         if tally[net_name][0] == 0 and not any(segment[0] == net_name for segment in via_segments):
             cannot_run(f"{path} has no segments")
 
@@ -262,6 +285,10 @@ def main():
         print(f"first_segment_without_shape {first_no_shape}")
     print(f"worst_ratio {worst[0]:.3f} %")
     print(f"worst_place {worst[1]}")
+    # over-limit wire segments with an end where the solver's currents do not add up
+    doubtful = sum(1 for layer, x0, y0, x1, y1 in over_places if by_name[layer]["type"] == "ROUTING"
+                   and ((layer, x0, y0) in unbalanced_nodes or (layer, x1, y1) in unbalanced_nodes))
+    print(f"over_limit_at_unbalanced_nodes {doubtful} of {len(over_places)} segments")
     print(f"over_{arguments.limit_pct:g}_pct {over} segments")
     print(f"over_{SCALED_LIMIT_PCT:g}_pct {over_scaled} segments")
     if over:

@@ -170,6 +170,10 @@ Open (signoff/pending gives each sign-off item's reason):
   the tree (core_clk skew 0.905 ns at slow);
 - current density: 4 segments over 56% of the LEF DC limit, worst 69.00% on
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
+  each of the 4 ends at a Metal1 node where the IR solver's currents do not
+  add up, and its Metal1 pin voltages step along one continuous rail, so
+  this solver's Metal1 figures do not measure the rail currents; the largest
+  Via1 current is 18.3% of a rail's limit (doc/measurements.rst);
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
 - code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
