@@ -16,7 +16,7 @@ ROUTE_THREADS := 14
 RTL := $(wildcard rtl/*.sv)
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/spc_func.sdc flow/spc_clocks.tcl
 
-.PHONY: all test refmodel model cases bench function synth count floorplan pdn place spares cts grt route eco eco-local final gds eco-metal eco-test congestion measure measure-test scan scan-final views views-test xprop randmem randmem-test randmem-final \
+.PHONY: all test refmodel model cases bench function synth count floorplan pdn place spares cts grt route eco eco-local eco-clock final gds eco-metal eco-test congestion measure measure-test scan scan-final views views-test xprop randmem randmem-test randmem-final \
         early check-floorplan pictures final-picture signoff clean
 
 # every result from committed files: layout, sign-off run, own measurements, final scan simulation, views, pictures
@@ -97,8 +97,15 @@ eco-local: eco
 	  flow/scripts/eco_local.tcl flow/scripts/eco_extract.tcl $(CORNER_SCRIPTS) -- \
 	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco_local.tcl
 
-final: eco-local
-	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_2_eco_local.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
+# ctl_clk matched to core_clk at the crossing registers: root delay cells for buffers, leaf delays per register,
+# then the changed nets routed again (doc/eco.rst)
+eco-clock: eco-local
+	$(STAGE) eco_clock $(PNR)/7_3_eco_clock.odb $(PNR)/7_2_eco_local.odb $(PNR)/eco_local_after_slow.spef $(PNR)/eco_local_after_fast.spef \
+	  flow/scripts/eco_clock.tcl flow/scripts/eco_common.tcl flow/scripts/eco_extract.tcl $(CORNER_SCRIPTS) -- \
+	  $(OPENROAD) $(ROUTE_THREADS) flow/scripts/eco_clock.tcl
+
+final: eco-clock
+	$(STAGE) final $(PNR)/8_final.odb $(PNR)/7_3_eco_clock.odb flow/scripts/final.tcl $(FLOW_SCRIPTS) -- \
 	  $(OPENROAD) $(TREE_THREADS) flow/scripts/final.tcl
 
 gds: final

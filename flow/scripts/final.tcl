@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_2_eco_local.odb
+load_stage 7_3_eco_clock.odb
 set block [ord::get_db_block]
 
 # plain fill in the gaps that decap could not take
