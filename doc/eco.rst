@@ -11,8 +11,8 @@ ECO stage
 ---------
 
 ``flow/scripts/eco.tcl`` reads ``build/pnr/7_route.odb`` and writes ``build/pnr/7_1_eco.odb`` (``make eco``).
-The local ECO stage reads ``7_1_eco.odb`` and the final stage reads its output, so both stages are part of every
-build.
+The local ECO stage reads ``7_1_eco.odb``, the clock ECO stage reads its output and the final stage reads the clock
+ECO stage's, so the three stages are part of every build.
 It loads the slow and the fast corner together and reads ``flow/spc_flow.sdc``, as the clock tree, repair and
 routing stages do.
 
@@ -145,7 +145,7 @@ Local ECO stage
 
 ``flow/scripts/eco_local.tcl`` reads ``build/pnr/7_1_eco.odb`` with the ECO stage's last extraction
 (``eco_after_slow.spef`` and ``eco_after_fast.spef``) and writes ``build/pnr/7_2_eco_local.odb`` (``make eco-local``),
-which the final stage reads.
+which the clock ECO stage reads.
 It makes local changes only, so that each route changes few wires and costs little of what the estimate promised.
 
 1. Fill and decap cells are removed, the global route is opened for incremental changes, and the ECO stage's SPEF
@@ -218,6 +218,96 @@ Report (``build/pnr/reports``)          Content
 ``eco_local_antenna_N.rpt``
 ``eco_local_checks.rpt``                slew and capacitance violators after the stage
 ``eco_local_timing.rpt``                ten worst setup paths at the slow corner and hold paths at the fast
+                                        corner after the stage
+======================================  ========================================================================
+
+Clock ECO stage
+---------------
+
+``flow/scripts/eco_clock.tcl`` reads ``build/pnr/7_2_eco_local.odb`` with the local ECO stage's last extraction
+(``eco_local_after_slow.spef`` and ``eco_local_after_fast.spef``) and writes ``build/pnr/7_3_eco_clock.odb``
+(``make eco-clock``), which the final stage reads.
+Its procedures for the session, the route, the antenna rounds and the extraction are in
+``flow/scripts/eco_common.tcl``.
+It matches the ``ctl_clk`` insertion to the ``core_clk`` insertion at the crossing registers, at the slow and the
+fast corner, within 120 ps (``CLOCK_MATCH_TARGET``, 0.12 ns), which leaves 30 ps of the specification's 150 ps to
+the route and to the typical corner.
+
+The tree stage matches the ``ctl_clk`` register mean to the ``core_clk`` register mean at the slow corner only, with
+one ``sg13g2_dlygate4sd1_1`` and two ``sg13g2_buf_2`` at the ``ctl_clk`` port (``flow/scripts/cts.tcl``).
+On the layout of eco_local_8 with its sign-off parasitics the delay cell takes 1.161 ns at slow, 0.656 ns at typ and
+0.366 ns at fast, 1.77 and 0.56 times its typical delay, while the ``core_clk`` register mean is 1.59 and 0.67 times
+its typical value.
+The crossing pairs then read +302.2 ps at slow and -212.1 ps at fast (``runs/measure.txt`` of eco_local_8).
+The pairs spread by 429 ps at slow, so no root delay meets the limit, but the ``core_clk`` partners of each ``ctl_clk``
+crossing register spread by at most 152 ps at slow and 93 ps at fast.
+
+A crossing pair is a ``ctl_clk`` register and a ``core_clk`` register that a timed path joins in either direction,
+found as by the measurement script.
+A register's latency at a corner is the capture clock delay of the worst hold check at its data pin, read with
+``-corner``; the two corners are loaded together.
+The window of a ``ctl_clk`` crossing register is the range of its own latency that keeps it within the target of each
+of its partners.
+
+1. Fill and decap cells are removed, the global route is opened for incremental changes and the local ECO stage's
+   SPEF files are read.
+2. Each delay cell between the ``ctl_clk`` port and the tree becomes the ``sg13g2_buf_4`` of its footprint, in place,
+   so that the root net keeps its extracted wire and gets a steeper edge.
+3. ``sg13g2_buf_2`` cells go in front of it, beside the port, as many as keep every crossing register at or under
+   its window's upper end at both corners: one cell gives the step per cell, the count follows from it, and the
+   last cell is taken out again while a register is over.
+4. A crossing register under its window's lower end at either corner gets a ``sg13g2_buf_1`` in front of its clock
+   pin, one a pass for up to four passes; a cell that takes its register over the upper end is taken out again.
+5. Where hold slack is under 0.05 ns at either corner (``ECO_CLOCK_HOLD_MARGIN``), hold repair runs with that margin.
+6. Every other cell is locked, the new cells are legalized, fill goes back and the changed nets are routed in the
+   same session; antenna rounds follow while violations remain; the parasitics are extracted in a session of their
+   own.
+7. A second round (``ECO_CLOCK_ROUNDS``, 2) works on that extraction: root buffers are taken out while a register is
+   over its upper end, then the last leaf cell of a register still over, and steps 4 to 6 run again.
+
+Each cell changes the wires of its nets only: the leaf driver net of a register that gets a leaf cell, and the root
+nets beside the port, lose their wires and are routed again.
+``ECO_CLOCK_PLAN_ONLY=1`` stops the stage before its first hold repair and prints the figures of the changes, for a
+probe.
+
+Runs on the database of eco_local_8 (``runs/route.rst``, eco_clock_1 to eco_clock_4; figures on the stage's own
+extraction unless marked estimated):
+
+============  ================================  =======================  =======================  ==================
+Run           Stage form                        Estimate before the      After the route          Setup, hold (ns)
+                                                route, slow / fast (ps)  slow / fast (ps)
+============  ================================  =======================  =======================  ==================
+eco_clock_1   delay cell taken out, one round   -135.6 / +101.3          +1,291.3 / +500.8        -0.722, -0.369
+eco_clock_2   delay cell to buffer, one round   -118.4 / +84.5           stopped after the route  not measured
+eco_clock_3   as eco_clock_2                    -118.4 / +84.5           +245.8 / +134.2          -0.020, +0.041
+eco_clock_4   two rounds (commit eea4ebc)       -146.2 / +81.5           -137.8 / +83.9           -0.020, +0.048
+============  ================================  =======================  =======================  ==================
+
+- eco_clock_1: with the delay cell taken out, the first ``sg13g2_buf_2`` drove the 1,320 um root net, which the
+  stage estimated from its placement; routed and extracted, it was 1.3 ns later at slow.
+- eco_clock_2: the script was edited while the stage ran, and the session stopped with STA-0341 after its route.
+- eco_clock_3: the extracted root chain was 0.25 ns later at slow than its estimate (the ``sg13g2_buf_4`` on the root
+  net 0.295 ns for 0.147 ns, each ``sg13g2_buf_2`` 13 ps more), and the leaf cells 117 ps for 96 ps on average.
+- eco_clock_4: the second round took 2 of 8 root buffers out and added 78 leaf cells; the stage ends with 6 root
+  buffers and 170 leaf cells on 90 registers, 1,375 um2 of cells, 0 router violations and 0 antenna nets, in
+  2,233 s at 14 threads.
+
+The whole sign-off run of that layout (``make -k all THREADS=8`` at commit 599e4f3) gives SIGNOFF PASS, setup
++0.048 ns at slow and hold +0.048 ns at fast, and ``make measure`` reads the crossing pairs at -130.1 ps at slow,
++94.7 ps at typ and +83.9 ps at fast (``runs/measure.txt``), within the 150 ps of the specification.
+The hold margin left is on ``ctl_clk`` paths into registers with leaf cells (``u_csr/lookup_stripe[17]`` to
+``u_csr/inject_bit[0]``), against +0.091 ns on the layout of eco_local_8.
+The ``ctl_clk`` skew is 0.625 ns at slow (0.188 ns before), since each crossing register follows its own partners.
+
+======================================  ========================================================================
+Report (``build/pnr/reports``)          Content
+======================================  ========================================================================
+``eco_clock_summary.txt``               match, setup and hold slack and cell area after each step, pass and
+                                        route, router and antenna violations, cell counts, run time
+``eco_clock_drc_roundN.rpt``            router violations after the route of round N
+``eco_clock_roundN_antenna.rpt``        antenna violations after the route of round N, and after its antenna
+                                        rounds
+``eco_clock_timing.rpt``                ten worst setup paths at the slow corner and hold paths at the fast
                                         corner after the stage
 ======================================  ========================================================================
 

@@ -55,6 +55,10 @@ Target          Script                          Database written                
                                                                                 nets over their capacitance limit, each
                                                                                 routed in the same session; antenna
                                                                                 rounds
+``eco_clock``   ``eco_clock.tcl``,              ``7_3_eco_clock.odb``           ctl_clk matched to core_clk at the
+                ``eco_common.tcl``                                              crossing registers: the root delay cell
+                                                                                to a buffer, root buffers, leaf buffers
+                                                                                per register; two routed rounds
 ``final``       ``final.tcl``                   ``8_final.odb``, DEF, Verilog   plain fill cells in the gaps left by decap
 ``gds``         ``gds.sh``, ``fill.py``         ``8_stream.gds``,               KLayout stream-out with the cell and SRAM
                                                 ``8_final.gds``                 layouts, then Activ, GatPoly and metal fill
@@ -120,7 +124,8 @@ Clock tree
    parasitics) is set into the band 1.05 ns to 1.35 ns: delay cells at the root of the register trees raise it,
    delay cells at the root of the macro branch lower it. The target is at least 1.0 ns (design review DR-12).
 7. Delay cells at the ``ctl_clk`` port bring the ``ctl_clk`` leaf mean to within 70 ps of the ``core_clk`` leaf mean
-   (target 150 ps at the crossing registers).
+   at the slow corner (target 150 ps at the crossing registers). The clock ECO stage, after the route, turns them
+   into buffers and matches each crossing register at the slow and the fast corner (doc/eco.rst).
 
 ``build/pnr/reports/cts_arrivals*.txt`` record the leaf arrivals after each step.
 ``flow/scripts/measure_clock.py`` measures skew, insertion and lead at every corner on any later database.
@@ -341,10 +346,15 @@ session keeps the wires it reads as fixed (``runs/route.rst``, eco_28 and eco_29
 The second round repairs on the extracted wires of that route and routes the changed nets incrementally in the same
 session.
 ``make eco-local`` then runs ``flow/scripts/eco_local.tcl`` on ``7_1_eco.odb`` and the ECO stage's last extraction,
-and writes ``7_2_eco_local.odb``, which the final stage reads.
+and writes ``7_2_eco_local.odb``, which the clock ECO stage reads.
 Its changes are local (rebuffer cells of one near load taken out, stronger drivers and buffers on the paths within
 the setup margin, split nets over their capacitance limit), and each of its two rounds routes only the changed nets in
 the same session.
+``make eco-clock`` then runs ``flow/scripts/eco_clock.tcl`` on ``7_2_eco_local.odb`` and the local ECO stage's last
+extraction, and writes ``7_3_eco_clock.odb``, which the final stage reads.
+It matches ``ctl_clk`` to ``core_clk`` at the crossing registers at the slow and the fast corner: the root delay cell
+becomes a buffer, buffers go in front of it, and buffers go in front of the clock pins of the early registers, in
+two rounds, each routed in the same session (doc/eco.rst).
 The metal-only ECO is not part of ``make gds``, ``make signoff`` or ``make all``.
 
 ``make eco-metal`` applies a gate-level change on spare cells to a copy of the final database in
@@ -355,9 +365,10 @@ files.
 Runs of this flow
 -----------------
 
-The release layout eco_local_8 comes from the stages of commit b47d92b up to the detailed route (tree_29, route_29),
-the ECO stage of commit 8c7020a (eco_39) and the local ECO stage of commit 2861e8b; its whole sign-off run
-(``make -k all THREADS=8`` at commit c595f31) is recorded in ``runs/signoff.csv``.
+The release layout eco_clock_4 comes from the stages of commit b47d92b up to the detailed route (tree_29, route_29),
+the ECO stage of commit 8c7020a (eco_39), the local ECO stage of commit 2861e8b (eco_local_8) and the clock ECO stage
+of commit eea4ebc; its whole sign-off run (``make -k all THREADS=8`` at commit 599e4f3) is recorded in
+``runs/signoff.csv``.
 Each figure comes from ``runs/runs.csv`` and ``runs/route.rst``.
 
 =============================  ===========  ====================================================================
@@ -372,6 +383,10 @@ eco                            eco_39       Setup -0.378 ns on the stage's own e
                                             three antenna rounds.
 eco_local                      eco_local_8  Setup -0.021 ns on the stage's own extraction; 0 router violations;
                                             0 antenna nets after one antenna round.
-final, gds with ``fill.py``    eco_local_8  Sign-off: setup +0.048 ns at slow, hold +0.091 ns at fast, drc, lvs and
-                                            antenna pass, SIGNOFF PASS; TM2.bR 0; utilization 56.63%.
+eco_clock                      eco_clock_4  ctl_clk minus core_clk at the crossing registers -137.8 ps at slow and
+                                            +83.9 ps at fast on the stage's own extraction; setup -0.020 ns; 0
+                                            router violations; 0 antenna nets.
+final, gds with ``fill.py``    eco_clock_4  Sign-off: setup +0.048 ns at slow, hold +0.048 ns at fast, drc, lvs and
+                                            antenna pass, SIGNOFF PASS; TM2.bR 0; utilization 56.66%; ctl_clk
+                                            match -130.1, +94.7 and +83.9 ps at slow, typ and fast.
 =============================  ===========  ====================================================================

@@ -23,10 +23,14 @@ Every figure below names one of these runs.
 ==============  ================================================================================================
 Run             Content
 ==============  ================================================================================================
-eco_local_8     the final layout: the stages up to the detailed route of commit b47d92b (route_29), the ECO stage
-                of commit 8c7020a and the local ECO stage of commit 2861e8b (``runs/route.rst``), its whole sign-off
-                run (``runs/signoff_verdict.txt``), its own measurements (``runs/measure.txt``) and its views
-                (``make views THREADS=8`` within ``make -k all`` at commit c595f31, ``runs/views.txt``)
+eco_clock_4     the final layout: the stages up to the detailed route of commit b47d92b (route_29), the ECO stage
+                of commit 8c7020a, the local ECO stage of commit 2861e8b and the clock ECO stage of commit eea4ebc
+                (``runs/route.rst``), its whole sign-off run (``runs/signoff_verdict.txt``), its own measurements
+                (``runs/measure.txt``) and its views (``make views THREADS=8`` within ``make -k all`` at commit
+                599e4f3, ``runs/views.txt``)
+eco_local_8     the layout of release 1.0 (commit c595f31): route_29, the ECO stage of commit 8c7020a and the local
+                ECO stage of commit 2861e8b, and its whole sign-off run and own measurements, whose figures
+                ``runs/route.rst`` and ``runs/runs.csv`` keep
 eco_local_6     the layout of release 1.0 before eco_local_8: route_29, the ECO stage of commit 8c7020a and the
                 local ECO stage of commit 04d640b, and its whole sign-off run and own measurements, whose figures
                 ``runs/route.rst`` and ``runs/runs.csv`` keep
@@ -128,10 +132,13 @@ Clock          Period      Source                                    At the chip
 The chip must deliver the two clocks with every rising edge of ``ctl_clk`` at its port at the same time as a rising
 edge of ``core_clk`` at its port, since the paths between them are single-cycle paths without synchronizers
 (*Timing constraints*, section Clocks).
-The block's own trees are meant to match the two insertion delays within 150 ps at the crossing registers
+The block's own trees match the two insertion delays within 150 ps at the crossing registers
 (*Own measurements*, section Clocks), so any skew that the chip adds between the two ports comes straight out of the
 setup or hold margin of those paths.
-On the final layout (eco_local_8) the block misses that match by itself: ``ctl_clk`` arrives up to 302.2 ps later
+On the final layout (eco_clock_4) the worst crossing pair reads -130.1 ps at the slow corner (``ctl_clk`` earlier),
++94.7 ps at the typical corner and +83.9 ps at the fast corner (``runs/measure.txt``): the clock ECO stage matches
+each ``ctl_clk`` crossing register to its ``core_clk`` partners (doc/eco.rst).
+Before that stage, on the layout of eco_local_8 (release 1.0), ``ctl_clk`` arrived up to 302.2 ps later
 than ``core_clk`` at a crossing pair at the slow corner, and up to 170.9 ps earlier at the typical corner and 212.1 ps
 earlier at the fast corner (``runs/measure.txt``); on the layout of eco_local_6 it was 305.5 ps later, 171.0 ps and
 212.2 ps earlier, on that of eco_39 302.9 ps later, 172.7 ps and
@@ -144,32 +151,32 @@ Every path between ``tck`` and ``core_clk`` or ``ctl_clk`` passes a two-flop syn
 bounded by ``set_max_delay 8.0 -ignore_clock_latency`` without a hold check.
 The chip may run ``tck`` at any phase and at up to 10 MHz.
 
-Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_local_8,
+Insertion delay, from the clock port to the register clock pins, rising edge, in ns (final layout eco_clock_4,
 ``runs/measure.txt``, ``measure_clock.py`` with the whole sign-off run's parasitics):
 
 =============  ===============  ===============  ===============
 Clock          slow, min/mean/  typ, min/mean/   fast, min/mean/
                max              max              max
 =============  ===============  ===============  ===============
-``core_clk``   2.790 / 3.249 /  1.733 / 2.043 /  1.157 / 1.375 /
-               3.695            2.361            1.613
-``ctl_clk``    3.243 / 3.392 /  1.946 / 2.062 /  1.234 / 1.310 /
-               3.431            2.085            1.326
+``core_clk``   2.790 / 3.249 /  1.733 / 2.043 /  1.157 / 1.376 /
+               3.694            2.360            1.613
+``ctl_clk``    2.844 / 3.110 /  1.747 / 1.956 /  1.173 / 1.325 /
+               3.469            2.182            1.479
 ``tck``        1.229 / 1.271 /  0.788 / 0.813 /  0.535 / 0.548 /
                1.289            0.824            0.559
 =============  ===============  ===============  ===============
 
 The 12 macros hang on early ``core_clk`` branches; their clock pins see 1.654 to 2.204 ns at the slow corner, 1.028
-to 1.434 ns at typical and 0.688 to 1.003 ns at fast on the final layout.
+to 1.434 ns at typical and 0.688 to 1.003 ns at fast on the final layout (eco_clock_4).
 The models give them as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock port, the earliest and
 latest arrival at the clock's sinks, macros included.
-Final layout (eco_local_8, ``make views``, ``runs/views.txt``), rising edge, in ns:
+Final layout (eco_clock_4, ``make views``, ``runs/views.txt``), rising edge, in ns:
 
 =============  ===============  ===============  ===============
 Clock          slow, min/max    typ, min/max     fast, min/max
 =============  ===============  ===============  ===============
-``core_clk``   1.270 / 3.329    0.805 / 2.090    0.547 / 1.369
-``ctl_clk``    3.079 / 3.284    1.834 / 1.967    1.155 / 1.224
+``core_clk``   1.269 / 3.328    0.805 / 2.090    0.547 / 1.368
+``ctl_clk``    2.678 / 3.316    1.644 / 2.059    1.100 / 1.364
 ``tck``        0.997 / 1.054    0.641 / 0.674    0.428 / 0.449
 =============  ===============  ===============  ===============
 
@@ -465,8 +472,9 @@ chip together.
 The specification's limit for the block is 1.6% at the workload's power, measured from the ten tap points.
 The drop of the chip's grid up to the taps adds to the block's, so the chip's share of the 2% is what the block's
 measured drop leaves.
-On the final layout (eco_local_8) the whole sign-off run found a worst drop of 0.58% (6.94 mV) at 159.3 mW
-(``runs/signoff_verdict.txt``, power of run ``test=workload``), as on the layouts of eco_local_6 (6.95 mV at
+On the final layout (eco_clock_4) the whole sign-off run found a worst drop of 0.58% (6.95 mV) at 159.5 mW
+(``runs/signoff_verdict.txt``, power of run ``test=workload``), as on the layouts of eco_local_8 (6.94 mV at
+159.3 mW), eco_local_6 (6.95 mV at
 159.2 mW) and eco_39 (159.3 mW); on the layout
 of eco_35 it was 0.59% (7.02 mV) at
 159.1 mW, on that of b47d92b (eco_33) 0.57% at 155.7 mW with a shorter workload run, and on 50f2d78 0.62% at
@@ -477,23 +485,28 @@ Liberty power, without their own grid.
 
 The specification limits the supply current density to 70% of the LEF DC limit at 1.25 times the workload's power,
 which is 56% at the workload itself.
-On the final layout (eco_local_8), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%,
-the worst at 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70%
-(``runs/measure.txt``), as on the layouts of eco_local_6 and eco_39; the block misses the limit at the workload
-itself (68.90% at the same segment on the layout of eco_35, 66.05% on that of b47d92b).
+On the final layout (eco_clock_4), with Metal5 straps of 3 um, ``measure_current.py`` found four segments over 56%,
+the worst at 68.95% on a 0.20 um VDD Metal1 segment at x 1,955.4 um, y 61.2 um, and none over 70%
+(``runs/measure.txt``), as on the layouts of eco_local_8 (69.00%), eco_local_6 and eco_39; the block misses the limit
+at the workload itself (68.90% at the same segment on the layout of eco_35, 66.05% on that of b47d92b).
 On the layout of 50f2d78 it found five over 56%, the worst at 79.15%, and on the 0e1a441 layout, with Metal5 straps
 of 2 um, four over 56%, the worst at 61.95% on a Via4 cut beside P_3.
 These figures are estimates for the same reason as the drop.
+Each of the four segments ends at a Metal1 node where the IR solver's segment currents do not add up, and the
+solver's Metal1 pin voltages step along one continuous rail, so its Metal1 figures do not measure the rail currents;
+the largest Via1 current, whose Metal2 node balances, is 18.3% of a 0.44 um rail's limit (*Own measurements*,
+section Supply current density).
 
 Macro activity and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power of the IR and current density figures is that of the bench run ``test=workload`` on the final netlist of
-the final layout (eco_local_8), from the whole sign-off run recorded in ``runs/signoff.csv``.
+the final layout (eco_clock_4), from the whole sign-off run recorded in ``runs/signoff.csv``.
 ``flow/scripts/macro_activity.py`` reads that run's activity and power table (*Own measurements*, section Macro
 activity and power).
 ``runs/macro_activity.txt`` holds the output of the same script on the whole sign-off run of the final layout: the
-12 macros take 64.013 mW of the block's 159.260 mW (40.19%); on the layout of eco_local_6 they took 64.013 mW of
+12 macros take 64.013 mW of the block's 159.459 mW (40.14%); on the layout of eco_local_8 they took 64.013 mW of
+159.260 mW, on that of eco_local_6 they took 64.013 mW of
 159.249 mW, on that of eco_39 64.013 mW of
 159.270 mW, on that of eco_35 64.009 mW of
 159.109 mW, and on that of b47d92b, with the shorter workload run of the bench before commit c8abba7, 62.820 mW of
@@ -526,8 +539,8 @@ Instance                                Use         Port A             Port B   
 ``u_tag/g_way[3].u_tag_ram/u_macro``    tag way 3   377.0 accesses     none              424.9       2.340 mW
 ======================================  ==========  =================  ================  ==========  ===========
 
-The 12 macros take 64.013 mW of the block's 159.260 mW (40.19%): 22.772 mW in the P scratch, 32.077 mW in the D
-scratch and 9.164 mW in the tag ways (final layout eco_local_8, ``runs/macro_activity.txt``).
+The 12 macros take 64.013 mW of the block's 159.459 mW (40.14%): 22.772 mW in the P scratch, 32.077 mW in the D
+scratch and 9.164 mW in the tag ways (final layout eco_clock_4, ``runs/macro_activity.txt``).
 The activity of the tag ports does not give the split between reads and writes.
 
 Against the architecture plan, section 5 (Budgets):
@@ -601,7 +614,7 @@ Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and every scan clock at 
 ``scan_in[i]`` to ``scan_out[i]`` (*Scan*, section Chains):
 
 =====  ==========  ============================================================
-Chain  Clock       Flops (final layout eco_local_8, ``runs/scan_final.txt``)
+Chain  Clock       Flops (final layout eco_clock_4, ``runs/scan_final.txt``)
 =====  ==========  ============================================================
 0-5    core_clk    1,341 in chains 0 and 1 and 1,340 in 2 to 5, core flops west
                    to east
@@ -654,7 +667,7 @@ Spare cells and engineering changes
 
 The block holds spare groups of one scan flop, two NAND2, two NOR2, two inverters, one MUX2 and one BUF4, with their
 inputs tied, so that no row point lies more than 150 um from a group.
-On the final layout (eco_local_8) there are 189 groups (1,890 cells, 2.285% of the cell area, farthest row point
+On the final layout (eco_clock_4) there are 189 groups (1,890 cells, 2.283% of the cell area, farthest row point
 102.33 um; ``runs/measure.txt``).
 A logic change to the finished layout is made as a metal-only ECO through these spares with
 ``flow/scripts/eco_metal.tcl`` and ``make eco-metal``, which keeps every base layer unchanged
@@ -718,13 +731,12 @@ Not run
 The IR, current-density, clock, scan and spare-cell figures above come from the whole sign-off run and the own
 measurements of the final layout (``runs/signoff_verdict.txt``, ``runs/measure.txt``, ``runs/scan_final.txt``);
 ``check_tm2_br.py`` finds no TM2.bR violation on its filled GDS.
-The final layout has 283 antenna nets left (route_26), and its detailed route has no repair after it; these views
-hand over that layout as it is.
+The final layout (eco_clock_4) has no antenna violation at sign-off.
+``make views`` wrote and checked the views of the final layout within ``make -k all THREADS=8`` at commit 599e4f3
+(``runs/views.txt``); the test cases of the views check (``make views-test``, 13 cases) last ran on the views of
+run final 50f2d78 and of run views aa04333, which differ from each other only in the six obstructions of the LEF
+(their SPEF files differ in the ``*DATE`` line only).
 The removal of fill and decap cells from the netlist was run only on the flow's ``gcd`` design.
-``make views`` was not run again in ``build/views`` after the change to the obstructions; the views there are those of
-run final 50f2d78, whose LEF leaves the north band open.
-Run views aa04333 wrote the same views from the same database, and only the six obstructions of its LEF differ
-(its SPEF files differ in the ``*DATE`` line only).
 No chip-level run has read the LEF or the timing models; the only instance of a model that was timed is the test
 instance of ``eg_valid`` named under Timing models, on the views trial.
 The clock tree path arcs of the models are not compared with a flat run.

@@ -97,11 +97,11 @@ test that covers it and its state when this file was last changed.
    * - R3-3
      - Setup was not met after the tree before detailed routing.
      - ``cts_timing_summary.txt`` and ``grt_timing_summary.txt`` of the run; skid head pointer copies (commit 3620db7)
-     - open: detailed routing of the release layout started at -0.142 ns after the tree (tree_29, commit b47d92b), not with setup met and a routing margin as the finding asks; sign-off setup is met on the release layout (eco_local_8): +0.048 ns at slow, hold +0.091 ns at fast, SIGNOFF PASS, after the local ECO stage of commit 2861e8b takes out rebuffer cells of one near load on paths within the setup margin (runs/route.rst, eco_local_8; doc/eco.rst). Before it: setup after the tree +0.088 ns (cts_27) and -0.142 ns (tree_29, commit b47d92b); sign-off setup -0.872 ns at slow on the layout of b47d92b (72 endpoints, 32.86 ns in all; u_hi_ingress/u_skid/head_ptr_n_q[4] to u_beat_arb/c2_valid), after the ECO stage with stronger slow drivers (runs/route.rst, eco_33), and -1.017 ns (85 endpoints, 32.7 ns) on the layout of eco_35, whose antenna rounds slow the same paths; -0.274 ns (20 endpoints, 1.884 ns) on the layout of eco_39, whose ECO stage takes rebuffer chains out and reads slow drivers at every output pin; -0.043 ns (3 endpoints, 0.076 ns) on the layout of eco_local_6, after the local ECO stage of commit 04d640b, with four rebuffer cells in series (0.51 ns) on its worst path; -1.596 ns on the layout of e03fe60, -4.946 ns on that of bc1d510. Every failing path runs around the loop of skid head, lock check, grant and skid pop in one cycle; a registered skid head (commit 2591af8, tree_30, route_30, eco_34) gave -0.045 ns after the tree but -1.211 ns at sign-off (134 endpoints), because the pop's fanout to the head register moved to the end of the loop, and was taken out (commit 2c58e4b). the ECO and local ECO stages close it after the route
+     - open: detailed routing of the release layout started at -0.142 ns after the tree (tree_29, commit b47d92b), not with setup met and a routing margin as the finding asks; sign-off setup is met on the release layout (eco_clock_4): +0.048 ns at slow, hold +0.048 ns at fast, SIGNOFF PASS, as on the layout of eco_local_8 (+0.048 ns, hold +0.091 ns), after the local ECO stage of commit 2861e8b takes out rebuffer cells of one near load on paths within the setup margin (runs/route.rst, eco_local_8; doc/eco.rst). Before it: setup after the tree +0.088 ns (cts_27) and -0.142 ns (tree_29, commit b47d92b); sign-off setup -0.872 ns at slow on the layout of b47d92b (72 endpoints, 32.86 ns in all; u_hi_ingress/u_skid/head_ptr_n_q[4] to u_beat_arb/c2_valid), after the ECO stage with stronger slow drivers (runs/route.rst, eco_33), and -1.017 ns (85 endpoints, 32.7 ns) on the layout of eco_35, whose antenna rounds slow the same paths; -0.274 ns (20 endpoints, 1.884 ns) on the layout of eco_39, whose ECO stage takes rebuffer chains out and reads slow drivers at every output pin; -0.043 ns (3 endpoints, 0.076 ns) on the layout of eco_local_6, after the local ECO stage of commit 04d640b, with four rebuffer cells in series (0.51 ns) on its worst path; -1.596 ns on the layout of e03fe60, -4.946 ns on that of bc1d510. Every failing path runs around the loop of skid head, lock check, grant and skid pop in one cycle; a registered skid head (commit 2591af8, tree_30, route_30, eco_34) gave -0.045 ns after the tree but -1.211 ns at sign-off (134 endpoints), because the pop's fanout to the head register moved to the end of the loop, and was taken out (commit 2c58e4b). the ECO and local ECO stages close it after the route
    * - R3-4
      - No skew target; clock nets detoured; port register skew, clock pin slew and the ctl_clk match missed.
      - ``make measure`` (flow/scripts/measure_clock.py); sign-off ``clocks``
-     - open: on the layout of b47d92b port register skew and clock pin slew pass at sign-off, after the tree stage's leaf buffers for registers on branch nets and its sized-down buffers (runs/route.rst, tree_29); core_clk skew 0.903 ns at slow (1.237 ns on e03fe60); ctl_clk up to 529.2 ps from core_clk at the crossing registers (335.4 ps on e03fe60; limit 150 ps); macro lead 1.032 ns at slow; on the layout of eco_39 core_clk skew 0.906 ns at slow, ctl_clk up to 302.9 ps from core_clk at slow and 213.4 ps at fast, macro lead 1.048 ns at slow; on the layout of eco_local_6 ctl_clk up to 305.5 ps from core_clk at slow; on the release layout (eco_local_8) core_clk skew 0.905 ns at slow, ctl_clk up to 302.2 ps from core_clk at slow and 212.1 ps at fast, macro lead 1.045 ns at slow (runs/measure.txt), port register skew 0.424 ns and clock pin slew pass at sign-off; no skew target built yet
+     - open: on the layout of b47d92b port register skew and clock pin slew pass at sign-off, after the tree stage's leaf buffers for registers on branch nets and its sized-down buffers (runs/route.rst, tree_29); core_clk skew 0.903 ns at slow (1.237 ns on e03fe60); ctl_clk up to 529.2 ps from core_clk at the crossing registers (335.4 ps on e03fe60; limit 150 ps); macro lead 1.032 ns at slow; on the layout of eco_39 core_clk skew 0.906 ns at slow, ctl_clk up to 302.9 ps from core_clk at slow and 213.4 ps at fast, macro lead 1.048 ns at slow; on the layout of eco_local_6 ctl_clk up to 305.5 ps from core_clk at slow; on the layout of release 1.0 (eco_local_8) ctl_clk up to 302.2 ps from core_clk at slow and 212.1 ps at fast; on the release layout (eco_clock_4, the clock ECO stage of eea4ebc, doc/eco.rst) ctl_clk within 150 ps of core_clk at every corner (-130.1 ps at slow, +94.7 ps at typ, +83.9 ps at fast), core_clk skew 0.903 ns at slow, ctl_clk skew 0.625 ns at slow, macro lead 1.046 ns at slow (runs/measure.txt), port register skew 0.423 ns and clock pin slew pass at sign-off; no skew target built yet
    * - R3-5
      - Hold repaired only after the tree; the test-mode reset tree missed its 8.0 ns bound in shift.
      - hold repair after the tree and at global route; flow/scripts/reset_tree.tcl; sign-off ``slack``
@@ -121,7 +121,7 @@ test that covers it and its state when this file was last changed.
    * - R3-9
      - Current density over 56% on 4 segments (Via4 beside P3).
      - ``make measure`` (flow/scripts/measure_current.py)
-     - open: on the release layout (eco_local_8) as on those of eco_local_6 and eco_39, 4 segments over 56% of the LEF DC limit, worst 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70% (runs/measure.txt); 68.90% on the layout of eco_35; 79.15% and 1 over 70% on the layout of bc1d510; Via4 beside the macros no longer among them; all 4 segments of eco_local_8 end at a Metal1 node where the IR solver's currents do not add up, and its Metal1 pin voltages step along one continuous rail, so the Metal1 figures of this solver do not measure the rail currents; the largest Via1 current is 18.3% of a rail's limit (doc/measurements.rst)
+     - open: on the release layout (eco_clock_4) 4 segments over 56% of the LEF DC limit, worst 68.95%, and on those of eco_local_8, eco_local_6 and eco_39 worst 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70% (runs/measure.txt); 68.90% on the layout of eco_35; 79.15% and 1 over 70% on the layout of bc1d510; Via4 beside the macros no longer among them; all 4 segments of eco_local_8 and of eco_clock_4 end at a Metal1 node where the IR solver's currents do not add up, and its Metal1 pin voltages step along one continuous rail, so the Metal1 figures of this solver do not measure the rail currents; the largest Via1 current is 18.3% of a rail's limit (doc/measurements.rst)
    * - R3-10
      - The update protocol had no model check.
      - ``make model``
@@ -133,4 +133,4 @@ test that covers it and its state when this file was last changed.
    * - R3-12
      - This table was out of date.
      - this file
-     - closed with the states above (layouts of bc1d510, e03fe60, b47d92b, eco_34, eco_35, eco_39, eco_local_6 and eco_local_8 and their whole sign-off runs)
+     - closed with the states above (layouts of bc1d510, e03fe60, b47d92b, eco_34, eco_35, eco_39, eco_local_6, eco_local_8 and eco_clock_4 and their whole sign-off runs)

@@ -96,3 +96,9 @@ eco_local_8,2861e8b,local ECO stage with rebuffer cells of one load within 30 um
 eco_local_8_signoff,c595f31,whole sign-off run on the layout of eco_local_8 (make -k all THREADS=8; recorded),0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 29 checks pass; setup +0.048 ns at slow (func and mbist); hold +0.091 ns at fast; own measurements: utilization clock match and current density fail
 eco_local_8_release,c595f31,release run on the layout of eco_local_8 in the clean clone (signoff run -j 6 --release) after its make eco-local final gds; 36 min,0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 30 checks pass (record among them); the clean clone's local ECO and final databases and DEF equal those of the whole run by md5
 eco_local_8_clean_all,c595f31,make -k all THREADS=8 in the clean clone after its release run (whole sign-off run measurements shift simulation views random-content runs),0.048,0.000,0.091,not run,0,1185511,56.63,SIGNOFF PASS: 29 checks; runs/signoff.csv and the own measurements equal those of the second checkout; make all errors only at the measure target (utilization clock and current fail)
+eco_clock_1,trial before eea4ebc,clock ECO stage with the ctl_clk root delay cell taken out and one round (make eco-clock),-0.722,-40.047,-0.369,not run,0,1185986,56.64,stage extraction; ctl_clk minus core_clk -135.6 / +101.3 ps estimated and +1291.3 / +500.8 ps after the route at slow / fast: the 1320 um root net estimated from its placement
+eco_clock_2,trial before eea4ebc,clock ECO stage with the delay cell swapped for a sg13g2_buf_4 and one round; stopped after its route,not run,not run,not run,not run,0,not measured,not measured,the script was edited while the stage ran (STA-0341); estimate -118.4 / +84.5 ps
+eco_clock_3,trial before eea4ebc,clock ECO stage of eco_clock_2 with hold repair at a 0.05 ns margin; one round,-0.020,-0.020,0.041,not run,0,1186289,56.65,stage extraction; -118.4 / +84.5 ps estimated and +245.8 / +134.2 ps after the route (root chain 0.25 ns later at slow on its extraction)
+eco_clock_4,eea4ebc,clock ECO stage with a second round on the extraction of the first (make eco-clock),-0.020,-0.020,0.048,not run,0,1186886,56.66,stage extraction; ctl_clk minus core_clk -137.8 / +83.9 ps at slow / fast (limit 150 ps); 6 root buffers and 170 leaf cells on 90 registers; 0 router violations; 0 antenna nets
+eco_clock_4_signoff,599e4f3,whole sign-off run on the layout of eco_clock_4 (make -k all THREADS=8; recorded),0.048,0.000,0.048,not run,0,1186886,56.66,SIGNOFF PASS: 29 checks pass; setup +0.048 ns at slow; hold +0.048 ns at fast; own measurements: ctl_clk match -130.1 / +94.7 / +83.9 ps passes; utilization and current density fail
+eco_clock_4_release,599e4f3,release run on the layout of eco_clock_4 in the clean clone (signoff run -j 6 --release) after its make eco-clock final gds; 31 min,0.048,0.000,0.048,not run,0,1186886,56.66,SIGNOFF PASS: 30 checks pass (record among them); the clean clone's 7_3_eco_clock.odb 8_final.odb and 8_final.def equal the second checkout's by md5

@@ -1,16 +1,16 @@
 name,figure,value
 spc,bench_sustained_beats_per_kcycle,1000
-spc,cell_area_um2,1.18551e+06
+spc,cell_area_um2,1.18689e+06
 spc,core_area_um2,4.49568e+06
 spc,die_area_um2,4.53535e+06
 spc,die_aspect,1.50007
 spc,excepted_endpoints,10564
 spc,exceptions,16
-spc,hold_slack_ns,0.091193
+spc,hold_slack_ns,0.047614
 spc,max_delays_ns,8
 spc,period_ns,8.333
-spc,power_mw,159.26
-spc,setup_slack_ns,0.047852
+spc,power_mw,159.459
+spc,setup_slack_ns,0.047891
 spc,synth_cells,56798
 spc,timed_endpoints,67654
-spc,wire_length_um,6.06489e+06
+spc,wire_length_um,6.06778e+06

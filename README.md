@@ -9,37 +9,35 @@ stream. It is built for 120 MHz at the slow corner (1.08 V, 125 C) and
 sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`. Its whole sign-off run and
-its release run give SIGNOFF PASS; three targets of the requirements that
-sign-off does not measure are missed (utilization, ctl_clk match, current
-density; see Open).
+its release run give SIGNOFF PASS; two targets of the requirements that
+sign-off does not measure are missed (utilization, current density; see
+Open).
 
-![final layout of eco_local_8: macros grey, cell density in colour](runs/final.png)
+![final layout of eco_clock_4: macros grey, cell density in colour](runs/final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
-commit message. The layout shown is eco_local_8 (runs/route.rst): the
+commit message. The layout shown is eco_clock_4 (runs/route.rst): the
 stages up to the detailed route of commit b47d92b (route_29), the ECO stage
-of commit 8c7020a (eco_39) and the local ECO stage of commit 2861e8b. The
-main line has the RTL and every stage file of b47d92b again since commit
-2c58e4b, so `make gds` at this commit builds that layout. A clean clone of
-2ba080b built by make from an empty build folder gave the synthesized
-netlist and the placement, tree, global route and route databases of
-route_29 byte for byte (md5; runs/route.rst, eco_36); the same clone,
-pulled to 3d9c0e1, rebuilt the ECO and final stages of eco_35 byte for byte
-and ran every target of `make all` and the release run; pulled to 1a9be77
-it rebuilt the ECO stage of eco_39, and pulled to c595f31 the local ECO
-and final stages of eco_local_8, byte for byte (7_1_eco.odb,
-7_2_eco_local.odb, 8_final.odb and 8_final.def; runs/route.rst), ran the
-release run of eco_local_8 and then every target of `make -k all
-THREADS=8` (whole sign-off run SIGNOFF PASS with 29 checks and the same
-figures; the same own measurements; shift simulation, views check and
-random-content runs pass with the same results). The figures below come from the same
-targets of `make -k all THREADS=8` at commit c595f31 in a second
-checkout whose databases equal the clean clone's.
+of commit 8c7020a (eco_39), the local ECO stage of commit 2861e8b and the
+clock ECO stage of commit eea4ebc. The main line has the RTL and every
+stage file of b47d92b again since commit 2c58e4b, so `make gds` at this
+commit builds that layout. A clean clone of 2ba080b built by make from an
+empty build folder gave the synthesized netlist and the placement, tree,
+global route and route databases of route_29 byte for byte (md5;
+runs/route.rst, eco_36); the same clone, pulled to 3d9c0e1, rebuilt the
+ECO and final stages of eco_35 byte for byte and ran every target of
+`make all` and the release run; pulled to 1a9be77 it rebuilt the ECO stage
+of eco_39, pulled to c595f31 the local ECO stage of eco_local_8, and
+pulled to 599e4f3 the clock ECO and final stages of eco_clock_4, byte for
+byte (7_3_eco_clock.odb, 8_final.odb and 8_final.def; runs/route.rst), and
+ran the release run of eco_clock_4. The figures below come from the
+targets of `make -k all THREADS=8` at commit 599e4f3 in a second checkout
+whose databases equal the clean clone's.
 
 ## Targets and measured figures
 
 Each row names the run and the commit whose sources made the figure. Layout
-rows come from the layout above (runs/route.rst, eco_local_8) and its whole
+rows come from the layout above (runs/route.rst, eco_clock_4) and its whole
 sign-off run (runs/signoff.csv, runs/signoff_verdict.txt). Tree figures use
 placement parasitics, global-route figures global-route parasitics, sign-off
 and measurement figures extracted parasitics.
@@ -48,37 +46,37 @@ and measurement figures extracted parasitics.
 |---|---|---|---|
 | sustained beats per 1000 cycles, full stripes | at least 1000 | 1000 | whole sign-off run, bench `test=workload` |
 | testbench runs | all pass | 15 of 15 items; gate-level runs on the synthesized and the final netlist pass (gatesim, 20 of 20) | whole sign-off run |
-| gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_local_8 |
+| gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
 | logic cells before scan, buffers and ties aside | about 30,000 | 50,302 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 5b68bb5 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
-| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.63% on the final layout (over; eco_local_6: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_local_8 |
+| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
 | global route overflow | none | 10 gcell edges after the second global route (14 for grt_27) | route_29, b47d92b |
-| detailed route | no violation | 0 in the route stage and after each route of the ECO and local ECO stages | route_29, eco_39, eco_local_8; sign-off `routing` |
-| antenna | no violation | 0 nets after the local ECO stage's antenna round (4 nets before it; the ECO stage's three rounds: 127, 8 and 1) | eco_local_8; sign-off `antenna` passes |
-| setup, slow corner, func and mbist | at least 0 | +0.048 ns, u_beat_arb/c2_slot[1] to u_parity_ctrl/asm_word_q[1]; the skid head loop next at +0.058 ns (eco_local_6: -0.043 ns, 3 of 19,201 endpoints) | whole sign-off run |
-| hold, all modes and corners | at least 0 | met, worst +0.091 ns at fast | whole sign-off run |
+| detailed route | no violation | 0 in the route stage and after each route of the ECO, local ECO and clock ECO stages | route_29, eco_39, eco_local_8, eco_clock_4; sign-off `routing` |
+| antenna | no violation | 0 nets after the clock ECO stage (1 net after its first route, 0 after its antenna round; the local ECO stage: 4 and 0; the ECO stage's three rounds: 127, 8 and 1) | eco_clock_4; sign-off `antenna` passes |
+| setup, slow corner, func and mbist | at least 0 | +0.048 ns, u_beat_arb/c2_slot[1] to u_parity_ctrl/asm_word_q[1]; the skid head loop next at +0.058 ns (eco_local_8: +0.048 ns; eco_local_6: -0.043 ns) | whole sign-off run |
+| hold, all modes and corners | at least 0 | met, worst +0.048 ns at fast, u_csr/lookup_stripe[17] to u_csr/inject_bit[0] (ctl_clk; eco_local_8: +0.091 ns) | whole sign-off run |
 | slew, capacitance, fanout | Liberty limits | met | whole sign-off run |
 | clock pin slew, typical | 150 ps | met (sign-off figure clock_slew_ps 58.3) | whole sign-off run |
-| port register skew | 0.5 ns | 0.424 ns | whole sign-off run |
-| macro clock lead, slow corner | at least 1.0 ns | 1.045 ns (typ 0.608, fast 0.372 ns) | runs/measure.txt |
-| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | up to 302.2 ps at slow, -170.9 ps at typ, -212.1 ps at fast (missed; eco_local_6: 305.5, -171.0, -212.2 ps) | runs/measure.txt |
-| core_clk skew | not set | 0.905 ns slow, 0.628 ns typ, 0.457 ns fast; mean insertion 3.249 ns slow | runs/measure.txt |
-| spare cells | about 2% of cell area, 150 um | 189 groups, 2.285% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
-| decap in free row space | all | 92.4% of the free row space; the rest (7.6%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
-| current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 69.00% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70% | runs/measure.txt |
-| IR drop at the workload power | 2% at 1.25 times | 0.58% (6.94 mV) at 159.3 mW on run `test=workload` | whole sign-off run |
+| port register skew | 0.5 ns | 0.423 ns | whole sign-off run |
+| macro clock lead, slow corner | at least 1.0 ns | 1.046 ns (typ 0.608, fast 0.372 ns) | runs/measure.txt |
+| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | -130.1 ps at slow, +94.7 ps at typ, +83.9 ps at fast, worst pair of 824 at each corner (eco_local_8: +302.2, -170.9, -212.1 ps) | runs/measure.txt, eco_clock_4 |
+| core_clk skew | not set | 0.903 ns slow, 0.627 ns typ, 0.456 ns fast; mean insertion 3.249 ns slow; ctl_clk skew 0.625 ns slow (eco_local_8: 0.188 ns), since its crossing registers are matched one by one | runs/measure.txt |
+| spare cells | about 2% of cell area, 150 um | 189 groups, 2.283% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
+| decap in free row space | all | 92.3% of the free row space; the rest (7.7%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
+| current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 68.95% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70%; all 4 end at Metal1 nodes where the solver's currents do not add up | runs/measure.txt |
+| IR drop at the workload power | 2% at 1.25 times | 0.58% (6.95 mV) at 159.5 mW on run `test=workload` | whole sign-off run |
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
-| scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_local_8 |
+| scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
 | coverage of lines and branches | 90% | 99.37% of lines, 98.13% of branches | whole sign-off run |
 | mutants caught | 26 of 30, 14 of 20 | 93.3% of 30 and 100% of 20; survivors 16 and 21, equivalent at the ports (doc/verification.rst, Mutants) | whole sign-off run |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
-| hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_local_8 |
-| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_6: SIGNOFF FAIL on slack, -0.043 ns) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_local_8, commit c595f31; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
-| release bars | nothing open | eco_local_8: SIGNOFF PASS, 30 checks pass, record among them, in the clean clone at commit c595f31 (eco_local_6: SIGNOFF FAIL, 29 checks pass, slack fails) | `signoff run signoff/spc.toml -j 6 --release`; runs/runs.csv, eco_local_8_release, eco_local_6_release |
+| hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
+| release bars | nothing open | eco_clock_4: SIGNOFF PASS, 30 checks pass, record among them, in the clean clone at commit 599e4f3 (eco_local_8: the same at c595f31) | `signoff run signoff/spc.toml -j 6 --release`; runs/runs.csv, eco_clock_4_release, eco_local_8_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
 cells with 8 entries and 59,721 with 16 (commit da519a8), so 8 is the value
@@ -95,26 +93,31 @@ beats within three cycles, and the assertions `same_word_write_spacing` and
 `read_meets_no_earlier_write` at the scratch ports hold in every bench run
 (doc/spec.rst, Pipeline; doc/model.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of eco_local_8 (the route of commit b47d92b, the
-ECO stage of commit 8c7020a and the local ECO stage of commit 2861e8b,
-built as described above, at the files of this commit) with its hand-off
-views (`make views`), integration notes (doc/integration.rst) and ECO
-scripts (doc/eco.rst). It replaces the layout of eco_local_6, whose setup
-was -0.043 ns at 3 endpoints: the local ECO stage now takes out rebuffer
-cells that drive one load nearby on paths within its setup margin, among
-them the four sg13g2_buf_1 in series that were on that worst path. The
-whole sign-off run gives SIGNOFF PASS with 29 checks passing.
+Release 1.1 is the layout of eco_clock_4 (the route of commit b47d92b, the
+ECO stage of commit 8c7020a, the local ECO stage of commit 2861e8b and the
+clock ECO stage of commit eea4ebc, built as described above, at the files
+of this commit) with its hand-off views (`make views`), integration notes
+(doc/integration.rst) and ECO scripts (doc/eco.rst). It replaces release
+1.0, the layout of eco_local_8 (commit c595f31), whose ctl_clk insertion
+missed the core_clk insertion at the crossing registers by up to 302.2 ps
+at slow and 212.1 ps at fast: the clock ECO stage now turns the delay cell
+at the ctl_clk root into a buffer, puts buffers in front of it, and puts
+buffers in front of the clock pins of early crossing registers, in two
+routed rounds, so that the pairs stay within 150 ps at every corner
+(-130.1 ps at slow, +94.7 ps at typ, +83.9 ps at fast).
+The whole sign-off run gives SIGNOFF PASS with 29 checks passing (setup
++0.048 ns at slow, hold +0.048 ns at fast).
 The release run (`signoff run signoff/spc.toml -j 6 --release`), in the
-clean clone at commit c595f31 after its local ECO, final and GDS stages,
+clean clone at commit 599e4f3 after its clock ECO, final and GDS stages,
 gives SIGNOFF PASS with 30 checks passing, record among them (runs/runs.csv,
-eco_local_8_release). Later commits change documents, runs/ and the reason
+eco_clock_4_release). Later commits change documents, runs/ and the reason
 texts of signoff/pending only.
-Three targets of the requirements that sign-off does not measure stay
-missed, with their reasons on signoff/pending: utilization, the ctl_clk
-match at the crossing registers and current density. doc/integration.rst
-gives the figures of earlier layouts where it names their runs.
+Two targets of the requirements that sign-off does not measure stay
+missed, with their reasons on signoff/pending: utilization and current
+density. doc/integration.rst gives the figures of earlier layouts where it
+names their runs.
 
 Closed:
 
@@ -134,7 +137,9 @@ Closed:
   no waiver and LVS clean on the filled GDS;
 - antenna: no net over the ratio after the antenna rounds;
 - setup and hold in every mode and corner at sign-off (+0.048 ns at slow,
-  +0.091 ns at fast); clock pin slew and port register skew;
+  +0.048 ns at fast); clock pin slew and port register skew;
+- ctl_clk against core_clk at the crossing registers within 150 ps at
+  every corner (own script; the clock ECO stage, doc/eco.rst);
 - slew, capacitance and fanout within their limits, after the local ECO
   stage split the one net over its capacitance limit;
 - power grid, IR drop, TM2.bR, fill, spare cells and decap;
@@ -142,33 +147,29 @@ Closed:
   (doc/scan.rst);
 - hand-off views and their check, with LEF obstructions over the whole die
   (doc/integration.rst); per-macro activity and power of the workload run
-  (runs/macro_activity.txt); ECO scripts: the timing ECO stage and the
-  local ECO stage between route and final, and the metal-only ECO with its
-  base-layer check (doc/eco.rst);
+  (runs/macro_activity.txt); ECO scripts: the timing ECO stage, the local
+  ECO stage and the clock ECO stage between route and final, and the
+  metal-only ECO with its base-layer check (doc/eco.rst);
 - the clean clone built by make from an empty build folder: every target
   of `make all` and the release run at commit 3d9c0e1 (ECO stage of
-  eco_35); at 1a9be77 the ECO stage of eco_39 and at c595f31 the local ECO
-  and final stages of eco_local_8, whose databases and DEF equal by md5
-  those of the checkout that ran the whole sign-off run (runs/route.rst),
-  the release run of eco_local_8 and every target of `make -k all`.
+  eco_35); at 1a9be77 the ECO stage of eco_39; at c595f31 the local ECO
+  and final stages of eco_local_8, its release run and every target of
+  `make -k all`; at 599e4f3 the clock ECO and final stages of eco_clock_4
+  and its release run; the databases and DEF of each equal by md5 those of
+  the checkout that ran the whole sign-off run (runs/route.rst).
 
 Open (signoff/pending gives each sign-off item's reason):
 
 - setup before detailed routing: -0.142 ns after the tree (tree_29), not
   met with a routing margin as review finding R3-3 asks; the ECO and local
   ECO stages close setup after the route (doc/review.rst);
-- utilization: 56.63% on the final layout, over the 56% of the
+- utilization: 56.66% on the final layout, over the 56% of the
   requirements (52.95% placed, 55.59% after the tree); sizing down
-  buffers with slack saves less than half of the 28,000 um2 needed
+  buffers with slack saves less than half of the 29,700 um2 needed
   (eco_local_2);
-- ctl_clk against core_clk at the crossing registers: up to 302.2 ps at
-  slow, -170.9 ps at typ and -212.1 ps at fast (own script, limit 150 ps);
-  the tree stage matches ctl_clk to the core_clk register mean at one
-  corner with one sg13g2_dlygate4sd1_1 and two sg13g2_buf_2 at the ctl_clk
-  root, and the delay cell scales with the corner unlike the core_clk
-  buffers; the core_clk crossing registers spread over the core_clk skew; no skew target is built into
-  the tree (core_clk skew 0.905 ns at slow);
-- current density: 4 segments over 56% of the LEF DC limit, worst 69.00% on
+- no skew target is built into the trees (core_clk skew 0.903 ns at slow;
+  ctl_clk 0.625 ns, from the per-register match of the clock ECO stage);
+- current density: 4 segments over 56% of the LEF DC limit, worst 68.95% on
   a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
   each of the 4 ends at a Metal1 node where the IR solver's currents do not
   add up, and its Metal1 pin voltages step along one continuous rail, so
@@ -181,9 +182,13 @@ Open (signoff/pending gives each sign-off item's reason):
   antenna rounds and the extraction call of flow/scripts/eco_local.tcl
   repeat those of eco.tcl, and its session set-up lines those of
   cts_repair.tcl and grt.tcl; its rebuffer removal repeats the load
-  reconnection of eco.tcl and buffer_chains.tcl; shared procedures change
-  the inputs of the tree and ECO stages, so they wait for the next layout
-  run.
+  reconnection of eco.tcl and buffer_chains.tcl; flow/scripts/eco_common.tcl
+  holds these procedures for the clock ECO stage, and eco.tcl and
+  eco_local.tcl keep their own copies, since a change of their files runs
+  those stages again; the crossing-pair search of
+  flow/scripts/eco_clock.tcl repeats that of flow/scripts/measure_clock.tcl,
+  and its loop that takes root buffers out stands in both of its rounds;
+  a change of eco_clock.tcl runs its stage and the sign-off run again.
 
 ## Layout of the repository
 
@@ -213,7 +218,7 @@ Open (signoff/pending gives each sign-off item's reason):
 | `make randmem-final` | the same runs on the final netlist of the views |
 | `make randmem-test` | the random-content check on a tag fill after the initialization and on a netlist without one tag macro; both must fail |
 | `make synth`, `make count` | ORFS synthesis; logic cells per unit |
-| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `eco`, `eco-local`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst); `eco` repairs on extracted parasitics in two rounds, a final round of local changes and up to three antenna rounds; `eco-local` then takes out rebuffer cells that drive one load nearby on the paths within the setup margin and makes local changes on those paths and on nets over their capacitance limit, in two rounds routed in the same session (doc/eco.rst) |
+| `make floorplan`, `pdn`, `place`, `spares`, `cts`, `grt`, `route`, `eco`, `eco-local`, `eco-clock`, `final`, `gds` | own stages, one database each under build/pnr (doc/flow.rst); `eco` repairs on extracted parasitics in two rounds, a final round of local changes and up to three antenna rounds; `eco-local` then takes out rebuffer cells that drive one load nearby on the paths within the setup margin and makes local changes on those paths and on nets over their capacitance limit, in two rounds routed in the same session; `eco-clock` matches ctl_clk to core_clk at the crossing registers with root and leaf buffers, in two rounds routed in the same session (doc/eco.rst) |
 | `make eco-metal`, `make eco-test` | metal-only ECO of a small change on spare cells, and the base-layer check of the two GDS files on good and bad copies |
 | `make scan`, `make scan-final` | chain check and shift simulation on the placed and on the final netlist |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan targets on the placed database |
