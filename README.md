@@ -166,7 +166,10 @@ Open (signoff/pending gives each sign-off item's reason):
 - utilization: 56.66% on the final layout, over the 56% of the
   requirements (52.95% placed, 55.59% after the tree); sizing down
   buffers with slack saves less than half of the 29,700 um2 needed
-  (eco_local_2);
+  (eco_local_2); a probe on the final database finds 900 delay cells
+  (14,697 um2) within eight buffer stages of a scan data pin, shift hold
+  fixes that a chain order cutting those paths would save, with a new
+  tree and route;
 - no skew target is built into the trees (core_clk skew 0.903 ns at slow;
   ctl_clk 0.625 ns, from the per-register match of the clock ECO stage);
 - current density: 4 segments over 56% of the LEF DC limit, worst 68.95% on
