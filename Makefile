@@ -192,6 +192,8 @@ measure: final gds
 	  || echo clock >> $(MEASURE_FAILED)
 	openroad -python -exit flow/scripts/measure_current.py $(SIGNOFF_OUT)/ir $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PNR)/8_final.odb \
 	  || echo current >> $(MEASURE_FAILED)
+	openroad -python -exit flow/scripts/measure_rail_current.py $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/power/instances.tsv \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PNR)/8_final.odb || echo rail_current >> $(MEASURE_FAILED)
 	python3 flow/scripts/macro_activity.py $(SIGNOFF_OUT) || echo macro_activity >> $(MEASURE_FAILED)
 	$(PYTHON_KLAYOUT) flow/scripts/check_tm2_br.py $(PNR)/8_final.gds || echo tm2_br >> $(MEASURE_FAILED)
 	@if [ -f $(MEASURE_FAILED) ]; then echo "measure: failed steps: $$(tr '\n' ' ' < $(MEASURE_FAILED))"; exit 1; fi

@@ -496,6 +496,12 @@ Each of the four segments ends at a Metal1 node where the IR solver's segment cu
 solver's Metal1 pin voltages step along one continuous rail, so its Metal1 figures do not measure the rail currents;
 the largest Via1 current, whose Metal2 node balances, is 18.3% of a 0.44 um rail's limit (*Own measurements*,
 section Supply current density).
+``measure_rail_current.py`` measures the rails in their place, from the Via1 currents with their directions found by
+Kirchhoff's current law and from the cells' power: on the same run the worst rail current is 45.83% of the limit, on
+the VDD rail at y 52.92 um next to the south tap at x 1,738.9 um, and no rail segment is over 56% (*Own
+measurements*, section Metal1 rail current).
+Rails near the taps also carry current from one strap to the next, and the top should not add load to the rails of
+the south and north bands.
 
 Macro activity and power
 ~~~~~~~~~~~~~~~~~~~~~~~~

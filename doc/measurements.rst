@@ -34,6 +34,8 @@ Script                         Target                      Limit and its source
                                                            (architecture plan, Clocks)
 ``measure_current.py``         supply current density      56% of the LEF DC limit at the workload's power, which is
                                                            70% at 1.25 times that power (requirements, Targets)
+``measure_rail_current.py``    Metal1 rail current         the same limit, on the Metal1 rails, whose currents the
+                                                           IR solver does not give
 ``macro_activity.py``          macro activity and power    no limit; the enables, accesses and power of each SRAM
                                                            macro in the workload that gives the IR and current
                                                            density figures (requirements, Targets)
@@ -287,8 +289,60 @@ beside it:
 - The largest Via1 segment, whose Metal2 node balances, carries 80.6 uA (VDD, x 1,758.3 um y 90.7 um), which is
   18.3% of a 0.44 um Metal1 rail's limit.
 
-The solver's Metal1 results are therefore not a measurement of the rail currents, and the script has no other
-source for them; the Metal1 segments stay judged as the CSV gives them, and the item stays open (signoff/pending).
+The solver's Metal1 results are therefore not a measurement of the rail currents.
+The script still judges the Metal1 segments as the CSV gives them, and ``measure_rail_current.py`` measures the rails
+in their place.
+
+Metal1 rail current
+-------------------
+
+::
+
+    openroad -python -exit flow/scripts/measure_rail_current.py IR_FOLDER POWER_TSV TECH_LEF DATABASE.odb \
+        [--config signoff/spc.toml] [--volts 1.2] [--limit-pct 56]
+
+``IR_FOLDER`` and ``DATABASE.odb`` are those of ``measure_current.py``.
+``POWER_TSV`` is ``power/instances.tsv`` of the same ``signoff`` run (columns ``instance`` and ``total_w``), the
+power of each instance in the workload, which the IR solver also reads.
+``--config`` gives the supply sources (``[power] sources``) and ``--volts`` the supply that turns power into
+current.
+
+Each rail is a Metal1 special wire of a supply net, wider than tall, with the wires that touch it on one line
+merged.
+A cell draws its current at the centre of its Metal1 supply pin on the rail.
+The 12 SRAM macros connect on Metal4 and are left out.
+Current enters or leaves a rail only through the Via1 segments of the CSV, whose currents balance at every node.
+
+The CSV gives currents without a sign, so the script finds each segment's direction by Kirchhoff's current law on
+every segment that does not lie on Metal1.
+At the sources all current leaves a ``VDD`` node and enters a ``VSS`` node.
+At any other node the signs of the known segments leave one or more choices for the others that balance the node
+within 0.1% (the CSV's four digits).
+A segment takes the direction on which every balancing choice agrees.
+A rail counts as one node, which gives its cells' current, and it balances within 2 uA or 2% of its cells' current.
+Nodes that no choice balances are left out: the sources and the macro supply pins.
+A Via1 segment whose direction is not found stays undecided.
+
+The rail current at each point is the sum of the feeds and the cells on one side of it.
+The script walks each rail from both ends, counts an undecided feed against the limit on either side, and takes the
+larger of the two walks.
+The limit is the Metal1 ``DCCURRENTDENSITY`` (1 mA/um) times the rail's width.
+The check fails when a segment is over ``--limit-pct`` (56 by default).
+It cannot run (exit 2) when a rail does not balance with its undecided feeds added, when a Via1 segment or a cell
+is on no rail, when a line or column is not read, or when no source is found.
+
+Run on the ``ir`` and ``power`` folders of the whole sign-off run of eco_clock_4, the script gives:
+
+- 6,639 ``VDD`` and 6,865 ``VSS`` Via1 segments, 79.54 mA of cell current on each net, and 79.48 mA and 79.47 mA
+  of net feed current once the directions are found.
+- 617 ``VDD`` Via1 segments (2.78 mA) and 441 ``VSS`` Via1 segments (2.42 mA) carry current against the supply
+  direction: a rail also carries current from one strap to the next.
+- 192 uA (``VDD``) and 153 uA (``VSS``) of feeds stay undecided, on 146 and 140 rails.
+- The worst rail current is 45.83% of the limit, 0.2017 mA on the ``VDD`` rail at y 52.92 um between x 1,848.2 um
+  and 1,849.7 um, next to the south supply tap at x 1,738.9 um.
+  No rail segment is over 56%.
+
+The IR solver's own Metal1 currents are not used.
 
 Macro activity and power
 ------------------------
@@ -461,7 +515,7 @@ Tests
 -----
 
 ``make measure-test`` runs three test scripts, each of which fails when a bad input passes or a good input fails.
-``tests/measure/run.sh`` runs the database, clock and current scripts on good inputs and on bad inputs that it makes
+``tests/measure/run.sh`` runs the database, clock, current and rail current scripts on good inputs and on bad inputs that it makes
 itself under ``build/measure`` (``MEASURE_BUILD``).
 
 =======================  ======================================================================================
@@ -509,6 +563,23 @@ These five cases were run alone, with the ``expect``, ``make_input`` and ``signo
 and ``MEASURE_SIGNOFF`` set to the folder of the whole sign-off run of the layout of commit bc1d510: each gave its
 expected exit code and text.
 The rest of ``run.sh`` was not run with them.
+
+The rail current cases make their bad inputs from the sign-off folder with ``awk``:
+
+=================  ==========================================================  =========  ===========================
+Case               Input                                                       Exit code  Text in the output
+=================  ==========================================================  =========  ===========================
+``rail_signoff``   the sign-off folder                                         0          ``PASS``
+``rail_double``    every current of both CSV files and every ``total_w`` of    1          ``segments over 56%``
+                   the power table doubled
+``rail_cut``       the ``VDD`` file without the Via1 segments of the rail at   2          ``FAIL: closure``
+                   y 748.44 um
+``rail_no_power``  a power table that does not exist                           2          ``power table not found``
+=================  ==========================================================  =========  ===========================
+
+These four cases were run alone, with the ``expect`` and ``make_input`` functions of ``run.sh`` and
+``MEASURE_SIGNOFF`` set to the folder of the whole sign-off run of eco_clock_4: each gave its expected exit code and
+text (``rail_double``: worst 91.66%, 996 segments over 56%).
 
 ``tests/measure/tm2_bad.py`` writes small GDS files into ``build/measure/tm2`` and runs ``check_tm2_br.py`` on each.
 A case passes when both the exit code and a text of the output match.

@@ -120,8 +120,8 @@ test that covers it and its state when this file was last changed.
      - closed: on the filled GDS of the layouts of bc1d510 and e03fe60 the sign-off ``drc`` check, density rules included, has no violation, and flow/scripts/check_tm2_br.py finds no TM2.bR violation (runs/measure.txt)
    * - R3-9
      - Current density over 56% on 4 segments (Via4 beside P3).
-     - ``make measure`` (flow/scripts/measure_current.py)
-     - open: on the release layout (eco_clock_4) 4 segments over 56% of the LEF DC limit, worst 68.95%, and on those of eco_local_8, eco_local_6 and eco_39 worst 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70% (runs/measure.txt); 68.90% on the layout of eco_35; 79.15% and 1 over 70% on the layout of bc1d510; Via4 beside the macros no longer among them; all 4 segments of eco_local_8 and of eco_clock_4 end at a Metal1 node where the IR solver's currents do not add up, and its Metal1 pin voltages step along one continuous rail, so the Metal1 figures of this solver do not measure the rail currents; the largest Via1 current is 18.3% of a rail's limit (doc/measurements.rst)
+     - ``make measure`` (flow/scripts/measure_current.py, flow/scripts/measure_rail_current.py)
+     - open ('tool:' on signoff/pending): flow/scripts/measure_rail_current.py, which takes the rail currents from the Via1 segments and the cells' power, finds the worst Metal1 rail at 45.83% and none over 56% on the release layout (eco_clock_4); on the IR solver's CSV, on the release layout (eco_clock_4) 4 segments over 56% of the LEF DC limit, worst 68.95%, and on those of eco_local_8, eco_local_6 and eco_39 worst 69.00% on a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70% (runs/measure.txt); 68.90% on the layout of eco_35; 79.15% and 1 over 70% on the layout of bc1d510; Via4 beside the macros no longer among them; all 4 segments of eco_local_8 and of eco_clock_4 end at a Metal1 node where the IR solver's currents do not add up, and its Metal1 pin voltages step along one continuous rail, so the Metal1 figures of this solver do not measure the rail currents; the largest Via1 current is 18.3% of a rail's limit (doc/measurements.rst)
    * - R3-10
      - The update protocol had no model check.
      - ``make model``

@@ -111,6 +111,29 @@ expect current_over 1 "segments over 56%" $python_db flow/scripts/measure_curren
 expect current_column 2 "no column 'Current'" $python_db flow/scripts/measure_current.py $fixtures/current_no_column "$tech_lef" "$placed"
 expect current_signoff 0 PASS $python_db flow/scripts/measure_current.py "$ir_folder" "$tech_lef" "$ir_database"
 
+# rail current from the Via1 segments: the workload at twice its power, and one rail without its vias
+final=${MEASURE_FINAL:-build/pnr/8_final.odb}
+rail() {
+  $python_db flow/scripts/measure_rail_current.py "$1" "$2" "$tech_lef" "$final"
+}
+double_power() {
+  mkdir -p "$build/rail_double/ir" &&
+    awk -F, -v OFS=, 'NR > 1 { $7 = sprintf("%.3e", 2 * $7) } 1' "$signoff/ir/VDD.current.csv" > "$build/rail_double/ir/VDD.current.csv" &&
+    awk -F, -v OFS=, 'NR > 1 { $7 = sprintf("%.3e", 2 * $7) } 1' "$signoff/ir/VSS.current.csv" > "$build/rail_double/ir/VSS.current.csv" &&
+    awk -F '\t' -v OFS='\t' 'NR > 1 { $6 = 2 * $6 } 1' "$signoff/power/instances.tsv" > "$build/rail_double/instances.tsv"
+}
+cut_rail() {
+  mkdir -p "$build/rail_cut/ir" && cp "$signoff/ir/VSS.current.csv" "$build/rail_cut/ir/" &&
+    awk -F, '!($1 ~ /^Metal[12]$/ && $4 ~ /^Metal[12]$/ && $1 != $4 && ($3 > 747.8 && $3 < 749.1 || $6 > 747.8 && $6 < 749.1))' \
+      "$signoff/ir/VDD.current.csv" > "$build/rail_cut/ir/VDD.current.csv"
+}
+make_input rail_double double_power
+make_input rail_cut cut_rail
+expect rail_signoff 0 PASS rail "$signoff/ir" "$signoff/power/instances.tsv"
+expect rail_double 1 "segments over 56%" rail "$build/rail_double/ir" "$build/rail_double/instances.tsv"
+expect rail_cut 2 "FAIL: closure" rail "$build/rail_cut/ir" "$signoff/power/instances.tsv"
+expect rail_no_power 2 "power table not found" rail "$signoff/ir" "$build/none.tsv"
+
 # macro activity and power
 make_input macro_no_activity signoff_copy macro_no_activity no-activity
 make_input macro_no_enable signoff_copy macro_no_enable no-enable

@@ -9,9 +9,10 @@ stream. It is built for 120 MHz at the slow corner (1.08 V, 125 C) and
 sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`. Its whole sign-off run and
-its release run give SIGNOFF PASS; two targets of the requirements that
-sign-off does not measure are missed (utilization, current density; see
-Open).
+its release run give SIGNOFF PASS; one target of the requirements that
+sign-off does not measure is missed (utilization), and current density
+stands on an own measurement of the Metal1 rails in place of the IR
+solver's figures, which do not add up on Metal1 (see Open).
 
 ![final layout of eco_clock_4: macros grey, cell density in colour](runs/final.png)
 
@@ -64,7 +65,7 @@ and measurement figures extracted parasitics.
 | core_clk skew | not set | 0.903 ns slow, 0.627 ns typ, 0.456 ns fast; mean insertion 3.249 ns slow; ctl_clk skew 0.625 ns slow (eco_local_8: 0.188 ns), since its crossing registers are matched one by one | runs/measure.txt |
 | spare cells | about 2% of cell area, 150 um | 189 groups, 2.283% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
 | decap in free row space | all | 92.3% of the free row space; the rest (7.7%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
-| current density at the workload | 56% of the LEF DC limit | 4 segments over 56%, worst 68.95% (VDD Metal1, 0.20 um, at x 1,955.4 um y 61.2 um), none over 70%; all 4 end at Metal1 nodes where the solver's currents do not add up | runs/measure.txt |
+| current density at the workload | 56% of the LEF DC limit | Metal1 rails: worst 45.83% (VDD rail at y 52.92 um), none over 56%, by the own stand-in measure_rail_current.py; the IR solver's CSV: 4 Metal1 segments over 56%, worst 68.95% (VDD, 0.20 um, x 1,955.4 um y 61.2 um), all at Metal1 nodes where its currents do not add up, none on another layer (pending row 'tool:') | runs/measure.txt |
 | IR drop at the workload power | 2% at 1.25 times | 0.58% (6.95 mV) at 159.5 mW on run `test=workload` | whole sign-off run |
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
@@ -112,11 +113,14 @@ The whole sign-off run gives SIGNOFF PASS with 29 checks passing (setup
 The release run (`signoff run signoff/spc.toml -j 6 --release`), in the
 clean clone at commit 599e4f3 after its clock ECO, final and GDS stages,
 gives SIGNOFF PASS with 30 checks passing, record among them (runs/runs.csv,
-eco_clock_4_release). Later commits change documents, runs/ and the reason
-texts of signoff/pending only.
-Two targets of the requirements that sign-off does not measure stay
-missed, with their reasons on signoff/pending: utilization and current
-density. doc/integration.rst gives the figures of earlier layouts where it
+eco_clock_4_release). Later commits change documents, runs/, the reason
+texts of signoff/pending and the own measurements (a Metal1 rail current
+step in `make measure`) only; the layout and its sign-off runs are those of
+599e4f3.
+One target of the requirements that sign-off does not measure stays
+missed, with its reason on signoff/pending: utilization. Current density
+stays on signoff/pending with a reason that starts with 'tool:', and the
+own stand-in passes. doc/integration.rst gives the figures of earlier layouts where it
 names their runs.
 
 Closed:
@@ -172,12 +176,13 @@ Open (signoff/pending gives each sign-off item's reason):
   tree and route;
 - no skew target is built into the trees (core_clk skew 0.903 ns at slow;
   ctl_clk 0.625 ns, from the per-register match of the clock ECO stage);
-- current density: 4 segments over 56% of the LEF DC limit, worst 68.95% on
-  a 0.20 um VDD Metal1 segment at x 1,955.4 um y 61.2 um, none over 70%;
-  each of the 4 ends at a Metal1 node where the IR solver's currents do not
-  add up, and its Metal1 pin voltages step along one continuous rail, so
-  this solver's Metal1 figures do not measure the rail currents; the largest
-  Via1 current is 18.3% of a rail's limit (doc/measurements.rst);
+- current density (pending, 'tool:'): the IR solver that the sign-off run
+  uses writes Metal1 segment currents that do not add up at about 1,500
+  nodes a net, and its CSV gives 4 Metal1 segments over 56% of the LEF DC
+  limit (worst 68.95%), each at such a node; the own stand-in
+  flow/scripts/measure_rail_current.py takes the rail currents from the
+  solver's Via1 segments, which balance, and from the cells' power: worst
+  45.83%, none over 56% (doc/measurements.rst, Metal1 rail current);
 - mutants left: a redundant `c2_valid` term and an unused tag read, both
   equivalent at the ports (doc/verification.rst, Mutants);
 - code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
