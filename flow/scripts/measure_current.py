@@ -65,6 +65,30 @@ def read_tech_lef(path):
     return routing
 
 
+def open_block(path):
+    if not os.path.isfile(path):
+        cannot_run(f"database not found: {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        cannot_run(f"no block in {path}")
+    return db.getChip().getBlock()
+
+
+# the columns of COLUMNS found by name in a CSV file's header
+def column_index(reader, path):
+    header = next(reader, None)
+    if header is None:
+        cannot_run(f"{path} is empty")
+    header = [name.strip() for name in header]
+    index = {}
+    for key, name in COLUMNS.items():
+        if name not in header:
+            cannot_run(f"{path} has no column '{name}'")
+        index[key] = header.index(name)
+    return index
+
+
 class Shapes:
     def __init__(self, units):
         self.units = units
@@ -142,13 +166,7 @@ def main():
     files = sorted(glob.glob(os.path.join(arguments.ir_folder, "*.current.csv")))
     if not files:
         cannot_run(f"no NET.current.csv in {arguments.ir_folder}")
-    if not os.path.isfile(arguments.database):
-        cannot_run(f"database not found: {arguments.database}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, arguments.database)
-    if db.getChip() is None or db.getChip().getBlock() is None:
-        cannot_run(f"no block in {arguments.database}")
-    block = db.getChip().getBlock()
+    block = open_block(arguments.database)
     units = block.getDbUnitsPerMicron()
 
     def cut_between(lower, upper):
@@ -194,15 +212,7 @@ def main():
         node_edges = {}
         with open(path, newline="") as handle:
             reader = csv.reader(handle)
-            header = next(reader, None)
-            if header is None:
-                cannot_run(f"{path} is empty")
-            header = [name.strip() for name in header]
-            index = {}
-            for key, name in COLUMNS.items():
-                if name not in header:
-                    cannot_run(f"{path} has no column '{name}'")
-                index[key] = header.index(name)
+            index = column_index(reader, path)
             for number, row in enumerate(reader, 2):
                 try:
                     layer0 = row[index["layer0"]].strip()

@@ -229,21 +229,12 @@ def segment_directions(path, index, sources, ground, via_rails, rail_cells):
 def read_feeds(path, rails, units, sources, ground):
     if not os.path.isfile(path):
         cannot_run(f"current file not found: {path}")
-    columns = measure_current.COLUMNS
     at_via = 0
     off_rail = []
     vias = []
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
-        header = next(reader, None)
-        if header is None:
-            cannot_run(f"{path} is empty")
-        header = [name.strip() for name in header]
-        index = {}
-        for key, name in columns.items():
-            if name not in header:
-                cannot_run(f"{path} has no column '{name}'")
-            index[key] = header.index(name)
+        index = measure_current.column_index(reader, path)
         for number, row in enumerate(reader, 2):
             try:
                 layers = (row[index["layer0"]].strip(), row[index["layer1"]].strip())
@@ -330,13 +321,7 @@ def main():
     exact, plain = read_power(arguments.power_tsv, arguments.volts)
     if not os.path.isdir(arguments.ir_folder):
         cannot_run(f"IR folder not found: {arguments.ir_folder}")
-    if not os.path.isfile(arguments.database):
-        cannot_run(f"database not found: {arguments.database}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, arguments.database)
-    if db.getChip() is None or db.getChip().getBlock() is None:
-        cannot_run(f"no block in {arguments.database}")
-    block = db.getChip().getBlock()
+    block = measure_current.open_block(arguments.database)
     units = block.getDbUnitsPerMicron()
     nets = sorted((net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")),
                   key=lambda net: net.getName())
