@@ -102,3 +102,9 @@ eco_clock_3,trial before eea4ebc,clock ECO stage of eco_clock_2 with hold repair
 eco_clock_4,eea4ebc,clock ECO stage with a second round on the extraction of the first (make eco-clock),-0.020,-0.020,0.048,not run,0,1186886,56.66,stage extraction; ctl_clk minus core_clk -137.8 / +83.9 ps at slow / fast (limit 150 ps); 6 root buffers and 170 leaf cells on 90 registers; 0 router violations; 0 antenna nets
 eco_clock_4_signoff,599e4f3,whole sign-off run on the layout of eco_clock_4 (make -k all THREADS=8; recorded),0.048,0.000,0.048,not run,0,1186886,56.66,SIGNOFF PASS: 29 checks pass; setup +0.048 ns at slow; hold +0.048 ns at fast; own measurements: ctl_clk match -130.1 / +94.7 / +83.9 ps passes; utilization and current density fail
 eco_clock_4_release,599e4f3,release run on the layout of eco_clock_4 in the clean clone (signoff run -j 6 --release) after its make eco-clock final gds; 31 min,0.048,0.000,0.048,not run,0,1186886,56.66,SIGNOFF PASS: 30 checks pass (record among them); the clean clone's 7_3_eco_clock.odb 8_final.odb and 8_final.def equal the second checkout's by md5
+scan_order_1_tree,trial on a branch (scan_order.tcl),tree repair stage of tree_29 with the scan chains reordered by clock arrival ahead of hold repair,0.053,0.0,0.100,not run,not run,1135339,55.51,placement estimates; 4937 scan data pins moved; hold -0.399 / -42.9 to -0.222 / -11.8 ns before repair; 754 delay cells (954 on tree_29)
+scan_order_1_grt,trial on a branch,global route stage as at b47d92b,-0.918,-112.1,-0.274,15,not run,1143507,55.70,global-route parasitics after the second route (route_29: -1.929 / -70.4 / -0.226 at 55.82%)
+scan_order_1_route,trial on a branch,route stage as at b47d92b,not run,not run,not run,not run,0,1146757,55.77,35503 to 0 router violations in 7 passes (1505 s); 306 antenna nets and 31 after its antenna round
+scan_order_1_eco,trial on a branch (eco.tcl on eco_common.tcl),ECO stage,-0.334,-10.5,0.022,not run,0,1179975,56.51,stage extraction; before -3.223 / -2392.5; 1 antenna net left after 3 rounds; 6517 s (eco_39: -0.378 / -3.2 / 0.090 at 56.61%)
+scan_order_1_eco_local,trial on a branch (eco_local.tcl on eco_common.tcl),local ECO stage,-0.387,-2.494,0.023,not run,0,1181323,56.54,stage extraction; dr_row[0] to u_dr_ingress/u_skid/entry_q through three buf_8 of the stage; 0 antenna nets; 2632 s
+scan_order_1_eco_clock,trial on a branch (eco_clock.tcl of eea4ebc),clock ECO stage; stopped,not run,not run,0.057,not run,not run,not measured,not measured,DPL-0033 in round 1: two hold buffers named inside modules kept locked and off the site grid; 3 ctl_clk registers 377 ps early at slow on estimates

@@ -166,14 +166,20 @@ Open (signoff/pending gives each sign-off item's reason):
 
 - setup before detailed routing: -0.142 ns after the tree (tree_29), not
   met with a routing margin as review finding R3-3 asks; the ECO and local
-  ECO stages close setup after the route (doc/review.rst);
+  ECO stages close setup after the route (doc/review.rst); the chain order
+  trial scan_order_1 gave +0.053 ns after the tree;
+- flow/scripts/eco_clock.tcl unlocks its hold buffers for legalization by
+  a name that begins with `hold`; a hold buffer named inside a module
+  stays locked and off the site grid (DPL-0033 on scan_order_1); every
+  hold buffer of the stage on the release layout has a name at the top;
 - utilization: 56.66% on the final layout, over the 56% of the
   requirements (52.95% placed, 55.59% after the tree); sizing down
   buffers with slack saves less than half of the 29,700 um2 needed
-  (eco_local_2); a probe on the final database finds 900 delay cells
-  (14,697 um2) within eight buffer stages of a scan data pin, shift hold
-  fixes that a chain order cutting those paths would save, with a new
-  tree and route;
+  (eco_local_2); a chain order by clock arrival after the tree, tried
+  with a new route and ECO stages (scan_order_1, runs/route.rst; scripts
+  not in this line), takes 200 delay cells out at the tree and 4,188 um2
+  by the local ECO stage, a seventh of what is needed, and leaves setup at
+  -0.387 ns there;
 - no skew target is built into the trees (core_clk skew 0.903 ns at slow;
   ctl_clk 0.625 ns, from the per-register match of the clock ECO stage);
 - current density (pending, 'tool:'): the IR solver that the sign-off run
