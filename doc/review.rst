@@ -89,7 +89,7 @@ test that covers it and its state when this file was last changed.
    * - R3-1
      - The core was held at 2,540 x 1,693 um, sized for a smaller netlist; utilization 58.50% on the final layout.
      - outline goals of the locked limits (``goals`` in the sign-off run); flow/scripts/utilization.py
-     - open: core 2,596.80 x 1,731.24 um, die 4.535 mm2 at 1.5001 (commit 37fe9b2), the sign-off ``goals`` pass; 52.95% placed; on the final layout 56.38% (bc1d510), 57.05% (e03fe60), 56.29% (b47d92b, eco_33), 56.34% (eco_35), 56.61% (eco_39), 56.63% (eco_local_6) and 56.63% (eco_local_8, the release layout), where the tree buffers sized down by the tree stage save 39,754 um2 (runs/route.rst, tree_29) and the ECO stage adds 0.7% to 1.0% of the core; 56.66% on the layout of eco_clock_4; a chain order by clock arrival after the tree (trial scan_order_1, runs/route.rst) took 4,188 um2 off by the local ECO stage (56.54%) and left setup at -0.387 ns there
+     - open: core 2,596.80 x 1,731.24 um, die 4.535 mm2 at 1.5001 (commit 37fe9b2), the sign-off ``goals`` pass; 52.95% placed; on the final layout 56.38% (bc1d510), 57.05% (e03fe60), 56.29% (b47d92b, eco_33), 56.34% (eco_35), 56.61% (eco_39), 56.63% (eco_local_6) and 56.63% (eco_local_8, the release layout), where the tree buffers sized down by the tree stage save 39,754 um2 (runs/route.rst, tree_29) and the ECO stage adds 0.7% to 1.0% of the core; 56.66% on the layout of eco_clock_4; a chain order by clock arrival after the tree (trial scan_order_1, runs/route.rst) took 5,000 um2 off by the clock ECO stage (56.55%) and left setup at -0.387 ns
    * - R3-2
      - Overflowing gcell edges of the post-tree global route, and their cause, were not known.
      - runs/route.rst grt_attribution, grt_12 to grt_15; doc/design_review.rst R3R-1 to R3R-15

@@ -108,3 +108,4 @@ scan_order_1_route,trial on a branch,route stage as at b47d92b,not run,not run,n
 scan_order_1_eco,trial on a branch (eco.tcl on eco_common.tcl),ECO stage,-0.334,-10.5,0.022,not run,0,1179975,56.51,stage extraction; before -3.223 / -2392.5; 1 antenna net left after 3 rounds; 6517 s (eco_39: -0.378 / -3.2 / 0.090 at 56.61%)
 scan_order_1_eco_local,trial on a branch (eco_local.tcl on eco_common.tcl),local ECO stage,-0.387,-2.494,0.023,not run,0,1181323,56.54,stage extraction; dr_row[0] to u_dr_ingress/u_skid/entry_q through three buf_8 of the stage; 0 antenna nets; 2632 s
 scan_order_1_eco_clock,trial on a branch (eco_clock.tcl of eea4ebc),clock ECO stage; stopped,not run,not run,0.057,not run,not run,not measured,not measured,DPL-0033 in round 1: two hold buffers named inside modules kept locked and off the site grid; 3 ctl_clk registers 377 ps early at slow on estimates
+scan_order_1_eco_clock_2,trial on a branch (eco_clock.tcl with hold buffers found by the last part of their name),clock ECO stage,-0.387,-2.496,0.057,not run,0,1181886,56.55,stage extraction; ctl_clk minus core_clk -395.9 / -164.9 ps at slow / fast on 3 registers that no leaf cell brings into their window; 0 router violations and 0 antenna nets; 2744 s

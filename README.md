@@ -177,9 +177,9 @@ Open (signoff/pending gives each sign-off item's reason):
   buffers with slack saves less than half of the 29,700 um2 needed
   (eco_local_2); a chain order by clock arrival after the tree, tried
   with a new route and ECO stages (scan_order_1, runs/route.rst; scripts
-  not in this line), takes 200 delay cells out at the tree and 4,188 um2
-  by the local ECO stage, a seventh of what is needed, and leaves setup at
-  -0.387 ns there;
+  not in this line), takes 200 delay cells out at the tree and 5,000 um2
+  by the clock ECO stage (56.55%), a sixth of what is needed, and leaves
+  setup at -0.387 ns and 3 ctl_clk registers 396 ps early at slow;
 - no skew target is built into the trees (core_clk skew 0.903 ns at slow;
   ctl_clk 0.625 ns, from the per-register match of the clock ECO stage);
 - current density (pending, 'tool:'): the IR solver that the sign-off run
