@@ -379,7 +379,8 @@ Reset       Minimum length              Effect and first access after it
                                         the AXI4-Lite port accepts no transfer.
                                         After the release the tag array is initialized for 256 ``core_clk``
                                         cycles with STATUS.INIT_BUSY set; the AXI4-Lite port works during it.
-                                        The first host beat is accepted in the cycle after it ends.
+                                        The first host beat can be accepted at the 258th rising ``core_clk``
+                                        edge after ``rst_n`` rises.
 ``trst_n``  2 ``tck`` cycles (or        Resets the TAP only, which then selects IDCODE.
             ``tms`` high for 5 ``tck``  A test that runs goes on; the core neither starts nor ends a test on a
             cycles)                     reset of the TAP alone.

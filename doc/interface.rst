@@ -73,8 +73,10 @@ hi_drive         in    3      data drive 0 to 4 (first beat)
 hi_row           in    2      first row of the burst (first beat)
 hi_nsym          in    2      number of symbols minus one (first beat)
 hi_full          in    1      first burst of a full-stripe update (first
-                              beat of the update's first burst)
-hi_close         in    1      closes the update (last beat of a burst)
+                              beat of the update's first burst); must be
+                              low on every later burst of the update
+hi_close         in    1      closes the update (last beat of a burst);
+                              ignored on other beats
 hi_last          in    1      last beat of the burst
 ===============  ====  =====  ================================================
 
@@ -138,7 +140,9 @@ may drop between beats of a burst.
 
 Egress bursts are always four beats, words 0 to 3 in order, with
 ``eg_last`` on the fourth. ``eg_valid`` can drop between the beats of a
-burst. The order of bursts, and of the rows of one update, is free.
+burst. While ``eg_valid`` is high and ``eg_ready`` low, every ``eg_*``
+output holds its value. The order of bursts, and of the rows of one
+update, is free.
 
 Updates
 -------
@@ -283,8 +287,9 @@ the update is being sent              its tags; no further burst starts
 a test request during traffic         ``hi_ready`` and ``dr_ready`` go low;
                                       the test is refused if any update is
                                       in progress or egress holds a beat
-a test request during the tag         the test is refused
-initialization
+a test request during the tag         refused unless the initialization has
+initialization                        ended eight core cycles after the
+                                      request reaches the core
 ====================================  ========================================
 
 Registers
@@ -320,7 +325,8 @@ Offset  Name            Access  Fields
                                 tag write of a host burst; [1] ENTRY: flip
                                 bit BIT of lock entry ENTRY now;
                                 [7:4] ENTRY; [13:8] BIT (0 to 31 stripe
-                                bit, 32 parity bit)
+                                bit, 32 parity bit); a flip of a free
+                                entry has no effect
 0x030   ENTRY_STATE0    RO      4 bits per entry 0 to 7
 0x034   ENTRY_STATE1    RO      4 bits per entry 8 to 15
 0x040   CNT_UPDATES     RO      updates finished
@@ -333,6 +339,10 @@ Entry states: 0 FREE, 1 OPEN, 2 CLOSED, 3 FLUSH, 4 ERROR. Entries above
 3'b101 FLUSH, 3'b110 DONE, 3'b000 ERROR. DIRTY is one bit per data symbol,
 bit d x 4 + r. IDLE is high when no entry is in use, the beat pipeline is
 empty and egress is empty.
+
+In ERR_INFO, ENTRY_VALID is set for sources 1 to 5, and for source 6 when
+an entry holds the burst's rows. WAY_VALID is set when the log names a tag
+way, never for sources 6 to 8. SET is ERR_STRIPE[7:0].
 
 A lookup reads the four ways of the set of the given stripe. DONE rises
 when the result is ready, a few core cycles after the write. The result
@@ -350,8 +360,8 @@ core_clk cycles with both clocks running. While the block is in reset
 accepts no transfer. During the tag initialization that follows,
 ``hi_ready`` and ``dr_ready`` stay low and the AXI4-Lite port works, with
 STATUS.INIT_BUSY set. The tag initialization takes 256 core cycles after the
-release. STATUS.INIT_BUSY is high during it, and the first host beat is
-accepted in the cycle after it ends. A reset discards all updates in
+release. STATUS.INIT_BUSY is high during it. The first host beat can be
+accepted at the 258th rising core_clk edge after rst_n rises. A reset discards all updates in
 progress, the stripe cache and the error log.
 
 ``trst_n`` resets the TAP only. It must stay low for at least two tck

@@ -173,7 +173,8 @@ Any of these puts the granted entry into ERROR and the tag is not
 written. Otherwise c4 writes the way: OPEN, the granted slot, the new
 dirty map, age zero, with the other ways' ages advanced by masked writes.
 A new update takes the hit way if the stripe hits, else the lowest invalid
-way not pinned, else the oldest way not pinned.
+way not pinned, else the oldest way not pinned. Ages stop at 3, and of
+unpinned ways of equal age the lowest-numbered is replaced.
 
 The tag macro is single-ported. The host header's read at c1 and its
 write at c4 come first, then pending state writes, then firmware lookups.
