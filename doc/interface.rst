@@ -355,8 +355,11 @@ accepted in the cycle after it ends. A reset discards all updates in
 progress, the stripe cache and the error log.
 
 ``trst_n`` resets the TAP only. It must stay low for at least two tck
-cycles, or tms held high for five tck cycles does the same. A reset of
-either side alone never starts or ends a test on the other side.
+cycles. Five rising tck edges with ``tms`` high reach Test-Logic-Reset
+from any state, also after a power-up without ``trst_n``. In
+Test-Logic-Reset, however it is reached, the TAP selects IDCODE and
+clears MBIST_CTRL. A reset of either side alone never starts
+or ends a test on the other side.
 
 Memory built-in self-test
 -------------------------

@@ -157,8 +157,12 @@ module spc_tap (
   end
 
   // mbist control, held between updates
+  // test-logic-reset clears it as trst_n does, also after power-up without trst_n
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      mbist_req <= 1'b0;
+      mbist_fail_inject <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
       mbist_req <= 1'b0;
       mbist_fail_inject <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin
