@@ -557,11 +557,14 @@ and the 202-bit status are held data, stable while the request or the
 acknowledge that qualifies them is high. The TAP clears the request and
 the fail-injection bit on ``trst_n`` and in Test-Logic-Reset, and leaving
 Test-Logic-Reset changes neither, so a TMS reset withdraws a request as
-``trst_n`` does. The core starts a test only on a rising request that it
-has seen low since its own reset, after its synchronizer has filled. A
-reset of one side alone therefore never reads as a request or as an
-answer. A test starts only when, eight cycles after the request, the lock
-table is empty, the pipeline and egress are empty and the tag
+``trst_n`` does. The TAP copies the status on the tck edge after its
+synchronized acknowledge rises, and DONE is the flip-flop that rises on
+that same edge, so DONE and the copy enter a capture together. The copy
+enters a capture only with DONE. The core starts a test only on a rising
+request that it has seen low since its own reset, after its synchronizer
+has filled. A reset of one side alone therefore never reads as a request
+or as an answer. A test starts only when, eight cycles after the request,
+the lock table is empty, the pipeline and egress are empty and the tag
 initialization is over. Otherwise it is refused. The self-test is followed
 by the tag initialization.
 

@@ -111,6 +111,7 @@ module spc_tap (
   );
 
   // status is held by the core while ack is high
+  // done is ack_last, so it rises on the edge that loads stat_copy
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ack_last <= 1'b0;
@@ -123,8 +124,8 @@ module spc_tap (
     end
   end
 
-  assign mbist_done = ack_sync;
-  assign mbist_busy = mbist_req & ~ack_sync;
+  assign mbist_done = ack_last;
+  assign mbist_busy = mbist_req & ~mbist_done;
 
   // data registers share one shift register, tdi enters at the selected length
   always_comb begin
@@ -141,7 +142,7 @@ module spc_tap (
     case (instruction)
       IR_IDCODE:     dr_capture = {{(DR_WIDTH-32){1'b0}}, IDCODE_VALUE};
       IR_MBIST_CTRL: dr_capture = {{(DR_WIDTH-4){1'b0}}, 2'b00, mbist_fail_inject, mbist_req};
-      IR_MBIST_STAT: dr_capture = {stat_copy, mbist_busy, mbist_done};
+      IR_MBIST_STAT: dr_capture = {mbist_done ? stat_copy : 202'd0, mbist_busy, mbist_done};
       default:       dr_capture = '0;
     endcase
   end
