@@ -391,8 +391,10 @@ resumes. Otherwise March C- runs over every port of all 12 macros, the tag
 array is initialized, and DONE rises with the results. The master reads
 MBIST_STAT and writes START = 0, which clears DONE. A capture of
 MBIST_STAT with DONE 1 holds the status of the test that DONE answers, and
-while DONE is 0 bits [203:2] read 0. FAIL_INJECT makes the first write of
-address 3 on every port carry a wrong bit, so every port reports a failure
-at address 3. A test takes about 11,000 core cycles. A core reset during a
-test ends it without a DONE; the master then writes START = 0 and
-START = 1 to run it again.
+while DONE is 0 bits [203:2] read 0. START = 0 during a test, or a TAP
+reset during it, withdraws the request: the test runs to its end without
+DONE, and a START = 1 written meanwhile starts a new test after it.
+FAIL_INJECT makes the first write of address 3 on every port carry a wrong
+bit, so every port reports a failure at address 3. A test takes about
+11,000 core cycles. A core reset during a test ends it without a DONE; the
+master then writes START = 0 and START = 1 to run it again.

@@ -562,9 +562,12 @@ synchronized acknowledge rises, and DONE is the flip-flop that rises on
 that same edge, so DONE and the copy enter a capture together. The copy
 enters a capture only with DONE. The core starts a test only on a rising
 request that it has seen low since its own reset, after its synchronizer
-has filled. A reset of one side alone therefore never reads as a request
-or as an answer. A test starts only when, eight cycles after the request,
-the lock table is empty, the pipeline and egress are empty and the tag
+has filled. It acknowledges a test only if that request has stayed high
+since the start. A test whose request fell returns to idle at its end
+without an acknowledge, so a request raised again during it starts a new
+test. A reset of one side alone therefore never reads as a request or as
+an answer. A test starts only when, eight cycles after the request, the
+lock table is empty, the pipeline and egress are empty and the tag
 initialization is over. Otherwise it is refused. The self-test is followed
 by the tag initialization.
 

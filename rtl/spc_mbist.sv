@@ -57,6 +57,7 @@ module spc_mbist (
   logic                   request;
   logic [1:0]             sync_filled;
   logic                   armed;
+  logic                   request_held;
   logic                   inject;
   logic                   start;
   logic                   refuse;
@@ -130,6 +131,9 @@ module spc_mbist (
     end
   end
 
+  // a request that fell during the test, even if raised again, gets no acknowledge
+  assign request_held = request && !armed;
+
   // march c-: e0 up w0, e1 up r0 w1, e2 up r1 w0, e3 down r0 w1, e4 down r1 w0, e5 up r0
   assign descending = (element == 3'd3) || (element == 3'd4);
   assign address_end = descending ? (bist_addr == 9'd0) : (bist_addr == LAST_ADDRESS);
@@ -169,8 +173,12 @@ module spc_mbist (
           end else begin
             refuse = 1'b1;
             quiesce_next = 1'b0;
-            ack_next = 1'b1;
-            state_next = STATE_ACK;
+            if (request_held) begin
+              ack_next = 1'b1;
+              state_next = STATE_ACK;
+            end else begin
+              state_next = STATE_IDLE;
+            end
           end
         end
       end
@@ -225,8 +233,12 @@ module spc_mbist (
           finish = 1'b1;
           active_next = 1'b0;
           quiesce_next = 1'b0;
-          ack_next = 1'b1;
-          state_next = STATE_ACK;
+          if (request_held) begin
+            ack_next = 1'b1;
+            state_next = STATE_ACK;
+          end else begin
+            state_next = STATE_IDLE;
+          end
         end
       end
       STATE_ACK: begin
