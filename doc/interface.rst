@@ -365,8 +365,11 @@ accepted at the 258th rising core_clk edge after rst_n rises. A reset discards a
 progress, the stripe cache and the error log.
 
 ``trst_n`` resets the TAP only. It must stay low for at least two tck
-cycles, or tms held high for five tck cycles does the same. A reset of
-either side alone never starts or ends a test on the other side.
+cycles. Five rising tck edges with ``tms`` high reach Test-Logic-Reset
+from any state, also after a power-up without ``trst_n``. In
+Test-Logic-Reset, however it is reached, the TAP selects IDCODE and
+clears MBIST_CTRL. A reset of either side alone never starts
+or ends a test on the other side.
 
 Memory built-in self-test
 -------------------------
@@ -396,8 +399,12 @@ the beat pipeline has drained, any lock entry is in use or egress holds a
 beat, the test is refused: DONE rises with REFUSED set and traffic
 resumes. Otherwise March C- runs over every port of all 12 macros, the tag
 array is initialized, and DONE rises with the results. The master reads
-MBIST_STAT and writes START = 0, which clears DONE. FAIL_INJECT makes the
-first write of address 3 on every port carry a wrong bit, so every port
-reports a failure at address 3. A test takes about 11,000 core cycles.
-A core reset during a test ends it without a DONE; the master then writes
-START = 0 and START = 1 to run it again.
+MBIST_STAT and writes START = 0, which clears DONE. A capture of
+MBIST_STAT with DONE 1 holds the status of the test that DONE answers, and
+while DONE is 0 bits [203:2] read 0. START = 0 during a test, or a TAP
+reset during it, withdraws the request: the test runs to its end without
+DONE, and a START = 1 written meanwhile starts a new test after it.
+FAIL_INJECT makes the first write of address 3 on every port carry a wrong
+bit, so every port reports a failure at address 3. A test takes about
+11,000 core cycles. A core reset during a test ends it without a DONE; the
+master then writes START = 0 and START = 1 to run it again.
