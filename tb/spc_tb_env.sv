@@ -2588,6 +2588,219 @@ package spc_tb_env_pkg;
       final_checks(1);
     endtask
 
+    // recovery: errors and aborts that meet another update of the stripe
+    // A (d0,r0) with its deltas waits on egress; B (d1,r1) (d1,r2) is offered offset cycles after eg_ready rises.
+    // distance: cycle of B's first beat minus cycle of A's last egress beat
+    task recovery_last_egress_round(int offset, bit [31:0] stripe, output longint distance);
+      update_state first;
+      update_state second;
+      host_list bursts;
+      first = partial_update($sformatf("A (d0,r0), offset %0d", offset), stripe, symbol_mask(0, 0));
+      egress_block = 1;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_inputs(first, 2000);
+      // A's two rows wait in the egress queue
+      cycles(60);
+      second = partial_update($sformatf("B (d1,r1) (d1,r2), offset %0d", offset), stripe, symbol_mask(1, 1) | symbol_mask(2, 1));
+      bursts = plan_bursts(second, PLAN_SINGLE);
+      bursts[0].gap_before = offset;
+      push_bursts(bursts);
+      egress_block = 0;
+      wait_finished(first, 2000);
+      wait_inputs(second, 2000);
+      // the monitor sees an egress beat one cycle before the edge that takes it
+      distance = second.first_accept_cycle - (first.finish_cycle + 1);
+      cycles(40);
+      expect_no_error($sformatf("B of stripe 0x%08x, first beat %0d cycles from A's last egress beat", stripe, distance));
+      wait_finished(second, 2000);
+      check_consistent(stripe, 5, $sformatf("A and B, offset %0d", offset));
+    endtask
+
+    // A fails on its second burst; B overlaps A's row 0 and waits until the abort frees A's entry
+    task recovery_waiting_burst_round(bit overwrite, bit [31:0] stripe);
+      update_state first;
+      update_state second;
+      update_state retry;
+      host_list rest;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      string what;
+      what = overwrite ? "overwrite" : "tag parity";
+      first = partial_update($sformatf("A %s", what), stripe, overwrite ? symbol_mask(0, 0) : symbol_mask(0, 0) | symbol_mask(1, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      rest.delete();
+      rest.push_back(new_host_burst(first, 0, 0, 0));
+      rest.push_back(new_host_burst(first, 0, overwrite ? 0 : 1, 0));
+      rest[1].close = 1;
+      read_count(count_before);
+      if (!overwrite) csr_write(REG_INJECT, 32'h1);
+      push_bursts(rest);
+      expect_error(overwrite ? SOURCE_OVERWRITE : SOURCE_TAG_PARITY, stripe, error_info);
+      wait_closed(first, 2000);
+      info($sformatf("%s: ERR_INFO 0x%08x", what, error_info));
+      second = partial_update($sformatf("B (d1,r0) (d1,r2) after %s", what), stripe, symbol_mask(0, 1) | symbol_mask(2, 1));
+      push_bursts(plan_bursts(second, PLAN_SINGLE));
+      cycles(200);
+      // the ingress buffer may take the first two beats of the waiting burst
+      if (second.beats_accepted > 2)
+        fail($sformatf("%s: %0d beats of B accepted while A in ERROR overlaps it", what, second.beats_accepted));
+      csr_write(REG_IRQ_STATUS, 32'h1);
+      csr_write(REG_ABORT, abort_command(error_info));
+      abort_wait(200, $sformatf("%s: abort of A", what));
+      retire(first);
+      wait_inputs(second, 2000);
+      cycles(40);
+      expect_no_error($sformatf("%s: B after the abort freed A", what));
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d, expected one error", what, count_before, count_after));
+      csr_write(REG_IRQ_STATUS, 32'h2);
+      wait_finished(second, 2000);
+      retry = partial_update($sformatf("A %s reissue", what), stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      check_consistent(stripe, 5, what);
+      expect_no_error($sformatf("%s: reissue of A", what));
+    endtask
+
+    task test_recovery();
+      update_state first;
+      update_state second;
+      update_state retry;
+      host_list bursts;
+      bit [31:0] stripe;
+      bit [31:0] other;
+      logic [31:0] error_info;
+      logic [31:0] result;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint distance;
+      bit window;
+      int entry;
+      int way;
+      int open_entry;
+      int open_way;
+      power_on();
+
+      // B's first beat from 6 cycles before to 6 cycles after the cycle that precedes A's last egress beat
+      case_begin("recovery_update_opens_at_last_egress_beat");
+      window = 0;
+      for (int offset = 0; offset <= 12; offset++) begin
+        recovery_last_egress_round(offset, fresh_stripe(40, 8'h80 + offset), distance);
+        info($sformatf("offset %0d: B's first beat %0d cycles from A's last egress beat", offset, distance));
+        if (distance == -1) window = 1;
+      end
+      if (!window) fail("no round put B's first beat one cycle before A's last egress beat");
+      case_end();
+
+      case_begin("recovery_waiting_burst_after_abort_tag_parity");
+      recovery_waiting_burst_round(0, fresh_stripe(41, 8'ha0));
+      case_end();
+
+      case_begin("recovery_waiting_burst_after_abort_overwrite");
+      recovery_waiting_burst_round(1, fresh_stripe(42, 8'ha1));
+      case_end();
+
+      // A (d0,r0) closed, deltas not read; U (d1,r1) (d1,r2) of the same stripe open
+      case_begin("recovery_abort_keeps_way_of_open_update");
+      stripe = fresh_stripe(43, 8'ha2);
+      first = partial_update("A (d0,r0)", stripe, symbol_mask(0, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      cycles(20);
+      find_entry(ENTRY_CLOSED, entry);
+      second = partial_update("U (d1,r1) (d1,r2)", stripe, symbol_mask(1, 1) | symbol_mask(2, 1));
+      bursts = plan_bursts(second, PLAN_SINGLE);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, open_entry, open_way, "U before the parity flip of A");
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe, error_info);
+      expect_log_entry(error_info, entry, open_way, "parity flip of A");
+      abort_from_log(error_info, 200);
+      retire(first);
+      expect_entry_state(entry, ENTRY_FREE, "A after abort");
+      lookup(stripe, result);
+      if (!result[30] || result[27:25] != TAG_OPEN || result[24:21] != open_entry)
+        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after the abort of A, expected HIT, OPEN and SLOT %0d of U", stripe,
+                       result, open_entry));
+      host_queue.push_back(bursts[1]);
+      wait_inputs(second, 2000);
+      cycles(40);
+      expect_no_error("U after the abort of A");
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
+      wait_finished(second, 2000);
+      retry = partial_update("A reissue", stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      check_consistent(stripe, 5, "A and U");
+      expect_no_error("reissue of A");
+      case_end();
+
+      // U of X closed, deltas not read; O of Y open, Y[7:0] = X[7:0] ^ 8, both in way 0 of fresh sets
+      case_begin("recovery_abort_with_flipped_set_bit");
+      stripe = fresh_stripe(44, 8'ha3);
+      other = fresh_stripe(45, 8'ha3 ^ 8'h08);
+      first = partial_update("U (d0,r0) (d1,r1)", stripe, symbol_mask(0, 0) | symbol_mask(1, 1));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      cycles(20);
+      lookup(stripe, result);
+      entry = result[24:21];
+      way = result[29:28];
+      expect_entry_state(entry, ENTRY_CLOSED, "U after hi_close");
+      second = partial_update("O (d2,r2) (d2,r3)", other, symbol_mask(2, 2) | symbol_mask(3, 2));
+      bursts = plan_bursts(second, PLAN_SINGLE);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(other, open_entry, open_way, "O before the parity flip of U");
+      if (open_way != way) fail($sformatf("O in way %0d and U in way %0d of fresh sets", open_way, way));
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd3 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h8, error_info);
+      if (!error_info[6] || error_info[3:0] != entry) fail($sformatf("ERR_INFO 0x%08x does not name entry %0d", error_info, entry));
+      info($sformatf("set bit flip of U: ERR_INFO 0x%08x", error_info));
+      abort_from_log(error_info, 200);
+      retire(first);
+      expect_entry_state(entry, ENTRY_FREE, "U after abort");
+      // the tag of U's own stripe after this abort is not checked: a way left in FLUSH and an invalid way both serve the reissue
+      lookup(other, result);
+      if (!result[30] || result[27:25] != TAG_OPEN || result[24:21] != open_entry)
+        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after the abort of U, expected HIT, OPEN and SLOT %0d of O", other,
+                       result, open_entry));
+      host_queue.push_back(bursts[1]);
+      wait_inputs(second, 2000);
+      cycles(40);
+      expect_no_error("O after the abort of U");
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
+      wait_finished(second, 2000);
+      retry = partial_update("U reissue", stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      check_consistent(stripe, 5, "U");
+      check_consistent(other, 5, "O");
+      expect_no_error("reissue of U");
+      case_end();
+      final_checks(1);
+    endtask
+
     // two S registers
     task test_sregs();
       update_state first;
@@ -3560,6 +3773,7 @@ package spc_tb_env_pkg;
         "partial": test_partial();
         "lock": test_lock();
         "errors": test_errors();
+        "recovery": test_recovery();
         "sregs": test_sregs();
         "axi": test_axi();
         "mbist": test_mbist();
