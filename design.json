@@ -71,6 +71,7 @@
       "+test=partial",
       "+test=lock",
       "+test=errors",
+      "+test=recovery",
       "+test=sregs",
       "+test=axi",
       "+test=mbist",

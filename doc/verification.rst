@@ -119,6 +119,7 @@ Plusargs                    Run
 ``+test=partial``           partial updates from ``partial.hex``
 ``+test=lock``              lock conflicts, the adjuster lock, limits
 ``+test=errors``            error injection, aborts and reissues
+``+test=recovery``          errors, aborts and frees that meet another update
 ``+test=sregs``             adjuster (S register) sequences
 ``+test=axi``               registers and AXI4-Lite handshakes
 ``+test=mbist``             memory test through the TAP
@@ -366,6 +367,57 @@ errors_log_fields_every_entry               8 rounds, the entries used before he
                                             frees it and LOOKUP misses; ERR_COUNT
                                             up by one for the flip
 ==========================================  ========================================  ======
+
+recovery
+~~~~~~~~
+
+Each case meets an update that ends, or an abort, with another update of
+the same stripe or tag set. Every update is partial and writes one symbol
+per burst. Each failed update is aborted from the log and then reissued,
+and the reissue must complete.
+
+==============================================  ============================================
+Case                                            Check
+==============================================  ============================================
+recovery_update_opens_at_last_egress_beat       A (d0,r0) with its deltas, its two rows held
+                                                in the egress queue by ``eg_ready`` low; B
+                                                (d1,r1) then (d1,r2) of the same stripe, its
+                                                first beat offered 0 to 12 cycles after
+                                                ``eg_ready`` rises, so that it is accepted
+                                                from 7 cycles before to 5 cycles after A's
+                                                last egress beat; 13 stripes of different
+                                                sets. B completes with no error and its
+                                                parity correct. Fails if no round accepts
+                                                B's first beat 1 cycle before A's last
+                                                egress beat
+recovery_waiting_burst_after_abort_tag_parity   INJECT.TAG, A writes (d0,r0) and (d0,r1):
+                                                TAG_PARITY on the second burst, no deltas
+                                                read; B (d1,r0) (d1,r2) waits with at most
+                                                two beats accepted; IRQ_STATUS.ERROR
+                                                cleared, ABORT from the log, ABORT_DONE. B
+                                                completes, no error logged, ERR_COUNT up by
+                                                one
+recovery_waiting_burst_after_abort_overwrite    the same with A in ERROR from an OVERWRITE
+                                                of (d0,r0)
+recovery_abort_keeps_way_of_open_update         A (d0,r0) closed, no deltas read; U (d1,r1)
+                                                of the same stripe open, its closing burst
+                                                (d1,r2) held; INJECT.ENTRY on A's parity
+                                                bit: ENTRY_PARITY with A's entry and the
+                                                stripe's way; after the abort A's entry is
+                                                FREE and LOOKUP gives HIT, OPEN and U's
+                                                slot; U then completes, ERR_COUNT up by one
+recovery_abort_with_flipped_set_bit             U (d0,r0) (d1,r1) of stripe X closed, no
+                                                deltas read; O of stripe Y, Y[7:0] = X[7:0]
+                                                XOR 0x08, open in the same way of an unused
+                                                set, its closing burst held; INJECT.ENTRY on
+                                                stripe bit 3 of U's entry: ENTRY_PARITY with
+                                                U's entry and X XOR 8; after the abort U's
+                                                entry is FREE and LOOKUP of Y gives HIT,
+                                                OPEN and O's slot; O then completes,
+                                                ERR_COUNT up by one. The tag of X after the
+                                                abort is not checked, because the set in the
+                                                log comes from the corrupt entry
+==============================================  ============================================
 
 sregs
 ~~~~~

@@ -2686,7 +2686,7 @@ package spc_tb_env_pkg;
       int open_way;
       power_on();
 
-      // B's first beat from 6 cycles before to 6 cycles after the cycle that precedes A's last egress beat
+      // sweep: B's first beat from 7 cycles before to 5 cycles after A's last egress beat, the fault cycle -1 in the middle
       case_begin("recovery_update_opens_at_last_egress_beat");
       window = 0;
       for (int offset = 0; offset <= 12; offset++) begin
@@ -2778,7 +2778,7 @@ package spc_tb_env_pkg;
       abort_from_log(error_info, 200);
       retire(first);
       expect_entry_state(entry, ENTRY_FREE, "U after abort");
-      // the tag of U's own stripe after this abort is not checked: a way left in FLUSH and an invalid way both serve the reissue
+      // the tag of X after this abort is not checked: the set in the log came from the corrupt entry
       lookup(other, result);
       if (!result[30] || result[27:25] != TAG_OPEN || result[24:21] != open_entry)
         fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after the abort of U, expected HIT, OPEN and SLOT %0d of O", other,
