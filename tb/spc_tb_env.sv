@@ -2589,7 +2589,7 @@ package spc_tb_env_pkg;
     endtask
 
     // recovery: errors and aborts that meet another update of the stripe
-    // A (d0,r0) with its deltas waits on egress; B (d1,r1) (d1,r2) is offered offset cycles after eg_ready rises.
+    // A (d0,r0) with its deltas waits on egress; B (d1,r1) (d1,r2) is offered offset cycles after eg_ready rises
     // distance: cycle of B's first beat minus cycle of A's last egress beat
     task recovery_last_egress_round(int offset, bit [31:0] stripe, output longint distance);
       update_state first;
