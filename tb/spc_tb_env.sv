@@ -2686,7 +2686,7 @@ package spc_tb_env_pkg;
       int open_way;
       power_on();
 
-      // sweep: B's first beat from 7 cycles before to 5 cycles after A's last egress beat, the fault cycle -1 in the middle
+      // sweep: B's first beat from 7 cycles before to 5 cycles after A's last egress beat, with distance -1 in the middle
       case_begin("recovery_update_opens_at_last_egress_beat");
       window = 0;
       for (int offset = 0; offset <= 12; offset++) begin
