@@ -1502,8 +1502,57 @@ package spc_tb_env_pkg;
       wait_quiet(20000);
     endtask
 
+    // one-symbol bursts of a full stripe in a random order, hi_full on the first and hi_close on the last
+    function host_list random_symbol_order(update_state update);
+      host_list bursts;
+      host_burst swap;
+      int other;
+      bursts = plan_bursts(update, PLAN_ROW_MAJOR);
+      bursts[0].full = 0;
+      bursts[bursts.size() - 1].close = 0;
+      for (int index = bursts.size() - 1; index > 0; index--) begin
+        other = rng.below(index + 1);
+        swap = bursts[index];
+        bursts[index] = bursts[other];
+        bursts[other] = swap;
+      end
+      bursts[0].full = 1;
+      bursts[bursts.size() - 1].close = 1;
+      return bursts;
+    endfunction
+
+    // full stripes of consecutive stripe numbers, at least 2,048 host beats, measured in group 14
+    task workload_random_order(int data_drives, output int value);
+      update_state update;
+      vector_record record;
+      bit [31:0] base;
+      int count;
+      int group;
+      group = 14;
+      group_first[group] = -1;
+      group_last[group] = -1;
+      group_beats[group] = 0;
+      count = (2048 + 16 * data_drives - 1) / (16 * data_drives);
+      base = fresh_stripe(50 + data_drives, 0);
+      for (int index = 0; index < count; index++) begin
+        record = full_records[data_drives][index % full_records[data_drives].size()];
+        update = record_update($sformatf("random symbol order dd%0d stripe %0d", data_drives, index), record,
+                               base + 32'(index), 1);
+        push_group(random_symbol_order(update), group);
+      end
+      wait_quiet(20000);
+      value = figure(group, group);
+      info($sformatf("sustained_beats_per_kcycle data_drives %0d random symbol order: %0d (%0d beats in %0d cycles)",
+                     data_drives, value, group_beats[group], group_last[group] - group_first[group] + 1));
+      if (value < 1000)
+        fail($sformatf("sustained_beats_per_kcycle %0d at DATA_DRIVES %0d with one-symbol bursts in a random order, expected 1000",
+                       value, data_drives));
+    endtask
+
     task test_workload();
       int value;
+      int lowest;
+      int random_order [6];
       power_on();
       host_gap_percent = 0;
       egress_ready_percent = 100;
@@ -1511,7 +1560,6 @@ package spc_tb_env_pkg;
       case_begin("workload_dd5");
       workload_part(5, 2);
       value = figure(0, 1);
-      $display("FIGURE sustained_beats_per_kcycle %0d", value);
       info($sformatf("sustained_beats_per_kcycle data_drives 5: %0d (%0d beats in %0d cycles)", value,
                      group_beats[0] + group_beats[1], group_last[1] - group_first[0] + 1));
       case_end();
@@ -1538,10 +1586,25 @@ package spc_tb_env_pkg;
       for (int held = 0; held <= 5; held++) workload_entries_held(held);
       case_end();
 
+      // one-symbol bursts of full stripes in a random order, stripe after stripe
+      for (int data_drives = 2; data_drives <= 5; data_drives++) begin
+        case_begin($sformatf("workload_dd%0d_random_symbol_order", data_drives));
+        set_data_drives(data_drives);
+        workload_random_order(data_drives, random_order[data_drives]);
+        case_end();
+      end
+
+      // the figure is the lowest of every order and DATA_DRIVES value measured
       case_begin("rev5_5_workload_every_data_drives");
-      for (int data_drives = 5; data_drives >= 2; data_drives--)
-        info($sformatf("summary sustained_beats_per_kcycle data_drives %0d: %0d", data_drives,
-                       figure(2 * (5 - data_drives), 2 * (5 - data_drives) + 1)));
+      lowest = random_order[2];
+      for (int data_drives = 5; data_drives >= 2; data_drives--) begin
+        info($sformatf("summary sustained_beats_per_kcycle data_drives %0d: %0d (random symbol order %0d)", data_drives,
+                       figure(2 * (5 - data_drives), 2 * (5 - data_drives) + 1), random_order[data_drives]));
+        if (random_order[data_drives] < lowest) lowest = random_order[data_drives];
+      end
+      for (int group = 0; group < 14; group++)
+        if (figure(group, group) < lowest) lowest = figure(group, group);
+      $display("FIGURE sustained_beats_per_kcycle %0d", lowest);
       set_data_drives(5);
       case_end();
       final_checks(0);
@@ -3026,6 +3089,141 @@ package spc_tb_env_pkg;
       if (status[0] || status[1]) fail($sformatf("%s: DONE %0d BUSY %0d after START = 0", what, status[0], status[1]));
     endtask
 
+    // power-up with trst_n held high, so that only tms takes the TAP out of its power-up state
+    task power_on_without_trst();
+      vif.rst_n = 0;
+      vif.trst_n = 1;
+      vif.scan_en = 0;
+      vif.test_mode = 0;
+      vif.scan_in = '0;
+      release_cycle = 0;
+      bench_started = 1;
+      flush_traffic();
+      #250;
+      repeat (RESET_CYCLES + 4) @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      #1;
+      vif.rst_n = 1;
+      release_cycle = cycle;
+      wait_init();
+      jtag_reset();
+      jtag_ir = IR_IDCODE;
+    endtask
+
+    // tms high for tck_cycles, then Run-Test/Idle
+    task tap_reset_by_tms(int tck_cycles);
+      bit unused;
+      for (int index = 0; index < tck_cycles; index++) jtag_step(1, 0, unused);
+      jtag_step(0, 0, unused);
+      jtag_ir = IR_IDCODE;
+    endtask
+
+    // MBIST_STAT[7:0]: DONE, BUSY, PASS, REFUSED and the fail flags of the four tag ways
+    function void mbist_check_capture(logic [7:0] status, bit fail_inject, string what, longint after_start, ref int done_captures);
+      if (!status[0]) begin
+        if (!status[1]) fail($sformatf("%s: MBIST_STAT[7:0] %b, %0d tck cycles after START, shows neither DONE nor BUSY",
+                                       what, status, after_start));
+        return;
+      end
+      done_captures++;
+      if (status[1] || status[3]) fail($sformatf("%s: MBIST_STAT[7:0] %b with DONE, %0d tck cycles after START", what, status, after_start));
+      if (fail_inject && (status[2] || status[7:4] != 4'hf))
+        fail($sformatf("%s: MBIST_STAT[7:0] %b, %0d tck cycles after START: DONE with PASS %0d and tag way fail flags %b, expected PASS 0 and 1111 with FAIL_INJECT",
+                       what, status, after_start, status[2], status[7:4]));
+      if (!fail_inject && (!status[2] || status[7:4] != 4'h0))
+        fail($sformatf("%s: MBIST_STAT[7:0] %b, %0d tck cycles after START: DONE with PASS %0d and tag way fail flags %b, expected PASS 1 and 0000",
+                       what, status, after_start, status[2], status[7:4]));
+    endfunction
+
+    // START, eight-bit MBIST_STAT scans back to back until two show DONE, then START = 0.
+    // ready_delay is the time from the first core edge after the START update to the return of hi_ready, as measured
+    // in an earlier test. With aim_edge above 0 one capture falls on rising tck edge aim_edge after that return.
+    task mbist_polled_run(input logic [3:0] control, input real ready_delay, input int aim_edge, input string what,
+                          output real measured_delay);
+      logic [255:0] data_out;
+      logic [3:0] captured;
+      logic [3:0] written;
+      longint start_step;
+      longint start_cycle;
+      longint capture_step;
+      longint first_done_step;
+      longint edges_before_ready;
+      realtime start_time;
+      realtime first_edge;
+      realtime ready_time;
+      real tck_period;
+      int idle;
+      int done_captures;
+      bit ready_dropped;
+      bit ready_seen;
+      bit polling;
+      if (jtag_ir != IR_MBIST_CTRL) jtag_select(IR_MBIST_CTRL);
+      jtag_dr(4, {252'h0, control}, data_out);
+      captured = data_out[3:0];
+      if (captured != 4'b0000) fail($sformatf("%s: MBIST_CTRL captured %b by the START scan, expected 0000", what, captured));
+      start_time = $realtime;
+      start_step = jtag_steps;
+      start_cycle = cycle;
+      first_edge = start_time;
+      ready_time = start_time;
+      ready_dropped = 0;
+      ready_seen = 0;
+      polling = 1;
+      done_captures = 0;
+      first_done_step = -1;
+      fork
+        // hi_ready falls as the test starts and rises again as it ends
+        begin
+          @(posedge vif.core_clk);
+          first_edge = $realtime;
+          while (polling && !ready_seen) begin
+            #0.01;
+            if (!vif.hi_ready) begin
+              ready_dropped = 1;
+            end else if (ready_dropped) begin
+              ready_seen = 1;
+              ready_time = $realtime - 0.01;
+            end
+            @(posedge vif.core_clk);
+          end
+        end
+        begin
+          jtag_select(IR_MBIST_STAT);
+          tck_period = ($realtime - start_time) / real'(jtag_steps - start_step);
+          if (aim_edge > 0) begin
+            edges_before_ready = longint'($floor((first_edge + ready_delay - start_time) / tck_period));
+            // a scan from Run-Test/Idle captures on its third rising edge
+            idle = int'((start_step + edges_before_ready + aim_edge - jtag_steps - 3) % 13);
+            if (idle < 0) idle += 13;
+            jtag_idle(idle);
+          end
+          while (done_captures < 2) begin
+            capture_step = jtag_steps + 3;
+            jtag_dr(8, 256'h0, data_out);
+            mbist_check_capture(data_out[7:0], control[1], what, capture_step - start_step, done_captures);
+            if (done_captures == 1 && first_done_step < 0) first_done_step = capture_step;
+            if (cycle - start_cycle > 30000) begin
+              fail($sformatf("%s: MBIST_STAT shows no DONE in 30000 core cycles after START", what));
+              break;
+            end
+          end
+          polling = 0;
+        end
+      join
+      measured_delay = ready_delay;
+      if (!ready_seen) fail($sformatf("%s: hi_ready did not fall and rise again during the test", what));
+      else measured_delay = ready_time - first_edge;
+      if (ready_seen && first_done_step >= 0)
+        info($sformatf("%s: hi_ready returned %0.1f ns after START, first capture with DONE on tck edge %0d after that", what,
+                       ready_time - start_time, first_done_step - start_step - longint'($floor((ready_time - start_time) / tck_period))));
+      mbist_control(4'b0000, written);
+      if (written[1:0] != control[1:0]) fail($sformatf("%s: MBIST_CTRL captured %b, written %b", what, written, control));
+      jtag_select(IR_MBIST_STAT);
+      jtag_dr(8, 256'h0, data_out);
+      if (data_out[1:0] != 2'b00) fail($sformatf("%s: DONE %0d BUSY %0d after START = 0", what, data_out[0], data_out[1]));
+      wait_idle_status(100);
+    endtask
+
     task test_mbist();
       logic [255:0] data_out;
       logic [3:0] captured;
@@ -3034,7 +3232,15 @@ package spc_tb_env_pkg;
       host_list bursts;
       host_list rest;
       bit [31:0] earlier_stripe;
-      power_on();
+      real ready_delay;
+      power_on_without_trst();
+
+      // trst_n is never asserted in this run, so at gate level the TAP starts from its power-up state
+      case_begin("mbist_power_up_without_trst");
+      mbist_polled_run(4'b0001, 0.0, 0, "first START after power-up and a TAP reset by tms", ready_delay);
+      jtag_reset();
+      jtag_ir = IR_IDCODE;
+      case_end();
 
       case_begin("mbist_idcode");
       jtag_dr(32, 256'h0, data_out);
@@ -3056,6 +3262,18 @@ package spc_tb_env_pkg;
       mbist_control(4'b0010, captured);
       mbist_control(4'b0000, captured);
       if (captured[1:0] != 2'b10) fail($sformatf("MBIST_CTRL captured %b after writing FAIL_INJECT", captured));
+      case_end();
+
+      case_begin("mbist_ctrl_tms_reset");
+      for (int length = 6; length >= 5; length--) begin
+        mbist_control(4'b0010, captured);
+        tap_reset_by_tms(length);
+        jtag_dr(32, 256'h0, data_out);
+        if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after tms high for %0d tck cycles", data_out[31:0], length));
+        mbist_control(4'b0000, captured);
+        if (captured != 4'b0000)
+          fail($sformatf("MBIST_CTRL captured %b after FAIL_INJECT 1 and tms high for %0d tck cycles, expected 0000", captured, length));
+      end
       case_end();
 
       // IEEE 1149.1 paths: Capture-DR straight to Exit1-DR, and a shift split by Pause-DR and Exit2-DR
@@ -3132,6 +3350,34 @@ package spc_tb_env_pkg;
       mbist_refused("tag initialization");
       wait_idle_status(100);
       traffic_check("after refused mbist in init", 1);
+      case_end();
+
+      // the power-up state built from the ports: START and FAIL_INJECT written while rst_n holds the core in reset
+      case_begin("mbist_power_up_state_tms_reset");
+      jtag_select(IR_MBIST_CTRL);
+      fork
+        core_reset(200);
+        begin
+          cycles(4);
+          jtag_dr(4, 256'h3, data_out);
+          if (vif.rst_n !== 1'b0) fail("MBIST_CTRL scan not finished within the core reset");
+        end
+      join
+      wait_init();
+      mbist_expect_quiet(4, "START held at 1 through rst_n");
+      tap_reset_by_tms(6);
+      jtag_dr(32, 256'h0, data_out);
+      if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after tms high for 6 tck cycles", data_out[31:0]));
+      mbist_polled_run(4'b0001, ready_delay, 2, "START after START and FAIL_INJECT held through rst_n and a TAP reset by tms",
+                       ready_delay);
+      case_end();
+
+      // passing and FAIL_INJECT tests in turn, from the passing test above. Over these four tests one capture
+      // falls on rising tck edge 2, 3, 4 and 5 after hi_ready returns.
+      case_begin("mbist_done_with_own_status");
+      mbist_polled_run(4'b0011, ready_delay, 3, "FAIL_INJECT test after a passing test", ready_delay);
+      mbist_polled_run(4'b0001, ready_delay, 4, "passing test after a FAIL_INJECT test", ready_delay);
+      mbist_polled_run(4'b0011, ready_delay, 5, "FAIL_INJECT test after a passing test", ready_delay);
       case_end();
       final_checks(0);
     endtask
