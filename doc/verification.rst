@@ -170,8 +170,8 @@ Case                                   Check                                    
 workload_dd5                           64 full stripes of ``full_dd5.hex`` at   DR-1
                                        DATA_DRIVES 5, 32 in drive-major order
                                        (``hi_nsym`` 0 to 3) then 32 in
-                                       row-major order; prints
-                                       ``FIGURE sustained_beats_per_kcycle``
+                                       row-major order; prints the figure of
+                                       the 64 stripes
 dr1_workload_orders                    prints the figure of each order; fails   DR-1
                                        if either is below 1000
 workload_dd4, workload_dd3,            32 drive-major and 32 row-major full
@@ -185,19 +185,35 @@ workload_dd2_entries_held              for H = 0 to 5: H partial updates of
                                        2; ENTRY_STATE shows H entries CLOSED;
                                        fails if the figure of the 64 stripes
                                        is below 1000
+workload_dd2_random_symbol_order,      at DATA_DRIVES 2, 3, 4 and 5: full
+workload_dd3_random_symbol_order,      stripes of consecutive stripe numbers
+workload_dd4_random_symbol_order,      back to back, each as one-symbol
+workload_dd5_random_symbol_order       bursts in a random order (``hi_full``
+                                       on the first, ``hi_close`` on the
+                                       last), at least 2,048 host beats (64,
+                                       43, 32 and 26 stripes); fails if the
+                                       figure is below 1000
 rev5_5_workload_every_data_drives      prints the figure of every DATA_DRIVES
+                                       and ``FIGURE
+                                       sustained_beats_per_kcycle``
 =====================================  =======================================  ======
 
 The figure is floor(1000 x host beats accepted / cycles from the first to the
-last accepted host beat, both counted). Sign-off judges the printed figure.
+last accepted host beat, both counted). The printed ``FIGURE
+sustained_beats_per_kcycle`` is the lowest figure of the run: each order at
+each DATA_DRIVES value (drive-major, row-major and random symbol order) and
+each round of workload_dd2_entries_held. Sign-off judges the printed figure.
 The bench also fails when the figure of one order at one DATA_DRIVES is
 below 1000, the one beat per cycle on full-stripe writes that the
 specification states. With the lowest free entry granted first (the
 specification's lock table), the held updates of workload_dd2_entries_held
 take entries 0 to H-1 and the stream runs through entries H to 7, so every
-entry carries the stream in one of the six rounds. Each record is used under several stripe numbers, which differ in
-``stripe[31:24]`` only, so that no stripe repeats while an earlier update of
-it may still be open.
+entry carries the stream in one of the six rounds. Each record is used under
+several stripe numbers, which differ in ``stripe[31:24]`` only, so that no
+stripe repeats while an earlier update of it may still be open. The random
+symbol order cases take the records of ``full_ddN.hex`` in turn under
+stripe numbers that count up from a random base with ``stripe[7:0]`` = 0, so
+their egress is also checked against the vectors.
 
 partial
 ~~~~~~~
@@ -429,12 +445,26 @@ axi_counters                             counters and ERR_COUNT
 mbist
 ~~~~~
 
+The run powers up with ``trst_n`` held high, so the TAP leaves its power-up
+state only by ``tms``. The gate-level runs start it from random and all-ones
+states. RTL simulation starts it from zero, and
+mbist_power_up_state_tms_reset builds START = 1 and FAIL_INJECT = 1 through
+the ports instead.
+
 ==========================================  ========================================  ======
 Case                                        Check                                     Review
 ==========================================  ========================================  ======
+mbist_power_up_without_trst                 after power-up and a TAP reset by
+                                            ``tms``, the START scan captures
+                                            MBIST_CTRL 0000 and the test reaches
+                                            DONE with PASS
 mbist_idcode                                IDCODE after TAP reset and by IR
 mbist_bypass                                BYPASS and every unlisted code
 mbist_ctrl_capture                          MBIST_CTRL captures the last value
+mbist_ctrl_tms_reset                        FAIL_INJECT written, then ``tms``
+                                            high for 6 and for 5 ``tck`` cycles
+                                            and Run-Test/Idle: IDCODE is
+                                            selected and MBIST_CTRL captures 0000
 jtag_dr_exit_and_pause_paths                Capture-DR, Exit1-DR, Update-DR
                                             without a shift, then IDCODE; an
                                             IDCODE shift split by Pause-DR and
@@ -454,7 +484,29 @@ rev5_3_mbist_refused_update_open            request with an update open: REFUSED
 rev5_3_mbist_refused_egress_held            request while egress holds a beat
 mbist_refused_during_tag_init               request during the tag
                                             initialization after a reset
+mbist_power_up_state_tms_reset              START and FAIL_INJECT written while
+                                            ``rst_n`` is low: no test starts;
+                                            after ``tms`` high for 6 ``tck``
+                                            cycles the START scan captures 0000
+                                            and the test reaches DONE with PASS
+mbist_done_with_own_status                  after the passing test above, a
+                                            FAIL_INJECT, a passing and a
+                                            FAIL_INJECT test: every capture with
+                                            DONE shows PASS and the fail flags of
+                                            the tag ways of its own test
 ==========================================  ========================================  ======
+
+The last four cases poll each test with eight-bit MBIST_STAT scans back to
+back, one capture every 13 ``tck`` cycles, as a tester does. A capture with
+DONE 0 must show BUSY, and a capture with DONE 1 must show neither BUSY nor
+REFUSED. The acknowledge reaches DONE through a two-flop synchronizer, so
+the first capture that can show DONE falls on the third rising edge of
+``tck`` after the acknowledge rises. The bench measures in each test the
+time from the START update to the return of ``hi_ready`` at the end of the
+test. From the time of the test before, it places one capture of each later
+test on rising edge 2, 3, 4 and 5 of ``tck`` after the return of
+``hi_ready``, in turn, so the first capture with DONE is checked even when
+DONE comes one edge earlier or two edges later.
 
 resets
 ~~~~~~
