@@ -3370,6 +3370,7 @@ package spc_tb_env_pkg;
       if (data_out[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE 0x%08x after tms high for 6 tck cycles", data_out[31:0]));
       mbist_polled_run(4'b0001, ready_delay, 2, "START after START and FAIL_INJECT held through rst_n and a TAP reset by tms",
                        ready_delay);
+      traffic_check("after a TAP reset by tms", 1);
       case_end();
 
       // passing and FAIL_INJECT tests in turn, from the passing test above. Over these four tests one capture
