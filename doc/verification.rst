@@ -488,7 +488,8 @@ mbist_power_up_state_tms_reset              START and FAIL_INJECT written while
                                             ``rst_n`` is low: no test starts;
                                             after ``tms`` high for 6 ``tck``
                                             cycles the START scan captures 0000
-                                            and the test reaches DONE with PASS
+                                            and the test reaches DONE with PASS;
+                                            traffic correct
 mbist_done_with_own_status                  after the passing test above, a
                                             FAIL_INJECT, a passing and a
                                             FAIL_INJECT test: every capture with
