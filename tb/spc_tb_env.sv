@@ -2585,7 +2585,312 @@ package spc_tb_env_pkg;
       expect_no_error("errors in every entry");
       case_end();
       drive_shuffle = 1;
+      errors_two_flips_reported();
+      errors_split_update_reported();
+      errors_aborted_end_burst_next_update();
+      errors_abort_done_adjacent_frees();
       final_checks(1);
+    endtask
+
+    // the next failed update in the log after a clear: entry, stripe and set
+    task expect_reported(int entry, logic [31:0] stripe, string what, output logic [31:0] error_info);
+      logic [31:0] status;
+      logic [31:0] logged_stripe;
+      logic [31:0] count;
+      int polls;
+      error_info = '0;
+      polls = 0;
+      status = '0;
+      while (!status[0] && polls < 40) begin
+        csr_read(REG_IRQ_STATUS, status);
+        polls++;
+      end
+      if (!status[0]) begin
+        read_count(count);
+        fail($sformatf("%s: no error in the log after the clear (ERR_COUNT %0d), entry %0d of stripe 0x%08x failed and was not reported",
+                       what, count, entry, stripe));
+        return;
+      end
+      csr_read(REG_ERR_INFO, error_info);
+      csr_read(REG_ERR_STRIPE, logged_stripe);
+      if (!error_info[31] || !error_info[6] || error_info[3:0] != entry || error_info[27:20] != stripe[7:0] || logged_stripe != stripe)
+        fail($sformatf("%s: ERR_INFO 0x%08x ERR_STRIPE 0x%08x, expected entry %0d, SET 0x%02x and stripe 0x%08x", what, error_info,
+                       logged_stripe, entry, stripe[7:0], stripe));
+    endtask
+
+    // abort as the log gives it, then clear ERROR and ABORT_DONE; the log may at once hold the next failed update
+    task abort_and_clear(logic [31:0] error_info, string what);
+      csr_write(REG_ABORT, abort_command(error_info));
+      abort_wait(200, what);
+      csr_write(REG_IRQ_STATUS, 32'h3);
+      csr_expect(REG_IRQ_STATUS, 32'h2, 32'h0, $sformatf("%s: IRQ_STATUS.ABORT_DONE after clearing", what));
+    endtask
+
+    // two entries fail before firmware reads the log; each failed update is reported in turn
+    task errors_two_flips_reported();
+      update_state updates [$];
+      host_list rests [$];
+      host_list rest;
+      update_state update;
+      update_state retry;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      int entries [$];
+      int ways [$];
+      int entry;
+      int way;
+      case_begin("errors_two_entry_flips_reported");
+      for (int index = 0; index < 2; index++) begin
+        update = partial_update($sformatf("two flips update %0d", index), fresh_stripe(24 + index, 8'h81 + index),
+                                symbol_mask(0, 0) | symbol_mask(1, 1));
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        update.send_deltas = 0;
+        open_first_burst(update, rest);
+        updates.push_back(update);
+        rests.push_back(rest);
+      end
+      wait_host_idle(2000);
+      cycles(20);
+      foreach (updates[index]) begin
+        open_entry_of(updates[index].stripe, entry, way, $sformatf("two flips update %0d", index));
+        entries.push_back(entry);
+        ways.push_back(way);
+      end
+      read_count(count_before);
+      foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
+      expect_log_entry(error_info, entries[0], ways[0], "first flip");
+      foreach (rests[index]) push_bursts(rests[index]);
+      wait_host_idle(2000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for two parity flips", count_before, count_after));
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("two flips update %0d after hi_close", index));
+      abort_and_clear(error_info, "first flip");
+      expect_reported(entries[1], updates[1].stripe, "second flip", error_info);
+      expect_log_entry(error_info, entries[1], ways[1], "second flip");
+      abort_and_clear(error_info, "second flip");
+      cycles(20);
+      expect_no_error("both flips recovered");
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("two flips update %0d after abort", index));
+      wait_idle_status(100);
+      foreach (updates[index]) begin
+        retire(updates[index]);
+        retry = partial_update($sformatf("two flips reissue %0d", index), updates[index].stripe, updates[index].mask);
+        copy_data(retry, updates[index]);
+        push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      end
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
+      expect_no_error("two flips reissues");
+      case_end();
+    endtask
+
+    // a stripe bit flip splits an update over two entries; the second entry's failure is reported too
+    task errors_split_update_reported();
+      update_state update;
+      update_state retry;
+      host_list bursts;
+      logic [3:0] states [16];
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      int first_entry;
+      int second_entry;
+      int way;
+      case_begin("errors_stripe_flip_split_update_reported");
+      stripe = fresh_stripe(26, 8'h83);
+      update = partial_update("split update", stripe, symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(2, 2));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      bursts = plan_bursts(update, PLAN_WHOLE_DRIVES);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, first_entry, way, "split update");
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(first_entry) << 4) | (32'd28 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h1000_0000, error_info);
+      expect_log_entry(error_info, first_entry, way, "split update flip");
+      // the later bursts no longer match the entry, open a second one and fail there
+      host_queue.push_back(bursts[1]);
+      host_queue.push_back(bursts[2]);
+      wait_host_idle(2000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d for the flip and the failure of the second entry", count_before, count_after));
+      entry_states(states);
+      second_entry = -1;
+      for (int index = 0; index < 16; index++)
+        if (index != first_entry && states[index] == ENTRY_ERROR) second_entry = index;
+      if (second_entry < 0) begin
+        fail("split update: no second entry in ERROR after the later bursts");
+        return;
+      end
+      abort_and_clear(error_info, "split update flip");
+      expect_reported(second_entry, stripe, "split update second entry", error_info);
+      abort_and_clear(error_info, "split update second entry");
+      cycles(20);
+      expect_no_error("split update recovered");
+      expect_entry_state(first_entry, ENTRY_FREE, "split update first entry after abort");
+      expect_entry_state(second_entry, ENTRY_FREE, "split update second entry after abort");
+      wait_idle_status(100);
+      expect_lookup(stripe, 0, "split update after the aborts");
+      retire(update);
+      retry = partial_update("split update reissue", stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      wait_quiet(4000);
+      expect_no_error("split update reissue");
+      case_end();
+    endtask
+
+    // the queued eg_end burst of an aborted update must not free the entry of the next update in its slot
+    task errors_aborted_end_burst_next_update();
+      update_state aborted;
+      update_state next;
+      host_list bursts;
+      logic [31:0] error_info;
+      logic [31:0] value;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      logic [31:0] updates_before;
+      int entry;
+      int next_entry;
+      int next_way;
+      int polls;
+      case_begin("errors_aborted_end_burst_next_update");
+      csr_read(REG_CNT_UPDATES, updates_before);
+      read_count(count_before);
+      egress_block = 1;
+      aborted = partial_update("aborted with queued rows", fresh_stripe(27, 8'h84), symbol_mask(0, 0));
+      push_bursts(plan_bursts(aborted, PLAN_SINGLE));
+      wait_inputs(aborted, 4000);
+      cycles(40);
+      if (!vif.eg_valid) fail("no egress beat waits with eg_ready low after the update's deltas");
+      find_entry(ENTRY_FLUSH, entry);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, aborted.stripe, error_info);
+      // the two bursts queued before the error may still leave, before or after ABORT_DONE, or never
+      csr_write(REG_ABORT, abort_command(error_info));
+      value = '0;
+      polls = 0;
+      while (!value[1] && polls < 20) begin
+        csr_read(REG_IRQ_STATUS, value);
+        polls++;
+      end
+      if (!value[1]) begin
+        egress_block = 0;
+        abort_wait(200, "abort of the update with queued rows");
+        cycles(20);
+        egress_block = 1;
+      end
+      csr_write(REG_IRQ_STATUS, 32'h3);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after the abort");
+      expect_entry_state(entry, ENTRY_FREE, "aborted update");
+      next = full_update("next update in the freed entry", fresh_stripe(28, 8'h85), 5);
+      bursts = plan_bursts(next, PLAN_DRIVE_MAJOR);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      // the lowest free entry is granted, so the next update takes the aborted one's
+      open_entry_of(next.stripe, next_entry, next_way, "next update");
+      if (next_entry != entry) fail($sformatf("next update opened in entry %0d, not in the freed entry %0d", next_entry, entry));
+      for (int index = 1; index < bursts.size(); index++) host_queue.push_back(bursts[index]);
+      wait_closed(next, 2000);
+      cycles(40);
+      expect_entry_state(entry, ENTRY_FLUSH, "next update with eg_ready low");
+      egress_block = 0;
+      wait_finished(next, 2000);
+      cycles(100);
+      if (!aborted.finished) retire(aborted);
+      wait_quiet(4000);
+      expect_entry_state(entry, ENTRY_FREE, "next update after its eg_end burst");
+      csr_read(REG_CNT_UPDATES, value);
+      // an eg_end burst of the aborted update that left may count as a finished update or not
+      if (value != updates_before + 1 && !(aborted.finished && value == updates_before + 2))
+        fail($sformatf("CNT_UPDATES %0d -> %0d for the next update (aborted update's eg_end burst %0s)", updates_before, value,
+                       aborted.finished ? "taken" : "not taken"));
+      if (aborted.finished && value == updates_before + 1) model.updates_finished--;
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
+      expect_no_error("next update in the freed entry");
+      case_end();
+    endtask
+
+    // two aborts take effect on adjacent core cycles; each sets ABORT_DONE
+    task errors_abort_done_adjacent_frees();
+      update_state first;
+      update_state second;
+      host_list bursts;
+      logic [31:0] first_info;
+      logic [31:0] second_info;
+      logic [31:0] value;
+      int first_entry;
+      int status;
+      int gap_base;
+      case_begin("errors_abort_done_adjacent_frees");
+      gap_base = 6;
+      csr_write(REG_IRQ_ENABLE, 32'h2);
+      for (int offset = -6; offset <= 6; offset++) begin
+        // first update: closed, no read issued, entry parity flipped, so its abort acts at once
+        first = partial_update($sformatf("adjacent frees offset %0d, first", offset), fresh_stripe(29, 8'h90 + offset),
+                               symbol_mask(0, 0) | symbol_mask(1, 1));
+        first.expect_error = 1;
+        first.forbid_egress = 1;
+        first.send_deltas = 0;
+        push_bursts(plan_bursts(first, PLAN_WHOLE_DRIVES));
+        wait_closed(first, 2000);
+        cycles(4);
+        find_entry(ENTRY_CLOSED, first_entry);
+        csr_write(REG_INJECT, 32'h2 | (32'(first_entry) << 4) | (32'd32 << 8));
+        expect_error(SOURCE_ENTRY_PARITY, first.stripe, first_info);
+        csr_write(REG_IRQ_STATUS, 32'h1);
+        // second update: tag parity on its second burst, its closing burst held back
+        second = partial_update($sformatf("adjacent frees offset %0d, second", offset), fresh_stripe(30, 8'ha0 + offset),
+                                symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(3, 2));
+        second.expect_error = 1;
+        second.forbid_egress = 1;
+        second.send_deltas = 0;
+        bursts = plan_bursts(second, PLAN_WHOLE_DRIVES);
+        csr_write(REG_INJECT, 32'h1);
+        host_queue.push_back(bursts[0]);
+        host_queue.push_back(bursts[1]);
+        expect_error(SOURCE_TAG_PARITY, second.stripe, second_info);
+        wait_host_idle(2000);
+        csr_write(REG_ABORT, abort_command(second_info));
+        csr_write(REG_IRQ_STATUS, 32'h3);
+        csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS with the second abort waiting for hi_close", offset));
+        // just after a control port drive point: the closing burst is offered 1 + gap core cycles later and its hi_close
+        // beat 3 cycles after that; the ABORT write is offered at the fourth drive point, 8 core cycles later
+        axi_step();
+        #1;
+        bursts[2].gap_before = offset + gap_base;
+        host_queue.push_back(bursts[2]);
+        for (int step = 0; step < 3; step++) axi_step();
+        axi_write(REG_ABORT, abort_command(first_info), 4'hf, 0, 0, 0, status);
+        if (status != 0) fail(axi_error_text);
+        wait_host_idle(2000);
+        cycles(20);
+        csr_read(REG_IRQ_STATUS, value);
+        if (!value[1]) fail($sformatf("offset %0d: IRQ_STATUS 0x%08x after both aborts took effect, ABORT_DONE not set", offset, value));
+        if (!vif.irq) fail($sformatf("offset %0d: irq low after both aborts with ABORT_DONE enabled", offset));
+        expect_entry_state(first_entry, ENTRY_FREE, $sformatf("offset %0d: first update after its abort", offset));
+        expect_entry_state(second_info[3:0], ENTRY_FREE, $sformatf("offset %0d: second update after its abort", offset));
+        csr_write(REG_IRQ_STATUS, 32'h3);
+        csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS after clearing", offset));
+        retire(first);
+        retire(second);
+      end
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      wait_idle_status(100);
+      case_end();
     endtask
 
     // two S registers
@@ -2942,7 +3247,77 @@ package spc_tb_env_pkg;
       check_counters("axi run");
       csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h4, "ERR_COUNT after four errors");
       case_end();
+      axi_lookup_while_host_waits();
       final_checks(1);
+    endtask
+
+    // seen at a drive point, an address handshake takes place at the second rising core_clk edge after it
+    task watch_address_handshake(bit read, output longint at);
+      at = -1;
+      while (at < 0) begin
+        @(negedge vif.core_clk);
+        #0.02;
+        if (read ? (vif.s_axi_arvalid && vif.s_axi_arready) : (vif.s_axi_awvalid && vif.s_axi_awready)) at = cycle + 2;
+      end
+    endtask
+
+    // LOOKUP_RESULT.DONE at most 32 core cycles after the LOOKUP write's address handshake; a read takes its
+    // data at its own address handshake
+    task lookup_in_time(logic [31:0] stripe, bit hit, string what);
+      logic [31:0] result;
+      longint written;
+      longint sampled;
+      int status;
+      fork
+        begin
+          axi_write(REG_LOOKUP, stripe, 4'hf, 0, 0, 0, status);
+          if (status != 0) fail(axi_error_text);
+        end
+        watch_address_handshake(0, written);
+      join
+      forever begin
+        fork
+          begin
+            axi_read(REG_LOOKUP_RESULT, 0, result, status);
+            if (status != 0) fail(axi_error_text);
+          end
+          watch_address_handshake(1, sampled);
+        join
+        if (result[31]) break;
+        if (sampled - written > 32) begin
+          fail($sformatf("%s: LOOKUP of 0x%08x, DONE still 0 %0d core cycles after the write's address handshake", what, stripe,
+                         sampled - written));
+          return;
+        end
+      end
+      if (result[30] != hit) fail($sformatf("%s: LOOKUP of 0x%08x gives 0x%08x, expected HIT %0d", what, stripe, result, hit));
+    endtask
+
+    // a host burst waits on an overlapping closed update while firmware looks up stripes
+    task axi_lookup_while_host_waits();
+      update_state holder;
+      update_state waiting;
+      bit [31:0] stripe;
+      case_begin("axi_lookup_while_host_waits");
+      stripe = fresh_stripe(23, 8'h53);
+      lookup_in_time(stripe, 0, "no burst waiting");
+      holder = partial_update("lookup holder (d0,r0)", stripe, symbol_mask(0, 0));
+      holder.hold_deltas = 1;
+      waiting = partial_update("lookup waiting (d1,r0)", stripe, symbol_mask(0, 1));
+      push_bursts(plan_bursts(holder, PLAN_SINGLE));
+      wait_closed(holder, 2000);
+      push_bursts(plan_bursts(waiting, PLAN_SINGLE));
+      cycles(100);
+      if (waiting.closed || waiting.beats_accepted > 2 || !host_presenting)
+        fail($sformatf("burst overlapping a closed update did not wait (%0d beats accepted)", waiting.beats_accepted));
+      lookup_in_time(stripe, 1, "burst waiting, stripe of the closed update");
+      lookup_in_time(stripe ^ 32'h0100_0000, 0, "burst waiting, absent stripe");
+      lookup_in_time(stripe, 1, "burst waiting, stripe of the closed update again");
+      if (waiting.closed) fail("burst overlapping a closed update accepted before the update's deltas");
+      holder.hold_deltas = 0;
+      wait_quiet(4000);
+      expect_no_error("lookup while a host burst waits");
+      case_end();
     endtask
 
     // memory test through the TAP
