@@ -2751,6 +2751,26 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // a queued burst of an aborted update may leave without eg_end; the model then expects rows of it that never come
+    task egress_watch(update_state aborted, update_state awaited, int limit);
+      bit [7:0] remaining;
+      bit [7:0] head;
+      for (int count = 0; count < limit && !awaited.finished; count++) begin
+        @(posedge vif.core_clk);
+        #1;
+        if (vif.eg_valid && vif.eg_last && !vif.eg_end && vif.eg_stripe == aborted.stripe) begin
+          remaining = {aborted.q_rows & ~aborted.q_sent, aborted.p_rows & ~aborted.p_sent};
+          head = '0;
+          head[(vif.eg_drive == DRIVE_Q ? 4 : 0) + int'(vif.eg_row)] = 1'b1;
+          if (remaining == head) begin
+            aborted.p_rows = 4'hf;
+            aborted.q_rows = 4'hf;
+          end
+        end
+        @(negedge vif.core_clk);
+      end
+    endtask
+
     // the queued eg_end burst of an aborted update must not free the entry of the next update in its slot
     task errors_aborted_end_burst_next_update();
       update_state aborted;
@@ -2787,8 +2807,8 @@ package spc_tb_env_pkg;
       end
       if (!value[1]) begin
         egress_block = 0;
+        egress_watch(aborted, aborted, 40);
         abort_wait(200, "abort of the update with queued rows");
-        cycles(20);
         egress_block = 1;
       end
       csr_write(REG_IRQ_STATUS, 32'h3);
@@ -2807,7 +2827,8 @@ package spc_tb_env_pkg;
       cycles(40);
       expect_entry_state(entry, ENTRY_FLUSH, "next update with eg_ready low");
       egress_block = 0;
-      wait_finished(next, 2000);
+      egress_watch(aborted, next, 2000);
+      if (!next.finished) fail($sformatf("update not finished in 2000 cycles after eg_ready rose: %s", describe(next)));
       cycles(100);
       if (!aborted.finished) retire(aborted);
       wait_quiet(4000);
