@@ -2888,8 +2888,8 @@ package spc_tb_env_pkg;
         csr_write(REG_ABORT, abort_command(second_info));
         csr_write(REG_IRQ_STATUS, 32'h3);
         csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS with the second abort waiting for hi_close", offset));
-        // just after a control port drive point: the closing burst is offered 1 + gap core cycles later and its hi_close
-        // beat 3 cycles after that; the ABORT write is offered at the fourth drive point, 8 core cycles later
+        // sweep -6 to +6: from just after a drive point, the closing burst (hi_close on its fourth beat) is offered
+        // offset + 7 core cycles later and the ABORT write 8 core cycles later
         axi_step();
         #1;
         bursts[2].gap_before = offset + gap_base;
@@ -3282,8 +3282,8 @@ package spc_tb_env_pkg;
       end
     endtask
 
-    // LOOKUP_RESULT.DONE at most 32 core cycles after the LOOKUP write's address handshake; a read takes its
-    // data at its own address handshake
+    // LOOKUP_RESULT.DONE in the first read whose address handshake, where it takes its data, is 32 core cycles or
+    // more after the LOOKUP write's
     task lookup_in_time(logic [31:0] stripe, bit hit, string what);
       logic [31:0] result;
       longint written;
@@ -3305,7 +3305,7 @@ package spc_tb_env_pkg;
           watch_address_handshake(1, sampled);
         join
         if (result[31]) break;
-        if (sampled - written > 32) begin
+        if (sampled - written >= 32) begin
           fail($sformatf("%s: LOOKUP of 0x%08x, DONE still 0 %0d core cycles after the write's address handshake", what, stripe,
                          sampled - written));
           return;
