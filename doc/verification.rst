@@ -365,6 +365,47 @@ errors_log_fields_every_entry               8 rounds, the entries used before he
                                             7 stay OPEN and complete, the abort
                                             frees it and LOOKUP misses; ERR_COUNT
                                             up by one for the flip
+errors_two_entry_flips_reported             two open updates of two stripes,
+                                            INJECT.ENTRY on the parity bit of both
+                                            entries before the log is read, both
+                                            closed: ERR_COUNT up by two; the first
+                                            is aborted from the log and the log
+                                            cleared, then the log gives the
+                                            second's ENTRY, WAY, SET and
+                                            ERR_STRIPE; its abort frees it, the
+                                            log is empty after the next clear,
+                                            IDLE returns and both reissues are
+                                            correct
+errors_stripe_flip_split_update_reported    INJECT.ENTRY on stripe bit 28 after
+                                            the first of three bursts: the later
+                                            bursts open a second entry, which
+                                            fails, ERR_COUNT up by two; after the
+                                            first entry is aborted from the log
+                                            and the log cleared, the log gives the
+                                            second entry with the update's stripe
+                                            and SET; both entries FREE, LOOKUP
+                                            misses, the reissue is correct
+errors_aborted_end_burst_next_update        ``eg_ready`` low, a one-symbol update
+                                            gets its deltas and its P and Q bursts
+                                            wait on egress; INJECT.ENTRY on its
+                                            parity bit, abort from the log, entry
+                                            FREE; a full update of another set
+                                            opens in that entry and reaches FLUSH;
+                                            with ``eg_ready`` high it sends its
+                                            eight rows, the last with ``eg_end``,
+                                            its entry frees, CNT_UPDATES counts it
+                                            and ERR_COUNT rose by one
+errors_abort_done_adjacent_frees            for offsets -6 to +6 core cycles: a
+                                            closed update with a parity flip,
+                                            whose abort acts at once, and an
+                                            update of another set in ERROR from a
+                                            tag parity error, aborted before its
+                                            ``hi_close``; the first's ABORT write
+                                            is offered 8 core cycles after a
+                                            control port drive point and the
+                                            second's closing burst offset + 7;
+                                            ABORT_DONE set, ``irq`` high with only
+                                            ABORT_DONE enabled, both entries FREE
 ==========================================  ========================================  ======
 
 sregs
@@ -424,6 +465,16 @@ axi_lookup_present_absent_open           LOOKUP of a finished stripe (HIT,
 axi_status_entry_states                  ENTRIES_USED, IDLE, OPEN, CLOSED and
                                          FREE entry states
 axi_counters                             counters and ERR_COUNT
+axi_lookup_while_host_waits              LOOKUP_RESULT read back to back after
+                                         each LOOKUP write; DONE must be set by
+                                         the first read whose address
+                                         handshake comes 32 or more core
+                                         cycles after the write's: once with
+                                         no host burst waiting, then three
+                                         times (HIT 1, 0, 1) while a burst
+                                         waits on an overlapping closed update
+                                         whose deltas are held; the waiting
+                                         burst completes after the deltas
 =======================================  =====================================
 
 mbist
@@ -574,6 +625,35 @@ runs on commit 4071707 (figure
 ``bench_sustained_beats_per_kcycle`` = 1000). Each run takes under 2 s of
 wall time on this machine; the bench builds in about 40 s.
 
+On commit 8036f94 runs ``test=errors`` and ``test=axi`` fail. Each of the
+five cases below fails there when it runs alone in its run (seed 1):
+
+==========================================  ==================================
+Case                                        Failure
+==========================================  ==================================
+errors_two_entry_flips_reported             after the first update's abort and
+                                            the clear, IRQ_STATUS.ERROR stays
+                                            0 for 40 reads; the second entry
+                                            is not reported
+errors_stripe_flip_split_update_reported    the same for the second entry of
+                                            the split update
+errors_aborted_end_burst_next_update        the next update sends P rows 0
+                                            and 1 and no other row in 2,000
+                                            cycles after ``eg_ready`` rises
+errors_abort_done_adjacent_frees            offset 0: IRQ_STATUS reads 0
+                                            after both aborts took effect
+axi_lookup_while_host_waits                 with a burst waiting, DONE is 0
+                                            in the read sampled 32 core cycles
+                                            after the LOOKUP write's address
+                                            handshake; with no burst waiting
+                                            it is 1 in the read sampled 8
+                                            core cycles after it
+==========================================  ==================================
+
+On a copy of the RTL changed so that these cases pass, they add 4,320 core
+cycles (36 us) to run ``test=errors``, 2,878 of them for the 13 offsets of
+errors_abort_done_adjacent_frees, and 260 core cycles to run ``test=axi``.
+
 The first runs of the bench found these faults in the RTL, each fixed at
 its cause:
 
@@ -696,7 +776,21 @@ Limits of the bench
   third burst after the overwrite, ERR_COUNT rose from 28 to 31 with the three
   delta bursts of that burst's symbol, P row and Q row.
 * A LOOKUP result is taken when DONE reads 1; a DONE left from an earlier
-  lookup would not be told apart.
+  lookup would not be told apart. axi_lookup_while_host_waits alternates
+  HIT 1 and HIT 0 so that a stale result shows.
+* A failed update that the log reports after a clear is checked for its
+  entry, stripe and SET, and in errors_two_entry_flips_reported for its WAY.
+  Its SOURCE is not checked. The second entry of
+  errors_stripe_flip_split_update_reported never had a way of its own, so its
+  WAY is not checked and its abort sets INVALIDATE as WAY_VALID gives.
+* In errors_aborted_end_burst_next_update the two bursts that the aborted
+  update had queued may leave with their tags, leave with ``eg_end`` cleared,
+  or not leave, and CNT_UPDATES may count a taken ``eg_end`` burst of the
+  aborted update or not. The case judges the next update's eight rows, its
+  ``eg_end`` and its count.
+* errors_abort_done_adjacent_frees reads ABORT_DONE once after both aborts
+  of an offset, so it shows a lost ABORT_DONE only when neither abort sets
+  it.
 * The random runs contain neither errors nor resets.
 * The figure is checked in drive-major and row-major order only. In trial
   runs outside the bench (64 full stripes of one order, ``eg_ready`` always
