@@ -2751,7 +2751,8 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
-    // a queued burst of an aborted update may leave without eg_end; the model then expects rows of it that never come
+    // a queued burst of an aborted update may leave without eg_end; the model then expects rows of it that never come.
+    // the head beat is read 1 ns after the rising edge, ahead of the egress monitor at the falling edge
     task egress_watch(update_state aborted, update_state awaited, int limit);
       bit [7:0] remaining;
       bit [7:0] head;
