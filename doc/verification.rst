@@ -547,6 +547,21 @@ mbist_done_with_own_status                  after the passing test above, a
                                             FAIL_INJECT test: every capture with
                                             DONE shows PASS and the fail flags of
                                             the tag ways of its own test
+mbist_withdrawn_then_new_test               a test with FAIL_INJECT 0 gets START = 0,
+                                            then START = 1 with FAIL_INJECT 1, a
+                                            TAP reset by ``tms``, START = 1,
+                                            ``trst_n`` and START = 1: each START =
+                                            1 scan captures 0000, no capture shows
+                                            DONE until ``hi_ready`` returns after
+                                            a second test, and DONE carries the
+                                            FAIL_INJECT status; a TAP reset by
+                                            ``tms`` then clears DONE; traffic
+                                            correct
+mbist_withdrawn_by_tms_reset                a TAP reset by ``tms`` during a test
+                                            and no new START: ``hi_ready`` returns
+                                            after one test, no capture shows DONE
+                                            or BUSY, MBIST_CTRL captures 0000;
+                                            traffic correct
 ==========================================  ========================================  ======
 
 The last four cases poll each test with eight-bit MBIST_STAT scans back to
@@ -560,6 +575,22 @@ test. From the time of the test before, it places one capture of each later
 test on rising edge 2, 3, 4 and 5 of ``tck`` after the return of
 ``hi_ready``, in turn, so the first capture with DONE is checked even when
 DONE comes one edge earlier or two edges later.
+
+The two withdrawal cases poll in the same way, from the last withdrawal to
+the end, and judge the time of each test by the time of the test before.
+Every capture of all 204 bits with DONE 0 must read 0 in bits [203:2]. The
+bench makes these captures while a test runs with START = 1 and the status
+of a FAIL_INJECT test held, after ``trst_n``, after a TAP reset by ``tms``
+that follows DONE, and after a TAP reset by ``tms`` during a test.
+The last START = 1 of mbist_withdrawn_then_new_test is written 54.8 us
+after the first, in a test of about 87.6 us, and the bench fails the case
+if ``hi_ready`` or ``dr_ready`` rises before it. The core sees only the
+first withdrawal of a test, so mbist_withdrawn_then_new_test checks the TAP
+reset and ``trst_n`` after it by the MBIST_CTRL capture. In that case ``hi_ready`` is high for one core
+cycle between the two tests, which the bench reports and does not check.
+At the end of a test withdrawn with no new START, an acknowledge of one
+core cycle reaches DONE only when a rising edge of ``tck`` falls within it,
+so mbist_withdrawn_by_tms_reset does not catch such a pulse.
 
 resets
 ~~~~~~

@@ -3437,6 +3437,208 @@ package spc_tb_env_pkg;
       wait_idle_status(100);
     endtask
 
+    // a running test, seen as STATUS.MBIST_BUSY
+    task mbist_wait_busy(string what);
+      logic [31:0] value;
+      for (int index = 0; index < 20; index++) begin
+        csr_read(REG_STATUS, value);
+        if (value[1]) return;
+      end
+      fail($sformatf("%s: STATUS.MBIST_BUSY not set after START", what));
+    endtask
+
+    // MBIST_STAT scan of length bits: DONE 0, BUSY as given, and bits [203:2] 0
+    task mbist_expect_no_done(int length, bit busy, string what);
+      logic [255:0] data_out;
+      if (jtag_ir != IR_MBIST_STAT) jtag_select(IR_MBIST_STAT);
+      jtag_dr(length, 256'h0, data_out);
+      if (data_out[1:0] != {busy, 1'b0})
+        fail($sformatf("%s: MBIST_STAT DONE %0d BUSY %0d, expected DONE 0 BUSY %0d", what, data_out[0], data_out[1], busy));
+      if (!data_out[0] && data_out[203:2] != 0)
+        fail($sformatf("%s: MBIST_STAT[203:2] not 0 with DONE 0 (PASS %0d, REFUSED %0d, fail flags 0x%05x)", what, data_out[2],
+                       data_out[3], data_out[23:4]));
+    endtask
+
+    // all 204 bits of MBIST_STAT with DONE
+    task mbist_expect_done_status(bit fail_inject, string what);
+      logic [203:0] status;
+      mbist_status(status);
+      if (!status[0] || status[1] || status[3])
+        fail($sformatf("%s: MBIST_STAT DONE %0d BUSY %0d REFUSED %0d, expected DONE 1 BUSY 0 REFUSED 0", what, status[0], status[1],
+                       status[3]));
+      if (!fail_inject && (!status[2] || status[203:4] != 0))
+        fail($sformatf("%s: PASS %0d, fail flags 0x%05x, expected the status of a passing test", what, status[2], status[23:4]));
+      if (fail_inject) begin
+        if (status[2] || status[23:4] != 20'hfffff)
+          fail($sformatf("%s: PASS %0d, fail flags 0x%05x, expected the status of a FAIL_INJECT test", what, status[2], status[23:4]));
+        for (int port = 0; port < MBIST_PORTS; port++) begin
+          if (status[24 + 9 * port +: 9] != 9'd3) begin
+            fail($sformatf("%s: port %0d first failing address %0d, expected 3", what, port, status[24 + 9 * port +: 9]));
+            break;
+          end
+        end
+      end
+    endtask
+
+    // eight-bit MBIST_STAT scans back to back while hi_ready is watched, times from start_time. With restarted set
+    // they end after two captures with DONE, otherwise ten captures after hi_ready returns.
+    task mbist_withdrawn_poll(input bit restarted, input bit fail_inject, input realtime start_time, input real limit_ns,
+                              input string what, output realtime first_done, output realtime first_rise, output realtime last_rise,
+                              output int rises);
+      logic [255:0] data_out;
+      logic [7:0] status;
+      realtime elapsed;
+      int done_captures;
+      int after_return;
+      bit polling;
+      bit ready_last;
+      bit busy_reported;
+      bit bits_reported;
+      first_done = 0;
+      first_rise = 0;
+      last_rise = 0;
+      rises = 0;
+      done_captures = 0;
+      after_return = 0;
+      polling = 1;
+      busy_reported = 0;
+      bits_reported = 0;
+      fork
+        begin
+          ready_last = 0;
+          while (polling) begin
+            @(posedge vif.core_clk);
+            #0.01;
+            if (vif.hi_ready && !ready_last) begin
+              last_rise = $realtime - 0.01 - start_time;
+              if (rises == 0) first_rise = last_rise;
+              rises++;
+            end
+            ready_last = vif.hi_ready;
+          end
+        end
+        begin
+          if (jtag_ir != IR_MBIST_STAT) jtag_select(IR_MBIST_STAT);
+          while (polling) begin
+            jtag_dr(8, 256'h0, data_out);
+            status = data_out[7:0];
+            elapsed = $realtime - start_time;
+            if (!status[0]) begin
+              if (status[1] != restarted && !busy_reported) begin
+                fail($sformatf("%s: MBIST_STAT[7:0] %b, %0.1f ns after START, expected BUSY %0d with DONE 0", what, status, elapsed,
+                               restarted));
+                busy_reported = 1;
+              end
+              if (status[7:2] != 0 && !bits_reported) begin
+                fail($sformatf("%s: MBIST_STAT[7:0] %b, %0.1f ns after START, bits [7:2] not 0 with DONE 0", what, status, elapsed));
+                bits_reported = 1;
+              end
+            end else if (!restarted) begin
+              fail($sformatf("%s: MBIST_STAT[7:0] %b, %0.1f ns after START: DONE after a withdrawn test with no new START", what,
+                             status, elapsed));
+              polling = 0;
+            end else begin
+              done_captures++;
+              if (done_captures == 1) first_done = elapsed;
+              if (status[1] || status[3]) fail($sformatf("%s: MBIST_STAT[7:0] %b with DONE, %0.1f ns after START", what, status, elapsed));
+              if (status[2] == fail_inject || status[7:4] != {4{fail_inject}})
+                fail($sformatf("%s: MBIST_STAT[7:0] %b, %0.1f ns after START: DONE with PASS %0d and tag way fail flags %b, expected the status of the new test (FAIL_INJECT %0d)",
+                               what, status, elapsed, status[2], status[7:4], fail_inject));
+              if (done_captures == 2) polling = 0;
+            end
+            if (!restarted && rises > 0 && vif.hi_ready) begin
+              after_return++;
+              if (after_return == 10) polling = 0;
+            end
+            if (polling && elapsed > limit_ns) begin
+              fail($sformatf("%s: scans ended %0.1f ns after START without %s", what, elapsed,
+                             restarted ? "two captures with DONE" : "the return of hi_ready"));
+              polling = 0;
+            end
+          end
+        end
+      join
+    endtask
+
+    // first test with FAIL_INJECT 0, second with FAIL_INJECT 1; test_time is the START to hi_ready time of one test
+    task mbist_withdrawn_restarted(input real test_time, input string what);
+      logic [3:0] captured;
+      realtime start_time;
+      realtime first_done;
+      realtime first_rise;
+      realtime last_rise;
+      realtime last_start;
+      longint snapshot;
+      int rises;
+      mbist_control(4'b0001, captured);
+      start_time = $realtime;
+      if (captured != 4'b0000) fail($sformatf("%s: MBIST_CTRL captured %b by the first START scan, expected 0000", what, captured));
+      mbist_wait_busy(what);
+      snapshot = ready_high_count;
+      mbist_expect_no_done(204, 1, $sformatf("%s: first test running", what));
+      mbist_control(4'b0000, captured);
+      if (captured != 4'b0001) fail($sformatf("%s: MBIST_CTRL captured %b by the START = 0 scan, expected 0001", what, captured));
+      mbist_expect_no_done(8, 0, $sformatf("%s: START = 0 during the first test", what));
+      mbist_control(4'b0011, captured);
+      if (captured != 4'b0000) fail($sformatf("%s: MBIST_CTRL captured %b after START = 0, expected 0000", what, captured));
+      tap_reset_by_tms(5);
+      mbist_control(4'b0011, captured);
+      if (captured != 4'b0000)
+        fail($sformatf("%s: MBIST_CTRL captured %b after a TAP reset by tms during the first test, expected 0000", what, captured));
+      tap_reset(2);
+      jtag_stop = 0;
+      jtag_idle(1);
+      mbist_expect_no_done(204, 0, $sformatf("%s: trst_n during the first test", what));
+      mbist_control(4'b0011, captured);
+      if (captured != 4'b0000)
+        fail($sformatf("%s: MBIST_CTRL captured %b after trst_n during the first test, expected 0000", what, captured));
+      last_start = $realtime - start_time;
+      if (ready_high_count != snapshot)
+        fail($sformatf("%s: hi_ready or dr_ready high before the last START, so the first test ended before it", what));
+      mbist_withdrawn_poll(1, 1, start_time, 3.0 * test_time, what, first_done, first_rise, last_rise, rises);
+      info($sformatf("%s: last START %0.1f ns after the first; hi_ready rose %0d times, first %0.1f ns and last %0.1f ns after the first START (one test %0.1f ns); first capture with DONE %0.1f ns after it",
+                     what, last_start, rises, first_rise, last_rise, test_time, first_done));
+      if (last_rise < 1.5 * test_time)
+        fail($sformatf("%s: hi_ready returned %0.1f ns after the first START, before a second test could end", what, last_rise));
+      if (first_done > 0 && first_done < 1.5 * test_time)
+        fail($sformatf("%s: DONE %0.1f ns after the first START, before a second test could end", what, first_done));
+      mbist_expect_done_status(1, $sformatf("%s: DONE of the second test", what));
+      tap_reset_by_tms(5);
+      mbist_expect_no_done(204, 0, $sformatf("%s: TAP reset by tms after DONE", what));
+      mbist_control(4'b0000, captured);
+      if (captured != 4'b0000)
+        fail($sformatf("%s: MBIST_CTRL captured %b after a TAP reset by tms, expected 0000", what, captured));
+      wait_idle_status(100);
+    endtask
+
+    // TAP reset by tms during a test, no new START
+    task mbist_withdrawn_by_tms(input real test_time, input string what);
+      logic [3:0] captured;
+      realtime start_time;
+      realtime first_done;
+      realtime first_rise;
+      realtime last_rise;
+      longint snapshot;
+      int rises;
+      mbist_control(4'b0001, captured);
+      start_time = $realtime;
+      if (captured != 4'b0000) fail($sformatf("%s: MBIST_CTRL captured %b by the START scan, expected 0000", what, captured));
+      mbist_wait_busy(what);
+      snapshot = ready_high_count;
+      tap_reset_by_tms(5);
+      mbist_expect_no_done(204, 0, $sformatf("%s: TAP reset by tms during the test", what));
+      if (ready_high_count != snapshot) fail($sformatf("%s: hi_ready or dr_ready high before the TAP reset, so the test ended before it", what));
+      mbist_withdrawn_poll(0, 0, start_time, 2.5 * test_time, what, first_done, first_rise, last_rise, rises);
+      info($sformatf("%s: hi_ready rose %0d times, last %0.1f ns after START (one test %0.1f ns)", what, rises, last_rise, test_time));
+      if (last_rise < 0.5 * test_time || last_rise > 1.5 * test_time)
+        fail($sformatf("%s: hi_ready returned %0.1f ns after START, expected at the end of the withdrawn test", what, last_rise));
+      if (!vif.hi_ready) fail($sformatf("%s: hi_ready low again after the withdrawn test", what));
+      mbist_expect_no_done(204, 0, $sformatf("%s: after the withdrawn test", what));
+      mbist_control(4'b0000, captured);
+      if (captured != 4'b0000) fail($sformatf("%s: MBIST_CTRL captured %b after the withdrawn test, expected 0000", what, captured));
+      wait_idle_status(100);
+    endtask
+
     task test_mbist();
       logic [255:0] data_out;
       logic [3:0] captured;
@@ -3592,6 +3794,17 @@ package spc_tb_env_pkg;
       mbist_polled_run(4'b0011, ready_delay, 3, "FAIL_INJECT test after a passing test", ready_delay);
       mbist_polled_run(4'b0001, ready_delay, 4, "passing test after a FAIL_INJECT test", ready_delay);
       mbist_polled_run(4'b0011, ready_delay, 5, "FAIL_INJECT test after a passing test", ready_delay);
+      case_end();
+
+      // withdrawals while a test runs, after the FAIL_INJECT test above
+      case_begin("mbist_withdrawn_then_new_test");
+      mbist_withdrawn_restarted(ready_delay, "START = 0, tms and trst_n during a test, each followed by START = 1");
+      traffic_check("after a withdrawn test and a new test", 1);
+      case_end();
+
+      case_begin("mbist_withdrawn_by_tms_reset");
+      mbist_withdrawn_by_tms(ready_delay, "TAP reset by tms during a test, no new START");
+      traffic_check("after a test withdrawn by tms", 1);
       case_end();
       final_checks(0);
     endtask
