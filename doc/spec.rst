@@ -533,7 +533,13 @@ toggle and stays stable. The lock table registers the toggles, their
 held data and ``DATA_DRIVES`` on core_clk before they fan out over its
 entries, so its commands act one core cycle after the ctl_clk edge. Core
 status is read by ctl_clk directly. The error log, entry states and
-counters are core_clk registers.
+counters are core_clk registers. The one event from the core, an abort
+taking effect, is a two-bit count that the lock table raises by one in
+each core cycle with an abort free. ``spc_csr`` sets ABORT_DONE when the
+count differs from its sample of the previous ctl_clk cycle. A ctl_clk
+cycle spans two core cycles, so the count moves by at most two between
+samples and never returns to the sampled value, whereas a toggle would
+lose frees in two consecutive core cycles.
 
 Test
 ----

@@ -45,7 +45,7 @@ module spc_csr (
   input  logic [31:0] err_stripe,
   input  logic [7:0]  err_sent,
   input  logic [15:0] err_count,
-  input  logic        abort_done_tgl,
+  input  logic [1:0]  abort_done_count,
   input  logic        lookup_done_tgl,
   input  logic        lookup_hit,
   input  logic [1:0]  lookup_way,
@@ -100,7 +100,7 @@ module spc_csr (
 
   logic [1:0]  irq_enable;
   logic        abort_done_flag;
-  logic        abort_done_last;
+  logic [1:0]  abort_done_last;
   logic        abort_done_event;
   logic        lookup_done;
   logic [1:0]  irq_status;
@@ -148,14 +148,14 @@ module spc_csr (
   assign s_axi_bresp = 2'b00;
 
   // registers
-  assign abort_done_event = abort_done_tgl ^ abort_done_last;
+  assign abort_done_event = abort_done_count != abort_done_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_data_drives <= 3'd5;
       irq_enable <= 2'b00;
       abort_done_flag <= 1'b0;
-      abort_done_last <= 1'b0;
+      abort_done_last <= 2'd0;
       err_clear_tgl <= 1'b0;
       abort_tgl <= 1'b0;
       abort_entry <= '0;
@@ -170,7 +170,7 @@ module spc_csr (
       inject_bit <= '0;
       irq <= 1'b0;
     end else begin
-      abort_done_last <= abort_done_tgl;
+      abort_done_last <= abort_done_count;
       irq <= |(irq_status & irq_enable);
 
       // config accepts 2 to 5 data drives only

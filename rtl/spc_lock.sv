@@ -71,7 +71,7 @@ module spc_lock
   input  logic         inject_entry_toggle,
   input  logic [3:0]   inject_entry,
   input  logic [5:0]   inject_bit,
-  output logic         abort_done_toggle,
+  output logic [1:0]   abort_done_count,
 
   // error log
   output logic         error_valid,
@@ -773,7 +773,7 @@ module spc_lock
       abort_seen_q <= 1'b0;
       inject_seen_q <= 1'b0;
       clear_seen_q <= 1'b0;
-      abort_done_toggle <= 1'b0;
+      abort_done_count <= 2'd0;
       for (int e = 0; e < N_OPEN; e++) begin
         abort_pending_q[e] <= 1'b0;
         abort_way_q[e] <= 2'd0;
@@ -784,8 +784,10 @@ module spc_lock
       abort_seen_q <= abort_toggle_q;
       inject_seen_q <= inject_toggle_q;
       clear_seen_q <= error_clear_toggle_q;
+      // a count rather than a toggle: ctl_clk samples it every second core cycle, and frees in two
+      // consecutive core cycles would cancel a toggle
       if (|abort_free) begin
-        abort_done_toggle <= ~abort_done_toggle;
+        abort_done_count <= abort_done_count + 2'd1;
       end
       for (int e = 0; e < N_OPEN; e++) begin
         if (abort_free[e]) begin

@@ -130,7 +130,7 @@ module spc_top
   logic         inject_entry_toggle;
   logic [3:0]   inject_entry;
   logic [5:0]   inject_bit;
-  logic         abort_done_toggle;
+  logic [1:0]   abort_done_count;
   logic         error_valid;
   logic [3:0]   error_entry;
   logic         error_entry_valid;
@@ -463,7 +463,7 @@ module spc_top
     .inject_entry_toggle(inject_entry_toggle),
     .inject_entry(inject_entry),
     .inject_bit(inject_bit),
-    .abort_done_toggle(abort_done_toggle),
+    .abort_done_count(abort_done_count),
     .error_valid(error_valid),
     .error_entry(error_entry),
     .error_entry_valid(error_entry_valid),
@@ -870,7 +870,7 @@ module spc_top
     .err_stripe(error_stripe),
     .err_sent(error_sent),
     .err_count(error_count),
-    .abort_done_tgl(abort_done_toggle),
+    .abort_done_count(abort_done_count),
     .lookup_done_tgl(lookup_done_toggle),
     .lookup_hit(lookup_hit),
     .lookup_way(lookup_way),
