@@ -289,7 +289,12 @@ bits each, and the tags (stripe, drive, row, last, end, slot) in
 a sent map per slot (four P rows, four Q rows), which the error log
 reports. A burst carries ``eg_end`` when the entry is in FLUSH and no other
 row of its footprint is unsent. When that burst's last beat is taken, the
-entry frees.
+entry of its slot frees if it is in FLUSH and its sent map covers its
+footprint, and CNT_UPDATES counts the update. The second condition keeps a
+queued end burst of an aborted update from freeing a new update that has
+taken the slot meanwhile. The new update's bursts queue behind that burst,
+and the eight-word queue cannot hold all of them at once, so the new
+update's end burst has not started and its sent map is incomplete.
 
 Protocol and pipeline models
 ----------------------------

@@ -41,6 +41,7 @@ module spc_flush
 
   output logic         done_valid,
   output logic [3:0]   done_slot,
+  input  logic         update_done,
   output logic [4*SLOTS-1:0] sent_p,
   output logic [4*SLOTS-1:0] sent_q,
   output logic [8*SLOTS-1:0] sent_map,
@@ -217,7 +218,7 @@ module spc_flush
       if (taken_q) begin
         beats_out <= beats_out + 32'd1;
       end
-      if (done_q) begin
+      if (update_done) begin
         updates_done <= updates_done + 32'd1;
       end
     end

@@ -60,6 +60,7 @@ module spc_lock
   input  logic         done_valid,
   input  logic [3:0]   done_slot,
   input  logic [8*SLOTS-1:0] sent_map,
+  output logic         update_done,
 
   // control port commands
   input  logic         abort_toggle,
@@ -507,6 +508,19 @@ module spc_lock
   assign inject_request = inject_toggle_q != inject_seen_q;
   assign clear_request = error_clear_toggle_q != clear_seen_q;
 
+  // a queued end burst of an aborted update can reach a slot that a new update has taken. The new
+  // update's bursts queue behind it and the queue holds eight words, so that update's own end burst
+  // has not started and its sent map does not yet cover its footprint.
+  logic [N_OPEN-1:0] sent_all;
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      sent_all[e] = ((rows_q[e] & ~sent_map[8*e +: 4]) == 4'd0) & ((qrows[e] & ~sent_map[8*e+4 +: 4]) == 4'd0);
+    end
+  end
+
+  assign update_done = |done_free;
+
   // next state of every entry; later events win
   always_comb begin
     for (int e = 0; e < N_OPEN; e++) begin
@@ -592,7 +606,7 @@ module spc_lock
         written[e] = 1'b1;
       end
 
-      if (done_valid & (done_slot == 4'(e)) & (state_q[e] == ENTRY_FLUSH)) begin
+      if (done_valid & (done_slot == 4'(e)) & (state_q[e] == ENTRY_FLUSH) & sent_all[e]) begin
         state_d[e] = ENTRY_FREE;
         done_free[e] = 1'b1;
         written[e] = 1'b1;

@@ -400,6 +400,7 @@ module spc_top
   logic [3:0]   complete_slot;
   logic         done_valid;
   logic [3:0]   done_slot;
+  logic         update_done;
   logic [4*SLOTS-1:0] sent_p;
   logic [4*SLOTS-1:0] sent_q;
   logic [8*SLOTS-1:0] sent_map;
@@ -454,6 +455,7 @@ module spc_top
     .done_valid(done_valid),
     .done_slot(done_slot),
     .sent_map(sent_map),
+    .update_done(update_done),
     .abort_toggle(abort_toggle),
     .abort_entry(abort_entry),
     .abort_way(abort_way),
@@ -770,6 +772,7 @@ module spc_top
     .eg_end(eg_end),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .update_done(update_done),
     .sent_p(sent_p),
     .sent_q(sent_q),
     .sent_map(sent_map),
