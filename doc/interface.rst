@@ -201,8 +201,15 @@ Outcome at the ports
 Errors
 ~~~~~~
 
-Each error is logged (ERR_INFO, ERR_STRIPE) if no earlier error is
-pending in the log, counted in ERR_COUNT, and raises IRQ_STATUS.ERROR.
+Every error is counted in ERR_COUNT. The log (ERR_INFO, ERR_STRIPE) holds
+one error at a time, and IRQ_STATUS.ERROR is set while it holds one. Every
+update that goes to ERROR (sources 1 to 5) is logged once. If the log
+already holds an error, the update waits to be logged. When firmware
+clears the log, the log takes in the same cycle the waiting update with
+the lowest lock entry, so IRQ_STATUS.ERROR stays set while updates wait.
+An error that puts no update into ERROR (sources 6 to 8) is logged only if
+the log is empty and no update waits, and is otherwise only counted. A
+further error of an update that is already in ERROR is only counted.
 
 ======  ==================  ==================================================
 Source  Name                Cause and outcome
@@ -235,8 +242,11 @@ taken effect and after a later update has started, and keep their tags,
 ``eg_end`` included. They free no lock entry and are not counted in
 CNT_UPDATES. The update's further host beats, up to and including its
 ``hi_close``, and its deltas are accepted and dropped. The log gives the
-lock entry, the tag way, the stripe as read, the source and the rows
-already sent.
+lock entry, the source, the stripe as read and its set, the rows already
+sent, and the tag way that the update holds. For an update whose first
+burst failed its tag check the way is the one that the check named (the way
+with the parity error or the way hit), and WAY_VALID is clear if the check
+named none.
 
 Firmware recovers an update in ERROR as follows. It waits until the drive
 channels have returned every read issued for that update. It writes ABORT
@@ -252,7 +262,9 @@ The drive channels send no delta for an update that firmware has aborted;
 a delta that arrives after its entry was freed matches no entry and is
 logged as STRAY_DELTA.
 Firmware then reissues the update. If the log shows rows already sent, the
-reissue is a full-stripe update.
+reissue is a full-stripe update. After it clears the log, firmware reads
+IRQ_STATUS again, because the log may already hold the next update in
+ERROR.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -289,6 +301,8 @@ a test request during traffic         ``hi_ready`` and ``dr_ready`` go low;
                                       in progress or egress holds a beat
 a test request during the tag         the test is refused
 initialization
+two updates go to ERROR before        the log holds one; the other is logged
+firmware clears the log               when the log is cleared
 ====================================  ========================================
 
 Registers
@@ -306,15 +320,18 @@ Offset  Name            Access  Fields
 0x008   STATUS          RO      [0] INIT_BUSY, [1] MBIST_BUSY, [2] IDLE,
                                 [8:4] ENTRIES_USED
 0x00C   IRQ_STATUS      RW1C    [0] ERROR (log holds an error; writing 1
-                                clears the log), [1] ABORT_DONE
+                                clears the log, see Errors),
+                                [1] ABORT_DONE
 0x010   IRQ_ENABLE      RW      [1:0], reset 0; irq = OR of enabled
                                 IRQ_STATUS bits
-0x014   ERR_INFO        RO      [31] VALID, [3:0] ENTRY, [5:4] WAY,
+0x014   ERR_INFO        RO      the logged error (see Errors for which):
+                                [31] VALID, [3:0] ENTRY, [5:4] WAY,
                                 [6] ENTRY_VALID, [7] WAY_VALID,
                                 [11:8] SOURCE, [15:12] P rows sent,
                                 [19:16] Q rows sent, [27:20] SET
 0x018   ERR_STRIPE      RO      stripe as read
-0x01C   ERR_COUNT       RO      [15:0] errors since reset, saturating
+0x01C   ERR_COUNT       RO      [15:0] errors since reset, logged or
+                                not, saturating
 0x020   ABORT           WO      [3:0] ENTRY, [5:4] WAY, [15:8] SET,
                                 [16] INVALIDATE
 0x024   LOOKUP          WO      stripe to look up in the stripe cache

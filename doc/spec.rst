@@ -133,6 +133,17 @@ once its ``closed`` bit is set, so the rest of a failed update is dropped
 rather than opening a new update that would never end. An abort of an
 entry that is not in ERROR is ignored.
 
+The error log in ``spc_lock`` is one record. Each entry has a three-bit
+report field, outside the parity, that holds the source of its error from
+the cycle it goes to ERROR until the log takes it, and is cleared when
+the entry frees. Whenever the log is empty, or is being cleared, it loads
+the lowest entry with a report from that entry's own fields (stripe, way,
+set from the stripe) and the entry's sent map. A new update whose first
+burst fails its tag check keeps in its way field the way that the check
+named, so the report gives the same way whenever it is logged. Errors
+without an entry go through a register stage and are logged only when
+the log is empty and no entry has a report.
+
 Stripe cache
 ------------
 

@@ -569,15 +569,16 @@ module spc_lock
         written[e] = 1'b1;
       end
 
+      // a new update that fails keeps the way its check named, which the error log reports
       if (tag_result_valid & (tag_result_slot == 4'(e))) begin
         if (tag_result_error) begin
           state_d[e] = ENTRY_ERROR;
         end else begin
           expect_data_d[e] = tag_result_map;
-          if (tag_result_new) begin
-            way_d[e] = tag_result_way;
-            way_valid_d[e] = tag_result_way_valid;
-          end
+        end
+        if (tag_result_new) begin
+          way_d[e] = tag_result_way;
+          way_valid_d[e] = tag_result_way_valid;
         end
         written[e] = 1'b1;
       end
@@ -861,44 +862,66 @@ module spc_lock
 
   assign last_error_stripe = last_error_host_q ? last_host_stripe_q : last_drive_stripe_q;
 
-  // error log: the first error is held until cleared, every error is counted
+  // error log: one record; every entry that goes to ERROR is logged once, errors without an entry
+  // only when the log is empty, and every error is counted
+  logic [2:0]  report_source_q [N_OPEN];
+  logic [2:0]  report_source_d [N_OPEN];
+  logic        report_any;
+  logic [3:0]  report_entry;
+  logic        report_load;
   logic        log_valid;
   logic [3:0]  log_source;
   logic [3:0]  log_entry;
   logic        log_entry_valid;
-  logic [1:0]  log_way;
-  logic        log_way_valid;
   logic [7:0]  log_set;
   logic [31:0] log_stripe;
-  logic [2:0]  error_events;
-  logic        any_parity_error;
-  logic [3:0]  parity_slot;
-  logic        any_incomplete;
+  logic [4:0]  error_events;
 
+  // source of an entry's error until the log takes it
   always_comb begin
-    any_parity_error = 1'b0;
-    parity_slot = 4'd0;
-    any_incomplete = |incomplete;
-    for (int e = N_OPEN - 1; e >= 0; e--) begin
-      if (parity_error_q[e] & valid[e]) begin
-        any_parity_error = 1'b1;
-        parity_slot = 4'(e);
+    for (int e = 0; e < N_OPEN; e++) begin
+      report_source_d[e] = report_source_q[e];
+      if ((state_q[e] != ENTRY_ERROR) & (state_d[e] == ENTRY_ERROR)) begin
+        if (incomplete[e]) begin
+          report_source_d[e] = ERR_INCOMPLETE[2:0];
+        end
+        if (parity_error_q[e] & valid[e]) begin
+          report_source_d[e] = ERR_ENTRY_PARITY[2:0];
+        end
+        if (tag_result_valid & tag_result_error & (tag_result_slot == 4'(e))) begin
+          report_source_d[e] = tag_result_source[2:0];
+        end
+      end
+      if ((report_load & (report_entry == 4'(e))) | (state_d[e] == ENTRY_FREE)) begin
+        report_source_d[e] = 3'd0;
       end
     end
   end
+
+  always_comb begin
+    report_any = 1'b0;
+    report_entry = 4'd0;
+    for (int e = N_OPEN - 1; e >= 0; e--) begin
+      if (report_source_q[e] != 3'd0) begin
+        report_any = 1'b1;
+        report_entry = 4'(e);
+      end
+    end
+  end
+
+  // a clear loads the next entry in the same cycle, so the log does not go empty in between
+  assign report_load = report_any & (clear_request | ~error_valid);
 
   always_comb begin
     log_valid = 1'b0;
     log_source = 4'd0;
     log_entry = 4'd0;
     log_entry_valid = 1'b0;
-    log_way = 2'd0;
-    log_way_valid = 1'b0;
     log_set = 8'd0;
     log_stripe = 32'd0;
-    error_events = 3'd0;
+    error_events = 5'd0;
     if (commit_error_q) begin
-      error_events = error_events + 3'd1;
+      error_events = error_events + 5'd1;
       log_valid = 1'b1;
       log_source = commit_error_source_q;
       log_entry = commit_error_entry_q;
@@ -907,77 +930,55 @@ module spc_lock
       log_stripe = commit_error_stripe_q;
     end
     if (last_error_q) begin
-      error_events = error_events + 3'd1;
+      error_events = error_events + 5'd1;
       log_valid = 1'b1;
       log_source = ERR_FORMAT;
       log_entry_valid = 1'b0;
       log_set = last_error_stripe[7:0];
       log_stripe = last_error_stripe;
     end
-    if (any_incomplete) begin
-      error_events = error_events + 3'd1;
-      log_valid = 1'b1;
-      log_source = ERR_INCOMPLETE;
-      log_entry = pending_close_slot_q;
-      log_entry_valid = 1'b1;
-      log_way = way_q[pending_close_slot_q];
-      log_way_valid = way_valid_q[pending_close_slot_q];
-      log_set = stripe_q[pending_close_slot_q][7:0];
-      log_stripe = stripe_q[pending_close_slot_q];
+    if (|incomplete) begin
+      error_events = error_events + 5'd1;
     end
-    if (any_parity_error) begin
-      error_events = error_events + 3'd1;
-      log_valid = 1'b1;
-      log_source = ERR_ENTRY_PARITY;
-      log_entry = parity_slot;
-      log_entry_valid = 1'b1;
-      log_way = way_q[parity_slot];
-      log_way_valid = way_valid_q[parity_slot];
-      log_set = stripe_q[parity_slot][7:0];
-      log_stripe = stripe_q[parity_slot];
+    for (int e = 0; e < N_OPEN; e++) begin
+      if (parity_error_q[e] & valid[e]) begin
+        error_events = error_events + 5'd1;
+      end
     end
     if (tag_result_valid & tag_result_error) begin
-      error_events = error_events + 3'd1;
-      log_valid = 1'b1;
-      log_source = tag_result_source;
-      log_entry = tag_result_slot;
-      log_entry_valid = 1'b1;
-      log_way = tag_result_way;
-      log_way_valid = tag_result_way_valid;
-      log_set = tag_result_stripe[7:0];
-      log_stripe = tag_result_stripe;
+      error_events = error_events + 5'd1;
     end
   end
 
-  // the log is written one cycle after the event, off the grant path
+  // errors without an entry are written one cycle after the event, off the grant path
   logic        log_valid_q;
   logic [3:0]  log_source_q;
   logic [3:0]  log_entry_q;
   logic        log_entry_valid_q;
-  logic [1:0]  log_way_q;
-  logic        log_way_valid_q;
   logic [7:0]  log_set_q;
   logic [31:0] log_stripe_q;
-  logic [2:0]  error_events_q;
+  logic [4:0]  error_events_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        report_source_q[e] <= 3'd0;
+      end
       log_valid_q <= 1'b0;
       log_source_q <= 4'd0;
       log_entry_q <= 4'd0;
       log_entry_valid_q <= 1'b0;
-      log_way_q <= 2'd0;
-      log_way_valid_q <= 1'b0;
       log_set_q <= 8'd0;
       log_stripe_q <= 32'd0;
-      error_events_q <= 3'd0;
+      error_events_q <= 5'd0;
     end else begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        report_source_q[e] <= report_source_d[e];
+      end
       log_valid_q <= log_valid;
       log_source_q <= log_source;
       log_entry_q <= log_entry;
       log_entry_valid_q <= log_entry_valid;
-      log_way_q <= log_way;
-      log_way_valid_q <= log_way_valid;
       log_set_q <= log_set;
       log_stripe_q <= log_stripe;
       error_events_q <= error_events;
@@ -997,14 +998,24 @@ module spc_lock
       error_sent <= 8'd0;
       error_count <= 16'd0;
     end else begin
-      if (clear_request) begin
+      if (report_load) begin
+        error_valid <= 1'b1;
+        error_entry <= report_entry;
+        error_entry_valid <= 1'b1;
+        error_way <= way_q[report_entry];
+        error_way_valid <= way_valid_q[report_entry];
+        error_set <= stripe_q[report_entry][7:0];
+        error_source <= {1'b0, report_source_q[report_entry]};
+        error_stripe <= stripe_q[report_entry];
+        error_sent <= sent_map[8*report_entry +: 8];
+      end else if (clear_request) begin
         error_valid <= 1'b0;
       end else if (log_valid_q & ~error_valid) begin
         error_valid <= 1'b1;
         error_entry <= log_entry_q;
         error_entry_valid <= log_entry_valid_q;
-        error_way <= log_way_q;
-        error_way_valid <= log_way_valid_q;
+        error_way <= 2'd0;
+        error_way_valid <= 1'b0;
         error_set <= log_set_q;
         error_source <= log_source_q;
         error_stripe <= log_stripe_q;
