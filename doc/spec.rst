@@ -133,6 +133,17 @@ once its ``closed`` bit is set, so the rest of a failed update is dropped
 rather than opening a new update that would never end. An abort of an
 entry that is not in ERROR is ignored.
 
+The error log in ``spc_lock`` is one record. Each entry has a three-bit
+report field, outside the parity, that holds the source of its error from
+the cycle it goes to ERROR until the log takes it, and is cleared when
+the entry frees. Whenever the log is empty, or is being cleared, it loads
+the lowest entry with a report from that entry's own fields (stripe, way,
+set from the stripe) and the entry's sent map. A new update whose first
+burst fails its tag check keeps in its way field the way that the check
+named, so the report gives the same way whenever it is logged. Errors
+without an entry go through a register stage and are logged only when
+the log is empty and no entry has a report.
+
 Stripe cache
 ------------
 
@@ -290,7 +301,12 @@ bits each, and the tags (stripe, drive, row, last, end, slot) in
 a sent map per slot (four P rows, four Q rows), which the error log
 reports. A burst carries ``eg_end`` when the entry is in FLUSH and no other
 row of its footprint is unsent. When that burst's last beat is taken, the
-entry frees.
+entry of its slot frees if it is in FLUSH and its sent map covers its
+footprint, and CNT_UPDATES counts the update. The second condition keeps a
+queued end burst of an aborted update from freeing a new update that has
+taken the slot meanwhile. The new update's bursts queue behind that burst,
+and the eight-word queue cannot hold all of them at once, so the new
+update's end burst has not started and its sent map is incomplete.
 
 Protocol and pipeline models
 ----------------------------
@@ -534,7 +550,13 @@ toggle and stays stable. The lock table registers the toggles, their
 held data and ``DATA_DRIVES`` on core_clk before they fan out over its
 entries, so its commands act one core cycle after the ctl_clk edge. Core
 status is read by ctl_clk directly. The error log, entry states and
-counters are core_clk registers.
+counters are core_clk registers. The one event from the core, an abort
+taking effect, is a two-bit count that the lock table raises by one in
+each core cycle with an abort free. ``spc_csr`` sets ABORT_DONE when the
+count differs from its sample of the previous ctl_clk cycle. A ctl_clk
+cycle spans two core cycles, so the count moves by at most two between
+samples and never returns to the sampled value, whereas a toggle would
+lose frees in two consecutive core cycles.
 
 Test
 ----

@@ -60,6 +60,7 @@ module spc_lock
   input  logic         done_valid,
   input  logic [3:0]   done_slot,
   input  logic [8*SLOTS-1:0] sent_map,
+  output logic         update_done,
 
   // control port commands
   input  logic         abort_toggle,
@@ -71,7 +72,7 @@ module spc_lock
   input  logic         inject_entry_toggle,
   input  logic [3:0]   inject_entry,
   input  logic [5:0]   inject_bit,
-  output logic         abort_done_toggle,
+  output logic [1:0]   abort_done_count,
 
   // error log
   output logic         error_valid,
@@ -507,6 +508,19 @@ module spc_lock
   assign inject_request = inject_toggle_q != inject_seen_q;
   assign clear_request = error_clear_toggle_q != clear_seen_q;
 
+  // a queued end burst of an aborted update can reach a slot that a new update has taken. The new
+  // update's bursts queue behind it and the queue holds eight words, so that update's own end burst
+  // has not started and its sent map does not yet cover its footprint.
+  logic [N_OPEN-1:0] sent_all;
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      sent_all[e] = ((rows_q[e] & ~sent_map[8*e +: 4]) == 4'd0) & ((qrows[e] & ~sent_map[8*e+4 +: 4]) == 4'd0);
+    end
+  end
+
+  assign update_done = |done_free;
+
   // next state of every entry; later events win
   always_comb begin
     for (int e = 0; e < N_OPEN; e++) begin
@@ -555,15 +569,16 @@ module spc_lock
         written[e] = 1'b1;
       end
 
+      // a new update that fails keeps the way its check named, which the error log reports
       if (tag_result_valid & (tag_result_slot == 4'(e))) begin
         if (tag_result_error) begin
           state_d[e] = ENTRY_ERROR;
         end else begin
           expect_data_d[e] = tag_result_map;
-          if (tag_result_new) begin
-            way_d[e] = tag_result_way;
-            way_valid_d[e] = tag_result_way_valid;
-          end
+        end
+        if (tag_result_new) begin
+          way_d[e] = tag_result_way;
+          way_valid_d[e] = tag_result_way_valid;
         end
         written[e] = 1'b1;
       end
@@ -592,7 +607,7 @@ module spc_lock
         written[e] = 1'b1;
       end
 
-      if (done_valid & (done_slot == 4'(e)) & (state_q[e] == ENTRY_FLUSH)) begin
+      if (done_valid & (done_slot == 4'(e)) & (state_q[e] == ENTRY_FLUSH) & sent_all[e]) begin
         state_d[e] = ENTRY_FREE;
         done_free[e] = 1'b1;
         written[e] = 1'b1;
@@ -773,7 +788,7 @@ module spc_lock
       abort_seen_q <= 1'b0;
       inject_seen_q <= 1'b0;
       clear_seen_q <= 1'b0;
-      abort_done_toggle <= 1'b0;
+      abort_done_count <= 2'd0;
       for (int e = 0; e < N_OPEN; e++) begin
         abort_pending_q[e] <= 1'b0;
         abort_way_q[e] <= 2'd0;
@@ -784,8 +799,10 @@ module spc_lock
       abort_seen_q <= abort_toggle_q;
       inject_seen_q <= inject_toggle_q;
       clear_seen_q <= error_clear_toggle_q;
+      // a count rather than a toggle: ctl_clk samples it every second core cycle, and frees in two
+      // consecutive core cycles would cancel a toggle
       if (|abort_free) begin
-        abort_done_toggle <= ~abort_done_toggle;
+        abort_done_count <= abort_done_count + 2'd1;
       end
       for (int e = 0; e < N_OPEN; e++) begin
         if (abort_free[e]) begin
@@ -845,44 +862,66 @@ module spc_lock
 
   assign last_error_stripe = last_error_host_q ? last_host_stripe_q : last_drive_stripe_q;
 
-  // error log: the first error is held until cleared, every error is counted
+  // error log: one record; every entry that goes to ERROR is logged once, errors without an entry
+  // only when the log is empty, and every error is counted
+  logic [2:0]  report_source_q [N_OPEN];
+  logic [2:0]  report_source_d [N_OPEN];
+  logic        report_any;
+  logic [3:0]  report_entry;
+  logic        report_load;
   logic        log_valid;
   logic [3:0]  log_source;
   logic [3:0]  log_entry;
   logic        log_entry_valid;
-  logic [1:0]  log_way;
-  logic        log_way_valid;
   logic [7:0]  log_set;
   logic [31:0] log_stripe;
-  logic [2:0]  error_events;
-  logic        any_parity_error;
-  logic [3:0]  parity_slot;
-  logic        any_incomplete;
+  logic [4:0]  error_events;
 
+  // source of an entry's error until the log takes it
   always_comb begin
-    any_parity_error = 1'b0;
-    parity_slot = 4'd0;
-    any_incomplete = |incomplete;
-    for (int e = N_OPEN - 1; e >= 0; e--) begin
-      if (parity_error_q[e] & valid[e]) begin
-        any_parity_error = 1'b1;
-        parity_slot = 4'(e);
+    for (int e = 0; e < N_OPEN; e++) begin
+      report_source_d[e] = report_source_q[e];
+      if ((state_q[e] != ENTRY_ERROR) & (state_d[e] == ENTRY_ERROR)) begin
+        if (incomplete[e]) begin
+          report_source_d[e] = ERR_INCOMPLETE[2:0];
+        end
+        if (parity_error_q[e] & valid[e]) begin
+          report_source_d[e] = ERR_ENTRY_PARITY[2:0];
+        end
+        if (tag_result_valid & tag_result_error & (tag_result_slot == 4'(e))) begin
+          report_source_d[e] = tag_result_source[2:0];
+        end
+      end
+      if ((report_load & (report_entry == 4'(e))) | (state_d[e] == ENTRY_FREE)) begin
+        report_source_d[e] = 3'd0;
       end
     end
   end
+
+  always_comb begin
+    report_any = 1'b0;
+    report_entry = 4'd0;
+    for (int e = N_OPEN - 1; e >= 0; e--) begin
+      if (report_source_q[e] != 3'd0) begin
+        report_any = 1'b1;
+        report_entry = 4'(e);
+      end
+    end
+  end
+
+  // a clear loads the next entry in the same cycle, so the log does not go empty in between
+  assign report_load = report_any & (clear_request | ~error_valid);
 
   always_comb begin
     log_valid = 1'b0;
     log_source = 4'd0;
     log_entry = 4'd0;
     log_entry_valid = 1'b0;
-    log_way = 2'd0;
-    log_way_valid = 1'b0;
     log_set = 8'd0;
     log_stripe = 32'd0;
-    error_events = 3'd0;
+    error_events = 5'd0;
     if (commit_error_q) begin
-      error_events = error_events + 3'd1;
+      error_events = error_events + 5'd1;
       log_valid = 1'b1;
       log_source = commit_error_source_q;
       log_entry = commit_error_entry_q;
@@ -891,77 +930,55 @@ module spc_lock
       log_stripe = commit_error_stripe_q;
     end
     if (last_error_q) begin
-      error_events = error_events + 3'd1;
+      error_events = error_events + 5'd1;
       log_valid = 1'b1;
       log_source = ERR_FORMAT;
       log_entry_valid = 1'b0;
       log_set = last_error_stripe[7:0];
       log_stripe = last_error_stripe;
     end
-    if (any_incomplete) begin
-      error_events = error_events + 3'd1;
-      log_valid = 1'b1;
-      log_source = ERR_INCOMPLETE;
-      log_entry = pending_close_slot_q;
-      log_entry_valid = 1'b1;
-      log_way = way_q[pending_close_slot_q];
-      log_way_valid = way_valid_q[pending_close_slot_q];
-      log_set = stripe_q[pending_close_slot_q][7:0];
-      log_stripe = stripe_q[pending_close_slot_q];
+    if (|incomplete) begin
+      error_events = error_events + 5'd1;
     end
-    if (any_parity_error) begin
-      error_events = error_events + 3'd1;
-      log_valid = 1'b1;
-      log_source = ERR_ENTRY_PARITY;
-      log_entry = parity_slot;
-      log_entry_valid = 1'b1;
-      log_way = way_q[parity_slot];
-      log_way_valid = way_valid_q[parity_slot];
-      log_set = stripe_q[parity_slot][7:0];
-      log_stripe = stripe_q[parity_slot];
+    for (int e = 0; e < N_OPEN; e++) begin
+      if (parity_error_q[e] & valid[e]) begin
+        error_events = error_events + 5'd1;
+      end
     end
     if (tag_result_valid & tag_result_error) begin
-      error_events = error_events + 3'd1;
-      log_valid = 1'b1;
-      log_source = tag_result_source;
-      log_entry = tag_result_slot;
-      log_entry_valid = 1'b1;
-      log_way = tag_result_way;
-      log_way_valid = tag_result_way_valid;
-      log_set = tag_result_stripe[7:0];
-      log_stripe = tag_result_stripe;
+      error_events = error_events + 5'd1;
     end
   end
 
-  // the log is written one cycle after the event, off the grant path
+  // errors without an entry are written one cycle after the event, off the grant path
   logic        log_valid_q;
   logic [3:0]  log_source_q;
   logic [3:0]  log_entry_q;
   logic        log_entry_valid_q;
-  logic [1:0]  log_way_q;
-  logic        log_way_valid_q;
   logic [7:0]  log_set_q;
   logic [31:0] log_stripe_q;
-  logic [2:0]  error_events_q;
+  logic [4:0]  error_events_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        report_source_q[e] <= 3'd0;
+      end
       log_valid_q <= 1'b0;
       log_source_q <= 4'd0;
       log_entry_q <= 4'd0;
       log_entry_valid_q <= 1'b0;
-      log_way_q <= 2'd0;
-      log_way_valid_q <= 1'b0;
       log_set_q <= 8'd0;
       log_stripe_q <= 32'd0;
-      error_events_q <= 3'd0;
+      error_events_q <= 5'd0;
     end else begin
+      for (int e = 0; e < N_OPEN; e++) begin
+        report_source_q[e] <= report_source_d[e];
+      end
       log_valid_q <= log_valid;
       log_source_q <= log_source;
       log_entry_q <= log_entry;
       log_entry_valid_q <= log_entry_valid;
-      log_way_q <= log_way;
-      log_way_valid_q <= log_way_valid;
       log_set_q <= log_set;
       log_stripe_q <= log_stripe;
       error_events_q <= error_events;
@@ -981,14 +998,24 @@ module spc_lock
       error_sent <= 8'd0;
       error_count <= 16'd0;
     end else begin
-      if (clear_request) begin
+      if (report_load) begin
+        error_valid <= 1'b1;
+        error_entry <= report_entry;
+        error_entry_valid <= 1'b1;
+        error_way <= way_q[report_entry];
+        error_way_valid <= way_valid_q[report_entry];
+        error_set <= stripe_q[report_entry][7:0];
+        error_source <= {1'b0, report_source_q[report_entry]};
+        error_stripe <= stripe_q[report_entry];
+        error_sent <= sent_map[8*report_entry +: 8];
+      end else if (clear_request) begin
         error_valid <= 1'b0;
       end else if (log_valid_q & ~error_valid) begin
         error_valid <= 1'b1;
         error_entry <= log_entry_q;
         error_entry_valid <= log_entry_valid_q;
-        error_way <= log_way_q;
-        error_way_valid <= log_way_valid_q;
+        error_way <= 2'd0;
+        error_way_valid <= 1'b0;
         error_set <= log_set_q;
         error_source <= log_source_q;
         error_stripe <= log_stripe_q;

@@ -130,7 +130,7 @@ module spc_top
   logic         inject_entry_toggle;
   logic [3:0]   inject_entry;
   logic [5:0]   inject_bit;
-  logic         abort_done_toggle;
+  logic [1:0]   abort_done_count;
   logic         error_valid;
   logic [3:0]   error_entry;
   logic         error_entry_valid;
@@ -400,6 +400,7 @@ module spc_top
   logic [3:0]   complete_slot;
   logic         done_valid;
   logic [3:0]   done_slot;
+  logic         update_done;
   logic [4*SLOTS-1:0] sent_p;
   logic [4*SLOTS-1:0] sent_q;
   logic [8*SLOTS-1:0] sent_map;
@@ -454,6 +455,7 @@ module spc_top
     .done_valid(done_valid),
     .done_slot(done_slot),
     .sent_map(sent_map),
+    .update_done(update_done),
     .abort_toggle(abort_toggle),
     .abort_entry(abort_entry),
     .abort_way(abort_way),
@@ -463,7 +465,7 @@ module spc_top
     .inject_entry_toggle(inject_entry_toggle),
     .inject_entry(inject_entry),
     .inject_bit(inject_bit),
-    .abort_done_toggle(abort_done_toggle),
+    .abort_done_count(abort_done_count),
     .error_valid(error_valid),
     .error_entry(error_entry),
     .error_entry_valid(error_entry_valid),
@@ -770,6 +772,7 @@ module spc_top
     .eg_end(eg_end),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .update_done(update_done),
     .sent_p(sent_p),
     .sent_q(sent_q),
     .sent_map(sent_map),
@@ -870,7 +873,7 @@ module spc_top
     .err_stripe(error_stripe),
     .err_sent(error_sent),
     .err_count(error_count),
-    .abort_done_tgl(abort_done_toggle),
+    .abort_done_count(abort_done_count),
     .lookup_done_tgl(lookup_done_toggle),
     .lookup_hit(lookup_hit),
     .lookup_way(lookup_way),
