@@ -242,7 +242,7 @@ An update in ERROR holds its egress. The burst on the egress port and at
 most one burst already in the egress queue finish their four beats, and no
 other burst of that update starts. The rows-sent map counts both. These
 bursts leave whenever ``eg_ready`` takes them, also after the abort has
-taken effect and after a later update has started, and keep their tags,
+taken effect (after ABORT_DONE) and after a later update has started, and keep their tags,
 ``eg_end`` included. They free no lock entry and are not counted in
 CNT_UPDATES. The update's further host beats, up to and including its
 ``hi_close``, and its deltas are accepted and dropped. The log gives the
