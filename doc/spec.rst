@@ -238,15 +238,17 @@ slot's D_4 is copied into it at c4. The register then equals D_4 when the
 update completes. A slot that reaches FLUSH without a register (a partial
 update, or a full stripe that found both registers busy) takes a free one
 at flush and loads D_4 by four flush reads before its Q rows. A register
-is freed when its slot's last Q word has been computed, and when its
-entry goes to ERROR or frees. A slot in FLUSH that finds both registers
-held by full stripes that have not completed takes one of them, and that
-stripe loads its S from D_4 at its own flush. Without this, two unclosed
-full stripes holding both registers would stop every other flush, and the
-host, whose next burst waits on one of those flushes, would never close
-them. Flush work is picked from the previous cycle's state; a burst keeps
-the assembler busy for at least four cycles, so a pick is never stale for
-the row just started.
+is freed in the cycle in which the read of its slot's last Q word issues,
+and when its entry goes to ERROR or frees. That word takes the register at
+c4, two cycles later, and a new owner clears the register at the end of
+the cycle after it takes it, so the clear never comes before that use. A
+slot in FLUSH that finds both registers held by full stripes that have not
+completed takes one of them, and that stripe loads its S from D_4 at its
+own flush. Without this, two unclosed full stripes holding both registers
+would stop every other flush, and the host, whose next burst waits on one
+of those flushes, would never close them. Flush work is picked from the
+previous cycle's state; a burst keeps the assembler busy for at least four
+cycles, so a pick is never stale for the row just started.
 
 Egress assembler
 ~~~~~~~~~~~~~~~~
@@ -257,9 +259,9 @@ bubbles. The assembler in ``spc_parity_ctrl`` builds one four-beat egress
 burst at a time. When it is idle, at a symbol boundary and with room for
 four words in the egress queue, it starts, in this order:
 
-#. a P row that is final and unsent, if the P read port is free;
 #. a Q row of a slot in FLUSH that has its S register, if the Q read port
    is free;
+#. a P row that is final and unsent, if the P read port is free;
 #. an S load of a slot in FLUSH without a register, if the Q port is free
    and a register is free;
 #. a P row of a full-stripe update passed straight from the pipeline: the
@@ -270,15 +272,35 @@ A P row of a full-stripe update is final when ``DATA_DRIVES`` symbols of
 the row have passed c2 and no beat of its slot is between c2 and c5. Rows
 of a partial update, and all Q rows, are final when the entry is in
 FLUSH. Slots in ERROR start no burst. A burst once started always
-finishes its four words. Q flush reads come before the pass of a P row
-from the pipeline, so with fewer than five drives the Q rows of the
-previous stripe take the egress cycles and the P rows that could not pass
-are read later in the P port's free cycles.
+finishes its four words.
+
+Q rows come first because a full stripe keeps its S register until its
+last Q read, and its Q rows can start only when it reaches FLUSH, at the
+start of the next stripe. They must leave within that next stripe, so
+that the register is free again when the stripe after it writes diagonal
+4, which can be its first symbol. A stripe that finds no free register
+needs an S load at flush, a burst that carries no egress. A P row whose
+pass cycle is taken by a Q row is read back later, in a cycle in which the
+P read port is free.
 
 Port A budget per full stripe of 80 beats at ``DATA_DRIVES`` = 5: P 64
 update reads and 16 first writes, Q 60 update reads, 20 first writes and
 16 flush reads of the previous stripe's Q rows. Egress carries 32 beats
 per 80 cycles.
+
+At ``DATA_DRIVES`` = 2 a full stripe is eight symbols in 32 cycles, and
+egress carries its eight rows in 32 beats, so a burst must start at every
+symbol boundary. Five of the eight symbols are the first write of their
+diagonal and leave the Q read port free. One of them is the stripe's first
+symbol, which comes before the previous stripe is in FLUSH. The other four
+carry the previous stripe's four Q rows. The P rows whose last symbol is
+one of those four are read back in later symbols that leave only the P
+read port free (the first write of a row that is not the first write of a
+diagonal) and in the first symbol of a stripe, and each stripe has as many
+of these symbols as it has such rows. The other P rows pass from the
+pipeline. Port A per stripe: P 16 update reads, and 16 first writes that
+carry up to 16 read-back words; Q 12 update reads, 20 first writes and 16
+flush reads.
 
 Egress queue
 ~~~~~~~~~~~~

@@ -164,11 +164,8 @@ module spc_parity_ctrl
   logic [1:0]  e4_word_q;
   logic        e3_zero_q;
   logic        e3_index_q;
-  logic        c4_index_q;
   logic        e3_end_q;
   logic        e4_end_q;
-  logic        e3_release_q;
-  logic        c4_release_q;
 
   // S registers
   logic [1:0]  s_valid_q;
@@ -370,23 +367,25 @@ module spc_parity_ctrl
 
   assign pass_candidate = c2_valid & c2_host & c2_full & (c2_word == 2'd0) & ~slot_error[c2_slot] & ~new_event & (row_count_q[c2_slot][c2_row] == data_drives - 3'd1) & ~sent_p[{c2_slot, c2_row}];
 
-  // free read cycles go first to P rows, then Q rows, then S loads; a P row leaves from the pipeline last
+  // free read cycles go first to Q rows, then P rows, then S loads; a P row leaves from the pipeline
+  // last. Q rows first, so that a stripe's Q rows leave within the next stripe and its S register
+  // is free again before the stripe after that needs one
   always_comb begin
     start = 1'b0;
     start_kind = KIND_PASS;
     start_slot_w = 4'd0;
     start_row_w = 3'd0;
     if (~asm_busy_q & boundary & fifo_room) begin
-      if (p_free & p_any_q & ~p_pick_error_q) begin
-        start = 1'b1;
-        start_kind = KIND_P;
-        start_slot_w = p_pick_slot_q;
-        start_row_w = {1'b0, p_pick_row_q};
-      end else if (q_free & q_any_q & ~q_pick_error_q) begin
+      if (q_free & q_any_q & ~q_pick_error_q) begin
         start = 1'b1;
         start_kind = KIND_Q;
         start_slot_w = q_pick_slot_q;
         start_row_w = {1'b0, q_pick_row_q};
+      end else if (p_free & p_any_q & ~p_pick_error_q) begin
+        start = 1'b1;
+        start_kind = KIND_P;
+        start_slot_w = p_pick_slot_q;
+        start_row_w = {1'b0, p_pick_row_q};
       end else if (q_free & load_any_q & s_free_any & ~alloc_pipe) begin
         start = 1'b1;
         start_kind = KIND_S;
@@ -497,9 +496,9 @@ module spc_parity_ctrl
   assign port_boundary = ~port_valid_q | (port_word_q == 2'd0);
 
   always_comb begin
-    start_p_ready = port_boundary & fifo_room & p_any_q & ~p_pick_error_q;
-    start_q_ready = port_boundary & fifo_room & ~(~port_p_read & start_p_ready) & q_any_q & ~q_pick_error_q;
-    start_s_ready = port_boundary & fifo_room & ~(~port_p_read & start_p_ready) & ~(q_any_q & ~q_pick_error_q) & load_any_q & s_free_any & ~alloc_pipe;
+    start_q_ready = port_boundary & fifo_room & q_any_q & ~q_pick_error_q;
+    start_p_ready = port_boundary & fifo_room & ~(~port_q_read & start_q_ready) & p_any_q & ~p_pick_error_q;
+    start_s_ready = port_boundary & fifo_room & ~(q_any_q & ~q_pick_error_q) & ~(~port_p_read & start_p_ready) & load_any_q & s_free_any & ~alloc_pipe;
     if (asm_busy_q) begin
       flush_p_want = asm_kind_q == KIND_P;
       flush_q_want = (asm_kind_q == KIND_Q) | (asm_kind_q == KIND_S);
@@ -620,7 +619,9 @@ module spc_parity_ctrl
     end
   end
 
-  // S registers: allocate, release after the slot's last Q read, or when the slot ends
+  // S registers: allocate, release when the slot's last Q read issues, or when the slot ends. The
+  // last word still reads its register at c4, two cycles later, and a new owner clears it at the
+  // earliest one cycle after the release and after that read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_valid_q <= 2'b00;
@@ -631,7 +632,7 @@ module spc_parity_ctrl
         if (s_valid_q[i] & (slot_error[s_slot_q[i]] | ~(slot_open[s_slot_q[i]] | slot_flush[s_slot_q[i]]))) begin
           s_valid_q[i] <= 1'b0;
         end
-        if (c4_egress & c4_release_q & (c4_index_q == 1'(i)) & (c4_egress_word == 2'd3)) begin
+        if (issue & release_now & (index_now == 1'(i)) & (word_now == 2'd3)) begin
           s_valid_q[i] <= 1'b0;
         end
       end
@@ -665,6 +666,10 @@ module spc_parity_ctrl
   assign s_clear = s_clear_q;
   assign s_clear_index = s_clear_index_q;
 
+  // a clear lands at the end of its cycle, so a Q word of the register may be at c4 then but not at c3
+  s_clear_after_last_use: assert property (@(posedge clk) disable iff (!rst_n)
+    !(s_clear && e3_q && (e3_kind_q == KIND_Q) && (e3_index_q == s_clear_index)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e3_q <= 1'b0;
@@ -679,11 +684,8 @@ module spc_parity_ctrl
       e4_word_q <= 2'd0;
       e3_zero_q <= 1'b0;
       e3_index_q <= 1'b0;
-      c4_index_q <= 1'b0;
       e3_end_q <= 1'b0;
       e4_end_q <= 1'b0;
-      e3_release_q <= 1'b0;
-      c4_release_q <= 1'b0;
     end else begin
       e3_q <= issue;
       e3_kind_q <= kind_now;
@@ -693,15 +695,12 @@ module spc_parity_ctrl
       e3_zero_q <= zero_now & (kind_now != KIND_PASS);
       e3_index_q <= index_now;
       e3_end_q <= end_now;
-      e3_release_q <= release_now;
       e4_q <= e3_q;
       e4_kind_q <= e3_kind_q;
       e4_slot_q <= e3_slot_q;
       e4_row_q <= e3_row_q;
       e4_word_q <= e3_word_q;
-      c4_index_q <= e3_index_q;
       e4_end_q <= e3_end_q;
-      c4_release_q <= e3_release_q;
     end
   end
 
