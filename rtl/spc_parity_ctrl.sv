@@ -621,7 +621,8 @@ module spc_parity_ctrl
 
   // S registers: allocate, release when the slot's last Q read issues, or when the slot ends. The
   // last word still reads its register at c4, two cycles later, and a new owner clears it at the
-  // earliest one cycle after the release and after that read
+  // end of that cycle at the earliest. The release is formed from the assembler's registers alone,
+  // since a busy assembler starts nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_valid_q <= 2'b00;
@@ -632,7 +633,7 @@ module spc_parity_ctrl
         if (s_valid_q[i] & (slot_error[s_slot_q[i]] | ~(slot_open[s_slot_q[i]] | slot_flush[s_slot_q[i]]))) begin
           s_valid_q[i] <= 1'b0;
         end
-        if (issue & release_now & (index_now == 1'(i)) & (word_now == 2'd3)) begin
+        if (asm_busy_q & asm_release_q & (asm_index_q == 1'(i)) & (asm_word_q == 2'd3) & q_free) begin
           s_valid_q[i] <= 1'b0;
         end
       end
