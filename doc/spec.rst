@@ -279,9 +279,9 @@ last Q read, and its Q rows can start only when it reaches FLUSH, at the
 start of the next stripe. They must leave within that next stripe, so
 that the register is free again when the stripe after it writes diagonal
 4, which can be its first symbol. A stripe that finds no free register
-needs an S load at flush, a burst that carries no egress. A P row whose
-pass cycle is taken by a Q row is read back later, in a cycle in which the
-P read port is free.
+needs an S load at flush, a burst that carries no egress. A P row that
+misses its pass is read back later, in a cycle in which the P read port is
+free.
 
 Port A budget per full stripe of 80 beats at ``DATA_DRIVES`` = 5: P 64
 update reads and 16 first writes, Q 60 update reads, 20 first writes and
