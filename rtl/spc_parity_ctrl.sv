@@ -667,9 +667,10 @@ module spc_parity_ctrl
   assign s_clear = s_clear_q;
   assign s_clear_index = s_clear_index_q;
 
-  // a clear lands at the end of its cycle, so a Q word of the register may be at c4 then but not at c3
+  // a clear lands at the end of its cycle, so a Q word of the register may be at c4 then but not at
+  // c3; words of a slot that has left FLUSH (error, abort) are not checked, since its egress is held
   s_clear_after_last_use: assert property (@(posedge clk) disable iff (!rst_n)
-    !(s_clear && e3_q && (e3_kind_q == KIND_Q) && (e3_index_q == s_clear_index)));
+    !(s_clear && e3_q && (e3_kind_q == KIND_Q) && (e3_index_q == s_clear_index) && slot_flush[e3_slot_q]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
