@@ -175,10 +175,14 @@ dirty map, age zero, with the other ways' ages advanced by masked writes.
 A new update takes the hit way if the stripe hits, else the lowest invalid
 way not pinned, else the oldest way not pinned.
 
-The tag macro is single-ported. The host header's read at c1 and its
-write at c4 come first, then pending state writes, then firmware lookups.
-A host header is not checked in a cycle where the port is taken. Host
-headers are at least four cycles apart (a burst is at least one symbol),
+The tag macro is single-ported. The initialization and the header
+write-back at c4 come first, then pending state writes, then firmware
+lookups, then the host header's read at c1. A host header is not checked
+while a state write is pending or while a lookup waits for its read. A
+host header that the lock table keeps waiting is presented again in every
+cycle, and the lookup's turn ahead of it answers LOOKUP within a few
+cycles however long the header waits. Host headers are at least four
+cycles apart (a burst is at least one symbol),
 so a header's read never meets the previous header's write, and the
 dirty map needs no forwarding. After reset and after every self-test the
 unit writes all 256 sets of all four ways to zero (256 cycles) while the

@@ -131,15 +131,20 @@ module spc_tag
   logic        write_access;
   logic        lookup_request;
   logic        read_request;
+  logic        lookup_waiting;
 
   assign lookup_request = lookup_toggle != lookup_seen_q;
   // a host header is checked at least four cycles after the previous one, so its read never meets
-  // that burst's write-back; a lookup waits for a cycle with no host header
+  // that burst's write-back
   assign do_event = ~init_active_q & ~c4_write_q & (flush_pending_q | done_pending_q | invalidate_pending_q);
   assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
   assign do_lookup = lookup_ready & ~read_request;
-  // the busy flag is the OR of the next values of the pending flags, kept in a register of its own
+  assign lookup_waiting = lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+
+  // the busy flag holds host headers back; it is the OR of the next values of the pending flags and
+  // of the terms below, kept in a register of its own
   logic tag_busy_next;
+  logic header_block_next;
   logic tag_busy_q;
 
   always_comb begin
@@ -148,13 +153,15 @@ module spc_tag
     tag_busy_next = tag_busy_next | (flush_pending_q & ~(do_event & ~invalidate_pending_q));
     tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q));
     tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
+    // a waiting lookup takes the next free cycle ahead of a host header
+    header_block_next = tag_busy_next | lookup_waiting;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_busy_q <= 1'b1;
     end else begin
-      tag_busy_q <= tag_busy_next;
+      tag_busy_q <= header_block_next;
     end
   end
 
@@ -167,7 +174,7 @@ module spc_tag
     if (!rst_n) begin
       read_allowed_q <= 1'b0;
     end else begin
-      read_allowed_q <= ~tag_busy_next & ~quiesce_next;
+      read_allowed_q <= ~header_block_next & ~quiesce_next;
     end
   end
 
@@ -186,8 +193,7 @@ module spc_tag
   logic [7:0]  write_addr;
   logic [3:0]  write_way_men;
 
-  busy_means_write_pending: assert property (@(posedge clk) disable iff (!rst_n) tag_busy_q == (init_active_q | invalidate_pending_q | flush_pending_q | done_pending_q));
-  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (tag_busy_q | c4_write_q));
+  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | invalidate_pending_q | flush_pending_q | done_pending_q));
 
   always_comb begin
     write_addr = 8'd0;
