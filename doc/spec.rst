@@ -153,11 +153,22 @@ Bits       Field    Content
 =========  =======  ======================================================
 
 Every state code has even weight, so a state-only write with a bit mask
-keeps the word's parity. The close of an update writes FLUSH, and the free
-of the stripe's last entry writes DONE, each as a masked write of bits
-[27:25] with no read. An abort with INVALIDATE writes the whole word to
-zero, which has even parity. The age bits are outside the parity because a
+keeps the word's parity. The age bits are outside the parity because a
 wrong age only changes the choice of victim.
+
+The close of an update writes FLUSH, and the free of the stripe's last
+entry writes DONE, each as a masked write of bits [27:25] with no read
+that waits for a free port cycle. From the cycle after the lock table
+issues such a write until it is written, no host header reads the tag. A
+header that read the set earlier can still write the same way back, and
+it then belongs to a newer update of the stripe or to a stripe that took
+the way after the free. A write-back that comes while the state write
+waits drops the state write, and one that comes later overwrites it. A
+state write therefore never changes a word that a later header has
+taken.
+
+An abort with INVALIDATE writes the whole word to zero, which has even
+parity.
 
 A host header that is granted reads all four ways in the same cycle as the
 lock check (c1). The words are captured at c2 and checked at c3:

@@ -132,6 +132,8 @@ module spc_tag
   logic        lookup_request;
   logic        read_request;
   logic        lookup_waiting;
+  logic        flush_drop;
+  logic        done_drop;
 
   assign lookup_request = lookup_toggle != lookup_seen_q;
   // a host header is checked at least four cycles after the previous one, so its read never meets
@@ -140,6 +142,11 @@ module spc_tag
   assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
   assign do_lookup = lookup_ready & ~read_request;
   assign lookup_waiting = lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+
+  // a state write belongs to the word as its own update left it: a header write-back to that word
+  // while the write waits comes from a newer update, and the write is dropped
+  assign flush_drop = c4_write_q & flush_pending_q & (c4_set_q == flush_set_q) & (c4_way_q == flush_way_q);
+  assign done_drop = c4_write_q & done_pending_q & (c4_set_q == done_set_q) & (c4_way_q == done_way_q);
 
   // the busy flag holds host headers back; it is the OR of the next values of the pending flags and
   // of the terms below, kept in a register of its own
@@ -150,8 +157,8 @@ module spc_tag
   always_comb begin
     tag_busy_next = invalidate_valid | flush_valid | done_valid | init_start;
     tag_busy_next = tag_busy_next | (invalidate_pending_q & ~do_event);
-    tag_busy_next = tag_busy_next | (flush_pending_q & ~(do_event & ~invalidate_pending_q));
-    tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q));
+    tag_busy_next = tag_busy_next | (flush_pending_q & ~(do_event & ~invalidate_pending_q) & ~flush_drop);
+    tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q) & ~done_drop);
     tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
     // a waiting lookup takes the next free cycle ahead of a host header
     header_block_next = tag_busy_next | lookup_waiting;
@@ -194,6 +201,8 @@ module spc_tag
   logic [3:0]  write_way_men;
 
   write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | invalidate_pending_q | flush_pending_q | done_pending_q));
+  flush_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(flush_valid & c4_write_q & (c4_set_q == flush_set) & (c4_way_q == flush_way)));
+  done_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & c4_write_q & (c4_set_q == done_set) & (c4_way_q == done_way)));
 
   always_comb begin
     write_addr = 8'd0;
@@ -296,6 +305,12 @@ module spc_tag
       end else if (do_event & flush_pending_q) begin
         flush_pending_q <= 1'b0;
       end else if (do_event) begin
+        done_pending_q <= 1'b0;
+      end
+      if (flush_drop) begin
+        flush_pending_q <= 1'b0;
+      end
+      if (done_drop) begin
         done_pending_q <= 1'b0;
       end
       if (invalidate_valid) begin
@@ -505,8 +520,8 @@ module spc_tag
 
   always_comb begin
     invalidate_next = invalidate_valid | (invalidate_pending_q & ~do_event);
-    flush_next = flush_valid | (flush_pending_q & ~(do_event & ~invalidate_pending_q));
-    done_next = done_valid | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q));
+    flush_next = flush_valid | (flush_pending_q & ~(do_event & ~invalidate_pending_q) & ~flush_drop);
+    done_next = done_valid | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q) & ~done_drop);
     invalidate_way_next = invalidate_valid ? invalidate_way : invalidate_way_q;
     flush_way_next = flush_valid ? flush_way : flush_way_q;
     done_way_next = done_valid ? done_way : done_way_q;
