@@ -168,7 +168,9 @@ state write therefore never changes a word that a later header has
 taken.
 
 An abort with INVALIDATE writes the whole word to zero, which has even
-parity.
+parity. No host header is checked in the cycle after the abort frees the
+entry, so a header that finds the entry freed also finds its word
+invalidated.
 
 A host header that is granted reads all four ways in the same cycle as the
 lock check (c1). The words are captured at c2 and checked at c3:
@@ -189,11 +191,11 @@ way not pinned, else the oldest way not pinned.
 The tag macro is single-ported. The initialization and the header
 write-back at c4 come first, then pending state writes, then firmware
 lookups, then the host header's read at c1. A host header is not checked
-while a state write is pending or while a lookup waits for its read. A
-host header that the lock table keeps waiting is presented again in every
-cycle, and the lookup's turn ahead of it answers LOOKUP within a few
-cycles however long the header waits. Host headers are at least four
-cycles apart (a burst is at least one symbol),
+while a state write is pending, while a lookup waits for its read, or in
+the cycle after an abort frees an entry. A host header that the lock
+table keeps waiting is presented again in every cycle, and the lookup's
+turn ahead of it answers LOOKUP within a few cycles however long the
+header waits. Host headers are at least four cycles apart (a burst is at least one symbol),
 so a header's read never meets the previous header's write, and the
 dirty map needs no forwarding. After reset and after every self-test the
 unit writes all 256 sets of all four ways to zero (256 cycles) while the

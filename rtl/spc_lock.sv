@@ -95,6 +95,7 @@ module spc_lock
   output logic [1:0]   tag_done_way,
   output logic [7:0]   tag_invalidate_set,
   output logic [1:0]   tag_invalidate_way,
+  output logic         abort_free_any,
 
   // entry status for the parity engine, egress and control port
   output logic [SLOTS-1:0]   slot_open,
@@ -801,6 +802,8 @@ module spc_lock
       end
     end
   end
+
+  assign abort_free_any = |abort_free;
 
   // tag state writes: flush at close, done when the stripe's last entry frees, invalidate on abort
   logic        done_last_of_stripe;

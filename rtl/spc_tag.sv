@@ -48,6 +48,7 @@ module spc_tag
   input  logic         invalidate_valid,
   input  logic [7:0]   invalidate_set,
   input  logic [1:0]   invalidate_way,
+  input  logic         abort_free_any,
 
   // control port
   input  logic         lookup_toggle,
@@ -160,8 +161,9 @@ module spc_tag
     tag_busy_next = tag_busy_next | (flush_pending_q & ~(do_event & ~invalidate_pending_q) & ~flush_drop);
     tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q) & ~done_drop);
     tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
-    // a waiting lookup takes the next free cycle ahead of a host header
-    header_block_next = tag_busy_next | lookup_waiting;
+    // a waiting lookup takes the next free cycle ahead of a host header, and a header is not
+    // checked in the cycle after an abort frees its entry, since the invalidation is not yet pending
+    header_block_next = tag_busy_next | lookup_waiting | abort_free_any;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

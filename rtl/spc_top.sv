@@ -290,6 +290,7 @@ module spc_top
   logic         tag_invalidate_valid;
   logic [7:0]   tag_invalidate_set;
   logic [1:0]   tag_invalidate_way;
+  logic         abort_free_any;
 
   // parity pipeline
   logic         arb_busy;
@@ -483,6 +484,7 @@ module spc_top
     .tag_done_way(tag_done_way),
     .tag_invalidate_set(tag_invalidate_set),
     .tag_invalidate_way(tag_invalidate_way),
+    .abort_free_any(abort_free_any),
     .slot_open(slot_open),
     .slot_flush(slot_flush),
     .slot_error(slot_error),
@@ -539,6 +541,7 @@ module spc_top
     .invalidate_valid(tag_invalidate_valid),
     .invalidate_set(tag_invalidate_set),
     .invalidate_way(tag_invalidate_way),
+    .abort_free_any(abort_free_any),
     .lookup_toggle(lookup_toggle),
     .lookup_stripe(lookup_stripe),
     .lookup_done_toggle(lookup_done_toggle),
