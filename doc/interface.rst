@@ -211,9 +211,11 @@ Source  Name                Cause and outcome
                             parity; the update goes to ERROR
 2       ENTRY_PARITY        a lock entry fails its parity; its update goes to
                             ERROR
-3       SLOT_MISMATCH       the tag of the stripe names another lock entry
-                            than the one granted, or an entry in error; the
-                            requesting update goes to ERROR
+3       SLOT_MISMATCH       the tag of the stripe names another unclosed
+                            update than the one granted or an update in
+                            error, or a later burst of an update finds no
+                            tag of its own; the requesting update goes to
+                            ERROR
 4       OVERWRITE           a symbol written twice in one update; ERROR
 5       INCOMPLETE          a full-stripe update closes without all its
                             symbols; ERROR
@@ -238,8 +240,12 @@ Firmware recovers an update in ERROR as follows. It waits until the drive
 channels have returned every read issued for that update. It writes ABORT
 with the entry, the set and way from the log, and INVALIDATE set when the
 log gives a way. The abort takes effect once the update is closed (its
-``hi_close`` beat accepted): the entry is freed, the way is invalidated and
-IRQ_STATUS.ABORT_DONE is set. Until then the entry keeps dropping the
+``hi_close`` beat accepted): the entry is freed, the way is invalidated if
+its word is the update's own, and IRQ_STATUS.ABORT_DONE is set. The word is
+the update's own when it names the aborted entry in state OPEN or FLUSH. A
+word with a parity error is invalidated as well. A way that a later update
+of the stripe has taken, or a way of another stripe given by a corrupted
+stripe field, is left as it is. Until then the entry keeps dropping the
 update's host beats, so beats still in flight never open a new update. An
 entry whose own parity failed (source 2) cannot be trusted to match those
 beats, so its abort takes effect at once: firmware writes that ABORT only
@@ -278,6 +284,8 @@ scratch macro                         first; flush reads use the cycles it
                                       leaves free, so egress order is free
 an abort while the update's beats     the abort waits for ``hi_close``; the
 are in flight                         update's beats are dropped until then
+two aborts that can take effect in    they take effect one after the other,
+one cycle or close together           a few core cycles apart
 an error while an egress burst of     the burst finishes its four beats with
 the update is being sent              its tags; no further burst starts
 a test request during traffic         ``hi_ready`` and ``dr_ready`` go low;

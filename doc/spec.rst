@@ -131,7 +131,11 @@ and one check tree per entry against three copies and voters.
 An abort (ABORT register) marks an entry in ERROR. The entry frees only
 once its ``closed`` bit is set, so the rest of a failed update is dropped
 rather than opening a new update that would never end. An abort of an
-entry that is not in ERROR is ignored.
+entry that is not in ERROR is ignored. One abort takes effect per cycle,
+the lowest entry first, and none takes effect while the tag still handles
+the invalidation of the one before. The free, the entry's slot and the
+set and way given by firmware go to the tag in the next cycle, and the
+lock table holds them until the tag has finished.
 
 Stripe cache
 ------------
@@ -167,10 +171,15 @@ waits drops the state write, and one that comes later overwrites it. A
 state write therefore never changes a word that a later header has
 taken.
 
-An abort with INVALIDATE writes the whole word to zero, which has even
-parity. No host header is checked in the cycle after the abort frees the
-entry, so a header that finds the entry freed also finds its word
-invalidated.
+An abort with INVALIDATE clears only the aborted update's own word. The
+tag waits until no header write-back is in flight, reads the set and
+checks the given way when the word arrives. If the word names the aborted
+entry in OPEN or FLUSH, or fails its parity, the way is written to zero
+(even parity) two cycles later. Otherwise the word is left as it is,
+since it belongs to a later update of the stripe or, when the entry's
+set bits were corrupted, to another stripe. No host header is checked
+from the cycle after the abort frees the entry until this is done, so a
+header that finds the entry freed also finds its word invalidated.
 
 A host header that is granted reads all four ways in the same cycle as the
 lock check (c1). The words are captured at c2 and checked at c3:
@@ -178,24 +187,29 @@ lock check (c1). The words are captured at c2 and checked at c3:
 * any way with a parity error: TAG_PARITY;
 * a join whose stripe does not hit, or hits a way that is not OPEN or
   names another slot: SLOT_MISMATCH;
-* a new update whose stripe hits a way in OPEN or ERROR, or in FLUSH with
-  its slot's entry in ERROR: SLOT_MISMATCH;
+* a new update whose stripe hits a way in ERROR, a way in OPEN or FLUSH
+  whose slot's entry is in ERROR, or a way in OPEN whose slot's entry is
+  unclosed and has written its way: SLOT_MISMATCH;
 * a join whose burst writes a symbol already in the dirty map: OVERWRITE.
 
 Any of these puts the granted entry into ERROR and the tag is not
 written. Otherwise c4 writes the way: OPEN, the granted slot, the new
 dirty map, age zero, with the other ways' ages advanced by masked writes.
 A new update takes the hit way if the stripe hits, else the lowest invalid
-way not pinned, else the oldest way not pinned.
+way not pinned, else the oldest way not pinned. An OPEN word whose entry
+has closed only waits for its FLUSH write. An OPEN word whose entry is
+free, or has been granted again and not yet written its way, was left by
+an update whose word an abort did not clear, and a new update takes it.
 
 The tag macro is single-ported. The initialization and the header
-write-back at c4 come first, then pending state writes, then firmware
-lookups, then the host header's read at c1. A host header is not checked
-while a state write is pending, while a lookup waits for its read, or in
-the cycle after an abort frees an entry. A host header that the lock
-table keeps waiting is presented again in every cycle, and the lookup's
-turn ahead of it answers LOOKUP within a few cycles however long the
-header waits. Host headers are at least four cycles apart (a burst is at least one symbol),
+write-back at c4 come first, then the read and the write of an abort's
+invalidation, then FLUSH and DONE writes, then firmware lookups, then the
+host header's read at c1. A host header is not checked while a state
+write is pending, while a lookup waits for its read, or in the cycle
+after an abort frees an entry. A host header that the lock table keeps
+waiting is presented again in every cycle, and the lookup's turn ahead of
+it answers LOOKUP within a few cycles however long the header waits. Host
+headers are at least four cycles apart (a burst is at least one symbol),
 so a header's read never meets the previous header's write, and the
 dirty map needs no forwarding. After reset and after every self-test the
 unit writes all 256 sets of all four ways to zero (256 cycles) while the

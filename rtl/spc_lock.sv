@@ -95,6 +95,8 @@ module spc_lock
   output logic [1:0]   tag_done_way,
   output logic [7:0]   tag_invalidate_set,
   output logic [1:0]   tag_invalidate_way,
+  output logic [3:0]   tag_invalidate_slot,
+  input  logic         tag_invalidate_busy,
   output logic         abort_free_any,
 
   // entry status for the parity engine, egress and control port
@@ -102,7 +104,7 @@ module spc_lock
   output logic [SLOTS-1:0]   slot_flush,
   output logic [SLOTS-1:0]   slot_error,
   output logic [SLOTS-1:0]   slot_error_next,
-  output logic [SLOTS-1:0]   slot_closed,
+  output logic [SLOTS-1:0]   slot_word_open,
   output logic [SLOTS-1:0]   slot_full,
   output logic [4*SLOTS-1:0] slot_rows,
   output logic [4*SLOTS-1:0] slot_qrows,
@@ -524,7 +526,6 @@ module spc_lock
       expect_q_d[e] = expect_q_q[e];
       written[e] = 1'b0;
       incomplete[e] = 1'b0;
-      abort_free[e] = 1'b0;
       done_free[e] = 1'b0;
 
       if (pending_new_q & (pending_slot_q == 4'(e))) begin
@@ -604,11 +605,8 @@ module spc_lock
         written[e] = 1'b1;
       end
 
-      // an aborted entry keeps dropping its update's host beats until hi_close; an entry whose own
-      // parity failed cannot be trusted to match those beats, so its abort acts at once
-      if (abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & (closed_q[e] | parity_failed_q[e])) begin
+      if (abort_free[e]) begin
         state_d[e] = ENTRY_FREE;
-        abort_free[e] = 1'b1;
         written[e] = 1'b1;
       end
 
@@ -624,6 +622,30 @@ module spc_lock
       fields_d[e] = {state_d[e], closed_d[e], full_d[e], stripe_d[e], rows_d[e], diags_d[e], way_d[e], way_valid_d[e], expect_data_d[e], expect_p_d[e], expect_q_d[e]};
     end
   end
+
+  // an aborted entry keeps dropping its update's host beats until hi_close; an entry whose own
+  // parity failed cannot be trusted to match those beats, so its abort acts at once. One abort
+  // acts per cycle, and none while the tag still checks the way of the one before.
+  logic [N_OPEN-1:0] abort_ready;
+  logic              abort_hold;
+
+  assign abort_hold = tag_invalidate_valid | tag_invalidate_busy;
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      abort_ready[e] = abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & (closed_q[e] | parity_failed_q[e]);
+    end
+    for (int e = 0; e < N_OPEN; e++) begin
+      abort_free[e] = abort_ready[e] & ~abort_hold;
+      for (int o = 0; o < e; o++) begin
+        if (abort_ready[o]) begin
+          abort_free[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign abort_free_any = |abort_ready & ~abort_hold;
 
   // entry registers; injection flips a stored bit after the parity is formed
   always_ff @(posedge clk or negedge rst_n) begin
@@ -803,8 +825,6 @@ module spc_lock
     end
   end
 
-  assign abort_free_any = |abort_free;
-
   // tag state writes: flush at close, done when the stripe's last entry frees, invalidate on abort
   logic        done_last_of_stripe;
 
@@ -828,6 +848,7 @@ module spc_lock
       tag_done_way <= 2'd0;
       tag_invalidate_set <= 8'd0;
       tag_invalidate_way <= 2'd0;
+      tag_invalidate_slot <= 4'd0;
     end else begin
       tag_flush_valid <= pending_close_q & (state_q[pending_close_slot_q] == ENTRY_OPEN) & way_valid_q[pending_close_slot_q];
       tag_flush_set <= stripe_q[pending_close_slot_q][7:0];
@@ -841,6 +862,7 @@ module spc_lock
           tag_invalidate_valid <= 1'b1;
           tag_invalidate_set <= abort_set_q[e];
           tag_invalidate_way <= abort_way_q[e];
+          tag_invalidate_slot <= 4'(e);
         end
       end
     end
@@ -1011,7 +1033,7 @@ module spc_lock
     slot_flush = '0;
     slot_error = '0;
     slot_error_next = '0;
-    slot_closed = '0;
+    slot_word_open = '0;
     slot_full = '0;
     slot_rows = '0;
     slot_qrows = '0;
@@ -1023,7 +1045,8 @@ module spc_lock
       slot_flush[e] = state_q[e] == ENTRY_FLUSH;
       slot_error[e] = state_q[e] == ENTRY_ERROR;
       slot_error_next[e] = state_d[e] == ENTRY_ERROR;
-      slot_closed[e] = (state_q[e] == ENTRY_CLOSED) | (state_q[e] == ENTRY_FLUSH);
+      // an unclosed entry that has written its tag word
+      slot_word_open[e] = open_like[e] & way_valid_q[e];
       slot_full[e] = full_q[e];
       slot_rows[4*e +: 4] = rows_q[e];
       slot_qrows[4*e +: 4] = qrows[e];

@@ -36,7 +36,7 @@ module spc_tag
   output logic [19:0]  result_map,
   output logic [31:0]  result_stripe,
   input  logic [SLOTS-1:0] slot_error,
-  input  logic [SLOTS-1:0] slot_closed,
+  input  logic [SLOTS-1:0] slot_word_open,
 
   // state writes from the lock table
   input  logic         flush_valid,
@@ -48,6 +48,8 @@ module spc_tag
   input  logic         invalidate_valid,
   input  logic [7:0]   invalidate_set,
   input  logic [1:0]   invalidate_way,
+  input  logic [3:0]   invalidate_slot,
+  output logic         invalidate_busy,
   input  logic         abort_free_any,
 
   // control port
@@ -93,8 +95,13 @@ module spc_tag
   logic [7:0]  done_set_q;
   logic [1:0]  done_way_q;
   logic        invalidate_pending_q;
-  logic [7:0]  invalidate_set_q;
-  logic [1:0]  invalidate_way_q;
+
+  // checked invalidation: read the set, then clear the way only if its word is the aborted entry's
+  logic        check_read_q;
+  logic        check_c2_q;
+  logic        check_c3_q;
+  logic        check_ok_q;
+  logic        check_write_q;
 
   // pipeline stages
   logic        c2_new_q;
@@ -135,12 +142,14 @@ module spc_tag
   logic        lookup_waiting;
   logic        flush_drop;
   logic        done_drop;
+  logic        check_start;
+  logic        check_ok;
 
   assign lookup_request = lookup_toggle != lookup_seen_q;
   // a host header is checked at least four cycles after the previous one, so its read never meets
   // that burst's write-back
-  assign do_event = ~init_active_q & ~c4_write_q & (flush_pending_q | done_pending_q | invalidate_pending_q);
-  assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
+  assign do_event = ~init_active_q & ~c4_write_q & ~check_read_q & ~check_write_q & (flush_pending_q | done_pending_q);
+  assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q & ~check_read_q;
   assign do_lookup = lookup_ready & ~read_request;
   assign lookup_waiting = lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
 
@@ -148,6 +157,12 @@ module spc_tag
   // while the write waits comes from a newer update, and the write is dropped
   assign flush_drop = c4_write_q & flush_pending_q & (c4_set_q == flush_set_q) & (c4_way_q == flush_way_q);
   assign done_drop = c4_write_q & done_pending_q & (c4_set_q == done_set_q) & (c4_way_q == done_way_q);
+
+  // the invalidation reads its word once no header write-back is in flight, so the word it checks
+  // is the newest; header reads stay blocked until it has been written
+  assign check_start = invalidate_pending_q & ~check_read_q & ~check_c2_q & ~check_c3_q & ~init_active_q & ~c3_valid_q & ~read_valid_c2;
+  // the lock table holds its set, way and slot and issues no other invalidation while this is high
+  assign invalidate_busy = invalidate_pending_q | check_ok_q | check_write_q;
 
   // the busy flag holds host headers back; it is the OR of the next values of the pending flags and
   // of the terms below, kept in a register of its own
@@ -157,9 +172,9 @@ module spc_tag
 
   always_comb begin
     tag_busy_next = invalidate_valid | flush_valid | done_valid | init_start;
-    tag_busy_next = tag_busy_next | (invalidate_pending_q & ~do_event);
-    tag_busy_next = tag_busy_next | (flush_pending_q & ~(do_event & ~invalidate_pending_q) & ~flush_drop);
-    tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q) & ~done_drop);
+    tag_busy_next = tag_busy_next | invalidate_pending_q | check_ok_q;
+    tag_busy_next = tag_busy_next | (flush_pending_q & ~do_event & ~flush_drop);
+    tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~flush_pending_q) & ~done_drop);
     tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
     // a waiting lookup takes the next free cycle ahead of a host header, and a header is not
     // checked in the cycle after an abort frees its entry, since the invalidation is not yet pending
@@ -202,9 +217,12 @@ module spc_tag
   logic [7:0]  write_addr;
   logic [3:0]  write_way_men;
 
-  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | invalidate_pending_q | flush_pending_q | done_pending_q));
+  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | check_write_q | ((flush_pending_q | done_pending_q) & ~check_read_q)));
   flush_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(flush_valid & c4_write_q & (c4_set_q == flush_set) & (c4_way_q == flush_way)));
   done_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & c4_write_q & (c4_set_q == done_set) & (c4_way_q == done_way)));
+  check_read_alone: assert property (@(posedge clk) disable iff (!rst_n) !(check_read_q & (header_ready | write_access | c4_write_q)));
+  invalidate_one_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(invalidate_valid & invalidate_busy));
+  invalidate_held: assert property (@(posedge clk) disable iff (!rst_n) invalidate_busy |-> $stable({invalidate_set, invalidate_way, invalidate_slot}));
 
   always_comb begin
     write_addr = 8'd0;
@@ -231,9 +249,9 @@ module spc_tag
           bm[w][AGE_LSB +: 2] = 2'b11;
         end
       end
-    end else if (invalidate_pending_q) begin
-      write_addr = invalidate_set_q;
-      write_way_men[invalidate_way_q] = 1'b1;
+    end else if (check_write_q) begin
+      write_addr = invalidate_set;
+      write_way_men[invalidate_way] = 1'b1;
       for (int w = 0; w < 4; w++) begin
         bm[w] = {64{1'b1}};
       end
@@ -257,9 +275,9 @@ module spc_tag
   // a lookup yields to a read, so either one enables the port. A host header enables the port
   // even when the drive-read header has the check this cycle: that read is not used, and the
   // enable does not wait for the other stream, which enters on the far side of the block.
-  assign way_enable = way_write_q | {4{header_ready | lookup_ready_q}};
+  assign way_enable = way_write_q | {4{header_ready | lookup_ready_q | check_read_q}};
   assign wen = write_access;
-  assign addr = write_access ? write_addr : (do_read ? read_set : lookup_stripe[7:0]);
+  assign addr = write_access ? write_addr : (do_read ? read_set : (check_read_q ? invalidate_set : lookup_stripe[7:0]));
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     spc_tag_ram u_tag_ram (
@@ -299,12 +317,13 @@ module spc_tag
       done_set_q <= 8'd0;
       done_way_q <= 2'd0;
       invalidate_pending_q <= 1'b0;
-      invalidate_set_q <= 8'd0;
-      invalidate_way_q <= 2'd0;
+      check_read_q <= 1'b0;
+      check_c2_q <= 1'b0;
+      check_c3_q <= 1'b0;
+      check_ok_q <= 1'b0;
+      check_write_q <= 1'b0;
     end else begin
-      if (do_event & invalidate_pending_q) begin
-        invalidate_pending_q <= 1'b0;
-      end else if (do_event & flush_pending_q) begin
+      if (do_event & flush_pending_q) begin
         flush_pending_q <= 1'b0;
       end else if (do_event) begin
         done_pending_q <= 1'b0;
@@ -315,10 +334,16 @@ module spc_tag
       if (done_drop) begin
         done_pending_q <= 1'b0;
       end
+      check_read_q <= check_start;
+      check_c2_q <= check_read_q;
+      check_c3_q <= check_c2_q;
+      check_ok_q <= check_c3_q & check_ok;
+      check_write_q <= check_ok_q;
+      if (check_c3_q) begin
+        invalidate_pending_q <= 1'b0;
+      end
       if (invalidate_valid) begin
         invalidate_pending_q <= 1'b1;
-        invalidate_set_q <= invalidate_set;
-        invalidate_way_q <= invalidate_way;
       end
       if (flush_valid) begin
         flush_pending_q <= 1'b1;
@@ -447,8 +472,9 @@ module spc_tag
       chosen_way = bad_way;
       chosen_valid = 1'b1;
     end else if (c3_new_q) begin
-      // an OPEN word whose entry has closed only waits for its state write
-      if (|hit & (((way_state[hit_way] == TAG_OPEN) & ~slot_closed[way_slot[hit_way]]) | (way_state[hit_way] == TAG_ERROR) | ((way_state[hit_way] != TAG_DONE) & slot_error[way_slot[hit_way]]))) begin
+      // an OPEN word whose entry has closed only waits for its state write, and one whose entry is
+      // free or has not written its word yet was left by an update that ended without clearing it
+      if (|hit & (((way_state[hit_way] == TAG_OPEN) & slot_word_open[way_slot[hit_way]]) | (way_state[hit_way] == TAG_ERROR) | ((way_state[hit_way] != TAG_DONE) & slot_error[way_slot[hit_way]]))) begin
         check_error = 1'b1;
         check_source = ERR_SLOT_MISMATCH;
       end else if (~|hit & ~victim_found) begin
@@ -495,6 +521,15 @@ module spc_tag
     map_parity = c3_new_q ? ^c3_symbols_q : way_map_parity[hit_way];
   end
 
+  // the aborted entry's own word names its slot in OPEN or FLUSH; a word with bad parity is cleared
+  // too, since every header of its set fails on it
+  always_comb begin
+    check_ok = parity_error[invalidate_way];
+    if (way_valid[invalidate_way] & (way_slot[invalidate_way] == invalidate_slot) & ((way_state[invalidate_way] == TAG_OPEN) | (way_state[invalidate_way] == TAG_FLUSH))) begin
+      check_ok = 1'b1;
+    end
+  end
+
   assign result_valid = c3_valid_q;
   assign result_slot = c3_slot_q;
   assign result_new = c3_new_q;
@@ -509,29 +544,25 @@ module spc_tag
   // register of its own for the macro enables, see the port multiplexer
   logic       write_next;
   logic       lookup_pending_next;
-  logic       invalidate_next;
   logic       flush_next;
   logic       done_next;
-  logic [1:0] invalidate_way_next;
   logic [1:0] flush_way_next;
   logic [1:0] done_way_next;
   logic [3:0] write_way_men_next;
 
-  assign write_next = tag_busy_next | (c3_valid_q & ~check_error);
+  assign write_next = init_busy_next | check_ok_q | ((flush_next | done_next) & ~check_start) | (c3_valid_q & ~check_error);
   assign lookup_pending_next = lookup_request | (lookup_pending_q & ~lookup_c3_q);
 
   always_comb begin
-    invalidate_next = invalidate_valid | (invalidate_pending_q & ~do_event);
-    flush_next = flush_valid | (flush_pending_q & ~(do_event & ~invalidate_pending_q) & ~flush_drop);
-    done_next = done_valid | (done_pending_q & ~(do_event & ~invalidate_pending_q & ~flush_pending_q) & ~done_drop);
-    invalidate_way_next = invalidate_valid ? invalidate_way : invalidate_way_q;
+    flush_next = flush_valid | (flush_pending_q & ~do_event & ~flush_drop);
+    done_next = done_valid | (done_pending_q & ~(do_event & ~flush_pending_q) & ~done_drop);
     flush_way_next = flush_valid ? flush_way : flush_way_q;
     done_way_next = done_valid ? done_way : done_way_q;
     write_way_men_next = 4'd0;
     if (init_busy_next | (c3_valid_q & ~check_error)) begin
       write_way_men_next = 4'hf;
-    end else if (invalidate_next) begin
-      write_way_men_next[invalidate_way_next] = 1'b1;
+    end else if (check_ok_q) begin
+      write_way_men_next[invalidate_way] = 1'b1;
     end else if (flush_next) begin
       write_way_men_next[flush_way_next] = 1'b1;
     end else if (done_next) begin
@@ -547,7 +578,7 @@ module spc_tag
     end else begin
       write_access <= write_next;
       way_write_q <= {4{write_next}} & write_way_men_next;
-      lookup_ready_q <= ~write_next & lookup_pending_next & ~do_lookup & ~lookup_c2_q;
+      lookup_ready_q <= ~write_next & lookup_pending_next & ~do_lookup & ~lookup_c2_q & ~check_start;
     end
   end
 

@@ -290,6 +290,8 @@ module spc_top
   logic         tag_invalidate_valid;
   logic [7:0]   tag_invalidate_set;
   logic [1:0]   tag_invalidate_way;
+  logic [3:0]   tag_invalidate_slot;
+  logic         tag_invalidate_busy;
   logic         abort_free_any;
 
   // parity pipeline
@@ -322,7 +324,7 @@ module spc_top
   logic [SLOTS-1:0]    slot_flush;
   logic [SLOTS-1:0]    slot_error;
   logic [SLOTS-1:0]    slot_error_next;
-  logic [SLOTS-1:0]    slot_closed;
+  logic [SLOTS-1:0]    slot_word_open;
   logic [SLOTS-1:0]    slot_full;
   logic [4*SLOTS-1:0]  slot_rows;
   logic [4*SLOTS-1:0]  slot_qrows;
@@ -484,12 +486,14 @@ module spc_top
     .tag_done_way(tag_done_way),
     .tag_invalidate_set(tag_invalidate_set),
     .tag_invalidate_way(tag_invalidate_way),
+    .tag_invalidate_slot(tag_invalidate_slot),
+    .tag_invalidate_busy(tag_invalidate_busy),
     .abort_free_any(abort_free_any),
     .slot_open(slot_open),
     .slot_flush(slot_flush),
     .slot_error(slot_error),
     .slot_error_next(slot_error_next),
-    .slot_closed(slot_closed),
+    .slot_word_open(slot_word_open),
     .slot_full(slot_full),
     .slot_rows(slot_rows),
     .slot_qrows(slot_qrows),
@@ -531,7 +535,7 @@ module spc_top
     .result_map(tag_result_map),
     .result_stripe(tag_result_stripe),
     .slot_error(slot_error),
-    .slot_closed(slot_closed),
+    .slot_word_open(slot_word_open),
     .flush_valid(tag_flush_valid),
     .flush_set(tag_flush_set),
     .flush_way(tag_flush_way),
@@ -541,6 +545,8 @@ module spc_top
     .invalidate_valid(tag_invalidate_valid),
     .invalidate_set(tag_invalidate_set),
     .invalidate_way(tag_invalidate_way),
+    .invalidate_slot(tag_invalidate_slot),
+    .invalidate_busy(tag_invalidate_busy),
     .abort_free_any(abort_free_any),
     .lookup_toggle(lookup_toggle),
     .lookup_stripe(lookup_stripe),
