@@ -210,7 +210,8 @@ Source  Name                Cause and outcome
 1       TAG_PARITY          a tag word read for a host burst fails its
                             parity; the update goes to ERROR
 2       ENTRY_PARITY        a lock entry fails its parity; its update goes to
-                            ERROR
+                            ERROR. A failure found in the cycle in which the
+                            entry frees is ignored
 3       SLOT_MISMATCH       the tag of the stripe names another unclosed
                             update than the one granted or an update in
                             error, or a later burst of an update finds no

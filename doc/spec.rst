@@ -121,7 +121,9 @@ tells the tag which ways are pinned.
 Each entry's parity is recomputed from the next-state fields whenever an
 event writes the entry, and the check tree compares it with the stored
 fields every cycle. The mismatch flag is registered, and the entry goes
-to ERROR in the following cycle. An injected flip (INJECT.ENTRY) is
+to ERROR in the following cycle. A flag that is raised in the cycle in
+which the entry frees has no effect: the entry frees and no error is
+logged or counted. An injected flip (INJECT.ENTRY) is
 applied after the parity is formed, so it is always detected. The one-bit
 cluster per entry follows "Parity-based soft error detection with
 software-based retry vs. triplication-based soft error correction",

@@ -600,7 +600,8 @@ module spc_lock
         written[e] = 1'b1;
       end
 
-      if (parity_error_q[e] & valid[e]) begin
+      // a flag raised in the cycle in which the entry frees has no effect
+      if (parity_error_q[e] & valid[e] & ~done_free[e]) begin
         state_d[e] = ENTRY_ERROR;
         written[e] = 1'b1;
       end
@@ -781,7 +782,7 @@ module spc_lock
       for (int e = 0; e < N_OPEN; e++) begin
         // one cycle per error: the state reads ERROR only one cycle after the registered flag
         parity_error_q[e] <= valid[e] & (state_q[e] != ENTRY_ERROR) & ~parity_error_q[e] & ((^fields_q[e]) != parity_q[e]);
-        if (parity_error_q[e] & valid[e]) begin
+        if (parity_error_q[e] & valid[e] & ~done_free[e]) begin
           parity_failed_q[e] <= 1'b1;
         end else if (state_d[e] == ENTRY_FREE) begin
           parity_failed_q[e] <= 1'b0;
@@ -889,7 +890,7 @@ module spc_lock
     parity_slot = 4'd0;
     any_incomplete = |incomplete;
     for (int e = N_OPEN - 1; e >= 0; e--) begin
-      if (parity_error_q[e] & valid[e]) begin
+      if (parity_error_q[e] & valid[e] & ~done_free[e]) begin
         any_parity_error = 1'b1;
         parity_slot = 4'(e);
       end
