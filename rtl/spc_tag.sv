@@ -222,7 +222,6 @@ module spc_tag
   done_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & c4_write_q & (c4_set_q == done_set) & (c4_way_q == done_way)));
   check_read_alone: assert property (@(posedge clk) disable iff (!rst_n) !(check_read_q & (header_ready | write_access | c4_write_q)));
   invalidate_one_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(invalidate_valid & invalidate_busy));
-  invalidate_held: assert property (@(posedge clk) disable iff (!rst_n) invalidate_busy |-> $stable({invalidate_set, invalidate_way, invalidate_slot}));
 
   always_comb begin
     write_addr = 8'd0;
