@@ -135,9 +135,9 @@ once its ``closed`` bit is set, so the rest of a failed update is dropped
 rather than opening a new update that would never end. An abort of an
 entry that is not in ERROR is ignored. One abort takes effect per cycle,
 the lowest entry first, and none takes effect while the tag still handles
-the invalidation of the one before. The free, the entry's slot and the
-set and way given by firmware go to the tag in the next cycle, and the
-lock table holds them until the tag has finished.
+the invalidation of the one before. With INVALIDATE, the entry's slot
+and the set and way given by firmware go to the tag in the next cycle,
+and the lock table holds them until the tag has finished.
 
 Stripe cache
 ------------
