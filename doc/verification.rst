@@ -405,13 +405,20 @@ errors_stripe_flip_split_update_reported    INJECT.ENTRY on stripe bit 28 after
 errors_aborted_end_burst_next_update        ``eg_ready`` low, a one-symbol update
                                             gets its deltas and its P and Q bursts
                                             wait on egress; INJECT.ENTRY on its
-                                            parity bit, abort from the log, entry
-                                            FREE; a full update of another set
-                                            opens in that entry and reaches FLUSH;
-                                            with ``eg_ready`` high it sends its
-                                            eight rows, the last with ``eg_end``,
-                                            its entry frees, CNT_UPDATES counts it
-                                            and ERR_COUNT rose by one
+                                            parity bit, abort from the log:
+                                            ABORT_DONE with the bursts still
+                                            waiting, entry FREE; a full update of
+                                            another set opens in that entry and
+                                            reaches FLUSH; egress then takes eight
+                                            beats: the aborted update's P row 0
+                                            and Q row 0 with its stripe, the
+                                            second with ``eg_end``; the next
+                                            update's entry stays in FLUSH and
+                                            CNT_UPDATES is unchanged; with
+                                            ``eg_ready`` high the next update
+                                            sends its eight rows, its entry frees,
+                                            CNT_UPDATES rose by one and ERR_COUNT
+                                            by one
 errors_abort_done_adjacent_frees            for offsets -6 to +6 core cycles: a
                                             closed update with a parity flip,
                                             whose abort acts at once, and an
@@ -423,6 +430,25 @@ errors_abort_done_adjacent_frees            for offsets -6 to +6 core cycles: a
                                             second's closing burst offset + 7;
                                             ABORT_DONE set, ``irq`` high with only
                                             ABORT_DONE enabled, both entries FREE
+errors_abort_done_consecutive_frees         as errors_abort_done_adjacent_frees,
+                                            with INVALIDATE clear on both aborts
+                                            and OVERWRITE for the second update,
+                                            so the two frees can fall on
+                                            consecutive core cycles; for offsets
+                                            -6 to +6: ABORT_DONE set, ``irq``
+                                            high, both entries FREE, ``irq`` low
+                                            after the clear
+errors_clear_without_abort_reported         three open updates with INJECT.ENTRY
+                                            on their parity bits, all closed:
+                                            ERR_COUNT up by three; the log gives
+                                            the lowest entry, and each clear
+                                            without an abort gives the next one
+                                            (ENTRY, WAY, SET, ERR_STRIPE); after
+                                            the third clear the log is empty and
+                                            does not give the first again; the
+                                            three aborts free the entries, IDLE
+                                            returns, ERR_COUNT is still up by
+                                            three and the reissues are correct
 ==========================================  ========================================  ======
 
 recovery
@@ -543,6 +569,21 @@ axi_lookup_while_host_waits              LOOKUP_RESULT read back to back after
                                          waits on an overlapping closed update
                                          whose deltas are held; the waiting
                                          burst completes after the deltas
+axi_lookup_replaced                      two LOOKUP writes, the second 0 to 4
+                                         ``ctl_clk`` cycles after the first
+                                         response (0 is the first cycle the
+                                         port takes it): a hit then a miss of
+                                         the same set, and the reverse; then,
+                                         after a reset, the first written 8
+                                         to 10 core cycles before the tag
+                                         initialization ends; DONE by the
+                                         first read whose address handshake
+                                         comes 32 or more core cycles after
+                                         the second write's, or after the
+                                         initialization ends if later, with
+                                         HIT and WAY of the second stripe,
+                                         and LOOKUP_RESULT unchanged 32 core
+                                         cycles later
 =======================================  =====================================
 
 mbist

@@ -2652,6 +2652,8 @@ package spc_tb_env_pkg;
       errors_split_update_reported();
       errors_aborted_end_burst_next_update();
       errors_abort_done_adjacent_frees();
+      errors_abort_done_consecutive_frees();
+      errors_clear_without_abort_reported();
       final_checks(1);
     endtask
 
@@ -3027,28 +3029,8 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
-    // a queued burst of an aborted update may leave without eg_end; the model then expects rows of it that never come.
-    // the head beat is read 1 ns after the rising edge, ahead of the egress monitor at the falling edge
-    task egress_watch(update_state aborted, update_state awaited, int limit);
-      bit [7:0] remaining;
-      bit [7:0] head;
-      for (int count = 0; count < limit && !awaited.finished; count++) begin
-        @(posedge vif.core_clk);
-        #1;
-        if (vif.eg_valid && vif.eg_last && !vif.eg_end && vif.eg_stripe == aborted.stripe) begin
-          remaining = {aborted.q_rows & ~aborted.q_sent, aborted.p_rows & ~aborted.p_sent};
-          head = '0;
-          head[(vif.eg_drive == DRIVE_Q ? 4 : 0) + int'(vif.eg_row)] = 1'b1;
-          if (remaining == head) begin
-            aborted.p_rows = 4'hf;
-            aborted.q_rows = 4'hf;
-          end
-        end
-        @(negedge vif.core_clk);
-      end
-    endtask
-
-    // the queued eg_end burst of an aborted update must not free the entry of the next update in its slot
+    // bursts of an aborted update that wait on egress leave with its tags after ABORT_DONE; its eg_end burst frees
+    // no entry, so the next update in the entry stays in FLUSH, and only that update is counted
     task errors_aborted_end_burst_next_update();
       update_state aborted;
       update_state next;
@@ -3058,10 +3040,14 @@ package spc_tb_env_pkg;
       logic [31:0] count_before;
       logic [31:0] count_after;
       logic [31:0] updates_before;
+      logic [31:0] taken_stripe [$];
+      logic [2:0] taken_drive [$];
+      logic [1:0] taken_row [$];
+      bit taken_end [$];
       int entry;
       int next_entry;
       int next_way;
-      int polls;
+      int count;
       case_begin("errors_aborted_end_burst_next_update");
       csr_read(REG_CNT_UPDATES, updates_before);
       read_count(count_before);
@@ -3070,27 +3056,18 @@ package spc_tb_env_pkg;
       push_bursts(plan_bursts(aborted, PLAN_SINGLE));
       wait_inputs(aborted, 4000);
       cycles(40);
-      if (!vif.eg_valid) fail("no egress beat waits with eg_ready low after the update's deltas");
+      if (!vif.eg_valid || vif.eg_stripe != aborted.stripe)
+        fail("no egress beat of the update waits with eg_ready low after the update's deltas");
       find_entry(ENTRY_FLUSH, entry);
       csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, aborted.stripe, error_info);
-      // the two bursts queued before the error may still leave, before or after ABORT_DONE, or never
+      // the abort takes effect with the update's two bursts still waiting on egress
       csr_write(REG_ABORT, abort_command(error_info));
-      value = '0;
-      polls = 0;
-      while (!value[1] && polls < 20) begin
-        csr_read(REG_IRQ_STATUS, value);
-        polls++;
-      end
-      if (!value[1]) begin
-        egress_block = 0;
-        egress_watch(aborted, aborted, 40);
-        abort_wait(200, "abort of the update with queued rows");
-        egress_block = 1;
-      end
+      abort_wait(200, "abort of the update with queued rows");
       csr_write(REG_IRQ_STATUS, 32'h3);
       csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after the abort");
       expect_entry_state(entry, ENTRY_FREE, "aborted update");
+      if (!vif.eg_valid || vif.eg_stripe != aborted.stripe) fail("egress beat of the aborted update withdrawn after ABORT_DONE");
       next = full_update("next update in the freed entry", fresh_stripe(28, 8'h85), 5);
       bursts = plan_bursts(next, PLAN_DRIVE_MAJOR);
       host_queue.push_back(bursts[0]);
@@ -3103,19 +3080,42 @@ package spc_tb_env_pkg;
       wait_closed(next, 2000);
       cycles(40);
       expect_entry_state(entry, ENTRY_FLUSH, "next update with eg_ready low");
+      // eight beats: the aborted update's P row 0 and Q row 0, the second with eg_end
+      egress_take_limit = 8;
       egress_block = 0;
-      egress_watch(aborted, next, 2000);
-      if (!next.finished) fail($sformatf("update not finished in 2000 cycles after eg_ready rose: %s", describe(next)));
-      cycles(100);
-      if (!aborted.finished) retire(aborted);
+      count = 0;
+      while (taken_end.size() < 2 && count < 200) begin
+        @(negedge vif.core_clk);
+        #0.02;
+        if (vif.eg_valid && vif.eg_ready && vif.eg_last) begin
+          taken_stripe.push_back(vif.eg_stripe);
+          taken_drive.push_back(vif.eg_drive);
+          taken_row.push_back(vif.eg_row);
+          taken_end.push_back(vif.eg_end);
+        end
+        count++;
+      end
+      if (taken_end.size() < 2) fail($sformatf("%0d bursts left egress in 200 cycles after eg_ready rose, expected the aborted update's two",
+                                              taken_end.size()));
+      foreach (taken_end[index])
+        if (taken_stripe[index] != aborted.stripe || taken_row[index] != 0 || taken_end[index] != (index == 1))
+          fail($sformatf("egress burst %0d after ABORT_DONE: stripe 0x%08x drive %0d row %0d eg_end %0d, expected row 0 of 0x%08x, eg_end on the second",
+                         index, taken_stripe[index], taken_drive[index], taken_row[index], taken_end[index], aborted.stripe));
+      if (taken_end.size() == 2 && !({taken_drive[0], taken_drive[1]} == {3'(DRIVE_P), 3'(DRIVE_Q)} || {taken_drive[0], taken_drive[1]} == {3'(DRIVE_Q), 3'(DRIVE_P)}))
+        fail($sformatf("egress bursts after ABORT_DONE on drives %0d and %0d, expected the P row and the Q row", taken_drive[0], taken_drive[1]));
+      cycles(40);
+      expect_entry_state(entry, ENTRY_FLUSH, "next update after the aborted update's eg_end burst");
+      csr_read(REG_CNT_UPDATES, value);
+      if (value != updates_before) fail($sformatf("CNT_UPDATES %0d -> %0d after the aborted update's eg_end burst", updates_before, value));
+      // the model counts the aborted update as finished at its eg_end burst
+      if (aborted.finished) model.updates_finished--;
+      else retire(aborted);
+      egress_take_limit = -1;
+      wait_finished(next, 2000);
       wait_quiet(4000);
       expect_entry_state(entry, ENTRY_FREE, "next update after its eg_end burst");
       csr_read(REG_CNT_UPDATES, value);
-      // an eg_end burst of the aborted update that left may count as a finished update or not
-      if (value != updates_before + 1 && !(aborted.finished && value == updates_before + 2))
-        fail($sformatf("CNT_UPDATES %0d -> %0d for the next update (aborted update's eg_end burst %0s)", updates_before, value,
-                       aborted.finished ? "taken" : "not taken"));
-      if (aborted.finished && value == updates_before + 1) model.updates_finished--;
+      if (value != updates_before + 1) fail($sformatf("CNT_UPDATES %0d -> %0d, expected the next update only", updates_before, value));
       read_count(count_after);
       if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
       expect_no_error("next update in the freed entry");
@@ -3188,6 +3188,162 @@ package spc_tb_env_pkg;
       end
       csr_write(REG_IRQ_ENABLE, 32'h0);
       wait_idle_status(100);
+      case_end();
+    endtask
+
+    // two aborts without INVALIDATE free their entries on consecutive core cycles; ABORT_DONE is set for them
+    task errors_abort_done_consecutive_frees();
+      update_state first;
+      update_state second;
+      host_list bursts;
+      logic [31:0] first_info;
+      logic [31:0] second_info;
+      logic [31:0] value;
+      int first_entry;
+      int second_entry;
+      int status;
+      case_begin("errors_abort_done_consecutive_frees");
+      csr_write(REG_IRQ_ENABLE, 32'h2);
+      for (int offset = -6; offset <= 6; offset++) begin
+        // first update: closed, no read issued, entry parity flipped, so its abort acts at once
+        first = partial_update($sformatf("consecutive frees offset %0d, first", offset), fresh_stripe(31, 8'hc0 + offset),
+                               symbol_mask(0, 0) | symbol_mask(1, 1));
+        first.expect_error = 1;
+        first.forbid_egress = 1;
+        first.send_deltas = 0;
+        push_bursts(plan_bursts(first, PLAN_WHOLE_DRIVES));
+        wait_closed(first, 2000);
+        cycles(4);
+        find_entry(ENTRY_CLOSED, first_entry);
+        csr_write(REG_INJECT, 32'h2 | (32'(first_entry) << 4) | (32'd32 << 8));
+        expect_error(SOURCE_ENTRY_PARITY, first.stripe, first_info);
+        csr_write(REG_IRQ_STATUS, 32'h1);
+        // second update: its second burst writes drive 1 row 1 again, its closing burst held back
+        second = partial_update($sformatf("consecutive frees offset %0d, second", offset), fresh_stripe(32, 8'hd0 + offset),
+                                symbol_mask(0, 1) | symbol_mask(1, 1) | symbol_mask(3, 2));
+        second.expect_error = 1;
+        second.forbid_egress = 1;
+        second.send_deltas = 0;
+        bursts.delete();
+        bursts.push_back(new_host_burst(second, 1, 0, 1));
+        bursts.push_back(new_host_burst(second, 1, 1, 0));
+        bursts.push_back(new_host_burst(second, 2, 3, 0));
+        bursts[2].close = 1;
+        host_queue.push_back(bursts[0]);
+        host_queue.push_back(bursts[1]);
+        expect_error(SOURCE_OVERWRITE, second.stripe, second_info);
+        wait_host_idle(2000);
+        second_entry = second_info[3:0];
+        csr_write(REG_ABORT, abort_command(second_info) & ~32'h1_0000);
+        csr_write(REG_IRQ_STATUS, 32'h3);
+        csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS with the second abort waiting for hi_close", offset));
+        if (vif.irq) fail($sformatf("offset %0d: irq high before either abort took effect", offset));
+        // sweep -6 to +6: from just after a drive point, the closing burst (hi_close on its fourth beat) is offered
+        // offset + 7 core cycles later and the first update's ABORT write 8 core cycles later
+        axi_step();
+        #1;
+        bursts[2].gap_before = offset + 6;
+        host_queue.push_back(bursts[2]);
+        for (int step = 0; step < 3; step++) axi_step();
+        axi_write(REG_ABORT, abort_command(first_info) & ~32'h1_0000, 4'hf, 0, 0, 0, status);
+        if (status != 0) fail(axi_error_text);
+        wait_host_idle(2000);
+        cycles(20);
+        csr_read(REG_IRQ_STATUS, value);
+        if (!value[1]) fail($sformatf("offset %0d: IRQ_STATUS 0x%08x after both aborts without INVALIDATE took effect, ABORT_DONE not set",
+                                      offset, value));
+        if (!vif.irq) fail($sformatf("offset %0d: irq low after both aborts without INVALIDATE with ABORT_DONE enabled", offset));
+        expect_entry_state(first_entry, ENTRY_FREE, $sformatf("offset %0d: first update after its abort", offset));
+        expect_entry_state(second_entry, ENTRY_FREE, $sformatf("offset %0d: second update after its abort", offset));
+        csr_write(REG_IRQ_STATUS, 32'h3);
+        csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS after clearing", offset));
+        cycles(4);
+        if (vif.irq) fail($sformatf("offset %0d: irq high after ABORT_DONE was cleared", offset));
+        retire(first);
+        retire(second);
+      end
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      wait_idle_status(100);
+      case_end();
+    endtask
+
+    // three entries fail at once; a clear without an abort moves the log on, and each failure is reported once
+    task errors_clear_without_abort_reported();
+      update_state updates [$];
+      host_list rests [$];
+      host_list rest;
+      update_state update;
+      update_state retry;
+      logic [31:0] infos [$];
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      int entries [$];
+      int ways [$];
+      int entry;
+      int way;
+      case_begin("errors_clear_without_abort_reported");
+      for (int index = 0; index < 3; index++) begin
+        update = partial_update($sformatf("clear without abort update %0d", index), fresh_stripe(33 + index, 8'he1 + index),
+                                symbol_mask(0, 0) | symbol_mask(1, 1));
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        update.send_deltas = 0;
+        open_first_burst(update, rest);
+        updates.push_back(update);
+        rests.push_back(rest);
+      end
+      wait_host_idle(2000);
+      cycles(20);
+      foreach (updates[index]) begin
+        open_entry_of(updates[index].stripe, entry, way, $sformatf("clear without abort update %0d", index));
+        entries.push_back(entry);
+        ways.push_back(way);
+      end
+      if (!(entries[0] < entries[1] && entries[1] < entries[2]))
+        fail($sformatf("updates opened in entries %0d, %0d, %0d, expected rising entries", entries[0], entries[1], entries[2]));
+      read_count(count_before);
+      foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
+      foreach (rests[index]) push_bursts(rests[index]);
+      wait_host_idle(2000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d for three parity flips", count_before, count_after));
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("clear without abort update %0d after hi_close", index));
+      // the lowest entry is logged first; each clear without an abort gives the next, and none is given twice
+      expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
+      expect_log_entry(error_info, entries[0], ways[0], "first failed entry");
+      infos.push_back(error_info);
+      for (int index = 1; index < 3; index++) begin
+        csr_write(REG_IRQ_STATUS, 32'h1);
+        expect_reported(entries[index], updates[index].stripe, $sformatf("after clear %0d without an abort", index), error_info);
+        expect_log_entry(error_info, entries[index], ways[index], $sformatf("after clear %0d without an abort", index));
+        if (error_info[11:8] != SOURCE_ENTRY_PARITY)
+          fail($sformatf("after clear %0d without an abort: ERR_INFO 0x%08x gives source %0d, expected %0d", index, error_info,
+                         error_info[11:8], SOURCE_ENTRY_PARITY));
+        infos.push_back(error_info);
+      end
+      clear_error();
+      cycles(20);
+      expect_no_error("after every failed entry was reported once");
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("clear without abort update %0d before its abort", index));
+      foreach (infos[index]) abort_and_clear(infos[index], $sformatf("clear without abort update %0d", index));
+      cycles(20);
+      expect_no_error("after the three aborts");
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("clear without abort update %0d after abort", index));
+      read_count(count_after);
+      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the log was read and cleared", count_before, count_after));
+      wait_idle_status(100);
+      foreach (updates[index]) begin
+        retire(updates[index]);
+        retry = partial_update($sformatf("clear without abort reissue %0d", index), updates[index].stripe, updates[index].mask);
+        copy_data(retry, updates[index]);
+        push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      end
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
+      expect_no_error("clear without abort reissues");
       case_end();
     endtask
 
@@ -3546,6 +3702,7 @@ package spc_tb_env_pkg;
       csr_expect(REG_ERR_COUNT, 32'hffff_ffff, 32'h4, "ERR_COUNT after four errors");
       case_end();
       axi_lookup_while_host_waits();
+      axi_lookup_replaced();
       final_checks(1);
     endtask
 
@@ -3615,6 +3772,141 @@ package spc_tb_env_pkg;
       holder.hold_deltas = 0;
       wait_quiet(4000);
       expect_no_error("lookup while a host burst waits");
+      case_end();
+    endtask
+
+    // two writes; the second's address and data are offered gap ctl_clk cycles after the first's response, gap 0 being
+    // the first cycle in which the port can take them. second_taken: core cycle of the second address handshake,
+    // counted as in watch_address_handshake
+    task axi_write_pair(input logic [11:0] first_address, input logic [31:0] first_data, input logic [11:0] second_address,
+                        input logic [31:0] second_data, input int gap, output longint second_taken, output int status);
+      logic [11:0] addresses [$];
+      logic [31:0] data [$];
+      bit aw_fire;
+      bit w_fire;
+      int waited;
+      int responses;
+      int cycles;
+      status = 0;
+      second_taken = -1;
+      addresses = '{first_address, second_address};
+      data = '{first_data, second_data};
+      waited = 0;
+      responses = 0;
+      cycles = 0;
+      axi_step();
+      forever begin
+        if (!vif.rst_n) begin
+          axi_idle();
+          status = 2;
+          return;
+        end
+        vif.s_axi_awvalid = (addresses.size() == 2) || (addresses.size() == 1 && responses == 1 && waited >= gap);
+        if (addresses.size() > 0) vif.s_axi_awaddr = addresses[0];
+        vif.s_axi_wvalid = (data.size() == 2) || (data.size() == 1 && responses == 1 && waited >= gap);
+        if (data.size() > 0) begin
+          vif.s_axi_wdata = data[0];
+          vif.s_axi_wstrb = 4'hf;
+        end
+        vif.s_axi_bready = 1;
+        if (responses == 1) waited++;
+        axi_settle();
+        aw_fire = vif.s_axi_awvalid && vif.s_axi_awready;
+        w_fire = vif.s_axi_wvalid && vif.s_axi_wready;
+        if (aw_fire && addresses.size() == 1) second_taken = cycle + 2;
+        if (vif.s_axi_bvalid && (responses >= 2 - addresses.size() || responses >= 2 - data.size())) begin
+          axi_error_text = $sformatf("s_axi_bvalid for response %0d of a write pair before its address and data", responses + 1);
+          axi_idle();
+          status = 3;
+          return;
+        end
+        if (vif.s_axi_bvalid && vif.s_axi_bresp != 2'b00) begin
+          axi_error_text = $sformatf("s_axi_bresp %0d in a write pair", vif.s_axi_bresp);
+          status = 3;
+        end
+        if (vif.s_axi_bvalid) responses++;
+        axi_step();
+        if (aw_fire) void'(addresses.pop_front());
+        if (w_fire) void'(data.pop_front());
+        if (responses == 2) begin
+          axi_idle();
+          return;
+        end
+        cycles++;
+        if (cycles > AXI_TIMEOUT) begin
+          axi_error_text = $sformatf("write pair to 0x%03x and 0x%03x: %0d responses in %0d ctl_clk cycles", first_address,
+                                     second_address, responses, AXI_TIMEOUT);
+          axi_idle();
+          status = 1;
+          return;
+        end
+      end
+    endtask
+
+    // two LOOKUP writes; DONE must be read within 32 core cycles of the second write's address handshake, or of the
+    // end of the tag initialization if later, with the result for the second stripe
+    task lookup_pair(bit [31:0] first, bit [31:0] second, bit hit, int way, int gap, longint ready_from, string what);
+      logic [31:0] result;
+      longint written;
+      longint sampled;
+      int status;
+      axi_write_pair(REG_LOOKUP, first, REG_LOOKUP, second, gap, written, status);
+      if (status != 0) fail(axi_error_text);
+      if (ready_from > written) written = ready_from;
+      forever begin
+        fork
+          begin
+            axi_read(REG_LOOKUP_RESULT, 0, result, status);
+            if (status != 0) fail(axi_error_text);
+          end
+          watch_address_handshake(1, sampled);
+        join
+        if (result[31]) break;
+        if (sampled - written >= 32) begin
+          fail($sformatf("%s, gap %0d: LOOKUP of 0x%08x then 0x%08x, DONE still 0 %0d core cycles after the second write's address handshake",
+                         what, gap, first, second, sampled - written));
+          return;
+        end
+      end
+      if (result[30] != hit || (hit && result[29:28] != way))
+        fail($sformatf("%s, gap %0d: LOOKUP of 0x%08x then 0x%08x gives 0x%08x, expected the result for 0x%08x (HIT %0d)", what, gap,
+                       first, second, result, second, hit));
+      // the result holds until the next LOOKUP write
+      cycles(32);
+      csr_expect(REG_LOOKUP_RESULT, 32'hffff_ffff, result, $sformatf("%s, gap %0d: LOOKUP_RESULT 32 core cycles after DONE", what, gap));
+    endtask
+
+    // a second LOOKUP write replaces the first; DONE comes with the second stripe's result
+    task axi_lookup_replaced();
+      update_state update;
+      bit [31:0] present;
+      bit [31:0] absent;
+      logic [31:0] present_result;
+      int way;
+      case_begin("axi_lookup_replaced");
+      present = fresh_stripe(46, 8'h57);
+      absent = present ^ 32'h0100_0000;
+      update = partial_update("lookup replaced (d0,r0)", present, symbol_mask(0, 0));
+      push_bursts(plan_bursts(update, PLAN_SINGLE));
+      wait_quiet(4000);
+      lookup(present, present_result);
+      way = present_result[29:28];
+      if (!present_result[30] || present_result[27:25] != TAG_DONE)
+        fail($sformatf("LOOKUP of finished stripe 0x%08x gives 0x%08x, expected HIT with state DONE", present, present_result));
+      // gap 0 to 4 ctl_clk cycles after the first response; gap 0 is the next write the port takes
+      for (int gap = 0; gap <= 4; gap++) begin
+        lookup_pair(present, absent, 0, 0, gap, 0, "hit then miss");
+        lookup_pair(absent, present, 1, way, gap, 0, "miss then hit");
+      end
+      // the first lookup is written 8 to 10 core cycles before the tag initialization ends and is pending when the
+      // second is written
+      for (int gap = 0; gap <= 4; gap++) begin
+        core_reset(RESET_CYCLES);
+        cycles(INIT_CYCLES - 12);
+        lookup_pair(present, absent, 0, 0, gap, release_cycle + INIT_CYCLES, "during the tag initialization");
+      end
+      wait_init();
+      expect_no_error("lookup replaced");
       case_end();
     endtask
 
