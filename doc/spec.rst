@@ -174,15 +174,23 @@ keeps the word's parity. The age bits are outside the parity because a
 wrong age only changes the choice of victim.
 
 The close of an update writes FLUSH, and the free of the stripe's last
-entry writes DONE, each as a masked write of bits [27:25] with no read
-that waits for a free port cycle. From the cycle after the lock table
-issues such a write until it is written, no host header reads the tag. A
-header that read the set earlier can still write the same way back, and
-it then belongs to a newer update of the stripe or to a stripe that took
-the way after the free. A write-back that comes while the state write
-waits drops the state write, and one that comes later overwrites it. A
-state write therefore never changes a word that a later header has
-taken.
+entry writes DONE, each as a masked write of bits [27:25] with no read.
+Such a state write waits in a register of its own for a port cycle in
+which no host header can read the tag: the cycle after a host beat that
+is not the last of its burst, the cycle after one with no host beat, or a
+cycle in which host headers are held back for a lookup or for self-test.
+The unit chooses the cycle one cycle ahead and holds host headers out of
+it. DONE goes before FLUSH. A host header leaves the two cycles after its
+read free, so in steady traffic the state writes take those cycles and
+never delay a header.
+
+A host header can read a set while a state write to it waits. Its check
+then sees an OPEN word whose entry has closed, which the checks below
+treat as FLUSH, or a FLUSH word whose entry is free, which they treat as
+DONE unless that entry has been granted again and is in ERROR. A header
+write-back to the word while the state write waits drops the state write,
+and one that comes after it overwrites it. A state write therefore never
+changes a word that a later header has taken.
 
 An abort with INVALIDATE clears only the aborted update's own word. The
 tag waits until no header write-back is in flight, reads the set and
@@ -218,15 +226,16 @@ takes it.
 
 The tag macro is single-ported. The initialization and the header
 write-back at c4 come first, then the read and the write of an abort's
-invalidation, then FLUSH and DONE writes, then firmware lookups, then the
-host header's read at c1. A host header is not checked while a state
-write is pending, while a lookup waits for its read, or in the cycle
-after an abort frees an entry. A host header that the lock table keeps
-waiting is presented again in every cycle, and the lookup's turn ahead of
-it answers LOOKUP within a few cycles however long the header waits. Host
-headers are at least four cycles apart (a burst is at least one symbol),
-so a header's read never meets the previous header's write, and the
-dirty map needs no forwarding. After reset and after every self-test the
+invalidation, then DONE and FLUSH writes, then firmware lookups, then the
+host header's read at c1. A host header is not checked in a cycle that a
+state write takes, while a lookup waits for its read, or in the cycle
+after an abort frees an entry. A lookup reads only when no state write
+waits, and a waiting lookup lets the state writes take the next cycles.
+A host header that the lock table keeps waiting is presented again in
+every cycle, and the lookup's turn ahead of it answers LOOKUP within a few
+cycles however long the header waits. Host headers are at least four
+cycles apart (a burst is at least one symbol), so a header's read never
+meets the previous header's write, and the dirty map needs no forwarding. After reset and after every self-test the
 unit writes all 256 sets of all four ways to zero (256 cycles) while the
 ingress ports are held not ready.
 

@@ -13,6 +13,7 @@ module spc_tag
   input  logic         quiesce_next,
   input  logic         host_valid,
   input  logic         host_first,
+  input  logic         host_last,
   input  logic         drive_valid,
   input  logic         drive_first,
   input  logic         prio_host,
@@ -95,6 +96,7 @@ module spc_tag
   logic [7:0]  done_set_q;
   logic [1:0]  done_way_q;
   logic        invalidate_pending_q;
+  logic        state_slot_q;
 
   // checked invalidation: read the set, then clear the way only if its word is the aborted entry's
   logic        check_read_q;
@@ -144,12 +146,15 @@ module spc_tag
   logic        done_drop;
   logic        check_start;
   logic        check_ok;
+  logic        state_slot_next;
+  logic        flush_next;
+  logic        done_next;
 
   assign lookup_request = lookup_toggle != lookup_seen_q;
   // a host header is checked at least four cycles after the previous one, so its read never meets
   // that burst's write-back
-  assign do_event = ~init_active_q & ~c4_write_q & ~check_read_q & ~check_write_q & (flush_pending_q | done_pending_q);
-  assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q & ~check_read_q;
+  assign do_event = ~init_active_q & ~c4_write_q & ~check_read_q & ~check_write_q & state_slot_q & (flush_pending_q | done_pending_q);
+  assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q & ~check_read_q & ~flush_pending_q & ~done_pending_q;
   assign do_lookup = lookup_ready & ~read_request;
   assign lookup_waiting = lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
 
@@ -164,17 +169,26 @@ module spc_tag
   // the lock table holds its set, way and slot and issues no other invalidation while this is high
   assign invalidate_busy = invalidate_pending_q | check_ok_q | check_write_q;
 
-  // the busy flag holds host headers back; it is the OR of the next values of the pending flags and
-  // of the terms below, kept in a register of its own
+  // state writes, DONE first, take only cycles in which no host header can read: the cycle after a
+  // host beat that is not the last of its burst, after no host beat, or one in which headers are held
+  // for another reason. A header may read a word whose state write still waits; its write-back
+  // then overwrites or drops that write.
+  always_comb begin
+    flush_next = flush_valid | (flush_pending_q & ~(do_event & ~done_pending_q) & ~flush_drop);
+    done_next = done_valid | (done_pending_q & ~do_event & ~done_drop);
+    state_slot_next = ~(host_valid & host_last) | quiesce_next | lookup_waiting;
+  end
+
+  // the busy flag holds host headers back; it is the OR of the next values of the flags and of the
+  // terms below, kept in a register of its own
   logic tag_busy_next;
   logic header_block_next;
   logic tag_busy_q;
 
   always_comb begin
-    tag_busy_next = invalidate_valid | flush_valid | done_valid | init_start;
+    tag_busy_next = invalidate_valid | init_start;
     tag_busy_next = tag_busy_next | invalidate_pending_q | check_ok_q;
-    tag_busy_next = tag_busy_next | (flush_pending_q & ~do_event & ~flush_drop);
-    tag_busy_next = tag_busy_next | (done_pending_q & ~(do_event & ~flush_pending_q) & ~done_drop);
+    tag_busy_next = tag_busy_next | ((flush_next | done_next) & state_slot_next);
     tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
     // a waiting lookup takes the next free cycle ahead of a host header, and a header is not
     // checked in the cycle after an abort frees its entry, since the invalidation is not yet pending
@@ -210,14 +224,16 @@ module spc_tag
   assign init_busy = init_active_q;
   assign init_busy_next = init_start | (init_active_q & (init_count_q != 8'hff));
 
-  // one access a cycle: initialization, the burst's write-back, state writes, header read, lookup.
-  // The busy register is set exactly while initialization or a state write is pending, so a write
-  // is due whenever it or the write-back flag is set. A register of its own holds that choice for
-  // the macro pins, and the read enters last.
+  // one access a cycle: initialization, the burst's write-back, invalidation, state writes, header
+  // read, lookup. A write is due when the write-back flag is set, during initialization, or when a
+  // state write waits and its slot flag is set. A register of its own holds that choice for the
+  // macro pins, and the read enters last.
   logic [7:0]  write_addr;
   logic [3:0]  write_way_men;
 
-  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | check_write_q | ((flush_pending_q | done_pending_q) & ~check_read_q)));
+  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | check_write_q | ((flush_pending_q | done_pending_q) & ~check_read_q & state_slot_q)));
+  flush_never_lost: assert property (@(posedge clk) disable iff (!rst_n) !(flush_valid & flush_pending_q & ~(do_event & ~done_pending_q) & ~flush_drop));
+  done_never_lost: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & done_pending_q & ~do_event & ~done_drop));
   flush_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(flush_valid & c4_write_q & (c4_set_q == flush_set) & (c4_way_q == flush_way)));
   done_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & c4_write_q & (c4_set_q == done_set) & (c4_way_q == done_way)));
   check_read_alone: assert property (@(posedge clk) disable iff (!rst_n) !(check_read_q & (header_ready | write_access | c4_write_q)));
@@ -254,18 +270,18 @@ module spc_tag
       for (int w = 0; w < 4; w++) begin
         bm[w] = {64{1'b1}};
       end
-    end else if (flush_pending_q) begin
-      write_addr = flush_set_q;
-      write_way_men[flush_way_q] = 1'b1;
-      for (int w = 0; w < 4; w++) begin
-        din[w][27:25] = TAG_FLUSH;
-        bm[w][27:25] = 3'b111;
-      end
     end else if (done_pending_q) begin
       write_addr = done_set_q;
       write_way_men[done_way_q] = 1'b1;
       for (int w = 0; w < 4; w++) begin
         din[w][27:25] = TAG_DONE;
+        bm[w][27:25] = 3'b111;
+      end
+    end else if (flush_pending_q) begin
+      write_addr = flush_set_q;
+      write_way_men[flush_way_q] = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        din[w][27:25] = TAG_FLUSH;
         bm[w][27:25] = 3'b111;
       end
     end
@@ -321,11 +337,13 @@ module spc_tag
       check_c3_q <= 1'b0;
       check_ok_q <= 1'b0;
       check_write_q <= 1'b0;
+      state_slot_q <= 1'b0;
     end else begin
-      if (do_event & flush_pending_q) begin
-        flush_pending_q <= 1'b0;
-      end else if (do_event) begin
+      state_slot_q <= state_slot_next;
+      if (do_event & done_pending_q) begin
         done_pending_q <= 1'b0;
+      end else if (do_event) begin
+        flush_pending_q <= 1'b0;
       end
       if (flush_drop) begin
         flush_pending_q <= 1'b0;
@@ -543,18 +561,14 @@ module spc_tag
   // register of its own for the macro enables, see the port multiplexer
   logic       write_next;
   logic       lookup_pending_next;
-  logic       flush_next;
-  logic       done_next;
   logic [1:0] flush_way_next;
   logic [1:0] done_way_next;
   logic [3:0] write_way_men_next;
 
-  assign write_next = init_busy_next | check_ok_q | ((flush_next | done_next) & ~check_start) | (c3_valid_q & ~check_error);
+  assign write_next = init_busy_next | check_ok_q | ((flush_next | done_next) & ~check_start & state_slot_next) | (c3_valid_q & ~check_error);
   assign lookup_pending_next = lookup_request | (lookup_pending_q & ~lookup_c3_q);
 
   always_comb begin
-    flush_next = flush_valid | (flush_pending_q & ~do_event & ~flush_drop);
-    done_next = done_valid | (done_pending_q & ~(do_event & ~flush_pending_q) & ~done_drop);
     flush_way_next = flush_valid ? flush_way : flush_way_q;
     done_way_next = done_valid ? done_way : done_way_q;
     write_way_men_next = 4'd0;
@@ -562,10 +576,10 @@ module spc_tag
       write_way_men_next = 4'hf;
     end else if (check_ok_q) begin
       write_way_men_next[invalidate_way] = 1'b1;
-    end else if (flush_next) begin
-      write_way_men_next[flush_way_next] = 1'b1;
     end else if (done_next) begin
       write_way_men_next[done_way_next] = 1'b1;
+    end else if (flush_next) begin
+      write_way_men_next[flush_way_next] = 1'b1;
     end
   end
 
@@ -577,7 +591,7 @@ module spc_tag
     end else begin
       write_access <= write_next;
       way_write_q <= {4{write_next}} & write_way_men_next;
-      lookup_ready_q <= ~write_next & lookup_pending_next & ~do_lookup & ~lookup_c2_q & ~check_start;
+      lookup_ready_q <= ~write_next & lookup_pending_next & ~do_lookup & ~lookup_c2_q & ~check_start & ~flush_next & ~done_next;
     end
   end
 

@@ -516,6 +516,7 @@ module spc_top
     .quiesce_next(quiesce_next),
     .host_valid(host_valid),
     .host_first(host_beat.first),
+    .host_last(host_beat.last),
     .drive_valid(drive_valid),
     .drive_first(drive_beat.first),
     .prio_host(prio_host),
