@@ -374,10 +374,12 @@ In ERR_INFO, ENTRY_VALID is set for sources 1 to 5, and for source 6 when
 an entry holds the burst's rows. WAY_VALID is set when the log names a tag
 way, never for sources 6 to 8. SET is ERR_STRIPE[7:0].
 
-A lookup reads the four ways of the set of the given stripe. DONE rises
-when the result is ready, a few core cycles after the write. The result
-reflects the tag array at the cycle of the read; its order against host
-bursts in flight is free.
+A lookup reads the four ways of the set of the given stripe. DONE reads 0
+from the LOOKUP write until the result is ready, a few core cycles after
+the write. A LOOKUP write while a lookup is pending replaces it: DONE
+rises once, within a few core cycles of the last write, with the result
+for the last stripe written. The result reflects the tag array at the
+cycle of the read; its order against host bursts in flight is free.
 
 CONFIG.DATA_DRIVES may be changed only while STATUS.IDLE is high.
 

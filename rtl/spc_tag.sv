@@ -561,12 +561,17 @@ module spc_tag
   // register of its own for the macro enables, see the port multiplexer
   logic       write_next;
   logic       lookup_pending_next;
+  logic       lookup_c2_next;
+  logic       lookup_c3_next;
   logic [1:0] flush_way_next;
   logic [1:0] done_way_next;
   logic [3:0] write_way_men_next;
 
   assign write_next = init_busy_next | check_ok_q | ((flush_next | done_next) & ~check_start & state_slot_next) | (c3_valid_q & ~check_error);
   assign lookup_pending_next = lookup_request | (lookup_pending_q & ~lookup_c3_q);
+  // a new request restarts the lookup, so a read in flight is dropped and the result is never mixed
+  assign lookup_c2_next = do_lookup & ~lookup_request;
+  assign lookup_c3_next = lookup_c2_q & ~lookup_request;
 
   always_comb begin
     flush_way_next = flush_valid ? flush_way : flush_way_q;
@@ -591,7 +596,7 @@ module spc_tag
     end else begin
       write_access <= write_next;
       way_write_q <= {4{write_next}} & write_way_men_next;
-      lookup_ready_q <= ~write_next & lookup_pending_next & ~do_lookup & ~lookup_c2_q & ~check_start & ~flush_next & ~done_next;
+      lookup_ready_q <= ~write_next & lookup_pending_next & ~lookup_c2_next & ~lookup_c3_next & ~check_start & ~flush_next & ~done_next;
     end
   end
 
@@ -646,10 +651,11 @@ module spc_tag
       end else if (lookup_c3_q) begin
         lookup_pending_q <= 1'b0;
       end
-      lookup_c2_q <= do_lookup;
-      lookup_c3_q <= lookup_c2_q;
-      if (lookup_c3_q) begin
-        lookup_done_toggle <= ~lookup_done_toggle;
+      lookup_c2_q <= lookup_c2_next;
+      lookup_c3_q <= lookup_c3_next;
+      // done follows the toggle of the last request, however many were written
+      if (lookup_c3_q & ~lookup_request) begin
+        lookup_done_toggle <= lookup_seen_q;
         lookup_hit <= |hit;
         lookup_way <= hit_way;
         lookup_state <= way_state[hit_way];
