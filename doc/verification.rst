@@ -639,13 +639,13 @@ mbist_done_with_own_status                  after the passing test above, a
                                             FAIL_INJECT test: every capture with
                                             DONE shows PASS and the fail flags of
                                             the tag ways of its own test
-mbist_withdrawn_then_new_test               a test with FAIL_INJECT 0 gets START = 0,
-                                            then START = 1 with FAIL_INJECT 1, a
+mbist_withdrawn_then_new_test               a test with FAIL_INJECT 0 gets START =
+                                            0, then START = 1 with FAIL_INJECT 1, a
                                             TAP reset by ``tms``, START = 1,
-                                            ``trst_n`` and START = 1: each START =
-                                            1 scan captures 0000, no capture shows
-                                            DONE until ``hi_ready`` returns after
-                                            a second test, and DONE carries the
+                                            ``trst_n`` and START = 1: each START = 1
+                                            scan captures 0000, no capture shows
+                                            DONE until ``hi_ready`` returns after a
+                                            second test, and DONE carries the
                                             FAIL_INJECT status; a TAP reset by
                                             ``tms`` then clears DONE; traffic
                                             correct
@@ -797,39 +797,17 @@ figure with entries held by closed updates  1000 at DATA_DRIVES 2 with up to 5
 Results
 -------
 
-``signoff run signoff/spc.toml --only lock,design,bench`` passes all ten
-runs on commit 4071707 (figure
-``bench_sustained_beats_per_kcycle`` = 1000). Each run takes under 2 s of
-wall time on this machine; the bench builds in about 40 s.
+``make bench`` (``signoff run signoff/spc.toml --only lock,design,bench``)
+passes on commit 74edba6: lock 2 of 2, design 14 of 14, bench 16 of 16
+items (eleven runs) in 38 s, figure ``bench_sustained_beats_per_kcycle`` =
+1000. Each run takes under 2.5 s of wall time on this machine; the bench
+builds in about 40 s. runs/bench.rst gives each run's simulated time.
 
-On commit 8036f94 runs ``test=errors`` and ``test=axi`` fail. Each of the
-five cases below fails there when it runs alone in its run (seed 1):
-
-==========================================  ==================================
-Case                                        Failure
-==========================================  ==================================
-errors_two_entry_flips_reported             after the first update's abort and
-                                            the clear, IRQ_STATUS.ERROR stays
-                                            0 for 40 reads; the second entry
-                                            is not reported
-errors_stripe_flip_split_update_reported    the same for the second entry of
-                                            the split update
-errors_aborted_end_burst_next_update        the next update sends P rows 0
-                                            and 1 and no other row in 2,000
-                                            cycles after ``eg_ready`` rises
-errors_abort_done_adjacent_frees            offset 0: IRQ_STATUS reads 0
-                                            after both aborts took effect
-axi_lookup_while_host_waits                 with a burst waiting, DONE is 0
-                                            in the read sampled 32 core cycles
-                                            after the LOOKUP write's address
-                                            handshake; with no burst waiting
-                                            it is 1 in the read sampled 8
-                                            core cycles after it
-==========================================  ==================================
-
-On a copy of the RTL changed so that these cases pass, they add 4,320 core
-cycles (36 us) to run ``test=errors``, 2,878 of them for the 13 offsets of
-errors_abort_done_adjacent_frees, and 260 core cycles to run ``test=axi``.
+The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
+``test=mbist`` and ``test=workload`` that check the egress free, the error
+log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
+status and the full-stripe rate in a random symbol order were each seen to
+fail on the RTL before their mends (runs/bench.rst, bench_mends_old).
 
 The first runs of the bench found these faults in the RTL, each fixed at
 its cause:
@@ -850,13 +828,6 @@ an error.
 To see the data checks fail once, the bench reference was changed for one
 run to flip bit 0 of Q row 2 word 1. The runs workload, partial, sregs and
 random (seed 2) then failed on the first Q row 2. The change was removed.
-
-With the cases for the mutant survivors below, ``signoff run signoff/spc.toml
--j 4 --only lock,design,bench --out build/signoff/bench2`` passes: lock 2 of
-2, design 14 of 14, bench 15 of 15 items in 29 s, figure
-``bench_sustained_beats_per_kcycle`` = 1000. Run ``test=workload`` takes
-28,140 core cycles (10,428 before), ``test=lock`` 31,928 (27,338) and
-``test=resets`` 122,256 (87,428).
 
 Mutants
 -------

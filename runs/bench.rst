@@ -1,0 +1,99 @@
+Bench runs on the mended RTL and on the RTL before the mends
+============================================================
+
+bench_mends_old: the bench of commit 74edba6 on the RTL of commit 8036f94
+-------------------------------------------------------------------------
+
+Cases were added to the runs ``test=recovery`` (new), ``test=errors``, ``test=axi``, ``test=mbist`` and
+``test=workload`` for faults of the lock table, the tag state writes, the egress free, the control port, the TAP
+and the full-stripe rate at ``DATA_DRIVES`` 2. Each case was written from the rule of Interface of the stripe
+parity cache or Specification of the stripe parity cache that the fault breaks.
+
+To see each case fail before the mends, the bench of commit 74edba6 ran on the RTL of commit 8036f94: a detached
+worktree of 74edba6 with ``rtl/`` taken from 8036f94 (``git checkout 8036f94 -- rtl``), ``+keep_going`` appended to
+every plusargs entry of design.json in that worktree only, and
+``signoff run signoff/spc.toml -j 2 --only lock,design,bench``. The design check passes and the bench check fails
+in five runs: recovery (30 failures), errors (34), mbist (25), axi (5) and workload. The runs partial, lock,
+sregs, resets and random (seeds 1 and 2) pass. First failure line of each case (seed 1)::
+
+    CASE recovery_update_opens_at_last_egress_beat FAIL B of stripe 0x0026d086, first beat -1 cycles from A's
+      last egress beat: unexpected error, ERR_INFO 0x886003c1 (cycle 1515)
+    CASE recovery_waiting_burst_after_abort_tag_parity FAIL tag parity: B after the abort freed A: unexpected
+      error, ERR_INFO 0x8a0001c0 (cycle 5205)
+    CASE recovery_waiting_burst_after_abort_overwrite FAIL overwrite: B after the abort freed A: unexpected
+      error, ERR_INFO 0x8a1003c0 (cycle 11873)
+    CASE recovery_abort_keeps_way_of_open_update FAIL LOOKUP of 0x000637a2 gives 0x80000000 after the abort of A,
+      expected HIT, OPEN and SLOT 1 of U (cycle 18385)
+    CASE recovery_abort_with_flipped_set_bit FAIL LOOKUP of 0x00ec62ab gives 0x80000000 after the abort of U,
+      expected HIT, OPEN and SLOT 1 of O (cycle 24987)
+    CASE errors_two_entry_flips_reported FAIL second flip: no error in the log after the clear (ERR_COUNT 67),
+      entry 1 of stripe 0x00d93282 failed and was not reported (cycle 14851)
+    CASE errors_stripe_flip_split_update_reported FAIL split update second entry: no error in the log after the
+      clear (ERR_COUNT 2), entry 1 of stripe 0x000c9c83 failed and was not reported (cycle 23325)
+    CASE errors_clear_without_abort_reported FAIL after clear 1 without an abort: no error in the log after the
+      clear (ERR_COUNT 3), entry 1 of stripe 0x00f171e2 failed and was not reported (cycle 44971)
+    CASE errors_aborted_end_burst_next_update FAIL next update after the aborted update's eg_end burst: entry 0
+      in state 0, expected 3 (cycle 31735)
+    CASE errors_abort_done_adjacent_frees FAIL offset 0: IRQ_STATUS 0x00000000 after both aborts took effect,
+      ABORT_DONE not set (cycle 39571)
+    CASE errors_abort_done_consecutive_frees FAIL offset 0: IRQ_STATUS 0x00000000 after both aborts without
+      INVALIDATE took effect, ABORT_DONE not set (cycle 42719)
+    CASE axi_lookup_while_host_waits FAIL burst waiting, stripe of the closed update: LOOKUP of 0x00d79c53, DONE
+      still 0 32 core cycles after the write's address handshake (cycle 4723)
+    CASE axi_lookup_replaced FAIL during the tag initialization, gap 0: LOOKUP_RESULT 32 core cycles after DONE:
+      register 0x028 reads 0x00000000, expected 0x80000000 under mask 0xffffffff (cycle 6147)
+    CASE mbist_ctrl_tms_reset FAIL MBIST_CTRL captured 0010 after FAIL_INJECT 1 and tms high for 6 tck cycles,
+      expected 0000 (cycle 19289)
+    CASE mbist_power_up_state_tms_reset FAIL START after START and FAIL_INJECT held through rst_n and a TAP reset
+      by tms: MBIST_CTRL captured 0011 by the START scan, expected 0000 (cycle 75780)
+    CASE mbist_done_with_own_status FAIL FAIL_INJECT test after a passing test: MBIST_STAT[7:0] 00001001 with
+      DONE, 879 tck cycles after START (cycle 117801)
+    CASE mbist_withdrawn_then_new_test FAIL START = 0, tms and trst_n during a test, each followed by START = 1:
+      first test running: MBIST_STAT[203:2] not 0 with DONE 0 (PASS 0, REFUSED 0, fail flags 0xfffff)
+      (cycle 144775)
+    CASE mbist_withdrawn_by_tms_reset FAIL TAP reset by tms during a test, no new START: TAP reset by tms during
+      the test: MBIST_STAT DONE 0 BUSY 1, expected DONE 0 BUSY 0 (cycle 161766)
+    CASE workload_dd2_random_symbol_order FAIL sustained_beats_per_kcycle 876 at DATA_DRIVES 2 with one-symbol
+      bursts in a random order, expected 1000 (cycle 30588)
+
+Cases that do not fail on the RTL of 8036f94 in this run:
+
+* ``mbist_power_up_without_trst`` passes, since Verilator starts the TAP's registers at zero with seed 1. With
+  ``+verilator+rand+reset+2`` seeds 3 and 5 fail there (MBIST_CTRL captured 0010 and 0011 by the START scan);
+  seeds 1, 2 and 6 stop at 4 ns on the assertions ``way_writes_are_current`` and ``busy_means_write_pending``
+  of rtl/spc_tag.sv, which judge the tag before reset has acted. The gate-level runs of sign-off start from
+  random states.
+* ``workload_dd3_random_symbol_order``, ``workload_dd4_random_symbol_order`` and
+  ``workload_dd5_random_symbol_order`` give 1000 on both RTL versions; the rate at ``DATA_DRIVES`` 3 to 5 was met
+  before the mends.
+* The ABORT_DONE cases fail at offset 0 only, of the 13 offsets swept from -6 to +6 core cycles.
+
+Checks that these runs do not reach were each seen to fail once on a changed copy of the mended RTL, outside the
+repository: ``errors_clear_without_abort_reported`` with the report clear of ``spc_lock`` tied to 0,
+``errors_aborted_end_burst_next_update`` with ``sent_all`` removed from the free condition,
+``errors_abort_done_consecutive_frees`` with the one-bit ABORT_DONE toggle of 8036f94, and
+``mbist_done_with_own_status`` with only the Test-Logic-Reset mend in rtl/spc_tap.sv.
+
+bench_mends: the bench of commit 74edba6 on its own RTL
+-------------------------------------------------------
+
+``make bench THREADS=8`` (``signoff run signoff/spc.toml -j 8 --only lock,design,bench``): lock 2 of 2, design
+14 of 14, bench 16 of 16 items in 38 s, figure ``bench_sustained_beats_per_kcycle`` = 1000.
+
+======================  ==================  ==================
+Run                     Simulated time      Wall time
+======================  ==================  ==================
+test=workload           305 us              0.64 s
+test=partial            168 us              0.35 s
+test=lock               266 us              0.54 s
+test=errors             186 us              0.37 s
+test=recovery           34 us               0.11 s
+test=sregs              36 us               0.11 s
+test=axi                62 us               0.16 s
+test=mbist              1.37 ms             2.49 s
+test=resets             1.01 ms             1.90 s
+test=random, seed 1     365 us              0.77 s
+test=random, seed 2     367 us              0.66 s
+======================  ==================  ==================
+
+The run ``test=mbist`` took 505 us on commit 8036f94; it now runs nine March C- tests.
