@@ -1505,17 +1505,10 @@ package spc_tb_env_pkg;
     // one-symbol bursts of a full stripe in a random order, hi_full on the first and hi_close on the last
     function host_list random_symbol_order(update_state update);
       host_list bursts;
-      host_burst swap;
-      int other;
       bursts = plan_bursts(update, PLAN_ROW_MAJOR);
       bursts[0].full = 0;
       bursts[bursts.size() - 1].close = 0;
-      for (int index = bursts.size() - 1; index > 0; index--) begin
-        other = rng.below(index + 1);
-        swap = bursts[index];
-        bursts[index] = bursts[other];
-        bursts[other] = swap;
-      end
+      random_order#(host_burst)::shuffle(rng, bursts);
       bursts[0].full = 1;
       bursts[bursts.size() - 1].close = 1;
       return bursts;
@@ -2736,17 +2729,38 @@ package spc_tb_env_pkg;
       expect_no_error($sformatf("%s: reissue of A", what));
     endtask
 
+    // the open update keeps its entry after the abort and finishes; the aborted update is sent again
+    task finish_after_abort(update_state aborted, string aborted_name, update_state open, string open_name, int open_entry,
+                            host_burst rest, logic [31:0] count_before);
+      update_state retry;
+      logic [31:0] result;
+      logic [31:0] count_after;
+      lookup(open.stripe, result);
+      if (!result[30] || result[27:25] != TAG_OPEN || result[24:21] != open_entry)
+        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after the abort of %s, expected HIT, OPEN and SLOT %0d of %s", open.stripe,
+                       result, aborted_name, open_entry, open_name));
+      host_queue.push_back(rest);
+      wait_inputs(open, 2000);
+      cycles(40);
+      expect_no_error($sformatf("%s after the abort of %s", open_name, aborted_name));
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
+      wait_finished(open, 2000);
+      retry = partial_update($sformatf("%s reissue", aborted_name), aborted.stripe, aborted.mask);
+      copy_data(retry, aborted);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
-      update_state retry;
       host_list bursts;
       bit [31:0] stripe;
       bit [31:0] other;
       logic [31:0] error_info;
       logic [31:0] result;
       logic [31:0] count_before;
-      logic [31:0] count_after;
       longint distance;
       bit window;
       int entry;
@@ -2798,21 +2812,7 @@ package spc_tb_env_pkg;
       abort_from_log(error_info, 200);
       retire(first);
       expect_entry_state(entry, ENTRY_FREE, "A after abort");
-      lookup(stripe, result);
-      if (!result[30] || result[27:25] != TAG_OPEN || result[24:21] != open_entry)
-        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after the abort of A, expected HIT, OPEN and SLOT %0d of U", stripe,
-                       result, open_entry));
-      host_queue.push_back(bursts[1]);
-      wait_inputs(second, 2000);
-      cycles(40);
-      expect_no_error("U after the abort of A");
-      read_count(count_after);
-      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
-      wait_finished(second, 2000);
-      retry = partial_update("A reissue", stripe, first.mask);
-      copy_data(retry, first);
-      push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
+      finish_after_abort(first, "A", second, "U", open_entry, bursts[1], count_before);
       check_consistent(stripe, 5, "A and U");
       expect_no_error("reissue of A");
       case_end();
@@ -2848,21 +2848,7 @@ package spc_tb_env_pkg;
       retire(first);
       expect_entry_state(entry, ENTRY_FREE, "U after abort");
       // the tag of X after this abort is not checked: the set in the log came from the corrupt entry
-      lookup(other, result);
-      if (!result[30] || result[27:25] != TAG_OPEN || result[24:21] != open_entry)
-        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after the abort of U, expected HIT, OPEN and SLOT %0d of O", other,
-                       result, open_entry));
-      host_queue.push_back(bursts[1]);
-      wait_inputs(second, 2000);
-      cycles(40);
-      expect_no_error("O after the abort of U");
-      read_count(count_after);
-      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d for one parity flip", count_before, count_after));
-      wait_finished(second, 2000);
-      retry = partial_update("U reissue", stripe, first.mask);
-      copy_data(retry, first);
-      push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
+      finish_after_abort(first, "U", second, "O", open_entry, bursts[1], count_before);
       check_consistent(stripe, 5, "U");
       check_consistent(other, 5, "O");
       expect_no_error("reissue of U");
@@ -2904,23 +2890,15 @@ package spc_tb_env_pkg;
       csr_expect(REG_IRQ_STATUS, 32'h2, 32'h0, $sformatf("%s: IRQ_STATUS.ABORT_DONE after clearing", what));
     endtask
 
-    // two entries fail before firmware reads the log; each failed update is reported in turn
-    task errors_two_flips_reported();
-      update_state updates [$];
-      host_list rests [$];
-      host_list rest;
+    // updates left open by their first bursts, each in its own entry
+    task open_failing_updates(input int number, input string what, input int first_tag, input int first_set,
+                              ref update_state updates [$], ref host_list rests [$], ref int entries [$], ref int ways [$]);
       update_state update;
-      update_state retry;
-      logic [31:0] error_info;
-      logic [31:0] count_before;
-      logic [31:0] count_after;
-      int entries [$];
-      int ways [$];
+      host_list rest;
       int entry;
       int way;
-      case_begin("errors_two_entry_flips_reported");
-      for (int index = 0; index < 2; index++) begin
-        update = partial_update($sformatf("two flips update %0d", index), fresh_stripe(24 + index, 8'h81 + index),
+      for (int index = 0; index < number; index++) begin
+        update = partial_update($sformatf("%s update %0d", what, index), fresh_stripe(first_tag + index, first_set + index),
                                 symbol_mask(0, 0) | symbol_mask(1, 1));
         update.expect_error = 1;
         update.forbid_egress = 1;
@@ -2932,20 +2910,57 @@ package spc_tb_env_pkg;
       wait_host_idle(2000);
       cycles(20);
       foreach (updates[index]) begin
-        open_entry_of(updates[index].stripe, entry, way, $sformatf("two flips update %0d", index));
+        open_entry_of(updates[index].stripe, entry, way, $sformatf("%s update %0d", what, index));
         entries.push_back(entry);
         ways.push_back(way);
       end
-      read_count(count_before);
-      foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
-      expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
-      expect_log_entry(error_info, entries[0], ways[0], "first flip");
+    endtask
+
+    // the later bursts close the flipped entries in ERROR
+    task close_failing_updates(host_list rests [$], int entries [$], logic [31:0] count_before, string what, string flips);
+      logic [31:0] count_after;
       foreach (rests[index]) push_bursts(rests[index]);
       wait_host_idle(2000);
       cycles(40);
       read_count(count_after);
-      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for two parity flips", count_before, count_after));
-      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("two flips update %0d after hi_close", index));
+      if (count_after != count_before + entries.size())
+        fail($sformatf("ERR_COUNT %0d -> %0d for %s", count_before, count_after, flips));
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("%s update %0d after hi_close", what, index));
+    endtask
+
+    // aborted updates sent again, with no further error
+    task reissue_updates(update_state updates [$], logic [31:0] count_before, string what);
+      update_state retry;
+      logic [31:0] count_after;
+      wait_idle_status(100);
+      foreach (updates[index]) begin
+        retire(updates[index]);
+        retry = partial_update($sformatf("%s reissue %0d", what, index), updates[index].stripe, updates[index].mask);
+        copy_data(retry, updates[index]);
+        push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
+      end
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + updates.size())
+        fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
+      expect_no_error($sformatf("%s reissues", what));
+    endtask
+
+    // two entries fail before firmware reads the log; each failed update is reported in turn
+    task errors_two_flips_reported();
+      update_state updates [$];
+      host_list rests [$];
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      int entries [$];
+      int ways [$];
+      case_begin("errors_two_entry_flips_reported");
+      open_failing_updates(2, "two flips", 24, 8'h81, updates, rests, entries, ways);
+      read_count(count_before);
+      foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
+      expect_log_entry(error_info, entries[0], ways[0], "first flip");
+      close_failing_updates(rests, entries, count_before, "two flips", "two parity flips");
       abort_and_clear(error_info, "first flip");
       expect_reported(entries[1], updates[1].stripe, "second flip", error_info);
       expect_log_entry(error_info, entries[1], ways[1], "second flip");
@@ -2953,17 +2968,7 @@ package spc_tb_env_pkg;
       cycles(20);
       expect_no_error("both flips recovered");
       foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("two flips update %0d after abort", index));
-      wait_idle_status(100);
-      foreach (updates[index]) begin
-        retire(updates[index]);
-        retry = partial_update($sformatf("two flips reissue %0d", index), updates[index].stripe, updates[index].mask);
-        copy_data(retry, updates[index]);
-        push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
-      end
-      wait_quiet(4000);
-      read_count(count_after);
-      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
-      expect_no_error("two flips reissues");
+      reissue_updates(updates, count_before, "two flips");
       case_end();
     endtask
 
@@ -3122,6 +3127,37 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // closed, no read issued, entry parity flipped, so its abort acts at once
+    task closed_update_flipped(input string name, input bit [31:0] stripe, output update_state update, output int entry,
+                               output logic [31:0] error_info);
+      update = partial_update(name, stripe, symbol_mask(0, 0) | symbol_mask(1, 1));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      push_bursts(plan_bursts(update, PLAN_WHOLE_DRIVES));
+      wait_closed(update, 2000);
+      cycles(4);
+      find_entry(ENTRY_CLOSED, entry);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, update.stripe, error_info);
+      csr_write(REG_IRQ_STATUS, 32'h1);
+    endtask
+
+    // from just after a drive point, the closing burst (hi_close on its fourth beat) is offered
+    // offset + 7 core cycles later and the ABORT write 8 core cycles later
+    task close_then_abort(host_burst closing, int offset, logic [31:0] command);
+      int status;
+      axi_step();
+      #1;
+      closing.gap_before = offset + 6;
+      host_queue.push_back(closing);
+      for (int step = 0; step < 3; step++) axi_step();
+      axi_write(REG_ABORT, command, 4'hf, 0, 0, 0, status);
+      if (status != 0) fail(axi_error_text);
+      wait_host_idle(2000);
+      cycles(20);
+    endtask
+
     // two aborts take effect on adjacent core cycles; each sets ABORT_DONE
     task errors_abort_done_adjacent_frees();
       update_state first;
@@ -3131,25 +3167,11 @@ package spc_tb_env_pkg;
       logic [31:0] second_info;
       logic [31:0] value;
       int first_entry;
-      int status;
-      int gap_base;
       case_begin("errors_abort_done_adjacent_frees");
-      gap_base = 6;
       csr_write(REG_IRQ_ENABLE, 32'h2);
       for (int offset = -6; offset <= 6; offset++) begin
-        // first update: closed, no read issued, entry parity flipped, so its abort acts at once
-        first = partial_update($sformatf("adjacent frees offset %0d, first", offset), fresh_stripe(29, 8'h90 + offset),
-                               symbol_mask(0, 0) | symbol_mask(1, 1));
-        first.expect_error = 1;
-        first.forbid_egress = 1;
-        first.send_deltas = 0;
-        push_bursts(plan_bursts(first, PLAN_WHOLE_DRIVES));
-        wait_closed(first, 2000);
-        cycles(4);
-        find_entry(ENTRY_CLOSED, first_entry);
-        csr_write(REG_INJECT, 32'h2 | (32'(first_entry) << 4) | (32'd32 << 8));
-        expect_error(SOURCE_ENTRY_PARITY, first.stripe, first_info);
-        csr_write(REG_IRQ_STATUS, 32'h1);
+        closed_update_flipped($sformatf("adjacent frees offset %0d, first", offset), fresh_stripe(29, 8'h90 + offset), first, first_entry,
+                              first_info);
         // second update: tag parity on its second burst, its closing burst held back
         second = partial_update($sformatf("adjacent frees offset %0d, second", offset), fresh_stripe(30, 8'ha0 + offset),
                                 symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(3, 2));
@@ -3165,17 +3187,8 @@ package spc_tb_env_pkg;
         csr_write(REG_ABORT, abort_command(second_info));
         csr_write(REG_IRQ_STATUS, 32'h3);
         csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS with the second abort waiting for hi_close", offset));
-        // sweep -6 to +6: from just after a drive point, the closing burst (hi_close on its fourth beat) is offered
-        // offset + 7 core cycles later and the ABORT write 8 core cycles later
-        axi_step();
-        #1;
-        bursts[2].gap_before = offset + gap_base;
-        host_queue.push_back(bursts[2]);
-        for (int step = 0; step < 3; step++) axi_step();
-        axi_write(REG_ABORT, abort_command(first_info), 4'hf, 0, 0, 0, status);
-        if (status != 0) fail(axi_error_text);
-        wait_host_idle(2000);
-        cycles(20);
+        // sweep -6 to +6
+        close_then_abort(bursts[2], offset, abort_command(first_info));
         csr_read(REG_IRQ_STATUS, value);
         if (!value[1]) fail($sformatf("offset %0d: IRQ_STATUS 0x%08x after both aborts took effect, ABORT_DONE not set", offset, value));
         if (!vif.irq) fail($sformatf("offset %0d: irq low after both aborts with ABORT_DONE enabled", offset));
@@ -3201,23 +3214,11 @@ package spc_tb_env_pkg;
       logic [31:0] value;
       int first_entry;
       int second_entry;
-      int status;
       case_begin("errors_abort_done_consecutive_frees");
       csr_write(REG_IRQ_ENABLE, 32'h2);
       for (int offset = -6; offset <= 6; offset++) begin
-        // first update: closed, no read issued, entry parity flipped, so its abort acts at once
-        first = partial_update($sformatf("consecutive frees offset %0d, first", offset), fresh_stripe(31, 8'hc0 + offset),
-                               symbol_mask(0, 0) | symbol_mask(1, 1));
-        first.expect_error = 1;
-        first.forbid_egress = 1;
-        first.send_deltas = 0;
-        push_bursts(plan_bursts(first, PLAN_WHOLE_DRIVES));
-        wait_closed(first, 2000);
-        cycles(4);
-        find_entry(ENTRY_CLOSED, first_entry);
-        csr_write(REG_INJECT, 32'h2 | (32'(first_entry) << 4) | (32'd32 << 8));
-        expect_error(SOURCE_ENTRY_PARITY, first.stripe, first_info);
-        csr_write(REG_IRQ_STATUS, 32'h1);
+        closed_update_flipped($sformatf("consecutive frees offset %0d, first", offset), fresh_stripe(31, 8'hc0 + offset), first,
+                              first_entry, first_info);
         // second update: its second burst writes drive 1 row 1 again, its closing burst held back
         second = partial_update($sformatf("consecutive frees offset %0d, second", offset), fresh_stripe(32, 8'hd0 + offset),
                                 symbol_mask(0, 1) | symbol_mask(1, 1) | symbol_mask(3, 2));
@@ -3238,17 +3239,8 @@ package spc_tb_env_pkg;
         csr_write(REG_IRQ_STATUS, 32'h3);
         csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS with the second abort waiting for hi_close", offset));
         if (vif.irq) fail($sformatf("offset %0d: irq high before either abort took effect", offset));
-        // sweep -6 to +6: from just after a drive point, the closing burst (hi_close on its fourth beat) is offered
-        // offset + 7 core cycles later and the first update's ABORT write 8 core cycles later
-        axi_step();
-        #1;
-        bursts[2].gap_before = offset + 6;
-        host_queue.push_back(bursts[2]);
-        for (int step = 0; step < 3; step++) axi_step();
-        axi_write(REG_ABORT, abort_command(first_info) & ~32'h1_0000, 4'hf, 0, 0, 0, status);
-        if (status != 0) fail(axi_error_text);
-        wait_host_idle(2000);
-        cycles(20);
+        // sweep -6 to +6
+        close_then_abort(bursts[2], offset, abort_command(first_info) & ~32'h1_0000);
         csr_read(REG_IRQ_STATUS, value);
         if (!value[1]) fail($sformatf("offset %0d: IRQ_STATUS 0x%08x after both aborts without INVALIDATE took effect, ABORT_DONE not set",
                                       offset, value));
@@ -3271,45 +3263,19 @@ package spc_tb_env_pkg;
     task errors_clear_without_abort_reported();
       update_state updates [$];
       host_list rests [$];
-      host_list rest;
-      update_state update;
-      update_state retry;
       logic [31:0] infos [$];
       logic [31:0] error_info;
       logic [31:0] count_before;
       logic [31:0] count_after;
       int entries [$];
       int ways [$];
-      int entry;
-      int way;
       case_begin("errors_clear_without_abort_reported");
-      for (int index = 0; index < 3; index++) begin
-        update = partial_update($sformatf("clear without abort update %0d", index), fresh_stripe(33 + index, 8'he1 + index),
-                                symbol_mask(0, 0) | symbol_mask(1, 1));
-        update.expect_error = 1;
-        update.forbid_egress = 1;
-        update.send_deltas = 0;
-        open_first_burst(update, rest);
-        updates.push_back(update);
-        rests.push_back(rest);
-      end
-      wait_host_idle(2000);
-      cycles(20);
-      foreach (updates[index]) begin
-        open_entry_of(updates[index].stripe, entry, way, $sformatf("clear without abort update %0d", index));
-        entries.push_back(entry);
-        ways.push_back(way);
-      end
+      open_failing_updates(3, "clear without abort", 33, 8'he1, updates, rests, entries, ways);
       if (!(entries[0] < entries[1] && entries[1] < entries[2]))
         fail($sformatf("updates opened in entries %0d, %0d, %0d, expected rising entries", entries[0], entries[1], entries[2]));
       read_count(count_before);
       foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
-      foreach (rests[index]) push_bursts(rests[index]);
-      wait_host_idle(2000);
-      cycles(40);
-      read_count(count_after);
-      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d for three parity flips", count_before, count_after));
-      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("clear without abort update %0d after hi_close", index));
+      close_failing_updates(rests, entries, count_before, "clear without abort", "three parity flips");
       // the lowest entry is logged first; each clear without an abort gives the next, and none is given twice
       expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
       expect_log_entry(error_info, entries[0], ways[0], "first failed entry");
@@ -3333,17 +3299,7 @@ package spc_tb_env_pkg;
       foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("clear without abort update %0d after abort", index));
       read_count(count_after);
       if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the log was read and cleared", count_before, count_after));
-      wait_idle_status(100);
-      foreach (updates[index]) begin
-        retire(updates[index]);
-        retry = partial_update($sformatf("clear without abort reissue %0d", index), updates[index].stripe, updates[index].mask);
-        copy_data(retry, updates[index]);
-        push_bursts(plan_bursts(retry, PLAN_DRIVE_MAJOR));
-      end
-      wait_quiet(4000);
-      read_count(count_after);
-      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
-      expect_no_error("clear without abort reissues");
+      reissue_updates(updates, count_before, "clear without abort");
       case_end();
     endtask
 

@@ -303,6 +303,20 @@ package spc_tb_pkg;
   endclass
 
 
+  // fisher-yates shuffle
+  class random_order #(type T = host_burst);
+    static function void shuffle(random_source rng, ref T items [$]);
+      T swap;
+      int other;
+      for (int index = items.size() - 1; index > 0; index--) begin
+        other = rng.below(index + 1);
+        swap = items[index];
+        items[index] = items[other];
+        items[other] = swap;
+      end
+    endfunction
+  endclass
+
   typedef host_burst host_list[$];
   typedef drive_burst drive_list[$];
   typedef vector_record record_list[$];
@@ -614,7 +628,6 @@ package spc_tb_pkg;
       drive_burst bursts [$];
       drive_burst data_bursts [$];
       drive_burst parity_bursts [$];
-      drive_burst swap;
       bit [3:0] rows;
       update.closed = 1;
       update.close_cycle = cycle;
@@ -663,13 +676,7 @@ package spc_tb_pkg;
         foreach (data_bursts[position]) bursts.push_back(data_bursts[position]);
         foreach (parity_bursts[position]) bursts.push_back(parity_bursts[position]);
       end
-      if (update.delta_order == DELTAS_RANDOM)
-        for (int position = bursts.size() - 1; position > 0; position--) begin
-          index = rng.below(position + 1);
-          swap = bursts[position];
-          bursts[position] = bursts[index];
-          bursts[index] = swap;
-        end
+      if (update.delta_order == DELTAS_RANDOM) random_order#(drive_burst)::shuffle(rng, bursts);
       update.deltas_pending = bursts.size();
       foreach (bursts[position]) drive_queue.push_back(bursts[position]);
     endfunction
@@ -709,8 +716,6 @@ package spc_tb_pkg;
       host_list bursts;
       bit [3:0] rows;
       bit [19:0] mask;
-      host_burst swap;
-      int other;
       int row;
       int drive;
       mask = update.mask;
@@ -734,13 +739,7 @@ package spc_tb_pkg;
               bursts.push_back(new_host_burst(update, drive, row, 0));
           end
       end
-      if (plan == PLAN_SHUFFLED)
-        for (int index = bursts.size() - 1; index > 0; index--) begin
-          other = rng.below(index + 1);
-          swap = bursts[index];
-          bursts[index] = bursts[other];
-          bursts[other] = swap;
-        end
+      if (plan == PLAN_SHUFFLED) random_order#(host_burst)::shuffle(rng, bursts);
       if (bursts.size() > 0) begin
         bursts[0].full = update.full;
         bursts[bursts.size() - 1].close = 1;
