@@ -2654,6 +2654,7 @@ package spc_tb_env_pkg;
       errors_abort_done_adjacent_frees();
       errors_abort_done_consecutive_frees();
       errors_clear_without_abort_reported();
+      errors_every_entry_reported_once();
       final_checks(1);
     endtask
 
@@ -2867,6 +2868,7 @@ package spc_tb_env_pkg;
       check_consistent(other, 5, "O");
       expect_no_error("reissue of U");
       case_end();
+      recovery_abort_invalidates_every_way();
       final_checks(1);
     endtask
 
@@ -3344,6 +3346,178 @@ package spc_tb_env_pkg;
       read_count(count_after);
       if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
       expect_no_error("clear without abort reissues");
+      case_end();
+    endtask
+
+    // a failed update in every lock entry; each clear without an abort gives one not yet reported, none twice
+    task errors_every_entry_reported_once();
+      update_state updates [$];
+      update_state update;
+      update_state waiting;
+      update_state retry;
+      logic [31:0] infos [$];
+      logic [31:0] error_info;
+      logic [31:0] logged_stripe;
+      logic [31:0] result;
+      logic [31:0] status;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      int entries [$];
+      int positions [16];
+      bit reported [16];
+      int entry;
+      int position;
+      int polls;
+      int count;
+      case_begin("errors_every_entry_reported_once");
+      read_count(count_before);
+      waiting = null;
+      // closed updates of separate sets until one finds no free entry; the number closed is N_OPEN
+      for (int index = 0; index < 16 && waiting == null; index++) begin
+        update = partial_update($sformatf("every entry update %0d", index), fresh_stripe(36, 8'hf0 + index), symbol_mask(0, 0));
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        update.send_deltas = 0;
+        push_bursts(plan_bursts(update, PLAN_SINGLE));
+        count = 0;
+        while (!update.closed && count < 300) begin
+          cycles(1);
+          count++;
+        end
+        if (update.closed) begin
+          updates.push_back(update);
+        end else begin
+          waiting = update;
+          waiting.expect_error = 0;
+          waiting.forbid_egress = 0;
+          waiting.send_deltas = 1;
+        end
+      end
+      info($sformatf("N_OPEN seen at the ports: %0d", updates.size()));
+      if (waiting != null && waiting.beats_accepted > 2)
+        fail($sformatf("%0d beats of an update accepted with every lock entry held", waiting.beats_accepted));
+      for (int index = 0; index < 16; index++) begin
+        positions[index] = -1;
+        reported[index] = 0;
+      end
+      cycles(20);
+      foreach (updates[index]) begin
+        lookup(updates[index].stripe, result);
+        entry = result[24:21];
+        if (!result[30] || positions[entry] >= 0)
+          fail($sformatf("every entry update %0d: LOOKUP of 0x%08x gives 0x%08x", index, updates[index].stripe, result));
+        expect_entry_state(entry, ENTRY_CLOSED, $sformatf("every entry update %0d", index));
+        positions[entry] = index;
+        entries.push_back(entry);
+      end
+      foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + updates.size())
+        fail($sformatf("ERR_COUNT %0d -> %0d for %0d parity flips", count_before, count_after, updates.size()));
+      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("every entry update %0d after the flip", index));
+      foreach (entries[index]) begin
+        if (index > 0) csr_write(REG_IRQ_STATUS, 32'h1);
+        polls = 0;
+        status = '0;
+        while (!status[0] && polls < 40) begin
+          csr_read(REG_IRQ_STATUS, status);
+          polls++;
+        end
+        if (!status[0]) begin
+          fail($sformatf("after %0d clears without an abort the log is empty, %0d of %0d failed entries reported", index, index,
+                         entries.size()));
+          break;
+        end
+        csr_read(REG_ERR_INFO, error_info);
+        csr_read(REG_ERR_STRIPE, logged_stripe);
+        entry = error_info[3:0];
+        position = positions[entry];
+        if (!error_info[31] || !error_info[6] || error_info[11:8] != SOURCE_ENTRY_PARITY || position < 0) begin
+          fail($sformatf("after %0d clears without an abort: ERR_INFO 0x%08x, expected ENTRY_PARITY of a failed entry", index, error_info));
+          break;
+        end
+        if (reported[entry]) begin
+          fail($sformatf("after %0d clears without an abort: entry %0d reported a second time (ERR_INFO 0x%08x)", index, entry, error_info));
+          break;
+        end
+        reported[entry] = 1;
+        if (logged_stripe != updates[position].stripe || error_info[27:20] != updates[position].stripe[7:0])
+          fail($sformatf("entry %0d: ERR_INFO 0x%08x ERR_STRIPE 0x%08x, expected stripe 0x%08x", entry, error_info, logged_stripe,
+                         updates[position].stripe));
+        infos.push_back(error_info);
+      end
+      clear_error();
+      cycles(20);
+      expect_no_error("after every failed entry was reported once");
+      foreach (infos[index]) abort_and_clear(infos[index], $sformatf("every entry abort %0d", index));
+      foreach (updates[index]) retire(updates[index]);
+      cycles(20);
+      expect_no_error("after the aborts of every entry");
+      if (waiting != null) wait_finished(waiting, 4000);
+      wait_quiet(4000);
+      wait_idle_status(100);
+      foreach (updates[index]) begin
+        retry = partial_update($sformatf("every entry reissue %0d", index), updates[index].stripe, updates[index].mask);
+        copy_data(retry, updates[index]);
+        push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      end
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + updates.size())
+        fail($sformatf("ERR_COUNT %0d -> %0d after the reissues, expected %0d flips", count_before, count_after, updates.size()));
+      expect_no_error("every entry reissues");
+      case_end();
+    endtask
+
+    // four closed updates of one set take ways 0 to 3; each fails, its abort with INVALIDATE clears its way
+    task recovery_abort_invalidates_every_way();
+      update_state updates [$];
+      update_state update;
+      update_state retry;
+      logic [31:0] result;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      int entries [$];
+      case_begin("recovery_abort_invalidates_every_way");
+      read_count(count_before);
+      for (int index = 0; index < 4; index++) begin
+        update = partial_update($sformatf("way %0d update", index), fresh_stripe(46 + index, 8'hb4), symbol_mask(index, index));
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        update.send_deltas = 0;
+        push_bursts(plan_bursts(update, PLAN_SINGLE));
+        wait_closed(update, 2000);
+        cycles(20);
+        lookup(update.stripe, result);
+        // a fresh set gives the lowest invalid way
+        if (!result[30] || result[29:28] != index)
+          fail($sformatf("LOOKUP of 0x%08x gives 0x%08x, expected HIT in way %0d", update.stripe, result, index));
+        expect_entry_state(result[24:21], ENTRY_CLOSED, $sformatf("way %0d update", index));
+        updates.push_back(update);
+        entries.push_back(result[24:21]);
+      end
+      foreach (updates[index]) begin
+        csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
+        expect_error(SOURCE_ENTRY_PARITY, updates[index].stripe, error_info);
+        expect_log_entry(error_info, entries[index], index, $sformatf("parity flip of the way %0d update", index));
+        abort_from_log(error_info, 200);
+        retire(updates[index]);
+        expect_entry_state(entries[index], ENTRY_FREE, $sformatf("way %0d update after abort", index));
+        expect_lookup(updates[index].stripe, 0, $sformatf("way %0d update after abort with INVALIDATE", index));
+      end
+      wait_idle_status(100);
+      foreach (updates[index]) begin
+        retry = partial_update($sformatf("way %0d reissue", index), updates[index].stripe, updates[index].mask);
+        copy_data(retry, updates[index]);
+        push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      end
+      wait_quiet(4000);
+      foreach (updates[index]) check_consistent(updates[index].stripe, 5, $sformatf("way %0d reissue", index));
+      read_count(count_after);
+      if (count_after != count_before + 4) fail($sformatf("ERR_COUNT %0d -> %0d for four parity flips", count_before, count_after));
+      expect_no_error("way reissues");
       case_end();
     endtask
 
