@@ -449,6 +449,20 @@ errors_clear_without_abort_reported         three open updates with INJECT.ENTRY
                                             three aborts free the entries, IDLE
                                             returns, ERR_COUNT is still up by
                                             three and the reissues are correct
+errors_every_entry_reported_once            closed updates of separate sets, no
+                                            deltas read, until one waits for an
+                                            entry: the number closed is N_OPEN
+                                            (8); INJECT.ENTRY on the parity bit
+                                            of each: ERR_COUNT up by N_OPEN, every
+                                            entry in ERROR; the log and each clear
+                                            without an abort give a failed entry
+                                            not given before (ENTRY, SET,
+                                            ERR_STRIPE, source ENTRY_PARITY);
+                                            after N_OPEN entries the log is empty
+                                            after the clear; the aborts free the
+                                            entries, the waiting update completes,
+                                            IDLE returns and the reissues are
+                                            correct
 ==========================================  ========================================  ======
 
 recovery
@@ -500,6 +514,14 @@ recovery_abort_with_flipped_set_bit             U (d0,r0) (d1,r1) of stripe X cl
                                                 ERR_COUNT up by one. The tag of X after the
                                                 abort is not checked, because the set in the
                                                 log comes from the corrupt entry
+recovery_abort_invalidates_every_way            four closed updates of four stripes of an
+                                                unused set, no deltas read: LOOKUP gives ways
+                                                0 to 3 in the order they open; for each in
+                                                turn INJECT.ENTRY on its parity bit:
+                                                ENTRY_PARITY with its entry and way, ABORT
+                                                from the log with INVALIDATE, the entry FREE
+                                                and LOOKUP misses; the four reissues are
+                                                correct, ERR_COUNT up by four
 ==============================================  ============================================
 
 sregs
@@ -837,16 +859,20 @@ control logic. A mutant is caught when a bench run fails or hangs. The runs
 below are ``signoff run signoff/spc.toml -j 4 --only coverage,mutants --out
 build/signoff/NAME``. Coverage passes in each (3 of 3 items).
 
-===============  ===================================  =========  ========  ==================
-Run (NAME)       Bench                                All        Control   Survivors
-===============  ===================================  =========  ========  ==================
-function_base    commit 2591af8                       27 of 30   16 of 20  11, 16, 21, 104,
-                                                                           107, 109, 111
-function1        commit c8abba7, cases for 11, 104,   28 of 30   19 of 20  16, 21, 109
+===============  ======================================  =========  ========  ==================
+Run (NAME)       Bench                                   All        Control   Survivors
+===============  ======================================  =========  ========  ==================
+function_base    commit 2591af8                          27 of 30   16 of 20  11, 16, 21, 104,
+                                                                              107, 109, 111
+function1        commit c8abba7, cases for 11, 104,      28 of 30   19 of 20  16, 21, 109
                  107 and 111
-function2        commit d820fcb, with                 28 of 30   20 of 20  16, 21
+function2        commit d820fcb, with                    28 of 30   20 of 20  16, 21
                  workload_dd2_entries_held
-===============  ===================================  =========  ========  ==================
+function_main    commit bf84e0d, RTL of 74edba6          25 of 30   20 of 20  12, 16, 20, 21, 22
+function         commit d65b73c, with                    26 of 30   20 of 20  12, 16, 21, 22
+                 errors_every_entry_reported_once and
+                 recovery_abort_invalidates_every_way
+===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
 outcome given in Interface of the stripe parity cache, or the one beat per
@@ -899,6 +925,53 @@ Mutant  Change                                Reason
 Sign-off's proof did not show either equivalent, and it did not set
 mutant 21 aside under its rule for unused RAM reads, so both are listed as
 survivors in every run.
+
+The RTL of commit 74edba6 draws other mutants, so the runs function_main and
+function number them anew; the numbers below are those of these two runs.
+The added case catches its mutant in function:
+
+======  ====================================  ======================================
+Mutant  Change                                Case, run and failure
+======  ====================================  ======================================
+20      ``report_load & (report_entry ==      errors_every_entry_reported_once
+        4'(e))`` stuck at 0 for one entry     (``test=errors``): after 4 clears
+        in ``u_lock.report_source_d``         without an abort, entry 3 is reported
+        (rtl/spc_lock.sv line 921)            a second time
+======  ====================================  ======================================
+
+Four survivors are equivalent at the ports:
+
+======  ====================================  ======================================
+Mutant  Change                                Reason
+======  ====================================  ======================================
+12      ``u_tap.u_ack_sync.sync_meta`` has    a stale 1 in the flop gives DONE for
+        no reset (rtl/spc_sync.sv line 13)    at most about one ``tck`` cycle after
+                                              ``trst_n`` rises; ``trst_n`` sets the
+                                              IR to IDCODE, so the first capture of
+                                              MBIST_STAT comes at least 12 rising
+                                              ``tck`` edges after the release, when
+                                              DONE is 0 and bits [203:2] read 0;
+                                              the next rising acknowledge replaces
+                                              the stale status copy
+16      as in function2, now at               as in function2
+        rtl/spc_top.sv line 755
+21      as in function2, now at               as in function2
+        rtl/spc_tag.sv line 571
+22      ``check_write_q`` stuck at 0 in the   in the mutated netlist the flag sets
+        write mask of ``u_tag`` for an        only the mask of state bits [27:25]
+        abort's invalidation                  of tag way 3; the invalidation still
+        (rtl/spc_tag.sv line 267)             clears valid, tag, slot, dirty,
+                                              parity and age, and leaves only the
+                                              state code of an invalid word. Every
+                                              state code has even weight, so the
+                                              parity holds; the tag checks and
+                                              LOOKUP read the state of a hit way
+                                              only (a miss gives the fields of way
+                                              0), and the next write of the way
+                                              writes the whole word.
+                                              recovery_abort_invalidates_every_way
+                                              passes on it
+======  ====================================  ======================================
 
 Limits of the bench
 -------------------
