@@ -381,9 +381,10 @@ Reset       Minimum length              Effect and first access after it
                                         cycles with STATUS.INIT_BUSY set; the AXI4-Lite port works during it.
                                         The first host beat can be accepted at the 258th rising ``core_clk``
                                         edge after ``rst_n`` rises.
-``trst_n``  2 ``tck`` cycles (or        Resets the TAP only, which then selects IDCODE.
-            ``tms`` high for 5 ``tck``  A test that runs goes on; the core neither starts nor ends a test on a
-            cycles)                     reset of the TAP alone.
+``trst_n``  2 ``tck`` cycles (or        Resets the TAP only, which then selects IDCODE and clears MBIST_CTRL.
+            ``tms`` high for 5 ``tck``  A test that runs goes on to its end without DONE, since the reset
+            cycles)                     withdraws its request; the core neither starts nor ends a test on a
+                                        reset of the TAP alone.
 ==========  ==========================  ===========================================================================
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each of ``core_clk`` and
