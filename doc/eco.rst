@@ -259,7 +259,8 @@ of its partners.
 4. A crossing register under its window's lower end at either corner gets a ``sg13g2_buf_1`` in front of its clock
    pin, one a pass for up to four passes; a cell that takes its register over the upper end is taken out again.
 5. Where hold slack is under 0.05 ns at either corner (``ECO_CLOCK_HOLD_MARGIN``), hold repair runs with that margin.
-6. Every other cell is locked, the new cells are legalized, fill goes back and the changed nets are routed in the
+6. Every other cell is locked but the root delay cells and the hold buffers (a name whose last part is ``hold``
+   and a number, at the top or inside a module), the new cells are legalized, fill goes back and the changed nets are routed in the
    same session; antenna rounds follow while violations remain; the parasitics are extracted in a session of their
    own.
 7. A second round (``ECO_CLOCK_ROUNDS``, 2) works on that extraction: root buffers are taken out while a register is

@@ -368,7 +368,8 @@ proc repair_hold {label} {
 proc route_round {label} {
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkdly_ctl_* [$inst getName]] && ![string match hold* [$inst getName]]} {
+    # hold buffers of the repair may be named inside a module (u_beat_arb/hold12267)
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkdly_ctl_* [$inst getName]] && ![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
