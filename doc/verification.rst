@@ -820,9 +820,9 @@ Results
 -------
 
 ``make bench`` (``signoff run signoff/spc.toml --only lock,design,bench``)
-passes on commit 74edba6: lock 2 of 2, design 14 of 14, bench 16 of 16
-items (eleven runs) in 38 s, figure ``bench_sustained_beats_per_kcycle`` =
-1000. Each run takes under 2.5 s of wall time on this machine; the bench
+passes on commit 28caabf: lock 2 of 2, design 14 of 14, bench 16 of 16
+items (eleven runs) in 21 s, figure ``bench_sustained_beats_per_kcycle`` =
+1000. Each run takes under 2 s of wall time on this machine; the bench
 builds in about 40 s. runs/bench.rst gives each run's simulated time.
 
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
@@ -869,7 +869,7 @@ function1        commit c8abba7, cases for 11, 104,      28 of 30   19 of 20  16
 function2        commit d820fcb, with                    28 of 30   20 of 20  16, 21
                  workload_dd2_entries_held
 function_main    commit bf84e0d, RTL of 74edba6          25 of 30   20 of 20  12, 16, 20, 21, 22
-function         commit d65b73c, with                    26 of 30   20 of 20  12, 16, 21, 22
+function         commit 28caabf, with                    26 of 30   20 of 20  12, 16, 21, 22
                  errors_every_entry_reported_once and
                  recovery_abort_invalidates_every_way
 ===============  ======================================  =========  ========  ==================

@@ -74,26 +74,31 @@ repository: ``errors_clear_without_abort_reported`` with the report clear of ``s
 ``errors_abort_done_consecutive_frees`` with the one-bit ABORT_DONE toggle of 8036f94, and
 ``mbist_done_with_own_status`` with only the Test-Logic-Reset mend in rtl/spc_tap.sv.
 
-bench_mends: the bench of commit 74edba6 on its own RTL
--------------------------------------------------------
+bench_mends: the bench of commit 28caabf on the mended RTL
+----------------------------------------------------------
 
-``make bench THREADS=8`` (``signoff run signoff/spc.toml -j 8 --only lock,design,bench``): lock 2 of 2, design
-14 of 14, bench 16 of 16 items in 38 s, figure ``bench_sustained_beats_per_kcycle`` = 1000.
+``make bench function THREADS=4`` at commit 28caabf (the RTL of 74edba6 with the bench cases for two mutant
+survivors): lock 2 of 2, design 14 of 14, bench 16 of 16 items in 21 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000; coverage 3 of 3 items (99.18% of lines, 97.92% of branches);
+mutants 26 of 30 over all modules and 20 of 20 in control logic, survivors 12, 16, 21 and 22, each equivalent
+at the ports (doc/verification.rst, Mutants). The gate-level runs of the bench on the synthesized netlist of
+74edba6 (``signoff run signoff/spc.toml -j 3 --only gatesim``) pass 11 of 11; the final netlist does not exist
+yet, so that item of the check fails with "there is no file build/pnr/8_final.odb".
 
 ======================  ==================  ==================
 Run                     Simulated time      Wall time
 ======================  ==================  ==================
-test=workload           305 us              0.64 s
-test=partial            168 us              0.35 s
-test=lock               266 us              0.54 s
-test=errors             186 us              0.37 s
-test=recovery           34 us               0.11 s
+test=workload           305 us              0.73 s
+test=partial            168 us              0.21 s
+test=lock               266 us              0.35 s
+test=errors             200 us              0.24 s
+test=recovery           40 us               0.07 s
 test=sregs              36 us               0.11 s
-test=axi                62 us               0.16 s
-test=mbist              1.37 ms             2.49 s
-test=resets             1.01 ms             1.90 s
-test=random, seed 1     365 us              0.77 s
-test=random, seed 2     367 us              0.66 s
+test=axi                62 us               0.09 s
+test=mbist              1.37 ms             1.33 s
+test=resets             1.01 ms             1.08 s
+test=random, seed 1     365 us              0.41 s
+test=random, seed 2     367 us              0.40 s
 ======================  ==================  ==================
 
 The run ``test=mbist`` took 505 us on commit 8036f94; it now runs nine March C- tests.

@@ -109,3 +109,6 @@ scan_order_1_eco,trial on a branch (eco.tcl on eco_common.tcl),ECO stage,-0.334,
 scan_order_1_eco_local,trial on a branch (eco_local.tcl on eco_common.tcl),local ECO stage,-0.387,-2.494,0.023,not run,0,1181323,56.54,stage extraction; dr_row[0] to u_dr_ingress/u_skid/entry_q through three buf_8 of the stage; 0 antenna nets; 2632 s
 scan_order_1_eco_clock,trial on a branch (eco_clock.tcl of eea4ebc),clock ECO stage; stopped,not run,not run,0.057,not run,not run,not measured,not measured,DPL-0033 in round 1: two hold buffers named inside modules kept locked and off the site grid; 3 ctl_clk registers 377 ps early at slow on estimates
 scan_order_1_eco_clock_2,trial on a branch (eco_clock.tcl with hold buffers found by the last part of their name),clock ECO stage,-0.387,-2.496,0.057,not run,0,1181886,56.55,stage extraction; ctl_clk minus core_clk -395.9 / -164.9 ps at slow / fast on 3 registers that no leaf cell brings into their window; 0 router violations and 0 antenna nets; 2744 s
+mend_1_place,74edba6,placement,-0.374,-1.264,not run,not run,not run,1010826,52.74,mended RTL; placement estimates after repair_design and repair_timing
+mend_1_tree,74edba6,tree repair stage,-0.293,-2.3,0.100,not run,not run,1118757,55.15,placement estimates; core_clk skew 0.921 ns mean 3.380 ns; macro lead 1.148 ns; 908 delay cells
+mend_1_grt,74edba6,global route stage,-1.598,-183.7,-0.627,50,not run,1128570,55.36,global-route parasitics after the second route (route_29: -1.929 / -70.4 / -0.226 at 55.82% with 10 edges)

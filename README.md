@@ -8,11 +8,20 @@ partial-stripe updates, and sends finished parity rows on a 128-bit egress
 stream. It is built for 120 MHz at the slow corner (1.08 V, 125 C) and
 sustains one 128-bit beat per cycle on full-stripe writes in simulation.
 It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
-One level (`spc`), flat, top module `spc_top`. Its whole sign-off run and
-its release run give SIGNOFF PASS; one target of the requirements that
-sign-off does not measure is missed (utilization), and current density
-stands on an own measurement of the Metal1 rails in place of the IR
-solver's figures, which do not add up on Metal1 (see Open).
+One level (`spc`), flat, top module `spc_top`.
+
+The RTL of this commit mends faults of the lock table, the tag state
+writes, the egress free, the control port, the TAP and the full-stripe
+rate at `DATA_DRIVES` 2 that were found after release 1.1 (section
+Release 1.1 lists them). It passes the bench, its gate-level runs on the
+synthesized netlist, coverage and the mutant check. Its layout has not
+been run to the end, so the design of this commit is not signed off (see
+Open). Release 1.1, the layout of eco_clock_4, was built from the RTL of
+commit 8036f94, before the mends; its whole sign-off run and its release
+run give SIGNOFF PASS, one target that sign-off does not measure is missed
+(utilization), and current density stands on an own measurement of the
+Metal1 rails in place of the IR solver's figures, which do not add up on
+Metal1.
 
 ![final layout of eco_clock_4: macros grey, cell density in colour](runs/final.png)
 
@@ -20,9 +29,10 @@ RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
 commit message. The layout shown is eco_clock_4 (runs/route.rst): the
 stages up to the detailed route of commit b47d92b (route_29), the ECO stage
 of commit 8c7020a (eco_39), the local ECO stage of commit 2861e8b and the
-clock ECO stage of commit eea4ebc. The main line has the RTL and every
-stage file of b47d92b again since commit 2c58e4b, so `make gds` at this
-commit builds that layout. A clean clone of 2ba080b built by make from an
+clock ECO stage of commit eea4ebc. The main line had the RTL and every
+stage file of b47d92b again from commit 2c58e4b to commit 8036f94, so
+`make gds` at 8036f94 builds that layout; at this commit it builds the
+layout of the mended RTL. A clean clone of 2ba080b built by make from an
 empty build folder gave the synthesized netlist and the placement, tree,
 global route and route databases of route_29 byte for byte (md5;
 runs/route.rst, eco_36); the same clone, pulled to 3d9c0e1, rebuilt the
@@ -37,18 +47,21 @@ whose databases equal the clean clone's.
 
 ## Targets and measured figures
 
-Each row names the run and the commit whose sources made the figure. Layout
-rows come from the layout above (runs/route.rst, eco_clock_4) and its whole
-sign-off run (runs/signoff.csv, runs/signoff_verdict.txt). Tree figures use
+Each row names the run and the commit whose sources made the figure. The
+rows of the bench, the gate-level runs on the synthesized netlist,
+coverage and mutants come from the mended RTL. Layout rows come from
+release 1.1, the layout above (runs/route.rst, eco_clock_4), built from the
+RTL before the mends, and its whole sign-off run (runs/signoff.csv,
+runs/signoff_verdict.txt). Tree figures use
 placement parasitics, global-route figures global-route parasitics, sign-off
 and measurement figures extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sustained beats per 1000 cycles, full stripes | at least 1000 | 1000 | whole sign-off run, bench `test=workload` |
-| testbench runs | all pass | 15 of 15 items; gate-level runs on the synthesized and the final netlist pass (gatesim, 20 of 20) | whole sign-off run |
+| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, 28caabf, run `test=workload` |
+| testbench runs | all pass | mended RTL: 16 of 16 items (eleven runs), and 11 of 11 gate-level runs on its synthesized netlist; the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, 28caabf; `signoff run --only gatesim`, runs/bench.rst; whole sign-off run of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | 9 of 9 on the synthesized netlist and 9 of 9 on the final netlist (resets, mbist, workload; seeds 1 to 3) | `make randmem`, 87d28a7; `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
-| logic cells before scan, buffers and ties aside | about 30,000 | 50,302 at `N_OPEN` 8 | `make count`, runs/cell_count.txt, 5b68bb5 |
+| logic cells before scan, buffers and ties aside | about 30,000 | 48,304 at `N_OPEN` 8 on the mended RTL (50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, 74edba6 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
 | utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
@@ -72,8 +85,8 @@ and measurement figures extracted parasitics.
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
-| coverage of lines and branches | 90% | 99.37% of lines, 98.13% of branches | whole sign-off run |
-| mutants caught | 26 of 30, 14 of 20 | 93.3% of 30 and 100% of 20; survivors 16 and 21, equivalent at the ports (doc/verification.rst, Mutants) | whole sign-off run |
+| coverage of lines and branches | 90% | mended RTL: 99.18% of lines, 97.92% of branches (release 1.1: 99.37%, 98.13%) | `make function`, 28caabf; whole sign-off run of eco_clock_4 |
+| mutants caught | 26 of 30, 14 of 20 | mended RTL: 86.7% of 30 and 100% of 20; survivors 12, 16, 21 and 22, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, 28caabf; whole sign-off run of eco_clock_4 |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
@@ -123,17 +136,43 @@ stays on signoff/pending with a reason that starts with 'tool:', and the
 own stand-in passes. doc/integration.rst gives the figures of earlier layouts where it
 names their runs.
 
-Closed:
+The RTL of release 1.1 (commit 8036f94) has these faults, mended since;
+runs/bench.rst names the bench case that shows each on that RTL:
+
+- a new update can fail with SLOT_MISMATCH when another update of its
+  stripe finishes as it starts, since a late DONE or FLUSH tag write lands
+  on the new update's word;
+- a host burst waiting on a failed update fails when the abort frees that
+  update;
+- an abort with INVALIDATE can clear the way of a live update of the same
+  stripe, or, after a flipped set bit, a way of another stripe;
+- a second failed update before the log is cleared is never reported, and
+  its entry stays in ERROR;
+- a queued `eg_end` burst of an aborted update frees the entry of the next
+  update that took its slot;
+- LOOKUP is not answered while a host burst waits, and a second LOOKUP
+  write during the tag initialization leaves DONE at 0;
+- ABORT_DONE is lost when two aborts take effect on consecutive core
+  cycles;
+- a TMS reset does not clear MBIST_CTRL, the first MBIST_STAT capture with
+  DONE can show the previous test's status, and a test withdrawn by
+  START = 0 or a TAP reset still raises its acknowledge;
+- full-stripe writes at `DATA_DRIVES` 2 in a random symbol order run at
+  876 host beats per 1000 cycles.
+
+Closed (layout items for release 1.1, function items for the mended RTL):
 
 - specification (doc/spec.rst), interface (doc/interface.rst), review
   tables (doc/review.rst, doc/design_review.rst);
 - reference model with its tests and vectors (model/, tests/cases/), and
   two Murphi models of the update protocol and the beat pipeline (model/murphi);
 - full-size RTL of every unit (rtl/), `N_OPEN` = 8;
-- self-checking testbench, 15 items, all passing, and on both netlists;
-  coverage and mutants, every survivor caught but two that are equivalent
-  at the ports; four-state reset check; gate-level runs from random SRAM
-  content on the synthesized and the final netlist (DR-9);
+- self-checking testbench, 16 items (eleven runs), all passing on the
+  mended RTL and on its synthesized netlist (release 1.1: 15 items, on both
+  its netlists); coverage and mutants on the mended RTL, every survivor
+  caught but four that are equivalent at the ports; four-state reset check;
+  gate-level runs from random SRAM content on the synthesized and the final
+  netlist of release 1.1 (DR-9);
 - constraints by mode (flow/spc_func.sdc, flow/spc_shift.sdc, flow/spc_mbist.sdc);
 - outline at the goals of the locked limits; floorplan with rows clear of
   the macros' wells, pins on the track grid (doc/floorplan.rst);
@@ -164,16 +203,35 @@ Closed:
 
 Open (signoff/pending gives each sign-off item's reason):
 
+- layout and whole sign-off run of the mended RTL: `make -k all THREADS=8`
+  at commit 74edba6 (runs/route.rst, mend_1) has not reached the end; until
+  it does, the hand-off layout is release 1.1 with the faults listed above,
+  and the mended design is not signed off;
+- weaknesses of the mended RTL found by reasoning, without a failing case:
+  the free of an entry by its `eg_end` burst relies on the 8-word egress
+  queue (a queued burst of the slot's earlier user leaves before the
+  present user's last burst can start); the order of tag state writes
+  against host headers is argued and held by assertions in every bench run,
+  not proved; a header that reads a FLUSH word while its DONE write waits
+  gets SLOT_MISMATCH if the freed entry has been granted again and is in
+  ERROR within about two cycles; an OPEN word left by an update whose word
+  an abort could not clear gives SLOT_MISMATCH to its stripe once its entry
+  holds another stripe; after the recovery of an entry with a flipped set
+  bit the failed update's own word stays until the next update of its
+  stripe takes it; a TAG_PARITY error of a join on another stripe's way
+  is logged with the join's own way, so its abort leaves the bad word and
+  the set fails once more before it recovers; `hi_ready` is high for one
+  core cycle between a test withdrawn by START = 0 and the test that a
+  new START = 1 starts;
 - setup before detailed routing: -0.142 ns after the tree (tree_29), not
   met with a routing margin as review finding R3-3 asks; the ECO and local
   ECO stages close setup after the route (doc/review.rst); the chain order
-  trial scan_order_1 gave +0.053 ns after the tree;
-- flow/scripts/eco_clock.tcl unlocks its hold buffers for legalization by
-  a name that begins with `hold`; a hold buffer named inside a module
-  stays locked and off the site grid (DPL-0033 on scan_order_1); every
-  hold buffer of the stage on the release layout has a name at the top;
+  trial scan_order_1 gave +0.053 ns after the tree; the layout of the
+  mended RTL gives -0.293 ns after the tree (mend_1);
 - utilization: 56.66% on the final layout, over the 56% of the
-  requirements (52.95% placed, 55.59% after the tree); sizing down
+  requirements (52.95% placed, 55.59% after the tree; the mended RTL's
+  layout: 52.74% placed, 55.15% after the tree, 55.36% after the global
+  route, mend_1); sizing down
   buffers with slack saves less than half of the 29,700 um2 needed
   (eco_local_2); a chain order by clock arrival after the tree, tried
   with a new route and ECO stages (scan_order_1, runs/route.rst; scripts
