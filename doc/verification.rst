@@ -1004,19 +1004,24 @@ Limits of the bench
   Its SOURCE is not checked. The second entry of
   errors_stripe_flip_split_update_reported never had a way of its own, so its
   WAY is not checked and its abort sets INVALIDATE as WAY_VALID gives.
-* In errors_aborted_end_burst_next_update the two bursts that the aborted
-  update had queued may leave with their tags, leave with ``eg_end`` cleared,
-  or not leave, and CNT_UPDATES may count a taken ``eg_end`` burst of the
-  aborted update or not. The case judges the next update's eight rows, its
-  ``eg_end`` and its count.
-* errors_abort_done_adjacent_frees reads ABORT_DONE once after both aborts
-  of an offset, so it shows a lost ABORT_DONE only when neither abort sets
-  it.
+* errors_abort_done_adjacent_frees and errors_abort_done_consecutive_frees
+  read ABORT_DONE once after both aborts of an offset, so they show a lost
+  ABORT_DONE only when neither abort sets it. Of the 13 offsets, only
+  offset 0 gives two frees in one ``ctl_clk`` period.
+* A test withdrawn by a TAP reset (``tms`` or ``trst_n``) and followed by a
+  new START = 1 is checked through the MBIST_CTRL capture and the DONE of
+  the one test that follows the three withdrawals; only START = 0 is
+  followed by a test of its own. A withdrawn test with no new START is
+  checked for ``tms`` alone. MBIST_STAT is polled once every 13 ``tck``
+  cycles, so a shorter DONE pulse can pass unseen.
 * The random runs contain neither errors nor resets.
-* The figure is checked in drive-major and row-major order only. In trial
-  runs outside the bench (64 full stripes of one order, ``eg_ready`` always
-  high), adjuster-first order gave 938 at DATA_DRIVES 2 and adjuster-last
-  order 999 at DATA_DRIVES 3; both orders gave 1000 at DATA_DRIVES 4 and 5.
+* The figure is checked in drive-major, row-major and random one-symbol
+  order at DATA_DRIVES 2 to 5. Random multi-symbol, whole-drive and
+  adjuster-first and adjuster-last orders were measured only in probe runs
+  outside the bench: on the RTL of commit 74edba6 random multi-symbol,
+  whole-drive and row-major one-symbol orders gave 1000 at DATA_DRIVES 2 to
+  5 (seeds 1 to 3); adjuster-first and adjuster-last orders were measured
+  before the last tag port change only (1000, and 999 at DATA_DRIVES 3).
 * Egress latency is not checked: the specification gives no bound for it.
 * The bench was run with Verilator only. Verilator 5.046 dropped a null-handle
   test inside a compound condition of a class method, so the drivers keep an
