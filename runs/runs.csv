@@ -112,3 +112,4 @@ scan_order_1_eco_clock_2,trial on a branch (eco_clock.tcl with hold buffers foun
 mend_1_place,74edba6,placement,-0.374,-1.264,not run,not run,not run,1010826,52.74,mended RTL; placement estimates after repair_design and repair_timing
 mend_1_tree,74edba6,tree repair stage,-0.293,-2.3,0.100,not run,not run,1118757,55.15,placement estimates; core_clk skew 0.921 ns mean 3.380 ns; macro lead 1.148 ns; 908 delay cells
 mend_1_grt,74edba6,global route stage,-1.598,-183.7,-0.627,50,not run,1128570,55.36,global-route parasitics after the second route (route_29: -1.929 / -70.4 / -0.226 at 55.82% with 10 edges)
+mend_1_route,74edba6,route stage,not run,not run,not run,not run,0,1131863,55.44,35443 to 0 router violations in 7 passes (1826 s); 301 antenna nets and 30 after its antenna round
