@@ -113,3 +113,6 @@ mend_1_place,74edba6,placement,-0.374,-1.264,not run,not run,not run,1010826,52.
 mend_1_tree,74edba6,tree repair stage,-0.293,-2.3,0.100,not run,not run,1118757,55.15,placement estimates; core_clk skew 0.921 ns mean 3.380 ns; macro lead 1.148 ns; 908 delay cells
 mend_1_grt,74edba6,global route stage,-1.598,-183.7,-0.627,50,not run,1128570,55.36,global-route parasitics after the second route (route_29: -1.929 / -70.4 / -0.226 at 55.82% with 10 edges)
 mend_1_route,74edba6,route stage,not run,not run,not run,not run,0,1131863,55.44,35443 to 0 router violations in 7 passes (1826 s); 301 antenna nets and 30 after its antenna round
+mend_1_eco,74edba6,ECO stage (13676 s),-0.975,-53.5,0.041,not run,0,not measured,not measured,stage extraction: before -3.210 / -1179.2; round 1 detailed route 7171 s; 0 antenna nets
+mend_1_eco_local,74edba6,local ECO stage (3162 s),-1.122,-46.930,0.042,not run,0,not measured,not measured,stage extraction; -0.609 after round 1 sizing estimated
+mend_1_eco_clock,74edba6,clock ECO stage (2967 s),-1.135,-47.858,0.037,not run,0,not measured,not measured,stage extraction; ctl_clk minus core_clk -395.1 / -180.2 ps at slow / fast against 120 ps; final and GDS stages ran; the whole sign-off run was stopped with the session

@@ -204,8 +204,11 @@ Closed (layout items for release 1.1, function items for the mended RTL):
 Open (signoff/pending gives each sign-off item's reason):
 
 - layout and whole sign-off run of the mended RTL: `make -k all THREADS=8`
-  at commit 74edba6 (runs/route.rst, mend_1) has not reached the end; until
-  it does, the hand-off layout is release 1.1 with the faults listed above,
+  at commit 74edba6 (runs/route.rst, mend_1) ran every layout stage to the
+  GDS and misses setup by 1.135 ns (TNS -47.9 ns) on the clock ECO stage's
+  extraction, on paths from the host skid head pointer through the lock
+  table to the beat arbiter; its whole sign-off run was stopped with no
+  result; the hand-off layout is release 1.1 with the faults listed above,
   and the mended design is not signed off;
 - weaknesses of the mended RTL found by reasoning, without a failing case:
   the free of an entry by its `eg_end` burst relies on the 8-word egress
