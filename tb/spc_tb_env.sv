@@ -41,6 +41,7 @@ package spc_tb_env_pkg;
   localparam int ENTRY_ERROR = 4;
 
   localparam logic [2:0] TAG_OPEN = 3'b011;
+  localparam logic [2:0] TAG_FLUSH = 3'b101;
   localparam logic [2:0] TAG_DONE = 3'b110;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -52,6 +53,10 @@ package spc_tb_env_pkg;
   localparam int MBIST_PORTS = 20;
 
   localparam int AXI_TIMEOUT = 4000;
+
+  // ABORT write's address handshake to irq with ABORT_DONE enabled, for an abort that takes effect at once
+  localparam int SWEEP_MIN_CYCLES = 256;
+  localparam int SWEEP_MAX_CYCLES = 300;
 
   class spc_env;
     virtual spc_tb_if vif;
@@ -2753,6 +2758,257 @@ package spc_tb_env_pkg;
       wait_quiet(4000);
     endtask
 
+    // after the aborts no word of the update is left in OPEN or FLUSH
+    task expect_no_word_left(logic [31:0] stripe, string what);
+      logic [31:0] result;
+      lookup(stripe, result);
+      if (result[30] && (result[27:25] == TAG_OPEN || result[27:25] == TAG_FLUSH))
+        fail($sformatf("%s: LOOKUP of 0x%08x gives 0x%08x (HIT, WAY %0d, STATE %03b, SLOT %0d), expected a miss or a state other than OPEN and FLUSH",
+                       what, stripe, result, result[29:28], result[27:25], result[24:21]));
+    endtask
+
+    // the first bursts of U (d1,r1) then (d0,r0) with hi_close, as the reissue of an aborted update
+    function host_list reissue_bursts(update_state retry);
+      host_list bursts;
+      bursts.push_back(new_host_burst(retry, 1, 1, 0));
+      bursts.push_back(new_host_burst(retry, 0, 0, 0));
+      bursts[1].close = 1;
+      return bursts;
+    endfunction
+
+    // U (d0,r0) of X opens in entry 0, way 0; stripe bit 3 of entry 0 flipped, so the log gives set X[7:0] XOR 8.
+    // U's closing burst (d1,r1) opens entry 1 and fails there. After both aborts Z of another set opens in entry 0
+    // and stays open while U is reissued
+    task recovery_set_flip_open_update();
+      update_state update;
+      update_state other;
+      update_state retry;
+      host_burst closing;
+      host_list bursts;
+      host_list other_bursts;
+      logic [3:0] states [16];
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      int entry;
+      int way;
+      case_begin("recovery_set_flip_open_update_reissued");
+      wait_idle_status(100);
+      stripe = fresh_stripe(50, 8'hc1);
+      update = partial_update("U (d0,r0) (d1,r1) of X", stripe, symbol_mask(0, 0) | symbol_mask(1, 1));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      host_queue.push_back(new_host_burst(update, 0, 0, 0));
+      closing = new_host_burst(update, 1, 1, 0);
+      closing.close = 1;
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, way, "U before the flip");
+      if (entry != 0 || way != 0) fail($sformatf("U opened in entry %0d, way %0d, expected entry 0, way 0", entry, way));
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd3 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h8, error_info);
+      expect_log_entry(error_info, 0, 0, "stripe bit 3 of entry 0");
+      if (error_info[27:20] != (stripe[7:0] ^ 8'h08))
+        fail($sformatf("ERR_INFO 0x%08x gives SET 0x%02x, expected 0x%02x", error_info, error_info[27:20], stripe[7:0] ^ 8'h08));
+      // the closing burst no longer matches entry 0
+      host_queue.push_back(closing);
+      wait_host_idle(2000);
+      cycles(40);
+      expect_entry_state(1, ENTRY_ERROR, "U's closing burst in entry 1");
+      read_count(count_after);
+      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for the flip and the closing burst", count_before, count_after));
+      abort_and_clear(error_info, "abort of entry 0 from the log");
+      expect_reported(1, stripe, "U's closing burst in entry 1", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for entry 1, expected %0d", error_info, error_info[11:8], SOURCE_SLOT_MISMATCH));
+      expect_log_entry(error_info, 1, 0, "U's closing burst in entry 1");
+      abort_and_clear(error_info, "abort of entry 1 from the log");
+      cycles(20);
+      expect_no_error("after the aborts of entries 0 and 1");
+      entry_states(states);
+      foreach (states[index])
+        if (states[index] != ENTRY_FREE) fail($sformatf("entry %0d in state %0d after the two aborts, expected FREE", index, states[index]));
+      expect_no_word_left(stripe, "U after the aborts of entries 0 and 1");
+      retire(update);
+      // Z of W opens in entry 0
+      other = partial_update("Z (d0,r1) (d2,r2) of W", fresh_stripe(51, 8'hd1), symbol_mask(1, 0) | symbol_mask(2, 2));
+      other_bursts.push_back(new_host_burst(other, 0, 1, 0));
+      other_bursts.push_back(new_host_burst(other, 2, 2, 0));
+      other_bursts[1].close = 1;
+      host_queue.push_back(other_bursts[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(other.stripe, entry, way, "Z");
+      if (entry != 0) fail($sformatf("Z opened in entry %0d, expected entry 0", entry));
+      // the reissue of U, its first burst while Z is open
+      read_count(count_before);
+      retry = partial_update("U reissue", stripe, update.mask);
+      copy_data(retry, update);
+      bursts = reissue_bursts(retry);
+      host_queue.push_back(bursts[0]);
+      wait_host_idle(2000);
+      cycles(40);
+      expect_no_error("first burst of U's reissue with Z open in entry 0");
+      open_entry_of(stripe, entry, way, "U's reissue with Z open");
+      if (entry != 1) fail($sformatf("U's reissue opened in entry %0d, expected entry 1", entry));
+      host_queue.push_back(bursts[1]);
+      wait_finished(retry, 4000);
+      host_queue.push_back(other_bursts[1]);
+      wait_finished(other, 4000);
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before) fail($sformatf("ERR_COUNT %0d -> %0d over U's reissue and Z", count_before, count_after));
+      check_consistent(stripe, 5, "U's reissue");
+      check_consistent(other.stripe, 5, "Z");
+      expect_no_error("U's reissue and Z");
+      case_end();
+    endtask
+
+    // U (d0,r0) (d1,r1) of X closed, no deltas read, its word in FLUSH; stripe bit 3 of its entry flipped. The next
+    // update in entry 0, Z of another set, goes to ERROR before U is reissued
+    task recovery_set_flip_closed_update();
+      update_state update;
+      update_state other;
+      update_state retry;
+      host_list bursts;
+      host_list other_bursts;
+      logic [31:0] error_info;
+      logic [31:0] other_info;
+      logic [31:0] result;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      int entry;
+      int way;
+      case_begin("recovery_set_flip_closed_update_reissued");
+      wait_idle_status(100);
+      stripe = fresh_stripe(52, 8'hc4);
+      update = partial_update("U (d0,r0) (d1,r1) of X", stripe, symbol_mask(0, 0) | symbol_mask(1, 1));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      bursts.push_back(new_host_burst(update, 0, 0, 0));
+      bursts.push_back(new_host_burst(update, 1, 1, 0));
+      bursts[1].close = 1;
+      push_bursts(bursts);
+      wait_closed(update, 2000);
+      cycles(20);
+      lookup(stripe, result);
+      if (!result[30] || result[29:28] != 0 || result[27:25] != TAG_FLUSH || result[24:21] != 0)
+        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after U's hi_close, expected HIT, WAY 0, FLUSH, SLOT 0", stripe, result));
+      expect_entry_state(0, ENTRY_CLOSED, "U after hi_close");
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'd3 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h8, error_info);
+      expect_log_entry(error_info, 0, 0, "stripe bit 3 of entry 0");
+      abort_and_clear(error_info, "abort of entry 0 from the log");
+      cycles(20);
+      expect_no_error("after the abort of entry 0");
+      expect_entry_state(0, ENTRY_FREE, "U after its abort");
+      expect_no_word_left(stripe, "U after the abort of entry 0");
+      retire(update);
+      // Z of W opens in entry 0 and goes to ERROR
+      other = partial_update("Z (d0,r1) (d2,r2) of W", fresh_stripe(53, 8'hd4), symbol_mask(1, 0) | symbol_mask(2, 2));
+      other.expect_error = 1;
+      other.forbid_egress = 1;
+      other.send_deltas = 0;
+      other_bursts.push_back(new_host_burst(other, 0, 1, 0));
+      other_bursts.push_back(new_host_burst(other, 2, 2, 0));
+      other_bursts[1].close = 1;
+      host_queue.push_back(other_bursts[0]);
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(other.stripe, entry, way, "Z");
+      if (entry != 0) fail($sformatf("Z opened in entry %0d, expected entry 0", entry));
+      csr_write(REG_INJECT, 32'h2 | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, other.stripe, other_info);
+      // the reissue of U while entry 0 is in ERROR
+      retry = partial_update("U reissue", stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(reissue_bursts(retry));
+      wait_host_idle(2000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d for the two flips and U's reissue, expected the two flips only", count_before, count_after));
+      wait_finished(retry, 4000);
+      // Z closed, aborted and reissued
+      host_queue.push_back(other_bursts[1]);
+      wait_closed(other, 2000);
+      abort_and_clear(other_info, "abort of Z from the log");
+      retire(other);
+      retry = partial_update("Z reissue", other.stripe, other.mask);
+      copy_data(retry, other);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for two flips", count_before, count_after));
+      check_consistent(stripe, 5, "U's reissue");
+      check_consistent(other.stripe, 5, "Z's reissue");
+      expect_no_error("U's and Z's reissues");
+      case_end();
+    endtask
+
+    // ABORT with INVALIDATE of a closed update after a parity flip; a LOOKUP while the tag sweep runs, then the time
+    // from the ABORT write's address handshake to irq (ABORT_DONE enabled)
+    task recovery_abort_sweep_time();
+      update_state update;
+      logic [31:0] error_info;
+      longint written;
+      longint taken;
+      int status;
+      int count;
+      case_begin("recovery_abort_sweep_time");
+      wait_idle_status(100);
+      update = partial_update("T (d0,r0)", fresh_stripe(54, 8'hc7), symbol_mask(0, 0));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      push_bursts(plan_bursts(update, PLAN_SINGLE));
+      wait_closed(update, 2000);
+      cycles(20);
+      csr_write(REG_INJECT, 32'h2 | (32'd32 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, update.stripe, error_info);
+      csr_write(REG_IRQ_STATUS, 32'h1);
+      csr_write(REG_IRQ_ENABLE, 32'h2);
+      fork
+        begin
+          axi_write(REG_ABORT, abort_command(error_info), 4'hf, 0, 0, 0, status);
+          if (status != 0) fail(axi_error_text);
+        end
+        watch_address_handshake(0, written);
+      join
+      lookup_in_time(update.stripe, 0, "LOOKUP after the ABORT write");
+      @(negedge vif.core_clk);
+      #0.02;
+      taken = cycle;
+      if (vif.irq)
+        fail($sformatf("irq high %0d core cycles after the ABORT write's address handshake, at the LOOKUP result; expected the sweep still running",
+                       taken - written));
+      count = 0;
+      while (!vif.irq && count < 2000) begin
+        @(negedge vif.core_clk);
+        #0.02;
+        count++;
+      end
+      taken = cycle;
+      info($sformatf("ABORT with INVALIDATE and one LOOKUP: irq %0d core cycles after the ABORT write's address handshake", taken - written));
+      if (!vif.irq) fail("irq not high 2000 core cycles after the ABORT write");
+      else if (taken - written < SWEEP_MIN_CYCLES || taken - written > SWEEP_MAX_CYCLES)
+        fail($sformatf("irq %0d core cycles after the ABORT write's address handshake, expected %0d to %0d", taken - written,
+                       SWEEP_MIN_CYCLES, SWEEP_MAX_CYCLES));
+      retire(update);
+      csr_write(REG_IRQ_STATUS, 32'h2);
+      csr_write(REG_IRQ_ENABLE, 32'h0);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after the abort");
+      expect_entry_state(0, ENTRY_FREE, "T after its abort");
+      expect_lookup(update.stripe, 0, "T after its abort");
+      case_end();
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
@@ -2855,6 +3111,9 @@ package spc_tb_env_pkg;
       expect_no_error("reissue of U");
       case_end();
       recovery_abort_invalidates_every_way();
+      recovery_set_flip_open_update();
+      recovery_set_flip_closed_update();
+      recovery_abort_sweep_time();
       final_checks(1);
     endtask
 
