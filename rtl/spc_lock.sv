@@ -98,6 +98,8 @@ module spc_lock
   output logic [1:0]   tag_invalidate_way,
   output logic [3:0]   tag_invalidate_slot,
   input  logic         tag_invalidate_busy,
+  output logic         tag_sweep_valid,
+  input  logic         tag_sweep_done,
   output logic         abort_free_any,
 
   // entry status for the parity engine, egress and control port
@@ -641,11 +643,11 @@ module spc_lock
 
   // an aborted entry keeps dropping its update's host beats until hi_close; an entry whose own
   // parity failed cannot be trusted to match those beats, so its abort acts at once. One abort
-  // acts per cycle, and none while the tag still checks the way of the one before.
+  // acts at a time, and none while the tag still checks the way or sweeps the sets of the one before.
   logic [N_OPEN-1:0] abort_ready;
   logic              abort_hold;
 
-  assign abort_hold = tag_invalidate_valid | tag_invalidate_busy;
+  assign abort_hold = tag_sweep_valid | tag_invalidate_busy;
 
   always_comb begin
     for (int e = 0; e < N_OPEN; e++) begin
@@ -823,9 +825,9 @@ module spc_lock
       abort_seen_q <= abort_toggle_q;
       inject_seen_q <= inject_toggle_q;
       clear_seen_q <= error_clear_toggle_q;
-      // a count rather than a toggle: ctl_clk samples it every second core cycle, and frees in two
-      // consecutive core cycles would cancel a toggle
-      if (|abort_free) begin
+      // an abort is done when the tag sweep after it has ended. A count rather than a toggle: ctl_clk
+      // samples it every second core cycle, and two steps between samples would cancel a toggle
+      if (tag_sweep_done) begin
         abort_done_count <= abort_done_count + 2'd1;
       end
       for (int e = 0; e < N_OPEN; e++) begin
@@ -843,7 +845,8 @@ module spc_lock
     end
   end
 
-  // tag state writes: flush at close, done when the stripe's last entry frees, invalidate on abort
+  // tag state writes: flush at close, done when the stripe's last entry frees; every abort sweeps the tag for
+  // its slot, and one with INVALIDATE first checks the set and way that firmware gave
   logic        done_last_of_stripe;
 
   always_comb begin
@@ -860,6 +863,7 @@ module spc_lock
       tag_flush_valid <= 1'b0;
       tag_done_valid <= 1'b0;
       tag_invalidate_valid <= 1'b0;
+      tag_sweep_valid <= 1'b0;
       tag_flush_set <= 8'd0;
       tag_flush_way <= 2'd0;
       tag_done_set <= 8'd0;
@@ -875,9 +879,10 @@ module spc_lock
       tag_done_set <= stripe_q[done_slot][7:0];
       tag_done_way <= way_q[done_slot];
       tag_invalidate_valid <= 1'b0;
+      tag_sweep_valid <= |abort_free;
       for (int e = 0; e < N_OPEN; e++) begin
-        if (abort_free[e] & abort_invalidate_q[e]) begin
-          tag_invalidate_valid <= 1'b1;
+        if (abort_free[e]) begin
+          tag_invalidate_valid <= abort_invalidate_q[e];
           tag_invalidate_set <= abort_set_q[e];
           tag_invalidate_way <= abort_way_q[e];
           tag_invalidate_slot <= 4'(e);

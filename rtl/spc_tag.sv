@@ -51,6 +51,8 @@ module spc_tag
   input  logic [1:0]   invalidate_way,
   input  logic [3:0]   invalidate_slot,
   output logic         invalidate_busy,
+  input  logic         sweep_valid,
+  output logic         sweep_done,
   input  logic         abort_free_any,
 
   // control port
@@ -105,6 +107,25 @@ module spc_tag
   logic        check_ok_q;
   logic        check_write_q;
 
+  // sweep after every abort: each set is read once, and every way whose word names the aborted slot in OPEN or
+  // FLUSH is cleared. Bit 8 of the count is set once every set has been read.
+  logic        sweep_pending_q;
+  logic [8:0]  sweep_count_q;
+  logic [8:0]  sweep_count_next;
+  logic        sweep_read_q;
+  logic        sweep_c2_q;
+  logic        sweep_c3_q;
+  logic [7:0]  sweep_c2_set_q;
+  logic [7:0]  sweep_c3_set_q;
+  logic        sweep_ok_q;
+  logic        sweep_write_q;
+  logic [7:0]  sweep_set_q;
+  logic [3:0]  sweep_mask_q;
+  logic [3:0]  sweep_clear;
+  logic        sweep_found;
+  logic        sweep_read_next;
+  logic        sweep_end;
+
   // pipeline stages
   logic        c2_new_q;
   logic [3:0]  c2_slot_q;
@@ -153,7 +174,7 @@ module spc_tag
   assign lookup_request = lookup_toggle != lookup_seen_q;
   // a host header is checked at least four cycles after the previous one, so its read never meets
   // that burst's write-back
-  assign do_event = ~init_active_q & ~c4_write_q & ~check_read_q & ~check_write_q & state_slot_q & (flush_pending_q | done_pending_q);
+  assign do_event = ~init_active_q & ~c4_write_q & ~check_read_q & ~check_write_q & ~sweep_write_q & state_slot_q & (flush_pending_q | done_pending_q);
   assign lookup_ready = ~write_access & lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q & ~check_read_q & ~flush_pending_q & ~done_pending_q;
   assign do_lookup = lookup_ready & ~read_request;
   assign lookup_waiting = lookup_pending_q & ~lookup_c2_q & ~lookup_c3_q;
@@ -167,7 +188,7 @@ module spc_tag
   // is the newest; header reads stay blocked until it has been written
   assign check_start = invalidate_pending_q & ~check_read_q & ~check_c2_q & ~check_c3_q & ~init_active_q & ~c3_valid_q & ~read_valid_c2;
   // the lock table holds its set, way and slot and issues no other invalidation while this is high
-  assign invalidate_busy = invalidate_pending_q | check_ok_q | check_write_q;
+  assign invalidate_busy = invalidate_pending_q | check_ok_q | check_write_q | sweep_pending_q;
 
   // state writes, DONE first, take only cycles in which no host header can read: the cycle after a
   // host beat that is not the last of its burst, after no host beat, or one in which headers are held
@@ -188,6 +209,8 @@ module spc_tag
   always_comb begin
     tag_busy_next = invalidate_valid | init_start;
     tag_busy_next = tag_busy_next | invalidate_pending_q | check_ok_q;
+    // no host header is checked while the sweep runs, so no new word can name the aborted slot
+    tag_busy_next = tag_busy_next | sweep_valid | sweep_pending_q;
     tag_busy_next = tag_busy_next | ((flush_next | done_next) & state_slot_next);
     tag_busy_next = tag_busy_next | (init_active_q & (init_count_q != 8'hff));
     // a waiting lookup takes the next free cycle ahead of a host header, and a header is not
@@ -231,13 +254,17 @@ module spc_tag
   logic [7:0]  write_addr;
   logic [3:0]  write_way_men;
 
-  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | check_write_q | ((flush_pending_q | done_pending_q) & ~check_read_q & state_slot_q)));
+  write_access_is_current: assert property (@(posedge clk) disable iff (!rst_n) write_access == (c4_write_q | init_active_q | check_write_q | sweep_write_q | ((flush_pending_q | done_pending_q) & ~check_read_q & state_slot_q)));
   flush_never_lost: assert property (@(posedge clk) disable iff (!rst_n) !(flush_valid & flush_pending_q & ~(do_event & ~done_pending_q) & ~flush_drop));
   done_never_lost: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & done_pending_q & ~do_event & ~done_drop));
   flush_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(flush_valid & c4_write_q & (c4_set_q == flush_set) & (c4_way_q == flush_way)));
   done_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid & c4_write_q & (c4_set_q == done_set) & (c4_way_q == done_way)));
   check_read_alone: assert property (@(posedge clk) disable iff (!rst_n) !(check_read_q & (header_ready | write_access | c4_write_q)));
   invalidate_one_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(invalidate_valid & invalidate_busy));
+  sweep_one_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_valid & sweep_pending_q));
+  sweep_read_alone: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_read_q & (header_ready | write_access | lookup_ready_q | check_read_q)));
+  sweep_holds_headers: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_pending_q & (header_ready | ~tag_busy_q)));
+  sweep_slot_held: assert property (@(posedge clk) disable iff (!rst_n) sweep_pending_q & ~sweep_valid |-> $stable(invalidate_slot));
 
   always_comb begin
     write_addr = 8'd0;
@@ -270,6 +297,12 @@ module spc_tag
       for (int w = 0; w < 4; w++) begin
         bm[w] = {64{1'b1}};
       end
+    end else if (sweep_write_q) begin
+      write_addr = sweep_set_q;
+      write_way_men = sweep_mask_q;
+      for (int w = 0; w < 4; w++) begin
+        bm[w] = {64{1'b1}};
+      end
     end else if (done_pending_q) begin
       write_addr = done_set_q;
       write_way_men[done_way_q] = 1'b1;
@@ -290,9 +323,9 @@ module spc_tag
   // a lookup yields to a read, so either one enables the port. A host header enables the port
   // even when the drive-read header has the check this cycle: that read is not used, and the
   // enable does not wait for the other stream, which enters on the far side of the block.
-  assign way_enable = way_write_q | {4{header_ready | lookup_ready_q | check_read_q}};
+  assign way_enable = way_write_q | {4{header_ready | lookup_ready_q | check_read_q | sweep_read_q}};
   assign wen = write_access;
-  assign addr = write_access ? write_addr : (do_read ? read_set : (check_read_q ? invalidate_set : lookup_stripe[7:0]));
+  assign addr = write_access ? write_addr : (do_read ? read_set : (check_read_q ? invalidate_set : (sweep_read_q ? sweep_count_q[7:0] : lookup_stripe[7:0])));
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     spc_tag_ram u_tag_ram (
@@ -547,6 +580,17 @@ module spc_tag
     end
   end
 
+  // a sweep clears valid words of the aborted slot in OPEN or FLUSH with good parity; DONE words and words
+  // of other slots stay
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      sweep_clear[w] = sweep_c3_q & way_valid[w] & ~parity_error[w] & (way_slot[w] == invalidate_slot) & ((way_state[w] == TAG_OPEN) | (way_state[w] == TAG_FLUSH));
+    end
+    sweep_found = |sweep_clear;
+  end
+
+  sweep_clears_named_ways: assert property (@(posedge clk) disable iff (!rst_n) sweep_write_q |-> ((way_write_q & ~sweep_mask_q) == 4'd0) & (write_addr == sweep_set_q));
+
   assign result_valid = c3_valid_q;
   assign result_slot = c3_slot_q;
   assign result_new = c3_new_q;
@@ -566,8 +610,9 @@ module spc_tag
   logic [1:0] flush_way_next;
   logic [1:0] done_way_next;
   logic [3:0] write_way_men_next;
+  logic       lookup_ready_next;
 
-  assign write_next = init_busy_next | check_ok_q | ((flush_next | done_next) & ~check_start & state_slot_next) | (c3_valid_q & ~check_error);
+  assign write_next = init_busy_next | check_ok_q | sweep_ok_q | ((flush_next | done_next) & ~check_start & state_slot_next) | (c3_valid_q & ~check_error);
   assign lookup_pending_next = lookup_request | (lookup_pending_q & ~lookup_c3_q);
   // a new request restarts the lookup, so a read in flight is dropped and the result is never mixed
   assign lookup_c2_next = do_lookup & ~lookup_request;
@@ -581,6 +626,8 @@ module spc_tag
       write_way_men_next = 4'hf;
     end else if (check_ok_q) begin
       write_way_men_next[invalidate_way] = 1'b1;
+    end else if (sweep_ok_q) begin
+      write_way_men_next = sweep_mask_q;
     end else if (done_next) begin
       write_way_men_next[done_way_next] = 1'b1;
     end else if (flush_next) begin
@@ -596,7 +643,62 @@ module spc_tag
     end else begin
       write_access <= write_next;
       way_write_q <= {4{write_next}} & write_way_men_next;
-      lookup_ready_q <= ~write_next & lookup_pending_next & ~lookup_c2_next & ~lookup_c3_next & ~check_start & ~flush_next & ~done_next;
+      lookup_ready_q <= lookup_ready_next;
+    end
+  end
+
+  assign lookup_ready_next = ~write_next & lookup_pending_next & ~lookup_c2_next & ~lookup_c3_next & ~check_start & ~flush_next & ~done_next;
+
+  // the sweep starts once the checked invalidation has ended and reads a set in each port cycle that no write
+  // and no lookup takes. A word found to clear cancels the reads behind it, which are repeated after its write.
+  always_comb begin
+    sweep_count_next = sweep_count_q;
+    if (sweep_read_q) begin
+      sweep_count_next = sweep_count_q + 9'd1;
+    end
+    if (sweep_ok_q) begin
+      sweep_count_next = {1'b0, sweep_set_q} + 9'd1;
+    end
+    if (sweep_valid) begin
+      sweep_count_next = 9'd0;
+    end
+  end
+
+  assign sweep_read_next = sweep_pending_q & ~sweep_count_next[8] & ~invalidate_pending_q & ~write_next & ~lookup_ready_next;
+  assign sweep_end = sweep_pending_q & sweep_count_q[8] & ~sweep_read_q & ~sweep_c2_q & ~sweep_c3_q & ~sweep_ok_q & ~sweep_write_q;
+  assign sweep_done = sweep_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_pending_q <= 1'b0;
+      sweep_count_q <= 9'd0;
+      sweep_read_q <= 1'b0;
+      sweep_c2_q <= 1'b0;
+      sweep_c3_q <= 1'b0;
+      sweep_c2_set_q <= 8'd0;
+      sweep_c3_set_q <= 8'd0;
+      sweep_ok_q <= 1'b0;
+      sweep_write_q <= 1'b0;
+      sweep_set_q <= 8'd0;
+      sweep_mask_q <= 4'd0;
+    end else begin
+      if (sweep_valid) begin
+        sweep_pending_q <= 1'b1;
+      end else if (sweep_end) begin
+        sweep_pending_q <= 1'b0;
+      end
+      sweep_count_q <= sweep_count_next;
+      sweep_read_q <= sweep_read_next;
+      sweep_c2_q <= sweep_read_q & ~sweep_found & ~sweep_ok_q;
+      sweep_c3_q <= sweep_c2_q & ~sweep_found;
+      sweep_c2_set_q <= sweep_count_q[7:0];
+      sweep_c3_set_q <= sweep_c2_set_q;
+      sweep_ok_q <= sweep_found;
+      sweep_write_q <= sweep_ok_q;
+      if (sweep_found) begin
+        sweep_set_q <= sweep_c3_set_q;
+        sweep_mask_q <= sweep_clear;
+      end
     end
   end
 

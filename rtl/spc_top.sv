@@ -292,6 +292,8 @@ module spc_top
   logic [1:0]   tag_invalidate_way;
   logic [3:0]   tag_invalidate_slot;
   logic         tag_invalidate_busy;
+  logic         tag_sweep_valid;
+  logic         tag_sweep_done;
   logic         abort_free_any;
 
   // parity pipeline
@@ -490,6 +492,8 @@ module spc_top
     .tag_invalidate_way(tag_invalidate_way),
     .tag_invalidate_slot(tag_invalidate_slot),
     .tag_invalidate_busy(tag_invalidate_busy),
+    .tag_sweep_valid(tag_sweep_valid),
+    .tag_sweep_done(tag_sweep_done),
     .abort_free_any(abort_free_any),
     .slot_open(slot_open),
     .slot_flush(slot_flush),
@@ -550,6 +554,8 @@ module spc_top
     .invalidate_way(tag_invalidate_way),
     .invalidate_slot(tag_invalidate_slot),
     .invalidate_busy(tag_invalidate_busy),
+    .sweep_valid(tag_sweep_valid),
+    .sweep_done(tag_sweep_done),
     .abort_free_any(abort_free_any),
     .lookup_toggle(lookup_toggle),
     .lookup_stripe(lookup_stripe),
@@ -794,7 +800,8 @@ module spc_top
 
   // the queue heads in the slices change when egress takes a word
   assign slice_clock_enable = slice_enable | ~fifo_empty;
-  assign core_idle = idle & ~init_busy;
+  // a self-test during an abort's tag sweep would take the tag macros from it, so the test is refused then
+  assign core_idle = idle & ~init_busy & ~tag_sweep_valid & ~tag_invalidate_busy;
 
   spc_mbist u_mbist (
     .clk(clk_mbist),

@@ -3419,7 +3419,27 @@ package spc_tb_env_pkg;
       cycles(20);
     endtask
 
-    // two aborts take effect on adjacent core cycles; each sets ABORT_DONE
+    // the two aborts take effect one after the other, each with its tag sweep, so their ABORT_DONE events are at least
+    // 256 core cycles apart: ABORT_DONE is cleared when seen and must be seen twice, with irq high each time
+    int abort_done_seen;
+
+    task abort_done_twice(string what);
+      logic [31:0] value;
+      abort_done_seen = 0;
+      for (int polls = 0; polls < 400 && abort_done_seen < 2; polls++) begin
+        csr_read(REG_IRQ_STATUS, value);
+        if (value[1]) begin
+          if (!vif.irq) fail($sformatf("%s: irq low with ABORT_DONE set and enabled (IRQ_STATUS 0x%08x)", what, value));
+          csr_write(REG_IRQ_STATUS, 32'h2);
+          abort_done_seen++;
+        end
+      end
+      if (abort_done_seen != 2)
+        fail($sformatf("%s: ABORT_DONE seen %0d times in 400 reads of IRQ_STATUS, expected once for each of the two aborts", what,
+                       abort_done_seen));
+    endtask
+
+    // two aborts that would take effect on adjacent core cycles; each sets ABORT_DONE
     task errors_abort_done_adjacent_frees();
       update_state first;
       update_state second;
@@ -3450,9 +3470,7 @@ package spc_tb_env_pkg;
         csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS with the second abort waiting for hi_close", offset));
         // sweep -6 to +6
         close_then_abort(bursts[2], offset, abort_command(first_info));
-        csr_read(REG_IRQ_STATUS, value);
-        if (!value[1]) fail($sformatf("offset %0d: IRQ_STATUS 0x%08x after both aborts took effect, ABORT_DONE not set", offset, value));
-        if (!vif.irq) fail($sformatf("offset %0d: irq low after both aborts with ABORT_DONE enabled", offset));
+        abort_done_twice($sformatf("offset %0d", offset));
         expect_entry_state(first_entry, ENTRY_FREE, $sformatf("offset %0d: first update after its abort", offset));
         expect_entry_state(second_info[3:0], ENTRY_FREE, $sformatf("offset %0d: second update after its abort", offset));
         csr_write(REG_IRQ_STATUS, 32'h3);
@@ -3465,7 +3483,7 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
-    // two aborts without INVALIDATE free their entries on consecutive core cycles; ABORT_DONE is set for them
+    // two aborts without INVALIDATE that would free their entries on consecutive core cycles; each sets ABORT_DONE
     task errors_abort_done_consecutive_frees();
       update_state first;
       update_state second;
@@ -3502,10 +3520,7 @@ package spc_tb_env_pkg;
         if (vif.irq) fail($sformatf("offset %0d: irq high before either abort took effect", offset));
         // sweep -6 to +6
         close_then_abort(bursts[2], offset, abort_command(first_info) & ~32'h1_0000);
-        csr_read(REG_IRQ_STATUS, value);
-        if (!value[1]) fail($sformatf("offset %0d: IRQ_STATUS 0x%08x after both aborts without INVALIDATE took effect, ABORT_DONE not set",
-                                      offset, value));
-        if (!vif.irq) fail($sformatf("offset %0d: irq low after both aborts without INVALIDATE with ABORT_DONE enabled", offset));
+        abort_done_twice($sformatf("offset %0d, without INVALIDATE", offset));
         expect_entry_state(first_entry, ENTRY_FREE, $sformatf("offset %0d: first update after its abort", offset));
         expect_entry_state(second_entry, ENTRY_FREE, $sformatf("offset %0d: second update after its abort", offset));
         csr_write(REG_IRQ_STATUS, 32'h3);
