@@ -227,7 +227,9 @@ Source  Name                Cause and outcome
                             update than the one granted or an update in
                             error, or a later burst of an update finds no
                             tag of its own; the requesting update goes to
-                            ERROR
+                            ERROR. The tag sweep of an abort clears every
+                            word of the aborted update before ABORT_DONE,
+                            so such a word never fails a later update
 4       OVERWRITE           a symbol written twice in one update; ERROR
 5       INCOMPLETE          a full-stripe update closes without all its
                             symbols; ERROR
@@ -259,16 +261,39 @@ Firmware recovers an update in ERROR as follows. It waits until the drive
 channels have returned every read issued for that update. It writes ABORT
 with the entry, the set and way from the log, and INVALIDATE set when the
 log gives a way. The abort takes effect once the update is closed (its
-``hi_close`` beat accepted): the entry is freed, the way is invalidated if
-its word is the update's own, and IRQ_STATUS.ABORT_DONE is set. The word is
-the update's own when it names the aborted entry in state OPEN or FLUSH. A
-word with a parity error is invalidated as well. A way that a later update
-of the stripe has taken, or a way of another stripe given by a corrupted
-stripe field, is left as it is. Until then the entry keeps dropping the
+``hi_close`` beat accepted). Until then the entry keeps dropping the
 update's host beats, so beats still in flight never open a new update. An
 entry whose own parity failed (source 2) cannot be trusted to match those
 beats, so its abort takes effect at once: firmware writes that ABORT only
 after the update's ``hi_close`` has been accepted.
+
+When the abort takes effect, the entry is freed and the tag words of the
+update are cleared in two steps:
+
+* With INVALIDATE, the word at the SET and WAY written to ABORT is read
+  and invalidated if it is the update's own or fails its parity.
+* With or without INVALIDATE, the tag sweep then reads all 256 sets and
+  invalidates every word that is the update's own.
+
+A word is the update's own when it is valid, has good parity and names the
+aborted entry in state OPEN or FLUSH. DONE words and words that name
+another entry (a later update of the stripe, or another stripe given by a
+corrupted stripe field) are left as they are. IRQ_STATUS.ABORT_DONE is set
+when the sweep has ended. From then on, until the entry is granted again,
+no valid word with good parity names the entry in OPEN or FLUSH, whichever
+field of the entry was corrupted.
+
+While the sweep runs, no host burst header is checked: a host burst that
+starts waits in the two-beat ingress buffer until the sweep has ended.
+Drive-read beats and egress continue, and a LOOKUP is answered between
+sweep reads, within a few core cycles. A further abort takes effect only
+after the sweep has ended. The sweep takes 260 core cycles from the core
+cycle after the entry is freed. The checked invalidation with INVALIDATE
+adds 4 core cycles, or 5 when it clears its word. Each word that the sweep
+clears adds 4 core cycles, and each LOOKUP read and tag state write during
+the sweep adds one. ABORT_DONE is set within two core cycles of the end of
+the sweep.
+
 The drive channels send no delta for an update that firmware has aborted;
 a delta that arrives after its entry was freed matches no entry and is
 logged as STRAY_DELTA.
@@ -305,13 +330,19 @@ scratch macro                         first; flush reads use the cycles it
                                       leaves free, so egress order is free
 an abort while the update's beats     the abort waits for ``hi_close``; the
 are in flight                         update's beats are dropped until then
-two aborts that can take effect in    they take effect one after the other,
-one cycle or close together           a few core cycles apart
+two aborts that can take effect in    they take effect one after the other;
+one cycle or close together           the second takes effect when the tag
+                                      sweep of the first has ended, and
+                                      each sets ABORT_DONE
+a host burst or a LOOKUP during the   the host burst waits until the sweep
+tag sweep of an abort                 has ended; the LOOKUP is answered
+                                      between sweep reads
 an error while an egress burst of     the burst finishes its four beats with
 the update is being sent              its tags; no further burst starts
 a test request during traffic         ``hi_ready`` and ``dr_ready`` go low;
                                       the test is refused if any update is
-                                      in progress or egress holds a beat
+                                      in progress, the tag sweep of an
+                                      abort runs or egress holds a beat
 a test request during the tag         refused unless the initialization has
 initialization                        ended eight core cycles after the
                                       request reaches the core
@@ -427,10 +458,11 @@ scratch macro of slice k.
 
 A test runs as a level handshake. The JTAG master writes MBIST_CTRL with
 START = 1. The block stops accepting host and drive-read beats. If, after
-the beat pipeline has drained, any lock entry is in use or egress holds a
-beat, the test is refused: DONE rises with REFUSED set and traffic
-resumes. Otherwise March C- runs over every port of all 12 macros, the tag
-array is initialized, and DONE rises with the results. The master reads
+the beat pipeline has drained, any lock entry is in use, the tag sweep of
+an abort runs or egress holds a beat, the test is refused: DONE rises with
+REFUSED set and traffic resumes. Otherwise March C- runs over every port
+of all 12 macros, the tag array is initialized, and DONE rises with the
+results. The master reads
 MBIST_STAT and writes START = 0, which clears DONE. A capture of
 MBIST_STAT with DONE 1 holds the status of the test that DONE answers, and
 while DONE is 0 bits [203:2] read 0. START = 0 during a test, or a TAP

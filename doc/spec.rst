@@ -133,11 +133,13 @@ and one check tree per entry against three copies and voters.
 An abort (ABORT register) marks an entry in ERROR. The entry frees only
 once its ``closed`` bit is set, so the rest of a failed update is dropped
 rather than opening a new update that would never end. An abort of an
-entry that is not in ERROR is ignored. One abort takes effect per cycle,
+entry that is not in ERROR is ignored. One abort takes effect at a time,
 the lowest entry first, and none takes effect while the tag still handles
-the invalidation of the one before. With INVALIDATE, the entry's slot
-and the set and way given by firmware go to the tag in the next cycle,
-and the lock table holds them until the tag has finished.
+the one before. Every abort sends the entry's slot to the tag in the next
+cycle, with the set and way given by firmware, and the lock table holds
+them until the tag has finished. The tag checks the given set and way only
+with INVALIDATE, and sweeps all sets after every abort. The abort is done
+when the sweep ends.
 
 The error log in ``spc_lock`` is one record. Each entry has a three-bit
 report field, outside the parity, that holds the source of its error from
@@ -192,15 +194,33 @@ write-back to the word while the state write waits drops the state write,
 and one that comes after it overwrites it. A state write therefore never
 changes a word that a later header has taken.
 
-An abort with INVALIDATE clears only the aborted update's own word. The
-tag waits until no header write-back is in flight, reads the set and
-checks the given way when the word arrives. If the word names the aborted
-entry in OPEN or FLUSH, or fails its parity, the way is written to zero
-(even parity) two cycles later. Otherwise the word is left as it is,
-since it belongs to a later update of the stripe or, when the entry's
-set bits were corrupted, to another stripe. No host header is checked
-from the cycle after the abort frees the entry until this is done, so a
-header that finds the entry freed also finds its word invalidated.
+An abort clears the aborted update's own words: valid words with good
+parity that name the aborted slot in OPEN or FLUSH. DONE words and words
+of other slots are left as they are, since they belong to a finished
+update, to a later update of the stripe or to another stripe. The clear
+has two steps.
+
+* Checked invalidation, with INVALIDATE only. The tag waits until no
+  header write-back is in flight, reads the given set and checks the given
+  way when the word arrives. If the word is the update's own, or fails its
+  parity, the way is written to zero (even parity) two cycles later.
+* Sweep, after every abort. A set count reads sets 0 to 255 in the port
+  cycles that no write and no lookup takes. At c3 the four ways are
+  checked, and the ways that are the update's own are written to zero
+  two cycles later in one masked write. The reads issued behind that set
+  are dropped and repeated after the write.
+
+The entry's stripe field gives the set of the checked invalidation, so a
+corrupted set bit leads it to another set. The sweep finds the update's
+words wherever they are. Without lookups, state writes or words to clear,
+the sweep ends 260 cycles after the cycle that follows the abort's free of
+the entry (256 reads and four cycles of pipeline). The checked
+invalidation adds 4 cycles, or 5 when it writes, each word that the sweep
+clears adds 4, and each lookup read and state write in between adds one.
+No host header is checked from the cycle after the abort frees the entry
+until the sweep has ended, so no new word can name the aborted slot, and
+a header that finds the entry freed also finds its words invalidated. The
+lock table counts the abort as done when the sweep ends.
 
 A host header that is granted reads all four ways in the same cycle as the
 lock check (c1). The words are captured at c2 and checked at c3:
@@ -220,16 +240,17 @@ A new update takes the hit way if the stripe hits, else the lowest invalid
 way not pinned, else the oldest way not pinned. Ages stop at 3, and of
 unpinned ways of equal age the lowest-numbered is replaced. An OPEN word
 whose entry has closed only waits for its FLUSH write. An OPEN word whose
-entry is free, or has been granted again and not yet written its way, was
-left by an update whose word an abort did not clear, and a new update
-takes it.
+entry is free, or has been granted again and not yet written its way,
+names no unclosed update, and a new update takes it.
 
 The tag macro is single-ported. The initialization and the header
 write-back at c4 come first, then the read and the write of an abort's
-invalidation, then DONE and FLUSH writes, then firmware lookups, then the
-host header's read at c1. A host header is not checked in a cycle that a
-state write takes, while a lookup waits for its read, or in the cycle
-after an abort frees an entry. A lookup reads only when no state write
+checked invalidation, then the sweep's writes, then DONE and FLUSH writes,
+then firmware lookups, then the sweep's reads and the host header's read
+at c1, which never meet, since host headers are held during a sweep. A
+host header is not checked in a cycle that a state write takes, while a
+lookup waits for its read, or from the cycle after an abort frees an
+entry until its sweep has ended. A lookup reads only when no state write
 waits, and a waiting lookup lets the state writes take the next cycles.
 A host header that the lock table keeps waiting is presented again in
 every cycle, and the lookup's turn ahead of it answers LOOKUP within a few
@@ -616,12 +637,13 @@ held data and ``DATA_DRIVES`` on core_clk before they fan out over its
 entries, so its commands act one core cycle after the ctl_clk edge. Core
 status is read by ctl_clk directly. The error log, entry states and
 counters are core_clk registers. The one event from the core, an abort
-taking effect, is a two-bit count that the lock table raises by one in
-each core cycle with an abort free. ``spc_csr`` sets ABORT_DONE when the
-count differs from its sample of the previous ctl_clk cycle. A ctl_clk
-cycle spans two core cycles, so the count moves by at most two between
-samples and never returns to the sampled value, whereas a toggle would
-lose frees in two consecutive core cycles.
+done, is a two-bit count that the lock table raises by one in the core
+cycle in which the tag sweep after an abort ends. ``spc_csr`` sets
+ABORT_DONE when the count differs from its sample of the previous ctl_clk
+cycle. A ctl_clk cycle spans two core cycles, so the count moves by at
+most two between samples and never returns to the sampled value. Sweeps
+end at least 260 core cycles apart, so it moves by at most one between
+samples.
 
 Test
 ----
@@ -655,9 +677,9 @@ since the start. A test whose request fell returns to idle at its end
 without an acknowledge, so a request raised again during it starts a new
 test. A reset of one side alone therefore never reads as a request or as
 an answer. A test starts only when, eight cycles after the request, the
-lock table is empty, the pipeline and egress are empty and the tag
-initialization is over. Otherwise it is refused. The self-test is followed
-by the tag initialization.
+lock table is empty, the pipeline and egress are empty, no abort's tag
+sweep runs and the tag initialization is over. Otherwise it is refused.
+The self-test is followed by the tag initialization.
 
 Scan
 ~~~~
