@@ -2613,6 +2613,41 @@ package spc_tb_env_pkg;
           expect_lookup(stripe, 0, $sformatf("round %0d abort before close with INVALIDATE", round));
         end
 
+        // tag parity, ABORT written before hi_close and then a second ABORT write (to an entry not in ERROR, so
+        // ignored) with another SET; the first abort invalidates the word of its own SET when it takes effect
+        stripe = fresh_stripe(19, 8'h70 + round);
+        update = partial_update($sformatf("entry round %0d tag parity, second ABORT write", round), stripe,
+                                symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(2, 2));
+        update.expect_error = 1;
+        update.forbid_egress = 1;
+        update.send_deltas = 0;
+        rest.delete();
+        rest.push_back(new_host_burst(update, 0, 0, 0));
+        rest.push_back(new_host_burst(update, 1, 1, 0));
+        rest.push_back(new_host_burst(update, 2, 2, 0));
+        rest[2].close = 1;
+        csr_write(REG_INJECT, 32'h1);
+        host_queue.push_back(rest[0]);
+        host_queue.push_back(rest[1]);
+        expect_error(SOURCE_TAG_PARITY, stripe, error_info);
+        wait_host_idle(2000);
+        csr_write(REG_ABORT, abort_command(error_info));
+        csr_write(REG_ABORT, (abort_command(error_info) & ~32'hff0f) | 32'((error_info[3:0] + 4'd1) % 8) | (32'(stripe[7:0] ^ 8'h80) << 8));
+        cycles(20);
+        expect_entry_state(error_info[3:0], ENTRY_ERROR, $sformatf("round %0d tag parity, before hi_close", round));
+        host_queue.push_back(rest[2]);
+        wait_host_idle(2000);
+        abort_wait(200, $sformatf("round %0d tag parity, second ABORT write", round));
+        csr_write(REG_IRQ_STATUS, 32'h3);
+        retire(update);
+        expect_entry_state(error_info[3:0], ENTRY_FREE, $sformatf("round %0d tag parity, after the close", round));
+        expect_lookup(stripe, 0, $sformatf("round %0d tag parity, after the abort with a second ABORT write", round));
+        retry = partial_update($sformatf("entry round %0d tag parity reissue", round), stripe, update.mask);
+        copy_data(retry, update);
+        push_bursts(plan_bursts(retry, PLAN_SINGLE));
+        wait_finished(retry, 4000);
+        expect_no_error($sformatf("round %0d tag parity reissue", round));
+
         // hold one more entry for the next round
         first = full_update($sformatf("entry round %0d holder", round), fresh_stripe(16, 8'h60 + round), 5);
         open_first_burst(first, rest);
@@ -3443,6 +3478,7 @@ package spc_tb_env_pkg;
     task errors_abort_done_adjacent_frees();
       update_state first;
       update_state second;
+      update_state retry;
       host_list bursts;
       logic [31:0] first_info;
       logic [31:0] second_info;
@@ -3477,6 +3513,15 @@ package spc_tb_env_pkg;
         csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("offset %0d: IRQ_STATUS after clearing", offset));
         retire(first);
         retire(second);
+        // both reissued; the second update's word with the parity error is cleared only by its own checked invalidation
+        retry = partial_update($sformatf("adjacent frees offset %0d, first reissue", offset), first.stripe, first.mask);
+        copy_data(retry, first);
+        push_bursts(plan_bursts(retry, PLAN_SINGLE));
+        retry = partial_update($sformatf("adjacent frees offset %0d, second reissue", offset), second.stripe, second.mask);
+        copy_data(retry, second);
+        push_bursts(plan_bursts(retry, PLAN_SINGLE));
+        wait_quiet(4000);
+        expect_no_error($sformatf("offset %0d: reissues after both aborts", offset));
       end
       csr_write(REG_IRQ_ENABLE, 32'h0);
       wait_idle_status(100);
