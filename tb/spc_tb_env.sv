@@ -2987,18 +2987,15 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
-    // ABORT with INVALIDATE of a closed update after a parity flip; a LOOKUP while the tag sweep runs, then the time
-    // from the ABORT write's address handshake to irq (ABORT_DONE enabled)
-    task recovery_abort_sweep_time();
+    // ABORT with INVALIDATE of a closed update after a parity flip, with ABORT_DONE enabled in IRQ_ENABLE; lookups LOOKUP
+    // reads while the tag sweep runs. taken: core cycles from the ABORT write's address handshake to irq
+    task sweep_time_round(input int lookups, input int set, output longint taken);
       update_state update;
       logic [31:0] error_info;
       longint written;
-      longint taken;
       int status;
       int count;
-      case_begin("recovery_abort_sweep_time");
-      wait_idle_status(100);
-      update = partial_update("T (d0,r0)", fresh_stripe(54, 8'hc7), symbol_mask(0, 0));
+      update = partial_update($sformatf("T (d0,r0), %0d lookups", lookups), fresh_stripe(54, set), symbol_mask(0, 0));
       update.expect_error = 1;
       update.forbid_egress = 1;
       update.send_deltas = 0;
@@ -3016,31 +3013,49 @@ package spc_tb_env_pkg;
         end
         watch_address_handshake(0, written);
       join
-      lookup_in_time(update.stripe, 0, "LOOKUP after the ABORT write");
+      // the checked invalidation has ended; the lookups fall in the sweep
+      cycles(40);
+      for (int index = 0; index < lookups; index++) lookup_in_time(update.stripe, 0, $sformatf("LOOKUP %0d during the sweep", index));
       @(negedge vif.core_clk);
       #0.02;
-      taken = cycle;
       if (vif.irq)
-        fail($sformatf("irq high %0d core cycles after the ABORT write's address handshake, at the LOOKUP result; expected the sweep still running",
-                       taken - written));
+        fail($sformatf("irq high %0d core cycles after the ABORT write's address handshake, after %0d lookups; expected the sweep still running",
+                       cycle - written, lookups));
       count = 0;
       while (!vif.irq && count < 2000) begin
         @(negedge vif.core_clk);
         #0.02;
         count++;
       end
-      taken = cycle;
-      info($sformatf("ABORT with INVALIDATE and one LOOKUP: irq %0d core cycles after the ABORT write's address handshake", taken - written));
+      taken = cycle - written;
+      info($sformatf("ABORT with INVALIDATE and %0d LOOKUP reads during the sweep: irq %0d core cycles after the ABORT write's address handshake",
+                     lookups, taken));
       if (!vif.irq) fail("irq not high 2000 core cycles after the ABORT write");
-      else if (taken - written < SWEEP_MIN_CYCLES || taken - written > SWEEP_MAX_CYCLES)
-        fail($sformatf("irq %0d core cycles after the ABORT write's address handshake, expected %0d to %0d", taken - written,
-                       SWEEP_MIN_CYCLES, SWEEP_MAX_CYCLES));
+      else if (taken < SWEEP_MIN_CYCLES || taken > SWEEP_MAX_CYCLES)
+        fail($sformatf("irq %0d core cycles after the ABORT write's address handshake, expected %0d to %0d", taken, SWEEP_MIN_CYCLES,
+                       SWEEP_MAX_CYCLES));
       retire(update);
       csr_write(REG_IRQ_STATUS, 32'h2);
       csr_write(REG_IRQ_ENABLE, 32'h0);
       csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after the abort");
       expect_entry_state(0, ENTRY_FREE, "T after its abort");
       expect_lookup(update.stripe, 0, "T after its abort");
+    endtask
+
+    // the same abort with 0, 1 and 2 LOOKUP reads during the sweep. Each read adds one core cycle to the sweep; irq
+    // follows ABORT_DONE, which ctl_clk samples every second core cycle, so one read moves irq by 0 or 2 core cycles
+    // and two reads by exactly 2
+    task recovery_abort_sweep_time();
+      longint taken [3];
+      case_begin("recovery_abort_sweep_time");
+      wait_idle_status(100);
+      for (int lookups = 0; lookups < 3; lookups++) sweep_time_round(lookups, 8'hc7 + lookups, taken[lookups]);
+      if (taken[2] - taken[0] != 2)
+        fail($sformatf("irq %0d core cycles after the ABORT write with two LOOKUP reads during the sweep and %0d with none, expected 2 apart",
+                       taken[2], taken[0]));
+      if (taken[1] - taken[0] != 0 && taken[1] - taken[0] != 2)
+        fail($sformatf("irq %0d core cycles after the ABORT write with one LOOKUP read during the sweep and %0d with none, expected 0 or 2 apart",
+                       taken[1], taken[0]));
       case_end();
     endtask
 
