@@ -375,7 +375,15 @@ errors_log_fields_every_entry               8 rounds, the entries used before he
                                             entry in ERROR after 100 cycles, the
                                             close 0 or 1 cycle later, then
                                             ABORT_DONE, entry FREE and LOOKUP
-                                            misses; one more entry held. With
+                                            misses; INJECT.TAG and TAG_PARITY
+                                            on the second burst of an update,
+                                            ABORT from the log before its
+                                            ``hi_close``, then a second ABORT
+                                            write (entry not in ERROR, SET XOR
+                                            0x80); after the close ABORT_DONE,
+                                            entry FREE, LOOKUP misses and the
+                                            reissue completes; one more entry
+                                            held. With
                                             all 8 held, INJECT.ENTRY on the
                                             parity bit of one: ENTRY, WAY and
                                             ERROR state of that entry, the other
@@ -428,16 +436,20 @@ errors_abort_done_adjacent_frees            for offsets -6 to +6 core cycles: a
                                             is offered 8 core cycles after a
                                             control port drive point and the
                                             second's closing burst offset + 7;
-                                            ABORT_DONE set, ``irq`` high with only
-                                            ABORT_DONE enabled, both entries FREE
+                                            the two aborts act one tag sweep
+                                            apart: IRQ_STATUS is read until
+                                            ABORT_DONE has been seen and cleared
+                                            twice, ``irq`` high each time with
+                                            only ABORT_DONE enabled, both entries
+                                            FREE; both updates reissued with no
+                                            error
 errors_abort_done_consecutive_frees         as errors_abort_done_adjacent_frees,
                                             with INVALIDATE clear on both aborts
-                                            and OVERWRITE for the second update,
-                                            so the two frees can fall on
-                                            consecutive core cycles; for offsets
-                                            -6 to +6: ABORT_DONE set, ``irq``
-                                            high, both entries FREE, ``irq`` low
-                                            after the clear
+                                            and OVERWRITE for the second update;
+                                            for offsets -6 to +6: ABORT_DONE seen
+                                            twice, ``irq`` high each time, both
+                                            entries FREE, ``irq`` low after the
+                                            clear
 errors_clear_without_abort_reported         three open updates with INJECT.ENTRY
                                             on their parity bits, all closed:
                                             ERR_COUNT up by three; the log gives
@@ -471,7 +483,8 @@ recovery
 Each case meets an update that ends, or an abort, with another update of
 the same stripe or tag set. Every update is partial and writes one symbol
 per burst. Each failed update is aborted from the log and then reissued,
-and the reissue must complete.
+and the reissue must complete; only recovery_abort_sweep_time, which
+measures the abort, does not reissue its update.
 
 ==============================================  ============================================
 Case                                            Check
@@ -522,6 +535,47 @@ recovery_abort_invalidates_every_way            four closed updates of four stri
                                                 from the log with INVALIDATE, the entry FREE
                                                 and LOOKUP misses; the four reissues are
                                                 correct, ERR_COUNT up by four
+recovery_set_flip_open_update_reissued          U (d0,r0) of stripe X opens in entry 0, way
+                                                0, no ``hi_close``; INJECT.ENTRY on stripe
+                                                bit 3 of entry 0: ENTRY_PARITY, entry 0,
+                                                way 0, SET X[7:0] XOR 0x08; U's closing
+                                                burst (d1,r1) opens entry 1 and fails
+                                                (ERR_COUNT up by two); ABORT of entry 0
+                                                from the log, ABORT_DONE; the log then
+                                                gives entry 1, SLOT_MISMATCH, stripe X,
+                                                way 0; its ABORT, ABORT_DONE; every entry
+                                                FREE; LOOKUP of X gives a miss or a state
+                                                other than OPEN and FLUSH. Z (d0,r1) of
+                                                another set opens in entry 0 and stays
+                                                open; the reissue of U, (d1,r1) then
+                                                (d0,r0) with ``hi_close``, opens entry 1
+                                                with no error, its rows leave with
+                                                ``eg_end`` and match the reference; Z
+                                                completes; ERR_COUNT unchanged over the
+                                                reissue and Z
+recovery_set_flip_closed_update_reissued        U (d0,r0) (d1,r1) of X closed in entry 0,
+                                                no deltas read (tag word FLUSH, slot 0);
+                                                INJECT.ENTRY on stripe bit 3: ENTRY_PARITY
+                                                with SET X[7:0] XOR 0x08; ABORT from the
+                                                log, ABORT_DONE; LOOKUP of X gives a miss
+                                                or a state other than OPEN and FLUSH; Z of
+                                                another set opens in entry 0 and goes to
+                                                ERROR (parity bit flip); the reissue of U
+                                                completes with no error, ERR_COUNT up by
+                                                the two flips only; Z is aborted and
+                                                reissued
+recovery_abort_sweep_time                       three rounds: T (d0,r0) closed, no deltas
+                                                read, parity bit flipped; ABORT with
+                                                INVALIDATE from the log with ABORT_DONE
+                                                enabled in IRQ_ENABLE; 40 core cycles
+                                                later 0, 1 or 2 LOOKUPs of T, each with
+                                                DONE within 32 core cycles (a miss), while
+                                                ``irq`` stays low; ``irq`` rises 256 to 300
+                                                core cycles after the ABORT write's address
+                                                handshake (prints the figure); T's entry
+                                                FREE. Two LOOKUP reads move ``irq`` by
+                                                exactly 2 core cycles, one read by 0 or 2
+                                                (ABORT_DONE is sampled by ``ctl_clk``)
 ==============================================  ============================================
 
 sregs
@@ -825,6 +879,20 @@ items (eleven runs) in 21 s, figure ``bench_sustained_beats_per_kcycle`` =
 1000. Each run takes under 2 s of wall time on this machine; the bench
 builds in about 40 s. runs/bench.rst gives each run's simulated time.
 
+On commit 3e691ba (the tag sweep after every abort) ``make bench
+THREADS=4`` gives design 14 of 14 and bench 16 of 16 items in 29 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000; lock is N/A in that checkout
+(no ``../shared/lock``). ``make function THREADS=4`` on the same commit
+gives coverage 3 of 3 items, 99.20% of lines (1,978 of 1,994) and 97.96%
+of branches (722 of 737), and mutants 28 of 30 over all modules and 20 of
+20 in control logic (see Mutants). recovery_abort_sweep_time measures 274, 276 and
+276 core cycles from the ABORT write's address handshake to ``irq`` with
+0, 1 and 2 LOOKUP reads during the sweep. The cases
+recovery_set_flip_open_update_reissued,
+recovery_set_flip_closed_update_reissued and recovery_abort_sweep_time fail
+on the RTL of commit 0d12226, before the sweep (runs/bench.rst,
+bench_tag_sweep).
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
@@ -872,6 +940,13 @@ function_main    commit bf84e0d, RTL of 74edba6          25 of 30   20 of 20  12
 function         commit 28caabf, with                    26 of 30   20 of 20  12, 16, 21, 22
                  errors_every_entry_reported_once and
                  recovery_abort_invalidates_every_way
+function         commit 0188545, RTL with the tag        27 of 30   19 of 20  12, 16, 21, 96
+                 sweep, cases of b1b654e
+function         commit d5d5c6c, with the second ABORT   27 of 30   20 of 20  12, 16, 21
+                 write in errors_log_fields_every_entry
+function         commit 3e691ba, with 0, 1 and 2         28 of 30   20 of 20  12, 16
+                 LOOKUP reads in
+                 recovery_abort_sweep_time
 ===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
@@ -973,6 +1048,31 @@ Mutant  Change                                Reason
                                               passes on it
 ======  ====================================  ======================================
 
+The RTL of commit 0188545 draws its mutants anew; the numbers below are
+those of the three runs on it. The added checks catch their mutants in the
+runs on d5d5c6c and 3e691ba:
+
+======  ====================================  ======================================
+Mutant  Change                                Case, run and failure
+======  ====================================  ======================================
+96      the condition that loads              errors_log_fields_every_entry
+        ``abort_set_q`` of entry 5 in         (``test=errors``), round 5: after the
+        ``u_lock`` inverted                   abort with a second ABORT write,
+        (rtl/spc_lock.sv line 838), so the    LOOKUP gives HIT 1 (0xc6a00001), the
+        entry takes the SET of every later    word with the parity error left by the
+        ABORT write                           checked invalidation at the wrong set
+21      as in function2, now at               recovery_abort_sweep_time
+        rtl/spc_tag.sv line 616; the extra    (``test=recovery``): ``irq`` 278 core
+        tag read takes a port cycle from the  cycles after the ABORT write with two
+        tag sweep, so each LOOKUP during a    LOOKUP reads during the sweep and 274
+        sweep adds two cycles, not one        with none, expected 2 apart
+======  ====================================  ======================================
+
+Mutant 21 is equivalent at the ports only on the RTL before the tag sweep.
+Survivors 12 and 16 of the run on 3e691ba are the mutants 12 and 16 argued
+above (mutant 16 now at rtl/spc_top.sv line 761); the tag sweep changes
+neither the TAP synchronizer nor ``c2_valid`` and ``c2_new``.
+
 Limits of the bench
 -------------------
 
@@ -1004,10 +1104,21 @@ Limits of the bench
   Its SOURCE is not checked. The second entry of
   errors_stripe_flip_split_update_reported never had a way of its own, so its
   WAY is not checked and its abort sets INVALIDATE as WAY_VALID gives.
-* errors_abort_done_adjacent_frees and errors_abort_done_consecutive_frees
-  read ABORT_DONE once after both aborts of an offset, so they show a lost
-  ABORT_DONE only when neither abort sets it. Of the 13 offsets, only
-  offset 0 gives two frees in one ``ctl_clk`` period.
+* In errors_abort_done_adjacent_frees and
+  errors_abort_done_consecutive_frees the second abort waits for the tag
+  sweep of the first, so no offset now brings two aborts into one
+  ``ctl_clk`` period; the two-bit ABORT_DONE count is reached by these
+  cases only with its steps at least 260 core cycles apart.
+* INJECT reaches the 32 stripe bits and the parity bit of an entry only.
+  A flipped way field or WAY_VALID, which would also send the checked
+  invalidation to a wrong word, cannot be made through the ports; the
+  recovery cases reach the sweep through stripe bit 3 (a set bit).
+* The refusal of a self-test requested while an abort's tag sweep runs is
+  not reached by any case.
+* A DONE write of an older update of the stripe that lands in the four
+  cycles between the sweep's read and write of a word of the aborted slot
+  is overwritten with zero, so the word reads invalid instead of DONE.
+  Neither value makes a tag check fail. No case reaches this timing.
 * A test withdrawn by a TAP reset (``tms`` or ``trst_n``) and followed by a
   new START = 1 is checked through the MBIST_CTRL capture and the DONE of
   the one test that follows the three withdrawals; only START = 0 is

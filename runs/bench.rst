@@ -102,3 +102,95 @@ test=random, seed 2     367 us              0.40 s
 ======================  ==================  ==================
 
 The run ``test=mbist`` took 505 us on commit 8036f94; it now runs nine March C- tests.
+
+bench_tag_sweep: the tag sweep after every abort
+------------------------------------------------
+
+A stripe set bit flipped in a lock entry (INJECT.ENTRY, BIT 3) gives the
+log, and so the ABORT written from it, the set X[7:0] XOR 8. The checked
+invalidation of the abort read that set, and the word of stripe X stayed
+OPEN (or FLUSH for a closed update) with the aborted slot. A reissue of X
+then failed with SLOT_MISMATCH while the slot's next user was unclosed or
+in ERROR. The RTL of commit 0188545 sweeps all 256 tag sets after every
+abort and clears each valid word with good parity that names the aborted
+slot in OPEN or FLUSH; ABORT_DONE is set when the sweep has ended.
+
+The cases recovery_set_flip_open_update_reissued,
+recovery_set_flip_closed_update_reissued and recovery_abort_sweep_time were
+added in commit b1b654e, on the RTL of commit 0d12226.
+``make bench THREADS=4`` (``signoff run signoff/spc.toml -j 4 --only
+lock,design,bench``) at b1b654e: design 14 of 14, bench 15 of 16 items in
+24 s, run ``test=recovery`` fails::
+
+    BENCH FAIL recovery_set_flip_open_update_reissued: U after the aborts of
+      entries 0 and 1: LOOKUP of 0x0004bec1 gives 0xc6000001 (HIT, WAY 0,
+      STATE 011, SLOT 0), expected a miss or a state other than OPEN and
+      FLUSH (seed 1, cycle 5105)
+
+With ``+keep_going`` (direct Verilator build, same sources) the same run
+also gives::
+
+    CASE recovery_set_flip_open_update_reissued FAIL first burst of U's
+      reissue with Z open in entry 0: unexpected error, ERR_INFO 0x8c1003c1
+      (cycle 5233)
+    CASE recovery_set_flip_closed_update_reissued FAIL U after the abort of
+      entry 0: LOOKUP of 0x0018f3c4 gives 0xca000021 (HIT, WAY 0, STATE 101,
+      SLOT 0), expected a miss or a state other than OPEN and FLUSH
+      (cycle 13843)
+    CASE recovery_set_flip_closed_update_reissued FAIL ERR_COUNT 0 -> 3 for
+      the two flips and U's reissue, expected the two flips only
+      (cycle 13991)
+    CASE recovery_abort_sweep_time FAIL irq 19 core cycles after the ABORT
+      write's address handshake, expected 256 to 300 (cycle 22454)
+
+ERR_INFO 0x8c1003c1 is SLOT_MISMATCH of entry 1, way 0, SET 0xc1: the
+reissue of U fails in its first burst.
+
+The bench of commit 3e691ba on the RTL of 0d12226 (a copy under the build
+folder, direct Verilator build, ``+keep_going``) fails these three cases with
+the same first lines, and also errors_abort_done_adjacent_frees and
+errors_abort_done_consecutive_frees ("ABORT_DONE seen 1 times in 400 reads
+of IRQ_STATUS"): these two cases now clear ABORT_DONE between the two aborts
+and expect it twice, which holds only when the aborts act one sweep apart.
+
+Results on the RTL with the sweep, ``make bench THREADS=4`` and ``make
+function THREADS=4``:
+
+==========  ==================  ==============  ================  ===========  ===========
+Commit      bench               lines           branches          mutants all  control
+==========  ==================  ==============  ================  ===========  ===========
+0188545     16 of 16, 24 s      99.20%          97.96%            27 of 30     19 of 20
+d5d5c6c     16 of 16, 30 s      99.20%          97.96%            27 of 30     20 of 20
+3e691ba     16 of 16, 29 s      99.20%          97.96%            28 of 30     20 of 20
+==========  ==================  ==============  ================  ===========  ===========
+
+Survivor 96 of the run on 0188545 and survivor 21 of the run on d5d5c6c
+were answered by the checks added in d5d5c6c and 3e691ba
+(doc/verification.rst, Mutants). Survivors 12 and 16 of the run on 3e691ba
+are equivalent at the ports. recovery_abort_sweep_time on 3e691ba measures
+274, 276 and 276 core cycles from the ABORT write's address handshake to
+``irq`` with 0, 1 and 2 LOOKUP reads during the sweep.
+
+======================  ==================  ==================
+Run (3e691ba)           Simulated time      Wall time
+======================  ==================  ==================
+test=workload           305 us              0.49 s
+test=partial            168 us              0.32 s
+test=lock               269 us              0.41 s
+test=errors             488 us              0.59 s
+test=recovery           86 us               0.17 s
+test=sregs              36 us               0.08 s
+test=axi                64 us               0.09 s
+test=mbist              1 ms                2.12 s
+test=resets             1 ms                1.00 s
+test=random, seed 1     365 us              0.42 s
+test=random, seed 2     367 us              0.43 s
+======================  ==================  ==================
+
+Verilator prints the times of ``test=mbist`` and ``test=resets`` to 1 ms
+only. The run ``test=errors`` took 200 us on b1b654e: every abort now lasts
+about 265 core cycles, and the run has more aborts and reissues.
+
+Not run for this change: the gate-level runs (gatesim), synthesis and the
+layout stages. The refusal of a self-test during a sweep is not reached by
+any case.
