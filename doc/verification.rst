@@ -881,8 +881,8 @@ builds in about 40 s. runs/bench.rst gives each run's simulated time.
 
 On commit 3e691ba (the tag sweep after every abort) ``make bench
 THREADS=4`` gives design 14 of 14 and bench 16 of 16 items in 29 s, figure
-``bench_sustained_beats_per_kcycle`` = 1000; lock is N/A in that checkout
-(no ``../shared/lock``). ``make function THREADS=4`` on the same commit
+``bench_sustained_beats_per_kcycle`` = 1000; the lock check had nothing to
+compare in that checkout (N/A). ``make function THREADS=4`` on the same commit
 gives coverage 3 of 3 items, 99.20% of lines (1,978 of 1,994) and 97.96%
 of branches (722 of 737), and mutants 28 of 30 over all modules and 20 of
 20 in control logic (see Mutants). recovery_abort_sweep_time measures 274, 276 and
