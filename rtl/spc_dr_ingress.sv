@@ -15,7 +15,10 @@ module spc_dr_ingress
   input  logic         dr_last,
   output logic         beat_valid,
   output beat_t        beat,
-  input  logic         beat_pop
+  input  logic         beat_pop,
+  input  logic [32*SLOTS-1:0] keys_next,
+  output logic [SLOTS-1:0]    key_match,
+  output logic [SLOTS-1:0]    set_match
 );
 
   logic        in_burst_q;
@@ -92,7 +95,11 @@ module spc_dr_ingress
     .WIDTH($bits(beat_t)),
     .HEAD_WIDTH($bits(beat_t) - 128),
     // first, last, close, full and the two error flags
-    .FLAG_WIDTH(6)
+    .FLAG_WIDTH(6),
+    .KEY_LSB($bits(beat_t) - 160),
+    .KEY_WIDTH(32),
+    .SET_WIDTH(8),
+    .N_KEYS(SLOTS)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -102,7 +109,10 @@ module spc_dr_ingress
     .in_data(incoming),
     .out_valid(beat_valid),
     .out_data(beat),
-    .out_pop(beat_pop)
+    .out_pop(beat_pop),
+    .keys_next(keys_next),
+    .key_match(key_match),
+    .set_match(set_match)
   );
 
 endmodule

@@ -17,6 +17,10 @@ module spc_lock
   input  logic [1:0]   host_nsym,
   input  logic         host_full,
   input  logic [31:0]  drive_stripe,
+  // registered comparisons of the skid heads' stripes with the entries' stripes
+  input  logic [SLOTS-1:0] host_key_match,
+  input  logic [SLOTS-1:0] host_set_match,
+  input  logic [SLOTS-1:0] drive_key_match,
   input  logic [2:0]   drive_drive,
   input  logic [1:0]   drive_row0,
   input  logic [1:0]   drive_nsym,
@@ -110,6 +114,7 @@ module spc_lock
   output logic [4*SLOTS-1:0] slot_rows,
   output logic [4*SLOTS-1:0] slot_qrows,
   output logic [32*SLOTS-1:0] slot_stripe,
+  output logic [32*SLOTS-1:0] slot_stripe_next,
   output logic [4*SLOTS-1:0] entry_state,
   output logic [4:0]   entries_used,
   output logic         table_empty
@@ -289,9 +294,9 @@ module spc_lock
     for (int e = 0; e < N_OPEN; e++) begin
       valid[e] = state_q[e] != ENTRY_FREE;
       open_like[e] = (state_q[e] == ENTRY_OPEN) | ((state_q[e] == ENTRY_ERROR) & ~closed_q[e]);
-      host_hit[e] = valid[e] & (stripe_q[e] == host_stripe);
-      drive_hit[e] = valid[e] & (stripe_q[e] == drive_stripe);
-      set_hit[e] = valid[e] & (stripe_q[e][7:0] == host_stripe[7:0]);
+      host_hit[e] = valid[e] & host_key_match[e];
+      drive_hit[e] = valid[e] & drive_key_match[e];
+      set_hit[e] = valid[e] & host_set_match[e];
       open_hit[e] = host_hit[e] & open_like[e];
       qrows[e] = diags_q[e][3:0] | {4{diags_q[e][4]}};
       overlap[e] = host_hit[e] & ~open_like[e] & (((rows_q[e] & host_rows) != 4'd0) | ((diags_q[e] & host_diags) != 5'd0) | diags_q[e][4] | host_whole);
@@ -662,6 +667,28 @@ module spc_lock
   end
 
   assign abort_free_any = |abort_ready & ~abort_hold;
+
+  // the stripe of each entry after this clock edge, for the skid buffers' registered comparisons
+  logic [31:0] stripe_next [N_OPEN];
+
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      stripe_next[e] = stripe_d[e];
+      if (inject_request & inject_entry_hit_q[e]) begin
+        stripe_next[e] = stripe_d[e] ^ inject_stripe_bit_q;
+      end
+    end
+  end
+
+  // the skid buffers' comparisons equal those of the stored stripes with the checked headers
+  for (genvar e = 0; e < N_OPEN; e++) begin : g_match_check
+    stripe_next_check: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n) |-> (stripe_q[e] == $past(stripe_next[e])));
+    host_match_check: assert property (@(posedge clk) disable iff (!rst_n)
+      check_valid |-> (host_key_match[e] == (stripe_q[e] == host_stripe)) & (host_set_match[e] == (stripe_q[e][7:0] == host_stripe[7:0])));
+    drive_match_check: assert property (@(posedge clk) disable iff (!rst_n)
+      (check_valid & ~check_host) |-> (drive_key_match[e] == (stripe_q[e] == drive_stripe)));
+  end
 
   // entry registers; injection flips a stored bit after the parity is formed
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1066,6 +1093,7 @@ module spc_lock
     slot_rows = '0;
     slot_qrows = '0;
     slot_stripe = '0;
+    slot_stripe_next = '0;
     entry_state = '0;
     entries_used = 5'd0;
     for (int e = 0; e < N_OPEN; e++) begin
@@ -1079,6 +1107,7 @@ module spc_lock
       slot_rows[4*e +: 4] = rows_q[e];
       slot_qrows[4*e +: 4] = qrows[e];
       slot_stripe[32*e +: 32] = stripe_q[e];
+      slot_stripe_next[32*e +: 32] = stripe_next[e];
       entry_state[4*e +: 4] = {1'b0, state_q[e]};
       entries_used = entries_used + {4'd0, valid[e]};
     end

@@ -1,7 +1,12 @@
 module spc_skid #(
   parameter int WIDTH = 8,
   parameter int HEAD_WIDTH = 4,
-  parameter int FLAG_WIDTH = 2
+  parameter int FLAG_WIDTH = 2,
+  // key field of the entries (the stripe) and the keys it is compared with (the lock entries)
+  parameter int KEY_LSB = 0,
+  parameter int KEY_WIDTH = 4,
+  parameter int SET_WIDTH = 2,
+  parameter int N_KEYS = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,7 +16,11 @@ module spc_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_pop
+  input  logic             out_pop,
+  // the value of each key after this clock edge, and the head entry's comparison with each key
+  input  logic [N_KEYS*KEY_WIDTH-1:0] keys_next,
+  output logic [N_KEYS-1:0] key_match,
+  output logic [N_KEYS-1:0] set_match
 );
 
   // two entries addressed by pointers, so a pop moves no data: the grant that pops
@@ -75,6 +84,45 @@ module spc_skid #(
       end
     end
   end
+
+  // key comparisons of both entries, registered: each cycle compares the next key field of each
+  // entry with the next value of each key, so that the registers always hold the comparison of
+  // the stored values. The head entry's comparison is then selected by a pointer of its own, and
+  // the header check starts at registers rather than behind the header multiplexer and the
+  // comparators.
+  logic [KEY_WIDTH-1:0] entry_key_next [2];
+  logic [N_KEYS-1:0]    key_match_q [2];
+  logic [N_KEYS-1:0]    set_match_q [2];
+  logic                 match_ptr_q;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      entry_key_next[s] = (in_ready & (write_ptr_q == 1'(s))) ? in_data[KEY_LSB +: KEY_WIDTH] : entry_q[s][KEY_LSB +: KEY_WIDTH];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_ptr_q <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        key_match_q[s] <= '0;
+        set_match_q[s] <= '0;
+      end
+    end else begin
+      if (pop) begin
+        match_ptr_q <= ~match_ptr_q;
+      end
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < N_KEYS; k++) begin
+          key_match_q[s][k] <= entry_key_next[s] == keys_next[KEY_WIDTH*k +: KEY_WIDTH];
+          set_match_q[s][k] <= entry_key_next[s][SET_WIDTH-1:0] == keys_next[KEY_WIDTH*k +: SET_WIDTH];
+        end
+      end
+    end
+  end
+
+  assign key_match = key_match_q[match_ptr_q];
+  assign set_match = set_match_q[match_ptr_q];
 
   // the free entry is written whenever the port is ready, so in_valid drives the pointers and
   // the count only; a cycle without a transfer leaves a value in an entry that is not read

@@ -198,6 +198,12 @@ module spc_top
   // the ports take the next state, so their ready leaves a register
   assign accept_next = ~quiesce_next & ~init_busy_next;
 
+  // registered comparisons of the skid heads' stripes with the lock entries' stripes
+  logic [32*SLOTS-1:0] slot_stripe_next;
+  logic [SLOTS-1:0]    host_key_match;
+  logic [SLOTS-1:0]    host_set_match;
+  logic [SLOTS-1:0]    drive_key_match;
+
   spc_hi_ingress u_hi_ingress (
     .clk(clk_hi),
     .rst_n(rst_core_n),
@@ -216,7 +222,10 @@ module spc_top
     .beat_valid(host_valid),
     .beat(host_beat),
     .beat_pop(host_pop),
-    .beats_accepted(beats_in)
+    .beats_accepted(beats_in),
+    .keys_next(slot_stripe_next),
+    .key_match(host_key_match),
+    .set_match(host_set_match)
   );
 
   spc_dr_ingress u_dr_ingress (
@@ -234,7 +243,10 @@ module spc_top
     .dr_last(dr_last),
     .beat_valid(drive_valid),
     .beat(drive_beat),
-    .beat_pop(drive_pop)
+    .beat_pop(drive_pop),
+    .keys_next(slot_stripe_next),
+    .key_match(drive_key_match),
+    .set_match()
   );
 
   // header check
@@ -423,6 +435,9 @@ module spc_top
     .host_nsym(host_beat.nsym),
     .host_full(host_beat.full),
     .drive_stripe(drive_stripe),
+    .host_key_match(host_key_match),
+    .host_set_match(host_set_match),
+    .drive_key_match(drive_key_match),
     .drive_drive(drive_beat.drive),
     .drive_row0(drive_beat.row0),
     .drive_nsym(drive_beat.nsym),
@@ -500,6 +515,7 @@ module spc_top
     .slot_rows(slot_rows),
     .slot_qrows(slot_qrows),
     .slot_stripe(slot_stripe),
+    .slot_stripe_next(slot_stripe_next),
     .entry_state(entry_state),
     .entries_used(entries_used),
     .table_empty(table_empty)
