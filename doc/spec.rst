@@ -69,7 +69,15 @@ Every cycle one header (the first beat of a burst, host or drive-read) is
 checked against all entries in the cycle after it reaches the head of its
 ingress buffer. The check compares the 32-bit stripe with every entry,
 tests row and diagonal overlap against the stripe's closed entries, and
-picks the lowest free entry, all in one cycle. An entry is unclosed while
+picks the lowest free entry, all in one cycle. The stripe comparison is
+registered: each skid buffer compares the next stripe of both its beats
+with the next stripe of every entry in every cycle (``keys_next`` from
+``slot_stripe_next``, which includes a bit flipped by INJECT), and the
+lock table reads the head beat's comparison (``key_match``, and
+``set_match`` for bits 7:0) from registers. Assertions in
+``rtl/spc_lock.sv`` (``stripe_next_check``, ``host_match_check``,
+``drive_match_check``) require the registered comparisons to equal those
+of the stored stripes with the checked header in every bench run. An entry is unclosed while
 it is OPEN, or in ERROR with ``closed`` clear, and a stripe has at most one
 unclosed entry. That entry is never tested for overlap. The outcomes are:
 
