@@ -683,11 +683,11 @@ module spc_lock
   // the skid buffers' comparisons equal those of the stored stripes with the checked headers
   for (genvar e = 0; e < N_OPEN; e++) begin : g_match_check
     stripe_next_check: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(rst_n) |-> (stripe_q[e] == $past(stripe_next[e])));
+      ~$past(rst_n) | (stripe_q[e] == $past(stripe_next[e])));
     host_match_check: assert property (@(posedge clk) disable iff (!rst_n)
-      check_valid |-> (host_key_match[e] == (stripe_q[e] == host_stripe)) & (host_set_match[e] == (stripe_q[e][7:0] == host_stripe[7:0])));
+      ~check_valid | ((host_key_match[e] == (stripe_q[e] == host_stripe)) & (host_set_match[e] == (stripe_q[e][7:0] == host_stripe[7:0]))));
     drive_match_check: assert property (@(posedge clk) disable iff (!rst_n)
-      (check_valid & ~check_host) |-> (drive_key_match[e] == (stripe_q[e] == drive_stripe)));
+      check_host | ~check_valid | (drive_key_match[e] == (stripe_q[e] == drive_stripe)));
   end
 
   // entry registers; injection flips a stored bit after the parity is formed
