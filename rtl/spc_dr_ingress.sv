@@ -110,6 +110,7 @@ module spc_dr_ingress
     .out_valid(beat_valid),
     .out_data(beat),
     .out_pop(beat_pop),
+    .in_key(dr_stripe),
     .keys_next(keys_next),
     .key_match(key_match),
     .set_match(set_match)

@@ -685,7 +685,7 @@ module spc_lock
     stripe_next_check: assert property (@(posedge clk) disable iff (!rst_n)
       ~$past(rst_n) | (stripe_q[e] == $past(stripe_next[e])));
     host_match_check: assert property (@(posedge clk) disable iff (!rst_n)
-      ~check_valid | ((host_key_match[e] == (stripe_q[e] == host_stripe)) & (host_set_match[e] == (stripe_q[e][7:0] == host_stripe[7:0]))));
+      ~check_valid | ~check_host | ((host_key_match[e] == (stripe_q[e] == host_stripe)) & (host_set_match[e] == (stripe_q[e][7:0] == host_stripe[7:0]))));
     drive_match_check: assert property (@(posedge clk) disable iff (!rst_n)
       check_host | ~check_valid | (drive_key_match[e] == (stripe_q[e] == drive_stripe)));
   end

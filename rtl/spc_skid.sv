@@ -18,6 +18,7 @@ module spc_skid #(
   output logic [WIDTH-1:0] out_data,
   input  logic             out_pop,
   // the value of each key after this clock edge, and the head entry's comparison with each key
+  input  logic [KEY_WIDTH-1:0] in_key,
   input  logic [N_KEYS*KEY_WIDTH-1:0] keys_next,
   output logic [N_KEYS-1:0] key_match,
   output logic [N_KEYS-1:0] set_match
@@ -86,8 +87,11 @@ module spc_skid #(
   end
 
   // key comparisons of both entries, registered: each cycle compares the next key field of each
-  // entry with the next value of each key, so that the registers always hold the comparison of
-  // the stored values. The head entry's comparison is then selected by a pointer of its own, and
+  // entry with the next value of each key, so that the registers hold the comparison of the
+  // stored values. The entry written in a cycle is compared by in_key, which the port takes
+  // straight from its pins: it equals the key field of in_data for the first beat of a burst,
+  // the only beat whose comparison is read, and the comparison of a later beat holds the pin
+  // value for one cycle only. The head entry's comparison is then selected by a pointer of its own, and
   // the header check starts at registers rather than behind the header multiplexer and the
   // comparators.
   logic [KEY_WIDTH-1:0] entry_key_next [2];
@@ -97,7 +101,7 @@ module spc_skid #(
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      entry_key_next[s] = (in_ready & (write_ptr_q == 1'(s))) ? in_data[KEY_LSB +: KEY_WIDTH] : entry_q[s][KEY_LSB +: KEY_WIDTH];
+      entry_key_next[s] = (in_ready & (write_ptr_q == 1'(s))) ? in_key : entry_q[s][KEY_LSB +: KEY_WIDTH];
     end
   end
 
