@@ -8,6 +8,7 @@
     "rtl/spc_flush.sv",
     "rtl/spc_hi_ingress.sv",
     "rtl/spc_icg.sv",
+    "rtl/spc_key_match.sv",
     "rtl/spc_lock.sv",
     "rtl/spc_mbist.sv",
     "rtl/spc_p_ram.sv",

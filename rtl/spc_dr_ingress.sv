@@ -16,9 +16,13 @@ module spc_dr_ingress
   output logic         beat_valid,
   output beat_t        beat,
   input  logic         beat_pop,
-  input  logic [32*SLOTS-1:0] keys_next,
-  output logic [SLOTS-1:0]    key_match,
-  output logic [SLOTS-1:0]    set_match
+  // key interface of the skid buffer for the lock table's registered stripe comparisons; the
+  // written key comes straight from the stripe pins
+  output logic [1:0]   key_write,
+  output logic [31:0]  key_in,
+  output logic [31:0]  key0,
+  output logic [31:0]  key1,
+  output logic         key_head_sel
 );
 
   logic        in_burst_q;
@@ -97,9 +101,7 @@ module spc_dr_ingress
     // first, last, close, full and the two error flags
     .FLAG_WIDTH(6),
     .KEY_LSB($bits(beat_t) - 160),
-    .KEY_WIDTH(32),
-    .SET_WIDTH(8),
-    .N_KEYS(SLOTS)
+    .KEY_WIDTH(32)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -110,10 +112,12 @@ module spc_dr_ingress
     .out_valid(beat_valid),
     .out_data(beat),
     .out_pop(beat_pop),
-    .in_key(dr_stripe),
-    .keys_next(keys_next),
-    .key_match(key_match),
-    .set_match(set_match)
+    .entry_write(key_write),
+    .entry_key0(key0),
+    .entry_key1(key1),
+    .head_sel(key_head_sel)
   );
+
+  assign key_in = dr_stripe;
 
 endmodule

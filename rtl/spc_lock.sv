@@ -17,10 +17,17 @@ module spc_lock
   input  logic [1:0]   host_nsym,
   input  logic         host_full,
   input  logic [31:0]  drive_stripe,
-  // registered comparisons of the skid heads' stripes with the entries' stripes
-  input  logic [SLOTS-1:0] host_key_match,
-  input  logic [SLOTS-1:0] host_set_match,
-  input  logic [SLOTS-1:0] drive_key_match,
+  // skid buffer entries' stripes, for the registered stripe comparisons (spc_key_match)
+  input  logic [1:0]   host_key_write,
+  input  logic [31:0]  host_key_in,
+  input  logic [31:0]  host_key0,
+  input  logic [31:0]  host_key1,
+  input  logic         host_key_head_sel,
+  input  logic [1:0]   drive_key_write,
+  input  logic [31:0]  drive_key_in,
+  input  logic [31:0]  drive_key0,
+  input  logic [31:0]  drive_key1,
+  input  logic         drive_key_head_sel,
   input  logic [2:0]   drive_drive,
   input  logic [1:0]   drive_row0,
   input  logic [1:0]   drive_nsym,
@@ -114,7 +121,6 @@ module spc_lock
   output logic [4*SLOTS-1:0] slot_rows,
   output logic [4*SLOTS-1:0] slot_qrows,
   output logic [32*SLOTS-1:0] slot_stripe,
-  output logic [32*SLOTS-1:0] slot_stripe_next,
   output logic [4*SLOTS-1:0] entry_state,
   output logic [4:0]   entries_used,
   output logic         table_empty
@@ -240,6 +246,10 @@ module spc_lock
 
   logic [N_OPEN-1:0] valid;
   logic [N_OPEN-1:0] open_like;
+  // registered comparisons of the skid heads' stripes with the entries' stripes
+  logic [N_OPEN-1:0] host_key_match;
+  logic [N_OPEN-1:0] host_set_match;
+  logic [N_OPEN-1:0] drive_key_match;
   logic [N_OPEN-1:0] host_hit;
   logic [N_OPEN-1:0] drive_hit;
   logic [N_OPEN-1:0] set_hit;
@@ -680,7 +690,70 @@ module spc_lock
     end
   end
 
-  // the skid buffers' comparisons equal those of the stored stripes with the checked headers
+  // registered comparisons of both entries of each skid buffer with every entry's stripe. A
+  // stripe changes only when a new update takes the entry (pending_new_q) or INJECT flips a bit
+  // of it, so at most two stripes change in a cycle.
+  logic [N_OPEN-1:0] stripe_change_a;
+  logic [N_OPEN-1:0] stripe_change_b;
+  logic [31:0]       stripe_value_a;
+  logic [31:0]       stripe_value_b;
+  logic [32*N_OPEN-1:0] stripe_next_flat;
+
+  always_comb begin
+    stripe_value_a = 32'd0;
+    stripe_value_b = 32'd0;
+    for (int e = 0; e < N_OPEN; e++) begin
+      stripe_change_a[e] = pending_new_q & (pending_slot_q == 4'(e));
+      stripe_change_b[e] = inject_request & inject_entry_hit_q[e];
+      stripe_value_a = stripe_value_a | (stripe_change_a[e] ? stripe_next[e] : 32'd0);
+      stripe_value_b = stripe_value_b | (stripe_change_b[e] ? stripe_next[e] : 32'd0);
+      stripe_next_flat[32*e +: 32] = stripe_next[e];
+    end
+  end
+
+  spc_key_match #(
+    .N_KEYS(N_OPEN),
+    .KEY_WIDTH(32),
+    .SET_WIDTH(8)
+  ) u_host_match (
+    .clk(clk),
+    .rst_n(rst_n),
+    .keys_next(stripe_next_flat),
+    .change_a_hit(stripe_change_a),
+    .change_a(stripe_value_a),
+    .change_b_hit(stripe_change_b),
+    .change_b(stripe_value_b),
+    .entry_write(host_key_write),
+    .in_key(host_key_in),
+    .entry_key0(host_key0),
+    .entry_key1(host_key1),
+    .head_sel(host_key_head_sel),
+    .key_match(host_key_match),
+    .set_match(host_set_match)
+  );
+
+  spc_key_match #(
+    .N_KEYS(N_OPEN),
+    .KEY_WIDTH(32),
+    .SET_WIDTH(8)
+  ) u_drive_match (
+    .clk(clk),
+    .rst_n(rst_n),
+    .keys_next(stripe_next_flat),
+    .change_a_hit(stripe_change_a),
+    .change_a(stripe_value_a),
+    .change_b_hit(stripe_change_b),
+    .change_b(stripe_value_b),
+    .entry_write(drive_key_write),
+    .in_key(drive_key_in),
+    .entry_key0(drive_key0),
+    .entry_key1(drive_key1),
+    .head_sel(drive_key_head_sel),
+    .key_match(drive_key_match),
+    .set_match()
+  );
+
+  // the registered comparisons equal those of the stored stripes with the checked headers
   for (genvar e = 0; e < N_OPEN; e++) begin : g_match_check
     stripe_next_check: assert property (@(posedge clk) disable iff (!rst_n)
       ~$past(rst_n) | (stripe_q[e] == $past(stripe_next[e])));
@@ -1093,7 +1166,6 @@ module spc_lock
     slot_rows = '0;
     slot_qrows = '0;
     slot_stripe = '0;
-    slot_stripe_next = '0;
     entry_state = '0;
     entries_used = 5'd0;
     for (int e = 0; e < N_OPEN; e++) begin
@@ -1107,7 +1179,6 @@ module spc_lock
       slot_rows[4*e +: 4] = rows_q[e];
       slot_qrows[4*e +: 4] = qrows[e];
       slot_stripe[32*e +: 32] = stripe_q[e];
-      slot_stripe_next[32*e +: 32] = stripe_next[e];
       entry_state[4*e +: 4] = {1'b0, state_q[e]};
       entries_used = entries_used + {4'd0, valid[e]};
     end

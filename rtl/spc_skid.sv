@@ -2,11 +2,9 @@ module spc_skid #(
   parameter int WIDTH = 8,
   parameter int HEAD_WIDTH = 4,
   parameter int FLAG_WIDTH = 2,
-  // key field of the entries (the stripe) and the keys it is compared with (the lock entries)
+  // key field of the entries (the stripe), compared with the lock entries' stripes
   parameter int KEY_LSB = 0,
-  parameter int KEY_WIDTH = 4,
-  parameter int SET_WIDTH = 2,
-  parameter int N_KEYS = 2
+  parameter int KEY_WIDTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,11 +15,10 @@ module spc_skid #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_pop,
-  // the value of each key after this clock edge, and the head entry's comparison with each key
-  input  logic [KEY_WIDTH-1:0] in_key,
-  input  logic [N_KEYS*KEY_WIDTH-1:0] keys_next,
-  output logic [N_KEYS-1:0] key_match,
-  output logic [N_KEYS-1:0] set_match
+  output logic [1:0]           entry_write,
+  output logic [KEY_WIDTH-1:0] entry_key0,
+  output logic [KEY_WIDTH-1:0] entry_key1,
+  output logic                 head_sel
 );
 
   // two entries addressed by pointers, so a pop moves no data: the grant that pops
@@ -86,47 +83,23 @@ module spc_skid #(
     end
   end
 
-  // key comparisons of both entries, registered: each cycle compares the next key field of each
-  // entry with the next value of each key, so that the registers hold the comparison of the
-  // stored values. The entry written in a cycle is compared by in_key, which the port takes
-  // straight from its pins: it equals the key field of in_data for the first beat of a burst,
-  // the only beat whose comparison is read, and the comparison of a later beat holds the pin
-  // value for one cycle only. The head entry's comparison is then selected by a pointer of its own, and
-  // the header check starts at registers rather than behind the header multiplexer and the
-  // comparators.
-  logic [KEY_WIDTH-1:0] entry_key_next [2];
-  logic [N_KEYS-1:0]    key_match_q [2];
-  logic [N_KEYS-1:0]    set_match_q [2];
-  logic                 match_ptr_q;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      entry_key_next[s] = (in_ready & (write_ptr_q == 1'(s))) ? in_key : entry_q[s][KEY_LSB +: KEY_WIDTH];
-    end
-  end
+  // key interface for the registered comparisons of the lock table (spc_key_match): the entry
+  // written at this clock edge, the stored key fields, and a pointer of its own that selects
+  // the head entry's comparison
+  logic match_ptr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_ptr_q <= 1'b0;
-      for (int s = 0; s < 2; s++) begin
-        key_match_q[s] <= '0;
-        set_match_q[s] <= '0;
-      end
-    end else begin
-      if (pop) begin
-        match_ptr_q <= ~match_ptr_q;
-      end
-      for (int s = 0; s < 2; s++) begin
-        for (int k = 0; k < N_KEYS; k++) begin
-          key_match_q[s][k] <= entry_key_next[s] == keys_next[KEY_WIDTH*k +: KEY_WIDTH];
-          set_match_q[s][k] <= entry_key_next[s][SET_WIDTH-1:0] == keys_next[KEY_WIDTH*k +: SET_WIDTH];
-        end
-      end
+    end else if (pop) begin
+      match_ptr_q <= ~match_ptr_q;
     end
   end
 
-  assign key_match = key_match_q[match_ptr_q];
-  assign set_match = set_match_q[match_ptr_q];
+  assign entry_write = {in_ready & write_ptr_q, in_ready & ~write_ptr_q};
+  assign entry_key0 = entry_q[0][KEY_LSB +: KEY_WIDTH];
+  assign entry_key1 = entry_q[1][KEY_LSB +: KEY_WIDTH];
+  assign head_sel = match_ptr_q;
 
   // the free entry is written whenever the port is ready, so in_valid drives the pointers and
   // the count only; a cycle without a transfer leaves a value in an entry that is not read

@@ -199,10 +199,16 @@ module spc_top
   assign accept_next = ~quiesce_next & ~init_busy_next;
 
   // registered comparisons of the skid heads' stripes with the lock entries' stripes
-  logic [32*SLOTS-1:0] slot_stripe_next;
-  logic [SLOTS-1:0]    host_key_match;
-  logic [SLOTS-1:0]    host_set_match;
-  logic [SLOTS-1:0]    drive_key_match;
+  logic [1:0]   host_key_write;
+  logic [31:0]  host_key_in;
+  logic [31:0]  host_key0;
+  logic [31:0]  host_key1;
+  logic         host_key_head_sel;
+  logic [1:0]   drive_key_write;
+  logic [31:0]  drive_key_in;
+  logic [31:0]  drive_key0;
+  logic [31:0]  drive_key1;
+  logic         drive_key_head_sel;
 
   spc_hi_ingress u_hi_ingress (
     .clk(clk_hi),
@@ -223,9 +229,11 @@ module spc_top
     .beat(host_beat),
     .beat_pop(host_pop),
     .beats_accepted(beats_in),
-    .keys_next(slot_stripe_next),
-    .key_match(host_key_match),
-    .set_match(host_set_match)
+    .key_write(host_key_write),
+    .key_in(host_key_in),
+    .key0(host_key0),
+    .key1(host_key1),
+    .key_head_sel(host_key_head_sel)
   );
 
   spc_dr_ingress u_dr_ingress (
@@ -244,9 +252,11 @@ module spc_top
     .beat_valid(drive_valid),
     .beat(drive_beat),
     .beat_pop(drive_pop),
-    .keys_next(slot_stripe_next),
-    .key_match(drive_key_match),
-    .set_match()
+    .key_write(drive_key_write),
+    .key_in(drive_key_in),
+    .key0(drive_key0),
+    .key1(drive_key1),
+    .key_head_sel(drive_key_head_sel)
   );
 
   // header check
@@ -435,9 +445,16 @@ module spc_top
     .host_nsym(host_beat.nsym),
     .host_full(host_beat.full),
     .drive_stripe(drive_stripe),
-    .host_key_match(host_key_match),
-    .host_set_match(host_set_match),
-    .drive_key_match(drive_key_match),
+    .host_key_write(host_key_write),
+    .host_key_in(host_key_in),
+    .host_key0(host_key0),
+    .host_key1(host_key1),
+    .host_key_head_sel(host_key_head_sel),
+    .drive_key_write(drive_key_write),
+    .drive_key_in(drive_key_in),
+    .drive_key0(drive_key0),
+    .drive_key1(drive_key1),
+    .drive_key_head_sel(drive_key_head_sel),
     .drive_drive(drive_beat.drive),
     .drive_row0(drive_beat.row0),
     .drive_nsym(drive_beat.nsym),
@@ -515,7 +532,6 @@ module spc_top
     .slot_rows(slot_rows),
     .slot_qrows(slot_qrows),
     .slot_stripe(slot_stripe),
-    .slot_stripe_next(slot_stripe_next),
     .entry_state(entry_state),
     .entries_used(entries_used),
     .table_empty(table_empty)
