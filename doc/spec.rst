@@ -70,14 +70,17 @@ checked against all entries in the cycle after it reaches the head of its
 ingress buffer. The check compares the 32-bit stripe with every entry,
 tests row and diagonal overlap against the stripe's closed entries, and
 picks the lowest free entry, all in one cycle. The stripe comparison is
-registered: each skid buffer compares the next stripe of both its beats
-with the next stripe of every entry in every cycle (``keys_next`` from
-``slot_stripe_next``, which includes a bit flipped by INJECT), and the
-lock table reads the head beat's comparison (``key_match``, and
-``set_match`` for bits 7:0) from registers. Assertions in
-``rtl/spc_lock.sv`` (``stripe_next_check``, ``host_match_check``,
-``drive_match_check``) require the registered comparisons to equal those
-of the stored stripes with the checked header in every bench run. An entry is unclosed while
+registered (``rtl/spc_key_match.sv``, one for each ingress buffer): a beat
+written into a skid buffer is compared, from the stripe pins, with the
+next stripe of every entry, and a stored beat is compared again only with
+a stripe that changes (an entry taken by a new update, a bit flipped by
+INJECT; at most two in a cycle). The check reads the head beat's
+comparison (``key_match``, and ``set_match`` for bits 7:0) from registers.
+The comparison of a beat that is not the first of its burst is not used.
+Assertions in ``rtl/spc_lock.sv`` (``stripe_next_check``,
+``host_match_check``, ``drive_match_check``) require the registered
+comparisons to equal those of the stored stripes with the checked header
+in every bench run. An entry is unclosed while
 it is OPEN, or in ERROR with ``closed`` clear, and a stripe has at most one
 unclosed entry. That entry is never tested for overlap. The outcomes are:
 
