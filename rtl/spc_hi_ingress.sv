@@ -18,7 +18,14 @@ module spc_hi_ingress
   output logic         beat_valid,
   output beat_t        beat,
   input  logic         beat_pop,
-  output logic [31:0]  beats_accepted
+  output logic [31:0]  beats_accepted,
+  // key interface of the skid buffer for the lock table's registered stripe comparisons; the
+  // written key comes straight from the stripe pins
+  output logic [1:0]   key_write,
+  output logic [31:0]  key_in,
+  output logic [31:0]  key0,
+  output logic [31:0]  key1,
+  output logic         key_head_sel
 );
 
   logic        in_burst_q;
@@ -98,7 +105,9 @@ module spc_hi_ingress
     .WIDTH($bits(beat_t)),
     .HEAD_WIDTH($bits(beat_t) - 128),
     // first, last, close, full and the two error flags
-    .FLAG_WIDTH(6)
+    .FLAG_WIDTH(6),
+    .KEY_LSB($bits(beat_t) - 160),
+    .KEY_WIDTH(32)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -108,7 +117,13 @@ module spc_hi_ingress
     .in_data(incoming),
     .out_valid(beat_valid),
     .out_data(beat),
-    .out_pop(beat_pop)
+    .out_pop(beat_pop),
+    .entry_write(key_write),
+    .entry_key0(key0),
+    .entry_key1(key1),
+    .head_sel(key_head_sel)
   );
+
+  assign key_in = hi_stripe;
 
 endmodule

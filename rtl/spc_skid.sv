@@ -1,7 +1,10 @@
 module spc_skid #(
   parameter int WIDTH = 8,
   parameter int HEAD_WIDTH = 4,
-  parameter int FLAG_WIDTH = 2
+  parameter int FLAG_WIDTH = 2,
+  // key field of the entries (the stripe), compared with the lock entries' stripes
+  parameter int KEY_LSB = 0,
+  parameter int KEY_WIDTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,7 +14,11 @@ module spc_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_pop
+  input  logic             out_pop,
+  output logic [1:0]           entry_write,
+  output logic [KEY_WIDTH-1:0] entry_key0,
+  output logic [KEY_WIDTH-1:0] entry_key1,
+  output logic                 head_sel
 );
 
   // two entries addressed by pointers, so a pop moves no data: the grant that pops
@@ -75,6 +82,24 @@ module spc_skid #(
       end
     end
   end
+
+  // key interface for the registered comparisons of the lock table (spc_key_match): the entry
+  // written at this clock edge, the stored key fields, and a pointer of its own that selects
+  // the head entry's comparison
+  logic match_ptr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_ptr_q <= 1'b0;
+    end else if (pop) begin
+      match_ptr_q <= ~match_ptr_q;
+    end
+  end
+
+  assign entry_write = {in_ready & write_ptr_q, in_ready & ~write_ptr_q};
+  assign entry_key0 = entry_q[0][KEY_LSB +: KEY_WIDTH];
+  assign entry_key1 = entry_q[1][KEY_LSB +: KEY_WIDTH];
+  assign head_sel = match_ptr_q;
 
   // the free entry is written whenever the port is ready, so in_valid drives the pointers and
   // the count only; a cycle without a transfer leaves a value in an entry that is not read

@@ -198,6 +198,18 @@ module spc_top
   // the ports take the next state, so their ready leaves a register
   assign accept_next = ~quiesce_next & ~init_busy_next;
 
+  // registered comparisons of the skid heads' stripes with the lock entries' stripes
+  logic [1:0]   host_key_write;
+  logic [31:0]  host_key_in;
+  logic [31:0]  host_key0;
+  logic [31:0]  host_key1;
+  logic         host_key_head_sel;
+  logic [1:0]   drive_key_write;
+  logic [31:0]  drive_key_in;
+  logic [31:0]  drive_key0;
+  logic [31:0]  drive_key1;
+  logic         drive_key_head_sel;
+
   spc_hi_ingress u_hi_ingress (
     .clk(clk_hi),
     .rst_n(rst_core_n),
@@ -216,7 +228,12 @@ module spc_top
     .beat_valid(host_valid),
     .beat(host_beat),
     .beat_pop(host_pop),
-    .beats_accepted(beats_in)
+    .beats_accepted(beats_in),
+    .key_write(host_key_write),
+    .key_in(host_key_in),
+    .key0(host_key0),
+    .key1(host_key1),
+    .key_head_sel(host_key_head_sel)
   );
 
   spc_dr_ingress u_dr_ingress (
@@ -234,7 +251,12 @@ module spc_top
     .dr_last(dr_last),
     .beat_valid(drive_valid),
     .beat(drive_beat),
-    .beat_pop(drive_pop)
+    .beat_pop(drive_pop),
+    .key_write(drive_key_write),
+    .key_in(drive_key_in),
+    .key0(drive_key0),
+    .key1(drive_key1),
+    .key_head_sel(drive_key_head_sel)
   );
 
   // header check
@@ -425,6 +447,16 @@ module spc_top
     .host_nsym(host_beat.nsym),
     .host_full(host_beat.full),
     .drive_stripe(drive_stripe),
+    .host_key_write(host_key_write),
+    .host_key_in(host_key_in),
+    .host_key0(host_key0),
+    .host_key1(host_key1),
+    .host_key_head_sel(host_key_head_sel),
+    .drive_key_write(drive_key_write),
+    .drive_key_in(drive_key_in),
+    .drive_key0(drive_key0),
+    .drive_key1(drive_key1),
+    .drive_key_head_sel(drive_key_head_sel),
     .drive_drive(drive_beat.drive),
     .drive_row0(drive_beat.row0),
     .drive_nsym(drive_beat.nsym),
