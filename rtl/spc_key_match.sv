@@ -13,12 +13,14 @@ module spc_key_match #(
   input  logic [N_KEYS-1:0]    change_b_hit,
   input  logic [KEY_WIDTH-1:0] change_b,
   // the two entries of a skid buffer: the entry written at this clock edge (one-hot), the
-  // written key, the stored keys, and the pointer that selects the head entry
+  // written key, the stored keys, the pointer that selects the head entry before this clock
+  // edge, and the pop that moves it at this edge
   input  logic [1:0]           entry_write,
   input  logic [KEY_WIDTH-1:0] in_key,
   input  logic [KEY_WIDTH-1:0] entry_key0,
   input  logic [KEY_WIDTH-1:0] entry_key1,
   input  logic                 head_sel,
+  input  logic                 head_pop,
   output logic [N_KEYS-1:0]    key_match,
   output logic [N_KEYS-1:0]    set_match
 );
@@ -52,31 +54,56 @@ module spc_key_match #(
     end
   end
 
+  // next comparisons of each entry
+  logic [N_KEYS-1:0] key_next [2];
+  logic [N_KEYS-1:0] set_next [2];
+  logic [N_KEYS-1:0] head_key_q;
+  logic [N_KEYS-1:0] head_set_q;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < N_KEYS; k++) begin
+        key_next[s][k] = key_match_q[s][k];
+        set_next[s][k] = set_match_q[s][k];
+        if (entry_write[s]) begin
+          key_next[s][k] = in_key_match[k];
+          set_next[s][k] = in_set_match[k];
+        end else if (change_a_hit[k]) begin
+          key_next[s][k] = change_a_key[s];
+          set_next[s][k] = change_a_set[s];
+        end else if (change_b_hit[k]) begin
+          key_next[s][k] = change_b_key[s];
+          set_next[s][k] = change_b_set[s];
+        end
+      end
+    end
+  end
+
+  // the head entry's comparisons have a register of their own, loaded with the next comparisons
+  // of the entry that is the head after this clock edge; the pop only selects between the two
+  // entries, so the header check starts at this register, which sits beside the lock logic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         key_match_q[s] <= '0;
         set_match_q[s] <= '0;
       end
+      head_key_q <= '0;
+      head_set_q <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        for (int k = 0; k < N_KEYS; k++) begin
-          if (entry_write[s]) begin
-            key_match_q[s][k] <= in_key_match[k];
-            set_match_q[s][k] <= in_set_match[k];
-          end else if (change_a_hit[k]) begin
-            key_match_q[s][k] <= change_a_key[s];
-            set_match_q[s][k] <= change_a_set[s];
-          end else if (change_b_hit[k]) begin
-            key_match_q[s][k] <= change_b_key[s];
-            set_match_q[s][k] <= change_b_set[s];
-          end
-        end
+        key_match_q[s] <= key_next[s];
+        set_match_q[s] <= set_next[s];
       end
+      head_key_q <= head_pop ? key_next[~head_sel] : key_next[head_sel];
+      head_set_q <= head_pop ? set_next[~head_sel] : set_next[head_sel];
     end
   end
 
-  assign key_match = key_match_q[head_sel];
-  assign set_match = set_match_q[head_sel];
+  head_matches_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    (head_key_q == key_match_q[head_sel]) & (head_set_q == set_match_q[head_sel]));
+
+  assign key_match = head_key_q;
+  assign set_match = head_set_q;
 
 endmodule

@@ -28,6 +28,8 @@ module spc_lock
   input  logic [31:0]  drive_key0,
   input  logic [31:0]  drive_key1,
   input  logic         drive_key_head_sel,
+  input  logic         host_pop,
+  input  logic         drive_pop,
   input  logic [2:0]   drive_drive,
   input  logic [1:0]   drive_row0,
   input  logic [1:0]   drive_nsym,
@@ -730,6 +732,7 @@ module spc_lock
     .entry_key0(host_key0),
     .entry_key1(host_key1),
     .head_sel(host_key_head_sel),
+    .head_pop(host_pop),
     .key_match(host_key_match),
     .set_match(host_set_match)
   );
@@ -751,6 +754,7 @@ module spc_lock
     .entry_key0(drive_key0),
     .entry_key1(drive_key1),
     .head_sel(drive_key_head_sel),
+    .head_pop(drive_pop),
     .key_match(drive_key_match),
     .set_match()
   );

@@ -264,7 +264,7 @@ module spc_tag
   sweep_one_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_valid & sweep_pending_q));
   sweep_read_alone: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_read_q & (header_ready | write_access | lookup_ready_q | check_read_q)));
   sweep_holds_headers: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_pending_q & (header_ready | ~tag_busy_q)));
-  sweep_slot_held: assert property (@(posedge clk) disable iff (!rst_n) sweep_pending_q & ~sweep_valid |-> $stable(invalidate_slot));
+  sweep_slot_held: assert property (@(posedge clk) disable iff (!rst_n) ~sweep_pending_q | sweep_valid | $stable(invalidate_slot));
 
   always_comb begin
     write_addr = 8'd0;
@@ -589,7 +589,7 @@ module spc_tag
     sweep_found = |sweep_clear;
   end
 
-  sweep_clears_named_ways: assert property (@(posedge clk) disable iff (!rst_n) sweep_write_q |-> ((way_write_q & ~sweep_mask_q) == 4'd0) & (write_addr == sweep_set_q));
+  sweep_clears_named_ways: assert property (@(posedge clk) disable iff (!rst_n) ~sweep_write_q | (((way_write_q & ~sweep_mask_q) == 4'd0) & (write_addr == sweep_set_q)));
 
   assign result_valid = c3_valid_q;
   assign result_slot = c3_slot_q;

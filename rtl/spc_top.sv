@@ -457,6 +457,8 @@ module spc_top
     .drive_key0(drive_key0),
     .drive_key1(drive_key1),
     .drive_key_head_sel(drive_key_head_sel),
+    .host_pop(host_pop),
+    .drive_pop(drive_pop),
     .drive_drive(drive_beat.drive),
     .drive_row0(drive_beat.row0),
     .drive_nsym(drive_beat.nsym),
