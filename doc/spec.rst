@@ -75,10 +75,13 @@ written into a skid buffer is compared, from the stripe pins, with the
 next stripe of every entry, and a stored beat is compared again only with
 a stripe that changes (an entry taken by a new update, a bit flipped by
 INJECT; at most two in a cycle). The check reads the head beat's
-comparison (``key_match``, and ``set_match`` for bits 7:0) from registers.
+comparison (``key_match``, and ``set_match`` for bits 7:0) from a head
+register, which the pop loads with the next comparisons of the beat that
+is the head after the clock edge.
 The comparison of a beat that is not the first of its burst is not used.
 Assertions in ``rtl/spc_lock.sv`` (``stripe_next_check``,
-``host_match_check``, ``drive_match_check``) require the registered
+``host_match_check``, ``drive_match_check``) and
+``rtl/spc_key_match.sv`` (``head_matches_entry``) require the registered
 comparisons to equal those of the stored stripes with the checked header
 in every bench run. An entry is unclosed while
 it is OPEN, or in ERROR with ``closed`` clear, and a stripe has at most one
