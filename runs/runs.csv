@@ -116,3 +116,9 @@ mend_1_route,74edba6,route stage,not run,not run,not run,not run,0,1131863,55.44
 mend_1_eco,74edba6,ECO stage (13676 s),-0.975,-53.5,0.041,not run,0,not measured,not measured,stage extraction: before -3.210 / -1179.2; round 1 detailed route 7171 s; 0 antenna nets
 mend_1_eco_local,74edba6,local ECO stage (3162 s),-1.122,-46.930,0.042,not run,0,not measured,not measured,stage extraction; -0.609 after round 1 sizing estimated
 mend_1_eco_clock,74edba6,clock ECO stage (2967 s),-1.135,-47.858,0.037,not run,0,not measured,not measured,stage extraction; ctl_clk minus core_clk -395.1 / -180.2 ps at slow / fast against 120 ps; final and GDS stages ran; the whole sign-off run was stopped with the session
+key_1_place,3217ec5,placement (trial),-0.885,not measured,not run,not run,not run,not measured,not measured,u_lock parity tree; 53477 logic cells
+key_1_tree,3217ec5,tree repair stage (trial),-0.518,-10.5,0.100,not run,not run,not measured,not measured,worst dr_stripe to u_dr_ingress/u_skid/key_match_q; loop paths met
+key_1_grt,3217ec5,global route stage (trial),-1.323,-309.6,-0.447,2309,not run,not measured,not measured,u_tag/word_q to u_lock/tag_result_error; comparators in the skid buffers
+key_2_place,b48891f,placement (trial),-0.655,-15.573,not run,not run,not run,not measured,not measured,49956 logic cells
+key_2_tree,b48891f,tree repair stage (trial),-0.314,-5.9,0.100,not run,not run,not measured,not measured,worst from the match pointer u_hi_ingress/u_skid/head_sel
+key_2_grt,b48891f,global route stage (trial),-2.001,-137.0,-0.166,1619,not run,not measured,not measured,match pointer and multiplexer at the west pins; header pointers -0.321
