@@ -697,6 +697,10 @@ package spc_tb_env_pkg;
         return;
       end
       if (!host_presenting) begin
+        if (host_beat == host_current.hold_before_beat) begin
+          host_idle_values();
+          return;
+        end
         if (host_gap > 0) begin
           host_gap--;
           host_idle_values();
@@ -3059,6 +3063,205 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // the one entry in ERROR other than known; fails unless exactly one
+    task other_error_entry(int known, output int entry, input string what);
+      logic [3:0] states [16];
+      int found;
+      entry_states(states);
+      entry = -1;
+      found = 0;
+      foreach (states[index])
+        if (index != known && states[index] == ENTRY_ERROR) begin
+          entry = index;
+          found++;
+        end
+      if (found != 1) fail($sformatf("%s: %0d lock entries other than entry %0d in ERROR, expected exactly one", what, found, known));
+    endtask
+
+    task expect_all_free(string what);
+      logic [3:0] states [16];
+      entry_states(states);
+      foreach (states[index])
+        if (states[index] != ENTRY_FREE) fail($sformatf("%s: entry %0d in state %0d, expected FREE", what, index, states[index]));
+    endtask
+
+    // A (d0,r0) of X closed, its delta reads not issued; B (d1,r0) (d1,r1) of X overlaps A's row 0 and waits in the host
+    // ingress buffer with its first beats taken. Stripe bit 5 of A's entry flipped: the entry holds X ^ 0x20, so B's
+    // header no longer overlaps it and B is granted a new entry without an abort. B's tag check finds X's word in FLUSH
+    // naming A's entry, which is in ERROR by then: SLOT_MISMATCH. The log gives A (ENTRY_PARITY), then B; both are aborted
+    // from the log and reissued, A first
+    task recovery_waiting_host_header_flip();
+      update_state first;
+      update_state second;
+      update_state retry;
+      logic [31:0] result;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      int entry;
+      int way;
+      int second_entry;
+      int count;
+      case_begin("recovery_waiting_host_header_entry_flip");
+      wait_idle_status(100);
+      stripe = fresh_stripe(55, 8'he2);
+      first = partial_update("A (d0,r0) of X", stripe, symbol_mask(0, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      cycles(20);
+      lookup(stripe, result);
+      entry = result[24:21];
+      way = result[29:28];
+      if (!result[30] || result[27:25] != TAG_FLUSH)
+        fail($sformatf("LOOKUP of 0x%08x gives 0x%08x after A's hi_close, expected HIT and FLUSH", stripe, result));
+      expect_entry_state(entry, ENTRY_CLOSED, "A after hi_close");
+      second = partial_update("B (d1,r0) (d1,r1) of X", stripe, symbol_mask(0, 1) | symbol_mask(1, 1));
+      second.expect_error = 1;
+      second.forbid_egress = 1;
+      second.send_deltas = 0;
+      push_bursts(plan_bursts(second, PLAN_SINGLE));
+      cycles(200);
+      // the ingress buffer holds B's header and may take its second beat
+      if (second.beats_accepted == 0 || second.beats_accepted > 2)
+        fail($sformatf("%0d beats of B accepted while closed A overlaps it, expected 1 or 2", second.beats_accepted));
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd5 << 8));
+      count = 0;
+      while (second.beats_accepted < 4 && count < 200) begin
+        @(negedge vif.core_clk);
+        count++;
+      end
+      if (second.beats_accepted < 4)
+        fail($sformatf("B's first burst not accepted 200 cycles after the INJECT write that flipped stripe bit 5 of A's entry %0d (%0d beats)",
+                       entry, second.beats_accepted));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h20, error_info);
+      expect_log_entry(error_info, entry, way, "stripe bit 5 of A's entry");
+      wait_closed(second, 2000);
+      cycles(40);
+      other_error_entry(entry, second_entry, "B after its first burst");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d for the flip of A and B's first burst, expected two errors", count_before, count_after));
+      abort_and_clear(error_info, "abort of A from the log");
+      expect_reported(second_entry, stripe, "B after the abort of A", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for B, expected %0d", error_info, error_info[11:8], SOURCE_SLOT_MISMATCH));
+      expect_log_entry(error_info, second_entry, way, "B's tag check named A's way");
+      abort_and_clear(error_info, "abort of B from the log");
+      cycles(20);
+      expect_no_error("after the aborts of A and B");
+      expect_all_free("after the aborts of A and B");
+      expect_no_word_left(stripe, "A and B after their aborts");
+      retire(first);
+      retire(second);
+      read_count(count_before);
+      retry = partial_update("A reissue", stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      retry = partial_update("B reissue", stripe, second.mask);
+      copy_data(retry, second);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(6000);
+      read_count(count_after);
+      if (count_after != count_before) fail($sformatf("ERR_COUNT %0d -> %0d over the reissues of A and B", count_before, count_after));
+      check_consistent(stripe, 5, "reissues of A and B");
+      expect_no_error("reissues of A and B");
+      case_end();
+    endtask
+
+    // E (d0,r0) of X closed, of its delta reads only the old data issued; H (d0,r0) of Y, another set, stops after its
+    // first two beats, so the arbiter stays in H's symbol and the old data header waits in the drive-read ingress buffer.
+    // Stripe bit 5 of E's entry flipped meanwhile: when H resumes, no entry holds X, so the delta is a STRAY_DELTA,
+    // dropped and only counted, since the log holds E's ENTRY_PARITY. E is aborted from the log and reissued
+    task recovery_waiting_delta_header_flip();
+      update_state update;
+      update_state other;
+      update_state retry;
+      host_list bursts;
+      logic [31:0] result;
+      logic [31:0] error_info;
+      logic [31:0] logged;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      int entry;
+      int way;
+      int count;
+      case_begin("recovery_waiting_delta_header_entry_flip");
+      wait_idle_status(100);
+      stripe = fresh_stripe(56, 8'he6);
+      update = partial_update("E (d0,r0) of X", stripe, symbol_mask(0, 0));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      push_bursts(plan_bursts(update, PLAN_SINGLE));
+      wait_closed(update, 2000);
+      cycles(20);
+      lookup(stripe, result);
+      entry = result[24:21];
+      way = result[29:28];
+      expect_entry_state(entry, ENTRY_CLOSED, "E after hi_close");
+      other = partial_update("H (d0,r0) of Y", fresh_stripe(57, 8'he8), symbol_mask(0, 0));
+      bursts = plan_bursts(other, PLAN_SINGLE);
+      bursts[0].hold_before_beat = 2;
+      push_bursts(bursts);
+      count = 0;
+      while (other.beats_accepted < 2 && count < 200) begin
+        @(negedge vif.core_clk);
+        count++;
+      end
+      if (other.beats_accepted != 2) fail($sformatf("%0d beats of H accepted, expected its first two", other.beats_accepted));
+      cycles(10);
+      push_drive(stripe, 0, 0, 0, null);
+      count = 0;
+      while (!(drive_busy && drive_beat >= 1) && count < 200) begin
+        @(negedge vif.core_clk);
+        count++;
+      end
+      cycles(20);
+      // symbols enter whole, so the delta waits behind H's symbol with at most two beats taken
+      if (!drive_busy || drive_beat == 0 || drive_beat > 2)
+        fail($sformatf("old data of E: %0d beats accepted while H's symbol is unfinished, expected 1 or 2", drive_busy ? drive_beat : 4));
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd5 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h20, error_info);
+      expect_log_entry(error_info, entry, way, "stripe bit 5 of E's entry");
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the flip of E with the delta still waiting, expected one error", count_before, count_after));
+      if (!drive_busy || drive_beat > 2 || other.beats_accepted != 2)
+        fail("the old data of E or H moved while H's symbol was held");
+      bursts[0].hold_before_beat = -1;
+      wait_host_idle(2000);
+      wait_drive_idle(2000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the old data of X passed E's flipped entry, expected the flip and one STRAY_DELTA",
+                       count_before, count_after));
+      csr_read(REG_ERR_INFO, logged);
+      if (logged != error_info) fail($sformatf("ERR_INFO 0x%08x after the stray delta, expected E's record 0x%08x", logged, error_info));
+      abort_from_log(error_info, 200);
+      retire(update);
+      expect_entry_state(entry, ENTRY_FREE, "E after its abort");
+      expect_no_word_left(stripe, "E after its abort");
+      wait_finished(other, 4000);
+      retry = partial_update("E reissue", stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d after E's reissue and H", count_before, count_after));
+      check_consistent(stripe, 5, "E's reissue");
+      check_consistent(other.stripe, 5, "H");
+      expect_no_error("E's reissue and H");
+      case_end();
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
@@ -3164,6 +3367,8 @@ package spc_tb_env_pkg;
       recovery_set_flip_open_update();
       recovery_set_flip_closed_update();
       recovery_abort_sweep_time();
+      recovery_waiting_host_header_flip();
+      recovery_waiting_delta_header_flip();
       final_checks(1);
     endtask
 

@@ -252,6 +252,8 @@ package spc_tb_pkg;
     bit close;
     bit [15:0] last_flags;
     int gap_before;
+    // beat before which hi_valid stays low until the test sets this back to -1
+    int hold_before_beat;
     int group;
     word_t beats [16];
 
@@ -261,6 +263,7 @@ package spc_tb_pkg;
       close = 0;
       group = -1;
       gap_before = 0;
+      hold_before_beat = -1;
       last_flags = '0;
       foreach (beats[index]) beats[index] = '0;
     endfunction
