@@ -576,7 +576,50 @@ recovery_abort_sweep_time                       three rounds: T (d0,r0) closed, 
                                                 FREE. Two LOOKUP reads move ``irq`` by
                                                 exactly 2 core cycles, one read by 0 or 2
                                                 (ABORT_DONE is sampled by ``ctl_clk``)
+recovery_waiting_host_header_entry_flip         A (d0,r0) of X closed, no deltas read; B
+                                                (d1,r0) (d1,r1) of X overlaps A's row 0 and
+                                                waits with one or two beats accepted;
+                                                INJECT.ENTRY on stripe bit 5 of A's entry,
+                                                which then holds X XOR 0x20: B's first
+                                                burst is accepted within 200 cycles of the
+                                                write, with no abort; ENTRY_PARITY with A's
+                                                entry, A's way and X XOR 0x20; one other
+                                                entry (B's) in ERROR, ERR_COUNT up by two;
+                                                ABORT of A from the log; the log then gives
+                                                B's entry, SLOT_MISMATCH, stripe X and A's
+                                                way, since the tag word of X names A's
+                                                entry, which is in ERROR at B's tag check;
+                                                ABORT of B; every entry FREE; LOOKUP of X
+                                                gives a miss or a state other than OPEN and
+                                                FLUSH; the reissues of A and B complete
+                                                with their rows checked against the
+                                                reference, ERR_COUNT unchanged over them
+recovery_waiting_delta_header_entry_flip        E (d0,r0) of X closed, of its deltas only
+                                                the old data of (d0,r0) read; H (d0,r0) of
+                                                Y, another set, holds ``hi_valid`` low
+                                                before its third beat, so the old data
+                                                header waits behind H's symbol with one or
+                                                two beats accepted; INJECT.ENTRY on stripe
+                                                bit 5 of E's entry: ENTRY_PARITY with E's
+                                                entry, way and X XOR 0x20, ERR_COUNT up by
+                                                one, the delta still waiting; H resumes and
+                                                the delta matches no entry: ERR_COUNT up by
+                                                one more (STRAY_DELTA, counted only) and
+                                                ERR_INFO still E's record; ABORT of E from
+                                                the log leaves the log empty; H and E's
+                                                reissue complete, ERR_COUNT up by two in all
 ==============================================  ============================================
+
+The last two cases hold a header in its skid buffer while INJECT.ENTRY
+changes the stripe of the entry it waits on, so the check of that header
+must use the registered comparison that ``spc_key_match`` updates for the
+flipped stripe (change B). With the line
+``end else if (change_b_hit[k]) begin`` of ``rtl/spc_key_match.sv`` made
+``end else if (1'b0) begin``, the host case stops at the assertion
+``host_match_check`` and the drive-read case at ``drive_match_check``.
+Without assertions (``+verilator+noassert``) the host case fails because B
+is not granted and the drive-read case because ERR_COUNT is one short
+(runs/bench.rst, bench_key_match).
 
 sregs
 ~~~~~
@@ -893,6 +936,16 @@ recovery_set_flip_closed_update_reissued and recovery_abort_sweep_time fail
 on the RTL of commit 0d12226, before the sweep (runs/bench.rst,
 bench_tag_sweep).
 
+On commit 20c9727 (the RTL of 91550e1, with the registered stripe
+comparisons of ``spc_key_match``, and the cases
+recovery_waiting_host_header_entry_flip and
+recovery_waiting_delta_header_entry_flip) ``make bench THREADS=4`` gives
+design 14 of 14 and bench 16 of 16 items in 26 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000, lock N/A. ``make function
+THREADS=4`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
+(2,023 of 2,039) and 98.00% of branches (733 of 748), and mutants 28 of 30
+over all modules and 20 of 20 in control logic (see Mutants).
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
@@ -947,6 +1000,10 @@ function         commit d5d5c6c, with the second ABORT   27 of 30   20 of 20  12
 function         commit 3e691ba, with 0, 1 and 2         28 of 30   20 of 20  12, 16
                  LOOKUP reads in
                  recovery_abort_sweep_time
+function         commit 20c9727, RTL of 91550e1 with     28 of 30   20 of 20  12, 16
+                 ``spc_key_match``, cases with a
+                 header waiting while INJECT.ENTRY
+                 flips its entry's stripe
 ===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
@@ -1073,6 +1130,38 @@ Survivors 12 and 16 of the run on 3e691ba are the mutants 12 and 16 argued
 above (mutant 16 now at rtl/spc_top.sv line 761); the tag sweep changes
 neither the TAP synchronizer nor ``c2_valid`` and ``c2_new``.
 
+The RTL of commit 91550e1 draws its mutants anew; the numbers below are
+those of the run on 20c9727. Survivor 12 is the change argued above
+(rtl/spc_sync.sv line 13) and survivor 16 the change argued above, now at
+rtl/spc_top.sv line 793; ``spc_key_match`` changes neither. Mutant 19
+(``~scan_en`` stuck at 1 at a tag macro's MEN) was set aside by sign-off's
+rule for scan mode, and mutant 27 and control mutants 99 and 103 were
+proved equivalent by sign-off. No mutant of this draw lies in the change B
+path of ``spc_key_match``; mutant 18 (one stripe bit inverted in the written
+entry's comparison) is caught by recovery_update_opens_at_last_egress_beat.
+
+Two changes of ``rtl/spc_key_match.sv`` were also run by hand on a copy of
+the file under the build folder, with the bench of 20c9727 (direct
+Verilator build, every run of design.json, seed 1):
+
+=================================  ==========================================
+Change                             Result
+=================================  ==========================================
+``change_b_hit[k]`` replaced by    ``test=recovery`` fails in
+``1'b0`` (a flipped stripe is      recovery_waiting_host_header_entry_flip
+not compared again)                (``host_match_check``); with that case
+                                   left out, in
+                                   recovery_waiting_delta_header_entry_flip
+                                   (``drive_match_check``); the other ten
+                                   runs pass
+``change_a_hit[k]`` replaced by    ``drive_match_check`` fails in
+``1'b0`` (an entry taken by a new  ``test=partial``, ``test=mbist``,
+update is not compared again)      ``test=resets`` and both random runs.
+                                   With ``+verilator+noassert`` only
+                                   ``test=random`` seed 2 fails, a host beat
+                                   not accepted in 40,000 cycles
+=================================  ==========================================
+
 Limits of the bench
 -------------------
 
@@ -1115,6 +1204,11 @@ Limits of the bench
   recovery cases reach the sweep through stripe bit 3 (a set bit).
 * The refusal of a self-test requested while an abort's tag sweep runs is
   not reached by any case.
+* No case is written for a header that waits in its skid buffer while its
+  stripe's entry is taken by a new update (change A of ``spc_key_match``).
+  A change that drops that comparison is caught by ``drive_match_check`` in
+  five runs, but at the ports only by a hang in ``test=random`` seed 2.
+  Sign-off's mutant runs simulate the RTL without assertions.
 * A DONE write of an older update of the stripe that lands in the four
   cycles between the sweep's read and write of a word of the aborted slot
   is overwritten with zero, so the word reads invalid instead of DONE.

@@ -194,3 +194,67 @@ about 265 core cycles, and the run has more aborts and reissues.
 Not run for this change: the gate-level runs (gatesim), synthesis and the
 layout stages. The refusal of a self-test during a sweep is not reached by
 any case.
+
+bench_key_match: a header waiting while INJECT.ENTRY flips its entry's stripe
+------------------------------------------------------------------------------
+
+The lock table compares the stripe of each skid buffer entry with every
+entry's stripe in registers (``rtl/spc_key_match.sv``, RTL of commit
+91550e1). A stored beat is compared again only with a stripe that changes:
+an entry taken by a new update (change A) or a stripe bit flipped by
+INJECT.ENTRY (change B). On 91550e1 the bench passed 16 of 16 items with
+change B removed (``end else if (change_b_hit[k]) begin`` made
+``end else if (1'b0) begin``): no case held a header in a skid buffer while
+INJECT flipped a stripe bit of the entry it waits on.
+
+Commit 20c9727 adds recovery_waiting_host_header_entry_flip and
+recovery_waiting_delta_header_entry_flip to ``test=recovery``
+(doc/verification.rst, recovery). The mutated file was a copy under the
+build folder; the bench was built from it directly with Verilator, with the
+build options of sign-off's bench check, and run with ``+verilator+seed+1
++test=recovery +period_ns=8.333``. First failure lines::
+
+    [88253000] %Error: spc_lock.sv:762: Assertion failed in
+      spc_tb.dut.u_lock.g_match_check[0].host_match_check: 'assert' failed.
+    (+verilator+noassert)
+    BENCH FAIL recovery_waiting_host_header_entry_flip: B's first burst not
+      accepted 200 cycles after the INJECT write that flipped stripe bit 5 of
+      A's entry 0 (2 beats) (seed 1, cycle 10789)
+
+With the host case left out of a copy of the bench::
+
+    [86836000] %Error: spc_lock.sv:764: Assertion failed in
+      spc_tb.dut.u_lock.g_match_check[0].drive_match_check: 'assert' failed.
+    (+verilator+noassert)
+    BENCH FAIL recovery_waiting_delta_header_entry_flip: ERR_COUNT 15 -> 16
+      after the old data of X passed E's flipped entry, expected the flip and
+      one STRAY_DELTA (seed 1, cycle 10511)
+
+The ERR_COUNT values are read before the flip and after the delta passed;
+the check after the flip alone (up by one) passed.
+
+The same build with change A removed (``change_a_hit[k]`` made ``1'b0``)
+fails ``drive_match_check`` in ``test=partial`` (case
+rev5_4_deltas_read_after_close), ``test=mbist``, ``test=resets`` and both
+random runs. With ``+verilator+noassert`` only ``test=random`` seed 2 fails:
+``host beat 2 of a burst of stripe 0x92ec9707 drive 0 row 0 not accepted in
+40000 cycles``.
+
+On the unchanged RTL, at commit 20c9727:
+
+=========================================  ==========================================
+Command                                    Result
+=========================================  ==========================================
+``make bench THREADS=4``                   design 14 of 14, bench 16 of 16 items
+                                           in 26 s, lock N/A,
+                                           ``bench_sustained_beats_per_kcycle``
+                                           = 1000
+``make function THREADS=4``                coverage 3 of 3 items, lines 99.22%
+                                           (2,023 of 2,039), branches 98.00%
+                                           (733 of 748); mutants 28 of 30 all,
+                                           20 of 20 control, survivors 12 and 16
+=========================================  ==========================================
+
+``test=recovery`` now takes 101 us of simulated time (86 us on 3e691ba) and
+0.13 s of wall time. Not run for this change: the gate-level runs
+(gatesim), synthesis and the layout stages.
