@@ -297,6 +297,13 @@ the sweep.
 The drive channels send no delta for an update that firmware has aborted;
 a delta that arrives after its entry was freed matches no entry and is
 logged as STRAY_DELTA.
+After INJECT flips a stripe bit of an entry, the entry no longer holds
+its stripe. A host burst of the stripe that waited on that entry, or comes
+later, is then checked as a burst of a stripe without an unclosed update:
+it is granted, and fails with SLOT_MISMATCH when the stripe's tag word
+names the entry, which is in ERROR by then. A delta burst of the stripe
+that the entry expected matches no entry and is logged as STRAY_DELTA.
+Firmware recovers each of these updates from the log as above.
 Firmware then reissues the update. If the log shows rows already sent, the
 reissue is a full-stripe update. After it clears the log, firmware reads
 IRQ_STATUS again, because the log may already hold the next update in
