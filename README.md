@@ -11,12 +11,15 @@ It is controlled over AXI4-Lite, with memory self-test driven from JTAG.
 One level (`spc`), flat, top module `spc_top`.
 
 The RTL of this commit mends faults of the lock table, the tag state
-writes, the egress free, the control port, the TAP and the full-stripe
-rate at `DATA_DRIVES` 2 that were found after release 1.1 (section
-Release 1.1 lists them). It passes the bench, its gate-level runs on the
-synthesized netlist, coverage and the mutant check. Its layout has not
-been run to the end, so the design of this commit is not signed off (see
-Open). Release 1.1, the layout of eco_clock_4, was built from the RTL of
+writes, the egress free, the abort, the control port, the TAP and the
+full-stripe rate at `DATA_DRIVES` 2 that were found after release 1.1
+(section Release 1.1 lists them). Every abort now sweeps the tag RAM for
+words of the aborted update, and the header check reads registered stripe
+comparisons (rtl/spc_key_match.sv), which take the 32-bit comparators out
+of the one-cycle loop of skid head, lock check, grant and pop that missed
+setup by 1.135 ns on the first layout of the mended RTL (mend_1). It passes
+the bench, coverage and the mutant check. Its layout has not been run to
+the end, so the design of this commit is not signed off (see Open). Release 1.1, the layout of eco_clock_4, was built from the RTL of
 commit 8036f94, before the mends; its whole sign-off run and its release
 run give SIGNOFF PASS, one target that sign-off does not measure is missed
 (utilization), and current density stands on an own measurement of the
@@ -154,6 +157,8 @@ runs/bench.rst names the bench case that shows each on that RTL:
   write during the tag initialization leaves DONE at 0;
 - ABORT_DONE is lost when two aborts take effect on consecutive core
   cycles;
+- after a flipped stripe bit of a lock entry, the recovery leaves the
+  failed update's own tag word, and the reissue fails with SLOT_MISMATCH;
 - a TMS reset does not clear MBIST_CTRL, the first MBIST_STAT capture with
   DONE can show the previous test's status, and a test withdrawn by
   START = 0 or a TAP reset still raises its acknowledge;
@@ -217,11 +222,12 @@ Open (signoff/pending gives each sign-off item's reason):
   against host headers is argued and held by assertions in every bench run,
   not proved; a header that reads a FLUSH word while its DONE write waits
   gets SLOT_MISMATCH if the freed entry has been granted again and is in
-  ERROR within about two cycles; an OPEN word left by an update whose word
-  an abort could not clear gives SLOT_MISMATCH to its stripe once its entry
-  holds another stripe; after the recovery of an entry with a flipped set
-  bit the failed update's own word stays until the next update of its
-  stripe takes it; a TAG_PARITY error of a join on another stripe's way
+  ERROR within about two cycles; a DONE write of an older update of the
+  same stripe that lands in the four core cycles between the sweep's read
+  and write of that word is overwritten with an invalid word (no tag check
+  fails on either value; no case reaches it); host headers wait about 265
+  core cycles for each abort's tag sweep; the refusal of a self-test during
+  a sweep is reached by no case; a TAG_PARITY error of a join on another stripe's way
   is logged with the join's own way, so its abort leaves the bad word and
   the set fails once more before it recovers; `hi_ready` is high for one
   core cycle between a test withdrawn by START = 0 and the test that a
