@@ -122,3 +122,6 @@ key_1_grt,3217ec5,global route stage (trial),-1.323,-309.6,-0.447,2309,not run,n
 key_2_place,b48891f,placement (trial),-0.655,-15.573,not run,not run,not run,not measured,not measured,49956 logic cells
 key_2_tree,b48891f,tree repair stage (trial),-0.314,-5.9,0.100,not run,not run,not measured,not measured,worst from the match pointer u_hi_ingress/u_skid/head_sel
 key_2_grt,b48891f,global route stage (trial),-2.001,-137.0,-0.166,1619,not run,not measured,not measured,match pointer and multiplexer at the west pins; header pointers -0.321
+mend_2_place,c044831,placement,-0.213,-3.904,not run,not run,not run,not measured,53.33,placement estimates
+mend_2_tree,c044831,tree repair stage,-0.050,-0.1,0.100,not run,not run,not measured,55.89,placement estimates; core_clk skew 1.140 ns mean 3.307 ns; macro lead 1.082 ns
+mend_2_grt,c044831,global route stage,-1.347,-93.8,-0.407,1317,not run,not measured,56.18,global-route parasitics after the second route; worst dr_stripe pins to u_lock/u_drive_match; skid head loop +0.016
