@@ -208,13 +208,19 @@ Closed (layout items for release 1.1, function items for the mended RTL):
 
 Open (signoff/pending gives each sign-off item's reason):
 
-- layout and whole sign-off run of the mended RTL: `make -k all THREADS=8`
-  at commit 74edba6 (runs/route.rst, mend_1) ran every layout stage to the
-  GDS and misses setup by 1.135 ns (TNS -47.9 ns) on the clock ECO stage's
-  extraction, on paths from the host skid head pointer through the lock
-  table to the beat arbiter; its whole sign-off run was stopped with no
-  result; the hand-off layout is release 1.1 with the faults listed above,
-  and the mended design is not signed off;
+- layout and whole sign-off run of the mended RTL: mend_1 (`make -k all
+  THREADS=8` at commit 74edba6, runs/route.rst) ran every layout stage to
+  the GDS and missed setup by 1.135 ns on the loop of skid head, lock check,
+  grant and pop. mend_2 (`make -k all THREADS=8` at commit c044831, with the
+  tag sweep and the registered stripe comparisons) meets timing on that loop
+  at the global route (+0.016 ns) but misses setup by 1.347 ns from the
+  drive-read stripe pins on the east edge to the drive-read comparisons
+  beside the lock entries in the west band (3,100 um of wire after the
+  3.8 ns input budget), with 1,317 overflowing gcell edges (mend_1: 50) and
+  56.18% utilization after the global route; its route stage was running
+  when this was written, and its ECO stages, GDS and whole sign-off run
+  have not run. The hand-off layout stays release 1.1 with the faults listed
+  above, and the mended design is not signed off;
 - weaknesses of the mended RTL found by reasoning, without a failing case:
   the free of an entry by its `eg_end` burst relies on the 8-word egress
   queue (a queued burst of the slot's earlier user leaves before the
