@@ -275,7 +275,11 @@ Open (signoff/pending gives each sign-off item's reason):
   those stages again; the crossing-pair search of
   flow/scripts/eco_clock.tcl repeats that of flow/scripts/measure_clock.tcl,
   and its loop that takes root buffers out stands in both of its rounds;
-  a change of eco_clock.tcl runs its stage and the sign-off run again.
+  a change of eco_clock.tcl runs its stage and the sign-off run again;
+  the bench tasks recovery_set_flip_open_update and
+  recovery_set_flip_closed_update (tb/spc_tb_env.sv) repeat their
+  recovery steps, and the two tasks of a header waiting while INJECT flips
+  its entry repeat their set-up.
 
 ## Layout of the repository
 
