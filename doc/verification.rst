@@ -608,18 +608,64 @@ recovery_waiting_delta_header_entry_flip        E (d0,r0) of X closed, of its de
                                                 ERR_INFO still E's record; ABORT of E from
                                                 the log leaves the log empty; H and E's
                                                 reissue complete, ERR_COUNT up by two in all
+recovery_waiting_delta_header_entry_flip_match  E (d0,r0) of X closed, no deltas read; H
+                                                (d0,r0) of Z, another set, holds
+                                                ``hi_valid`` low before its third beat; the
+                                                old data of (d0,r0) of Y = X XOR 0x20000,
+                                                which has no update, waits behind H's symbol
+                                                with one or two beats accepted;
+                                                INJECT.ENTRY on stripe bit 17 of E's entry,
+                                                which then holds Y: ENTRY_PARITY with E's
+                                                entry, way and stripe Y, ERR_COUNT up by
+                                                one, the delta still waiting; H resumes and
+                                                the delta matches E's entry, which is in
+                                                ERROR and holds row 0: the delta is
+                                                accepted and dropped, ERR_COUNT unchanged,
+                                                ERR_INFO still E's record, E still in
+                                                ERROR; ABORT of E from the log; LOOKUP of X
+                                                gives a miss or a state other than OPEN and
+                                                FLUSH, LOOKUP of Y a miss; H and E's
+                                                reissue complete, ERR_COUNT up by one in all
+recovery_waiting_host_header_entry_flip_match   E (d2,r1) of X closed, no deltas read; F
+                                                (d0,r0) of Y = X XOR 0x100000 closed, its
+                                                deltas held back; B (d3,r0) of Y overlaps
+                                                F's row 0 and waits with one or two beats
+                                                accepted; INJECT.ENTRY on stripe bit 20 of
+                                                E's entry, which then holds Y: ENTRY_PARITY
+                                                with E's entry, way and stripe Y; F's
+                                                deltas released and F completes; 200
+                                                cycles later B still has at most two beats
+                                                accepted, because E's entry, in ERROR with
+                                                ``hi_close`` accepted, overlaps B on
+                                                diagonal 3; E still in ERROR, ERR_COUNT up
+                                                by one; ABORT of E from the log; LOOKUP of
+                                                X gives a miss or a state other than OPEN
+                                                and FLUSH; B then completes, then E's
+                                                reissue, both with their rows checked
+                                                against the reference, ERR_COUNT up by one
+                                                in all
 ==============================================  ============================================
 
-The last two cases hold a header in its skid buffer while INJECT.ENTRY
-changes the stripe of the entry it waits on, so the check of that header
-must use the registered comparison that ``spc_key_match`` updates for the
-flipped stripe (change B). With the line
+The last four cases hold a header in its skid buffer while INJECT.ENTRY
+changes the stripe of an entry, so the check of that header must use the
+registered comparison that ``spc_key_match`` updates for the flipped
+stripe (change B). In the first two the flip turns a match into a
+mismatch, and in the two ending in ``_match`` it turns a mismatch into a
+match. With the line
 ``end else if (change_b_hit[k]) begin`` of ``rtl/spc_key_match.sv`` made
-``end else if (1'b0) begin``, the host case stops at the assertion
-``host_match_check`` and the drive-read case at ``drive_match_check``.
+``end else if (1'b0) begin``, recovery_waiting_host_header_entry_flip
+stops at the assertion ``host_match_check`` and
+recovery_waiting_delta_header_entry_flip at ``drive_match_check``.
 Without assertions (``+verilator+noassert``) the host case fails because B
 is not granted and the drive-read case because ERR_COUNT is one short
-(runs/bench.rst, bench_key_match).
+(runs/bench.rst, bench_key_match). Neither of the two catches the
+comparison set after that line stuck at 0, because 0 is the right value
+after their flips. With that change in one instance and without
+assertions, recovery_waiting_delta_header_entry_flip_match fails for
+``u_drive_match`` (ERR_COUNT up by one more, a STRAY_DELTA) and
+recovery_waiting_host_header_entry_flip_match for ``u_host_match`` (B's
+burst accepted while E's entry is in ERROR) (runs/bench.rst,
+bench_key_flip_match).
 
 sregs
 ~~~~~
