@@ -303,6 +303,13 @@ later, is then checked as a burst of a stripe without an unclosed update:
 it is granted, and fails with SLOT_MISMATCH when the stripe's tag word
 names the entry, which is in ERROR by then. A delta burst of the stripe
 that the entry expected matches no entry and is logged as STRAY_DELTA.
+The entry then holds the stripe with the flipped bit. Once it is in ERROR,
+and until it is freed, bursts of that stripe find it as an update of that
+stripe in ERROR. If its ``hi_close`` has been accepted, a host burst of
+that stripe that overlaps it waits. If not, every host burst of that
+stripe is accepted and dropped as a beat of the failed update. A delta
+burst of that stripe whose rows the entry holds (Q rows for old Q) is
+accepted and dropped, and is not an error.
 Firmware recovers each of these updates from the log as above.
 Firmware then reissues the update. If the log shows rows already sent, the
 reissue is a full-stripe update. After it clears the log, firmware reads
