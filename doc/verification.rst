@@ -608,12 +608,18 @@ recovery_waiting_delta_header_entry_flip        E (d0,r0) of X closed, of its de
                                                 ERR_INFO still E's record; ABORT of E from
                                                 the log leaves the log empty; H and E's
                                                 reissue complete, ERR_COUNT up by two in all
-recovery_waiting_delta_header_entry_flip_match  E (d0,r0) of X closed, no deltas read; H
-                                                (d0,r0) of Z, another set, holds
-                                                ``hi_valid`` low before its third beat; the
-                                                old data of (d0,r0) of Y = X XOR 0x20000,
-                                                which has no update, waits behind H's symbol
-                                                with one or two beats accepted;
+recovery_waiting_delta_header_entry_flip_match  N_OPEN is found first: closed updates of
+                                                separate sets, deltas held back, until one
+                                                is not granted (8). Then one round with E in
+                                                each entry: E (d0,r0) of X closed, no deltas
+                                                read, the entries below it held by H's
+                                                first burst and by closed updates with
+                                                their deltas held back; H (d0,r0) (d1,r1)
+                                                of Z, another set, holds ``hi_valid`` low
+                                                before the third beat of its second burst;
+                                                the old data of (d0,r0) of Y = X XOR
+                                                0x20000, which has no update, waits behind
+                                                H's symbol with one or two beats accepted;
                                                 INJECT.ENTRY on stripe bit 17 of E's entry,
                                                 which then holds Y: ENTRY_PARITY with E's
                                                 entry, way and stripe Y, ERR_COUNT up by
@@ -622,28 +628,33 @@ recovery_waiting_delta_header_entry_flip_match  E (d0,r0) of X closed, no deltas
                                                 ERROR and holds row 0: the delta is
                                                 accepted and dropped, ERR_COUNT unchanged,
                                                 ERR_INFO still E's record, E still in
-                                                ERROR; ABORT of E from the log; LOOKUP of X
-                                                gives a miss or a state other than OPEN and
-                                                FLUSH, LOOKUP of Y a miss; H and E's
-                                                reissue complete, ERR_COUNT up by one in all
-recovery_waiting_host_header_entry_flip_match   E (d2,r1) of X closed, no deltas read; F
-                                                (d0,r0) of Y = X XOR 0x100000 closed, its
-                                                deltas held back; B (d3,r0) of Y overlaps
-                                                F's row 0 and waits with one or two beats
-                                                accepted; INJECT.ENTRY on stripe bit 20 of
-                                                E's entry, which then holds Y: ENTRY_PARITY
-                                                with E's entry, way and stripe Y; F's
-                                                deltas released and F completes; 200
-                                                cycles later B still has at most two beats
-                                                accepted, because E's entry, in ERROR with
+                                                ERROR; ABORT of E from the log, E's entry
+                                                FREE; LOOKUP of X gives a miss or a state
+                                                other than OPEN and FLUSH, LOOKUP of Y a
+                                                miss; the held deltas are released; H, the
+                                                holding updates and E's reissue complete,
+                                                ERR_COUNT up by one in each round
+recovery_waiting_host_header_entry_flip_match   one round with E in each entry: E (d2,r1)
+                                                of X closed, no deltas read, the entries
+                                                below it held by F and by closed updates
+                                                with their deltas held back; F (d0,r0) of
+                                                Y = X XOR 0x100000 closed, its deltas held
+                                                back; B (d3,r0) of Y overlaps F's row 0 and
+                                                waits with one or two beats accepted;
+                                                INJECT.ENTRY on stripe bit 20 of E's entry,
+                                                which then holds Y: ENTRY_PARITY with E's
+                                                entry, way and stripe Y; F's deltas
+                                                released and F completes; 200 cycles later
+                                                B still has at most two beats accepted,
+                                                because E's entry, in ERROR with
                                                 ``hi_close`` accepted, overlaps B on
                                                 diagonal 3; E still in ERROR, ERR_COUNT up
                                                 by one; ABORT of E from the log; LOOKUP of
                                                 X gives a miss or a state other than OPEN
-                                                and FLUSH; B then completes, then E's
-                                                reissue, both with their rows checked
-                                                against the reference, ERR_COUNT up by one
-                                                in all
+                                                and FLUSH; B then completes, then the
+                                                holding updates and E's reissue, all with
+                                                their rows checked against the reference,
+                                                ERR_COUNT up by one in each round
 ==============================================  ============================================
 
 The last four cases hold a header in its skid buffer while INJECT.ENTRY
@@ -660,8 +671,13 @@ Without assertions (``+verilator+noassert``) the host case fails because B
 is not granted and the drive-read case because ERR_COUNT is one short
 (runs/bench.rst, bench_key_match). Neither of the two catches the
 comparison set after that line stuck at 0, because 0 is the right value
-after their flips. With that change in one instance and without
-assertions, recovery_waiting_delta_header_entry_flip_match fails for
+after their flips. Sign-off's mutants change one bit of that comparison,
+for one lock entry and one skid entry, so the two ``_match`` cases put E
+in every lock entry. A header is always written into skid entry 0, so
+they reach skid entry 0 only (see Mutants, survivor 15). With the
+comparison stuck at 0 for skid entry 0 and lock entry 2, or for every
+entry, in one instance and without assertions,
+recovery_waiting_delta_header_entry_flip_match fails for
 ``u_drive_match`` (ERR_COUNT up by one more, a STRAY_DELTA) and
 recovery_waiting_host_header_entry_flip_match for ``u_host_match`` (B's
 burst accepted while E's entry is in ERROR) (runs/bench.rst,

@@ -3262,15 +3262,55 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
-    // E (d0,r0) of X closed, its delta reads not issued; H (d0,r0) of Z, another set, stops after its first two beats,
+    // the number of lock entries, seen at the ports: closed updates of separate sets, their deltas held back, until one
+    // is not granted; the deltas are then released and every update completes
+    task count_entries(output int entries);
+      update_state updates [$];
+      update_state update;
+      int count;
+      entries = 0;
+      for (int index = 0; index < 17; index++) begin
+        update = partial_update($sformatf("entry count %0d", index), fresh_stripe(61, 8'h10 + index), symbol_mask(0, 0));
+        update.hold_deltas = 1;
+        push_bursts(plan_bursts(update, PLAN_SINGLE));
+        updates.push_back(update);
+        count = 0;
+        while (!update.closed && count < 300) begin
+          @(negedge vif.core_clk);
+          count++;
+        end
+        if (!update.closed) break;
+        entries++;
+      end
+      if (entries > 16) fail("17 closed updates granted, expected at most 16 lock entries");
+      foreach (updates[index]) updates[index].hold_deltas = 0;
+      wait_quiet(10000);
+      info($sformatf("N_OPEN seen at the ports: %0d", entries));
+    endtask
+
+    // closed updates of separate sets, their deltas held back, in the lowest free entries
+    task hold_entries(input int number, input int set, input string what, ref update_state holders [$]);
+      update_state holder;
+      for (int index = 0; index < number; index++) begin
+        holder = partial_update($sformatf("%s holder %0d", what, index), fresh_stripe(62, set + index), symbol_mask(0, 0));
+        holder.hold_deltas = 1;
+        push_bursts(plan_bursts(holder, PLAN_SINGLE));
+        wait_closed(holder, 2000);
+        holders.push_back(holder);
+      end
+    endtask
+
+    // E (d0,r0) of X closed in entry target, its delta reads not issued, the entries below it held by H's first burst
+    // and by closed updates; H (d0,r0) (d1,r1) of Z, another set, stops after the first two beats of its second burst,
     // so the arbiter stays in H's symbol and the old data header of drive 0 row 0 of Y = X ^ (1 << 17) waits in the
     // drive-read ingress buffer. Y has no update. Stripe bit 17 of E's entry flipped meanwhile: the entry then holds Y,
     // goes to ERROR, and its row 0 holds the delta, which is accepted and dropped with no STRAY_DELTA. E is aborted from
     // the log and reissued
-    task recovery_waiting_delta_header_flip_match();
+    task delta_header_flip_match_round(int target);
       update_state update;
       update_state other;
       update_state retry;
+      update_state holders [$];
       host_list bursts;
       logic [31:0] result;
       logic [31:0] error_info;
@@ -3279,13 +3319,21 @@ package spc_tb_env_pkg;
       logic [31:0] count_after;
       bit [31:0] stripe;
       bit [31:0] flipped;
+      string round;
       int entry;
       int way;
       int count;
-      case_begin("recovery_waiting_delta_header_entry_flip_match");
-      wait_idle_status(100);
-      stripe = fresh_stripe(58, 8'hf2);
+      round = $sformatf("E in entry %0d", target);
+      stripe = fresh_stripe(58, 8'h40 + target);
       flipped = stripe ^ 32'h0002_0000;
+      other = partial_update("H (d0,r0) (d1,r1) of Z", fresh_stripe(59, 8'h50 + target), symbol_mask(0, 0) | symbol_mask(1, 1));
+      bursts = plan_bursts(other, PLAN_SINGLE);
+      bursts[1].hold_before_beat = 2;
+      if (target > 0) begin
+        host_queue.push_back(bursts[0]);
+        wait_host_idle(2000);
+      end
+      hold_entries((target > 0) ? target - 1 : 0, 8'h60, round, holders);
       update = partial_update("E (d0,r0) of X", stripe, symbol_mask(0, 0));
       update.expect_error = 1;
       update.forbid_egress = 1;
@@ -3296,18 +3344,18 @@ package spc_tb_env_pkg;
       lookup(stripe, result);
       entry = result[24:21];
       way = result[29:28];
-      expect_entry_state(entry, ENTRY_CLOSED, "E after hi_close");
-      expect_lookup(flipped, 0, "Y before the flip");
-      other = partial_update("H (d0,r0) of Z", fresh_stripe(59, 8'hf4), symbol_mask(0, 0));
-      bursts = plan_bursts(other, PLAN_SINGLE);
-      bursts[0].hold_before_beat = 2;
-      push_bursts(bursts);
+      if (entry != target) fail($sformatf("%s: LOOKUP of X gives 0x%08x, SLOT %0d", round, result, entry));
+      expect_entry_state(entry, ENTRY_CLOSED, $sformatf("%s: E after hi_close", round));
+      expect_lookup(flipped, 0, $sformatf("%s: Y before the flip", round));
+      if (target == 0) host_queue.push_back(bursts[0]);
+      host_queue.push_back(bursts[1]);
       count = 0;
-      while (other.beats_accepted < 2 && count < 200) begin
+      while (other.beats_accepted < 6 && count < 400) begin
         @(negedge vif.core_clk);
         count++;
       end
-      if (other.beats_accepted != 2) fail($sformatf("%0d beats of H accepted, expected its first two", other.beats_accepted));
+      if (other.beats_accepted != 6)
+        fail($sformatf("%s: %0d beats of H accepted, expected its first burst and two beats of its second", round, other.beats_accepted));
       cycles(10);
       push_drive(flipped, 0, 0, 0, null);
       count = 0;
@@ -3317,122 +3365,160 @@ package spc_tb_env_pkg;
       end
       cycles(20);
       if (!drive_busy || drive_beat == 0 || drive_beat > 2)
-        fail($sformatf("old data of Y: %0d beats accepted while H's symbol is unfinished, expected 1 or 2", drive_busy ? drive_beat : 4));
+        fail($sformatf("%s: old data of Y: %0d beats accepted while H's symbol is unfinished, expected 1 or 2", round,
+                       drive_busy ? drive_beat : 4));
       read_count(count_before);
       csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd17 << 8));
       expect_error(SOURCE_ENTRY_PARITY, flipped, error_info);
-      expect_log_entry(error_info, entry, way, "stripe bit 17 of E's entry");
+      expect_log_entry(error_info, entry, way, $sformatf("%s: stripe bit 17 of E's entry", round));
       read_count(count_after);
       if (count_after != count_before + 1)
-        fail($sformatf("ERR_COUNT %0d -> %0d after the flip of E with the delta still waiting, expected one error", count_before, count_after));
-      if (!drive_busy || drive_beat > 2 || other.beats_accepted != 2)
-        fail("the old data of Y or H moved while H's symbol was held");
-      bursts[0].hold_before_beat = -1;
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the flip of E with the delta still waiting, expected one error", round,
+                       count_before, count_after));
+      if (!drive_busy || drive_beat > 2 || other.beats_accepted != 6)
+        fail($sformatf("%s: the old data of Y or H moved while H's symbol was held", round));
+      bursts[1].hold_before_beat = -1;
       wait_host_idle(2000);
-      wait_drive_idle(2000);
+      // the holders' deltas stay queued, so only the burst of Y is waited for
+      count = 0;
+      while (drive_busy && count < 2000) begin
+        @(negedge vif.core_clk);
+        count++;
+      end
+      if (drive_busy) fail($sformatf("%s: old data of Y not accepted 2000 cycles after H resumed", round));
       cycles(40);
       read_count(count_after);
       if (count_after != count_before + 1)
-        fail($sformatf("ERR_COUNT %0d -> %0d after the old data of Y passed E's entry, which holds Y in ERROR, expected the flip only",
-                       count_before, count_after));
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the old data of Y passed E's entry, which holds Y in ERROR, expected the flip only",
+                       round, count_before, count_after));
       csr_read(REG_ERR_INFO, logged);
-      if (logged != error_info) fail($sformatf("ERR_INFO 0x%08x after the delta of Y, expected E's record 0x%08x", logged, error_info));
-      expect_entry_state(entry, ENTRY_ERROR, "E after the delta of Y");
+      if (logged != error_info)
+        fail($sformatf("%s: ERR_INFO 0x%08x after the delta of Y, expected E's record 0x%08x", round, logged, error_info));
+      expect_entry_state(entry, ENTRY_ERROR, $sformatf("%s: E after the delta of Y", round));
       abort_from_log(error_info, 200);
       retire(update);
-      expect_entry_state(entry, ENTRY_FREE, "E after its abort");
-      expect_no_word_left(stripe, "E after its abort");
-      expect_lookup(flipped, 0, "Y after the abort of E");
+      expect_entry_state(entry, ENTRY_FREE, $sformatf("%s: E after its abort", round));
+      expect_no_word_left(stripe, $sformatf("%s: E after its abort", round));
+      expect_lookup(flipped, 0, $sformatf("%s: Y after the abort of E", round));
+      foreach (holders[index]) holders[index].hold_deltas = 0;
       wait_finished(other, 4000);
       retry = partial_update("E reissue", stripe, update.mask);
       copy_data(retry, update);
       push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
+      wait_quiet(6000);
       read_count(count_after);
-      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d after E's reissue and H", count_before, count_after));
-      check_consistent(stripe, 5, "E's reissue");
-      check_consistent(other.stripe, 5, "H");
-      expect_no_error("E's reissue and H");
-      case_end();
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after E's reissue, H and the holders", round, count_before, count_after));
+      check_consistent(stripe, 5, $sformatf("%s: E's reissue", round));
+      check_consistent(other.stripe, 5, $sformatf("%s: H", round));
+      foreach (holders[index]) check_consistent(holders[index].stripe, 5, $sformatf("%s: holder %0d", round, index));
+      expect_no_error($sformatf("%s: E's reissue and H", round));
     endtask
 
-    // E (d2,r1) of X closed, its delta reads not issued; F (d0,r0) of Y = X ^ (1 << 20) closed, its deltas held back.
-    // B (d3,r0) of Y overlaps F's row 0 and waits in the host ingress buffer. Stripe bit 20 of E's entry flipped: the
-    // entry then holds Y and goes to ERROR with hi_close accepted, and its diagonal 3 overlaps B. F's deltas released:
-    // F finishes, and B waits on E until E's abort. B then opens a new update of Y and finishes; E is reissued
-    task recovery_waiting_host_header_flip_match();
+    // E (d2,r1) of X closed in entry target, its delta reads not issued, the entries below it held by F and by closed
+    // updates; F (d0,r0) of Y = X ^ (1 << 20) closed, its deltas held back. B (d3,r0) of Y overlaps F's row 0 and waits
+    // in the host ingress buffer. Stripe bit 20 of E's entry flipped: the entry then holds Y and goes to ERROR with
+    // hi_close accepted, and its diagonal 3 overlaps B. F's deltas released: F finishes, and B waits on E until E's
+    // abort. B then opens a new update of Y and finishes; E is reissued
+    task host_header_flip_match_round(int target);
       update_state update;
       update_state first;
       update_state second;
       update_state retry;
+      update_state holders [$];
+      host_list first_bursts;
       logic [31:0] result;
       logic [31:0] error_info;
       logic [31:0] count_before;
       logic [31:0] count_after;
       bit [31:0] stripe;
       bit [31:0] flipped;
+      string round;
       int entry;
       int way;
       int first_entry;
-      case_begin("recovery_waiting_host_header_entry_flip_match");
-      wait_idle_status(100);
-      stripe = fresh_stripe(60, 8'hf6);
+      round = $sformatf("E in entry %0d", target);
+      stripe = fresh_stripe(60, 8'h48 + target);
       flipped = stripe ^ 32'h0010_0000;
+      first = partial_update("F (d0,r0) of Y", flipped, symbol_mask(0, 0));
+      first.hold_deltas = 1;
+      first_bursts = plan_bursts(first, PLAN_SINGLE);
+      if (target > 0) begin
+        push_bursts(first_bursts);
+        wait_closed(first, 2000);
+      end
+      hold_entries((target > 0) ? target - 1 : 0, 8'h68, round, holders);
       update = partial_update("E (d2,r1) of X", stripe, symbol_mask(1, 2));
       update.expect_error = 1;
       update.forbid_egress = 1;
       update.send_deltas = 0;
       push_bursts(plan_bursts(update, PLAN_SINGLE));
       wait_closed(update, 2000);
+      if (target == 0) begin
+        push_bursts(first_bursts);
+        wait_closed(first, 2000);
+      end
       cycles(20);
       lookup(stripe, result);
       entry = result[24:21];
       way = result[29:28];
-      expect_entry_state(entry, ENTRY_CLOSED, "E after hi_close");
-      first = partial_update("F (d0,r0) of Y", flipped, symbol_mask(0, 0));
-      first.hold_deltas = 1;
-      push_bursts(plan_bursts(first, PLAN_SINGLE));
-      wait_closed(first, 2000);
-      cycles(20);
+      if (entry != target) fail($sformatf("%s: LOOKUP of X gives 0x%08x, SLOT %0d", round, result, entry));
+      expect_entry_state(entry, ENTRY_CLOSED, $sformatf("%s: E after hi_close", round));
       lookup(flipped, result);
       first_entry = result[24:21];
       if (!result[30] || first_entry == entry)
-        fail($sformatf("LOOKUP of Y 0x%08x gives 0x%08x after F's hi_close, expected HIT in an entry other than E's %0d",
-                       flipped, result, entry));
-      expect_entry_state(first_entry, ENTRY_CLOSED, "F after hi_close");
+        fail($sformatf("%s: LOOKUP of Y 0x%08x gives 0x%08x after F's hi_close, expected HIT in an entry other than E's", round,
+                       flipped, result));
+      expect_entry_state(first_entry, ENTRY_CLOSED, $sformatf("%s: F after hi_close", round));
       second = partial_update("B (d3,r0) of Y", flipped, symbol_mask(0, 3));
       push_bursts(plan_bursts(second, PLAN_SINGLE));
       cycles(200);
       if (second.beats_accepted == 0 || second.beats_accepted > 2)
-        fail($sformatf("%0d beats of B accepted while closed F overlaps it, expected 1 or 2", second.beats_accepted));
+        fail($sformatf("%s: %0d beats of B accepted while closed F overlaps it, expected 1 or 2", round, second.beats_accepted));
       read_count(count_before);
       csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd20 << 8));
       expect_error(SOURCE_ENTRY_PARITY, flipped, error_info);
-      expect_log_entry(error_info, entry, way, "stripe bit 20 of E's entry");
+      expect_log_entry(error_info, entry, way, $sformatf("%s: stripe bit 20 of E's entry", round));
       first.hold_deltas = 0;
       wait_finished(first, 4000);
       cycles(200);
       if (second.beats_accepted > 2)
-        fail($sformatf("%0d beats of B accepted after F finished, expected at most 2 while E's entry holds Y in ERROR and overlaps B",
-                       second.beats_accepted));
-      expect_entry_state(entry, ENTRY_ERROR, "E after F finished");
+        fail($sformatf("%s: %0d beats of B accepted after F finished, expected at most 2 while E's entry holds Y in ERROR and overlaps B",
+                       round, second.beats_accepted));
+      expect_entry_state(entry, ENTRY_ERROR, $sformatf("%s: E after F finished", round));
       read_count(count_after);
       if (count_after != count_before + 1)
-        fail($sformatf("ERR_COUNT %0d -> %0d after the flip of E and F's deltas, expected one error", count_before, count_after));
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the flip of E and F's deltas, expected one error", round, count_before,
+                       count_after));
       // B may take E's entry as soon as the sweep ends, so the entry's state is not read after the abort
       abort_from_log(error_info, 200);
       retire(update);
-      expect_no_word_left(stripe, "E after its abort");
+      expect_no_word_left(stripe, $sformatf("%s: E after its abort", round));
       wait_finished(second, 4000);
+      foreach (holders[index]) holders[index].hold_deltas = 0;
       retry = partial_update("E reissue", stripe, update.mask);
       copy_data(retry, update);
       push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
+      wait_quiet(6000);
       read_count(count_after);
-      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d after B and E's reissue", count_before, count_after));
-      check_consistent(stripe, 5, "E's reissue");
-      check_consistent(flipped, 5, "F and B");
-      expect_no_error("B and E's reissue");
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after B, E's reissue and the holders", round, count_before, count_after));
+      check_consistent(stripe, 5, $sformatf("%s: E's reissue", round));
+      check_consistent(flipped, 5, $sformatf("%s: F and B", round));
+      foreach (holders[index]) check_consistent(holders[index].stripe, 5, $sformatf("%s: holder %0d", round, index));
+      expect_no_error($sformatf("%s: B and E's reissue", round));
+    endtask
+
+    // one round with E in each lock entry
+    task recovery_waiting_header_flip_match();
+      int entries;
+      wait_idle_status(100);
+      count_entries(entries);
+      case_begin("recovery_waiting_delta_header_entry_flip_match");
+      for (int target = 0; target < entries; target++) delta_header_flip_match_round(target);
+      case_end();
+      case_begin("recovery_waiting_host_header_entry_flip_match");
+      for (int target = 0; target < entries; target++) host_header_flip_match_round(target);
       case_end();
     endtask
 
@@ -3543,8 +3629,7 @@ package spc_tb_env_pkg;
       recovery_abort_sweep_time();
       recovery_waiting_host_header_flip();
       recovery_waiting_delta_header_flip();
-      recovery_waiting_delta_header_flip_match();
-      recovery_waiting_host_header_flip_match();
+      recovery_waiting_header_flip_match();
       final_checks(1);
     endtask
 
