@@ -1008,6 +1008,15 @@ THREADS=4`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
 (2,023 of 2,039) and 98.00% of branches (733 of 748), and mutants 28 of 30
 over all modules and 20 of 20 in control logic (see Mutants).
 
+On commit 5a9ffbe (the RTL of c044831, with the cases
+recovery_waiting_delta_header_entry_flip_match and
+recovery_waiting_host_header_entry_flip_match) ``make bench THREADS=2``
+gives design 14 of 14 and bench 16 of 16 items in 65 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000, lock N/A. ``make function
+THREADS=2`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
+(2,033 of 2,049) and 98.01% of branches (737 of 752), and mutants 27 of 30
+over all modules and 20 of 20 in control logic (see Mutants).
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
@@ -1040,7 +1049,8 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic. A mutant is caught when a bench run fails or hangs. The runs
 below are ``signoff run signoff/spc.toml -j 4 --only coverage,mutants --out
-build/signoff/NAME``. Coverage passes in each (3 of 3 items).
+build/signoff/NAME``, with ``-j 2`` from commit 0132f99 on. Coverage
+passes in each (3 of 3 items).
 
 ===============  ======================================  =========  ========  ==================
 Run (NAME)       Bench                                   All        Control   Survivors
@@ -1066,6 +1076,12 @@ function         commit 20c9727, RTL of 91550e1 with     28 of 30   20 of 20  12
                  ``spc_key_match``, cases with a
                  header waiting while INJECT.ENTRY
                  flips its entry's stripe
+function         commit 0132f99, RTL of c044831 with     27 of 30   20 of 20  12, 15, 17
+                 the head register of
+                 ``spc_key_match``, flip-to-match
+                 cases with E in entry 0 only
+function         commit 5a9ffbe, flip-to-match cases     27 of 30   20 of 20  12, 15, 17
+                 with E in every lock entry
 ===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
@@ -1202,6 +1218,40 @@ proved equivalent by sign-off. No mutant of this draw lies in the change B
 path of ``spc_key_match``; mutant 18 (one stripe bit inverted in the written
 entry's comparison) is caught by recovery_update_opens_at_last_egress_beat.
 
+The RTL of commit c044831 (the head register of ``spc_key_match``) draws
+its mutants anew; the numbers below are those of the runs on 0132f99 and
+5a9ffbe, which draw the same mutants. Survivor 12 is the change argued
+above (rtl/spc_sync.sv line 13). Survivor 17 is the change argued above as
+mutant 16, now at rtl/spc_top.sv line 795. Mutant 19 (``~scan_en`` stuck
+at 1 at a tag macro's MEN) was set aside by sign-off's rule for scan mode,
+and mutant 27 and control mutants 99 and 103 were proved equivalent by
+sign-off. Survivor 15 is equivalent at the ports:
+
+======  ====================================  ======================================
+Mutant  Change                                Reason
+======  ====================================  ======================================
+15      the comparison set after              every burst has 4 x (``nsym`` + 1)
+        ``end else if (change_b_hit[k])``     beats, an even number, and the write
+        stuck at 0 in                         pointer of ``spc_skid`` is 0 after
+        ``u_lock.u_drive_match.key_next``     reset and moves once per beat, so a
+        (rtl/spc_key_match.sv line 74),       header is always written into skid
+        for skid entry 1 and lock entry 2     entry 0. The comparisons of skid
+        only (one bit of the flattened        entry 1 reach the head register only
+        netlist)                              while entry 1 holds the head, which
+                                              is then a beat that is not the first
+                                              of its burst, and the lock check
+                                              reads the head comparison only for a
+                                              header (``check_valid``)
+======  ====================================  ======================================
+
+An assertion that a header is written into skid entry 0, added to copies of
+``spc_hi_ingress`` and ``spc_dr_ingress`` under the build folder, held in
+all eleven runs of the bench of 5a9ffbe and failed in ``test=recovery``
+when it required entry 1 instead. The same change for skid entry 1 and
+lock entry 2 in ``u_host_match`` alone also passes all eleven runs. With
+skid entry 0 and lock entry 2, either instance fails the bench (runs/bench.rst,
+bench_key_flip_match).
+
 Two changes of ``rtl/spc_key_match.sv`` were also run by hand on a copy of
 the file under the build folder, with the bench of 20c9727 (direct
 Verilator build, every run of design.json, seed 1):
@@ -1266,6 +1316,14 @@ Limits of the bench
   recovery cases reach the sweep through stripe bit 3 (a set bit).
 * The refusal of a self-test requested while an abort's tag sweep runs is
   not reached by any case.
+* No case flips a stripe bit of an unclosed entry onto the stripe of
+  another update in progress. By the Errors section of the interface
+  specification that update's host bursts are then accepted and dropped as
+  beats of the failed update, and no log record names it.
+* No case checks a header in the one or two core cycles between an
+  INJECT.ENTRY flip and the entry's ERROR state. The flip-to-match cases
+  release the waiting header only after the log holds the entry's
+  ENTRY_PARITY.
 * No case is written for a header that waits in its skid buffer while its
   stripe's entry is taken by a new update (change A of ``spc_key_match``).
   A change that drops that comparison is caught by ``drive_match_check`` in

@@ -258,3 +258,101 @@ Command                                    Result
 ``test=recovery`` now takes 101 us of simulated time (86 us on 3e691ba) and
 0.13 s of wall time. Not run for this change: the gate-level runs
 (gatesim), synthesis and the layout stages.
+
+bench_key_flip_match: an INJECT.ENTRY flip onto the stripe of a waiting header
+------------------------------------------------------------------------------
+
+Sign-off's mutant check on the RTL of commit c044831 (``make function
+THREADS=2`` on 0132f99 and on 5a9ffbe) reports::
+
+    note: survivor 15 (all): rtl/spc_key_match.sv:74: the value after
+      'end else if (change_b_hit[k]) begin' stuck at 0, in the logic of
+      u_lock.u_drive_match.key_next
+
+In the mutated netlist of that run the change is one bit: the next
+comparison of drive-read skid entry 1 (``u_dr_ingress.u_skid.entry_q[1]``)
+with lock entry 2. The cases of bench_key_match flip a stripe that matched
+the waiting header, so 0 is also the right value there. Commit 64f048c adds
+recovery_waiting_delta_header_entry_flip_match and
+recovery_waiting_host_header_entry_flip_match to ``test=recovery``
+(doc/verification.rst, recovery), in which the flip turns a mismatch into a
+match. Commit 5a9ffbe runs each with E in every lock entry.
+
+The trials use copies of the RTL under the build folder. For one instance,
+the copy of ``rtl/spc_lock.sv`` instantiates a renamed copy of
+``spc_key_match`` whose line 75 sets ``key_next[s][k]`` to 0 for the chosen
+skid entry s and lock entry k, or for all of them. The bench was built from
+the copies directly with Verilator, with the build options of sign-off's
+bench check, and run with ``+verilator+seed+1 +test=recovery
++period_ns=8.333 +verilator+noassert``, or every run of design.json where
+the table says 11 runs.
+
+===================================  =======  ====================================
+Change (instance, skid, lock entry)  Bench    Result
+===================================  =======  ====================================
+``u_drive_match``, all, all          98b3f29  11 runs pass
+``u_host_match``, all, all           98b3f29  11 runs pass
+``u_drive_match``, all, all          64f048c  fails, line 1 below
+``u_host_match``, all, all           64f048c  fails, line 2 below
+both instances, all, all             64f048c  fails, line 1 below
+``u_drive_match``, 0, 2              5a9ffbe  fails, line 3 below
+``u_host_match``, 0, 2               5a9ffbe  fails, line 4 below
+``u_drive_match``, 1, 2              5a9ffbe  11 runs pass
+(survivor 15)
+``u_host_match``, 1, 2               5a9ffbe  11 runs pass
+none                                 5a9ffbe  ``test=recovery`` passes, with
+                                              assertions and without
+===================================  =======  ====================================
+
+First failure lines::
+
+    1  BENCH FAIL recovery_waiting_delta_header_entry_flip_match: ERR_COUNT
+       19 -> 21 after the old data of Y passed E's entry, which holds Y in
+       ERROR, expected the flip only (seed 1, cycle 12293)
+    2  BENCH FAIL recovery_waiting_host_header_entry_flip_match: 4 beats of
+       B accepted after F finished, expected at most 2 while E's entry holds
+       Y in ERROR and overlaps B (seed 1, cycle 13303)
+    3  BENCH FAIL recovery_waiting_delta_header_entry_flip_match: E in entry
+       2: ERR_COUNT 21 -> 23 after the old data of Y passed E's entry, which
+       holds Y in ERROR, expected the flip only (seed 1, cycle 14181)
+    4  BENCH FAIL recovery_waiting_host_header_entry_flip_match: E in entry
+       2: 4 beats of B accepted after F finished, expected at most 2 while
+       E's entry holds Y in ERROR and overlaps B (seed 1, cycle 20839)
+
+With assertions, the all-entry changes on 64f048c stop at
+``drive_match_check`` (``spc_lock.sv:768``) and ``host_match_check``
+(``spc_lock.sv:766``). The first version of the cases, in 64f048c, put E
+in entry 0 only and left the change for lock entry 2 untested, so 5a9ffbe
+runs one round per lock entry.
+
+Survivor 15 changes skid entry 1 only, and a header is always written into
+skid entry 0, so it is equivalent at the ports (doc/verification.rst,
+Mutants). An assertion ``(push & ~in_burst_q) |-> (key_write == 2'b01)``
+added to copies of ``spc_hi_ingress`` and ``spc_dr_ingress`` held in all 11
+runs of the bench of 5a9ffbe, and with ``2'b10`` it failed in
+``test=recovery`` at its first drive-read header::
+
+    [3196000] %Error: spc_dr_ingress.sv:123: Assertion failed in
+      spc_tb.dut.u_dr_ingress.header_in_entry0: 'assert' failed.
+
+On the unchanged RTL, at commit 5a9ffbe:
+
+=========================================  ==========================================
+Command                                    Result
+=========================================  ==========================================
+``make bench THREADS=2``                   design 14 of 14, bench 16 of 16 items
+                                           in 65 s, lock N/A,
+                                           ``bench_sustained_beats_per_kcycle``
+                                           = 1000
+``make function THREADS=2``                coverage 3 of 3 items, lines 99.22%
+                                           (2,033 of 2,049), branches 98.01%
+                                           (737 of 752); mutants 27 of 30 all,
+                                           20 of 20 control, survivors 12, 15
+                                           and 17
+=========================================  ==========================================
+
+``make function THREADS=2`` on 0132f99 (E in entry 0 only) gave the same
+figures and survivors. ``test=recovery`` now takes 221 us of simulated time
+(101 us on 98b3f29) and 0.41 s of wall time; it finds N_OPEN = 8 at the
+ports. Not run for this change: the gate-level runs (gatesim), synthesis
+and the layout stages.
