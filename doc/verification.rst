@@ -608,18 +608,80 @@ recovery_waiting_delta_header_entry_flip        E (d0,r0) of X closed, of its de
                                                 ERR_INFO still E's record; ABORT of E from
                                                 the log leaves the log empty; H and E's
                                                 reissue complete, ERR_COUNT up by two in all
+recovery_waiting_delta_header_entry_flip_match  N_OPEN is found first: closed updates of
+                                                separate sets, deltas held back, until one
+                                                is not granted (8). Then one round with E in
+                                                each entry: E (d0,r0) of X closed, no deltas
+                                                read, the entries below it held by H's
+                                                first burst and by closed updates with
+                                                their deltas held back; H (d0,r0) (d1,r1)
+                                                of Z, another set, holds ``hi_valid`` low
+                                                before the third beat of its second burst;
+                                                the old data of (d0,r0) of Y = X XOR
+                                                0x20000, which has no update, waits behind
+                                                H's symbol with one or two beats accepted;
+                                                INJECT.ENTRY on stripe bit 17 of E's entry,
+                                                which then holds Y: ENTRY_PARITY with E's
+                                                entry, way and stripe Y, ERR_COUNT up by
+                                                one, the delta still waiting; H resumes and
+                                                the delta matches E's entry, which is in
+                                                ERROR and holds row 0: the delta is
+                                                accepted and dropped, ERR_COUNT unchanged,
+                                                ERR_INFO still E's record, E still in
+                                                ERROR; ABORT of E from the log, E's entry
+                                                FREE; LOOKUP of X gives a miss or a state
+                                                other than OPEN and FLUSH, LOOKUP of Y a
+                                                miss; the held deltas are released; H, the
+                                                holding updates and E's reissue complete,
+                                                ERR_COUNT up by one in each round
+recovery_waiting_host_header_entry_flip_match   one round with E in each entry: E (d2,r1)
+                                                of X closed, no deltas read, the entries
+                                                below it held by F and by closed updates
+                                                with their deltas held back; F (d0,r0) of
+                                                Y = X XOR 0x100000 closed, its deltas held
+                                                back; B (d3,r0) of Y overlaps F's row 0 and
+                                                waits with one or two beats accepted;
+                                                INJECT.ENTRY on stripe bit 20 of E's entry,
+                                                which then holds Y: ENTRY_PARITY with E's
+                                                entry, way and stripe Y; F's deltas
+                                                released and F completes; 200 cycles later
+                                                B still has at most two beats accepted,
+                                                because E's entry, in ERROR with
+                                                ``hi_close`` accepted, overlaps B on
+                                                diagonal 3; E still in ERROR, ERR_COUNT up
+                                                by one; ABORT of E from the log; LOOKUP of
+                                                X gives a miss or a state other than OPEN
+                                                and FLUSH; B then completes, then the
+                                                holding updates and E's reissue, all with
+                                                their rows checked against the reference,
+                                                ERR_COUNT up by one in each round
 ==============================================  ============================================
 
-The last two cases hold a header in its skid buffer while INJECT.ENTRY
-changes the stripe of the entry it waits on, so the check of that header
-must use the registered comparison that ``spc_key_match`` updates for the
-flipped stripe (change B). With the line
+The last four cases hold a header in its skid buffer while INJECT.ENTRY
+changes the stripe of an entry, so the check of that header must use the
+registered comparison that ``spc_key_match`` updates for the flipped
+stripe (change B). In the first two the flip turns a match into a
+mismatch, and in the two ending in ``_match`` it turns a mismatch into a
+match. With the line
 ``end else if (change_b_hit[k]) begin`` of ``rtl/spc_key_match.sv`` made
-``end else if (1'b0) begin``, the host case stops at the assertion
-``host_match_check`` and the drive-read case at ``drive_match_check``.
+``end else if (1'b0) begin``, recovery_waiting_host_header_entry_flip
+stops at the assertion ``host_match_check`` and
+recovery_waiting_delta_header_entry_flip at ``drive_match_check``.
 Without assertions (``+verilator+noassert``) the host case fails because B
 is not granted and the drive-read case because ERR_COUNT is one short
-(runs/bench.rst, bench_key_match).
+(runs/bench.rst, bench_key_match). Neither of the two catches the
+comparison set after that line stuck at 0, because 0 is the right value
+after their flips. Sign-off's mutants change one bit of that comparison,
+for one lock entry and one skid entry, so the two ``_match`` cases put E
+in every lock entry. A header is always written into skid entry 0, so
+they reach skid entry 0 only (see Mutants, survivor 15). With the
+comparison stuck at 0 for skid entry 0 and lock entry 2, or for every
+entry, in one instance and without assertions,
+recovery_waiting_delta_header_entry_flip_match fails for
+``u_drive_match`` (ERR_COUNT up by one more, a STRAY_DELTA) and
+recovery_waiting_host_header_entry_flip_match for ``u_host_match`` (B's
+burst accepted while E's entry is in ERROR) (runs/bench.rst,
+bench_key_flip_match).
 
 sregs
 ~~~~~
@@ -946,6 +1008,15 @@ THREADS=4`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
 (2,023 of 2,039) and 98.00% of branches (733 of 748), and mutants 28 of 30
 over all modules and 20 of 20 in control logic (see Mutants).
 
+On commit 5a9ffbe (the RTL of c044831, with the cases
+recovery_waiting_delta_header_entry_flip_match and
+recovery_waiting_host_header_entry_flip_match) ``make bench THREADS=2``
+gives design 14 of 14 and bench 16 of 16 items in 65 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000, lock N/A. ``make function
+THREADS=2`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
+(2,033 of 2,049) and 98.01% of branches (737 of 752), and mutants 27 of 30
+over all modules and 20 of 20 in control logic (see Mutants).
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
@@ -978,7 +1049,8 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic. A mutant is caught when a bench run fails or hangs. The runs
 below are ``signoff run signoff/spc.toml -j 4 --only coverage,mutants --out
-build/signoff/NAME``. Coverage passes in each (3 of 3 items).
+build/signoff/NAME``, with ``-j 2`` from commit 0132f99 on. Coverage
+passes in each (3 of 3 items).
 
 ===============  ======================================  =========  ========  ==================
 Run (NAME)       Bench                                   All        Control   Survivors
@@ -1004,6 +1076,12 @@ function         commit 20c9727, RTL of 91550e1 with     28 of 30   20 of 20  12
                  ``spc_key_match``, cases with a
                  header waiting while INJECT.ENTRY
                  flips its entry's stripe
+function         commit 0132f99, RTL of c044831 with     27 of 30   20 of 20  12, 15, 17
+                 the head register of
+                 ``spc_key_match``, flip-to-match
+                 cases with E in entry 0 only
+function         commit 5a9ffbe, flip-to-match cases     27 of 30   20 of 20  12, 15, 17
+                 with E in every lock entry
 ===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
@@ -1140,6 +1218,40 @@ proved equivalent by sign-off. No mutant of this draw lies in the change B
 path of ``spc_key_match``; mutant 18 (one stripe bit inverted in the written
 entry's comparison) is caught by recovery_update_opens_at_last_egress_beat.
 
+The RTL of commit c044831 (the head register of ``spc_key_match``) draws
+its mutants anew; the numbers below are those of the runs on 0132f99 and
+5a9ffbe, which draw the same mutants. Survivor 12 is the change argued
+above (rtl/spc_sync.sv line 13). Survivor 17 is the change argued above as
+mutant 16, now at rtl/spc_top.sv line 795. Mutant 19 (``~scan_en`` stuck
+at 1 at a tag macro's MEN) was set aside by sign-off's rule for scan mode,
+and mutant 27 and control mutants 99 and 103 were proved equivalent by
+sign-off. Survivor 15 is equivalent at the ports:
+
+======  ====================================  ======================================
+Mutant  Change                                Reason
+======  ====================================  ======================================
+15      the comparison set after              every burst has 4 x (``nsym`` + 1)
+        ``end else if (change_b_hit[k])``     beats, an even number, and the write
+        stuck at 0 in                         pointer of ``spc_skid`` is 0 after
+        ``u_lock.u_drive_match.key_next``     reset and moves once per beat, so a
+        (rtl/spc_key_match.sv line 74),       header is always written into skid
+        for skid entry 1 and lock entry 2     entry 0. The comparisons of skid
+        only (one bit of the flattened        entry 1 reach the head register only
+        netlist)                              while entry 1 holds the head, which
+                                              is then a beat that is not the first
+                                              of its burst, and the lock check
+                                              reads the head comparison only for a
+                                              header (``check_valid``)
+======  ====================================  ======================================
+
+An assertion that a header is written into skid entry 0, added to copies of
+``spc_hi_ingress`` and ``spc_dr_ingress`` under the build folder, held in
+all eleven runs of the bench of 5a9ffbe and failed in ``test=recovery``
+when it required entry 1 instead. The same change for skid entry 1 and
+lock entry 2 in ``u_host_match`` alone also passes all eleven runs. With
+skid entry 0 and lock entry 2, either instance fails the bench (runs/bench.rst,
+bench_key_flip_match).
+
 Two changes of ``rtl/spc_key_match.sv`` were also run by hand on a copy of
 the file under the build folder, with the bench of 20c9727 (direct
 Verilator build, every run of design.json, seed 1):
@@ -1204,6 +1316,14 @@ Limits of the bench
   recovery cases reach the sweep through stripe bit 3 (a set bit).
 * The refusal of a self-test requested while an abort's tag sweep runs is
   not reached by any case.
+* No case flips a stripe bit of an unclosed entry onto the stripe of
+  another update in progress. By the Errors section of the interface
+  specification that update's host bursts are then accepted and dropped as
+  beats of the failed update, and no log record names it.
+* No case checks a header in the one or two core cycles between an
+  INJECT.ENTRY flip and the entry's ERROR state. The flip-to-match cases
+  release the waiting header only after the log holds the entry's
+  ENTRY_PARITY.
 * No case is written for a header that waits in its skid buffer while its
   stripe's entry is taken by a new update (change A of ``spc_key_match``).
   A change that drops that comparison is caught by ``drive_match_check`` in
