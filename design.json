@@ -78,7 +78,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=lock +drive_delay_max=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -112,21 +112,28 @@ Running
 entry below, from the project root, with ``+period_ns=8.333`` added last.
 The bench reads ``tests/cases/*.hex`` relative to the project root.
 
-==========================  ==================================================
-Plusargs                    Run
-==========================  ==================================================
-``+test=workload``          back-to-back full stripes, figure
-``+test=partial``           partial updates from ``partial.hex``
-``+test=lock``              lock conflicts, the adjuster lock, limits
-``+test=errors``            error injection, aborts and reissues
-``+test=recovery``          errors, aborts and frees that meet another update
-``+test=sregs``             adjuster (S register) sequences
-``+test=axi``               registers and AXI4-Lite handshakes
-``+test=mbist``             memory test through the TAP
-``+test=resets``            resets of each domain
-``+test=random +seed=1``    seeded random traffic
-``+test=random +seed=2``    seeded random traffic
-==========================  ==================================================
+===================================  ==================================================
+Plusargs                             Run
+===================================  ==================================================
+``+test=workload``                   back-to-back full stripes, figure
+``+test=partial``                    partial updates from ``partial.hex``
+``+test=lock``                       lock conflicts, the adjuster lock, limits
+``+test=errors``                     error injection, aborts and reissues
+``+test=recovery``                   errors, aborts and frees that meet another update
+``+test=sregs``                      adjuster (S register) sequences
+``+test=axi``                        registers and AXI4-Lite handshakes
+``+test=mbist``                      memory test through the TAP
+``+test=resets``                     resets of each domain
+``+test=random +seed=1``             seeded random traffic
+``+test=random +seed=2``             seeded random traffic
+``+test=lock +drive_delay_max=3``    the lock run, drive-read headers 0 to 3 cycles late
+===================================  ==================================================
+
+``+drive_delay=N`` holds ``dr_valid`` low for N cycles before every
+drive-read header, and ``+drive_delay_max=N`` for 0 to N cycles, drawn for
+each burst from a random source of its own. Both are legal drive-read
+traffic. Runs without them are unchanged. The delays shift the other
+traffic of a run, since the bench draws idle port values every cycle.
 
 A direct build, with the package of the design first:
 

@@ -92,6 +92,11 @@ package spc_tb_env_pkg;
       end
       rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) * 64'h77 + 64'(test_name.getc(0)));
       model = new(rng);
+      drive_delay_low = 0;
+      drive_delay_high = 0;
+      if ($value$plusargs("drive_delay=%d", drive_delay_high)) drive_delay_low = drive_delay_high;
+      else void'($value$plusargs("drive_delay_max=%d", drive_delay_high));
+      drive_delay_rng = new(64'(seed) * 64'h2000_0003 + 64'h5bd1_e995);
       traffic_defaults();
     endfunction
 
@@ -737,6 +742,11 @@ package spc_tb_env_pkg;
     int drive_gap;
     int drive_gap_percent;
     int drive_wait;
+    // idle cycles before every drive-read header (+drive_delay=N, or 0 to N with +drive_delay_max=N), from a
+    // random source of their own, so that runs without them keep their traffic
+    int drive_delay_low;
+    int drive_delay_high;
+    random_source drive_delay_rng;
 
     function void drive_idle_values();
       vif.dr_valid = 0;
@@ -813,6 +823,7 @@ package spc_tb_env_pkg;
           drive_beat = 0;
           drive_presenting = 0;
           drive_gap = drive_current.gap_before;
+          if (drive_delay_high > 0) drive_gap += drive_delay_rng.range(drive_delay_low, drive_delay_high);
         end
       end
       if (!drive_busy) begin
@@ -5586,6 +5597,7 @@ package spc_tb_env_pkg;
     endtask
 
     task run();
+      if (drive_delay_high > 0) info($sformatf("drive-read header delay %0d to %0d cycles", drive_delay_low, drive_delay_high));
       case (test_name)
         "workload": test_workload();
         "partial": test_partial();
