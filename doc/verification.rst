@@ -953,6 +953,20 @@ THREADS=4`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
 (2,023 of 2,039) and 98.00% of branches (733 of 748), and mutants 28 of 30
 over all modules and 20 of 20 in control logic (see Mutants).
 
+On commit d7b3d84 (the drive-read header delays) ``make bench THREADS=2``
+gives design 14 of 14 and bench 17 of 17 items (twelve runs) in 49 s,
+figure ``bench_sustained_beats_per_kcycle`` = 1000, lock N/A. The bench
+binary of that run, started by hand with each of ``+drive_delay=1``,
+``+drive_delay=2``, ``+drive_delay=3`` and ``+drive_delay_max=3``, passes
+the nine directed runs and ``test=random`` seeds 1 to 4 (52 runs). The run
+``+test=lock +drive_delay_max=3`` fails on an RTL variant, not kept in the
+repository, in which ``spc_beat_arb`` skips a drive-read header written into
+its skid buffer in the previous cycle while ``spc_tag`` still counts that
+header in its own copy of the choice (``read_request``). A host header of
+set 0xd9 is then granted without its tag read, the port reads the set of the
+last LOOKUP (0xd5), and lock_set_fifth_overflows_every_entry fails with
+SLOT_MISMATCH on a joining burst.
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
