@@ -112,21 +112,28 @@ Running
 entry below, from the project root, with ``+period_ns=8.333`` added last.
 The bench reads ``tests/cases/*.hex`` relative to the project root.
 
-==========================  ==================================================
-Plusargs                    Run
-==========================  ==================================================
-``+test=workload``          back-to-back full stripes, figure
-``+test=partial``           partial updates from ``partial.hex``
-``+test=lock``              lock conflicts, the adjuster lock, limits
-``+test=errors``            error injection, aborts and reissues
-``+test=recovery``          errors, aborts and frees that meet another update
-``+test=sregs``             adjuster (S register) sequences
-``+test=axi``               registers and AXI4-Lite handshakes
-``+test=mbist``             memory test through the TAP
-``+test=resets``            resets of each domain
-``+test=random +seed=1``    seeded random traffic
-``+test=random +seed=2``    seeded random traffic
-==========================  ==================================================
+===================================  ==================================================
+Plusargs                             Run
+===================================  ==================================================
+``+test=workload``                   back-to-back full stripes, figure
+``+test=partial``                    partial updates from ``partial.hex``
+``+test=lock``                       lock conflicts, the adjuster lock, limits
+``+test=errors``                     error injection, aborts and reissues
+``+test=recovery``                   errors, aborts and frees that meet another update
+``+test=sregs``                      adjuster (S register) sequences
+``+test=axi``                        registers and AXI4-Lite handshakes
+``+test=mbist``                      memory test through the TAP
+``+test=resets``                     resets of each domain
+``+test=random +seed=1``             seeded random traffic
+``+test=random +seed=2``             seeded random traffic
+``+test=lock +drive_delay_max=3``    the lock run, drive-read headers 0 to 3 cycles late
+===================================  ==================================================
+
+``+drive_delay=N`` holds ``dr_valid`` low for N cycles before every
+drive-read header, and ``+drive_delay_max=N`` for 0 to N cycles, drawn for
+each burst from a random source of its own. Both are legal drive-read
+traffic. Runs without them are unchanged. The delays shift the other
+traffic of a run, since the bench draws idle port values every cycle.
 
 A direct build, with the package of the design first:
 
@@ -1016,6 +1023,20 @@ gives design 14 of 14 and bench 16 of 16 items in 65 s, figure
 THREADS=2`` on the same commit gives coverage 3 of 3 items, 99.22% of lines
 (2,033 of 2,049) and 98.01% of branches (737 of 752), and mutants 27 of 30
 over all modules and 20 of 20 in control logic (see Mutants).
+
+On commit d7b3d84 (the drive-read header delays) ``make bench THREADS=2``
+gives design 14 of 14 and bench 17 of 17 items (twelve runs) in 49 s,
+figure ``bench_sustained_beats_per_kcycle`` = 1000, lock N/A. The bench
+binary of that run, started by hand with each of ``+drive_delay=1``,
+``+drive_delay=2``, ``+drive_delay=3`` and ``+drive_delay_max=3``, passes
+the nine directed runs and ``test=random`` seeds 1 to 4 (52 runs). The run
+``+test=lock +drive_delay_max=3`` fails on an RTL variant, not kept in the
+repository, in which ``spc_beat_arb`` skips a drive-read header written into
+its skid buffer in the previous cycle while ``spc_tag`` still counts that
+header in its own copy of the choice (``read_request``). A host header of
+set 0xd9 is then granted without its tag read, the port reads the set of the
+last LOOKUP (0xd5), and lock_set_fifth_overflows_every_entry fails with
+SLOT_MISMATCH on a joining burst.
 
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
