@@ -61,10 +61,10 @@ and measurement figures extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, 28caabf, run `test=workload` |
-| testbench runs | all pass | mended RTL: 16 of 16 items (eleven runs), and 11 of 11 gate-level runs on its synthesized netlist; the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, 28caabf; `signoff run --only gatesim`, runs/bench.rst; whole sign-off run of eco_clock_4 |
+| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, dce7b51, run `test=workload` |
+| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at dce7b51; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlist of the tag sweep and the registered stripe comparisons); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, dce7b51; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | mended RTL: 9 of 9 on its synthesized netlist (resets, mbist, workload; seeds 1 to 3); release 1.1: 9 of 9 on the synthesized and 9 of 9 on the final netlist | `make randmem`, 17c3847 (netlist of 74edba6); `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
-| logic cells before scan, buffers and ties aside | about 30,000 | 48,304 at `N_OPEN` 8 on the mended RTL (50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, 74edba6 |
+| logic cells before scan, buffers and ties aside | about 30,000 | 50,121 at `N_OPEN` 8 on the mended RTL (48,304 at 74edba6, before the tag sweep and the registered stripe comparisons; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, c044831 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
 | utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
@@ -88,8 +88,8 @@ and measurement figures extracted parasitics.
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
-| coverage of lines and branches | 90% | mended RTL: 99.18% of lines, 97.92% of branches (release 1.1: 99.37%, 98.13%) | `make function`, 28caabf; whole sign-off run of eco_clock_4 |
-| mutants caught | 26 of 30, 14 of 20 | mended RTL: 86.7% of 30 and 100% of 20; survivors 12, 16, 21 and 22, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, 28caabf; whole sign-off run of eco_clock_4 |
+| coverage of lines and branches | 90% | mended RTL: 99.22% of lines, 98.01% of branches (release 1.1: 99.37%, 98.13%) | `make function`, dce7b51; whole sign-off run of eco_clock_4 |
+| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 12, 15 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, dce7b51; whole sign-off run of eco_clock_4 |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
@@ -172,10 +172,10 @@ Closed (layout items for release 1.1, function items for the mended RTL):
 - reference model with its tests and vectors (model/, tests/cases/), and
   two Murphi models of the update protocol and the beat pipeline (model/murphi);
 - full-size RTL of every unit (rtl/), `N_OPEN` = 8;
-- self-checking testbench, 16 items (eleven runs), all passing on the
-  mended RTL and on its synthesized netlist (release 1.1: 15 items, on both
+- self-checking testbench, 17 items (twelve runs), all passing on the
+  mended RTL (the gate-level runs on the synthesized netlist of 74edba6) (release 1.1: 15 items, on both
   its netlists); coverage and mutants on the mended RTL, every survivor
-  caught but four that are equivalent at the ports; four-state reset check;
+  caught but three that are equivalent at the ports; four-state reset check;
   gate-level runs from random SRAM content on the synthesized and the final
   netlist of release 1.1 (DR-9);
 - constraints by mode (flow/spc_func.sdc, flow/spc_shift.sdc, flow/spc_mbist.sdc);
@@ -216,11 +216,11 @@ Open (signoff/pending gives each sign-off item's reason):
   at the global route (+0.016 ns) but misses setup by 1.347 ns from the
   drive-read stripe pins on the east edge to the drive-read comparisons
   beside the lock entries in the west band (3,100 um of wire after the
-  3.8 ns input budget), with 1,317 overflowing gcell edges (mend_1: 50) and
-  56.18% utilization after the global route; its route stage was running
-  when this was written, and its ECO stages, GDS and whole sign-off run
-  have not run. The hand-off layout stays release 1.1 with the faults listed
-  above, and the mended design is not signed off;
+  3.8 ns input budget); its global route leaves 1,317 overflowing gcell
+  edges (mend_1: 50), and its detailed route did not converge (712 router
+  violations after 22 passes) and was stopped. The hand-off layout stays
+  release 1.1 with the faults listed above, and the mended design is not
+  signed off;
 - weaknesses of the mended RTL found by reasoning, without a failing case:
   the free of an entry by its `eg_end` burst relies on the 8-word egress
   queue (a queued burst of the slot's earlier user leaves before the
