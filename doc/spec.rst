@@ -44,7 +44,7 @@ below), which makes absent drives zero without any beat.
 Lock table
 ----------
 
-``spc_lock`` holds ``N_OPEN`` entries in flip-flops (16 in this design).
+``spc_lock`` holds ``N_OPEN`` entries in flip-flops (8 in this design: the parameter of ``spc_top``).
 An entry is one update of one stripe. Its index is its slot in the
 scratch memory, which is sized for 16 slots whatever ``N_OPEN`` is.
 

@@ -233,7 +233,15 @@ Open (signoff/pending gives each sign-off item's reason):
   and write of that word is overwritten with an invalid word (no tag check
   fails on either value; no case reaches it); host headers wait about 265
   core cycles for each abort's tag sweep; the refusal of a self-test during
-  a sweep is reached by no case; a TAG_PARITY error of a join on another stripe's way
+  a sweep is reached by no case; the stream choice of a header check stands
+  in two copies, `check_is_host` in `spc_beat_arb` and `read_request` in
+  `spc_tag`, with no assertion that they agree (a trial that changed one
+  copy only granted a host header without its tag read); an INJECT flip that
+  gives an unclosed entry the stripe of another update in flight makes that
+  update's host bursts be accepted and dropped as beats of the failed
+  update, with no log record naming it; a header checked in the cycle or two
+  between a flip and the entry's ERROR state meets the entry as CLOSED with
+  the new stripe, and no case reaches it; a TAG_PARITY error of a join on another stripe's way
   is logged with the join's own way, so its abort leaves the bad word and
   the set fails once more before it recovers; `hi_ready` is high for one
   core cycle between a test withdrawn by START = 0 and the test that a
