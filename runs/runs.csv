@@ -126,3 +126,6 @@ mend_2_place,c044831,placement,-0.213,-3.904,not run,not run,not run,not measure
 mend_2_tree,c044831,tree repair stage,-0.050,-0.1,0.100,not run,not run,not measured,55.89,placement estimates; core_clk skew 1.140 ns mean 3.307 ns; macro lead 1.082 ns
 mend_2_grt,c044831,global route stage,-1.347,-93.8,-0.407,1317,not run,not measured,56.18,global-route parasitics after the second route; worst dr_stripe pins to u_lock/u_drive_match; skid head loop +0.016
 mend_2_route,c044831,route stage; stopped,not run,not run,not run,not run,712,not measured,not measured,25697 to 630 (pass 17) to 712 router violations in 22 passes (about 98 min); not converging; no database written
+late_1_place,trial on 1e5682e,placement (trial),-0.812,not measured,not run,not run,not run,not measured,not measured,drive-read comparison one cycle after the skid write
+late_1_tree,trial on 1e5682e,tree repair stage (trial),-0.485,-6.4,0.100,not run,not run,not measured,not measured,worst u_dr_ingress/u_skid/head_ptr_n_q to u_beat_arb
+late_1_grt,trial on 1e5682e,global route stage (trial),-1.032,-63.3,-0.498,1130,not run,not measured,56.06,worst host skid flag pointer to the tag macro address
