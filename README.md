@@ -218,7 +218,11 @@ Open (signoff/pending gives each sign-off item's reason):
   beside the lock entries in the west band (3,100 um of wire after the
   3.8 ns input budget); its global route leaves 1,317 overflowing gcell
   edges (mend_1: 50), and its detailed route did not converge (712 router
-  violations after 22 passes) and was stopped. The hand-off layout stays
+  violations after 22 passes) and was stopped. A trial that compares a
+  drive-read beat one cycle after its skid write (late_1,
+  runs/late_1_trial.patch, not applied) reaches -1.032 ns with 1,130
+  overflowing edges at the global route; the cause of the congestion is
+  not found. The hand-off layout stays
   release 1.1 with the faults listed above, and the mended design is not
   signed off;
 - weaknesses of the mended RTL found by reasoning, without a failing case:
