@@ -382,9 +382,13 @@ Reset       Minimum length              Effect and first access after it
                                         The first host beat can be accepted at the 258th rising ``core_clk``
                                         edge after ``rst_n`` rises.
 ``trst_n``  2 ``tck`` cycles (or        Resets the TAP only, which then selects IDCODE and clears MBIST_CTRL.
-            ``tms`` high for 5 ``tck``  A test that runs goes on to its end without DONE, since the reset
-            cycles)                     withdraws its request; the core neither starts nor ends a test on a
-                                        reset of the TAP alone.
+            ``tms`` high for 5 ``tck``  Must be low at power-up.
+            cycles)                     A test that runs goes on to its end without DONE, since the reset
+                                        withdraws its request; the core neither starts nor ends a test on a
+                                        reset of the TAP alone once ``trst_n`` has reset the TAP after
+                                        power-up. Without that, a TMS reset can pass Update-DR and start a
+                                        test, which runs to its end without DONE (about 11,000 ``core_clk``
+                                        cycles with ``hi_ready`` and ``dr_ready`` low).
 ==========  ==========================  ===========================================================================
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each of ``core_clk`` and

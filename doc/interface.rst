@@ -441,12 +441,16 @@ release. STATUS.INIT_BUSY is high during it. The first host beat can be
 accepted at the 258th rising core_clk edge after rst_n rises. A reset discards all updates in
 progress, the stripe cache and the error log.
 
-``trst_n`` resets the TAP only. It must stay low for at least two tck
-cycles. Five rising tck edges with ``tms`` high reach Test-Logic-Reset
-from any state, also after a power-up without ``trst_n``. In
-Test-Logic-Reset, however it is reached, the TAP selects IDCODE and
-clears MBIST_CTRL. A reset of either side alone never starts
-or ends a test on the other side.
+``trst_n`` resets the TAP only. It must be low at power-up, and it must
+stay low for at least two tck cycles. Five rising tck edges with ``tms``
+high reach Test-Logic-Reset from any state. In Test-Logic-Reset, however
+it is reached, the TAP selects IDCODE and clears MBIST_CTRL. Once the TAP
+has been reset by ``trst_n``, a reset of either side alone never starts
+or ends a test on the other side. After a power-up without ``trst_n``,
+the walk to Test-Logic-Reset with ``tms`` high can pass Update-DR with
+MBIST_CTRL selected and START set, which starts a test; that test runs to
+its end without DONE, and ``hi_ready`` and ``dr_ready`` stay low for
+about 11,000 core cycles.
 
 Memory built-in self-test
 -------------------------
