@@ -196,6 +196,9 @@ module spc_lock
   logic        abort_pending_q [N_OPEN];
   logic        parity_error_q [N_OPEN];
   logic        parity_failed_q [N_OPEN];
+  // an entry whose stored fields fail their parity takes no header: set at the edge at which
+  // INJECT flips one of its bits, and one cycle after any other parity mismatch
+  logic [N_OPEN-1:0] untrusted_q;
 
   logic [2:0]  state_d [N_OPEN];
   logic        closed_d [N_OPEN];
@@ -254,6 +257,7 @@ module spc_lock
   logic [N_OPEN-1:0] host_key_match;
   logic [N_OPEN-1:0] host_set_match;
   logic [N_OPEN-1:0] drive_key_match;
+  logic [N_OPEN-1:0] stripe_hit;
   logic [N_OPEN-1:0] host_hit;
   logic [N_OPEN-1:0] drive_hit;
   logic [N_OPEN-1:0] set_hit;
@@ -308,12 +312,15 @@ module spc_lock
     for (int e = 0; e < N_OPEN; e++) begin
       valid[e] = state_q[e] != ENTRY_FREE;
       open_like[e] = (state_q[e] == ENTRY_OPEN) | ((state_q[e] == ENTRY_ERROR) & ~closed_q[e]);
-      host_hit[e] = valid[e] & host_key_match[e];
-      drive_hit[e] = valid[e] & drive_key_match[e];
+      // a header waits on every entry of its stripe, but joins, and hands deltas to, only an
+      // entry whose parity holds
+      stripe_hit[e] = valid[e] & host_key_match[e];
+      host_hit[e] = stripe_hit[e] & ~untrusted_q[e];
+      drive_hit[e] = valid[e] & drive_key_match[e] & ~untrusted_q[e];
       set_hit[e] = valid[e] & host_set_match[e];
       open_hit[e] = host_hit[e] & open_like[e];
       qrows[e] = diags_q[e][3:0] | {4{diags_q[e][4]}};
-      overlap[e] = host_hit[e] & ~open_like[e] & (((rows_q[e] & host_rows) != 4'd0) | ((diags_q[e] & host_diags) != 5'd0) | diags_q[e][4] | host_whole);
+      overlap[e] = stripe_hit[e] & ~open_like[e] & (((rows_q[e] & host_rows) != 4'd0) | ((diags_q[e] & host_diags) != 5'd0) | diags_q[e][4] | host_whole);
       if (drive_drive == DRIVE_Q) begin
         holds[e] = drive_hit[e] & qrows[e][drive_row0];
       end else begin
@@ -337,7 +344,7 @@ module spc_lock
   end
 
   always_comb begin
-    any_stripe_hit = |host_hit;
+    any_stripe_hit = |stripe_hit;
     any_open_hit = |open_hit;
     any_overlap = |overlap;
     any_holds = |holds;
@@ -898,6 +905,7 @@ module spc_lock
       for (int e = 0; e < N_OPEN; e++) begin
         parity_error_q[e] <= 1'b0;
         parity_failed_q[e] <= 1'b0;
+        untrusted_q[e] <= 1'b0;
       end
     end else begin
       for (int e = 0; e < N_OPEN; e++) begin
@@ -907,6 +915,11 @@ module spc_lock
           parity_failed_q[e] <= 1'b1;
         end else if (state_d[e] == ENTRY_FREE) begin
           parity_failed_q[e] <= 1'b0;
+        end
+        if (state_d[e] == ENTRY_FREE) begin
+          untrusted_q[e] <= 1'b0;
+        end else if ((inject_request & inject_entry_hit_q[e]) | (valid[e] & ((^fields_q[e]) != parity_q[e]))) begin
+          untrusted_q[e] <= 1'b1;
         end
       end
     end
