@@ -222,7 +222,10 @@ Source  Name                Cause and outcome
                             parity; the update goes to ERROR
 2       ENTRY_PARITY        a lock entry fails its parity; its update goes to
                             ERROR. A failure found in the cycle in which the
-                            entry frees is ignored
+                            entry frees is ignored. From the INJECT flip, or
+                            from one cycle after any other parity mismatch,
+                            until it is freed, the entry takes no host burst
+                            and no delta
 3       SLOT_MISMATCH       the tag of the stripe names another unclosed
                             update than the one granted or an update in
                             error, or a later burst of an update finds no
@@ -250,7 +253,8 @@ bursts leave whenever ``eg_ready`` takes them, also after the abort has
 taken effect (after ABORT_DONE) and after a later update has started, and keep their tags,
 ``eg_end`` included. They free no lock entry and are not counted in
 CNT_UPDATES. The update's further host beats, up to and including its
-``hi_close``, and its deltas are accepted and dropped. The log gives the
+``hi_close``, and its deltas are accepted and dropped, unless its entry
+failed its own parity (below). The log gives the
 lock entry, the source, the stripe as read and its set, the rows already
 sent, and the tag way that the update holds. For an update whose first
 burst failed its tag check the way is the one that the check named (the way
@@ -263,9 +267,9 @@ with the entry, the set and way from the log, and INVALIDATE set when the
 log gives a way. The abort takes effect once the update is closed (its
 ``hi_close`` beat accepted). Until then the entry keeps dropping the
 update's host beats, so beats still in flight never open a new update. An
-entry whose own parity failed (source 2) cannot be trusted to match those
-beats, so its abort takes effect at once: firmware writes that ABORT only
-after the update's ``hi_close`` has been accepted.
+entry whose own parity failed takes none of those beats, so its abort
+takes effect at once: firmware writes that ABORT only after the update's
+``hi_close`` has been accepted.
 
 When the abort takes effect, the entry is freed and the tag words of the
 update are cleared in two steps:
@@ -297,19 +301,18 @@ the sweep.
 The drive channels send no delta for an update that firmware has aborted;
 a delta that arrives after its entry was freed matches no entry and is
 logged as STRAY_DELTA.
-After INJECT flips a stripe bit of an entry, the entry no longer holds
-its stripe. A host burst of the stripe that waited on that entry, or comes
-later, is then checked as a burst of a stripe without an unclosed update:
-it is granted, and fails with SLOT_MISMATCH when the stripe's tag word
-names the entry, which is in ERROR by then. A delta burst of the stripe
-that the entry expected matches no entry and is logged as STRAY_DELTA.
-The entry then holds the stripe with the flipped bit. Once it is in ERROR,
-and until it is freed, bursts of that stripe find it as an update of that
-stripe in ERROR. If its ``hi_close`` has been accepted, a host burst of
-that stripe that overlaps it waits. If not, every host burst of that
-stripe is accepted and dropped as a beat of the failed update. A delta
-burst of that stripe whose rows the entry holds (Q rows for old Q) is
-accepted and dropped, and is not an error.
+An entry whose own parity failed takes no host burst and no delta, from
+the core cycle in which INJECT flips one of its bits (a stripe bit or the
+parity bit), or from one cycle after a parity mismatch of any other cause,
+until it is freed. A later host burst of its update is checked as a burst
+of a stripe without an unclosed update: it is granted a new entry, and
+fails with SLOT_MISMATCH when the stripe's tag word names the failed
+entry. A delta burst of its update matches no entry and is STRAY_DELTA.
+After a stripe bit flip the entry holds the stripe with the flipped bit.
+Bursts and deltas of that other stripe still go to that stripe's own
+update, as before the flip. A host burst of either stripe that overlaps
+the failed entry waits while the entry is closed (its ``hi_close`` was
+accepted before the flip), until the abort frees it.
 Firmware recovers each of these updates from the log as above.
 Firmware then reissues the update. If the log shows rows already sent, the
 reissue is a full-stripe update. After it clears the log, firmware reads
