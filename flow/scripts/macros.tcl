@@ -91,6 +91,12 @@ set p2 [[dict get $p_rams 2] getBBox]
 lappend keepouts [list [$q2 xMin] [$q2 yMax] [$core_box xMax] [$q1 yMin]]
 lappend keepouts [list [$p2 xMin] [$p2 yMax] [$core_box xMax] [$p1 yMin]]
 lappend keepouts [list [$p0 xMin] [$p0 yMax] [$core_box xMax] [$core_box yMax]]
+# the space behind P3, up to the top of Q3: slice 3's pins face the south band, and on the layout of commit
+# c044831 (mend_2) the skid entries of data bits 96 to 127 and slice 3 cells placed there reached the south band
+# and P3's pins only across P3 (about 25 nets and 475 overflowing gcell edges at the first global route)
+set p3 [[dict get $p_rams 3] getBBox]
+set q3 [[dict get $q_rams 3] getBBox]
+lappend keepouts [list [$p3 xMin] [$p3 yMax] [$core_box xMax] [$q3 yMax]]
 foreach box $keepouts {
   odb::dbBlockage_create $block {*}$box
 }

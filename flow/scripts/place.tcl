@@ -141,6 +141,50 @@ estimate_parasitics -placement
 # so it is freed for them
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+# the east pins level with the keep-out behind P2 and P1 (other dr_* and eg_* ports) have no row near
+# them: their port buffers were legalized below P2, and their nets crossed P2, where no vertical track is
+# free (on the layout of commit c044831, mend_2, about 25 such nets gave 340 overflowing gcell edges at the
+# first global route, each net straight across the macro). They go to the centre column at the west end of
+# the back gap, so each port net runs along the back gap and the keep-out behind P2 and P1
+set p_rams [macros_by_index $p_master]
+set q_rams [macros_by_index $q_master]
+set back_y0 [[[dict get $q_rams 2] getBBox] yMax]
+set back_y1 [[[dict get $q_rams 1] getBBox] yMin]
+set back_x [expr {[[[dict get $q_rams 2] getBBox] xMin] - [um 30.0]}]
+set level_y0 [[[dict get $p_rams 2] getBBox] yMax]
+set level_y1 [[[dict get $p_rams 1] getBBox] yMin]
+set core_box [$block getCoreArea]
+set back_buffers {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] < [$core_box xMax] || $y <= $level_y0 || $y >= $level_y1} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    puts "ERROR: port [$bterm getName] level with the keep-out behind P2 has [llength $iterms] cell pins, one port buffer expected"
+    exit 1
+  }
+  lappend back_buffers [list $y [[lindex $iterms 0] getInst]]
+}
+set count [llength $back_buffers]
+if {$count == 0} {
+  puts "ERROR: no port buffer found level with the keep-out behind P2 and P1"
+  exit 1
+}
+set rank 0
+foreach entry [lsort -integer -index 0 $back_buffers] {
+  set inst [lindex $entry 1]
+  set y [expr {$back_y0 + round(($rank + 0.5) / $count * ($back_y1 - $back_y0))}]
+  $inst setLocation [expr {$back_x - [[$inst getMaster] getWidth]}] $y
+  incr rank
+}
+puts "port buffers moved to the west end of the back gap: $count"
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "cells added by port buffering and repair: [expr {[llength [$block getInsts]] - $cells_before}]"
