@@ -10,6 +10,8 @@ module spc_beat_arb
   output logic         host_pop,
   input  logic         drive_valid,
   input  beat_t        drive_beat,
+  // the lock table's stripe comparison of the drive-read head is ready
+  input  logic         drive_key_ready,
   output logic         drive_pop,
 
   // lock check, c1
@@ -104,7 +106,7 @@ module spc_beat_arb
   logic        owned;
 
   assign host_header = host_valid & host_beat.first;
-  assign drive_header = drive_valid & drive_beat.first;
+  assign drive_header = drive_valid & drive_beat.first & drive_key_ready;
 
   // one header check a cycle; a host header needs the tag port
   assign check_is_host = host_header & ~tag_busy & (prio_host_q | ~drive_header);
@@ -120,7 +122,7 @@ module spc_beat_arb
   assign check_format_error = check_is_host ? host_beat.format_error : drive_beat.format_error;
 
   assign host_go = host_valid & (~host_beat.first | (check_is_host & ~decision_wait));
-  assign drive_go = drive_valid & (~drive_beat.first | (~check_is_host & ~decision_wait));
+  assign drive_go = drive_valid & (~drive_beat.first | (drive_key_ready & ~check_is_host & ~decision_wait));
 
   // switch streams only at symbol boundaries
   always_comb begin

@@ -1,7 +1,10 @@
 module spc_key_match #(
   parameter int N_KEYS = 16,
   parameter int KEY_WIDTH = 32,
-  parameter int SET_WIDTH = 8
+  parameter int SET_WIDTH = 8,
+  // 1: a written entry is compared one cycle after its write, from its stored key, and the head
+  // is not ready for a check in that cycle (ports whose pins are far from the lock table)
+  parameter bit LATE_WRITE = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -22,11 +25,12 @@ module spc_key_match #(
   input  logic                 head_sel,
   input  logic                 head_pop,
   output logic [N_KEYS-1:0]    key_match,
-  output logic [N_KEYS-1:0]    set_match
+  output logic [N_KEYS-1:0]    set_match,
+  output logic                 key_ready
 );
 
   // registered comparisons of both skid entries with every key. A written entry is compared with
-  // every next key; a stored entry is compared again only with a key that changes, by two
+  // every next key, at its write or, with LATE_WRITE, in the next cycle; a stored entry is compared again only with a key that changes, by two
   // comparators for each entry, since the stored key does not change.
   logic [N_KEYS-1:0] in_key_match;
   logic [N_KEYS-1:0] in_set_match;
@@ -41,10 +45,19 @@ module spc_key_match #(
   assign entry_key[1] = entry_key1;
   logic [N_KEYS-1:0] set_match_q [2];
 
+  // with LATE_WRITE, the entry written at the previous clock edge (fresh) is compared now with
+  // every next key from its stored key; at most one entry is fresh, since one is written a cycle
+  logic [1:0]           fresh_q;
+  logic [1:0]           compare_write;
+  logic [KEY_WIDTH-1:0] compare_key;
+
+  assign compare_write = LATE_WRITE ? fresh_q : entry_write;
+  assign compare_key = LATE_WRITE ? (fresh_q[1] ? entry_key1 : entry_key0) : in_key;
+
   always_comb begin
     for (int k = 0; k < N_KEYS; k++) begin
-      in_key_match[k] = in_key == keys_next[KEY_WIDTH*k +: KEY_WIDTH];
-      in_set_match[k] = in_key[SET_WIDTH-1:0] == keys_next[KEY_WIDTH*k +: SET_WIDTH];
+      in_key_match[k] = compare_key == keys_next[KEY_WIDTH*k +: KEY_WIDTH];
+      in_set_match[k] = compare_key[SET_WIDTH-1:0] == keys_next[KEY_WIDTH*k +: SET_WIDTH];
     end
     for (int s = 0; s < 2; s++) begin
       change_a_key[s] = entry_key[s] == change_a;
@@ -59,13 +72,14 @@ module spc_key_match #(
   logic [N_KEYS-1:0] set_next [2];
   logic [N_KEYS-1:0] head_key_q;
   logic [N_KEYS-1:0] head_set_q;
+  logic              head_fresh_q;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int k = 0; k < N_KEYS; k++) begin
         key_next[s][k] = key_match_q[s][k];
         set_next[s][k] = set_match_q[s][k];
-        if (entry_write[s]) begin
+        if (compare_write[s]) begin
           key_next[s][k] = in_key_match[k];
           set_next[s][k] = in_set_match[k];
         end else if (change_a_hit[k]) begin
@@ -90,7 +104,11 @@ module spc_key_match #(
       end
       head_key_q <= '0;
       head_set_q <= '0;
+      fresh_q <= 2'b00;
+      head_fresh_q <= 1'b0;
     end else begin
+      fresh_q <= LATE_WRITE ? entry_write : 2'b00;
+      head_fresh_q <= LATE_WRITE & (head_pop ? entry_write[~head_sel] : entry_write[head_sel]);
       for (int s = 0; s < 2; s++) begin
         key_match_q[s] <= key_next[s];
         set_match_q[s] <= set_next[s];
@@ -103,6 +121,7 @@ module spc_key_match #(
   head_matches_entry: assert property (@(posedge clk) disable iff (!rst_n)
     (head_key_q == key_match_q[head_sel]) & (head_set_q == set_match_q[head_sel]));
 
+  assign key_ready = ~head_fresh_q;
   assign key_match = head_key_q;
   assign set_match = head_set_q;
 

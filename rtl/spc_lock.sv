@@ -30,6 +30,8 @@ module spc_lock
   input  logic         drive_key_head_sel,
   input  logic         host_pop,
   input  logic         drive_pop,
+  // a drive-read header written in the previous cycle is not yet compared
+  output logic         drive_key_ready,
   input  logic [2:0]   drive_drive,
   input  logic [1:0]   drive_row0,
   input  logic [1:0]   drive_nsym,
@@ -741,13 +743,15 @@ module spc_lock
     .head_sel(host_key_head_sel),
     .head_pop(host_pop),
     .key_match(host_key_match),
-    .set_match(host_set_match)
+    .set_match(host_set_match),
+    .key_ready()
   );
 
   spc_key_match #(
     .N_KEYS(N_OPEN),
     .KEY_WIDTH(32),
-    .SET_WIDTH(8)
+    .SET_WIDTH(8),
+    .LATE_WRITE(1'b1)
   ) u_drive_match (
     .clk(clk),
     .rst_n(rst_n),
@@ -763,7 +767,8 @@ module spc_lock
     .head_sel(drive_key_head_sel),
     .head_pop(drive_pop),
     .key_match(drive_key_match),
-    .set_match()
+    .set_match(),
+    .key_ready(drive_key_ready)
   );
 
   // the registered comparisons equal those of the stored stripes with the checked headers

@@ -204,6 +204,7 @@ module spc_top
   logic [31:0]  host_key0;
   logic [31:0]  host_key1;
   logic         host_key_head_sel;
+  logic         drive_key_ready;
   logic [1:0]   drive_key_write;
   logic [31:0]  drive_key_in;
   logic [31:0]  drive_key0;
@@ -363,6 +364,7 @@ module spc_top
     .host_pop(host_pop),
     .drive_valid(drive_valid),
     .drive_beat(drive_beat),
+    .drive_key_ready(drive_key_ready),
     .drive_pop(drive_pop),
     .check_valid(check_valid),
     .check_host(check_host),
@@ -459,6 +461,7 @@ module spc_top
     .drive_key_head_sel(drive_key_head_sel),
     .host_pop(host_pop),
     .drive_pop(drive_pop),
+    .drive_key_ready(drive_key_ready),
     .drive_drive(drive_beat.drive),
     .drive_row0(drive_beat.row0),
     .drive_nsym(drive_beat.nsym),
@@ -556,7 +559,7 @@ module spc_top
     .host_first(host_beat.first),
     .host_last(host_beat.last),
     .drive_valid(drive_valid),
-    .drive_first(drive_beat.first),
+    .drive_first(drive_beat.first & drive_key_ready),
     .prio_host(prio_host),
     .read_set(read_set),
     .read_valid_c2(read_valid_c2),
