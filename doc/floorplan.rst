@@ -222,7 +222,7 @@ channel A                   y 1,274.81 to 1,514.94, x 1,114.08 on   240.13 um be
 channel B                   y 463.37 to 795.06, x 1,114.08 on       331.69 um from the back of
                                                                     slice 3 to the pin edge of
                                                                     slice 2
-space behind P_3            y 380.57 to 463.37, x 1,899.36 on       82.80 um, open to channel B
+space behind P_3            y 380.57 to 463.37, x 1,899.36 on       82.80 um, a keep-out
 tag channel 1               y 1,362.82 to 1,616.16, x 85.44 to 870  253.34 um between pin edges
 tag channel 2               y 862.18 to 1,115.52, x 85.44 to 870    253.34 um between pin edges
 back gap, slices 1 and 2    y 1,014.83 to 1,055.04                  40.21 um
@@ -246,8 +246,14 @@ keeps the vertical tracks between Q_k and P_k free for north-south routes.
 The back gap between slices 1 and 2 and the spaces behind the shorter P macros between P_2 and P_1 and above P_0 are
 hard blockages too, because they reach the channels only across macros, where no vertical track is free.
 The empty back gap carries the east headers and handshakes to the centre column.
-The space behind P_3 is not blocked, since it opens onto channel B.
-``4_place.odb`` holds 20 hard blockages.
+The space behind P_3, up to the top of Q_3, is a hard blockage as well: cells placed there reach the south band and
+P_3's pins only across P_3 (on the layout of commit c044831, mend_2, about 25 such nets gave 475 overflowing gcell
+edges at the first global route).
+``4_place.odb`` holds 21 hard blockages.
+The port buffers of the east pins level with the keep-out behind P_2 and P_1 (the other ``dr_*`` and ``eg_*`` ports)
+have no row near their pins. ``place.tcl`` puts them in the centre column at the west end of the back gap, 30 um west of
+Q_2, before the electrical repair, so that each port net runs along the back gap and the keep-out; legalized below
+P_2, their nets crossed P_2 (340 overflowing gcell edges at mend_2's first global route).
 
 The rows are cut around every macro body and under every hard blockage, so no rail or via stack lies in a pin halo.
 Beside a macro a row ends 3.36 um (7 sites) short of the macro's left or right edge.

@@ -129,3 +129,6 @@ mend_2_route,c044831,route stage; stopped,not run,not run,not run,not run,712,no
 late_1_place,trial on 1e5682e,placement (trial),-0.812,not measured,not run,not run,not run,not measured,not measured,drive-read comparison one cycle after the skid write
 late_1_tree,trial on 1e5682e,tree repair stage (trial),-0.485,-6.4,0.100,not run,not run,not measured,not measured,worst u_dr_ingress/u_skid/head_ptr_n_q to u_beat_arb
 late_1_grt,trial on 1e5682e,global route stage (trial),-1.032,-63.3,-0.498,1130,not run,not measured,56.06,worst host skid flag pointer to the tag macro address
+grt_probe_m2_e0,c044831,first global route of the grt stage on 5_cts.odb (scratch),not run,not run,not run,1405,not run,not measured,not measured,15 passes; 1081 edges in gcells without capacity over P3 and P2 on 78 nets
+grt_probe_m2_e1,c044831,first global route of the grt stage on 5_cts.odb (scratch),not run,not run,not run,1699,not run,not measured,not measured,40 passes; 1147 s
+grt_probe_m2_e2,c044831,first global route of the grt stage on 5_cts.odb (scratch),not run,not run,not run,1195,not run,not measured,not measured,15 passes; port buffers and macro pin buffers moved before the route; detailed placement moved the east port buffers back below P2
