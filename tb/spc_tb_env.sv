@@ -2125,7 +2125,9 @@ package spc_tb_env_pkg;
       int way;
       int holder_entry;
       int holder_way;
+      int second_entry;
       int sent;
+      logic [3:0] states [16];
       longint taken;
       update_state fillers [$];
       host_list filler_rests [$];
@@ -2482,9 +2484,9 @@ package spc_tb_env_pkg;
       check_consistent(stripe, 5, "dr2 waiting");
       case_end();
 
-      // protocol model counterexample: a burst of an update in ERROR waits on overlap like any join
-      // and joins its footprint, so the deltas of its symbol and rows are dropped, not taken by a
-      // closed update and not stray
+      // the failed update's own entry gets a parity flip, so it takes no later burst and no delta: the closing burst
+      // waits on the closed holder, then opens a new entry and fails there with SLOT_MISMATCH, since the tag word
+      // names the flipped entry; the new entry holds row 1, so the deltas of row 0 match no entry and are only counted
       case_begin("model_error_join_deltas_dropped");
       stripe = fresh_stripe(10, 8'h3a);
       first = partial_update("model holder (d1,r1)", stripe, symbol_mask(1, 1));
@@ -2504,6 +2506,7 @@ package spc_tb_env_pkg;
       read_count(count_before);
       csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, stripe, error_info);
+      if (!error_info[6] || error_info[3:0] != entry) fail($sformatf("ERR_INFO 0x%08x does not name entry %0d", error_info, entry));
       rest.delete();
       rest.push_back(new_host_burst(second, 0, 1, 0));
       rest[0].close = 1;
@@ -2513,7 +2516,85 @@ package spc_tb_env_pkg;
       first.hold_deltas = 0;
       wait_finished(first, 4000);
       wait_closed(second, 4000);
+      cycles(40);
+      other_error_entry(entry, second_entry, "closing burst of the failed update");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d for the parity flip and the closing burst, expected ENTRY_PARITY and SLOT_MISMATCH",
+                       count_before, count_after));
       // the failed update's deltas one symbol per burst, so the lock check meets row 1 on its own
+      for (int row = 1; row >= 0; row--) begin
+        push_drive(stripe, 0, row, 0, null);
+        push_drive(stripe, DRIVE_P, row, 0, null);
+        push_drive(stripe, DRIVE_Q, row, 0, null);
+      end
+      wait_drive_idle(4000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 5)
+        fail($sformatf("ERR_COUNT %0d -> %0d: expected ENTRY_PARITY, SLOT_MISMATCH and three STRAY_DELTA for old data, old P and old Q of row 0",
+                       count_before, count_after));
+      csr_read(REG_ERR_INFO, value);
+      if (value != error_info) fail($sformatf("ERR_INFO 0x%08x after the failed update's deltas, expected the flip's record 0x%08x", value, error_info));
+      abort_and_clear(error_info, "abort of the flipped entry from the log");
+      expect_reported(second_entry, stripe, "closing burst of the failed update", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for entry %0d, expected %0d", error_info, error_info[11:8], second_entry,
+                       SOURCE_SLOT_MISMATCH));
+      abort_and_clear(error_info, "abort of the closing burst's entry from the log");
+      cycles(20);
+      expect_no_error("model error join, after both aborts");
+      expect_all_free("model error join, after both aborts");
+      retire(second);
+      retry = partial_update("model failed reissue", stripe, second.mask);
+      copy_data(retry, second);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + 5) fail($sformatf("ERR_COUNT %0d -> %0d after the reissue", count_before, count_after));
+      check_consistent(stripe, 5, "model error join");
+      expect_no_error("model error join");
+      case_end();
+
+      // protocol model counterexample: a burst of an update in ERROR waits on overlap like any join
+      // and joins its footprint, so the deltas of its symbol and rows are dropped, not taken by a
+      // closed update and not stray. OVERWRITE leaves the entry's own fields intact
+      case_begin("model_error_join_deltas_dropped_overwrite");
+      stripe = fresh_stripe(21, 8'h3e);
+      first = partial_update("model holder (d1,r1), overwrite", stripe, symbol_mask(1, 1));
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      second = partial_update("model failed (d0,r0) (d0,r1), overwrite", stripe, symbol_mask(0, 0) | symbol_mask(1, 0));
+      second.expect_error = 1;
+      second.forbid_egress = 1;
+      second.send_deltas = 0;
+      rest.delete();
+      rest.push_back(new_host_burst(second, 0, 0, 0));
+      rest.push_back(new_host_burst(second, 0, 0, 0));
+      read_count(count_before);
+      push_bursts(rest);
+      expect_error(SOURCE_OVERWRITE, stripe, error_info);
+      wait_host_idle(2000);
+      entry = error_info[3:0];
+      if (!error_info[6]) fail($sformatf("ERR_INFO 0x%08x gives no entry for the OVERWRITE", error_info));
+      rest.delete();
+      rest.push_back(new_host_burst(second, 0, 1, 0));
+      rest[0].close = 1;
+      push_bursts(rest);
+      cycles(100);
+      if (second.closed) fail("hi_close of the failed update accepted while it overlaps a closed update waiting for deltas");
+      first.hold_deltas = 0;
+      wait_finished(first, 4000);
+      wait_closed(second, 4000);
+      cycles(40);
+      // the closing burst joined the failed entry: no other entry is in use
+      entry_states(states);
+      foreach (states[index])
+        if (index != entry && states[index] != ENTRY_FREE)
+          fail($sformatf("entry %0d in state %0d after the failed update's closing burst, expected only entry %0d in use", index,
+                         states[index], entry));
+      expect_entry_state(entry, ENTRY_ERROR, "failed update after its closing burst");
       for (int row = 1; row >= 0; row--) begin
         push_drive(stripe, 0, row, 0, null);
         push_drive(stripe, DRIVE_P, row, 0, null);
@@ -2525,12 +2606,18 @@ package spc_tb_env_pkg;
       if (count_after != count_before + 1)
         fail($sformatf("ERR_COUNT %0d -> %0d: deltas of the failed update reached other entries or none", count_before, count_after));
       csr_read(REG_ERR_INFO, value);
-      if (value[11:8] != SOURCE_ENTRY_PARITY) fail($sformatf("ERR_INFO 0x%08x after the failed update's deltas", value));
+      if (value != error_info) fail($sformatf("ERR_INFO 0x%08x after the failed update's deltas, expected the OVERWRITE record 0x%08x", value, error_info));
       abort_from_log(error_info, 200);
       retire(second);
+      expect_all_free("model error join with OVERWRITE, after the abort");
+      retry = partial_update("model failed reissue, overwrite", stripe, second.mask);
+      copy_data(retry, second);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
       wait_quiet(4000);
-      check_consistent(stripe, 5, "model error join");
-      expect_no_error("model error join");
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d after the reissue", count_before, count_after));
+      check_consistent(stripe, 5, "model error join with OVERWRITE");
+      expect_no_error("model error join with OVERWRITE");
       case_end();
 
       // an error in each lock entry in turn, the entries before it held by unclosed updates
