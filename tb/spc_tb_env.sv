@@ -3005,7 +3005,8 @@ package spc_tb_env_pkg;
     endtask
 
     // U (d0,r0) (d1,r1) of X closed, no deltas read, its word in FLUSH; stripe bit 3 of its entry flipped. The next
-    // update in entry 0, Z of another set, goes to ERROR before U is reissued
+    // update in entry 0, Z of another set, goes to ERROR (parity bit) before U is reissued; Z's closing burst then
+    // opens another entry and fails there, and both of Z's records are aborted before Z is reissued
     task recovery_set_flip_closed_update();
       update_state update;
       update_state other;
@@ -3020,6 +3021,7 @@ package spc_tb_env_pkg;
       bit [31:0] stripe;
       int entry;
       int way;
+      int other_way;
       case_begin("recovery_set_flip_closed_update_reissued");
       wait_idle_status(100);
       stripe = fresh_stripe(52, 8'hc4);
@@ -3058,7 +3060,7 @@ package spc_tb_env_pkg;
       host_queue.push_back(other_bursts[0]);
       wait_host_idle(2000);
       cycles(20);
-      open_entry_of(other.stripe, entry, way, "Z");
+      open_entry_of(other.stripe, entry, other_way, "Z");
       if (entry != 0) fail($sformatf("Z opened in entry %0d, expected entry 0", entry));
       csr_write(REG_INJECT, 32'h2 | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, other.stripe, other_info);
@@ -3072,17 +3074,33 @@ package spc_tb_env_pkg;
       if (count_after != count_before + 2)
         fail($sformatf("ERR_COUNT %0d -> %0d for the two flips and U's reissue, expected the two flips only", count_before, count_after));
       wait_finished(retry, 4000);
-      // Z closed, aborted and reissued
+      // Z's closing burst: entry 0 failed its parity and takes no burst, so the burst opens another entry and fails
+      // there with SLOT_MISMATCH, since the tag word of W names entry 0. Both records are aborted from the log
       host_queue.push_back(other_bursts[1]);
       wait_closed(other, 2000);
-      abort_and_clear(other_info, "abort of Z from the log");
+      cycles(40);
+      other_error_entry(0, entry, "Z's closing burst");
+      read_count(count_after);
+      if (count_after != count_before + 3)
+        fail($sformatf("ERR_COUNT %0d -> %0d after Z's closing burst, expected the two flips and SLOT_MISMATCH", count_before, count_after));
+      abort_and_clear(other_info, "abort of Z's entry 0 from the log");
+      expect_reported(entry, other.stripe, "Z's closing burst", other_info);
+      if (other_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for Z's closing burst, expected %0d", other_info, other_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      expect_log_entry(other_info, entry, other_way, "Z's closing burst, tag check named Z's way");
+      abort_and_clear(other_info, "abort of Z's second entry from the log");
+      cycles(20);
+      expect_no_error("after the aborts of Z's two entries");
+      expect_all_free("after the aborts of Z's two entries");
       retire(other);
       retry = partial_update("Z reissue", other.stripe, other.mask);
       copy_data(retry, other);
       push_bursts(plan_bursts(retry, PLAN_SINGLE));
       wait_quiet(4000);
       read_count(count_after);
-      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for two flips", count_before, count_after));
+      if (count_after != count_before + 3)
+        fail($sformatf("ERR_COUNT %0d -> %0d for two flips and Z's SLOT_MISMATCH", count_before, count_after));
       check_consistent(stripe, 5, "U's reissue");
       check_consistent(other.stripe, 5, "Z's reissue");
       expect_no_error("U's and Z's reissues");
