@@ -2131,6 +2131,7 @@ package spc_tb_env_pkg;
       longint taken;
       update_state fillers [$];
       host_list filler_rests [$];
+      host_list rests_of_others [$];
       power_on();
 
       // tag parity on burst 1 of 3, bursts 2 and 3 and the deltas in flight
@@ -2758,7 +2759,9 @@ package spc_tb_env_pkg;
         filler_rests.push_back(rest);
       end
 
-      // with every entry held, a parity flip in one entry puts only that update in ERROR
+      // with every entry held, a parity flip in one entry puts only that update in ERROR. The flipped entry takes no
+      // later burst, so holder 3 sends the rest of its update after the other seven have finished: its next burst
+      // opens a free entry and fails there with SLOT_MISMATCH, and its later bursts join that entry and are dropped
       open_entry_of(fillers[3].stripe, entry, way, "holder 3");
       fillers[3].expect_error = 1;
       fillers[3].forbid_egress = 1;
@@ -2773,11 +2776,31 @@ package spc_tb_env_pkg;
       foreach (fillers[index])
         if (index != 3)
           open_entry_of(fillers[index].stripe, holder_entry, holder_way, $sformatf("holder %0d after the parity flip", index));
-      push_bursts(interleave(filler_rests));
+      rests_of_others.delete();
+      foreach (filler_rests[index])
+        if (index != 3) rests_of_others.push_back(filler_rests[index]);
+      push_bursts(interleave(rests_of_others));
+      foreach (fillers[index])
+        if (index != 3) wait_finished(fillers[index], 20000);
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the other seven holders finished, expected the flip only", count_before, count_after));
+      push_bursts(filler_rests[3]);
       wait_closed(fillers[3], 4000);
-      abort_from_log(error_info, 200);
-      retire(fillers[3]);
+      cycles(40);
+      other_error_entry(entry, second_entry, "rest of holder 3");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the rest of holder 3, expected the flip and SLOT_MISMATCH", count_before, count_after));
+      abort_and_clear(error_info, "entry with the parity flip");
       expect_entry_state(entry, ENTRY_FREE, "entry with the parity flip after abort");
+      expect_reported(second_entry, fillers[3].stripe, "rest of holder 3", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for the rest of holder 3, expected %0d", error_info, error_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      abort_and_clear(error_info, "rest of holder 3");
+      retire(fillers[3]);
+      expect_entry_state(second_entry, ENTRY_FREE, "entry of the rest of holder 3 after abort");
       wait_quiet(20000);
       expect_lookup(fillers[3].stripe, 0, "holder with the parity flip after abort with INVALIDATE");
       expect_no_error("errors in every entry");
