@@ -3832,20 +3832,35 @@ package spc_tb_env_pkg;
       end
     endtask
 
-    // the later bursts close the flipped entries in ERROR
-    task close_failing_updates(host_list rests [$], int entries [$], logic [31:0] count_before, string what, string flips);
+    // a flipped entry takes no later burst: each update's closing burst opens a free entry and fails there with
+    // SLOT_MISMATCH, since the stripe's tag word names the flipped entry. closing_entries: those entries, lowest first,
+    // which follows the order of the closing bursts
+    task close_failing_updates(input host_list rests [$], input int entries [$], input logic [31:0] count_before, input string what,
+                               input string flips, ref int closing_entries [$]);
       logic [31:0] count_after;
+      logic [3:0] states [16];
+      bit flipped;
       foreach (rests[index]) push_bursts(rests[index]);
       wait_host_idle(2000);
       cycles(40);
       read_count(count_after);
-      if (count_after != count_before + entries.size())
-        fail($sformatf("ERR_COUNT %0d -> %0d for %s", count_before, count_after, flips));
+      if (count_after != count_before + 2 * entries.size())
+        fail($sformatf("ERR_COUNT %0d -> %0d for %s and SLOT_MISMATCH of each closing burst", count_before, count_after, flips));
       foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("%s update %0d after hi_close", what, index));
+      entry_states(states);
+      closing_entries.delete();
+      foreach (states[index]) begin
+        flipped = 0;
+        foreach (entries[position]) if (entries[position] == index) flipped = 1;
+        if (!flipped && states[index] == ENTRY_ERROR) closing_entries.push_back(index);
+      end
+      if (closing_entries.size() != entries.size())
+        fail($sformatf("%s: %0d entries in ERROR besides the flipped ones, expected one for each closing burst (%0d)", what,
+                       closing_entries.size(), entries.size()));
     endtask
 
-    // aborted updates sent again, with no further error
-    task reissue_updates(update_state updates [$], logic [31:0] count_before, string what);
+    // aborted updates sent again, with no further error; errors: ERR_COUNT rise since count_before
+    task reissue_updates(update_state updates [$], logic [31:0] count_before, int errors, string what);
       update_state retry;
       logic [31:0] count_after;
       wait_idle_status(100);
@@ -3857,8 +3872,8 @@ package spc_tb_env_pkg;
       end
       wait_quiet(4000);
       read_count(count_after);
-      if (count_after != count_before + updates.size())
-        fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
+      if (count_after != count_before + errors)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the reissues, expected up by %0d", count_before, count_after, errors));
       expect_no_error($sformatf("%s reissues", what));
     endtask
 
@@ -3870,21 +3885,33 @@ package spc_tb_env_pkg;
       logic [31:0] count_before;
       int entries [$];
       int ways [$];
+      int closing_entries [$];
       case_begin("errors_two_entry_flips_reported");
       open_failing_updates(2, "two flips", 24, 8'h81, updates, rests, entries, ways);
       read_count(count_before);
       foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
       expect_log_entry(error_info, entries[0], ways[0], "first flip");
-      close_failing_updates(rests, entries, count_before, "two flips", "two parity flips");
+      close_failing_updates(rests, entries, count_before, "two flips", "two parity flips", closing_entries);
       abort_and_clear(error_info, "first flip");
       expect_reported(entries[1], updates[1].stripe, "second flip", error_info);
       expect_log_entry(error_info, entries[1], ways[1], "second flip");
       abort_and_clear(error_info, "second flip");
+      // then the closing bursts' entries, lowest first
+      foreach (closing_entries[index]) begin
+        expect_reported(closing_entries[index], updates[index].stripe, $sformatf("closing burst %0d", index), error_info);
+        if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+          fail($sformatf("closing burst %0d: ERR_INFO 0x%08x gives source %0d, expected %0d", index, error_info, error_info[11:8],
+                         SOURCE_SLOT_MISMATCH));
+        expect_log_entry(error_info, closing_entries[index], ways[index], $sformatf("closing burst %0d", index));
+        abort_and_clear(error_info, $sformatf("closing burst %0d", index));
+      end
       cycles(20);
       expect_no_error("both flips recovered");
       foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("two flips update %0d after abort", index));
-      reissue_updates(updates, count_before, "two flips");
+      foreach (closing_entries[index])
+        expect_entry_state(closing_entries[index], ENTRY_FREE, $sformatf("two flips closing burst %0d after abort", index));
+      reissue_updates(updates, count_before, 4, "two flips");
       case_end();
     endtask
 
@@ -4210,37 +4237,70 @@ package spc_tb_env_pkg;
       logic [31:0] count_after;
       int entries [$];
       int ways [$];
+      int closing_entries [$];
+      int record_entries [$];
+      int record_updates [$];
+      int record_sources [$];
+      int swap;
       case_begin("errors_clear_without_abort_reported");
       open_failing_updates(3, "clear without abort", 33, 8'he1, updates, rests, entries, ways);
       if (!(entries[0] < entries[1] && entries[1] < entries[2]))
         fail($sformatf("updates opened in entries %0d, %0d, %0d, expected rising entries", entries[0], entries[1], entries[2]));
       read_count(count_before);
       foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
-      close_failing_updates(rests, entries, count_before, "clear without abort", "three parity flips");
+      close_failing_updates(rests, entries, count_before, "clear without abort", "three parity flips", closing_entries);
+      // six failed entries: the three flipped ones (ENTRY_PARITY) and the three of the closing bursts (SLOT_MISMATCH)
+      foreach (entries[index]) begin
+        record_entries.push_back(entries[index]);
+        record_updates.push_back(index);
+        record_sources.push_back(SOURCE_ENTRY_PARITY);
+      end
+      foreach (closing_entries[index]) begin
+        record_entries.push_back(closing_entries[index]);
+        record_updates.push_back(index);
+        record_sources.push_back(SOURCE_SLOT_MISMATCH);
+      end
+      for (int pass = 0; pass < record_entries.size(); pass++)
+        for (int index = 0; index + 1 < record_entries.size(); index++)
+          if (record_entries[index] > record_entries[index + 1]) begin
+            swap = record_entries[index];
+            record_entries[index] = record_entries[index + 1];
+            record_entries[index + 1] = swap;
+            swap = record_updates[index];
+            record_updates[index] = record_updates[index + 1];
+            record_updates[index + 1] = swap;
+            swap = record_sources[index];
+            record_sources[index] = record_sources[index + 1];
+            record_sources[index + 1] = swap;
+          end
       // the lowest entry is logged first; each clear without an abort gives the next, and none is given twice
-      expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
-      expect_log_entry(error_info, entries[0], ways[0], "first failed entry");
+      expect_error(record_sources[0], updates[record_updates[0]].stripe, error_info);
+      expect_log_entry(error_info, record_entries[0], ways[record_updates[0]], "first failed entry");
       infos.push_back(error_info);
-      for (int index = 1; index < 3; index++) begin
+      for (int index = 1; index < record_entries.size(); index++) begin
         csr_write(REG_IRQ_STATUS, 32'h1);
-        expect_reported(entries[index], updates[index].stripe, $sformatf("after clear %0d without an abort", index), error_info);
-        expect_log_entry(error_info, entries[index], ways[index], $sformatf("after clear %0d without an abort", index));
-        if (error_info[11:8] != SOURCE_ENTRY_PARITY)
+        expect_reported(record_entries[index], updates[record_updates[index]].stripe, $sformatf("after clear %0d without an abort", index),
+                        error_info);
+        expect_log_entry(error_info, record_entries[index], ways[record_updates[index]],
+                         $sformatf("after clear %0d without an abort", index));
+        if (error_info[11:8] != record_sources[index])
           fail($sformatf("after clear %0d without an abort: ERR_INFO 0x%08x gives source %0d, expected %0d", index, error_info,
-                         error_info[11:8], SOURCE_ENTRY_PARITY));
+                         error_info[11:8], record_sources[index]));
         infos.push_back(error_info);
       end
       clear_error();
       cycles(20);
       expect_no_error("after every failed entry was reported once");
-      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("clear without abort update %0d before its abort", index));
-      foreach (infos[index]) abort_and_clear(infos[index], $sformatf("clear without abort update %0d", index));
+      foreach (record_entries[index])
+        expect_entry_state(record_entries[index], ENTRY_ERROR, $sformatf("clear without abort, entry %0d before its abort", record_entries[index]));
+      foreach (infos[index]) abort_and_clear(infos[index], $sformatf("clear without abort, record %0d", index));
       cycles(20);
-      expect_no_error("after the three aborts");
-      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("clear without abort update %0d after abort", index));
+      expect_no_error("after the six aborts");
+      foreach (record_entries[index])
+        expect_entry_state(record_entries[index], ENTRY_FREE, $sformatf("clear without abort, entry %0d after abort", record_entries[index]));
       read_count(count_after);
-      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the log was read and cleared", count_before, count_after));
-      reissue_updates(updates, count_before, "clear without abort");
+      if (count_after != count_before + 6) fail($sformatf("ERR_COUNT %0d -> %0d after the log was read and cleared", count_before, count_after));
+      reissue_updates(updates, count_before, 6, "clear without abort");
       case_end();
     endtask
 
