@@ -3442,9 +3442,9 @@ package spc_tb_env_pkg;
     // E (d0,r0) of X closed in entry target, its delta reads not issued, the entries below it held by H's first burst
     // and by closed updates; H (d0,r0) (d1,r1) of Z, another set, stops after the first two beats of its second burst,
     // so the arbiter stays in H's symbol and the old data header of drive 0 row 0 of Y = X ^ (1 << 17) waits in the
-    // drive-read ingress buffer. Y has no update. Stripe bit 17 of E's entry flipped meanwhile: the entry then holds Y,
-    // goes to ERROR, and its row 0 holds the delta, which is accepted and dropped with no STRAY_DELTA. E is aborted from
-    // the log and reissued
+    // drive-read ingress buffer. Y has no update. Stripe bit 17 of E's entry flipped meanwhile: the entry then holds Y
+    // and goes to ERROR, but an entry whose parity failed takes no delta, so the delta matches no entry: STRAY_DELTA,
+    // counted only, since the log holds E's record. E is aborted from the log and reissued
     task delta_header_flip_match_round(int target);
       update_state update;
       update_state other;
@@ -3527,8 +3527,8 @@ package spc_tb_env_pkg;
       if (drive_busy) fail($sformatf("%s: old data of Y not accepted 2000 cycles after H resumed", round));
       cycles(40);
       read_count(count_after);
-      if (count_after != count_before + 1)
-        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the old data of Y passed E's entry, which holds Y in ERROR, expected the flip only",
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the old data of Y passed E's entry, which holds Y with its parity failed, expected the flip and one STRAY_DELTA",
                        round, count_before, count_after));
       csr_read(REG_ERR_INFO, logged);
       if (logged != error_info)
@@ -3546,7 +3546,7 @@ package spc_tb_env_pkg;
       push_bursts(plan_bursts(retry, PLAN_SINGLE));
       wait_quiet(6000);
       read_count(count_after);
-      if (count_after != count_before + 1)
+      if (count_after != count_before + 2)
         fail($sformatf("%s: ERR_COUNT %0d -> %0d after E's reissue, H and the holders", round, count_before, count_after));
       check_consistent(stripe, 5, $sformatf("%s: E's reissue", round));
       check_consistent(other.stripe, 5, $sformatf("%s: H", round));
