@@ -58,6 +58,10 @@ package spc_tb_env_pkg;
   localparam int SWEEP_MIN_CYCLES = 256;
   localparam int SWEEP_MAX_CYCLES = 300;
 
+  // gaps from a drive point to the closing burst offered with an INJECT write, in core cycles, for the search of the flip cycle
+  localparam int FLIP_GAP_FIRST = 0;
+  localparam int FLIP_GAP_LAST = 8;
+
   class spc_env;
     virtual spc_tb_if vif;
     longint cycle;
@@ -669,6 +673,7 @@ package spc_tb_env_pkg;
         group_last[host_group] = cycle;
         group_beats[host_group]++;
       end
+      if (host_beat == 0) burst.header_cycle = cycle;
       if (owner != null) begin
         owner.opened = 1;
         owner.beats_accepted++;
@@ -3661,6 +3666,343 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // the INJECT write from a drive point, and a host burst offered gap core cycles after that drive point (as in
+    // close_then_abort). written: core cycle of the INJECT write's address handshake, counted as in
+    // watch_address_handshake; accepted: core cycle at which the burst's first beat is taken
+    task inject_with_burst(host_burst burst, int gap, logic [31:0] command, output longint written, output longint accepted);
+      int status;
+      int count;
+      axi_step();
+      #1;
+      burst.gap_before = gap;
+      host_queue.push_back(burst);
+      fork
+        begin
+          axi_write(REG_INJECT, command, 4'hf, 0, 0, 0, status);
+          if (status != 0) fail(axi_error_text);
+        end
+        watch_address_handshake(0, written);
+      join
+      count = 0;
+      while (burst.header_cycle < 0 && count < 400) begin
+        cycles(1);
+        count++;
+      end
+      accepted = burst.header_cycle;
+      if (accepted < 0) fail($sformatf("first beat of the burst of stripe 0x%08x not taken 400 cycles after the INJECT write", burst.stripe));
+    endtask
+
+    // A (d1,r1) of X opens in entry 0 and B (d3,r3) of Y = X XOR 8 in entry 1, neither closed. Stripe bit 3 of entry 0
+    // flipped: the entry then holds Y and goes to ERROR. B's closing burst (d2,r2) joins entry 1, since entry 0 failed
+    // its parity and takes no burst; A's closing burst (d0,r0) finds no entry of X, opens entry 2 and fails there with
+    // SLOT_MISMATCH. Both records are aborted from the log, B finishes and A is reissued. With gap >= 0 the INJECT write
+    // and B's closing burst are timed together (inject_with_burst); delta: B's first beat minus the INJECT write's
+    // address handshake, in core cycles
+    task flip_onto_open_update_round(input bit [31:0] stripe, input int gap, input string round, output longint delta);
+      update_state first;
+      update_state second;
+      update_state retry;
+      host_burst closing;
+      logic [31:0] error_info;
+      logic [31:0] command;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint written;
+      longint accepted;
+      bit [31:0] other;
+      int entry;
+      int way;
+      int first_way;
+      other = stripe ^ 32'h8;
+      delta = 0;
+      first = partial_update($sformatf("A (d1,r1) (d0,r0) of X, %s", round), stripe, symbol_mask(1, 1) | symbol_mask(0, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      second = partial_update($sformatf("B (d3,r3) (d2,r2) of Y, %s", round), other, symbol_mask(3, 3) | symbol_mask(2, 2));
+      second.hold_deltas = 1;
+      host_queue.push_back(new_host_burst(first, 1, 1, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, first_way, $sformatf("%s: A", round));
+      if (entry != 0) fail($sformatf("%s: A opened in entry %0d, expected entry 0", round, entry));
+      host_queue.push_back(new_host_burst(second, 3, 3, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(other, entry, way, $sformatf("%s: B", round));
+      if (entry != 1) fail($sformatf("%s: LOOKUP of Y gives SLOT %0d, expected OPEN in slot 1", round, entry));
+      read_count(count_before);
+      command = 32'h2 | (32'd3 << 8);
+      closing = new_host_burst(second, 2, 2, 0);
+      closing.close = 1;
+      if (gap >= 0) begin
+        inject_with_burst(closing, gap, command, written, accepted);
+        delta = accepted - written;
+        info($sformatf("%s: INJECT write's address handshake at cycle %0d, first beat of B's closing burst taken at cycle %0d (%0d)",
+                       round, written, accepted, delta));
+      end else begin
+        csr_write(REG_INJECT, command);
+      end
+      expect_error(SOURCE_ENTRY_PARITY, other, error_info);
+      expect_log_entry(error_info, 0, first_way, $sformatf("%s: stripe bit 3 of entry 0", round));
+      if (error_info[27:20] != other[7:0])
+        fail($sformatf("%s: ERR_INFO 0x%08x gives SET 0x%02x, expected 0x%02x", round, error_info, error_info[27:20], other[7:0]));
+      if (gap < 0) host_queue.push_back(closing);
+      wait_closed(second, 2000);
+      cycles(20);
+      // B's deltas are held, so B's entry stays CLOSED
+      expect_entry_state(1, ENTRY_CLOSED, $sformatf("%s: B's closing burst, B's entry 1", round));
+      expect_entry_state(0, ENTRY_ERROR, $sformatf("%s: entry 0 after B's closing burst", round));
+      closing = new_host_burst(first, 0, 0, 0);
+      closing.close = 1;
+      host_queue.push_back(closing);
+      wait_closed(first, 2000);
+      cycles(40);
+      expect_entry_state(2, ENTRY_ERROR, $sformatf("%s: A's closing burst in entry 2", round));
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the closing bursts, expected ENTRY_PARITY of entry 0 and SLOT_MISMATCH of entry 2",
+                       round, count_before, count_after));
+      second.hold_deltas = 0;
+      abort_and_clear(error_info, $sformatf("%s: abort of entry 0 from the log", round));
+      expect_reported(2, stripe, $sformatf("%s: A's closing burst in entry 2", round), error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("%s: ERR_INFO 0x%08x gives source %0d for entry 2, expected %0d", round, error_info, error_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      expect_log_entry(error_info, 2, first_way, $sformatf("%s: A's closing burst, tag check named A's way", round));
+      abort_and_clear(error_info, $sformatf("%s: abort of entry 2 from the log", round));
+      cycles(20);
+      expect_no_error($sformatf("%s: after the aborts of entries 0 and 2", round));
+      wait_finished(second, 4000);
+      expect_all_free($sformatf("%s: after B finished and the aborts of entries 0 and 2", round));
+      expect_no_word_left(stripe, $sformatf("%s: A after the aborts of entries 0 and 2", round));
+      retire(first);
+      retry = partial_update($sformatf("A reissue, %s", round), stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      wait_idle_status(100);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after B and A's reissue, expected the two logged errors only", round, count_before,
+                       count_after));
+      check_consistent(stripe, 5, $sformatf("%s: A's reissue", round));
+      check_consistent(other, 5, $sformatf("%s: B", round));
+      expect_no_error($sformatf("%s: B and A's reissue", round));
+    endtask
+
+    // the fault report's host side, the closing bursts sent after the log holds the flip
+    task recovery_flip_onto_open_update();
+      longint delta;
+      case_begin("recovery_flip_onto_open_update_closing_bursts");
+      wait_idle_status(100);
+      flip_onto_open_update_round(fresh_stripe(63, 8'h31), -1, "untimed", delta);
+      case_end();
+    endtask
+
+    // A (d0,r1) of X opens in entry 0; B (d2,r1) of Y = X XOR 8 closes in entry 1, its deltas held: old data of (d2,r1),
+    // old P of row 1, old Q of row 3. Stripe bit 3 of entry 0 flipped: the entry then holds Y and row 1 in ERROR, but
+    // takes no delta, so B takes all three and finishes. A's closing burst (d1,r0) opens a free entry and fails with
+    // SLOT_MISMATCH; both records are aborted from the log and A is reissued
+    task recovery_flip_onto_closed_update_deltas();
+      update_state first;
+      update_state second;
+      update_state retry;
+      host_burst closing;
+      logic [3:0] states [16];
+      logic [31:0] error_info;
+      logic [31:0] result;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      bit [31:0] other;
+      int entry;
+      int way;
+      int first_way;
+      int count;
+      case_begin("recovery_flip_onto_closed_update_deltas");
+      wait_idle_status(100);
+      stripe = fresh_stripe(64, 8'h32);
+      other = stripe ^ 32'h8;
+      first = partial_update("A (d0,r1) (d1,r0) of X", stripe, symbol_mask(1, 0) | symbol_mask(0, 1));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      second = partial_update("B (d2,r1) of Y", other, symbol_mask(1, 2));
+      second.hold_deltas = 1;
+      host_queue.push_back(new_host_burst(first, 0, 1, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, first_way, "A");
+      if (entry != 0) fail($sformatf("A opened in entry %0d, expected entry 0", entry));
+      push_bursts(plan_bursts(second, PLAN_SINGLE));
+      wait_closed(second, 2000);
+      cycles(20);
+      lookup(other, result);
+      if (!result[30] || result[24:21] != 1)
+        fail($sformatf("LOOKUP of Y 0x%08x gives 0x%08x after B's hi_close, expected HIT and SLOT 1", other, result));
+      expect_entry_state(1, ENTRY_CLOSED, "B after hi_close");
+      if (model.drive_queue.size() != 3)
+        fail($sformatf("%0d delta bursts of B queued, expected old data of (d2,r1), old P of row 1 and old Q of row 3",
+                       model.drive_queue.size()));
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'd3 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, other, error_info);
+      expect_log_entry(error_info, 0, first_way, "stripe bit 3 of entry 0");
+      // the drive channels return B's three deltas
+      second.hold_deltas = 0;
+      wait_inputs(second, 2000);
+      count = 0;
+      while (!second.finished && count < 400) begin
+        cycles(1);
+        count++;
+      end
+      if (!second.finished) begin
+        entry_states(states);
+        fail($sformatf("B's three deltas accepted, B not finished 400 cycles later: entry 0 in state %0d, entry 1 in state %0d",
+                       states[0], states[1]));
+      end
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("ERR_COUNT %0d -> %0d after B's deltas, expected the flip only", count_before, count_after));
+      // A's closing burst
+      closing = new_host_burst(first, 1, 0, 0);
+      closing.close = 1;
+      host_queue.push_back(closing);
+      wait_closed(first, 2000);
+      cycles(40);
+      other_error_entry(0, entry, "A's closing burst");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after A's closing burst, expected ENTRY_PARITY and SLOT_MISMATCH", count_before, count_after));
+      abort_and_clear(error_info, "abort of entry 0 from the log");
+      expect_reported(entry, stripe, "A's closing burst", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for A's closing burst, expected %0d", error_info, error_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      expect_log_entry(error_info, entry, first_way, "A's closing burst, tag check named A's way");
+      abort_and_clear(error_info, "abort of A's second entry from the log");
+      cycles(20);
+      expect_no_error("after the aborts of A's two entries");
+      expect_all_free("after the aborts of A's two entries");
+      expect_no_word_left(stripe, "A after its aborts");
+      retire(first);
+      retry = partial_update("A reissue", stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      wait_idle_status(100);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after A's reissue, expected the two logged errors only", count_before, count_after));
+      check_consistent(stripe, 5, "A's reissue");
+      check_consistent(other, 5, "B");
+      expect_no_error("B and A's reissue");
+      case_end();
+    endtask
+
+    // A (d1,r1) of X open in entry 0; its closing burst (d0,r0) offered gap cycles after a drive point, with the INJECT
+    // write of stripe bit 3 of entry 0. seen: the closing burst found the flip (SLOT_MISMATCH in a new entry) rather
+    // than joining entry 0. delta: its first beat minus the INJECT write's address handshake, in core cycles
+    task flip_seen_round(input bit [31:0] stripe, input int gap, output longint delta, output bit seen);
+      update_state first;
+      update_state retry;
+      host_burst closing;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint written;
+      longint accepted;
+      string outcome;
+      int entry;
+      int way;
+      first = partial_update($sformatf("C (d1,r1) (d0,r0) of X, gap %0d", gap), stripe, symbol_mask(1, 1) | symbol_mask(0, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      host_queue.push_back(new_host_burst(first, 1, 1, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, way, $sformatf("gap %0d: C", gap));
+      if (entry != 0) fail($sformatf("gap %0d: C opened in entry %0d, expected entry 0", gap, entry));
+      read_count(count_before);
+      closing = new_host_burst(first, 0, 0, 0);
+      closing.close = 1;
+      inject_with_burst(closing, gap, 32'h2 | (32'd3 << 8), written, accepted);
+      delta = accepted - written;
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h8, error_info);
+      wait_closed(first, 2000);
+      cycles(40);
+      read_count(count_after);
+      seen = count_after == count_before + 2;
+      outcome = seen ? "new entry, SLOT_MISMATCH" : "joined entry 0";
+      info($sformatf("gap %0d: INJECT write's address handshake at cycle %0d, first beat of C's closing burst taken at cycle %0d (%0d): %s",
+                     gap, written, accepted, delta, outcome));
+      if (count_after != count_before + 1 && !seen)
+        fail($sformatf("gap %0d: ERR_COUNT %0d -> %0d, expected up by one (closing burst joined entry 0) or two (SLOT_MISMATCH)", gap,
+                       count_before, count_after));
+      abort_and_clear(error_info, $sformatf("gap %0d: abort of entry 0 from the log", gap));
+      if (seen) begin
+        other_error_entry(0, entry, $sformatf("gap %0d: C's closing burst", gap));
+        expect_reported(entry, stripe, $sformatf("gap %0d: C's closing burst", gap), error_info);
+        if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+          fail($sformatf("gap %0d: ERR_INFO 0x%08x gives source %0d, expected %0d", gap, error_info, error_info[11:8], SOURCE_SLOT_MISMATCH));
+        abort_and_clear(error_info, $sformatf("gap %0d: abort of C's second entry from the log", gap));
+      end
+      cycles(20);
+      expect_no_error($sformatf("gap %0d: after the aborts", gap));
+      expect_all_free($sformatf("gap %0d: after the aborts", gap));
+      retire(first);
+      retry = partial_update($sformatf("C reissue, gap %0d", gap), stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      check_consistent(stripe, 5, $sformatf("gap %0d: C's reissue", gap));
+    endtask
+
+    // B's closing burst checked 0 to 4 core cycles after the cycle in which the INJECT flip of entry 0 takes effect. The
+    // flip cycle is found at the ports first: C's own closing burst, offered with the INJECT write as B's is, joins
+    // entry 0 while the check comes before the flip and opens a new entry from the first check after it. The
+    // smallest such delta (first beat minus the INJECT write's address handshake) is offset 0
+    task recovery_flip_header_offsets();
+      longint delta;
+      longint deltas [FLIP_GAP_LAST + 1];
+      bit seen [FLIP_GAP_LAST + 1];
+      bit [31:0] stripe;
+      int boundary;
+      bit reached [5];
+      case_begin("recovery_flip_header_offsets");
+      wait_idle_status(100);
+      stripe = fresh_stripe(65, 8'h34);
+      boundary = -1;
+      for (int gap = FLIP_GAP_FIRST; gap <= FLIP_GAP_LAST; gap++) begin
+        flip_seen_round(stripe, gap, deltas[gap], seen[gap]);
+        if (seen[gap] && boundary < 0) boundary = gap;
+        if (!seen[gap] && boundary >= 0)
+          fail($sformatf("gap %0d: C's closing burst joined entry 0 after gap %0d found the flip", gap, boundary));
+        if (gap > FLIP_GAP_FIRST && deltas[gap] != deltas[gap - 1] + 1)
+          fail($sformatf("gap %0d: first beat %0d cycles from the INJECT write, %0d with gap %0d", gap, deltas[gap], deltas[gap - 1],
+                         gap - 1));
+      end
+      if (boundary <= FLIP_GAP_FIRST) begin
+        fail($sformatf("no gap from %0d to %0d put C's closing burst before the flip and another after it", FLIP_GAP_FIRST,
+                       FLIP_GAP_LAST));
+        case_end();
+        return;
+      end
+      info($sformatf("flip cycle: the first check that sees it is of a first beat taken %0d core cycles after the INJECT write's address handshake",
+                     deltas[boundary]));
+      foreach (reached[offset]) reached[offset] = 0;
+      for (int offset = 0; offset < 5; offset++) begin
+        flip_onto_open_update_round(stripe ^ 32'h0100_0000, boundary + offset, $sformatf("offset %0d", offset), delta);
+        if (delta - deltas[boundary] >= 0 && delta - deltas[boundary] < 5) reached[delta - deltas[boundary]] = 1;
+        info($sformatf("offset %0d: B's first beat %0d core cycles after the first beat that saw the flip", offset, delta - deltas[boundary]));
+      end
+      foreach (reached[offset])
+        if (!reached[offset]) fail($sformatf("no round put B's closing burst %0d core cycles after the flip", offset));
+      case_end();
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
@@ -3769,6 +4111,9 @@ package spc_tb_env_pkg;
       recovery_waiting_host_header_flip();
       recovery_waiting_delta_header_flip();
       recovery_waiting_header_flip_match();
+      recovery_flip_onto_open_update();
+      recovery_flip_onto_closed_update_deltas();
+      recovery_flip_header_offsets();
       final_checks(1);
     endtask
 

@@ -255,6 +255,8 @@ package spc_tb_pkg;
     // beat before which hi_valid stays low until the test sets this back to -1
     int hold_before_beat;
     int group;
+    // core cycle at which the first beat was taken
+    longint header_cycle;
     word_t beats [16];
 
     function new();
@@ -262,6 +264,7 @@ package spc_tb_pkg;
       full = 0;
       close = 0;
       group = -1;
+      header_cycle = -1;
       gap_before = 0;
       hold_before_beat = -1;
       last_flags = '0;
