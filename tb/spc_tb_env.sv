@@ -3994,9 +3994,9 @@ package spc_tb_env_pkg;
                      deltas[boundary]));
       foreach (reached[offset]) reached[offset] = 0;
       for (int offset = 0; offset < 5; offset++) begin
-        flip_onto_open_update_round(stripe ^ 32'h0100_0000, boundary + offset, $sformatf("offset %0d", offset), delta);
+        flip_onto_open_update_round(stripe ^ 32'h0100_0000, boundary + offset, $sformatf("flip offset %0d", offset), delta);
         if (delta - deltas[boundary] >= 0 && delta - deltas[boundary] < 5) reached[delta - deltas[boundary]] = 1;
-        info($sformatf("offset %0d: B's first beat %0d core cycles after the first beat that saw the flip", offset, delta - deltas[boundary]));
+        info($sformatf("flip offset %0d: B's first beat %0d core cycles after the first beat that saw the flip", offset, delta - deltas[boundary]));
       end
       foreach (reached[offset])
         if (!reached[offset]) fail($sformatf("no round put B's closing burst %0d core cycles after the flip", offset));
