@@ -363,6 +363,34 @@ dr2_early_delta_flagged                     old data of (3,3) before the second 
                                             burst: STRAY_DELTA, update completes
 dr2_early_delta_of_waiting_update           U2's old data while U2 waits on U1:       DR-2
                                             STRAY_DELTA, both complete
+model_error_join_deltas_dropped             H (d1,r1) closed, its deltas held; F
+                                            (d0,r0) of the same stripe open,
+                                            INJECT.ENTRY on the parity bit of F's
+                                            entry: ENTRY_PARITY; F's closing
+                                            burst (d0,r1) overlaps H and is not
+                                            accepted in 100 cycles; H's deltas
+                                            released, H finishes; the closing
+                                            burst then opens another entry and
+                                            fails there (ERR_COUNT up by two);
+                                            F's deltas one symbol per burst, row
+                                            1 then row 0: the new entry drops
+                                            those of row 1, the three of row 0
+                                            match no entry (STRAY_DELTA, counted
+                                            only), ERR_COUNT up by five, ERR_INFO
+                                            still F's first record; the log then
+                                            gives the second entry, SLOT_MISMATCH;
+                                            both aborted, every entry FREE, F's
+                                            reissue correct
+model_error_join_deltas_dropped_overwrite   the protocol-model counterexample with
+                                            an entry that stays trusted: F's
+                                            second burst writes (d0,r0) again
+                                            (OVERWRITE); F's closing burst (d0,r1)
+                                            waits on H, then joins F's entry and
+                                            is dropped, no other entry in use;
+                                            F's six deltas are dropped by that
+                                            entry: ERR_COUNT up by one, ERR_INFO
+                                            still the OVERWRITE record; abort,
+                                            F's reissue correct
 errors_log_fields_every_entry               8 rounds, the entries used before held
                                             by unclosed updates; an unclosed
                                             update (LOOKUP gives its entry and
@@ -393,21 +421,31 @@ errors_log_fields_every_entry               8 rounds, the entries used before he
                                             held. With
                                             all 8 held, INJECT.ENTRY on the
                                             parity bit of one: ENTRY, WAY and
-                                            ERROR state of that entry, the other
-                                            7 stay OPEN and complete, the abort
-                                            frees it and LOOKUP misses; ERR_COUNT
-                                            up by one for the flip
+                                            ERROR state of that entry, ERR_COUNT
+                                            up by one, the other 7 stay OPEN and
+                                            complete with ERR_COUNT unchanged;
+                                            the rest of the flipped update then
+                                            opens a free entry and fails there
+                                            (ERR_COUNT up by two in all); the
+                                            abort of the flipped entry frees it,
+                                            the log then gives the second entry,
+                                            SLOT_MISMATCH, whose abort frees it;
+                                            LOOKUP misses
 errors_two_entry_flips_reported             two open updates of two stripes,
                                             INJECT.ENTRY on the parity bit of both
-                                            entries before the log is read, both
-                                            closed: ERR_COUNT up by two; the first
-                                            is aborted from the log and the log
-                                            cleared, then the log gives the
-                                            second's ENTRY, WAY, SET and
-                                            ERR_STRIPE; its abort frees it, the
-                                            log is empty after the next clear,
-                                            IDLE returns and both reissues are
-                                            correct
+                                            entries before the log is read; the
+                                            closing burst of each opens a free
+                                            entry and fails there: ERR_COUNT up
+                                            by four, the flipped entries in
+                                            ERROR; the first is aborted from the
+                                            log and the log cleared, then the log
+                                            gives the second's ENTRY, WAY, SET and
+                                            ERR_STRIPE, and after its abort the
+                                            two closing bursts' entries in turn
+                                            (SLOT_MISMATCH, the stripe's WAY);
+                                            each abort frees its entry, the log
+                                            is empty after the last clear, IDLE
+                                            returns and both reissues are correct
 errors_stripe_flip_split_update_reported    INJECT.ENTRY on stripe bit 28 after
                                             the first of three bursts: the later
                                             bursts open a second entry, which
@@ -458,16 +496,21 @@ errors_abort_done_consecutive_frees         as errors_abort_done_adjacent_frees,
                                             entries FREE, ``irq`` low after the
                                             clear
 errors_clear_without_abort_reported         three open updates with INJECT.ENTRY
-                                            on their parity bits, all closed:
-                                            ERR_COUNT up by three; the log gives
-                                            the lowest entry, and each clear
+                                            on their parity bits; the closing
+                                            burst of each opens a free entry and
+                                            fails there: ERR_COUNT up by six; the
+                                            log gives the lowest of the six
+                                            failed entries, and each clear
                                             without an abort gives the next one
-                                            (ENTRY, WAY, SET, ERR_STRIPE); after
-                                            the third clear the log is empty and
-                                            does not give the first again; the
-                                            three aborts free the entries, IDLE
-                                            returns, ERR_COUNT is still up by
-                                            three and the reissues are correct
+                                            (ENTRY, WAY, SET, ERR_STRIPE,
+                                            SOURCE: ENTRY_PARITY for the flipped
+                                            entries, SLOT_MISMATCH for the
+                                            others); after the sixth clear the
+                                            log is empty and does not give the
+                                            first again; the six aborts free the
+                                            entries, IDLE returns, ERR_COUNT is
+                                            still up by six and the reissues are
+                                            correct
 errors_every_entry_reported_once            closed updates of separate sets, no
                                             deltas read, until one waits for an
                                             entry: the number closed is N_OPEN
@@ -569,8 +612,14 @@ recovery_set_flip_closed_update_reissued        U (d0,r0) (d1,r1) of X closed in
                                                 another set opens in entry 0 and goes to
                                                 ERROR (parity bit flip); the reissue of U
                                                 completes with no error, ERR_COUNT up by
-                                                the two flips only; Z is aborted and
-                                                reissued
+                                                the two flips only; Z's closing burst
+                                                opens another entry and fails there
+                                                (ERR_COUNT up by three); ABORT of entry
+                                                0 from the log; the log then gives Z's
+                                                second entry, SLOT_MISMATCH, stripe W
+                                                and Z's way; its ABORT; every entry
+                                                FREE; Z's reissue completes, ERR_COUNT
+                                                still up by three
 recovery_abort_sweep_time                       three rounds: T (d0,r0) closed, no deltas
                                                 read, parity bit flipped; ABORT with
                                                 INVALIDATE from the log with ABORT_DONE
@@ -630,17 +679,18 @@ recovery_waiting_delta_header_entry_flip_match  N_OPEN is found first: closed up
                                                 INJECT.ENTRY on stripe bit 17 of E's entry,
                                                 which then holds Y: ENTRY_PARITY with E's
                                                 entry, way and stripe Y, ERR_COUNT up by
-                                                one, the delta still waiting; H resumes and
-                                                the delta matches E's entry, which is in
-                                                ERROR and holds row 0: the delta is
-                                                accepted and dropped, ERR_COUNT unchanged,
-                                                ERR_INFO still E's record, E still in
-                                                ERROR; ABORT of E from the log, E's entry
-                                                FREE; LOOKUP of X gives a miss or a state
-                                                other than OPEN and FLUSH, LOOKUP of Y a
-                                                miss; the held deltas are released; H, the
-                                                holding updates and E's reissue complete,
-                                                ERR_COUNT up by one in each round
+                                                one, the delta still waiting; H resumes;
+                                                E's entry holds Y and row 0 but failed its
+                                                parity, so it takes no delta: the delta
+                                                matches no entry, ERR_COUNT up by one more
+                                                (STRAY_DELTA, counted only), ERR_INFO
+                                                still E's record, E still in ERROR; ABORT
+                                                of E from the log, E's entry FREE; LOOKUP
+                                                of X gives a miss or a state other than
+                                                OPEN and FLUSH, LOOKUP of Y a miss; the
+                                                held deltas are released; H, the holding
+                                                updates and E's reissue complete,
+                                                ERR_COUNT up by two in each round
 recovery_waiting_host_header_entry_flip_match   one round with E in each entry: E (d2,r1)
                                                 of X closed, no deltas read, the entries
                                                 below it held by F and by closed updates
@@ -662,10 +712,68 @@ recovery_waiting_host_header_entry_flip_match   one round with E in each entry: 
                                                 holding updates and E's reissue, all with
                                                 their rows checked against the reference,
                                                 ERR_COUNT up by one in each round
+recovery_flip_onto_open_update_closing_bursts   A (d1,r1) of X opens in entry 0, way 0, and
+                                                B (d3,r3) of Y = X XOR 8 in entry 1 (LOOKUP
+                                                of Y: OPEN, SLOT 1), neither closed;
+                                                INJECT.ENTRY on stripe bit 3 of entry 0,
+                                                which then holds Y: ENTRY_PARITY, entry 0,
+                                                A's way, ERR_STRIPE Y; B's closing burst
+                                                (d2,r2) with its deltas held: entry 1
+                                                CLOSED, entry 0 ERROR; A's closing burst
+                                                (d0,r0): entry 2 ERROR, ERR_COUNT up by
+                                                two; B's deltas released; ABORT of entry 0
+                                                from the log; the log then gives entry 2,
+                                                SLOT_MISMATCH, stripe X, A's way; its
+                                                ABORT; B finishes with its rows checked
+                                                against the reference; every entry FREE;
+                                                LOOKUP of X gives a miss or a state other
+                                                than OPEN and FLUSH; A's reissue completes;
+                                                STATUS IDLE, ERR_COUNT still up by two (the
+                                                two logged records)
+recovery_flip_onto_closed_update_deltas         A (d0,r1) of X opens in entry 0; B (d2,r1)
+                                                of Y = X XOR 8 closes in entry 1 (LOOKUP of
+                                                Y: SLOT 1, entry CLOSED), its three deltas
+                                                held (old data of (d2,r1), old P of row 1,
+                                                old Q of row 3); INJECT.ENTRY on stripe bit
+                                                3 of entry 0, which then holds Y and row 1:
+                                                ENTRY_PARITY, entry 0, A's way, ERR_STRIPE
+                                                Y; the deltas released: B finishes within
+                                                400 cycles of their acceptance with its
+                                                rows checked, ERR_COUNT up by one; A's
+                                                closing burst (d1,r0) opens another entry
+                                                and fails (ERR_COUNT up by two); ABORT of
+                                                entry 0 from the log; the log then gives
+                                                A's second entry, SLOT_MISMATCH, stripe X,
+                                                A's way; its ABORT; every entry FREE; A's
+                                                reissue completes; STATUS IDLE, ERR_COUNT
+                                                still up by two
+recovery_flip_header_offsets                    first the flip cycle, at the ports: C
+                                                (d1,r1) of X open in entry 0, its closing
+                                                burst (d0,r0) offered 0 to 8 core cycles
+                                                after a control port drive point, with the
+                                                INJECT.ENTRY write of stripe bit 3 of entry
+                                                0 from the same drive point; the burst
+                                                joins entry 0 (ERR_COUNT up by one) or
+                                                opens a new entry and fails (up by two);
+                                                the first beat of the first burst that
+                                                fails is offset 0 (the gaps must give
+                                                first beats one cycle apart and one change
+                                                of outcome); each round is recovered and C
+                                                reissued. Then five rounds of
+                                                recovery_flip_onto_open_update_closing_bursts
+                                                with B's closing burst offered with the
+                                                INJECT write, its first beat 0, 1, 2, 3 and
+                                                4 core cycles after offset 0, with that
+                                                case's checks; fails unless every offset
+                                                is reached. Prints the cycles of each
+                                                INJECT write's address handshake and first
+                                                beat
 ==============================================  ============================================
 
-The last four cases hold a header in its skid buffer while INJECT.ENTRY
-changes the stripe of an entry, so the check of that header must use the
+The four cases recovery_waiting_host_header_entry_flip,
+recovery_waiting_delta_header_entry_flip and their two ``_match`` cases
+hold a header in its skid buffer while INJECT.ENTRY changes the stripe of
+an entry, so the check of that header must use the
 registered comparison that ``spc_key_match`` updates for the flipped
 stripe (change B). In the first two the flip turns a match into a
 mismatch, and in the two ending in ``_match`` it turns a mismatch into a
@@ -684,11 +792,21 @@ in every lock entry. A header is always written into skid entry 0, so
 they reach skid entry 0 only (see Mutants, survivor 15). With the
 comparison stuck at 0 for skid entry 0 and lock entry 2, or for every
 entry, in one instance and without assertions,
-recovery_waiting_delta_header_entry_flip_match fails for
-``u_drive_match`` (ERR_COUNT up by one more, a STRAY_DELTA) and
-recovery_waiting_host_header_entry_flip_match for ``u_host_match`` (B's
-burst accepted while E's entry is in ERROR) (runs/bench.rst,
-bench_key_flip_match).
+recovery_waiting_delta_header_entry_flip_match failed for
+``u_drive_match`` on the RTL before commit 0cc4548 (ERR_COUNT up by one
+more, a STRAY_DELTA) and recovery_waiting_host_header_entry_flip_match
+fails for ``u_host_match`` (B's burst accepted while E's entry is in ERROR)
+(runs/bench.rst, bench_key_flip_match).
+
+Since commit 0cc4548 an entry takes no drive-read header from the clock
+edge at which INJECT flips one of its bits until it frees, so the
+drive-read comparison of a flipped entry decides no outcome at the ports.
+With change B removed from ``u_drive_match`` only, run ``test=recovery``
+passes without assertions and stops at ``drive_match_check`` with them;
+with change B removed from ``u_host_match`` only, it fails without
+assertions at recovery_waiting_host_header_entry_flip (runs/bench.rst,
+bench_untrusted_entry). Change B of ``u_drive_match`` is therefore checked
+by the assertion alone, which sign-off's mutants do not run.
 
 sregs
 ~~~~~
@@ -1038,6 +1156,20 @@ set 0xd9 is then granted without its tag read, the port reads the set of the
 last LOOKUP (0xd5), and lock_set_fifth_overflows_every_entry fails with
 SLOT_MISMATCH on a joining burst.
 
+On commit 739aa3c (the RTL of 0cc4548, in which an entry whose parity
+failed takes no header, with the cases recovery_flip_onto_open_update_closing_bursts,
+recovery_flip_onto_closed_update_deltas, recovery_flip_header_offsets and
+model_error_join_deltas_dropped_overwrite, and six cases changed to that
+rule) ``signoff run signoff/spc.toml -j 4 --only lock,design,bench``
+gives design 14 of 14 and bench 17 of 17 items (twelve runs) in 35 s,
+figure ``bench_sustained_beats_per_kcycle`` = 1000, lock N/A. ``signoff
+run signoff/spc.toml -j 4 --only coverage,mutants`` on the same commit
+gives coverage 3 of 3 items, 99.22% of lines (2,039 of 2,055) and 98.01%
+of branches (740 of 755), and mutants 27 of 30 over all modules and 20 of
+20 in control logic (see Mutants). The added cases, and the six changed
+ones, fail on the RTL of commit d7a69eb; model_error_join_deltas_dropped_overwrite
+passes there (runs/bench.rst, bench_untrusted_entry).
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
@@ -1103,6 +1235,8 @@ function         commit 0132f99, RTL of c044831 with     27 of 30   20 of 20  12
                  cases with E in entry 0 only
 function         commit 5a9ffbe, flip-to-match cases     27 of 30   20 of 20  12, 15, 17
                  with E in every lock entry
+function         commit 739aa3c, RTL of 0cc4548, cases   27 of 30   20 of 20  12, 15, 17
+                 for an entry whose parity failed
 ===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
@@ -1273,6 +1407,18 @@ lock entry 2 in ``u_host_match`` alone also passes all eleven runs. With
 skid entry 0 and lock entry 2, either instance fails the bench (runs/bench.rst,
 bench_key_flip_match).
 
+The run on 739aa3c (RTL of 0cc4548) draws the same mutants: survivors 12,
+15 and 17 with the same texts, mutant 19 set aside, mutant 27 and control
+mutants 99 and 103 proved equivalent. In its mutated netlist survivor 15
+changes the comparison with lock entry 2; the skid entry was not traced.
+On that RTL the change B comparison of ``u_drive_match`` decides no
+outcome at the ports for any skid entry: an entry whose stripe INJECT
+flips takes no delta from the edge of the flip until it frees, and a
+newly granted entry takes its comparison from change A. With change B
+removed from ``u_drive_match`` for every skid and lock entry, all twelve
+runs pass without assertions and ``drive_match_check`` fails with them
+(runs/bench.rst, bench_untrusted_entry).
+
 Two changes of ``rtl/spc_key_match.sv`` were also run by hand on a copy of
 the file under the build folder, with the bench of 20c9727 (direct
 Verilator build, every run of design.json, seed 1):
@@ -1322,10 +1468,10 @@ Limits of the bench
   lookup would not be told apart. axi_lookup_while_host_waits alternates
   HIT 1 and HIT 0 so that a stale result shows.
 * A failed update that the log reports after a clear is checked for its
-  entry, stripe and SET, and in errors_two_entry_flips_reported for its WAY.
-  Its SOURCE is not checked. The second entry of
-  errors_stripe_flip_split_update_reported never had a way of its own, so its
-  WAY is not checked and its abort sets INVALIDATE as WAY_VALID gives.
+  entry, stripe and SET, and for WAY and SOURCE where its row in the tables
+  above names them. The second entry of
+  errors_stripe_flip_split_update_reported never had a way of its own, so
+  neither is checked there, and its abort sets INVALIDATE as WAY_VALID gives.
 * In errors_abort_done_adjacent_frees and
   errors_abort_done_consecutive_frees the second abort waits for the tag
   sweep of the first, so no offset now brings two aborts into one
