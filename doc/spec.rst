@@ -577,16 +577,20 @@ writes symbol 3, and A's old data of symbol 3 reaches B's entry). With the
 change that such a burst waits on overlap like any join and adds its
 footprint to the entry, while its beats are still dropped, both models
 pass, and ``spc_lock`` follows that rule. Case
-``model_error_join_deltas_dropped`` of run ``test=errors`` repeats the
-counterexample on the RTL with a closed update of drive 1 row 1, whose
-deltas the drive channel holds, and a failed update of drive 0 rows 0 and
-1 whose entry gets a parity flip after its first burst. It checks that the
-failed update's ``hi_close`` burst, which overlaps row 1, is not accepted
-while the closed update waits for deltas; it then releases those deltas
-and sends the failed update's deltas one symbol per burst, and checks that
-ERR_COUNT rose by the one parity error only. Without the wait the
-``hi_close`` beat is accepted at once; with the wait but without the
-footprint, ERR_COUNT rises from 24 to 28.
+``model_error_join_deltas_dropped_overwrite`` of run ``test=errors``
+repeats the counterexample on the RTL with a closed update of drive 1 row
+1, whose deltas the drive channel holds, and a failed update of drive 0
+rows 0 and 1 whose second burst writes its first symbol again (OVERWRITE).
+It checks that the failed update's ``hi_close`` burst, which overlaps row
+1, is not accepted while the closed update waits for deltas; it then
+releases those deltas and sends the failed update's deltas one symbol per
+burst, and checks that ERR_COUNT rose by the one OVERWRITE only. Until
+commit 0cc4548 the case (then ``model_error_join_deltas_dropped``) made
+the update fail by a parity flip of its entry. Without the wait the
+``hi_close`` beat was accepted at once; with the wait but without the
+footprint, ERR_COUNT rose from 24 to 28. Since commit 0cc4548 an entry
+whose parity failed takes no later burst and no delta, and
+``model_error_join_deltas_dropped`` checks that outcome.
 
 The pipeline model finds no schedule in which a same-word beat follows
 within three cycles, in which a read meets a write in flight, or in which
