@@ -356,3 +356,207 @@ figures and survivors. ``test=recovery`` now takes 221 us of simulated time
 (101 us on 98b3f29) and 0.41 s of wall time; it finds N_OPEN = 8 at the
 ports. Not run for this change: the gate-level runs (gatesim), synthesis
 and the layout stages.
+
+bench_untrusted_entry: an entry whose parity failed takes no header
+-------------------------------------------------------------------
+
+On the RTL of commit d7a69eb an entry whose stored fields failed their
+parity still joined host bursts and took deltas of the stripe it held. A
+flip of stripe bit 3 of entry 0, held by update A of stripe X, made the
+entry hold Y = X XOR 8. With update B of Y unclosed in entry 1, entry 0
+then took B's closing burst and dropped it, and entry 1 stayed OPEN; with
+B closed in entry 1, entry 0 took and dropped B's old data and old P of
+row 1, and entry 1 stayed CLOSED. No row of B left in either case, and no
+log record named B.
+
+Commit 0cc4548 adds ``untrusted_q`` to ``spc_lock``. It is set at the
+clock edge at which INJECT.ENTRY flips a bit of the entry and one cycle
+after any other parity mismatch, and cleared when the entry frees. An
+untrusted entry joins no host burst and takes no delta; overlap waits
+still count it. A later burst of the failed update therefore opens a new
+entry and fails with SLOT_MISMATCH, and a delta of it is a STRAY_DELTA.
+
+Cases added at commit 1c34d70 (doc/verification.rst, errors and recovery):
+
+* recovery_flip_onto_open_update_closing_bursts: the first sequence above,
+  the closing bursts sent after the log holds the flip.
+* recovery_flip_onto_closed_update_deltas: the second sequence above.
+* recovery_flip_header_offsets: B's closing burst checked 0 to 4 core
+  cycles after the cycle in which the flip takes effect.
+* model_error_join_deltas_dropped_overwrite: the protocol-model
+  counterexample of model_error_join_deltas_dropped with an OVERWRITE,
+  which leaves the entry trusted. It passes on both RTL versions.
+
+The flip cycle of recovery_flip_header_offsets is found at the ports.
+Update C of X opens in entry 0, and its closing burst is offered with the
+INJECT.ENTRY write, 0 to 8 core cycles after a control port drive point.
+The burst joins entry 0 while its check comes before the flip, and opens a
+new entry (SLOT_MISMATCH) from the first check after it. From the log of
+run ``test=recovery`` at commit 739aa3c on the RTL of 0cc4548 (cycles are
+core cycles, the first beat counted from the INJECT write's address
+handshake):
+
+=======  ===========  ==========  =====  ============================
+Round    INJECT       First beat  Delta  Outcome
+=======  ===========  ==========  =====  ============================
+gap 0    29049        29047       -2     joined entry 0
+gap 1    29597        29596       -1     joined entry 0
+gap 2    30155        30155       0      joined entry 0
+gap 3    30709        30710       1      joined entry 0
+gap 4    31259        31261       2      joined entry 0
+gap 5    31805        31808       3      joined entry 0
+gap 6    32357        32361       4      new entry, SLOT_MISMATCH
+gap 7    33253        33258       5      new entry, SLOT_MISMATCH
+gap 8    34143        34149       6      new entry, SLOT_MISMATCH
+=======  ===========  ==========  =====  ============================
+
+Delta 4 is offset 0. The rounds with B, each recovered and A reissued:
+
+===============  ===========  ==========  =====  =========================
+Round            INJECT       First beat  Delta  B's closing burst
+===============  ===========  ==========  =====  =========================
+flip offset 0    35079        35083       4      joined entry 1
+flip offset 1    36107        36112       5      joined entry 1
+flip offset 2    37133        37139       6      joined entry 1
+flip offset 3    38155        38162       7      joined entry 1
+flip offset 4    39185        39193       8      joined entry 1
+===============  ===========  ==========  =====  =========================
+
+All five offsets were reached. The same search on the RTL of d7a69eb gives
+the same flip cycle (delta 4), since the mend does not change the path of
+INJECT.
+
+``signoff run signoff/spc.toml -j 4 --only lock,design,bench --out
+build/signoff/bench`` at commit 739aa3c on the RTL of 0cc4548: design 14
+of 14, bench 17 of 17 items in 35 s, lock N/A, figure
+``bench_sustained_beats_per_kcycle`` = 1000.
+
+The same command on a copy of the tree at 739aa3c with rtl/spc_lock.sv of
+d7a69eb, under the build folder, with its own ``--out`` folder: design 14
+of 14, bench 15 of 17 items. Runs ``test=errors`` and ``test=recovery``
+stop at their first failing case, so the new cases were reached in copies
+whose ``test_recovery`` leaves out the calls of the cases that fail before
+them (bench of 1c34d70 for the first two, 739aa3c for the third). First
+failure lines::
+
+    BENCH FAIL model_error_join_deltas_dropped: closing burst of the failed
+      update: 0 lock entries other than entry 1 in ERROR, expected exactly
+      one (seed 1, cycle 6451)
+    BENCH FAIL recovery_set_flip_closed_update_reissued: Z's closing burst:
+      0 lock entries other than entry 0 in ERROR, expected exactly one
+      (seed 1, cycle 8759)
+    BENCH FAIL recovery_flip_onto_open_update_closing_bursts: untimed: B's
+      closing burst, B's entry 1: entry 1 in state 1, expected 2 (seed 1,
+      cycle 11275)
+    BENCH FAIL recovery_flip_onto_closed_update_deltas: B's three deltas
+      accepted, B not finished 400 cycles later: entry 0 in state 4, entry 1
+      in state 2 (seed 1, cycle 11663)
+    BENCH FAIL recovery_flip_header_offsets: flip offset 0: B's closing
+      burst, B's entry 1: entry 1 in state 1, expected 2 (seed 1, cycle
+      17263)
+
+recovery_flip_header_offsets stops at offset 0 there; offsets 1 to 4 were
+not reached on d7a69eb as first failures. With ``+keep_going`` (direct
+Verilator build with sign-off's build options, bench of 739aa3c, RTL of
+d7a69eb) the twelve runs fail in these cases only: model_error_join_deltas_dropped,
+errors_log_fields_every_entry, errors_two_entry_flips_reported,
+errors_clear_without_abort_reported, recovery_set_flip_closed_update_reissued,
+recovery_waiting_delta_header_entry_flip_match and the three
+recovery_flip cases; model_error_join_deltas_dropped_overwrite passes.
+
+Six cases encoded the rule before the mend, that an entry whose parity
+failed takes the later bursts and the deltas of its stripe. They were
+changed to the outcome that Interface of the stripe parity cache, Errors,
+gives for a failed update whose later burst opens a new update, with the
+recovery that section gives (each record aborted from the log, IRQ_STATUS
+read again after each clear). First failure on the RTL of 0cc4548 before
+the change (bench of 0cc4548 for the first two, with sign-off's bench
+command; the others by direct Verilator builds with sign-off's build
+options, with the earlier cases already changed; errors_clear_without_abort_reported
+with the call of errors_two_entry_flips_reported left out of a copy)::
+
+    BENCH FAIL model_error_join_deltas_dropped: ERR_COUNT 23 -> 28: deltas
+      of the failed update reached other entries or none (seed 1, cycle 6471)
+    BENCH FAIL recovery_set_flip_closed_update_reissued: traffic not
+      finished in 4000 cycles: 1 host bursts, 0 drive-read bursts, 1 updates
+      pending (seed 1, cycle 13008)
+    BENCH FAIL errors_log_fields_every_entry: IRQ_STATUS after clearing
+      ERROR and ABORT_DONE: register 0x00c reads 0x00000001, expected
+      0x00000000 under mask 0x00000003 (seed 1, cycle 30481)
+    BENCH FAIL errors_two_entry_flips_reported: ERR_COUNT 79 -> 83 for two
+      parity flips (seed 1, cycle 31291)
+    BENCH FAIL errors_clear_without_abort_reported: ERR_COUNT 134 -> 140 for
+      three parity flips (seed 1, cycle 53989)
+    BENCH FAIL recovery_waiting_delta_header_entry_flip_match: E in entry 0:
+      ERR_COUNT 20 -> 22 after the old data of Y passed E's entry, which
+      holds Y in ERROR, expected the flip only (seed 1, cycle 13279)
+
+====================================================  ==========================================
+Case                                                  New expected outcome
+====================================================  ==========================================
+model_error_join_deltas_dropped                       the closing burst waits on the closed
+                                                      holder, then fails with SLOT_MISMATCH in
+                                                      a new entry; the three deltas of row 0
+                                                      are STRAY_DELTA; ERR_COUNT up by five;
+                                                      two records aborted
+recovery_set_flip_closed_update_reissued              Z's closing burst fails with
+                                                      SLOT_MISMATCH in a second entry, aborted
+                                                      before Z's reissue; ERR_COUNT up by three
+errors_log_fields_every_entry                         the rest of the flipped holder follows
+                                                      the other seven and fails in a free
+                                                      entry; two records aborted
+errors_two_entry_flips_reported                       four records, ERR_COUNT up by four
+errors_clear_without_abort_reported                   six records, each given once, ERR_COUNT
+                                                      up by six
+recovery_waiting_delta_header_entry_flip_match        the delta of Y is a STRAY_DELTA, counted
+                                                      only; ERR_COUNT up by two in each round
+====================================================  ==========================================
+
+The drive-read cases no longer check change B of ``u_drive_match`` at the
+ports: the entry whose stripe INJECT flips takes no delta until it frees.
+A copy of the RTL of 0cc4548 whose ``u_drive_match`` instantiates a copy
+of ``spc_key_match`` with ``end else if (change_b_hit[k]) begin`` made
+``end else if (1'b0) begin`` passes all twelve runs of the bench of
+739aa3c with ``+verilator+noassert``, and stops at ``drive_match_check``
+(rtl/spc_lock.sv line 775) in ``test=recovery`` with assertions. The same
+change in ``u_host_match`` alone fails without assertions::
+
+    BENCH FAIL recovery_waiting_host_header_entry_flip: B's first burst not
+      accepted 200 cycles after the INJECT write that flipped stripe bit 5
+      of A's entry 0 (2 beats) (seed 1, cycle 11217)
+
+``make function THREADS=4`` (``signoff run signoff/spc.toml -j 4 --only
+coverage,mutants --out build/signoff/function``) at commit 739aa3c: coverage
+3 of 3 items, lines 99.22% (2,039 of 2,055), branches 98.01% (740 of 755);
+mutants 27 of 30 over all modules and 20 of 20 in control logic. Survivors
+12 (rtl/spc_sync.sv line 13), 15 (rtl/spc_key_match.sv line 74, in
+``u_lock.u_drive_match.key_next``) and 17 (rtl/spc_top.sv line 795), the
+numbers and texts of the runs on 5a9ffbe. ``make xprop``: XPROP PASS, and
+each of the 3 copies of ``bad.sh`` fails on its named output.
+
+======================  ==================  ==================
+Run (739aa3c)           Simulated time      Wall time
+======================  ==================  ==================
+test=workload           305 us              0.44 s
+test=partial            168 us              0.41 s
+test=lock               269 us              0.35 s
+test=errors             517 us              0.74 s
+test=recovery           334 us              0.67 s
+test=sregs              36 us               0.12 s
+test=axi                64 us               0.15 s
+test=mbist              1 ms                1.61 s
+test=resets             1 ms                1.15 s
+test=random, seed 1     365 us              0.83 s
+test=random, seed 2     367 us              0.47 s
+test=lock, delays 0-3   282 us              0.37 s
+======================  ==================  ==================
+
+Not changed with the RTL: Interface of the stripe parity cache, Errors,
+still states that every host burst of the stripe that a flipped entry
+holds is accepted and dropped while the entry is unclosed, and that a
+delta burst whose rows it holds is dropped without an error; the lock
+table of Specification of the stripe parity cache still gives the old
+outcome for a header whose stripe's unclosed entry is in ERROR, without
+the case of an entry whose parity failed. The bench follows the RTL of
+0cc4548 there. Not run for this change: the gate-level runs (gatesim),
+synthesis and the layout stages.
