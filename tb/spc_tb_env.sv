@@ -3731,6 +3731,9 @@ package spc_tb_env_pkg;
       cycles(20);
       open_entry_of(other, entry, way, $sformatf("%s: B", round));
       if (entry != 1) fail($sformatf("%s: LOOKUP of Y gives SLOT %0d, expected OPEN in slot 1", round, entry));
+      // X and Y of the untimed round are in sets not used before in the run
+      if (gap < 0 && (first_way != 0 || way != 0))
+        fail($sformatf("%s: LOOKUP gives WAY %0d for X and WAY %0d for Y, expected way 0 for both", round, first_way, way));
       read_count(count_before);
       command = 32'h2 | (32'd3 << 8);
       closing = new_host_burst(second, 2, 2, 0);
