@@ -1156,7 +1156,7 @@ set 0xd9 is then granted without its tag read, the port reads the set of the
 last LOOKUP (0xd5), and lock_set_fifth_overflows_every_entry fails with
 SLOT_MISMATCH on a joining burst.
 
-On commit 739aa3c (the RTL of 0cc4548, in which an entry whose parity
+On commit 39bce88 (the RTL of 0cc4548, in which an entry whose parity
 failed takes no header, with the cases recovery_flip_onto_open_update_closing_bursts,
 recovery_flip_onto_closed_update_deltas, recovery_flip_header_offsets and
 model_error_join_deltas_dropped_overwrite, and six cases changed to that
@@ -1235,7 +1235,7 @@ function         commit 0132f99, RTL of c044831 with     27 of 30   20 of 20  12
                  cases with E in entry 0 only
 function         commit 5a9ffbe, flip-to-match cases     27 of 30   20 of 20  12, 15, 17
                  with E in every lock entry
-function         commit 739aa3c, RTL of 0cc4548, cases   27 of 30   20 of 20  12, 15, 17
+function         commit 39bce88, RTL of 0cc4548, cases   27 of 30   20 of 20  12, 15, 17
                  for an entry whose parity failed
 ===============  ======================================  =========  ========  ==================
 
@@ -1407,7 +1407,7 @@ lock entry 2 in ``u_host_match`` alone also passes all eleven runs. With
 skid entry 0 and lock entry 2, either instance fails the bench (runs/bench.rst,
 bench_key_flip_match).
 
-The run on 739aa3c (RTL of 0cc4548) draws the same mutants: survivors 12,
+The run on 39bce88 (RTL of 0cc4548) draws the same mutants: survivors 12,
 15 and 17 with the same texts, mutant 19 set aside, mutant 27 and control
 mutants 99 and 103 proved equivalent. In its mutated netlist survivor 15
 changes the comparison with lock entry 2; the skid entry was not traced.

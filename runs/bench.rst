@@ -367,7 +367,7 @@ entry hold Y = X XOR 8. With update B of Y unclosed in entry 1, entry 0
 then took B's closing burst and dropped it, and entry 1 stayed OPEN; with
 B closed in entry 1, entry 0 took and dropped B's old data and old P of
 row 1, and entry 1 stayed CLOSED. No row of B left in either case, and no
-log record named B.
+log record named B's entry.
 
 Commit 0cc4548 adds ``untrusted_q`` to ``spc_lock``. It is set at the
 clock edge at which INJECT.ENTRY flips a bit of the entry and one cycle
@@ -376,7 +376,8 @@ untrusted entry joins no host burst and takes no delta; overlap waits
 still count it. A later burst of the failed update therefore opens a new
 entry and fails with SLOT_MISMATCH, and a delta of it is a STRAY_DELTA.
 
-Cases added at commit 1c34d70 (doc/verification.rst, errors and recovery):
+Cases added at commits 08c5c37 and 1c34d70 (doc/verification.rst, errors
+and recovery):
 
 * recovery_flip_onto_open_update_closing_bursts: the first sequence above,
   the closing bursts sent after the log holds the flip.
@@ -392,7 +393,7 @@ Update C of X opens in entry 0, and its closing burst is offered with the
 INJECT.ENTRY write, 0 to 8 core cycles after a control port drive point.
 The burst joins entry 0 while its check comes before the flip, and opens a
 new entry (SLOT_MISMATCH) from the first check after it. From the log of
-run ``test=recovery`` at commit 739aa3c on the RTL of 0cc4548 (cycles are
+run ``test=recovery`` at commit 39bce88 on the RTL of 0cc4548 (cycles are
 core cycles, the first beat counted from the INJECT write's address
 handshake):
 
@@ -427,17 +428,16 @@ the same flip cycle (delta 4), since the mend does not change the path of
 INJECT.
 
 ``signoff run signoff/spc.toml -j 4 --only lock,design,bench --out
-build/signoff/bench`` at commit 739aa3c on the RTL of 0cc4548: design 14
+build/signoff/bench`` at commit 39bce88 on the RTL of 0cc4548: design 14
 of 14, bench 17 of 17 items in 35 s, lock N/A, figure
 ``bench_sustained_beats_per_kcycle`` = 1000.
 
-The same command on a copy of the tree at 739aa3c with rtl/spc_lock.sv of
+The same command on a copy of the tree at 39bce88 with rtl/spc_lock.sv of
 d7a69eb, under the build folder, with its own ``--out`` folder: design 14
 of 14, bench 15 of 17 items. Runs ``test=errors`` and ``test=recovery``
 stop at their first failing case, so the new cases were reached in copies
 whose ``test_recovery`` leaves out the calls of the cases that fail before
-them (bench of 1c34d70 for the first two, 739aa3c for the third). First
-failure lines::
+them. First failure lines::
 
     BENCH FAIL model_error_join_deltas_dropped: closing burst of the failed
       update: 0 lock entries other than entry 1 in ERROR, expected exactly
@@ -457,7 +457,7 @@ failure lines::
 
 recovery_flip_header_offsets stops at offset 0 there; offsets 1 to 4 were
 not reached on d7a69eb as first failures. With ``+keep_going`` (direct
-Verilator build with sign-off's build options, bench of 739aa3c, RTL of
+Verilator build with sign-off's build options, bench of 39bce88, RTL of
 d7a69eb) the twelve runs fail in these cases only: model_error_join_deltas_dropped,
 errors_log_fields_every_entry, errors_two_entry_flips_reported,
 errors_clear_without_abort_reported, recovery_set_flip_closed_update_reissued,
@@ -517,7 +517,7 @@ ports: the entry whose stripe INJECT flips takes no delta until it frees.
 A copy of the RTL of 0cc4548 whose ``u_drive_match`` instantiates a copy
 of ``spc_key_match`` with ``end else if (change_b_hit[k]) begin`` made
 ``end else if (1'b0) begin`` passes all twelve runs of the bench of
-739aa3c with ``+verilator+noassert``, and stops at ``drive_match_check``
+39bce88 with ``+verilator+noassert``, and stops at ``drive_match_check``
 (rtl/spc_lock.sv line 775) in ``test=recovery`` with assertions. The same
 change in ``u_host_match`` alone fails without assertions::
 
@@ -526,29 +526,30 @@ change in ``u_host_match`` alone fails without assertions::
       of A's entry 0 (2 beats) (seed 1, cycle 11217)
 
 ``make function THREADS=4`` (``signoff run signoff/spc.toml -j 4 --only
-coverage,mutants --out build/signoff/function``) at commit 739aa3c: coverage
+coverage,mutants --out build/signoff/function``) at commit 39bce88: coverage
 3 of 3 items, lines 99.22% (2,039 of 2,055), branches 98.01% (740 of 755);
 mutants 27 of 30 over all modules and 20 of 20 in control logic. Survivors
 12 (rtl/spc_sync.sv line 13), 15 (rtl/spc_key_match.sv line 74, in
 ``u_lock.u_drive_match.key_next``) and 17 (rtl/spc_top.sv line 795), the
-numbers and texts of the runs on 5a9ffbe. ``make xprop``: XPROP PASS, and
-each of the 3 copies of ``bad.sh`` fails on its named output.
+numbers and texts of the runs on 5a9ffbe. ``make xprop`` on the RTL of
+0cc4548: XPROP PASS, and each of the 3 copies of ``bad.sh`` fails on its
+named output.
 
 ======================  ==================  ==================
-Run (739aa3c)           Simulated time      Wall time
+Run (39bce88)           Simulated time      Wall time
 ======================  ==================  ==================
-test=workload           305 us              0.44 s
-test=partial            168 us              0.41 s
-test=lock               269 us              0.35 s
-test=errors             517 us              0.74 s
-test=recovery           334 us              0.67 s
-test=sregs              36 us               0.12 s
+test=workload           305 us              0.48 s
+test=partial            168 us              0.32 s
+test=lock               269 us              0.64 s
+test=errors             517 us              0.81 s
+test=recovery           334 us              0.69 s
+test=sregs              36 us               0.15 s
 test=axi                64 us               0.15 s
-test=mbist              1 ms                1.61 s
-test=resets             1 ms                1.15 s
-test=random, seed 1     365 us              0.83 s
-test=random, seed 2     367 us              0.47 s
-test=lock, delays 0-3   282 us              0.37 s
+test=mbist              1 ms                1.69 s
+test=resets             1 ms                1.10 s
+test=random, seed 1     365 us              0.49 s
+test=random, seed 2     367 us              0.77 s
+test=lock, delays 0-3   282 us              0.35 s
 ======================  ==================  ==================
 
 Not changed with the RTL: Interface of the stripe parity cache, Errors,
