@@ -714,7 +714,7 @@ recovery_waiting_host_header_entry_flip_match   one round with E in each entry: 
                                                 ERR_COUNT up by one in each round
 recovery_flip_onto_open_update_closing_bursts   A (d1,r1) of X opens in entry 0, way 0, and
                                                 B (d3,r3) of Y = X XOR 8 in entry 1 (LOOKUP
-                                                of Y: OPEN, SLOT 1), neither closed;
+                                                of Y: OPEN, way 0, SLOT 1), neither closed;
                                                 INJECT.ENTRY on stripe bit 3 of entry 0,
                                                 which then holds Y: ENTRY_PARITY, entry 0,
                                                 A's way, ERR_STRIPE Y; B's closing burst
