@@ -3794,7 +3794,7 @@ package spc_tb_env_pkg;
       expect_no_error($sformatf("%s: B and A's reissue", round));
     endtask
 
-    // the fault report's host side, the closing bursts sent after the log holds the flip
+    // the closing bursts sent after the log holds the flip
     task recovery_flip_onto_open_update();
       longint delta;
       case_begin("recovery_flip_onto_open_update_closing_bursts");
@@ -3904,7 +3904,7 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
-    // A (d1,r1) of X open in entry 0; its closing burst (d0,r0) offered gap cycles after a drive point, with the INJECT
+    // C (d1,r1) of X open in entry 0; its closing burst (d0,r0) offered gap cycles after a drive point, with the INJECT
     // write of stripe bit 3 of entry 0. seen: the closing burst found the flip (SLOT_MISMATCH in a new entry) rather
     // than joining entry 0. delta: its first beat minus the INJECT write's address handshake, in core cycles
     task flip_seen_round(input bit [31:0] stripe, input int gap, output longint delta, output bit seen);
