@@ -58,6 +58,10 @@ package spc_tb_env_pkg;
   localparam int SWEEP_MIN_CYCLES = 256;
   localparam int SWEEP_MAX_CYCLES = 300;
 
+  // gaps from a drive point to the closing burst offered with an INJECT write, in core cycles, for the search of the flip cycle
+  localparam int FLIP_GAP_FIRST = 0;
+  localparam int FLIP_GAP_LAST = 8;
+
   class spc_env;
     virtual spc_tb_if vif;
     longint cycle;
@@ -669,6 +673,7 @@ package spc_tb_env_pkg;
         group_last[host_group] = cycle;
         group_beats[host_group]++;
       end
+      if (host_beat == 0) burst.header_cycle = cycle;
       if (owner != null) begin
         owner.opened = 1;
         owner.beats_accepted++;
@@ -2125,10 +2130,13 @@ package spc_tb_env_pkg;
       int way;
       int holder_entry;
       int holder_way;
+      int second_entry;
       int sent;
+      logic [3:0] states [16];
       longint taken;
       update_state fillers [$];
       host_list filler_rests [$];
+      host_list rests_of_others [$];
       power_on();
 
       // tag parity on burst 1 of 3, bursts 2 and 3 and the deltas in flight
@@ -2482,9 +2490,9 @@ package spc_tb_env_pkg;
       check_consistent(stripe, 5, "dr2 waiting");
       case_end();
 
-      // protocol model counterexample: a burst of an update in ERROR waits on overlap like any join
-      // and joins its footprint, so the deltas of its symbol and rows are dropped, not taken by a
-      // closed update and not stray
+      // the failed update's own entry gets a parity flip, so it takes no later burst and no delta: the closing burst
+      // waits on the closed holder, then opens a new entry and fails there with SLOT_MISMATCH, since the tag word
+      // names the flipped entry; the new entry holds row 1, so the deltas of row 0 match no entry and are only counted
       case_begin("model_error_join_deltas_dropped");
       stripe = fresh_stripe(10, 8'h3a);
       first = partial_update("model holder (d1,r1)", stripe, symbol_mask(1, 1));
@@ -2504,6 +2512,7 @@ package spc_tb_env_pkg;
       read_count(count_before);
       csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, stripe, error_info);
+      if (!error_info[6] || error_info[3:0] != entry) fail($sformatf("ERR_INFO 0x%08x does not name entry %0d", error_info, entry));
       rest.delete();
       rest.push_back(new_host_burst(second, 0, 1, 0));
       rest[0].close = 1;
@@ -2513,7 +2522,85 @@ package spc_tb_env_pkg;
       first.hold_deltas = 0;
       wait_finished(first, 4000);
       wait_closed(second, 4000);
+      cycles(40);
+      other_error_entry(entry, second_entry, "closing burst of the failed update");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d for the parity flip and the closing burst, expected ENTRY_PARITY and SLOT_MISMATCH",
+                       count_before, count_after));
       // the failed update's deltas one symbol per burst, so the lock check meets row 1 on its own
+      for (int row = 1; row >= 0; row--) begin
+        push_drive(stripe, 0, row, 0, null);
+        push_drive(stripe, DRIVE_P, row, 0, null);
+        push_drive(stripe, DRIVE_Q, row, 0, null);
+      end
+      wait_drive_idle(4000);
+      cycles(40);
+      read_count(count_after);
+      if (count_after != count_before + 5)
+        fail($sformatf("ERR_COUNT %0d -> %0d: expected ENTRY_PARITY, SLOT_MISMATCH and three STRAY_DELTA for old data, old P and old Q of row 0",
+                       count_before, count_after));
+      csr_read(REG_ERR_INFO, value);
+      if (value != error_info) fail($sformatf("ERR_INFO 0x%08x after the failed update's deltas, expected the flip's record 0x%08x", value, error_info));
+      abort_and_clear(error_info, "abort of the flipped entry from the log");
+      expect_reported(second_entry, stripe, "closing burst of the failed update", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for entry %0d, expected %0d", error_info, error_info[11:8], second_entry,
+                       SOURCE_SLOT_MISMATCH));
+      abort_and_clear(error_info, "abort of the closing burst's entry from the log");
+      cycles(20);
+      expect_no_error("model error join, after both aborts");
+      expect_all_free("model error join, after both aborts");
+      retire(second);
+      retry = partial_update("model failed reissue", stripe, second.mask);
+      copy_data(retry, second);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      read_count(count_after);
+      if (count_after != count_before + 5) fail($sformatf("ERR_COUNT %0d -> %0d after the reissue", count_before, count_after));
+      check_consistent(stripe, 5, "model error join");
+      expect_no_error("model error join");
+      case_end();
+
+      // protocol model counterexample: a burst of an update in ERROR waits on overlap like any join
+      // and joins its footprint, so the deltas of its symbol and rows are dropped, not taken by a
+      // closed update and not stray. OVERWRITE leaves the entry's own fields intact
+      case_begin("model_error_join_deltas_dropped_overwrite");
+      stripe = fresh_stripe(21, 8'h3e);
+      first = partial_update("model holder (d1,r1), overwrite", stripe, symbol_mask(1, 1));
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      second = partial_update("model failed (d0,r0) (d0,r1), overwrite", stripe, symbol_mask(0, 0) | symbol_mask(1, 0));
+      second.expect_error = 1;
+      second.forbid_egress = 1;
+      second.send_deltas = 0;
+      rest.delete();
+      rest.push_back(new_host_burst(second, 0, 0, 0));
+      rest.push_back(new_host_burst(second, 0, 0, 0));
+      read_count(count_before);
+      push_bursts(rest);
+      expect_error(SOURCE_OVERWRITE, stripe, error_info);
+      wait_host_idle(2000);
+      entry = error_info[3:0];
+      if (!error_info[6]) fail($sformatf("ERR_INFO 0x%08x gives no entry for the OVERWRITE", error_info));
+      rest.delete();
+      rest.push_back(new_host_burst(second, 0, 1, 0));
+      rest[0].close = 1;
+      push_bursts(rest);
+      cycles(100);
+      if (second.closed) fail("hi_close of the failed update accepted while it overlaps a closed update waiting for deltas");
+      first.hold_deltas = 0;
+      wait_finished(first, 4000);
+      wait_closed(second, 4000);
+      cycles(40);
+      // the closing burst joined the failed entry: no other entry is in use
+      entry_states(states);
+      foreach (states[index])
+        if (index != entry && states[index] != ENTRY_FREE)
+          fail($sformatf("entry %0d in state %0d after the failed update's closing burst, expected only entry %0d in use", index,
+                         states[index], entry));
+      expect_entry_state(entry, ENTRY_ERROR, "failed update after its closing burst");
       for (int row = 1; row >= 0; row--) begin
         push_drive(stripe, 0, row, 0, null);
         push_drive(stripe, DRIVE_P, row, 0, null);
@@ -2525,12 +2612,18 @@ package spc_tb_env_pkg;
       if (count_after != count_before + 1)
         fail($sformatf("ERR_COUNT %0d -> %0d: deltas of the failed update reached other entries or none", count_before, count_after));
       csr_read(REG_ERR_INFO, value);
-      if (value[11:8] != SOURCE_ENTRY_PARITY) fail($sformatf("ERR_INFO 0x%08x after the failed update's deltas", value));
+      if (value != error_info) fail($sformatf("ERR_INFO 0x%08x after the failed update's deltas, expected the OVERWRITE record 0x%08x", value, error_info));
       abort_from_log(error_info, 200);
       retire(second);
+      expect_all_free("model error join with OVERWRITE, after the abort");
+      retry = partial_update("model failed reissue, overwrite", stripe, second.mask);
+      copy_data(retry, second);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
       wait_quiet(4000);
-      check_consistent(stripe, 5, "model error join");
-      expect_no_error("model error join");
+      read_count(count_after);
+      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d after the reissue", count_before, count_after));
+      check_consistent(stripe, 5, "model error join with OVERWRITE");
+      expect_no_error("model error join with OVERWRITE");
       case_end();
 
       // an error in each lock entry in turn, the entries before it held by unclosed updates
@@ -2671,7 +2764,9 @@ package spc_tb_env_pkg;
         filler_rests.push_back(rest);
       end
 
-      // with every entry held, a parity flip in one entry puts only that update in ERROR
+      // with every entry held, a parity flip in one entry puts only that update in ERROR. The flipped entry takes no
+      // later burst, so holder 3 sends the rest of its update after the other seven have finished: its next burst
+      // opens a free entry and fails there with SLOT_MISMATCH, and its later bursts join that entry and are dropped
       open_entry_of(fillers[3].stripe, entry, way, "holder 3");
       fillers[3].expect_error = 1;
       fillers[3].forbid_egress = 1;
@@ -2686,11 +2781,31 @@ package spc_tb_env_pkg;
       foreach (fillers[index])
         if (index != 3)
           open_entry_of(fillers[index].stripe, holder_entry, holder_way, $sformatf("holder %0d after the parity flip", index));
-      push_bursts(interleave(filler_rests));
+      rests_of_others.delete();
+      foreach (filler_rests[index])
+        if (index != 3) rests_of_others.push_back(filler_rests[index]);
+      push_bursts(interleave(rests_of_others));
+      foreach (fillers[index])
+        if (index != 3) wait_finished(fillers[index], 20000);
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the other seven holders finished, expected the flip only", count_before, count_after));
+      push_bursts(filler_rests[3]);
       wait_closed(fillers[3], 4000);
-      abort_from_log(error_info, 200);
-      retire(fillers[3]);
+      cycles(40);
+      other_error_entry(entry, second_entry, "rest of holder 3");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the rest of holder 3, expected the flip and SLOT_MISMATCH", count_before, count_after));
+      abort_and_clear(error_info, "entry with the parity flip");
       expect_entry_state(entry, ENTRY_FREE, "entry with the parity flip after abort");
+      expect_reported(second_entry, fillers[3].stripe, "rest of holder 3", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for the rest of holder 3, expected %0d", error_info, error_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      abort_and_clear(error_info, "rest of holder 3");
+      retire(fillers[3]);
+      expect_entry_state(second_entry, ENTRY_FREE, "entry of the rest of holder 3 after abort");
       wait_quiet(20000);
       expect_lookup(fillers[3].stripe, 0, "holder with the parity flip after abort with INVALIDATE");
       expect_no_error("errors in every entry");
@@ -2918,7 +3033,8 @@ package spc_tb_env_pkg;
     endtask
 
     // U (d0,r0) (d1,r1) of X closed, no deltas read, its word in FLUSH; stripe bit 3 of its entry flipped. The next
-    // update in entry 0, Z of another set, goes to ERROR before U is reissued
+    // update in entry 0, Z of another set, goes to ERROR (parity bit) before U is reissued; Z's closing burst then
+    // opens another entry and fails there, and both of Z's records are aborted before Z is reissued
     task recovery_set_flip_closed_update();
       update_state update;
       update_state other;
@@ -2933,6 +3049,7 @@ package spc_tb_env_pkg;
       bit [31:0] stripe;
       int entry;
       int way;
+      int other_way;
       case_begin("recovery_set_flip_closed_update_reissued");
       wait_idle_status(100);
       stripe = fresh_stripe(52, 8'hc4);
@@ -2971,7 +3088,7 @@ package spc_tb_env_pkg;
       host_queue.push_back(other_bursts[0]);
       wait_host_idle(2000);
       cycles(20);
-      open_entry_of(other.stripe, entry, way, "Z");
+      open_entry_of(other.stripe, entry, other_way, "Z");
       if (entry != 0) fail($sformatf("Z opened in entry %0d, expected entry 0", entry));
       csr_write(REG_INJECT, 32'h2 | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, other.stripe, other_info);
@@ -2985,17 +3102,33 @@ package spc_tb_env_pkg;
       if (count_after != count_before + 2)
         fail($sformatf("ERR_COUNT %0d -> %0d for the two flips and U's reissue, expected the two flips only", count_before, count_after));
       wait_finished(retry, 4000);
-      // Z closed, aborted and reissued
+      // Z's closing burst: entry 0 failed its parity and takes no burst, so the burst opens another entry and fails
+      // there with SLOT_MISMATCH, since the tag word of W names entry 0. Both records are aborted from the log
       host_queue.push_back(other_bursts[1]);
       wait_closed(other, 2000);
-      abort_and_clear(other_info, "abort of Z from the log");
+      cycles(40);
+      other_error_entry(0, entry, "Z's closing burst");
+      read_count(count_after);
+      if (count_after != count_before + 3)
+        fail($sformatf("ERR_COUNT %0d -> %0d after Z's closing burst, expected the two flips and SLOT_MISMATCH", count_before, count_after));
+      abort_and_clear(other_info, "abort of Z's entry 0 from the log");
+      expect_reported(entry, other.stripe, "Z's closing burst", other_info);
+      if (other_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for Z's closing burst, expected %0d", other_info, other_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      expect_log_entry(other_info, entry, other_way, "Z's closing burst, tag check named Z's way");
+      abort_and_clear(other_info, "abort of Z's second entry from the log");
+      cycles(20);
+      expect_no_error("after the aborts of Z's two entries");
+      expect_all_free("after the aborts of Z's two entries");
       retire(other);
       retry = partial_update("Z reissue", other.stripe, other.mask);
       copy_data(retry, other);
       push_bursts(plan_bursts(retry, PLAN_SINGLE));
       wait_quiet(4000);
       read_count(count_after);
-      if (count_after != count_before + 2) fail($sformatf("ERR_COUNT %0d -> %0d for two flips", count_before, count_after));
+      if (count_after != count_before + 3)
+        fail($sformatf("ERR_COUNT %0d -> %0d for two flips and Z's SLOT_MISMATCH", count_before, count_after));
       check_consistent(stripe, 5, "U's reissue");
       check_consistent(other.stripe, 5, "Z's reissue");
       expect_no_error("U's and Z's reissues");
@@ -3314,9 +3447,9 @@ package spc_tb_env_pkg;
     // E (d0,r0) of X closed in entry target, its delta reads not issued, the entries below it held by H's first burst
     // and by closed updates; H (d0,r0) (d1,r1) of Z, another set, stops after the first two beats of its second burst,
     // so the arbiter stays in H's symbol and the old data header of drive 0 row 0 of Y = X ^ (1 << 17) waits in the
-    // drive-read ingress buffer. Y has no update. Stripe bit 17 of E's entry flipped meanwhile: the entry then holds Y,
-    // goes to ERROR, and its row 0 holds the delta, which is accepted and dropped with no STRAY_DELTA. E is aborted from
-    // the log and reissued
+    // drive-read ingress buffer. Y has no update. Stripe bit 17 of E's entry flipped meanwhile: the entry then holds Y
+    // and goes to ERROR, but an entry whose parity failed takes no delta, so the delta matches no entry: STRAY_DELTA,
+    // counted only, since the log holds E's record. E is aborted from the log and reissued
     task delta_header_flip_match_round(int target);
       update_state update;
       update_state other;
@@ -3399,8 +3532,8 @@ package spc_tb_env_pkg;
       if (drive_busy) fail($sformatf("%s: old data of Y not accepted 2000 cycles after H resumed", round));
       cycles(40);
       read_count(count_after);
-      if (count_after != count_before + 1)
-        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the old data of Y passed E's entry, which holds Y in ERROR, expected the flip only",
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the old data of Y passed E's entry, which holds Y with its parity failed, expected the flip and one STRAY_DELTA",
                        round, count_before, count_after));
       csr_read(REG_ERR_INFO, logged);
       if (logged != error_info)
@@ -3418,7 +3551,7 @@ package spc_tb_env_pkg;
       push_bursts(plan_bursts(retry, PLAN_SINGLE));
       wait_quiet(6000);
       read_count(count_after);
-      if (count_after != count_before + 1)
+      if (count_after != count_before + 2)
         fail($sformatf("%s: ERR_COUNT %0d -> %0d after E's reissue, H and the holders", round, count_before, count_after));
       check_consistent(stripe, 5, $sformatf("%s: E's reissue", round));
       check_consistent(other.stripe, 5, $sformatf("%s: H", round));
@@ -3533,6 +3666,346 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // the INJECT write from a drive point, and a host burst offered gap core cycles after that drive point (as in
+    // close_then_abort). written: core cycle of the INJECT write's address handshake, counted as in
+    // watch_address_handshake; accepted: core cycle at which the burst's first beat is taken
+    task inject_with_burst(host_burst burst, int gap, logic [31:0] command, output longint written, output longint accepted);
+      int status;
+      int count;
+      axi_step();
+      #1;
+      burst.gap_before = gap;
+      host_queue.push_back(burst);
+      fork
+        begin
+          axi_write(REG_INJECT, command, 4'hf, 0, 0, 0, status);
+          if (status != 0) fail(axi_error_text);
+        end
+        watch_address_handshake(0, written);
+      join
+      count = 0;
+      while (burst.header_cycle < 0 && count < 400) begin
+        cycles(1);
+        count++;
+      end
+      accepted = burst.header_cycle;
+      if (accepted < 0) fail($sformatf("first beat of the burst of stripe 0x%08x not taken 400 cycles after the INJECT write", burst.stripe));
+    endtask
+
+    // A (d1,r1) of X opens in entry 0 and B (d3,r3) of Y = X XOR 8 in entry 1, neither closed. Stripe bit 3 of entry 0
+    // flipped: the entry then holds Y and goes to ERROR. B's closing burst (d2,r2) joins entry 1, since entry 0 failed
+    // its parity and takes no burst; A's closing burst (d0,r0) finds no entry of X, opens entry 2 and fails there with
+    // SLOT_MISMATCH. Both records are aborted from the log, B finishes and A is reissued. With gap >= 0 the INJECT write
+    // and B's closing burst are timed together (inject_with_burst); delta: B's first beat minus the INJECT write's
+    // address handshake, in core cycles
+    task flip_onto_open_update_round(input bit [31:0] stripe, input int gap, input string round, output longint delta);
+      update_state first;
+      update_state second;
+      update_state retry;
+      host_burst closing;
+      logic [31:0] error_info;
+      logic [31:0] command;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint written;
+      longint accepted;
+      bit [31:0] other;
+      int entry;
+      int way;
+      int first_way;
+      other = stripe ^ 32'h8;
+      delta = 0;
+      first = partial_update($sformatf("A (d1,r1) (d0,r0) of X, %s", round), stripe, symbol_mask(1, 1) | symbol_mask(0, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      second = partial_update($sformatf("B (d3,r3) (d2,r2) of Y, %s", round), other, symbol_mask(3, 3) | symbol_mask(2, 2));
+      second.hold_deltas = 1;
+      host_queue.push_back(new_host_burst(first, 1, 1, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, first_way, $sformatf("%s: A", round));
+      if (entry != 0) fail($sformatf("%s: A opened in entry %0d, expected entry 0", round, entry));
+      host_queue.push_back(new_host_burst(second, 3, 3, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(other, entry, way, $sformatf("%s: B", round));
+      if (entry != 1) fail($sformatf("%s: LOOKUP of Y gives SLOT %0d, expected OPEN in slot 1", round, entry));
+      // X and Y of the untimed round are in sets not used before in the run
+      if (gap < 0 && (first_way != 0 || way != 0))
+        fail($sformatf("%s: LOOKUP gives WAY %0d for X and WAY %0d for Y, expected way 0 for both", round, first_way, way));
+      read_count(count_before);
+      command = 32'h2 | (32'd3 << 8);
+      closing = new_host_burst(second, 2, 2, 0);
+      closing.close = 1;
+      if (gap >= 0) begin
+        inject_with_burst(closing, gap, command, written, accepted);
+        delta = accepted - written;
+        info($sformatf("%s: INJECT write's address handshake at cycle %0d, first beat of B's closing burst taken at cycle %0d (%0d)",
+                       round, written, accepted, delta));
+      end else begin
+        csr_write(REG_INJECT, command);
+      end
+      expect_error(SOURCE_ENTRY_PARITY, other, error_info);
+      expect_log_entry(error_info, 0, first_way, $sformatf("%s: stripe bit 3 of entry 0", round));
+      if (error_info[27:20] != other[7:0])
+        fail($sformatf("%s: ERR_INFO 0x%08x gives SET 0x%02x, expected 0x%02x", round, error_info, error_info[27:20], other[7:0]));
+      if (gap < 0) host_queue.push_back(closing);
+      wait_closed(second, 2000);
+      cycles(20);
+      // B's deltas are held, so B's entry stays CLOSED
+      expect_entry_state(1, ENTRY_CLOSED, $sformatf("%s: B's closing burst, B's entry 1", round));
+      expect_entry_state(0, ENTRY_ERROR, $sformatf("%s: entry 0 after B's closing burst", round));
+      closing = new_host_burst(first, 0, 0, 0);
+      closing.close = 1;
+      host_queue.push_back(closing);
+      wait_closed(first, 2000);
+      cycles(40);
+      expect_entry_state(2, ENTRY_ERROR, $sformatf("%s: A's closing burst in entry 2", round));
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the closing bursts, expected ENTRY_PARITY of entry 0 and SLOT_MISMATCH of entry 2",
+                       round, count_before, count_after));
+      second.hold_deltas = 0;
+      abort_and_clear(error_info, $sformatf("%s: abort of entry 0 from the log", round));
+      expect_reported(2, stripe, $sformatf("%s: A's closing burst in entry 2", round), error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("%s: ERR_INFO 0x%08x gives source %0d for entry 2, expected %0d", round, error_info, error_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      expect_log_entry(error_info, 2, first_way, $sformatf("%s: A's closing burst, tag check named A's way", round));
+      abort_and_clear(error_info, $sformatf("%s: abort of entry 2 from the log", round));
+      cycles(20);
+      expect_no_error($sformatf("%s: after the aborts of entries 0 and 2", round));
+      wait_finished(second, 4000);
+      expect_all_free($sformatf("%s: after B finished and the aborts of entries 0 and 2", round));
+      expect_no_word_left(stripe, $sformatf("%s: A after the aborts of entries 0 and 2", round));
+      retire(first);
+      retry = partial_update($sformatf("A reissue, %s", round), stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      wait_idle_status(100);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after B and A's reissue, expected the two logged errors only", round, count_before,
+                       count_after));
+      check_consistent(stripe, 5, $sformatf("%s: A's reissue", round));
+      check_consistent(other, 5, $sformatf("%s: B", round));
+      expect_no_error($sformatf("%s: B and A's reissue", round));
+    endtask
+
+    // the closing bursts sent after the log holds the flip
+    task recovery_flip_onto_open_update();
+      longint delta;
+      case_begin("recovery_flip_onto_open_update_closing_bursts");
+      wait_idle_status(100);
+      flip_onto_open_update_round(fresh_stripe(63, 8'h31), -1, "untimed", delta);
+      case_end();
+    endtask
+
+    // A (d0,r1) of X opens in entry 0; B (d2,r1) of Y = X XOR 8 closes in entry 1, its deltas held: old data of (d2,r1),
+    // old P of row 1, old Q of row 3. Stripe bit 3 of entry 0 flipped: the entry then holds Y and row 1 in ERROR, but
+    // takes no delta, so B takes all three and finishes. A's closing burst (d1,r0) opens a free entry and fails with
+    // SLOT_MISMATCH; both records are aborted from the log and A is reissued
+    task recovery_flip_onto_closed_update_deltas();
+      update_state first;
+      update_state second;
+      update_state retry;
+      host_burst closing;
+      logic [3:0] states [16];
+      logic [31:0] error_info;
+      logic [31:0] result;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      bit [31:0] stripe;
+      bit [31:0] other;
+      int entry;
+      int way;
+      int first_way;
+      int count;
+      case_begin("recovery_flip_onto_closed_update_deltas");
+      wait_idle_status(100);
+      stripe = fresh_stripe(64, 8'h32);
+      other = stripe ^ 32'h8;
+      first = partial_update("A (d0,r1) (d1,r0) of X", stripe, symbol_mask(1, 0) | symbol_mask(0, 1));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      second = partial_update("B (d2,r1) of Y", other, symbol_mask(1, 2));
+      second.hold_deltas = 1;
+      host_queue.push_back(new_host_burst(first, 0, 1, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, first_way, "A");
+      if (entry != 0) fail($sformatf("A opened in entry %0d, expected entry 0", entry));
+      push_bursts(plan_bursts(second, PLAN_SINGLE));
+      wait_closed(second, 2000);
+      cycles(20);
+      lookup(other, result);
+      if (!result[30] || result[24:21] != 1)
+        fail($sformatf("LOOKUP of Y 0x%08x gives 0x%08x after B's hi_close, expected HIT and SLOT 1", other, result));
+      expect_entry_state(1, ENTRY_CLOSED, "B after hi_close");
+      if (model.drive_queue.size() != 3)
+        fail($sformatf("%0d delta bursts of B queued, expected old data of (d2,r1), old P of row 1 and old Q of row 3",
+                       model.drive_queue.size()));
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h2 | (32'd3 << 8));
+      expect_error(SOURCE_ENTRY_PARITY, other, error_info);
+      expect_log_entry(error_info, 0, first_way, "stripe bit 3 of entry 0");
+      // the drive channels return B's three deltas
+      second.hold_deltas = 0;
+      wait_inputs(second, 2000);
+      count = 0;
+      while (!second.finished && count < 400) begin
+        cycles(1);
+        count++;
+      end
+      if (!second.finished) begin
+        entry_states(states);
+        fail($sformatf("B's three deltas accepted, B not finished 400 cycles later: entry 0 in state %0d, entry 1 in state %0d",
+                       states[0], states[1]));
+      end
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("ERR_COUNT %0d -> %0d after B's deltas, expected the flip only", count_before, count_after));
+      // A's closing burst
+      closing = new_host_burst(first, 1, 0, 0);
+      closing.close = 1;
+      host_queue.push_back(closing);
+      wait_closed(first, 2000);
+      cycles(40);
+      other_error_entry(0, entry, "A's closing burst");
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after A's closing burst, expected ENTRY_PARITY and SLOT_MISMATCH", count_before, count_after));
+      abort_and_clear(error_info, "abort of entry 0 from the log");
+      expect_reported(entry, stripe, "A's closing burst", error_info);
+      if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+        fail($sformatf("ERR_INFO 0x%08x gives source %0d for A's closing burst, expected %0d", error_info, error_info[11:8],
+                       SOURCE_SLOT_MISMATCH));
+      expect_log_entry(error_info, entry, first_way, "A's closing burst, tag check named A's way");
+      abort_and_clear(error_info, "abort of A's second entry from the log");
+      cycles(20);
+      expect_no_error("after the aborts of A's two entries");
+      expect_all_free("after the aborts of A's two entries");
+      expect_no_word_left(stripe, "A after its aborts");
+      retire(first);
+      retry = partial_update("A reissue", stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      wait_idle_status(100);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("ERR_COUNT %0d -> %0d after A's reissue, expected the two logged errors only", count_before, count_after));
+      check_consistent(stripe, 5, "A's reissue");
+      check_consistent(other, 5, "B");
+      expect_no_error("B and A's reissue");
+      case_end();
+    endtask
+
+    // C (d1,r1) of X open in entry 0; its closing burst (d0,r0) offered gap cycles after a drive point, with the INJECT
+    // write of stripe bit 3 of entry 0. seen: the closing burst found the flip (SLOT_MISMATCH in a new entry) rather
+    // than joining entry 0. delta: its first beat minus the INJECT write's address handshake, in core cycles
+    task flip_seen_round(input bit [31:0] stripe, input int gap, output longint delta, output bit seen);
+      update_state first;
+      update_state retry;
+      host_burst closing;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      longint written;
+      longint accepted;
+      string outcome;
+      int entry;
+      int way;
+      first = partial_update($sformatf("C (d1,r1) (d0,r0) of X, gap %0d", gap), stripe, symbol_mask(1, 1) | symbol_mask(0, 0));
+      first.expect_error = 1;
+      first.forbid_egress = 1;
+      first.send_deltas = 0;
+      host_queue.push_back(new_host_burst(first, 1, 1, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, way, $sformatf("gap %0d: C", gap));
+      if (entry != 0) fail($sformatf("gap %0d: C opened in entry %0d, expected entry 0", gap, entry));
+      read_count(count_before);
+      closing = new_host_burst(first, 0, 0, 0);
+      closing.close = 1;
+      inject_with_burst(closing, gap, 32'h2 | (32'd3 << 8), written, accepted);
+      delta = accepted - written;
+      expect_error(SOURCE_ENTRY_PARITY, stripe ^ 32'h8, error_info);
+      wait_closed(first, 2000);
+      cycles(40);
+      read_count(count_after);
+      seen = count_after == count_before + 2;
+      outcome = seen ? "new entry, SLOT_MISMATCH" : "joined entry 0";
+      info($sformatf("gap %0d: INJECT write's address handshake at cycle %0d, first beat of C's closing burst taken at cycle %0d (%0d): %s",
+                     gap, written, accepted, delta, outcome));
+      if (count_after != count_before + 1 && !seen)
+        fail($sformatf("gap %0d: ERR_COUNT %0d -> %0d, expected up by one (closing burst joined entry 0) or two (SLOT_MISMATCH)", gap,
+                       count_before, count_after));
+      abort_and_clear(error_info, $sformatf("gap %0d: abort of entry 0 from the log", gap));
+      if (seen) begin
+        other_error_entry(0, entry, $sformatf("gap %0d: C's closing burst", gap));
+        expect_reported(entry, stripe, $sformatf("gap %0d: C's closing burst", gap), error_info);
+        if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+          fail($sformatf("gap %0d: ERR_INFO 0x%08x gives source %0d, expected %0d", gap, error_info, error_info[11:8], SOURCE_SLOT_MISMATCH));
+        abort_and_clear(error_info, $sformatf("gap %0d: abort of C's second entry from the log", gap));
+      end
+      cycles(20);
+      expect_no_error($sformatf("gap %0d: after the aborts", gap));
+      expect_all_free($sformatf("gap %0d: after the aborts", gap));
+      retire(first);
+      retry = partial_update($sformatf("C reissue, gap %0d", gap), stripe, first.mask);
+      copy_data(retry, first);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      check_consistent(stripe, 5, $sformatf("gap %0d: C's reissue", gap));
+    endtask
+
+    // B's closing burst checked 0 to 4 core cycles after the cycle in which the INJECT flip of entry 0 takes effect. The
+    // flip cycle is found at the ports first: C's own closing burst, offered with the INJECT write as B's is, joins
+    // entry 0 while the check comes before the flip and opens a new entry from the first check after it. The
+    // smallest such delta (first beat minus the INJECT write's address handshake) is offset 0
+    task recovery_flip_header_offsets();
+      longint delta;
+      longint deltas [FLIP_GAP_LAST + 1];
+      bit seen [FLIP_GAP_LAST + 1];
+      bit [31:0] stripe;
+      int boundary;
+      bit reached [5];
+      case_begin("recovery_flip_header_offsets");
+      wait_idle_status(100);
+      stripe = fresh_stripe(65, 8'h34);
+      boundary = -1;
+      for (int gap = FLIP_GAP_FIRST; gap <= FLIP_GAP_LAST; gap++) begin
+        flip_seen_round(stripe, gap, deltas[gap], seen[gap]);
+        if (seen[gap] && boundary < 0) boundary = gap;
+        if (!seen[gap] && boundary >= 0)
+          fail($sformatf("gap %0d: C's closing burst joined entry 0 after gap %0d found the flip", gap, boundary));
+        if (gap > FLIP_GAP_FIRST && deltas[gap] != deltas[gap - 1] + 1)
+          fail($sformatf("gap %0d: first beat %0d cycles from the INJECT write, %0d with gap %0d", gap, deltas[gap], deltas[gap - 1],
+                         gap - 1));
+      end
+      if (boundary <= FLIP_GAP_FIRST) begin
+        fail($sformatf("no gap from %0d to %0d put C's closing burst before the flip and another after it", FLIP_GAP_FIRST,
+                       FLIP_GAP_LAST));
+        case_end();
+        return;
+      end
+      info($sformatf("flip cycle: the first check that sees it is of a first beat taken %0d core cycles after the INJECT write's address handshake",
+                     deltas[boundary]));
+      foreach (reached[offset]) reached[offset] = 0;
+      for (int offset = 0; offset < 5; offset++) begin
+        flip_onto_open_update_round(stripe ^ 32'h0100_0000, boundary + offset, $sformatf("flip offset %0d", offset), delta);
+        if (delta - deltas[boundary] >= 0 && delta - deltas[boundary] < 5) reached[delta - deltas[boundary]] = 1;
+        info($sformatf("flip offset %0d: B's first beat %0d core cycles after the first beat that saw the flip", offset, delta - deltas[boundary]));
+      end
+      foreach (reached[offset])
+        if (!reached[offset]) fail($sformatf("no round put B's closing burst %0d core cycles after the flip", offset));
+      case_end();
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
@@ -3641,6 +4114,9 @@ package spc_tb_env_pkg;
       recovery_waiting_host_header_flip();
       recovery_waiting_delta_header_flip();
       recovery_waiting_header_flip_match();
+      recovery_flip_onto_open_update();
+      recovery_flip_onto_closed_update_deltas();
+      recovery_flip_header_offsets();
       final_checks(1);
     endtask
 
@@ -3704,20 +4180,35 @@ package spc_tb_env_pkg;
       end
     endtask
 
-    // the later bursts close the flipped entries in ERROR
-    task close_failing_updates(host_list rests [$], int entries [$], logic [31:0] count_before, string what, string flips);
+    // a flipped entry takes no later burst: each update's closing burst opens a free entry and fails there with
+    // SLOT_MISMATCH, since the stripe's tag word names the flipped entry. closing_entries: those entries, lowest first,
+    // which follows the order of the closing bursts
+    task close_failing_updates(input host_list rests [$], input int entries [$], input logic [31:0] count_before, input string what,
+                               input string flips, ref int closing_entries [$]);
       logic [31:0] count_after;
+      logic [3:0] states [16];
+      bit flipped;
       foreach (rests[index]) push_bursts(rests[index]);
       wait_host_idle(2000);
       cycles(40);
       read_count(count_after);
-      if (count_after != count_before + entries.size())
-        fail($sformatf("ERR_COUNT %0d -> %0d for %s", count_before, count_after, flips));
+      if (count_after != count_before + 2 * entries.size())
+        fail($sformatf("ERR_COUNT %0d -> %0d for %s and SLOT_MISMATCH of each closing burst", count_before, count_after, flips));
       foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("%s update %0d after hi_close", what, index));
+      entry_states(states);
+      closing_entries.delete();
+      foreach (states[index]) begin
+        flipped = 0;
+        foreach (entries[position]) if (entries[position] == index) flipped = 1;
+        if (!flipped && states[index] == ENTRY_ERROR) closing_entries.push_back(index);
+      end
+      if (closing_entries.size() != entries.size())
+        fail($sformatf("%s: %0d entries in ERROR besides the flipped ones, expected one for each closing burst (%0d)", what,
+                       closing_entries.size(), entries.size()));
     endtask
 
-    // aborted updates sent again, with no further error
-    task reissue_updates(update_state updates [$], logic [31:0] count_before, string what);
+    // aborted updates sent again, with no further error; errors: ERR_COUNT rise since count_before
+    task reissue_updates(update_state updates [$], logic [31:0] count_before, int errors, string what);
       update_state retry;
       logic [31:0] count_after;
       wait_idle_status(100);
@@ -3729,8 +4220,8 @@ package spc_tb_env_pkg;
       end
       wait_quiet(4000);
       read_count(count_after);
-      if (count_after != count_before + updates.size())
-        fail($sformatf("ERR_COUNT %0d -> %0d after the reissues", count_before, count_after));
+      if (count_after != count_before + errors)
+        fail($sformatf("ERR_COUNT %0d -> %0d after the reissues, expected up by %0d", count_before, count_after, errors));
       expect_no_error($sformatf("%s reissues", what));
     endtask
 
@@ -3742,21 +4233,33 @@ package spc_tb_env_pkg;
       logic [31:0] count_before;
       int entries [$];
       int ways [$];
+      int closing_entries [$];
       case_begin("errors_two_entry_flips_reported");
       open_failing_updates(2, "two flips", 24, 8'h81, updates, rests, entries, ways);
       read_count(count_before);
       foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
       expect_log_entry(error_info, entries[0], ways[0], "first flip");
-      close_failing_updates(rests, entries, count_before, "two flips", "two parity flips");
+      close_failing_updates(rests, entries, count_before, "two flips", "two parity flips", closing_entries);
       abort_and_clear(error_info, "first flip");
       expect_reported(entries[1], updates[1].stripe, "second flip", error_info);
       expect_log_entry(error_info, entries[1], ways[1], "second flip");
       abort_and_clear(error_info, "second flip");
+      // then the closing bursts' entries, lowest first
+      foreach (closing_entries[index]) begin
+        expect_reported(closing_entries[index], updates[index].stripe, $sformatf("closing burst %0d", index), error_info);
+        if (error_info[11:8] != SOURCE_SLOT_MISMATCH)
+          fail($sformatf("closing burst %0d: ERR_INFO 0x%08x gives source %0d, expected %0d", index, error_info, error_info[11:8],
+                         SOURCE_SLOT_MISMATCH));
+        expect_log_entry(error_info, closing_entries[index], ways[index], $sformatf("closing burst %0d", index));
+        abort_and_clear(error_info, $sformatf("closing burst %0d", index));
+      end
       cycles(20);
       expect_no_error("both flips recovered");
       foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("two flips update %0d after abort", index));
-      reissue_updates(updates, count_before, "two flips");
+      foreach (closing_entries[index])
+        expect_entry_state(closing_entries[index], ENTRY_FREE, $sformatf("two flips closing burst %0d after abort", index));
+      reissue_updates(updates, count_before, 4, "two flips");
       case_end();
     endtask
 
@@ -4082,37 +4585,70 @@ package spc_tb_env_pkg;
       logic [31:0] count_after;
       int entries [$];
       int ways [$];
+      int closing_entries [$];
+      int record_entries [$];
+      int record_updates [$];
+      int record_sources [$];
+      int swap;
       case_begin("errors_clear_without_abort_reported");
       open_failing_updates(3, "clear without abort", 33, 8'he1, updates, rests, entries, ways);
       if (!(entries[0] < entries[1] && entries[1] < entries[2]))
         fail($sformatf("updates opened in entries %0d, %0d, %0d, expected rising entries", entries[0], entries[1], entries[2]));
       read_count(count_before);
       foreach (entries[index]) csr_write(REG_INJECT, 32'h2 | (32'(entries[index]) << 4) | (32'd32 << 8));
-      close_failing_updates(rests, entries, count_before, "clear without abort", "three parity flips");
+      close_failing_updates(rests, entries, count_before, "clear without abort", "three parity flips", closing_entries);
+      // six failed entries: the three flipped ones (ENTRY_PARITY) and the three of the closing bursts (SLOT_MISMATCH)
+      foreach (entries[index]) begin
+        record_entries.push_back(entries[index]);
+        record_updates.push_back(index);
+        record_sources.push_back(SOURCE_ENTRY_PARITY);
+      end
+      foreach (closing_entries[index]) begin
+        record_entries.push_back(closing_entries[index]);
+        record_updates.push_back(index);
+        record_sources.push_back(SOURCE_SLOT_MISMATCH);
+      end
+      for (int pass = 0; pass < record_entries.size(); pass++)
+        for (int index = 0; index + 1 < record_entries.size(); index++)
+          if (record_entries[index] > record_entries[index + 1]) begin
+            swap = record_entries[index];
+            record_entries[index] = record_entries[index + 1];
+            record_entries[index + 1] = swap;
+            swap = record_updates[index];
+            record_updates[index] = record_updates[index + 1];
+            record_updates[index + 1] = swap;
+            swap = record_sources[index];
+            record_sources[index] = record_sources[index + 1];
+            record_sources[index + 1] = swap;
+          end
       // the lowest entry is logged first; each clear without an abort gives the next, and none is given twice
-      expect_error(SOURCE_ENTRY_PARITY, updates[0].stripe, error_info);
-      expect_log_entry(error_info, entries[0], ways[0], "first failed entry");
+      expect_error(record_sources[0], updates[record_updates[0]].stripe, error_info);
+      expect_log_entry(error_info, record_entries[0], ways[record_updates[0]], "first failed entry");
       infos.push_back(error_info);
-      for (int index = 1; index < 3; index++) begin
+      for (int index = 1; index < record_entries.size(); index++) begin
         csr_write(REG_IRQ_STATUS, 32'h1);
-        expect_reported(entries[index], updates[index].stripe, $sformatf("after clear %0d without an abort", index), error_info);
-        expect_log_entry(error_info, entries[index], ways[index], $sformatf("after clear %0d without an abort", index));
-        if (error_info[11:8] != SOURCE_ENTRY_PARITY)
+        expect_reported(record_entries[index], updates[record_updates[index]].stripe, $sformatf("after clear %0d without an abort", index),
+                        error_info);
+        expect_log_entry(error_info, record_entries[index], ways[record_updates[index]],
+                         $sformatf("after clear %0d without an abort", index));
+        if (error_info[11:8] != record_sources[index])
           fail($sformatf("after clear %0d without an abort: ERR_INFO 0x%08x gives source %0d, expected %0d", index, error_info,
-                         error_info[11:8], SOURCE_ENTRY_PARITY));
+                         error_info[11:8], record_sources[index]));
         infos.push_back(error_info);
       end
       clear_error();
       cycles(20);
       expect_no_error("after every failed entry was reported once");
-      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_ERROR, $sformatf("clear without abort update %0d before its abort", index));
-      foreach (infos[index]) abort_and_clear(infos[index], $sformatf("clear without abort update %0d", index));
+      foreach (record_entries[index])
+        expect_entry_state(record_entries[index], ENTRY_ERROR, $sformatf("clear without abort, entry %0d before its abort", record_entries[index]));
+      foreach (infos[index]) abort_and_clear(infos[index], $sformatf("clear without abort, record %0d", index));
       cycles(20);
-      expect_no_error("after the three aborts");
-      foreach (entries[index]) expect_entry_state(entries[index], ENTRY_FREE, $sformatf("clear without abort update %0d after abort", index));
+      expect_no_error("after the six aborts");
+      foreach (record_entries[index])
+        expect_entry_state(record_entries[index], ENTRY_FREE, $sformatf("clear without abort, entry %0d after abort", record_entries[index]));
       read_count(count_after);
-      if (count_after != count_before + 3) fail($sformatf("ERR_COUNT %0d -> %0d after the log was read and cleared", count_before, count_after));
-      reissue_updates(updates, count_before, "clear without abort");
+      if (count_after != count_before + 6) fail($sformatf("ERR_COUNT %0d -> %0d after the log was read and cleared", count_before, count_after));
+      reissue_updates(updates, count_before, 6, "clear without abort");
       case_end();
     endtask
 
