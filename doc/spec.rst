@@ -554,8 +554,10 @@ therefore check progress by the deadlock detection and the drive-read wait
 bound above, and a loop of two or more states is not checked.
 
 The models leave out the way choice and the set count (one way per
-stripe), tag parity and slot mismatch (the entry parity error stands for
-every error source), bursts of more than one symbol, the egress assembler,
+stripe), tag parity and slot mismatch (the parity error stands for every
+error source, and its entry keeps matching its update's bursts and deltas
+as after a tag parity error; the rule that an entry whose own parity
+failed takes no burst and no delta is not modelled), bursts of more than one symbol, the egress assembler,
 the egress queue and the flush schedule (two flush reads stand for a
 slot's rows), S loads at flush and the taking of an S register from an
 unfinished stripe, data values in the pipeline model (an epoch stands for
@@ -584,13 +586,10 @@ rows 0 and 1 whose second burst writes its first symbol again (OVERWRITE).
 It checks that the failed update's ``hi_close`` burst, which overlaps row
 1, is not accepted while the closed update waits for deltas; it then
 releases those deltas and sends the failed update's deltas one symbol per
-burst, and checks that ERR_COUNT rose by the one OVERWRITE only. Until
-commit 0cc4548 the case (then ``model_error_join_deltas_dropped``) made
-the update fail by a parity flip of its entry. Without the wait the
-``hi_close`` beat was accepted at once; with the wait but without the
-footprint, ERR_COUNT rose from 24 to 28. Since commit 0cc4548 an entry
-whose parity failed takes no later burst and no delta, and
-``model_error_join_deltas_dropped`` checks that outcome.
+burst, and checks that ERR_COUNT rose by the one OVERWRITE only. An entry
+whose parity failed takes no later burst and no delta;
+``model_error_join_deltas_dropped`` checks that outcome with a parity flip
+of the failed update's entry.
 
 The pipeline model finds no schedule in which a same-word beat follows
 within three cycles, in which a read meets a write in flight, or in which
