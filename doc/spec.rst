@@ -554,8 +554,10 @@ therefore check progress by the deadlock detection and the drive-read wait
 bound above, and a loop of two or more states is not checked.
 
 The models leave out the way choice and the set count (one way per
-stripe), tag parity and slot mismatch (the entry parity error stands for
-every error source), bursts of more than one symbol, the egress assembler,
+stripe), tag parity and slot mismatch (the parity error stands for every
+error source, and its entry keeps matching its update's bursts and deltas
+as after a tag parity error; the rule that an entry whose own parity
+failed takes no burst and no delta is not modelled), bursts of more than one symbol, the egress assembler,
 the egress queue and the flush schedule (two flush reads stand for a
 slot's rows), S loads at flush and the taking of an S register from an
 unfinished stripe, data values in the pipeline model (an epoch stands for
@@ -577,16 +579,17 @@ writes symbol 3, and A's old data of symbol 3 reaches B's entry). With the
 change that such a burst waits on overlap like any join and adds its
 footprint to the entry, while its beats are still dropped, both models
 pass, and ``spc_lock`` follows that rule. Case
-``model_error_join_deltas_dropped`` of run ``test=errors`` repeats the
-counterexample on the RTL with a closed update of drive 1 row 1, whose
-deltas the drive channel holds, and a failed update of drive 0 rows 0 and
-1 whose entry gets a parity flip after its first burst. It checks that the
-failed update's ``hi_close`` burst, which overlaps row 1, is not accepted
-while the closed update waits for deltas; it then releases those deltas
-and sends the failed update's deltas one symbol per burst, and checks that
-ERR_COUNT rose by the one parity error only. Without the wait the
-``hi_close`` beat is accepted at once; with the wait but without the
-footprint, ERR_COUNT rises from 24 to 28.
+``model_error_join_deltas_dropped_overwrite`` of run ``test=errors``
+repeats the counterexample on the RTL with a closed update of drive 1 row
+1, whose deltas the drive channel holds, and a failed update of drive 0
+rows 0 and 1 whose second burst writes its first symbol again (OVERWRITE).
+It checks that the failed update's ``hi_close`` burst, which overlaps row
+1, is not accepted while the closed update waits for deltas; it then
+releases those deltas and sends the failed update's deltas one symbol per
+burst, and checks that ERR_COUNT rose by the one OVERWRITE only. An entry
+whose parity failed takes no later burst and no delta;
+``model_error_join_deltas_dropped`` checks that outcome with a parity flip
+of the failed update's entry.
 
 The pipeline model finds no schedule in which a same-word beat follows
 within three cycles, in which a read meets a write in flight, or in which
