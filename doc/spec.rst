@@ -70,11 +70,16 @@ checked against all entries in the cycle after it reaches the head of its
 ingress buffer. The check compares the 32-bit stripe with every entry,
 tests row and diagonal overlap against the stripe's closed entries, and
 picks the lowest free entry, all in one cycle. The stripe comparison is
-registered (``rtl/spc_key_match.sv``, one for each ingress buffer): a beat
-written into a skid buffer is compared, from the stripe pins, with the
-next stripe of every entry, and a stored beat is compared again only with
-a stripe that changes (an entry taken by a new update, a bit flipped by
-INJECT; at most two in a cycle). The check reads the head beat's
+registered (``rtl/spc_key_match.sv``, one for each ingress buffer): a host
+beat written into its skid buffer is compared, from the stripe pins, with
+the next stripe of every entry; a drive-read beat is compared in the cycle
+after its write, from its stored stripe (``LATE_WRITE``), since the
+drive-read pins lie on the east edge, 2.5 mm from the lock table, and a
+drive-read header written in the previous cycle is not checked
+(``drive_key_ready`` low, seen by both copies of the stream choice, in
+``spc_beat_arb`` and ``spc_tag``). A stored beat is compared again only
+with a stripe that changes (an entry taken by a new update, a bit flipped
+by INJECT; at most two in a cycle). The check reads the head beat's
 comparison (``key_match``, and ``set_match`` for bits 7:0) from a head
 register, which the pop loads with the next comparisons of the beat that
 is the head after the clock edge.
