@@ -132,3 +132,7 @@ late_1_grt,trial on 1e5682e,global route stage (trial),-1.032,-63.3,-0.498,1130,
 grt_probe_m2_e0,c044831,first global route of the grt stage on 5_cts.odb (scratch),not run,not run,not run,1405,not run,not measured,not measured,15 passes; 1081 edges in gcells without capacity over P3 and P2 on 78 nets
 grt_probe_m2_e1,c044831,first global route of the grt stage on 5_cts.odb (scratch),not run,not run,not run,1699,not run,not measured,not measured,40 passes; 1147 s
 grt_probe_m2_e2,c044831,first global route of the grt stage on 5_cts.odb (scratch),not run,not run,not run,1195,not run,not measured,not measured,15 passes; port buffers and macro pin buffers moved before the route; detailed placement moved the east port buffers back below P2
+fix_a_grt,30577cd,global route stage,-1.347,-22.7,-0.338,563,not run,not measured,not measured,keep-out behind P3 and port buffers at the back gap; worst dr_stripe to the drive-read comparisons; 536 first-route edges over tag way 3
+mend_3_place,9598533 (RTL of bf246d9),placement,-0.692,not measured,not run,not run,not run,1036153,53.31,late_1 with the keep-out behind P3 and the port buffers at the back gap
+mend_3_tree,9598533 (RTL of bf246d9),tree repair stage,-0.561,-18.3,0.099,not run,not run,1147316,55.78,core_clk skew 0.858 ns
+mend_3_grt,9598533 (RTL of bf246d9),global route stage,-0.764,-11.7,-0.138,48,not run,1153877,55.93,worst u_lock/report_source_q[5] to u_lock/error_stripe[16]
