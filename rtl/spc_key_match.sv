@@ -51,8 +51,8 @@ module spc_key_match #(
   logic [1:0]           compare_write;
   logic [KEY_WIDTH-1:0] compare_key;
 
-  assign compare_write = LATE_WRITE ? fresh_q : entry_write;
-  assign compare_key = LATE_WRITE ? (fresh_q[1] ? entry_key1 : entry_key0) : in_key;
+  if (LATE_WRITE) begin : g_late assign compare_write = fresh_q; assign compare_key = fresh_q[1] ? entry_key1 : entry_key0; end
+  else begin : g_at_write assign compare_write = entry_write; assign compare_key = in_key; end
 
   always_comb begin
     for (int k = 0; k < N_KEYS; k++) begin

@@ -25,6 +25,8 @@ module spc_tag
   input  logic [19:0]  read_symbols,
   input  logic [3:0]   read_ways_used,
   output logic         tag_busy,
+  // the header read of this cycle, for the assertion in spc_top that the arbiter's copy of the stream choice agrees
+  output logic         header_read,
 
   // check result, c3
   output logic         result_valid,
@@ -242,6 +244,7 @@ module spc_tag
   assign header_ready = read_allowed_q & host_valid & host_first;
   assign read_request = header_ready & (prio_host | ~(drive_valid & drive_first));
   assign do_read = read_request;
+  assign header_read = read_request;
 
   read_never_meets_write_back: assert property (@(posedge clk) disable iff (!rst_n) !(read_request & c4_write_q));
   assign init_busy = init_active_q;

@@ -262,6 +262,7 @@ module spc_top
 
   // header check
   logic         check_valid;
+  logic         tag_header_read;
   logic         check_host;
   logic [31:0]  check_stripe;
   logic [31:0]  host_stripe;
@@ -569,6 +570,7 @@ module spc_top
     .read_symbols(read_symbols),
     .read_ways_used(read_ways_used),
     .tag_busy(tag_busy),
+    .header_read(tag_header_read),
     .result_valid(tag_result_valid),
     .result_slot(tag_result_slot),
     .result_new(tag_result_new),
@@ -943,5 +945,10 @@ module spc_top
     .cnt_beats_in(beats_in),
     .cnt_beats_out(beats_out)
   );
+
+  // the stream choice stands in two copies, the arbiter's (check_host) and the tag unit's next to the
+  // macros (read_request): a host header is checked exactly when its tag read starts
+  stream_choice_agrees: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+    tag_header_read == (check_valid & check_host));
 
 endmodule
