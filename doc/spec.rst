@@ -77,7 +77,11 @@ after its write, from its stored stripe (``LATE_WRITE``), since the
 drive-read pins lie on the east edge, 2.5 mm from the lock table, and a
 drive-read header written in the previous cycle is not checked
 (``drive_key_ready`` low, seen by both copies of the stream choice, in
-``spc_beat_arb`` and ``spc_tag``). A stored beat is compared again only
+``spc_beat_arb`` and ``spc_tag``). The assertion ``stream_choice_agrees``
+in ``rtl/spc_top.sv`` requires the tag unit's header read to start exactly
+when the arbiter checks a host header, in every bench run; on a copy of
+the RTL whose ``spc_tag`` copy lacks ``drive_key_ready`` it fails at
+6,630 ns of run ``test=lock``. A stored beat is compared again only
 with a stripe that changes (an entry taken by a new update, a bit flipped
 by INJECT; at most two in a cycle). The check reads the head beat's
 comparison (``key_match``, and ``set_match`` for bits 7:0) from a head

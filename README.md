@@ -13,13 +13,16 @@ One level (`spc`), flat, top module `spc_top`.
 The RTL of this commit mends faults of the lock table, the tag state
 writes, the egress free, the abort, the control port, the TAP and the
 full-stripe rate at `DATA_DRIVES` 2 that were found after release 1.1
-(section Release 1.1 lists them). Every abort now sweeps the tag RAM for
-words of the aborted update, and the header check reads registered stripe
-comparisons (rtl/spc_key_match.sv), which take the 32-bit comparators out
-of the one-cycle loop of skid head, lock check, grant and pop that missed
-setup by 1.135 ns on the first layout of the mended RTL (mend_1). It passes
-the bench, coverage and the mutant check. Its layout has not been run to
-the end, so the design of this commit is not signed off (see Open). Release 1.1, the layout of eco_clock_4, was built from the RTL of
+(section Release 1.1 lists them). Every abort sweeps the tag RAM for
+words of the aborted update; a lock entry whose own parity failed takes no
+host burst and no delta; the header check reads registered stripe
+comparisons (rtl/spc_key_match.sv), made for a drive-read beat one cycle
+after its skid write. The floorplan keeps the space behind P_3 empty and
+puts the port buffers of the east pins level with the keep-out behind P_2
+and P_1 at the west end of the back gap. The layout of this RTL (mend_4,
+runs/route.rst) has not been run to the end, so the design of this commit
+is not signed off (see Open).
+Release 1.1, the layout of eco_clock_4, was built from the RTL of
 commit 8036f94, before the mends; its whole sign-off run and its release
 run give SIGNOFF PASS, one target that sign-off does not measure is missed
 (utilization), and current density stands on an own measurement of the
@@ -159,6 +162,12 @@ runs/bench.rst names the bench case that shows each on that RTL:
   cycles;
 - after a flipped stripe bit of a lock entry, the recovery leaves the
   failed update's own tag word, and the reissue fails with SLOT_MISMATCH;
+- a lock entry whose own parity failed still matches headers by its
+  stored stripe, so after a flipped stripe bit that gives it the stripe of
+  another open update it takes that update's later bursts and deltas, and
+  that update never finishes and is never logged (the match of
+  rtl/spc_lock.sv at 8036f94, read; the bench cases ran on the RTL of
+  d7a69eb);
 - a TMS reset does not clear MBIST_CTRL, the first MBIST_STAT capture with
   DONE can show the previous test's status, and a test withdrawn by
   START = 0 or a TAP reset still raises its acknowledge;
@@ -211,20 +220,21 @@ Open (signoff/pending gives each sign-off item's reason):
 - layout and whole sign-off run of the mended RTL: mend_1 (`make -k all
   THREADS=8` at commit 74edba6, runs/route.rst) ran every layout stage to
   the GDS and missed setup by 1.135 ns on the loop of skid head, lock check,
-  grant and pop. mend_2 (`make -k all THREADS=8` at commit c044831, with the
-  tag sweep and the registered stripe comparisons) meets timing on that loop
-  at the global route (+0.016 ns) but misses setup by 1.347 ns from the
-  drive-read stripe pins on the east edge to the drive-read comparisons
-  beside the lock entries in the west band (3,100 um of wire after the
-  3.8 ns input budget); its global route leaves 1,317 overflowing gcell
-  edges (mend_1: 50), and its detailed route did not converge (712 router
-  violations after 22 passes) and was stopped. A trial that compares a
-  drive-read beat one cycle after its skid write (late_1,
-  runs/late_1_trial.patch, not applied) reaches -1.032 ns with 1,130
-  overflowing edges at the global route; the cause of the congestion is
-  not found. The hand-off layout stays
-  release 1.1 with the faults listed above, and the mended design is not
-  signed off;
+  grant and pop. mend_2 (commit c044831) left 1,317 overflowing gcell edges
+  at the global route and its detailed route did not converge. Its first
+  global route again on its tree database (grt_probe_m2) put 1,081 of
+  1,405 overflowing edges in gcells without capacity over P_3 and P_2, on
+  78 nets straight across a macro; the floorplan change of commit 30577cd
+  (keep-out behind P_3, port buffers at the back gap) took that to 563
+  edges (fix_a), and with the drive-read comparison one cycle after the
+  skid write to 48 edges and -0.764 ns after the second global route
+  (mend_3); mend_3's detailed route ended with 0 router violations in five
+  passes, and its ECO stage was stopped for the RTL of commit 87da2c4
+  (generate branch in spc_key_match, assertion stream_choice_agrees), whose
+  netlist differs. mend_4 (`make -k all THREADS=8` at commit 87da2c4) is
+  the layout of this RTL; runs/route.rst gives the stages it reached. The
+  hand-off layout stays release 1.1 with the faults listed above, and the
+  mended design is not signed off;
 - weaknesses of the mended RTL found by reasoning, without a failing case:
   the free of an entry by its `eg_end` burst relies on the 8-word egress
   queue (a queued burst of the slot's earlier user leaves before the
@@ -239,13 +249,14 @@ Open (signoff/pending gives each sign-off item's reason):
   core cycles for each abort's tag sweep; the refusal of a self-test during
   a sweep is reached by no case; the stream choice of a header check stands
   in two copies, `check_is_host` in `spc_beat_arb` and `read_request` in
-  `spc_tag`, with no assertion that they agree (a trial that changed one
-  copy only granted a host header without its tag read); an INJECT flip that
-  gives an unclosed entry the stripe of another update in flight makes that
-  update's host bursts be accepted and dropped as beats of the failed
-  update, with no log record naming it; a header checked in the cycle or two
-  between a flip and the entry's ERROR state meets the entry as CLOSED with
-  the new stripe, and no case reaches it; a TAG_PARITY error of a join on another stripe's way
+  `spc_tag`, tied by the assertion `stream_choice_agrees` in every bench
+  run, not proved; a drive-read header waits one cycle after its skid
+  write before it can be checked (`drive_key_ready`), and no figure of
+  drive-read throughput is measured; the update of the drive-read
+  comparisons for a stripe flipped by INJECT decides nothing at the ports,
+  since a flipped entry takes no delta (mutant 15 survives on it); the
+  comparisons of `spc_key_match` (32 match bits a stream) carry no parity,
+  so an upset of one of them is not detected; a TAG_PARITY error of a join on another stripe's way
   is logged with the join's own way, so its abort leaves the bad word and
   the set fails once more before it recovers; `hi_ready` is high for one
   core cycle between a test withdrawn by START = 0 and the test that a
