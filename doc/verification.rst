@@ -1170,6 +1170,19 @@ of branches (740 of 755), and mutants 27 of 30 over all modules and 20 of
 ones, fail on the RTL of commit d7a69eb; model_error_join_deltas_dropped_overwrite
 passes there (runs/bench.rst, bench_untrusted_entry).
 
+At commit 87da2c4 (drive-read comparison one cycle after the skid write,
+the comparison choice of ``spc_key_match`` by a generate branch, assertion
+``stream_choice_agrees``) ``make bench THREADS=3`` gives design 14 of 14
+and bench 17 of 17 items, figure ``bench_sustained_beats_per_kcycle`` =
+1000, and ``make function THREADS=4`` gives coverage 3 of 3 items, 99.13%
+of lines (2,042 of 2,060) and 97.89% of branches (743 of 759), and mutants
+27 of 30 over all modules and 20 of 20 in control logic. The branch
+``if (holds_closing)`` of ``rtl/spc_lock.sv`` (line 504: a delta header
+checked in the cycle in which its holder's close takes effect) is not
+reached on this RTL; it was reached before the drive-read comparison
+moved one cycle after the skid write. ``make xprop`` passes on the same
+commit.
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
@@ -1237,6 +1250,8 @@ function         commit 5a9ffbe, flip-to-match cases     27 of 30   20 of 20  12
                  with E in every lock entry
 function         commit 39bce88, RTL of 0cc4548, cases   27 of 30   20 of 20  12, 15, 17
                  for an entry whose parity failed
+function         commit 87da2c4, drive-read comparison   27 of 30   20 of 20  2, 13, 17
+                 one cycle after the skid write
 ===============  ======================================  =========  ========  ==================
 
 The mutant numbers are those of these runs. Each added case checks an
@@ -1418,6 +1433,21 @@ newly granted entry takes its comparison from change A. With change B
 removed from ``u_drive_match`` for every skid and lock entry, all twelve
 runs pass without assertions and ``drive_match_check`` fails with them
 (runs/bench.rst, bench_untrusted_entry).
+
+The RTL of commit 87da2c4 draws its mutants anew. Survivor 13 is the
+change argued above as mutant 12 (rtl/spc_sync.sv line 13), and survivor
+17 the change argued above (``c2_valid`` stuck at 1, now rtl/spc_top.sv
+line 800). Survivor 2 inverts, in ``u_lock.u_host_match.key_next``
+(rtl/spc_key_match.sv line 82), the comparison that a stored skid entry
+takes when a lock entry is granted to a new update (change A). It is
+equivalent at the ports for the same reason as survivor 15 above: only a
+host header is granted a new entry, change A acts one cycle after that
+header's check and pop, and the next host header reaches the skid buffer
+at least four beats later, so at change A no host skid entry holds a
+header that is checked before it is written again, and the lock check
+reads the head comparison only for a header. The assertions
+``host_match_check`` and ``head_matches_entry`` hold in every bench run;
+sign-off's mutant runs simulate without assertions.
 
 Two changes of ``rtl/spc_key_match.sv`` were also run by hand on a copy of
 the file under the build folder, with the bench of 20c9727 (direct

@@ -64,10 +64,10 @@ and measurement figures extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, dce7b51, run `test=workload` |
-| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at dce7b51; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlist of the tag sweep and the registered stripe comparisons); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, dce7b51; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
+| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, 87da2c4, run `test=workload` |
+| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at 87da2c4; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlists of later RTL); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, 87da2c4; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | mended RTL: 9 of 9 on its synthesized netlist (resets, mbist, workload; seeds 1 to 3); release 1.1: 9 of 9 on the synthesized and 9 of 9 on the final netlist | `make randmem`, 17c3847 (netlist of 74edba6); `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
-| logic cells before scan, buffers and ties aside | about 30,000 | 50,121 at `N_OPEN` 8 on the mended RTL (48,304 at 74edba6, before the tag sweep and the registered stripe comparisons; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, c044831 |
+| logic cells before scan, buffers and ties aside | about 30,000 | 50,423 at `N_OPEN` 8 on the mended RTL (50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, 87da2c4 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
 | utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
@@ -90,9 +90,9 @@ and measurement figures extracted parasitics.
 | DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
-| four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, in CI |
-| coverage of lines and branches | 90% | mended RTL: 99.22% of lines, 98.01% of branches (release 1.1: 99.37%, 98.13%) | `make function`, dce7b51; whole sign-off run of eco_clock_4 |
-| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 12, 15 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, dce7b51; whole sign-off run of eco_clock_4 |
+| four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 87da2c4; in CI |
+| coverage of lines and branches | 90% | mended RTL: 99.13% of lines, 97.89% of branches (release 1.1: 99.37%, 98.13%) | `make function`, 87da2c4; whole sign-off run of eco_clock_4 |
+| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 2, 13 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, 87da2c4; whole sign-off run of eco_clock_4 |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
@@ -285,8 +285,12 @@ Open (signoff/pending gives each sign-off item's reason):
   flow/scripts/measure_rail_current.py takes the rail currents from the
   solver's Via1 segments, which balance, and from the cells' power: worst
   45.83%, none over 56% (doc/measurements.rst, Metal1 rail current);
-- mutants left: a redundant `c2_valid` term and an unused tag read, both
-  equivalent at the ports (doc/verification.rst, Mutants);
+- mutants left on the mended RTL (87da2c4): a redundant `c2_valid` term,
+  the missing reset of a synchronizer's first stage in the TAP
+  acknowledge, and an inverted change-A comparison of the host skid
+  entries, each equivalent at the ports by argument (doc/verification.rst,
+  Mutants); release 1.1: a redundant `c2_valid` term and an unused tag
+  read;
 - code: the chain removal of flow/scripts/eco.tcl repeats the chain walk
   of flow/scripts/buffer_chains.tcl; the router violation count, the
   antenna rounds and the extraction call of flow/scripts/eco_local.tcl
