@@ -2110,6 +2110,61 @@ package spc_tb_env_pkg;
       case_end();
       final_checks(1);
     endtask
+    // protocol model counterexample set-up: a closed holder of drive 1 row 1 whose deltas the drive channel holds, and
+    // an update of drive 0 rows 0 and 1 that is to fail after its first burst
+    task model_join_updates(input string label, input int seed, input logic [7:0] set, output update_state first,
+                            output update_state second);
+      bit [31:0] stripe;
+      stripe = fresh_stripe(seed, set);
+      first = partial_update({"model holder (d1,r1)", label}, stripe, symbol_mask(1, 1));
+      first.hold_deltas = 1;
+      push_bursts(plan_bursts(first, PLAN_SINGLE));
+      wait_closed(first, 2000);
+      second = partial_update({"model failed (d0,r0) (d0,r1)", label}, stripe, symbol_mask(0, 0) | symbol_mask(1, 0));
+      second.expect_error = 1;
+      second.forbid_egress = 1;
+      second.send_deltas = 0;
+    endtask
+
+    // the failed update's closing burst (d0,r1) overlaps the holder, so it waits until the holder's deltas have come
+    task model_join_close(update_state first, update_state second);
+      host_list rest;
+      rest.push_back(new_host_burst(second, 0, 1, 0));
+      rest[0].close = 1;
+      push_bursts(rest);
+      cycles(100);
+      if (second.closed) fail("hi_close of the failed update accepted while it overlaps a closed update waiting for deltas");
+      first.hold_deltas = 0;
+      wait_finished(first, 4000);
+      wait_closed(second, 4000);
+      cycles(40);
+    endtask
+
+    // the failed update's deltas one symbol per burst, so the lock check meets row 1 on its own
+    task model_join_deltas(bit [31:0] stripe);
+      for (int row = 1; row >= 0; row--) begin
+        push_drive(stripe, 0, row, 0, null);
+        push_drive(stripe, DRIVE_P, row, 0, null);
+        push_drive(stripe, DRIVE_Q, row, 0, null);
+      end
+      wait_drive_idle(4000);
+      cycles(40);
+    endtask
+
+    // the reissue of the failed update after its recovery; ERR_COUNT stays at expected
+    task model_join_reissue(update_state second, input string label, input logic [31:0] expected);
+      update_state retry;
+      logic [31:0] count;
+      retry = partial_update({"model failed reissue", label}, second.stripe, second.mask);
+      copy_data(retry, second);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      read_count(count);
+      if (count != expected) fail($sformatf("ERR_COUNT %0d after the reissue, expected %0d", count, expected));
+      check_consistent(second.stripe, 5, {"model error join", label});
+      expect_no_error({"model error join", label});
+    endtask
+
     // errors and recovery
     task test_errors();
       update_state update;
@@ -2494,15 +2549,8 @@ package spc_tb_env_pkg;
       // waits on the closed holder, then opens a new entry and fails there with SLOT_MISMATCH, since the tag word
       // names the flipped entry; the new entry holds row 1, so the deltas of row 0 match no entry and are only counted
       case_begin("model_error_join_deltas_dropped");
-      stripe = fresh_stripe(10, 8'h3a);
-      first = partial_update("model holder (d1,r1)", stripe, symbol_mask(1, 1));
-      first.hold_deltas = 1;
-      push_bursts(plan_bursts(first, PLAN_SINGLE));
-      wait_closed(first, 2000);
-      second = partial_update("model failed (d0,r0) (d0,r1)", stripe, symbol_mask(0, 0) | symbol_mask(1, 0));
-      second.expect_error = 1;
-      second.forbid_egress = 1;
-      second.send_deltas = 0;
+      model_join_updates("", 10, 8'h3a, first, second);
+      stripe = second.stripe;
       rest.delete();
       rest.push_back(new_host_burst(second, 0, 0, 0));
       host_queue.push_back(rest[0]);
@@ -2513,29 +2561,13 @@ package spc_tb_env_pkg;
       csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'd32 << 8));
       expect_error(SOURCE_ENTRY_PARITY, stripe, error_info);
       if (!error_info[6] || error_info[3:0] != entry) fail($sformatf("ERR_INFO 0x%08x does not name entry %0d", error_info, entry));
-      rest.delete();
-      rest.push_back(new_host_burst(second, 0, 1, 0));
-      rest[0].close = 1;
-      push_bursts(rest);
-      cycles(100);
-      if (second.closed) fail("hi_close of the failed update accepted while it overlaps a closed update waiting for deltas");
-      first.hold_deltas = 0;
-      wait_finished(first, 4000);
-      wait_closed(second, 4000);
-      cycles(40);
+      model_join_close(first, second);
       other_error_entry(entry, second_entry, "closing burst of the failed update");
       read_count(count_after);
       if (count_after != count_before + 2)
         fail($sformatf("ERR_COUNT %0d -> %0d for the parity flip and the closing burst, expected ENTRY_PARITY and SLOT_MISMATCH",
                        count_before, count_after));
-      // the failed update's deltas one symbol per burst, so the lock check meets row 1 on its own
-      for (int row = 1; row >= 0; row--) begin
-        push_drive(stripe, 0, row, 0, null);
-        push_drive(stripe, DRIVE_P, row, 0, null);
-        push_drive(stripe, DRIVE_Q, row, 0, null);
-      end
-      wait_drive_idle(4000);
-      cycles(40);
+      model_join_deltas(stripe);
       read_count(count_after);
       if (count_after != count_before + 5)
         fail($sformatf("ERR_COUNT %0d -> %0d: expected ENTRY_PARITY, SLOT_MISMATCH and three STRAY_DELTA for old data, old P and old Q of row 0",
@@ -2552,29 +2584,15 @@ package spc_tb_env_pkg;
       expect_no_error("model error join, after both aborts");
       expect_all_free("model error join, after both aborts");
       retire(second);
-      retry = partial_update("model failed reissue", stripe, second.mask);
-      copy_data(retry, second);
-      push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
-      read_count(count_after);
-      if (count_after != count_before + 5) fail($sformatf("ERR_COUNT %0d -> %0d after the reissue", count_before, count_after));
-      check_consistent(stripe, 5, "model error join");
-      expect_no_error("model error join");
+      model_join_reissue(second, "", count_before + 5);
       case_end();
 
       // protocol model counterexample: a burst of an update in ERROR waits on overlap like any join
       // and joins its footprint, so the deltas of its symbol and rows are dropped, not taken by a
       // closed update and not stray. OVERWRITE leaves the entry's own fields intact
       case_begin("model_error_join_deltas_dropped_overwrite");
-      stripe = fresh_stripe(21, 8'h3e);
-      first = partial_update("model holder (d1,r1), overwrite", stripe, symbol_mask(1, 1));
-      first.hold_deltas = 1;
-      push_bursts(plan_bursts(first, PLAN_SINGLE));
-      wait_closed(first, 2000);
-      second = partial_update("model failed (d0,r0) (d0,r1), overwrite", stripe, symbol_mask(0, 0) | symbol_mask(1, 0));
-      second.expect_error = 1;
-      second.forbid_egress = 1;
-      second.send_deltas = 0;
+      model_join_updates(", overwrite", 21, 8'h3e, first, second);
+      stripe = second.stripe;
       rest.delete();
       rest.push_back(new_host_burst(second, 0, 0, 0));
       rest.push_back(new_host_burst(second, 0, 0, 0));
@@ -2584,16 +2602,7 @@ package spc_tb_env_pkg;
       wait_host_idle(2000);
       entry = error_info[3:0];
       if (!error_info[6]) fail($sformatf("ERR_INFO 0x%08x gives no entry for the OVERWRITE", error_info));
-      rest.delete();
-      rest.push_back(new_host_burst(second, 0, 1, 0));
-      rest[0].close = 1;
-      push_bursts(rest);
-      cycles(100);
-      if (second.closed) fail("hi_close of the failed update accepted while it overlaps a closed update waiting for deltas");
-      first.hold_deltas = 0;
-      wait_finished(first, 4000);
-      wait_closed(second, 4000);
-      cycles(40);
+      model_join_close(first, second);
       // the closing burst joined the failed entry: no other entry is in use
       entry_states(states);
       foreach (states[index])
@@ -2601,13 +2610,7 @@ package spc_tb_env_pkg;
           fail($sformatf("entry %0d in state %0d after the failed update's closing burst, expected only entry %0d in use", index,
                          states[index], entry));
       expect_entry_state(entry, ENTRY_ERROR, "failed update after its closing burst");
-      for (int row = 1; row >= 0; row--) begin
-        push_drive(stripe, 0, row, 0, null);
-        push_drive(stripe, DRIVE_P, row, 0, null);
-        push_drive(stripe, DRIVE_Q, row, 0, null);
-      end
-      wait_drive_idle(4000);
-      cycles(40);
+      model_join_deltas(stripe);
       read_count(count_after);
       if (count_after != count_before + 1)
         fail($sformatf("ERR_COUNT %0d -> %0d: deltas of the failed update reached other entries or none", count_before, count_after));
@@ -2616,14 +2619,7 @@ package spc_tb_env_pkg;
       abort_from_log(error_info, 200);
       retire(second);
       expect_all_free("model error join with OVERWRITE, after the abort");
-      retry = partial_update("model failed reissue, overwrite", stripe, second.mask);
-      copy_data(retry, second);
-      push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
-      read_count(count_after);
-      if (count_after != count_before + 1) fail($sformatf("ERR_COUNT %0d -> %0d after the reissue", count_before, count_after));
-      check_consistent(stripe, 5, "model error join with OVERWRITE");
-      expect_no_error("model error join with OVERWRITE");
+      model_join_reissue(second, " with OVERWRITE", count_before + 1);
       case_end();
 
       // an error in each lock entry in turn, the entries before it held by unclosed updates

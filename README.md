@@ -303,6 +303,8 @@ Open (signoff/pending gives each sign-off item's reason):
   flow/scripts/eco_clock.tcl repeats that of flow/scripts/measure_clock.tcl,
   and its loop that takes root buffers out stands in both of its rounds;
   a change of eco_clock.tcl runs its stage and the sign-off run again;
+  flow/scripts/grt_probe.tcl repeats the routing obstructions of
+  flow/scripts/grt.tcl, since a change of grt.tcl runs its stage again;
   the bench tasks recovery_set_flip_open_update and
   recovery_set_flip_closed_update (tb/spc_tb_env.sv) repeat their
   recovery steps, and the two tasks of a header waiting while INJECT flips
