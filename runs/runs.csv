@@ -136,3 +136,6 @@ fix_a_grt,30577cd,global route stage,-1.347,-22.7,-0.338,563,not run,not measure
 mend_3_place,9598533 (RTL of bf246d9),placement,-0.692,not measured,not run,not run,not run,1036153,53.31,late_1 with the keep-out behind P3 and the port buffers at the back gap
 mend_3_tree,9598533 (RTL of bf246d9),tree repair stage,-0.561,-18.3,0.099,not run,not run,1147316,55.78,core_clk skew 0.858 ns
 mend_3_grt,9598533 (RTL of bf246d9),global route stage,-0.764,-11.7,-0.138,48,not run,1153877,55.93,worst u_lock/report_source_q[5] to u_lock/error_stripe[16]
+mend_4_place,87da2c4,placement,-0.446,not measured,not run,not run,not run,1037352,53.33,generate branch in spc_key_match; assertion stream_choice_agrees
+mend_4_tree,87da2c4,tree repair stage,-0.247,-11.3,0.096,not run,not run,1154078,55.93,core_clk skew 1.349 ns
+mend_4_grt,87da2c4,global route stage,-1.333,-5.8,-0.024,82,not run,1162297,56.11,worst u_lock/report_source_q[5] to u_lock/error_stripe[28]: one nor2_1 2.984 ns on a long net
