@@ -139,3 +139,4 @@ mend_3_grt,9598533 (RTL of bf246d9),global route stage,-0.764,-11.7,-0.138,48,no
 mend_4_place,87da2c4,placement,-0.446,not measured,not run,not run,not run,1037352,53.33,generate branch in spc_key_match; assertion stream_choice_agrees
 mend_4_tree,87da2c4,tree repair stage,-0.247,-11.3,0.096,not run,not run,1154078,55.93,core_clk skew 1.349 ns
 mend_4_grt,87da2c4,global route stage,-1.333,-5.8,-0.024,82,not run,1162297,56.11,worst u_lock/report_source_q[5] to u_lock/error_stripe[28]: one nor2_1 2.984 ns on a long net
+mend_4_route,87da2c4,route stage,not measured,not measured,not measured,not run,0,not measured,not measured,32657 to 0 router violations in 8 passes; 336 then 20 nets over the antenna ratio
