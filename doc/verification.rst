@@ -768,6 +768,26 @@ recovery_flip_header_offsets                    first the flip cycle, at the por
                                                 is reached. Prints the cycles of each
                                                 INJECT write's address handshake and first
                                                 beat
+recovery_flip_entry_in_error                    two rounds, INJECT.ENTRY on the parity bit
+                                                (bit 32) and on stripe bit 3: INJECT.TAG; U
+                                                (d0,r0) of X opens an entry whose tag word
+                                                takes the flipped parity; U's burst (d2,r2)
+                                                fails with TAG_PARITY (the log names the
+                                                entry, ERR_COUNT up by one), the entry ERROR
+                                                and not closed; the bit of that entry
+                                                flipped: ERR_COUNT up by two 20 cycles
+                                                later; U's closing burst (d1,r1) opens
+                                                another entry, whose tag check reads X's
+                                                word with the flipped parity and fails with
+                                                TAG_PARITY; ABORT of U's entry from the log:
+                                                ABORT_DONE within 200 polls, the entry FREE;
+                                                the log then gives the second entry,
+                                                TAG_PARITY, stripe X; its ABORT; every entry
+                                                FREE; LOOKUP of X gives a miss or a state
+                                                other than OPEN and FLUSH; U's reissue
+                                                completes with its rows checked against the
+                                                reference; STATUS IDLE, ERR_COUNT up by
+                                                three
 ==============================================  ============================================
 
 The four cases recovery_waiting_host_header_entry_flip,

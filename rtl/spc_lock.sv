@@ -197,7 +197,10 @@ module spc_lock
   logic        parity_q [N_OPEN];
   logic        abort_pending_q [N_OPEN];
   logic        parity_error_q [N_OPEN];
-  logic        parity_failed_q [N_OPEN];
+  // a parity mismatch of an entry already in ERROR, counted once in the cycle after it is first seen
+  logic [N_OPEN-1:0] mismatch;
+  logic [N_OPEN-1:0] mismatch_q;
+  logic [N_OPEN-1:0] parity_late_q;
   // an entry whose stored fields fail their parity takes no header: set at the edge at which
   // INJECT flips one of its bits, and one cycle after any other parity mismatch
   logic [N_OPEN-1:0] untrusted_q;
@@ -667,9 +670,9 @@ module spc_lock
     end
   end
 
-  // an aborted entry keeps dropping its update's host beats until hi_close; an entry whose own
-  // parity failed cannot be trusted to match those beats, so its abort acts at once. One abort
-  // acts at a time, and none while the tag still checks the way or sweeps the sets of the one before.
+  // an aborted entry keeps dropping its update's host beats until hi_close; an untrusted entry
+  // takes none of those beats, so its abort acts at once. One abort acts at a time, and none
+  // while the tag still checks the way or sweeps the sets of the one before.
   logic [N_OPEN-1:0] abort_ready;
   logic              abort_hold;
 
@@ -677,7 +680,7 @@ module spc_lock
 
   always_comb begin
     for (int e = 0; e < N_OPEN; e++) begin
-      abort_ready[e] = abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & (closed_q[e] | parity_failed_q[e]);
+      abort_ready[e] = abort_pending_q[e] & (state_q[e] == ENTRY_ERROR) & (closed_q[e] | untrusted_q[e]);
     end
     for (int e = 0; e < N_OPEN; e++) begin
       abort_free[e] = abort_ready[e] & ~abort_hold;
@@ -905,25 +908,30 @@ module spc_lock
   end
 
   // parity check tree, registered
+  always_comb begin
+    for (int e = 0; e < N_OPEN; e++) begin
+      mismatch[e] = valid[e] & ((^fields_q[e]) != parity_q[e]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < N_OPEN; e++) begin
         parity_error_q[e] <= 1'b0;
-        parity_failed_q[e] <= 1'b0;
         untrusted_q[e] <= 1'b0;
       end
+      mismatch_q <= '0;
+      parity_late_q <= '0;
     end else begin
       for (int e = 0; e < N_OPEN; e++) begin
         // one cycle per error: the state reads ERROR only one cycle after the registered flag
-        parity_error_q[e] <= valid[e] & (state_q[e] != ENTRY_ERROR) & ~parity_error_q[e] & ((^fields_q[e]) != parity_q[e]);
-        if (parity_error_q[e] & valid[e] & ~done_free[e]) begin
-          parity_failed_q[e] <= 1'b1;
-        end else if (state_d[e] == ENTRY_FREE) begin
-          parity_failed_q[e] <= 1'b0;
-        end
+        parity_error_q[e] <= mismatch[e] & (state_q[e] != ENTRY_ERROR) & ~parity_error_q[e];
+        // an entry in ERROR is not written again, so its mismatch stays until the entry is freed
+        parity_late_q[e] <= mismatch[e] & (state_q[e] == ENTRY_ERROR) & ~mismatch_q[e];
+        mismatch_q[e] <= mismatch[e];
         if (state_d[e] == ENTRY_FREE) begin
           untrusted_q[e] <= 1'b0;
-        end else if ((inject_request & inject_entry_hit_q[e]) | (valid[e] & ((^fields_q[e]) != parity_q[e]))) begin
+        end else if ((inject_request & inject_entry_hit_q[e]) | mismatch[e]) begin
           untrusted_q[e] <= 1'b1;
         end
       end
@@ -1093,8 +1101,9 @@ module spc_lock
     if (|incomplete) begin
       error_events = error_events + 5'd1;
     end
+    // an entry's parity_error_q and parity_late_q are never set together (ERROR or not)
     for (int e = 0; e < N_OPEN; e++) begin
-      if (parity_error_q[e] & valid[e] & ~done_free[e]) begin
+      if ((parity_error_q[e] & valid[e] & ~done_free[e]) | parity_late_q[e]) begin
         error_events = error_events + 5'd1;
       end
     end

@@ -4002,6 +4002,87 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // U (d0,r0) of X opens an entry, its tag write parity flipped by INJECT; U's burst (d2,r2) fails with TAG_PARITY,
+    // so the entry is in ERROR and not closed. Then one bit of that entry is flipped: the entry takes no beat of U from
+    // then on, so the flip is counted and the abort from the log acts at once once U's closing burst (d1,r1) is accepted.
+    // That burst opens another entry, whose tag check reads X's word with the flipped parity bit and fails with
+    // TAG_PARITY; both are aborted from the log and U is reissued
+    task flip_entry_in_error_round(bit [31:0] stripe, int flipped_bit, string round);
+      update_state update;
+      update_state retry;
+      host_burst closing;
+      logic [31:0] error_info;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      int entry;
+      int second_entry;
+      update = partial_update($sformatf("U (d0,r0) (d2,r2) (d1,r1) of X, %s", round), stripe,
+                              symbol_mask(0, 0) | symbol_mask(2, 2) | symbol_mask(1, 1));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      read_count(count_before);
+      csr_write(REG_INJECT, 32'h1);
+      host_queue.push_back(new_host_burst(update, 0, 0, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      host_queue.push_back(new_host_burst(update, 2, 2, 0));
+      expect_error(SOURCE_TAG_PARITY, stripe, error_info);
+      entry = error_info[3:0];
+      if (!error_info[6]) fail($sformatf("%s: ERR_INFO 0x%08x names no entry for U's TAG_PARITY", round, error_info));
+      wait_host_idle(2000);
+      cycles(20);
+      expect_entry_state(entry, ENTRY_ERROR, $sformatf("%s: U's entry after TAG_PARITY", round));
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after U's TAG_PARITY, expected one error", round, count_before, count_after));
+      csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'(flipped_bit) << 8));
+      cycles(20);
+      read_count(count_after);
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d 20 cycles after bit %0d of entry %0d in ERROR flipped, expected the flip counted",
+                       round, count_before, count_after, flipped_bit, entry));
+      closing = new_host_burst(update, 1, 1, 0);
+      closing.close = 1;
+      host_queue.push_back(closing);
+      wait_closed(update, 2000);
+      cycles(20);
+      other_error_entry(entry, second_entry, $sformatf("%s: U's closing burst", round));
+      abort_and_clear(error_info, $sformatf("%s: abort of U's entry %0d from the log", round, entry));
+      expect_entry_state(entry, ENTRY_FREE, $sformatf("%s: U's entry %0d after its abort", round, entry));
+      expect_reported(second_entry, stripe, $sformatf("%s: U's closing burst", round), error_info);
+      // the tag word of X still carries the flipped parity bit when the closing burst reads it
+      if (error_info[11:8] != SOURCE_TAG_PARITY)
+        fail($sformatf("%s: ERR_INFO 0x%08x gives source %0d for U's closing burst, expected %0d", round, error_info,
+                       error_info[11:8], SOURCE_TAG_PARITY));
+      abort_and_clear(error_info, $sformatf("%s: abort of entry %0d from the log", round, second_entry));
+      cycles(20);
+      expect_no_error($sformatf("%s: after both aborts", round));
+      expect_all_free($sformatf("%s: after both aborts", round));
+      expect_no_word_left(stripe, $sformatf("%s: U after both aborts", round));
+      retire(update);
+      retry = partial_update($sformatf("U reissue, %s", round), stripe, update.mask);
+      copy_data(retry, update);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      wait_idle_status(100);
+      read_count(count_after);
+      if (count_after != count_before + 3)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after U's reissue, expected two TAG_PARITY errors and the flip", round,
+                       count_before, count_after));
+      check_consistent(stripe, 5, $sformatf("%s: U's reissue", round));
+      expect_no_error($sformatf("%s: U's reissue", round));
+    endtask
+
+    task recovery_flip_entry_in_error();
+      case_begin("recovery_flip_entry_in_error");
+      wait_idle_status(100);
+      flip_entry_in_error_round(fresh_stripe(66, 8'h35), 32, "parity bit");
+      wait_idle_status(100);
+      flip_entry_in_error_round(fresh_stripe(67, 8'h36), 3, "stripe bit 3");
+      case_end();
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
@@ -4113,6 +4194,7 @@ package spc_tb_env_pkg;
       recovery_flip_onto_open_update();
       recovery_flip_onto_closed_update_deltas();
       recovery_flip_header_offsets();
+      recovery_flip_entry_in_error();
       final_checks(1);
     endtask
 
