@@ -561,3 +561,58 @@ outcome for a header whose stripe's unclosed entry is in ERROR, without
 the case of an entry whose parity failed. The bench follows the RTL of
 0cc4548 there. Not run for this change: the gate-level runs (gatesim),
 synthesis and the layout stages.
+
+bench_error_entry_flip: an entry in ERROR whose parity then fails
+-----------------------------------------------------------------
+
+On the RTL of commit adf3d0a an entry that was already in ERROR when its
+parity failed was never freed by its abort. ``untrusted_q`` kept the entry
+from taking its update's ``hi_close``, but ``abort_ready`` let the abort of
+an unclosed entry act only through ``parity_failed_q``, which was set from
+``parity_error_q``, and ``parity_error_q`` is raised only for an entry not
+in ERROR. The same gate kept that mismatch out of ERR_COUNT.
+
+Commit e70d0b8: ``abort_ready`` takes ``closed_q | untrusted_q``, so every
+entry that takes no beat of its update has its abort act at once;
+``parity_failed_q`` is removed. ``parity_late_q`` counts the mismatch of an
+entry in ERROR once, in the cycle after it is first seen (``mismatch_q``
+holds the mismatch of the cycle before). An entry in ERROR is not written
+again, so its mismatch stays until the entry is freed.
+
+Case added at commit e70d0b8 (doc/verification.rst, recovery):
+recovery_flip_entry_in_error, one round with INJECT.ENTRY on the parity
+bit (bit 32), one on stripe bit 3. U's closing burst fails with TAG_PARITY
+in both rounds: the tag word of X still carries the parity bit flipped by
+INJECT.TAG when the new entry's tag check reads it (Interface of the
+stripe parity cache, Errors, source 1).
+
+``signoff run signoff/spc.toml -j 4 --only lock,design,bench`` at commit
+e70d0b8: design 14 of 14, bench 17 of 17 items in 30 s, figure
+``bench_sustained_beats_per_kcycle`` = 1000.
+
+The same command on copies of the tree at e70d0b8, each with its own
+``--out`` folder outside the checkout, bench 16 of 17 items each; first
+failure lines:
+
+* rtl/spc_lock.sv of adf3d0a::
+
+    BENCH FAIL recovery_flip_entry_in_error: parity bit: ERR_COUNT 70 -> 71
+      20 cycles after bit 32 of entry 0 in ERROR flipped, expected the flip
+      counted (seed 1, cycle 40759)
+
+* rtl/spc_lock.sv of adf3d0a, the parity-bit round left out of the case::
+
+    BENCH FAIL recovery_flip_entry_in_error: stripe bit 3: ERR_COUNT 70 -> 71
+      20 cycles after bit 3 of entry 0 in ERROR flipped, expected the flip
+      counted (seed 1, cycle 40765)
+
+* rtl/spc_lock.sv of adf3d0a with the counting of e70d0b8 added and the
+  abort rule of adf3d0a kept::
+
+    BENCH FAIL recovery_flip_entry_in_error: parity bit: abort of U's entry 0
+      from the log: ABORT_DONE not set (seed 1, cycle 42957)
+
+The abort of the stripe-bit round was not reached on the RTL of adf3d0a as
+a first failure. The Murphi model of the beat pipeline (model/murphi)
+already sets its ``parity_failed`` for an entry in ERROR and was not
+changed; ``make model`` was not run for this change.
