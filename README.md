@@ -15,7 +15,8 @@ writes, the egress free, the abort, the control port, the TAP and the
 full-stripe rate at `DATA_DRIVES` 2 that were found after release 1.1
 (section Release 1.1 lists them). Every abort sweeps the tag RAM for
 words of the aborted update; a lock entry whose own parity failed takes no
-host burst and no delta; the header check reads registered stripe
+host burst and no delta, and its abort acts at once, also when the entry
+was already in ERROR, whose parity mismatch ERR_COUNT then counts; the header check reads registered stripe
 comparisons (rtl/spc_key_match.sv), made for a drive-read beat one cycle
 after its skid write. The floorplan keeps the space behind P_3 empty and
 puts the port buffers of the east pins level with the keep-out behind P_2
@@ -64,8 +65,8 @@ and measurement figures extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, 87da2c4, run `test=workload` |
-| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at 87da2c4; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlists of later RTL); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, 87da2c4; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
+| sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, e70d0b8, run `test=workload` |
+| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at e70d0b8; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlists of later RTL); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, e70d0b8; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | mended RTL: 9 of 9 on its synthesized netlist (resets, mbist, workload; seeds 1 to 3); release 1.1: 9 of 9 on the synthesized and 9 of 9 on the final netlist | `make randmem`, 17c3847 (netlist of 74edba6); `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
 | logic cells before scan, buffers and ties aside | about 30,000 | 50,423 at `N_OPEN` 8 on the mended RTL (50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, 87da2c4 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
@@ -91,8 +92,8 @@ and measurement figures extracted parasitics.
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 87da2c4; in CI |
-| coverage of lines and branches | 90% | mended RTL: 99.13% of lines, 97.89% of branches (release 1.1: 99.37%, 98.13%) | `make function`, 87da2c4; whole sign-off run of eco_clock_4 |
-| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 2, 13 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, 87da2c4; whole sign-off run of eco_clock_4 |
+| coverage of lines and branches | 90% | mended RTL: 99.13% of lines (2,044 of 2,062), 97.88% of branches (740 of 756) (release 1.1: 99.37%, 98.13%) | `make function`, e70d0b8; whole sign-off run of eco_clock_4 |
+| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 2, 13 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, e70d0b8; whole sign-off run of eco_clock_4 |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
@@ -168,6 +169,13 @@ runs/bench.rst names the bench case that shows each on that RTL:
   that update never finishes and is never logged (the match of
   rtl/spc_lock.sv at 8036f94, read; the bench cases ran on the RTL of
   d7a69eb);
+- the abort of a lock entry that was in ERROR when a stripe bit of it
+  flipped never takes effect: the abort waits for the update's `hi_close`,
+  which the entry no longer matches, and a flip in ERROR does not count as
+  the entry's own parity failure; that mismatch is not counted in
+  ERR_COUNT (rtl/spc_lock.sv of 8036f94, read; the bench case
+  recovery_flip_entry_in_error ran on the RTL of adf3d0a, where a flip of
+  the parity bit fails the same way);
 - a TMS reset does not clear MBIST_CTRL, the first MBIST_STAT capture with
   DONE can show the previous test's status, and a test withdrawn by
   START = 0 or a TAP reset still raises its acknowledge;
