@@ -1203,6 +1203,17 @@ reached on this RTL; it was reached before the drive-read comparison
 moved one cycle after the skid write. ``make xprop`` passes on the same
 commit.
 
+At commit e70d0b8 (the abort of an untrusted entry acts at once, a parity
+mismatch of an entry in ERROR is counted; case recovery_flip_entry_in_error)
+``make bench THREADS=4`` gives design 14 of 14 and bench 17 of 17 items,
+figure ``bench_sustained_beats_per_kcycle`` = 1000, and ``make function
+THREADS=3`` gives coverage 3 of 3 items, 99.13% of lines (2,044 of 2,062)
+and 97.88% of branches (740 of 756), and mutants 27 of 30 over all modules
+and 20 of 20 in control logic, survivors 2, 13 and 17. The branch of the
+ERR_COUNT saturation (``rtl/spc_lock.sv`` line 1186) and the branch
+``if (holds_closing)`` (line 507) are not reached. ``make xprop`` passes
+on the same commit.
+
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error
 log, the abort, the tag state writes, LOOKUP, the TAP reset, the self-test
