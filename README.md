@@ -68,7 +68,7 @@ and measurement figures extracted parasitics.
 | sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, e70d0b8, run `test=workload` |
 | testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at e70d0b8; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlists of later RTL); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, e70d0b8; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | mended RTL: 9 of 9 on its synthesized netlist (resets, mbist, workload; seeds 1 to 3); release 1.1: 9 of 9 on the synthesized and 9 of 9 on the final netlist | `make randmem`, 17c3847 (netlist of 74edba6); `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
-| logic cells before scan, buffers and ties aside | about 30,000 | 50,423 at `N_OPEN` 8 on the mended RTL (50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, 87da2c4 |
+| logic cells before scan, buffers and ties aside | about 30,000 | 50,202 at `N_OPEN` 8 on the mended RTL (50,423 at 87da2c4; 50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, e70d0b8 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
 | utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
