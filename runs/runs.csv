@@ -140,3 +140,8 @@ mend_4_place,87da2c4,placement,-0.446,not measured,not run,not run,not run,10373
 mend_4_tree,87da2c4,tree repair stage,-0.247,-11.3,0.096,not run,not run,1154078,55.93,core_clk skew 1.349 ns
 mend_4_grt,87da2c4,global route stage,-1.333,-5.8,-0.024,82,not run,1162297,56.11,worst u_lock/report_source_q[5] to u_lock/error_stripe[28]: one nor2_1 2.984 ns on a long net
 mend_4_route,87da2c4,route stage,not measured,not measured,not measured,not run,0,not measured,not measured,32657 to 0 router violations in 8 passes; 336 then 20 nets over the antenna ratio
+mend_5_place,e70d0b8,placement,-0.352,-3.900,not run,not run,not run,not measured,53.33,abort of an untrusted entry at once; parity mismatch of an entry in ERROR counted
+mend_5_tree,e70d0b8,tree repair stage,-0.459,-25.3,0.100,not run,not run,not measured,55.84,core_clk skew 1.065 ns
+mend_5_grt,e70d0b8,global route stage,-1.842,-8.5,-0.095,120,not run,not measured,55.97,112 overflowing edges after the first route
+mend_5_route,e70d0b8,route stage (1412 s detailed route),not measured,not measured,not measured,not run,0,not measured,56.04,33268 to 0 router violations in 7 passes; 315 then 32 antenna nets
+mend_5_eco,e70d0b8,ECO stage (9772 s),-1.306,-49.5,0.086,not run,0,1188401,56.69,stage extraction: before -3.555 / -470.5; worst head_ptr_n_q[1] to u_beat_arb/c2_q through a chain of 17 rebuffer cells added in round 2; 0 antenna nets
