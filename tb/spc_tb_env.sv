@@ -3694,10 +3694,24 @@ package spc_tb_env_pkg;
     // SLOT_MISMATCH. Both records are aborted from the log, B finishes and A is reissued. With gap >= 0 the INJECT write
     // and B's closing burst are timed together (inject_with_burst); delta: B's first beat minus the INJECT write's
     // address handshake, in core cycles
+    // the reissue of an aborted update: it completes, ERR_COUNT then reads expected, and its rows match the reference
+    task reissue_checked(update_state aborted, string name, logic [31:0] expected, string what);
+      update_state retry;
+      logic [31:0] count;
+      retry = partial_update(name, aborted.stripe, aborted.mask);
+      copy_data(retry, aborted);
+      push_bursts(plan_bursts(retry, PLAN_SINGLE));
+      wait_quiet(4000);
+      wait_idle_status(100);
+      read_count(count);
+      if (count != expected) fail($sformatf("%s: ERR_COUNT %0d after the reissue, expected %0d", what, count, expected));
+      check_consistent(aborted.stripe, 5, what);
+      expect_no_error(what);
+    endtask
+
     task flip_onto_open_update_round(input bit [31:0] stripe, input int gap, input string round, output longint delta);
       update_state first;
       update_state second;
-      update_state retry;
       host_burst closing;
       logic [31:0] error_info;
       logic [31:0] command;
@@ -3776,18 +3790,9 @@ package spc_tb_env_pkg;
       expect_all_free($sformatf("%s: after B finished and the aborts of entries 0 and 2", round));
       expect_no_word_left(stripe, $sformatf("%s: A after the aborts of entries 0 and 2", round));
       retire(first);
-      retry = partial_update($sformatf("A reissue, %s", round), stripe, first.mask);
-      copy_data(retry, first);
-      push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
-      wait_idle_status(100);
-      read_count(count_after);
-      if (count_after != count_before + 2)
-        fail($sformatf("%s: ERR_COUNT %0d -> %0d after B and A's reissue, expected the two logged errors only", round, count_before,
-                       count_after));
-      check_consistent(stripe, 5, $sformatf("%s: A's reissue", round));
+      // ERR_COUNT counts the two logged errors only
+      reissue_checked(first, $sformatf("A reissue, %s", round), count_before + 2, $sformatf("%s: A's reissue", round));
       check_consistent(other, 5, $sformatf("%s: B", round));
-      expect_no_error($sformatf("%s: B and A's reissue", round));
     endtask
 
     // the closing bursts sent after the log holds the flip
@@ -4009,7 +4014,6 @@ package spc_tb_env_pkg;
     // TAG_PARITY; both are aborted from the log and U is reissued
     task flip_entry_in_error_round(bit [31:0] stripe, int flipped_bit, string round);
       update_state update;
-      update_state retry;
       host_burst closing;
       logic [31:0] error_info;
       logic [31:0] count_before;
@@ -4061,17 +4065,8 @@ package spc_tb_env_pkg;
       expect_all_free($sformatf("%s: after both aborts", round));
       expect_no_word_left(stripe, $sformatf("%s: U after both aborts", round));
       retire(update);
-      retry = partial_update($sformatf("U reissue, %s", round), stripe, update.mask);
-      copy_data(retry, update);
-      push_bursts(plan_bursts(retry, PLAN_SINGLE));
-      wait_quiet(4000);
-      wait_idle_status(100);
-      read_count(count_after);
-      if (count_after != count_before + 3)
-        fail($sformatf("%s: ERR_COUNT %0d -> %0d after U's reissue, expected two TAG_PARITY errors and the flip", round,
-                       count_before, count_after));
-      check_consistent(stripe, 5, $sformatf("%s: U's reissue", round));
-      expect_no_error($sformatf("%s: U's reissue", round));
+      // ERR_COUNT counts the two TAG_PARITY errors and the flip
+      reissue_checked(update, $sformatf("U reissue, %s", round), count_before + 3, $sformatf("%s: U's reissue", round));
     endtask
 
     task recovery_flip_entry_in_error();
