@@ -145,3 +145,5 @@ mend_5_tree,e70d0b8,tree repair stage,-0.459,-25.3,0.100,not run,not run,not mea
 mend_5_grt,e70d0b8,global route stage,-1.842,-8.5,-0.095,120,not run,not measured,55.97,112 overflowing edges after the first route
 mend_5_route,e70d0b8,route stage (1412 s detailed route),not measured,not measured,not measured,not run,0,not measured,56.04,33268 to 0 router violations in 7 passes; 315 then 32 antenna nets
 mend_5_eco,e70d0b8,ECO stage (9772 s),-1.306,-49.5,0.086,not run,0,1188401,56.69,stage extraction: before -3.555 / -470.5; worst head_ptr_n_q[1] to u_beat_arb/c2_q through a chain of 17 rebuffer cells added in round 2; 0 antenna nets
+mend_5_eco_local,e70d0b8,local ECO stage (1705 s),-0.851,-17.369,0.086,not run,0,1189236,56.71,stage extraction; 19 rebuffer series taken out; every path left starts at u_hi_ingress/u_skid/head_ptr_n_q[1]
+mend_5_eco_clock,e70d0b8,clock ECO stage (2894 s),-0.852,-17.276,0.017,not run,0,not measured,56.78,stage extraction; ctl_clk minus core_clk -419.1 / -121.7 ps at slow / fast against 120 ps; 7 root buffers and 284 leaf cells on 67 registers
