@@ -147,3 +147,4 @@ mend_5_route,e70d0b8,route stage (1412 s detailed route),not measured,not measur
 mend_5_eco,e70d0b8,ECO stage (9772 s),-1.306,-49.5,0.086,not run,0,1188401,56.69,stage extraction: before -3.555 / -470.5; worst head_ptr_n_q[1] to u_beat_arb/c2_q through a chain of 17 rebuffer cells added in round 2; 0 antenna nets
 mend_5_eco_local,e70d0b8,local ECO stage (1705 s),-0.851,-17.369,0.086,not run,0,1189236,56.71,stage extraction; 19 rebuffer series taken out; every path left starts at u_hi_ingress/u_skid/head_ptr_n_q[1]
 mend_5_eco_clock,e70d0b8,clock ECO stage (2894 s),-0.852,-17.276,0.017,not run,0,not measured,56.78,stage extraction; ctl_clk minus core_clk -419.1 / -121.7 ps at slow / fast against 120 ps; 7 root buffers and 284 leaf cells on 67 registers
+mend_5_signoff,a8d22f5 (layout of e70d0b8),whole sign-off run on the layout of mend_5 (make -k all THREADS=8; recorded),-0.803,-14.27,0.015,not run,0,1192000,56.78,SIGNOFF FAIL: 24 checks pass; fail drc (M2Fil.h) parasitics (spare_59_low) slack (setup) clocks (ctl_clk port skew 0.911 ns) electrical (slew 2.531 ns)

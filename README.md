@@ -20,8 +20,15 @@ was already in ERROR, whose parity mismatch ERR_COUNT then counts; the header ch
 comparisons (rtl/spc_key_match.sv), made for a drive-read beat one cycle
 after its skid write. The floorplan keeps the space behind P_3 empty and
 puts the port buffers of the east pins level with the keep-out behind P_2
-and P_1 at the west end of the back gap. The layout of this RTL (mend_4,
-runs/route.rst) has not been run to the end, so the design of this commit
+and P_1 at the west end of the back gap. The layout of this RTL, mend_5
+(`make -k all THREADS=8` at commit e70d0b8, runs/route.rst), ran every
+stage to the GDS. Its whole sign-off run gives SIGNOFF FAIL: setup misses
+by 0.803 ns at slow on the loop of skid head, lock check, grant and pop;
+the ctl_clk port registers miss the port skew limit (0.911 ns at slow
+against 0.5); four pins miss the slew limit at slow (2.531 ns against
+2.507); the tie net `spare_59_low` of one spare group has partial
+parasitics, which also stops the hand-off views; the filled GDS misses
+rule M2Fil.h (Metal2 coverage of 25% in one 800 um window). The design of this commit
 is not signed off (see Open).
 Release 1.1, the layout of eco_clock_4, was built from the RTL of
 commit 8036f94, before the mends; its whole sign-off run and its release
@@ -31,6 +38,8 @@ Metal1 rails in place of the IR solver's figures, which do not add up on
 Metal1.
 
 ![final layout of eco_clock_4: macros grey, cell density in colour](runs/final.png)
+
+![final layout of mend_5, not signed off: macros grey, cell density in colour](runs/mend_5_final.png)
 
 RTL freeze: commit 47a7c44. Later RTL changes name their reason in the
 commit message. The layout shown is eco_clock_4 (runs/route.rst): the
@@ -56,7 +65,9 @@ whose databases equal the clean clone's.
 
 Each row names the run and the commit whose sources made the figure. The
 rows of the bench, the gate-level runs on the synthesized netlist,
-coverage and mutants come from the mended RTL. Layout rows come from
+coverage and mutants come from the mended RTL. Layout rows give mend_5,
+the layout of the mended RTL, where the whole sign-off run of mend_5
+measured them, and otherwise come from
 release 1.1, the layout above (runs/route.rst, eco_clock_4), built from the
 RTL before the mends, and its whole sign-off run (runs/signoff.csv,
 runs/signoff_verdict.txt). Tree figures use
@@ -66,29 +77,29 @@ and measurement figures extracted parasitics.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, e70d0b8, run `test=workload` |
-| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at e70d0b8; 11 of 11 gate-level runs on the synthesized netlist of 74edba6 (not run on the netlists of later RTL); the final netlist is not built yet. Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, e70d0b8; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
+| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at e70d0b8; gatesim 24 of 24 on the synthesized and the final netlist of mend_5 (whole sign-off run of mend_5). Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, e70d0b8; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | mended RTL: 9 of 9 on its synthesized netlist (resets, mbist, workload; seeds 1 to 3); release 1.1: 9 of 9 on the synthesized and 9 of 9 on the final netlist | `make randmem`, 17c3847 (netlist of 74edba6); `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
 | logic cells before scan, buffers and ties aside | about 30,000 | 50,202 at `N_OPEN` 8 on the mended RTL (50,423 at 87da2c4; 50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, e70d0b8 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
-| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
+| utilization (cells without fill and decap, plus macros, over the core) | at most 56% | mend_5: 53.33% placed, 55.84% after the tree, 56.78% on the final layout (over). Release 1.1: 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
 | global route overflow | none | 10 gcell edges after the second global route (14 for grt_27) | route_29, b47d92b |
 | detailed route | no violation | 0 in the route stage and after each route of the ECO, local ECO and clock ECO stages | route_29, eco_39, eco_local_8, eco_clock_4; sign-off `routing` |
 | antenna | no violation | 0 nets after the clock ECO stage (1 net after its first route, 0 after its antenna round; the local ECO stage: 4 and 0; the ECO stage's three rounds: 127, 8 and 1) | eco_clock_4; sign-off `antenna` passes |
-| setup, slow corner, func and mbist | at least 0 | +0.048 ns, u_beat_arb/c2_slot[1] to u_parity_ctrl/asm_word_q[1]; the skid head loop next at +0.058 ns (eco_local_8: +0.048 ns; eco_local_6: -0.043 ns) | whole sign-off run |
-| hold, all modes and corners | at least 0 | met, worst +0.048 ns at fast, u_csr/lookup_stripe[17] to u_csr/inject_bit[0] (ctl_clk; eco_local_8: +0.091 ns) | whole sign-off run |
-| slew, capacitance, fanout | Liberty limits | met | whole sign-off run |
+| setup, slow corner, func and mbist | at least 0 | mend_5: -0.803 ns (missed), u_hi_ingress/u_skid/head_ptr_n_q[1] to u_beat_arb/c2_q, 51 endpoints. Release 1.1: +0.048 ns, u_beat_arb/c2_slot[1] to u_parity_ctrl/asm_word_q[1]; the skid head loop next at +0.058 ns (eco_local_8: +0.048 ns; eco_local_6: -0.043 ns) | whole sign-off run |
+| hold, all modes and corners | at least 0 | mend_5: +0.015 ns. Release 1.1: met, worst +0.048 ns at fast, u_csr/lookup_stripe[17] to u_csr/inject_bit[0] (ctl_clk; eco_local_8: +0.091 ns) | whole sign-off run |
+| slew, capacitance, fanout | Liberty limits | mend_5: slew missed at slow, 4 pins, worst 2.531 ns against 2.507 ns (ANTENNA_194/A). Release 1.1: met | whole sign-off run |
 | clock pin slew, typical | 150 ps | met (sign-off figure clock_slew_ps 58.3) | whole sign-off run |
-| port register skew | 0.5 ns | 0.423 ns | whole sign-off run |
+| port register skew | 0.5 ns | mend_5: ctl_clk 0.911 ns at slow, 0.540 ns at typ (missed). Release 1.1: 0.423 ns | whole sign-off run |
 | macro clock lead, slow corner | at least 1.0 ns | 1.046 ns (typ 0.608, fast 0.372 ns) | runs/measure.txt |
-| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | -130.1 ps at slow, +94.7 ps at typ, +83.9 ps at fast, worst pair of 824 at each corner (eco_local_8: +302.2, -170.9, -212.1 ps) | runs/measure.txt, eco_clock_4 |
+| ctl_clk insertion against core_clk at the crossing registers | within 150 ps | mend_5: -419.1 ps at slow, -121.7 ps at fast on the clock ECO stage's extraction (missed; runs/measure.txt not written for mend_5). Release 1.1: -130.1 ps at slow, +94.7 ps at typ, +83.9 ps at fast, worst pair of 824 at each corner (eco_local_8: +302.2, -170.9, -212.1 ps) | runs/measure.txt, eco_clock_4 |
 | core_clk skew | not set | 0.903 ns slow, 0.627 ns typ, 0.456 ns fast; mean insertion 3.249 ns slow; ctl_clk skew 0.625 ns slow (eco_local_8: 0.188 ns), since its crossing registers are matched one by one | runs/measure.txt |
 | spare cells | about 2% of cell area, 150 um | 189 groups, 2.283% of cell area, farthest row point 102.33 um, no input untied | runs/measure.txt |
 | decap in free row space | all | 92.3% of the free row space; the rest (7.7%) in gaps narrower than sg13g2_decap_4, filled with fill cells | runs/measure.txt |
 | current density at the workload | 56% of the LEF DC limit | Metal1 rails: worst 45.83% (VDD rail at y 52.92 um), none over 56%, by the own stand-in measure_rail_current.py; the IR solver's CSV: 4 Metal1 segments over 56%, worst 68.95% (VDD, 0.20 um, x 1,955.4 um y 61.2 um), all at Metal1 nodes where its currents do not add up, none on another layer (pending row 'tool:') | runs/measure.txt |
 | IR drop at the workload power | 2% at 1.25 times | 0.58% (6.95 mV) at 159.5 mW on run `test=workload` | whole sign-off run |
 | TM2.bR on the filled GDS | none | 0 | runs/measure.txt |
-| DRC of the filled GDS | no violation | 0 violations; the drc items all pass | whole sign-off run |
+| DRC of the filled GDS | no violation | mend_5: M2Fil.h in one 800 um window (missed). Release 1.1: 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
 | four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 87da2c4; in CI |
@@ -96,7 +107,7 @@ and measurement figures extracted parasitics.
 | mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 2, 13 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, e70d0b8; whole sign-off run of eco_clock_4 |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
-| sign-off, all groups, all modes and corners | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
+| sign-off, all groups, all modes and corners | SIGNOFF PASS | mend_5 (layout of e70d0b8, run at commit a8d22f5 of the tree): SIGNOFF FAIL, 24 checks pass; drc, parasitics, slack, clocks and electrical fail (runs/mend_5_signoff_verdict.txt). Release 1.1: SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
 | release bars | nothing open | eco_clock_4: SIGNOFF PASS, 30 checks pass, record among them, in the clean clone at commit 599e4f3 (eco_local_8: the same at c595f31) | `signoff run signoff/spc.toml -j 6 --release`; runs/runs.csv, eco_clock_4_release, eco_local_8_release |
 
 `N_OPEN` is 8: after the first synthesis the design had 49,428 logic
@@ -225,24 +236,33 @@ Closed (layout items for release 1.1, function items for the mended RTL):
 
 Open (signoff/pending gives each sign-off item's reason):
 
-- layout and whole sign-off run of the mended RTL: mend_1 (`make -k all
-  THREADS=8` at commit 74edba6, runs/route.rst) ran every layout stage to
-  the GDS and missed setup by 1.135 ns on the loop of skid head, lock check,
-  grant and pop. mend_2 (commit c044831) left 1,317 overflowing gcell edges
-  at the global route and its detailed route did not converge. Its first
-  global route again on its tree database (grt_probe_m2) put 1,081 of
-  1,405 overflowing edges in gcells without capacity over P_3 and P_2, on
-  78 nets straight across a macro; the floorplan change of commit 30577cd
-  (keep-out behind P_3, port buffers at the back gap) took that to 563
-  edges (fix_a), and with the drive-read comparison one cycle after the
-  skid write to 48 edges and -0.764 ns after the second global route
-  (mend_3); mend_3's detailed route ended with 0 router violations in five
-  passes, and its ECO stage was stopped for the RTL of commit 87da2c4
-  (generate branch in spc_key_match, assertion stream_choice_agrees), whose
-  netlist differs. mend_4 (`make -k all THREADS=8` at commit 87da2c4) is
-  the layout of this RTL; runs/route.rst gives the stages it reached. The
-  hand-off layout stays release 1.1 with the faults listed above, and the
-  mended design is not signed off;
+- layout and whole sign-off run of the mended RTL: mend_5 (`make -k all
+  THREADS=8` at commit e70d0b8; runs/route.rst, runs/runs.csv) ran every
+  stage to the GDS with 0 router violations and 0 antenna nets. Its whole
+  sign-off run (`make signoff THREADS=8`, runs/signoff.csv) gives SIGNOFF
+  FAIL. Missed: setup at slow, -0.803 ns in func and mbist, 51 of 19,502
+  endpoints, TNS -14.27 ns, every path from
+  `u_hi_ingress/u_skid/head_ptr_n_q[1]` (the loop of skid head, lock
+  check, grant and pop; mend_1 missed the same loop by 1.135 ns); port
+  skew of ctl_clk, 0.911 ns at slow and 0.540 ns at typ against 0.5 ns
+  (9 of 85 port registers, `u_csr/s_axi_rdata[29]` latest), after the
+  clock ECO stage's leaf buffers on the crossing registers; slew at slow,
+  4 pins over, worst the antenna diodes ANTENNA_194/A and ANTENNA_195/A at
+  2.531 ns against 2.507 ns; parasitics at each corner, the tie net
+  `spare_59_low` of spare group 59 partly without parasitics (its wire
+  reaches all 20 pins in the database; not diagnosed further); DRC, rule
+  M2Fil.h, Metal2 and Metal2 fill coverage under 25% in the 800 x 800 um
+  window at (800, 800) um. Hold is met, +0.015 ns. The same
+  net stops the timing models of the hand-off views (`make views`), so the
+  views, `make randmem-final` and the measurements that read the sign-off
+  outputs have no result on mend_5. The clock ECO stage leaves ctl_clk up
+  to 419.1 ps early at the crossing registers at slow (own aim 120 ps;
+  release 1.1: -130.1 ps). Utilization 56.78% on the final layout.
+  That run passes 24 checks, bench, gatesim, coverage, mutants, equiv,
+  lvs, routing, antenna, ir and power among them
+  (runs/mend_5_signoff_verdict.txt). mend_1
+  to mend_4 (commits 74edba6 to 87da2c4) stopped earlier (runs/route.rst).
+  The hand-off layout stays release 1.1 with the faults listed above;
 - weaknesses of the mended RTL found by reasoning, without a failing case:
   the free of an entry by its `eg_end` burst relies on the 8-word egress
   queue (a queued burst of the slot's earlier user leaves before the
