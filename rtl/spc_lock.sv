@@ -66,6 +66,8 @@ module spc_lock
   input  logic         tag_in_way_valid,
   input  logic [19:0]  tag_in_map,
   input  logic [31:0]  tag_in_stripe,
+  input  logic         tag_in_named_valid,
+  input  logic [3:0]   tag_in_named_slot,
 
   // all expected input written, c5
   input  logic         complete_valid,
@@ -114,6 +116,7 @@ module spc_lock
   output logic [3:0]   tag_invalidate_slot,
   input  logic         tag_invalidate_busy,
   output logic         tag_sweep_valid,
+  output logic         tag_sweep_mark,
   input  logic         tag_sweep_done,
   output logic         abort_free_any,
 
@@ -204,6 +207,9 @@ module spc_lock
   // an entry whose stored fields fail their parity takes no header: set at the edge at which
   // INJECT flips one of its bits, and one cycle after any other parity mismatch
   logic [N_OPEN-1:0] untrusted_q;
+  // an untrusted entry in ERROR whose word a later burst of its update has failed on: that burst's new
+  // entry drops the update's remaining beats, so the abort clears the word as for a closed update
+  logic [N_OPEN-1:0] caught_q;
 
   logic [2:0]  state_d [N_OPEN];
   logic        closed_d [N_OPEN];
@@ -252,6 +258,8 @@ module spc_lock
   logic tag_result_way_valid;
   logic [19:0] tag_result_map;
   logic [31:0] tag_result_stripe;
+  logic tag_result_named_valid;
+  logic [3:0] tag_result_named_slot;
 
   logic [FIELD_BITS-1:0] fields_q [N_OPEN];
   logic [FIELD_BITS-1:0] fields_d [N_OPEN];
@@ -670,9 +678,10 @@ module spc_lock
     end
   end
 
-  // an aborted entry keeps dropping its update's host beats until hi_close; an untrusted entry
-  // takes none of those beats, so its abort acts at once. One abort acts at a time, and none
-  // while the tag still checks the way or sweeps the sets of the one before.
+  // an aborted entry keeps dropping its update's host beats until hi_close. An untrusted entry takes
+  // none of those beats, so its abort acts at once, and when its update is neither closed nor caught the
+  // sweep marks the update's words ERROR rather than clearing them: the remaining bursts then fail on the word.
+  // One abort acts at a time, and none while the tag still checks the way or sweeps the sets of the one before.
   logic [N_OPEN-1:0] abort_ready;
   logic              abort_hold;
 
@@ -894,6 +903,8 @@ module spc_lock
       tag_result_way_valid <= '0;
       tag_result_map <= '0;
       tag_result_stripe <= '0;
+      tag_result_named_valid <= '0;
+      tag_result_named_slot <= '0;
     end else begin
       tag_result_valid <= tag_in_valid;
       tag_result_slot <= tag_in_slot;
@@ -904,6 +915,8 @@ module spc_lock
       tag_result_way_valid <= tag_in_way_valid;
       tag_result_map <= tag_in_map;
       tag_result_stripe <= tag_in_stripe;
+      tag_result_named_valid <= tag_in_named_valid;
+      tag_result_named_slot <= tag_in_named_slot;
     end
   end
 
@@ -920,6 +933,7 @@ module spc_lock
         parity_error_q[e] <= 1'b0;
         untrusted_q[e] <= 1'b0;
       end
+      caught_q <= '0;
       mismatch_q <= '0;
       parity_late_q <= '0;
     end else begin
@@ -933,6 +947,11 @@ module spc_lock
           untrusted_q[e] <= 1'b0;
         end else if ((inject_request & inject_entry_hit_q[e]) | mismatch[e]) begin
           untrusted_q[e] <= 1'b1;
+        end
+        if (state_d[e] == ENTRY_FREE) begin
+          caught_q[e] <= 1'b0;
+        end else if (tag_result_valid & tag_result_error & tag_result_named_valid & (tag_result_named_slot == 4'(e)) & untrusted_q[e] & (state_q[e] == ENTRY_ERROR)) begin
+          caught_q[e] <= 1'b1;
         end
       end
     end
@@ -1001,6 +1020,7 @@ module spc_lock
       tag_invalidate_set <= 8'd0;
       tag_invalidate_way <= 2'd0;
       tag_invalidate_slot <= 4'd0;
+      tag_sweep_mark <= 1'b0;
     end else begin
       tag_flush_valid <= pending_close_q & (state_q[pending_close_slot_q] == ENTRY_OPEN) & way_valid_q[pending_close_slot_q];
       tag_flush_set <= stripe_q[pending_close_slot_q][7:0];
@@ -1012,10 +1032,11 @@ module spc_lock
       tag_sweep_valid <= |abort_free;
       for (int e = 0; e < N_OPEN; e++) begin
         if (abort_free[e]) begin
-          tag_invalidate_valid <= abort_invalidate_q[e];
+          tag_invalidate_valid <= abort_invalidate_q[e] & (closed_q[e] | caught_q[e]);
           tag_invalidate_set <= abort_set_q[e];
           tag_invalidate_way <= abort_way_q[e];
           tag_invalidate_slot <= 4'(e);
+          tag_sweep_mark <= ~closed_q[e] & ~caught_q[e];
         end
       end
     end

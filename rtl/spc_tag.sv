@@ -38,6 +38,8 @@ module spc_tag
   output logic         result_way_valid,
   output logic [19:0]  result_map,
   output logic [31:0]  result_stripe,
+  output logic         result_named_valid,
+  output logic [3:0]   result_named_slot,
   input  logic [SLOTS-1:0] slot_error,
   input  logic [SLOTS-1:0] slot_word_open,
 
@@ -54,6 +56,7 @@ module spc_tag
   input  logic [3:0]   invalidate_slot,
   output logic         invalidate_busy,
   input  logic         sweep_valid,
+  input  logic         sweep_mark,
   output logic         sweep_done,
   input  logic         abort_free_any,
 
@@ -304,7 +307,12 @@ module spc_tag
       write_addr = sweep_set_q;
       write_way_men = sweep_mask_q;
       for (int w = 0; w < 4; w++) begin
-        bm[w] = {64{1'b1}};
+        if (sweep_mark) begin
+          din[w][27:25] = TAG_ERROR;
+          bm[w][27:25] = 3'b111;
+        end else begin
+          bm[w] = {64{1'b1}};
+        end
       end
     end else if (done_pending_q) begin
       write_addr = done_set_q;
@@ -490,13 +498,16 @@ module spc_tag
     end
   end
 
-  // victim: an invalid way first, else the oldest way no lock entry holds
+  // victim: an invalid way first, else the oldest way that no lock entry holds and no abort marked ERROR
+  logic [3:0] way_marked;
+
   always_comb begin
     victim_found = 1'b0;
     victim_way = 2'd0;
     oldest_age = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      if (!c3_ways_used_q[w] & (way_age[w] >= oldest_age)) begin
+      way_marked[w] = way_valid[w] & (way_state[w] == TAG_ERROR);
+      if (!c3_ways_used_q[w] & !way_marked[w] & (way_age[w] >= oldest_age)) begin
         victim_found = 1'b1;
         victim_way = 2'(w);
         oldest_age = way_age[w];
@@ -574,10 +585,10 @@ module spc_tag
     map_parity = c3_new_q ? ^c3_symbols_q : way_map_parity[hit_way];
   end
 
-  // the aborted entry's own word names its slot in OPEN or FLUSH; a word with bad parity is cleared
-  // too, since every header of its set fails on it
+  // the aborted entry's own word names its slot in OPEN or FLUSH; a word with bad parity and a word
+  // that an earlier abort marked ERROR are cleared too, since every header of their stripe fails on them
   always_comb begin
-    check_ok = parity_error[invalidate_way];
+    check_ok = parity_error[invalidate_way] | (way_valid[invalidate_way] & (way_state[invalidate_way] == TAG_ERROR));
     if (way_valid[invalidate_way] & (way_slot[invalidate_way] == invalidate_slot) & ((way_state[invalidate_way] == TAG_OPEN) | (way_state[invalidate_way] == TAG_FLUSH))) begin
       check_ok = 1'b1;
     end
@@ -603,6 +614,18 @@ module spc_tag
   assign result_way_valid = chosen_valid;
   assign result_map = new_map;
   assign result_stripe = c3_stripe_q;
+
+  // the slot that the stripe's own word names, for a failed burst of an update whose entry failed its parity
+  always_comb begin
+    result_named_valid = 1'b0;
+    result_named_slot = 4'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (hit[w] & ~parity_error[w]) begin
+        result_named_valid = 1'b1;
+        result_named_slot = way_slot[w];
+      end
+    end
+  end
 
   // the port's write choice, its way enables and the lookup's turn for the next cycle, each in a
   // register of its own for the macro enables, see the port multiplexer

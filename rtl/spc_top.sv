@@ -305,6 +305,8 @@ module spc_top
   logic         tag_result_way_valid;
   logic [19:0]  tag_result_map;
   logic [31:0]  tag_result_stripe;
+  logic         tag_result_named_valid;
+  logic [3:0]   tag_result_named_slot;
   logic         tag_flush_valid;
   logic [7:0]   tag_flush_set;
   logic [1:0]   tag_flush_way;
@@ -317,6 +319,7 @@ module spc_top
   logic [3:0]   tag_invalidate_slot;
   logic         tag_invalidate_busy;
   logic         tag_sweep_valid;
+  logic         tag_sweep_mark;
   logic         tag_sweep_done;
   logic         abort_free_any;
 
@@ -493,6 +496,8 @@ module spc_top
     .tag_in_way_valid(tag_result_way_valid),
     .tag_in_map(tag_result_map),
     .tag_in_stripe(tag_result_stripe),
+    .tag_in_named_valid(tag_result_named_valid),
+    .tag_in_named_slot(tag_result_named_slot),
     .complete_valid(complete_valid),
     .complete_slot(complete_slot),
     .done_valid(done_valid),
@@ -531,6 +536,7 @@ module spc_top
     .tag_invalidate_slot(tag_invalidate_slot),
     .tag_invalidate_busy(tag_invalidate_busy),
     .tag_sweep_valid(tag_sweep_valid),
+    .tag_sweep_mark(tag_sweep_mark),
     .tag_sweep_done(tag_sweep_done),
     .abort_free_any(abort_free_any),
     .slot_open(slot_open),
@@ -580,6 +586,8 @@ module spc_top
     .result_way_valid(tag_result_way_valid),
     .result_map(tag_result_map),
     .result_stripe(tag_result_stripe),
+    .result_named_valid(tag_result_named_valid),
+    .result_named_slot(tag_result_named_slot),
     .slot_error(slot_error),
     .slot_word_open(slot_word_open),
     .flush_valid(tag_flush_valid),
@@ -594,6 +602,7 @@ module spc_top
     .invalidate_slot(tag_invalidate_slot),
     .invalidate_busy(tag_invalidate_busy),
     .sweep_valid(tag_sweep_valid),
+    .sweep_mark(tag_sweep_mark),
     .sweep_done(tag_sweep_done),
     .abort_free_any(abort_free_any),
     .lookup_toggle(lookup_toggle),
