@@ -228,7 +228,8 @@ Source  Name                Cause and outcome
                             and no delta
 3       SLOT_MISMATCH       the tag of the stripe names another unclosed
                             update than the one granted or an update in
-                            error, or a later burst of an update finds no
+                            error, or is in state ERROR (see the abort
+                            below), or a later burst of an update finds no
                             tag of its own; the requesting update goes to
                             ERROR. The tag sweep of an abort clears every
                             word of the aborted update before ABORT_DONE,
@@ -268,16 +269,28 @@ log gives a way. The abort takes effect once the update is closed (its
 ``hi_close`` beat accepted). Until then the entry keeps dropping the
 update's host beats, so beats still in flight never open a new update. An
 entry whose own parity failed takes none of those beats, so its abort
-takes effect at once: firmware writes that ABORT only after the update's
-``hi_close`` has been accepted.
+takes effect at once, whether it was written before or after the parity
+failure.
 
 When the abort takes effect, the entry is freed and the tag words of the
 update are cleared in two steps:
 
 * With INVALIDATE, the word at the SET and WAY written to ABORT is read
-  and invalidated if it is the update's own or fails its parity.
+  and invalidated if it is the update's own, fails its parity, or is in
+  state ERROR.
 * With or without INVALIDATE, the tag sweep then reads all 256 sets and
   invalidates every word that is the update's own.
+
+The abort of an entry whose own parity failed clears nothing while its
+update may still have bursts in flight, that is, when the update's
+``hi_close`` was not accepted before the parity failure and no later burst
+of the update has failed with SLOT_MISMATCH on a word that names the entry.
+Such an abort skips the checked invalidation, and its sweep sets every word
+of the update's own to state ERROR in place of invalidating it. A word that
+fails its parity is left as it is. The update's remaining bursts then fail
+on that word, with SLOT_MISMATCH or TAG_PARITY, as a new update in ERROR
+that is logged, and the abort of that update with INVALIDATE clears the
+word. A word in state ERROR is never chosen as a victim.
 
 A word is the update's own when it is valid, has good parity and names the
 aborted entry in state OPEN or FLUSH. DONE words and words that name
@@ -347,6 +360,9 @@ scratch macro                         first; flush reads use the cycles it
                                       leaves free, so egress order is free
 an abort while the update's beats     the abort waits for ``hi_close``; the
 are in flight                         update's beats are dropped until then
+the same, and the entry's own         the abort takes effect at once in
+parity fails before ``hi_close``,     either order; the remaining bursts
+in either order with the abort        fail and are logged (see Errors)
 two aborts that can take effect in    they take effect one after the other;
 one cycle or close together           the second takes effect when the tag
                                       sweep of the first has ended, and

@@ -155,7 +155,15 @@ and one check tree per entry against three copies and voters.
 
 An abort (ABORT register) marks an entry in ERROR. The entry frees only
 once its ``closed`` bit is set, so the rest of a failed update is dropped
-rather than opening a new update that would never end. An abort of an
+rather than opening a new update that would never end. An untrusted entry
+(its own parity failed) takes none of its update's bursts, so its abort
+acts at once. A per-entry ``caught`` bit, outside the parity, is set when
+a later host burst fails at c3 on a good-parity word that names the
+untrusted entry: the new entry of that burst then drops the update's
+remaining beats. The abort of an untrusted entry that is neither closed
+nor caught sends the tag no checked invalidation and a sweep in mark mode,
+which writes the update's own words to state ERROR instead of zero, so the
+update's remaining bursts fail on the word and are logged. An abort of an
 entry that is not in ERROR is ignored. One abort takes effect at a time,
 the lowest entry first, and none takes effect while the tag still handles
 the one before. Every abort sends the entry's slot to the tag in the next
@@ -225,12 +233,13 @@ has two steps.
 
 * Checked invalidation, with INVALIDATE only. The tag waits until no
   header write-back is in flight, reads the given set and checks the given
-  way when the word arrives. If the word is the update's own, or fails its
-  parity, the way is written to zero (even parity) two cycles later.
+  way when the word arrives. If the word is the update's own, fails its
+  parity or is in state ERROR, the way is written to zero (even parity) two cycles later.
 * Sweep, after every abort. A set count reads sets 0 to 255 in the port
   cycles that no write and no lookup takes. At c3 the four ways are
   checked, and the ways that are the update's own are written to zero
-  two cycles later in one masked write. The reads issued behind that set
+  two cycles later in one masked write, or in mark mode given their state
+  ERROR by a write of bits [27:25] alone. The reads issued behind that set
   are dropped and repeated after the write.
 
 The entry's stripe field gives the set of the checked invalidation, so a

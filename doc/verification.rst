@@ -788,6 +788,31 @@ recovery_flip_entry_in_error                    two rounds, INJECT.ENTRY on the 
                                                 completes with its rows checked against the
                                                 reference; STATUS IDLE, ERR_COUNT up by
                                                 three
+recovery_abort_entry_in_error_before_close      five rounds, each on its own stripe X,
+                                                ``DATA_DRIVES`` 5: U (d0,r0) opens entry E;
+                                                U's first failure logged with ENTRY E, WAY
+                                                of X, SET X[7:0], ERR_COUNT up by one.
+                                                Rounds 1 to 4: INJECT.TAG before U, U
+                                                (d1,r1) fails with TAG_PARITY; ABORT of E
+                                                (INVALIDATE) then INJECT.ENTRY of E on bit
+                                                32, the same on bit 3, INJECT.ENTRY on bit
+                                                32 then ABORT 50 cycles later, the same on
+                                                bit 3. Round 5: U (d0,r0) again fails with
+                                                OVERWRITE; ABORT then INJECT.ENTRY on bit
+                                                32. With the ABORT first, ABORT_DONE stays
+                                                clear and E stays ERROR for 400 cycles.
+                                                Then ABORT_DONE, E FREE, ERR_COUNT up by two
+                                                from before U; LOOKUP of X: rounds 1 to 4
+                                                the word as it was (HIT, OPEN, slot E),
+                                                round 5 HIT with state 3'b000. U's closing
+                                                burst (d2,r2, ``hi_close``) fails with
+                                                TAG_PARITY (rounds 1 to 4) or SLOT_MISMATCH
+                                                (round 5), logged in the one entry in ERROR
+                                                with WAY of X and SET X[7:0], ERR_COUNT up
+                                                by one; its ABORT: every entry FREE, LOOKUP
+                                                of X misses; U's reissue completes with its
+                                                rows checked against the reference and no
+                                                further error
 ==============================================  ============================================
 
 The four cases recovery_waiting_host_header_entry_flip,
@@ -1213,6 +1238,17 @@ and 20 of 20 in control logic, survivors 2, 13 and 17. The branch of the
 ERR_COUNT saturation (``rtl/spc_lock.sv`` line 1186) and the branch
 ``if (holds_closing)`` (line 507) are not reached. ``make xprop`` passes
 on the same commit.
+
+At commit 85378e1 with the case recovery_abort_entry_in_error_before_close
+(the abort of an untrusted entry whose update is neither closed nor
+caught marks the update's tag words ERROR) ``signoff run signoff/spc.toml
+-j 4 --only lock,design,bench`` gives design 14 of 14 and bench 17 of 17
+items, figure ``bench_sustained_beats_per_kcycle`` = 1000, and ``make
+function THREADS=4`` gives coverage 3 of 3 items, 99.14% of lines (2,067
+of 2,085) and 97.90% of branches (747 of 763), and mutants 27 of 30 over
+all modules and 20 of 20 in control logic, survivors 2, 13 and 17. No case
+reaches the rule that a word in state ERROR is never chosen as a victim.
+``make xprop`` passes on the same commit.
 
 The cases of the runs ``test=recovery``, ``test=errors``, ``test=axi``,
 ``test=mbist`` and ``test=workload`` that check the egress free, the error

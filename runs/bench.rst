@@ -616,3 +616,61 @@ The abort of the stripe-bit round was not reached on the RTL of adf3d0a as
 a first failure. The Murphi model of the beat pipeline (model/murphi)
 already sets its ``parity_failed`` for an entry in ERROR and was not
 changed; ``make model`` was not run for this change.
+
+bench_abort_before_close: an abort written before the update's close, and the entry's own parity failure
+--------------------------------------------------------------------------------------------------------
+
+On the RTL of commit e70d0b8 (unchanged at d02ab14) an abort of an entry
+in ERROR acts once the entry is closed or untrusted. When the abort was
+written before the update's ``hi_close`` and the entry's own parity then
+failed (or failed first, with the abort after it), the abort acted at
+once: its checked invalidation and tag sweep cleared the stripe's word,
+and the update's closing burst, which the untrusted entry no longer
+takes, found no word and opened a new update that no log record names.
+That update waited for deltas that no drive channel sends, and the
+reissue never finished.
+
+Commit 85378e1: the abort of an untrusted entry whose update is neither
+closed nor caught skips the checked invalidation, and its sweep sets the
+update's own words to state ERROR (a write of the state bits alone, which
+keeps the parity) in place of clearing them. A word with bad parity is
+left. The update's remaining bursts then fail on the word (SLOT_MISMATCH
+or TAG_PARITY) and are logged. The bit ``caught_q`` of an untrusted entry
+is set when a later host burst fails at c3 on a good-parity word that
+names the entry; that burst's new entry drops the update's remaining
+beats, so the abort clears the words as for a closed update. INVALIDATE
+clears a word in state ERROR, and such a word is never a victim. The first
+version of the mend had no ``caught_q`` and failed bench case
+dr7_entry_stripe_bit_flip: there firmware aborts the closing burst's
+update first, then the flipped entry, whose sweep marked the word, and the
+reissue failed on it (``BENCH FAIL dr7_entry_stripe_bit_flip: traffic not
+finished in 4000 cycles``).
+
+Case recovery_abort_entry_in_error_before_close (doc/verification.rst,
+recovery), five rounds: the abort before the flip and after it, on the
+parity bit and on stripe bit 3, and one round with OVERWRITE as U's first
+failure, so that X's word keeps good parity.
+
+``signoff run signoff/spc.toml -j 4 --only lock,design,bench`` at commit
+85378e1 with the case: design 14 of 14, bench 17 of 17 items in 60 s,
+figure ``bench_sustained_beats_per_kcycle`` = 1000.
+
+The same command on a copy of the tree with rtl/ of d02ab14: bench 16 of
+17 items, ``run/test=recovery`` fails. Each round alone on that RTL, first
+failure lines (before the exact ERR_COUNT check of the flip was set; the
+LOOKUP check comes first)::
+
+    abort then parity bit: LOOKUP of 0x0050d737 gives 0x80000000 after ABORT_DONE,
+      expected the word with bad parity as it was: HIT, WAY 0, OPEN, SLOT 0
+    abort then stripe bit 3: LOOKUP of 0x0050d738 gives 0x80000000 after ABORT_DONE, ...
+    parity bit then abort: LOOKUP of 0x0050d739 gives 0x8c208400 after ABORT_DONE,
+      expected ... HIT, WAY 1, OPEN, SLOT 0
+    stripe bit 3 then abort: LOOKUP of 0x0050d73a gives 0x80000000 after ABORT_DONE, ...
+    overwrite, abort then parity bit: LOOKUP of 0x0050d73b gives 0x80000000 after
+      ABORT_DONE, expected HIT, WAY 0, STATE 3'b000
+
+Run on past its first failure, every round then fails on the closing
+burst: ``U's closing burst (d2,r2) logged no error 40 cycles after its
+hi_close (ERR_COUNT 78 -> 78, ENTRY_STATE0 0x00000002)``, entry 0 CLOSED
+with no log record, and U's reissue does not close. The Murphi models were
+not changed for this mend and ``make model`` was not run.

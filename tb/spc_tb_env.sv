@@ -4078,6 +4078,143 @@ package spc_tb_env_pkg;
       case_end();
     endtask
 
+    // abort before hi_close
+    task abort_before_close_round(bit [31:0] stripe, bit overwrite, int flipped_bit, bit abort_first, string round);
+      update_state update;
+      host_burst closing;
+      logic [31:0] error_info;
+      logic [31:0] logged_stripe;
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [31:0] count_before;
+      logic [31:0] count_aborted;
+      logic [31:0] count_after;
+      logic [3:0] states [16];
+      int entry;
+      int way;
+      int second_entry;
+      int source;
+      update = partial_update($sformatf("U of X, %s", round), stripe,
+                              overwrite ? symbol_mask(0, 0) | symbol_mask(2, 2) : symbol_mask(0, 0) | symbol_mask(1, 1) | symbol_mask(2, 2));
+      update.expect_error = 1;
+      update.forbid_egress = 1;
+      update.send_deltas = 0;
+      csr_expect(REG_CONFIG, 32'h7, 32'd5, $sformatf("%s: CONFIG.DATA_DRIVES", round));
+      read_count(count_before);
+
+      // first burst opens entry
+      if (!overwrite) csr_write(REG_INJECT, 32'h1);
+      host_queue.push_back(new_host_burst(update, 0, 0, 0));
+      wait_host_idle(2000);
+      cycles(20);
+      open_entry_of(stripe, entry, way, $sformatf("%s: U's first burst (d0,r0)", round));
+
+      // first failure of U
+      if (overwrite) begin
+        host_queue.push_back(new_host_burst(update, 0, 0, 0));
+        expect_error(SOURCE_OVERWRITE, stripe, error_info);
+      end else begin
+        host_queue.push_back(new_host_burst(update, 1, 1, 0));
+        expect_error(SOURCE_TAG_PARITY, stripe, error_info);
+      end
+      expect_log_entry(error_info, entry, way, $sformatf("%s: U's first failure", round));
+      if (error_info[27:20] != stripe[7:0])
+        fail($sformatf("%s: ERR_INFO 0x%08x gives SET 0x%02x for U's first failure, expected 0x%02x", round, error_info,
+                       error_info[27:20], stripe[7:0]));
+      wait_host_idle(2000);
+      cycles(20);
+      expect_entry_state(entry, ENTRY_ERROR, $sformatf("%s: entry %0d after U's first failure", round, entry));
+      read_count(count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after U's first failure, expected one error", round, count_before, count_after));
+
+      // abort and flip of entry
+      if (abort_first) begin
+        csr_write(REG_ABORT, abort_command(error_info) | 32'h1_0000);
+        cycles(400);
+        csr_expect(REG_IRQ_STATUS, 32'h2, 32'h0, $sformatf("%s: IRQ_STATUS.ABORT_DONE 400 cycles after the ABORT of entry %0d, U not closed",
+                                                             round, entry));
+        expect_entry_state(entry, ENTRY_ERROR, $sformatf("%s: entry %0d with its ABORT waiting", round, entry));
+        csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'(flipped_bit) << 8));
+      end else begin
+        csr_write(REG_INJECT, 32'h2 | (32'(entry) << 4) | (32'(flipped_bit) << 8));
+        cycles(50);
+        csr_write(REG_ABORT, abort_command(error_info) | 32'h1_0000);
+      end
+      abort_wait(200, $sformatf("%s: abort of entry %0d flipped on bit %0d before hi_close", round, entry, flipped_bit));
+      expect_entry_state(entry, ENTRY_FREE, $sformatf("%s: entry %0d after ABORT_DONE", round, entry));
+      read_count(count_aborted);
+      info($sformatf("%s: ERR_COUNT %0d -> %0d after the flip of bit %0d of entry %0d and its abort", round, count_before, count_aborted,
+                     flipped_bit, entry));
+      // the flip is a further error of an update in ERROR, counted also when the waiting abort frees the entry at once
+      if (count_aborted != count_before + 2)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after the flip and the abort, expected U's failure and the flip", round, count_before,
+                       count_aborted));
+      csr_write(REG_IRQ_STATUS, 32'h3);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("%s: IRQ_STATUS after clearing ERROR and ABORT_DONE", round));
+
+      // word of X after abort
+      lookup(stripe, result);
+      if (overwrite && (!result[30] || result[29:28] != way || result[27:25] != 3'b000))
+        fail($sformatf("%s: LOOKUP of 0x%08x gives 0x%08x after ABORT_DONE, expected HIT, WAY %0d, STATE 3'b000", round, stripe,
+                       result, way));
+      if (!overwrite && (!result[30] || result[29:28] != way || result[27:25] != TAG_OPEN || result[24:21] != entry))
+        fail($sformatf("%s: LOOKUP of 0x%08x gives 0x%08x after ABORT_DONE, expected the word with bad parity as it was: HIT, WAY %0d, OPEN, SLOT %0d",
+                       round, stripe, result, way, entry));
+
+      // closing burst of U
+      closing = new_host_burst(update, 2, 2, 0);
+      closing.close = 1;
+      host_queue.push_back(closing);
+      wait_closed(update, 2000);
+      cycles(40);
+      source = overwrite ? SOURCE_SLOT_MISMATCH : SOURCE_TAG_PARITY;
+      csr_read(REG_IRQ_STATUS, status);
+      if (!status[0]) begin
+        read_count(count_after);
+        entry_states(states);
+        fail($sformatf("%s: U's closing burst (d2,r2) logged no error 40 cycles after its hi_close (ERR_COUNT %0d -> %0d, ENTRY_STATE0 0x%08x), expected source %0d",
+                       round, count_aborted, count_after, {states[7], states[6], states[5], states[4], states[3], states[2], states[1],
+                       states[0]}, source));
+      end
+      expect_error(source, stripe, error_info);
+      find_entry(ENTRY_ERROR, second_entry);
+      expect_log_entry(error_info, second_entry, way, $sformatf("%s: U's closing burst", round));
+      if (error_info[27:20] != stripe[7:0])
+        fail($sformatf("%s: ERR_INFO 0x%08x gives SET 0x%02x for U's closing burst, expected 0x%02x", round, error_info,
+                       error_info[27:20], stripe[7:0]));
+      read_count(count_after);
+      if (count_after != count_aborted + 1)
+        fail($sformatf("%s: ERR_COUNT %0d -> %0d after U's closing burst, expected one error", round, count_aborted, count_after));
+
+      // abort of new record
+      csr_write(REG_ABORT, abort_command(error_info) | 32'h1_0000);
+      abort_wait(200, $sformatf("%s: abort of entry %0d of U's closing burst", round, second_entry));
+      csr_write(REG_IRQ_STATUS, 32'h3);
+      csr_expect(REG_IRQ_STATUS, 32'h3, 32'h0, $sformatf("%s: IRQ_STATUS after the abort of U's closing burst", round));
+      expect_all_free($sformatf("%s: after the abort of U's closing burst", round));
+      expect_lookup(stripe, 0, $sformatf("%s: X after the abort of U's closing burst", round));
+
+      // reissue of U
+      retire(update);
+      reissue_checked(update, $sformatf("U reissue, %s", round), count_after, $sformatf("%s: U's reissue", round));
+    endtask
+
+    task recovery_abort_entry_in_error_before_close();
+      case_begin("recovery_abort_entry_in_error_before_close");
+      wait_idle_status(100);
+      abort_before_close_round(fresh_stripe(68, 8'h37), 0, 32, 1, "abort then parity bit");
+      wait_idle_status(100);
+      abort_before_close_round(fresh_stripe(69, 8'h38), 0, 3, 1, "abort then stripe bit 3");
+      wait_idle_status(100);
+      abort_before_close_round(fresh_stripe(70, 8'h39), 0, 32, 0, "parity bit then abort");
+      wait_idle_status(100);
+      abort_before_close_round(fresh_stripe(71, 8'h3a), 0, 3, 0, "stripe bit 3 then abort");
+      wait_idle_status(100);
+      abort_before_close_round(fresh_stripe(72, 8'h3b), 1, 32, 1, "overwrite, abort then parity bit");
+      case_end();
+    endtask
+
     task test_recovery();
       update_state first;
       update_state second;
@@ -4190,6 +4327,7 @@ package spc_tb_env_pkg;
       recovery_flip_onto_closed_update_deltas();
       recovery_flip_header_offsets();
       recovery_flip_entry_in_error();
+      recovery_abort_entry_in_error_before_close();
       final_checks(1);
     endtask
 
