@@ -154,9 +154,11 @@ proc strengthen_slow_drivers {label} {
 # chains of four or more rebuffer cells in series, which an earlier setup repair left as pure delay: on route_29,
 # twelve of them within 40 um in u_beat_arb (1.6 ns) sat on the worst path of the sign-off run of eco_35. The
 # loads go back to the chain's input net, whose wire is removed, so that the extraction leaves it to the placement
-# estimate and the incremental global route routes it again. Run once, before the first extraction: remove_buffers
-# stopped the stage with GRT-0703 on the extracted database, and the same removal in round 2, once placement
-# parasitics had been estimated, with EST-0104 (inconsistent parasitics state)
+# estimate and the incremental global route routes it again. The cells are taken out in the database, not by
+# remove_buffers, which stopped the stage with GRT-0703 on the extracted database. After the first extraction the
+# nets are estimated from their placement and the SPEF is read again, as in the local ECO stage, so that the next
+# resizer command finds no marked nets (EST-0104). Round 2 and the final round take out the chains that the setup
+# repair of the round before added: a 17-cell chain of round 2 (2.4 ns) held the worst path of mend_5's ECO stage
 proc remove_chains {label} {
   set removed 0
   set chains 0
@@ -211,6 +213,18 @@ proc remove_chains {label} {
     }
   }
   puts "$label rebuffer chains: $chains, cells removed $removed"
+  return $removed
+}
+
+# the chains taken out on an extracted database: the placement estimate for the merged nets, the SPEF for the rest
+proc remove_chains_extracted {label prefix} {
+  set removed [remove_chains $label]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::build_dir ${prefix}_$corner.spef]
+  }
+  lappend ::summary "$label rebuffer chain cells removed $removed"
+  lappend ::summary [eco_line "$label chains"]
 }
 
 # the pins of the violator reports, first word of each (VIOLATED) line
@@ -614,6 +628,7 @@ if {[env_or ECO_ROUNDS 2] >= 2} {
   estimate_parasitics -placement
   extract_corners round2
   lappend summary [eco_line "round 2 before"]
+  remove_chains_extracted "round 2" eco_round2
   eco_repair "round 2"
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_route -end_incremental -allow_congestion
@@ -639,6 +654,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $build_dir eco_final_$corner.spef]
 }
+remove_chains_extracted "final round" eco_final
 eco_repair "final round" 1
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_route -end_incremental -allow_congestion
