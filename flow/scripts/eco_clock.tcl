@@ -112,6 +112,78 @@ if {[dict size $partners] == 0} {
   exit 1
 }
 
+# ctl_clk port registers, as sign-off's port skew reads them: the registers that the control port's inputs reach and
+# those that drive its outputs. Leaf cells on the crossing registers among them spread their clock arrivals: on
+# mend_5, s_axi_rdata[29] was 0.911 ns later than the earliest at slow against the 0.5 ns limit. A port register
+# therefore takes a leaf cell only while it stays within port_skew_aim of the earliest port register
+set port_skew_aim [env_or CLOCK_PORT_SKEW_AIM 0.4]
+set port_registers {}
+set ctl_registers [lmap cell [all_registers -clock ctl_clk -cells] {get_full_name $cell}]
+set control_inputs [lmap port [all_inputs] {if {[string match s_axi_* [get_full_name $port]]} {set port} else {continue}}]
+set control_outputs [lmap port [all_outputs] {if {[string match s_axi_* [get_full_name $port]] || [get_full_name $port] eq "irq"} {set port} else {continue}}]
+# path objects are not held across another search, so each search is read before the next
+foreach direction {in out} {
+  if {$direction eq "in"} {
+    set ends [find_timing_paths -from $control_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $control_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  }
+  foreach end $ends {
+    foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+      set cell [$point instance]
+      if {$cell eq "" || $cell eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[lsearch -exact $ctl_registers $name] >= 0 && [lsearch -exact $port_registers $name] < 0} {
+        lappend port_registers $name
+      }
+    }
+  }
+}
+puts "ctl_clk port registers [llength $port_registers]"
+if {[llength $port_registers] == 0} {
+  puts "ERROR: no ctl_clk port register found"
+  exit 1
+}
+
+# clock latency of a register, or empty where its data pins have no hold check
+proc latency_or_empty {name corner} {
+  foreach pin_name {D SCD} {
+    set pin [get_pins -quiet $name/$pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach end [find_timing_paths -corner $corner -to $pin -path_delay min -group_path_count 1] {
+      if {[$end is_check]} {
+        return [expr {[$end target_clk_delay] * 1e9}]
+      }
+    }
+  }
+  return ""
+}
+
+# the room of each port register under the earliest port register plus the aim, at the slow corner
+proc port_room {} {
+  set latencies [dict create]
+  foreach name $::port_registers {
+    set value [latency_or_empty $name slow]
+    if {$value ne ""} {
+      dict set latencies $name $value
+    }
+  }
+  if {[dict size $latencies] == 0} {
+    puts "ERROR: no ctl_clk port register has a hold check at slow"
+    exit 1
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+  set result [dict create]
+  dict for {name value} $latencies {
+    dict set result $name [expr {$earliest + $::port_skew_aim - $value}]
+  }
+  return $result
+}
+
 # partner latencies: the core_clk tree does not change in this stage
 set partner_latency [dict create]
 foreach corner {slow fast} {
@@ -159,6 +231,10 @@ proc match_line {label windows} {
     lappend parts [format "%s worst %+.1f ps, %d early and %d late against %.0f ps" $corner [expr {$worst * 1000}] \
       $short $over [expr {$::match_target * 1000}]]
   }
+  set ports [port_room]
+  lappend parts [format "port registers over the %.0f ps aim %d, worst %+.1f ps" [expr {$::port_skew_aim * 1000}] \
+    [llength [lmap value [dict values $ports] {if {$value < -1e-6} {set value} else {continue}}]] \
+    [expr {-1000 * [tcl::mathfunc::min {*}[dict values $ports]]}]]
   set line "[format %-18s $label] ctl_clk minus core_clk: [join $parts {; }]"
   puts $line
   return $line
@@ -279,9 +355,11 @@ proc clock_iterm {name} {
 }
 set leaf_added 0
 set leaf_cells [dict create]
+set port_step 0.1
 proc leaf_passes {label} {
   for {set pass 1} {$pass <= $::max_leaf_cells} {incr pass} {
     set added {}
+    set ports [port_room]
     dict for {name by_corner} $::current {
       set early 0
       foreach corner {slow fast} {
@@ -290,6 +368,9 @@ proc leaf_passes {label} {
         }
       }
       if {!$early} {
+        continue
+      }
+      if {[dict exists $ports $name] && [dict get $ports $name] < $::port_step} {
         continue
       }
       set iterm [clock_iterm $name]
@@ -308,16 +389,21 @@ proc leaf_passes {label} {
     }
     read_parasitics
     set trial [windows]
-    # a cell that brings its register over the upper end at either corner is taken out again
+    # a cell that brings its register over the upper end at either corner, or a port register over the port
+    # skew aim, is taken out again
     set undone 0
+    set ports [port_room]
     foreach {name inst} $added {
+      set over [expr {[dict exists $ports $name] && [dict get $ports $name] < -1e-6}]
       foreach corner {slow fast} {
         if {[lindex [dict get $trial $name $corner] 1] < -1e-6} {
-          bypass_buffer $inst
-          dict set ::leaf_cells $name [lrange [dict get $::leaf_cells $name] 0 end-1]
-          incr undone
-          break
+          set over 1
         }
+      }
+      if {$over} {
+        bypass_buffer $inst
+        dict set ::leaf_cells $name [lrange [dict get $::leaf_cells $name] 0 end-1]
+        incr undone
       }
     }
     if {$undone > 0} {
@@ -415,8 +501,9 @@ for {set round 2} {$round <= [env_or ECO_CLOCK_ROUNDS 2]} {incr round} {
   }
   lappend summary "round $round root buffers taken out $trimmed, [llength $root_buffers] left"
   set taken 0
+  set ports [port_room]
   dict for {name by_corner} $current {
-    set late 0
+    set late [expr {[dict exists $ports $name] && [dict get $ports $name] < -1e-6}]
     foreach corner {slow fast} {
       if {[lindex [dict get $by_corner $corner] 1] < -1e-6} {
         set late 1
