@@ -216,7 +216,10 @@ Global route
 
 Signals use Metal2 to Metal5 (Metal1 for pin access), the grid Metal1 rails, Metal5 and TopMetal1; no wire is drawn on
 TopMetal2.
-Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, and runs 15 congestion passes.
+Global routing holds back 40% of Metal2, 30% of Metal3 and 15% of Metal4 and Metal5, and runs 15 congestion passes.
+With 65% and 50% held back, the tree of commit 85378e1 overflowed 777 gcell edges, most of them north-south across
+tag way 3 between the lock table and the tag channel, where no vertical signal layer crosses a macro, and the detailed
+route stalled at 421 shorts with the macro's obstructions and supply pins (*Clock tree and routing runs*, mend_6).
 Over each macro, from one gcell (7.2 um) inside its edges, ``grt.tcl`` puts routing obstructions on Metal2 to
 Metal4 (``GRT_MACRO_EDGE_UM``), so that signals cross a macro only on Metal5.
 The macro views cover those layers with obstructions and supply pins, but the global route of commit f11bc69 gave

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_grt.odb
 set_signal_layers
-set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.65]
-set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.5]
+set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.4]
+set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.3]
 set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
 set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
 # the heat map reads the router's own grid, so the routes are made again in this session, as the

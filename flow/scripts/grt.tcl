@@ -10,9 +10,13 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_signal_layers
 
-# capacity held back per layer: Metal2 carries the pin access of the cells, Metal3 the local crossings
-set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.65]
-set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.5]
+# capacity held back per layer: Metal2 carries the pin access of the cells, Metal3 the local crossings.
+# At 0.65 and 0.5 the tree of commit 85378e1 overflowed 777 gcell edges in a probe (flow/scripts/grt_probe.tcl),
+# most of them north-south across tag way 3 on Metal4 between the lock table and the tag channel, and its
+# detailed route stalled at 421 shorts with the macro's obstructions and supply pins; 0.5 and 0.4 left 1 edge,
+# 0.4 and 0.3 none (runs/route.rst, mend_6)
+set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.4]
+set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.3]
 set_global_routing_layer_adjustment Metal4 [env_or GRT_ADJUST_M4 0.15]
 set_global_routing_layer_adjustment Metal5 [env_or GRT_ADJUST_M5 0.15]
 

@@ -13,8 +13,8 @@ read_libraries
 read_db $in
 set block [ord::get_db_block]
 set_signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 [env_or GRT_ADJUST_M2 0.4]
+set_global_routing_layer_adjustment Metal3 [env_or GRT_ADJUST_M3 0.3]
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 # the obstructions of grt.tcl: Metal2 to Metal4 over each macro, one gcell in from its edges
