@@ -148,3 +148,8 @@ mend_5_eco,e70d0b8,ECO stage (9772 s),-1.306,-49.5,0.086,not run,0,1188401,56.69
 mend_5_eco_local,e70d0b8,local ECO stage (1705 s),-0.851,-17.369,0.086,not run,0,1189236,56.71,stage extraction; 19 rebuffer series taken out; every path left starts at u_hi_ingress/u_skid/head_ptr_n_q[1]
 mend_5_eco_clock,e70d0b8,clock ECO stage (2894 s),-0.852,-17.276,0.017,not run,0,not measured,56.78,stage extraction; ctl_clk minus core_clk -419.1 / -121.7 ps at slow / fast against 120 ps; 7 root buffers and 284 leaf cells on 67 registers
 mend_5_signoff,a8d22f5 (layout of e70d0b8),whole sign-off run on the layout of mend_5 (make -k all THREADS=8; recorded),-0.803,-14.27,0.015,not run,0,1192000,56.78,SIGNOFF FAIL: 24 checks pass; fail drc (M2Fil.h) parasitics (spare_59_low) slack (setup) clocks (ctl_clk port skew 0.911 ns) electrical (slew 2.531 ns)
+mend_6_place,85378e1,placement,-0.503,-9.426,not run,not run,not run,1038134,53.35,abort of an untrusted unclosed entry marks its words ERROR
+mend_6_tree,85378e1,tree repair stage,-0.341,-29.5,0.100,not run,not run,not measured,55.93,core_clk skew 1.199 ns
+mend_6_grt_1,85378e1,global route stage (Metal2 0.65 Metal3 0.5 held back),-2.796,-14.9,-0.044,620,not run,not measured,56.06,660 overflowing edges after the first route; most north-south across tag way 3
+mend_6_route_1,85378e1,route stage (stopped after 13 passes),not measured,not measured,not measured,not run,421,not measured,not measured,33623 to 421 router violations; 404 shorts on Metal4 inside tag way 3 with its obstructions and supply pins; stopped as not converging
+mend_6_grt,adac521,global route stage (Metal2 0.4 Metal3 0.3 held back),-1.009,-9.6,-0.170,0,not run,not measured,56.04,0 overflowing edges after both routes
