@@ -153,3 +153,4 @@ mend_6_tree,85378e1,tree repair stage,-0.341,-29.5,0.100,not run,not run,not mea
 mend_6_grt_1,85378e1,global route stage (Metal2 0.65 Metal3 0.5 held back),-2.796,-14.9,-0.044,620,not run,not measured,56.06,660 overflowing edges after the first route; most north-south across tag way 3
 mend_6_route_1,85378e1,route stage (stopped after 13 passes),not measured,not measured,not measured,not run,421,not measured,not measured,33623 to 421 router violations; 404 shorts on Metal4 inside tag way 3 with its obstructions and supply pins; stopped as not converging
 mend_6_grt,adac521,global route stage (Metal2 0.4 Metal3 0.3 held back),-1.009,-9.6,-0.170,0,not run,not measured,56.04,0 overflowing edges after both routes
+mend_6_route,adac521,route stage (3593 s detailed route; 1422 s antenna reroute),not measured,not measured,not measured,not run,0,1163170,56.13,43491 to 0 router violations in 6 passes; 414 then 36 antenna nets

@@ -16,13 +16,22 @@ full-stripe rate at `DATA_DRIVES` 2 that were found after release 1.1
 (section Release 1.1 lists them). Every abort sweeps the tag RAM for
 words of the aborted update; a lock entry whose own parity failed takes no
 host burst and no delta, and its abort acts at once, also when the entry
-was already in ERROR, whose parity mismatch ERR_COUNT then counts; the header check reads registered stripe
+was already in ERROR, whose parity mismatch ERR_COUNT then counts; when
+such an abort acts before the update is closed, its tag sweep marks the
+update's words ERROR, so the update's remaining bursts fail and are logged;
+the header check reads registered stripe
 comparisons (rtl/spc_key_match.sv), made for a drive-read beat one cycle
 after its skid write. The floorplan keeps the space behind P_3 empty and
 puts the port buffers of the east pins level with the keep-out behind P_2
-and P_1 at the west end of the back gap. The layout of this RTL, mend_5
-(`make -k all THREADS=8` at commit e70d0b8, runs/route.rst), ran every
-stage to the GDS. Its whole sign-off run gives SIGNOFF FAIL: setup misses
+and P_1 at the west end of the back gap. The layout of this RTL, mend_6
+(`make -k all THREADS=8`: synthesis to the tree at commit 85378e1, the
+global route and route stages at commit adac521; runs/route.rst), has not
+finished: it ran to the route stage (0 router violations, 36 nets over
+the antenna ratio left to the ECO stage), and its later stages and its
+whole sign-off run have no result in this commit. The last layout that ran to the GDS is mend_5
+(`make -k all THREADS=8` at commit e70d0b8, runs/route.rst), from the RTL
+before the marking of the abort above, which that RTL lacks (section
+Release 1.1). Its whole sign-off run gives SIGNOFF FAIL: setup misses
 by 0.803 ns at slow on the loop of skid head, lock check, grant and pop;
 the ctl_clk port registers miss the port skew limit (0.911 ns at slow
 against 0.5); four pins miss the slew limit at slow (2.531 ns against
@@ -66,8 +75,8 @@ whose databases equal the clean clone's.
 Each row names the run and the commit whose sources made the figure. The
 rows of the bench, the gate-level runs on the synthesized netlist,
 coverage and mutants come from the mended RTL. Layout rows give mend_5,
-the layout of the mended RTL, where the whole sign-off run of mend_5
-measured them, and otherwise come from
+the last layout of the mended RTL that ran to the GDS (RTL of e70d0b8),
+where the whole sign-off run of mend_5 measured them, and otherwise come from
 release 1.1, the layout above (runs/route.rst, eco_clock_4), built from the
 RTL before the mends, and its whole sign-off run (runs/signoff.csv,
 runs/signoff_verdict.txt). Tree figures use
@@ -77,9 +86,9 @@ and measurement figures extracted parasitics.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | sustained beats per 1000 cycles, full stripes | at least 1000 | mended RTL: 1000, the lowest of `DATA_DRIVES` 2 to 5 in drive-major, row-major and random symbol order (release 1.1 RTL: 876 at `DATA_DRIVES` 2 in a random symbol order) | `make bench`, e70d0b8, run `test=workload` |
-| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at e70d0b8; gatesim 24 of 24 on the synthesized and the final netlist of mend_5 (whole sign-off run of mend_5). Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `make bench`, e70d0b8; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of eco_clock_4 |
+| testbench runs | all pass | mended RTL: 17 of 17 items (twelve runs) at 78d59d5 (e70d0b8: the same); gatesim 24 of 24 on the synthesized and the final netlist of mend_5 (whole sign-off run of mend_5). Release 1.1: 15 of 15 items, gatesim 20 of 20 on the synthesized and the final netlist | `signoff run --only lock,design,bench`, 78d59d5; `signoff run --only gatesim`, 74edba6, runs/bench.rst; whole sign-off run of mend_5 and of eco_clock_4 |
 | gate-level runs from random SRAM content (DR-9) | all pass | mended RTL: 9 of 9 on its synthesized netlist (resets, mbist, workload; seeds 1 to 3); release 1.1: 9 of 9 on the synthesized and 9 of 9 on the final netlist | `make randmem`, 17c3847 (netlist of 74edba6); `make randmem-final`, runs/randmem_final.txt, eco_clock_4 |
-| logic cells before scan, buffers and ties aside | about 30,000 | 50,202 at `N_OPEN` 8 on the mended RTL (50,423 at 87da2c4; 50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, e70d0b8 |
+| logic cells before scan, buffers and ties aside | about 30,000 | 50,489 at `N_OPEN` 8 on the mended RTL (50,202 at e70d0b8; 50,423 at 87da2c4; 50,121 at c044831; 48,304 at 74edba6; 50,302 on the frozen RTL, 5b68bb5) | `make count`, runs/cell_count.txt, 85378e1 |
 | outline | die at most 4.54 mm2, width over height 1.49 to 1.51 | die 2,608.32 x 1,738.80 um (4.535 mm2, 1.5001), core 2,596.80 x 1,731.24 um | `make floorplan`, 37fe9b2; sign-off `goals` |
 | utilization (cells without fill and decap, plus macros, over the core) | at most 56% | mend_5: 53.33% placed, 55.84% after the tree, 56.78% on the final layout (over). Release 1.1: 52.95% placed; 55.59% after the tree; 56.66% on the final layout (over; eco_local_8: 56.63%, eco_39: 56.61%) | tree_29; runs/measure.txt, eco_clock_4 |
 | setup after the tree, flow constraints | no violation | -0.142 ns, hold +0.100 ns | tree_29, b47d92b |
@@ -102,9 +111,9 @@ and measurement figures extracted parasitics.
 | DRC of the filled GDS | no violation | mend_5: M2Fil.h in one 800 um window (missed). Release 1.1: 0 violations; the drc items all pass | whole sign-off run |
 | LVS | clean | clean (the macros are black boxes) | whole sign-off run |
 | scan chains | per clock, balanced | 6 chains of 1,340 or 1,341 core_clk flops, 154 ctl_clk, 436 tck; shift simulation on the final netlist passes, 4,096 bits a chain | runs/scan_final.txt, eco_clock_4 |
-| four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 87da2c4; in CI |
-| coverage of lines and branches | 90% | mended RTL: 99.13% of lines (2,044 of 2,062), 97.88% of branches (740 of 756) (release 1.1: 99.37%, 98.13%) | `make function`, e70d0b8; whole sign-off run of eco_clock_4 |
-| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 2, 13 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, e70d0b8; whole sign-off run of eco_clock_4 |
+| four-state reset check | no control output unknown | pass, 12 control outputs | `make xprop`, 78d59d5; in CI |
+| coverage of lines and branches | 90% | mended RTL: 99.14% of lines (2,067 of 2,085), 97.90% of branches (747 of 763) (release 1.1: 99.37%, 98.13%) | `make function`, 78d59d5; whole sign-off run of eco_clock_4 |
+| mutants caught | 26 of 30, 14 of 20 | mended RTL: 90% of 30 and 100% of 20; survivors 2, 13 and 17, each equivalent at the ports (doc/verification.rst, Mutants); release 1.1: 93.3% and 100% | `make function`, 78d59d5; whole sign-off run of eco_clock_4 |
 | protocol and pipeline models | no error, no deadlock | 5 of 5 Murphi runs (three that must find their counterexample find it) | `make model`, f4d6ac0 |
 | hand-off views | written and checked | GDS, LEF (obstructions on Metal1 to TopMetal1 over the whole die), netlists, SPEF and Liberty per corner, SDC; views check passes on this layout (model minus flat: checks 0.0 ps, outputs -1.5 to +1.9 ps); 13 of 13 test cases on the views of 50f2d78 | runs/views.txt, eco_clock_4 |
 | sign-off, all groups, all modes and corners | SIGNOFF PASS | mend_5 (layout of e70d0b8, run at commit a8d22f5 of the tree): SIGNOFF FAIL, 24 checks pass; drc, parasitics, slack, clocks and electrical fail (runs/mend_5_signoff_verdict.txt). Release 1.1: SIGNOFF PASS: 29 checks pass, none fails (eco_local_8: the same) | `make signoff THREADS=8` (`signoff run signoff/spc.toml -j 8 --record`) within `make -k all THREADS=8`, eco_clock_4, commit 599e4f3; runs/signoff.csv, runs/signoff_verdict.txt, runs/signoff_failing.txt, runs/signoff_worst_paths.txt |
@@ -193,6 +202,15 @@ runs/bench.rst names the bench case that shows each on that RTL:
 - full-stripe writes at `DATA_DRIVES` 2 in a random symbol order run at
   876 host beats per 1000 cycles.
 
+The RTL of mend_5 (commit e70d0b8, unchanged up to d02ab14) has one more
+fault, mended at commit 85378e1: an abort of an entry in ERROR written
+before its update's `hi_close`, with the entry's own parity failing before
+or after it, takes effect at once and clears the stripe's tag word, and
+the update's closing burst then opens an update that no log record names,
+so the stripe stays blocked (bench case
+recovery_abort_entry_in_error_before_close, run on the RTL of d02ab14;
+runs/bench.rst, bench_abort_before_close; not run on the RTL of 8036f94).
+
 Closed (layout items for release 1.1, function items for the mended RTL):
 
 - specification (doc/spec.rst), interface (doc/interface.rst), review
@@ -236,7 +254,21 @@ Closed (layout items for release 1.1, function items for the mended RTL):
 
 Open (signoff/pending gives each sign-off item's reason):
 
-- layout and whole sign-off run of the mended RTL: mend_5 (`make -k all
+- layout and whole sign-off run of the mended RTL: mend_6, the layout of
+  commit 85378e1, has not finished: it ran to the route stage (0 router
+  violations, 36 antenna nets, utilization 56.13%); the ECO, local ECO,
+  clock ECO, final and GDS stages and the whole sign-off run have no
+  result in this commit. A probe of its route-stage database filled by
+  flow/scripts/fill.py gives 24.75% of Metal2 in the window that mend_5
+  missed, so M2Fil.h is expected to fail again; the same probe found no
+  net with a pin outside its extracted resistor graph. Its first
+  global route, with 65% of Metal2 and 50% of Metal3 held back, overflowed
+  620 gcell edges across tag way 3, and its route stage stalled at 421
+  shorts there; the global route stage now holds back 40% and 30%
+  (commit adac521, 0 overflow; runs/route.rst, mend_6). The ECO stage now
+  takes out the rebuffer chains of every round, and the clock ECO stage
+  keeps each ctl_clk port register within 0.4 ns of the earliest; neither
+  change has run to a result. mend_5 (`make -k all
   THREADS=8` at commit e70d0b8; runs/route.rst, runs/runs.csv) ran every
   stage to the GDS with 0 router violations and 0 antenna nets. Its whole
   sign-off run (`make signoff THREADS=8`, runs/signoff.csv) gives SIGNOFF
@@ -288,7 +320,8 @@ Open (signoff/pending gives each sign-off item's reason):
   is logged with the join's own way, so its abort leaves the bad word and
   the set fails once more before it recovers; `hi_ready` is high for one
   core cycle between a test withdrawn by START = 0 and the test that a
-  new START = 1 starts;
+  new START = 1 starts; no case reaches the rule that a tag word in
+  state ERROR is never chosen as a victim;
 - setup before detailed routing: -0.142 ns after the tree (tree_29), not
   met with a routing margin as review finding R3-3 asks; the ECO and local
   ECO stages close setup after the route (doc/review.rst); the chain order
