@@ -57,8 +57,8 @@ proc is_macro {name} {
   return [[[db_inst $name] getMaster] isBlock]
 }
 
-# clock latency of a register at one corner, in ns: the capture clock delay of the worst hold check at its data pin
-proc latency {name corner} {
+# clock latency of a register, or empty where its data pins have no hold check
+proc latency_or_empty {name corner} {
   foreach pin_name {D SCD} {
     set pin [get_pins -quiet $name/$pin_name]
     if {$pin eq ""} {
@@ -70,8 +70,17 @@ proc latency {name corner} {
       }
     }
   }
-  puts "ERROR: no hold check at the data pins of $name at $corner"
-  exit 1
+  return ""
+}
+
+# clock latency of a register at one corner, in ns: the capture clock delay of the worst hold check at its data pin
+proc latency {name corner} {
+  set value [latency_or_empty $name $corner]
+  if {$value eq ""} {
+    puts "ERROR: no hold check at the data pins of $name at $corner"
+    exit 1
+  }
+  return $value
 }
 
 # the crossing pairs: for each ctl_clk register, its core_clk partners (as in the measurement script)
@@ -145,22 +154,6 @@ puts "ctl_clk port registers [llength $port_registers]"
 if {[llength $port_registers] == 0} {
   puts "ERROR: no ctl_clk port register found"
   exit 1
-}
-
-# clock latency of a register, or empty where its data pins have no hold check
-proc latency_or_empty {name corner} {
-  foreach pin_name {D SCD} {
-    set pin [get_pins -quiet $name/$pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    foreach end [find_timing_paths -corner $corner -to $pin -path_delay min -group_path_count 1] {
-      if {[$end is_check]} {
-        return [expr {[$end target_clk_delay] * 1e9}]
-      }
-    }
-  }
-  return ""
 }
 
 # the room of each port register under the earliest port register plus the aim, at the slow corner

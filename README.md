@@ -363,6 +363,8 @@ Open (signoff/pending gives each sign-off item's reason):
   those stages again; the crossing-pair search of
   flow/scripts/eco_clock.tcl repeats that of flow/scripts/measure_clock.tcl,
   and its loop that takes root buffers out stands in both of its rounds;
+  its search of the ctl_clk port registers has the shape of its
+  crossing-pair search;
   a change of eco_clock.tcl runs its stage and the sign-off run again;
   flow/scripts/grt_probe.tcl repeats the routing obstructions of
   flow/scripts/grt.tcl, since a change of grt.tcl runs its stage again;
