@@ -433,4 +433,4 @@ command; only SIGNOFF PASS is signed off.
     make test
 
 CI runs `.ci/run`, which installs pytest and calls `make test` (10.9 minutes in a clean clone of commit 514109f with an empty HOME; 15.4
-minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it; 12.0 minutes at commit 0122997 with a release run beside it; 12.5 minutes at commit c595f31 with a sign-off run beside it; 9.7 minutes at commit 433f061 alone; 8.5 minutes at commit 6ab4ba3 alone; 7.7 minutes at commit 371a35b alone; 11.8 minutes at commit 5e523a6, 11.7 minutes at commit 9674b79 and 13.3 minutes at commit 475f91d, 14.8 minutes at commit 560ef83 and 10.3 minutes at commit 1e5682e, each with a layout run beside it).
+minutes at commit 060f67a with two layout runs beside it; 12.2 minutes at commit 17ab1ae with a release run beside it; 12.0 minutes at commit 0122997 with a release run beside it; 12.5 minutes at commit c595f31 with a sign-off run beside it; 9.7 minutes at commit 433f061 alone; 8.5 minutes at commit 6ab4ba3 alone; 7.7 minutes at commit 371a35b alone; 11.8 minutes at commit 5e523a6, 11.7 minutes at commit 9674b79 and 13.3 minutes at commit 475f91d, 14.8 minutes at commit 560ef83 and 10.3 minutes at commit 1e5682e, and 21.0 minutes at commit 162a399, each with a layout run beside it).
